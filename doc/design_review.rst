@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, with concrete
+cases worked through it step by step. Each fault below was shown with its failing case,
+and the design carries the fix. A second set of cases (rows 13 to 17) was found later by
+reading the plan and the requirements. The last column names the test or run that
+covers the row and its current result. A row whose test has not run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, result
+   * - 1
+     - Segments alternating between channels per 2 KB segment let two queues in lockstep
+       (ports 0 to 1 and 2 to 3 at line rate) sit on one channel for 16.6 us, needing 3.96
+       Gb/s of its 4 Gb/s while the other channel idles.
+     - high
+     - Every segment is striped over both channels in 512-byte blocks (one 1 KB row at the
+       same bank and row in each channel), with one free list.
+     - ``lockstep_2q`` and ``lockstep_3q`` full-length runs, per-channel utilisation.
+       RESULT_1
+   * - 2
+     - A 1 us flush makes 64-byte frames over 32 queues at 2.5 Gb/s flush every residue,
+       writing and reading each partial beat twice, about 6.25 Gb/s against 5.6 Gb/s.
+     - high
+     - Full beats go before flushes, the flush limit is 8 us, an early flush needs the
+       writer to be idle for the flush time, and a partial beat is fetched again only when
+       it completes a packet.
+     - ``small_32q`` full-length run at 2.5 Gb/s, no loss and no pause below the rated
+       load. RESULT_2
+   * - 3
+     - A commit could run ahead of the data: the queue's next block goes to an idle
+       channel 1 and completes before the earlier block on a busy channel 0, so the count
+       covers bytes not yet in DRAM and the reader gets stale data.
+     - high
+     - Commits advance in byte order, to the end of the oldest write not yet performed.
+     - Message model (seeded bug caught), packer unit test with one channel's
+       completions delayed, top-level case ``slow_channel``. RESULT_3
+   * - 4
+     - Under overload on ports 1 to 3, an idle queue's 1,518-byte frame from port 0 waits
+       behind a classifier stalled on a full ring and behind 2 KB of another queue's
+       data, about 41 us against 20 us.
+     - high
+     - The classifier starts a frame only when its ring has credit for all of it, the
+       writer and reader serve an idle queue's first burst ahead of backlogged queues, and
+       the loaded latency is derived in the specification.
+     - ``latency_idle``, ``latency_loaded`` and ``latency_overload`` cases. RESULT_4
+   * - 5
+     - The classifier needed 11 to 13 cycles per frame because the header waits for the
+       address-table and occupancy reads, so 64-byte frames carry at most 2.33 Gb/s.
+     - high
+     - Lookups for the next frame overlap the current transfer, with the first two beats
+       of each port's head frame held ahead, and the occupancy update is bypassed for
+       back-to-back frames to one queue.
+     - Classifier unit test (cycles per frame, bypass assertion) and ``line_rate_64``.
+       RESULT_5
+   * - 6
+     - The block RAMs did not add up: the descriptor tables with ECC need at least 36
+       blocks and 144-bit crossing FIFOs need 4 blocks each, 164 to 176 of 208.
+     - medium
+     - Shallow FIFOs use the register-file wrapper (distributed RAM here), beats keep their
+       own check bits, and the budget is about 150 blocks.
+     - Synthesis utilisation report. RESULT_6
+   * - 7
+     - A double error in an in-band header (1,518 read as 3,566) passes because the
+       controller regenerates ECC on read, and the queue then waits for an impossible
+       packet or loses its framing.
+     - high
+     - A CRC-8 check byte in the header, a length range check, and a resync to the next
+       segment's first header with the skipped segments released.
+     - ``hdr_corrupt`` case (SDRAM bit flips in headers), reassembler unit test. RESULT_7
+   * - 8
+     - A reset of one sdram domain in mid-traffic drops a write and a read, the packer
+       never sees "performed", the classifier stops behind it and the buffer hangs.
+     - high
+     - Requesters keep every request until it is performed or its data have arrived, both
+       sides of the crossing FIFOs are flushed together, and lost requests are issued
+       again after re-initialisation.
+     - ``sdram_reset_0`` and ``sdram_reset_1`` cases, message model reset action. RESULT_8
+   * - 9
+     - The clock-loss reset cleared the receive FIFO's Gray write pointer asynchronously
+       (442 to 0), so the core saw 824 entries and read stale frames.
+     - high
+     - The committed state and its Gray copy are outside the clock-loss reset, and the
+       uncommitted pointer is reloaded from it on release.
+     - ``rxc_stop`` case and MAC unit test. RESULT_9
+   * - 10
+     - A pause with quanta 0xFFFF received just before the link drops holds the transmit
+       side for 33.5 ms (3.36 s at 10 Mb/s).
+     - high
+     - The clock-loss detector clears the received pause on loss and on release.
+     - ``rxc_stop_pause`` case and MAC unit test. RESULT_10
+   * - 11
+     - RXC returning at 25 MHz after a renegotiation from 1000 Mb/s leaves the port
+       decoding at the wrong speed until the host intervenes.
+     - high
+     - The detector measures the returning clock and sets the speed before release, and
+       a register can override it.
+     - ``rxc_speed`` case and MAC unit test at each of the three rates. RESULT_11
+   * - 12
+     - Stepping the read capture phase during traffic moved the sampling point across the
+       ``clk_sdram`` edge, so most settings were untimed and a one-cycle slip went unseen
+       because ECC is regenerated on read.
+     - medium
+     - The phase is a build setting, stepping stays on one side of the edge, reads are
+       held while it steps, and a capture latency register matches it.
+     - Crossing slack at every permitted phase from the routed design, and a step during
+       traffic in the testbench. RESULT_12
+   * - 13
+     - Skipping a corrupt header released the segment the packer was still filling. The
+       segment went to another queue while the first queue's next frames were still
+       written into it.
+     - high
+     - After a skip a segment is released only when the queue's committed position has
+       passed its end and every read of it has returned. The skip is an action of the
+       message model.
+     - Message model (seeded immediate release caught), reassembler unit test,
+       ``hdr_corrupt_filling`` case. RESULT_13
+   * - 14
+     - Under overload the last partial beat of an idle queue's frame never reached DRAM,
+       because full beats always went before residue flushes.
+     - high
+     - A residue older than the flush limit has the priority of an idle queue's first
+       burst, ahead of backlogged full beats, and the loaded latency budget includes the
+       full flush limit.
+     - Packer unit test (aged residue under backlog), ``latency_overload`` case. RESULT_14
+   * - 15
+     - An asynchronous soft reset of an SDRAM controller changed the pins mid-cycle, so a
+       WRITE could land at a wrong column and corrupt committed data in the same row.
+     - high
+     - A soft reset waits for the current burst, a precharge of all banks and NOP before it
+       takes effect, and the SDRAM output registers are reset synchronously.
+     - SDRAM unit test and ``sdram_reset_0`` case with committed data in the same row.
+       RESULT_15
+   * - 16
+     - The receive FIFO's Gray-coded committed beat pointer jumps by several beats per
+       frame, so a core clock edge during the change can see a pointer that is neither the
+       old nor the new value.
+     - high
+     - A Gray-coded count of committed frames, which steps by one, crosses instead, and
+       each frame's length is kept beside the FIFO. The count is outside the clock-loss
+       reset.
+     - MAC unit test with drifting clocks and the ``rxc_stop`` case. RESULT_16
+   * - 17
+     - A receive clock that changes frequency without stopping (25 to 125 MHz after
+       auto-negotiation) is not seen as a loss, so the port stays at the wrong speed.
+     - high
+     - The receive clock is measured all the time, and leaving the band of the current
+       speed is treated as a clock loss.
+     - ``rxc_speed_change`` case and MAC unit test. RESULT_17

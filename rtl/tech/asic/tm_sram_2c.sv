@@ -1,0 +1,112 @@
+// Dual-clock SRAM, ASIC body: behavioural model of the compiled macro with its ECC
+module tm_sram_2c #(
+  parameter int         DEPTH  = 512,
+  parameter int         WIDTH  = 36,
+  parameter bit         CODE   = 1'b0,
+  parameter logic [7:0] MEM_ID = 8'hFF
+) (
+  input  logic                     wclk,
+  input  logic                     wrst_n,
+  input  logic                     we,
+  input  logic [$clog2(DEPTH)-1:0] waddr,
+  input  logic [WIDTH-1:0]         wdata,
+  input  logic                     rclk,
+  input  logic                     rrst_n,
+  input  logic                     re,
+  input  logic [$clog2(DEPTH)-1:0] raddr,
+  output logic [WIDTH-1:0]         rdata,
+  output logic                     rvalid,
+  output logic                     rerr_single,
+  output logic                     rerr_double,
+  input  tm_pkg::mem_ctl_t         mem_ctl,
+  output tm_pkg::mem_stat_t        mem_stat
+);
+
+  localparam int AW = $clog2(DEPTH);
+  localparam int R  = (WIDTH <= 1) ? 2 : (WIDTH <= 4) ? 3 : (WIDTH <= 11) ? 4 : (WIDTH <= 26) ? 5 :
+                      (WIDTH <= 57) ? 6 : (WIDTH <= 120) ? 7 : (WIDTH <= 247) ? 8 : 9;
+  localparam int SW = CODE ? WIDTH : WIDTH + R + 1;
+
+  if (CODE && (WIDTH != 144)) begin : g_bad_width
+    $error("tm_sram_2c: CODE 1 needs WIDTH 144");
+  end
+
+  // injection into the write clock
+  logic          selected;
+  logic          inj_single;
+  logic          inj_double;
+  logic [SW-1:0] word;
+
+  assign selected = (mem_ctl.sel == MEM_ID);
+
+  tm_pulse_sync u_inj_single (
+    .src_clk   (rclk),
+    .src_rst_n (rrst_n),
+    .pulse_in  (selected && mem_ctl.inj_single),
+    .dst_clk   (wclk),
+    .dst_rst_n (wrst_n),
+    .pulse_out (inj_single)
+  );
+
+  tm_pulse_sync u_inj_double (
+    .src_clk   (rclk),
+    .src_rst_n (rrst_n),
+    .pulse_in  (selected && mem_ctl.inj_double),
+    .dst_clk   (wclk),
+    .dst_rst_n (wrst_n),
+    .pulse_out (inj_double)
+  );
+
+  tm_mem_write #(.WIDTH(WIDTH), .CODE(CODE), .R(R), .SW(SW)) u_write (
+    .clk        (wclk),
+    .rst_n      (wrst_n),
+    .inj_single (inj_single),
+    .inj_double (inj_double),
+    .we         (we),
+    .wdata      (wdata),
+    .word       (word)
+  );
+
+  // macro array and its read register
+  // The macro does not define a read of an address that the other clock writes at the same
+  // instant, so users keep the two apart with synchronized pointers.
+  logic [SW-1:0] mem [DEPTH];
+  logic [SW-1:0] ram_q;
+  logic          ram_valid;
+  logic [AW-1:0] ram_addr;
+
+  always_ff @(posedge wclk) begin
+    if (we)
+      mem[waddr] <= word;
+  end
+
+  always_ff @(posedge rclk) begin
+    if (re) begin
+      ram_q    <= mem[raddr];
+      ram_addr <= raddr;
+    end
+  end
+
+  always_ff @(posedge rclk or negedge rrst_n) begin
+    if (!rrst_n)
+      ram_valid <= 1'b0;
+    else
+      ram_valid <= re;
+  end
+
+  // check, correct and second stage
+  tm_mem_check #(.WIDTH(WIDTH), .CODE(CODE), .AW(AW), .MEM_ID(MEM_ID), .R(R), .SW(SW)) u_check (
+    .clk         (rclk),
+    .rst_n       (rrst_n),
+    .in_valid    (ram_valid),
+    .in_word     (ram_q),
+    .in_addr     (ram_addr),
+    .rdata       (rdata),
+    .rvalid      (rvalid),
+    .rerr_single (rerr_single),
+    .rerr_double (rerr_double),
+    .mem_ctl     (mem_ctl),
+    .mem_stat    (mem_stat)
+  );
+
+endmodule
