@@ -67,8 +67,9 @@ IMIX (7:4:1)    1.290 Gb/s          1.290 Gb/s         64.5%
 =============== =================== ================== ===================
 
 Overhead per burst of *n* beats is the row change (precharge and activate, 6 cycles,
-hidden behind the previous burst when it used another bank), the bus turnaround (about 5
-cycles from read to write, 1 from write to read), and refresh (one refresh of about 12
+hidden behind the previous burst when it used another bank), the bus turnaround (9
+command cycles from a READ to a WRITE, 2 of them with the bus idle, and 4 from a WRITE to
+a READ), and refresh (one refresh of about 12
 cycles per 15.6 us, under 1%). A burst takes 4*n* data cycles.
 
 * 1,518-byte frames fill blocks quickly, so bursts are mostly 32 beats. Even with no

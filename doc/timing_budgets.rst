@@ -27,16 +27,17 @@ needs 1.5 ns of input setup and 0.8 ns of hold (a). Setup margin is 4 - 0.4 - 0.
 
 **SDRAM read capture (CL3).** Take the READ launch edge as 0. The SDRAM clock reaches the
 device at 4 ns plus the clock-to-pad delay (2.5 ns, a) plus flight (0.3 ns), so the READ
-is sampled at 6.8 ns and the third clock after it is at 30.8 ns. The device drives data
-from tAC = 5.4 ns after that edge and holds it until tOH = 2.5 ns after the next one (a),
-a 5.1 ns window at its pins. With 0.3 ns of flight and 1.0 ns of input buffer delay (a)
-the window at the input register runs from 37.5 to 42.6 ns. The register needs 0.5 ns
-each side (a) from ``clk_sdram_rd``, so the capture edge may fall between 38.0 and 42.1 ns.
-We place it at 41.0 ns, 45 degrees after the ``clk_sdram`` edge at 40 ns, which leaves 3.0
-ns of early and 1.1 ns of late margin. The captured word then moves into ``clk_sdram`` at
-48 ns, 7 ns later, which is a path inside one PLL that nextpnr times. Bring-up may step
-the phase from 0 to 90 degrees (capture between 40 and 42 ns), a range that keeps the
-capture edge after the ``clk_sdram`` edge at 40 ns, so the transfer keeps at least 6 ns.
+is sampled at 6.8 ns. With a CAS latency of 3 the device drives the data from tAC = 5.4 ns
+after its second clock edge after the READ (22.8 ns) and holds it until tOH = 2.5 ns after
+the third (a), a 5.1 ns window at its pins. With 0.3 ns of flight and 1.0 ns of input
+buffer delay (a) the window at the input register runs from 29.5 to 34.6 ns. The register
+needs 0.5 ns each side (a) from ``clk_sdram_rd``, so the capture edge may fall between
+30.0 and 34.1 ns. We place it at 33.0 ns, 45 degrees after the ``clk_sdram`` edge at 32 ns,
+which leaves 3.0 ns of early and 1.1 ns of late margin. The captured word then moves into
+``clk_sdram`` at 40 ns, 7 ns later, which is a path inside one PLL that nextpnr times, and
+the capture latency register's reset value (5) names that ``clk_sdram`` edge. Bring-up may
+step the phase from 0 to 90 degrees (capture between 32 and 34 ns), a range that keeps the
+capture edge after the ``clk_sdram`` edge at 32 ns, so the transfer keeps at least 6 ns.
 The capture latency register is set to match the phase, and reads are held while it
 steps. The assumed delays carry about 1 ns of uncertainty, which is why the phase is a
 build setting and a register rather than a fixed design value.

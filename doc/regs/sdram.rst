@@ -1,0 +1,69 @@
+SDRAM controllers
+=================
+
+Units 12 and 13 (``RB_SD0`` + channel) are the two SDRAM controllers, with identical
+registers. Every access is acknowledged one cycle after the strobe. Counters are 32 bits
+and wrap, and the ECC counts saturate at 0xFFFF.
+
+====== ============ ====== ====== ==========================================================================
+Offset Name         Access Reset  Description
+====== ============ ====== ====== ==========================================================================
+0x000  CTRL         RW     0      [0] soft reset of the channel, held while 1. [1] hold reads. [2] write 1 to
+                                  clear every counter of this page, reads 0
+0x004  STATUS       RO     0      [0] ``ch_up``. [1] SDRAM initialised and running. [2] ``rd_held``. [3] channel
+                                  stopped and its crossing FIFOs flushed. [4] refresh overrun, sticky until the
+                                  board reset
+0x008  CAPTURE      RW     5      [3:0] capture latency in ``clk_sdram`` cycles
+0x00C  REFRESH      RW     1950   [11:0] refresh interval in ``clk_sdram`` cycles, used within 64 to 1953
+0x010  WR_REQUESTS  RO     0      Write requests taken by the arbiter
+0x014  RD_REQUESTS  RO     0      Read requests taken by the arbiter
+0x018  SD_CYCLES    RO     0      ``clk_sdram`` cycles
+0x01C  SD_BUSY      RO     0      ``clk_sdram`` cycles with a request waiting or in progress
+0x020  SD_DATA      RO     0      ``clk_sdram`` cycles with a data word on DQ, read or write
+0x024  ECC          RO     0      [15:0] write beats with a corrected error, [31:16] write beats with an
+                                  uncorrectable error
+====== ============ ====== ====== ==========================================================================
+
+Soft reset
+----------
+
+Writing 1 to ``CTRL[0]`` drops ``ch_up`` two cycles later. The controller stops at the next
+burst of four, precharges every bank, flushes both sides of its crossing FIFOs and keeps
+refreshing the SDRAM while the bit stays 1, so the SDRAM keeps its contents however long
+the bit is held. Writing 0 starts a new initialisation (precharge all, eight refreshes and
+the mode register, no power-up wait), and ``ch_up`` rises about 1 us later. A request taken
+before ``ch_up`` fell and not completed by then gets no completion and no further data.
+
+Read hold and capture latency
+-----------------------------
+
+Setting ``CTRL[1]`` asks the controller to hold reads. A read request that has issued its
+first READ finishes, and no other READ is issued. ``rd_held`` and ``STATUS[2]`` rise once the
+last word of the last READ is in the controller, and fall in the cycle after ``CTRL[1]`` is
+cleared. The host steps the capture phase and writes ``CAPTURE`` only while ``rd_held`` is 1,
+because ``CAPTURE`` is copied into ``clk_sdram`` with no regard to reads in flight. The copy
+takes effect within about ten core cycles.
+
+``CAPTURE`` is the number of ``clk_sdram`` cycles from the edge that puts a READ on the pins to
+the edge that loads word 0 of that beat from the input register. The reset value of 5 matches
+capture phases from 0 to 90 degrees after ``clk_sdram`` (the read timing budget is in the
+controller's unit page).
+
+Refresh
+-------
+
+The refresh timer owes one AUTO REFRESH per ``REFRESH`` cycles. The reset value, 1950 cycles
+at 125 MHz, is 15.6 us, 4,096 rows per 64 ms. Writing 975 gives 7.8 us. Values below 64 are
+used as 64 and values above 1953 as 1953. ``STATUS[4]`` is set if a ninth refresh falls due
+while eight are owed, which the controller's own policy never allows.
+
+Counters
+--------
+
+``SD_CYCLES``, ``SD_BUSY`` and ``SD_DATA`` count in ``clk_sdram`` and are copied into the core
+clock together, about every ten core cycles, so one read of each within a few cycles gives a
+consistent ratio over a long window. ``SD_DATA`` / ``SD_BUSY`` is the controller's efficiency
+under load, and ``SD_DATA`` / ``SD_CYCLES`` the share of the raw 4 Gb/s in use. A clear through
+``CTRL[2]`` reaches the ``clk_sdram`` counters a few cycles after the core counters. A clear
+and a count in the same cycle leave the counter at 0. A soft reset leaves every counter
+alone, and the board reset clears them.

@@ -1,0 +1,279 @@
+SDR SDRAM controller
+====================
+
+Each SDRAM channel has its own controller (``tm_sdram_ctrl``, parameter ``CHANNEL``), in
+front of one x32 128-Mbit SDR device (4 banks x 4,096 rows x 256 columns, -6/-7 grade, CAS
+latency 3 at 125 MHz). The controller takes requests from the two packers and the two
+reassemblers in ``clk_core``, arbitrates them round robin into one command FIFO, and serves
+them strictly in that order in ``clk_sdram``. Write data follow their request through a
+write-data FIFO, and read beats and write completions come back through two more FIFOs. All
+four are ``tm_afifo`` cells (16 entries, register files), so the controller uses no block
+RAM.
+
+=================== ============== ==================================================================
+Part                Clock          Job
+=================== ============== ==================================================================
+``tm_sdram_front``  ``clk_core``   request holding registers, round robin, write-data check, read
+                                   check-bit regeneration, completion routing, channel state, read hold
+``tm_sdram_regs``   ``clk_core``   registers and counters (:doc:`../regs/sdram`)
+``tm_afifo`` x 4    both           commands (32 bits), write beats (144), read beats (134), completions (5)
+``tm_sdram_engine`` ``clk_sdram``  current and next request, commands, initialisation, refresh, drain
+``tm_sdram_bank``   ``clk_sdram``  one per bank: open row and the bank's command spacing
+``tm_sdram_rdpath`` ``clk_sdram``  DQ transfer from ``clk_sdram_rd``, capture latency tap, beat assembly
+=================== ============== ==================================================================
+
+Requests
+--------
+
+Each requester port has a one-request holding register, and ``wr_ready`` / ``rd_ready`` is
+high while it is empty and ``ch_up`` is high. The round robin over {write 0, write 1, read 0,
+read 1} moves one request per cycle into the command FIFO. A write is picked only when the
+previous write's data beats have all been taken, so the write-data FIFO holds beats in the
+order of the write commands, and ``wd_ready`` is high only for the side whose write is being
+fed. Each beat is registered, checked with ``tm_beat_ecc_dec`` and written corrected with its
+byte enables. Uncorrectable beats are written as they came, counted and reported on
+``ev_wecc``. Read beats are given new check bits with ``tm_beat_ecc_enc`` on their way out.
+
+Read beats and completions are taken from their FIFOs every cycle and passed on only while
+``ch_up`` is high. The completion of a write leaves the SDRAM side one cycle after its last
+WRITE command, so a read taken after ``wc_valid`` is behind the write in the command FIFO and
+sees its data.
+
+Commands
+--------
+
+The mode register sets a burst of four, sequential, CAS latency 3. A beat is exactly one
+READ or WRITE, and its four words go out lowest bytes first with DQM from the byte enables
+(no auto precharge, A10 low). A request is served from the current register C while the next
+one waits in N. Consecutive beats of one request are issued every 4 cycles, so the data bus
+is full, and the three free command slots between them precharge and activate N's bank when
+it is another bank. Rows stay open after a request and are closed only for a row change or a
+refresh.
+
+Every datasheet figure below is assumed for the device class and rounded up to 125 MHz
+cycles. The SDRAM model of the unit test checks each of them in nanoseconds.
+
+============================ ============ ================================================
+Spacing                      Cycles       From
+============================ ============ ================================================
+ACTIVE to READ or WRITE      3            tRCD 18 ns
+PRECHARGE to ACTIVE          3            tRP 18 ns
+ACTIVE to PRECHARGE          6            tRAS 42 ns
+ACTIVE to ACTIVE, one bank   8            tRC 60 ns
+ACTIVE to ACTIVE, any bank   2            tRRD 12 ns
+last WRITE to PRECHARGE      5            burst of 4, then tWR 2 clocks or 12 ns
+last READ to PRECHARGE       4            burst of 4, no data cut
+WRITE to READ                4            write burst finished
+READ to WRITE                9            CL 3 + burst of 4 + 2 idle bus cycles
+AUTO REFRESH to any command  9            tRFC 60 to 70 ns
+LOAD MODE to any command     2            tMRD
+============================ ============ ================================================
+
+The two idle bus cycles between a read and a write cover the SDRAM's output turn-off (tHZ
+5.4 ns after its last data edge) against the FPGA driving half a cycle ahead of the SDRAM's
+clock. One cycle would leave about 1.4 ns of possible overlap.
+
+Refresh and initialisation
+--------------------------
+
+A timer owes one AUTO REFRESH per ``REFRESH`` cycles (15.6 us by default, 4,096 rows per
+64 ms). Owed refreshes are issued at once when the engine is idle. Under load they wait for
+the end of the current request once four are owed, and are issued back to back after a
+precharge of all banks. At seven owed, refresh takes the next beat boundary and the request
+resumes afterwards. The limit of eight postponed refreshes is therefore never reached, and
+a row is never open longer than about 63 us.
+
+After the board reset the pins go to command inhibit with CKE low, then CKE rises and NOP is
+driven for 200 us (25,000 cycles). Initialisation is precharge all, eight AUTO REFRESH and
+the mode register, after which ``ch_up`` rises. The unit test measured 0.88 us from clearing
+the soft reset bit to ``ch_up``.
+
+Read capture
+------------
+
+DQ is captured by the input register in the I/O cell on ``clk_sdram_rd``, a second output of
+the ``clk_sdram`` PLL at a build-time phase. The controller loads that register's output into
+a ``clk_sdram`` flop on every cycle, a fixed-phase transfer within one PLL. Each READ puts a
+tag into a delay line, and the capture latency (``CAPTURE``) picks the stage that is due when
+word 0 of the beat is in the transfer flop. Four words make a beat, which goes to the
+read-data FIFO with its side, id and last flag.
+
+Take the edge that puts a READ on the pins as 0 ns. The SDRAM clock is ``clk_sdram``
+inverted, so the device samples the READ 4 ns later plus the clock-to-pad delay and flight.
+With CAS latency 3, word 0 is driven from tAC after the device's second edge after that
+until tOH after its third.
+
+====================================================================== ===============
+Step (figures marked a are assumed)                                    Time
+====================================================================== ===============
+device samples the READ: 4 + 2.5 (a, clock to pad) + 0.3 (a, flight)   6.8 ns
+word 0 valid at the device: 6.8 + 16 + 5.4 (a, tAC)                    from 28.2 ns
+word 0 held at the device: 6.8 + 24 + 2.5 (a, tOH)                     to 33.3 ns
+at the input register: + 0.3 (a, flight) + 1.0 (a, input buffer)       29.5 to 34.6 ns
+capture edge, 0.5 ns (a) of setup and of hold                          30.0 to 34.1 ns
+``clk_sdram`` edge inside the window                                   32 ns (cycle 4)
+====================================================================== ===============
+
+The capture edge is placed at 33 ns, 45 degrees after the ``clk_sdram`` edge at 32 ns, which
+leaves 3.0 ns early and 1.1 ns late margin. The transfer flop loads at 40 ns (cycle 5), 7 ns
+after the capture, so ``CAPTURE`` is 5. The phase may be stepped from 0 to 90 degrees (32 to
+34 ns) under the read hold, which keeps the capture edge after the ``clk_sdram`` edge and the
+transfer at 6 ns or more, and ``CAPTURE`` stays 5 over that range. If bring-up finds the
+window a cycle away from this budget, ``CAPTURE`` follows it by whole cycles and the phase
+stays within the same range. The unit test swept the phase and latency with these figures
+in its board model: latency 5 passed at 0.25, 1.0, 1.5 and 2.0 ns of phase, every other
+latency from 3 to 8 failed, and at 3.0 ns no latency passed (``make capture``, seed 1).
+
+Read hold
+---------
+
+``CTRL[1]`` asks the SDRAM side to hold reads through a request and acknowledge pair. A read
+request that has issued a READ finishes, no new READ is issued, and the acknowledge comes
+back once no READ waits for its data. ``rd_held`` is the acknowledge seen in ``clk_core`` while
+the request stands. After a release the request is not raised again until the acknowledge
+has dropped, so a stale acknowledge can never show as ``rd_held``.
+
+Channel reset
+-------------
+
+The soft reset bit, or a core reset alone, makes the core side drop ``ch_up``, empty its
+holding registers and ask the SDRAM side to stop. The SDRAM side issues no further column
+command, lets the burst of four in flight finish and the read data in flight arrive,
+precharges all banks with tRAS and tWR respected, and drives NOP. Only then does it hold its
+side of the four FIFOs in reset and acknowledge. The core side then holds its own side in
+reset, so both are held together, and releases it when the soft reset bit is cleared. The
+SDRAM side is initialised again without the power-up wait and ``ch_up`` rises. While the
+channel is down it keeps refreshing, so the bit may be held as long as wanted.
+
+A request that had not completed when ``ch_up`` fell is lost. Its completion and any
+remaining read beats are dropped, and a write it had started may have written some of its
+beats with their own data, which the requester writes again. A core reset does not move the
+core-side FIFO pointers by itself (they take only the board reset), because the SDRAM side
+may still be reading them. The SDRAM pins take the board reset synchronously, through a
+synchronized copy of it, and a channel reset reaches them only as commands, so no pin
+changes between clock edges. ``ev_reinit`` pulses each time ``ch_up`` rises, the first time
+after the board reset included.
+
+================ ==================================== ==============================================
+Reset            Pins and SDRAM                       Requests and data
+================ ==================================== ==============================================
+board            inhibit, CKE low, full power-up      everything restarts, SDRAM contents not kept
+core alone       stop, precharge, refresh, re-init    lost and sent again, SDRAM contents kept
+soft reset bit   stop, precharge, refresh, re-init    lost and sent again, SDRAM contents kept
+================ ==================================== ==============================================
+
+Efficiency
+----------
+
+A channel moves 32 bits per cycle, 4 Gb/s. At the rated 2.5 Gb/s each channel must carry
+62.7% (1,518-byte frames) to 66.4% (64-byte frames) of its cycles as data (budgets page).
+The costs around a burst of *n* beats (4*n* data cycles) in this controller are:
+
+* Same direction, next request open or in a bank prepared during the current burst: none.
+* Write to read: 3 idle data cycles (CAS latency). Read to write: 2.
+* Next request in the same bank on another row: its precharge and activate cannot overlap,
+  6 extra cycles after a read and 7 after a write. With segments spread over four banks
+  this happens to about one request in four, 1.6 cycles per burst on average.
+* Refresh: four refreshes every 62.4 us under load, about 45 cycles per 7,800, 0.6%.
+
+With all four requesters busy the round robin gives two writes then two reads, two
+turnarounds per four bursts, 1.25 cycles per burst.
+
+================================= ============ ============ ============== ==================
+Traffic                           Burst        Derived      Measured       Busy at 2.5 Gb/s
+================================= ============ ============ ============== ==================
+1,518-byte frames, 4 requesters   32 beats     97.2%        97.7%          65%
+alternating write and read        32 beats     96.3%        97.9%
+64-byte frames, 32 queues         about 4      84.4%        85.8%          79%
+mixed frames (IMIX)               4 to 32      84 to 97%                   66 to 77%
+single beats                      1 beat                    51.9%
+================================= ============ ============ ============== ==================
+
+The derived column is 4*n* / (4*n* + *t* + 1.6) less 0.6% of refresh, with *t* = 1.25
+turnaround cycles per burst for four requesters and 2.5 for strict alternation, and the last
+column is the data share needed divided by the derived efficiency. The measured figures are
+higher because the test's pool of ten segments gives fewer row changes than one in four. Measured figures are from the unit
+test (``make efficiency``, seed 1), saturating requesters over 200 us, random banks and
+rows from a pool of ten segments, ``SD_DATA`` / ``SD_BUSY``. The test fails if the 32-beat
+cases fall below 95% or the 4-beat case below 80%. The burst sizes for real traffic come from
+the packers and reassemblers, and only the full-length runs can confirm them.
+
+Results
+-------
+
+Out-of-context build with ``syn/ooc/tm_sdram_ctrl.ys`` and nextpnr-ecp5 (LFE5U-85F-8,
+static placer, seed 1), targets 67 MHz for ``clk_core`` and 167 MHz for ``clk_sdram``:
+
+====================== ==========================================================
+Figure                 Value
+====================== ==========================================================
+LUT4, carry (CCU2C)    2,078 and 207
+distributed RAM        80 TRELLIS_DPR16X4 (the four crossing FIFOs)
+TRELLIS_COMB in total  3,130
+flip-flops             1,732
+block RAMs             0
+``clk_core``           81.0 MHz, met
+``clk_sdram``          139.5 MHz, 167 MHz not met (125 MHz met)
+====================== ==========================================================
+
+The ``clk_sdram`` limit is the read side of ``tm_afifo``, whose ``r_valid`` converts the
+synchronized Gray pointer to binary and subtracts before it enables the read pointer. With
+a copy of the FIFO that compares Gray codes for ``r_valid`` and ``w_ready`` the same build
+reached 149.3 MHz, and the limit moved to the engine's column decision, which fans out to
+the pins, the request registers and the FIFO pops. The crossing from ``clk_sdram_rd`` is
+not in this build, because its source is the input register in the FPGA top.
+
+Unit tests
+----------
+
+``tests/unit/sdram`` has its own behavioural SDRAM (``tb_sdram_model.sv``) that decodes the
+mode register, drives read data only inside its tAC to tOH window with garbage around it, and
+checks tRCD, tRP, tRAS, tRC, tRRD, tWR, tRFC, tMRD, the power-up wait and sequence, refresh
+owed (never more than eight intervals), input setup and hold, bus contention and every cut
+burst. The board model adds the pad, flight and input buffer delays and an input register on
+``clk_sdram_rd`` that counts samples inside its setup and hold window. Four requesters send
+random requests with random byte enables and stalls, and a reference memory checks every
+read word, id, last flag and check bit. ``make test`` runs lint (Verilator and slang), a
+four-state Icarus run and the tests below, and ``make mutants`` runs the seeded bugs.
+
+=============== ==================================================================================
+Test            Checks
+=============== ==================================================================================
+``random``      400 us of traffic from both sides, then every written block read back
+``reset``       soft reset four times in traffic (once held 300 us), an access in the first cycle of
+                ``ch_up``, nothing delivered while it is low, contents kept, read back
+``core_reset``  the same with ``rst_core_n`` alone
+``board_reset`` board reset in traffic, power-up sequence again, first-cycle access
+``ecc``         single and double errors injected into write beats, corrected data, counters, ``ev_wecc``
+``capture``     phase and latency sweep under the read hold, then eight phase steps in traffic
+``efficiency``  the figures in the table above
+``refresh``     refresh counts idle and saturated at 15.6 and 7.8 us, at most five intervals owed
+``xcheck``      Icarus: no unknown control output or pin from 100 ns after reset until ``ch_up``
+=============== ==================================================================================
+
+Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL):
+
+============================== =============== =============================================
+Seeded bug                     Test            Failure seen
+============================== =============== =============================================
+tRCD of 2 cycles               ``random``      model: tRCD violated
+tWR one cycle short            ``random``      model: tWR violated
+no idle bus cycles             ``random``      model: bus contention on DQ
+DQM inverted                   ``random``      read data mismatch
+pins reset by a channel reset  ``reset``       model: write data not driven
+read beats not gated by ch_up  ``reset``       read beat while ``ch_up`` is low
+core reset resets clk_sdram    ``core_reset``  ``ch_up`` late (full power-up wait)
+power-up wait of 20 us         ``board_reset`` model: command within the power-up wait
+write data not corrected       ``ecc``         read data mismatch
+capture tap one stage late     ``capture``     read data mismatch at latency 5
+no look-ahead                  ``efficiency``  4-beat efficiency 79.2%, below 80%
+refresh urgent at 8 owed       ``refresh``     more than five intervals owed
+============================== =============== =============================================
+
+Leaving the drain before the banks are closed was tried as well and found equivalent: the
+drain ends only after the last write beat, when every bank may already be precharged, so
+the precharge of all banks goes out in the same cycle.
+
+Not covered here: the ``clk_sdram_rd`` to ``clk_sdram`` transfer against routed delays (it
+needs the FPGA top), the pin-level timing of the real part, and line coverage, which was not
+measured.

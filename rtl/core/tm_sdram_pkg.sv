@@ -1,0 +1,81 @@
+// SDRAM controller: device timing in clk_sdram cycles, commands and crossing formats
+package tm_sdram_pkg;
+
+  // device class: x32 128-Mbit SDR, 4 banks x 4,096 rows x 256 columns, -6/-7 grade,
+  // cycles at 125 MHz rounded up from the assumed data sheet figures
+  localparam int T_RCD      = 3;       // 18 ns
+  localparam int T_RP       = 3;       // 18 ns
+  localparam int T_RAS      = 6;       // 42 ns
+  localparam int T_RC       = 8;       // 60 ns
+  localparam int T_RRD      = 2;       // 12 ns
+  localparam int T_WR       = 2;       // 2 clocks or 12 ns
+  localparam int T_RFC      = 9;       // 70 ns
+  localparam int T_MRD      = 2;
+  localparam int CAS_LAT    = 3;
+  localparam int BURST_LEN  = 4;       // one beat per column command
+  localparam int PWRUP_WAIT = 25000;   // 200 us
+  localparam int INIT_REFS  = 8;
+
+  // command spacing derived from the figures above
+  localparam int RD_TO_PRE  = BURST_LEN;                    // last READ to PRECHARGE
+  localparam int WR_TO_PRE  = BURST_LEN - 1 + T_WR;         // last WRITE to PRECHARGE
+  localparam int WR_TO_RD   = BURST_LEN;                    // WRITE to READ
+  localparam int RD_TO_WR   = CAS_LAT + BURST_LEN + 2;      // READ to WRITE, two idle bus cycles
+  localparam int COL_TO_COL = BURST_LEN;
+
+  // mode register: burst of 4, sequential, CAS latency 3, programmed write bursts
+  localparam logic [11:0] MODE_WORD = 12'h032;
+
+  // refresh: 4,096 rows per 64 ms, interval in clk_sdram cycles
+  localparam logic [11:0] REF_INTERVAL_RESET = 12'd1950;    // 15.6 us
+  localparam logic [11:0] REF_INTERVAL_MIN   = 12'd64;
+  localparam logic [11:0] REF_INTERVAL_MAX   = 12'd1953;
+  localparam int          REF_URGENT         = 4;           // postponed refreshes that stop traffic
+  localparam int          REF_LIMIT          = 8;
+
+  // read capture latency, clk_sdram cycles from the READ edge to word 0 in the transfer register
+  localparam int          CAPTURE_MAX        = 15;
+  localparam logic [3:0]  CAPTURE_RESET      = 4'd5;
+
+  // crossing FIFO depths
+  localparam int CMD_DEPTH  = 16;
+  localparam int WD_DEPTH   = 16;
+  localparam int RD_DEPTH   = 16;
+  localparam int CMP_DEPTH  = 16;
+
+  // command pins {cs_n, ras_n, cas_n, we_n}: NOP 0111, ACTIVE 0011, READ 0101, WRITE 0100,
+  // PRECHARGE 0010, AUTO REFRESH 0001, LOAD MODE 0000
+  localparam logic [3:0] CMD_INHIBIT = 4'b1111;
+
+  // request as it crosses into clk_sdram; the word address is split into row, bank and beat
+  typedef struct packed {
+    logic        write;
+    logic        side;
+    logic [3:0]  id;
+    logic [5:0]  beats;
+    logic [11:0] row;
+    logic [1:0]  bank;
+    logic [5:0]  col;     // beat within the row, column = {col, 2'b00}
+  } sd_cmd_t;
+
+  // write beat: byte enables and corrected data
+  typedef struct packed {
+    logic [15:0]  mask;
+    logic [127:0] data;
+  } sd_wbeat_t;
+
+  // read beat back to clk_core
+  typedef struct packed {
+    logic         side;
+    logic [3:0]   id;
+    logic         last;
+    logic [127:0] data;
+  } sd_rbeat_t;
+
+  // write completion back to clk_core
+  typedef struct packed {
+    logic       side;
+    logic [3:0] id;
+  } sd_done_t;
+
+endpackage

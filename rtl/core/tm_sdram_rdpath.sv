@@ -1,0 +1,128 @@
+// SDRAM read path: fixed-phase transfer of the captured DQ, latency tap and beat assembly.
+// The DQ input register sits in the I/O cell on clk_sdram_rd, and its output is taken into
+// clk_sdram here on every cycle. Each READ command drops a tag into a delay line, and the tap
+// chosen by the capture latency marks the cycle in which word 0 of that beat is in the
+// transfer register. Four words make a beat, which goes to the read-data FIFO.
+module tm_sdram_rdpath
+  import tm_sdram_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [31:0]       dq_in,         // clk_sdram_rd, straight from the input register
+  input  logic [3:0]        latency,
+  input  logic              issue,         // READ command goes out this edge
+  input  logic              issue_side,
+  input  logic [3:0]        issue_id,
+  input  logic              issue_last,
+  output logic              push,
+  output sd_rbeat_t         push_beat,
+  input  logic [$clog2(RD_DEPTH):0] fifo_level,
+  output logic              room,          // another READ may be issued
+  output logic              idle           // no READ waiting for its data
+);
+
+  typedef struct packed {
+    logic       valid;
+    logic       side;
+    logic [3:0] id;
+    logic       last;
+  } tag_t;
+
+  // fixed-phase transfer from clk_sdram_rd
+  logic [31:0] dq_q;
+
+  always_ff @(posedge clk)
+    dq_q <= dq_in;
+
+  // tag delay line, stage k holds the READ of k cycles ago
+  tag_t [CAPTURE_MAX-1:0] line;
+  tag_t                 tap;
+  tag_t                 entry;
+
+  assign entry.valid = issue;
+  assign entry.side  = issue_side;
+  assign entry.id    = issue_id;
+  assign entry.last  = issue_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      line <= '0;
+    else
+      line <= {line[CAPTURE_MAX-2:0], entry};
+  end
+
+  // The tap is registered, so it is taken one stage early
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tap <= '0;
+    else if (latency == '0)
+      tap <= entry;
+    else
+      tap <= line[latency - 1'b1];
+  end
+
+  // beat assembly
+  logic [1:0]      word;
+  logic            busy;
+  logic [2:0][31:0] held;
+  logic            held_side;
+  logic [3:0]      held_id;
+  logic            held_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word      <= '0;
+      busy      <= 1'b0;
+      held_side <= 1'b0;
+      held_id   <= '0;
+      held_last <= 1'b0;
+    end else if (tap.valid) begin
+      word      <= 2'd1;
+      busy      <= 1'b1;
+      held_side <= tap.side;
+      held_id   <= tap.id;
+      held_last <= tap.last;
+    end else if (busy) begin
+      word <= word + 1'b1;
+      busy <= (word != 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tap.valid)
+      held[0] <= dq_q;
+    else if (busy && word != 2'd3)
+      held[word] <= dq_q;
+  end
+
+  assign push                = busy && (word == 2'd3);
+  assign push_beat.side = held_side;
+  assign push_beat.id   = held_id;
+  assign push_beat.last = held_last;
+  assign push_beat.data = {dq_q, held[2], held[1], held[0]};
+
+  // Beats issued but not yet pushed are counted against the FIFO, so it can never overflow.
+  // The FIFO level is registered first and the room flag is a cycle late as well, and
+  // neither sees the READ of the current cycle, so three entries are kept spare. The
+  // four-cycle READ spacing means no more than one READ can be missing from the sum.
+  localparam int LW = $clog2(RD_DEPTH) + 2;
+  localparam logic [LW-1:0] ROOM_LIMIT = LW'(RD_DEPTH - 4);
+
+  logic [$clog2(RD_DEPTH):0] inflight;
+  logic [$clog2(RD_DEPTH):0] level_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inflight <= '0;
+      level_q  <= '0;
+      room     <= 1'b0;
+    end else begin
+      inflight <= inflight + issue - push;
+      level_q  <= fifo_level;
+      room     <= (LW'(level_q) + LW'(inflight)) <= ROOM_LIMIT;
+    end
+  end
+
+  assign idle = (inflight == '0);
+
+endmodule

@@ -1,0 +1,55 @@
+#!/bin/sh
+# Seeded bugs: each row edits one file of a copy of the controller, and its test must fail.
+# Arguments, if any, name the rows to run.
+REPO=$(cd "$(dirname "$0")/../../.." && pwd)
+OUT=${OUT:-$REPO/build/sdram/mutants}
+status=0
+ONLY="$*"
+
+mutant() {
+  name=$1
+  test=$2
+  file=$3
+  edit=$4
+  if [ -n "$ONLY" ]; then
+    case " $ONLY " in
+      *" $name "*) ;;
+      *) return ;;
+    esac
+  fi
+  dir=$OUT/$name
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp "$REPO"/rtl/core/tm_sdram_*.sv "$dir/rtl/"
+  sed -i "$edit" "$dir/rtl/$file"
+  if cmp -s "$REPO/rtl/core/$file" "$dir/rtl/$file"; then
+    echo "$name: the edit did not apply"
+    status=1
+    return
+  fi
+  if make -C "$REPO/tests/unit/sdram" RTL="$dir/rtl" OUT="$dir" "$test" > "$dir/make.log" 2>&1; then
+    echo "$name: $test passed, the bug was not caught"
+    status=1
+  else
+    echo "$name: $test fails: $(grep -m1 -E 'ERROR|SDRAM model: [a-z]|%Error' "$dir/make.log" | sed 's/^ *[0-9]* //')"
+  fi
+}
+
+mutant trcd_short     random      tm_sdram_pkg.sv    's/T_RCD      = 3;/T_RCD      = 2;/'
+mutant twr_short      random      tm_sdram_pkg.sv    's/WR_TO_PRE  = BURST_LEN - 1 + T_WR;/WR_TO_PRE  = BURST_LEN - 2 + T_WR;/'
+mutant turnaround     random      tm_sdram_pkg.sv    's/RD_TO_WR   = CAS_LAT + BURST_LEN + 2;/RD_TO_WR   = CAS_LAT + BURST_LEN;/'
+mutant dqm_polarity   random      tm_sdram_engine.sv 's/sd_dqm   <= ~wd_masks\[wr_word\];/sd_dqm   <= wd_masks[wr_word];/'
+# drain_no_pre (leave the drain without waiting for the banks to close) is equivalent: the
+# drain is left only once no write beat is on the pins, and by then every bank may be
+# precharged, so PRECHARGE ALL goes out in the same cycle either way.
+mutant soft_reset_pins reset      tm_sdram_ctrl.sv   's/.pin_rst_n     (pin_rst_n),/.pin_rst_n     (pin_rst_n \&\& !down_req_sd),/'
+mutant stale_beats    reset       tm_sdram_front.sv  's/rr_valid <= {2{rb_valid \&\& up_next}}/rr_valid <= {2{rb_valid}}/'
+mutant core_to_sdram  core_reset  tm_sdram_ctrl.sv   's/.arst_n(arst_sdram_n), .rst_n(sdram_n)/.arst_n(arst_sdram_n \&\& rst_core_n), .rst_n(sdram_n)/'
+mutant pwrup_short    board_reset tm_sdram_pkg.sv    's/PWRUP_WAIT = 25000;/PWRUP_WAIT = 2500;/'
+mutant ecc_uncorrected ecc        tm_sdram_front.sv  's/assign wd.data    = fixed;/assign wd.data    = stage_data.data;/'
+mutant capture_tap    capture     tm_sdram_rdpath.sv "s/tap <= line\[latency - 1'b1\];/tap <= line[latency];/"
+mutant no_lookahead   efficiency  tm_sdram_engine.sv "s/n_prep     = run \&\& !ref_urgent/n_prep     = 1'b0 \&\& run \&\& !ref_urgent/"
+mutant late_refresh   refresh     tm_sdram_pkg.sv    's/REF_URGENT         = 4;/REF_URGENT         = 8;/'
+
+exit $status
+
