@@ -1,0 +1,42 @@
+Counters
+========
+
+Unit 15 (``RB_COUNT``) counts every strobe of the 64-bit event vector and, per queue, every
+enqueued and every dequeued frame. Counters are 32 bits and wrap. A counter access is
+acknowledged within 10 cycles, and every other address within 1 cycle.
+
+============= ============ ====== ===== ============================================================
+Offset        Name         Access Reset Description
+============= ============ ====== ===== ============================================================
+0x000 + 4 *e* EVENT[*e*]   RW     0     Strobes of event *e* (0 to 63, positions ``EV_*`` of ``tm_pkg``)
+0x100 + 4 *q* ENQ[*q*]     RW     0     Frames enqueued to queue *q* (0 to 31) by the classifier
+0x180 + 4 *q* DEQ[*q*]     RW     0     Frames dequeued from queue *q* by its reassembler
+0x200         CTRL         RW     0     [0] clear on read. [1] write 1 to clear all counters, reads 1 while the clear runs
+============= ============ ====== ===== ============================================================
+
+A write to a counter loads it with the written value.
+
+Reads and increments of the same counter
+----------------------------------------
+
+Each counter collects its strobes in a small pending count, and the RAM copy is brought up to
+date at a snapshot. A read, a write or a clear on read of a counter acts at one snapshot, which
+falls between the cycle of the access and its acknowledge. At that snapshot:
+
+* A read returns every strobe up to and including the cycle before the access, and may include
+  strobes of later cycles up to the acknowledge. It never includes a strobe after the
+  acknowledge.
+* With clear on read, the strobes that the read returned are removed and every later strobe is
+  kept, so the values read add up to the total exactly, however close the strobes come.
+* A write replaces every strobe up to the snapshot by the written value. Strobes after the
+  snapshot are added to it.
+
+Several strobes in one cycle, to one or to many counters, are all counted.
+
+Clear all
+---------
+
+Writing 1 to ``CTRL`` bit 1 clears the 64 RAM words in 64 cycles, one after the other, and the
+bit reads 1 meanwhile. Strobes during those cycles may or may not be counted, a counter read
+during the clear returns 0, and a counter write during the clear may be undone by it. The same
+clear runs after reset, so counting starts at most 64 cycles after ``rst_core_n`` is released.

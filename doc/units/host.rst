@@ -1,0 +1,207 @@
+Host bridge, registers and counters
+===================================
+
+The host block (``tm_host``) connects the USB FIFO bridge chip to the register bus. It runs in
+two clocks. The pin logic runs on ``clk_host`` (60 MHz, from the bridge chip), and everything else
+runs on ``clk_core``. Command bytes cross into the core through a 16-entry host-to-core FIFO, and
+answer bytes go back through a 16-entry core-to-host FIFO, both ``tm_afifo`` cells with Gray
+pointers. The command engine turns each command into one register bus access. Two of the
+register bus units live inside the block: the global registers (unit 0) and the counters
+(unit 15). The byte protocol is specified in the host protocol page, and the registers in the
+pages for the global registers and the counters.
+
+=================== ============ =========================================================
+Part                Clock        Job
+=================== ============ =========================================================
+``tm_host_fifo_if`` ``clk_host`` bridge chip pins, reads commands and writes answers
+``tm_afifo`` (2)    both         host-to-core and core-to-host byte FIFOs
+``tm_host_cmd``     ``clk_core`` command parser, register bus master, time-out, host reset
+``tm_host_regs``    ``clk_core`` global registers, soft resets, capture phase, memory errors
+``tm_host_mdio``    MDIO divider clause 22 frames on the shared MDC
+``tm_host_count``   ``clk_core`` 128 counters in a RAM with pending counts
+=================== ============ =========================================================
+
+Ports
+-----
+
+========================================= ========= ========================================================
+Port                                      Direction Use
+========================================= ========= ========================================================
+``arst_n``, ``rst_core_n``                in        board reset, core reset
+``clk_core``, ``clk_host``                in        core clock, bridge CLKOUT
+``usb_*``                                 both      bridge chip pins, ``clk_host``
+``rb_req``, ``rb_rsp``                    both      register bus to the 16 units, valid gated per unit
+``soft_reset_rx``, ``soft_reset_tx``      out       levels from ``SOFT_RESET``
+``soft_reset_host``                       out       high while the bridge is held in its soft reset
+``desc_ready``, ``ch_up``, ``link_ok``    in        status, core clock
+``mdc``, ``mdio_*``, ``phy_reset_n``      both      PHY management
+``sdram_rd_held``                         in        both controllers hold their reads
+``sdram_phase_step``, ``sdram_phase_dir`` out       capture phase step to the PLL
+``mem_ctl``, ``mem_stat``                 both      memory error control, broadcast, and the selected status
+``events``                                in        64 event strobes
+``enq_valid``, ``enq_qid``                in        enqueued frames
+``deq_valid``, ``deq_qid``                in        dequeued packets, per side
+========================================= ========= ========================================================
+
+Bridge pins
+-----------
+
+The pin logic is a four-state machine (idle, open, read, write). From idle it starts writing as
+soon as an answer byte is waiting, otherwise it starts reading when RXF# is low and the
+host-to-core FIFO has room. A read lowers OE# for one cycle before RD#. Every pin is a flop
+output, and a byte is counted as moved when the registered strobe and the pin sampled at the
+same edge are both low. Received bytes go through one register before the FIFO, so the room
+check keeps three places free: one for the byte in that register, one for the byte arriving at
+the current edge and one for the byte that can still arrive on the edge after RD# goes high.
+
+Commands and the register bus
+-----------------------------
+
+The engine takes one byte per core cycle. A read needs 3 bytes and a write 7, then the access is
+sent as a one-cycle ``rb_req[unit].valid`` with the address, data and direction registered. The
+responses of all sixteen units are ORed, which works because a unit drives zero unless it
+acknowledges and only one access is outstanding. The acknowledge is registered before it is
+used. An acknowledge in cycle *k* after the strobe is accepted for *k* up to 32, and after that the
+access has timed out. Following a time-out, acknowledges are ignored until 64 cycles after the
+strobe, so that a unit answering late cannot complete the next access.
+
+A read of a unit that answers in one cycle takes 3 bytes in, the FIFO crossing (about three
+cycles of the receiving clock), 6 core cycles from the command byte to the registered
+acknowledge, 5 cycles to queue the answer and 5 bytes out. That is well under a microsecond,
+far below the rate at which a USB host can deliver commands.
+
+Counters
+--------
+
+The counter unit counts 128 strobes: the 64 event strobes, one per queue for enqueued frames
+(``enq_valid``, ``enq_qid``) and one per queue for dequeued frames (``deq_valid``, ``deq_qid``, where
+side *s* only dequeues queues with ``qid[4]`` = *s*). Their 32-bit values are kept in a RAM
+(``tm_sram_1c``, ``MEM_HB_COUNT``) of 64 words, each holding two counters, so the RAM is 64 data bits
+plus 8 check bits wide and fits two DP16KD blocks in 512 x 36 mode.
+
+Every counter also has a pending count in flops. A strobe advances it, and nothing else is
+needed per counter in the cycle of the strobe, however many strobes come together. A sweep
+starts one RAM operation per cycle, walking the 64 words in turn. An operation reads its word
+(stage 0), takes and clears the two pending counts when the data arrive (stage 2, a strobe in
+that cycle restarts the count at 1), adds them (stage 3) and writes the word back (stage 4).
+
+A pending count must be taken before it wraps. A word is visited every 64 cycles, plus one
+cycle for every register access slipped into the sweep meanwhile. Accesses are at least 8 cycles
+apart, because a command needs at least 3 bytes, the request cycle, a registered acknowledge and
+an answer. A word therefore waits at most *T* cycles between snapshots with *T* = 64 + ceil(*T* / 8),
+which gives *T* = 74, and a count never exceeds 74. The pending counts are 7-bit
+LFSRs (period 127), because an LFSR with a clock enable and a synchronous clear needs only
+its feedback gate, where a binary incrementer would need a carry chain per counter. The two
+counts of the word in hand are decoded back to binary at stage 3. The testbench asserts that
+no count reaches 126 and reports the largest count it saw.
+
+A register access to a counter has to see one consistent snapshot. When its word is in the
+pipeline at stage 2 or earlier after the access arrived, the access takes that operation's
+result. Otherwise it is slipped into the sweep at stage 0, provided that no operation on the
+same word is in flight and that the sweep will not reach that word in the next 4 cycles. Two
+operations on one word are therefore always at least 5 cycles apart, which is the distance
+from a read at stage 0 to the write at stage 4, so no operation reads a word that is about to
+be written. The worst case is an access that just missed its word's snapshot: it waits 2 cycles
+for that operation to leave, up to 3 more for the sweep, and 4 for its own operation, so it is
+acknowledged within 10 cycles.
+
+After reset the sweep first writes zeros to all 64 words without reading them, which also drops
+the pending counts, so neither the RAM nor the pending flops need a reset value and
+uninitialised RAM never produces a false ECC error.
+
+MDIO
+----
+
+``tm_host_mdio`` builds a clause 22 frame (32 preamble ones, start, opcode, PHY and register
+address, turnaround, 16 data bits) from a ``tm_clk_div`` enable every ``MDIO_DIV`` core cycles.
+Each enable is half an MDC period, so MDC runs at 50 MHz / (2 x 10) = 2.5 MHz by default, the
+clause 22 maximum, and the divider cannot be set faster. The frame engine is written with the
+divider's clock and enable. The core side passes it a command by toggling a request flop and
+sees the end of the frame through a done toggle, which needs no synchronizer because the
+divided clock is derived from ``clk_core``. MDIO input is synchronized in ``clk_core`` and
+sampled at the rising MDC edge, so the PHY has 400 - 60 = 340 ns from the previous rising edge
+to drive a bit, more than the 300 ns that clause 22 allows it.
+
+Resets and crossings
+--------------------
+
+============================== ===========================================================
+Reset                          Effect
+============================== ===========================================================
+``rst_core_n``                 Everything in the block, including the bridge. Registers take
+                               their reset values and the counters are cleared again.
+``arst_n``                     Asserts the ``clk_host`` reset asynchronously.
+Host soft reset (SOFT_RESET    The ``clk_host`` logic and both sides of the two host FIFOs,
+bit 8)                         for 16 core cycles. Registers and counters are kept.
+============================== ===========================================================
+
+While ``clk_host`` logic is in reset its pins are idle (OE#, RD# and WR# high, D not driven), so
+the bridge chip sees no transfer. The sequence around the soft reset is in the host protocol
+page.
+
+=============================== ============================== ==========================
+Signal                          From, to                       Cell
+=============================== ============================== ==========================
+command bytes                   ``clk_host`` to ``clk_core``   ``tm_afifo``, 16 x 8
+answer bytes                    ``clk_core`` to ``clk_host``   ``tm_afifo``, 16 x 8
+answer path idle                ``clk_host`` to ``clk_core``   ``tm_sync``
+host soft reset                 ``clk_core`` to ``clk_host``   ``tm_reset_sync``
+``sdram_rd_held``               controllers to ``clk_core``    ``tm_sync``
+``mdio_in``                     pin to ``clk_core``            ``tm_sync``
+=============================== ============================== ==========================
+
+Resources and timing
+--------------------
+
+The out-of-context run (``syn/ooc/ooc.sh tm_host 67 <dir> clk_core=67 clk_host=80``, Yosys 0.69,
+nextpnr-ecp5 0.11, seed 1) gave these figures for the block with its wrappers.
+
+=========================== ===================== ==========
+Quantity                    Result                Budget
+=========================== ===================== ==========
+LUT4 (Yosys), CCU2C         2,713, 123
+TRELLIS_COMB (nextpnr)      3,097                 2,500
+flip-flops                  2,156
+DP16KD                      2                     4
+distributed RAM (RAMW)      4
+``clk_core``                86.8 MHz              67 MHz
+``clk_host``                163.3 MHz             80 MHz
+=========================== ===================== ==========
+
+The block is over its LUT budget. About 430 LUTs are the counter RAM wrapper (SECDED on 64 bits
+and the same-address bypass of the FPGA body), and the counters' pending counts with their
+selection take about 900, which the worst case of every strobe in every cycle requires.
+
+Verification
+------------
+
+The unit testbench (``tests/unit/host``) drives the block through a model of the bridge chip that
+checks the pin rules on every edge (no contention, OE# ahead of RD#, turnaround). Dummy units
+answer with delays from 1 to 32 cycles, one unit never answers and one answers after 33 or 40
+cycles. A PHY model checks MDC period and frame format and drives read data 280 ns after the
+rising edge. The counters are compared against a reference count of every strobe.
+
+===================================================== =============================================
+Case                                                  Check
+===================================================== =============================================
+command right after reset, read and write of every    answers and data against a reference memory
+unit
+silent unit, late unit (33 and 40 cycles)             ``e`` answers, next access not disturbed
+unknown command bytes                                 ``?`` per byte
+180 back-to-back commands, RXF# and TXE# stalled up   answer stream byte for byte
+to 60% and 80% of cycles
+soft resets, PHY resets, status inputs                register and pin values
+host soft reset with an earlier answer held by TXE#   earlier answer first, reset, then ``w``,
+                                                      next command at once
+MDIO write and read on all four ports, PHY address    PHY register contents, MDC period, overrun
+register, divider clamp, command while busy
+capture phase steps                                   refused while a controller reads, range
+                                                      -4 to +4, direction set before the pulse
+memory error control                                  strobes, status of another unit, injected
+                                                      errors in the counter RAM counted
+counters after random traffic                         all 128 exact
+counters read with every strobe high every cycle      value between the counts at strobe and ack
+clear on read under traffic                           reads add up to the reference exactly
+counter load under traffic, clear all                 bounds of the load, all zero after clear
+core reset inside a command                           resynchronisation with zero bytes
+===================================================== =============================================

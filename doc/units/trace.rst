@@ -1,0 +1,121 @@
+Trace capture
+=============
+
+The trace unit (``tm_trace``) records one of eight 128-bit groups of core signals (``groups``,
+wired in ``tm_chip``) into a trace RAM of 2,048 words, one word per core cycle or per change, and
+stops a programmable number of samples after a trigger. The host reads the RAM back through
+the register bus.
+
+================================ ======================================================
+Part                             Job
+================================ ======================================================
+registers and read back          configuration, arm, stop, RAM word fetch, free clock
+``tm_clk_gate``                  clock of the capture engine, enabled while armed
+``tm_trace_capture``             sample, trigger, write pointer and phase
+trace RAM (``tm_sram_1c``)       2,048 x 144 data bits, ``MEM_TR_RAM``
+================================ ======================================================
+
+Ports
+-----
+
+========================= ========= =================================
+Port                      Direction Use
+========================= ========= =================================
+``groups``                in        eight 128-bit signal groups
+``events``                in        64 event strobes, for the trigger
+``rb_req``, ``rb_rsp``    both      registers, unit 14
+``mem_ctl``, ``mem_stat`` both      error control of the trace RAM
+========================= ========= =================================
+
+Capture
+-------
+
+A trace RAM word holds a 128-bit sample and a 16-bit field with the number of cycles since the
+previous stored sample. In the default mode every cycle is stored and the field is 1, and in
+change-only mode a sample is stored only when it differs from the last stored one (or is the
+trigger sample), so the field gives the time that passed. The group is picked with a one-hot
+select and registered together with the event vector, so a sample and the events of its cycle
+arrive at the trigger logic together.
+
+Writing CTRL with the arm bit starts a capture from RAM address 0. The engine first stores
+PRETRIG samples (phase 0), then waits for a trigger while it goes on storing around the RAM
+(phase 1). A trigger is any of these, as enabled in CTRL:
+
+* the sample matches VALUE in every bit set in MASK,
+* an event of the event vector is set in EVENT_MASK,
+* a forced trigger from CTRL.
+
+A trigger during phase 0 does not count, except that a forced one waits for phase 1. The
+trigger sample is stored at the address shown in STATUS, the engine keeps storing until
+2,048 - PRETRIG samples from the trigger on are in the RAM (phase 2) and then stops (phase 3).
+The capture runs from FIRST = trigger address - PRETRIG around the RAM, oldest first. For example,
+with PRETRIG = 100 and the trigger sample at address 700, the capture is addresses 600 to 2,047
+and 0 to 599, and address 700 holds the trigger sample.
+
+Clock gate
+----------
+
+The capture engine is written with the gated clock and its enable from ``tm_clk_gate``. The
+enable is the armed flag, which the arm write sets and which drops when the engine reports
+phase 3 for the current arm or when the host writes the stop bit. The engine notices a new arm
+by a toggle that differs from the one it saw last, so it restarts correctly on its first gated
+edge. In the FPGA the clock is passed through and the enable gates every flop of the engine.
+The registers, the RAM and the read back stay on the free clock, and the RAM write port is
+driven by the engine, whose flops sit on the same clock tree.
+
+Read back
+---------
+
+Writing READ_ADDR fetches that word into a holding register in 3 cycles. DATA0 to DATA4 read
+the holding register, and reading DATA4 moves on to the next word, so a capture is read as
+five register reads per word starting at FIRST. A data read that arrives while a fetch is in
+progress is acknowledged when the fetch is done.
+
+Sizes
+-----
+
+The RAM is 2,048 words of 144 data bits. With the wrapper's 9 check bits a word is 153 bits,
+which takes 17 DP16KD blocks in 2,048 x 9 mode. That is one block more than the trace budget of
+16, and the result of keeping the full 16-bit delta field with the word code required of every
+memory.
+
+Resources and timing
+--------------------
+
+The out-of-context run (``syn/ooc/ooc.sh tm_trace 67 <dir> clk=67``, Yosys 0.69,
+nextpnr-ecp5 0.11, seed 1) gave these figures.
+
+=========================== ===================== ==========
+Quantity                    Result                Budget
+=========================== ===================== ==========
+LUT4 (Yosys), CCU2C         2,681, 56
+TRELLIS_COMB (nextpnr)      2,831                 2,000
+flip-flops                  1,462
+DP16KD                      17                    16
+``clk``                     81.4 MHz              67 MHz
+=========================== ===================== ==========
+
+The block is over its LUT budget. The trace RAM wrapper alone takes about 830 LUTs (SECDED on
+144 bits and the same-address bypass of the FPGA body on 153 bits), and the group selection,
+128 bits out of eight, about 650.
+
+Verification
+------------
+
+The unit testbench (``tests/unit/trace``) drives every group with the cycle number, so each stored
+sample tells when it was taken, and reads every capture back through the registers.
+
+=================================================== ============================================
+Case                                                Check
+=================================================== ============================================
+register reset values and read back, gate while     values, capture enable low
+idle
+value trigger on group 3 with 100 samples before    2,048 consecutive samples around the trigger
+                                                    cycle, deltas, group, trigger address
+event trigger with no pre-trigger samples           first sample is the event cycle
+trigger true at once with PRETRIG 500               trigger taken after 500 stored samples
+change-only storage on a group changing every       sample spacing and deltas, trigger sample
+7 cycles                                            stored
+forced trigger, stop                                phases, armed flag, gate closed after stop
+single-bit error injected into the trace RAM        capture read back intact, error counted
+=================================================== ============================================
