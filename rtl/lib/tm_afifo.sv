@@ -40,11 +40,15 @@ module tm_afifo #(
     return bin;
   endfunction
 
-  // write side
   logic [AW:0] wptr;
   logic [AW:0] wptr_gray;
   logic [AW:0] rptr_gray_w;
   logic        push;
+  logic [AW:0] rptr;
+  logic [AW:0] rptr_gray;
+  logic [AW:0] wptr_gray_r;
+
+  // write side
 
   tm_sync #(.WIDTH(AW + 1)) u_rptr_sync (
     .clk   (wclk),
@@ -78,9 +82,6 @@ module tm_afifo #(
   );
 
   // read side
-  logic [AW:0] rptr;
-  logic [AW:0] rptr_gray;
-  logic [AW:0] wptr_gray_r;
 
   tm_sync #(.WIDTH(AW + 1)) u_wptr_sync (
     .clk   (rclk),

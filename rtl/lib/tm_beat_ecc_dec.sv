@@ -1,4 +1,6 @@
 // Beat check and correction, two (72,64) halves
+// The port name double is fixed by the interface, and Verilator renames it in its C++.
+/* verilator lint_off SYMRSVDWORD */
 module tm_beat_ecc_dec (
   input  logic [127:0] data,
   input  logic [15:0]  ecc,

@@ -27,8 +27,8 @@ module tm_mem_check
 );
 
   logic [WIDTH-1:0] corrected;
-  logic             single;
-  logic             double;
+  logic             fix_single;
+  logic             fix_double;
 
   if (CODE) begin : g_beat
     logic [15:0]  ecc;
@@ -48,8 +48,8 @@ module tm_mem_check
     end
 
     assign corrected = {data, ecc};
-    assign double    = |half_double;
-    assign single    = (|half_single) && !double;
+    assign fix_double    = |half_double;
+    assign fix_single    = (|half_single) && !fix_double;
   end else begin : g_word
     logic [R:0] check;
 
@@ -58,8 +58,8 @@ module tm_mem_check
       .check           (in_word[SW-1:WIDTH]),
       .corrected       (corrected),
       .corrected_check (check),
-      .single          (single),
-      .double          (double)
+      .single          (fix_single),
+      .double          (fix_double)
     );
 
     logic unused;
@@ -76,8 +76,8 @@ module tm_mem_check
       rerr_double <= 1'b0;
     end else begin
       rvalid      <= in_valid;
-      rerr_single <= in_valid && single;
-      rerr_double <= in_valid && double;
+      rerr_single <= in_valid && fix_single;
+      rerr_double <= in_valid && fix_double;
     end
   end
 
@@ -115,6 +115,9 @@ module tm_mem_check
     end
   end
 
-  assign mem_stat = selected ? '{sbe_count: sbe_count, dbe_count: dbe_count, last_addr: last_addr} : '0;
+  logic unused_ctl;
+  assign unused_ctl = mem_ctl.inj_single ^ mem_ctl.inj_double;
+
+  assign mem_stat = selected ? {sbe_count, dbe_count, last_addr} : '0;
 
 endmodule

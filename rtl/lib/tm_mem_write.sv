@@ -44,12 +44,14 @@ module tm_mem_write #(
     end
   end
 
+  logic [SW-1:0] flip;
+
   always_comb begin
-    word = coded;
-    if (armed_single || armed_double)
-      word[FLIP_LSB] = !coded[FLIP_LSB];
-    if (armed_double)
-      word[FLIP_LSB + 1] = !coded[FLIP_LSB + 1];
+    flip = '0;
+    flip[FLIP_LSB]     = armed_single || armed_double;
+    flip[FLIP_LSB + 1] = armed_double;
   end
+
+  assign word = coded ^ flip;
 
 endmodule

@@ -1,4 +1,6 @@
 // Extended Hamming SECDED decoder
+// The port name double is fixed by the interface, and Verilator renames it in its C++.
+/* verilator lint_off SYMRSVDWORD */
 module tm_secded_dec #(
   parameter int W = 64,
   parameter int R = (W <= 1) ? 2 : (W <= 4) ? 3 : (W <= 11) ? 4 : (W <= 26) ? 5 :

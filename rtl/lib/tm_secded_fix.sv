@@ -1,4 +1,6 @@
 // SECDED check and correction of data and check bits, shared by the decoders and the memory wrappers
+// The port name double is fixed by the interface, and Verilator renames it in its C++.
+/* verilator lint_off SYMRSVDWORD */
 module tm_secded_fix #(
   parameter int W = 64,
   parameter int R = (W <= 1) ? 2 : (W <= 4) ? 3 : (W <= 11) ? 4 : (W <= 26) ? 5 :
@@ -57,20 +59,40 @@ module tm_secded_fix #(
 
   assign parity = ^{data, check};
 
+  // syndrome split into two one-hot halves, so each bit's flip is a single 4-input function
+  localparam int RL    = R - R / 2;
+  localparam int LO_N  = 1 << RL;
+  localparam int HI_N  = 1 << (R - RL);
+
+  logic [LO_N-1:0] lo_hot;
+  logic [HI_N-1:0] hi_hot;
+
+  assign lo_hot = LO_N'(1) << syndrome[RL-1:0];
+  assign hi_hot = HI_N'(1) << syndrome[R-1:RL];
+
   // correction, only with odd overall parity
   for (genvar i = 0; i < W; i++) begin : g_data
     localparam int POS = data_pos(i);
-    assign corrected[i] = data[i] ^ (parity && (syndrome == R'(POS)));
+    assign corrected[i] = data[i] ^ (parity && lo_hot[POS % LO_N] && hi_hot[POS / LO_N]);
   end
 
   for (genvar k = 0; k < R; k++) begin : g_fix_check
-    assign corrected_check[k] = check[k] ^ (parity && (syndrome == R'(1 << k)));
+    localparam int POS = 1 << k;
+    assign corrected_check[k] = check[k] ^ (parity && lo_hot[POS % LO_N] && hi_hot[POS / LO_N]);
   end
 
-  assign corrected_check[R] = check[R] ^ (parity && (syndrome == '0));
+  assign corrected_check[R] = check[R] ^ (parity && lo_hot[0] && hi_hot[0]);
 
   // a syndrome beyond the last position is an even number of flips seen as odd
-  assign single = parity && ({1'b0, syndrome} <= (R + 1)'(NPOS));
-  assign double = (!parity && (syndrome != '0)) || (parity && ({1'b0, syndrome} > (R + 1)'(NPOS)));
+  logic beyond;
+
+  if (NPOS >= (1 << R) - 1) begin : g_all_positions
+    assign beyond = 1'b0;
+  end else begin : g_some_positions
+    assign beyond = (syndrome > R'(NPOS));
+  end
+
+  assign single = parity && !beyond;
+  assign double = (!parity && (syndrome != '0)) || (parity && beyond);
 
 endmodule

@@ -1,0 +1,218 @@
+Technology wrappers and library
+===============================
+
+Every memory, clock gate, divider and synchronizer of the core is instantiated through a
+wrapper in ``rtl/tech``. The FPGA build compiles ``rtl/tech/fpga`` and the ASIC simulation
+compiles ``rtl/tech/asic``. Both folders hold the same module names and ports, so a build picks
+one folder and nothing else changes. ``rtl/lib`` holds the technology-independent pieces built
+on them: the SECDED codes, the error logic of the memories, FIFOs and crossings.
+
+SRAM wrappers
+-------------
+
+``tm_sram_1c`` is a single-clock SRAM with one write and one read port. ``tm_sram_2c`` has the
+same contract with the write port on ``wclk`` and the read port, error counters and
+``mem_ctl`` on ``rclk``.
+
+A read is requested by ``re`` with ``raddr``. If ``re`` is sampled at clock edge *k*, the word
+is in the first-stage register after edge *k* and in the output register after edge *k* + 1,
+so a consumer sees ``rvalid`` and ``rdata`` at edge *k* + 2. ``rdata`` holds the last word read
+until the next one. A write and a read of the same address in the same cycle of
+``tm_sram_1c`` returns the old word. In ``tm_sram_2c`` the clocks are unrelated and a read of
+an address written at the same instant is undefined, as in the macro, so users keep reads
+and writes apart with synchronized pointers.
+
+===== ================================================= ===============================
+CODE  Stored word                                       Read side
+===== ================================================= ===============================
+0     ``{check, wdata}``, an extended Hamming code over  corrects ``rdata``
+      ``WIDTH`` bits with R + 1 check bits
+1     ``wdata`` as it is (``WIDTH`` = 144, a            corrects each 72-bit half,
+      ``word144_t`` with its beat check bits)           ``rdata.ecc`` corrected too
+===== ================================================= ===============================
+
+R is the smallest number with 2\ :sup:`R` >= ``WIDTH`` + R + 1, so a 14-bit pointer is stored
+in 20 bits and a 36-bit word in 43. ``rerr_single`` and ``rerr_double`` come with ``rvalid``.
+For CODE 1 a read counts as uncorrectable when either half is, and as corrected otherwise
+when either half was corrected. Uncorrectable data are passed on as read.
+
+Error control
+-------------
+
+A wrapper is selected when ``mem_ctl.sel`` equals its ``MEM_ID``. Only then does ``mem_stat``
+show its counters, and it is zero otherwise, so a unit may OR the status of all its memories.
+
+=================== ================================================================
+Field               Behaviour
+=================== ================================================================
+``sbe_count``       reads with a corrected error, 16 bits, stops at 0xFFFF
+``dbe_count``       reads with an uncorrectable error, 16 bits, stops at 0xFFFF
+``last_addr``       read address of the last read with an error of either kind
+``inj_single``      flips data bit 0 of the next write
+``inj_double``      flips data bits 0 and 1 of the next write (one code word)
+``clear``           zeroes the three status fields, and wins over an error counted
+                    in the same cycle
+=================== ================================================================
+
+In ``tm_sram_1c`` an injection strobe sampled at edge *k* arms the flip, and the first write
+sampled at edge *k* + 1 or later carries it. In ``tm_sram_2c`` each injection strobe is
+carried into ``wclk`` by a ``tm_pulse_sync``, so it arms about three ``wclk`` cycles later,
+and strobes must be at least three ``wclk`` cycles apart. Error counters and ``clear`` stay in
+``rclk``. Injected flips are stored, so the word reads as faulty until it is written again.
+
+FPGA and ASIC bodies
+--------------------
+
+The FPGA bodies map the storage to DP16KD with a ``syn_ramstyle`` attribute. The first read
+register is the DP16KD's own output latch, and the corrected word goes into a fabric
+register, which is the second stage. DP16KD does not define a read on one port of an address
+that the other port writes in the same cycle, so for ``tm_sram_1c`` Yosys delays the write by
+a cycle and adds a bypass, which costs about 150 LUTs and 300 flip-flops for a 144-bit
+memory. ``tm_rf`` maps to TRELLIS_DPR16X4 distributed RAM with an asynchronous read. The clock
+gate and divider pass the clock through and turn into enables. ``tm_sync`` and
+``tm_reset_sync`` are flip-flop chains marked ``async_reg``, which Yosys keeps but nextpnr does
+not use for placement, so the chains are not forced together. Their routed delays are
+bounded by ``syn/cdc_check.py`` instead.
+
+The ASIC bodies are behavioural models. The SRAMs have the same array, pipeline and error
+logic. The register file is a flop array. The clock gate is a latch-based ICG, and the
+divider is the same counter driving an ICG, so the divided clock rises on exactly the edges
+at which the FPGA body's enable is sampled. A synthesis of the ASIC bodies must map the
+latch and AND to the library ICG cell and declare the gated and divided clocks as generated
+clocks, and must replace the SRAM models with compiled macros.
+
+Utilisation of sample configurations, from ``make wrapper-util``:
+
+========================== ====== ======= ==== ===
+Configuration              DP16KD DPR16X4 LUT4 FF
+========================== ====== ======= ==== ===
+tm_sram_1c 2048 x 144, beat 16     0       637  516
+tm_sram_1c 512 x 144, beat  4      0       638  508
+tm_sram_2c 512 x 144, beat  4      0       489  217
+tm_sram_1c 16384 x 14, word 20     0       220  150
+tm_rf 16 x 144              0      36      0    0
+tm_rf 64 x 40               0      40      124  0
+========================== ====== ======= ==== ===
+
+The check and correction logic of a 144-bit word is about 480 LUTs. A 2048 x 144 beat memory
+placed out of context (runs/platform/wrapper_ooc.md) reaches 81.8 MHz on its read path (DP16KD clock to output 4.3 ns, then
+the syndrome and correction), against the 67 MHz out-of-context target of the core clock.
+
+Library
+-------
+
+================== ==============================================================================
+Module             Behaviour
+================== ==============================================================================
+tm_secded_enc/dec  extended Hamming code over W bits, layout as for beats (check bits at the
+                   power-of-two positions, overall parity last)
+tm_beat_ecc_enc    ``ecc[7:0]`` over ``data[63:0]`` and ``ecc[15:8]`` over ``data[127:64]``
+tm_beat_ecc_dec    corrects each half, ``double`` when either half is uncorrectable
+tm_pulse_sync      toggle in the source, two-stage synchronizer and edge detect, one destination
+                   pulse per source pulse, pulses at least three destination cycles apart
+tm_afifo           Gray pointers through ``tm_sync``, ``tm_rf`` storage, show-ahead read
+tm_sfifo           single clock, ``tm_rf`` storage, show-ahead read, exact ``level``
+tm_cfg_sync        request and acknowledge toggles, the hold register is stable while a copy is
+                   in flight, the destination follows a change within about two round trips
+================== ==============================================================================
+
+In ``tm_afifo`` ``w_level`` is exact in ``wclk`` and never below the true content, and
+``r_level`` is exact in ``rclk`` and never above it, because each side sees the other's pointer
+two or three of its cycles late. ``w_ready`` is low at ``w_level`` = ``DEPTH`` and ``r_valid`` is
+high while ``r_level`` is not zero. ``r_data`` is the oldest entry, read asynchronously from the
+register file. Both resets of a ``tm_afifo`` must be asserted together, because one side's
+pointer reset alone looks like a jump to the other side. A reset of the source of a
+``tm_pulse_sync`` while its toggle is high gives one extra pulse. ``tm_cfg_sync`` recovers from
+a reset of either side alone within one round trip.
+
+Tests
+-----
+
+``make wrappers-test`` runs the testbenches in ``tests/unit/wrappers`` with Verilator, each with
+the FPGA and with the ASIC bodies where the bodies differ, and the single-clock SRAM again as a
+synthesized netlist in Icarus with a DP16KD model that returns X on a same-address collision.
+
+=============== ===================================================================================
+Testbench       Checks
+=============== ===================================================================================
+tb_secded       reference check bits from the layout above for W = 1, 14, 20, 36, 57, 64 and beats,
+                every single flip corrected, every double flip within a code word flagged
+tb_sram         2-cycle latency, back-to-back reads, same-address collisions (1c), random traffic
+                against a model, every stored bit flipped once and each pair of neighbours,
+                injection for this and another ``MEM_ID``, counters, ``last_addr``, saturation,
+                clear, status zero when not selected, 2c with unrelated clocks
+tb_fifo         20,000 items each through ``tm_afifo`` (8 and 20.3 ns clocks both ways, drifting
+                read clock) and ``tm_sfifo``, random stalls, order, no loss or duplicate, levels
+tb_sync         chain latencies and reset values, reset synchronizer release after two edges and
+                assertion without a clock, 400 pulses, 300 configuration values shown in order
+tb_clk          gated and divided logic counts the same edges with either body, ratios 0 to 11
+=============== ===================================================================================
+
+``make wrappers-seeded`` plants one bug at a time in a copy of ``rtl`` (19 bugs, at least one per
+testbench, the last one turning off Yosys's collision logic for the netlist test) and fails
+unless the named test catches each.
+
+Flow
+----
+
+``mk/platform.mk`` holds the FPGA flow. Each stage keeps a stamp with a sha256 of its inputs
+(sources, scripts, constraints and tool versions), written by ``syn/stamp.py`` only when the
+hash changes, so a stage runs again when an input's content changes and not when only its
+date does. Products go to ``$(BUILD)/fpga``.
+
+======================= ===========================================================================
+Target                  Does
+======================= ===========================================================================
+``synth``               ``syn/synth.tcl``: ``read_slang`` of the packages, ``rtl/lib``,
+                        ``rtl/tech/fpga``, ``rtl/core`` and ``rtl/fpga``, then ``synth_ecp5
+                        -nowidelut``. Fails when a unit is still an empty module, writes the
+                        netlist and ``utilisation.txt``
+``synth-chip``          the same for ``tm_chip`` alone, into ``$(BUILD)/synth``, for the netlist
+                        smoke test
+``pack``                ``nextpnr-ecp5 --pack-only`` with the LPF, for CI
+``pnr``                 the committed seed (``PNR_SEED``, 1) and three others (2, 3, 4), each in
+                        ``seed_N`` with its log, JSON report, timing summary, placement picture
+                        (``placed.svg``), routed netlist and configuration. Passes when the
+                        committed seed and at least one other meet every clock with no hold
+                        violation, then runs ``cdc``
+``cdc``                 ``syn/cdc_check.py`` on the committed seed
+``bitstream``           ``ecppack`` of the committed seed, only after its timing passed
+``ooc-<unit>``          ``syn/ooc/ooc.sh <unit> 67 $(BUILD)/ooc/<unit>`` with the clocks of
+                        ``syn/ooc/<unit>_clocks.py``
+``pins``, ``pins-check`` regenerate the LPF and pin table, check them
+``platform-selftest``   feeds each flow check a bad input that it must reject
+``wrappers-test``       the wrapper and library testbenches
+``wrappers-seeded``     the seeded-bug check of those testbenches
+``wrapper-util``        the utilisation table above
+======================= ===========================================================================
+
+nextpnr runs with ``--placer static --router router2`` and neither ``--timing-allow-fail`` nor
+``--lpf-allow-unconstrained``. ``syn/timing_report.py`` prints each clock's achieved and required
+frequency from the JSON report and the hold result from the log (nextpnr prints hold violations
+only when it finds some), and fails on a missing section, an unparsed line, a missed clock or a
+hold violation.
+
+nextpnr's ``set_false_path`` has no effect, so every path between clocks is timed as nextpnr
+sees fit and then checked separately. ``syn/cdc_check.py`` follows the routed timing graph of
+the detailed report backwards from every clocked endpoint, through combinational cells, to the
+clocked cells and pads that feed it, and lists each pair of source and destination cells on
+different clocks. Its path delay is the sum of the routed net delays plus assumed cell delays
+(0.6 ns from a flip-flop, 4.5 ns from a DP16KD, 1.5 ns from distributed RAM, 0.45 ns per LUT and
+0.2 ns of setup). A crossing passes only under one of these rules:
+
+================================= ============================================ ===================
+Crossing                          Recognised by                                Bound
+================================= ============================================ ===================
+synchronizer input                destination in ``tm_sync`` or                 shorter period
+                                  ``tm_reset_sync``
+configuration copy                source and destination in ``tm_cfg_sync``     destination period
+dual-clock FIFO storage read      distributed RAM of ``tm_rf`` addressed by a   destination period
+                                  ``tm_afifo`` pointer
+TXC pattern into ``clk_tx90``     destination in ``tm_fpga_rgmii_io``           6 ns
+SDRAM read transfer               capture register to ``tm_sdram_rdpath``       6 ns, the 90 degree
+                                                                               end of the range
+PLL phase step                    destination is the PLL                        none, asynchronous
+================================= ============================================ ===================
+
+Paths from input pads are I/O timing and are not listed. ``tm_sram_2c`` crosses inside the
+DP16KD, so its only fabric crossings are the injection pulses, which go through ``tm_sync``.

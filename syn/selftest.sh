@@ -1,0 +1,91 @@
+#!/bin/bash
+# The flow's own checks, each fed one bad input that it must reject.
+# usage: syn/selftest.sh OUTDIR, from the repository root
+set -u
+out=${1:-build/platform/selftest}
+mkdir -p "$out"
+passed=0
+failed=0
+
+expect_fail() {
+  local name=$1
+  shift
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "FAIL $name: the check accepted a bad input (log in $out/$name.log)"
+    failed=$((failed + 1))
+  else
+    echo "PASS $name: rejected, $(tail -n 1 "$out/$name.log")"
+    passed=$((passed + 1))
+  fi
+}
+
+expect_pass() {
+  local name=$1
+  shift
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: the check rejected a good input (log in $out/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+# pins: the committed plan passes, and four bad plans or files fail
+expect_pass pins_good python3 syn/check_pins.py
+
+sed 's/^phy_rxc\[0\],7,rgmii0,clock,LVCMOS25,P6$/phy_rxc[0],7,rgmii0,clock,LVCMOS25,P7/' syn/pin_plan.csv > "$out/plan_clock.csv"
+python3 syn/pins.py --plan "$out/plan_clock.csv" --lpf "$out/plan_clock.lpf" > /dev/null
+expect_fail pins_clock_not_pclk python3 syn/check_pins.py --lpf "$out/plan_clock.lpf"
+
+sed 's/^usb_rd_n,0,/usb_rd_n,1,/' syn/pin_plan.csv > "$out/plan_bank.csv"
+python3 syn/pins.py --plan "$out/plan_bank.csv" --lpf "$out/plan_bank.lpf" > /dev/null
+expect_fail pins_wrong_bank python3 syn/check_pins.py --lpf "$out/plan_bank.lpf"
+
+sed 's/^phy_mdc,7,mgmt_left,output,LVCMOS25,/phy_mdc,7,mgmt_left,output,LVCMOS33,/' syn/pin_plan.csv > "$out/plan_voltage.csv"
+python3 syn/pins.py --plan "$out/plan_voltage.csv" --lpf "$out/plan_voltage.lpf" > /dev/null
+expect_fail pins_mixed_voltage python3 syn/check_pins.py --lpf "$out/plan_voltage.lpf"
+
+grep -v '"sd1_dq\[7\]"' syn/tm_fpga_top.lpf > "$out/missing.lpf"
+expect_fail pins_missing_port python3 syn/check_pins.py --lpf "$out/missing.lpf"
+
+# timing report: a passing run, then a missing section, an unparsable line and a missed clock
+cat > "$out/good.json" <<'JSON'
+{"fmax": {"clk_core": {"achieved": 61.2, "constraint": 50.0}}, "critical_paths": [], "utilization": {}}
+JSON
+cat > "$out/good.log" <<'LOG'
+Info: Max frequency for clock 'clk_core': 61.20 MHz (PASS at 50.00 MHz)
+Info: Program finished normally.
+LOG
+expect_pass timing_good python3 syn/timing_report.py "$out/good.json" "$out/good.log"
+
+echo '{"fmax": {"clk_core": {"achieved": 61.2, "constraint": 50.0}}, "utilization": {}}' > "$out/nopaths.json"
+expect_fail timing_missing_section python3 syn/timing_report.py "$out/nopaths.json" "$out/good.log"
+
+sed 's/61.20 MHz (PASS/61.20 MHz (MAYBE/' "$out/good.log" > "$out/garbled.log"
+expect_fail timing_unparsed_line python3 syn/timing_report.py "$out/good.json" "$out/garbled.log"
+
+sed 's/"achieved": 61.2/"achieved": 48.0/' "$out/good.json" > "$out/slow.json"
+sed 's/61.20 MHz (PASS/48.00 MHz (FAIL/' "$out/good.log" > "$out/slow.log"
+expect_fail timing_missed_clock python3 syn/timing_report.py "$out/slow.json" "$out/slow.log"
+
+printf 'Info: Max frequency for clock '"'"'clk_core'"'"': 61.20 MHz (PASS at 50.00 MHz)\nWarning: 3 Hold/min time violations (showing 10 worst paths):\nInfo: Program finished normally.\n' > "$out/hold.log"
+expect_fail timing_hold_violation python3 syn/timing_report.py "$out/good.json" "$out/hold.log"
+
+# clock crossings: the same two flops through a synchronizer and directly
+for variant in sync raw; do
+  define=""
+  [ "$variant" = raw ] && define="-D RAW"
+  yosys -q -p "read_slang $define rtl/tech/fpga/tm_sync.sv tests/cases/cdc/crossing.sv --top cdc_case; \
+    synth_ecp5 -top cdc_case -json $out/cdc_$variant.json" > "$out/cdc_${variant}_synth.log" 2>&1
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/cdc_$variant.json" --lpf tests/cases/cdc/crossing.lpf \
+    --report "$out/cdc_${variant}_report.json" --detailed-timing-report --write "$out/cdc_${variant}_routed.json" \
+    > "$out/cdc_${variant}_pnr.log" 2>&1
+done
+expect_pass cdc_synchronized python3 syn/cdc_check.py --report "$out/cdc_sync_report.json" --netlist "$out/cdc_sync_routed.json" --lpf tests/cases/cdc/crossing.lpf
+expect_fail cdc_unlisted python3 syn/cdc_check.py --report "$out/cdc_raw_report.json" --netlist "$out/cdc_raw_routed.json" --lpf tests/cases/cdc/crossing.lpf
+echo '{"fmax": {}}' > "$out/cdc_nonets.json"
+expect_fail cdc_missing_section python3 syn/cdc_check.py --report "$out/cdc_nonets.json" --netlist "$out/cdc_sync_routed.json"
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

@@ -1,0 +1,211 @@
+// Behavioural DP16KD for netlist simulation, in the modes that synth_ecp5 uses: equal port widths
+// of 1 to 18 bits or the 36-bit pseudo dual port, no output register, no chip select decode. A read
+// of a word that the other port writes in the same time step returns X.
+`timescale 1ns / 1ps
+module DP16KD (
+  input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+  input  ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
+  input  CEA, OCEA, CLKA, WEA, RSTA,
+  input  CSA2, CSA1, CSA0,
+  output DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+  input  DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+  input  ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
+  input  CEB, OCEB, CLKB, WEB, RSTB,
+  input  CSB2, CSB1, CSB0,
+  output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+  parameter DATA_WIDTH_A = 18;
+  parameter DATA_WIDTH_B = 18;
+  parameter REGMODE_A = "NOREG";
+  parameter REGMODE_B = "NOREG";
+  parameter RESETMODE = "SYNC";
+  parameter ASYNC_RESET_RELEASE = "SYNC";
+  parameter CSDECODE_A = "0b000";
+  parameter CSDECODE_B = "0b000";
+  parameter WRITEMODE_A = "NORMAL";
+  parameter WRITEMODE_B = "NORMAL";
+  parameter CLKAMUX = "CLKA";
+  parameter CLKBMUX = "CLKB";
+  parameter GSR = "ENABLED";
+  parameter INITVAL_00 = 320'h0;
+  parameter INITVAL_01 = 320'h0;
+  parameter INITVAL_02 = 320'h0;
+  parameter INITVAL_03 = 320'h0;
+  parameter INITVAL_04 = 320'h0;
+  parameter INITVAL_05 = 320'h0;
+  parameter INITVAL_06 = 320'h0;
+  parameter INITVAL_07 = 320'h0;
+  parameter INITVAL_08 = 320'h0;
+  parameter INITVAL_09 = 320'h0;
+  parameter INITVAL_0A = 320'h0;
+  parameter INITVAL_0B = 320'h0;
+  parameter INITVAL_0C = 320'h0;
+  parameter INITVAL_0D = 320'h0;
+  parameter INITVAL_0E = 320'h0;
+  parameter INITVAL_0F = 320'h0;
+  parameter INITVAL_10 = 320'h0;
+  parameter INITVAL_11 = 320'h0;
+  parameter INITVAL_12 = 320'h0;
+  parameter INITVAL_13 = 320'h0;
+  parameter INITVAL_14 = 320'h0;
+  parameter INITVAL_15 = 320'h0;
+  parameter INITVAL_16 = 320'h0;
+  parameter INITVAL_17 = 320'h0;
+  parameter INITVAL_18 = 320'h0;
+  parameter INITVAL_19 = 320'h0;
+  parameter INITVAL_1A = 320'h0;
+  parameter INITVAL_1B = 320'h0;
+  parameter INITVAL_1C = 320'h0;
+  parameter INITVAL_1D = 320'h0;
+  parameter INITVAL_1E = 320'h0;
+  parameter INITVAL_1F = 320'h0;
+  parameter INITVAL_20 = 320'h0;
+  parameter INITVAL_21 = 320'h0;
+  parameter INITVAL_22 = 320'h0;
+  parameter INITVAL_23 = 320'h0;
+  parameter INITVAL_24 = 320'h0;
+  parameter INITVAL_25 = 320'h0;
+  parameter INITVAL_26 = 320'h0;
+  parameter INITVAL_27 = 320'h0;
+  parameter INITVAL_28 = 320'h0;
+  parameter INITVAL_29 = 320'h0;
+  parameter INITVAL_2A = 320'h0;
+  parameter INITVAL_2B = 320'h0;
+  parameter INITVAL_2C = 320'h0;
+  parameter INITVAL_2D = 320'h0;
+  parameter INITVAL_2E = 320'h0;
+  parameter INITVAL_2F = 320'h0;
+  parameter INITVAL_30 = 320'h0;
+  parameter INITVAL_31 = 320'h0;
+  parameter INITVAL_32 = 320'h0;
+  parameter INITVAL_33 = 320'h0;
+  parameter INITVAL_34 = 320'h0;
+  parameter INITVAL_35 = 320'h0;
+  parameter INITVAL_36 = 320'h0;
+  parameter INITVAL_37 = 320'h0;
+  parameter INITVAL_38 = 320'h0;
+  parameter INITVAL_39 = 320'h0;
+  parameter INITVAL_3A = 320'h0;
+  parameter INITVAL_3B = 320'h0;
+  parameter INITVAL_3C = 320'h0;
+  parameter INITVAL_3D = 320'h0;
+  parameter INITVAL_3E = 320'h0;
+  parameter INITVAL_3F = 320'h0;
+  parameter INIT_DATA = "STATIC";
+  parameter WID = 0;
+
+  // 36-bit mode: port A writes DIA and DIB, port B reads onto DOA and DOB
+  localparam WIDE = (DATA_WIDTH_A == 36);
+  localparam W    = WIDE ? 36 : DATA_WIDTH_A;
+  localparam AW   = (W == 36) ? 9 : (W == 18) ? 10 : (W == 9) ? 11 : (W == 4) ? 12 : (W == 2) ? 13 : 14;
+
+  initial begin
+    if (DATA_WIDTH_A != DATA_WIDTH_B || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" ||
+        CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB") begin
+      $display("DP16KD model: unsupported configuration in %m");
+      $finish(1);
+    end
+  end
+
+  wire [17:0] dia = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+  wire [17:0] dib = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+  wire [13:0] ada = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
+  wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
+
+  reg [W-1:0]  mem [0:(1 << AW) - 1];
+  reg [17:0]   doa;
+  reg [17:0]   dob;
+  reg [AW-1:0] a_word;
+  reg [AW-1:0] b_word;
+  reg [AW-1:0] a_wr_word;
+  reg [AW-1:0] b_wr_word;
+  reg [AW-1:0] a_rd_word;
+  reg [AW-1:0] b_rd_word;
+  realtime     a_wr_time = -1.0;
+  realtime     b_wr_time = -1.0;
+  realtime     a_rd_time = -1.0;
+  realtime     b_rd_time = -1.0;
+  integer      i;
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
+
+  initial begin
+    for (i = 0; i < (1 << AW); i = i + 1)
+      mem[i] = {W{1'bx}};
+  end
+
+  // byte enables sit in the low address bits in the 18 and 36-bit modes
+  function [W-1:0] merge(input [W-1:0] old, input [W-1:0] data, input [3:0] be);
+    integer b;
+    begin
+      merge = old;
+      if (W >= 18) begin
+        for (b = 0; b < W / 9; b = b + 1)
+          if (be[b])
+            merge[9 * b +: 9] = data[9 * b +: 9];
+      end else begin
+        merge = data;
+      end
+    end
+  endfunction
+
+  // port A
+  always @(posedge CLKA) begin
+    a_word = ada[13 -: AW];
+    if (CEA) begin
+      if (WIDE || WEA) begin
+        if (WIDE ? (|ada[3:0]) : 1'b1) begin
+          mem[a_word] <= merge(mem[a_word], WIDE ? {dib, dia} : dia[W-1:0], ada[3:0]);
+          a_wr_word = a_word;
+          a_wr_time = $realtime;
+          if (b_rd_time == $realtime && b_rd_word == a_word && WIDE)
+            {dob, doa} <= 36'bx;
+          else if (b_rd_time == $realtime && b_rd_word == a_word)
+            dob <= 18'bx;
+        end
+        if (!WIDE && WRITEMODE_A == "WRITETHROUGH")
+          doa <= merge(mem[a_word], dia[W-1:0], ada[3:0]);
+        else if (!WIDE && WRITEMODE_A == "READBEFOREWRITE")
+          doa <= mem[a_word];
+      end else if (!WIDE) begin
+        doa <= (b_wr_time == $realtime && b_wr_word == a_word) ? 18'bx : mem[a_word];
+        a_rd_word = a_word;
+        a_rd_time = $realtime;
+      end
+      if (RSTA && !WIDE)
+        doa <= 18'b0;
+    end
+  end
+
+  // port B
+  always @(posedge CLKB) begin
+    b_word = adb[13 -: AW];
+    if (CEB) begin
+      if (!WIDE && WEB) begin
+        mem[b_word] <= merge(mem[b_word], dib[W-1:0], adb[3:0]);
+        b_wr_word = b_word;
+        b_wr_time = $realtime;
+        if (a_rd_time == $realtime && a_rd_word == b_word)
+          doa <= 18'bx;
+        if (WRITEMODE_B == "WRITETHROUGH")
+          dob <= merge(mem[b_word], dib[W-1:0], adb[3:0]);
+        else if (WRITEMODE_B == "READBEFOREWRITE")
+          dob <= mem[b_word];
+      end else if (WIDE) begin
+        {dob, doa} <= (a_wr_time == $realtime && a_wr_word == b_word) ? 36'bx : mem[b_word];
+        b_rd_word = b_word;
+        b_rd_time = $realtime;
+      end else begin
+        dob <= (a_wr_time == $realtime && a_wr_word == b_word) ? 18'bx : mem[b_word];
+        b_rd_word = b_word;
+        b_rd_time = $realtime;
+      end
+      if (RSTB && !WIDE)
+        dob <= 18'b0;
+      else if (RSTB)
+        {dob, doa} <= 36'b0;
+    end
+  end
+
+endmodule
