@@ -56,7 +56,10 @@ module tm_chip
   logic                 rst_tx_n;
   logic [NPORT-1:0]     soft_reset_rx;
   logic                 soft_reset_tx;
+  // the host soft reset acts inside tm_host
+  /* verilator lint_off UNUSEDSIGNAL */
   logic                 soft_reset_host;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   tm_reset_sync u_rst_core (.clk(clk_core), .arst_n(arst_n), .rst_n(rst_core_n));
   tm_reset_sync u_rst_tx   (.clk(clk_tx),   .arst_n(arst_n && !soft_reset_tx), .rst_n(rst_tx_n));

@@ -1,9 +1,12 @@
-// Descriptor and free-segment manager.
-// One pipeline serves allocations, releases, chain lookups, first-header writes and the
-// free-pointer prefetch, one command per cycle. Commands read the queue table and the next
-// table in stage 0, get the data in stage 2 (the macros' 2-cycle latency), and write in
-// stage 2, so a command sees the writes of the two commands ahead of it through a bypass.
-// Lookups then read the first-header table of the segment they return and answer in stage 4.
+// Descriptor and free-segment manager
+//
+// The manager keeps the segment lists in three SRAMs: the next table, which links every queue's
+// chain and the free list, the first-header table, and the queue table with each queue's head
+// and tail in one word. One command per cycle enters a pipeline that reads the tables in S1,
+// waits out their two-cycle latency in S2 and writes in S3, taking the queue word from the S3
+// writes of the two previous cycles when they are for the same queue. Free pointers are popped
+// ahead into a two-entry buffer, so an allocation never waits on a table read. After reset every
+// segment is linked into the free list, and no request is accepted until that is done.
 module tm_desc
   import tm_pkg::*;
 (
@@ -51,75 +54,85 @@ module tm_desc
   output logic                        ev_empty
 );
 
+  localparam int QW_W     = 2 * PTR_W;
+  localparam int FH_W     = 12;
+  localparam int PF_DEPTH = 2;
+
   typedef enum logic [2:0] {
-    OP_NONE, OP_POP, OP_ALLOC, OP_RELEASE, OP_LK_HEAD, OP_LK_NEXT, OP_FH, OP_QREAD
-  } op_e;
+    OP_ALLOC   = 3'd0,
+    OP_RELEASE = 3'd1,
+    OP_LK_NEXT = 3'd2,
+    OP_LK_HEAD = 3'd3,
+    OP_FH      = 3'd4
+  } op_t;
 
   typedef struct packed {
-    logic             started;
     logic [PTR_W-1:0] head;
     logic [PTR_W-1:0] tail;
   } qword_t;
 
   typedef struct packed {
-    op_e              op;
-    logic             side;
-    logic [QID_W-1:0] qid;
-    logic [PTR_W-1:0] ptr;      // release, lookup or first-header segment; allocated segment
+    op_t              op;
+    logic             port;
+    logic [QID_W-1:0] q;
+    logic [PTR_W-1:0] p;
     logic [10:0]      offset;
   } cmd_t;
 
-  localparam int PF_DEPTH = 4;
-  localparam int QW_W     = $bits(qword_t);
+  typedef struct packed {
+    logic [QID_W-1:0] q;
+    qword_t           word;
+  } hist_t;
 
-  // initialisation
-  // The free list is built as 0 -> 1 -> ... -> 16383 and every queue word is cleared.
-  logic             init_busy;
-  logic [PTR_W-1:0] init_ptr;
+  typedef struct packed {
+    logic             port;
+    logic [PTR_W-1:0] p;
+  } lookup_t;
+
+  // free-list build after reset
+  logic             building;
+  logic [PTR_W-1:0] build_idx;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      init_busy <= 1'b1;
-      init_ptr  <= '0;
-    end else if (init_busy) begin
-      init_ptr <= init_ptr + 1'b1;
-      if (init_ptr == PTR_W'(NSEG - 1))
-        init_busy <= 1'b0;
+      building  <= 1'b1;
+      build_idx <= '0;
+    end else if (building) begin
+      build_idx <= build_idx + 1'b1;
+      if (&build_idx)
+        building <= 1'b0;
     end
   end
 
-  assign ready = !init_busy;
+  assign ready = !building;
 
-  // free list
-  // The list always keeps at least one segment, so a pop never reads a next pointer that
-  // a push is still writing and the list never has to be rebuilt from empty.
-  logic [PTR_W-1:0] free_head, free_tail;
-  logic [PTR_W:0]   free_count;
-  logic [PTR_W-1:0] pf_buf [PF_DEPTH];
-  logic [2:0]       pf_count;
-  logic [1:0]       pops_in_flight;
-
-  // stage registers
-  cmd_t s1, s2, s3, s4;
-
-  // memories
+  // tables
   logic             next_we;
-  logic [PTR_W-1:0] next_waddr, next_wdata, next_raddr, next_rdata;
+  logic [PTR_W-1:0] next_waddr;
+  logic [PTR_W-1:0] next_wdata;
   logic             next_re;
-  logic             fh_we, fh_re;
-  logic [PTR_W-1:0] fh_waddr, fh_raddr;
-  logic [11:0]      fh_wdata, fh_rdata;
-  logic             q_we, q_re;
-  logic [QID_W-1:0] q_waddr, q_raddr;
-  qword_t           q_wdata, q_rdata;
-  mem_stat_t        next_stat, fh_stat, q_stat;
-  // the pipeline counts the read latency itself
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic             next_sbe, next_dbe, fh_sbe, fh_dbe, q_sbe, q_dbe;
-  logic             next_rvalid, fh_rvalid, q_rvalid;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PTR_W-1:0] next_raddr;
+  logic [PTR_W-1:0] next_rdata;
+  logic             fh_we;
+  logic [PTR_W-1:0] fh_waddr;
+  logic [FH_W-1:0]  fh_wdata;
+  logic             fh_re;
+  logic [PTR_W-1:0] fh_raddr;
+  logic [FH_W-1:0]  fh_rdata;
+  logic             q_we;
+  logic [QID_W-1:0] q_waddr;
+  qword_t           q_wdata;
+  logic             q_re;
+  logic [QID_W-1:0] q_raddr;
+  logic [QW_W-1:0]  q_rdata;
+  mem_stat_t        next_stat;
+  mem_stat_t        fh_stat;
+  mem_stat_t        q_stat;
+  logic [2:0]       mem_rvalid;
+  logic [2:0]       mem_single;
+  logic [2:0]       mem_double;
 
-  tm_sram_1c #(.DEPTH(NSEG), .WIDTH(PTR_W), .CODE(1'b0), .MEM_ID(MEM_DS_NEXT)) u_next (
+  tm_sram_1c #(.DEPTH(NSEG), .WIDTH(PTR_W), .MEM_ID(MEM_DS_NEXT)) u_next (
     .clk         (clk),
     .rst_n       (rst_n),
     .we          (next_we),
@@ -128,14 +141,14 @@ module tm_desc
     .re          (next_re),
     .raddr       (next_raddr),
     .rdata       (next_rdata),
-    .rvalid      (next_rvalid),
-    .rerr_single (next_sbe),
-    .rerr_double (next_dbe),
+    .rvalid      (mem_rvalid[0]),
+    .rerr_single (mem_single[0]),
+    .rerr_double (mem_double[0]),
     .mem_ctl     (mem_ctl),
     .mem_stat    (next_stat)
   );
 
-  tm_sram_1c #(.DEPTH(NSEG), .WIDTH(12), .CODE(1'b0), .MEM_ID(MEM_DS_FH)) u_first_header (
+  tm_sram_1c #(.DEPTH(NSEG), .WIDTH(FH_W), .MEM_ID(MEM_DS_FH)) u_fh (
     .clk         (clk),
     .rst_n       (rst_n),
     .we          (fh_we),
@@ -144,14 +157,14 @@ module tm_desc
     .re          (fh_re),
     .raddr       (fh_raddr),
     .rdata       (fh_rdata),
-    .rvalid      (fh_rvalid),
-    .rerr_single (fh_sbe),
-    .rerr_double (fh_dbe),
+    .rvalid      (mem_rvalid[1]),
+    .rerr_single (mem_single[1]),
+    .rerr_double (mem_double[1]),
     .mem_ctl     (mem_ctl),
     .mem_stat    (fh_stat)
   );
 
-  tm_sram_1c #(.DEPTH(NQ), .WIDTH(QW_W), .CODE(1'b0), .MEM_ID(MEM_DS_QUEUE)) u_queue (
+  tm_sram_1c #(.DEPTH(NQ), .WIDTH(QW_W), .MEM_ID(MEM_DS_QUEUE)) u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
     .we          (q_we),
@@ -160,50 +173,73 @@ module tm_desc
     .re          (q_re),
     .raddr       (q_raddr),
     .rdata       (q_rdata),
-    .rvalid      (q_rvalid),
-    .rerr_single (q_sbe),
-    .rerr_double (q_dbe),
+    .rvalid      (mem_rvalid[2]),
+    .rerr_single (mem_single[2]),
+    .rerr_double (mem_double[2]),
     .mem_ctl     (mem_ctl),
     .mem_stat    (q_stat)
   );
 
   assign mem_stat = next_stat | fh_stat | q_stat;
 
-  // register reads of a queue word go through the pipeline
-  logic             rb_qread_pending;
-  logic [QID_W-1:0] rb_qread_qid;
+  // free list and prefetch buffer
+  logic [PTR_W-1:0]          fhead;
+  logic [PTR_W-1:0]          ftail;
+  logic [PTR_W:0]            fcount;
+  logic [1:0]                rd_age;
+  logic [PTR_W-1:0]          pf_buf [PF_DEPTH];
+  logic [1:0]                pf_count;
+  logic                      pop_read;
+  logic                      pop_last;
+  logic                      pop;
+  logic                      take;
+  logic                      push;
+  logic [PTR_W:0]            fcount_left;
 
-  // command selection
-  // A prefetch pop goes first whenever the buffer has room, then the other requests in
-  // turn. A pop needs the next pointer of the free head, so only one is in flight at a time.
-  logic       pop_req;
-  logic [8:0] req, grant;
-  logic [3:0] rr_last;
+  // A pop reads the next table only with two or more entries, so the entry it reads was
+  // linked in an earlier cycle and is never the one a push writes.
+  assign pop_read = ready && (rd_age == 2'd0) && (pf_count < 2'(PF_DEPTH)) && (fcount >= (PTR_W+1)'(2));
+  assign pop_last = ready && (rd_age == 2'd0) && (pf_count < 2'(PF_DEPTH)) && (fcount == (PTR_W+1)'(1));
+  assign pop      = pop_read || pop_last;
+  assign fcount_left = fcount - (PTR_W+1)'(pop);
 
-  assign pop_req = ready && (pops_in_flight == 0) && (free_count >= 2) &&
-                   (int'(pf_count) + int'(pops_in_flight) < PF_DEPTH);
+  // arbiter, requesters in the order al0 al1 rl0 rl1 lk0 lk1 fh0 fh1
+  logic [7:0] request;
+  logic [7:0] eligible;
+  logic [7:0] grant;
+  logic [2:0] grant_idx;
+  logic [2:0] rr_last;
+  logic       accept;
+
+  assign request = {fh_valid, lk_valid, rl_valid, al_valid};
 
   always_comb begin
-    req[0] = al_valid[0] && (pf_count != 0);
-    req[1] = al_valid[1] && (pf_count != 0);
-    req[2] = rl_valid[0];
-    req[3] = rl_valid[1];
-    req[4] = lk_valid[0];
-    req[5] = lk_valid[1];
-    req[6] = fh_valid[0];
-    req[7] = fh_valid[1];
-    req[8] = rb_qread_pending;
+    eligible = request;
+    if (pf_count == 2'd0)
+      eligible[1:0] = 2'b00;
+    if (pop_read) begin
+      eligible[3:2] = 2'b00;
+      eligible[4]   = request[4] && lk_head[0];
+      eligible[5]   = request[5] && lk_head[1];
+    end
+    if (!ready)
+      eligible = '0;
   end
 
   always_comb begin
-    grant = '0;
-    if (ready && !pop_req)
-      for (int step = 1; step <= 9; step++)
-        if (req[(int'(rr_last) + step) % 9] && (grant == '0))
-          grant[(int'(rr_last) + step) % 9] = 1'b1;
+    logic [2:0] k;
+    grant     = '0;
+    grant_idx = '0;
+    for (int i = 1; i <= 8; i++) begin
+      k = rr_last + 3'(i);
+      if ((grant == '0) && eligible[k]) begin
+        grant[k]  = 1'b1;
+        grant_idx = k;
+      end
+    end
   end
 
-  // one allocation takes the oldest prefetched pointer at issue
+  assign accept   = |grant;
   assign al_ready = grant[1:0];
   assign rl_ready = grant[3:2];
   assign lk_ready = grant[5:4];
@@ -211,355 +247,309 @@ module tm_desc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      rr_last <= 4'd8;
+      rr_last <= 3'd7;
+    else if (accept)
+      rr_last <= grant_idx;
+  end
+
+  // S1: the accepted command and its reads
+  cmd_t cmd;
+
+  always_comb begin
+    logic port;
+    port       = grant_idx[0];
+    cmd        = '0;
+    cmd.port   = port;
+    case (grant_idx[2:1])
+      2'd0: begin
+        cmd.op = OP_ALLOC;
+        cmd.q  = al_qid[port];
+        cmd.p  = pf_buf[0];
+      end
+      2'd1: begin
+        cmd.op = OP_RELEASE;
+        cmd.q  = rl_qid[port];
+        cmd.p  = rl_ptr[port];
+      end
+      2'd2: begin
+        cmd.op = lk_head[port] ? OP_LK_HEAD : OP_LK_NEXT;
+        cmd.q  = lk_qid[port];
+        cmd.p  = lk_ptr[port];
+      end
+      default: begin
+        cmd.op     = OP_FH;
+        cmd.p      = fh_ptr[port];
+        cmd.offset = fh_offset[port];
+      end
+    endcase
+  end
+
+  assign take = accept && (cmd.op == OP_ALLOC);
+
+  assign q_re       = accept && ((cmd.op == OP_ALLOC) || (cmd.op == OP_RELEASE) || (cmd.op == OP_LK_HEAD));
+  assign q_raddr    = cmd.q;
+  assign next_re    = pop_read || (accept && ((cmd.op == OP_RELEASE) || (cmd.op == OP_LK_NEXT)));
+  assign next_raddr = pop_read ? fhead : cmd.p;
+
+  // S2 and S3
+  cmd_t  s2;
+  cmd_t  s3;
+  logic  s2_valid;
+  logic  s3_valid;
+  hist_t hist1;
+  hist_t hist2;
+  logic  hist1_valid;
+  logic  hist2_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+    end else begin
+      s2_valid <= accept;
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2 <= cmd;
+    s3 <= s2;
+  end
+
+  // S3: queue word, newest first
+  // A queue-word read misses the writes of the cycle it was issued in and of the cycle
+  // after, which are exactly the two kept in hist1 and hist2.
+  logic [NQ-1:0] started;
+  qword_t        word;
+  logic          queue_started;
+  logic          s3_alloc;
+  logic          s3_release;
+  logic          s3_lookup;
+  logic          s3_fh;
+  logic          release_ok;
+  logic          link;
+
+  always_comb begin
+    if (hist1_valid && (hist1.q == s3.q))
+      word = hist1.word;
+    else if (hist2_valid && (hist2.q == s3.q))
+      word = hist2.word;
     else
-      for (int index = 0; index < 9; index++)
-        if (grant[index])
-          rr_last <= 4'(index);
+      word = qword_t'(q_rdata);
   end
 
-  // stage 0 command
-  cmd_t issue;
+  assign queue_started = started[s3.q];
+  assign s3_alloc      = s3_valid && (s3.op == OP_ALLOC);
+  assign s3_release    = s3_valid && (s3.op == OP_RELEASE);
+  assign s3_lookup     = s3_valid && ((s3.op == OP_LK_NEXT) || (s3.op == OP_LK_HEAD));
+  assign s3_fh         = s3_valid && (s3.op == OP_FH);
 
-  always_comb begin
-    issue = '0;
-    if (pop_req) begin
-      issue.op  = OP_POP;
-      issue.ptr = free_head;
-    end else if (grant[0] || grant[1]) begin
-      issue.op   = OP_ALLOC;
-      issue.side = grant[1];
-      issue.qid  = al_qid[grant[1]];
-      issue.ptr  = pf_buf[0];
-    end else if (grant[2] || grant[3]) begin
-      issue.op   = OP_RELEASE;
-      issue.side = grant[3];
-      issue.qid  = rl_qid[grant[3]];
-      issue.ptr  = rl_ptr[grant[3]];
-    end else if (grant[4] || grant[5]) begin
-      issue.op   = lk_head[grant[5]] ? OP_LK_HEAD : OP_LK_NEXT;
-      issue.side = grant[5];
-      issue.qid  = lk_qid[grant[5]];
-      issue.ptr  = lk_ptr[grant[5]];
-    end else if (grant[6] || grant[7]) begin
-      issue.op     = OP_FH;
-      issue.side   = grant[7];
-      issue.ptr    = fh_ptr[grant[7]];
-      issue.offset = fh_offset[grant[7]];
-    end else if (grant[8]) begin
-      issue.op  = OP_QREAD;
-      issue.qid = rb_qread_qid;
-    end
+  // A release must name the head, and never the tail, or it is counted and dropped.
+  assign release_ok = queue_started && (word.head == s3.p) && (word.tail != s3.p);
+  assign push       = s3_release && release_ok;
+  assign link       = s3_alloc && queue_started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      started <= '0;
+    else if (s3_alloc)
+      started[s3.q] <= 1'b1;
   end
 
-  // stage 0 reads
+  // table writes
   always_comb begin
-    q_re       = (issue.op == OP_ALLOC) || (issue.op == OP_RELEASE) || (issue.op == OP_LK_HEAD) ||
-                 (issue.op == OP_QREAD);
-    q_raddr    = issue.qid;
-    next_re    = (issue.op == OP_POP) || (issue.op == OP_RELEASE) || (issue.op == OP_LK_NEXT);
-    next_raddr = issue.ptr;
+    next_we    = building || link || (push && (fcount_left != '0));
+    next_waddr = building ? build_idx : (link ? word.tail : ftail);
+    next_wdata = building ? build_idx + 1'b1 : s3.p;
+
+    fh_we      = building || s3_alloc || s3_fh;
+    fh_waddr   = building ? build_idx : s3.p;
+    fh_wdata   = s3_fh ? {1'b1, s3.offset} : '0;
+
+    q_we       = (building && (build_idx < PTR_W'(NQ))) || s3_alloc || push;
+    q_waddr    = building ? build_idx[QID_W-1:0] : s3.q;
+    if (building)
+      q_wdata = '0;
+    else if (s3_alloc)
+      q_wdata = '{head: queue_started ? word.head : s3.p, tail: s3.p};
+    else
+      q_wdata = '{head: next_rdata, tail: word.tail};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1 <= '0;
-      s2 <= '0;
+      hist1_valid <= 1'b0;
+      hist2_valid <= 1'b0;
     end else begin
-      s1 <= issue;
-      s2 <= s1;
+      hist1_valid <= !building && q_we;
+      hist2_valid <= hist1_valid;
     end
   end
 
-  // write history for the bypass
-  // A read issued in cycle t misses the writes of cycles t and t + 1, which are the two
-  // newest entries when its data arrive in cycle t + 2.
-  logic             q_hist_valid [2];
-  logic [QID_W-1:0] q_hist_addr  [2];
-  qword_t           q_hist_data  [2];
-  logic             n_hist_valid [2];
-  logic [PTR_W-1:0] n_hist_addr  [2];
-  logic [PTR_W-1:0] n_hist_data  [2];
-
-  qword_t           qword;
-  logic [PTR_W-1:0] next_ptr;
-
-  always_comb begin
-    qword = q_rdata;
-    if (q_hist_valid[1] && (q_hist_addr[1] == s2.qid))
-      qword = q_hist_data[1];
-    if (q_hist_valid[0] && (q_hist_addr[0] == s2.qid))
-      qword = q_hist_data[0];
-
-    next_ptr = next_rdata;
-    if (n_hist_valid[1] && (n_hist_addr[1] == s2.ptr))
-      next_ptr = n_hist_data[1];
-    if (n_hist_valid[0] && (n_hist_addr[0] == s2.ptr))
-      next_ptr = n_hist_data[0];
+  always_ff @(posedge clk) begin
+    hist1 <= '{q: q_waddr, word: q_wdata};
+    hist2 <= hist1;
   end
-
-  // stage 2 writes
-  // An allocation links the new segment behind the tail, or makes it the head of a queue
-  // that has none yet. A release moves the head on and appends the segment to the free list.
-  logic release_mismatch;
-
-  always_comb begin
-    next_we    = 1'b0;
-    next_waddr = '0;
-    next_wdata = '0;
-    q_we       = 1'b0;
-    q_waddr    = s2.qid;
-    q_wdata    = qword;
-    fh_we      = 1'b0;
-    fh_waddr   = s2.ptr;
-    fh_wdata   = '0;
-    release_mismatch = 1'b0;
-
-    if (init_busy) begin
-      next_we    = 1'b1;
-      next_waddr = init_ptr;
-      next_wdata = init_ptr + 1'b1;
-      q_we       = (init_ptr < PTR_W'(NQ));
-      q_waddr    = QID_W'(init_ptr);
-      q_wdata    = '0;
-    end else begin
-      unique case (s2.op)
-        OP_ALLOC: begin
-          q_we          = 1'b1;
-          q_wdata.tail  = s2.ptr;
-          q_wdata.started = 1'b1;
-          if (!qword.started)
-            q_wdata.head = s2.ptr;
-          else begin
-            next_we    = 1'b1;
-            next_waddr = qword.tail;
-            next_wdata = s2.ptr;
-          end
-          fh_we    = 1'b1;
-          fh_wdata = '0;
-        end
-        OP_RELEASE: begin
-          q_we         = 1'b1;
-          q_wdata.head = next_ptr;
-          release_mismatch = !qword.started || (qword.head != s2.ptr);
-          next_we    = 1'b1;
-          next_waddr = free_tail;
-          next_wdata = s2.ptr;
-        end
-        OP_FH: begin
-          fh_we    = 1'b1;
-          fh_wdata = {1'b1, s2.offset};
-        end
-        default: ;
-      endcase
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      q_hist_valid <= '{default: 1'b0};
-      n_hist_valid <= '{default: 1'b0};
-      q_hist_addr  <= '{default: '0};
-      n_hist_addr  <= '{default: '0};
-      q_hist_data  <= '{default: '0};
-      n_hist_data  <= '{default: '0};
-    end else begin
-      q_hist_valid[0] <= q_we;
-      q_hist_addr[0]  <= q_waddr;
-      q_hist_data[0]  <= q_wdata;
-      q_hist_valid[1] <= q_hist_valid[0];
-      q_hist_addr[1]  <= q_hist_addr[0];
-      q_hist_data[1]  <= q_hist_data[0];
-      n_hist_valid[0] <= next_we;
-      n_hist_addr[0]  <= next_waddr;
-      n_hist_data[0]  <= next_wdata;
-      n_hist_valid[1] <= n_hist_valid[0];
-      n_hist_addr[1]  <= n_hist_addr[0];
-      n_hist_data[1]  <= n_hist_data[0];
-    end
-  end
-
-  // Write history entry 0 holds the write of the previous cycle and entry 1 the one before,
-  // so in stage 2 they are the writes of cycles t + 1 and t of a command issued in cycle t.
-
-  // free list and prefetch buffer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      free_head      <= '0;
-      free_tail      <= PTR_W'(NSEG - 1);
-      free_count     <= (PTR_W + 1)'(NSEG);
-      pf_count       <= '0;
-      pops_in_flight <= '0;
-      pf_buf         <= '{default: '0};
-    end else if (!init_busy) begin
-      logic [2:0] count;
-      count = pf_count;
-
-      // allocation takes the oldest buffered pointer at issue
-      if (issue.op == OP_ALLOC) begin
-        for (int index = 0; index < PF_DEPTH - 1; index++)
-          pf_buf[index] <= pf_buf[index + 1];
-        count = count - 1'b1;
-      end
-
-      // a pop returns the new free head two cycles after issue
-      if (s2.op == OP_POP) begin
-        pf_buf[count[1:0]] <= s2.ptr;
-        count = count + 1'b1;
-        free_head <= next_ptr;
-      end
-      pf_count <= count;
-
-      pops_in_flight <= pops_in_flight + (issue.op == OP_POP) - (s2.op == OP_POP);
-      free_count     <= free_count - (issue.op == OP_POP) + (s2.op == OP_RELEASE);
-
-      if (s2.op == OP_RELEASE)
-        free_tail <= s2.ptr;
-    end
-  end
-
-  assign free_segments = free_count + (PTR_W + 1)'(pf_count) - (PTR_W + 1)'(pops_in_flight);
-  assign ev_empty      = (al_valid != 0) && (pf_count == 0) && (free_count < 2) && ready;
 
   // allocation responses
   always_comb begin
-    al_rsp_valid = '0;
-    al_rsp_qid   = '0;
-    al_rsp_ptr   = '0;
-    if (s2.op == OP_ALLOC) begin
-      al_rsp_valid[s2.side] = 1'b1;
-      al_rsp_qid[s2.side]   = s2.qid;
-      al_rsp_ptr[s2.side]   = s2.ptr;
+    for (int i = 0; i < 2; i++) begin
+      al_rsp_valid[i] = s3_alloc && (s3.port == 1'(i));
+      al_rsp_qid[i]   = s3.q;
+      al_rsp_ptr[i]   = s3.p;
     end
   end
 
-  // lookup: first-header read of the returned segment
+  // lookups read the first-header entry of the result in S3 and answer in S5
+  lookup_t s4;
+  lookup_t s5;
+  logic    s4_valid;
+  logic    s5_valid;
   logic [PTR_W-1:0] lookup_ptr;
 
-  assign lookup_ptr = (s2.op == OP_LK_HEAD) ? qword.head : next_ptr;
-  assign fh_re      = (s2.op == OP_LK_HEAD) || (s2.op == OP_LK_NEXT);
+  assign lookup_ptr = (s3.op == OP_LK_HEAD) ? word.head : next_rdata;
+  assign fh_re      = s3_lookup;
   assign fh_raddr   = lookup_ptr;
 
-  logic             fh_hist_valid [2];
-  logic [PTR_W-1:0] fh_hist_addr  [2];
-  logic [11:0]      fh_hist_data  [2];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3 <= '0;
-      s4 <= '0;
-      fh_hist_valid <= '{default: 1'b0};
-      fh_hist_addr  <= '{default: '0};
-      fh_hist_data  <= '{default: '0};
+      s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
     end else begin
-      s3     <= s2;
-      s3.ptr <= lookup_ptr;
-      s4     <= s3;
-      fh_hist_valid[0] <= fh_we;
-      fh_hist_addr[0]  <= fh_waddr;
-      fh_hist_data[0]  <= fh_wdata;
-      fh_hist_valid[1] <= fh_hist_valid[0];
-      fh_hist_addr[1]  <= fh_hist_addr[0];
-      fh_hist_data[1]  <= fh_hist_data[0];
+      s4_valid <= s3_lookup;
+      s5_valid <= s4_valid;
     end
   end
 
-  logic [11:0] fh_word;
-
-  always_comb begin
-    fh_word = fh_rdata;
-    if (fh_hist_valid[1] && (fh_hist_addr[1] == s4.ptr))
-      fh_word = fh_hist_data[1];
-    if (fh_hist_valid[0] && (fh_hist_addr[0] == s4.ptr))
-      fh_word = fh_hist_data[0];
+  always_ff @(posedge clk) begin
+    s4 <= '{port: s3.port, p: lookup_ptr};
+    s5 <= s4;
   end
 
   always_comb begin
-    lk_rsp_valid     = '0;
-    lk_rsp_ptr       = '0;
-    lk_rsp_fh_valid  = '0;
-    lk_rsp_fh_offset = '0;
-    if ((s4.op == OP_LK_HEAD) || (s4.op == OP_LK_NEXT)) begin
-      lk_rsp_valid[s4.side]     = 1'b1;
-      lk_rsp_ptr[s4.side]       = s4.ptr;
-      lk_rsp_fh_valid[s4.side]  = fh_word[11];
-      lk_rsp_fh_offset[s4.side] = fh_word[10:0];
+    for (int i = 0; i < 2; i++) begin
+      lk_rsp_valid[i]     = s5_valid && (s5.port == 1'(i));
+      lk_rsp_ptr[i]       = s5.p;
+      lk_rsp_fh_valid[i]  = fh_rdata[11];
+      lk_rsp_fh_offset[i] = fh_rdata[10:0];
     end
   end
 
-  // statistics
-  logic [31:0] alloc_count, release_count;
-  logic [15:0] mismatch_count;
-  logic [15:0] ecc_single_count, ecc_double_count;
-
+  // free list: pop into the buffer, push of released segments
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_count      <= '0;
-      release_count    <= '0;
-      mismatch_count   <= '0;
-      ecc_single_count <= '0;
-      ecc_double_count <= '0;
+      fcount   <= '0;
+      rd_age   <= 2'd0;
+      pf_count <= 2'd0;
+    end else if (building) begin
+      if (&build_idx)
+        fcount <= (PTR_W+1)'(NSEG);
     end else begin
-      alloc_count   <= alloc_count + (s2.op == OP_ALLOC);
-      release_count <= release_count + (s2.op == OP_RELEASE);
-      if (release_mismatch && (s2.op == OP_RELEASE) && (mismatch_count != '1))
-        mismatch_count <= mismatch_count + 1'b1;
-      if ((next_sbe || fh_sbe || q_sbe) && (ecc_single_count != '1))
-        ecc_single_count <= ecc_single_count + 1'b1;
-      if ((next_dbe || fh_dbe || q_dbe) && (ecc_double_count != '1))
-        ecc_double_count <= ecc_double_count + 1'b1;
+      fcount   <= fcount_left + (PTR_W+1)'(push);
+      rd_age   <= pop_read ? 2'd1 : (rd_age == 2'd1) ? 2'd2 : 2'd0;
+      pf_count <= pf_count + 2'(pop) - 2'(take);
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (building) begin
+      fhead <= '0;
+      ftail <= PTR_W'(NSEG - 1);
+    end else begin
+      if (rd_age == 2'd2)
+        fhead <= next_rdata;
+      else if (push && (fcount_left == '0))
+        fhead <= s3.p;
+      if (push)
+        ftail <= s3.p;
+    end
+
+    case ({take, pop})
+      2'b10: pf_buf[0] <= pf_buf[1];
+      2'b01: pf_buf[pf_count[0]] <= fhead;
+      2'b11: pf_buf[0] <= fhead;
+      default: ;
+    endcase
+  end
+
+  assign free_segments = fcount + (PTR_W+1)'(pf_count);
+
+  // event: an allocation waits with no free segment
+  logic starved;
+  logic starved_q;
+
+  assign starved = ready && (|al_valid) && (pf_count == 2'd0) && (fcount == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      starved_q <= 1'b0;
+    else
+      starved_q <= starved;
+  end
+
+  assign ev_empty = starved && !starved_q;
 
   // registers
-  logic        rb_ack;
-  logic [31:0] rb_rdata;
+  logic [PTR_W:0] free_min;
+  logic [15:0]    release_errors;
+  logic           rb_write;
+
+  assign rb_write = rb_req.valid && rb_req.we;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rb_qread_pending <= 1'b0;
-      rb_qread_qid     <= '0;
-      rb_ack           <= 1'b0;
-      rb_rdata         <= '0;
+      free_min       <= '0;
+      release_errors <= '0;
     end else begin
-      rb_ack   <= 1'b0;
-      rb_rdata <= '0;
-      if (rb_req.valid) begin
-        if (!rb_req.we && (rb_req.addr[11:8] == 4'h1)) begin
-          rb_qread_pending <= 1'b1;
-          rb_qread_qid     <= rb_req.addr[6:2];
-        end else begin
-          rb_ack <= 1'b1;
-          if (!rb_req.we)
-            unique case (rb_req.addr[7:0])
-              8'h00:   rb_rdata <= {30'b0, (mismatch_count != 0), ready};
-              8'h04:   rb_rdata <= 32'(free_segments);
-              8'h08:   rb_rdata <= alloc_count;
-              8'h0C:   rb_rdata <= release_count;
-              8'h10:   rb_rdata <= {16'b0, mismatch_count};
-              8'h14:   rb_rdata <= {ecc_double_count, ecc_single_count};
-              default: rb_rdata <= '0;
-            endcase
-        end
-      end
-      if (grant[8])
-        rb_qread_pending <= 1'b0;
-      if (s2.op == OP_QREAD) begin
-        rb_ack   <= 1'b1;
-        rb_rdata <= {qword.started, 3'b0, qword.head, qword.tail};
+      if (building || (rb_write && (rb_req.addr == 12'h008)))
+        free_min <= free_segments;
+      else if (free_segments < free_min)
+        free_min <= free_segments;
+
+      if (rb_write && (rb_req.addr == 12'h00C))
+        release_errors <= '0;
+      else if (s3_release && !release_ok && (release_errors != 16'hFFFF))
+        release_errors <= release_errors + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_rsp <= '0;
+    end else begin
+      rb_rsp.ack   <= rb_req.valid;
+      rb_rsp.rdata <= '0;
+      if (rb_req.valid && !rb_req.we) begin
+        case (rb_req.addr)
+          12'h000: rb_rsp.rdata <= {31'd0, ready};
+          12'h004: rb_rsp.rdata <= 32'(free_segments);
+          12'h008: rb_rsp.rdata <= 32'(free_min);
+          12'h00C: rb_rsp.rdata <= 32'(release_errors);
+          default: rb_rsp.rdata <= '0;
+        endcase
       end
     end
   end
 
-  assign rb_rsp.ack   = rb_ack;
-  assign rb_rsp.rdata = rb_ack ? rb_rdata : '0;
+// errors are counted inside the wrappers and read through mem_stat
+  logic unused;
+  assign unused = ^{mem_rvalid, mem_single, mem_double, rb_req.wdata};
 
 `ifndef SYNTHESIS
-  // a release must name the queue's head segment
-  always @(posedge clk)
-    if (rst_n && !init_busy && (s2.op == OP_RELEASE))
-      assert (!release_mismatch)
-        else $error("tm_desc: release of segment %0d, queue %0d head is %0d", s2.ptr, s2.qid, qword.head);
+  // pipeline rules from the protocol model
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(push && (fcount_left == '0) && (rd_age != 2'd0)))
+    else $error("tm_desc: push into an empty free list while a head read is pending");
+  assert property (@(posedge clk) disable iff (!rst_n) !(take && (pf_count == 2'd0)))
+    else $error("tm_desc: allocation accepted with an empty prefetch buffer");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(pop_read && accept && ((cmd.op == OP_RELEASE) || (cmd.op == OP_LK_NEXT))))
+    else $error("tm_desc: next-table read port granted twice");
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !((rd_age == 2'd2) && s3_valid && ((s3.op == OP_RELEASE) || (s3.op == OP_LK_NEXT))))
+    else $error("tm_desc: next-table data claimed twice");
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && (pf_count == 2'(PF_DEPTH))))
+    else $error("tm_desc: prefetch buffer overflow");
 `endif
 
 endmodule

@@ -1,6 +1,9 @@
 // Packet buffer core: shared sizes, formats and helpers
 package tm_pkg;
 
+  /* verilator lint_off UNUSEDPARAM */
+  /* verilator lint_off UNUSEDSIGNAL */
+
   // sizes
   localparam int NPORT       = 4;
   localparam int NCLASS      = 8;
@@ -190,5 +193,8 @@ package tm_pkg;
   localparam int RB_SD0     = 12;  // + channel
   localparam int RB_TR      = 14;
   localparam int RB_COUNT   = 15;
+
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage
