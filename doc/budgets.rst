@@ -1,176 +1,339 @@
-The budgets below are derived from the design's sizes. Where a run has measured a
-figure, the run is named next to it, and the README's results table is the place where
-the latest measured figures are kept.
+The budgets below are derived from the design's sizes. Where a run has measured a figure,
+the run is named next to it, and the README's results table keeps the latest measured
+figures.
 
 Classifier cycles per frame
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+---------------------------
 
-A frame of *L* bytes costs ceil(*L* / 16) beats, one header beat and one arbitration
-cycle in the classifier. Four ports at line rate offer one frame per port every
+A frame of *L* bytes occupies the classifier for its header beat and ceil(*L* / 16) frame
+beats. The next arbitration happens while the last beat waits in the output register, so
+no cycle is added between frames. Four ports at line rate offer one frame per port every
 (*L* + 20) x 8 ns (preamble, SFD and gap included), so the classifier load is
 
-  load = (ceil(*L* / 16) + 2) x 20 ns / ((*L* + 20) x 8 ns / 4)
+  load = (ceil(*L* / 16) + 1) x 20 ns / ((*L* + 20) x 8 ns / 4)
 
-======== =================== =============== ======
-*L*      Cycles per frame    Offered (Mpps)  Load
-======== =================== =============== ======
-64       6                   5.95            71%
-65       7                   5.92            83%
-128      10                  3.38            68%
-1,518    97                  0.325           63%
-======== =================== =============== ======
+======== ================ ============== ======
+*L*      Cycles per frame Offered (Mpps) Load
+======== ================ ============== ======
+64       5                5.95           60%
+65       6                5.88           71%
+128      9                3.38           61%
+1,518    96               0.325          62%
+======== ================ ============== ======
 
 The worst case is a frame one byte longer than a multiple of 16, and 65 bytes gives the
-highest load, 83%. The classifier therefore keeps up with line rate at every length,
-provided the lookups of the next frame overlap the current transfer. With a serial
-lookup (about 6 more cycles per frame) 64-byte frames would need 12 cycles, 143% of the
-classifier, which was design review finding 5.
+highest load, 71%. The classifier therefore keeps up with line rate at every length,
+because the lookups of the next frame overlap the current transfer. With a serial lookup
+a 64-byte frame would need 11 to 13 cycles, 131% to 155% of the classifier, which was
+design review finding 5. The classifier's unit test measured 5.00 cycles per 64-byte frame
+on four ports. A single port sending back to back gets one 64-byte frame every 8 cycles
+(160 ns), because its next lookup starts only when its current frame starts, which is
+still four times its line rate.
 
 Receive FIFO pause headroom
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+---------------------------
 
-The receive FIFO holds 512 beats (8 KB). XOFF is sent when the occupancy passes 3 KB, and
-XON when it falls below 1.5 KB. After the occupancy passes 3 KB, the FIFO can still
-receive:
+The receive FIFO holds 512 beats (8 KB). XOFF is sent when the occupancy passes 192 beats
+(3 KB), and XON when it falls below 96 beats (1.5 KB). Occupancy counts the frame being
+received. Every frame on the wire has at least 20 bytes of preamble and gap and wastes at
+most 15 bytes of its last beat, so one byte time adds at most one byte of FIFO. The table
+gives, in byte times at each speed, what can still arrive after the XOFF level is passed
+while the core reads nothing.
 
-==================================================== ==================
-Contribution                                         Bytes
-==================================================== ==================
-our frame in transmission, which the pause must wait 1,542
-the pause frame with preamble and gap                84
-cable and PHY delay, both ways (assumed 1 us at 1 Gb/s)  125
-partner's frame in transmission                      1,542
-partner's reaction time, 1,024 bit times at 1 Gb/s   128
-**total**                                            **3,421**
-==================================================== ==================
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
 
-Frames are stored as whole beats, so a 65-byte frame takes 80 bytes of FIFO. At that
-worst rounding, 3,421 bytes of traffic need 4,210 bytes of FIFO, which is within the
-5,120 bytes above the XOFF threshold. The byte counts do not depend on the speed,
-because frame and reaction times scale with the bit time, and the cable delay in bytes is
-smaller at 10 and 100 Mb/s. Below 1 Gb/s the FIFO is drained 64 times faster than
-it fills, so it only reaches XOFF when the core itself is backed up.
+   * - Step
+     - 1000 Mb/s
+     - 100 Mb/s
+     - 10 Mb/s
+   * - flag, synchronizer, next byte slot
+     - 10
+     - 1
+     - 0
+   * - our frame in progress (1,522 + 8 + 12)
+     - 1,542
+     - 1,542
+     - 1,542
+   * - our pause frame (8 + 64)
+     - 72
+     - 72
+     - 72
+   * - cable 2 x 100 m and four PHY passes (assumed)
+     - 325
+     - 33
+     - 4
+   * - partner's reaction (assumed)
+     - 128
+     - 64
+     - 64
+   * - partner's frame in progress
+     - 1,542
+     - 1,542
+     - 1,542
+   * - **total**
+     - **3,619**
+     - **3,254**
+     - **3,224**
+
+The cable is taken as 5 ns/m and a PHY pass as 400 ns, assumed figures for a 1000BASE-T
+class PHY, and the partner's reaction as 1,024 bit times at 1000 Mb/s and 512 below. The
+5,120 bytes above the XOFF level leave at least 1,501 bytes of margin, and the peak
+occupancy is at most 6,691 bytes of 8,192.
 
 DRAM load and efficiency
-~~~~~~~~~~~~~~~~~~~~~~~~
+------------------------
 
 The rated 2.5 Gb/s of frames is written and read once each, plus a 4-byte header per
 frame. Striping halves this per channel. A channel moves 32 bits per 125 MHz cycle, 4
 Gb/s raw.
 
-=============== =================== ================== ===================
-Frames          Written per channel Read per channel   Data cycles needed
-=============== =================== ================== ===================
-1,518 bytes     1.253 Gb/s          1.253 Gb/s         62.7%
-64 bytes        1.328 Gb/s          1.328 Gb/s         66.4%
-IMIX (7:4:1)    1.290 Gb/s          1.290 Gb/s         64.5%
-=============== =================== ================== ===================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
 
-Overhead per burst of *n* beats is the row change (precharge and activate, 6 cycles,
-hidden behind the previous burst when it used another bank), the bus turnaround (9
-command cycles from a READ to a WRITE, 2 of them with the bus idle, and 4 from a WRITE to
-a READ), and refresh (one refresh of about 12
-cycles per 15.6 us, under 1%). A burst takes 4*n* data cycles.
+   * - Frames
+     - Written per channel
+     - Read per channel
+     - Data cycles needed
+   * - 1,518 bytes
+     - 1.253 Gb/s
+     - 1.253 Gb/s
+     - 62.7%
+   * - 64 bytes
+     - 1.328 Gb/s
+     - 1.328 Gb/s
+     - 66.4%
+   * - IMIX 7:4:1 of 64, 594 and 1,518 bytes (361.8 on average)
+     - 1.264 Gb/s
+     - 1.264 Gb/s
+     - 63.2%
 
-* 1,518-byte frames fill blocks quickly, so bursts are mostly 32 beats. Even with no
-  overlap of row changes, efficiency is 128 / (128 + 6 + 5) = 92%, and the channel is busy
-  for 68% of its cycles.
-* 64-byte frames spread over all 32 queues give each queue one 68-byte packet every
-  7.0 us, so each visit of the writer or the reader finds only about four beats. A
-  four-beat burst with a row change that is not hidden and a turnaround costs 16 + 6 + 3
-  cycles, 64% efficiency, which is not enough for 66.4% of data cycles. The controller must
-  therefore open the next burst's row while the current burst transfers (four bank
-  machines and a look-ahead of one request), which brings the overhead to about 3 cycles
-  and the efficiency to about 84%, 79% busy. This is the budget's tightest case and the
-  full-length run with 64-byte frames over 32 queues is the test that decides it.
+The controller's cost per burst (row changes in the same bank, bus turnarounds of 9 cycles
+from a READ to a WRITE and 4 from a WRITE to a READ, and refresh) is derived in its own page.
+Its derived efficiency is 97.2% for 32-beat bursts from four requesters and 84.4% for bursts
+of about four beats, and its unit test measured 97.7% and 85.8% (``make efficiency``,
+seed 1). The channel is then busy for 65% of its cycles with 1,518-byte frames and 79% with
+64-byte frames, and 65% to 75% with IMIX.
+
+The 64-byte case over all 32 queues is the budget's tightest. At 2.5 Gb/s each queue gets a
+68-byte packet every 6.6 us, so each visit of the writer or the reader finds only about
+four beats. The full-length run ``full_64`` decides it, and has not been run yet.
 
 Residue flushes add traffic only when a flushed beat is later completed. Under load, a
-queue's residue is flushed only at the flush limit (8 us), and with 32 queues at 2.5 Gb/s
-a queue's next 64-byte frame arrives after 7.0 us and completes the beat first. The
-early flush (1 us) applies only when the DRAM writer of that side has been idle for the
-flush time, which does not happen under the rated load. Design review finding 2
-computed 6.25 Gb/s for flushing every residue, which this rule avoids.
+queue's residue is written ahead of full beats only at the flush limit (8 us), and with 32
+queues at 2.5 Gb/s a queue's next 64-byte frame arrives after 6.6 us and completes the beat
+first. The early flush (1 us without input to the queue) is taken only in a cycle in which
+that channel has nothing else to write, so it never delays a full beat, although the
+rewrite of a flushed beat later costs one beat. Design review finding 2 computed
+6.25 Gb/s for flushing every residue, which this rule avoids.
 
 Latency of a 1,518-byte frame on an idle queue
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+----------------------------------------------
 
 The budget is 20 us from the frame's last byte in at the pins to its first byte out.
 The frame is held whole in the receive FIFO (store and forward at the MAC), so every
-step below starts after the last byte has arrived.
+step below starts after the last byte has arrived. All figures are in microseconds.
 
-================================================ ============ ================== =========
-Step                                             Rest idle    Others at 2.5 Gb/s Overload
-================================================ ============ ================== =========
-FCS check, commit, frame count crossing          0.1 us       0.1 us             0.1 us
-Wait in the classifier (one frame per other port) 0           3 x 1.94 us        3 x 1.94 us
-Transfer, 97 beats                               1.94 us      1.94 us            1.94 us
-Writer: last block written (32 beats + overhead) 1.1 us       + 1 burst per channel ahead
-                                                              (1.1 us)
-Residue flush                                    1 us (idle)  up to 8 us         up to 8 us
-Write performed, commit, crossings               0.3 us       0.3 us             0.3 us
-Reader: last block fetched                       1.1 us       + 1 burst per channel ahead
-                                                              (1.1 us)
-Egress start, transmit FIFO, preamble            0.4 us       0.4 us             0.4 us
-Total, estimate                                  about 6 us   about 19 us        about 19 us
-                                                                                    plus the receive
-                                                                                    FIFO wait
-================================================ ============ ================== ==============
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
 
-With the rest of the buffer idle, the residue flush (1 us after the frame's end) overlaps
-the writes of the full beats, so the estimate is about 6 us. With the other ports at the
-rated load, a residue is normally completed by the next frame of its queue, but an
-idle queue's residue waits for the flush limit. An aged residue goes ahead of backlogged
-full beats, the same priority as an idle queue's first burst, so it waits at most one
-burst per channel after the limit. The loaded estimate is therefore 0.1 + 5.8 + 1.9 +
-8 + 1.1 + 0.3 + 1.1 + 0.4, about 19 us, which is within 20 us but with little margin.
-We keep the flush limit a register (8 us default) so that it can be lowered for this
-case. Under overload the frame can also wait in its own port's receive FIFO behind up to
-3 KB of other frames that are paused there (24 us at 1 Gb/s), which is outside the
-buffer's control and is recorded, not bounded, by the latency test.
+   * - Step
+     - Rest idle
+     - Others at 2.5 Gb/s
+     - Overload
+   * - FCS check, commit, frame count crossing
+     - 0.1
+     - 0.1
+     - 0.1
+   * - wait in the classifier, one 1,518-byte frame per other port
+     - 0
+     - 3 x 1.92
+     - 3 x 1.92
+   * - transfer, 96 cycles
+     - 1.92
+     - 1.92
+     - 1.92
+   * - residue written: flush time or flush limit, age scan, one burst ahead per channel
+     - 1.3
+     - 8 + 0.3 + 1.1
+     - 8 + 0.3 + 1.1
+   * - write performed, commit, crossings
+     - 0.3
+     - 0.3
+     - 0.3
+   * - reader: last block fetched, one burst ahead per channel
+     - 1.1
+     - 1.1
+     - 1.1
+   * - egress: 24 beats at one per 4 cycles before the MAC starts, preamble
+     - 2.0
+     - 2.0
+     - 2.0
+   * - **total, estimate**
+     - **6.7**
+     - **20.6**
+     - **20.6**, plus the wait in its own receive FIFO
+
+With the rest of the buffer idle, the full beats are written while the frame is still
+moving, and the residue goes out 1 us after the last input, behind the last full burst of
+its channel. With the other ports at the rated load, a residue is normally completed by
+the next frame of its queue, but an idle queue's residue waits for the flush limit. An aged
+residue goes ahead of backlogged full beats, with the priority of an idle queue's first
+burst, so it waits at most one burst per channel after the age scan (16 cycles) finds it.
+
+The loaded estimate, 20.6 us, is over the 20 us budget by about 0.6 us in this worst
+alignment, and the ``latency_loaded`` case, which has not been run yet, decides it. Two
+settings bear on it. The flush limit is a register (``FLUSH_LIMIT``, 8 us at reset), and each
+microsecond taken off it comes off the loaded latency, but below the 6.6 us between a
+queue's frames under the 64-byte load it makes residues go out twice. The MAC's start
+level of 24 beats costs 1.92 us, because the reassembler feeds a port one beat every four
+cycles, and a lower level would trade latency for underrun margin. Under overload the frame
+can also wait in its own port's receive FIFO behind up to 3 KB of other frames that are
+paused there (24 us at 1 Gb/s), which is outside the buffer's control and is recorded, not
+bounded, by the latency test.
 
 Block RAMs and LUTs
-~~~~~~~~~~~~~~~~~~~
+-------------------
 
-The ECP5 DP16KD holds 18 Kbit, as 512 x 36, 1K x 18, 2K x 9, 4K x 4, 8K x 2 or 16K x 1.
+The ECP5 DP16KD holds 18 Kbit, as 512 x 36, 1K x 18, 2K x 9, 4K x 4, 8K x 2 or 16K x 1. The
+specification's memory table gives each SRAM's stored width.
 
-=========================== ===== ===================================== ============ ============
-Unit                        Count Memories                              Blocks each  Requirement
-=========================== ===== ===================================== ============ ============
-MAC                         4     receive FIFO 512 x 144                4            4
-Classifier                  1     address table, occupancy              see unit     4
-Write packer                2     staging 2,048 x 144                   16           16
-Descriptor manager          1     next 16K x 20, first header 16K x 18, 37 to 39    34
-                                  queue state
-Reassembler                 2     head buffers 2,048 x 144              16           16
-Egress scheduler            4     state                                 1            1
-SDRAM controller            2     crossing FIFOs in distributed RAM     0            2
-Host, registers, counters   1     counter RAM                           1            4
-Trace                       1     trace RAM 2,048 x 144                 16           16
-=========================== ===== ===================================== ============ ============
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 35 12 12 12
 
-With ECC, the two descriptor tables need 20 blocks (16,384 x 20 as 16K x 1) and 16 to 18
-blocks (16,384 x 18), so the descriptor manager needs 37 to 39 blocks rather than the
-requirement's 34. The synthesis report is the figure that counts, and it is recorded in
-the README with its run.
+   * - Unit
+     - Count
+     - Memories
+     - DP16KD each
+     - Requirement each
+     - Source
+   * - MAC
+     - 4
+     - receive FIFO 512 x 144
+     - 4
+     - 4
+     - (1)
+   * - Classifier
+     - 1
+     - address table 512 x 58, occupancy 32 x 38
+     - 4
+     - 4
+     - (1)
+   * - Write packer
+     - 2
+     - staging 2,048 x 144
+     - 16
+     - 16
+     - (1)
+   * - Descriptor manager
+     - 1
+     - next 16K x 20, first header 16K x 18, queue 32 x 35
+     - 37
+     - 34
+     - (2)
+   * - Reassembler
+     - 2
+     - head buffers 2,048 x 144
+     - 16
+     - 16
+     - (1)
+   * - Egress scheduler
+     - 4
+     - state 16 x 23
+     - 1
+     - 1
+     - (1)
+   * - SDRAM controller
+     - 2
+     - crossing FIFOs in distributed RAM
+     - 0
+     - 2
+     - (1)
+   * - Host, registers, counters
+     - 1
+     - counter RAM 64 x 72
+     - 2
+     - 4
+     - (1)
+   * - Trace
+     - 1
+     - trace RAM 2,048 x 153
+     - 17
+     - 16
+     - (3)
+   * - **Total**
+     -
+     -
+     - **144**
+     - **146**
+     -
+
+Sources: (1) the first whole-design synthesis, ``runs/platform/synth_pack_first.md``, 90
+DP16KD without the descriptor manager and trace. (2) ``syn/ooc/tm_desc.ys`` synthesized
+alone with Yosys 0.69 on the working copy of ``tm_desc.sv`` used for this page. (3) the
+trace unit's out-of-context run in its page.
+
+The design needs 144 of 208 blocks (69%). The descriptor tables cost more than the
+requirement allows because of their check bits: 16,384 x 20 takes 20 blocks as 16K x 1,
+and 16,384 x 18 takes 16 as 2K x 9. The trace RAM's 153-bit word takes 17 blocks as 2K x 9.
+The SDRAM crossing FIFOs and the host FIFOs are register files, which saves the 6 blocks
+the requirement allows there.
+
+LUTs are over budget. The first whole-design synthesis counts 60,374 LUT4 (logic, carry
+and distributed RAM) without the descriptor manager and trace, 72% of the 83,640 of the
+device. The descriptor manager synthesized alone adds 1,379 LUT4 and 112 carry cells, and
+the trace unit's out-of-context run 2,831, which brings the estimate to about 64,800 (77%)
+against the requirement's 51,000 (61%). The unit pages name the parts that take the
+excess, mainly the SECDED logic of the memory wrappers (about 480 LUTs per 144-bit memory)
+and the per-queue state of the packers and reassemblers.
 
 Pins, clocks and PLLs
-~~~~~~~~~~~~~~~~~~~~~
+---------------------
 
-=========== =================================================== ====== ======== =======
-Bank, side  Interface                                           Pins   Bank has VCCIO
-=========== =================================================== ====== ======== =======
-7, left     RGMII ports 0 and 1 (24), MDC, MDIO, PHY resets 0, 1 28     48       2.5 V
-2, right    RGMII ports 2 and 3 (24), PHY resets 2, 3            26     48       2.5 V
-6, left     SDRAM channel 0                                     56     64       3.3 V
-3, right    SDRAM channel 1                                     56     64       3.3 V
-0, top      host FIFO (15), oscillator, board reset             17     56       3.3 V
-=========== =================================================== ====== ======== =======
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 10 14 12
+
+   * - Bank, side
+     - Interface
+     - Pins
+     - Bank has
+     - VCCIO
+   * - 7, left
+     - RGMII ports 0 and 1 (24), MDC, MDIO, PHY resets 0 and 1
+     - 28
+     - 48
+     - 2.5 V
+   * - 2, right
+     - RGMII ports 2 and 3 (24), PHY resets 2 and 3
+     - 26
+     - 48
+     - 2.5 V
+   * - 6, left
+     - SDRAM channel 0
+     - 56
+     - 64
+     - 3.3 V
+   * - 3, right
+     - SDRAM channel 1
+     - 56
+     - 64
+     - 3.3 V
+   * - 0, top
+     - host FIFO (15), oscillator, board reset
+     - 17
+     - 56
+     - 3.3 V
 
 That is 183 of the package's 365 user I/O: the requirements' 177 interface pins, the
 oscillator, the board reset and four PHY resets. Ten clocks use ten of the sixteen
 primary clock nets, and two of the four PLLs are used.
 
 External interface timing
-~~~~~~~~~~~~~~~~~~~~~~~~~
+-------------------------
 
 .. include:: timing_budgets.rst

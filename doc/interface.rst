@@ -1,12 +1,13 @@
+=========
 Interface
 =========
 
 This page says what can be seen at the prototype's pins and registers. The pins and
-their banks are listed in :doc:`pins`, and the internal unit interfaces in
-:doc:`unit_interfaces`.
+their banks are listed in :doc:`pins`, the internal unit interfaces in
+:doc:`unit_interfaces`, and what a reset of each clock domain does in the specification.
 
 Ethernet ports
---------------
+==============
 
 Each of the four ports is an RGMII interface to a PHY running at 1000, 100 or 10 Mb/s.
 The PHY's receive clock delay must be on and its transmit clock delay off, because the
@@ -15,25 +16,32 @@ prototype shifts TXC by 90 degrees itself.
 A port receives every frame addressed to any destination. A frame is accepted when its
 FCS is correct, it carries no receive error, and its length from destination address to
 FCS is 64 to 1,518 bytes, or 1,522 bytes with one VLAN tag. Every other frame is dropped
-and counted. A frame is forwarded unchanged, FCS included, to the egress port chosen by
-the classifier, and frames of one queue leave in the order they arrived. Frames of
-different queues of one egress port leave in the order the scheduler chooses.
+and counted. An accepted frame is forwarded unchanged, FCS included, to the egress port
+chosen by the classifier, and frames of one queue from one ingress port leave in the order
+they arrived. Frames of different queues of one egress port leave in the order the
+scheduler chooses.
+
+Apart from resets, a good frame is dropped in two cases only, and both are counted. The receive FIFO drops a
+frame that finds it full (``EV_MAC_RX_OVF``), which needs a partner that ignores pause
+frames. The classifier drops a frame whose turn comes while fewer than ``DROP_SEG`` segments
+are free (``EV_CL_DROP``), which the admission thresholds keep out of reach.
 
 Flow control
-~~~~~~~~~~~~
+------------
 
 A port sends an XOFF pause frame (MAC control opcode 0x0001 to 01-80-C2-00-00-01, with the
 port's source address and the configured quanta) when its receive FIFO holds more than
-3 KB or admission asks it to, and repeats it before the quanta run out while the
-condition holds. It sends an XON (quanta 0) when the FIFO holds less than 1.5 KB and
-admission no longer asks. Pause frames are sent only between frames.
+3 KB or admission asks it to, and repeats it each time half of the quanta have run out
+while the condition holds. It sends an XON (quanta 0) when the FIFO holds less than 1.5 KB
+and admission no longer asks. Pause frames are sent only between frames.
 
 A pause frame received on a port stops that port's transmitter at the next frame
 boundary for quanta x 512 bit times at the port's speed. Received pause frames are
-consumed and never forwarded. A loss of the port's receive clock clears a received pause.
+consumed and never forwarded. A port that leaves service (lost RXC, receive soft reset or
+receive disabled) clears its received pause, and clears it again when it returns.
 
 Receive clock loss and speed
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+----------------------------
 
 A port whose RXC stops is taken out of service within 50 us without affecting the other
 ports or the frames already received. When RXC returns, the port measures it, sets its
@@ -41,33 +49,35 @@ speed and is back in service within 1 ms. A change of RXC frequency without a ga
 handled the same way. The speed can also be forced by register.
 
 Management
-~~~~~~~~~~
+----------
 
 MDC and MDIO are shared by the four PHYs (addresses set by board straps) and driven by a
-clause 22 master in the global registers. MDC runs at 2.5 MHz.
+clause 22 master in the global registers. MDC runs at 2.5 MHz with the reset divider.
 
 .. include:: host_protocol.rst
 
 Registers
----------
+=========
 
 A register address is 16 bits. Bits 15 to 12 select the unit and bits 11 to 0 the byte
-address inside it. Registers are 32 bits wide and word aligned.
+address inside it. Registers are 32 bits wide and word aligned. Every register block is
+reset by the core reset only, so every unit answers during the soft resets of other
+domains.
 
-===== ===================================
-Unit  Contents
-===== ===================================
-0     global registers
-1 - 4 MAC of port 0 to 3
-5     classifier and admission
-6, 7  write packer of side 0, 1
-8     descriptor manager
-9, 10 reassembler of side 0, 1
-11    egress schedulers (bits 9 and 8 select the port)
-12,13 SDRAM controller of channel 0, 1
-14    trace
-15    counters
-===== ===================================
+====== ===================================
+Unit   Contents
+====== ===================================
+0      global registers
+1 to 4 MAC of port 0 to 3
+5      classifier and admission
+6, 7   write packer of side 0, 1
+8      descriptor manager
+9, 10  reassembler of side 0, 1
+11     egress schedulers (bits 9 and 8 select the port)
+12, 13 SDRAM controller of channel 0, 1
+14     trace
+15     counters
+====== ===================================
 
 .. include:: regs/global.rst
 .. include:: regs/mac.rst
@@ -81,6 +91,291 @@ Unit  Contents
 .. include:: regs/counters.rst
 
 Requests that meet
-------------------
+==================
 
-REQUESTS_THAT_MEET
+The tables below give, for every place where two requests can meet on one register,
+counter, queue, segment or memory, the outcome or the statement that the order is free.
+The last column names the test that makes the requests meet. A test is named only where it
+makes them meet as described, and "none" means that no test does. The names say nothing
+of results, which are in the run records.
+
+Register writes against hardware updates
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 18 18
+
+   * - Case
+     - Outcome
+     - Enforced by
+     - Test
+   * - Global: ``PHASE`` write that clears the error and asks for a step that is refused
+     - the error stays set
+     - ``tm_host_regs``
+     - none
+   * - Global: ``MDIO_CMD`` written while a frame runs
+     - the write is ignored and ``MDIO_STATUS.overrun`` is set
+     - ``tm_host_regs``
+     - host unit test, command while busy
+   * - Global: ``MEM_CTL`` counter clear in the cycle of a memory error
+     - the clear wins and the error is not counted
+     - memory wrappers (``tm_mem_check``)
+     - none
+   * - MAC: any register
+     - no field is written by both the host and the hardware, and ``STATUS`` lags the
+       transmit side by two core cycles
+     - ``tm_mac``
+     - not applicable
+   * - Classifier: ``TABLE_CMD`` command while the table is busy
+     - the command is ignored and sets overrun. A write that also sets bit 29 leaves
+       overrun clear
+     - ``tm_classifier``
+     - none
+   * - Classifier: ``THRESH`` write while the queue is enqueued or dequeued
+     - the new thresholds are used from the queue's next enqueue or dequeue that reaches
+       the occupancy pipeline after the write
+     - ``tm_classifier_occ``
+     - none
+   * - Packer: ``ECC_COUNT`` write in the cycle of an input error
+     - the counters are cleared and that error is lost
+     - ``tm_packer``
+     - none
+   * - Packer: ``FLUSH_LIMIT`` or ``FLUSH_TIME`` write
+     - applies from the next visit of each queue's age check, within 16 cycles
+     - ``tm_packer_writer``
+     - none
+   * - Descriptor manager: ``FREE_MIN`` write while FREE falls
+     - the write loads FREE from before the fall, and the next cycle takes the lower value
+     - ``tm_desc``
+     - none
+   * - Descriptor manager: ``RELEASE_ERRORS`` write in the cycle of a refused release
+     - cleared, and that release is not counted
+     - ``tm_desc``
+     - none
+   * - Reassembler: ``HDR_ERR``, ``SKIP`` or ``TX_ECC`` write in the cycle of an event
+     - cleared, and that event is not counted
+     - ``tm_reasm``
+     - none
+   * - Scheduler: ``QUANTUM`` write during a turn change
+     - the access waits for a cycle without a turn change, and the quantum is used from
+       the class's next turn
+     - ``tm_egress_sched``
+     - sched unit test ``random``
+   * - Scheduler: ``MODE`` write
+     - used from the next decision. A class made strict keeps its stored deficit
+     - ``tm_egress_sched``
+     - sched unit test ``random``
+   * - SDRAM: ``CTRL[2]`` clear in the cycle of a count
+     - the counter is left at 0
+     - ``tm_sdram_regs``
+     - none
+   * - SDRAM: ``CAPTURE`` write while reads run
+     - not allowed: the copy into ``clk_sdram`` ignores reads in flight, so it is written
+       only while ``rd_held`` is 1
+     - host software
+     - SDRAM unit test ``capture``
+   * - Trace: arm written in the cycle in which the engine finishes
+     - the arm wins and a new capture starts
+     - ``tm_trace``
+     - none
+   * - Trace: arm and stop in one ``CTRL`` write
+     - stop wins, but the arm toggle has moved, so the next arm does not restart the
+       engine and the old capture shows as complete. Arm and stop must be written apart
+     - ``tm_trace`` (a defect, listed)
+     - none
+   * - Trace: ``CTRL``, ``PRETRIG``, ``VALUE``, ``MASK`` or ``EVENT_MASK`` written while armed
+     - the engine uses the new value from the next cycle, in mid-capture
+     - host software
+     - none
+
+Counters read or cleared while they count
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 18 18
+
+   * - Case
+     - Outcome
+     - Enforced by
+     - Test
+   * - Counter unit: read while the counter increments
+     - returns every strobe up to the cycle before the access and possibly later ones up
+       to the acknowledge, never one after it
+     - ``tm_host_count`` snapshot
+     - host unit test, every strobe high every cycle
+   * - Counter unit: clear on read while it increments
+     - the strobes returned are removed and every later one is kept, so successive reads
+       add up to the total exactly
+     - ``tm_host_count``
+     - host unit test, clear on read under traffic
+   * - Counter unit: write while it increments
+     - the written value replaces every strobe up to the snapshot, and later strobes are
+       added to it
+     - ``tm_host_count``
+     - host unit test, counter load under traffic
+   * - Counter unit: clear all while counting
+     - strobes during the 64 clearing cycles may or may not be counted, a counter read
+       meanwhile returns 0, and a counter write meanwhile may be undone
+     - ``tm_host_count``
+     - host unit test, clear all
+   * - SDRAM: read of ``SD_CYCLES``, ``SD_BUSY``, ``SD_DATA`` while they count
+     - returns the last copy taken into ``clk_core``, up to about ten core cycles old, and
+       the three copies are taken together
+     - ``tm_cfg_sync``
+     - SDRAM unit test ``efficiency``
+   * - Memory status: ``MEM_STAT0`` and ``MEM_STAT1`` read while errors are counted
+     - the counters as they were at most two cycles before the read
+     - ``tm_host_regs``
+     - none
+   * - Reassembler, packer, descriptor manager counters read while they count
+     - the value of the cycle in which the access arrives
+     - each unit
+     - none
+
+Frames and queues
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 18 18
+
+   * - Case
+     - Outcome
+     - Enforced by
+     - Test
+   * - Two frames from one port to one queue
+     - they leave in arrival order
+     - classifier takes one frame at a time per port, packer and reassembler keep each
+       queue's byte stream in order
+     - every top-level case (reference model), classifier unit test
+   * - Two frames from different ports to one queue
+     - the order is free. Each frame is whole and they do not interleave, and their order
+       is the order in which the classifier's port round robin starts them
+     - classifier
+     - every top-level case with several ingress ports per queue (``smoke``, ``mix``)
+   * - Enqueue and dequeue of one queue in consecutive cycles
+     - both reach the occupancy
+     - occupancy bypass in ``tm_classifier_occ``
+     - classifier unit test, 1,200 frames to one queue while dequeuing
+   * - Credit check and credit return of one queue in one cycle
+     - the check sees the credit before the return, which only delays the frame
+     - ``tm_classifier`` credit files
+     - none
+   * - Address table lookup and table write of one entry in one cycle
+     - the lookup sees the old entry
+     - ``tm_sram_1c`` old-data read
+     - none
+   * - Commit and read of the same bytes
+     - a reader never reads at or above the committed position, and a commit moves only
+       to the end of the oldest write not yet performed
+     - packer commit rule, reassembler fetch rule
+     - packer unit test ``random``, message model, ``slow_channel``
+   * - Write performed and a read of the same words
+     - a read accepted after ``wc_valid`` sees the data, because it is behind the write in
+       the command FIFO
+     - SDRAM controller order
+     - SDRAM unit test ``random``
+   * - Dequeue and a new packet of the same port
+     - ``deq_ready`` is high only while ``pkt_avail`` is current, so a dequeue never takes a
+       packet that is not whole
+     - ``tm_reasm``
+     - reassembler unit test ``random``, sched unit test
+
+Segments
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 18 18
+
+   * - Case
+     - Outcome
+     - Enforced by
+     - Test
+   * - Allocation and release of one queue in adjacent pipeline cycles
+     - both apply, the queue word keeps the new head and the new tail
+     - queue-word bypass in ``tm_desc``
+     - desc unit test ``low_free``, pipeline model
+   * - Two allocations of one queue in consecutive cycles or one cycle apart
+     - both link in order
+     - queue-word bypass
+     - desc unit test ``back_to_back``, pipeline model
+   * - Allocation of the last free pointer while a release pushes
+     - the pushed segment becomes the whole free list and none is lost
+     - free-list rules in ``tm_desc``
+     - desc unit test ``low_free``, pipeline model
+   * - Head lookup and a queue-word write of the same queue
+     - the lookup sees the written head
+     - queue-word bypass
+     - desc unit test ``random``
+   * - Next lookup and the allocation that links the successor
+     - the order is enforced by the requesters: a next lookup is sent only after the
+       committed position has passed the segment's end, long after the link is written.
+       The manager has no bypass for it
+     - reassembler fetch rule
+     - message model, pipeline model. No unit test makes them meet
+   * - First-header read of a lookup and the first-header write of the same segment
+     - a read one cycle before the write returns the old, empty entry, and the reader asks
+       again later
+     - ``tm_desc``, ``tm_reasm``
+     - pipeline model
+   * - Release of a segment that is still being filled or read
+     - never sent: a segment is released only after the committed position has passed its
+       end and every read of it has returned
+     - ``tm_reasm``
+     - reassembler unit tests ``corrupt`` and ``corrupt_lag``, ``hdr_corrupt_filling``
+
+Memories, resets and pause
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 18 18
+
+   * - Case
+     - Outcome
+     - Enforced by
+     - Test
+   * - Error injection and a write of the same memory
+     - a strobe arms the flip at its clock edge, and the first write sampled at a later
+       edge carries it, so a write in the cycle of the strobe is clean. In ``tm_sram_2c``
+       the flip arms about three write-clock cycles later. An armed flip waits for the next
+       write however long it takes
+     - ``tm_mem_write``
+     - wrapper test ``tb_sram`` (strobe and write apart), ``mem_inject``
+   * - Channel stop (``CTRL[0]`` of unit 12 or 13) and a request in flight
+     - the request gets no completion and no further data. Its requester sends it again
+       after ``ch_up`` rises, a write with the same data and a read to the same head-buffer
+       place, so nothing is lost or duplicated
+     - SDRAM controller, packer, reassembler
+     - SDRAM unit test ``reset``, packer ``channel_down``, reassembler ``chdrop``,
+       ``sdram_reset_0`` and ``sdram_reset_1``
+   * - Host soft reset and the command that sets it
+     - the write is performed, the earlier answers leave, the bridge is reset and the ``w``
+       is sent. Bytes read after that command and before the ``w`` are discarded
+     - ``tm_host_cmd``
+     - host unit test, ``host_reset``
+   * - Receive soft reset and a frame being received
+     - the frame is dropped without a count, and committed frames are delivered
+     - ``tm_mac`` front-end hold
+     - MAC unit test ``soft_reset``, ``rx_reset``
+   * - Transmit soft reset and a frame being sent
+     - the frame is cut short on the line and the rest of it is dropped in the MAC
+     - ``tm_mac`` transmit path reset
+     - ``tx_reset``
+   * - A register access and a soft reset of another domain
+     - answered normally, because every register block runs on the core reset
+     - ``tm_chip`` reset wiring
+     - ``sdram_reset_0``, whose write ending the stop is such an access
+   * - Pause received while a pause frame is being sent
+     - our pause frame is finished, the received pause starts its timer two ``clk_tx``
+       cycles after it arrives and holds data frames from the next frame boundary. Our
+       XOFF refreshes and XON still go out while it runs
+     - ``tm_mac_tx``
+     - none
+   * - Pause received in the cycle in which the port leaves or returns to service
+     - the clear wins and the received pause is dropped
+     - ``tm_mac_tx``
+     - none

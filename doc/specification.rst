@@ -1,3 +1,4 @@
+=====================================
 Packet buffer prototype specification
 =====================================
 
@@ -19,7 +20,7 @@ register bus, and gates and dividers become clock enables.
    :depth: 1
 
 Data path
----------
+=========
 
 We follow one 1,518-byte frame from port 1 to port 2 to show the flow.
 
@@ -32,7 +33,7 @@ We follow one 1,518-byte frame from port 1 to port 2 to show the flow.
    staging ring of the target queue has credit for the whole frame. It has already looked
    up the destination address (egress port 2) and the class (say 5, from the VLAN
    priority) while the previous frame was moving, so it sends the 4-byte header beat and
-   the 95 frame beats in 97 core cycles to the packer of side 1, which owns ports 2 and 3.
+   the 95 frame beats in 96 core cycles to the packer of side 1, which owns ports 2 and 3.
 3. The packer rotates every beat by the queue's byte offset, merges it with the queue's
    residue beat, regenerates the check bits, and writes full beats into the queue's 2 KB
    staging ring. Queue 21 (port 2, class 5) happened to stand at segment offset 1,100, so
@@ -55,25 +56,52 @@ Formats, unit ports and their handshakes are given in :doc:`unit_interfaces`. Wh
 outside world sees at the pins and registers is in :doc:`interface`.
 
 Units
------
+=====
 
-======================================= ===== ================= ======================================
-Unit                                    Count Clocks            Main memories
-======================================= ===== ================= ======================================
-RGMII MAC (``tm_mac``)                  4     rx(n), tx, core   receive FIFO 512 x 144 dual-clock SRAM,
-                                                                length FIFO and transmit FIFO register files
-Classifier and admission                1     core              address table, queue occupancy
-(``tm_classifier``)
-Write packer (``tm_packer``)            2     core              staging 2,048 x 144 (16 queues x 2 KB)
-Descriptor manager (``tm_desc``)        1     core              next table and first-header table,
-                                                                16,384 entries each, queue state
-Read reassembler (``tm_reasm``)         2     core              head buffers 2,048 x 144
-Egress scheduler (``tm_egress_sched``)  4     core              per-queue state
-SDR SDRAM controller (``tm_sdram_ctrl``) 2    sdram, sdram_rd,  crossing FIFOs (register files)
-                                              core
-Host bridge (``tm_host``)               1     host, core        host FIFOs, counter RAM
-Trace capture (``tm_trace``)            1     core              trace RAM 2,048 x 144
-======================================= ===== ================= ======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 18 45
+
+   * - Unit
+     - Count
+     - Clocks
+     - Main memories
+   * - RGMII MAC (``tm_mac``)
+     - 4
+     - rx(n), tx, core
+     - receive FIFO 512 x 144 (dual-clock SRAM), length FIFO, transmit FIFO
+   * - Classifier and admission (``tm_classifier``)
+     - 1
+     - core
+     - address table 512 entries, queue occupancy
+   * - Write packer (``tm_packer``)
+     - 2
+     - core
+     - staging 2,048 x 144 (16 queues x 2 KB)
+   * - Descriptor manager (``tm_desc``)
+     - 1
+     - core
+     - next table and first-header table of 16,384 entries each, queue table
+   * - Read reassembler (``tm_reasm``)
+     - 2
+     - core
+     - head buffers 2,048 x 144 (16 queues x 2 KB)
+   * - Egress scheduler (``tm_egress_sched``)
+     - 4
+     - core
+     - per-class state
+   * - SDR SDRAM controller (``tm_sdram_ctrl``)
+     - 2
+     - sdram, sdram_rd, core
+     - four crossing FIFOs (register files)
+   * - Host bridge, registers, counters (``tm_host``)
+     - 1
+     - host, core
+     - two host FIFOs, counter RAM
+   * - Trace capture (``tm_trace``)
+     - 1
+     - core
+     - trace RAM 2,048 x 144
 
 Side 0 (the left of the die) owns egress ports 0 and 1 with queues 0 to 15, and side 1
 (the right) owns ports 2 and 3 with queues 16 to 31. All state of a queue's tail lives in
@@ -89,153 +117,538 @@ cross the die. Each unit's operation is described in its own page:
    units/*
 
 Clocks
-------
+======
 
-================ ===================== ================================ =====================================
-Clock            Frequency             Source                           Used by
-================ ===================== ================================ =====================================
-``clk_osc``      25 MHz                oscillator, ball B3              PLL references
-``clk_tx``       125 MHz               PLL A                            MAC transmit paths
-``clk_tx90``     125 MHz, +90 degrees  PLL A                            RGMII TXC output cells
-``clk_core``     50 MHz                PLL A                            all core units
-``clk_sdram``    125 MHz               PLL B                            SDRAM controllers, output registers
-``clk_sdram_rd`` 125 MHz, build phase  PLL B                            SDRAM read data input registers
-``clk_rx0..3``   125, 25 or 2.5 MHz    PHY RXC, balls P6, N6, P27, N27  MAC receive front ends
-``clk_host``     60 MHz                bridge CLKOUT, ball C17          host side of the bridge
-================ ===================== ================================ =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Clock
+     - Frequency
+     - Source
+     - Used by
+   * - ``clk_osc``
+     - 25 MHz
+     - oscillator, ball B3
+     - PLL references
+   * - ``clk_tx``
+     - 125 MHz
+     - PLL A
+     - MAC transmit paths
+   * - ``clk_tx90``
+     - 125 MHz, 90 degrees late
+     - PLL A
+     - RGMII TXC output cells
+   * - ``clk_core``
+     - 50 MHz
+     - PLL A
+     - all core units
+   * - ``clk_sdram``
+     - 125 MHz
+     - PLL B
+     - SDRAM controllers, output registers
+   * - ``clk_sdram_rd``
+     - 125 MHz, 45 degrees late (build setting)
+     - PLL B
+     - SDRAM read data input registers
+   * - ``clk_rx0`` to ``clk_rx3``
+     - 125, 25 or 2.5 MHz
+     - PHY RXC, balls P6, N6, P27, N27
+     - MAC receive front ends and receive FIFO write sides
+   * - ``clk_host``
+     - 60 MHz
+     - bridge CLKOUT, ball C17
+     - host side of the bridge
 
 The ten clocks use ten of the sixteen primary clock nets and two of the four PLLs.
 ``clk_tx`` and ``clk_sdram`` come from different PLLs and are treated as unrelated to each
-other and to ``clk_core``. The pin, bank and clock plan of the board is in :doc:`pins`.
+other and to ``clk_core``. The divided and gated clocks of the core (listed with the
+wrappers below) are derived from ``clk_tx`` and ``clk_core`` and are synchronous to them. The pin, bank and
+clock plan of the board is in :doc:`pins`.
 
 Resets
-------
+======
 
-Every clock domain has its own reset, asserted asynchronously and released synchronously
-through ``tm_reset_sync``. The board reset input and the lock outputs of both PLLs form
-``arst_n``, which resets every domain. The other sources act on one domain each. No
-interface accepts a transfer while the logic behind it is in reset: its ready (or
-``ch_up``) is held low.
+Every reset is active low, asserted asynchronously and released synchronously through
+``tm_reset_sync``. The board reset input and the lock outputs of both PLLs form ``arst_n``,
+which resets every domain. The other sources act on part of one domain, and the table
+gives each reset as the RTL builds it. No interface accepts a transfer while the logic
+behind it is in reset: ``rx_valid``, ``tx_ready``, ``al_ready``, ``ch_up``, ``wr_ready`` and
+``rd_ready`` stay low, the classifier starts no frame before its tables are clear and
+``desc_ready`` is high, and the bridge pins stay idle.
 
-=============== ============================== ==============================================================
-Domain          Reset sources                  Effect of this reset alone
-=============== ============================== ==============================================================
-core            ``arst_n``                     Whole buffer emptied: queues, segments, occupancy and counters
-                                               cleared, the free list rebuilt (0.33 ms), registers to reset
-                                               values. Because every other domain is reset with it, this is
-                                               the board reset.
-rx0 to rx3      ``arst_n``, clock-loss         Frames already committed in the receive FIFO stay and are
-                detector, rx soft reset bit    delivered. The frame being received is discarded. The port's
-                                               received pause is cleared in the tx domain. Counters and
-                                               registers keep their values. The other ports and the buffer
-                                               are not affected.
-tx              ``arst_n``, tx soft reset bit  Frames being sent are cut short (the PHY sees a frame error).
-                                               The MACs' core sides drop the rest of any frame that was
-                                               entering a transmit FIFO. Queues keep their packets.
-sdram0, sdram1  ``arst_n``, channel soft reset The controller finishes its burst, precharges and drives NOP
-                bit                            before the reset takes effect, flushes both sides of its
-                                               crossing FIFOs, initialises the SDRAM again and raises
-                                               ``ch_up``. Requesters issue their lost requests again. No
-                                               data are lost because the SDRAM keeps its contents.
-host            ``arst_n``, host soft reset    The bridge's host-side logic and its FIFOs are cleared, so a
-                bit                            command in progress is lost without an answer. The register
-                                               bus and all core state are unaffected.
-=============== ============================== ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 44 18
 
-The clock-loss detector holds a port's receive domain in reset within 50 us of its RXC
-stopping. The committed frame count, its Gray copy and the committed write pointer are
-outside that reset, so the core sees no jump. When the clock returns the detector
-measures it against ``clk_core`` for about 100 us, sets the port's speed from it (a
-register can override the result) and releases the front end, which reloads its
-uncommitted write pointer from the committed one. A receive clock that changes frequency
-without stopping is caught by the same measurement, which runs all the time, and is
-treated as a loss.
+   * - Reset
+     - Sources
+     - Effect of this reset alone
+     - Top-level cases
+   * - core (``rst_core_n``)
+     - ``arst_n``
+     - Whole buffer emptied: queues, segments, credits, occupancy and counters cleared,
+       registers to their reset values, the free list rebuilt (16,384 cycles, 0.33 ms,
+       ``desc_ready`` low meanwhile). The reset also reaches each MAC's receive FIFO side,
+       the transmit paths, the core side of the bridge and the core side of both SDRAM
+       controllers, so it acts as the board reset.
+     - ``board_reset``
+   * - rx(n) front end (hold, then ``rst_fe_n``)
+     - clock loss or out-of-band RXC, ``SOFT_RESET`` bit *n*, MAC ``CTRL.rx_enable`` = 0,
+       a change of the forced speed, ``rst_core_n``
+     - The frame being received is dropped without a count. Frames already committed stay
+       and are delivered. The port's received pause is cleared on the transmit side, on
+       entry and again on return to service. Counters, registers and the other ports are
+       not affected. After a soft reset or a disable ends, the port measures RXC again and
+       is back in service about 100 us later, and after a forced speed change 20 us later.
+     - ``rx_reset``, ``rxc_stop``, ``rxc_speed``, ``rxc_speed_change``
+   * - rx(n) FIFO side (``rst_rx_n``)
+     - ``rst_core_n`` only
+     - Receive FIFO, length FIFO and committed count emptied, pause levels and
+       received pause quanta cleared.
+     - ``board_reset``
+   * - tx (``rst_tx_n``, and in each MAC ``rst_txp_n`` and ``rst_txw_n``)
+     - ``arst_n``, ``SOFT_RESET`` bit 4, and ``rst_core_n`` for the MAC transmit paths
+     - All four transmit paths: a frame on the line is cut short (TX_EN falls, the
+       partner sees a short frame with a bad FCS), both sides of each transmit FIFO are
+       emptied together, the line divider, received pause timer and XOFF state restart.
+       ``tx_ready`` is low meanwhile, and after release the rest of a frame already under
+       way from the reassembler is taken and dropped until the next ``sop``. That packet
+       has been counted as dequeued. Queues keep their packets.
+     - ``tx_reset``
+   * - sdram(c) (``clk_sdram`` logic of one controller)
+     - ``arst_n`` only
+     - Pins go to command inhibit with CKE low on a clock edge, then the full power-up
+       (200 us of NOP, precharge all, eight refreshes, mode register) runs before ``ch_up``
+       rises. SDRAM contents are lost.
+     - ``board_reset``
+   * - channel stop (``CTRL[0]`` of unit 12 or 13)
+     - register bit, held while 1, and ``rst_core_n``
+     - Not an asynchronous reset. ``ch_up`` falls, the SDRAM side finishes the burst of four
+       in flight, waits for read data in flight, precharges all banks and drives NOP. Then
+       both sides of the four crossing FIFOs are held in reset together, and refresh goes
+       on while the bit stays 1. Clearing the bit initialises the SDRAM without the
+       power-up wait and raises ``ch_up``. Requests that had not completed are lost and
+       sent again by their requesters. SDRAM contents, registers and counters are kept.
+     - ``sdram_reset_0``, ``sdram_reset_1``
+   * - host (``rst_host_n`` and the FIFOs' ``rst_link_n``)
+     - ``arst_n`` and ``rst_core_n``, ``SOFT_RESET`` bit 8
+     - The bridge pin logic and both sides of both host FIFOs are cleared for 16 core
+       cycles. The write that sets the bit is answered after the reset (host protocol
+       page). The register bus, registers, counters and all core state are unaffected.
+     - ``host_reset``
+
+The plan had one reset per domain. The RTL splits three of them, for these reasons:
+
+* The receive domain has two resets. The committed side of the receive FIFO follows only
+  the core reset, so that a lost RXC never moves the committed pointer or its Gray copy
+  (design review finding 9). The front end is held synchronously as soon as the port
+  leaves service and reset asynchronously 255 core cycles later, so a running RXC never
+  sees its reset assert in mid-cycle. While the hold is seen, the uncommitted write
+  pointer is reloaded from the committed one every cycle.
+* The ``clk_sdram`` logic of a controller takes only the board reset, and its pin
+  registers take even that on a clock edge, through a synchronized copy. An asynchronous
+  channel reset would change the pins between clock edges and could land a WRITE at a
+  wrong column (finding 15), and a reset held for long would stop refresh. The channel
+  soft reset is therefore the orderly stop above. A core reset alone takes the channel
+  through the same stop, because the SDRAM side's FIFO pointers must not move while it
+  still reads them.
+* The transmit FIFO of each MAC has its write side in ``clk_core``, so the transmit path
+  reset is applied in both clocks from one source (``rst_tx_n`` and ``rst_core_n``). The
+  event toggles of the transmit side take ``arst_n`` only, so a transmit reset never
+  produces a spurious event count.
+
+The clock-loss detector sees a stopped RXC within 20.5 us plus half a period of RXC / 16
+(23.7 us at 2.5 MHz), holds the front end at once and resets it 5.1 us later, well within
+the 50 us allowed. When the clock returns the detector measures it against ``clk_core``
+over one window of 81.92 us, sets the port's speed from it (a register can override the
+result), lets the setting settle for 1,024 core cycles and releases the front end. The
+worst case from the clock's return to service is about 106 us, against 1 ms. A receive
+clock that changes frequency without stopping is caught by the same measurement, which
+runs all the time, and is treated as a loss.
 
 Clock crossings
----------------
+===============
 
 Crossings are confined to the cells below. Every other path between two clocks is an
-error, and ``syn/cdc_check.py`` checks the routed design against this list.
+error, and ``syn/cdc_check.py`` checks the routed design against its rules (platform page).
+Each row is per MAC, per SDRAM controller or per chip, as its first column says, and
+"x *n*" gives a width in bits or a FIFO's depth and width.
 
-================================ =============== =================== ==========================================
-Crossing                         From, to        Cell                Bound
-================================ =============== =================== ==========================================
-Receive FIFO data                rx(n), core     ``tm_sram_2c``      read only behind the committed frame count
-Committed frame count            rx(n), core     Gray count,         steps of one frame; routed delay below one
-                                                 ``tm_sync``         core period
-Receive FIFO read pointer        core, rx(n)     Gray, ``tm_sync``   steps of one beat
-Frame lengths                    rx(n), core     ``tm_rf``           written before the frame count steps
-Received pause quanta            rx(n), tx       handshake           held until acknowledged
-Transmit FIFOs                   core, tx        ``tm_afifo``        Gray pointers
-SDRAM command, write data        core, sdram(c)  ``tm_afifo``        Gray pointers
-SDRAM read data, completions     sdram(c), core  ``tm_afifo``        Gray pointers
-Read capture                     sdram_rd, sdram fixed phase         one PLL, checked at every permitted phase
-Host FIFOs                       host, core      ``tm_afifo``        Gray pointers
-Configuration                    core, others    ``tm_cfg_sync``     quasi-static, handshake
-Injection and event pulses       any             ``tm_pulse_sync``   toggle, one pulse per source event
-Clock-loss toggle                rx(n), core     ``tm_sync``         single bit
-Resets                           any             ``tm_reset_sync``   asynchronous assert, synchronous release
-================================ =============== =================== ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 20 32
+
+   * - Crossing
+     - From, to
+     - Cell
+     - Bound or rule
+   * - MAC: receive FIFO beats
+     - rx(n), core
+     - ``tm_sram_2c``
+     - read only behind the committed frame count
+   * - MAC: committed frame count
+     - rx(n), core
+     - ``tm_sync`` x 8, Gray
+     - steps of one frame
+   * - MAC: frame lengths
+     - rx(n), core
+     - ``tm_rf`` 128 x 11
+     - written one cycle before the count steps, read after the count has crossed
+   * - MAC: free read pointer
+     - core, rx(n)
+     - ``tm_sync`` x 10, Gray
+     - steps of one beat
+   * - MAC: RXC / 16
+     - rx(n), core
+     - ``tm_sync``
+     - single bit, edges counted
+   * - MAC: front-end hold and reset
+     - core, rx(n)
+     - ``tm_sync``, ``tm_reset_sync``
+     - level, reset 255 cycles after the hold
+   * - MAC: speed, XOFF and XON levels
+     - core, rx(n)
+     - ``tm_cfg_sync`` x 22
+     - quasi-static, handshake
+   * - MAC: received pause quanta and sequence
+     - rx(n), tx
+     - ``tm_cfg_sync`` x 18
+     - quasi-static, handshake
+   * - MAC: FIFO level flags, ``pause_req``
+     - rx(n) and core, tx
+     - ``tm_sync`` x 3
+     - independent levels
+   * - MAC: pause clear
+     - core, tx
+     - ``tm_pulse_sync``
+     - one pulse per event
+   * - MAC: speed, enable, address, quanta
+     - core, tx
+     - ``tm_cfg_sync`` x 67
+     - quasi-static, handshake
+   * - MAC: transmit FIFO
+     - core, tx
+     - ``tm_afifo`` 32 x 139
+     - Gray pointers
+   * - MAC: written ``eop`` count
+     - core, tx
+     - ``tm_sync`` x 6, Gray
+     - steps of one frame
+   * - MAC: XOFF and pause status
+     - tx, core
+     - ``tm_sync`` x 2
+     - independent levels
+   * - MAC: events
+     - rx(n) and tx, core
+     - ``tm_pulse_sync`` x 8
+     - sources at least 84 byte times apart
+   * - MAC: receive FIFO error injection
+     - core, rx(n)
+     - ``tm_pulse_sync`` x 2 (inside ``tm_sram_2c``)
+     - one pulse per register write
+   * - SDRAM: commands
+     - core, sdram(c)
+     - ``tm_afifo`` 16 x 32
+     - Gray pointers
+   * - SDRAM: write beats
+     - core, sdram(c)
+     - ``tm_afifo`` 16 x 144
+     - Gray pointers
+   * - SDRAM: read beats
+     - sdram(c), core
+     - ``tm_afifo`` 16 x 134
+     - Gray pointers
+   * - SDRAM: write completions
+     - sdram(c), core
+     - ``tm_afifo`` 16 x 5
+     - Gray pointers
+   * - SDRAM: stop and read hold requests
+     - core, sdram(c)
+     - ``tm_sync`` x 2
+     - levels answered by the status below
+   * - SDRAM: stopped, up, hold acknowledge, refresh overrun
+     - sdram(c), core
+     - ``tm_sync`` x 4
+     - independent levels
+   * - SDRAM: capture latency, refresh interval
+     - core, sdram(c)
+     - ``tm_cfg_sync`` x 16
+     - quasi-static, handshake
+   * - SDRAM: counter clear
+     - core, sdram(c)
+     - ``tm_pulse_sync``
+     - one pulse per register write
+   * - SDRAM: bandwidth counters
+     - sdram(c), core
+     - ``tm_cfg_sync`` x 96
+     - copied together, about every ten core cycles
+   * - SDRAM: FIFO flush
+     - core and sdram(c)
+     - ``tm_reset_sync`` on each side
+     - both sides held together by the stop handshake
+   * - SDRAM: read capture
+     - sdram_rd, sdram
+     - none, fixed phase in one PLL
+     - 6 ns at the 90 degree end of the range, routed delay checked
+   * - Host: command bytes
+     - host, core
+     - ``tm_afifo`` 16 x 8
+     - Gray pointers
+   * - Host: answer bytes
+     - core, host
+     - ``tm_afifo`` 16 x 8
+     - Gray pointers
+   * - Host: answer path idle
+     - host, core
+     - ``tm_sync``
+     - level
+   * - Host: soft reset
+     - core, host
+     - ``tm_reset_sync``
+     - held 16 core cycles
+   * - MDIO input
+     - pin, core
+     - ``tm_sync``
+     - sampled at the MDC rising edge, 340 ns after the PHY may drive
+   * - RGMII TXC pattern and speed flag (FPGA top)
+     - tx, tx90
+     - none, falling edge of ``clk_tx90``
+     - 6 ns, one PLL
+   * - Capture phase step (FPGA top)
+     - core, PLL B
+     - none
+     - direction set a cycle before the step pulse, asynchronous at the PLL
+   * - Resets
+     - ``arst_n``, every domain
+     - ``tm_reset_sync``
+     - asynchronous assert, synchronous release
+
+The frame lengths of the MAC cross through a register file whose write port is in
+``clk_rx`` and whose read is asynchronous in ``clk_core``. The read address only reaches a
+length after the Gray count, written a cycle after the length, has crossed, so the
+entry is stable for at least three core cycles before it is used. This is the one
+crossing outside the six crossing cells of the library (``tm_sync``, ``tm_reset_sync``,
+``tm_pulse_sync``, ``tm_afifo``, ``tm_cfg_sync`` and ``tm_sram_2c``), and ``syn/cdc_check.py``
+has no rule for it yet.
 
 Technology wrappers
--------------------
+===================
 
-================================ ============================================ ================================================
-Wrapper                          ASIC body (simulation model)                 FPGA body
-================================ ============================================ ================================================
-``tm_sram_1c``                   compiled macro, ECC, 2-cycle read latency    DP16KD blocks, SECDED logic, output register
-``tm_sram_2c``                   the same with two clocks                     DP16KD with independent port clocks
-``tm_rf``                        flop array, no ECC                           distributed RAM
-``tm_clk_gate``                  latch-based ICG, gated clock out             clock passed through, enable out
-``tm_clk_div``                   divided clock out                            clock passed through, one-cycle enable out
-``tm_sync``, ``tm_reset_sync``   library synchronizer cells                   flop chains
-================================ ============================================ ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Wrapper
+     - ASIC body (simulation model)
+     - FPGA body
+   * - ``tm_sram_1c``
+     - compiled macro, ECC, 2-cycle read latency
+     - DP16KD blocks, SECDED logic, output register
+   * - ``tm_sram_2c``
+     - the same with two clocks
+     - DP16KD with independent port clocks
+   * - ``tm_rf``
+     - flop array, no ECC
+     - distributed RAM, asynchronous read
+   * - ``tm_clk_gate``
+     - latch-based ICG, gated clock out
+     - clock passed through, enable out
+   * - ``tm_clk_div``
+     - divided clock out
+     - clock passed through, one-cycle enable out
+   * - ``tm_sync``, ``tm_reset_sync``
+     - library synchronizer cells
+     - flip-flop chains
 
 An SRAM wrapper takes the read address at the edge where ``re`` is high and gives the data
-two edges later with ``rvalid``. A read and a write of one address in the same cycle
-return the old data. Every SRAM wrapper corrects single-bit errors and flags double-bit
-errors, counts both in 16-bit saturating counters and keeps the address of the last
-error. Memories that store beats (``CODE`` = 1) use the beat's own check bits, so the beat
-keeps its protection from the receive FIFO to the SDRAM controller and from the
-controller to the egress port. Other memories (``CODE`` = 0) add their own SECDED bits.
-Injection flips one or two bits of the next write of the selected memory, and the
-request is carried into the write clock by a pulse synchronizer.
+two edges later with ``rvalid``. A read and a write of one address in the same cycle of
+``tm_sram_1c`` return the old data. Every SRAM wrapper corrects single-bit errors and flags
+double-bit errors, counts both in 16-bit saturating counters and keeps the address of the
+last error. Memories that store beats (``CODE`` = 1) use the beat's own check bits, so the
+beat keeps its protection from the receive FIFO to the core side of the SDRAM controller
+and from there to the egress MAC. Other memories (``CODE`` = 0) add their own R + 1 check
+bits. Injection flips one or two bits of the next write of the selected memory, and in
+``tm_sram_2c`` the request is carried into the write clock by a pulse synchronizer.
+
+Two register-file FIFOs carry corrected data without check bits. The SDRAM controller
+checks write beats at its core side and regenerates the check bits of read beats there, so
+its crossing FIFOs and the SDRAM itself are covered by the FCS and the header's CRC-8. The
+MAC's transmit FIFO carries corrected data and a bad flag, because the correction does not
+fit in one ``clk_tx`` cycle at 167 MHz, and the FCS check on the line covers the FIFO.
 
 Logic behind a gate or divider is written with the clock and the enable, so in the ASIC
 body the enable is tied high and in the FPGA body the clock is never touched. The ASIC
 bodies are kept as simulation models and one regression runs the core with them.
 
-The memories and the gates and dividers of the design are listed below.
+Memories
+--------
 
-==================================== ================ =============== ======= ============
-Instance                             Wrapper          Size            Code    Count
-==================================== ================ =============== ======= ============
-MAC receive FIFO                     ``tm_sram_2c``   512 x 144       beat    4
-MAC length FIFO                      ``tm_rf``        128 x 12        none    4
-MAC transmit FIFO                    ``tm_afifo``     64 beats or     none    4
-                                     (``tm_rf``)      fewer
-Classifier address table             ``tm_sram_1c``   see unit page   word    1
-Classifier occupancy                 ``tm_sram_1c``   32 entries      word    1
-Packer staging                       ``tm_sram_1c``   2,048 x 144     beat    2
-Descriptor next table                ``tm_sram_1c``   16,384 x 14     word    1
-Descriptor first-header table        ``tm_sram_1c``   16,384 x 12     word    1
-Reassembler head buffers             ``tm_sram_1c``   2,048 x 144     beat    2
-Scheduler state                      ``tm_sram_1c``   see unit page   word    4
-SDRAM crossing FIFOs                 ``tm_afifo``     64 or fewer     none    4 per channel
-Host FIFOs                           ``tm_afifo``     16              none    2
-Counter RAM                          ``tm_sram_1c``   128 x 32        word    1
-Trace RAM                            ``tm_sram_1c``   2,048 x 144     word    1
-MAC transmit speed divider           ``tm_clk_div``   ratio 1, 5, 50          4
-MDC divider                          ``tm_clk_div``   ratio 20                1
-Trace capture gate                   ``tm_clk_gate``                          1
-==================================== ================ =============== ======= ============
+The SRAMs of the design are listed below. The stored width includes the wrapper's check
+bits. The block counts follow from the DP16KD's shapes (512 x 36 to 16K x 1) and agree with
+the synthesis runs named in the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 22 8 8 10 10
+
+   * - Instance
+     - Wrapper
+     - Size (stored width)
+     - Code
+     - Count
+     - DP16KD each
+     - DP16KD
+   * - MAC receive FIFO
+     - ``tm_sram_2c``
+     - 512 x 144 (144)
+     - beat
+     - 4
+     - 4
+     - 16
+   * - Classifier address table
+     - ``tm_sram_1c``
+     - 512 x 51 (58)
+     - word
+     - 1
+     - 2
+     - 2
+   * - Classifier occupancy
+     - ``tm_sram_1c``
+     - 32 x 31 (38)
+     - word
+     - 1
+     - 2
+     - 2
+   * - Packer staging
+     - ``tm_sram_1c``
+     - 2,048 x 144 (144)
+     - beat
+     - 2
+     - 16
+     - 32
+   * - Descriptor next table
+     - ``tm_sram_1c``
+     - 16,384 x 14 (20)
+     - word
+     - 1
+     - 20
+     - 20
+   * - Descriptor first-header table
+     - ``tm_sram_1c``
+     - 16,384 x 12 (18)
+     - word
+     - 1
+     - 16
+     - 16
+   * - Descriptor queue table
+     - ``tm_sram_1c``
+     - 32 x 28 (35)
+     - word
+     - 1
+     - 1
+     - 1
+   * - Reassembler head buffer
+     - ``tm_sram_1c``
+     - 2,048 x 144 (144)
+     - beat
+     - 2
+     - 16
+     - 32
+   * - Scheduler state
+     - ``tm_sram_1c``
+     - 16 x 17 (23)
+     - word
+     - 4
+     - 1
+     - 4
+   * - Counter RAM
+     - ``tm_sram_1c``
+     - 64 x 64 (72)
+     - word
+     - 1
+     - 2
+     - 2
+   * - Trace RAM
+     - ``tm_sram_1c``
+     - 2,048 x 144 (153)
+     - word
+     - 1
+     - 17
+     - 17
+   * - **Total**
+     -
+     -
+     -
+     -
+     -
+     - **144**
+
+The register files (``tm_rf``, flop arrays in the ASIC) hold FIFOs and per-queue state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Register files
+   * - MAC (each)
+     - length FIFO 128 x 11, transmit FIFO 32 x 139 (``tm_afifo``), read prefetch 4 x 162
+       (``tm_sfifo``)
+   * - Classifier
+     - port slots 16 x 151, charged credit 32 x 12, returned credit 16 x 12 per side in two
+       copies, thresholds 32 x 32, dequeue FIFOs 16 x 15 per side (``tm_sfifo``)
+   * - Packer (each)
+     - residues 16 x 128 and 16 x 144, positions 16 x 28 (four files), chain tables 64 x 14
+       (two), per-channel request files, timers 16 x 17 (two), first-header FIFO 4 x 29 and
+       write-data FIFOs
+   * - Reassembler (each)
+     - queue rows, committed positions 16 x 28, read slots per channel, fill rings 16 x 7
+       per channel, channel 1 FIFO of 32 beats (``tm_sfifo``)
+   * - SDRAM controller (each)
+     - crossing FIFOs 16 x 32, 16 x 144, 16 x 134 and 16 x 5 (``tm_afifo``)
+   * - Host
+     - host FIFOs 16 x 8, two (``tm_afifo``)
+
+Gates and dividers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 11 23 22 8
+
+   * - Instance
+     - Wrapper
+     - Clock
+     - Enable or ratio
+     - Logic behind it
+     - Count
+   * - MAC line divider (``tm_mac``)
+     - ``tm_clk_div``
+     - ``clk_tx``
+     - 1, 5 and 50 at 1000, 100 and 10 Mb/s
+     - ``tm_mac_tx``, transmit configuration, pause and FIFO read side
+     - 4
+   * - MDC divider (``tm_host_mdio``)
+     - ``tm_clk_div``
+     - ``clk_core``
+     - ``MDIO_DIV``, 10 at reset and at least 10
+     - clause 22 frame engine, MDC and MDIO pins
+     - 1
+   * - Trace capture gate (``tm_trace``)
+     - ``tm_clk_gate``
+     - ``clk_core``
+     - armed flag
+     - ``tm_trace_capture``
+     - 1
+
+The RGMII transmit pins are driven on ``clk_tx`` with the divider's enable, and MDC and
+MDIO leave flops on the divided clock, so each port on a divided clock gets that clock or
+its phase at the boundary.
 
 Budgets
--------
+=======
 
 .. include:: budgets.rst
-
-Protocol models
----------------
 
 .. include:: protocol_models.rst

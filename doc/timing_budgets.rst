@@ -5,7 +5,8 @@ ECP5 family's external switching characteristics for speed grade 8 as we assume 
 output register clock to pad 3.5 to 5.4 ns from a global clock, input register setup 0 ns
 and hold 2.7 ns without the input delay, setup 1.2 ns and hold 0 ns with it, generic
 DDR X1 centred input setup and hold 0.6 ns each, and output skew between pins of one bank
-of 0.4 ns.
+of 0.4 ns. nextpnr times the paths inside the FPGA but not the pads against these
+figures, so no budget below is checked by a tool.
 
 **RGMII receive (1 Gb/s, 4 ns per edge).** The PHY's receive clock delay is on (RGMII-ID
 class PHY), so it presents data centred on RXC with at least 1.2 ns of setup and 1.2 ns
@@ -18,12 +19,29 @@ leaves an ODDRX1F on ``clk_tx90``, 2 ns later. The PHY's transmit delay is off, 
 needs 1.0 ns of setup and 0.8 ns of hold (a). With 0.4 ns of output skew and 0.1 ns of
 board skew the margins are 0.5 ns of setup and 0.7 ns of hold.
 
-**SDRAM command, address and write data (125 MHz, 8 ns).** All leave I/O registers on
-``clk_sdram``. The SDRAM clock is ``clk_sdram`` inverted, driven by an ODDRX1F, so the
-SDRAM samples 4 ns after the launch edge, give or take the difference between the
-register and ODDR clock-to-pad delays (0.4 ns, a). The x32 SDR SDRAM at the -7 grade
-needs 1.5 ns of input setup and 0.8 ns of hold (a). Setup margin is 4 - 0.4 - 0.1 - 1.5
-= 2.0 ns and hold margin 4 - 0.4 - 0.1 - 0.8 = 2.7 ns.
+**RGMII transmit (10 and 100 Mb/s).** The MAC places the TXC edges of its pattern a
+quarter nibble from the changes of TXD and TX_CTL (12 and 32 ns after a nibble change at
+100 Mb/s, with TX_CTL changing at 20 ns). The FPGA top takes the pattern into ``clk_tx90``
+on its falling edge and loads the TXC output cell on the next ``clk_tx90`` rising edge, 2 ns
+after the ``clk_tx`` edge that loads the data cells, so TXC rises 14 ns and falls 34 ns after
+a nibble change. TXD and TX_CTL then have at least 14 ns of setup and 6 ns of hold at each
+TXC edge, less 0.5 ns of skew, against the PHY's 1.0 and 0.8 ns (a). At 10 Mb/s every
+figure is ten times larger.
+
+**SDRAM command and address (125 MHz, 8 ns).** CKE, CS#, RAS#, CAS#, WE#, BA, A and DQM
+leave I/O registers (OFS1P3DX) on ``clk_sdram``. The SDRAM clock is ``clk_sdram`` inverted,
+driven by an ODDRX1F, so the SDRAM samples 4 ns after the launch edge, give or take the
+difference between the register and ODDR clock-to-pad delays (0.4 ns, a). The x32 SDR SDRAM
+of the -6 class (166 MHz at CL3), which the controller's command spacing and the testbench
+model assume, needs 1.5 ns of input setup and 0.8 ns of hold (a). Setup margin is
+4 - 0.4 - 0.1 - 1.5 = 2.0 ns and hold margin 4 - 0.4 - 0.1 - 0.8 = 2.7 ns.
+
+**SDRAM write data.** An ECP5 I/O cell has one clock for its registers, and the DQ cells
+capture on ``clk_sdram_rd``, so the DQ output data and enable registers on ``clk_sdram`` sit in
+the fabric next to their pads. Their fabric route to the pad adds a delay *d* that nextpnr
+does not report against the pad, so the write data margins are 2.0 - *d* ns of setup and
+2.7 + *d* ns of hold. With *d* of 1 to 2 ns the setup margin is 0 to 1 ns, which is
+unchecked.
 
 **SDRAM read capture (CL3).** Take the READ launch edge as 0. The SDRAM clock reaches the
 device at 4 ns plus the clock-to-pad delay (2.5 ns, a) plus flight (0.3 ns), so the READ
@@ -42,17 +60,27 @@ The capture latency register is set to match the phase, and reads are held while
 steps. The assumed delays carry about 1 ns of uncertainty, which is why the phase is a
 build setting and a register rather than a fixed design value.
 
-**Host FIFO (60 MHz, 16.67 ns).** CLKOUT enters on a primary clock pin and clocks the I/O
-registers directly. The bridge (USB 2.0 FIFO bridge, synchronous 245 mode, FT232H class)
-needs RD#, WR#, OE# and write data 8 ns before its clock edge and 0 ns after (a), and
-drives RXF#, TXE# and read data from 1 to 7.15 ns after its edge (a). Outputs arrive at
-most 5.4 + 0.3 = 5.7 ns after the edge, 11.0 ns before the next one, so the setup margin
-is 3.0 ns and the hold margin 3.5 + 0.3 = 3.8 ns. Inputs can change 1 + 0.3 = 1.3 ns after
-the edge at the FPGA pin, which is less than the input register's 2.7 ns hold without
-the input delay. The host inputs therefore use the input delay, with which the register
-needs 1.2 ns of setup and 0 ns of hold: the hold margin is 1.3 ns and the setup margin is
-16.67 - 7.15 - 0.3 - 1.2 = 8.0 ns.
+**Host FIFO (60 MHz, 16.67 ns).** CLKOUT enters on a primary clock pin and clocks the bridge
+logic in the fabric. The pins have no I/O registers, because the logic samples RXF# and TXE#
+at the edge at which it drives its strobes. The bridge (USB 2.0 FIFO bridge, synchronous 245
+mode, FT232H class) needs RD#, WR#, OE# and write data 8 ns before its clock edge and 0 ns
+after (a), and drives RXF#, TXE# and read data from 1 to 7.15 ns after its edge (a). Let
+*c* be the delay from the CLKOUT pin to the clock of the bridge flops (input buffer and
+global network), *o* the delay from such a flop to an output pin and *i* the delay from an
+input pin to a flop. The budget is then:
 
-**MDIO.** MDC runs at 2.5 MHz from a divider enable on ``clk_core``, so MDIO is driven and
-sampled on core-clock edges hundreds of nanoseconds away from MDC edges and needs no
-budget beyond the PHY's 10 ns setup and hold (a).
+* outputs: *c* + *o* + 0.3 ns of flight must stay below 16.67 - 8 = 8.67 ns, and the 0 ns
+  hold is met by any delay;
+* inputs, setup: 7.15 + 0.3 + *i* must stay below 16.67 + *c* less the flop's setup;
+* inputs, hold: 1 + 0.3 + *i* must stay above *c* plus the flop's hold.
+
+*c*, *o* and *i* come from the placed design, and nextpnr reports them only as path delays
+inside its timing report, not against the pins. The host interface timing is therefore
+unchecked, and the hold condition is the one to watch, because the clock path *c* is
+usually longer than an input path *i* of a flop placed next to its pad.
+
+**MDIO.** MDC runs at 2.5 MHz from the divided ``clk_core``, and MDIO leaves a flop on the
+same clock, so MDIO changes hundreds of nanoseconds away from the MDC edges and needs no
+budget beyond the PHY's 10 ns setup and hold (a). MDIO input is synchronized in
+``clk_core`` and sampled at the rising MDC edge, which leaves the PHY 340 ns after the
+previous rising edge to drive a bit, against the 300 ns that clause 22 allows it.

@@ -79,9 +79,13 @@ that carries it has been performed.
 Allocation and first headers
 ----------------------------
 
+The descriptor manager accepts no request until its free list is built, about 16,384
+cycles after reset, which ``desc_ready`` shows. ``free_segments`` counts the segments in the
+free list and in the manager's prefetch buffer.
+
 ``al_valid`` and ``al_ready`` hand over ``al_qid`` (global queue number). Every accepted
 request gets exactly one response (``al_rsp_valid`` with ``al_rsp_qid`` and ``al_rsp_ptr``)
-in request order. The manager links the new segment behind the queue's tail. The first
+in request order, two cycles after it was accepted. The manager links the new segment behind the queue's tail. The first
 allocation of a queue after reset makes the segment the queue's head and tail. A packer
 may have at most four allocations outstanding.
 
@@ -104,14 +108,16 @@ Chain lookups and releases
 A lookup (``lk_*``) with ``lk_head`` = 1 returns the head segment of ``lk_qid``. It is sent
 once per queue after reset, when the queue's first byte is committed. A lookup with
 ``lk_head`` = 0 returns the segment after ``lk_ptr``, and is sent only when the queue's
-committed position has passed the end of segment ``lk_ptr``. Responses come in request
-order and carry the returned segment's first-header entry (``lk_rsp_fh_valid``,
-``lk_rsp_fh_offset``).
+committed position has passed the end of segment ``lk_ptr``, because the manager has no
+bypass for a next-table entry written in the last two cycles. Responses come in request
+order, four cycles after the request is accepted, and carry the returned segment's
+first-header entry (``lk_rsp_fh_valid``, ``lk_rsp_fh_offset``).
 
-A release (``rl_*``) returns segment ``rl_ptr``, which must be the head of ``rl_qid``. The
-manager moves the head to the next segment and puts ``rl_ptr`` at the tail of the free
-list. The reassembler releases a segment only when every byte of it has arrived in its
-head buffer. After a header skip it releases a skipped segment only when the committed
+A release (``rl_*``) returns segment ``rl_ptr``, which must be the head of ``rl_qid`` and not
+its tail. The manager moves the head to the next segment and puts ``rl_ptr`` at the tail of
+the free list. A release that breaks the rule changes nothing and is counted in the
+manager's ``RELEASE_ERRORS``. The reassembler releases a segment only when every byte of it
+has arrived in its head buffer. After a header skip it releases a skipped segment only when the committed
 position has passed the segment's end and every read of that segment has returned.
 
 SDRAM requests
@@ -133,7 +139,7 @@ A read returns ``beats`` beats on ``rr_valid`` for the requesting side, with ``r
 regenerated), ``rr_id`` and ``rr_last`` on the last beat. There is no backpressure. The
 reassembler reserves head buffer room before it sends a read.
 
-``ch_up`` is low while a controller is in reset or initialising the SDRAM, and
+``ch_up`` is low while a controller is in reset, stopped or initialising the SDRAM, and
 ``wr_ready`` and ``rd_ready`` are low with it. When ``ch_up`` falls, every request that had
 not completed is lost: it gets no completion and no further data. Requesters keep every
 request until it completes and send the lost ones again after ``ch_up`` rises. Beats of a
