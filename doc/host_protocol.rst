@@ -60,7 +60,7 @@ Other   any other byte                              0x3F (``?``), the byte is dr
 
 If the selected unit does not acknowledge within 32 core cycles of the access, the answer is
 0x65 (``e``), followed for a read by the four bytes 0xEF, 0xBE, 0xAD, 0xDE. Units acknowledge
-within 32 cycles by rule, so an ``e`` means that the unit is held in reset or broken. After a
+within 32 cycles by rule, so an ``e`` means that the unit is broken. After a
 time-out the engine waits until 64 cycles after the access before it sends ``e`` and takes the
 next command, so that an acknowledge arriving late cannot be mistaken for the answer to the next
 access.
@@ -82,7 +82,7 @@ Writing 0x12345678 to the global scratch register (address 0x0008)::
   host:  57 08 00 78 56 34 12
   FPGA:  77
 
-Reading a register of unit 13 while that unit is held in reset::
+Reading a register of a unit that does not answer (no unit of this design does so)::
 
   host:  52 04 D0
   FPGA:  65 EF BE AD DE

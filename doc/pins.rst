@@ -57,17 +57,17 @@ Both PLLs run their VCO at 500 MHz from the 25 MHz oscillator (input divider 1, 
 divider 5 on the internal CLKOP path). A 125 MHz output divides it by 4, so one VCO cycle is
 90 degrees and the fine phase step of one eighth of a VCO cycle is 11.25 degrees or 0.25 ns.
 
-============== ========= ====== ======== ============================= ===============================
-Clock          Frequency Source Output   Phase                         Used by
-============== ========= ====== ======== ============================= ===============================
-clk_tx         125 MHz   PLL A  CLKOP    0                             MAC transmit, TXD/TX_CTL ODDR
-clk_tx90       125 MHz   PLL A  CLKOS    90 degrees (one VCO cycle)    TXC ODDR only
-clk_core       50 MHz    PLL A  CLKOS2   0                             all core units
-clk_sdram      125 MHz   PLL B  CLKOP    0                             SDRAM controllers, pad registers
-clk_sdram_rd   125 MHz   PLL B  CLKOS    ``SDRAM_RD_STEPS`` x 11.25    DQ input registers
-clk_rx0 to 3   125/25/2.5 PHY   RXC pin  centred by the PHY            IDDR and MAC receive
-clk_host       60 MHz    bridge CLKOUT   as received                   host FIFO side
-============== ========= ====== ======== ============================= ===============================
+============== ========== ====== ======== ============================= ===============================
+Clock          Frequency  Source Output   Phase                         Used by
+============== ========== ====== ======== ============================= ===============================
+clk_tx         125 MHz    PLL A  CLKOP    0                             MAC transmit, TXD/TX_CTL ODDR
+clk_tx90       125 MHz    PLL A  CLKOS    90 degrees (one VCO cycle)    TXC ODDR only
+clk_core       50 MHz     PLL A  CLKOS2   0                             all core units
+clk_sdram      125 MHz    PLL B  CLKOP    0                             SDRAM controllers, pad registers
+clk_sdram_rd   125 MHz    PLL B  CLKOS    ``SDRAM_RD_STEPS`` x 11.25    DQ input registers
+clk_rx0 to 3   125/25/2.5 PHY    RXC pin  centred by the PHY            IDDR and MAC receive
+clk_host       60 MHz     bridge CLKOUT   as received                   host FIFO side
+============== ========== ====== ======== ============================= ===============================
 
 ``SDRAM_RD_STEPS`` is a parameter of ``tm_fpga_top`` with a default of 4 (45 degrees, 1 ns
 after ``clk_sdram``), the point chosen in the SDRAM read budget. The register bus steps
@@ -105,11 +105,12 @@ MDIO, host D      tristate TRELLIS_IO, driven straight from ``tm_chip``
 
 At 10 and 100 Mb/s TXC cannot come from a second ODDR on ``clk_tx``, because one pad has one
 output cell. The MAC's TXC pattern is taken into ``clk_tx90`` on its falling edge, 6 ns after
-the ``clk_tx`` edge that launched it, and leaves on the next ``clk_tx90`` rising edge. TXC
-therefore comes 10 ns later than it would from ``clk_tx``, against a half period of 20 ns at
-100 Mb/s and 200 ns at 10 Mb/s, so data that the MAC changes at its TXC falling edge keep at
-least 10 ns of setup and hold at the PHY. The crossing is a 6 ns path between two outputs of
-one PLL.
+the ``clk_tx`` edge that launched it, and leaves on the next ``clk_tx90`` rising edge, 10 ns
+after the launching edge, while TXD and TX_CTL leave their cells from the ``clk_tx`` edge 8 ns
+after it. TXC therefore comes 2 ns later than the MAC's pattern places it. At 100 Mb/s it
+rises 14 ns and falls 34 ns after a nibble change, which leaves TXD and TX_CTL at least 14 ns
+of setup and 6 ns of hold at the PHY. The crossing is a 6 ns path between two outputs of one
+PLL.
 
 An ECP5 I/O cell has one clock for its input, output and tristate registers (nextpnr rejects
 two), so a DQ pin cannot capture on ``clk_sdram_rd`` and launch on ``clk_sdram`` in the same

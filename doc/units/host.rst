@@ -146,7 +146,6 @@ command bytes                   ``clk_host`` to ``clk_core``   ``tm_afifo``, 16 
 answer bytes                    ``clk_core`` to ``clk_host``   ``tm_afifo``, 16 x 8
 answer path idle                ``clk_host`` to ``clk_core``   ``tm_sync``
 host soft reset                 ``clk_core`` to ``clk_host``   ``tm_reset_sync``
-``sdram_rd_held``               controllers to ``clk_core``    ``tm_sync``
 ``mdio_in``                     pin to ``clk_core``            ``tm_sync``
 =============================== ============================== ==========================
 

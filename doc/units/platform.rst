@@ -83,16 +83,16 @@ clocks, and must replace the SRAM models with compiled macros.
 
 Utilisation of sample configurations, from ``make wrapper-util``:
 
-========================== ====== ======= ==== ===
-Configuration              DP16KD DPR16X4 LUT4 FF
-========================== ====== ======= ==== ===
-tm_sram_1c 2048 x 144, beat 16     0       637  516
-tm_sram_1c 512 x 144, beat  4      0       638  508
-tm_sram_2c 512 x 144, beat  4      0       489  217
-tm_sram_1c 16384 x 14, word 20     0       220  150
-tm_rf 16 x 144              0      36      0    0
-tm_rf 64 x 40               0      40      124  0
-========================== ====== ======= ==== ===
+============================ ====== ======= ==== ===
+Configuration                DP16KD DPR16X4 LUT4 FF
+============================ ====== ======= ==== ===
+tm_sram_1c 2048 x 144, beat  16     0       637  516
+tm_sram_1c 512 x 144, beat   4      0       638  508
+tm_sram_2c 512 x 144, beat   4      0       489  217
+tm_sram_1c 16384 x 14, word  20     0       220  150
+tm_rf 16 x 144               0      36      0    0
+tm_rf 64 x 40                0      40      124  0
+============================ ====== ======= ==== ===
 
 The check and correction logic of a 144-bit word is about 480 LUTs. A 2048 x 144 beat memory
 placed out of context (runs/platform/wrapper_ooc.md) reaches 81.8 MHz on its read path (DP16KD clock to output 4.3 ns, then
@@ -179,7 +179,8 @@ Target                  Does
 ``bitstream``           ``ecppack`` of the committed seed, only after its timing passed
 ``ooc-<unit>``          ``syn/ooc/ooc.sh <unit> 67 $(BUILD)/ooc/<unit>`` with the clocks of
                         ``syn/ooc/<unit>_clocks.py``
-``pins``, ``pins-check`` regenerate the LPF and pin table, check them
+``pins``                regenerate the LPF and the pin table
+``pins-check``          check the LPF against the pin plan and the banks
 ``platform-selftest``   feeds each flow check a bad input that it must reject
 ``wrappers-test``       the wrapper and library testbenches
 ``wrappers-seeded``     the seeded-bug check of those testbenches
@@ -210,7 +211,7 @@ dual-clock FIFO storage read      distributed RAM of ``tm_rf`` addressed by a   
                                   ``tm_afifo`` pointer
 TXC pattern into ``clk_tx90``     destination in ``tm_fpga_rgmii_io``           6 ns
 SDRAM read transfer               capture register to ``tm_sdram_rdpath``       6 ns, the 90 degree
-                                                                               end of the range
+                                                                                end of the range
 PLL phase step                    destination is the PLL                        none, asynchronous
 ================================= ============================================ ===================
 

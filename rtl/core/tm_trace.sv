@@ -205,7 +205,8 @@ module tm_trace
                 value_enable <= rb_req.wdata[8];
                 event_enable <= rb_req.wdata[9];
                 change_only  <= rb_req.wdata[12];
-                if (rb_req.wdata[0]) begin
+                // stop wins over arm in one write, so the engine never misses a toggle
+                if (rb_req.wdata[0] && !rb_req.wdata[1]) begin
                   arm_toggle <= ~arm_toggle;
                   armed      <= 1'b1;
                 end
