@@ -1,27 +1,33 @@
 -- Segment protocol between packer, SDRAM channels, descriptor manager and reassembler
 
 const
+  -- 0: header skip without controller reset, 1: controller reset without skip
+  CONFIG : 0;
+  -- planted bug for make seeded: 1 commit on any completion, 2 release at the skip,
+  -- 3 reset keeps completions, 4 release once every unit has arrived
   SEEDED : 0;
 
   NQ : 2;
   NCH : 2;
   NSEG : 3;
-  SEG_UNITS : 8;
-  BLOCK_UNITS : 4;
-  MAXK : 2;
+  SEG_UNITS : 4;
+  BLOCK_UNITS : 2;
+  MAXK : 3;
   PKT_UNITS : 3;
-  TOTAL : 15;
-  HB_UNITS : 8;
-  RESETS : 1;
-  SKIPS : 1;
+  TOTAL : CONFIG = 0 ? 9 : 6;
+  TOTAL_OTHER : 6;
+  HB_UNITS : 4;
+  RESETS : CONFIG = 0 ? 0 : 1;
+  SKIPS : CONFIG = 0 ? 1 : 0;
 
 type
   qid : 0..NQ-1;
   cid : 0..NCH-1;
-  sid : 0..NSEG-1;
+  sid : scalarset(NSEG);
   kidx : 0..MAXK-1;
   kcount : 0..MAXK;
   pos : 0..TOTAL;
+  wide : 0..TOTAL + HB_UNITS + SEG_UNITS;
   off : 0..SEG_UNITS-1;
   hbidx : 0..HB_UNITS-1;
 
@@ -40,7 +46,6 @@ type
     k : kidx;
     lo : pos;
     hi : pos;
-    bad : boolean;
   end;
 
   fh_t : record
@@ -80,6 +85,7 @@ var
   hb : array[qid] of array[hbidx] of boolean;
   skipping : array[qid] of boolean;
   skips_left : 0..SKIPS;
+  finished : boolean;
 
 
 -- helpers
@@ -89,12 +95,24 @@ begin
   return p / SEG_UNITS;
 end;
 
-function seg_end(k : kidx) : pos;
+function seg_end(k : kidx) : wide;
 begin
-  if (k + 1) * SEG_UNITS > TOTAL then
+  return (k + 1) * SEG_UNITS;
+end;
+
+-- queue 0 carries the longer stream
+function total(q : qid) : pos;
+begin
+  if q = 0 then
     return TOTAL;
   end;
-  return (k + 1) * SEG_UNITS;
+  return TOTAL_OTHER;
+end;
+
+-- segments a queue's stream spans
+function last_k(q : qid) : kcount;
+begin
+  return (total(q) + SEG_UNITS - 1) / SEG_UNITS;
 end;
 
 function block_end(p : pos) : pos;
@@ -115,7 +133,13 @@ begin
   return p - p % 2;
 end;
 
-function min2(a : pos; b : pos) : pos;
+-- stream position of the first header that starts in segment k
+function first_header(k : kidx) : wide;
+begin
+  return k * SEG_UNITS + (PKT_UNITS - (k * SEG_UNITS) % PKT_UNITS) % PKT_UNITS;
+end;
+
+function min2(a : wide; b : wide) : wide;
 begin
   if a < b then return a; end;
   return b;
@@ -166,6 +190,23 @@ begin
   return false;
 end;
 
+-- number of lists (free list and queue chains) that hold segment s
+function membership(s : sid) : 0..NQ + 1;
+var
+  n : 0..NQ + 1;
+begin
+  n := 0;
+  if in_free(s) then
+    n := n + 1;
+  end;
+  for q : qid do
+    if in_queue(q, s) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 procedure clear_req(var r : req_t);
 begin
   r.st := S_IDLE;
@@ -174,7 +215,6 @@ begin
   undefine r.k;
   undefine r.lo;
   undefine r.hi;
-  undefine r.bad;
 end;
 
 procedure push_free(s : sid);
@@ -197,7 +237,7 @@ end;
 function done() : boolean;
 begin
   return forall q : qid do
-    consume[q] = TOTAL & cm[q] = TOTAL & !skipping[q]
+    consume[q] = total(q) & cm[q] = total(q) & !skipping[q]
     & forall c : cid do wreq[q][c].st = S_IDLE & rreq[q][c].st = S_IDLE end
   end;
 end;
@@ -206,16 +246,14 @@ end;
 startstate "reset"
 begin
   undefine nxt;
+  undefine fhead;
+  undefine ftail;
+  fcount := 0;
   for s : sid do
-    if s + 1 < NSEG then
-      nxt[s] := s + 1;
-    end;
+    push_free(s);
     fh[s].valid := false;
     undefine fh[s].o;
   end;
-  fhead := 0;
-  ftail := NSEG - 1;
-  fcount := NSEG;
   undefine qhead;
   undefine qtail;
   undefine dram;
@@ -224,6 +262,7 @@ begin
   end;
   resets_left := RESETS;
   skips_left := SKIPS;
+  finished := false;
   for q : qid do
     fill[q] := 0;
     wr[q] := 0;
@@ -249,7 +288,7 @@ ruleset q : qid do
   -- packer
 
   rule "packet in"
-    fill[q] + PKT_UNITS <= TOTAL
+    fill[q] + PKT_UNITS <= total(q)
   ==>
   begin
     fill[q] := fill[q] + PKT_UNITS;
@@ -257,7 +296,7 @@ ruleset q : qid do
 
   -- The packer asks for segment k + 1 once bytes are entering segment k.
   rule "allocate"
-    nalloc[q] < MAXK & fcount > 0
+    nalloc[q] < last_k(q) & fcount > 0
     & (nalloc[q] = 0 | fill[q] > (nalloc[q] - 1) * SEG_UNITS)
   ==>
   var s : sid;
@@ -285,13 +324,13 @@ ruleset q : qid do
   end;
 
   -- Bursts start at the beat holding wr, so a flushed residue beat is written again.
-  rule "write issue"
+  rule "write request"
     wr[q] < fill[q]
     & seg_of(beat_start(wr[q])) < nalloc[q]
     & wreq[q][channel_of(beat_start(wr[q]))].st = S_IDLE
     & ctrl_up[channel_of(beat_start(wr[q]))]
   ==>
-  var lo : pos; hi : pos; k : kidx; c : cid; h : pos;
+  var lo : pos; hi : pos; k : kidx; c : cid; h : wide;
   begin
     lo := beat_start(wr[q]);
     hi := min2(fill[q], block_end(lo));
@@ -307,7 +346,7 @@ ruleset q : qid do
 
     -- first header of the segment, written before its bytes can commit
     if !fh[wp[q][k]].valid then
-      h := k * SEG_UNITS + (PKT_UNITS - (k * SEG_UNITS) % PKT_UNITS) % PKT_UNITS;
+      h := first_header(k);
       if h >= lo & h < hi then
         fh[wp[q][k]].valid := true;
         fh[wp[q][k]].o := h - k * SEG_UNITS;
@@ -347,8 +386,8 @@ ruleset q : qid do
   rule "next lookup"
     exists k : kidx do
       k + 1 < MAXK & k >= nrel[q] & !isundefined(rp[q][k]) & cm[q] > seg_end(k)
+      & isundefined(rp[q][k + 1])
     end
-    & isundefined(rp[q][MAXK - 1])
   ==>
   begin
     for k : kidx do
@@ -362,7 +401,7 @@ ruleset q : qid do
     end;
   end;
 
-  rule "read issue"
+  rule "read request"
     !skipping[q] & fetch[q] < cm[q]
     & !isundefined(rp[q][seg_of(beat_start(fetch[q]))])
     & rreq[q][channel_of(beat_start(fetch[q]))].st = S_IDLE
@@ -381,13 +420,12 @@ ruleset q : qid do
     rreq[q][c].k := k;
     rreq[q][c].lo := lo;
     rreq[q][c].hi := hi;
-    rreq[q][c].bad := false;
     fetch[q] := hi;
   end;
 
   -- A packet is present only when each of its units has arrived.
   rule "deliver"
-    !skipping[q] & consume[q] < TOTAL
+    !skipping[q] & consume[q] < total(q)
     & forall p : pos do
         p < consume[q] | p >= consume[q] + PKT_UNITS | !isundefined(hb[q][p % HB_UNITS])
       end
@@ -401,10 +439,11 @@ ruleset q : qid do
     consume[q] := consume[q] + PKT_UNITS;
   end;
 
-  -- Header check fails at consume: drop to the first header of the next segment.
+  -- A failed header check at consume drops to the first header of the next segment.
   rule "header skip"
-    !skipping[q] & skips_left > 0 & consume[q] < TOTAL
+    !skipping[q] & skips_left > 0 & consume[q] < total(q)
     & seg_of(consume[q]) + 1 < MAXK
+    & first_header(seg_of(consume[q]) + 1) < total(q)
     & !isundefined(hb[q][consume[q] % HB_UNITS])
   ==>
   var k : kidx;
@@ -412,12 +451,9 @@ ruleset q : qid do
     skips_left := skips_left - 1;
     skipping[q] := true;
     k := seg_of(consume[q]);
-    if SEEDED = 2 & nrel[q] = k then
+    if SEEDED = 2 & nrel[q] = k & !isundefined(nxt[rp[q][k]]) then
       if qhead[q] != rp[q][k] then
         error "release of a segment that is not the queue head";
-      end;
-      if isundefined(nxt[rp[q][k]]) then
-        error "release of the queue tail";
       end;
       qhead[q] := nxt[rp[q][k]];
       push_free(rp[q][k]);
@@ -448,13 +484,15 @@ ruleset q : qid do
     skipping[q] := false;
   end;
 
-  -- Release after every unit arrived, and only once the commit has passed the
-  -- end, so the segment is linked and no write to it is outstanding.
+  -- Release after every unit arrived and the next segment is known, and only
+  -- once the commit has passed the end, so no write to it is outstanding.
   rule "release"
     nrel[q] < nalloc[q] & !isundefined(rp[q][nrel[q]])
-    & (SEEDED = 4 | cm[q] > seg_end(nrel[q]))
     & fetch[q] >= seg_end(nrel[q])
     & !reads_of(q, nrel[q])
+    & (SEEDED = 4
+       | nrel[q] + 1 < nalloc[q] & !isundefined(rp[q][nrel[q] + 1])
+         & cm[q] > seg_end(nrel[q]))
   ==>
   var s : sid;
   begin
@@ -506,10 +544,10 @@ ruleset q : qid do
       for p : pos do
         if p >= rreq[q][c].lo & p < rreq[q][c].hi then
           if isundefined(dram[rreq[q][c].s][p % SEG_UNITS].q) then
-            rreq[q][c].bad := true;
+            error "reader got uncommitted data";
           elsif dram[rreq[q][c].s][p % SEG_UNITS].q != q
                 | dram[rreq[q][c].s][p % SEG_UNITS].k != rreq[q][c].k then
-            rreq[q][c].bad := true;
+            error "reader got overwritten data";
           end;
         end;
       end;
@@ -523,9 +561,6 @@ ruleset q : qid do
       if rreq[q][c].st != S_SENT then
         error "read data that no request expects";
       end;
-      if rreq[q][c].bad then
-        error "reader got uncommitted or overwritten data";
-      end;
       for p : pos do
         if p >= rreq[q][c].lo & p < rreq[q][c].hi
            & p >= consume[q] & p < consume[q] + HB_UNITS then
@@ -535,7 +570,7 @@ ruleset q : qid do
       clear_req(rreq[q][c]);
     end;
 
-    rule "reissue write"
+    rule "write sent again"
       wreq[q][c].st = S_WAIT & wreq[q][c].msg = M_NONE & ctrl_up[c]
     ==>
     begin
@@ -543,13 +578,12 @@ ruleset q : qid do
       wreq[q][c].msg := M_CMD;
     end;
 
-    rule "reissue read"
+    rule "read sent again"
       rreq[q][c].st = S_WAIT & rreq[q][c].msg = M_NONE & ctrl_up[c]
     ==>
     begin
       rreq[q][c].st := S_SENT;
       rreq[q][c].msg := M_CMD;
-      rreq[q][c].bad := false;
     end;
 
   end;
@@ -576,9 +610,6 @@ ruleset c : cid do
       if SEEDED != 3 | rreq[q][c].msg = M_CMD then
         rreq[q][c].msg := M_NONE;
       end;
-      if rreq[q][c].st = S_WAIT then
-        rreq[q][c].bad := false;
-      end;
     end;
   end;
 
@@ -590,20 +621,17 @@ ruleset c : cid do
   end;
 end;
 
+-- Toggles a flag, so that a drained model is not taken for a deadlock.
 rule "finished"
   done()
 ==>
 begin
+  finished := !finished;
 end;
 
 
 invariant "every segment in exactly one list"
-  forall s : sid do
-    (in_free(s) & forall q : qid do !in_queue(q, s) end)
-    | (!in_free(s) & exists q : qid do
-         in_queue(q, s) & forall r : qid do r = q | !in_queue(r, s) end
-       end)
-  end;
+  forall s : sid do membership(s) = 1 end;
 
 invariant "list lengths add up"
   fcount + (nalloc[0] - nrel[0]) + (nalloc[1] - nrel[1]) = NSEG;
@@ -621,5 +649,3 @@ invariant "reader holds only its own segments"
 invariant "commit never passes the written data"
   forall q : qid do cm[q] <= wr[q] & wr[q] <= fill[q] end;
 
-liveness "every queue drains"
-  done();

@@ -189,6 +189,8 @@ module tm_desc
   logic [1:0]                rd_age;
   logic [PTR_W-1:0]          pf_buf [PF_DEPTH];
   logic [1:0]                pf_count;
+  logic                      fcount_many;
+  logic                      fcount_one;
   logic                      pop_read;
   logic                      pop_last;
   logic                      pop;
@@ -198,17 +200,21 @@ module tm_desc
 
   // A pop reads the next table only with two or more entries, so the entry it reads was
   // linked in an earlier cycle and is never the one a push writes.
-  assign pop_read = ready && (rd_age == 2'd0) && (pf_count < 2'(PF_DEPTH)) && (fcount >= (PTR_W+1)'(2));
-  assign pop_last = ready && (rd_age == 2'd0) && (pf_count < 2'(PF_DEPTH)) && (fcount == (PTR_W+1)'(1));
+  assign fcount_many = |fcount[PTR_W:1];
+  assign fcount_one  = fcount[0] && !fcount_many;
+  assign pop_read    = ready && (rd_age == 2'd0) && !pf_count[1] && fcount_many;
+  assign pop_last    = ready && (rd_age == 2'd0) && !pf_count[1] && fcount_one;
   assign pop      = pop_read || pop_last;
   assign fcount_left = fcount - (PTR_W+1)'(pop);
 
   // arbiter, requesters in the order al0 al1 rl0 rl1 lk0 lk1 fh0 fh1
+  // Round robin: the lowest eligible requester above the last grant, else the lowest of all.
   logic [7:0] request;
   logic [7:0] eligible;
+  logic [7:0] masked;
   logic [7:0] grant;
   logic [2:0] grant_idx;
-  logic [2:0] rr_last;
+  logic [7:0] above;
   logic       accept;
 
   assign request = {fh_valid, lk_valid, rl_valid, al_valid};
@@ -226,20 +232,16 @@ module tm_desc
       eligible = '0;
   end
 
+  assign masked = eligible & above;
+  assign grant  = (masked != '0) ? (masked & ~(masked - 8'd1)) : (eligible & ~(eligible - 8'd1));
+  assign accept = |grant;
+
   always_comb begin
-    logic [2:0] k;
-    grant     = '0;
     grant_idx = '0;
-    for (int i = 1; i <= 8; i++) begin
-      k = rr_last + 3'(i);
-      if ((grant == '0) && eligible[k]) begin
-        grant[k]  = 1'b1;
-        grant_idx = k;
-      end
-    end
+    for (int i = 0; i < 8; i++)
+      grant_idx = grant_idx | (grant[i] ? 3'(i) : 3'd0);
   end
 
-  assign accept   = |grant;
   assign al_ready = grant[1:0];
   assign rl_ready = grant[3:2];
   assign lk_ready = grant[5:4];
@@ -247,41 +249,32 @@ module tm_desc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      rr_last <= 3'd7;
+      above <= '1;
     else if (accept)
-      rr_last <= grant_idx;
+      above <= ~((grant << 1) - 8'd1);
   end
 
   // S1: the accepted command and its reads
   cmd_t cmd;
 
   always_comb begin
-    logic port;
-    port       = grant_idx[0];
-    cmd        = '0;
-    cmd.port   = port;
+    cmd      = '0;
+    cmd.port = grant_idx[0];
     case (grant_idx[2:1])
-      2'd0: begin
-        cmd.op = OP_ALLOC;
-        cmd.q  = al_qid[port];
-        cmd.p  = pf_buf[0];
-      end
-      2'd1: begin
-        cmd.op = OP_RELEASE;
-        cmd.q  = rl_qid[port];
-        cmd.p  = rl_ptr[port];
-      end
-      2'd2: begin
-        cmd.op = lk_head[port] ? OP_LK_HEAD : OP_LK_NEXT;
-        cmd.q  = lk_qid[port];
-        cmd.p  = lk_ptr[port];
-      end
-      default: begin
-        cmd.op     = OP_FH;
-        cmd.p      = fh_ptr[port];
-        cmd.offset = fh_offset[port];
-      end
+      2'd0:    cmd.op = OP_ALLOC;
+      2'd1:    cmd.op = OP_RELEASE;
+      2'd2:    cmd.op = (grant[5] ? lk_head[1] : lk_head[0]) ? OP_LK_HEAD : OP_LK_NEXT;
+      default: cmd.op = OP_FH;
     endcase
+    for (int i = 0; i < 2; i++) begin
+      cmd.q      = cmd.q | (grant[i] ? al_qid[i] : '0) | (grant[2 + i] ? rl_qid[i] : '0)
+                         | (grant[4 + i] ? lk_qid[i] : '0);
+      cmd.p      = cmd.p | (grant[2 + i] ? rl_ptr[i] : '0) | (grant[4 + i] ? lk_ptr[i] : '0)
+                         | (grant[6 + i] ? fh_ptr[i] : '0);
+      cmd.offset = cmd.offset | (grant[6 + i] ? fh_offset[i] : '0);
+    end
+    if (grant[1:0] != 2'b00)
+      cmd.p = pf_buf[0];
   end
 
   assign take = accept && (cmd.op == OP_ALLOC);
@@ -317,7 +310,7 @@ module tm_desc
   end
 
   // S3: queue word, newest first
-  // A queue-word read misses the writes of the cycle it was issued in and of the cycle
+  // A queue-word read misses the writes of the cycle it was started in and of the cycle
   // after, which are exactly the two kept in hist1 and hist2.
   logic [NQ-1:0] started;
   qword_t        word;
@@ -501,7 +494,9 @@ module tm_desc
       free_min       <= '0;
       release_errors <= '0;
     end else begin
-      if (building || (rb_write && (rb_req.addr == 12'h008)))
+      if (building)
+        free_min <= (PTR_W+1)'(NSEG);
+      else if (rb_write && (rb_req.addr == 12'h008))
         free_min <= free_segments;
       else if (free_segments < free_min)
         free_min <= free_segments;

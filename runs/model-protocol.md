@@ -1,0 +1,131 @@
+# Protocol models: rumur runs
+
+Runs of `model/messages.m` and `model/pipeline.m`, described in `doc/protocol_models.rst`.
+Tool: rumur v2025.02.02-1 (Debian package), verifiers compiled with `gcc -O2 -mcx16 -lpthread`,
+`--threads 2 --deadlock-detection stuttering`, on a 15-core build machine.
+
+## Commands
+
+```
+make -C model            # messages_skip, messages_reset, pipeline_all, pipeline_free
+make -C model seeded     # the seven seeded variants, each must stop on its own error
+```
+
+## Passing runs
+
+`make -C model`, wall time 3 min 12 s for all four.
+
+| Run | Constants | States | Rules fired | Time | Result |
+|---|---|---|---|---|---|
+| messages_skip | CONFIG=0 | 1,021,856 | 5,331,450 | 46 s | no error |
+| messages_reset | CONFIG=1 | 1,887,229 | 9,786,633 | 86 s | no error |
+| pipeline_all | CONFIG=0 (3 segments) | 74,806 | 534,434 | 3 s | no error, 2 covers unreachable as listed |
+| pipeline_free | CONFIG=1 (5 segments) | 335,014 | 1,249,276 | 15 s | no error, 1 cover unreachable as listed |
+
+One further run outside the make target, all commands with four segments
+(`UNHIT=... ./check_variant.sh ... pipeline_4seg pipeline.m pass CONFIG=0 NSEG=4`):
+2,241,027 states, 18,722,796 rules, 167 s, no error, with the same two covers unreachable as
+with three segments. A first try of this run was started without the thread setting and
+used every core for 35 s; the script now defaults to two threads.
+
+## Seeded runs
+
+`make -C model seeded`, wall time 1 min 10 s. The state counts vary a little between runs
+because two threads share the search.
+
+| Variant | Planted bug | Stopped on | States |
+|---|---|---|---|
+| messages_seed1 | a completed write retires even when an older one is outstanding | reader got uncommitted data | 4,656 |
+| messages_seed2 | header skip releases the segment at once | invariant "packer writes only its own segments" | 5,083 |
+| messages_seed3 | controller reset flushes only the command side | write completion that no request expects | 325 |
+| messages_seed4 | release once every byte arrived, without the commit past the end | release of the queue tail | 123,052 |
+| pipeline_seed1 | queue-word bypass only from the previous cycle | read data used before it was settled | 257 |
+| pipeline_seed2 | prefetch reads the next entry with one free entry | invariant "free list matches the reference" | 1,822 |
+| pipeline_seed3 | push uses the free count from before the same-cycle pop | invariant "free list matches the reference" | 351 |
+
+Trace excerpts (rumur's diff format, scalarset names as printed):
+
+seed1, queue 1 writes units 0-1 to channel 0 and unit 2 to channel 1, channel 1 completes first:
+
+```
+Rule "write performed", c: 1, q: 1 fired.
+dram[sid_0][2].q:1
+Rule "write completion", c: 1, q: 1 fired.
+wreq[1][1].st:S_DONE
+Rule "commit", c: 1, q: 1 fired.
+cm[1]:3
+Rule "head lookup", q: 1 fired.
+Rule "read request", q: 1 fired.
+Rule "read performed", c: 0, q: 1 fired.
+	reader got uncommitted data
+```
+
+seed2, the skip releases sid_0 while `wp[0][0]` still holds it:
+
+```
+Rule "header skip", q: 0 fired.
+qhead[0]:sid_1
+wp[0][0]:sid_0
+nrel[0]:1
+skipping[0]:true
+	invariant "packer writes only its own segments" failed
+```
+
+seed3:
+
+```
+Rule "write performed", c: 0, q: 0 fired.
+wreq[0][0].msg:M_RSP
+Rule "controller reset", c: 0 fired.
+wreq[0][0].st:S_WAIT
+Rule "write completion", c: 0, q: 0 fired.
+	write completion that no request expects
+```
+
+seed4, both blocks of the only segment committed (`cm[0]` = 4, the segment end), all units read:
+
+```
+Rule "read data", c: 1, q: 0 fired.
+Rule "release", q: 0 fired.
+qhead[0]:sid_0
+qtail[0]:sid_0
+	release of the queue tail
+```
+
+## Runs that changed the models
+
+1. The first message model (segments of 8 units, blocks of 4, 15 units per queue, liveness
+   property) passed 16 million states in 11 min and stopped on an out-of-range
+   intermediate in the read burst length. We widened that expression, moved the data
+   check to the time the controller performs a read, and cut the sizes to blocks of one
+   beat and segments of two blocks.
+2. That version ran for 30 min without finishing (35 million states) and was stopped. We
+   gave queue 1 a shorter stream than queue 0, and later changed segment pointers to a
+   scalarset so that symmetric states are stored once.
+3. With queue 1 given one packet, the run stopped on a deadlock: queue 1 held its open
+   segment and one allocated ahead, and queue 0 waited forever for a segment. This is
+   counterexample 5 in the document. We let a queue allocate only as far as its stream
+   goes.
+4. With one queue only, the run stopped on a deadlock after a header skip: the reader had
+   released the segment before it held the next pointer. The release rule now needs the
+   next pointer first (counterexample 6).
+5. With four segments, one skip and one reset together the run passed 6 million states in
+   5 min and was stopped. The model is now run as a skip configuration and a reset
+   configuration. The liveness property was dropped because its proof ran at about 500
+   constraints a second against 3.6 million open ones, and the stuttering check is used
+   instead (see the document for why it is enough).
+6. The pipeline model stopped on "read data used before it was settled" for a head lookup
+   whose first-header read met the write of that entry one cycle later. The read returns
+   the old entry, which the protocol allows, so the check was dropped for first-header
+   reads (counterexample 10).
+7. The pipeline model with four segments and all commands (2.6 million states, 188 s)
+   never reached a push in the cycle of a pop with a read, because a releasing queue
+   holds two segments and the prefetch buffer absorbs two more. The free-list collisions
+   are now checked in a separate run with five segments and allocations and releases only.
+
+## Not checked
+
+- A controller reset and a header skip in the same run, and more than one of either.
+- The free-list build after reset and ECC errors in the tables (left to the unit testbench).
+- Liveness in rumur's sense (from every state a drained state is reachable) was not run to
+  completion; the no-cycle argument in the document stands in for it.
