@@ -1,0 +1,385 @@
+RGMII MAC
+=========
+
+Each of the four ports has one ``tm_mac``. It receives frames from its PHY in the PHY's own
+receive clock (``clk_rx``), checks them and stores the good ones whole in an 8 KB receive FIFO,
+from which the classifier reads them in ``clk_core``. Frames from the egress path cross into
+``clk_tx`` through a small transmit FIFO and leave with preamble, SFD and the FCS they arrived
+with. The MAC sends and obeys pause frames, measures RXC to find the speed (10, 100 or
+1000 Mb/s), and takes its own receive front end out of service while RXC is missing or
+changing, without disturbing the core or the other ports.
+
+The RTL is ``rtl/core/tm_mac.sv`` with these parts:
+
+================== ===================================================================
+File               Contents
+================== ===================================================================
+``tm_mac_rx``      front end in ``clk_rx``: byte assembly, SFD, FCS, length, packing
+``tm_mac_rx_buf``  receive FIFO, commit and rewind, length FIFO, core-side reads
+``tm_mac_tx``      transmit engine behind the ``tm_clk_div`` enable
+``tm_mac_link``    RXC monitor, hold, speed selection (``clk_core``)
+``tm_mac``         resets, crossings, pin stage, registers, events
+``tm_mac_pkg``     speed codes, sizes, CRC-32
+================== ===================================================================
+
+Receive
+-------
+
+The front end takes the outputs of the input DDR cells. At 1000 Mb/s it forms a byte per RXC
+cycle (``rxd[3:0]`` from the rising edge is the low nibble). At 10 and 100 Mb/s RXC runs at 2.5
+or 25 MHz and carries one nibble per cycle on ``rxd[3:0]``, low nibble first, and the byte
+boundary is taken from the SFD nibble (``D``). The frame runs from the byte after the SFD to the
+fall of RX_DV. It is good when all of these hold:
+
+* the CRC-32 over the whole frame, FCS included, ends at the residue ``0xDEBB20E3``,
+* the length is 64 to 1,518 bytes, or up to 1,522 when bytes 12 and 13 are ``0x8100``,
+* RX_ER (``rx_ctl[0] xor rx_ctl[1]``) was never asserted during the frame.
+
+Bytes are packed into 16-byte beats, and a new beat clears its lanes above the first byte,
+so the unused lanes of a frame's last beat are zero and its check bits (``tm_beat_ecc_enc``)
+cover a defined value. Beats are written into ``tm_sram_2c`` (512 x 144, ``CODE`` = 1,
+``MEM_ID`` = ``MEM_RXFIFO0`` + port) at an uncommitted write pointer. The write port has two
+register stages. The first holds the beat, and the second holds the check bits of its low and
+high 32-bit words, each from its own ``tm_beat_ecc_enc`` with the other words zeroed. The code
+is linear, so their XOR at the SRAM input is the beat's check bits, and neither step is deeper
+than half an encoder. This relies on front-end beats being at least two cycles apart, which the
+testbench asserts. At most 96 beats are written for one frame, which covers 1,522 bytes. The
+frame end reaches the FIFO at least two cycles after the last beat, and the FIFO then either
+commits the frame or rewinds the write pointer to the committed pointer, so the core never
+sees a partial or bad frame.
+
+A MAC control frame with opcode 1 (pause, type ``0x8808``) is never stored. When it is good its
+quanta go to the transmit side. Frames of other MAC control opcodes are stored and passed on
+like any other frame. The destination address of a pause frame is not checked.
+
+Crossing to the core
+~~~~~~~~~~~~~~~~~~~~
+
+A commit moves the committed beat pointer by up to 96 beats, so that pointer never crosses
+the clock boundary. At a commit the receive side writes the frame length into a length FIFO
+(``tm_rf``, 128 x 11), advances the committed pointer and the committed frame count, and one
+cycle later updates the Gray copy of the count. The count steps by one per frame and is the
+only value that crosses (``tm_sync``, 8 bits). The core side keeps its own read address and, for
+each new frame, reads the length and makes exactly ceil(length / 16) beat reads, which is the
+number of beats the receive side wrote for it.
+
+The SRAM has a two-cycle read latency. The core side starts a read whenever the four-entry
+prefetch (``tm_sfifo``) plus the reads in flight leave room, so beats stream at one per cycle,
+with one idle cycle between frames while the next length is read. Each prefetch entry carries
+the beat, its ``sop``, ``eop``, ``hi``, the frame length for ``rx_len`` and ``err`` (an
+uncorrectable SRAM error). A beat counts as free once its data are out of the SRAM, and that
+read pointer goes back to ``clk_rx`` in Gray code, one beat per step, for the free space.
+
+The length FIFO cannot overflow. Every stored frame has at least 4 beats, so 512 beats hold at
+most 128 frames, and the core reads a frame's length before it frees any beat of it. The 8-bit
+frame count therefore never runs more than 128 ahead of the core. The testbench checks this and
+checks that every commit moves the pointer by exactly the beats of its length.
+
+A frame that finds the FIFO full is marked, its remaining beats are not written, and it is
+rewound at its end and counted as ``EV_MAC_RX_OVF``. A frame in progress when the front end is
+held is dropped the same way, without a count.
+
+Receive FIFO pause
+~~~~~~~~~~~~~~~~~~
+
+Occupancy on the receive side is the uncommitted write pointer minus the returned read pointer,
+in beats, so it includes the frame being received. It is registered and so lags the write
+pointer by a cycle, which is safe for the full check because beats are at least two cycles
+apart, and a late read pointer only makes the FIFO look fuller. Two flags are registered in
+``clk_rx`` and synchronized into the transmit engine: above the XOFF level (192 beats, 3 KB) and
+below the XON level (96 beats, 1.5 KB). ``pause_req`` from admission is synchronized beside them.
+
+* An XOFF (quanta from ``PAUSE_QUANTA``, ``0xFFFF`` after reset) is sent when occupancy rises
+  above the XOFF level or ``pause_req`` is high.
+* While XOFF is in force it is sent again each time half of its quanta have elapsed, so the
+  partner never runs out of pause.
+* An XON (quanta 0) is sent once occupancy is below the XON level and ``pause_req`` is low.
+
+The headroom above the XOFF level must hold everything that arrives until the partner stops,
+assuming the core reads nothing. Every frame has at least 20 bytes of preamble and gap and
+wastes at most 15 bytes in its last beat, so one byte time adds at most one byte of FIFO. In
+byte times at the line rate:
+
+========================================== ====== ====== ======
+Step                                       1000   100    10
+========================================== ====== ====== ======
+flag, synchronizer, next byte slot         10     1      0
+our frame in progress (1,522 + 8 + 12)     1,542  1,542  1,542
+our pause frame (8 + 64)                   72     72     72
+cable 2 x 100 m, 4 PHY passes (assumed)    325    33     4
+partner reaction (assumed)                 128    64     64
+partner frame in progress                  1,542  1,542  1,542
+total                                      3,619  3,254  3,224
+peak occupancy, bytes of 8,192             6,691  6,326  6,296
+========================================== ====== ====== ======
+
+Cable delay is taken as 5 ns/m and each PHY pass as 400 ns, both assumed figures for a
+1000BASE-T class PHY. The partner's reaction is taken as 1,024 bit times at 1000 Mb/s and 512
+at 10 and 100 Mb/s. The margin is at least 1,501 bytes. In the ``pause_gen`` test (1000 Mb/s,
+1,518-byte frames both ways, partner without cable or PHY delay) the peak was 300 beats
+(4,800 bytes).
+
+Transmit
+--------
+
+The transmit FIFO is a ``tm_afifo`` of 32 beats (``tm_rf`` storage) from ``clk_core`` to the
+line clock. The line side is written with the clock and the enable of a ``tm_clk_div``, whose
+ratio is 1 at 1000 Mb/s (a byte per enable), 5 at 100 Mb/s and 50 at 10 Mb/s (a nibble per
+enable, low nibble first). With the FPGA body the line clock is ``clk_tx`` itself.
+
+The check bits of each egress beat are used on the core side, where ``tm_beat_ecc_dec`` corrects
+a single-bit error and flags a double one, and the FIFO carries the corrected data with a
+``bad`` flag (``err`` or uncorrectable) instead of the check bits. We do this in ``clk_core``
+because the correction does not fit in one cycle at 167 MHz, and the FCS check on the line
+side covers the FIFO itself. Beats leave the FIFO into a raw register and then into the
+register that feeds the byte mux. A frame starts when that register holds its first beat and
+either its last beat has been written (a Gray count of written ``eop`` beats crosses to the line
+side) or at least 24 beats are buffered. The line sends preamble, SFD, the bytes ``lo`` to ``hi``
+of each beat as stored, and at least 12 bytes of idle.
+
+The start level follows from the rates. At 1000 Mb/s a beat leaves every 128 ns (6.4 core
+cycles), and the egress path writes one beat per core cycle while it runs. With 24 beats in
+hand the line is covered for 3.07 us, less about 60 ns of crossing, so a frame underruns only if
+the reassembler pauses for longer than 3 us within one frame or averages less than one beat per
+6.4 core cycles. We assume this holds, because the reassembler starts a packet only when the
+whole packet is in its head buffer, so its pauses are arbitration with the other port of its
+side. Frames up to 24 beats
+(about 380 bytes) start only when whole. The 8 beats above the start level let the core run
+ahead without being throttled at once. If an underrun happens anyway, the next byte goes out
+with TX_ER, the frame ends there, the rest of it is drained from the FIFO and
+``EV_MAC_TX_FCS`` is counted.
+
+Checking on the way out
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The CRC-32 runs over every byte of a data frame as sent, and the residue is checked at the end
+of the 12-byte gap that follows. A frame whose FCS is wrong is sent unchanged. The receiver's
+own FCS check sees the same bytes and discards it, so nothing more is needed, and
+``EV_MAC_TX_FCS`` counts it.
+A beat flagged ``bad`` is known to be bad before it is sent, so its bytes and every later byte
+of the frame go out with TX_ER asserted, and the frame is counted in ``EV_MAC_TX_FCS`` too.
+Other frames count ``EV_MAC_TX_OK``.
+
+Pause
+~~~~~
+
+A received pause loads a timer with its quanta. The timer counts down in units of 512 bit times
+at the line speed (64 byte enables at 1000 Mb/s, 128 nibble enables otherwise), and no data
+frame starts while it runs. The start decisions are registered, so a pause holds frames from
+two ``clk_tx`` cycles after it arrives. A frame in progress is finished, and quanta 0 releases
+at once. The quanta cross from ``clk_rx`` with a two-bit sequence number through
+``tm_cfg_sync``, so two pauses with the same quanta are both seen. Pause frames are sent from
+the idle state only, ahead of any waiting data frame, and also while a received pause runs.
+They go to ``01-80-C2-00-00-01`` from the port's ``MAC`` address with 42 bytes of zero padding
+and a computed FCS.
+
+TXC at 10 and 100 Mb/s
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 1000 Mb/s ``tx_gigabit`` is high, the FPGA top drives TXC from ``clk_tx90``, ``txd`` carries
+the low nibble on the rising and the high nibble on the falling edge of ``clk_tx``, and
+``tx_ctl`` is {TX_EN xor TX_ER, TX_EN}.
+
+At 10 and 100 Mb/s ``tx_gigabit`` is low and the top drives TXC through an output DDR cell on
+``clk_tx`` from ``txc_pattern``, bit 0 for the first half of the cycle and bit 1 for the second.
+A nibble lasts H = 2 x ratio half cycles of ``clk_tx`` (10 at 100 Mb/s, 100 at 10 Mb/s) and
+is driven on both halves of ``txd``. Counting half cycles from the nibble change, TXC is high
+from ceil(H/4) to ceil(3H/4) - 1, and ``tx_ctl`` carries TX_EN up to H/2 - 1 and TX_EN xor
+TX_ER from H/2. Every TXC edge is then a quarter nibble from any change of the value it samples.
+
+============ ========== ============= ============== =================
+Speed        Half cycle TXC rises     TXC falls      TX_CTL changes
+============ ========== ============= ============== =================
+100 Mb/s     4 ns       12 ns         32 ns          20 ns
+10 Mb/s      4 ns       100 ns        300 ns         200 ns
+============ ========== ============= ============== =================
+
+At 100 Mb/s the testbench measures at least 12 ns of setup and 8 ns of hold at the PHY pins,
+before board skew. The pattern needs the enable of the FPGA divider body. With the ASIC body the
+enable is always high, and TXC would be made from the divided clock instead.
+
+Clock monitor and speed
+-----------------------
+
+The receive side divides RXC by 16, and the core counts both edges of that square wave
+(``tm_mac_link``). The numbers below assume ``clk_core`` at 50 MHz.
+
+=========================== ========================================================
+Item                        Value
+=========================== ========================================================
+window                      4,096 core cycles (81.92 us)
+edges per window            1,280 at 125 MHz, 256 at 25 MHz, 25.6 at 2.5 MHz
+bands                       960 to 1,600, 192 to 320, 19 to 32 (each +-25 %)
+loss                        no edge for 1,024 core cycles (20.48 us)
+settling before release     1,024 core cycles
+asynchronous reset lag      255 core cycles after the synchronous hold
+=========================== ========================================================
+
+After reset, or when RXC is lost, the port waits for the first edge, measures one full window,
+sets the speed from its band (or from a forced ``SPEED`` setting), waits the settling time for
+the speed to reach ``clk_rx`` and ``clk_tx`` through ``tm_cfg_sync``, and releases the front end.
+The worst case from the clock's return to service is one toggle period (3.2 us at 2.5 MHz),
+one window and the settling time, about 106 us, against the 1 ms allowed. A stopped RXC is seen
+after at most 20.48 us plus one toggle half period, 23.7 us at 2.5 MHz, against 50 us.
+
+While in service, every window is compared with the band of the speed in use. A window outside
+it (for example RXC stepping from 25 to 125 MHz without a gap) is handled as a loss without the
+wait for an edge: a fresh window is measured and the new speed set. Frames that arrive between
+the step and the end of that window are decoded at the old speed and counted as FCS or length
+errors. Changing the forced speed in ``SPEED`` takes the port through the settling time. Every
+loss counts ``EV_MAC_CLK_LOSS`` and every speed setting ``EV_MAC_SPEED_SET``.
+
+Measured in the testbench: loss seen 20.5 to 20.6 us after RXC stopped, service back 95 to 103
+us after RXC returned at 1000, 100 and 10 Mb/s, and 116 us after a 25 to 125 MHz step.
+
+Holding the front end
+~~~~~~~~~~~~~~~~~~~~~
+
+The front end is held in three ways at once. A synchronous hold crosses into ``clk_rx``
+(``tm_sync``) and returns the frame parser to idle, which is all a running RXC needs. The
+asynchronous front-end reset (``fe_run``, through ``tm_reset_sync``) follows 255 core cycles
+later, so it only ever asserts on an RXC that is stopped or already held, and never in mid-cycle
+of a running one. The committed pointer, the committed frame count and its Gray copy are on the
+receive side's own reset, which follows ``rst_core_n`` only, and while the hold is seen the
+uncommitted write pointer is reloaded from the committed one every cycle. On release the
+write pointer therefore starts at the last committed frame, and the core sees no pointer jump.
+``rx_soft_reset`` and ``CTRL.rx_enable`` = 0 hold the front end the same way until they are
+removed, after which the clock is measured again.
+
+The received pause in the transmit engine is cleared when the port leaves service and again
+when it returns, so a pause of ``0xFFFF`` quanta received just before a loss (33.5 ms at
+1000 Mb/s) does not hold the transmitter.
+
+Resets
+------
+
+=================== ===================================================================
+Reset               Effect
+=================== ===================================================================
+``arst_n``          everything, through ``rst_core_n`` and ``rst_tx_n``
+``rst_core_n``      registers, core side, and through ``tm_reset_sync`` the whole receive
+                    side: the receive FIFO is emptied and the clock is measured again
+``rst_tx_n``        both sides of the transmit FIFO, the engine, the pause timers and
+                    XOFF state. A frame on the line is cut short. Until the next ``sop``
+                    the rest of an egress frame is accepted and dropped
+clock loss, hold    front end only, committed frames kept, partial frame dropped
+=================== ===================================================================
+
+``tx_ready`` is low while the write side of the transmit FIFO is in reset, and ``rx_valid`` is
+low while the core side is in reset. The event toggles of the transmit side are reset by
+``arst_n`` only, so a transmit reset alone never makes a spurious event.
+
+Crossings
+---------
+
+================================ ===================== ==================================
+Signal                           Direction             Cell
+================================ ===================== ==================================
+beats                            rx to core            ``tm_sram_2c``
+committed frame count (Gray)     rx to core            ``tm_sync`` x 8
+frame lengths                    rx to core            ``tm_rf``, read after the count
+free read pointer (Gray)         core to rx            ``tm_sync`` x 10
+RXC / 16                         rx to core            ``tm_sync``
+hold                             core to rx            ``tm_sync``
+front-end reset                  core to rx            ``tm_reset_sync``
+speed, XOFF and XON levels       core to rx            ``tm_cfg_sync``
+received pause quanta            rx to tx              ``tm_cfg_sync``
+occupancy flags, ``pause_req``   rx and core to tx     ``tm_sync`` x 3
+pause clear                      core to tx            ``tm_pulse_sync``
+speed, enable, address, quanta   core to tx            ``tm_cfg_sync``
+egress beats                     core to tx            ``tm_afifo``
+written ``eop`` count (Gray)     core to tx            ``tm_sync`` x 6
+XOFF and pause status            tx to core            ``tm_sync`` x 2
+events                           rx and tx to core     ``tm_pulse_sync``
+================================ ===================== ==================================
+
+Event sources are at least 84 byte times apart, more than three core cycles at every speed,
+as ``tm_pulse_sync`` needs.
+
+Events
+------
+
+===================== ============================================================
+Event                 Counted when
+===================== ============================================================
+``EV_MAC_RX_OK``      a frame is committed
+``EV_MAC_RX_FCS``     a frame ends with a bad FCS, or had RX_ER
+``EV_MAC_RX_LEN``     a frame without RX_ER is shorter than 64 or longer than allowed
+``EV_MAC_RX_OVF``     a good frame is dropped because the FIFO was full
+``EV_MAC_TX_OK``      a data frame leaves with a good FCS and no TX_ER
+``EV_MAC_TX_FCS``     a data frame leaves with a bad FCS, with TX_ER, or cut by underrun
+``EV_MAC_PAUSE_TX``   a pause frame (XOFF or XON) is sent
+``EV_MAC_PAUSE_RX``   a good pause frame is received
+``EV_MAC_CLK_LOSS``   the port leaves service for a lost or out-of-band RXC
+``EV_MAC_SPEED_SET``  a speed is set before release
+===================== ============================================================
+
+Implementation
+--------------
+
+Out of context, ``syn/ooc/tm_mac.ys`` (Yosys 0.69, ``synth_ecp5 -nowidelut``) and nextpnr-ecp5
+0.11 (``--placer static``, clocks from ``syn/ooc/tm_mac_clocks.py``) give 2,418 LUT4, 196 CCU2C,
+135 TRELLIS_DPR16X4, 2,053 flip-flops and 4 DP16KD, which nextpnr packs into 3,814
+TRELLIS_COMB. That is above the unit's budget of about 2,800. The distributed RAM of the
+transmit FIFO, the prefetch and the length FIFO takes about 540 of the packed cells.
+
+==== ============ ============ ============
+Seed ``clk_core`` ``clk_rx``   ``clk_tx``
+==== ============ ============ ============
+1    86.5 MHz     194.3 MHz    169.7 MHz
+2    86.2 MHz     179.1 MHz    164.0 MHz
+3    83.2 MHz     188.8 MHz    172.0 MHz
+4    89.2 MHz     189.8 MHz    162.3 MHz
+==== ============ ============ ============
+
+The targets are 67 MHz and 167 MHz. Seeds 1 and 3 meet all three. On seeds 2 and 4 ``clk_tx``
+misses by 2 to 3 %, on paths of the transmit engine from its state flags into the line byte
+and CRC registers. Every seed meets 125 MHz with at least 29 % to spare.
+
+Verification
+------------
+
+``tests/unit/mac`` holds a self-checking testbench (``tb_mac.sv``, Verilator) with an RGMII PHY
+model on both directions, RXC offset by up to 100 ppm from ``clk_core`` and ``clk_tx``, a model
+of the output DDR cells and TXC, and byte-for-byte scoreboards at the core side and on the
+line. ``make`` lints the RTL and runs every test, and ``seeded_bugs.py`` plants one bug per
+entry in a copy of the RTL and requires each listed test to fail.
+
+================ =================================================================
+Test             Checks
+================ =================================================================
+``regs``         reset values, writes, an unimplemented address
+``rx_good``      150 back-to-back frames of 64 to 1,522 bytes, VLAN tagged and not
+``rx_errors``    bad FCS, runts, 1,519 to 1,523 bytes, jabber, RX_ER, event counts
+``rx_100``       40 frames at 100 Mb/s
+``rx_10``        6 frames at 10 Mb/s
+``overflow``     partner ignores pause, whole frames dropped and counted
+``pause_gen``    core stalled, XOFF, refreshes, XON, no overflow, ``pause_req``
+``pause_rx``     pause duration at 1000 Mb/s, quanta 0, a bad pause ignored
+``pause_rx_100`` the same at 100 Mb/s
+``tx_1000``      67 frames with random ``lo``, corrected single error, bad FCS,
+                 double error and ``err`` with TX_ER, IFG
+``tx_100``       the same at 100 Mb/s, TXC setup and hold at the PHY
+``underrun``     egress stall in mid-frame, TX_ER and the next frame intact
+``clock_loss``   RXC stopped in mid-frame after a 0xFFFF pause, back at 1000, 100
+                 and 10 Mb/s, committed frames delivered once, pause cleared
+``speed_step``   RXC from 25 to 125 MHz without a gap
+``soft_reset``   ``rx_soft_reset`` in mid-frame
+``forced``       forced speed over the measured one and back
+================ =================================================================
+
+The testbench also asserts that the receive FIFO never holds more than 512 beats, that the
+length FIFO never runs more than 128 frames ahead, that each commit moves the committed
+pointer by exactly the beats of its length, that front-end beats are never in consecutive
+cycles (the registered occupancy and the write-port stages rely on it), and that a frame never
+starts on a stale registered start condition. It also checks that no control output is unknown
+after reset, which only a four-state simulator can see. ``make four_state`` runs ``regs`` and
+``rx_good`` in Icarus for that, and both pass.
+
+All 16 tests pass with seed 1 (``make sim``). ``seeded_bugs.py`` plants 16 bugs, one per entry,
+and every listed test fails on its bug, so every test has been seen to fail. The unknown-output
+check was seen to fail in Icarus with the reset of ``line_en`` removed. Line coverage over all
+tests (``make cover``) is 100 % of ``tm_mac_rx_buf`` and ``tm_mac_tx``, 98 % of ``tm_mac_rx``,
+94 % of ``tm_mac`` and 83 % of ``tm_mac_link``. No test writes ``CTRL`` or the address
+registers, holds the port by ``rx_soft_reset`` while the clock is measured or settling, or
+loses RXC in those states.
