@@ -1,0 +1,261 @@
+Read reassembler
+================
+
+Each side of the die has one read reassembler (``tm_reasm``). It serves the 16 queues of its
+side: it fetches their committed bytes from both SDRAM channels into a 2 KB ring per queue in
+the head buffer, follows each queue's segment chain and gives segments back once they have
+arrived, reads the in-band headers to find the packets, and streams a dequeued frame to its
+MAC. Everything runs on ``clk_core``.
+
+=================== ========================================================================
+Part                Job
+=================== ========================================================================
+``tm_reasm_engine`` per-queue state and every decision: reads, lookups, releases, header
+                    parsing, dequeues, header skips
+``tm_reasm_fill``   read data from the two channels into the head buffer, one FIFO for
+                    channel 1
+head buffer         ``tm_sram_1c`` 2,048 x 144, beat code, ``MEM_RA_HEAD0`` + side, 16 DP16KD
+``tm_reasm_parse``  reads the 4-byte header at a queue's read position and checks it
+``tm_reasm_tx`` (2) one per egress port, reads a dequeued frame beat by beat
+=================== ========================================================================
+
+Queue state
+-----------
+
+A queue is described by four positions in its byte stream (``POS_W`` = 28 bits, compared
+modulo 2\ :sup:`28`). They are in this order, *R* <= *A* <= *F* <= *C*, except after a header
+skip to a header that is not yet committed, when *F* and *A* can be ahead of *C*:
+
+================ ==================================================================
+Position         Meaning
+================ ==================================================================
+read *R*         the header of the pending packet, the oldest byte the ring still holds
+arrived *A*      every byte before it is in the head buffer
+fetched *F*      every byte before it has been asked for
+committed *C*    every byte before it is in SDRAM, from the packer's ``cm_*``
+================ ==================================================================
+
+*C* is written straight into a 16-entry register file by each commit. The other positions
+and the rest of a queue's head state live in one register-file row per queue: the pending
+packet's length and end *E* once its header has been read, the current segment (the one
+*F* is in, with its pointer, its number along the chain and its first-header entry), and the
+previous segment while it is still held. Queue *q*'s ring is head buffer beats 128 *q* to
+128 *q* + 127, and stream position *p* sits in beat *p*\ [10:4] of the ring.
+
+The engine
+----------
+
+Every change to a row goes through one pipeline that performs one operation per cycle. Stage 0
+picks an operation, stage 1 reads the queue's row, its committed position and its two read
+slots from the register files and compares the positions, stage 2 acts and writes the row
+back, and stage 3 works out the queue's flags again from the row it wrote. Operations come from
+pending events (a register read, a lookup response, a parse result, a finished or new dequeue,
+a read that has arrived) and from per-queue flags that ask for a resend, release, lookup,
+skip, parse or fetch, in that order of priority. The flags are only hints. Stage 2 checks
+every condition again against the row and the resources, so a stale flag costs a cycle and
+nothing more. The queue that is in stage 1 is never picked, because its row is written back
+only after the next operation has read the register files, so no forwarding is needed.
+
+With 64-byte frames on both ports at line rate a side dequeues 2.98 Mpps. We estimate that a
+frame then needs about eight operations (fetch, arrival, parse, parse result, dequeue, end of
+transmission and a retry or two), 24 million of the engine's 50 million a second. This was
+not measured.
+
+Fetching
+--------
+
+A queue may fetch when its current segment is known, it is not skipping and its fetch position
+is inside that segment. One burst runs from the beat that holds *F* to the first of:
+
+* the last whole committed beat (*C* rounded down to 16 bytes),
+* the end of the 512-byte block, which also keeps the burst within 32 beats,
+* the end of the ring's free room (*R* rounded down to 16 bytes, plus 2,048).
+
+A partial beat at the committed end is added only when the pending packet's header has been
+read and its end *E* lies inside that beat, between both *F* and the beat's start and *C*. The
+beat is fetched again, whole or partial, when later commits reach further. The burst goes to
+channel *F*\ [9] at ``word_addr`` of the current segment, with the queue number as its id.
+A queue has at most one read outstanding on each channel. The read is kept in the queue's
+slot for that channel until its last beat is in the head buffer.
+
+Queues with something to fetch are served round robin, one burst each. A queue whose committed
+data had all been fetched when a commit arrived is fresh, and fresh queues are served before
+the others, so an idle queue's first burst goes ahead of the bursts of backlogged queues.
+
+Arrival
+-------
+
+Channel 0 writes its beats straight into the head buffer. Channel 1's beats wait in a 32-beat
+FIFO for the cycles that channel 0 leaves free, because both channels can deliver in one cycle
+and there is no backpressure. A burst is sent on channel 1 only when it fits the FIFO's free
+room less the beats already asked for. One that does not fit is cut to the beats that fit,
+once at least 16 fit. Until then every channel 1 read waits, so that short bursts cannot
+starve a long one.
+
+Each beat goes to its ring at the slot's first beat plus its count, so the two channels can
+arrive in any order. A queue's two outstanding reads always cover consecutive ranges, and
+the row records which is older. When the older read's last beat is written, *A* moves to its
+end, and on to the end of the newer one if that has already arrived. When the newer one
+arrives first it is only marked. A packet is present when its header has been read and
+*A* has reached *E*.
+
+Segment chain and releases
+--------------------------
+
+The first commit of a queue sends a head lookup (``lk_head`` = 1). When *F* reaches the end of
+the current segment and *C* has passed it, a lookup of the next segment is sent with the
+current pointer. The response makes the current segment the previous one and the returned
+segment current, with its first-header entry. One lookup is outstanding per side.
+
+The previous segment is released (``rl_*``) once *A* has reached its end, which means every
+byte of it is in the head buffer and no read of it is outstanding. It is also held while the
+current segment's first-header entry is still empty and *R* is still in the previous segment,
+because a header error there would need that entry and the entry can only be looked up
+through the previous pointer. Such a queue repeats the lookup (``lk_head`` = 0 with the previous
+pointer) after each commit until the entry is valid. A full segment always holds a header,
+because a packet with its header is at most 1,526 bytes, so this ends once the packer places
+the next header. A segment is released only as the previous one, that is after *C* has
+passed its end and the next segment has been looked up.
+
+Headers and packets
+-------------------
+
+When at least four bytes have arrived past *R* and no header is held, the parser reads the
+beat holding *R*, and the next beat as well when the header starts in lane 13 or above. It
+checks the CRC-8 and the length with ``tm_pkg::hdr_ok``. A good header gives the packet length
+and *E* = *R* + 4 + length, and ``pkt_avail`` of the queue rises once *A* reaches *E*, with
+``pkt_len`` set at the same time. An uncorrectable ECC error in a header beat counts as a bad
+header.
+
+Egress
+------
+
+``deq_ready`` of a port is high when the port has no packet in progress. A dequeue of class *c*
+on port *k* takes queue 8 *k* + *c*, clears its ``pkt_avail`` in the same cycle and reports the
+packet on ``dq_*``. The port's reader then sends one head-buffer read per beat, from the beat
+holding *R* + 4 to the beat holding *E* - 1, and puts each beat on ``tx_*`` exactly as stored:
+``sop`` and ``lo`` = (*R* + 4)[3:0] on the first, ``eop`` and ``hi`` = (*E* - 1)[3:0] on the
+last. The beat keeps the check bits it was stored with, and ``err`` is set on a beat whose
+read had an uncorrectable error, which is also counted on ``ev_tx_ecc``. Once the last read
+has been sent, *R* moves to *E* and the ring space is free.
+
+``deq_ready`` stays low until the last beat has left and the queue's next header has been read,
+if its bytes are there. ``pkt_avail`` is therefore current whenever ``deq_ready`` is high, and a
+queue whose next packet is already in the ring shows it before the scheduler decides again.
+
+The parser and the two ports share the head buffer's read port round robin. A port sends a
+read only when its output register is empty and no read is in flight, one beat every four
+cycles, which is 1.6 Gb/s against the port's 1 Gb/s.
+
+Header errors
+-------------
+
+A bad header is counted (``ev_hdr_err``) and the queue skips to the first header of the segment
+after the one that holds *R*. It stops fetching and waits until no read of it is outstanding.
+If *R* is in the current segment it first needs the next segment, which it looks up once *C*
+has passed the current segment's end. The skip then sets *R* to the new current segment's
+first header, moves *F* and *A* up to it if they were behind, and counts one skipped segment
+(``ev_skip``). The segment that held the bad header is now the previous one and is released
+by the normal rule, so it goes back only after *C* has passed its end and all its reads have
+returned. The target header may already be placed and not yet committed, in which case
+fetching resumes once *C* passes it. A corrupted header costs the packets up to the next
+segment's first header, and the queue goes on.
+
+Channel resets
+--------------
+
+When ``ch_up`` of a channel falls, every read that the channel had accepted and not finished is
+lost. Its slot is marked lost and the same request is sent again from the slot once ``ch_up``
+is high, ahead of new reads. Beats delivered before the reset are delivered again and written
+to the same place. A request still waiting in the request register was not accepted and is
+sent as it is.
+
+Sizes
+-----
+
+================================ ================================================================
+Item                             Size and reason
+================================ ================================================================
+head buffer                      16 queues x 2 KB, one ring per queue, room for the largest
+                                 packet (1,526 bytes with its header) plus the fetch in flight
+channel 1 FIFO                   32 beats, one whole burst
+egress rate per port             one beat every 4 cycles, 1.6 Gb/s
+reads outstanding                one per queue and channel, 32 slots
+lookups outstanding              one per side
+================================ ================================================================
+
+Verification
+------------
+
+``tests/unit/reasm`` builds a testbench around one side with a packer and descriptor model
+(packets written into a byte-addressed SDRAM image, first-header table, segment chains, a free
+list), two read channels with independent random latency so that they return out of order,
+and a scheduler that dequeues random classes while the MAC ports stall at random. Commits go
+to arbitrary byte positions, a quarter of them to the next block end as the packer's bursts
+do, and a commit that ends a segment is sometimes followed by a pause of 200 to 600 cycles. Every egress byte is compared with the packet that was written,
+in order per queue, and ``pkt_len`` and ``dq_*`` are checked at each dequeue. A released
+segment is overwritten in the SDRAM image and may be handed out again at once. The testbench
+fails a release unless the queue's committed position has passed the segment's end and no
+beat of the segment is outstanding or waiting for the head buffer. It also fails a read of
+uncommitted bytes, a read of a released segment, and a read that ends in a partial beat in
+which no packet ends.
+
+============== ==================================================================================
+Test           Case
+============== ==================================================================================
+random         mixed lengths on all 16 queues
+light          light load and fast egress, so that reads catch up with the commits and
+               queues go idle between packets, and queue 12's commits stop at each segment
+               end for 2,000 cycles
+small          64 and 65-byte frames only, partial beats everywhere
+backlog        two hot queues per port and slow egress, so rings fill and room limits the bursts
+corrupt        headers corrupted by one bit (4%), and queue 5 held idle after its first bad
+               header so that the skip waits on a segment still being filled
+corrupt_lag    corrupted headers with commits in steps of at most 100 bytes, so that skip
+               targets are often not yet committed
+chdrop         twelve ``ch_up`` drops of 50 to 450 cycles in mid traffic
+ecc            single-bit injections into the head buffer, then one double-bit error in the
+               body of a 1,518-byte frame
+regs           register readout in mid traffic and fetching disabled by register
+mixed          corruption, channel drops and stalls together, on both sides
+============== ==================================================================================
+
+Every test ends by padding each queue with 5,000 clean bytes and checks that every expected
+packet came out, that each queue holds only its tail segment, that no segment was lost, and
+that ``ev_hdr_err``, ``ev_skip`` and ``ev_tx_ecc`` match the testbench's count. ``make mutants``
+builds the testbench on eleven seeded bugs listed in ``mutants.txt`` and fails unless each is
+caught. A bug that breaks a check made both by the flags and by the acting stage is seeded in
+both places, since either one alone is masked by the other.
+
+``make icarus`` runs the unit in Icarus with idle inputs and fails if any control output is
+unknown after reset.
+
+Not covered by the unit testbench: the priority of a fresh queue is not measured, the
+``mem_ctl`` clear and the head buffer's last error address are not checked, and resets other
+than the core reset are not applied, since the unit has no other clock.
+
+Implementation
+--------------
+
+Out of context on the LFE5U-85F-8 (``syn/ooc/tm_reasm.ys``, then nextpnr-ecp5 with
+``--out-of-context --placer static`` and the 67 MHz clock of ``syn/ooc/tm_reasm_clocks.py``):
+
+======================================= ==================
+Figure                                  Value
+======================================= ==================
+LUT sites (logic, carries and LUT RAM)  6,033
+flip-flops                              2,698
+LUT RAM (TRELLIS_RAMW)                  164
+DP16KD                                  16
+Fmax, routed, seed 1                    71.7 MHz
+Fmax, routed, seed 2                    70.7 MHz
+======================================= ==================
+
+The requirement allots about 4,200 LUTs to a reassembler, and this is 44% more. A synthesis
+that kept the hierarchy, counting each LUT RAM cell as seven sites, splits it into the engine
+(about 3,700 sites with its register files), the fill path (about 960, of which the channel 1
+FIFO, 32 x 156 bits in LUT RAM, is about 740), the head buffer's correction and output stage
+(about 660, inside ``tm_sram_1c``), the parser (about 230) and the two egress ports (about
+170). Seed 1's critical path is the head buffer itself, from the DP16KD output (4.3 ns clock
+to out, no output register) through the 144-bit correction, and seed 2's is stage 1 of the
+engine.

@@ -1,0 +1,153 @@
+// Reassembler egress port: streams one dequeued frame from the head buffer to the MAC
+// Beats leave exactly as stored, with lo and hi marking the frame's lanes, so the first beat
+// can start at any lane and the check bits stay those of the stored beat. One output register
+// is enough: a read is sent only when the register is empty and no read is in flight, which
+// gives a beat every four cycles, 1.6 Gb/s against the port's 1 Gb/s.
+module tm_reasm_tx
+  import tm_pkg::*;
+  import tm_reasm_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  logic                     job_valid,
+  input  logic [LQID_W-1:0]        job_qid,
+  input  logic [10:0]              job_offset,   // ring byte offset of the frame's first byte
+  input  logic [LEN_W-1:0]         job_len,
+
+  output logic                     rd_req,
+  output logic [RING_AW-1:0]       rd_addr,
+  input  logic                     rd_grant,
+  input  logic                     rd_valid,
+  input  word144_t                 rd_data,
+  input  logic                     rd_double,
+
+  output logic                     done,
+  output logic                     idle,
+
+  output logic                     tx_valid,
+  input  logic                     tx_ready,
+  output beat_t                    tx_beat,
+  output logic                     ev_ecc
+);
+
+  typedef struct packed {
+    logic       sop;
+    logic       eop;
+    logic [3:0] lo;
+    logic [3:0] hi;
+  } lanes_t;
+
+  logic                  active;
+  logic [LQID_W-1:0]     qid;
+  logic [6:0]            beat;
+  logic [6:0]            remaining;
+  logic                  first;
+  logic [3:0]            first_lo;
+  logic [3:0]            last_hi;
+  logic                  inflight;
+  lanes_t                lanes;
+  lanes_t [1:0]          lanes_pipe;
+  logic [1:0]            grant_pipe;
+  logic                  issue;
+  logic [10:0]           span;
+
+  // frame lanes from the header position, e.g. offset 0x7FE and 64 bytes give 5 beats
+  assign span = 11'(job_offset[3:0]) + job_len - 11'd1;
+
+  assign lanes.sop = first;
+  assign lanes.eop = (remaining == 7'd1);
+  assign lanes.lo  = first ? first_lo : 4'd0;
+  assign lanes.hi  = (remaining == 7'd1) ? last_hi : 4'd15;
+
+  assign rd_req  = active && (remaining != '0) && !inflight && !tx_valid;
+  assign rd_addr = {qid, beat};
+  assign issue   = rd_req && rd_grant;
+  assign done    = issue && (remaining == 7'd1);
+  assign idle    = !active && !inflight && !tx_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active     <= 1'b0;
+      qid        <= '0;
+      beat       <= '0;
+      remaining  <= '0;
+      first      <= 1'b0;
+      first_lo   <= '0;
+      last_hi    <= '0;
+      inflight   <= 1'b0;
+      grant_pipe <= '0;
+      lanes_pipe <= '0;
+    end else begin
+      if (job_valid) begin
+        active    <= 1'b1;
+        qid       <= job_qid;
+        beat      <= job_offset[10:4];
+        remaining <= 7'(span[10:4]) + 7'd1;
+        first     <= 1'b1;
+        first_lo  <= job_offset[3:0];
+        last_hi   <= span[3:0];
+      end else if (issue) begin
+        beat      <= beat + 7'd1;
+        remaining <= remaining - 7'd1;
+        first     <= 1'b0;
+        if (remaining == 7'd1)
+          active <= 1'b0;
+      end
+
+      if (issue)
+        inflight <= 1'b1;
+      else if (rd_valid)
+        inflight <= 1'b0;
+      grant_pipe    <= {grant_pipe[0], issue};
+      lanes_pipe[0] <= lanes;
+      lanes_pipe[1] <= lanes_pipe[0];
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      tx_valid <= 1'b0;
+    else if (rd_valid)
+      tx_valid <= 1'b1;
+    else if (tx_ready)
+      tx_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      tx_beat.data <= rd_data.data;
+      tx_beat.ecc  <= rd_data.ecc;
+      tx_beat.sop  <= lanes_pipe[1].sop;
+      tx_beat.eop  <= lanes_pipe[1].eop;
+      tx_beat.lo   <= lanes_pipe[1].lo;
+      tx_beat.hi   <= lanes_pipe[1].hi;
+      tx_beat.err  <= rd_double;
+    end
+  end
+
+  assign ev_ecc = rd_valid && rd_double;
+
+`ifndef SYNTHESIS
+  logic check;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      check <= 1'b0;
+    else
+      check <= 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (check) begin
+      assert (rd_valid == grant_pipe[1])
+        else $error("tm_reasm_tx: head buffer data out of step with the reads");
+      assert (!rd_valid || !tx_valid)
+        else $error("tm_reasm_tx: beat arrived with the output register full");
+      assert (!(job_valid && active))
+        else $error("tm_reasm_tx: new frame while one is being read");
+    end
+  end
+`endif
+
+endmodule

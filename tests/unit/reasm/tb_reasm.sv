@@ -1,0 +1,1035 @@
+// Read reassembler unit testbench
+`timescale 1ns / 1ps
+
+`ifndef TB_SIDE
+`define TB_SIDE 0
+`endif
+
+module tb_reasm;
+
+  import tm_pkg::*;
+
+  localparam bit SIDE = 1'(`TB_SIDE);
+  localparam int NQL  = NQ_SIDE;
+  localparam int POOL = 640;          // segments in the descriptor model
+  localparam int SEG_LIMIT = 24;      // segments a queue may hold at once
+
+  logic clk = 1'b0;
+  logic rst_n;
+
+  always #10 clk = !clk;
+
+  // DUT ports
+  logic                           cm_valid;
+  logic [LQID_W-1:0]              cm_qid;
+  logic [POS_W-1:0]               cm_pos;
+  logic                           lk_valid;
+  logic                           lk_ready;
+  logic                           lk_head;
+  logic [QID_W-1:0]               lk_qid;
+  logic [PTR_W-1:0]               lk_ptr;
+  logic                           lk_rsp_valid;
+  logic [PTR_W-1:0]               lk_rsp_ptr;
+  logic                           lk_rsp_fh_valid;
+  logic [10:0]                    lk_rsp_fh_offset;
+  logic                           rl_valid;
+  logic                           rl_ready;
+  logic [QID_W-1:0]               rl_qid;
+  logic [PTR_W-1:0]               rl_ptr;
+  logic     [1:0]                 rd_valid;
+  logic     [1:0]                 rd_ready;
+  sd_req_t  [1:0]                 rd_req;
+  logic     [1:0]                 rr_valid;
+  word144_t [1:0]                 rr_data;
+  logic     [1:0][REQ_ID_W-1:0]   rr_id;
+  logic     [1:0]                 rr_last;
+  logic     [1:0]                 ch_up;
+  logic  [1:0][NCLASS-1:0]        pkt_avail;
+  logic  [1:0][NCLASS-1:0][LEN_W-1:0] pkt_len;
+  logic  [1:0]                    deq_valid;
+  logic  [1:0]                    deq_ready;
+  logic  [1:0][2:0]               deq_cls;
+  logic  [1:0]                    tx_valid;
+  logic  [1:0]                    tx_ready;
+  beat_t [1:0]                    tx_beat;
+  logic                           dq_valid;
+  logic [LQID_W-1:0]              dq_qid;
+  logic [LEN_W-1:0]               dq_len;
+  rb_req_t                        rb_req;
+  rb_rsp_t                        rb_rsp;
+  mem_ctl_t                       mem_ctl;
+  mem_stat_t                      mem_stat;
+  logic                           ev_hdr_err;
+  logic                           ev_skip;
+  logic                           ev_tx_ecc;
+
+  tm_reasm #(.SIDE(SIDE)) dut (.*);
+
+  // read data carry their check bits, egress beats are checked against theirs
+  logic [1:0][127:0] rr_raw;
+  logic [1:0]        tx_single;
+  logic [1:0]        tx_double;
+
+  for (genvar c = 0; c < 2; c++) begin : g_ecc
+    logic [15:0]  ecc;
+    logic [127:0] fixed;
+    tm_beat_ecc_enc u_enc (.data(rr_raw[c]), .ecc(ecc));
+    assign rr_data[c].data = rr_raw[c];
+    assign rr_data[c].ecc  = ecc;
+    tm_beat_ecc_dec u_dec (.data(tx_beat[c].data), .ecc(tx_beat[c].ecc), .corrected(fixed),
+                           .single(tx_single[c]), .double(tx_double[c]));
+  end
+
+  // ------------------------------------------------------------------ knobs
+
+  string test;
+  int    seed;
+  int    errors = 0;
+  int    n_pkts;
+  int    corrupt_pm;
+  int    drops;
+  int    small_only;
+  int    hot_queues;
+  int    tx_ready_pct [2];
+  int    deq_pct;
+  int    rd_ready_pct;
+  int    rr_rate_pct;
+  int    lat_min [2];
+  int    lat_max [2];
+  int    lk_ready_pct;
+  int    rl_ready_pct;
+  int    cm_pct;
+  int    cm_step_max;
+  int    gen_pct;
+  int    hold_q;          // queue held idle after a corrupted header, or -1
+  int    pause_q;         // queue whose commits pause at every segment end, or -1
+  int    single_inj;
+
+  function automatic void fail(input string msg);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR %0t: %s", $time, msg);
+  endfunction
+
+  function automatic int urand(input int n);
+    return (n <= 1) ? 0 : int'($urandom % n);
+  endfunction
+
+  function automatic bit chance(input int pct);
+    return urand(100) < pct;
+  endfunction
+
+  // ------------------------------------------------------------------ packer and descriptor model
+
+  typedef struct {
+    int pos;
+    int len;
+    bit bad;
+    int idx;
+  } pkt_t;
+
+  pkt_t       pkts   [NQL][$];
+  int         written [NQL];
+  int         committed [NQL];     // as driven on cm_pos
+  int         commit_seen [NQL];   // as the DUT has seen it
+  int         seg_base [NQL];      // segment number of chain[q][0]
+  int         chain  [NQL][$];
+  bit         head_asked [NQL];
+  int         pool_free [$];
+  int         nxt [int];
+  int         fh [int];
+  logic [7:0] dram [int];
+  longint     hold_until [NQL];
+  longint     commit_hold [NQL];
+  int         generated = 0;
+  bit         gen_done = 1'b0;
+  bit         padding = 1'b0;
+  int         releases = 0;
+  int         bad_made = 0;
+  bit         gen_paused = 1'b0;
+  bit         commit_whole = 1'b0;
+
+  function automatic logic [7:0] data_byte(input int q, input int idx, input int i);
+    int h;
+    h = q * 7919 + idx * 104729 + i * 31 + (i >> 7) * 613;
+    return 8'(h ^ (h >> 9) ^ (idx >> 2));
+  endfunction
+
+  function automatic int pick_len();
+    int r;
+    if (small_only != 0)
+      return 64 + urand(2);
+    r = urand(100);
+    if (r < 30)
+      return 64 + urand(8);
+    if (r < 55)
+      return 65 + urand(200);
+    if (r < 75)
+      return 64 + urand(1459);
+    if (r < 90)
+      return 1518;
+    return 1519 + urand(4);
+  endfunction
+
+  function automatic int seg_ptr(input int q, input int k);
+    int p;
+    while (k >= seg_base[q] + chain[q].size()) begin
+      p = pool_free.pop_front();
+      fh[p] = -1;
+      if (chain[q].size() != 0)
+        nxt[chain[q][$]] = p;
+      chain[q].push_back(p);
+    end
+    if (k < seg_base[q])
+      $fatal(1, "write to a released segment of queue %0d", q);
+    return chain[q][k - seg_base[q]];
+  endfunction
+
+  function automatic void write_byte(input int q, input int pos, input logic [7:0] value);
+    int p;
+    p = seg_ptr(q, pos / SEG_BYTES);
+    dram[p * SEG_BYTES + pos % SEG_BYTES] = value;
+  endfunction
+
+  function automatic bit can_generate(input int q);
+    int need;
+    need = (written[q] + MAX_FRAME + HDR_BYTES) / SEG_BYTES + 1 - seg_base[q];
+    return (pool_free.size() > 4) && (need <= SEG_LIMIT);
+  endfunction
+
+  function automatic void gen_packet(input int q, input bit bad, input int fixed_len = 0);
+    hdr_t        h;
+    logic [31:0] hdr;
+    int          len;
+    int          pos;
+    int          p;
+    len     = (fixed_len != 0) ? fixed_len : pick_len();
+    h.flags = 8'(urand(4));
+    h.port  = {SIDE, 1'(q >> 3)};
+    h.cls   = 3'(q);
+    h.len   = LEN_W'(len);
+    hdr     = hdr_pack(h);
+    if (bad) begin
+      hdr = hdr ^ (32'd1 << urand(32));
+      bad_made++;
+    end
+    pos = written[q];
+    p   = seg_ptr(q, pos / SEG_BYTES);
+    if (fh[p] < 0)
+      fh[p] = pos % SEG_BYTES;
+    for (int b = 0; b < 4; b++)
+      write_byte(q, pos + b, hdr[8 * b +: 8]);
+    for (int i = 0; i < len; i++)
+      write_byte(q, pos + 4 + i, data_byte(q, pkts[q].size(), i));
+    pkts[q].push_back('{pos: pos, len: len, bad: bad, idx: pkts[q].size()});
+    written[q] += len + HDR_BYTES;
+  endfunction
+
+  // position of the first header that starts in segment k of queue q
+  function automatic int first_header(input int q, input int from, input int k);
+    for (int i = from; i < pkts[q].size(); i++)
+      if (pkts[q][i].pos >= k * SEG_BYTES)
+        return (pkts[q][i].pos < (k + 1) * SEG_BYTES) ? i : -1;
+    return -1;
+  endfunction
+
+  // ------------------------------------------------------------------ expected output
+
+  int   exp_idx [NQL];
+  int   hdr_err_expected = 0;
+  pkt_t port_exp [2][$];
+  int   port_exp_q [2][$];
+  int   dq_exp [NQL][$];
+  int   frames_out = 0;
+  int   ev_hdr_count = 0;
+  int   ev_skip_count = 0;
+  int   ev_ecc_count = 0;
+  int   err_beats = 0;
+
+  // walk past packets lost to a bad header: the queue resumes at the first header of the
+  // segment after the one holding the bad header
+  function automatic int next_expected(input int q);
+    int k;
+    int i;
+    while ((exp_idx[q] < pkts[q].size()) && pkts[q][exp_idx[q]].bad) begin
+      k = pkts[q][exp_idx[q]].pos / SEG_BYTES + 1;
+      i = first_header(q, exp_idx[q], k);
+      if (i < 0)
+        return -1;
+      hdr_err_expected++;
+      exp_idx[q] = i;
+    end
+    return (exp_idx[q] < pkts[q].size()) ? exp_idx[q] : -1;
+  endfunction
+
+  // ------------------------------------------------------------------ read channel models
+
+  typedef struct {
+    int     q;
+    int     ptr;
+    int     off;
+    int     beats;
+    longint due;
+  } creq_t;
+
+  creq_t  chq [2][$];
+  int     cbeat [2];
+  int     hbq [2][$];           // segments of beats delivered and not yet in the head buffer
+  int     down_left [2];
+  int     drops_done = 0;
+  longint cycle = 0;
+  longint last_progress = 0;
+
+  function automatic int chain_index(input int q, input int p);
+    foreach (chain[q][i])
+      if (chain[q][i] == p)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic bit outstanding(input int p);
+    for (int c = 0; c < 2; c++) begin
+      foreach (chq[c][i])
+        if (chq[c][i].ptr == p)
+          return 1'b1;
+      foreach (hbq[c][i])
+        if (hbq[c][i] == p)
+          return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // A read may end in a partly committed beat only when a packet ends in that beat.
+  function automatic bit partial_ok(input int q, input int last_beat);
+    if (last_beat + 16 <= commit_seen[q])
+      return 1'b1;
+    for (int i = pkts[q].size() - 1; i >= 0; i--) begin
+      int e;
+      e = pkts[q][i].pos + HDR_BYTES + pkts[q][i].len;
+      if ((e > last_beat) && (e <= commit_seen[q]))
+        return 1'b1;
+      if (e <= last_beat)
+        break;
+    end
+    return 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------ lookup model
+
+  typedef struct {
+    int     ptr;
+    longint due;
+  } lrsp_t;
+
+  lrsp_t lkq [$];
+
+  // ------------------------------------------------------------------ register access
+
+  task automatic reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int wait_cycles;
+    @(negedge clk);
+    rb_req.valid = 1'b1;
+    rb_req.we    = we;
+    rb_req.addr  = addr;
+    rb_req.wdata = wdata;
+    @(negedge clk);
+    rb_req.valid = 1'b0;
+    wait_cycles  = 1;
+    while (!rb_rsp.ack) begin
+      @(negedge clk);
+      wait_cycles++;
+      if (wait_cycles > 32) begin
+        fail($sformatf("register 0x%03h not acknowledged within 32 cycles", addr));
+        break;
+      end
+    end
+    rdata = rb_rsp.rdata;
+    @(posedge clk);
+    #1;
+    if (rb_rsp != '0)
+      fail("register response not zero after its acknowledge");
+  endtask
+
+  // ------------------------------------------------------------------ main clocked models
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cm_valid     <= 1'b0;
+      lk_ready     <= 1'b0;
+      lk_rsp_valid <= 1'b0;
+      rl_ready     <= 1'b0;
+      rd_ready     <= '0;
+      rr_valid     <= '0;
+      rr_last      <= '0;
+      rr_id        <= '0;
+      rr_raw       <= '0;
+      deq_valid    <= '0;
+      deq_cls      <= '0;
+      tx_ready     <= '0;
+      ch_up        <= '1;
+    end else begin
+      cycle <= cycle + 1;
+      if ((cycle % 100000) == 0)
+        $display("%0t: cycle %0d, %0d packets made, %0d frames out, %0d releases, %0d free",
+                 $time, cycle, generated, frames_out, releases, pool_free.size());
+
+      // commits as the DUT sees them
+      if (cm_valid)
+        commit_seen[cm_qid] = int'(cm_pos);
+
+      // --- packer: generate packets and commit them
+      if (!gen_done && !gen_paused && chance(gen_pct)) begin
+        int q;
+        q = (hot_queues > 0) ? urand(hot_queues) * (NQL / hot_queues) + urand(2) : urand(NQL);
+        if ((hold_until[q] <= cycle) && can_generate(q) && (written[q] - committed[q] < 6000)) begin
+          bit bad;
+          bad = !padding && (urand(1000) < corrupt_pm);
+          gen_packet(q, bad);
+          generated++;
+          if (bad && (q == hold_q) && (hold_until[q] == 0)) begin
+            hold_until[q] = cycle + 40000;
+            $display("%0t: queue %0d held idle after a bad header at %0d", $time, q, pkts[q][$].pos);
+          end
+        end
+      end
+
+      cm_valid <= 1'b0;
+      if (chance(cm_pct)) begin
+        int start;
+        start = urand(NQL);
+        for (int i = 0; i < NQL; i++) begin
+          int q;
+          int room;
+          int step;
+          q = (start + i) % NQL;
+          if ((committed[q] < written[q]) && (commit_hold[q] <= cycle)) begin
+            room = written[q] - committed[q];
+            if (room > cm_step_max)
+              room = cm_step_max;
+            // the packer's writes end at block ends, so commits often do as well
+            if (commit_whole)
+              step = room;
+            else if (chance(25) && ((committed[q] / BLK_BYTES + 1) * BLK_BYTES - committed[q] <= room))
+              step = (committed[q] / BLK_BYTES + 1) * BLK_BYTES - committed[q];
+            else if ((room <= SEG_BYTES) && chance(50))
+              step = room;
+            else
+              step = 1 + urand((room < SEG_BYTES) ? room : SEG_BYTES);
+            // the pause queue stops exactly at every segment end
+            if ((q == pause_q) && ((committed[q] + step) / SEG_BYTES > committed[q] / SEG_BYTES))
+              step = (committed[q] / SEG_BYTES + 1) * SEG_BYTES - committed[q];
+            committed[q] += step;
+            // a commit that ends a segment is sometimes followed by a pause, as when the
+            // packer waits for a slow channel, so the reader catches up to the segment end
+            if ((q == pause_q) && ((committed[q] % SEG_BYTES) == 0))
+              commit_hold[q] = cycle + 2000;
+            else if (((committed[q] % SEG_BYTES) == 0) && chance(50))
+              commit_hold[q] = cycle + 200 + urand(400);
+            cm_valid <= 1'b1;
+            cm_qid   <= LQID_W'(q);
+            cm_pos   <= POS_W'(committed[q]);
+            break;
+          end
+        end
+      end
+
+      // --- lookups
+      lk_rsp_valid <= 1'b0;
+      if (lk_valid && lk_ready) begin
+        int q;
+        int i;
+        q = int'(lk_qid[3:0]);
+        if (lk_qid[4] != SIDE)
+          fail("lookup for a queue of the other side");
+        if (lk_head) begin
+          if (head_asked[q])
+            fail($sformatf("second head lookup of queue %0d", q));
+          if (commit_seen[q] == 0)
+            fail($sformatf("head lookup of queue %0d before its first commit", q));
+          head_asked[q] = 1'b1;
+          lkq.push_back('{ptr: chain[q][0], due: cycle + 1 + urand(6)});
+        end else begin
+          i = chain_index(q, int'(lk_ptr));
+          if (i < 0)
+            fail($sformatf("lookup of segment %0d, not in queue %0d", lk_ptr, q));
+          else if (commit_seen[q] <= (seg_base[q] + i + 1) * SEG_BYTES)
+            fail($sformatf("lookup after segment %0d of queue %0d before the commit passed its end", lk_ptr, q));
+          else if (i + 1 >= chain[q].size())
+            fail("lookup past the tail");
+          else
+            lkq.push_back('{ptr: chain[q][i + 1], due: cycle + 1 + urand(6)});
+        end
+      end
+      if ((lkq.size() != 0) && (lkq[0].due <= cycle)) begin
+        lrsp_t r;
+        r = lkq.pop_front();
+        lk_rsp_valid     <= 1'b1;
+        lk_rsp_ptr       <= PTR_W'(r.ptr);
+        lk_rsp_fh_valid  <= fh[r.ptr] >= 0;
+        lk_rsp_fh_offset <= 11'((fh[r.ptr] >= 0) ? fh[r.ptr] : 0);
+      end
+      lk_ready <= chance(lk_ready_pct);
+
+      // --- releases
+      if (rl_valid && rl_ready) begin
+        int q;
+        int p;
+        q = int'(rl_qid[3:0]);
+        p = int'(rl_ptr);
+        if (rl_qid[4] != SIDE)
+          fail("release for a queue of the other side");
+        if ((chain[q].size() == 0) || (chain[q][0] != p)) begin
+          fail($sformatf("release of segment %0d, not the head of queue %0d", p, q));
+        end else begin
+          if (commit_seen[q] <= (seg_base[q] + 1) * SEG_BYTES)
+            fail($sformatf("release of segment %0d of queue %0d before the commit passed its end", p, q));
+          if (outstanding(p))
+            fail($sformatf("release of segment %0d of queue %0d before all its data arrived", p, q));
+          void'(chain[q].pop_front());
+          seg_base[q]++;
+          for (int o = 0; o < SEG_BYTES; o++)
+            dram[p * SEG_BYTES + o] = 8'(urand(256));
+          fh[p] = -1;
+          if (chance(50))
+            pool_free.push_front(p);
+          else
+            pool_free.push_back(p);
+          releases++;
+        end
+      end
+      rl_ready <= chance(rl_ready_pct);
+
+      // --- read channels
+      for (int c = 0; c < 2; c++) begin
+        if ((c == 0) ? dut.u_fill.accept[0] : dut.u_fill.pop) begin
+          if (hbq[c].size() == 0)
+            fail("head buffer write with no beat delivered");
+          else
+            void'(hbq[c].pop_front());
+        end
+
+        if (rd_valid[c] && rd_ready[c]) begin
+          int q;
+          int p;
+          int off;
+          int i;
+          q   = int'(rd_req[c].id);
+          p   = int'(rd_req[c].addr[21:8]);
+          off = int'(rd_req[c].addr[7]) * 1024 + c * 512 + int'(rd_req[c].addr[6:0]) * 4;
+          i   = chain_index(q, p);
+          if (rd_req[c].addr[1:0] != 2'b00)
+            fail("read not beat aligned");
+          if ((rd_req[c].beats == 0) || (rd_req[c].beats > 32) || ((off % 512) / 16 + int'(rd_req[c].beats) > 32))
+            fail($sformatf("read of %0d beats at offset %0d crosses a block", rd_req[c].beats, off));
+          if (i < 0)
+            fail($sformatf("read of segment %0d, not in queue %0d", p, q));
+          else if ((seg_base[q] + i) * SEG_BYTES + off + 16 * (int'(rd_req[c].beats) - 1) >= commit_seen[q])
+            fail($sformatf("read of queue %0d beyond its committed position", q));
+          if ((i >= 0) && !partial_ok(q, (seg_base[q] + i) * SEG_BYTES + off + 16 * (int'(rd_req[c].beats) - 1)))
+            fail($sformatf("read of queue %0d ends in a partial beat that completes no packet", q));
+          foreach (chq[c][j])
+            if (chq[c][j].q == q)
+              fail($sformatf("second read of queue %0d outstanding on channel %0d", q, c));
+          chq[c].push_back('{q: q, ptr: p, off: off, beats: int'(rd_req[c].beats),
+                             due: cycle + lat_min[c] + urand(lat_max[c] - lat_min[c] + 1)});
+        end
+
+        rr_valid[c] <= 1'b0;
+        rr_last[c]  <= 1'b0;
+        if (down_left[c] > 0) begin
+          down_left[c]--;
+          if (down_left[c] == 0)
+            ch_up[c] <= 1'b1;
+        end else if ((drops_done < drops) && (cycle > 5000) && (urand(20000) == 0)) begin
+          // controller reset: everything outstanding is lost
+          ch_up[c]     <= 1'b0;
+          down_left[c] = 50 + urand(400);
+          chq[c].delete();
+          cbeat[c]     = 0;
+          drops_done++;
+          $display("%0t: channel %0d down for %0d cycles", $time, c, down_left[c]);
+        end else if ((chq[c].size() != 0) && (chq[c][0].due <= cycle) && chance(rr_rate_pct)) begin
+          creq_t       r;
+          logic [127:0] d;
+          r = chq[c][0];
+          if (chain_index(r.q, r.ptr) < 0)
+            fail($sformatf("read data of segment %0d after its release", r.ptr));
+          for (int b = 0; b < 16; b++)
+            d[8 * b +: 8] = dram.exists(r.ptr * SEG_BYTES + r.off + 16 * cbeat[c] + b)
+                            ? dram[r.ptr * SEG_BYTES + r.off + 16 * cbeat[c] + b] : 8'hEE;
+          rr_valid[c] <= 1'b1;
+          rr_raw[c]   <= d;
+          rr_id[c]    <= REQ_ID_W'(r.q);
+          hbq[c].push_back(r.ptr);
+          if (cbeat[c] == r.beats - 1) begin
+            rr_last[c] <= 1'b1;
+            cbeat[c]   = 0;
+            void'(chq[c].pop_front());
+          end else begin
+            cbeat[c]++;
+          end
+        end
+        rd_ready[c] <= ch_up[c] && (down_left[c] == 0) && chance(rd_ready_pct);
+      end
+
+      // --- scheduler
+      for (int k = 0; k < 2; k++) begin
+        if (deq_valid[k] && deq_ready[k]) begin
+          int q;
+          int e;
+          q = k * 8 + int'(deq_cls[k]);
+          e = next_expected(q);
+          if (!pkt_avail[k][deq_cls[k]])
+            fail("dequeue of a class without a packet");
+          if (e < 0) begin
+            fail($sformatf("queue %0d offers a packet the testbench does not expect", q));
+          end else begin
+            if (int'(pkt_len[k][deq_cls[k]]) != pkts[q][e].len)
+              fail($sformatf("queue %0d packet %0d: pkt_len %0d, expected %0d", q, e,
+                             pkt_len[k][deq_cls[k]], pkts[q][e].len));
+            port_exp[k].push_back(pkts[q][e]);
+            port_exp_q[k].push_back(q);
+            dq_exp[q].push_back(pkts[q][e].len);
+            exp_idx[q]++;
+          end
+          deq_valid[k] <= 1'b0;
+        end else if (!deq_valid[k] && (pkt_avail[k] != '0) && chance(deq_pct)) begin
+          int cls;
+          cls = urand(8);
+          while (!pkt_avail[k][cls])
+            cls = (cls + 1) % 8;
+          deq_valid[k] <= 1'b1;
+          deq_cls[k]   <= 3'(cls);
+        end
+        tx_ready[k] <= chance(tx_ready_pct[k]);
+      end
+
+      if (dq_valid) begin
+        if (dq_exp[dq_qid].size() == 0)
+          fail($sformatf("dq report for queue %0d with no dequeue", dq_qid));
+        else if (dq_exp[dq_qid].pop_front() != int'(dq_len))
+          fail($sformatf("dq report for queue %0d with a wrong length", dq_qid));
+      end
+
+      if (ev_hdr_err)
+        ev_hdr_count++;
+      if (ev_skip)
+        ev_skip_count++;
+      if (ev_tx_ecc)
+        ev_ecc_count++;
+    end
+  end
+
+  // engine trace for debugging, +trace=N prints the first N cycles
+  int trace_cycles = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && (cycle < trace_cycles) && (dut.u_engine.op != 0))
+      $display("%0d: op %s q %0d c %0d k %0d | row fetch %0d arrive %0d read %0d hdr %0b cur %0b seg %0d prev %0b skip %0b",
+               cycle, dut.u_engine.op.name(), dut.u_engine.op_q, dut.u_engine.op_c, dut.u_engine.op_k,
+               dut.u_engine.r.fetch, dut.u_engine.r.arrive, dut.u_engine.r.read, dut.u_engine.r.hdr_valid,
+               dut.u_engine.r.cur_valid, dut.u_engine.r.cur_seg, dut.u_engine.r.prev_valid, dut.u_engine.r.skipping,
+               " | go %0b beats %0d cpos %0d req %b credit %0d %0d busy %b",
+               dut.u_engine.plan_go, dut.u_engine.plan_beats, dut.u_engine.cpos, dut.u_engine.req_valid,
+               dut.u_engine.credit[0], dut.u_engine.credit[1], dut.u_engine.busy);
+  end
+
+  // coverage of a skip whose target is not yet committed
+  int skip_ahead = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && (dut.u_engine.op == tm_reasm_pkg::OP_SKIP) && dut.u_engine.skip_ready
+        && (int'(dut.u_engine.skip_target) > int'(dut.u_engine.cpos)))
+      skip_ahead++;
+  end
+
+  // egress frames
+  bit   in_frame [2];
+  int   got [2];
+  pkt_t cur_pkt [2];
+  int   cur_q [2];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 2; k++) begin
+        if (tx_valid[k] && tx_ready[k]) begin
+          beat_t b;
+          b = tx_beat[k];
+          last_progress = cycle;
+          if (b.err) begin
+            err_beats++;
+          end else if (tx_single[k] || tx_double[k]) begin
+            fail($sformatf("port %0d beat with bad check bits", k));
+          end
+          if (!in_frame[k]) begin
+            if (!b.sop)
+              fail($sformatf("port %0d beat outside a frame", k));
+            if (port_exp[k].size() == 0) begin
+              fail($sformatf("port %0d frame with no dequeue", k));
+              cur_pkt[k] = '{pos: 0, len: 0, bad: 1'b0, idx: 0};
+              cur_q[k]   = 0;
+            end else begin
+              cur_pkt[k] = port_exp[k].pop_front();
+              cur_q[k]   = port_exp_q[k].pop_front();
+            end
+            in_frame[k] = 1'b1;
+            got[k]      = 0;
+          end else if (b.sop) begin
+            fail($sformatf("port %0d sop inside a frame", k));
+          end
+          if ((b.lo > b.hi) || (!b.sop && (b.lo != 0)) || (!b.eop && (b.hi != 15)))
+            fail($sformatf("port %0d lanes %0d to %0d on a beat with sop %0b eop %0b", k, b.lo, b.hi, b.sop, b.eop));
+          for (int l = int'(b.lo); l <= int'(b.hi); l++) begin
+            if (!b.err && (b.data[8 * l +: 8] != data_byte(cur_q[k], cur_pkt[k].idx, got[k])))
+              fail($sformatf("port %0d queue %0d packet %0d byte %0d: 0x%02h, expected 0x%02h", k, cur_q[k],
+                             cur_pkt[k].idx, got[k], b.data[8 * l +: 8],
+                             data_byte(cur_q[k], cur_pkt[k].idx, got[k])));
+            got[k]++;
+          end
+          if (b.eop) begin
+            if (got[k] != cur_pkt[k].len)
+              fail($sformatf("port %0d queue %0d packet %0d: %0d bytes, expected %0d", k, cur_q[k],
+                             cur_pkt[k].idx, got[k], cur_pkt[k].len));
+            in_frame[k] = 1'b0;
+            frames_out++;
+          end
+        end
+      end
+    end
+  end
+
+  // a test that hangs fails
+  always @(posedge clk) begin
+    if (cycle == 5000000) begin
+      fail("test still running after 5,000,000 cycles");
+      $display("FAIL %s seed %0d: %0d errors", test, seed, errors);
+      $finish;
+    end
+  end
+
+  // ------------------------------------------------------------------ sequences
+
+  function automatic bit all_delivered();
+    for (int q = 0; q < NQL; q++) begin
+      if (committed[q] != written[q])
+        return 1'b0;
+      if (next_expected(q) >= 0)
+        return 1'b0;
+    end
+    return (port_exp[0].size() == 0) && (port_exp[1].size() == 0) && !in_frame[0] && !in_frame[1];
+  endfunction
+
+  task automatic set_defaults();
+    n_pkts          = 3000;
+    corrupt_pm      = 0;
+    drops           = 0;
+    small_only      = 0;
+    hot_queues      = 0;
+    tx_ready_pct[0] = 80;
+    tx_ready_pct[1] = 60;
+    deq_pct         = 50;
+    rd_ready_pct    = 70;
+    rr_rate_pct     = 70;
+    lat_min[0]      = 4;
+    lat_max[0]      = 40;
+    lat_min[1]      = 4;
+    lat_max[1]      = 120;
+    lk_ready_pct    = 60;
+    rl_ready_pct    = 60;
+    cm_pct          = 40;
+    cm_step_max     = SEG_BYTES;
+    gen_pct         = 30;
+    hold_q          = -1;
+    pause_q         = -1;
+    single_inj      = 0;
+  endtask
+
+  task automatic run_traffic();
+    longint limit;
+    limit = 4000000;
+    while ((generated < n_pkts) && (cycle < limit))
+      @(posedge clk);
+
+    // pad every queue with clean packets so that any pending skip can resolve
+    padding = 1'b1;
+    for (int q = 0; q < NQL; q++) begin
+      int target;
+      hold_until[q] = 0;
+      if (pkts[q].size() != 0) begin
+        target = written[q] + 5000;
+        while (written[q] < target) begin
+          while (!can_generate(q))
+            @(posedge clk);
+          gen_packet(q, 1'b0);
+        end
+      end
+    end
+    gen_done = 1'b1;
+
+    last_progress = cycle;
+    while (!all_delivered()) begin
+      @(posedge clk);
+      if (cycle - last_progress > 200000) begin
+        fail("no progress for 200,000 cycles");
+        for (int q = 0; q < NQL; q++)
+          if (pkts[q].size() != 0)
+            $display("  queue %0d: written %0d committed %0d expected packet %0d of %0d, pkt_avail %0b",
+                     q, written[q], committed[q], exp_idx[q], pkts[q].size(), pkt_avail[q / 8][q % 8]);
+        break;
+      end
+    end
+    repeat (200) @(posedge clk);
+  endtask
+
+  task automatic final_checks();
+    int held;
+    held = 0;
+    for (int q = 0; q < NQL; q++) begin
+      held += chain[q].size();
+      if ((pkts[q].size() != 0) && (chain[q].size() != 1))
+        fail($sformatf("queue %0d still holds %0d segments, expected its tail only", q, chain[q].size()));
+    end
+    if (held + pool_free.size() != POOL)
+      fail($sformatf("segments lost: %0d held and %0d free of %0d", held, pool_free.size(), POOL));
+    if (ev_hdr_count != hdr_err_expected)
+      fail($sformatf("ev_hdr_err %0d times, expected %0d", ev_hdr_count, hdr_err_expected));
+    if (ev_skip_count != hdr_err_expected)
+      fail($sformatf("ev_skip %0d times, expected %0d", ev_skip_count, hdr_err_expected));
+    if (ev_ecc_count != err_beats)
+      fail($sformatf("ev_tx_ecc %0d times for %0d beats marked bad", ev_ecc_count, err_beats));
+    for (int q = 0; q < NQL; q++)
+      if (dq_exp[q].size() != 0)
+        fail($sformatf("queue %0d: %0d dequeues never reported on dq", q, dq_exp[q].size()));
+  endtask
+
+  // register checks, run in mid traffic
+  task automatic check_registers();
+    logic [31:0] v;
+    int          floor;
+    reg_access(1'b0, 12'h000, '0, v);
+    if (v != 32'd1)
+      fail($sformatf("CTRL reads 0x%08h after reset", v));
+    reg_access(1'b0, 12'h004, '0, v);
+    if (v[0] != 1'b1)
+      fail("STATUS does not show the initialisation done");
+    for (int q = 0; q < NQL; q++) begin
+      floor = commit_seen[q];
+      reg_access(1'b0, 12'h100 + 12'(16 * q), '0, v);
+      if ((int'(v) < floor) || (int'(v) > commit_seen[q]))
+        fail($sformatf("Q_COMMIT of queue %0d reads %0d, committed %0d to %0d", q, v, floor, commit_seen[q]));
+      reg_access(1'b0, 12'h10C + 12'(16 * q), '0, v);
+      if (int'(v) > commit_seen[q])
+        fail($sformatf("Q_READ of queue %0d reads %0d beyond the committed %0d", q, v, commit_seen[q]));
+    end
+
+    // fetch disabled: the DUT sends no new reads once its request registers drain
+    reg_access(1'b1, 12'h000, 32'd0, v);
+    repeat (4) @(posedge clk);
+    begin
+      int reads;
+      reads = 0;
+      repeat (2000) begin
+        @(posedge clk);
+        if ((rd_valid[0] && rd_ready[0]) || (rd_valid[1] && rd_ready[1]))
+          reads++;
+      end
+      if (reads > 2)
+        fail($sformatf("%0d reads with fetching disabled", reads));
+    end
+    reg_access(1'b1, 12'h000, 32'd1, v);
+    reg_access(1'b0, 12'h7F0, '0, v);
+    if (v != '0)
+      fail("unimplemented register does not read 0");
+  endtask
+
+  // A double error injected into the body of a 1,518-byte frame of queue 9. The rest of the
+  // traffic is stopped and drained first, so that the armed error meets this frame's next
+  // head buffer write and no header.
+  task automatic inject_errors();
+    int q;
+    int first;
+    int seen_writes;
+    q = 9;
+    gen_paused = 1'b1;
+    while (!all_delivered())
+      @(posedge clk);
+    first = pkts[q].size();
+    while (!can_generate(q))
+      @(posedge clk);
+    commit_whole = 1'b1;
+    gen_packet(q, 1'b0, 1518);
+    generated++;
+    seen_writes = 0;
+    while (!(dut.hb_we && (int'(dut.hb_waddr) == q * 128 + (pkts[q][first].pos % SEG_BYTES) / 16)))
+      @(posedge clk);
+    while (seen_writes < 2) begin
+      @(posedge clk);
+      if (dut.hb_we)
+        seen_writes++;
+    end
+    @(negedge clk);
+    mem_ctl.sel        = MEM_RA_HEAD0 + 8'(SIDE);
+    mem_ctl.inj_double = 1'b1;
+    @(negedge clk);
+    mem_ctl.inj_double = 1'b0;
+    while (!all_delivered())
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------ top
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    set_defaults();
+
+    case (test)
+      "random": ;
+      // light load and fast egress, so the reader keeps up with the commits
+      "light": begin
+        gen_pct         = 4;
+        tx_ready_pct[0] = 100;
+        tx_ready_pct[1] = 100;
+        deq_pct         = 100;
+        lat_max[0]      = 12;
+        lat_max[1]      = 20;
+        n_pkts          = 2500;
+        pause_q         = 12;
+      end
+      "small": begin
+        small_only = 1;
+        n_pkts     = 12000;
+        gen_pct    = 60;
+        cm_pct     = 60;
+      end
+      "backlog": begin
+        hot_queues      = 2;
+        tx_ready_pct[0] = 30;
+        tx_ready_pct[1] = 20;
+        deq_pct         = 10;
+        n_pkts          = 1500;
+        gen_pct         = 80;
+      end
+      "corrupt": begin
+        corrupt_pm = 40;
+        hold_q     = 5;
+        n_pkts     = 4000;
+      end
+      // commits lag far behind the written data, so a skip target is often uncommitted
+      "corrupt_lag": begin
+        corrupt_pm  = 60;
+        cm_pct      = 30;
+        cm_step_max = 100;
+        gen_pct     = 50;
+        n_pkts      = 3000;
+      end
+      "chdrop": begin
+        drops  = 12;
+        n_pkts = 5000;
+      end
+      "ecc": begin
+        single_inj = 20;
+        n_pkts     = 1500;
+      end
+      "regs": begin
+        n_pkts = 1500;
+      end
+      "mixed": begin
+        corrupt_pm      = 15;
+        drops           = 6;
+        tx_ready_pct[0] = 50;
+        lat_max[0]      = 200;
+        n_pkts          = 5000;
+      end
+      default: $fatal(1, "unknown test %s", test);
+    endcase
+    void'($value$plusargs("pkts=%d", n_pkts));
+    void'($value$plusargs("trace=%d", trace_cycles));
+
+    for (int p = 0; p < POOL; p++) begin
+      int ptr;
+      // spread the pool over the whole pointer range
+      ptr = (p * 2654435 + 977) % NSEG;
+      pool_free.push_back(ptr);
+    end
+    for (int q = 0; q < NQL; q++) begin
+      written[q]     = 0;
+      committed[q]   = 0;
+      commit_seen[q] = 0;
+      seg_base[q]    = 0;
+      hold_until[q]  = 0;
+      commit_hold[q] = 0;
+      exp_idx[q]     = 0;
+    end
+
+    rb_req  = '0;
+    mem_ctl = '0;
+    rst_n   = 1'b0;
+    repeat (5) @(posedge clk);
+    #1 rst_n = 1'b1;
+
+    fork
+      run_traffic();
+      begin
+        if (test == "regs") begin
+          repeat (20000) @(posedge clk);
+          check_registers();
+        end
+        if (test == "ecc") begin
+          for (int i = 0; i < single_inj; i++) begin
+            repeat (500 + urand(3000)) @(posedge clk);
+            @(negedge clk);
+            mem_ctl.sel        = MEM_RA_HEAD0 + 8'(SIDE);
+            mem_ctl.inj_single = 1'b1;
+            @(negedge clk);
+            mem_ctl.inj_single = 1'b0;
+          end
+          inject_errors();
+        end
+      end
+    join
+
+    final_checks();
+
+    if (test == "ecc") begin
+      mem_ctl.sel = MEM_RA_HEAD0 + 8'(SIDE);
+      #1;
+      if (mem_stat.sbe_count == 0)
+        fail("no corrected error counted after single injections");
+      if (mem_stat.dbe_count != 1)
+        fail($sformatf("%0d uncorrectable errors counted, expected 1", mem_stat.dbe_count));
+      if (err_beats != 1)
+        fail($sformatf("%0d egress beats marked bad, expected 1", err_beats));
+    end
+
+    if (test == "regs" || test == "corrupt") begin
+      logic [31:0] v;
+      reg_access(1'b0, 12'h008, '0, v);
+      if (int'(v) != ev_hdr_count)
+        fail($sformatf("HDR_ERR reads %0d, %0d events", v, ev_hdr_count));
+      reg_access(1'b0, 12'h00C, '0, v);
+      if (int'(v) != ev_skip_count)
+        fail($sformatf("SKIP reads %0d, %0d events", v, ev_skip_count));
+      reg_access(1'b1, 12'h008, '0, v);
+      reg_access(1'b0, 12'h008, '0, v);
+      if (v != '0)
+        fail("HDR_ERR not cleared by a write");
+    end
+
+    $display("%s: %0d packets, %0d frames out, %0d releases, %0d bad headers made, %0d parsed bad, %0d skips to an uncommitted header, %0d channel drops, %0d cycles",
+             test, generated, frames_out, releases, bad_made, ev_hdr_count, skip_ahead, drops_done, cycle);
+    if (errors == 0)
+      $display("PASS %s seed %0d", test, seed);
+    else
+      $display("FAIL %s seed %0d: %0d errors", test, seed, errors);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,56 @@
+#!/bin/bash
+# Builds the testbench once per seeded bug in mutants.txt and fails unless every bug is caught.
+# Names given as arguments limit the run to those bugs.
+set -u
+only=" $* "
+ROOT=${ROOT:-$(cd "$(dirname "$0")/../../.." && pwd)}
+BUILD=${BUILD:-$ROOT/build/reasm/sched}
+HERE=$(cd "$(dirname "$0")" && pwd)
+missed=0
+
+while IFS='|' read -r name file from to tests; do
+  name=$(echo $name)
+  [ -z "$name" ] && continue
+  case "$name" in \#*) continue ;; esac
+  if [ "$only" != "  " ] && [ "${only#* $name }" = "$only" ]; then
+    continue
+  fi
+  dir=$BUILD/mutant_$name
+  rm -rf "$dir"
+  mkdir -p "$dir/rtl"
+  cp "$ROOT"/rtl/core/tm_pkg.sv "$ROOT"/rtl/core/tm_egress_sched.sv "$dir/rtl/"
+  if ! python3 - "$dir/rtl/$(echo $file)" "$from" "$to" <<'PY'
+import sys
+path, old, new = sys.argv[1], sys.argv[2].strip(), sys.argv[3].strip()
+text = open(path).read()
+if text.count(old) != 1:
+    sys.exit("text to replace found %d times" % text.count(old))
+open(path, "w").write(text.replace(old, new))
+PY
+  then
+    echo "$name: NOT APPLIED"
+    missed=1
+    continue
+  fi
+  make -s -C "$HERE" VJ=1 BUILD="$dir" RTL_DIR="$dir/rtl" "$dir/Vtb_sched" > "$dir/make.log" 2>&1 || {
+    echo "$name: does not build"
+    missed=1
+    continue
+  }
+  caught=""
+  for t in $tests; do
+    "$dir/Vtb_sched" +test=$t +seed=1 > "$dir/$t.log" 2>&1
+    if ! grep -q "^PASS" "$dir/$t.log"; then
+      caught=$t
+      break
+    fi
+  done
+  if [ -n "$caught" ]; then
+    echo "$name: caught by $caught ($(grep -m1 -E '^ERROR|Assertion|FAIL|no verdict' "$dir/$caught.log" | cut -c1-100))"
+  else
+    echo "$name: MISSED"
+    missed=1
+  fi
+done < "$HERE/mutants.txt"
+
+exit $missed
