@@ -45,13 +45,15 @@ def write_table(rows):
         writer.writerows(rows)
 
 
-def candidates(kind):
+def candidates(kind, prefixes=None):
     if kind == "lpf":
         files = [LPF_FILE]
     else:
         files = sorted(os.path.join(RTL_FILES_GLOB, name)
                        for name in os.listdir(os.path.join(ROOT, RTL_FILES_GLOB))
-                       if name.endswith(".sv") and name not in ("tm_pkg.sv", "tm_chip.sv"))
+                       if name.endswith(".sv") and name not in ("tm_pkg.sv", "tm_chip.sv")
+                       and not name.endswith("_pkg.sv")
+                       and (not prefixes or any(name.startswith(prefix) for prefix in prefixes)))
     result = []
     for path in files:
         with open(os.path.join(ROOT, path)) as handle:
@@ -70,10 +72,10 @@ def candidates(kind):
     return result
 
 
-def draw(count, seed, kind):
+def draw(count, seed, kind, prefixes):
     rows = read_table()
     taken = {(row["file"], row["line"]) for row in rows}
-    pool = [c for c in candidates(kind) if (c[0], str(c[1])) not in taken]
+    pool = [c for c in candidates(kind, prefixes) if (c[0], str(c[1])) not in taken]
     rng = random.Random(seed)
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
     for path, number, name, text in rng.sample(pool, count):
@@ -148,12 +150,13 @@ def main():
     draw_parser.add_argument("--count", type=int, default=1)
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--kind", choices=["rtl", "lpf"], required=True)
+    draw_parser.add_argument("--units", nargs="*", help="file name prefixes to draw from, e.g. tm_desc")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--build", default=os.path.join(ROOT, "build", "mutation"))
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed, args.kind)
+        draw(args.count, args.seed, args.kind, args.units)
         return 0
     os.makedirs(args.build, exist_ok=True)
     return run(args.ids, args.build)
