@@ -1,0 +1,255 @@
+Write packer
+============
+
+Each side has one write packer (``tm_packer``, parameter ``SIDE``) for its 16 queues. It
+appends the classifier's beats to each queue's byte stream, keeps the full beats of every
+queue in a 2 KB staging ring, writes them to both SDRAM channels in block-bounded bursts and
+tells the reassembler of its side how far each queue is safely in DRAM. Everything runs on
+``clk_core``.
+
+============================ ==============================================================
+Part                         Job
+============================ ==============================================================
+``tm_packer_align``          input register, byte offset per queue, check, rotate, merge
+                             with the residue, new check bits, ring write
+``tm_packer_seg``            segment allocation ahead of the aligner, first-header writes
+``tm_packer_writer``         burst selection, two channel engines, retries, commits, credits
+staging ring                 ``tm_sram_1c`` 2,048 x 144, CODE 1, ``MEM_PK_STAGE0`` + ``SIDE``
+``tm_packer_fifo``           register-file FIFO with a registered head (data, first headers)
+``tm_packer_arb``            round-robin arbiter (bursts per channel, commits)
+============================ ==============================================================
+
+Aligner
+-------
+
+A queue's stream position counts every byte ever written to it, headers included. The
+aligner keeps the low bits of it per queue and places each beat at that position. Take a
+queue standing at position 1,100 (byte offset 12 in its beat) that receives a header beat
+(4 bytes) and then a full frame beat. The header lands in lanes 12 to 15 and completes the
+partial beat, which goes into the ring, and the queue then stands at offset 0. The frame beat
+needs no rotation and is written whole. Had the queue stood at offset 2, the header would have
+filled lanes 2 to 5 and every frame beat would have been rotated by 6 lanes, its lanes 0 to 9
+completing the partial beat and its lanes 10 to 15 becoming the new partial beat, the
+residue.
+
+The work is split over five stages so that each stays short at 67 MHz:
+
+================ =================================================================================
+Stage            Work
+================ =================================================================================
+accept           read the queue's position, work out the offset, rotation, lane mask and next
+                 position, check the segment, request the first-header write, write the
+                 position back
+decode           ``tm_beat_ecc_dec``, single errors corrected and counted, double errors counted
+rotate           byte rotation by (offset - ``lo``) mod 16 in four 2:1 stages, residue file read
+merge            lanes below the offset from the residue and the rest from the rotated beat, new
+                 residue written to the residue file
+encode and write ``tm_beat_ecc_enc`` on the completed beat (ring write) and on the new residue
+                 (coded residue file), staged position updated
+================ =================================================================================
+
+The input is a register with one skid entry, so ``in_ready`` comes from a flop. Nothing after
+the accept stage stalls. A beat reads the residue file in the rotate stage, while the previous
+beat of the same queue, one stage ahead, has not yet written it in the merge stage. The merge
+stage therefore
+keeps its last output and queue, and takes the residue from there when the beat in merge
+belongs to the same queue (the bypass). Because the later stages never stall, one level of
+bypass covers every case. The unit testbench checks at every merge that the residue used is
+the one the queue's previous beat left, and counts the merges that went through the bypass.
+
+Residues are kept in register files (``tm_rf``) rather than flops. Both readers, the rotate
+stage and the writer, address one of 16 entries per cycle, and flops would need a 16-to-1
+multiplexer of 128 bits or more for each of them, while a 16-entry register file reads
+through its own address decoder. There are two files, one of 16 x 128 for the merge loop and
+one of 16 x 144 with check bits for the writer, because the writer needs the check bits and
+the merge loop cannot wait for the encoder.
+
+A double error in an input beat is counted and the beat goes on with new check bits over the
+bad data. The frame's FCS still covers it and the MAC finds it on the way out.
+
+Segments and first headers
+--------------------------
+
+The packer keeps the pointers of a queue's last four segments in a small table indexed by
+position bits 12 and 11. When ``desc_ready`` is first seen it asks for two segments for every
+queue (the first becomes the queue's head), and from then on asks for one more whenever a
+queue's position enters a new segment, so a queue always has the segment it fills and the
+next one. At most four requests are outstanding. A queue whose position is in the last beat
+of its segment waits in the accept stage until the next segment's pointer has arrived, whether
+or not the beat crosses into it, which keeps the position read out of the stall decision.
+This only stalls with a descriptor manager slower than 128 cycles per allocation. The
+boundary and header events reach the segment block a cycle after the accept stage, and the
+first-header space it offers leaves room for an event on its way.
+
+When a header is the first one to start in its segment, the accept stage queues the pointer
+and offset in a four-entry first-header FIFO (``fh_*``). The queue does not commit while its
+entry waits, so no byte of the header can be committed before the table holds it. A queue has
+at most one entry in the FIFO, and a header that would be its second waits in the accept
+stage. That happens only if the descriptor manager holds ``fh_ready`` low for a whole segment.
+
+DRAM writer
+-----------
+
+Per queue the writer keeps the staged position (bytes in the ring and the residue file) and
+the sent position (bytes already sent to a controller), 13 bits each, and one write slot per
+channel. A slot is free, sent, lost or done. A queue has at most one write outstanding per
+channel, which also keeps a rewrite of a beat behind the earlier write of the same beat.
+
+A burst starts at the beat holding the sent position and ends at the block end or at its
+target, whichever comes first, so it never crosses a 512-byte block and never has more than 32
+beats. The target is the end of the last full beat, or the staged position when the residue
+goes too. Its request id is the local queue number, and it goes to channel ``offset[9]``
+at ``tm_pkg::word_addr``. Each cycle the pick stage chooses one queue for a channel whose
+engine is free, in this order:
+
+1. a lost request of that channel, sent again unchanged,
+2. an aged residue with no full beats ahead of it (a one-beat burst with the residue),
+3. the first frame of a queue that was idle (no full beats waiting, nothing outstanding),
+4. full beats, round robin over the queues,
+5. the residue of a queue that has had no input for the flush time, only when nothing else
+   is waiting for that channel.
+
+An idle queue that receives a frame waits until the frame's end is staged or a block is full,
+and then keeps its priority until the full beats of that frame are sent, so a short frame goes
+in one burst and a long one is not left behind backlogged queues after its first block. The
+frame's residue is left for the flush rules. A residue is aged when its oldest unwritten byte
+has waited ``FLUSH_LIMIT`` cycles. A queue
+whose aged residue sits behind its own full beats reaches it through the round robin, since
+its earlier bytes must go first anyway. The age and idle checks visit one queue per cycle,
+so they are up to 16 cycles late. A residue write masks the unused lanes (``wd_mask``) and
+strobes ``ev_flush``. When more bytes arrive, the beat is written again in full.
+
+Sending a burst takes three cycles: pick, size (positions, segment pointer, beats), fire. The candidate
+vectors behind the pick are registered, and the queues in the size and fire stages are masked
+out until their new state is visible. The fired burst loads the channel engine, which
+presents ``wr_req``, then reads the beats one per cycle into its 8-beat data FIFO, the two
+engines sharing the ring's read port in turn. ``wd_valid`` follows only for beats of requests
+the controller has accepted. A beat is read from the residue file instead of the ring when it
+is still the queue's partial beat. That decision, the ring read and the residue file read are
+made in one cycle against the state of one clock edge, because the aligner writes the ring,
+the residue file and the staged position on the same edge. The residue data then follow the
+ring's two-cycle latency in registers. The testbench checks that ``rvalid`` comes exactly
+where the writer expects it.
+
+Commits and credits
+-------------------
+
+A done slot retires when the other slot of its queue is free or holds the younger request.
+One queue retires per cycle, round robin. The committed position moves to the end of the
+retired request (``cm_*``), and the beats that this completes are returned as credit
+(``cr_*``, 1 to 32 beats, in the same cycle). For example, a queue with a 32-beat write to
+channel 0 and a younger write to channel 1 that completes first commits nothing until channel
+0 reports, and then commits both, two cycles apart. A partial beat is never credited, because it
+stays reserved in the ring until it is complete and written. At rest a queue's credit at the
+classifier is therefore 2,048 minus (position mod 16).
+
+Channel reset
+-------------
+
+While ``ch_up[c]`` is low, channel *c*'s engine is cleared, its data FIFO and the reads on
+their way to it are dropped, and every sent slot of the channel becomes lost. After ``ch_up``
+rises the lost requests go first, with the same position range, segment pointer and beat count
+(kept per queue and channel in a register file). Their data come from the ring, which frees no
+beat before it is committed, or from the residue file when the beat is still partial. A
+``wc_valid`` while ``ch_up`` is low is ignored, and the request is written again.
+
+Protocol model
+--------------
+
+The message model (``model/messages.m``) states the rules the packer follows: a write starts
+at the beat holding the sent position and stops at the block end, one write per queue and
+channel is outstanding, a performed write commits only when no older write of its queue is
+outstanding, and a lost write is sent again unchanged. The model always writes up to its
+staged position, while the packer may stop at the last full beat and write the residue later.
+The model does not represent that choice, nor the flush timing, the first-header FIFO (the
+model writes the first header when the write that carries it is sent) or the three-stage
+send pipeline. Those are covered by the unit tests below.
+
+Sizes
+-----
+
+The ring holds 16 x 128 beats. The classifier only starts a frame when the queue's credit
+covers it, so the full beats of a queue between its committed and staged positions never
+exceed 128, and the partial beat lives in the residue file. The positions that the writer
+keeps are never more than 2,063 bytes apart (2,048 of credit plus the partial beat), so 13
+bits compare them without ambiguity and bits 12 and 11 name the segment. A queue's accepted
+position is at most one segment ahead of its sent position, so four chain entries cover the
+segment being written, the one being filled and the one allocated ahead.
+
+Timing and resources
+--------------------
+
+The figures come from one out-of-context run of this RTL with the FPGA wrapper bodies
+(``syn/ooc/tm_packer.ys``, Yosys 0.69, then nextpnr-ecp5 0.11 with the static placer on
+LFE5U-85F-8, CABGA756, 67 MHz target):
+
+============================ =============================================================
+Figure                       Value
+============================ =============================================================
+Fmax, seeds 1, 2, 3, 4       70.1, 67.3, 68.8, 65.4 MHz (seed 4 misses 67 MHz)
+LUT4 (Yosys)                 5,685, plus 290 CCU2C and 252 TRELLIS_DPR16X4
+TRELLIS_COMB (nextpnr)       7,987
+Flip-flops                   4,096
+DP16KD                       16
+============================ =============================================================
+
+On all four seeds the critical path is inside the staging ring's wrapper: the DP16KD read
+output (4.3 ns clock to output) through the SECDED correction into the wrapper's output
+register, about 10 ns of logic and routing after the block RAM, so the figure depends on how
+far the correction logic lands from the 16 block RAMs. For comparison the same RTL was run with
+a copy of the wrapper that registers the read word uncorrected (build folder only). Seed 1
+then reached 80.4 MHz with the writer's pick stage as the worst path, and seed 2 reached
+76.7 MHz, still on a wrapper path (the error flags). Before its segment check stopped waiting
+for the position read, the aligner's accept stage had been the packer's worst path in that
+comparison (65.8 MHz on seed 2).
+
+The LUT figure is above the 5,000 of the requirement. Synthesized alone with the same
+script, the aligner takes 1,938 LUT4 (the input decoder 333 and the two encoders 168 each,
+the rest mostly rotation, merge and the input register), the writer 2,445 (per-queue send
+state, the pick and size stages, the read pipeline and commits) and the segment block 385.
+The remaining 900 or so are the registers and the ring wrapper's read correction. The
+register files count as LUTs in nextpnr's TRELLIS_COMB figure.
+
+Verification
+------------
+
+``tests/unit/packer`` (``make``) runs a Verilator testbench with a classifier-side driver
+(random frames of 64 to 1,522 bytes to random queues, random stalls, credits, single and
+double input errors), a descriptor manager model, and a two-channel SDRAM model that stores
+bytes by word address under the byte mask when a write is performed and completes each
+channel in order after a random delay (channel 1 up to 400 cycles). At every commit the
+checker compares the bytes below ``cm_pos`` in the model's memory, following the segment
+chain, with the queue's stream, and checks that every header below ``cm_pos`` that is the
+first in its segment is in the first-header table with its offset. After draining it checks
+every stream again, the credit returned (exactly position / 16 beats per queue) and the
+per-queue registers.
+
+==================== ==============================================================================
+Test                 Case
+==================== ==============================================================================
+``random``           1,500 frames on 16 queues, long ``fh_ready`` stalls
+``back_to_back``     short frames to two queues without gaps, at least 100 merges through the bypass
+``channel_down``     ``ch_up`` of each channel dropped in mid-traffic (300, 50, 1 and 2 cycles)
+``aged``             queues 1 to 15 backlogged on slow channels, one 100-byte frame to queue 0
+``idle_flush``       single frames on an idle buffer, each committed within the flush time plus
+                     the write
+``regs``             register reset values and writes, error counts, staging memory injection
+``reset``            core reset in mid-traffic, a frame offered in the first cycle after it
+==================== ==============================================================================
+
+In ``aged`` queues 1 to 15 are kept backlogged against channels that take one data beat in
+four and complete writes after 100 to 300 cycles, and queue 0 then receives one frame of
+1,099 bytes (68 full beats over three blocks and a 15-byte residue). While at least 10 other
+queues hold 1 KB or more, the frame's full beats must be committed within 1,044 cycles of its
+end (the engine's current burst and two writes of its own in sequence on one channel, each 32
+beats at that rate plus the longest completion), and the residue must be written within 204
+cycles of the later of the flush limit and that commit (the 16-cycle scan, the pipeline and
+one burst ahead). With seeds 1 to 6 the full beats took 666 to 853 cycles and the residue
+followed 67 to 121 cycles after them.
+
+``make mutants`` builds copies of the RTL with one seeded bug each (bypass removed, commits out
+of order, no retry after a channel reset, no aged priority, an idle queue's priority ending
+after its first burst, credit for partial beats, commits before the first-header write, check
+bits of the wrong beat) and fails unless a test catches every one. The rule that an idle
+queue's first burst waits for its frame's end or a full block only shapes burst sizes, and no
+test checks it.

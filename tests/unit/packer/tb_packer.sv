@@ -1,0 +1,963 @@
+// Write packer unit testbench
+`timescale 1ns / 1ps
+
+`ifndef TB_SIDE
+`define TB_SIDE 1
+`endif
+
+module tb_packer;
+
+  import tm_pkg::*;
+
+  localparam bit SIDE = 1'(`TB_SIDE);
+  localparam int NQL  = NQ_SIDE;
+
+  // clock and reset
+  logic clk = 1'b0;
+  logic rst_n;
+
+  always #10 clk = !clk;
+
+  // DUT ports
+  logic                       in_valid;
+  logic                       in_ready;
+  beat_t                      in_beat;
+  logic [LQID_W-1:0]          in_qid;
+  logic                       cr_valid;
+  logic [LQID_W-1:0]          cr_qid;
+  logic [BURST_W-1:0]         cr_beats;
+  logic                       desc_ready;
+  logic                       al_valid;
+  logic                       al_ready;
+  logic [QID_W-1:0]           al_qid;
+  logic                       al_rsp_valid;
+  logic [QID_W-1:0]           al_rsp_qid;
+  logic [PTR_W-1:0]           al_rsp_ptr;
+  logic                       fh_valid;
+  logic                       fh_ready;
+  logic [PTR_W-1:0]           fh_ptr;
+  logic [10:0]                fh_offset;
+  logic     [1:0]             wr_valid;
+  logic     [1:0]             wr_ready;
+  sd_req_t  [1:0]             wr_req;
+  logic     [1:0]             wd_valid;
+  logic     [1:0]             wd_ready;
+  word144_t [1:0]             wd_data;
+  logic     [1:0][15:0]       wd_mask;
+  logic     [1:0]             wc_valid;
+  logic     [1:0][REQ_ID_W-1:0] wc_id;
+  logic     [1:0]             ch_up;
+  logic                       cm_valid;
+  logic [LQID_W-1:0]          cm_qid;
+  logic [POS_W-1:0]           cm_pos;
+  rb_req_t                    rb_req;
+  rb_rsp_t                    rb_rsp;
+  mem_ctl_t                   mem_ctl;
+  mem_stat_t                  mem_stat;
+  logic                       ev_flush;
+
+  tm_packer #(.SIDE(SIDE)) dut (.*);
+
+  // test knobs
+  string test;
+  int    seed;
+  int    errors = 0;
+  int    n_frames;
+  int    stall_pct;
+  int    single_pct;
+  int    wr_ready_pct [2];
+  int    wd_ready_pct [2];
+  int    delay_min [2];
+  int    delay_max [2];
+  int    max_len;
+  bit    keep_going;
+  bit    abort_drive;
+  bit    fh_stalls;
+  int    fh_hold = 0;
+  bit    pause_drive;
+  bit    driver_busy;
+
+  function automatic void fail(input string msg);
+    errors++;
+    if (errors <= 30)
+      $display("ERROR %0t: %s", $time, msg);
+  endfunction
+
+  // Tasks drive and sample just after the clock edge, so the DUT never sees a value that
+  // changes on the edge it samples.
+  task automatic step();
+    @(posedge clk);
+    #1;
+  endtask
+
+  function automatic int rand_range(input int lo, input int hi);
+    return lo + int'($urandom % (hi - lo + 1));
+  endfunction
+
+  function automatic bit chance(input int pct);
+    return int'($urandom % 100) < pct;
+  endfunction
+
+  // reference SECDED, written from the code layout in the interface description
+  function automatic logic [7:0] ref_ecc64(input logic [63:0] d);
+    logic [7:0] e;
+    int         n;
+    e = '0;
+    n = 0;
+    for (int p = 1; p <= 71; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        for (int k = 0; k < 7; k++)
+          if (((p >> k) & 1) != 0)
+            e[k] ^= d[n];
+        n++;
+      end
+    end
+    e[7] = (^d) ^ (^e[6:0]);
+    return e;
+  endfunction
+
+  function automatic logic [15:0] ref_ecc(input logic [127:0] d);
+    return {ref_ecc64(d[127:64]), ref_ecc64(d[63:0])};
+  endfunction
+
+  // SDRAM placement of a queue position, from the chain the descriptor model handed out
+  int unsigned chain [NQL][$];
+
+  function automatic int byte_key(input int q, input longint p, output bit ok);
+    int     k;
+    int     off;
+    int     ch;
+    int     waddr;
+    k  = int'(p / 2048);
+    ok = k < chain[q].size();
+    if (!ok)
+      return 0;
+    off   = int'(p % 2048);
+    ch    = (off >> 9) & 1;
+    waddr = int'(word_addr(PTR_W'(chain[q][k]), 11'(off)));
+    return (((ch << WADDR_W) | waddr) << 2) | (off & 3);
+  endfunction
+
+  // classifier-side driver
+  byte unsigned exp_stream [NQL][$];
+  longint       hdr_pos [NQL][$];
+  longint       accepted [NQL];
+  longint       credit [NQL];
+  longint       cr_total [NQL];
+  longint       eop_time [NQL];
+  int           singles_injected = 0;
+  int           doubles_injected = 0;
+  int           frames_sent = 0;
+
+  task automatic send_beat(input beat_t b, input int q);
+    while (chance(stall_pct)) begin
+      in_valid <= 1'b0;
+      step();
+    end
+    in_valid <= 1'b1;
+    in_beat  <= b;
+    in_qid   <= LQID_W'(q);
+
+    forever begin
+      bit ready;
+      ready = in_ready;
+      step();
+      if (ready || abort_drive)
+        break;
+    end
+    accepted[q] += longint'(b.hi) - longint'(b.lo) + 1;
+    if (b.eop)
+      eop_time[q] = $time;
+    in_valid <= 1'b0;
+  endtask
+
+  // one frame with its header, single errors at single_pct, optionally one double error
+  task automatic send_frame(input int q, input int len, input bit with_double);
+    hdr_t             h;
+    logic [31:0]      hdr;
+    byte unsigned     frame [];
+    beat_t            b;
+    int               nbeats;
+    int               bad_beat;
+    logic [4:0]       gq;
+
+    gq      = {SIDE, 4'(q)};
+    h.flags = 8'(len & 1);
+    h.port  = gq[4:3];
+    h.cls   = gq[2:0];
+    h.len   = LEN_W'(len);
+    hdr     = hdr_pack(h);
+
+    frame = new[len];
+    foreach (frame[i])
+      frame[i] = 8'($urandom);
+
+    credit[q] -= len + 4;
+    if (credit[q] < 0)
+      fail($sformatf("driver overdrew credit of queue %0d", q));
+    hdr_pos[q].push_back(exp_stream[q].size());
+    for (int i = 0; i < 4; i++)
+      exp_stream[q].push_back(hdr[8 * i +: 8]);
+
+    b      = '0;
+    b.sop  = 1'b1;
+    b.hi   = 4'd3;
+    b.data = 128'(hdr);
+    b.ecc  = ref_ecc(b.data);
+    send_beat(b, q);
+
+    nbeats   = (len + 15) / 16;
+    bad_beat = with_double ? rand_range(0, nbeats - 1) : -1;
+    for (int j = 0; j < nbeats; j++) begin
+      b      = '0;
+      b.lo   = 4'd0;
+      b.hi   = (j == nbeats - 1) ? 4'((len - 1) % 16) : 4'd15;
+      b.eop  = j == nbeats - 1;
+      for (int i = 0; i < 16; i++)
+        if (16 * j + i < len)
+          b.data[8 * i +: 8] = frame[16 * j + i];
+      b.ecc = ref_ecc(b.data);
+
+      // A single error is corrected on the way in, a double error is not, so the stream
+      // carries the flipped bits of a double error only.
+      for (int i = 0; i <= int'(b.hi); i++)
+        if (j != bad_beat)
+          exp_stream[q].push_back(b.data[8 * i +: 8]);
+
+      if (j == bad_beat) begin
+        int bit0;
+        // both flips in one 64-bit half, or each half sees a correctable single
+        bit0 = rand_range(0, 8 * (int'(b.hi) + 1) - 2);
+        if (bit0 % 64 == 63)
+          bit0--;
+        b.data[bit0]     = !b.data[bit0];
+        b.data[bit0 + 1] = !b.data[bit0 + 1];
+        doubles_injected++;
+      end else if (chance(single_pct)) begin
+        int bit0;
+        bit0 = rand_range(0, 143);
+        if (bit0 < 128)
+          b.data[bit0] = !b.data[bit0];
+        else
+          b.ecc[bit0 - 128] = !b.ecc[bit0 - 128];
+        singles_injected++;
+      end
+
+      if (j == bad_beat)
+        for (int i = 0; i <= int'(b.hi); i++)
+          exp_stream[q].push_back(b.data[8 * i +: 8]);
+      send_beat(b, q);
+    end
+    frames_sent++;
+  endtask
+
+  // random frames to the queues in qmask, each only when its credit covers it
+  task automatic drive_random(input int count, input logic [NQL-1:0] qmask);
+    int sent;
+    sent = 0;
+    while ((sent < count) && !abort_drive) begin
+      int q;
+      int len;
+      q   = rand_range(0, NQL - 1);
+      len = rand_range(MIN_FRAME, max_len);
+      if (qmask[q] && (credit[q] >= len + 4)) begin
+        send_frame(q, len, 1'b0);
+        sent++;
+      end else begin
+        step();
+      end
+    end
+  endtask
+
+  // descriptor manager model
+  int unsigned free_list [$];
+  int          al_outstanding = 0;
+  int          al_due [$];
+  int          al_due_q [$];
+  int          fh_table [int];
+  int          seg_owner [int];
+
+  initial begin
+    for (int i = 0; i < NSEG; i++)
+      free_list.push_back(i);
+    free_list.shuffle();
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      al_ready     <= 1'b0;
+      al_rsp_valid <= 1'b0;
+      fh_ready     <= 1'b0;
+    end else begin
+      if (al_valid && al_ready) begin
+        if (al_qid[4] != SIDE)
+          fail($sformatf("allocation for queue %0d of the other side", al_qid));
+        al_outstanding++;
+        if (al_outstanding > 4)
+          fail("more than four allocations outstanding");
+        al_due.push_back(int'($time / 20) + rand_range(1, 12));
+        al_due_q.push_back(int'(al_qid));
+      end
+      al_ready <= chance(70);
+
+      al_rsp_valid <= 1'b0;
+      if ((al_due.size() != 0) && (al_due[0] <= int'($time / 20))) begin
+        int ptr;
+        int q;
+        void'(al_due.pop_front());
+        q   = al_due_q.pop_front();
+        ptr = free_list.pop_front();
+        al_rsp_valid <= 1'b1;
+        al_rsp_qid   <= QID_W'(q);
+        al_rsp_ptr   <= PTR_W'(ptr);
+        chain[q % NQL].push_back(ptr);
+        seg_owner[ptr] = q % NQL;
+        al_outstanding--;
+      end
+
+      if (fh_valid && fh_ready) begin
+        if (!seg_owner.exists(int'(fh_ptr)))
+          fail($sformatf("first header for segment %0d that was never allocated", fh_ptr));
+        else if (fh_table.exists(int'(fh_ptr)))
+          fail($sformatf("second first-header write for segment %0d", fh_ptr));
+        fh_table[int'(fh_ptr)] = int'(fh_offset);
+      end
+      // long stalls of the first-header port show a commit that does not wait for it
+      if (fh_hold > 0) begin
+        fh_hold--;
+        fh_ready <= 1'b0;
+      end else if (fh_stalls && (($urandom % 1000) < 2)) begin
+        fh_hold = rand_range(200, 3000);
+        fh_ready <= 1'b0;
+      end else begin
+        fh_ready <= chance(60);
+      end
+    end
+  end
+
+  // two-channel SDRAM model: stores bytes at completion, completions in order per channel
+  class sd_write;
+    int           addr;
+    int           beats;
+    int           id;
+    int           got;
+    int           due;
+    logic [127:0] data [32];
+    logic [15:0]  mask [32];
+  endclass
+
+  sd_write     sd_wait_data [2][$];
+  sd_write     sd_wait_done [2][$];
+  int          sd_last_due [2];
+  byte unsigned mem [int];
+  int          cover_q = -1;
+  longint      cover_pos;
+  longint      cover_time;
+  longint      full_target = 0;
+  longint      full_time = -1;
+
+  task automatic perform(input int c, input sd_write w, input int upto);
+    for (int j = 0; j < upto; j++)
+      for (int i = 0; i < 16; i++)
+        if (w.mask[j][i])
+          mem[(((c << WADDR_W) | (w.addr + 4 * j)) << 2) + i] = w.data[j][8 * i +: 8];
+  endtask
+
+  // a lost request may have reached the SDRAM in part
+  task automatic lose_channel(input int c);
+    foreach (sd_wait_done[c][i])
+      perform(c, sd_wait_done[c][i], rand_range(0, sd_wait_done[c][i].beats));
+    foreach (sd_wait_data[c][i])
+      perform(c, sd_wait_data[c][i], rand_range(0, sd_wait_data[c][i].got));
+    sd_wait_done[c].delete();
+    sd_wait_data[c].delete();
+  endtask
+
+  for (genvar c = 0; c < 2; c++) begin : g_sd
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        wr_ready[c] <= 1'b0;
+        wd_ready[c] <= 1'b0;
+        wc_valid[c] <= 1'b0;
+        sd_wait_data[c].delete();
+        sd_wait_done[c].delete();
+        sd_last_due[c] = 0;
+      end else if (!ch_up[c]) begin
+        wr_ready[c] <= 1'b0;
+        wd_ready[c] <= 1'b0;
+        wc_valid[c] <= 1'b0;
+      end else begin
+        int now;
+        now = int'($time / 20);
+
+        if (wr_valid[c] && wr_ready[c]) begin
+          sd_write w;
+          w       = new;
+          w.addr  = int'(wr_req[c].addr);
+          w.beats = int'(wr_req[c].beats);
+          w.id    = int'(wr_req[c].id);
+          w.got   = 0;
+          if ((w.beats < 1) || (w.beats > 32) || (w.addr[1:0] != 0) || (w.addr[6:2] + w.beats > 32))
+            fail($sformatf("bad request addr %h beats %0d on channel %0d", w.addr, w.beats, c));
+          sd_wait_data[c].push_back(w);
+
+          // the covering write of a watched byte
+          if (cover_q >= 0) begin
+            bit ok;
+            int key;
+            key = byte_key(cover_q, cover_pos, ok);
+            if (ok && (key >> (WADDR_W + 2) == c) && (((key >> 2) & ((1 << WADDR_W) - 1)) >= w.addr)
+                && (((key >> 2) & ((1 << WADDR_W) - 1)) < w.addr + 4 * w.beats) && (cover_time < 0))
+              cover_time = $time;
+          end
+        end
+
+        if (wd_valid[c] && wd_ready[c]) begin
+          if (sd_wait_data[c].size() == 0) begin
+            fail($sformatf("data beat without a request on channel %0d", c));
+          end else begin
+            sd_write w;
+            w = sd_wait_data[c][0];
+            if (ref_ecc(wd_data[c].data) != wd_data[c].ecc)
+              fail($sformatf("write data with bad check bits on channel %0d", c));
+            w.data[w.got] = wd_data[c].data;
+            w.mask[w.got] = wd_mask[c];
+            if ((w.got != w.beats - 1) && (wd_mask[c] != 16'hFFFF))
+              fail("partial mask before the last beat");
+            w.got++;
+            if (w.got == w.beats) begin
+              void'(sd_wait_data[c].pop_front());
+              w.due = now + rand_range(delay_min[c], delay_max[c]);
+              if (w.due < sd_last_due[c])
+                w.due = sd_last_due[c];
+              sd_last_due[c] = w.due;
+              sd_wait_done[c].push_back(w);
+            end
+          end
+        end
+
+        wc_valid[c] <= 1'b0;
+        if ((sd_wait_done[c].size() != 0) && (sd_wait_done[c][0].due <= now)) begin
+          sd_write w;
+          w = sd_wait_done[c].pop_front();
+          perform(c, w, w.beats);
+          wc_valid[c] <= 1'b1;
+          wc_id[c]    <= REQ_ID_W'(w.id);
+        end
+
+        wr_ready[c] <= chance(wr_ready_pct[c]);
+        wd_ready[c] <= chance(wd_ready_pct[c]);
+      end
+    end
+  end
+
+  task automatic channel_down(input int c, input int cycles);
+    ch_up[c] <= 1'b0;
+    step();
+    lose_channel(c);
+    repeat (cycles) step();
+    ch_up[c] <= 1'b1;
+  endtask
+
+  // commit checker: bytes below cm_pos must be in the model's memory, headers in the table
+  longint last_cm [NQL];
+  longint last_cm_time [NQL];
+  int     hdr_checked [NQL];
+  int     commits = 0;
+
+  function automatic void check_bytes(input int q, input longint from, input longint upto);
+    for (longint p = from; p < upto; p++) begin
+      bit ok;
+      int key;
+      key = byte_key(q, p, ok);
+      if (!ok) begin
+        fail($sformatf("queue %0d position %0d has no segment", q, p));
+        return;
+      end
+      if (!mem.exists(key)) begin
+        fail($sformatf("queue %0d byte %0d committed but never written", q, p));
+        return;
+      end
+      if (mem[key] != exp_stream[q][p]) begin
+        fail($sformatf("queue %0d byte %0d is %h, expected %h", q, p, mem[key], exp_stream[q][p]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void check_headers(input int q, input longint upto);
+    while ((hdr_checked[q] < hdr_pos[q].size()) && (hdr_pos[q][hdr_checked[q]] < upto)) begin
+      longint h;
+      int     k;
+      int     first;
+      h = hdr_pos[q][hdr_checked[q]];
+      k = int'(h / 2048);
+      first = (hdr_checked[q] == 0) || (hdr_pos[q][hdr_checked[q] - 1] / 2048 != k);
+      if (first) begin
+        if (!fh_table.exists(int'(chain[q][k])))
+          fail($sformatf("queue %0d header at %0d committed before its first-header entry", q, h));
+        else if (fh_table[int'(chain[q][k])] != int'(h % 2048))
+          fail($sformatf("queue %0d segment %0d first header %0d, expected %0d", q, k,
+                         fh_table[int'(chain[q][k])], h % 2048));
+      end
+      hdr_checked[q]++;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && cm_valid) begin
+      int     q;
+      longint pos;
+      q   = int'(cm_qid);
+      pos = longint'(cm_pos);
+      commits++;
+      if (pos < last_cm[q])
+        fail($sformatf("queue %0d commit went back from %0d to %0d", q, last_cm[q], pos));
+      if (pos - last_cm[q] > 2048)
+        fail($sformatf("queue %0d commit moved %0d bytes", q, pos - last_cm[q]));
+      if (pos > accepted[q])
+        fail($sformatf("queue %0d commit %0d beyond the %0d bytes accepted", q, pos, accepted[q]));
+      else
+        check_bytes(q, last_cm[q], pos);
+      check_headers(q, pos);
+      last_cm[q]      = pos;
+      last_cm_time[q] = $time;
+      if ((q == cover_q) && (full_time < 0) && (pos >= full_target))
+        full_time = $time;
+    end
+
+    // credit returns, only for committed beats
+    if (rst_n && cr_valid) begin
+      if ((cr_beats == 0) || (cr_beats > 32))
+        fail($sformatf("credit of %0d beats", cr_beats));
+      if (cr_total[cr_qid] + longint'(cr_beats) > last_cm[cr_qid] / 16)
+        fail($sformatf("queue %0d credit for beats not yet committed", cr_qid));
+      credit[cr_qid]   += 16 * longint'(cr_beats);
+      cr_total[cr_qid] += longint'(cr_beats);
+    end
+  end
+
+  // aligner bypass: the residue a beat merges with is the one its queue's previous beat left
+  logic [127:0] ref_residue [NQL];
+  int           bypass_hits = 0;
+  int           merges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_align.s3_valid) begin
+      int q;
+      q = int'(dut.u_align.s3_meta.qid);
+      for (int i = 0; i < 16; i++)
+        if (dut.u_align.s3_meta.keep[i] && (dut.u_align.residue_in[8 * i +: 8] !== ref_residue[q][8 * i +: 8]))
+          fail($sformatf("queue %0d merged lane %0d with a stale residue (bypass %0d)", q, i,
+                         dut.u_align.bypass_hit));
+      ref_residue[q] = dut.u_align.residue_next;
+      merges++;
+      if (dut.u_align.bypass_hit && (dut.u_align.s3_meta.keep != '0))
+        bypass_hits++;
+    end
+  end
+
+  // The writer assumes the staging read data arrive exactly two cycles after the address.
+  always @(posedge clk) begin
+    if (rst_n && (dut.u_writer.stage_rvalid !== (dut.u_writer.p2_valid && !dut.u_writer.p2.from_residue)))
+      fail("staging read data out of step with the writer's read pipeline");
+    if (rst_n && dut.u_writer.g_data[0].push && !dut.u_writer.g_data[0].space)
+      fail("channel 0 data FIFO overflow");
+    if (rst_n && dut.u_writer.g_data[1].push && !dut.u_writer.g_data[1].space)
+      fail("channel 1 data FIFO overflow");
+    for (int c = 0; c < 2; c++)
+      if (rst_n && wc_valid[c] && (dut.u_writer.slot[wc_id[c]][c] != tm_packer_pkg::SLOT_SENT))
+        fail($sformatf("completion on channel %0d for queue %0d that has no request", c, wc_id[c]));
+  end
+
+  int flushes = 0;
+
+  always @(posedge clk) begin
+    if ($test$plusargs("debug") && rst_n) begin
+      if (in_valid && in_ready) $display("%0t IN q%0d sop%0d eop%0d lo%0d hi%0d d=%h", $time, in_qid, in_beat.sop, in_beat.eop, in_beat.lo, in_beat.hi, in_beat.data);
+      if (al_rsp_valid) $display("%0t ALRSP q%0d ptr %0d", $time, al_rsp_qid, al_rsp_ptr);
+      if (fh_valid && fh_ready) $display("%0t FH ptr %0d off %0d", $time, fh_ptr, fh_offset);
+      for (int c = 0; c < 2; c++) begin
+        if (wr_valid[c] && wr_ready[c]) $display("%0t WR%0d addr %h beats %0d id %0d", $time, c, wr_req[c].addr, wr_req[c].beats, wr_req[c].id);
+        if (wd_valid[c] && wd_ready[c]) $display("%0t WD%0d %h mask %h", $time, c, wd_data[c].data, wd_mask[c]);
+        if (wc_valid[c]) $display("%0t WC%0d id %0d", $time, c, wc_id[c]);
+      end
+      if (cm_valid) $display("%0t CM q%0d pos %0d", $time, cm_qid, cm_pos);
+      if (dut.u_align.stage_we) $display("%0t STAGE %h %h", $time, dut.u_align.stage_waddr, dut.u_align.stage_wdata.data);
+    end
+  end
+
+  always @(posedge clk)
+    if (rst_n && ev_flush)
+      flushes++;
+
+  // register bus
+  task automatic reg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    rb_req <= '{valid: 1'b1, we: we, addr: addr, wdata: wdata};
+    step();
+    rb_req <= '0;
+    waited = 0;
+    do begin
+      step();
+      waited++;
+    end while (!rb_rsp.ack && (waited < 40));
+    if (!rb_rsp.ack)
+      fail($sformatf("no acknowledge for register %h", addr));
+    rdata = rb_rsp.rdata;
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] r;
+    reg_access(1'b0, addr, '0, r);
+    if (r !== value)
+      fail($sformatf("%s reads %h, expected %h", what, r, value));
+  endtask
+
+  always @(posedge clk)
+    if (!rb_req.valid && !rb_rsp.ack && (rb_rsp.rdata != '0))
+      fail("register response data without acknowledge");
+
+  // reset and model state
+  task automatic reset_all();
+    abort_drive = 1'b0;
+    rst_n      <= 1'b0;
+    in_valid   <= 1'b0;
+    in_beat    <= '0;
+    in_qid     <= '0;
+    desc_ready <= 1'b0;
+    ch_up      <= 2'b11;
+    rb_req     <= '0;
+    mem_ctl    <= '{sel: 8'hFF, default: 1'b0};
+    for (int q = 0; q < NQL; q++) begin
+      exp_stream[q].delete();
+      hdr_pos[q].delete();
+      chain[q].delete();
+      accepted[q]    = 0;
+      credit[q]      = 2048;
+      cr_total[q]    = 0;
+      last_cm[q]     = 0;
+      last_cm_time[q] = 0;
+      hdr_checked[q] = 0;
+      ref_residue[q] = '0;
+    end
+    al_due.delete();
+    al_due_q.delete();
+    al_outstanding = 0;
+    fh_table.delete();
+    seg_owner.delete();
+    mem.delete();
+    repeat (5) step();
+
+    // nothing is accepted during reset, and the first frame starts in the first cycle after it
+    in_valid <= 1'b1;
+    in_beat  <= '{sop: 1'b1, hi: 4'd3, default: '0};
+    repeat (3) begin
+      step();
+      if (in_ready)
+        fail("in_ready during reset");
+    end
+    rst_n <= 1'b1;
+    fork
+      begin
+        repeat (20) step();
+        desc_ready <= 1'b1;
+      end
+    join_none
+    send_frame(rand_range(0, NQL - 1), MIN_FRAME, 1'b0);
+  endtask
+
+  // wait until every accepted byte is committed
+  task automatic drain(input int limit);
+    int  waited;
+    bit  done;
+    waited = 0;
+    do begin
+      step();
+      waited++;
+      done = 1'b1;
+      for (int q = 0; q < NQL; q++)
+        if (last_cm[q] != accepted[q])
+          done = 1'b0;
+    end while (!done && (waited < limit));
+    if (!done)
+      for (int q = 0; q < NQL; q++)
+        if (last_cm[q] != accepted[q])
+          fail($sformatf("queue %0d committed %0d of %0d bytes after draining", q, last_cm[q], accepted[q]));
+  endtask
+
+  // whole streams again, credits and the per-queue registers
+  task automatic final_checks();
+    for (int q = 0; q < NQL; q++) begin
+      check_bytes(q, 0, last_cm[q]);
+      if (cr_total[q] != accepted[q] / 16)
+        fail($sformatf("queue %0d returned %0d credit beats for %0d bytes", q, cr_total[q], accepted[q]));
+      if (credit[q] != 2048 - (accepted[q] % 16))
+        fail($sformatf("queue %0d credit %0d at rest", q, credit[q]));
+      reg_expect(12'h100 + 12'(16 * q), 32'(accepted[q]), $sformatf("queue %0d write position", q));
+      reg_expect(12'h104 + 12'(16 * q), 32'(last_cm[q]), $sformatf("queue %0d commit position", q));
+      reg_expect(12'h108 + 12'(16 * q), 32'(accepted[q] % 16), $sformatf("queue %0d ring level", q));
+    end
+  endtask
+
+  task automatic defaults();
+    n_frames     = 1500;
+    stall_pct    = 20;
+    single_pct   = 2;
+    max_len      = MAX_FRAME;
+    wr_ready_pct = '{80, 60};
+    wd_ready_pct = '{80, 70};
+    delay_min    = '{2, 40};
+    delay_max    = '{30, 400};
+  endtask
+
+  // tests
+  task automatic run_random();
+    fh_stalls = 1'b1;
+    drive_random(n_frames, '1);
+    drain(200000);
+    final_checks();
+  endtask
+
+  // two queues, short frames, no stalls: back-to-back beats of one queue
+  task automatic run_back_to_back();
+    stall_pct = 0;
+    max_len   = 200;
+    drive_random(n_frames, 16'h0081);
+    drain(200000);
+    final_checks();
+    if (bypass_hits < 100)
+      fail($sformatf("bypass taken only %0d times", bypass_hits));
+  endtask
+
+  task automatic run_channel_down();
+    fork
+      drive_random(n_frames, '1);
+      begin
+        repeat (3000) step();
+        channel_down(0, 300);
+        repeat (2500) step();
+        channel_down(1, 50);
+        repeat (1500) step();
+        channel_down(0, 1);
+        repeat (2000) step();
+        channel_down(1, 2);
+      end
+    join
+    drain(200000);
+    final_checks();
+  endtask
+
+  // queues 1 to 15 backlogged against slow channels, one frame to queue 0 leaves a residue
+  task automatic run_aged();
+    longint limit;
+    longint bound;
+    longint start;
+    longint waited;
+    int     backlogged;
+    logic [31:0] r;
+
+    reg_access(1'b0, 12'h000, '0, r);
+    limit        = longint'(r);
+    stall_pct    = 0;
+    wd_ready_pct = '{25, 25};
+    wr_ready_pct = '{50, 50};
+    delay_min    = '{100, 100};
+    delay_max    = '{300, 300};
+    keep_going   = 1'b1;
+    cover_time   = -1;
+    pause_drive = 1'b0;
+    fork
+      while (keep_going) begin
+        if (pause_drive) begin
+          step();
+        end else begin
+          driver_busy = 1'b1;
+          drive_random(1, 16'hFFFE);
+          driver_busy = 1'b0;
+        end
+      end
+      begin
+        repeat (4000) step();
+        pause_drive = 1'b1;
+        while (driver_busy)
+          step();
+        send_frame(0, 1099, 1'b0);
+        pause_drive = 1'b0;
+        cover_q     = 0;
+        cover_pos   = accepted[0] - 1;
+        full_target = accepted[0] - accepted[0] % 16;
+        full_time   = -1;
+        waited    = 0;
+        while ((cover_time < 0) && (waited < 20 * limit)) begin
+          step();
+          waited++;
+        end
+        backlogged = 0;
+        for (int q = 1; q < NQL; q++)
+          if (accepted[q] - last_cm[q] >= 1024)
+            backlogged++;
+
+        // The frame's 68 full beats keep the idle queue's priority over three blocks. After
+        // the frame's end they wait at most for the engine's current burst and two writes of
+        // their own in sequence on one channel (a round-robin write may have taken part of a
+        // block before it filled), each 32 beats at 25% data ready and the model's longest
+        // completion of 300 cycles.
+        if (full_time < 0)
+          fail("full beats of the idle queue's frame not committed");
+        else if ((full_time - eop_time[0]) / 20 > 32 * 4 + 2 * (32 * 4 + 300) + 60)
+          fail($sformatf("full beats of the idle queue's frame committed %0d cycles after it",
+                         (full_time - eop_time[0]) / 20));
+
+        // The residue waits for the limit and for that write, as the queue has one write per
+        // channel. From then on it waits for the scan of 16 queues, the pipeline and the
+        // engine's current burst.
+        start = eop_time[0] + 20 * limit;
+        if (full_time > start)
+          start = full_time;
+        bound = 16 + 20 + 32 * 4 + 40;
+        if (cover_time < 0)
+          fail("residue of the idle queue never written under backlog");
+        else if ((cover_time - start) / 20 > bound)
+          fail($sformatf("aged residue written %0d cycles after the limit, bound %0d",
+                         (cover_time - start) / 20, bound));
+        else
+          $display("idle queue: full beats committed %0d cycles after the frame, residue written %0d cycles after it (%0d after the limit, bound %0d), %0d queues backlogged",
+                   (full_time - eop_time[0]) / 20, (cover_time - eop_time[0]) / 20,
+                   (cover_time - start) / 20, bound, backlogged);
+        if (backlogged < 10)
+          fail($sformatf("only %0d queues backlogged, not an overload", backlogged));
+        keep_going = 1'b0;
+      end
+    join
+    wd_ready_pct = '{90, 90};
+    delay_min    = '{2, 2};
+    delay_max    = '{20, 20};
+    drain(400000);
+    final_checks();
+  endtask
+
+  // single frames on an idle buffer: the residue goes out after the flush time
+  task automatic run_idle_flush();
+    logic [31:0] r;
+    longint      flush_time;
+    reg_access(1'b0, 12'h004, '0, r);
+    flush_time = longint'(r);
+    delay_max  = '{30, 30};
+    delay_min  = '{2, 2};
+    for (int i = 0; i < 40; i++) begin
+      int     q;
+      int     len;
+      longint t0;
+      q   = rand_range(0, NQL - 1);
+      len = rand_range(MIN_FRAME, MAX_FRAME);
+      send_frame(q, len, 1'b0);
+      t0 = $time;
+      while (last_cm[q] != accepted[q]) begin
+        step();
+        if (($time - t0) / 20 > flush_time + 16 + 40 + 2 * 30 + 64) begin
+          fail($sformatf("frame %0d of queue %0d not committed %0d cycles after its end", i, q, ($time - t0) / 20));
+          break;
+        end
+      end
+      repeat (rand_range(0, 200)) step();
+    end
+    if (flushes == 0)
+      fail("no early flush seen");
+    drain(20000);
+    final_checks();
+  endtask
+
+  // registers, input error counts and staging memory injection
+  task automatic run_regs();
+    logic [31:0] r;
+    reg_expect(12'h000, 32'd400, "flush limit reset value");
+    reg_expect(12'h004, 32'd50, "flush time reset value");
+    reg_expect(12'h008, 32'd0, "error counts reset value");
+    reg_access(1'b1, 12'h000, 32'h1234_0321, r);
+    reg_expect(12'h000, 32'h0000_0321, "flush limit");
+    reg_access(1'b1, 12'h004, 32'h0000_0041, r);
+    reg_expect(12'h004, 32'h0000_0041, "flush time");
+    reg_expect(12'h00C, 32'd0, "unused register");
+    reg_expect(12'hFFC, 32'd0, "unused register");
+
+    single_pct = 10;
+    for (int i = 0; i < 30; i++)
+      send_frame(rand_range(0, NQL - 1), rand_range(MIN_FRAME, 400), i % 10 == 3);
+    single_pct = 0;
+    drain(50000);
+    reg_expect(12'h008, {16'(doubles_injected), 16'(singles_injected)}, "error counts");
+    reg_access(1'b1, 12'h008, '0, r);
+    reg_expect(12'h008, 32'd0, "error counts after clear");
+
+    // one flipped bit in the staging memory is corrected on its way to the channel
+    mem_ctl <= '{sel: MEM_PK_STAGE0 + 8'(SIDE), inj_single: 1'b1, default: 1'b0};
+    step();
+    mem_ctl <= '{sel: MEM_PK_STAGE0 + 8'(SIDE), default: 1'b0};
+    send_frame(3, 300, 1'b0);
+    drain(50000);
+    if (mem_stat.sbe_count != 16'd1)
+      fail($sformatf("staging memory counted %0d corrected errors, expected 1", mem_stat.sbe_count));
+    mem_ctl <= '{sel: 8'hFF, default: 1'b0};
+    final_checks();
+    if (doubles_injected == 0 || singles_injected == 0)
+      fail("no input errors injected");
+  endtask
+
+  // core reset in mid-traffic, then a clean start
+  task automatic run_reset();
+    fork
+      drive_random(n_frames, '1);
+      begin
+        repeat (6000) step();
+        abort_drive = 1'b1;
+      end
+    join
+    reset_all();
+    drive_random(n_frames / 2, '1);
+    drain(200000);
+    final_checks();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    defaults();
+    if ($value$plusargs("frames=%d", n_frames)) begin
+    end
+
+    reset_all();
+    case (test)
+      "random":       run_random();
+      "back_to_back": run_back_to_back();
+      "channel_down": run_channel_down();
+      "aged":         run_aged();
+      "idle_flush":   run_idle_flush();
+      "regs":         run_regs();
+      "reset":        run_reset();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("test %s side %0d seed %0d: %0d frames, %0d commits, %0d merges (%0d through the bypass), %0d flushes",
+             test, SIDE, seed, frames_sent, commits, merges, bypass_hits, flushes);
+    if (commits == 0)
+      fail("nothing committed");
+    if (errors == 0)
+      $display("PASS");
+    else
+      $display("FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    #(100ms);
+    fail("time-out");
+    $display("FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
