@@ -263,7 +263,10 @@ module tm_desc
     case (grant_idx[2:1])
       2'd0:    cmd.op = OP_ALLOC;
       2'd1:    cmd.op = OP_RELEASE;
-      2'd2:    cmd.op = (grant[5] ? lk_head[1] : lk_head[0]) ? OP_LK_HEAD : OP_LK_NEXT;
+      2'd2:    if (grant[5] ? lk_head[1] : lk_head[0])
+                 cmd.op = OP_LK_HEAD;
+               else
+                 cmd.op = OP_LK_NEXT;
       default: cmd.op = OP_FH;
     endcase
     for (int i = 0; i < 2; i++) begin
@@ -361,12 +364,14 @@ module tm_desc
 
     q_we       = (building && (build_idx < PTR_W'(NQ))) || s3_alloc || push;
     q_waddr    = building ? build_idx[QID_W-1:0] : s3.q;
-    if (building)
-      q_wdata = '0;
-    else if (s3_alloc)
-      q_wdata = '{head: queue_started ? word.head : s3.p, tail: s3.p};
-    else
-      q_wdata = '{head: next_rdata, tail: word.tail};
+    q_wdata = '0;
+    if (s3_alloc) begin
+      q_wdata.head = queue_started ? word.head : s3.p;
+      q_wdata.tail = s3.p;
+    end else if (!building) begin
+      q_wdata.head = next_rdata;
+      q_wdata.tail = word.tail;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -380,7 +385,8 @@ module tm_desc
   end
 
   always_ff @(posedge clk) begin
-    hist1 <= '{q: q_waddr, word: q_wdata};
+    hist1.q    <= q_waddr;
+    hist1.word <= q_wdata;
     hist2 <= hist1;
   end
 
@@ -415,7 +421,8 @@ module tm_desc
   end
 
   always_ff @(posedge clk) begin
-    s4 <= '{port: s3.port, p: lookup_ptr};
+    s4.port <= s3.port;
+    s4.p    <= lookup_ptr;
     s5 <= s4;
   end
 
@@ -532,19 +539,19 @@ module tm_desc
 
 `ifndef SYNTHESIS
   // pipeline rules from the protocol model
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(push && (fcount_left == '0) && (rd_age != 2'd0)))
-    else $error("tm_desc: push into an empty free list while a head read is pending");
-  assert property (@(posedge clk) disable iff (!rst_n) !(take && (pf_count == 2'd0)))
-    else $error("tm_desc: allocation accepted with an empty prefetch buffer");
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(pop_read && accept && ((cmd.op == OP_RELEASE) || (cmd.op == OP_LK_NEXT))))
-    else $error("tm_desc: next-table read port granted twice");
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !((rd_age == 2'd2) && s3_valid && ((s3.op == OP_RELEASE) || (s3.op == OP_LK_NEXT))))
-    else $error("tm_desc: next-table data claimed twice");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && (pf_count == 2'(PF_DEPTH))))
-    else $error("tm_desc: prefetch buffer overflow");
+  always @(posedge clk)
+    if (rst_n) begin
+      assert (!(push && (fcount_left == '0) && (rd_age != 2'd0)))
+        else $error("tm_desc: push into an empty free list while a head read is pending");
+      assert (!(take && (pf_count == 2'd0)))
+        else $error("tm_desc: allocation accepted with an empty prefetch buffer");
+      assert (!(pop_read && accept && ((cmd.op == OP_RELEASE) || (cmd.op == OP_LK_NEXT))))
+        else $error("tm_desc: next-table read port granted twice");
+      assert (!((rd_age == 2'd2) && s3_valid && ((s3.op == OP_RELEASE) || (s3.op == OP_LK_NEXT))))
+        else $error("tm_desc: next-table data claimed twice");
+      assert (!(pop && (pf_count == 2'(PF_DEPTH))))
+        else $error("tm_desc: prefetch buffer overflow");
+    end
 `endif
 
 endmodule

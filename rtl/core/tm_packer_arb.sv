@@ -17,7 +17,7 @@ module tm_packer_arb #(
   logic [W-1:0] masked_index;
   logic [W-1:0] first_index;
 
-  function automatic logic [W-1:0] lowest(input logic [N-1:0] vec);
+  function automatic logic [W-1:0] lowest_request(input logic [N-1:0] vec);
     logic [W-1:0] i;
     i = '0;
     for (int k = N - 1; k >= 0; k--)
@@ -28,8 +28,8 @@ module tm_packer_arb #(
 
   // both encoders run in parallel, so the mask only selects between them
   assign masked       = req & after;
-  assign masked_index = lowest(masked);
-  assign first_index  = lowest(req);
+  assign masked_index = lowest_request(masked);
+  assign first_index  = lowest_request(req);
   assign index        = (masked != '0) ? masked_index : first_index;
   assign any          = req != '0;
 

@@ -48,7 +48,10 @@ module tm_reasm
   output logic  [1:0][NCLASS-1:0]        pkt_avail,
   output logic  [1:0][NCLASS-1:0][LEN_W-1:0] pkt_len,
   input  logic  [1:0]                    deq_valid,
+  // each bit depends on its own port only; Verilator sees the vector as one loop
+  /* verilator lint_off UNOPTFLAT */
   output logic  [1:0]                    deq_ready,
+  /* verilator lint_on UNOPTFLAT */
   input  logic  [1:0][2:0]               deq_cls,
   output logic  [1:0]                    tx_valid,
   input  logic  [1:0]                    tx_ready,
