@@ -24,7 +24,7 @@ covers the row and its current result. A row whose test has not run says so.
      - Every segment is striped over both channels in 512-byte blocks (one 1 KB row at the
        same bank and row in each channel), with one free list.
      - ``lockstep_2q`` and ``lockstep_3q`` full-length runs, per-channel utilisation.
-       RESULT_1
+       Passed: both cases in CI, and at full length 957 and 956 Mb/s with utilisation 0.490 on both channels (two queues), 831 Mb/s per port with 0.631 on both (three queues), ``runs/testbench.md``.
    * - 2
      - A 1 us flush makes 64-byte frames over 32 queues at 2.5 Gb/s flush every residue,
        writing and reading each partial beat twice, about 6.25 Gb/s against 5.6 Gb/s.
@@ -33,7 +33,7 @@ covers the row and its current result. A row whose test has not run says so.
        writer to be idle for the flush time, and a partial beat is fetched again only when
        it completes a packet.
      - ``small_32q`` full-length run at 2.5 Gb/s, no loss and no pause below the rated
-       load. RESULT_2
+       load. Passed: 2,483 Mb/s at the rated load with no loss and no pause, utilisation 0.665 and 0.662, ``runs/testbench.md``.
    * - 3
      - A commit could run ahead of the data: the queue's next block goes to an idle
        channel 1 and completes before the earlier block on a busy channel 0, so the count
@@ -41,7 +41,7 @@ covers the row and its current result. A row whose test has not run says so.
      - high
      - Commits advance in byte order, to the end of the oldest write not yet performed.
      - Message model (seeded bug caught), packer unit test with one channel's
-       completions delayed, top-level case ``slow_channel``. RESULT_3
+       completions delayed, top-level case ``slow_channel``. Passed: the model's planted out-of-order commit is caught (``runs/model-protocol.md``), the packer unit test passes, and ``slow_channel`` passes in CI.
    * - 4
      - Under overload on ports 1 to 3, an idle queue's 1,518-byte frame from port 0 waits
        behind a classifier stalled on a full ring and behind 2 KB of another queue's
@@ -50,7 +50,7 @@ covers the row and its current result. A row whose test has not run says so.
      - The classifier starts a frame only when its ring has credit for all of it, the
        writer and reader serve an idle queue's first burst ahead of backlogged queues, and
        the loaded latency is derived in the specification.
-     - ``latency_idle``, ``latency_loaded`` and ``latency_overload`` cases. RESULT_4
+     - ``latency_idle``, ``latency_loaded`` and ``latency_overload`` cases. Passed: 8.6 to 8.8 us with the rest idle, 12.4 to 15.9 us loaded, 12.0 to 12.7 us under overload, ``runs/testbench.md``.
    * - 5
      - The classifier needed 11 to 13 cycles per frame because the header waits for the
        address-table and occupancy reads, so 64-byte frames carry at most 2.33 Gb/s.
@@ -59,14 +59,14 @@ covers the row and its current result. A row whose test has not run says so.
        of each port's head frame held ahead, and the occupancy update is bypassed for
        back-to-back frames to one queue.
      - Classifier unit test (cycles per frame, bypass assertion) and ``line_rate_64``.
-       RESULT_5
+       Passed: 5.00 cycles per 64-byte frame on four ports in the classifier unit test, bypass assertion held over 2,124 uses, and 5.00 cycles in ``full_64``.
    * - 6
      - The block RAMs did not add up: the descriptor tables with ECC need at least 36
        blocks and 144-bit crossing FIFOs need 4 blocks each, 164 to 176 of 208.
      - medium
      - Shallow FIFOs use the register-file wrapper (distributed RAM here), beats keep their
        own check bits, and the budget is about 150 blocks.
-     - Synthesis utilisation report. RESULT_6
+     - Synthesis utilisation report. Passed: 144 DP16KD of 208 after synthesis and placement, ``runs/fullsize/01_baseline.md``.
    * - 7
      - A double error in an in-band header (1,518 read as 3,566) passes because the
        controller regenerates ECC on read, and the queue then waits for an impossible
@@ -74,7 +74,7 @@ covers the row and its current result. A row whose test has not run says so.
      - high
      - A CRC-8 check byte in the header, a length range check, and a resync to the next
        segment's first header with the skipped segments released.
-     - ``hdr_corrupt`` case (SDRAM bit flips in headers), reassembler unit test. RESULT_7
+     - ``hdr_corrupt`` case (SDRAM bit flips in headers), reassembler unit test. Passed: ``hdr_corrupt`` in CI and the reassembler unit test.
    * - 8
      - A reset of one sdram domain in mid-traffic drops a write and a read, the packer
        never sees "performed", the classifier stops behind it and the buffer hangs.
@@ -82,27 +82,27 @@ covers the row and its current result. A row whose test has not run says so.
      - Requesters keep every request until it is performed or its data have arrived, both
        sides of the crossing FIFOs are flushed together, and lost requests are issued
        again after re-initialisation.
-     - ``sdram_reset_0`` and ``sdram_reset_1`` cases, message model reset action. RESULT_8
+     - ``sdram_reset_0`` and ``sdram_reset_1`` cases, message model reset action. Passed: both cases in CI and the model's reset action (planted stale completion caught). The first-cycle access is made in the SDRAM unit test only.
    * - 9
      - The clock-loss reset cleared the receive FIFO's Gray write pointer asynchronously
        (442 to 0), so the core saw 824 entries and read stale frames.
      - high
      - The committed state and its Gray copy are outside the clock-loss reset, and the
        uncommitted pointer is reloaded from it on release.
-     - ``rxc_stop`` case and MAC unit test. RESULT_9
+     - ``rxc_stop`` case and MAC unit test. Passed: ``rxc_stop`` in CI and the MAC unit test (stopped RXC seen after 20.6 us).
    * - 10
      - A pause with quanta 0xFFFF received just before the link drops holds the transmit
        side for 33.5 ms (3.36 s at 10 Mb/s).
      - high
      - The clock-loss detector clears the received pause on loss and on release.
-     - ``rxc_stop_pause`` case and MAC unit test. RESULT_10
+     - ``rxc_stop_pause`` case and MAC unit test. Passed: ``rxc_stop_pause`` in CI and the MAC unit test.
    * - 11
      - RXC returning at 25 MHz after a renegotiation from 1000 Mb/s leaves the port
        decoding at the wrong speed until the host intervenes.
      - high
      - The detector measures the returning clock and sets the speed before release, and
        a register can override it.
-     - ``rxc_speed`` case and MAC unit test at each of the three rates. RESULT_11
+     - ``rxc_speed`` case and MAC unit test at each of the three rates. Passed: back in service 105 us after RXC returns at each of the three rates, ``runs/testbench.md``.
    * - 12
      - Stepping the read capture phase during traffic moved the sampling point across the
        ``clk_sdram`` edge, so most settings were untimed and a one-cycle slip went unseen
@@ -111,7 +111,7 @@ covers the row and its current result. A row whose test has not run says so.
      - The phase is a build setting, stepping stays on one side of the edge, reads are
        held while it steps, and a capture latency register matches it.
      - Crossing slack at every permitted phase from the routed design, and a step during
-       traffic in the testbench. RESULT_12
+       traffic in the testbench. Partly run: ``phase_step`` passes in CI. The crossing check on routed delays ran on the trial routing at the default phase only (64 transfers, 1.6 to 2.0 ns against 5.8 ns, ``runs/platform/pnr_trial.md``), not at every permitted phase.
    * - 13
      - Skipping a corrupt header released the segment the packer was still filling. The
        segment went to another queue while the first queue's next frames were still
@@ -121,7 +121,7 @@ covers the row and its current result. A row whose test has not run says so.
        passed its end and every read of it has returned. The skip is an action of the
        message model.
      - Message model (seeded immediate release caught), reassembler unit test,
-       ``hdr_corrupt_filling`` case. RESULT_13
+       ``hdr_corrupt_filling`` case. Passed: the model's planted immediate release is caught, the reassembler unit test passes, and ``hdr_corrupt_filling`` passes in CI.
    * - 14
      - Under overload the last partial beat of an idle queue's frame never reached DRAM,
        because full beats always went before residue flushes.
@@ -129,7 +129,7 @@ covers the row and its current result. A row whose test has not run says so.
      - A residue older than the flush limit has the priority of an idle queue's first
        burst, ahead of backlogged full beats, and the loaded latency budget includes the
        full flush limit.
-     - Packer unit test (aged residue under backlog), ``latency_overload`` case. RESULT_14
+     - Packer unit test (aged residue under backlog), ``latency_overload`` case. Passed: in the packer unit test the aged residue is written 67 to 121 cycles after its full beats under backlog (bound 204), and ``latency_overload`` passes.
    * - 15
      - An asynchronous soft reset of an SDRAM controller changed the pins mid-cycle, so a
        WRITE could land at a wrong column and corrupt committed data in the same row.
@@ -137,7 +137,7 @@ covers the row and its current result. A row whose test has not run says so.
      - A soft reset waits for the current burst, a precharge of all banks and NOP before it
        takes effect, and the SDRAM output registers are reset synchronously.
      - SDRAM unit test and ``sdram_reset_0`` case with committed data in the same row.
-       RESULT_15
+       Passed: the SDRAM unit test (soft reset in mid-traffic) and both cases in CI, with committed data in the same rows checked at egress.
    * - 16
      - The receive FIFO's Gray-coded committed beat pointer jumps by several beats per
        frame, so a core clock edge during the change can see a pointer that is neither the
@@ -146,11 +146,11 @@ covers the row and its current result. A row whose test has not run says so.
      - A Gray-coded count of committed frames, which steps by one, crosses instead, and
        each frame's length is kept beside the FIFO. The count is outside the clock-loss
        reset.
-     - MAC unit test with drifting clocks and the ``rxc_stop`` case. RESULT_16
+     - MAC unit test with drifting clocks and the ``rxc_stop`` case. Passed: the MAC unit test with drifting clocks, and ``rx_fifo_commit`` and ``rxc_stop`` in CI.
    * - 17
      - A receive clock that changes frequency without stopping (25 to 125 MHz after
        auto-negotiation) is not seen as a loss, so the port stays at the wrong speed.
      - high
      - The receive clock is measured all the time, and leaving the band of the current
        speed is treated as a clock loss.
-     - ``rxc_speed_change`` case and MAC unit test. RESULT_17
+     - ``rxc_speed_change`` case and MAC unit test. Passed: back in service 126 us after a 25 to 125 MHz step without a gap, ``runs/testbench.md``.
