@@ -62,9 +62,17 @@ placement problems that the floorplan (`syn/floorplan.py`) is meant to remove.
 
 ## The other seeds
 
-Seeds 1, 3 and 4 were still in router2 after 30 minutes with 2,000 to 5,000 overused wires
-and no sign of converging; the platform flow stops nextpnr after 50 minutes. At 74% of the
-logic cells, router2's congestion on this placement is itself a limit.
+Seeds 1, 3 and 4 did not finish routing. They were stopped by hand after 55 minutes, when
+router2's overuse had been growing for the last 20 minutes:
+
+```
+seed 1: iter=53  wires=1202475 overused=6078 overuse=6150
+seed 3: iter=170 wires=1216718 overused=6280 overuse=6370
+seed 4: iter=39  wires=1229257 overused=8258 overuse=8348
+```
+
+At 74% of the logic cells, with cells of a unit spread across the die, router2's
+congestion on these placements is itself a limit.
 
 The placement picture is `01_seed2_placement.png` (cells coloured by unit).
 
