@@ -2,6 +2,7 @@
 #include "tb.h"
 
 #include <cstdarg>
+#include <algorithm>
 #include <climits>
 
 #include "Vtm_chip.h"
@@ -70,6 +71,11 @@ void Sim::stop_clock(Clock& c) {
   }
 }
 
+void Sim::shift_clock(Clock& c, double delta_ps) {
+  c.position_ps = std::max(c.position_ps + delta_ps, static_cast<double>(now_ps) + 1.0);
+  c.next_ps = static_cast<int64_t>(c.position_ps + 0.5);
+}
+
 void Sim::start_clock(Clock& c, double period_ps) {
   c.period_ps = period_ps;
   if (!c.running) {
@@ -85,6 +91,7 @@ void Sim::step() {
     if (c->running && c->next_ps < t) t = c->next_ps;
   if (t == INT64_MAX) {
     abort = true;
+    Log::get().aborted = true;
     return;
   }
 
@@ -116,28 +123,30 @@ void Sim::step() {
   context->time(now_ps);
   top->eval();
   evals++;
+  if (context->gotFinish()) {
+    fail("rtl.assertion", "an assertion, $stop or $finish in the RTL ended the run (message above)");
+    abort = true;
+    Log::get().aborted = true;
+    return;
+  }
 
-  // drive after the edge
+  // drive after the edge: the new inputs go in with the next evaluation, which is always before
+  // the next edge of the clock that samples them, and every output a model reads is a flop
   for (int i = 0; i < count; i++)
     for (auto& h : due[i]->post) h(due[i]->level);
-  if (inputs_changed) {
-    top->eval();
-    evals++;
-    inputs_changed = false;
-  }
 
   for (auto& o : observers) o();
 }
 
 void Sim::run_for(uint64_t ps) {
   uint64_t end = now_ps + ps;
-  while (now_ps < end && !abort) step();
+  while (now_ps < end && !abort && !Log::get().stopped()) step();
 }
 
 bool Sim::run_until(const std::function<bool()>& done, uint64_t timeout_ps) {
   uint64_t end = now_ps + timeout_ps;
   while (!done()) {
-    if (now_ps >= end || abort) return false;
+    if (now_ps >= end || abort || Log::get().stopped()) return false;
     step();
   }
   return true;

@@ -1,4 +1,4 @@
-// Top-level testbench of tm_chip: shared simulation kernel
+// Top-level testbench of tm_chip: simulation kernel, log and clocks
 #pragma once
 
 #include <cmath>
@@ -37,6 +37,9 @@ class Log {
   uint64_t now_ps = 0;
   int max_failures = 20;
   bool verbose = false;
+  bool stop_on_failure = true;
+  bool aborted = false;   // the simulation cannot go on
+  bool stopped() const { return aborted || (stop_on_failure && !failures.empty()); }
 };
 
 inline void fail(const std::string& check, const std::string& text) { Log::get().fail(check, text); }
@@ -80,6 +83,7 @@ class Sim {
   void mark_inputs_changed() { inputs_changed = true; }
   uint64_t now() const { return now_ps; }
   void stop_clock(Clock& c);
+  void shift_clock(Clock& c, double delta_ps);
   void start_clock(Clock& c, double period_ps);
 
   // per-step observers (checks that look at every step)

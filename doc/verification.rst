@@ -1,0 +1,489 @@
+Verification
+============
+
+The top-level testbench drives ``tm_chip`` from the outside only: four RGMII PHYs, two SDRAM
+devices and the USB FIFO bridge, all modelled in a C++ harness around the Verilator model of
+the chip. Every register access in a test goes through the host protocol at the bridge pins,
+and every frame that leaves an egress port is compared with a reference model of the buffer.
+The testbench forces no signal inside the chip and no check depends on one, so the same
+harness also runs the ASIC wrapper bodies and the synthesized netlist. A few core signals
+are read, through ``tb/tm_chip.vlt``, for two measurements only (classifier cycles per frame
+and the first request after an SDRAM channel reset), and the netlist build leaves them out.
+
+Test cases are small text files in ``tests/cases/``. The harness reads one case, runs it, and
+prints a ``RESULT`` line, and ``tb/run_tests.py`` runs many of them in parallel.
+
+Harness
+-------
+
+The harness keeps simulated time in picoseconds and toggles every clock at its own half
+period, kept in fractional picoseconds so that 60 MHz and the drifting receive clocks gather
+no rounding error. Clocks that share an instant are applied in one evaluation. Before each
+edge the models sample the chip's outputs as they stand, and after it they drive new inputs,
+so a model never sees a value that the chip launched at the same edge.
+
+==================== ============================ ===============================================
+Clock                Frequency                    Notes
+==================== ============================ ===============================================
+``clk_core``         50 MHz                       random phase
+``clk_tx``           125 MHz                      random phase
+``clk_sdram``        125 MHz                      random phase
+``clk_sdram_rd``     125 MHz                      ``clk_sdram`` delayed by the capture phase,
+                                                  1,000 ps (45 degrees) unless a case sets it
+``clk_host``         60 MHz                       random phase
+``clk_rx0..3``       125, 25 or 2.5 MHz           offset of up to +-100 ppm that follows a slow
+                                                  sine (period 280 to 520 us), each port its own
+==================== ============================ ===============================================
+
+Power-on is two pulses of ``arst_n`` low for 1 us each with 1 us between them, with the
+models and the RTL assertions switched off until the second release. In a two-state
+simulation a reset net that starts at 0 gives its flops no falling edge, so they are reset
+only at a clock edge, and never behind a clock gate that stays closed. The first pulse lets
+every reset synchronizer fill with ones in the gap, and the second gives every reset net a
+real falling edge, as a four-state power-up would. 1 us is two cycles of the slowest receive
+clock.
+
+RGMII PHY models
+~~~~~~~~~~~~~~~~
+
+The receive model stands for the PHY and the link partner behind it. It works at the chip's
+side of the input DDR cells: at every RXC rising edge it presents the rising-edge nibble in
+``rxd[3:0]``, the falling-edge nibble in ``rxd[7:4]``, RX_DV in ``rx_ctl[0]`` and RX_DV xor
+RX_ER in ``rx_ctl[1]``. At 10 and 100 Mb/s it sends one nibble per RXC cycle, on both halves.
+Between frames it sends the in-band link status. A frame is seven preamble bytes, the SFD,
+the frame with a real FCS, and at least 12 bytes of gap. Frames are paced by a rate in Mb/s
+of frame bits or by a share of the line.
+
+The partner honours the chip's pause frames: a frame that starts more than the reaction
+time (1,024 bit times at 1 Gb/s, 512 below) after the end of a received XOFF waits until
+quanta x 512 bit times after that end, and an XON ends the wait. The harness can also send
+pause frames to the chip, and then fails the case if that port starts a data frame later than
+the same reaction time into the pause.
+
+The transmit model decodes ``txd`` and ``tx_ctl`` at every ``clk_tx`` rising edge at 1 Gb/s.
+At 10 and 100 Mb/s it rebuilds TXC from ``txc_pattern`` half cycle by half cycle, samples the
+nibble at each TXC rising edge and requires TXD and TX_CTL to be the same on both sides of
+that edge. It checks the preamble and SFD, the FCS, TX_ER and a gap of at least 96 bit times
+between frames.
+
+SDRAM models
+~~~~~~~~~~~~
+
+Each channel has a model of an x32 128 Mbit SDR SDRAM (4 banks, 4,096 rows, 256 columns) at
+the pins. The SDRAM clock is ``clk_sdram`` inverted, so the model takes commands, addresses,
+DQM and write data at every falling edge of ``clk_sdram``. Burst length, burst type, write
+burst mode and CAS latency come from the mode register. Read data follow the usual datasheet
+rule: for a READ at edge *n*, the word of edge *n* + CL is driven from tAC after edge
+*n* + CL - 1 until tOH after edge *n* + CL. With the board delays below that is a 5.1 ns
+window at the FPGA's input register, and ``sd_dq_in`` takes, at each ``clk_sdram_rd`` rising
+edge, the value that the bus holds throughout the register's setup and hold window there.
+Outside a valid window (no burst, a masked lane, a transition) it takes random data, so a
+controller that captures in the wrong cycle reads garbage. Memory contents start random.
+
+The model fails the case on any of the following:
+
+* a timing figure of the table below not met (tRCD, tRP, tRAS minimum and maximum, tRC, tRRD,
+  tWR, tRFC, tMRD), counted in whole clock periods of 8 ns;
+* a READ or WRITE to a bank without an open row, an ACTIVE to a bank that is open, a
+  REFRESH or LOAD MODE with a bank open, reserved mode bits, CL2 at 125 MHz;
+* the initialisation out of order: a command within 100 us of the clock starting, anything
+  but PRECHARGE ALL first, or an ACTIVE, READ or WRITE before the mode register is loaded
+  and two refreshes are done;
+* more than 8 refreshes postponed, counting one refresh due every 64 ms / 4,096 = 15.625 us
+  from the end of the initialisation;
+* CKE low after the initialisation, a write beat whose lanes are enabled while the
+  controller does not drive DQ, or the controller driving DQ while the SDRAM drives read data
+  at the same edge or the edge before (the one idle bus cycle between read data and a WRITE).
+
+All datasheet figures are assumed for a -6 class part (166 MHz at CL3), the class that the
+controller's command spacing is derived for, and have not been checked against a particular
+device. The board figures are those of the read timing budget.
+
+============================================== ========== =====================
+Parameter                                      Figure     In cycles at 8 ns
+============================================== ========== =====================
+Access time from clock, CL3 (tAC)              5.4 ns
+Output hold (tOH)                              2.5 ns
+ACTIVE to READ or WRITE (tRCD)                 18 ns      3
+PRECHARGE to ACTIVE or REFRESH (tRP)           18 ns      3
+ACTIVE to PRECHARGE (tRAS)                     42 ns      6
+Row open at most (tRAS max)                    100 us
+ACTIVE to ACTIVE, one bank (tRC)               60 ns      8
+ACTIVE to ACTIVE, two banks (tRRD)             12 ns      2
+Last write data to PRECHARGE (tWR)             12 ns      2
+REFRESH to any command (tRFC)                  70 ns      9
+LOAD MODE to any command (tMRD)                2 cycles   2
+CL2 allowed down to a period of                10 ns
+Refresh                                        4,096 in 64 ms, at most 8 postponed
+Power-up wait before the first command         100 us
+Refreshes in the initialisation                2 or more
+Clock to the device (clock to pad and flight)  2.8 ns
+DQ back to the input register                  1.3 ns
+Input register setup and hold                  0.5 ns each
+Capture phase step of the PLL                  250 ps
+============================================== ========== =====================
+
+A board reset is a power cycle for the model: CKE may go low, and the power-up wait and
+initialisation are checked again.
+
+Host FIFO bridge model
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bridge model follows the synchronous 245 FIFO mode of the host protocol page at 60 MHz:
+a byte moves to the chip at every CLKOUT edge where RD#, OE# and RXF# are low, and to the host
+at every edge where WR# and TXE# are low. RXF# goes high for a cycle at random, as at USB packet
+boundaries, and TXE# goes high for a cycle at random, as when the host is slow to read. The
+model fails the case if the chip drives D while OE# is low or in the cycle after it, if RD#
+is low without OE# low in the cycle before, if RD# and WR# are low together, or if WR# is low
+with D not driven. Register accesses use the write (0x57) and read (0x52) commands and fail on
+any answer other than 0x77 or 0x72, on the time-out answer 0x65, on stray bytes and on no
+answer within 200 us.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+Every frame carries its ingress port and a sequence number in its source address
+(``02:pp:ss:ss:ss:ss``), so the harness can name every frame that leaves. At injection the
+reference model gives each good frame its queue from the configuration the case wrote: the
+egress port from the direct-mapped destination address table (a later address at the same
+index replaces the earlier one) or the ingress port's default, the class from the VLAN
+priority through the priority map, for untagged IPv4 and IPv6 from the DSCP through the DSCP
+map, and otherwise the ingress port's default class. The traffic generator builds frames for a requested queue
+from the same tables read backwards, and the harness fails if the forward mapping disagrees.
+
+For every frame at an egress port the model checks that it is expected, on the right port,
+byte for byte equal including the FCS, and in order among the frames from its ingress port to
+its queue. Frames from different ingress ports to one queue, and frames of different
+queues, may interleave freely. At the end every expected frame must have left exactly once.
+The chip's own pause frames are checked for format and source address and fed to the
+partner. At the end of a case the harness reads every counter through the bridge and compares
+it with the model: received, FCS and length errors, overflows (zero), transmitted, pause
+frames both ways, drops (zero) and the enqueue and dequeue count of each queue.
+
+A test action can make a loss legal. A board reset allows every frame in the buffer to be
+lost, and a frame from before the reset that leaves afterwards is an error. A receive soft
+reset or a stopped receive clock allows the frames that overlap the time the port is out
+of service to be lost before the buffer. A header corrupted in DRAM allows the loss of every
+frame of that queue whose header lies in the rest of that segment, including frames that
+arrive later, since the queue resumes at the next segment's first header. A transmit reset
+cuts the frame on the line and empties the 32-beat transmit FIFO, so it allows the oldest
+frames of each flow to be lost, at most 10 per egress port.
+
+Measurements
+~~~~~~~~~~~~
+
+============================== =======================================================================
+Figure                         How it is taken
+============================== =======================================================================
+Throughput per port            frame bytes (destination address to FCS) leaving and entering each
+                               port between ``measure start`` and ``measure stop``
+Loss per port                  frames from the port that never left, allowed or not, in the
+                               ``PORT`` summary line
+Latency                        from the RXC edge that carries the last FCS byte of the probe frame
+                               to the ``clk_tx`` edge that starts its preamble at the egress port
+SDRAM utilisation              SDRAM clock edges with a data word on DQ (read or write, masked or
+                               not) over all edges of the window, per channel, from the pins
+Classifier cycles per frame    core cycles from one enqueue to the next while some port had a
+                               committed frame waiting throughout, so the classifier was the
+                               bottleneck (read from ``rx_valid`` and ``enq_valid``)
+Back in service                from the restart of RXC (or the release of a receive soft reset) to
+                               the first read of ``STATUS.link_ok`` = 1 at the expected speed, polled
+                               every 10 us
+First request after a channel  core cycles from ``ch_up`` rising to the first request taken by that
+reset                          controller (read from ``ch_up`` and the request handshakes)
+============================== =======================================================================
+
+Case files
+----------
+
+A case is one statement a line: a keyword, at most one value, then ``key=value`` pairs. A ``#``
+starts a comment. Settings come first. The harness stops with ``RESULT ERROR`` on an unknown
+keyword or key, a value that does not parse, or a setting after the first action.
+
+===================== ======================================================================
+Keyword               Meaning
+===================== ======================================================================
+``seed``              random seed of the case (setting)
+``time_limit_us``     simulated time after which the case fails (setting)
+``sdram_phase_ps``    ``clk_sdram_rd`` delay after ``clk_sdram`` (setting)
+``drift``             receive clock drift: ``max_ppm``, ``period_us`` (setting)
+``start_speed``       receive clock speed of a port at power-up (setting)
+``expect_fail``       the case passes only if this check fires and no other (setting)
+``tb_fault``          break the harness on purpose, to show a check firing (setting)
+``counters``          ``off`` skips the counter comparison (setting)
+``configure``         wait for the chip to be ready, then program the standard tables
+``traffic``           start frames on ports: ``frames``, ``size``, ``rate_mbps`` or ``load``,
+                      ``queues``, ``order``, ``vlan``, and shares of bad frames
+``wait_us``,          advance time, wait for the generators, wait for every expected
+``wait_sent``,        frame
+``drain``
+``pause_to_dut``      send a pause frame to a port
+``rxc_stop``,         stop, restart or change a receive clock, and wait for the port to be
+``rxc_start``,        in service again at a speed
+``rxc_speed``,
+``expect_link``
+``addr``,             address table entries and the ingress port defaults
+``default_port``
+``reset``             board reset in mid-run
+``rx_soft_reset``,    soft reset of one domain through the registers, and a channel soft
+``tx_soft_reset``,    reset held across later statements
+``host_soft_reset``,
+``sdram_reset``,
+``sdram_hold``
+``mem_inject``,       memory error injection and counters
+``mem_expect``
+``dram_flip``         flip one or two bits of the next header (or frame data) of a queue in
+                      the SDRAM model, within a window of segment offsets, and invert them in
+                      every later write of that word until it is read
+``trace_capture``     a trace capture from address 0, then that word read back
+``slow_channel``      shorten one channel's refresh interval
+``phase_step``        step the read capture phase with reads held
+``measure``           open and close the throughput and SDRAM utilisation window
+``latency``           send a frame to an idle queue and bound its latency
+``expect_*``          pause sent or not, egress rate, channel balance, header errors
+``read``, ``write``,  register access and raw protocol bytes
+``raw``
+===================== ======================================================================
+
+Running
+-------
+
+========================= =====================================================================
+Command                   What it does
+========================= =====================================================================
+``make lint``             ``verilator --lint-only -Wall`` on ``tm_chip``
+``make sim``              builds the testbench in ``build/tb/obj``
+``make test``             the harness self-test and every case in ``tests/cases/`` (8 at once,
+                          ``TB_JOBS`` changes that)
+``make test-asic``        the smoke case with the ASIC wrapper bodies
+``make test-full``        the full-length runs of ``tests/cases/full/``, outside CI
+``make coverage``         the CI cases with ``--coverage-line``, fails under 90% of RTL lines
+``make sim-4state``       a 40 us Icarus run after reset, fails on any unknown control output
+``make sim-netlist``      the smoke case on the synthesized netlist with the ECP5 cell models
+========================= =====================================================================
+
+One case can be run alone, for example
+``build/tb/obj/tm_tb --case tests/cases/smoke.case --seed 7``. The runner prints one line per
+case and ends with ``N passed, N failed``. A crash, a time-out, a missing ``RESULT`` line or an
+exit code that disagrees with it counts as a failure. Cases that cannot pass yet are listed with
+their reason in ``tests/known_fail.txt``: they still run, are reported as ``XFAIL``, and an
+``XPASS`` fails the run so that the list stays true.
+
+Harness checks shown to fire
+----------------------------
+
+``tm_tb --selftest`` (run first by ``make test``) drives every model check with a good and a bad
+input without the chip: PHY loopback at the three speeds with one nibble corrupted, SDRAM
+sequences with an early READ, a write beat not driven, starved refresh, a WRITE over read
+data and a capture phase outside the window, the scoreboard with a changed byte, a wrong
+port, a reordered, a lost, a duplicated and a bad-FCS frame, and the case parser on unknown
+keys and values. Three cases do the same through the chip:
+
+========================== ======================================= ========================
+Case                       Fault                                   Check that must fire
+========================== ======================================= ========================
+``selftest_corrupt_byte``  one byte of each egress frame changed   ``egress.data``
+``selftest_wrong_queue``   reference expects another egress port   ``egress.port``
+``selftest_sdram_timing``  channel 0 model demands tRCD of 40 ns    ``sdram0.tRCD``
+========================== ======================================= ========================
+
+Cases
+-----
+
+Every case of ``tests/cases/`` runs in ``make test``. Unless a case says otherwise it uses the
+standard configuration (``configure``): four table addresses per egress port
+(``02:10:00:00:00:pi``, at distinct table indices), each ingress port defaulting to the port
+across the die (0 to 2, 1 to 3 and back) and to class *p* for frames that are neither tagged
+nor IP, VLAN priority *p* to class 7 - *p*, DSCP *d* to class *d* / 8, and every receive clock
+drifting by up to 100 ppm. Every case also runs the checks of the models and the reference
+model, the drain of every expected frame and the counter comparison.
+
+======================= ============================================================================
+Case                    What it adds
+======================= ============================================================================
+``smoke``               40 frames of 64 to 600 bytes per port over all 32 queues at 30% load
+``short_frames``        64 to 127-byte frames, 65 and 80 bytes among them, at 60% load
+``long_frames``         1,518-byte frames at 60% load
+``mix``                 IMIX with VLAN-tagged, DSCP and untagged frames, tagged frames up to 1,522
+``line_rate_64``        64-byte frames at line rate on every port, above the rated load: no loss,
+                        classifier demand cycles per frame measured
+``small_32q``           64-byte frames over all 32 queues in turn at the rated 2.5 Gb/s: no pause
+``lockstep_2q``         two queues in lockstep at line rate, channel utilisation within 0.1
+``lockstep_3q``         three queues in lockstep at 833 Mb/s each, channel utilisation within 0.1
+``pause_egress``        pause frames to ports 0 to 3 stall egress, then XON and expiry resume it
+``bad_frames``          bad FCS, runts, oversize frames and receive errors: dropped and counted
+``board_reset``         board reset in mid-traffic, then configuration and traffic again
+``rx_reset``            receive soft reset of one port in mid-traffic
+``tx_reset``            transmit soft reset in mid-traffic
+``host_reset``          host soft reset, with commands right after it and an unknown byte
+``sdram_reset_0``,      soft reset of one channel alone, first while it writes, then again
+``sdram_reset_1``
+``slow_channel``        channel 0 refreshing every 64 cycles, which delays its writes
+``mem_inject``          single-bit errors into four memories corrected and counted, a double-bit
+                        error counted
+``hdr_corrupt``         a double and a single bit flip in headers in SDRAM: counted, the queue
+                        skips at most two segments and keeps delivering
+``hdr_corrupt_filling`` a corrupt header early in a segment that is still being filled
+``payload_flip``        a frame data bit flipped in SDRAM: the frame leaves with a bad FCS
+``latency_idle``        1,518-byte frame to an idle queue, rest idle: 20 us
+``latency_loaded``      the same with the other ports at 2.5 Gb/s in all: 20 us
+``latency_overload``    every port overloaded: 20 us plus 24 us in the port's own receive FIFO
+``rxc_stop``            RXC stopped in mid-frame and restored
+``rxc_stop_pause``      pause of 0xFFFF quanta received, RXC stopped, transmit resumes
+``rxc_speed``           RXC returning at 100, 10 and 1000 Mb/s
+``rxc_speed_change``    RXC changing from 25 to 125 MHz without a gap
+``rx_fifo_commit``      back-to-back short frames at the ends of the drift range
+``phase_step``          capture phase stepped up and down during traffic, reads held
+``registers``           reset values and behaviour from the register pages, MDIO frames,
+                        table read-back, counter load and clear
+``proto_*``             the protocol scenarios (below)
+``selftest_*``          harness faults that a check must catch (above)
+======================= ============================================================================
+
+The full-length runs (``make test-full``) are ``full_1518`` (10 ms of 1,518-byte frames at
+2.5 Gb/s), ``full_64`` (5 ms of 64-byte frames over all 32 queues at 2.5 Gb/s),
+``full_lockstep_2q`` and ``full_lockstep_3q`` (5 ms each). They report per-port throughput
+and loss and per-channel SDRAM utilisation, and fail on any pause below the rated load.
+
+Design review coverage
+~~~~~~~~~~~~~~~~~~~~~~
+
+=== =================================================================================
+#   Case or reason
+=== =================================================================================
+1   ``lockstep_2q``, ``lockstep_3q`` and their full-length runs, utilisation per channel
+2   ``small_32q`` and ``full_64``: no loss and no pause at the rated load
+3   ``slow_channel`` (channel 0 refreshing every 64 cycles) and
+    ``proto_commit_out_of_order`` (channel 0 resets swept across the writes of single
+    frames), every byte checked at egress. The pins cannot hold back one channel's
+    completions on purpose, so the deterministic version is the packer's unit test
+4   ``latency_idle``, ``latency_loaded``, ``latency_overload``
+5   ``line_rate_64``, with classifier demand cycles per frame measured. The occupancy
+    bypass assertion belongs to the classifier's unit test, since no pin shows it
+6   not a testbench matter: the synthesis utilisation report
+7   ``hdr_corrupt`` (double and single bit flips in headers in SDRAM)
+8   ``sdram_reset_0``, ``sdram_reset_1``. The requesters raise their requests a few cycles
+    after ``ch_up`` rises, so an access in the very first cycle does not happen at the top
+    level. The harness reports the delay, and the SDRAM unit test makes that access
+9   ``rxc_stop``, ``rx_fifo_commit``
+10  ``rxc_stop_pause``
+11  ``rxc_speed``
+12  ``phase_step``. The crossing slack at every phase is a routed-timing check, not a
+    simulation
+13  ``hdr_corrupt_filling``
+14  ``latency_overload``
+15  ``sdram_reset_0``, ``sdram_reset_1`` (reset while the channel writes, with committed
+    data in the same rows checked at egress)
+16  ``rx_fifo_commit``, ``rxc_stop``
+17  ``rxc_speed_change``
+=== =================================================================================
+
+The additional cases from the review of this plan map as follows: a corrupt header while the
+packer still fills the segment is ``hdr_corrupt_filling``, the idle-queue frame under overload
+is ``latency_overload``, a channel reset during a WRITE is ``sdram_reset_0`` and
+``sdram_reset_1``, the receive FIFO's committed pointer crossing is ``rx_fifo_commit``, and
+RXC changing frequency without stopping is ``rxc_speed_change``.
+
+Protocol scenarios
+~~~~~~~~~~~~~~~~~~
+
+The scenarios of ``tests/cases/protocol/`` come from the protocol models. Those that the pins
+can reach are directed cases. The others are cycle-level events inside the descriptor
+pipeline, or need an almost empty free list, and are left to the unit tests as stated.
+
+============================== ======================================================================
+Scenario                       Case or reason
+============================== ======================================================================
+commit_out_of_order            ``proto_commit_out_of_order``: 1,000-byte frames with channel 0 soft
+                               resets swept from 2 to 12 us after each. The pins do not show which
+                               iterations lost block 0's accepted request, and the packer's unit
+                               test delays one channel's completions deterministically
+fh_read_meets_write            not reachable at a chosen cycle from the pins: descriptor unit test
+free_pool_idle_queues          ``full/proto_free_pool``: egress paused, thresholds raised so that
+                               31 queues nearly fill the 32 MB, then XON and a burst to queue 31
+                               (outside CI, about 0.2 s of simulated time)
+pop_read_last_entry            needs a free list of one entry at a chosen cycle: descriptor unit test
+push_pop_last_entry            the same
+release_before_lookup          ``proto_release_before_lookup``: the header at offset 0 of queue 20's
+                               first segment corrupted while its frames cross into the next segment.
+                               When the lookup is sent is not controlled
+release_tail_segment           ``proto_release_tail_segment``: frames end exactly at byte 2,048 of
+                               the first segment, then more follow. The held allocation needs an
+                               empty free list and is left to the unit test
+reset_stale_completion         ``proto_reset_stale_completion``: single 256-byte frames with channel
+                               0 soft resets swept from 0.5 to 6 us after each
+skip_release_while_filling     ``proto_skip_release_while_filling``: the header nearest byte 1,000 of
+                               queue 3's filling segment corrupted while queue 9 takes new segments
+tail_bypass_two_back           two allocations of one queue two cycles apart cannot be made from the
+                               pins: descriptor unit test
+============================== ======================================================================
+
+Other builds
+------------
+
+``make test-asic`` builds the same testbench with ``rtl/tech/asic`` instead of
+``rtl/tech/fpga`` (gated and divided clocks, behavioural macros) and runs ``smoke``.
+
+``make sim-4state`` runs ``tb/tb_4state.sv`` in Icarus: the chip with all clocks running, the
+reset for 1 us, idle inputs and no traffic, for 40 us. From 2 us on it checks every control
+output (TX_CTL, TXC pattern, PHY resets, MDC and MDIO enable, every SDRAM command pin, DQM,
+DQ enable, the phase step pins, the host bridge strobes and enable) at every core clock edge,
+and each data output while its enable is high, for an X or Z. ``tb/check_4state.py`` then
+requires the pass line and no RTL error after the reset.
+
+``make sim-netlist`` converts the platform flow's synthesized ``tm_chip`` (``make synth-chip``,
+``build/synth/tm_chip.json``) to Verilog with Yosys and builds it with the ECP5 cell
+simulation models of ``yosys-config --datdir``/ecp5/cells_sim.v and the same harness (without
+the two measurement signals), then runs ``smoke``. The DP16KD of that file has parameters
+and no behaviour, so the block RAM model of the wrapper tests
+(``tests/unit/wrappers/dp16kd_model.v``) is read first, and Verilator keeps the first
+definition. The netlist has the same port list as the RTL, so no wrapper is needed.
+
+``make coverage`` builds with ``--coverage-line``, runs every CI case, merges the data with
+``verilator_coverage`` and counts the lines of the RTL files (``tb/coverage_report.py``).
+Package files and purely combinational libraries without coverage points are listed and not
+counted.
+
+Results
+-------
+
+The figures below are from the runs recorded in ``runs/testbench.md``.
+
+================================= =====================================================================
+Run                               Result
+================================= =====================================================================
+``make test``                     every case and the harness self-test pass
+``make test-full``                ``full_1518``: 2,482 Mb/s out of 2,500 offered in a 20 ms window,
+                                  no loss, no pause, SDRAM utilisation 0.628 and 0.626.
+                                  ``full_64``: 2,483 Mb/s, no loss, no pause, utilisation 0.665 and
+                                  0.662, classifier 5.00 cycles per frame with frames waiting.
+                                  ``full_lockstep_2q``: 957 and 956 Mb/s, utilisation 0.490 on both
+                                  channels. ``full_lockstep_3q``: 831 Mb/s on each of three ports,
+                                  utilisation 0.631 on both
+``make coverage``                 92.0% of RTL lines before the ``registers`` case was added
+``make test-asic``                smoke passes
+``latency_idle``                  8.6 to 8.8 us for a 1,518-byte frame (5 probes), against 20 us
+``latency_loaded``                12.4 to 15.9 us (4 probes), against 20 us
+``latency_overload``              12.0 to 12.7 us (3 probes), against 44 us
+``rxc_stop``, ``rxc_speed``       back in service 105 us after RXC returns at 1000, 100 and 10 Mb/s,
+                                  126 us after a 25 to 125 MHz step
+================================= =====================================================================
+
+Known failures and gaps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. The
+following are outside the case list:
+
+* ``make sim-4state`` does not build, because Icarus 13 cannot parse the named assignment
+  patterns of ``tm_desc.sv``. With a behavioural stand-in for that unit, kept in the build
+  folder only, the run shows no unknown control output.
+* ``make lint`` reports two warnings in other units, so it fails.
+* ``make sim-netlist`` fails: on the netlist the descriptor manager answers the first head
+  lookup of a queue with another segment than the one the packer wrote, so the reassembler
+  reads random DRAM, counts a header error and delivers nothing (``runs/testbench.md``).
+* The first-cycle access after an SDRAM channel reset and the cycle-level descriptor
+  scenarios are not exercised at the top level (see above).
+* The descriptor tables' memory error counters are not checked at the top level, because an
+  injected error lands in whichever entry is written next, which may not be read again within
+  a case.

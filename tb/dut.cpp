@@ -1,0 +1,205 @@
+// Register-level access to tm_chip
+#include "dut.h"
+
+namespace tb {
+
+namespace {
+
+constexpr uint64_t US = 1000000;
+
+// units, address bits 15 to 12
+constexpr uint16_t GLOBAL = 0x0000, COUNT = 0xF000;
+
+// global registers
+constexpr uint16_t G_SOFT_RESET = 0x00C, G_STATUS = 0x010, G_PHASE = 0x030, G_MEM_CTL = 0x040, G_MEM_STAT0 = 0x044, G_MEM_STAT1 = 0x048;
+
+// MAC of port p, unit 1 + p
+constexpr uint16_t M_SPEED = 0x004, M_STATUS = 0x008, M_MAC_HI = 0x00C, M_MAC_LO = 0x010;
+uint16_t mac_unit(int port) { return static_cast<uint16_t>((1 + port) << 12); }
+
+// SDRAM controller of channel c, unit 12 + c
+constexpr uint16_t S_CTRL = 0x000, S_STATUS = 0x004, S_REFRESH = 0x00C;
+uint16_t sdram_unit(int channel) { return static_cast<uint16_t>((12 + channel) << 12); }
+
+// classifier, unit 5
+constexpr uint16_t CL = 0x5000;
+constexpr uint16_t CL_STATUS = 0x000, CL_PORT_CFG = 0x010, CL_MAC_HI = 0x020, CL_MAC_LO = 0x024, CL_CMD = 0x028, CL_PCP = 0x03C, CL_DSCP = 0x040;
+
+// trace, unit 14
+constexpr uint16_t TR = 0xE000;
+constexpr uint16_t TR_CTRL = 0x000, TR_STATUS = 0x004, TR_READ_ADDR = 0x00C;
+
+// counters
+constexpr uint16_t C_EVENT = 0x000, C_ENQ = 0x100, C_DEQ = 0x180;
+
+}  // namespace
+
+// Ready for traffic: classifier cleared with desc_ready and its table idle, both channels
+// up, and every port with a running receive clock in service. The global STATUS register is
+// not used, because its ready, channel and link bits have no source in tm_chip.
+bool Dut::wait_ready(uint64_t timeout_ps) {
+  uint64_t start = h.sim->now();
+  uint32_t classifier = 0, channels = 0, links = 0;
+  while (h.sim->now() - start < timeout_ps && !Log::get().stopped()) {
+    classifier = h.read(CL | CL_STATUS);
+    channels = 0;
+    for (int c = 0; c < 2; c++) channels |= (sdram_up(c) ? 1u : 0u) << c;
+    links = 0;
+    bool all = true;
+    for (int p = 0; p < 4; p++) {
+      int speed;
+      bool up = link(p, &speed);
+      links |= (up ? 1u : 0u) << p;
+      all &= up || h.rx_stopped[p];
+    }
+    if ((classifier & 0x103) == 0x003 && channels == 3 && all) return true;
+    h.wait(20 * US);
+  }
+  fail("ready", format("not ready after %.0f us (classifier STATUS 0x%x, channels up 0x%x, links 0x%x)", timeout_ps * 1e-6, classifier, channels, links));
+  return false;
+}
+
+// MAC STATUS: bit 0 in service, bits 3:2 speed in use (1 10 Mb/s, 2 100 Mb/s, 3 1000 Mb/s)
+bool Dut::link(int port, int* speed) {
+  uint32_t status = h.read(mac_unit(port) | M_STATUS);
+  static const int speeds[4] = {0, 10, 100, 1000};
+  *speed = speeds[(status >> 2) & 3];
+  return status & 1;
+}
+
+int Dut::port_speed(int port) {
+  int speed = 0;
+  link(port, &speed);
+  return speed;
+}
+
+void Dut::force_speed(int port, int speed) {
+  h.write(mac_unit(port) | M_SPEED, speed == 10 ? 1u : speed == 100 ? 2u : speed == 1000 ? 3u : 0u);
+}
+
+void Dut::set_port_mac(int port, uint64_t mac) {
+  h.write(mac_unit(port) | M_MAC_HI, static_cast<uint32_t>(mac >> 32) & 0xFFFF);
+  h.write(mac_unit(port) | M_MAC_LO, static_cast<uint32_t>(mac));
+}
+
+// the table takes a command only when it is not busy
+void Dut::set_address(uint64_t mac, int port) {
+  while (h.read(CL | CL_STATUS) & 0x100)
+    if (Log::get().stopped()) return;
+  h.write(CL | CL_MAC_HI, static_cast<uint32_t>(mac >> 32) & 0xFFFF);
+  h.write(CL | CL_MAC_LO, static_cast<uint32_t>(mac));
+  h.write(CL | CL_CMD, (1u << 30) | 0x10u | static_cast<uint32_t>(port & 3));
+}
+
+void Dut::check_table() {
+  while (h.read(CL | CL_STATUS) & 0x100)
+    if (Log::get().stopped()) return;
+  if (h.read(CL | CL_STATUS) & 0x200) fail("register", "address table overrun after the table writes");
+}
+
+void Dut::set_port_default(int in_port, int out_port, int cls) {
+  h.write(CL | static_cast<uint16_t>(CL_PORT_CFG + 4 * in_port), static_cast<uint32_t>(out_port & 3) | (static_cast<uint32_t>(cls & 7) << 4));
+}
+
+void Dut::set_class_maps(const Classification& c) {
+  uint32_t pcp = 0;
+  for (int p = 0; p < 8; p++) pcp |= static_cast<uint32_t>(c.pcp_class[p] & 7) << (4 * p);
+  h.write(CL | CL_PCP, pcp);
+  for (int k = 0; k < 8; k++) {
+    uint32_t word = 0;
+    for (int j = 0; j < 8; j++) word |= static_cast<uint32_t>(c.dscp_class[8 * k + j] & 7) << (4 * j);
+    h.write(CL | static_cast<uint16_t>(CL_DSCP + 4 * k), word);
+  }
+}
+
+// A capture from RAM address 0 with a trigger forced during the pre-trigger part, so that it
+// ends after exactly 2,048 samples and address 0 still holds the first sample, which is then
+// fetched back. The force goes in its own write, because one written together with the arm
+// bit was not seen.
+void Dut::trace_capture() {
+  h.write(TR | TR_CTRL, 1u);
+  h.wait(2 * US);
+  h.write(TR | TR_CTRL, 4u);
+  uint64_t start = h.sim->now();
+  uint32_t status;
+  while (((status = h.read(TR | TR_STATUS)) & 3) != 3) {
+    if (h.sim->now() - start > 200 * US || Log::get().stopped()) {
+      fail("trace", format("capture not complete within 200 us (STATUS 0x%x)", status));
+      return;
+    }
+    h.wait(5 * US);
+  }
+  h.write(TR | TR_READ_ADDR, 0);
+  h.read(TR | static_cast<uint16_t>(0x010));
+}
+
+void Dut::soft_reset(uint32_t bits) { h.write(GLOBAL | G_SOFT_RESET, bits); }
+
+void Dut::mem_inject(int mem, bool two_bits) { h.write(GLOBAL | G_MEM_CTL, static_cast<uint32_t>(mem & 0xFF) | (two_bits ? 0x200u : 0x100u)); }
+
+MemoryStatus Dut::mem_status(int mem) {
+  h.write(GLOBAL | G_MEM_CTL, static_cast<uint32_t>(mem & 0xFF));
+  MemoryStatus s;
+  uint32_t counts = h.read(GLOBAL | G_MEM_STAT0);
+  s.single_errors = counts & 0xFFFF;
+  s.double_errors = counts >> 16;
+  s.last_address = h.read(GLOBAL | G_MEM_STAT1) & 0xFFFF;
+  return s;
+}
+
+// The capture phase moves only while both controllers hold their reads.
+void Dut::phase_step(bool later) {
+  for (int c = 0; c < 2; c++) h.write(sdram_unit(c) | S_CTRL, 2);
+  uint64_t start = h.sim->now();
+  while (((h.read(GLOBAL | G_STATUS) >> 8) & 3) != 3) {
+    if (h.sim->now() - start > 100 * US || Log::get().stopped()) {
+      fail("phase", "reads not held within 100 us");
+      return;
+    }
+  }
+  uint32_t before = h.read(GLOBAL | G_PHASE);
+  h.write(GLOBAL | G_PHASE, 1u | (later ? 2u : 0u));
+  uint32_t after = h.read(GLOBAL | G_PHASE);
+  if (after & 0x10000) fail("phase", format("phase step refused at position %d", static_cast<int8_t>(before & 0xFF)));
+  if (static_cast<int8_t>(after & 0xFF) != static_cast<int8_t>(before & 0xFF) + (later ? 1 : -1))
+    fail("phase", format("phase position %d after a step from %d", static_cast<int8_t>(after & 0xFF), static_cast<int8_t>(before & 0xFF)));
+  for (int c = 0; c < 2; c++) h.write(sdram_unit(c) | S_CTRL, 0);
+}
+
+void Dut::sdram_soft_reset(int channel, bool on) { h.write(sdram_unit(channel) | S_CTRL, on ? 1u : 0u); }
+
+void Dut::set_refresh_interval(int channel, int cycles) { h.write(sdram_unit(channel) | S_REFRESH, static_cast<uint32_t>(cycles)); }
+
+bool Dut::sdram_up(int channel) { return h.read(sdram_unit(channel) | S_STATUS) & 1; }
+
+DutCounters Dut::counters() {
+  DutCounters c;
+  auto event = [&](int e) { return static_cast<uint64_t>(h.read(COUNT | static_cast<uint16_t>(C_EVENT + 4 * e))); };
+  for (int p = 0; p < 4; p++) {
+    int base = 10 * p;
+    c.rx_ok[p] = event(base + 0);
+    c.rx_fcs[p] = event(base + 1);
+    c.rx_length[p] = event(base + 2);
+    c.rx_overflow[p] = event(base + 3);
+    c.tx_ok[p] = event(base + 4);
+    c.tx_fcs[p] = event(base + 5);
+    c.pause_tx[p] = event(base + 6);
+    c.pause_rx[p] = event(base + 7);
+    c.clock_loss[p] = event(base + 8);
+    c.drop[p] = event(40 + p);
+  }
+  for (int s = 0; s < 2; s++) {
+    c.header_errors[s] = event(50 + s);
+    c.skips[s] = event(52 + s);
+    c.reinit[s] = event(54 + s);
+    c.write_ecc[s] = event(56 + s);
+    c.tx_ecc[s] = event(58 + s);
+  }
+  for (int q = 0; q < 32; q++) {
+    c.enqueued[q] = h.read(COUNT | static_cast<uint16_t>(C_ENQ + 4 * q));
+    c.dequeued[q] = h.read(COUNT | static_cast<uint16_t>(C_DEQ + 4 * q));
+  }
+  return c;
+}
+
+}  // namespace tb

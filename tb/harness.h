@@ -1,0 +1,131 @@
+// tm_chip with its board: PHYs, SDRAMs, host bridge, reference model
+#pragma once
+
+#include <array>
+#include <memory>
+
+#include "host.h"
+#include "phy.h"
+#include "reference.h"
+#include "sdram.h"
+
+namespace tb {
+
+struct TrafficSpec {
+  int port = 0;
+  uint64_t frames = 0;              // 0: until stopped
+  double rate_mbps = 0;             // frame bits, destination address to FCS
+  double load = 0;                  // share of the line, preamble and gap included
+  std::vector<int> sizes;           // chosen from at random
+  int size_min = 0, size_max = 0;   // or uniform in a range
+  std::vector<int> queues;          // target queues, picked at random or in turn
+  bool queues_in_turn = false;
+  double vlan = 0.5;                // share of tagged frames
+  double bad_fcs = 0, runt = 0, oversize = 0, rx_error = 0;
+  uint64_t start_ps = 0;
+};
+
+class Generator {
+ public:
+  Generator(int port, uint64_t seed) : port(port), random(seed) {}
+  FramePtr next(uint64_t now_ps, int speed);
+  bool finished() const { return active && spec.frames && made >= spec.frames; }
+  void start(const TrafficSpec& s, uint64_t now_ps);
+  void stop() { active = false; }
+
+  int port;
+  bool active = false;
+  TrafficSpec spec;
+  uint64_t made = 0;
+  uint32_t sequence = 0;
+  const Classification* classification = nullptr;
+  std::vector<int> pick_order;
+
+  FramePtr make(int queue, int length, FrameKind kind);
+
+ private:
+  Random random;
+  double next_due_ps = 0;
+  size_t turn = 0;
+};
+
+struct Options {
+  std::string case_path;
+  uint64_t seed = 1;
+  bool seed_given = false;
+  double sdram_phase_ps = 1000.0;   // clk_sdram_rd after clk_sdram, 45 degrees
+  bool verbose = false;
+  std::string vcd;
+};
+
+class Harness {
+ public:
+  explicit Harness(const Options& options);
+  ~Harness();
+
+  void build(uint64_t seed, double phase_ps, double drift_ppm, double drift_period_us);
+  void power_on_reset();
+  void board_reset(uint64_t hold_ps);
+
+  // register access over the host bridge
+  bool host_transaction(const std::vector<uint8_t>& command, size_t answer_length, std::vector<uint8_t>& answer, uint64_t timeout_ps);
+  uint32_t read(uint16_t address, bool* ok = nullptr);
+  void write(uint16_t address, uint32_t data);
+
+  // receive clocks
+  void set_rx_speed(int port, int speed);
+  void stop_rx_clock(int port);
+  void start_rx_clock(int port, int speed);
+
+  // the runs
+  bool wait(uint64_t ps);
+  bool wait_until(const std::function<bool()>& done, uint64_t timeout_ps, const char* what);
+  bool traffic_done() const;
+
+  Options options;
+  std::unique_ptr<VerilatedContext> context;
+  Vtm_chip* top = nullptr;
+  std::unique_ptr<Sim> sim;
+  std::unique_ptr<SdramModel> sdram[2];
+  std::unique_ptr<PhyReceive> phy_rx[4];
+  std::unique_ptr<PhyTransmit> phy_tx[4];
+  std::unique_ptr<Generator> generator[4];
+  std::unique_ptr<HostBridge> host;
+  Scoreboard board;
+  Random random{1};
+  int rx_speed[4] = {1000, 1000, 1000, 1000};
+  bool rx_stopped[4] = {};
+  bool powered = false;   // SDRAM pins are valid once the power-on reset has been applied
+  uint64_t time_limit_ps = 50ull * 1000 * 1000 * 1000;
+  uint64_t host_timeout_ps = 200ull * 1000 * 1000;
+  uint64_t host_transactions = 0;
+
+  // pause frames sent to the DUT, checked against its transmitter
+  struct PauseWindow {
+    uint64_t from_ps, until_ps;
+  };
+  std::vector<PauseWindow> dut_paused[4];
+
+  // measurement window
+  uint64_t window_start_ps = 0, window_end_ps = 0;
+  uint64_t window_tx_bytes[4] = {}, window_tx_frames[4] = {};
+  uint64_t window_rx_bytes[4] = {};
+
+  // latency of probe frames
+  std::function<void(const FramePtr&, const TxFrame&)> on_delivered;
+
+  // observed core signals, when the build makes them visible
+  uint64_t core_cycles = 0, enqueued = 0;
+  uint64_t last_enqueue_cycle = 0, backlog_cycles = 0, backlog_frames = 0;
+  bool backlogged = false;
+  bool channel_was_up[2] = {};
+  int channel_rises[2] = {};
+  int cycles_since_up[2] = {}, first_access_delay[2] = {-1, -1};
+  bool valid_at_rise[2] = {};
+
+  // capture phase steps of the PLL, assumed 1/8 of a 500 MHz VCO period
+  double phase_step_ps = 250.0;
+  double phase_offset_ps = 0;
+};
+
+}  // namespace tb

@@ -1,0 +1,625 @@
+// tm_chip testbench: runs one case file and prints its result line
+#include <algorithm>
+#include <chrono>
+#include <cstring>
+#include <stdexcept>
+
+#include "Vtm_chip.h"
+#include "case.h"
+#include "dut.h"
+#include "verilated.h"
+
+using namespace tb;
+
+namespace tb {
+int run_selftest();
+}
+
+namespace {
+
+constexpr uint64_t US = 1000000;
+
+struct Runner {
+  Harness& h;
+  Dut dut;
+  CaseFile& file;
+  std::vector<double> latencies_us;
+  std::vector<FramePtr> payload_victims;
+  double phase = 0;
+  uint64_t window_enqueued = 0, window_backlog_frames = 0, window_backlog_cycles = 0;
+
+  Runner(Harness& harness, CaseFile& f) : h(harness), dut(harness), file(f) {}
+
+  std::vector<int> ports_of(const Statement& st) {
+    std::string p = st.text("port", "all");
+    if (p == "all") return {0, 1, 2, 3};
+    int n = static_cast<int>(parse_integer(p));
+    if (n < 0 || n > 3) throw std::runtime_error("port out of range");
+    return {n};
+  }
+
+  // the configuration every case starts from: four table addresses per egress port, each
+  // ingress port defaulting to the port across the die, classes from VLAN priority or DSCP
+  void configure(const Statement& st) {
+    if (!dut.wait_ready(st.integer("timeout_us", 1500) * US)) return;
+    Classification& c = h.board.classification;
+    c = Classification();
+    for (int port = 0; port < 4; port++)
+      for (int i = 0; i < 4; i++) {
+        uint64_t mac = 0x021000000000ull | (static_cast<uint64_t>(port) << 4) | static_cast<uint64_t>(i);
+        c.set(mac, port);
+        dut.set_address(mac, port);
+      }
+    for (int port = 0; port < 4; port++) {
+      c.default_port[port] = port ^ 2;
+      c.default_class[port] = port;
+      dut.set_port_default(port, c.default_port[port], c.default_class[port]);
+      h.board.port_mac[port] = 0x020000C00000ull | static_cast<uint64_t>(port + 1);
+      dut.set_port_mac(port, h.board.port_mac[port]);
+    }
+    for (int p = 0; p < 8; p++) c.pcp_class[p] = 7 - p;
+    for (int d = 0; d < 64; d++) c.dscp_class[d] = d >> 3;
+    dut.set_class_maps(c);
+    dut.check_table();
+  }
+
+  void traffic(const Statement& st) {
+    for (int port : ports_of(st)) {
+      TrafficSpec s;
+      s.port = port;
+      s.frames = static_cast<uint64_t>(st.integer("frames", 0));
+      s.rate_mbps = st.real("rate_mbps", 0);
+      s.load = st.real("load", s.rate_mbps > 0 ? 0 : 1.0);
+      std::string size = st.text("size", "64");
+      if (size == "imix") {
+        s.sizes = {64, 64, 64, 64, 64, 64, 64, 594, 594, 594, 594, 1518};
+      } else if (size.find('-') != std::string::npos && size.find(',') == std::string::npos) {
+        std::vector<int> range = parse_list(size);
+        s.size_min = range.front();
+        s.size_max = range.back();
+      } else {
+        s.sizes = parse_list(size);
+      }
+      for (int v : s.sizes)
+        if (v < 64 || v > 1522) throw std::runtime_error("frame size out of 64 to 1522");
+      s.queues = st.list("queues", {});
+      if (s.queues.empty())
+        for (int q = 0; q < 32; q++) s.queues.push_back(q);
+      s.queues_in_turn = st.text("order", "random") == "turn";
+      s.vlan = st.real("vlan", 0.5);
+      s.bad_fcs = st.real("bad_fcs", 0);
+      s.runt = st.real("runt", 0);
+      s.oversize = st.real("oversize", 0);
+      s.rx_error = st.real("rx_error", 0);
+      h.generator[port]->start(s, h.sim->now());
+    }
+  }
+
+  void send_pause(int port, int quanta) {
+    auto f = std::make_shared<Frame>();
+    f->kind = FrameKind::PAUSE;
+    f->in_port = port;
+    f->pause_quanta = quanta;
+    f->bytes = {0x01, 0x80, 0xC2, 0x00, 0x00, 0x01, 0x02, 0xEE, 0x00, 0x00, 0x00, static_cast<uint8_t>(port), 0x88, 0x08, 0x00, 0x01,
+                static_cast<uint8_t>(quanta >> 8), static_cast<uint8_t>(quanta)};
+    f->bytes.resize(60, 0);
+    uint32_t fcs = crc32(f->bytes.data(), 60);
+    for (int i = 0; i < 4; i++) f->bytes.push_back(static_cast<uint8_t>(fcs >> (8 * i)));
+    h.phy_rx[port]->urgent.push_back(f);
+  }
+
+  // predicted in-band header of a frame: length, ingress port, class, flags, CRC-8
+  std::vector<uint8_t> header_of(const Frame& f) {
+    int length = static_cast<int>(f.bytes.size());
+    bool vlan = f.bytes[12] == 0x81 && f.bytes[13] == 0x00;
+    bool hit = h.board.classification.hit(mac_of(f.bytes.data()));
+    std::vector<uint8_t> b = {static_cast<uint8_t>(length), static_cast<uint8_t>((f.in_port << 6) | ((f.queue & 7) << 3) | ((length >> 8) & 7)),
+                              static_cast<uint8_t>((vlan ? 1 : 0) | (hit ? 2 : 0))};
+    b.push_back(crc8_header(b.data()));
+    return b;
+  }
+
+  void dram_flip(const Statement& st) {
+    int queue = static_cast<int>(st.integer("queue", 0));
+    bool two = st.text("kind", "single") == "double";
+    bool payload = st.text("place", "header") == "payload";
+    int offset_min = static_cast<int>(st.integer("offset_min", 0)), offset_max = static_cast<int>(st.integer("offset_max", 2047));
+    uint64_t armed_ps = h.sim->now();
+    bool done = false;
+    FramePtr victim;
+    int victim_offset = 0;
+
+    auto search = [&, queue](int channel) {
+      return [&, queue, channel](uint32_t index, uint32_t, int) {
+        if (done) return;
+        SdramModel& m = *h.sdram[channel];
+        uint32_t row_base = index & ~0xFFu;
+        int col = static_cast<int>(index & 0xFF);
+        for (auto& f : h.board.outstanding_in_queue(queue)) {
+          if (f->start_ps < armed_ps) continue;
+          std::vector<uint8_t> pattern = header_of(*f);
+          pattern.insert(pattern.end(), f->bytes.begin(), f->bytes.begin() + 12);
+          // the pattern ends in the word just written or starts up to four words before it
+          for (int start_word = std::max(0, col - 4); start_word <= col; start_word++)
+            for (int lane = 0; lane < 4; lane++) {
+              bool match = true;
+              for (size_t i = 0; i < pattern.size() && match; i++) {
+                int byte = lane + static_cast<int>(i);
+                int w = start_word + byte / 4;
+                if (w > 255 || ((w ^ start_word) & 0x80)) {
+                  match = false;
+                  break;
+                }
+                match = static_cast<uint8_t>(m.word(row_base | static_cast<uint32_t>(w)) >> (8 * (byte % 4))) == pattern[i];
+              }
+              if (!match) continue;
+              int offset = ((start_word >> 7) << 10) | (channel << 9) | ((start_word & 0x7F) << 2) | lane;
+              if (offset < offset_min || offset > offset_max) continue;
+              int target = payload ? lane + 4 + 20 : lane;
+              uint32_t at = row_base | static_cast<uint32_t>(start_word + target / 4);
+              uint32_t mask = 1u << (8 * (target % 4));
+              if (two) mask |= 1u << (8 * (target % 4) + 3);
+              m.word(at) ^= mask;
+              m.stuck.push_back({at, mask, true});
+              victim = f;
+              victim_offset = offset;
+              done = true;
+              Log::get().note(format("flipped %s bit%s of frame %llx in channel %d, segment offset %d", payload ? "a payload" : "a header", two ? "s" : "",
+                                     static_cast<unsigned long long>(f->key), channel, offset));
+              return;
+            }
+        }
+      };
+    };
+    h.sdram[0]->on_write = search(0);
+    h.sdram[1]->on_write = search(1);
+    bool found = h.wait_until([&]() { return done; }, st.integer("timeout_us", 500) * US, "a header of the queue written to SDRAM");
+    h.sdram[0]->on_write = nullptr;
+    h.sdram[1]->on_write = nullptr;
+    if (!found) return;
+
+    if (payload) {
+      victim->may_corrupt = true;
+      payload_victims.push_back(victim);
+      return;
+    }
+    h.board.plan_skip(queue, victim, victim_offset);
+  }
+
+  void latency(const Statement& st) {
+    int port = static_cast<int>(st.integer("port", 0));
+    int queue = static_cast<int>(st.integer("queue", 0));
+    int size = static_cast<int>(st.integer("size", 1518));
+    double max_us = st.real("max_us", 20.0);
+    int count = static_cast<int>(st.integer("count", 1));
+    for (int n = 0; n < count; n++) {
+      if (!h.wait_until([&]() { return h.board.outstanding_in_queue(queue).empty() && !h.phy_rx[port]->current; }, 2000 * US, "the probe queue idle")) return;
+      h.wait(5 * US);
+      FramePtr probe = h.generator[port]->make(queue, size, FrameKind::GOOD);
+      if (!probe) return;
+      double measured = -1;
+      h.on_delivered = [&](const FramePtr& f, const TxFrame& t) {
+        if (f == probe) measured = (static_cast<double>(t.start_ps) - static_cast<double>(f->end_ps)) * 1e-6;
+      };
+      h.phy_rx[port]->urgent.push_back(probe);
+      bool ok = h.wait_until([&]() { return measured >= 0; }, 2000 * US, "the probe frame at its egress port");
+      h.on_delivered = nullptr;
+      if (!ok) return;
+      latencies_us.push_back(measured);
+      std::printf("MEASURE latency port=%d queue=%d size=%d last_in_to_first_out_us=%.3f\n", port, queue, size, measured);
+      if (measured > max_us) fail("latency", format("%d-byte frame to queue %d took %.2f us, limit %.2f us", size, queue, measured, max_us));
+    }
+  }
+
+  void measure_stop() {
+    h.window_end_ps = h.sim->now();
+    double span_us = (h.window_end_ps - h.window_start_ps) * 1e-6;
+    double total = 0;
+    for (int p = 0; p < 4; p++) {
+      double mbps = h.window_tx_bytes[p] * 8.0 / span_us;
+      double in_mbps = h.window_rx_bytes[p] * 8.0 / span_us;
+      total += mbps;
+      std::printf("MEASURE port=%d in_mbps=%.1f out_mbps=%.1f out_frames=%llu\n", p, in_mbps, mbps, static_cast<unsigned long long>(h.window_tx_frames[p]));
+    }
+    std::printf("MEASURE total_out_mbps=%.1f window_us=%.1f\n", total, span_us);
+#ifdef TB_INTERNAL
+    uint64_t frames = h.backlog_frames - window_backlog_frames;
+    uint64_t cycles = h.backlog_cycles - window_backlog_cycles;
+    if (frames)
+      std::printf("MEASURE classifier_cycles_per_frame_backlogged=%.2f frames=%llu of %llu\n", static_cast<double>(cycles) / frames,
+                  static_cast<unsigned long long>(frames), static_cast<unsigned long long>(h.enqueued - window_enqueued));
+#endif
+    for (int c = 0; c < 2; c++) {
+      SdramModel& m = *h.sdram[c];
+      std::printf("MEASURE sdram%d utilisation=%.3f read_beats=%llu write_beats=%llu refreshes=%llu\n", c, m.edges ? static_cast<double>(m.data_edges) / m.edges : 0.0,
+                  static_cast<unsigned long long>(m.read_beats), static_cast<unsigned long long>(m.write_beats), static_cast<unsigned long long>(m.refreshes));
+    }
+  }
+
+  void check_counters() {
+    DutCounters c = dut.counters();
+    auto expect = [](const char* name, int index, uint64_t dut_value, uint64_t model) {
+      if (dut_value != model)
+        fail("counters", format("%s[%d] is %llu, the reference model has %llu", name, index, static_cast<unsigned long long>(dut_value), static_cast<unsigned long long>(model)));
+    };
+    for (int p = 0; p < 4; p++) {
+      const PortTally& t = h.board.ports[p];
+      expect("rx_ok", p, c.rx_ok[p], t.rx_good);
+      expect("rx_fcs", p, c.rx_fcs[p], t.rx_fcs + t.rx_error);
+      expect("tx_fcs", p, c.tx_fcs[p], t.tx_fcs_expected);
+      expect("rx_length", p, c.rx_length[p], t.rx_length);
+      expect("rx_overflow", p, c.rx_overflow[p], 0);
+      expect("tx_ok", p, c.tx_ok[p], t.tx_frames);
+      expect("pause_rx", p, c.pause_rx[p], t.rx_pause);
+      expect("pause_tx", p, c.pause_tx[p], t.tx_pause + t.tx_xon);
+      expect("drop", p, c.drop[p], 0);
+    }
+    for (int q = 0; q < 32; q++) {
+      expect("enqueued", q, c.enqueued[q], h.board.queue_in[q]);
+      expect("dequeued", q, c.dequeued[q], h.board.queue_out[q]);
+    }
+  }
+
+  void run_action(const Statement& st) {
+    const std::string& k = st.keyword;
+    Log::get().info("line %d: %s", st.line, k.c_str());
+    if (k == "configure") {
+      configure(st);
+    } else if (k == "wait_ready") {
+      dut.wait_ready(st.integer("timeout_us", 1500) * US);
+    } else if (k == "addr") {
+      uint64_t mac = parse_mac(st.text("mac", ""));
+      int port = static_cast<int>(st.integer("port", 0));
+      dut.set_address(mac, port);
+      h.board.classification.set(mac, port);
+    } else if (k == "default_port") {
+      int in = static_cast<int>(st.integer("in", 0));
+      Classification& c = h.board.classification;
+      c.default_port[in] = static_cast<int>(st.integer("out", c.default_port[in]));
+      c.default_class[in] = static_cast<int>(st.integer("class", c.default_class[in]));
+      dut.set_port_default(in, c.default_port[in], c.default_class[in]);
+    } else if (k == "write") {
+      h.write(static_cast<uint16_t>(st.integer("addr", 0)), static_cast<uint32_t>(st.integer("data", 0)));
+    } else if (k == "read") {
+      uint16_t a = static_cast<uint16_t>(st.integer("addr", 0));
+      uint32_t v = h.read(a);
+      std::printf("REG 0x%04x = 0x%08x\n", a, v);
+      if (st.has("expect")) {
+        uint32_t mask = static_cast<uint32_t>(st.integer("mask", 0xFFFFFFFF));
+        uint32_t want = static_cast<uint32_t>(st.integer("expect", 0));
+        if ((v & mask) != (want & mask)) fail("register", format("0x%04x reads 0x%08x, expected 0x%08x under mask 0x%08x", a, v, want, mask));
+      }
+    } else if (k == "raw") {
+      std::vector<uint8_t> bytes, answer, want;
+      for (int b : st.list("bytes", {})) bytes.push_back(static_cast<uint8_t>(b));
+      for (int b : st.list("answer", {})) want.push_back(static_cast<uint8_t>(b));
+      h.host_transaction(bytes, want.size(), answer, h.host_timeout_ps);
+      if (answer != want) {
+        std::string got;
+        for (uint8_t b : answer) got += format(" %02x", b);
+        fail("host.answer", "raw command answered" + got);
+      }
+    } else if (k == "traffic") {
+      traffic(st);
+    } else if (k == "stop_traffic") {
+      for (int p : ports_of(st)) h.generator[p]->stop();
+    } else if (k == "wait_us") {
+      h.wait(static_cast<uint64_t>(parse_real(st.value) * US));
+    } else if (k == "wait_sent") {
+      for (int p = 0; p < 4; p++)
+        if (h.generator[p]->active && h.generator[p]->spec.frames == 0) throw std::runtime_error("wait_sent with endless traffic");
+      h.wait_until([&]() { return h.traffic_done(); }, st.integer("timeout_us", 5000) * US, "the end of the offered traffic");
+    } else if (k == "drain") {
+      drain(st.integer("timeout_us", 3000) * US);
+    } else if (k == "pause_to_dut") {
+      for (int p : ports_of(st)) send_pause(p, static_cast<int>(st.integer("quanta", 0xFFFF)));
+    } else if (k == "rxc_stop") {
+      int p = static_cast<int>(st.integer("port", 0));
+      if (st.integer("mid_frame", 1))
+        h.wait_until([&]() { return h.phy_rx[p]->current != nullptr && h.sim->now() > h.phy_rx[p]->current->start_ps + 200000; }, 500 * US, "a frame in progress");
+      // between frames: 64 RXC cycles after the last one, so that the MAC has committed it
+      uint64_t settle_ps = static_cast<uint64_t>(64 * 8000.0 * 1000 / h.rx_speed[p]);
+      if (!st.integer("mid_frame", 1))
+        h.wait_until([&]() { return h.phy_rx[p]->current == nullptr && h.sim->now() > h.phy_rx[p]->last_end_ps + settle_ps; }, 2000 * US, "a gap between frames");
+      h.generator[p]->stop();
+      h.board.open_rx_out(p, h.sim->now());
+      h.stop_rx_clock(p);
+    } else if (k == "rxc_start") {
+      h.start_rx_clock(static_cast<int>(st.integer("port", 0)), static_cast<int>(st.integer("speed", 1000)));
+    } else if (k == "rxc_speed") {
+      int p = static_cast<int>(st.integer("port", 0));
+      uint64_t settle_ps = static_cast<uint64_t>(64 * 8000.0 * 1000 / h.rx_speed[p]);
+      h.generator[p]->stop();
+      if (!st.integer("mid_frame", 0))
+        h.wait_until([&]() { return h.phy_rx[p]->current == nullptr && h.sim->now() > h.phy_rx[p]->last_end_ps + settle_ps; }, 2000 * US, "a gap between frames");
+      h.phy_rx[p]->clock_stopped(h.sim->now());
+      h.generator[p]->stop();
+      h.board.open_rx_out(p, h.sim->now());
+      h.set_rx_speed(p, static_cast<int>(st.integer("speed", 1000)));
+    } else if (k == "expect_link") {
+      int p = static_cast<int>(st.integer("port", 0));
+      int want = static_cast<int>(st.integer("speed", h.rx_speed[p]));
+      uint64_t start = h.sim->now();
+      int speed = 0;
+      bool up = false;
+      while (h.sim->now() - start < static_cast<uint64_t>(st.integer("within_us", 1000)) * US && !Log::get().failed()) {
+        up = dut.link(p, &speed) && speed == want;
+        if (up) break;
+        h.wait(10 * US);
+      }
+      if (!up) fail("link", format("port %d not in service at %d Mb/s within %lld us (reads %d)", p, want, st.integer("within_us", 1000), speed));
+      else std::printf("MEASURE port=%d back_in_service_us=%.1f speed=%d\n", p, (h.sim->now() - start) * 1e-6, speed);
+      h.board.close_rx_out(p, h.sim->now());
+    } else if (k == "reset") {
+      for (int p = 0; p < 4; p++) h.generator[p]->stop();
+      uint64_t hold = static_cast<uint64_t>(st.real("hold_us", 20) * US);
+      h.board.ignore_before_ps = h.sim->now() + hold;
+      h.board_reset(hold);
+    } else if (k == "sdram_hold") {
+      // a channel soft reset held across later statements
+      int c = static_cast<int>(st.integer("channel", 0));
+      bool on = st.text("state", "on") == "on";
+      uint64_t inits = h.sdram[c]->inits;
+      std::printf("MEASURE sdram hold of channel %d %s: write beats so far %llu on channel 0, %llu on channel 1\n", c, on ? "on" : "off",
+                  static_cast<unsigned long long>(h.sdram[0]->write_beats), static_cast<unsigned long long>(h.sdram[1]->write_beats));
+      dut.sdram_soft_reset(c, on);
+      if (!on) h.wait_until([&]() { return h.sdram[c]->inits > inits && dut.sdram_up(c); }, 500 * US, "the channel up again after its soft reset");
+    } else if (k == "rx_soft_reset") {
+      int p = static_cast<int>(st.integer("port", 0));
+      double rx_period_ps = 8000.0 * 1000 / h.rx_speed[p];
+      h.board.open_rx_out(p, h.sim->now());
+      dut.soft_reset(1u << p);
+      h.wait(static_cast<uint64_t>(st.real("hold_us", 5) * US));
+      dut.soft_reset(0);
+      // the port measures its clock again before it takes frames
+      uint64_t released = h.sim->now();
+      int speed = 0;
+      while (!dut.link(p, &speed) && h.sim->now() - released < 1000 * US && !Log::get().stopped()) h.wait(5 * US);
+      if (!dut.link(p, &speed)) fail("link", format("port %d not back in service 1 ms after its receive soft reset", p));
+      std::printf("MEASURE port=%d back_in_service_after_rx_reset_us=%.1f\n", p, (h.sim->now() - released) * 1e-6);
+      h.board.close_rx_out(p, h.sim->now() + static_cast<uint64_t>(50 * rx_period_ps));
+    } else if (k == "tx_soft_reset") {
+      uint64_t hold = static_cast<uint64_t>(st.real("hold_us", 3) * US);
+      // the frame on the line and those in the transmit FIFO (32 beats) may be lost
+      for (int p = 0; p < 4; p++) h.board.tolerate_bad_until_ps[p] = h.sim->now() + hold + 2 * US;
+      h.board.allow_transmit_loss(10);
+      dut.soft_reset(1u << 4);
+      h.wait(hold);
+      dut.soft_reset(0);
+    } else if (k == "host_soft_reset") {
+      dut.soft_reset(1u << 8);
+    } else if (k == "sdram_reset") {
+      int c = static_cast<int>(st.integer("channel", 0));
+      uint64_t inits = h.sdram[c]->inits;
+      if (st.text("during", "any") == "write")
+        h.wait_until([&]() { return h.sdram[c]->write_burst_pending() >= 2; }, 500 * US, "a write burst on the channel");
+      int rises = h.channel_rises[c];
+      dut.sdram_soft_reset(c, true);
+      h.wait(static_cast<uint64_t>(st.real("hold_us", 2) * US));
+      dut.sdram_soft_reset(c, false);
+      h.wait_until([&]() { return h.sdram[c]->inits > inits; }, 500 * US, "the SDRAM initialised again after the soft reset");
+#ifdef TB_INTERNAL
+      // when does the first request go in after ch_up rises
+      if (h.sim->run_until([&]() { return h.channel_rises[c] > rises && h.first_access_delay[c] >= 0; }, 100 * US))
+        std::printf("MEASURE sdram%d soft reset: first request taken %d core cycles after ch_up rose, a request %s waiting in that cycle\n", c,
+                    h.first_access_delay[c], h.valid_at_rise[c] ? "was" : "was not");
+      else
+        std::printf("MEASURE sdram%d soft reset: no request within 100 us of ch_up rising\n", c);
+#endif
+    } else if (k == "mem_inject") {
+      dut.mem_inject(static_cast<int>(st.integer("mem", 0)), st.text("kind", "single") == "double");
+    } else if (k == "mem_expect") {
+      int mem = static_cast<int>(st.integer("mem", 0));
+      MemoryStatus s = dut.mem_status(mem);
+      if (st.has("single_min") && s.single_errors < static_cast<uint32_t>(st.integer("single_min", 0)))
+        fail("mem.single", format("memory 0x%02x counts %u corrected errors, expected at least %lld", mem, s.single_errors, st.integer("single_min", 0)));
+      if (st.has("single") && s.single_errors != static_cast<uint32_t>(st.integer("single", 0)))
+        fail("mem.single", format("memory 0x%02x counts %u corrected errors, expected %lld", mem, s.single_errors, st.integer("single", 0)));
+      if (st.has("double") && s.double_errors != static_cast<uint32_t>(st.integer("double", 0)))
+        fail("mem.double", format("memory 0x%02x counts %u uncorrectable errors, expected %lld", mem, s.double_errors, st.integer("double", 0)));
+    } else if (k == "trace_capture") {
+      dut.trace_capture();
+    } else if (k == "dram_flip") {
+      dram_flip(st);
+    } else if (k == "slow_channel") {
+      dut.set_refresh_interval(static_cast<int>(st.integer("channel", 0)), static_cast<int>(st.integer("refresh_cycles", 0)));
+    } else if (k == "measure") {
+      if (st.value == "start") {
+        h.window_start_ps = h.sim->now();
+        h.window_end_ps = 0;
+        for (int p = 0; p < 4; p++) h.window_tx_bytes[p] = h.window_tx_frames[p] = h.window_rx_bytes[p] = 0;
+        for (int c = 0; c < 2; c++) h.sdram[c]->clear_counts();
+        window_enqueued = h.enqueued;
+        window_backlog_frames = h.backlog_frames;
+        window_backlog_cycles = h.backlog_cycles;
+      } else {
+        measure_stop();
+      }
+    } else if (k == "latency") {
+      latency(st);
+    } else if (k == "expect_pause") {
+      for (int p : ports_of(st))
+        if (h.board.ports[p].tx_pause < static_cast<uint64_t>(st.integer("min", 1)))
+          fail("pause", format("port %d sent %llu XOFF frames, expected at least %lld", p, static_cast<unsigned long long>(h.board.ports[p].tx_pause), st.integer("min", 1)));
+    } else if (k == "expect_no_pause") {
+      for (int p : ports_of(st))
+        if (h.board.ports[p].tx_pause) fail("pause", format("port %d sent %llu XOFF frames below the rated load", p, static_cast<unsigned long long>(h.board.ports[p].tx_pause)));
+    } else if (k == "expect_rate") {
+      double span_us = ((h.window_end_ps ? h.window_end_ps : h.sim->now()) - h.window_start_ps) * 1e-6;
+      for (int p : ports_of(st)) {
+        double mbps = h.window_tx_bytes[p] * 8.0 / span_us;
+        if (mbps < st.real("min_mbps", 0)) fail("rate", format("port %d carried %.1f Mb/s, expected at least %.1f", p, mbps, st.real("min_mbps", 0)));
+      }
+    } else if (k == "expect_util") {
+      double u0 = h.sdram[0]->edges ? static_cast<double>(h.sdram[0]->data_edges) / h.sdram[0]->edges : 0;
+      double u1 = h.sdram[1]->edges ? static_cast<double>(h.sdram[1]->data_edges) / h.sdram[1]->edges : 0;
+      if (std::abs(u0 - u1) > st.real("max_diff", 0.1)) fail("util", format("channel utilisation %.3f and %.3f differ by more than %.3f", u0, u1, st.real("max_diff", 0.1)));
+    } else if (k == "expect_hdr_errors") {
+      DutCounters c = dut.counters();
+      int side = static_cast<int>(st.integer("side", 0));
+      if (c.header_errors[side] < static_cast<uint64_t>(st.integer("min", 1)))
+        fail("hdr_errors", format("side %d counted %llu header errors", side, static_cast<unsigned long long>(c.header_errors[side])));
+    } else if (k == "check_counters") {
+      check_counters();
+    } else if (k == "phase_step") {
+      for (int i = 0; i < st.integer("steps", 1); i++) dut.phase_step(st.text("dir", "up") == "up");
+      std::printf("MEASURE capture phase now %.0f ps after clk_sdram (%+.0f ps from the build setting)\n", phase + h.phase_offset_ps, h.phase_offset_ps);
+    } else {
+      throw std::runtime_error("no action for " + k);
+    }
+  }
+
+  void drain(uint64_t timeout_ps) {
+    if (h.wait_until([&]() { return h.traffic_done() && h.board.outstanding_count() == 0; }, timeout_ps, "every expected frame at its egress port")) return;
+    int shown = 0;
+    for (auto& [key, f] : h.board.outstanding)
+      if (!f->may_lose && shown++ < 5)
+        Log::get().note(format("still expected: frame %llx from port %d to queue %d, %zu bytes, sent %.3f to %.3f us", static_cast<unsigned long long>(key), f->in_port, f->queue,
+                               f->bytes.size(), f->start_ps * 1e-6, f->end_ps * 1e-6));
+  }
+};
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Options options;
+  std::string coverage_path;
+  for (int i = 1; i < argc; i++) {
+    std::string a = argv[i];
+    auto value = [&]() -> std::string {
+      if (i + 1 >= argc) {
+        std::fprintf(stderr, "%s needs a value\n", a.c_str());
+        std::exit(2);
+      }
+      return argv[++i];
+    };
+    if (a == "--case") options.case_path = value();
+    else if (a == "--seed") options.seed = std::stoull(value()), options.seed_given = true;
+    else if (a == "--phase-ps") options.sdram_phase_ps = std::stod(value());
+    else if (a == "--verbose") options.verbose = true;
+    else if (a == "--coverage") coverage_path = value();
+    else if (a == "--selftest") return run_selftest();
+    else if (a.rfind("+verilator", 0) == 0) continue;
+    else {
+      std::fprintf(stderr, "unknown option %s\n", a.c_str());
+      return 2;
+    }
+  }
+  if (options.case_path.empty()) {
+    std::fprintf(stderr, "usage: %s --case FILE [--seed N] [--phase-ps PS] [--verbose]\n", argv[0]);
+    return 2;
+  }
+
+  CaseFile file;
+  try {
+    file = parse_case(options.case_path);
+  } catch (const std::exception& e) {
+    std::printf("RESULT ERROR %s\n", e.what());
+    return 2;
+  }
+
+  auto wall_start = std::chrono::steady_clock::now();
+  Log& log = Log::get();
+  log.verbose = options.verbose;
+  Harness h(options);
+  std::string expected_check;
+  uint64_t seed = options.seed;
+  double phase = options.sdram_phase_ps, drift_ppm = 100, drift_period_us = 400;
+  std::string fault;
+  bool counters_on = true;
+  std::vector<std::pair<int, int>> start_speeds;
+  try {
+    for (auto& st : file.settings) {
+      if (st.keyword == "seed" && !options.seed_given) seed = static_cast<uint64_t>(parse_integer(st.value));
+      else if (st.keyword == "time_limit_us") h.time_limit_ps = static_cast<uint64_t>(parse_integer(st.value)) * US;
+      else if (st.keyword == "sdram_phase_ps") phase = static_cast<double>(parse_integer(st.value));
+      else if (st.keyword == "drift") drift_ppm = st.real("max_ppm", 100), drift_period_us = st.real("period_us", 400);
+      else if (st.keyword == "expect_fail") expected_check = st.value;
+      else if (st.keyword == "tb_fault") fault = st.value;
+      else if (st.keyword == "counters") counters_on = st.value == "on";
+      else if (st.keyword == "start_speed") {
+        std::string p = st.text("port", "all");
+        for (int port = 0; port < 4; port++)
+          if (p == "all" || parse_integer(p) == port) start_speeds.push_back({port, static_cast<int>(st.integer("speed", 1000))});
+      }
+    }
+  } catch (const std::exception& e) {
+    std::printf("RESULT ERROR %s\n", e.what());
+    return 2;
+  }
+
+  std::printf("CASE %s seed=%llu sdram_phase_ps=%.0f drift_ppm=%.0f\n", file.name.c_str(), static_cast<unsigned long long>(seed), phase, drift_ppm);
+  h.build(seed, phase, drift_ppm, drift_period_us);
+  for (auto [port, speed] : start_speeds) h.set_rx_speed(port, speed);
+  if (fault == "corrupt_byte") h.board.fault_corrupt_byte = true;
+  if (fault == "wrong_queue") h.board.fault_wrong_queue = true;
+  if (fault == "sdram_trcd") h.sdram[0]->timing.trcd_ns = 40.0;
+  if (fault == "sdram_refresh") h.sdram[1]->timing.trefi_ns = 1000.0;
+
+  Runner runner(h, file);
+  runner.phase = phase;
+  log.stop_on_failure = expected_check.empty();
+  h.power_on_reset();
+  try {
+    for (auto& st : file.actions) {
+      runner.run_action(st);
+      if (h.sim->abort) break;
+      if (log.failed() && expected_check.empty()) break;
+    }
+    if ((!log.failed() || !expected_check.empty()) && !h.sim->abort) {
+      for (int p = 0; p < 4; p++)
+        if (h.generator[p]->spec.frames == 0) h.generator[p]->stop();
+      runner.drain(3000 * US);
+      h.wait(20 * US);
+      h.board.final_check();
+      if (counters_on && !log.failed()) runner.check_counters();
+      for (auto& v : runner.payload_victims)
+        if (h.board.corrupted_allowed == 0)
+          fail("dram_flip", format("frame %llx left intact after its data were flipped in SDRAM", static_cast<unsigned long long>(v->key)));
+    }
+  } catch (const std::exception& e) {
+    std::printf("RESULT ERROR %s\n", e.what());
+    return 2;
+  }
+
+  // summary
+  double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+  for (int p = 0; p < 4; p++) {
+    const PortTally& t = h.board.ports[p];
+    std::printf("PORT %d rx_good=%llu rx_fcs=%llu rx_length=%llu rx_error=%llu rx_cut=%llu lost=%llu tx=%llu tx_bad=%llu pause_out=%llu xon_out=%llu pause_in=%llu\n", p,
+                static_cast<unsigned long long>(t.rx_good), static_cast<unsigned long long>(t.rx_fcs), static_cast<unsigned long long>(t.rx_length),
+                static_cast<unsigned long long>(t.rx_error), static_cast<unsigned long long>(t.rx_cut), static_cast<unsigned long long>(t.lost),
+                static_cast<unsigned long long>(t.tx_frames),
+                static_cast<unsigned long long>(t.tx_bad), static_cast<unsigned long long>(t.tx_pause), static_cast<unsigned long long>(t.tx_xon),
+                static_cast<unsigned long long>(t.rx_pause));
+  }
+  std::printf("SUMMARY delivered=%llu lost_allowed=%llu corrupted_allowed=%llu sim_us=%.1f wall_s=%.1f host_transactions=%llu sdram_inits=%llu/%llu evals=%llu\n",
+              static_cast<unsigned long long>(h.board.delivered), static_cast<unsigned long long>(h.board.lost_allowed),
+              static_cast<unsigned long long>(h.board.corrupted_allowed), h.sim->now() * 1e-6, wall, static_cast<unsigned long long>(h.host_transactions),
+              static_cast<unsigned long long>(h.sdram[0]->inits), static_cast<unsigned long long>(h.sdram[1]->inits), static_cast<unsigned long long>(h.sim->evals));
+
+  int code = 0;
+  if (!expected_check.empty()) {
+    bool seen = false, other = false;
+    for (auto& f : log.failures) {
+      if (f.check.rfind(expected_check, 0) == 0) seen = true;
+      else other = true;
+    }
+    if (seen && !other) {
+      std::printf("RESULT PASS %s (check %s fired as intended)\n", file.name.c_str(), expected_check.c_str());
+      code = 0;
+    } else {
+      std::printf("RESULT FAIL %s: expected check %s %s\n", file.name.c_str(), expected_check.c_str(), seen ? "fired, but so did others" : "did not fire");
+      code = 1;
+    }
+  } else if (log.failed()) {
+    std::printf("RESULT FAIL %s: %zu failures, first %s: %s\n", file.name.c_str(), log.failures.size(), log.failures[0].check.c_str(), log.failures[0].text.c_str());
+    code = 1;
+  } else {
+    std::printf("RESULT PASS %s\n", file.name.c_str());
+  }
+#if VM_COVERAGE
+  if (!coverage_path.empty()) h.context->coveragep()->write(coverage_path.c_str());
+#endif
+  return code;
+}

@@ -1,0 +1,257 @@
+// Reference model and egress checks
+#include "reference.h"
+
+#include <algorithm>
+
+namespace tb {
+
+uint64_t mac_of(const uint8_t* p) {
+  uint64_t m = 0;
+  for (int i = 0; i < 6; i++) m = (m << 8) | p[i];
+  return m;
+}
+
+void put_mac(uint8_t* p, uint64_t mac) {
+  for (int i = 0; i < 6; i++) p[i] = static_cast<uint8_t>(mac >> (40 - 8 * i));
+}
+
+// XOR of the 48 address bits taken nine at a time from the least significant end
+int Classification::hash(uint64_t mac) {
+  int h = 0;
+  for (int i = 0; i < 6; i++) h ^= static_cast<int>((mac >> (9 * i)) & 0x1FF);
+  return h;
+}
+
+bool Classification::hit(uint64_t mac, int* port) const {
+  const Entry& e = table[hash(mac)];
+  if (!e.valid || e.mac != mac) return false;
+  if (port) *port = e.port;
+  return true;
+}
+
+// egress port from the table or the ingress port's default, class from the VLAN priority,
+// the DSCP of an untagged IPv4 or IPv6 frame, or the ingress port's default class
+int Classification::classify(const std::vector<uint8_t>& bytes, int in_port) const {
+  int port = default_port[in_port];
+  hit(mac_of(bytes.data()), &port);
+
+  int cls = default_class[in_port];
+  int type = (bytes[12] << 8) | bytes[13];
+  if (type == 0x8100) cls = pcp_class[bytes[14] >> 5];
+  else if (type == 0x0800) cls = dscp_class[bytes[15] >> 2];
+  else if (type == 0x86DD) cls = dscp_class[(((bytes[14] & 15) << 4) | (bytes[15] >> 4)) >> 2];
+  return port * 8 + cls;
+}
+
+void Scoreboard::sent(const FramePtr& f) {
+  if (f->start_ps < ignore_before_ps) return;
+  PortTally& t = ports[f->in_port];
+  switch (f->kind) {
+    case FrameKind::GOOD: t.rx_good++; break;
+    case FrameKind::BAD_FCS: t.rx_fcs++; break;
+    case FrameKind::RUNT:
+    case FrameKind::OVERSIZE: t.rx_length++; break;
+    case FrameKind::RX_ERROR: t.rx_error++; break;
+    case FrameKind::PAUSE: t.rx_pause++; break;
+  }
+  if (f->kind != FrameKind::GOOD || f->queue < 0) return;
+  for (auto& span : rx_out[f->in_port])
+    if (f->end_ps >= span.from_ps && f->start_ps <= span.until_ps) f->may_lose = f->lost_at_rx = true;
+  if (f->queue == skip_queue && skip_bytes_left > 0) {
+    f->may_lose = true;
+    skip_bytes_left -= static_cast<int64_t>(f->bytes.size()) + 4;
+  }
+  f->epoch = epoch;
+  outstanding[f->key] = f;
+  flows[{f->in_port, f->queue}].push_back(f->key);
+  queue_in[f->queue]++;
+}
+
+void Scoreboard::cut(const FramePtr& f) { ports[f->in_port].rx_cut++; }
+
+void Scoreboard::board_reset() {
+  for (auto& [key, f] : outstanding) f->may_lose = true;
+  epoch++;
+  for (auto& p : ports) p = PortTally{};
+  for (int q = 0; q < 32; q++) queue_in[q] = queue_out[q] = 0;
+}
+
+size_t Scoreboard::outstanding_count() const {
+  size_t n = 0;
+  for (auto& [key, f] : outstanding)
+    if (!f->may_lose) n++;
+  return n;
+}
+
+std::vector<FramePtr> Scoreboard::outstanding_in_queue(int queue) const {
+  std::vector<FramePtr> list;
+  for (auto& [flow, keys] : flows)
+    if (flow.second == queue)
+      for (uint64_t k : keys) {
+        auto it = outstanding.find(k);
+        if (it != outstanding.end()) list.push_back(it->second);
+      }
+  return list;
+}
+
+void Scoreboard::egress(TxFrame& t) {
+  PortTally& tally = ports[t.port];
+  if (fault_corrupt_byte && t.bytes.size() > 20) t.bytes[20] ^= 0x01;
+
+  if (!t.preamble_ok) fail("egress.preamble", format("port %d frame without 7 preamble bytes and SFD", t.port));
+
+  // the DUT's own pause frames
+  if (t.bytes.size() >= 18 && mac_of(t.bytes.data()) == 0x0180C2000001ull && t.bytes[12] == 0x88 && t.bytes[13] == 0x08) {
+    if (!t.fcs_ok || t.error) fail("egress.pause", format("port %d pause frame with a bad FCS", t.port));
+    if (t.bytes.size() != 64) fail("egress.pause", format("port %d pause frame of %zu bytes", t.port, t.bytes.size()));
+    int opcode = (t.bytes[14] << 8) | t.bytes[15];
+    int quanta = (t.bytes[16] << 8) | t.bytes[17];
+    if (opcode != 1) fail("egress.pause", format("port %d MAC control opcode 0x%04x", t.port, opcode));
+    if (port_mac[t.port] && mac_of(t.bytes.data() + 6) != port_mac[t.port])
+      fail("egress.pause", format("port %d pause source address %012llx", t.port, static_cast<unsigned long long>(mac_of(t.bytes.data() + 6))));
+    if (quanta) tally.tx_pause++;
+    else tally.tx_xon++;
+    if (on_dut_pause) on_dut_pause(t.port, quanta, t.end_ps);
+    return;
+  }
+
+  bool bad = !t.fcs_ok || t.error;
+  bool tolerated = bad && t.start_ps < tolerate_bad_until_ps[t.port];
+  if (bad) tally.tx_bad++;
+
+  // which frame: the source address carries the ingress port and sequence number
+  if (t.bytes.size() < 64 || t.bytes[6] != 0x02) {
+    if (!tolerated) {
+      std::string head;
+      for (size_t i = 0; i < t.bytes.size() && i < 24; i++) head += format(" %02x", t.bytes[i]);
+      fail("egress.unknown", format("port %d frame of %zu bytes (FCS %s, TX_ER %d) that was never sent:%s", t.port, t.bytes.size(), t.fcs_ok ? "good" : "bad", t.error, head.c_str()));
+    }
+    return;
+  }
+  uint64_t key = (static_cast<uint64_t>(t.bytes[7]) << 32) | (static_cast<uint64_t>(t.bytes[8]) << 24) | (t.bytes[9] << 16) | (t.bytes[10] << 8) | t.bytes[11];
+  auto it = outstanding.find(key);
+  if (it == outstanding.end()) {
+    if (tolerated) return;
+    if (done.count(key)) fail("egress.duplicate", format("port %d frame %llx delivered twice", t.port, static_cast<unsigned long long>(key)));
+    else fail("egress.unknown", format("port %d frame %llx not expected (bad FCS %d)", t.port, static_cast<unsigned long long>(key), bad));
+    return;
+  }
+  FramePtr f = it->second;
+
+  // a frame cut by a reset: lost, and dequeued if it belongs to the current epoch
+  if (tolerated) {
+    lost_allowed++;
+    if (f->epoch == epoch) queue_out[f->queue]++;
+    auto& flow = flows[{f->in_port, f->queue}];
+    flow.erase(std::remove(flow.begin(), flow.end(), key), flow.end());
+    outstanding.erase(key);
+    done.insert(key);
+    return;
+  }
+
+  if (bad && !f->may_corrupt)
+    fail("egress.fcs", format("port %d frame %llx leaves with a bad FCS or TX_ER", t.port, static_cast<unsigned long long>(key)));
+  if (f->epoch != epoch)
+    fail("egress.stale", format("port %d frame %llx from before the board reset", t.port, static_cast<unsigned long long>(key)));
+
+  int expected_queue = fault_wrong_queue ? (f->queue ^ 8) : f->queue;
+  if (t.port != expected_queue / 8)
+    fail("egress.port", format("frame %llx left port %d, expected queue %d", static_cast<unsigned long long>(key), t.port, expected_queue));
+  if (t.bytes != f->bytes && !f->may_corrupt) {
+    size_t i = 0;
+    while (i < t.bytes.size() && i < f->bytes.size() && t.bytes[i] == f->bytes[i]) i++;
+    fail("egress.data", format("port %d frame %llx differs at byte %zu of %zu (sent %zu)", t.port, static_cast<unsigned long long>(key), i, t.bytes.size(), f->bytes.size()));
+  }
+  if (bad && f->may_corrupt) {
+    corrupted_allowed++;
+    tally.tx_fcs_expected++;
+  }
+
+  // order within the flow from one ingress port into one queue
+  auto& flow = flows[{f->in_port, f->queue}];
+  if (std::find(flow.begin(), flow.end(), key) != flow.end()) {
+    while (flow.front() != key) {
+      auto skipped = outstanding.find(flow.front());
+      if (skipped != outstanding.end()) {
+        if (skipped->second->may_lose) {
+          account_loss(*skipped->second);
+          done.insert(flow.front());
+          outstanding.erase(skipped);
+        } else {
+          fail("egress.order", format("queue %d: frame %llx from port %d left before %llx", f->queue, static_cast<unsigned long long>(key), f->in_port,
+                                      static_cast<unsigned long long>(flow.front())));
+        }
+      }
+      flow.pop_front();
+    }
+    flow.pop_front();
+  }
+
+  outstanding.erase(key);
+  done.insert(key);
+  delivered++;
+  queue_out[f->queue]++;
+  if (!bad) tally.tx_frames++;
+  tally.tx_bytes += t.bytes.size();
+  if (!tally.first_tx_ps) tally.first_tx_ps = t.start_ps;
+  tally.last_tx_ps = t.end_ps;
+  if (on_delivered) on_delivered(f, t);
+}
+
+// a frame lost on its way in was neither counted as received nor enqueued
+void Scoreboard::account_loss(const Frame& f) {
+  lost_allowed++;
+  ports[f.in_port].lost++;
+  if (f.lost_at_tx && f.epoch == epoch) {
+    queue_out[f.queue]++;
+    if (++transmit_lost[f.queue / 8] == max_transmit_loss + 1)
+      fail("egress.lost", format("port %d lost more than %d frames to the transmit reset", f.queue / 8, max_transmit_loss));
+  }
+  if (f.lost_at_rx && f.epoch == epoch) {
+    ports[f.in_port].rx_good--;
+    queue_in[f.queue]--;
+  }
+}
+
+// A transmit reset cuts the frame on the line and empties the transmit FIFO, so the oldest
+// frames of every flow may be lost, up to a bound per egress port.
+void Scoreboard::allow_transmit_loss(int per_port) {
+  max_transmit_loss = per_port;
+  for (auto& [flow, keys] : flows) {
+    int marked = 0;
+    for (uint64_t k : keys) {
+      auto it = outstanding.find(k);
+      if (it == outstanding.end() || it->second->may_lose) continue;
+      it->second->may_lose = it->second->lost_at_tx = true;
+      if (++marked == per_port) break;
+    }
+  }
+}
+
+void Scoreboard::plan_skip(int queue, const FramePtr& victim, int segment_offset) {
+  skip_queue = queue;
+  skip_bytes_left = 2048 - segment_offset;
+  bool from_victim = false;
+  for (auto& f : outstanding_in_queue(queue)) {
+    from_victim |= f == victim;
+    if (!from_victim || skip_bytes_left <= 0) continue;
+    f->may_lose = true;
+    skip_bytes_left -= static_cast<int64_t>(f->bytes.size()) + 4;
+  }
+}
+
+void Scoreboard::final_check() {
+  int reported = 0;
+  for (auto& [key, f] : outstanding) {
+    if (f->may_lose) {
+      account_loss(*f);
+      continue;
+    }
+    ports[f->in_port].lost++;
+    if (reported++ < 5)
+      fail("egress.lost", format("frame %llx from port %d to queue %d (%zu bytes) never left", static_cast<unsigned long long>(key), f->in_port, f->queue, f->bytes.size()));
+  }
+  if (reported > 5) fail("egress.lost", format("%d frames lost in all", reported));
+}
+
+}  // namespace tb

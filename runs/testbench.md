@@ -1,0 +1,107 @@
+# Top-level testbench runs
+
+Runs of the `tm_chip` testbench (`doc/verification.rst`) on the RTL as checked out on the
+build machine, Verilator 5.046, Icarus 13, Yosys 0.69, two jobs at a time.
+
+## Commands
+
+```
+make test TB_JOBS=2        # harness self-test and the CI cases
+make coverage TB_JOBS=2    # line coverage over the CI cases
+make test-asic             # smoke with the ASIC wrapper bodies
+make sim-4state            # Icarus, 40 us after reset
+make test-full             # full-length runs, outside CI
+```
+
+## CI cases
+
+`make test TB_JOBS=2`: 40 passed, 0 failed (39 cases and the harness self-test), 2 min 20 s
+wall at two jobs before the `registers` case was added, 4 min 9 s at one job after.
+
+The first full run against the complete RTL had five failures, all before the first register
+access. In a two-state simulation a reset net that starts at 0 from the random initial
+state gives its flops no falling edge, so they are reset only at their first clock edge, and
+assertions of the reassembler and the classifier sampled random state at that edge (6 of 40
+seeds of a 20 us boot case). With the ASIC wrapper bodies a frame of garbage also left port 0
+right after reset, from flops behind a clock gate that never opened during the reset.
+`--x-initial-edge` made it worse (every clocked block fired at time 0, 31 of 40 seeds). The
+fix is in the harness: power-on is now two 1 us pulses of `arst_n` with the RTL assertions off
+until the second release, so every reset net sees a real falling edge. After it, 40 of 40
+seeds boot cleanly and all cases pass. The assertions themselves should also be gated by
+their reset, which is for the unit owners.
+
+Harness faults found against the RTL before the cases passed, each fixed in `tb/`:
+
+| Symptom | Cause | Fix |
+|---|---|---|
+| frames with 12 random bytes after the header | SDRAM model cut read data from a READ's own edge instead of CL later | cut from edge + CL, self-test with READs every four cycles |
+| `dut.pause` 149 us into a pause | XON did not end the pause window | a later pause frame or XON ends the window |
+| frame lost after RXC stopped at 10 Mb/s | clock stopped 2.5 RXC cycles after the frame, before the MAC committed it | stop 64 RXC cycles after the last frame |
+| `rx_fcs` counted once after 25 to 125 MHz | a frame cut while the port was still in service | change the clock between frames |
+| payload flip not seen at egress | fault pinned the bit to the flipped garbage value | the fault inverts the bits of every write until the word is read |
+
+## Coverage
+
+`make coverage TB_JOBS=2` before the `registers` case: RTL line coverage 92.0% (3,822 of
+4,153 lines), required 90%. Lowest files: `tm_host_mdio.sv` 41%, `tm_sdram_regs.sv` 69%,
+`tm_host_regs.sv` 73%, `tm_trace.sv` 74%. `tm_secded_enc.sv` and `tm_secded_fix.sv` show 0
+of 13 and 0 of 24 lines, which was not looked into.
+
+## Full-length runs
+
+`make test-full`, 20 ms windows at the rated 2.5 Gb/s (625 Mb/s of frames per port into all 32
+queues in turn) and 10 ms for the lockstep runs:
+
+| Run | Out (Mb/s) | Lost | Pause | SDRAM utilisation ch 0 / ch 1 | Wall |
+|---|---|---|---|---|---|
+| full_1518 | 625.4, 621.8, 621.2, 613.9 (2,482.2) | 0 | none | 0.628 / 0.626 | 83 s |
+| full_64 | 624.7, 624.1, 617.9, 616.1 (2,482.8) | 0 | none | 0.665 / 0.662 | 95 s |
+| full_lockstep_2q | 956.9 and 955.7 on ports 1 and 3 | 0 | none | 0.490 / 0.490 | 47 s |
+| full_lockstep_3q | 830.6 on ports 1, 2 and 3 | 0 | none | 0.631 / 0.631 | 41 s |
+
+Output below the 625 Mb/s offered is the window edge: every frame left after it, and the
+per-port loss is 0. Classifier cycles per frame with frames waiting: 5.00 for 64-byte frames
+(full_64, 24,413 intervals).
+
+## Latency and recovery
+
+From the CI cases of the same run, last FCS byte in to first preamble byte out for a
+1,518-byte frame to an idle queue:
+
+| Case | Probes (us) | Limit |
+|---|---|---|
+| latency_idle | 8.63, 8.75, 8.79, 8.67, 8.71 | 20 us |
+| latency_loaded (ports 1 to 3 at 2.5 Gb/s in all) | 15.93, 13.70, 13.83, 12.37 | 20 us |
+| latency_overload (64-byte frames at line rate on all ports) | 12.72, 11.98, 12.26 | 44 us |
+
+Back in service after RXC returned: 105 us at 1000, 100 and 10 Mb/s, 136 us after a 25 to
+125 MHz step, 105 us after a receive soft reset, all against 1 ms.
+
+## Netlist
+
+`tm_chip` synthesized with `syn/synth.tcl` (`TM_TOP=tm_chip`, output in the testbench's own
+build folder, 8 min 50 s): 44,474 LUT4, 32,133 TRELLIS_FF, 3,051 CCU2C, 1,616
+TRELLIS_DPR16X4, 144 DP16KD. `yosys write_verilog` gives a 62 MB netlist with the RTL port
+list, which Verilator builds with the harness in 16 to 18 min.
+
+| Build | Block RAM model | smoke |
+|---|---|---|
+| 1 | DP16KD of `cells_sim.v` | fails: that DP16KD has no behaviour, every RAM reads random data |
+| 2 | `tests/unit/wrappers/dp16kd_model.v`, X on a same-address read and write | fails: no frame delivered |
+| 3 | the same model returning the old data instead of X (build folder copy) | passes, 47.6 s |
+
+In build 2, configuration, links, SDRAM initialisation and the writes of a frame to queue 8
+were identical to the RTL run (21 WRITE commands, commit position 0x138), but the reassembler
+fetched from segment 0x2a31 (row 0xa8c, bank 1) while the packer had written segment 0x20
+(row 0x008, bank 0), and counted a header error: the descriptor manager answered the first
+head lookup with another segment. Since build 3 passes, some block RAM of the netlist is read
+at an address written in the same cycle and its output is used, a case that the DP16KD does
+not define and that the wrapper contract says returns the old data.
+
+## Other runs
+
+| Run | Result |
+|---|---|
+| `make test-asic` | smoke passes with the ASIC bodies (after the power-on change) |
+| `make lint` | fails: 2 warnings, VARHIDDEN in `tm_packer_arb.sv`, UNOPTFLAT through `tm_reasm` `deq_ready` |
+| `make sim-4state` | fails to build: Icarus 13 cannot parse the named assignment patterns of `tm_desc.sv` (lines 367 to 418). With a behavioural descriptor stand-in in the build folder instead, no unknown control output in 1,950 core cycles and no RTL error after reset |
