@@ -16,7 +16,7 @@ help:
 	@echo "model        Murphi protocol models (outside CI)"
 	@echo "release      every full-size result from a clean checkout"
 
-ci: lint pins-check test faults synth pack
+ci: lint pins-check docs-check test faults synth pack
 
 model:
 	$(MAKE) -C model
@@ -34,3 +34,4 @@ release: model test test-asic coverage sim-4state synth-chip sim-netlist test-fu
 
 include mk/platform.mk
 include mk/tb.mk
+include mk/docs.mk

@@ -12,5 +12,6 @@ registers, how its units talk to each other, where its pins go, and how it is ve
    interface
    unit_interfaces
    pins
+   floorplan
    verification
    design_review

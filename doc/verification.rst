@@ -114,12 +114,13 @@ Last write data to PRECHARGE (tWR)             12 ns      2
 REFRESH to any command (tRFC)                  70 ns      9
 LOAD MODE to any command (tMRD)                2 cycles   2
 CL2 allowed down to a period of                10 ns
-Refresh                                        4,096 in 64 ms, at most 8 postponed
+Refreshes in 64 ms                             4,096
+Refreshes postponed, at most                   8
 Power-up wait before the first command         100 us
 Refreshes in the initialisation                2 or more
 Clock to the device (clock to pad and flight)  2.8 ns
 DQ back to the input register                  1.3 ns
-Input register setup and hold                  0.5 ns each
+Input register setup and hold, each            0.5 ns
 Capture phase step of the PLL                  250 ps
 ============================================== ========== =====================
 
