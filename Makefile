@@ -35,3 +35,6 @@ release: model test test-asic coverage sim-4state synth-chip sim-netlist test-fu
 include mk/platform.mk
 include mk/tb.mk
 include mk/docs.mk
+
+# the pack and place stamps read the synthesis stamp, so it must exist first under make -j
+$(FPGA_BUILD)/pack.stamp $(FPGA_BUILD)/pnr.stamp: $(FPGA_BUILD)/synth.stamp
