@@ -15,7 +15,9 @@ NEXTPNR      := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 PNR_SEED     ?= 1
 PNR_OTHERS   ?= 2 3 4
 PNR_SEEDS    := $(PNR_SEED) $(PNR_OTHERS)
-PNR_FLAGS    := --placer static --router router2
+# the placer of the first full-size run; runs/closure/02_placer_and_floorplan.md compares HeAP
+# and the floorplan (--placer heap --pre-place syn/floorplan.py), which are not the default yet
+PNR_FLAGS    ?= --placer static --router router2
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
 .PHONY: synth synth-chip pack pnr cdc bitstream pins pins-check platform-selftest wrappers-test wrappers-seeded wrapper-util FORCE
@@ -54,15 +56,16 @@ pack: $(FPGA_BUILD)/pack/pack.log
 
 # full place and route, one folder per seed
 $(FPGA_BUILD)/pnr.stamp: FORCE
-	@python3 syn/stamp.py $@ --text "$$(nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS)" $(FPGA_BUILD)/synth.stamp $(LPF)
+	@python3 syn/stamp.py $@ --text "$$(nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS)" $(FPGA_BUILD)/synth.stamp $(LPF) syn/floorplan.py
 
 $(FPGA_BUILD)/seed_%/timing.txt: $(FPGA_BUILD)/pnr.stamp $(FPGA_BUILD)/tm_fpga_top.json
 	@rm -rf $(FPGA_BUILD)/seed_$*
 	@mkdir -p $(FPGA_BUILD)/seed_$*
 	-$(NEXTPNR) --json $(FPGA_BUILD)/tm_fpga_top.json --lpf $(LPF) $(PNR_FLAGS) --seed $* \
 	  --report $(FPGA_BUILD)/seed_$*/report.json --detailed-timing-report \
-	  --placed-svg $(FPGA_BUILD)/seed_$*/placed.svg --write $(FPGA_BUILD)/seed_$*/routed.json \
+	  --write $(FPGA_BUILD)/seed_$*/routed.json \
 	  --textcfg $(FPGA_BUILD)/seed_$*/tm_fpga_top.config --log $(FPGA_BUILD)/seed_$*/pnr.log > /dev/null 2>&1
+	-python3 syn/placement_png.py $(FPGA_BUILD)/seed_$*/routed.json $(FPGA_BUILD)/seed_$*/placement.png
 	-python3 syn/timing_report.py $(FPGA_BUILD)/seed_$*/report.json $(FPGA_BUILD)/seed_$*/pnr.log > $@.tmp 2>&1
 	mv $@.tmp $@
 

@@ -9,7 +9,9 @@ module tm_reset_sync #(
 
   (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
-  always_ff @(posedge clk or negedge arst_n) begin
+  // keep stops Yosys from merging the synchronizers of two domains that share a clock and a
+  // reset source, which would leave one reset net spanning both units
+  (* keep *) always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n)
       chain <= '0;
     else
