@@ -46,38 +46,59 @@ module tm_sram_1c #(
   );
 
   // storage and first stage
-  // Yosys adds a delayed write and a bypass to keep the old data on a same-address read,
-  // because DP16KD does not define a read on one port of an address written on the other.
-  (* syn_ramstyle = "block_ram" *) logic [SW-1:0] mem [DEPTH];
+  // DP16KD does not define a read of an address that its other port writes at the same edge.
+  // Each write is therefore performed one edge late from registers, so a read never meets a
+  // write of its own edge, and a read that meets the late write of an earlier request takes
+  // that word in front of the check instead. Yosys's own collision logic, which would compare
+  // raddr before the block and lengthen every read address path, is turned off.
+  (* syn_ramstyle = "block_ram", no_rw_check *) logic [SW-1:0] mem [DEPTH];
   logic [SW-1:0] ram_q;
   logic          ram_valid;
   logic [AW-1:0] ram_addr;
+  logic          late_we;
+  logic [AW-1:0] late_addr;
+  logic [SW-1:0] late_word;
+  logic          met_we;
+  logic [AW-1:0] met_addr;
+  logic [SW-1:0] met_word;
+  logic [SW-1:0] ram_word;
 
   always_ff @(posedge clk) begin
-    if (we)
-      mem[waddr] <= word;
+    if (late_we)
+      mem[late_addr] <= late_word;
     if (re)
       ram_q <= mem[raddr];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       ram_valid <= 1'b0;
-    else
+      late_we   <= 1'b0;
+      met_we    <= 1'b0;
+    end else begin
       ram_valid <= re;
+      late_we   <= we;
+      met_we    <= late_we;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (re)
       ram_addr <= raddr;
+    late_addr <= waddr;
+    late_word <= word;
+    met_addr  <= late_addr;
+    met_word  <= late_word;
   end
+
+  assign ram_word = (met_we && (met_addr == ram_addr)) ? met_word : ram_q;
 
   // check, correct and second stage
   tm_mem_check #(.WIDTH(WIDTH), .CODE(CODE), .AW(AW), .MEM_ID(MEM_ID), .R(R), .SW(SW)) u_check (
     .clk         (clk),
     .rst_n       (rst_n),
     .in_valid    (ram_valid),
-    .in_word     (ram_q),
+    .in_word     (ram_word),
     .in_addr     (ram_addr),
     .rdata       (rdata),
     .rvalid      (rvalid),
