@@ -476,13 +476,13 @@ Known failures and gaps
 ``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. The
 following are outside the case list:
 
-* ``make sim-4state`` does not build, because Icarus 13 cannot parse the named assignment
-  patterns of ``tm_desc.sv``. With a behavioural stand-in for that unit, kept in the build
-  folder only, the run shows no unknown control output.
-* ``make lint`` reports two warnings in other units, so it fails.
-* ``make sim-netlist`` fails: on the netlist the descriptor manager answers the first head
-  lookup of a queue with another segment than the one the packer wrote, so the reassembler
-  reads random DRAM, counts a header error and delivers nothing (``runs/testbench.md``).
+* ``make sim-4state`` passes since the descriptor manager's named assignment patterns and
+  concurrent assertions were rewritten for Icarus (no unknown control output in 1,950 core
+  cycles after reset). ``make lint`` passes since two warnings were settled.
+* ``make sim-netlist`` failed with the block RAM model that returns X on a same-address read
+  and write, because the netlist read such a collision. The SRAM wrapper now performs its
+  writes one edge late so that the block RAM never sees one; the netlist run has not been
+  repeated with that wrapper.
 * The first-cycle access after an SDRAM channel reset and the cycle-level descriptor
   scenarios are not exercised at the top level (see above).
 * The descriptor tables' memory error counters are not checked at the top level, because an
