@@ -40,7 +40,7 @@ Outside CI:
 
 Figures are from the runs named. The full-size runs used the netlist of commit 274586c,
 the testbench figures (`runs/testbench.md`) the RTL of the same units, and `make ci` passed
-from a clean clone of commit 064b5fe in 9 minutes on this machine (15 cores), with 40
+from a clean clone of commit 26228f6 in 9 minutes on this machine (15 cores), with 40
 cases, 4 planted faults caught, synthesis and pack. A target that is not met is marked so.
 
 | Target | Figure | Met | Run |
