@@ -66,9 +66,12 @@ FPGA and ASIC bodies
 The FPGA bodies map the storage to DP16KD with a ``syn_ramstyle`` attribute. The first read
 register is the DP16KD's own output latch, and the corrected word goes into a fabric
 register, which is the second stage. DP16KD does not define a read on one port of an address
-that the other port writes in the same cycle, so for ``tm_sram_1c`` Yosys delays the write by
-a cycle and adds a bypass, which costs about 150 LUTs and 300 flip-flops for a 144-bit
-memory. ``tm_rf`` maps to TRELLIS_DPR16X4 distributed RAM with an asynchronous read. The clock
+that the other port writes in the same cycle, so ``tm_sram_1c`` performs every write one
+edge late from registers, and a read that meets such a late write of an earlier request
+takes the registered word in front of the check. The block RAM then never sees a read and a
+write of one address at one edge, and Yosys's own collision logic is turned off
+(``no_rw_check``). The late write and its bypass cost about 150 LUTs and 300 flip-flops for
+a 144-bit memory, as Yosys's logic did, but keep it off the read address path. ``tm_rf`` maps to TRELLIS_DPR16X4 distributed RAM with an asynchronous read. The clock
 gate and divider pass the clock through and turn into enables. ``tm_sync`` and
 ``tm_reset_sync`` are flip-flop chains marked ``async_reg``, which Yosys keeps but nextpnr does
 not use for placement, so the chains are not forced together. Their routed delays are

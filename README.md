@@ -85,8 +85,8 @@ Timing and size:
   of the first run.
 - The design takes 60,319 LUT4 (72%) against the requirement's estimate of 51,000 (61%).
   The larger shares are the SECDED checks of the memory wrappers (about 480 LUTs per
-  144-bit memory), the read-old-data bypass that Yosys adds to every block RAM with a
-  same-address collision rule (about 150 LUTs and 300 flip-flops per 144-bit memory), and
+  144-bit memory), the late write and bypass that keep the read-old-data rule on every block RAM (about
+  150 LUTs and 300 flip-flops per 144-bit memory), and
   the distributed-RAM FIFOs. Nothing was cut to fit.
 - Out of context, `clk_sdram` in the SDRAM controller reaches 148.5 of 167 MHz, `clk_tx` in
   the MAC misses 167 MHz on two of four seeds, and the write packer misses 67 MHz on one
