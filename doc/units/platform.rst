@@ -70,8 +70,9 @@ that the other port writes in the same cycle, so ``tm_sram_1c`` performs every w
 edge late from registers, and a read that meets such a late write of an earlier request
 takes the registered word in front of the check. The block RAM then never sees a read and a
 write of one address at one edge, and Yosys's own collision logic is turned off
-(``no_rw_check``). The late write and its bypass cost about 150 LUTs and 300 flip-flops for
-a 144-bit memory, as Yosys's logic did, but keep it off the read address path. ``tm_rf`` maps to TRELLIS_DPR16X4 distributed RAM with an asynchronous read. The clock
+(``no_rw_check``). Yosys's logic cost about 150 LUTs and 300 flip-flops for a 144-bit memory,
+and the late write costs about the same (the whole design went from 44,501 to 44,555 LUT4
+in synthesis), but it stays off the read address path. ``tm_rf`` maps to TRELLIS_DPR16X4 distributed RAM with an asynchronous read. The clock
 gate and divider pass the clock through and turn into enables. ``tm_sync`` and
 ``tm_reset_sync`` are flip-flop chains marked ``async_reg``, which Yosys keeps but nextpnr does
 not use for placement, so the chains are not forced together. Their routed delays are
