@@ -53,8 +53,8 @@ cases, 4 planted faults caught, synthesis and pack. A target that is not met is 
 | Protocol models, each under five minutes | 4 runs pass, 7 planted bugs caught | yes | `runs/model-protocol.md` |
 | RTL line coverage 90% | 92.0% | yes | `runs/testbench.md` |
 | Four-state run after reset | no unknown control output in 1,950 core cycles | yes | `make sim-4state` on commit fcd83b1 |
-| clk_core 50 MHz at full size | 47.7 MHz (static placer, seed 2) | **no** | `runs/fullsize/01_baseline.md` |
-| clk_sdram 125 MHz | 131.9 MHz with HeAP, seed 1; 112.0 MHz static | HeAP only | `runs/closure/02_placer_and_floorplan.md` |
+| clk_core 50 MHz at full size | 47.7 MHz (static placer, seed 2); 43.7 MHz with HeAP on commit 26228f6 | **no** | `runs/fullsize/01_baseline.md`, `runs/fullsize/03_heap_late_write.md` |
+| clk_sdram 125 MHz | 131.9 MHz with HeAP, seed 1; 123.1 MHz HeAP on commit 26228f6; 112.0 MHz static | run 02 only | `runs/closure/02_placer_and_floorplan.md`, `runs/fullsize/03_heap_late_write.md` |
 | clk_tx 125 MHz | 128.7 MHz with HeAP; 115.0 MHz static | HeAP only | `runs/closure/02_placer_and_floorplan.md` |
 | clk_rx0 to clk_rx3 125 MHz | HeAP 113.9, 152.0, 134.0, 139.4 MHz; static 116.1, 84.8, 128.5, 111.8 MHz | **no** (rx0) | `runs/closure/02_placer_and_floorplan.md` |
 | clk_tx90 125 MHz, clk_host 60 MHz | 143.8 and 110.9 MHz static, 204.8 and 206.3 MHz HeAP | yes | both runs |
