@@ -461,7 +461,7 @@ Run                               Result
                                   ``full_lockstep_2q``: 957 and 956 Mb/s, utilisation 0.490 on both
                                   channels. ``full_lockstep_3q``: 831 Mb/s on each of three ports,
                                   utilisation 0.631 on both
-``make coverage``                 92.0% of RTL lines before the ``registers`` case was added
+``make coverage``                 94.8% of RTL lines (3,956 of 4,171)
 ``make test-asic``                smoke passes
 ``latency_idle``                  8.6 to 8.8 us for a 1,518-byte frame (5 probes), against 20 us
 ``latency_loaded``                12.4 to 15.9 us (4 probes), against 20 us

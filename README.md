@@ -51,7 +51,7 @@ cases, 4 planted faults caught, synthesis and pack. A target that is not met is 
 | Latency of a 1,518-byte frame on an idle queue, 20 us | 8.6 to 8.8 us idle, 12.4 to 15.9 us loaded | yes | `runs/testbench.md` |
 | Lost receive clock back in service within 1 ms | 105 us, 126 to 136 us after a 25 to 125 MHz step | yes | `runs/testbench.md` |
 | Protocol models, each under five minutes | 4 runs pass, 7 planted bugs caught | yes | `runs/model-protocol.md` |
-| RTL line coverage 90% | 92.0% | yes | `runs/testbench.md` |
+| RTL line coverage 90% | 94.8% on commit f700e0d | yes | `runs/testbench.md` |
 | Four-state run after reset | no unknown control output in 1,950 core cycles | yes | `make sim-4state` on commit fcd83b1 |
 | clk_core 50 MHz at full size | 47.7 MHz (static placer, seed 2); 43.7 MHz with HeAP on commit 26228f6 | **no** | `runs/fullsize/01_baseline.md`, `runs/fullsize/03_heap_late_write.md` |
 | clk_sdram 125 MHz | 131.9 MHz with HeAP, seed 1; 123.1 MHz HeAP on commit 26228f6; 112.0 MHz static | run 02 only | `runs/closure/02_placer_and_floorplan.md`, `runs/fullsize/03_heap_late_write.md` |
@@ -100,12 +100,14 @@ Function and verification:
 - The crossing check on the routed design (`syn/cdc_check.py`) ran only on the trial
   routing. The bitstream was not packed, because `make bitstream` runs only after timing
   passes.
-- The netlist smoke test failed with a block RAM model that returns X when one port reads
-  an address that the other writes at the same edge, which the DP16KD does not define: the
-  netlist read such a collision and the descriptor manager returned a wrong head segment.
-  It passed with a model returning the old data. The SRAM wrapper now writes one edge late
-  so that no collision reaches the block RAM (commit 26228f6, wrapper tests and CI cases
-  pass), but the netlist run and the full-size runs have not been repeated with it.
+- The netlist smoke test failed once with a block RAM model that returns X when one port
+  reads an address that the other writes at the same edge (the descriptor manager returned
+  a wrong head segment), and passed with a model returning the old data. Later builds that
+  report every such access found them only in the host counter RAM, where the bypass covers
+  them, and passed with both models, so the failure was not reproduced and its cause is not
+  known (`runs/testbench.md`). The SRAM wrapper now writes one edge late so that no
+  collision can reach a block RAM (commit 26228f6); the netlist run has not been repeated
+  with it.
 - External I/O timing is derived by hand with assumed data-sheet figures
   (`doc/timing_budgets.rst`). The host FIFO pins have no I/O registers, so their hold
   margin depends on routed delays that nothing reports, and the SDRAM write data come

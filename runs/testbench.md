@@ -1,7 +1,9 @@
 # Top-level testbench runs
 
 Runs of the `tm_chip` testbench (`doc/verification.rst`) on the RTL as checked out on the
-build machine, Verilator 5.046, Icarus 13, Yosys 0.69, two jobs at a time.
+build machine, Verilator 5.046, Icarus 13, Yosys 0.69, one or two jobs at a time. The RTL
+changed during the day. The runs marked "current" are on commit f700e0d, which has the
+late-write SRAM wrapper and the Icarus-readable descriptor manager. The others are older.
 
 ## Commands
 
@@ -15,8 +17,9 @@ make test-full             # full-length runs, outside CI
 
 ## CI cases
 
-`make test TB_JOBS=2`: 40 passed, 0 failed (39 cases and the harness self-test), 2 min 20 s
-wall at two jobs before the `registers` case was added, 4 min 9 s at one job after.
+Current: `run_tests.py --jobs 1` over `tests/cases/*.case`, 40 passed, 0 failed (39 cases and
+the harness self-test), 4 min 14 s. Earlier RTL: the same at two jobs in 2 min 20 s, before
+the `registers` case was added.
 
 The first full run against the complete RTL had five failures, all before the first register
 access. In a two-state simulation a reset net that starts at 0 from the random initial
@@ -42,10 +45,13 @@ Harness faults found against the RTL before the cases passed, each fixed in `tb/
 
 ## Coverage
 
-`make coverage TB_JOBS=2` before the `registers` case: RTL line coverage 92.0% (3,822 of
-4,153 lines), required 90%. Lowest files: `tm_host_mdio.sv` 41%, `tm_sdram_regs.sv` 69%,
+Current: `make coverage TB_JOBS=2`, 40 passed, 5 min 26 s: RTL line coverage 94.8% (3,956 of 4,171
+lines), required 90%. Before the `registers` case it was 92.0% (3,822 of 4,153). A first try
+of the flow on three cases gave 85.6%, and the gate failed as it should. Lowest files now:
+`tm_trace.sv` 75%, `tm_sdram_regs.sv` 82%. In the run before the `registers` case, the lowest
+were Lowest files: `tm_host_mdio.sv` 41%, `tm_sdram_regs.sv` 69%,
 `tm_host_regs.sv` 73%, `tm_trace.sv` 74%. `tm_secded_enc.sv` and `tm_secded_fix.sv` show 0
-of 13 and 0 of 24 lines, which was not looked into.
+of 13 and 0 of 24 lines in both runs, which was not looked into.
 
 ## Full-length runs
 
@@ -90,18 +96,25 @@ list, which Verilator builds with the harness in 16 to 18 min.
 | 2 | `tests/unit/wrappers/dp16kd_model.v`, X on a same-address read and write | fails: no frame delivered |
 | 3 | the same model returning the old data instead of X (build folder copy) | passes, 47.6 s |
 
+| 4 | as 3, reporting every same-address read and write | passes with seeds 1 to 7 |
+| 5 | as 2, reporting every same-address read and write | passes |
+
 In build 2, configuration, links, SDRAM initialisation and the writes of a frame to queue 8
 were identical to the RTL run (21 WRITE commands, commit position 0x138), but the reassembler
 fetched from segment 0x2a31 (row 0xa8c, bank 1) while the packer had written segment 0x20
 (row 0x008, bank 0), and counted a header error: the descriptor manager answered the first
-head lookup with another segment. Since build 3 passes, some block RAM of the netlist is read
-at an address written in the same cycle and its output is used, a case that the DP16KD does
-not define and that the wrapper contract says returns the old data.
+head lookup with another segment. Builds 4 and 5 report same-address reads and writes only in
+the host counter RAM (`u_host.u_count.u_ram`), where the Yosys bypass of `tm_sram_1c` covers
+them, and both pass, also with the X model. Builds differ in the order of the random initial
+values, so the failure of build 2 probably depends on the initial RAM or flop contents of the
+netlist. It was not reproduced and its cause is not known. `make sim-netlist` uses the
+unchanged model of the wrapper tests.
 
 ## Other runs
 
 | Run | Result |
 |---|---|
 | `make test-asic` | smoke passes with the ASIC bodies (after the power-on change) |
-| `make lint` | fails: 2 warnings, VARHIDDEN in `tm_packer_arb.sv`, UNOPTFLAT through `tm_reasm` `deq_ready` |
-| `make sim-4state` | fails to build: Icarus 13 cannot parse the named assignment patterns of `tm_desc.sv` (lines 367 to 418). With a behavioural descriptor stand-in in the build folder instead, no unknown control output in 1,950 core cycles and no RTL error after reset |
+| `make lint` | current: clean. Earlier: 2 warnings, VARHIDDEN in `tm_packer_arb.sv`, UNOPTFLAT through `tm_reasm` `deq_ready` |
+| runner | a listed case that passes (XPASS) fails the run, a listed failure shows as XFAIL, a time-out of 2 s fails both cases |
+| `make sim-4state` | current: no unknown control output in 1,950 core cycles after reset, no RTL error after reset, 23 s. On the port skeletons, before the units landed: 66,675 unknown control output samples, RESULT FAIL. Earlier RTL: did not build, Icarus 13 cannot parse the named assignment patterns of `tm_desc.sv` (lines 367 to 418). With a behavioural descriptor stand-in in the build folder instead, no unknown control output in 1,950 core cycles and no RTL error after reset |
