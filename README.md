@@ -100,14 +100,13 @@ Function and verification:
 - The crossing check on the routed design (`syn/cdc_check.py`) ran only on the trial
   routing. The bitstream was not packed, because `make bitstream` runs only after timing
   passes.
-- The netlist smoke test failed once with a block RAM model that returns X when one port
-  reads an address that the other writes at the same edge (the descriptor manager returned
-  a wrong head segment), and passed with a model returning the old data. Later builds that
-  report every such access found them only in the host counter RAM, where the bypass covers
-  them, and passed with both models, so the failure was not reproduced and its cause is not
-  known (`runs/testbench.md`). The SRAM wrapper now writes one edge late so that no
-  collision can reach a block RAM (commit 26228f6); the netlist run has not been repeated
-  with it.
+- The netlist smoke test fails: on the synthesized `tm_chip` the descriptor manager
+  returns segment 0x2a31 as queue 8's head while the packer wrote 0x20, and nothing gets
+  through the buffer. It fails the same way with the late-write SRAM wrapper (commit
+  26228f6), on seeds 1 and 5. An older netlist passed with a block RAM model returning old
+  data, and a build reporting every same-address access found them only in the host counter
+  RAM, so the cause is not known; the commit message of 26228f6 names a collision as the
+  cause, which this does not confirm. One ABC call aborted during that synthesis.
 - External I/O timing is derived by hand with assumed data-sheet figures
   (`doc/timing_budgets.rst`). The host FIFO pins have no I/O registers, so their hold
   margin depends on routed delays that nothing reports, and the SDRAM write data come
@@ -125,6 +124,17 @@ Function and verification:
 - An access in the very first cycle after an SDRAM channel reset is made by the
   controller's unit test, not at the top level, because the requesters raise their
   requests a few cycles later.
+- The global `STATUS` register was seen reading 0x41 with the buffer ready, the channels up
+  and the links up, so its ready, channel and link bits may not reach it; the testbench reads
+  the units' own registers instead. This was not rechecked after `tm_chip` connected those
+  inputs.
+- The SDRAM timing budget names a -7 part, but the controller's spacing (tRC of 8 cycles,
+  64 ns) fits a -6 part; a -7 part's tRC of 63 to 70 ns would be violated. The testbench
+  model uses -6 figures.
+- Some RTL assertions (reassembler, classifier lookup) are not gated by reset and can fire at
+  the first clock edge from a random initial state; the harness holds them off until a
+  second reset pulse. A trace `CTRL` write that arms and forces a trigger together never
+  completes a capture.
 - The cycle-level descriptor scenarios of the protocol models run in the descriptor unit
   test; the pins cannot reach them.
 - The tools' package versions: rumur is Debian's `rumur` package, docutils is used for
