@@ -11,10 +11,10 @@ controllers and every reassembler reads from both.
 
 ``syn/floorplan.py`` puts this plan into nextpnr. It runs after packing (``--pre-place``),
 holds the logic cells and block RAMs of every unit in a rectangle of tiles, and checks that
-the rectangles are large enough before it constrains anything. It is not yet part of the
-default ``make pnr`` flow: with the regions below, HeAP placed the design but router2 had not
-converged when the runs were recorded, and HeAP alone did better
-(``runs/closure/02_placer_and_floorplan.md``).
+the rectangles are large enough before it constrains anything. It is not part of the
+default ``make pnr`` flow, because router2 has not yet converged on a placement made with it
+(see Placer and router below). It is used with
+``make pnr PNR_FLAGS="--placer heap --router router2 --pre-place syn/floorplan.py"``.
 
 Device
 ------
@@ -40,8 +40,9 @@ Regions
 -------
 
 Rectangles are given as (x0, y0) to (x1, y1), both corners included. The cell counts are
-those of the synthesized design of run ``runs/closure/02_placer_and_floorplan.md`` as the script
-printed them, and the bels are the logic cells and block RAM sites inside each rectangle.
+those of the design of commit 26228f6 as the script printed them in run2 of
+``runs/closure/03_floorplan_routing.md``, and the bels are the logic cells and block RAM
+sites inside each rectangle.
 
 ============ ================= ========================================== ============= ======
 Region       Tiles             Units held                                 Logic cells   DP16KD
@@ -88,9 +89,9 @@ script labels cells in three steps:
 Only logic cells (LUT and carry) and block RAMs are then held. Flip-flops and distributed RAM
 slices are labelled but left free, and follow their logic by wirelength. With flip-flops held
 as well, the HeAP placer of nextpnr 0.11 found no legal tile for a distributed RAM slice of
-SDRAM controller 0, even with the RAM slices themselves free, and failed (run
-``runs/closure/02_placer_and_floorplan.md``). About 40 logic cells belong to no unit (board-level reset
-and host strobe logic) and stay free as well.
+SDRAM controller 0, with regions of any size and even with the RAM slices themselves free
+(``runs/closure/03_floorplan_routing.md``). About 40 logic cells belong to no unit
+(board-level reset and host strobe logic) and stay free as well.
 
 Size check
 ----------
@@ -106,19 +107,23 @@ example, with ``mac_left`` cut to x = 2 to 16 it reports::
     floorplan: too full: mac_left: 5984 TRELLIS_COMB cells for 4920 bels
     floorplan: too full: mac_left: 8 DP16KD cells for 6 bels
 
-In the design of run 02 the fullest set is the union of all regions, at 62.8% of its logic
-cells, and the fullest block RAM set is the centre at 72.5%.
+In that design the fullest set is the union of all regions, at 62.8% of its logic cells, and
+the fullest block RAM set is the centre at 72.5%.
 
-Placer
-------
+Placer and router
+-----------------
 
-The flow places with HeAP (``--placer heap``). HeAP clamps a held cell to its region's
-bounding box while it solves, so the regions shape the whole placement. The static placer
-ignores regions while it solves and enforces them only when it legalises, by searching
-outward from the solved position. With this floorplan it spent more than 40 minutes
-legalising without finishing, and it was stopped (run 02). Without a floorplan it places,
-but router2 did not converge on its placement on several seeds (runs/fullsize/01_baseline.md
-and run 02).
+The floorplan needs HeAP (``--placer heap``), which clamps a held cell into its region while
+it solves. The static placer ignores regions while it solves and enforces them only when it
+legalises, by a random search outward from the solved position, and with this floorplan it
+was still legalising after an hour.
+
+With HeAP the floorplan places in 10 to 13 minutes, and the placer's estimate of ``clk_core``
+improves (up to 49.3 MHz against 40.4 MHz without regions on the same netlist). Router2 did
+not converge on any held placement, though. Its overused wires fell to about 4,700 and then
+rose again on every seed and every set of regions tried: the rectangles above, rectangles 6
+to 12 columns wider, and plain left and right halves. Without regions the same netlist routes
+in 31 minutes. The runs and their figures are in ``runs/closure/03_floorplan_routing.md``.
 
 Placement picture
 -----------------

@@ -448,12 +448,15 @@ counted.
 Results
 -------
 
-The figures below are from the runs recorded in ``runs/testbench.md``.
+The figures below are from the runs recorded in ``runs/testbench.md``, on the RTL of commit
+f700e0d unless that record says otherwise.
 
 ================================= =====================================================================
 Run                               Result
 ================================= =====================================================================
+``make lint``                     clean
 ``make test``                     every case and the harness self-test pass
+``make sim-4state``               no unknown control output in 1,950 core cycles after reset
 ``make test-full``                ``full_1518``: 2,482 Mb/s out of 2,500 offered in a 20 ms window,
                                   no loss, no pause, SDRAM utilisation 0.628 and 0.626.
                                   ``full_64``: 2,483 Mb/s, no loss, no pause, utilisation 0.665 and
@@ -461,30 +464,34 @@ Run                               Result
                                   ``full_lockstep_2q``: 957 and 956 Mb/s, utilisation 0.490 on both
                                   channels. ``full_lockstep_3q``: 831 Mb/s on each of three ports,
                                   utilisation 0.631 on both
+``full/proto_free_pool``          about 30 MB held, then drained: 22,048 frames, no loss, no drop
 ``make coverage``                 94.8% of RTL lines (3,956 of 4,171)
 ``make test-asic``                smoke passes
 ``latency_idle``                  8.6 to 8.8 us for a 1,518-byte frame (5 probes), against 20 us
 ``latency_loaded``                12.4 to 15.9 us (4 probes), against 20 us
 ``latency_overload``              12.0 to 12.7 us (3 probes), against 44 us
 ``rxc_stop``, ``rxc_speed``       back in service 105 us after RXC returns at 1000, 100 and 10 Mb/s,
-                                  126 us after a 25 to 125 MHz step
+                                  136 us after a 25 to 125 MHz step, 105 us after a receive soft reset
 ================================= =====================================================================
 
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. The
-following are outside the case list:
+``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons, and
+is empty: every case passes. The following are not covered, or only partly:
 
-* ``make sim-4state`` passes since the descriptor manager's named assignment patterns and
-  concurrent assertions were rewritten for Icarus (no unknown control output in 1,950 core
-  cycles after reset). ``make lint`` passes since two warnings were settled.
-* ``make sim-netlist`` failed with the block RAM model that returns X on a same-address read
-  and write, because the netlist read such a collision. The SRAM wrapper now performs its
-  writes one edge late so that the block RAM never sees one; the netlist run has not been
-  repeated with that wrapper.
+* ``make sim-netlist`` fails on the current RTL: on the netlist the descriptor manager
+  answers the first head lookup of queue 8 with segment 0x2a31 while the packer wrote 0x20,
+  so the reassembler reads random DRAM and nothing is delivered. With a block RAM model that
+  returns the old data on a same-address read and write, and also with the X model plus
+  collision reports, the smoke case passed on an earlier netlist. The cause is not settled
+  (``runs/testbench.md``).
 * The first-cycle access after an SDRAM channel reset and the cycle-level descriptor
   scenarios are not exercised at the top level (see above).
 * The descriptor tables' memory error counters are not checked at the top level, because an
   injected error lands in whichever entry is written next, which may not be read again within
   a case.
+* A transmit reset allows up to 10 frames per egress port to be lost without a failure,
+  because the harness cannot tell which frames were in the 32-beat transmit FIFO.
+* The classifier figure is meaningful for short frames only. For 1,518-byte frames the
+  interval between enqueues includes the wait for the next frame's beats.

@@ -41,9 +41,9 @@ GROUPS = [
     ("u_sdram1.", "sdram_right"),
 ]
 
-# Flip-flops and distributed RAM slices are named and labelled too, but only logic cells and
-# block RAMs are held. With flip-flops held as well, the HeAP legaliser of nextpnr 0.11 found
-# no legal tile for a distributed RAM slice, and the static placer never finished legalising.
+# Flip-flops and distributed RAM slices are labelled too, but only logic cells and block RAMs
+# are held. With flip-flops held as well, the HeAP legaliser of nextpnr 0.11 found no legal
+# tile for a distributed RAM slice, and the static placer was still legalising after an hour.
 # The free cells follow their logic by wirelength.
 LABELLED = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD")
 

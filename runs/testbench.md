@@ -55,7 +55,18 @@ of 13 and 0 of 24 lines in both runs, which was not looked into.
 
 ## Full-length runs
 
-`make test-full`, 20 ms windows at the rated 2.5 Gb/s (625 Mb/s of frames per port into all 32
+Current, by `run_tests.py --jobs 1` over `tests/cases/full/`: the same figures as the earlier
+run below to the last digit, wall times 87, 83, 38 and 34 s.
+
+`proto_free_pool` (current): egress held by pause frames, queues 0 to 30 at a 1,020 KB high
+threshold, about 20,000 frames of 1,518 bytes (about 30 MB) held until admission paused every
+port, then XON, the drain and 2,000 frames to queue 31. 22,048 frames delivered, none lost,
+no drop, counters equal to the model, 167 ms simulated in 635 s. A first try stopped at its
+own 60 ms limit for the burst, because queue 31 shares port 3 with seven backlogged queues;
+the limits were raised. A second try was stopped by hand because it ran on a binary that
+predated the RTL change.
+
+Earlier RTL, `make test-full`, 20 ms windows at the rated 2.5 Gb/s (625 Mb/s of frames per port into all 32
 queues in turn) and 10 ms for the lockstep runs:
 
 | Run | Out (Mb/s) | Lost | Pause | SDRAM utilisation ch 0 / ch 1 | Wall |
@@ -98,6 +109,7 @@ list, which Verilator builds with the harness in 16 to 18 min.
 
 | 4 | as 3, reporting every same-address read and write | passes with seeds 1 to 7 |
 | 5 | as 2, reporting every same-address read and write | passes |
+| 6 | as 2, on the current RTL | fails as build 2, seeds 1 and 5 |
 
 In build 2, configuration, links, SDRAM initialisation and the writes of a frame to queue 8
 were identical to the RTL run (21 WRITE commands, commit position 0x138), but the reassembler
@@ -107,8 +119,17 @@ head lookup with another segment. Builds 4 and 5 report same-address reads and w
 the host counter RAM (`u_host.u_count.u_ram`), where the Yosys bypass of `tm_sram_1c` covers
 them, and both pass, also with the X model. Builds differ in the order of the random initial
 values, so the failure of build 2 probably depends on the initial RAM or flop contents of the
-netlist. It was not reproduced and its cause is not known. `make sim-netlist` uses the
-unchanged model of the wrapper tests.
+netlist. `make sim-netlist` uses the unchanged model of the wrapper tests.
+
+Current (commit f700e0d, late-write SRAM wrapper): synthesized again in 7 min 17 s (44,622
+LUT4, 32,433 TRELLIS_FF, 144 DP16KD). One ABC call aborted with return code 134 and Yosys
+went on, which the platform flow should look at. Build 6, with the unchanged X model: smoke
+fails exactly as build 2, with the same wrong segment 0x2a31 for queue 8 while the packer
+wrote 0x20. A value that repeats across builds points at a fixed substitute for X (Verilator
+replaces each X constant with one random value) rather than at random initial state, so a
+block RAM read that meets a write is the likelier cause, but build 5, with the same model
+and collision reports, passed and reported no collision in the descriptor manager. The cause
+is not settled.
 
 ## Other runs
 

@@ -47,7 +47,7 @@ The placement picture is `02_heap_seed1_placement.png`.
 | Run | Placer | Result |
 |---|---|---|
 | fp_static | static, tight regions | did not finish strict legalisation |
-| fp_heap, fp2_heap, coarse_heap | HeAP, tight regions | "Unable to find legal placement" for a distributed-RAM cell of SDRAM controller 0's read FIFO: the narrow SDRAM region had too few RAM-capable slices |
+| fp_heap, fp2_heap, coarse_heap | HeAP, regions holding flip-flops | "Unable to find legal placement" for a distributed-RAM cell of SDRAM controller 0's read FIFO. Region size is not the cause: `coarse_heap` gave each side 59 columns and `fp2_heap` left every distributed RAM slice free, and both failed on the same cell (see `03_floorplan_routing.md`) |
 | run2, seeds 1 to 3 | HeAP, relaxed regions | placed; the placer's estimate of `clk_core` was 40.5, 42.8 and 39.4 MHz; router2 still had 12,000 to 18,000 overused wires after 10 to 12 iterations and about 20 minutes, and had not finished when this record was written |
 
 With these regions the floorplan has not beaten HeAP alone, and it is not part of the
