@@ -87,10 +87,11 @@ $(FPGA_BUILD)/tm_fpga_top.bit: $(FPGA_BUILD)/seed_$(PNR_SEED)/timing.txt
 bitstream: $(FPGA_BUILD)/tm_fpga_top.bit
 
 # out-of-context run of one unit, clocks from syn/ooc/<unit>_clocks.py when it exists
-OOC_FREQ ?= 67
+OOC_FREQ  ?= 67
+OOC_SEEDS ?= 1 2 3 4
 
 ooc-%: FORCE
-	syn/ooc/ooc.sh $* $(OOC_FREQ) $(BUILD)/ooc/$* \
+	OOC_SEEDS="$(OOC_SEEDS)" syn/ooc/ooc.sh $* $(OOC_FREQ) $(BUILD)/ooc/$* \
 	  $$(test -f syn/ooc/$*_clocks.py && sed -n 's/^ctx.addClock("\([^"]*\)", *\([0-9.]*\)).*/\1=\2/p' syn/ooc/$*_clocks.py)
 
 # pins: the LPF and the pin table are generated from the plan

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Out-of-context synthesis and placement of one unit.
 # usage: syn/ooc/ooc.sh <top> <freq_MHz> <outdir> [clock=MHz ...], from the repository root
+# OOC_SEEDS (default 1) lists the placement seeds, run side by side after one synthesis.
 set -eu
 top=$1
 freq=$2
@@ -25,11 +26,23 @@ yosys -q -l "$out/synth.log" -p "read_slang -v $cells -v syn/ecp5_stubs.v --empt
   done
 } > "$out/clocks.py"
 
-status=0
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed 1 \
-  --json "$out/$top.json" --freq "$freq" --pre-pack "$out/clocks.py" \
-  --report "$out/report.json" --log "$out/pnr.log" > /dev/null 2>&1 || status=$?
+seeds=${OOC_SEEDS:-1}
+for seed in $seeds; do
+  mkdir -p "$out/seed_$seed"
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static --seed "$seed" \
+    --json "$out/$top.json" --freq "$freq" --pre-pack "$out/clocks.py" \
+    --report "$out/seed_$seed/report.json" --log "$out/seed_$seed/pnr.log" > /dev/null 2>&1 &
+done
 
-grep -E "Max frequency|Total LUT4s|Total DFFs|DP16KD:|ERROR" "$out/pnr.log" | tail -n 12
-[ "$status" = 0 ] || echo "ooc.sh: nextpnr exited with $status, see $out/pnr.log"
+status=0
+for seed in $seeds; do
+  wait -n || status=$?
+done
+
+for seed in $seeds; do
+  echo "seed $seed:"
+  grep -E "Max frequency|Total LUT4s|Total DFFs|DP16KD:|ERROR" "$out/seed_$seed/pnr.log" | tail -n 12 \
+    || { echo "ooc.sh: no figures in $out/seed_$seed/pnr.log"; status=1; }
+done
+[ "$status" = 0 ] || echo "ooc.sh: a nextpnr run failed, see $out/seed_*/pnr.log"
 exit "$status"
