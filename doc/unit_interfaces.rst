@@ -85,7 +85,9 @@ free list and in the manager's prefetch buffer.
 
 ``al_valid`` and ``al_ready`` hand over ``al_qid`` (global queue number). Every accepted
 request gets exactly one response (``al_rsp_valid`` with ``al_rsp_qid`` and ``al_rsp_ptr``)
-in request order, two cycles after it was accepted. The manager links the new segment behind the queue's tail. The first
+in request order. The manager answers three cycles after it accepted the request, and the
+register slices of ``tm_chip`` may add cycles, so a packer must not count on a fixed
+latency. The manager links the new segment behind the queue's tail. The first
 allocation of a queue after reset makes the segment the queue's head and tail. A packer
 may have at most four allocations outstanding.
 
@@ -110,7 +112,8 @@ once per queue after reset, when the queue's first byte is committed. A lookup w
 ``lk_head`` = 0 returns the segment after ``lk_ptr``, and is sent only when the queue's
 committed position has passed the end of segment ``lk_ptr``, because the manager has no
 bypass for a next-table entry written in the last two cycles. Responses come in request
-order, four cycles after the request is accepted, and carry the returned segment's
+order, six cycles after the manager accepted the request (plus any register slices on the
+way), and carry the returned segment's
 first-header entry (``lk_rsp_fh_valid``, ``lk_rsp_fh_offset``).
 
 A release (``rl_*``) returns segment ``rl_ptr``, which must be the head of ``rl_qid`` and not
