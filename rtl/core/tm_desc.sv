@@ -2,11 +2,12 @@
 //
 // The manager keeps the segment lists in three SRAMs: the next table, which links every queue's
 // chain and the free list, the first-header table, and the queue table with each queue's head
-// and tail in one word. One command per cycle enters a pipeline that reads the tables in S1,
-// waits out their two-cycle latency in S2 and writes in S3, taking the queue word from the S3
-// writes of the two previous cycles when they are for the same queue. Free pointers are popped
-// ahead into a two-entry buffer, so an allocation never waits on a table read. After reset every
-// segment is linked into the free list, and no request is accepted until that is done.
+// and tail in one word. The arbiter grants one request per cycle into a command register (S1),
+// which reads the tables, waits out their two-cycle latency in S2 and writes in S3, taking the
+// queue word from the S3 writes of the two previous cycles when they are for the same queue.
+// Free pointers are popped ahead into a two-entry buffer, so an allocation never waits on a
+// table read. After reset every segment is linked into the free list, and no request is
+// accepted until that is done.
 module tm_desc
   import tm_pkg::*;
 (
@@ -198,14 +199,23 @@ module tm_desc
   logic                      push;
   logic [PTR_W:0]            fcount_left;
 
+  logic                      pop_want;
+  logic                      pop_refused;
+  logic                      c1_next;
+
   // A pop reads the next table only with two or more entries, so the entry it reads was
   // linked in an earlier cycle and is never the one a push writes.
   assign fcount_many = |fcount[PTR_W:1];
   assign fcount_one  = fcount[0] && !fcount_many;
-  assign pop_read    = ready && (rd_age == 2'd0) && !pf_count[1] && fcount_many;
+  assign pop_want    = ready && (rd_age == 2'd0) && !pf_count[1] && fcount_many;
+  assign pop_read    = pop_want && !c1_next;
   assign pop_last    = ready && (rd_age == 2'd0) && !pf_count[1] && fcount_one;
   assign pop      = pop_read || pop_last;
   assign fcount_left = fcount - (PTR_W+1)'(pop);
+
+  // The command in S1 keeps the next-table read port, and the arbiter then holds off every
+  // next-table user for one cycle, so a refused pop reads in the following cycle.
+  assign pop_refused = pop_want && c1_next;
 
   // arbiter, requesters in the order al0 al1 rl0 rl1 lk0 lk1 fh0 fh1
   // Round robin: the lowest eligible requester above the last grant, else the lowest of all.
@@ -223,7 +233,7 @@ module tm_desc
     eligible = request;
     if (pf_count == 2'd0)
       eligible[1:0] = 2'b00;
-    if (pop_read) begin
+    if (pop_refused) begin
       eligible[3:2] = 2'b00;
       eligible[4]   = request[4] && lk_head[0];
       eligible[5]   = request[5] && lk_head[1];
@@ -254,8 +264,10 @@ module tm_desc
       above <= ~((grant << 1) - 8'd1);
   end
 
-  // S1: the accepted command and its reads
+  // accepted command
   cmd_t cmd;
+  logic cmd_next;
+  logic cmd_queue;
 
   always_comb begin
     cmd      = '0;
@@ -280,12 +292,34 @@ module tm_desc
       cmd.p = pf_buf[0];
   end
 
-  assign take = accept && (cmd.op == OP_ALLOC);
+  assign take      = (grant[1:0] != 2'b00);
+  assign cmd_next  = (grant[3:2] != 2'b00) || (grant[4] && !lk_head[0]) || (grant[5] && !lk_head[1]);
+  assign cmd_queue = (grant[3:0] != 4'b0000) || (grant[4] && lk_head[0]) || (grant[5] && lk_head[1]);
 
-  assign q_re       = accept && ((cmd.op == OP_ALLOC) || (cmd.op == OP_RELEASE) || (cmd.op == OP_LK_HEAD));
-  assign q_raddr    = cmd.q;
-  assign next_re    = pop_read || (accept && ((cmd.op == OP_RELEASE) || (cmd.op == OP_LK_NEXT)));
-  assign next_raddr = pop_read ? fhead : cmd.p;
+  // S1: table reads from the command register
+  cmd_t c1;
+  logic c1_valid;
+  logic c1_queue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+      c1_next  <= 1'b0;
+      c1_queue <= 1'b0;
+    end else begin
+      c1_valid <= accept;
+      c1_next  <= cmd_next;
+      c1_queue <= cmd_queue;
+    end
+  end
+
+  always_ff @(posedge clk)
+    c1 <= cmd;
+
+  assign q_re       = c1_queue;
+  assign q_raddr    = c1.q;
+  assign next_re    = pop_read || c1_next;
+  assign next_raddr = c1_next ? c1.p : fhead;
 
   // S2 and S3
   cmd_t  s2;
@@ -302,13 +336,13 @@ module tm_desc
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
-      s2_valid <= accept;
+      s2_valid <= c1_valid;
       s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2 <= cmd;
+    s2 <= c1;
     s3 <= s2;
   end
 
@@ -399,24 +433,26 @@ module tm_desc
     end
   end
 
-  // lookups read the first-header entry of the result in S3 and answer in S5
+  // lookups read the first-header entry of the result in S4 and answer in S6
   lookup_t s4;
   lookup_t s5;
+  lookup_t s6;
   logic    s4_valid;
   logic    s5_valid;
+  logic    s6_valid;
   logic [PTR_W-1:0] lookup_ptr;
 
   assign lookup_ptr = (s3.op == OP_LK_HEAD) ? word.head : next_rdata;
-  assign fh_re      = s3_lookup;
-  assign fh_raddr   = lookup_ptr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
+      s6_valid <= 1'b0;
     end else begin
       s4_valid <= s3_lookup;
       s5_valid <= s4_valid;
+      s6_valid <= s5_valid;
     end
   end
 
@@ -424,12 +460,16 @@ module tm_desc
     s4.port <= s3.port;
     s4.p    <= lookup_ptr;
     s5 <= s4;
+    s6 <= s5;
   end
+
+  assign fh_re    = s4_valid;
+  assign fh_raddr = s4.p;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      lk_rsp_valid[i]     = s5_valid && (s5.port == 1'(i));
-      lk_rsp_ptr[i]       = s5.p;
+      lk_rsp_valid[i]     = s6_valid && (s6.port == 1'(i));
+      lk_rsp_ptr[i]       = s6.p;
       lk_rsp_fh_valid[i]  = fh_rdata[11];
       lk_rsp_fh_offset[i] = fh_rdata[10:0];
     end
@@ -539,14 +579,22 @@ module tm_desc
 
 `ifndef SYNTHESIS
   // pipeline rules from the protocol model
+  logic refused_last;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      refused_last <= 1'b0;
+    else
+      refused_last <= pop_refused;
+
   always @(posedge clk)
     if (rst_n) begin
       assert (!(push && (fcount_left == '0) && (rd_age != 2'd0)))
         else $error("tm_desc: push into an empty free list while a head read is pending");
       assert (!(take && (pf_count == 2'd0)))
         else $error("tm_desc: allocation accepted with an empty prefetch buffer");
-      assert (!(pop_read && accept && ((cmd.op == OP_RELEASE) || (cmd.op == OP_LK_NEXT))))
-        else $error("tm_desc: next-table read port granted twice");
+      assert (!(pop_refused && refused_last))
+        else $error("tm_desc: prefetch read refused twice in a row");
       assert (!((rd_age == 2'd2) && s3_valid && ((s3.op == OP_RELEASE) || (s3.op == OP_LK_NEXT))))
         else $error("tm_desc: next-table data claimed twice");
       assert (!(pop && (pf_count == 2'(PF_DEPTH))))
