@@ -8,7 +8,7 @@ CHECK = ./check_variant.sh $(BUILD)
 .PHONY: all seeded clean \
   messages_skip messages_reset pipeline pipeline_all pipeline_free \
   messages_seed1 messages_seed2 messages_seed3 messages_seed4 \
-  pipeline_seed1 pipeline_seed2 pipeline_seed3
+  pipeline_seed1 pipeline_seed2 pipeline_seed3 pipeline_seed4
 
 all: messages_skip messages_reset pipeline
 
@@ -21,7 +21,7 @@ messages_reset:
 pipeline: pipeline_all pipeline_free
 
 pipeline_all:
-	UNHIT='push in the cycle that pops with a read|push while a head read is pending' \
+	UNHIT='push in the cycle that pops with a read|push while a head read is pending|prefetch read refused by a next-table read in S1' \
 	  $(CHECK) $@ pipeline.m pass CONFIG=0
 
 pipeline_free:
@@ -30,7 +30,7 @@ pipeline_free:
 
 # Each seeded run must stop on its own error, so this target fails when a bug slips through.
 seeded: messages_seed1 messages_seed2 messages_seed3 messages_seed4 \
-  pipeline_seed1 pipeline_seed2 pipeline_seed3
+  pipeline_seed1 pipeline_seed2 pipeline_seed3 pipeline_seed4
 
 messages_seed1:
 	$(CHECK) $@ messages.m "reader got uncommitted data" CONFIG=1 SEEDED=1
@@ -52,6 +52,9 @@ pipeline_seed2:
 
 pipeline_seed3:
 	$(CHECK) $@ pipeline.m "free list matches the reference" CONFIG=1 SEEDED=3
+
+pipeline_seed4:
+	$(CHECK) $@ pipeline.m "prefetch read refused twice in a row" CONFIG=1 SEEDED=4 NSEG=6
 
 clean:
 	rm -rf $(BUILD)

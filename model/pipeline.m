@@ -4,7 +4,7 @@ const
   -- 0: every command, 3 segments; 1: allocations and releases only, 5 segments
   CONFIG : 0;
   -- planted bug for make seeded: 1 bypass from the previous cycle only, 2 pop reads the
-  -- last entry's link, 3 push ignores the same-cycle pop
+  -- last entry's link, 3 push ignores the same-cycle pop, 4 no hold-off after a refused pop
   SEEDED : 0;
 
   NSEG : CONFIG = 0 ? 3 : 5;
@@ -35,7 +35,7 @@ type
     gen : gen_t;
   end;
 
-  -- one command in S1 to S3, with what its reads returned
+  -- one command in S1 to S3, with what its S1 reads returned
   stage_t : record
     op : op_t;
     q : qid;
@@ -45,6 +45,12 @@ type
     qw_stale : boolean;
     nx : sid;
     nx_stale : boolean;
+  end;
+
+  -- first-header read of a lookup in S4
+  lookup_t : record
+    valid : boolean;
+    p : sid;
   end;
 
   -- queue word written at S3 in an earlier cycle
@@ -70,12 +76,15 @@ var
   rd_age : 0..2;
   rd_data : sid;
   rd_stale : boolean;
+  refused : boolean;
 
   -- pipeline
+  s1 : stage_t;
   s2 : stage_t;
   s3 : stage_t;
   hist1 : hist_t;
   hist2 : hist_t;
+  s4 : lookup_t;
 
   -- reference
   gfree : array[free_idx] of sid;
@@ -104,6 +113,12 @@ begin
   undefine h.qw;
 end;
 
+procedure clear_lookup(var l : lookup_t);
+begin
+  l.valid := false;
+  undefine l.p;
+end;
+
 function touches(s : stage_t; q : qid) : boolean;
 begin
   return s.op != OP_NONE & s.op != OP_FHWR & s.op != OP_LK_NEXT & s.q = q;
@@ -113,16 +128,43 @@ function allocs_in_flight(q : qid) : 0..3;
 var n : 0..3;
 begin
   n := 0;
+  if s1.op = OP_ALLOC & s1.q = q then n := n + 1; end;
   if s2.op = OP_ALLOC & s2.q = q then n := n + 1; end;
   if s3.op = OP_ALLOC & s3.q = q then n := n + 1; end;
   return n;
 end;
 
--- The prefetch takes the next-table read port only when it reads.
-function pop_reads() : boolean;
+-- chain length once this cycle's S3 allocation has linked, which a command granted in
+-- the same cycle may already use
+function linked(q : qid) : 0..MAXLEN + 1;
+begin
+  if s3.op = OP_ALLOC & s3.q = q then
+    return glen[q] + 1;
+  end;
+  return glen[q];
+end;
+
+function reads_next(s : stage_t) : boolean;
+begin
+  return s.op = OP_RELEASE | s.op = OP_LK_NEXT;
+end;
+
+-- The prefetch wants the next-table read port only when it reads, and the command in S1
+-- keeps the port when both want it.
+function pop_wants() : boolean;
 begin
   return rd_age = 0 & pf_count < PF_DEPTH
          & (fcount >= 2 | SEEDED = 2 & fcount = 1);
+end;
+
+function pop_refused() : boolean;
+begin
+  return pop_wants() & reads_next(s1);
+end;
+
+function pop_reads() : boolean;
+begin
+  return pop_wants() & !reads_next(s1);
 end;
 
 function pop_last() : boolean;
@@ -194,8 +236,8 @@ begin
 end;
 
 -- places of the reference: free list, chains, and commands carrying a pointer
-function places(s : sid) : 0..NSEG + 9;
-var n : 0..NSEG + 9;
+function places(s : sid) : 0..NSEG + 12;
+var n : 0..NSEG + 12;
 begin
   n := 0;
   for i : free_idx do
@@ -206,6 +248,7 @@ begin
       if i < glen[q] & gchain[q][i] = s then n := n + 1; end;
     end;
   end;
+  if (s1.op = OP_ALLOC | s1.op = OP_RELEASE) & s1.p = s then n := n + 1; end;
   if (s2.op = OP_ALLOC | s2.op = OP_RELEASE) & s2.p = s then n := n + 1; end;
   if (s3.op = OP_ALLOC | s3.op = OP_RELEASE) & s3.p = s then n := n + 1; end;
   return n;
@@ -274,22 +317,25 @@ begin
   rd_age := 0;
   undefine rd_data;
   undefine rd_stale;
+  refused := false;
+  clear_stage(s1);
   clear_stage(s2);
   clear_stage(s3);
   clear_hist(hist1);
   clear_hist(hist2);
+  clear_lookup(s4);
 end;
 
 
--- One clock cycle, with the command the arbiter accepts into S1.
+-- One clock cycle, with the command the arbiter grants into the S1 register.
 ruleset op : op_t; q : qid do
   rule "cycle"
     op = OP_NONE
     | (op = OP_ALLOC & pf_count >= 1 & glen[q] + allocs_in_flight(q) < MAXLEN)
-    | (op = OP_RELEASE & glen[q] >= 2 & !pop_reads())
-    | (CONFIG = 0 & op = OP_LK_NEXT & glen[q] >= 2 & !pop_reads())
-    | (CONFIG = 0 & op = OP_LK_HEAD & glen[q] >= 1)
-    | (CONFIG = 0 & op = OP_FHWR & glen[q] >= 1)
+    | (op = OP_RELEASE & linked(q) >= 2 & (!pop_refused() | SEEDED = 4))
+    | (CONFIG = 0 & op = OP_LK_NEXT & linked(q) >= 2 & (!pop_refused() | SEEDED = 4))
+    | (CONFIG = 0 & op = OP_LK_HEAD & linked(q) >= 1)
+    | (CONFIG = 0 & op = OP_FHWR & linked(q) >= 1)
   ==>
   var
     word : qword_t;
@@ -304,7 +350,8 @@ ruleset op : op_t; q : qid do
     push : boolean; push_p : sid;
     eff : free_count_t;
     take : sid;
-    n1 : stage_t;
+    n0 : stage_t;
+    l4 : lookup_t;
   begin
     qwe := false; nwe := false; fwe := false; fre := false;
     undefine qwa; undefine qwd; undefine nwa; undefine nwd; undefine fwa; undefine fwd;
@@ -377,6 +424,14 @@ ruleset op : op_t; q : qid do
     -- free list: pop into the prefetch buffer, push of a released segment
     do_pop_read := pop_reads();
     do_pop_last := pop_last();
+    if pop_refused() then
+      if refused then
+        error "prefetch read refused twice in a row";
+      end;
+      refused := true;
+    else
+      refused := false;
+    end;
     if (do_pop_read | age0 != 0) & !isundefined(fhead) then
       rd_addr := fhead;
     end;
@@ -443,11 +498,29 @@ ruleset op : op_t; q : qid do
       undefine ftail;
     end;
 
-    -- S1: accept one command and start its reads
-    clear_stage(n1);
-    n1.op := op;
+    -- S1: reads of the registered command
+    if s1.op = OP_ALLOC | s1.op = OP_RELEASE | s1.op = OP_LK_HEAD then
+      if started[s1.q] then
+        s1.qw := qmem[s1.q];
+      else
+        undefine s1.qw;
+      end;
+      s1.qw_stale := false;
+    end;
+    if reads_next(s1) then
+      if isundefined(nxt[s1.p]) then
+        undefine s1.nx;
+      else
+        s1.nx := nxt[s1.p];
+      end;
+      s1.nx_stale := false;
+    end;
+
+    -- S0: the granted command, with the reference moved at the grant
+    clear_stage(n0);
+    n0.op := op;
     if op != OP_NONE then
-      n1.q := q;
+      n0.q := q;
     end;
     switch op
     case OP_ALLOC:
@@ -464,48 +537,37 @@ ruleset op : op_t; q : qid do
       pf_count := pf_count - 1;
       undefine pf_buf[pf_count];
       ggen[take] := 1 - ggen[take];
-      n1.p := take;
+      n0.p := take;
     case OP_RELEASE:
-      n1.p := gchain[q][0];
+      n0.p := gchain[q][0];
       gchain_pop(q);
     case OP_LK_NEXT:
-      n1.p := gchain[q][0];
-      n1.expect := gchain[q][1];
+      n0.p := gchain[q][0];
+      n0.expect := gchain[q][1];
     case OP_LK_HEAD:
-      n1.expect := gchain[q][0];
+      n0.expect := gchain[q][0];
     case OP_FHWR:
-      n1.p := gchain[q][glen[q] - 1];
-    end;
-    if op = OP_ALLOC | op = OP_RELEASE | op = OP_LK_HEAD then
-      if started[q] then
-        n1.qw := qmem[q];
-      else
-        undefine n1.qw;
-      end;
-      n1.qw_stale := false;
-    end;
-    if op = OP_RELEASE | op = OP_LK_NEXT then
-      if isundefined(nxt[n1.p]) then
-        undefine n1.nx;
-      else
-        n1.nx := nxt[n1.p];
-      end;
-      n1.nx_stale := false;
+      n0.p := gchain[q][glen[q] - 1];
     end;
 
-    -- S3 first-header read for lookups, returned at S5
+    -- S4 first-header read for lookups, returned at S6
     -- A write that meets this read leaves the old entry, which at worst makes the reader ask again.
-    if fre then
-      if fh[fra].valid & fh[fra].gen != ggen[fra] then
+    if s4.valid then
+      if fh[s4.p].valid & fh[s4.p].gen != ggen[s4.p] then
         error "lookup returned a first header of a previous owner";
       end;
+    end;
+    clear_lookup(l4);
+    if fre then
+      l4.valid := true;
+      l4.p := fra;
     end;
 
     -- table writes at the end of the cycle, missed by reads started now or one cycle ago
     if qwe then
       qmem[qwa] := qwd;
-      if n1.op != OP_NONE & n1.op != OP_FHWR & n1.op != OP_LK_NEXT & n1.q = qwa then
-        n1.qw_stale := true;
+      if s1.op != OP_NONE & s1.op != OP_FHWR & s1.op != OP_LK_NEXT & s1.q = qwa then
+        s1.qw_stale := true;
       end;
       if s2.op != OP_NONE & s2.op != OP_FHWR & s2.op != OP_LK_NEXT & s2.q = qwa then
         s2.qw_stale := true;
@@ -513,8 +575,8 @@ ruleset op : op_t; q : qid do
     end;
     if nwe then
       nxt[nwa] := nwd;
-      if (n1.op = OP_RELEASE | n1.op = OP_LK_NEXT) & n1.p = nwa then
-        n1.nx_stale := true;
+      if reads_next(s1) & s1.p = nwa then
+        s1.nx_stale := true;
       end;
       if (s2.op = OP_RELEASE | s2.op = OP_LK_NEXT) & s2.p = nwa then
         s2.nx_stale := true;
@@ -540,8 +602,10 @@ ruleset op : op_t; q : qid do
     else
       clear_hist(hist1);
     end;
+    s4 := l4;
     s3 := s2;
-    s2 := n1;
+    s2 := s1;
+    s1 := n0;
   end;
 end;
 
@@ -551,7 +615,7 @@ invariant "free list matches the reference"
 
 invariant "queue chain matches the reference"
   forall q : qid do
-    touches(s2, q) | touches(s3, q) | chain_matches(q)
+    touches(s1, q) | touches(s2, q) | touches(s3, q) | chain_matches(q)
   end;
 
 invariant "reference holds every segment once"
@@ -583,7 +647,10 @@ cover "push while a head read is pending"
   s3.op = OP_RELEASE & rd_age != 0;
 
 cover "allocation takes the last free pointer"
-  s2.op = OP_ALLOC & fcount = 0 & pf_count = 0;
+  s1.op = OP_ALLOC & fcount = 0 & pf_count = 0;
+
+cover "prefetch read refused by a next-table read in S1"
+  pop_refused();
 
 cover "lookup of a head under a release"
   s3.op = OP_LK_HEAD & (hist1.valid & hist1.q = s3.q | hist2.valid & hist2.q = s3.q)

@@ -34,4 +34,7 @@ mutant pop_read_last 's/!pf_count\[1\] \&\& fcount_many;/!pf_count[1] \&\& (fcou
 # push looks at the free count from before the same-cycle pop
 mutant push_ignores_pop 's/(push \&\& (fcount_left != '"'"'0))/(push \&\& (fcount != '"'"'0))/; s/else if (push \&\& (fcount_left == '"'"'0))/else if (push \&\& (fcount == '"'"'0))/'
 
+# a refused pop is not given the next cycle
+mutant pop_not_held 's/    if (pop_refused) begin/    if (1'"'"'b0) begin/'
+
 exit $status

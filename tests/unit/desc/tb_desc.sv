@@ -120,6 +120,7 @@ module tb_desc;
   int cov_push_pending;
   int cov_last_ptr;
   int cov_head_bypass;
+  int cov_pop_refused;
 
   task automatic fail(input string msg);
     errors++;
@@ -332,6 +333,8 @@ module tb_desc;
       if (dut.s3_valid && dut.s3.op == 3'd3
           && (dut.hist1_valid && dut.hist1.q == dut.s3.q || dut.hist2_valid && dut.hist2.q == dut.s3.q))
         cov_head_bypass++;
+      if (dut.pop_refused)
+        cov_pop_refused++;
     end
   end
 
@@ -579,16 +582,17 @@ module tb_desc;
 
     check_integrity();
 
-    $display("cases: b2b_one %0d b2b_two %0d first_pair %0d rel_alloc %0d push_empty %0d push_pop_last %0d push_pop_read %0d push_pending %0d last_ptr %0d head_bypass %0d",
+    $display("cases: b2b_one %0d b2b_two %0d first_pair %0d rel_alloc %0d push_empty %0d push_pop_last %0d push_pop_read %0d push_pending %0d last_ptr %0d head_bypass %0d pop_refused %0d",
              cov_b2b_one, cov_b2b_two, cov_first_pair, cov_rel_alloc, cov_push_empty, cov_push_pop_last,
-             cov_push_pop_read, cov_push_pending, cov_last_ptr, cov_head_bypass);
+             cov_push_pop_read, cov_push_pending, cov_last_ptr, cov_head_bypass, cov_pop_refused);
     case (test)
       "back_to_back": if (cov_b2b_one == 0 || cov_b2b_two == 0 || cov_first_pair == 0)
                         fail("back-to-back allocation cases not reached");
       "low_free":     if (cov_push_empty == 0 || cov_push_pop_last == 0 || cov_last_ptr == 0
                           || cov_rel_alloc == 0)
                         fail("low free-list cases not reached");
-      "random":       if (cov_push_pop_read == 0 || cov_push_pending == 0 || cov_head_bypass == 0)
+      "random":       if (cov_push_pop_read == 0 || cov_push_pending == 0 || cov_head_bypass == 0
+                          || cov_pop_refused == 0)
                         fail("random run did not reach its collision cases");
       default: ;
     endcase
