@@ -26,16 +26,26 @@ of a short pipeline, one command per cycle, all on ``clk_core``.
      - head, tail and count in flops, linked through the next table, and a two-entry
        prefetch buffer of free pointers
    * - arbiter and pipeline
-     - round robin over eight request ports, stages S1 to S5, the queue-word bypass
+     - round robin over eight request ports into a command register, stages S1 to S6, the
+       queue-word bypass
 
 Commands
 --------
 
 The arbiter grants one of eight requesters per cycle, in the order allocation 0 and 1,
 release 0 and 1, lookup 0 and 1, first-header write 0 and 1, starting from the one after the
-last grant. The ready of a port is its grant. A command reads the tables in S1, waits out
-their two-cycle latency in S2 and writes in S3. A lookup reads the first-header entry of its
-result in S3 and answers two cycles later.
+last grant. The ready of a port is its grant. The granted command is registered, and from
+that register (S1) it reads the tables, waits out their two-cycle latency in S2 and writes
+in S3. A lookup registers its result in S4, reads that segment's first-header entry there
+and answers two cycles later, in S6.
+
+The register sits between the grant and the table addresses because the requests come
+from units on both sides of the die. Without it, a request valid ran through the round
+robin and the command mux into the next table's read address in one cycle, which limited
+``clk_core`` at full size. Every table read address now comes from a flip-flop, except the
+next table's, which is a two-input mux of flip-flops selected by a flip-flop (the S1
+command's pointer or ``fhead``). An allocation still takes its pointer from the prefetch
+buffer in the grant cycle, so the buffer's state stays within one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +59,7 @@ result in S3 and answers two cycles later.
      - queue word
      - next[tail] = new when the queue has started, queue word, new segment's first-header
        entry emptied
-     - ``al_rsp_*`` in S3, with the pointer taken from the prefetch buffer in S1
+     - ``al_rsp_*`` in S3, with the pointer taken from the prefetch buffer at the grant
    * - release
      - queue word, next[pointer]
      - head = next[pointer], pointer pushed on the free list, if the pointer is the head
@@ -58,11 +68,11 @@ result in S3 and answers two cycles later.
    * - head lookup
      - queue word
      - none
-     - ``lk_rsp_*`` in S5, head and its first-header entry
+     - ``lk_rsp_*`` in S6, head and its first-header entry
    * - next lookup
      - next[pointer]
      - none
-     - ``lk_rsp_*`` in S5, successor and its first-header entry
+     - ``lk_rsp_*`` in S6, successor and its first-header entry
    * - first-header write
      - none
      - entry = {valid, offset}
@@ -71,25 +81,31 @@ result in S3 and answers two cycles later.
 A release that does not name the head of a started queue, or that names its tail, writes
 nothing and is counted in ``RELEASE_ERRORS``. Allocation responses on each port, and lookup
 responses on each port, come in request order, since every command of a kind takes the same
-number of stages.
+number of stages. Counted from the grant, an allocation answers three cycles later and a
+lookup six. The requesters must not rely on these figures, because tm_chip adds register
+slices on the way.
 
 Three rules keep the arbiter within the tables' ports. An allocation is granted only while
-the prefetch buffer holds a pointer. A release or next lookup is not granted in a cycle in
-which the prefetch reads the next table, because the table has one read port. Nothing is
-granted before the free list is built.
+the prefetch buffer holds a pointer. When a release or next lookup in S1 and a prefetch
+read want the next table's one read port in the same cycle, S1 keeps it, and the arbiter
+then grants no release or next lookup in that cycle, so the prefetch reads in the next
+one. A prefetch read therefore waits at most one cycle. Nothing is granted before the free
+list is built.
 
 The queue-word bypass
 ~~~~~~~~~~~~~~~~~~~~~
 
 A queue word read in S1 misses the S3 writes of the cycle it is issued in and of the cycle
 after. Those two writes are kept with their queue numbers, and S3 takes the newest one for
-its queue, else the table's data. With this bypass two allocations of one queue in
-consecutive cycles, or one cycle apart, both link correctly, and a release next to an
-allocation of the same queue keeps both the new head and the new tail. For example, with
-queue 3 holding segments 40 and 41, an allocation of segment 57 accepted in cycle *t* writes
-{head 40, tail 57} and next[41] = 57 in *t* + 2. A second allocation of segment 58 accepted
-in *t* + 1 reads the old word {40, 41} in *t* + 1, but in *t* + 3 takes {40, 57} from the
-bypass and so writes next[57] = 58 rather than next[41].
+its queue, else the table's data. The command register did not change this window,
+because it moved the reads and the writes by the same cycle. With this bypass two
+allocations of one queue in consecutive cycles, or one cycle apart, both link correctly,
+and a release next to an allocation of the same queue keeps both the new head and the new
+tail. For example, with queue 3 holding segments 40 and 41, an allocation of segment 57
+granted in cycle *t* reads the queue word in *t* + 1 and writes {head 40, tail 57} and
+next[41] = 57 in *t* + 3. A second allocation of segment 58 granted in *t* + 1 reads the old
+word {40, 41} in *t* + 2, but in *t* + 4 takes {40, 57} from the bypass and so writes
+next[57] = 58 rather than next[41].
 
 Free list and prefetch
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -100,19 +116,22 @@ the free list holding all 16,384 segments in order.
 
 Pops fill the prefetch buffer from the registered state at the start of each cycle:
 
-* with two or more entries, a free buffer place and no read in flight, the head moves into
-  the buffer and its next entry is read, and the head takes that entry two cycles later;
+* with two or more entries, a free buffer place, no read in flight and no next-table read
+  in S1, the head moves into the buffer and its next entry is read, and the head takes
+  that entry two cycles later;
 * with one entry and a free buffer place, the head moves into the buffer without a read.
 
 A release pushes its segment at the tail: next[tail] = segment, or, when the list is empty
 after this cycle's pop, head = tail = segment with no table write. A read is started only
 with two or more entries, so the entry it reads was linked in an earlier cycle and is never
-the one a push writes. The buffer refills at one pointer every three cycles, and an
-allocation can be served in every cycle in which the buffer holds one. The packers need an
-allocation per 2 KB of a queue's stream, at most one per 2.56 us at the core's 6.4 Gb/s.
+the one a push writes. The buffer refills at one pointer every three cycles, or four when
+the prefetch read is refused, and an allocation can be served in every cycle in which the
+buffer holds one. The packers need an allocation per 2 KB of a queue's stream, at most one
+per 2.56 us at the core's 6.4 Gb/s.
 
-``free_segments`` is the free list's count plus the pointers in the buffer. The classifier
-drops frames while it is below ``DROP_SEG``, so the free list should never run dry. If an
+``free_segments`` is the free list's count plus the pointers in the buffer. The classifier's
+admission keeps it above a floor (:doc:`../interface`, classifier section), so the free
+list should never run dry. If an
 allocation finds both empty it waits, and ``ev_empty`` marks the first cycle of the wait.
 
 Sizes
@@ -120,8 +139,9 @@ Sizes
 
 The next table stores 14 + 6 check bits and takes 20 DP16KD as 16K x 1. The first-header
 table stores 12 + 6 and takes 16 as 2K x 9, and the queue table 28 + 7 takes one. That is
-37 blocks, which Yosys 0.69 confirmed for ``syn/ooc/tm_desc.ys`` (synthesis only: 1,379
-LUT4, 112 CCU2C, 765 flip-flops, no placement). The requirement allows 34.
+37 blocks against the 34 of the specification's unit table. The out-of-context placement
+in ``runs/ooc/tm_desc.md`` reports 1,643 LUT4, 820 flip-flops and 37 DP16KD, against
+4,500 LUTs.
 
 Protocol model
 --------------
@@ -132,10 +152,10 @@ the counterexamples that shaped the rules above. Two orderings are left to the r
 
 * A first-header read that meets the write of the same entry returns the old, empty entry.
   The reassembler asks again when it gets an empty entry.
-* A next lookup reads the next table in S1 and has no bypass, so it must come at least three
-  cycles after the allocation that linked the successor. The reassembler sends it only
-  after the committed position has passed the end of the segment, which is long after the
-  packer received that allocation.
+* A next lookup reads the next table in S1 and has no bypass, so it must be granted at
+  least three cycles after the allocation that linked the successor. The reassembler sends
+  it only after the committed position has passed the end of the segment, which is long
+  after the packer received that allocation.
 
 Ports
 -----
@@ -202,10 +222,11 @@ collision cases, counted from the pipeline, or it fails.
        allocation of the same queue
    * - ``random``
      - every command at random rates: push while a head read is in flight, push in a cycle
-       that pops with a read, head lookup under a queue-word write
+       that pops with a read, head lookup under a queue-word write, prefetch read refused
+       by a next-table read in S1
    * - ``regs``
      - registers (FREE_MIN against the lowest count seen), a release that does not name the
        head, a single-bit error injected into the next table
 
 ``make mutants`` builds copies of ``tm_desc.sv`` with seeded bugs from the pipeline model and
-fails unless a test catches each. Neither was run for this page.
+fails unless a test catches each. The results are in ``runs/model-protocol.md``.
