@@ -310,15 +310,22 @@ Segments
      - the lookup sees the written head
      - queue-word bypass
      - desc unit test ``random``
+   * - Release or next lookup and a prefetch read of the next table in one cycle
+     - the command keeps the read port, no further release or next lookup is granted in
+       that cycle, and the prefetch reads in the next one
+     - arbiter in ``tm_desc``
+     - desc unit test ``random``, pipeline model
    * - Next lookup and the allocation that links the successor
      - the order is enforced by the requesters: a next lookup is sent only after the
        committed position has passed the segment's end, long after the link is written.
-       The manager has no bypass for it
+       The manager has no bypass for it and needs the lookup granted at least three cycles
+       after the allocation
      - reassembler fetch rule
      - message model, pipeline model. No unit test makes them meet
    * - First-header read of a lookup and the first-header write of the same segment
-     - a read one cycle before the write returns the old, empty entry, and the reader asks
-       again later
+     - the lookup sees every write granted before it and none granted after it, so a write
+       granted one cycle after the lookup leaves it with the old, empty entry, and the
+       reader asks again later
      - ``tm_desc``, ``tm_reasm``
      - pipeline model
    * - Release of a segment that is still being filled or read

@@ -135,8 +135,10 @@ Pipeline model
 --------------
 
 ``model/pipeline.m`` follows ``tm_desc`` one clock cycle per rule. Each cycle the arbiter
-accepts at most one command, and the environment chooses it among allocation, release,
-head lookup, next lookup, first-header write and none. The model has the next table, the
+grants at most one command into the S1 register, and the environment chooses it among
+allocation, release, head lookup, next lookup, first-header write and none. A command may
+use a chain link that the S3 allocation of the same cycle writes, so the tightest order
+the requesters are allowed is checked. The model has the next table, the
 first-header table and the queue table with the read timing of ``tm_sram_1c`` (a read
 started in cycle *t* returns in cycle *t* + 2 the contents from before the writes of cycle
 *t*), the queue-word bypass, the free list registers and the two-entry prefetch buffer.
@@ -146,25 +148,32 @@ segment) is updated alongside.
 Schedule
 ~~~~~~~~
 
-Every command takes three stages, and lookups two more for the first-header read.
+The grant (S0) registers the command, every command then takes three stages, and lookups
+three more for the first-header read.
 
 ===== ====================== ========================== ======================= ===================
 Stage Reads                  Writes                     Bypass                  Stall
 ===== ====================== ========================== ======================= ===================
-S1    queue word of *q*      none                       none                    allocation waits
-      (allocation, release,                                                     while the prefetch
-      head lookup). Next                                                        buffer is empty.
-      entry of the pointer                                                      Release and next
-      (release, next                                                            lookup wait in a
-      lookup). Allocation                                                       cycle where the
-      takes the oldest                                                          prefetch reads the
-      prefetched pointer                                                        next table. Nothing
-                                                                                is accepted before
-                                                                                the free list is
-                                                                                built.
+S0    allocation takes the   none                       none                    allocation waits
+      oldest prefetched                                                         while the prefetch
+      pointer                                                                   buffer is empty.
+                                                                                Release and next
+                                                                                lookup wait in a
+                                                                                cycle where S1
+                                                                                refuses the
+                                                                                prefetch its read.
+                                                                                Nothing is granted
+                                                                                before the free
+                                                                                list is built.
+S1    queue word of *q*      none                       none                    none
+      (allocation, release,
+      head lookup). Next
+      entry of the pointer
+      (release, next
+      lookup)
 S2    none                   none                       none                    none
-S3    first-header entry of  allocation: next[tail] =   queue word from the S3  none
-      the result (lookups)   new (if the queue has      write of the previous
+S3    none                   allocation: next[tail] =   queue word from the S3  none
+                             new (if the queue has      write of the previous
                              started), queue word,      cycle, else from the
                              first-header entry         one before, else the
                              emptied, response.         table
@@ -172,16 +181,19 @@ S3    first-header entry of  allocation: next[tail] =   queue word from the S3  
                              next entry, push on the
                              free list. First-header
                              write: the entry.
-S4    none                   none                       none                    none
-S5    none                   lookup response            none                    none
+S4    first-header entry of  none                       none                    none
+      the result (lookups)
+S5    none                   none                       none                    none
+S6    none                   lookup response            none                    none
 ===== ====================== ========================== ======================= ===================
 
 The bypass covers exactly the two writes a queue-word read can miss: those of the cycle it
 was started in and of the cycle after. It applies to every command that reads the queue
 word, so two allocations of one queue in consecutive cycles, or one cycle apart, link
 correctly, and a release next to an allocation of the same queue does not lose either
-field. The queue table holds ``{head, tail}`` of a queue in one word, and a started flag
-per queue (flops) says whether the word is valid.
+field. The S0 register moved the reads and the writes by the same cycle, so the window,
+and the bypass, stayed as they were. The queue table holds ``{head, tail}`` of a queue in
+one word, and a started flag per queue (flops) says whether the word is valid.
 
 Free list
 ~~~~~~~~~
@@ -195,7 +207,8 @@ Case                        Action
 =========================== ==============================================================
 pop, count 2 or more        move ``fhead`` into the buffer and read its next entry.
                             ``fhead`` takes the data two cycles later, and there is no
-                            further pop until then.
+                            further pop until then. A release or next lookup in S1
+                            keeps the read port, and the pop waits a cycle.
 pop, count 1                move ``fhead`` into the buffer without a read, count 0
 push into an empty list     ``fhead`` = ``ftail`` = pushed pointer, no table write.
                             Empty means empty after this cycle's pop.
@@ -211,9 +224,9 @@ The model runs in two configurations, because no single size reaches every colli
 within the time limit:
 
 * all commands with three segments, which reaches the bypass and lookup cases but never
-  has two free entries while a queue releases;
+  has two free entries while a queue releases, so a prefetch read is never refused;
 * allocations and releases only, with five segments, which reaches the pop-with-read and
-  push collisions.
+  push collisions and the refused prefetch read.
 
 Each configuration lists the covers it cannot reach, and the run fails if any other cover
 is missed or a listed one is hit.
@@ -239,6 +252,7 @@ lookup returned a wrong segment             against the reference chain
 first header of a previous owner            a lookup returns an entry written before the
                                             segment's last allocation
 release of a segment that is not the head   release checks
+prefetch read refused twice in a row        the hold-off after a refused prefetch read
 deadlock                                    rumur's stuttering check
 =========================================== ===================================================
 
@@ -246,7 +260,8 @@ The covers are: the second allocation of a queue one cycle and two cycles behind
 first, the first allocation of a queue followed by a second, a release meeting an
 allocation of the same queue, a push into an empty list, a push in the cycle that pops the
 last entry, a push in the cycle that pops with a read, a push while a head read is
-pending, an allocation of the last free pointer, and a head lookup under a release.
+pending, an allocation of the last free pointer, a head lookup under a release, and a
+prefetch read refused by a next-table read in S1.
 
 A first-header read that meets the write of the same entry returns the old entry. We
 allow this, because the reader asks again on an empty entry and, as the message model
@@ -265,8 +280,9 @@ What it leaves out
 * the free-list build after reset, which is covered by the unit testbench;
 * ECC errors in the tables;
 * the register bus, counters and ``free_segments``;
-* request ports and their arbitration (one accepted command per cycle stands for any
-  arbiter that accepts one command per cycle).
+* request ports and their arbitration (one granted command per cycle stands for any
+  arbiter that grants one command per cycle, as long as it keeps the hold-off after a
+  refused prefetch read).
 
 Results
 -------
@@ -289,7 +305,8 @@ their counterexamples below.
 Counterexamples
 ---------------
 
-Each counterexample is written as a directed testbench case in ``tests/cases/protocol/``.
+Each counterexample is written as a directed testbench case in ``tests/cases/protocol/``,
+except the last, which the descriptor unit test covers.
 
 1. **Commit on an out-of-order completion** (messages, seeded 1). A queue writes block 0 to
    channel 0 and block 1 to channel 1. Channel 1 completes first, and a commit that retires
@@ -317,7 +334,7 @@ Each counterexample is written as a directed testbench case in ``tests/cases/pro
    The reader released S1 after a skip and could then no longer look up S2, so the queue
    stopped. This led to the rule that the next lookup comes first.
    Case ``release_before_lookup.txt``.
-7. **Bypass of one cycle only** (pipeline, seeded 1). Two allocations of one queue accepted
+7. **Bypass of one cycle only** (pipeline, seeded 1). Two allocations of one queue granted
    two cycles apart: the second reads the queue word in the cycle the first writes it, and
    without the bypass from two cycles back it would link behind the old tail. The settled
    check stops it at S3. Case ``tail_bypass_two_back.txt``.
@@ -332,3 +349,12 @@ Each counterexample is written as a directed testbench case in ``tests/cases/pro
 10. **First-header read meets its write** (pipeline, found in development). A head lookup
     and the first-header write for the same segment one cycle apart: the lookup returns
     the empty entry. We accept this (see above). Case ``fh_read_meets_write.txt``.
+11. **Prefetch read refused twice in a row** (pipeline, seeded 4, six segments). Queue 0
+    holds three segments, and the free list holds two entries in the table and one pointer
+    in the buffer. Two releases of queue 0 are granted in consecutive cycles, the second
+    one using the link that the queue's third allocation writes in the same cycle. Each
+    holds the next table's read port in S1, so the prefetch is refused in two consecutive
+    cycles. Without the hold-off, releases and next lookups from four ports could keep the
+    port for as long as they come, while the buffer runs empty and allocations wait. The
+    unit test counts refused reads in ``random``, and its ``pop_not_held`` mutant removes
+    the hold-off.

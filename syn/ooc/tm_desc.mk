@@ -9,3 +9,8 @@ ooc-desc:
 	  --json $(OOC_DESC)/tm_desc.json --pre-pack syn/ooc/tm_desc_clocks.py \
 	  --report $(OOC_DESC)/report.json --log $(OOC_DESC)/pnr.log > /dev/null
 	grep -E "Max frequency|Total LUT4s|Total DFFs|DP16KD:" $(OOC_DESC)/pnr.log | tail -n 6
+
+# read-address cones: fails when a request input or more than one mux reaches a table read address
+.PHONY: cone-desc
+cone-desc:
+	TMPDIR=/tmp TERM=xterm yosys -q -s syn/ooc/tm_desc_cone.ys
