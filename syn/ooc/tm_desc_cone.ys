@@ -16,4 +16,3 @@ select -assert-none w:next_raddr w:next_re w:q_raddr w:q_re w:fh_raddr w:fh_re %
 # next address is one mux of flops, the others are flops
 select -assert-max 1 w:next_raddr %ci*:-$dff,$adff,$dffe,$adffe,$sdff,$sdffe,$sdffce,$aldff t:* %i
 select -assert-none w:q_raddr w:fh_raddr %u %ci*:-$dff,$adff,$dffe,$adffe,$sdff,$sdffe,$sdffce,$aldff t:* %i
-select -list w:next_raddr %ci*:-$dff,$adff,$dffe,$adffe,$sdff,$sdffe,$sdffce,$aldff t:* %i
