@@ -293,10 +293,10 @@ v2025.02.02, two threads).
 =================== ===================================== ============ ============= ======
 Run                 Configuration                         States       Rules fired   Time
 =================== ===================================== ============ ============= ======
-messages_skip       one header skip                       1,021,856    5,331,450     46 s
-messages_reset      one controller reset                  1,887,229    9,786,633     86 s
-pipeline_all        all commands, 3 segments              74,806       534,434       3 s
-pipeline_free       allocation and release, 5 segments    335,014      1,249,276     15 s
+messages_skip       one header skip                       1,021,856    5,331,450     48 s
+messages_reset      one controller reset                  1,887,229    9,786,633     87 s
+pipeline_all        all commands, 3 segments              1,184,352    8,636,402     75 s
+pipeline_free       allocation and release, 5 segments    814,388      2,975,447     38 s
 =================== ===================================== ============ ============= ======
 
 No check failed and every reachable cover was hit. The seeded variants are listed with

@@ -8,40 +8,63 @@ Tool: rumur v2025.02.02-1 (Debian package), verifiers compiled with `gcc -O2 -mc
 
 ```
 make -C model            # messages_skip, messages_reset, pipeline_all, pipeline_free
-make -C model seeded     # the seven seeded variants, each must stop on its own error
+make -C model seeded     # the eight seeded variants, each must stop on its own error
 ```
 
 ## Passing runs
 
-`make -C model`, wall time 3 min 12 s for all four.
+`make -C model`, wall time 4 min 56 s for all four, on the pipeline model with the S1
+command register (commit 6680715).
 
 | Run | Constants | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
-| messages_skip | CONFIG=0 | 1,021,856 | 5,331,450 | 46 s | no error |
-| messages_reset | CONFIG=1 | 1,887,229 | 9,786,633 | 86 s | no error |
-| pipeline_all | CONFIG=0 (3 segments) | 74,806 | 534,434 | 3 s | no error, 2 covers unreachable as listed |
-| pipeline_free | CONFIG=1 (5 segments) | 335,014 | 1,249,276 | 15 s | no error, 1 cover unreachable as listed |
+| messages_skip | CONFIG=0 | 1,021,856 | 5,331,450 | 48 s | no error |
+| messages_reset | CONFIG=1 | 1,887,229 | 9,786,633 | 87 s | no error |
+| pipeline_all | CONFIG=0 (3 segments) | 1,184,352 | 8,636,402 | 75 s | no error, 3 covers unreachable as listed |
+| pipeline_free | CONFIG=1 (5 segments) | 814,388 | 2,975,447 | 38 s | no error, 1 cover unreachable as listed |
+
+The pipeline model before the command register gave 74,806 states (3 s) for pipeline_all
+and 335,014 (15 s) for pipeline_free. The extra stage, the S4 lookup record and the
+refusal flag account for the growth. pipeline_all cannot reach a refused prefetch read,
+because with three segments a queue that releases leaves at most one free entry, and this
+cover is listed as unreachable there.
 
 One further run outside the make target, all commands with four segments
-(`UNHIT=... ./check_variant.sh ... pipeline_4seg pipeline.m pass CONFIG=0 NSEG=4`):
-2,241,027 states, 18,722,796 rules, 167 s, no error, with the same two covers unreachable as
-with three segments. A first try of this run was started without the thread setting and
-used every core for 35 s; the script now defaults to two threads.
+(`UNHIT=... ./check_variant.sh ... pipeline_4seg pipeline.m pass CONFIG=0 NSEG=4`), was made
+on the model before the command register: 2,241,027 states, 18,722,796 rules, 167 s, no
+error. It was not repeated on the new model, whose three-segment run is already 16 times
+larger. A first try of this run was started without the thread setting and used every core
+for 35 s; the script now defaults to two threads.
 
 ## Seeded runs
 
-`make -C model seeded`, wall time 1 min 10 s. The state counts vary a little between runs
-because two threads share the search.
+`make -C model seeded`, wall time 1 min 21 s. The state counts vary between runs because
+two threads share the search.
 
 | Variant | Planted bug | Stopped on | States |
 |---|---|---|---|
-| messages_seed1 | a completed write retires even when an older one is outstanding | reader got uncommitted data | 4,656 |
-| messages_seed2 | header skip releases the segment at once | invariant "packer writes only its own segments" | 5,083 |
-| messages_seed3 | controller reset flushes only the command side | write completion that no request expects | 325 |
-| messages_seed4 | release once every byte arrived, without the commit past the end | release of the queue tail | 123,052 |
-| pipeline_seed1 | queue-word bypass only from the previous cycle | read data used before it was settled | 257 |
-| pipeline_seed2 | prefetch reads the next entry with one free entry | invariant "free list matches the reference" | 1,822 |
-| pipeline_seed3 | push uses the free count from before the same-cycle pop | invariant "free list matches the reference" | 351 |
+| messages_seed1 | a completed write retires even when an older one is outstanding | reader got uncommitted data | 2,478 |
+| messages_seed2 | header skip releases the segment at once | invariant "packer writes only its own segments" | 3,136 |
+| messages_seed3 | controller reset flushes only the command side | write completion that no request expects | 716 |
+| messages_seed4 | release once every byte arrived, without the commit past the end | release of the queue tail | 49,493 |
+| pipeline_seed1 | queue-word bypass only from the previous cycle | read data used before it was settled | 1,035 |
+| pipeline_seed2 | prefetch reads the next entry with one free entry | invariant "free list matches the reference" | 1,719 |
+| pipeline_seed3 | push uses the free count from before the same-cycle pop | invariant "free list matches the reference" | 532 |
+| pipeline_seed4 | no hold-off after a refused prefetch read (6 segments) | prefetch read refused twice in a row | 1,133 |
+
+pipeline_seed4 runs with six segments. With five, the variant explored exactly the
+814,388 states of the passing run and found nothing, because two releases in a row with two
+free entries in the table need a queue of three segments and three free segments.
+
+The descriptor unit test's mutants follow the same bugs (`make -C tests/unit/desc
+mutants`, run on the command-register RTL):
+
+| Mutant | Caught by |
+|---|---|
+| no_second_bypass | init, back_to_back, low_free, random, regs |
+| pop_read_last | low_free |
+| push_ignores_pop | low_free |
+| pop_not_held | init, back_to_back, low_free, random, regs (the RTL assertion) |
 
 Trace excerpts (rumur's diff format, scalarset names as printed):
 
@@ -92,6 +115,21 @@ qtail[0]:sid_0
 	release of the queue tail
 ```
 
+pipeline_seed4, two releases of queue 0 in consecutive cycles, each holding the next table's
+read port in S1 while the prefetch wants it (`fhead` sid_4, one pointer in the buffer):
+
+```
+Rule "cycle", op: OP_RELEASE, q: qid_0 fired.
+s1.op:OP_RELEASE
+s1.p:sid_0
+Rule "cycle", op: OP_RELEASE, q: qid_0 fired.
+fhead:sid_4
+refused:true
+s1.p:sid_1
+s2.op:OP_RELEASE
+	prefetch read refused twice in a row
+```
+
 ## Runs that changed the models
 
 1. The first message model (segments of 8 units, blocks of 4, 15 units per queue, liveness
@@ -122,6 +160,10 @@ qtail[0]:sid_0
    never reached a push in the cycle of a pop with a read, because a releasing queue
    holds two segments and the prefetch buffer absorbs two more. The free-list collisions
    are now checked in a separate run with five segments and allocations and releases only.
+
+8. After the S1 command register was added, a fourth seeded variant (no hold-off after a
+   refused prefetch read) found nothing with five segments; it runs with six (see above,
+   counterexample 11 in the document).
 
 ## Not checked
 
