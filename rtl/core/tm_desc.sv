@@ -201,21 +201,21 @@ module tm_desc
 
   logic                      pop_want;
   logic                      pop_refused;
-  logic                      c1_next;
+  logic                      s1_next;
 
   // A pop reads the next table only with two or more entries, so the entry it reads was
   // linked in an earlier cycle and is never the one a push writes.
   assign fcount_many = |fcount[PTR_W:1];
   assign fcount_one  = fcount[0] && !fcount_many;
   assign pop_want    = ready && (rd_age == 2'd0) && !pf_count[1] && fcount_many;
-  assign pop_read    = pop_want && !c1_next;
+  assign pop_read    = pop_want && !s1_next;
   assign pop_last    = ready && (rd_age == 2'd0) && !pf_count[1] && fcount_one;
   assign pop      = pop_read || pop_last;
   assign fcount_left = fcount - (PTR_W+1)'(pop);
 
   // The command in S1 keeps the next-table read port, and the arbiter then holds off every
   // next-table user for one cycle, so a refused pop reads in the following cycle.
-  assign pop_refused = pop_want && c1_next;
+  assign pop_refused = pop_want && s1_next;
 
   // arbiter, requesters in the order al0 al1 rl0 rl1 lk0 lk1 fh0 fh1
   // Round robin: the lowest eligible requester above the last grant, else the lowest of all.
@@ -264,7 +264,7 @@ module tm_desc
       above <= ~((grant << 1) - 8'd1);
   end
 
-  // accepted command
+  // granted command
   cmd_t cmd;
   logic cmd_next;
   logic cmd_queue;
@@ -297,29 +297,29 @@ module tm_desc
   assign cmd_queue = (grant[3:0] != 4'b0000) || (grant[4] && lk_head[0]) || (grant[5] && lk_head[1]);
 
   // S1: table reads from the command register
-  cmd_t c1;
-  logic c1_valid;
-  logic c1_queue;
+  cmd_t s1;
+  logic s1_valid;
+  logic s1_queue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      c1_valid <= 1'b0;
-      c1_next  <= 1'b0;
-      c1_queue <= 1'b0;
+      s1_valid <= 1'b0;
+      s1_next  <= 1'b0;
+      s1_queue <= 1'b0;
     end else begin
-      c1_valid <= accept;
-      c1_next  <= cmd_next;
-      c1_queue <= cmd_queue;
+      s1_valid <= accept;
+      s1_next  <= cmd_next;
+      s1_queue <= cmd_queue;
     end
   end
 
   always_ff @(posedge clk)
-    c1 <= cmd;
+    s1 <= cmd;
 
-  assign q_re       = c1_queue;
-  assign q_raddr    = c1.q;
-  assign next_re    = pop_read || c1_next;
-  assign next_raddr = c1_next ? c1.p : fhead;
+  assign q_re       = s1_queue;
+  assign q_raddr    = s1.q;
+  assign next_re    = pop_read || s1_next;
+  assign next_raddr = s1_next ? s1.p : fhead;
 
   // S2 and S3
   cmd_t  s2;
@@ -336,13 +336,13 @@ module tm_desc
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
-      s2_valid <= c1_valid;
+      s2_valid <= s1_valid;
       s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2 <= c1;
+    s2 <= s1;
     s3 <= s2;
   end
 

@@ -77,7 +77,7 @@ which fails if any request input reaches a table read address or read enable wit
 flip-flop in between, or if more than one cell drives the next table's address. On commit
 0887dbc it fails (all eight request ports reach `next_raddr` and `q_raddr`, 72 cells in the
 cone). On cf8dffa it passes: `q_raddr` and `fh_raddr` are flip-flops and `next_raddr` is
-a single mux of `c1.p` and `fhead`, selected by the flip-flop `c1_next`. Two hand-made bad
+a single mux of `s1.p` and `fhead`, selected by the flip-flop `s1_next`. Two hand-made bad
 variants (the mux selected by `pop_read`, `fh_raddr` taken from `lookup_ptr`) make it fail
 as well.
 
