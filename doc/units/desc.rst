@@ -41,11 +41,12 @@ and answers two cycles later, in S6.
 
 The register sits between the grant and the table addresses because the requests come
 from units on both sides of the die. Without it, a request valid ran through the round
-robin and the command mux into the next table's read address in one cycle, which limited
-``clk_core`` at full size. Every table read address now comes from a flip-flop, except the
-next table's, which is a two-input mux of flip-flops selected by a flip-flop (the S1
-command's pointer or ``fhead``). An allocation still takes its pointer from the prefetch
-buffer in the grant cycle, so the buffer's state stays within one cycle.
+robin and the command mux into the next table's read address in one cycle, a 31.3 ns path
+in the HeAP run of ``runs/closure/02_placer_and_floorplan.md``. Every table read address
+now comes from a flip-flop, except the next table's, which is a two-input mux of
+flip-flops selected by a flip-flop (the S1 command's pointer or ``fhead``). An allocation
+still takes its pointer from the prefetch buffer in the grant cycle, because the arbiter
+must know in that cycle whether the buffer holds one.
 
 .. list-table::
    :header-rows: 1
@@ -82,8 +83,8 @@ A release that does not name the head of a started queue, or that names its tail
 nothing and is counted in ``RELEASE_ERRORS``. Allocation responses on each port, and lookup
 responses on each port, come in request order, since every command of a kind takes the same
 number of stages. Counted from the grant, an allocation answers three cycles later and a
-lookup six. The requesters must not rely on these figures, because tm_chip adds register
-slices on the way.
+lookup six. The requesters must not rely on these figures, because ``tm_chip`` may place
+register slices on the way.
 
 Three rules keep the arbiter within the tables' ports. An allocation is granted only while
 the prefetch buffer holds a pointer. When a release or next lookup in S1 and a prefetch
@@ -230,3 +231,5 @@ collision cases, counted from the pipeline, or it fails.
 
 ``make mutants`` builds copies of ``tm_desc.sv`` with seeded bugs from the pipeline model and
 fails unless a test catches each. The results are in ``runs/model-protocol.md``.
+``make -f syn/ooc/tm_desc.mk cone-desc`` fails if a request input reaches a table read
+address or read enable without a flip-flop in between.
