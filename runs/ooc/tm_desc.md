@@ -14,19 +14,21 @@ make ooc-tm_desc OOC_FREQ=67
 ```
 
 Yosys 0.69, nextpnr-ecp5 0.11.1, static placer, `--out-of-context`, target 67 MHz. The
-"before" run is the same script on commit 0887dbc, the "after" run on commit cf8dffa (the
-RTL of `tm_desc.sv` has not changed since).
+"before" run is the same script on commit 0887dbc. The change itself was run twice: on
+commit cf8dffa, and on b7b67af, which only renames the command register from `c1` to `s1`.
+The rename moved every seed by a few MHz, which shows how much of the spread is placement
+noise.
 
 ## Results
 
-| Seed | Before (MHz) | After (MHz) | Target |
-|---|---|---|---|
-| 1 | 76.78 | 81.04 | 67 |
-| 2 | 80.85 | 77.61 | 67 |
-| 3 | 77.87 | 83.69 | 67 |
-| 4 | 78.30 | 81.33 | 67 |
+| Seed | Before, 0887dbc (MHz) | After, cf8dffa (MHz) | After, b7b67af (MHz) | Target |
+|---|---|---|---|---|
+| 1 | 76.78 | 81.04 | 79.22 | 67 |
+| 2 | 80.85 | 77.61 | 81.39 | 67 |
+| 3 | 77.87 | 83.69 | 81.75 | 67 |
+| 4 | 78.30 | 81.33 | 84.13 | 67 |
 
-Every seed passes with at least 16% margin after the change. Resources are the same on
+Every seed passes with at least 16% margin after the change (18% on b7b67af). Resources are the same on
 every seed.
 
 | | LUT4 | Flip-flops | DP16KD |
@@ -62,12 +64,14 @@ output (4.26 ns clock to output, no output register), the mux over its eight 2K 
 blocks and the SECDED correction into the wrapper's `rdata` register. It was also the worst
 path of seeds 1 to 3 before.
 
-| Seed | Path | Delay | Logic / routing |
-|---|---|---|---|
-| 1 | `u_fh.mem.0.1.DOB3` to `u_fh.u_check.corrected` flop | 12.34 ns | 5.88 / 6.46 ns |
-| 2 | `u_fh.mem.0.2.DOB6` to `u_fh.u_check.rdata` | 12.89 ns | 6.06 / 6.82 ns |
-| 3 | `u_fh.mem.0.4.DOB8` to `u_fh.u_check.rdata` | 11.95 ns | 5.88 / 6.07 ns |
-| 4 | `u_fh.mem.0.6.DOB1` to `u_fh.u_check.corrected` flop | 12.30 ns | 6.26 / 6.03 ns |
+| Seed | Path (b7b67af) | Delay | LUT levels | Logic / routing |
+|---|---|---|---|---|
+| 1 | `u_fh.mem.0.6.DOB4` to a `u_fh.u_check.corrected` flop | 12.62 ns | 9 | 6.39 / 6.24 ns |
+| 2 | `u_fh.mem.0.5.DOB0` to a `u_fh.u_check.corrected` flop | 12.29 ns | 9 | 6.39 / 5.90 ns |
+| 3 | `u_fh.mem.0.6.DOB5` to a `u_fh.u_check.corrected` flop | 12.23 ns | 8 | 6.26 / 5.97 ns |
+| 4 | `u_fh.mem.0.3.DOB0` to a `u_fh.u_check.corrected` flop | 11.89 ns | 9 | 6.39 / 5.50 ns |
+
+On cf8dffa the four worst paths were the same kind, 11.95 to 12.89 ns.
 
 This path belongs to `tm_sram_1c` and `tm_mem_check` and is not changed here.
 
@@ -76,7 +80,7 @@ structurally as well. `make -f syn/ooc/tm_desc.mk cone-desc` runs `syn/ooc/tm_de
 which fails if any request input reaches a table read address or read enable without a
 flip-flop in between, or if more than one cell drives the next table's address. On commit
 0887dbc it fails (all eight request ports reach `next_raddr` and `q_raddr`, 72 cells in the
-cone). On cf8dffa it passes: `q_raddr` and `fh_raddr` are flip-flops and `next_raddr` is
+cone). On b7b67af it passes: `q_raddr` and `fh_raddr` are flip-flops and `next_raddr` is
 a single mux of `s1.p` and `fhead`, selected by the flip-flop `s1_next`. Two hand-made bad
 variants (the mux selected by `pop_read`, `fh_raddr` taken from `lookup_ptr`) make it fail
 as well.
