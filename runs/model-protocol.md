@@ -167,6 +167,12 @@ s2.op:OP_RELEASE
 
 ## Not checked
 
+- A passing run with six segments, the size at which two refused prefetch reads in a row
+  become reachable. `UNHIT='lookup of a head under a release' ./check_variant.sh ...
+  pipeline_free6 pipeline.m pass CONFIG=1 NSEG=6` had explored 7.25 million states without
+  an error when it was stopped at 10 min, so it is not a pass. The hold-off is checked by
+  pipeline_seed4, the unit test's assertion and its `pop_not_held` mutant.
+
 - A controller reset and a header skip in the same run, and more than one of either.
 - The free-list build after reset and ECC errors in the tables (left to the unit testbench).
 - Liveness in rumur's sense (from every state a drained state is reachable) was not run to
