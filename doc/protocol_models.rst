@@ -282,7 +282,10 @@ What it leaves out
 * the register bus, counters and ``free_segments``;
 * request ports and their arbitration (one granted command per cycle stands for any
   arbiter that grants one command per cycle, as long as it keeps the hold-off after a
-  refused prefetch read).
+  refused prefetch read);
+* a passing run at six segments, the smallest size at which a prefetch read could be
+  refused twice in a row. Only the seeded variant runs at that size, and a passing run
+  did not finish in 10 minutes.
 
 Results
 -------
