@@ -22,7 +22,7 @@ struct SdramTiming {
   double trc_ns = 60.0;
   double trrd_ns = 12.0;
   double twr_ns = 12.0;       // last write data to precharge
-  double trfc_ns = 70.0;
+  double trfc_ns = 60.0;
   int tmrd_cycles = 2;
   double tcl2_min_tck_ns = 10.0;   // CL2 only at 100 MHz and below
   double trefi_ns = 64.0e6 / 4096.0;

@@ -15,6 +15,7 @@ module tm_sdram_bank
   output logic [11:0] row,
   output logic        act_ok,
   output logic        rw_ok,
+  output logic        rw_due,     // rw_ok next cycle unless this bank is activated now
   output logic        pre_ok
 );
 
@@ -93,5 +94,6 @@ module tm_sdram_bank
   end
 
   assign pre_ok = pre_done && !rd_q && !wr_q;
+  assign rw_due = (rw_wait <= 4'd1);
 
 endmodule

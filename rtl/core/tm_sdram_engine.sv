@@ -89,6 +89,11 @@ module tm_sdram_engine
   logic    n_same;
   logic    c_settle;
   logic    n_settle;
+  logic    c_hit_next;
+  logic    c_settle_next;
+
+  // C may take a column command as far as its bank and the channel state go, one cycle ahead
+  logic    c_ready;
 
   // bus and bank-to-bank spacing, column commands counted from their registered copy
   logic [3:0] rd_wait;
@@ -130,6 +135,7 @@ module tm_sdram_engine
   logic [3:0][11:0]  b_row;
   logic [3:0]        b_act_ok;
   logic [3:0]        b_rw_ok;
+  logic [3:0]        b_rw_due;
   logic [3:0]        b_pre_ok;
   logic [11:0]       act_row;
 
@@ -186,6 +192,7 @@ module tm_sdram_engine
       .row     (b_row[b]),
       .act_ok  (b_act_ok[b]),
       .rw_ok   (b_rw_ok[b]),
+      .rw_due  (b_rw_due[b]),
       .pre_ok  (b_pre_ok[b])
     );
   end
@@ -224,13 +231,14 @@ module tm_sdram_engine
 
   // Commands for C first. N's bank is prepared only in cycles where C is open and waits for
   // the data bus, so the two never compete for a command slot. Every input here is a flop,
-  // and the banks are selected by one-hot copies of the bank numbers.
+  // and the banks are selected by one-hot copies of the bank numbers. The column command
+  // leaves the bank and channel terms to c_ready, so only the bus and FIFO flags are
+  // decided in its own cycle.
   always_comb begin
-    col_go = run && c_valid && c_hit && !c_settle && |(c_oh & b_rw_ok);
     if (c.write)
-      col_go = col_go && wr_ok && wd_has && (!c_last || done_room);
+      col_go = c_ready && wr_ok && wd_has && (!c_last || done_room);
     else
-      col_go = col_go && rd_ok && rd_room && (c_started || !hold_req);
+      col_go = c_ready && rd_ok && rd_room && (c_started || !hold_req);
 
     c_pre_want = run && c_valid && c_conf && !c_settle;
     c_act_want = run && c_valid && !c_hit && !c_conf && !c_settle && rrd_ok;
@@ -301,6 +309,9 @@ module tm_sdram_engine
     end
   end
 
+  assign c_hit_next    = b_open[c.bank] && (b_row[c.bank] == c.row);
+  assign c_settle_next = c_load || c_pre_go || c_act_go || all_cmd;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c_hit    <= 1'b0;
@@ -311,14 +322,29 @@ module tm_sdram_engine
       c_settle <= 1'b1;
       n_settle <= 1'b1;
     end else begin
-      c_hit    <= b_open[c.bank] && (b_row[c.bank] == c.row);
+      c_hit    <= c_hit_next;
       c_conf   <= b_open[c.bank] && (b_row[c.bank] != c.row);
       n_hit    <= b_open[n.bank] && (b_row[n.bank] == n.row);
       n_conf   <= b_open[n.bank] && (b_row[n.bank] != n.row);
       n_same   <= (n.bank == c.bank);
-      c_settle <= c_load || c_pre_go || c_act_go || all_cmd;
+      c_settle <= c_settle_next;
       n_settle <= n_load || c_load || n_pre_go || n_act_go || all_cmd;
     end
+  end
+
+  // C's column readiness one cycle ahead
+  // This is the former col_go without its bus terms, computed from the next values of
+  // c_hit, c_settle and the bank's rw_ok. Anything else that moves C (a new request, an
+  // ACTIVE or PRECHARGE of its bank, an all-bank command) sets c_settle_next, and after a
+  // column command the bus flags block the next two cycles, so a stale c_ready is never
+  // used. down_req is taken a cycle early, which at most lets one more column command out
+  // as the drain starts, and the drain waits for it like any other.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      c_ready <= 1'b0;
+    else
+      c_ready <= st_run && !down_req && !(ref_now && owed) && c_valid && c_hit_next &&
+                 !c_settle_next && |(c_oh & b_rw_due);
   end
 
   // bank machine strobes
@@ -536,6 +562,16 @@ module tm_sdram_engine
 
   assign col_issued = col_q;
 
+`ifndef SYNTHESIS
+  // the column command keeps the full set of conditions it had before c_ready
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!col_go || (st_run && c_valid && c_hit && !c_settle && |(c_oh & b_rw_ok)))
+        else $error("column command without its bank ready");
+    end
+  end
+`endif
+
   // Next command on the pins. Bank and address follow from which request owns the slot,
   // not from the command chosen, so they do not wait for the choice: C owns it unless C is
   // open and waits for the bus, and only a PRECHARGE of one bank needs A10 low.
@@ -581,9 +617,11 @@ module tm_sdram_engine
       {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= nx_cmd;
       sd_ba  <= nx_ba;
       sd_a   <= nx_a;
-      // wr_word is 0 between beats, so the data need not wait for the command choice
+      // wr_word is 0 between beats, so the data need not wait for the command choice.
+      // DQ and DQM are driven whenever a WRITE of C could go, whether or not it does,
+      // because wr_ok keeps that clear of read data and of the DQM of a READ.
       sd_dq_out <= wd_words[wr_word];
-      if ((col_go && c.write) || wr_active) begin
+      if ((c_ready && c.write && wr_ok) || wr_active) begin
         sd_dqm   <= ~wd_masks[wr_word];
         sd_dq_oe <= 1'b1;
       end else begin

@@ -1,15 +1,25 @@
 // SDRAM controller: device timing in clk_sdram cycles, commands and crossing formats
 package tm_sdram_pkg;
 
-  // device class: x32 128-Mbit SDR, 4 banks x 4,096 rows x 256 columns, -6/-7 grade,
-  // cycles at 125 MHz rounded up from the assumed data sheet figures
-  localparam int T_RCD      = 3;       // 18 ns
-  localparam int T_RP       = 3;       // 18 ns
-  localparam int T_RAS      = 6;       // 42 ns
-  localparam int T_RC       = 8;       // 60 ns
-  localparam int T_RRD      = 2;       // 12 ns
-  localparam int T_WR       = 2;       // 2 clocks or 12 ns
-  localparam int T_RFC      = 9;       // 70 ns
+  // Device class: x32 128-Mbit SDR, 4 banks x 4,096 rows x 256 columns, -6 grade (166 MHz
+  // at CL3), run at 125 MHz. The figures in picoseconds are assumed from the data sheet of
+  // that class, and each spacing is rounded up to whole clk_sdram cycles.
+  localparam int CLOCK_PS   = 8000;
+  localparam int T_RCD_PS   = 18000;
+  localparam int T_RP_PS    = 18000;
+  localparam int T_RAS_PS   = 42000;
+  localparam int T_RC_PS    = 60000;
+  localparam int T_RRD_PS   = 12000;
+  localparam int T_WR_PS    = 12000;
+  localparam int T_RFC_PS   = 60000;
+
+  localparam int T_RCD      = (T_RCD_PS + CLOCK_PS - 1) / CLOCK_PS;    // 3
+  localparam int T_RP       = (T_RP_PS + CLOCK_PS - 1) / CLOCK_PS;     // 3
+  localparam int T_RAS      = (T_RAS_PS + CLOCK_PS - 1) / CLOCK_PS;    // 6
+  localparam int T_RC       = (T_RC_PS + CLOCK_PS - 1) / CLOCK_PS;     // 8
+  localparam int T_RRD      = (T_RRD_PS + CLOCK_PS - 1) / CLOCK_PS;    // 2
+  localparam int T_WR       = (T_WR_PS + CLOCK_PS - 1) / CLOCK_PS;     // 2
+  localparam int T_RFC      = (T_RFC_PS + CLOCK_PS - 1) / CLOCK_PS;    // 8
   localparam int T_MRD      = 2;
   localparam int CAS_LAT    = 3;
   localparam int BURST_LEN  = 4;       // one beat per column command
