@@ -15,7 +15,7 @@ module tm_sdram_bank
   output logic [11:0] row,
   output logic        act_ok,
   output logic        rw_ok,
-  output logic        rw_due,     // rw_ok next cycle unless this bank is activated now
+  output logic        rw_due,     // rw_ok in the next cycle, unless this bank is activated now
   output logic        pre_ok
 );
 
@@ -23,40 +23,48 @@ module tm_sdram_bank
   // That is safe because the engine's own spacing never lets a later command need a shorter
   // wait than what is left of an earlier one (ACTIVE to PRECHARGE is at least tRAS, and a
   // column command comes at least tRCD after ACTIVE). The SDRAM model checks every spacing.
-  // Column commands arrive registered, one cycle late, so they load two less and block the
-  // precharge in the cycle in between.
+  // Every command reaches the counters registered, one cycle late, so the command choice
+  // ends at a few flops instead of the counters. The loads are two less, and the flags are
+  // held low in the cycle in between. Only the open row follows a command at once.
   logic [3:0] act_wait;
   logic [3:0] rw_wait;
   logic [3:0] pre_wait;
   logic [3:0] act_next;
   logic [3:0] rw_next;
   logic [3:0] pre_next;
+  logic       act_q;
+  logic       pre_q;
+  logic       refresh_q;
+  logic       mrs_q;
+  logic       act_done;
+  logic       rw_done;
   logic       pre_done;
+  logic       any_q;
 
   function automatic logic [3:0] count_down(input logic [3:0] now);
     return (now == '0) ? '0 : now - 1'b1;
   endfunction
 
   always_comb begin
-    if (act)
-      act_next = 4'(T_RC - 1);
-    else if (pre)
-      act_next = 4'(T_RP - 1);
-    else if (refresh)
-      act_next = 4'(T_RFC - 1);
-    else if (mrs)
-      act_next = 4'(T_MRD - 1);
+    if (act_q)
+      act_next = 4'(T_RC - 2);
+    else if (pre_q)
+      act_next = 4'(T_RP - 2);
+    else if (refresh_q)
+      act_next = 4'(T_RFC - 2);
+    else if (mrs_q)
+      act_next = 4'(T_MRD - 2);
     else
       act_next = count_down(act_wait);
 
-    rw_next = act ? 4'(T_RCD - 1) : count_down(rw_wait);
+    rw_next = act_q ? 4'(T_RCD - 2) : count_down(rw_wait);
 
-    if (act)
-      pre_next = 4'(T_RAS - 1);
-    else if (refresh)
-      pre_next = 4'(T_RFC - 1);
-    else if (mrs)
-      pre_next = 4'(T_MRD - 1);
+    if (act_q)
+      pre_next = 4'(T_RAS - 2);
+    else if (refresh_q)
+      pre_next = 4'(T_RFC - 2);
+    else if (mrs_q)
+      pre_next = 4'(T_MRD - 2);
     else if (wr_q)
       pre_next = 4'(WR_TO_PRE - 2);
     else if (rd_q)
@@ -65,17 +73,23 @@ module tm_sdram_bank
       pre_next = count_down(pre_wait);
   end
 
-  // the ok flags are registered with the counters, so no compare sits in front of a command
+  assign any_q = act_q || pre_q || refresh_q || mrs_q;
+
+  // the done flags are registered with the counters, so no compare sits in front of a command
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      open     <= 1'b0;
-      row      <= '0;
-      act_wait <= '0;
-      rw_wait  <= '0;
-      pre_wait <= '0;
-      act_ok   <= 1'b1;
-      rw_ok    <= 1'b1;
-      pre_done <= 1'b1;
+      open      <= 1'b0;
+      row       <= '0;
+      act_q     <= 1'b0;
+      pre_q     <= 1'b0;
+      refresh_q <= 1'b0;
+      mrs_q     <= 1'b0;
+      act_wait  <= '0;
+      rw_wait   <= '0;
+      pre_wait  <= '0;
+      act_done  <= 1'b1;
+      rw_done   <= 1'b1;
+      pre_done  <= 1'b1;
     end else begin
       if (act) begin
         open <= 1'b1;
@@ -83,17 +97,22 @@ module tm_sdram_bank
       end else if (pre) begin
         open <= 1'b0;
       end
-      act_wait <= act_next;
-      rw_wait  <= rw_next;
-      pre_wait <= pre_next;
-      // every load is at least 1, so a flag is set only by counting down
-      act_ok   <= !(act || pre || refresh || mrs) && (act_wait <= 4'd1);
-      rw_ok    <= !act && (rw_wait <= 4'd1);
-      pre_done <= !(act || refresh || mrs || wr_q || rd_q) && (pre_wait <= 4'd1);
+      act_q     <= act;
+      pre_q     <= pre;
+      refresh_q <= refresh;
+      mrs_q     <= mrs;
+      act_wait  <= act_next;
+      rw_wait   <= rw_next;
+      pre_wait  <= pre_next;
+      act_done  <= !any_q && (act_wait <= 4'd1);
+      rw_done   <= rw_due;
+      pre_done  <= !(act_q || refresh_q || mrs_q || wr_q || rd_q) && (pre_wait <= 4'd1);
     end
   end
 
-  assign pre_ok = pre_done && !rd_q && !wr_q;
-  assign rw_due = (rw_wait <= 4'd1);
+  assign rw_due = !act_q && (rw_wait <= 4'd1);
+  assign act_ok = act_done && !any_q;
+  assign rw_ok  = rw_done && !act_q;
+  assign pre_ok = pre_done && !act_q && !refresh_q && !mrs_q && !rd_q && !wr_q;
 
 endmodule
