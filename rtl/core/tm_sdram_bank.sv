@@ -24,8 +24,9 @@ module tm_sdram_bank
   // wait than what is left of an earlier one (ACTIVE to PRECHARGE is at least tRAS, and a
   // column command comes at least tRCD after ACTIVE). The SDRAM model checks every spacing.
   // Every command reaches the counters registered, one cycle late, so the command choice
-  // ends at a few flops instead of the counters. The loads are two less, and the flags are
-  // held low in the cycle in between. Only the open row follows a command at once.
+  // ends at a few flops instead of the counters. The loads are two less, and the flags,
+  // which still take the command at once, stay low in the cycle in between. The open row
+  // follows a command at once as well.
   logic [3:0] act_wait;
   logic [3:0] rw_wait;
   logic [3:0] pre_wait;
@@ -36,8 +37,6 @@ module tm_sdram_bank
   logic       pre_q;
   logic       refresh_q;
   logic       mrs_q;
-  logic       act_done;
-  logic       rw_done;
   logic       pre_done;
   logic       any_q;
 
@@ -75,7 +74,7 @@ module tm_sdram_bank
 
   assign any_q = act_q || pre_q || refresh_q || mrs_q;
 
-  // the done flags are registered with the counters, so no compare sits in front of a command
+  // the flags are registered with the counters, so no compare sits in front of a command
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open      <= 1'b0;
@@ -87,8 +86,8 @@ module tm_sdram_bank
       act_wait  <= '0;
       rw_wait   <= '0;
       pre_wait  <= '0;
-      act_done  <= 1'b1;
-      rw_done   <= 1'b1;
+      act_ok    <= 1'b1;
+      rw_ok     <= 1'b1;
       pre_done  <= 1'b1;
     end else begin
       if (act) begin
@@ -104,15 +103,14 @@ module tm_sdram_bank
       act_wait  <= act_next;
       rw_wait   <= rw_next;
       pre_wait  <= pre_next;
-      act_done  <= !any_q && (act_wait <= 4'd1);
-      rw_done   <= rw_due;
-      pre_done  <= !(act_q || refresh_q || mrs_q || wr_q || rd_q) && (pre_wait <= 4'd1);
+      act_ok    <= !(act || pre || refresh || mrs || any_q) && (act_wait <= 4'd1);
+      rw_ok     <= !act && rw_due;
+      pre_done  <= !(act || refresh || mrs || act_q || refresh_q || mrs_q || wr_q || rd_q) &&
+                   (pre_wait <= 4'd1);
     end
   end
 
   assign rw_due = !act_q && (rw_wait <= 4'd1);
-  assign act_ok = act_done && !any_q;
-  assign rw_ok  = rw_done && !act_q;
-  assign pre_ok = pre_done && !act_q && !refresh_q && !mrs_q && !rd_q && !wr_q;
+  assign pre_ok = pre_done && !rd_q && !wr_q;
 
 endmodule

@@ -90,10 +90,17 @@ module tm_sdram_engine
   logic    c_settle;
   logic    n_settle;
   logic    c_hit_next;
+  logic    c_conf_next;
   logic    c_settle_next;
+  logic    n_same_next;
+  logic    n_settle_next;
+  logic    c_step;
 
-  // C may take a column command as far as its bank and the channel state go, one cycle ahead
+  // what C and N may do as far as their banks and the channel state go, one cycle ahead
   logic    c_ready;
+  logic    c_pre_ready;
+  logic    c_act_ready;
+  logic    n_ready;
 
   // bus and bank-to-bank spacing, column commands counted from their registered copy
   logic [3:0] rd_wait;
@@ -231,22 +238,21 @@ module tm_sdram_engine
 
   // Commands for C first. N's bank is prepared only in cycles where C is open and waits for
   // the data bus, so the two never compete for a command slot. Every input here is a flop,
-  // and the banks are selected by one-hot copies of the bank numbers. The column command
-  // leaves the bank and channel terms to c_ready, so only the bus and FIFO flags are
-  // decided in its own cycle.
+  // and the banks are selected by one-hot copies of the bank numbers. The request and
+  // channel terms come from the ready flags a cycle ahead, so only the bus, FIFO and bank
+  // flags are decided in the cycle of the command.
   always_comb begin
     if (c.write)
       col_go = c_ready && wr_ok && wd_has && (!c_last || done_room);
     else
       col_go = c_ready && rd_ok && rd_room && (c_started || !hold_req);
 
-    c_pre_want = run && c_valid && c_conf && !c_settle;
-    c_act_want = run && c_valid && !c_hit && !c_conf && !c_settle && rrd_ok;
+    c_pre_want = c_pre_ready && c_valid;
+    c_act_want = c_act_ready && c_valid && rrd_ok;
     c_pre_go   = c_pre_want && |(c_oh & b_pre_ok);
     c_act_go   = c_act_want && |(c_oh & b_act_ok);
 
-    n_prep     = run && !ref_urgent && c_valid && c_hit && n_valid && !n_same && !n_settle &&
-                 (c.write ? !wr_ok : !rd_ok);
+    n_prep     = n_ready && c_valid && (c.write ? !wr_ok : !rd_ok);
     n_pre_want = n_prep && n_conf;
     n_act_want = n_prep && !n_hit && !n_conf && rrd_ok;
     n_pre_go   = n_pre_want && |(n_oh & b_pre_ok);
@@ -310,7 +316,10 @@ module tm_sdram_engine
   end
 
   assign c_hit_next    = b_open[c.bank] && (b_row[c.bank] == c.row);
+  assign c_conf_next   = b_open[c.bank] && (b_row[c.bank] != c.row);
   assign c_settle_next = c_load || c_pre_go || c_act_go || all_cmd;
+  assign n_same_next   = (n.bank == c.bank);
+  assign n_settle_next = n_load || c_load || n_pre_go || n_act_go || all_cmd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -323,28 +332,38 @@ module tm_sdram_engine
       n_settle <= 1'b1;
     end else begin
       c_hit    <= c_hit_next;
-      c_conf   <= b_open[c.bank] && (b_row[c.bank] != c.row);
+      c_conf   <= c_conf_next;
       n_hit    <= b_open[n.bank] && (b_row[n.bank] == n.row);
       n_conf   <= b_open[n.bank] && (b_row[n.bank] != n.row);
-      n_same   <= (n.bank == c.bank);
+      n_same   <= n_same_next;
       c_settle <= c_settle_next;
-      n_settle <= n_load || c_load || n_pre_go || n_act_go || all_cmd;
+      n_settle <= n_settle_next;
     end
   end
 
-  // C's column readiness one cycle ahead
-  // This is the former col_go without its bus terms, computed from the next values of
-  // c_hit, c_settle and the bank's rw_ok. Anything else that moves C (a new request, an
-  // ACTIVE or PRECHARGE of its bank, an all-bank command) sets c_settle_next, and after a
-  // column command the bus flags block the next two cycles, so a stale c_ready is never
-  // used. down_req is taken a cycle early, which at most lets one more column command out
-  // as the drain starts, and the drain waits for it like any other.
+  // Ready flags one cycle ahead
+  // Each flag is its command's former condition less the bus, FIFO and bank flags, built
+  // from the next values of the registers it reads. Anything else that moves C or N (a new
+  // request, an ACTIVE or PRECHARGE of its bank, an all-bank command) sets a settle bit,
+  // which clears the flag. c_ready takes c_valid a cycle early as well, which is safe
+  // because the bus flags block the two cycles after every column command. down_req is
+  // taken a cycle early, so one more command can leave as the drain starts, and the drain
+  // waits for it like any other.
+  assign c_step = st_run && !down_req && !(ref_now && owed) && !c_settle_next;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      c_ready <= 1'b0;
-    else
-      c_ready <= st_run && !down_req && !(ref_now && owed) && c_valid && c_hit_next &&
-                 !c_settle_next && |(c_oh & b_rw_due);
+    if (!rst_n) begin
+      c_ready     <= 1'b0;
+      c_pre_ready <= 1'b0;
+      c_act_ready <= 1'b0;
+      n_ready     <= 1'b0;
+    end else begin
+      c_ready     <= c_step && c_valid && c_hit_next && |(c_oh & b_rw_due);
+      c_pre_ready <= c_step && c_conf_next;
+      c_act_ready <= c_step && !c_hit_next && !c_conf_next;
+      n_ready     <= st_run && !down_req && !(ref_now && owed) && (pending < 4'(REF_URGENT)) &&
+                     c_hit_next && n_valid && !n_same_next && !n_settle_next;
+    end
   end
 
   // bank machine strobes
@@ -563,11 +582,18 @@ module tm_sdram_engine
   assign col_issued = col_q;
 
 `ifndef SYNTHESIS
-  // the column command keeps the full set of conditions it had before c_ready
+  // every command keeps the full set of conditions it had before the ready flags
   always @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
       assert (!col_go || (st_run && c_valid && c_hit && !c_settle && |(c_oh & b_rw_ok)))
         else $error("column command without its bank ready");
+      assert (!c_pre_go || (st_run && c_valid && c_conf && !c_settle))
+        else $error("precharge for C out of turn");
+      assert (!c_act_go || (st_run && c_valid && !c_hit && !c_conf && !c_settle))
+        else $error("activate for C out of turn");
+      assert (!(n_pre_go || n_act_go) ||
+              (st_run && !ref_urgent && c_valid && c_hit && n_valid && !n_same && !n_settle))
+        else $error("command for N out of turn");
     end
   end
 `endif
