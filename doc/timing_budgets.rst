@@ -31,17 +31,38 @@ figure is ten times larger.
 **SDRAM command and address (125 MHz, 8 ns).** CKE, CS#, RAS#, CAS#, WE#, BA, A and DQM
 leave I/O registers (OFS1P3DX) on ``clk_sdram``. The SDRAM clock is ``clk_sdram`` inverted,
 driven by an ODDRX1F, so the SDRAM samples 4 ns after the launch edge, give or take the
-difference between the register and ODDR clock-to-pad delays (0.4 ns, a). The x32 SDR SDRAM
-of the -6 class (166 MHz at CL3), which the controller's command spacing and the testbench
-model assume, needs 1.5 ns of input setup and 0.8 ns of hold (a). Setup margin is
-4 - 0.4 - 0.1 - 1.5 = 2.0 ns and hold margin 4 - 0.4 - 0.1 - 0.8 = 2.7 ns.
+difference between the register and ODDR clock-to-pad delays (0.4 ns, a). The part is an
+x32 128-Mbit SDR SDRAM of -6 grade (166 MHz at CL3), run at 125 MHz with CL3. Its figures
+at the pins are below, all assumed (a). The command spacing that the controller derives
+from the same part is in the controller's unit page, and both SDRAM models check the
+same figures.
 
-**SDRAM write data.** An ECP5 I/O cell has one clock for its registers, and the DQ cells
-capture on ``clk_sdram_rd``, so the DQ output data and enable registers on ``clk_sdram`` sit in
-the fabric next to their pads. Their fabric route to the pad adds a delay *d* that nextpnr
-does not report against the pad, so the write data margins are 2.0 - *d* ns of setup and
-2.7 + *d* ns of hold. With *d* of 1 to 2 ns the setup margin is 0 to 1 ns, which is
-unchecked.
+=============================================== ===========
+Figure of the -6 part (a)                       Value
+=============================================== ===========
+input setup, commands, address, DQM, DQ (tIS)   1.5 ns
+input hold (tIH)                                0.8 ns
+access time from clock, CL3 (tAC)               5.4 ns
+output hold (tOH)                               2.5 ns
+output driven after the clock (tLZ)             1.0 ns
+output off after the clock (tHZ)                5.4 ns
+=============================================== ===========
+
+Setup margin is 4 - 0.4 - 0.1 - 1.5 = 2.0 ns and hold margin 4 - 0.4 - 0.1 - 0.8 = 2.7 ns.
+
+**SDRAM write data.** The DQ output data and enable registers on ``clk_sdram`` sit in the
+fabric next to their pads. The I/O logic of an ECP5 pin has one clock for all its
+registers, and nextpnr-ecp5 0.11 stops with "IOLOGIC has conflicting clocks" when one pin
+would need two. The DQ input register uses ``clk_sdram_rd``, so an output or tristate
+register (OFS1P3DX) on ``clk_sdram`` cannot share its cell. We looked at two ways round it.
+Capturing DQ on ``clk_sdram`` in the I/O cell would give up the capture phase, which the
+read budget below needs as a setting. Launching DQ from I/O registers on ``clk_sdram_rd``
+would move the write data later by the capture phase *p* (0 to 2 ns), leaving 2.0 - *p* ns
+of setup, which is no better than the fabric registers and changes with every phase step.
+The fabric route to the pad adds a delay *d* that nextpnr does not report against the pad,
+so the write data margins are 2.0 - *d* ns of setup and 2.7 + *d* ns of hold. With *d* of 1
+to 2 ns the setup margin is 0 to 1 ns. The routed *d* comes from the pad delay report of the
+placed design, and is unchecked here.
 
 **SDRAM read capture (CL3).** Take the READ launch edge as 0. The SDRAM clock reaches the
 device at 4 ns plus the clock-to-pad delay (2.5 ns, a) plus flight (0.3 ns), so the READ

@@ -206,17 +206,21 @@ module tm_sdram_engine
 
   // All-bank commands look at bank flags registered one cycle earlier. That is exact after a
   // cycle without a command (nop_q), because then the counters have only counted down.
+  // drain_quiet is a cycle late as well, and a column command in the cycle it misses clears
+  // nop_q, which holds the drain until drain_quiet has seen the command.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      all_pre_ok <= 1'b1;
-      all_act_ok <= 1'b1;
-      any_open   <= 1'b0;
-      nop_q      <= 1'b1;
+      all_pre_ok  <= 1'b1;
+      all_act_ok  <= 1'b1;
+      any_open    <= 1'b0;
+      nop_q       <= 1'b1;
+      drain_quiet <= 1'b1;
     end else begin
-      all_pre_ok <= &b_pre_ok;
-      all_act_ok <= &b_act_ok;
-      any_open   <= |b_open;
-      nop_q      <= !(col_go || any_pre || any_act || ref_go || mrs_go);
+      all_pre_ok  <= &b_pre_ok;
+      all_act_ok  <= &b_act_ok;
+      any_open    <= |b_open;
+      nop_q       <= !(col_go || any_pre || any_act || ref_go || mrs_go);
+      drain_quiet <= rd_idle && !wr_active;
     end
   end
 
@@ -234,7 +238,6 @@ module tm_sdram_engine
                   (pending >= 4'(REF_LIMIT - 1)));
   end
   assign run         = st_run && !down_req;
-  assign drain_quiet = rd_idle && !wr_active;
 
   // Commands for C first. N's bank is prepared only in cycles where C is open and waits for
   // the data bus, so the two never compete for a command slot. Every input here is a flop,
@@ -315,8 +318,15 @@ module tm_sdram_engine
     end
   end
 
-  assign c_hit_next    = b_open[c.bank] && (b_row[c.bank] == c.row);
-  assign c_conf_next   = b_open[c.bank] && (b_row[c.bank] != c.row);
+  // one row compare per bank, so no bank multiplexer sits in front of the compares
+  logic [3:0] row_match;
+
+  for (genvar b = 0; b < 4; b++) begin : g_match
+    assign row_match[b] = (b_row[b] == c.row);
+  end
+
+  assign c_hit_next    = |(c_oh & b_open & row_match);
+  assign c_conf_next   = |(c_oh & b_open & ~row_match);
   assign c_settle_next = c_load || c_pre_go || c_act_go || all_cmd;
   assign n_same_next   = (n.bank == c.bank);
   assign n_settle_next = n_load || c_load || n_pre_go || n_act_go || all_cmd;

@@ -35,7 +35,7 @@ mutant() {
   fi
 }
 
-mutant trcd_short     random      tm_sdram_pkg.sv    's/T_RCD      = 3;/T_RCD      = 2;/'
+mutant trcd_short     random      tm_sdram_pkg.sv    's/T_RCD_PS   = 18000;/T_RCD_PS   = 16000;/'
 mutant twr_short      random      tm_sdram_pkg.sv    's/WR_TO_PRE  = BURST_LEN - 1 + T_WR;/WR_TO_PRE  = BURST_LEN - 2 + T_WR;/'
 mutant turnaround     random      tm_sdram_pkg.sv    's/RD_TO_WR   = CAS_LAT + BURST_LEN + 2;/RD_TO_WR   = CAS_LAT + BURST_LEN;/'
 mutant dqm_polarity   random      tm_sdram_engine.sv 's/sd_dqm   <= ~wd_masks\[wr_word\];/sd_dqm   <= wd_masks[wr_word];/'
@@ -48,8 +48,10 @@ mutant core_to_sdram  core_reset  tm_sdram_ctrl.sv   's/.arst_n(arst_sdram_n), .
 mutant pwrup_short    board_reset tm_sdram_pkg.sv    's/PWRUP_WAIT = 25000;/PWRUP_WAIT = 2500;/'
 mutant ecc_uncorrected ecc        tm_sdram_front.sv  's/assign wd.data    = fixed;/assign wd.data    = stage_data.data;/'
 mutant capture_tap    capture     tm_sdram_rdpath.sv "s/tap <= line\[latency - 1'b1\];/tap <= line[latency];/"
-mutant no_lookahead   efficiency  tm_sdram_engine.sv "s/n_prep     = run \&\& !ref_urgent/n_prep     = 1'b0 \&\& run \&\& !ref_urgent/"
+mutant no_lookahead   efficiency  tm_sdram_engine.sv "s/n_prep     = n_ready \&\& c_valid/n_prep     = 1'b0 \&\& n_ready \&\& c_valid/"
 mutant late_refresh   refresh     tm_sdram_pkg.sv    's/REF_URGENT         = 4;/REF_URGENT         = 8;/'
+mutant ready_unsettled random     tm_sdram_engine.sv 's/ \&\& !(ref_now \&\& owed) \&\& !c_settle_next;/ \&\& !(ref_now \&\& owed);/'
+mutant bank_flag_gap  random      tm_sdram_bank.sv   's/act_ok    <= !(act || pre || refresh || mrs || any_q)/act_ok    <= !(act || pre || refresh || mrs)/'
 
 exit $status
 
