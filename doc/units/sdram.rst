@@ -2,8 +2,8 @@ SDR SDRAM controller
 ====================
 
 Each SDRAM channel has its own controller (``tm_sdram_ctrl``, parameter ``CHANNEL``), in
-front of one x32 128-Mbit SDR device (4 banks x 4,096 rows x 256 columns, -6/-7 grade, CAS
-latency 3 at 125 MHz). The controller takes requests from the two packers and the two
+front of one x32 128-Mbit SDR device (4 banks x 4,096 rows x 256 columns, -6 grade rated
+for 166 MHz, run at 125 MHz with CAS latency 3). The controller takes requests from the two packers and the two
 reassemblers in ``clk_core``, arbitrates them round robin into one command FIFO, and serves
 them strictly in that order in ``clk_sdram``. Write data follow their request through a
 write-data FIFO, and read beats and write completions come back through two more FIFOs. All
@@ -50,8 +50,10 @@ is full, and the three free command slots between them precharge and activate N'
 it is another bank. Rows stay open after a request and are closed only for a row change or a
 refresh.
 
-Every datasheet figure below is assumed for the device class and rounded up to 125 MHz
-cycles. The SDRAM model of the unit test checks each of them in nanoseconds.
+Every datasheet figure below is assumed for the -6 part and rounded up to 125 MHz cycles.
+``tm_sdram_pkg`` holds the figures in picoseconds and derives the cycles from them, and the
+SDRAM models of the unit test and of the top-level testbench check the same figures in
+nanoseconds.
 
 ============================ ============ ================================================
 Spacing                      Cycles       From
@@ -65,13 +67,55 @@ last WRITE to PRECHARGE      5            burst of 4, then tWR 2 clocks or 12 ns
 last READ to PRECHARGE       4            burst of 4, no data cut
 WRITE to READ                4            write burst finished
 READ to WRITE                9            CL 3 + burst of 4 + 2 idle bus cycles
-AUTO REFRESH to any command  9            tRFC 60 to 70 ns
-LOAD MODE to any command     2            tMRD
+AUTO REFRESH to any command  8            tRFC 60 ns
+LOAD MODE to any command     2            tMRD, 3 in this controller
 ============================ ============ ================================================
 
 The two idle bus cycles between a read and a write cover the SDRAM's output turn-off (tHZ
 5.4 ns after its last data edge) against the FPGA driving half a cycle ahead of the SDRAM's
 clock. One cycle would leave about 1.4 ns of possible overlap.
+
+Command choice
+--------------
+
+The engine picks at most one command per cycle, and every command, address and data pin
+comes straight from a flop. To keep the choice short, each command's condition is split.
+The terms that only depend on the requests and the channel state are computed a cycle
+ahead into ready flags, from the next values of the registers they read:
+
+================ =========================================================================
+Flag             Set when
+================ =========================================================================
+``c_ready``      C is valid and its row is open, and the bank's tRCD has passed
+``c_pre_ready``  another row is open in C's bank
+``c_act_ready``  C's bank is closed
+``n_ready``      C's row is open, N is valid in another bank, and fewer than four refreshes
+                 are owed
+================ =========================================================================
+
+All four also need the engine running, no stop request and no refresh starting, and none
+is set in a cycle after C, N or one of their banks has changed (the settle bits). In the
+cycle of the command only the bus spacing, the FIFO flags and the bank flags are left. For
+example a WRITE goes when ``c_ready``, ``wr_ok``, a beat in the write-data FIFO and, for the
+last beat, room for the completion are all there. Assertions in the engine check every
+command against its full condition, and the unit test runs with them.
+
+Two of these terms are read a cycle early on purpose. ``c_ready`` uses ``c_valid`` from the
+cycle of the previous column command, which is harmless because the bus flags block the
+two cycles after every column command. The stop request (``down_req``) is taken a cycle
+early too, so one more command can leave as a drain starts, and the drain waits for it like
+any other.
+
+The bank machines get every command registered, a cycle late, and load their counters two
+less. Their flags still drop in the cycle right after a command, so the spacing is the one
+in the table. The one exception is LOAD MODE, after which the next command comes 3 cycles
+later instead of 2, which only matters during initialisation.
+
+DQ, its output enable and DQM do not wait for the choice either. The enable and the DQM of
+word 0 are set whenever C is a write with ``c_ready`` and ``wr_ok``, whether or not the WRITE
+goes in that cycle. ``wr_ok`` keeps this clear of read data and of the DQM of any READ (read
+data come 3 cycles after their READ, their DQM 2 cycles after it, and a WRITE follows a READ
+by 9 cycles at least), so the SDRAM ignores DQ and DQM in such a cycle.
 
 Refresh and initialisation
 --------------------------
@@ -84,7 +128,8 @@ resumes afterwards. The limit of eight postponed refreshes is therefore never re
 a row is never open longer than about 63 us.
 
 After the board reset the pins go to command inhibit with CKE low, then CKE rises and NOP is
-driven for 200 us (25,000 cycles). Initialisation is precharge all, eight AUTO REFRESH and
+driven for 200 us (25,000 cycles), twice the 100 us that the part asks for (assumed), which
+also covers parts of the class that ask for 200 us. Initialisation is precharge all, eight AUTO REFRESH and
 the mode register, after which ``ch_up`` rises. The unit test measured 0.88 us from clearing
 the soft reset bit to ``ch_up``.
 

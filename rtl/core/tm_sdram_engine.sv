@@ -250,12 +250,12 @@ module tm_sdram_engine
     else
       col_go = c_ready && rd_ok && rd_room && (c_started || !hold_req);
 
-    c_pre_want = c_pre_ready && c_valid;
-    c_act_want = c_act_ready && c_valid && rrd_ok;
+    c_pre_want = c_pre_ready && c_valid && !c_settle;
+    c_act_want = c_act_ready && c_valid && !c_settle && rrd_ok;
     c_pre_go   = c_pre_want && |(c_oh & b_pre_ok);
     c_act_go   = c_act_want && |(c_oh & b_act_ok);
 
-    n_prep     = n_ready && c_valid && (c.write ? !wr_ok : !rd_ok);
+    n_prep     = n_ready && c_valid && !n_settle && (c.write ? !wr_ok : !rd_ok);
     n_pre_want = n_prep && n_conf;
     n_act_want = n_prep && !n_hit && !n_conf && rrd_ok;
     n_pre_go   = n_pre_want && |(n_oh & b_pre_ok);
@@ -352,14 +352,15 @@ module tm_sdram_engine
   end
 
   // Ready flags one cycle ahead
-  // Each flag is its command's former condition less the bus, FIFO and bank flags, built
-  // from the next values of the registers it reads. Anything else that moves C or N (a new
-  // request, an ACTIVE or PRECHARGE of its bank, an all-bank command) sets a settle bit,
-  // which clears the flag. c_ready takes c_valid a cycle early as well, which is safe
-  // because the bus flags block the two cycles after every column command. down_req is
-  // taken a cycle early, so one more command can leave as the drain starts, and the drain
-  // waits for it like any other.
-  assign c_step = st_run && !down_req && !(ref_now && owed) && !c_settle_next;
+  // Each flag is its command's condition less the bus, FIFO and bank flags, built from the
+  // next values of the registers it reads, but from this cycle's command choice. The settle
+  // bits cover the choice instead: whatever moves C or N (a new request, an ACTIVE or
+  // PRECHARGE of its bank, an all-bank command) sets one, and it blocks the stale flag in
+  // the next cycle. c_ready needs no settle bit, because C's row is not open after any of
+  // these, and it takes c_valid a cycle early, which is safe because the bus flags block
+  // the two cycles after every column command. down_req is taken a cycle early, so one
+  // more command can leave as the drain starts, and the drain waits for it like any other.
+  assign c_step = st_run && !down_req && !(ref_now && owed) && c_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -368,11 +369,11 @@ module tm_sdram_engine
       c_act_ready <= 1'b0;
       n_ready     <= 1'b0;
     end else begin
-      c_ready     <= c_step && c_valid && c_hit_next && |(c_oh & b_rw_due);
+      c_ready     <= c_step && c_hit_next && |(c_oh & b_rw_due);
       c_pre_ready <= c_step && c_conf_next;
       c_act_ready <= c_step && !c_hit_next && !c_conf_next;
       n_ready     <= st_run && !down_req && !(ref_now && owed) && (pending < 4'(REF_URGENT)) &&
-                     c_hit_next && n_valid && !n_same_next && !n_settle_next;
+                     c_hit_next && n_valid && !n_same_next;
     end
   end
 

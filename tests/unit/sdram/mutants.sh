@@ -50,7 +50,7 @@ mutant ecc_uncorrected ecc        tm_sdram_front.sv  's/assign wd.data    = fixe
 mutant capture_tap    capture     tm_sdram_rdpath.sv "s/tap <= line\[latency - 1'b1\];/tap <= line[latency];/"
 mutant no_lookahead   efficiency  tm_sdram_engine.sv "s/n_prep     = n_ready \&\& c_valid/n_prep     = 1'b0 \&\& n_ready \&\& c_valid/"
 mutant late_refresh   refresh     tm_sdram_pkg.sv    's/REF_URGENT         = 4;/REF_URGENT         = 8;/'
-mutant ready_unsettled random     tm_sdram_engine.sv 's/ \&\& !(ref_now \&\& owed) \&\& !c_settle_next;/ \&\& !(ref_now \&\& owed);/'
+mutant ready_unsettled random     tm_sdram_engine.sv 's/c_pre_want = c_pre_ready \&\& c_valid \&\& !c_settle;/c_pre_want = c_pre_ready \&\& c_valid;/'
 mutant bank_flag_gap  random      tm_sdram_bank.sv   's/act_ok    <= !(act || pre || refresh || mrs || any_q)/act_ok    <= !(act || pre || refresh || mrs)/'
 
 exit $status
