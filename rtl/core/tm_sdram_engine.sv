@@ -318,15 +318,29 @@ module tm_sdram_engine
     end
   end
 
-  // one row compare per bank, so no bank multiplexer sits in front of the compares
-  logic [3:0] row_match;
+  // C's row against every bank's row, registered
+  // The compare takes C's next row and each bank's present row. The only row change that
+  // can reach C's own bank is C's own ACTIVE, which opens C's row, so in the cycle after it
+  // (c_act_q) C is taken as a hit whatever the late compare says.
+  logic [3:0]  row_match;
+  logic [11:0] c_row_next;
+  logic        c_act_q;
 
-  for (genvar b = 0; b < 4; b++) begin : g_match
-    assign row_match[b] = (b_row[b] == c.row);
+  assign c_row_next = c_load ? n.row : c.row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_match <= '0;
+      c_act_q   <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++)
+        row_match[b] <= (b_row[b] == c_row_next);
+      c_act_q <= c_act_go;
+    end
   end
 
-  assign c_hit_next    = |(c_oh & b_open & row_match);
-  assign c_conf_next   = |(c_oh & b_open & ~row_match);
+  assign c_hit_next    = c_act_q || |(c_oh & b_open & row_match);
+  assign c_conf_next   = !c_act_q && |(c_oh & b_open & ~row_match);
   assign c_settle_next = c_load || c_pre_go || c_act_go || all_cmd;
   assign n_same_next   = (n.bank == c.bank);
   assign n_settle_next = n_load || c_load || n_pre_go || n_act_go || all_cmd;
@@ -356,10 +370,10 @@ module tm_sdram_engine
   // next values of the registers it reads, but from this cycle's command choice. The settle
   // bits cover the choice instead: whatever moves C or N (a new request, an ACTIVE or
   // PRECHARGE of its bank, an all-bank command) sets one, and it blocks the stale flag in
-  // the next cycle. c_ready needs no settle bit, because C's row is not open after any of
-  // these, and it takes c_valid a cycle early, which is safe because the bus flags block
-  // the two cycles after every column command. down_req is taken a cycle early, so one
-  // more command can leave as the drain starts, and the drain waits for it like any other.
+  // the next cycle. c_ready takes c_valid a cycle early, which is safe
+  // because the bus flags block the two cycles after every column command. down_req is
+  // taken a cycle early, so one more command can leave as the drain starts, and the drain
+  // waits for it like any other.
   assign c_step = st_run && !down_req && !(ref_now && owed) && c_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -596,6 +610,8 @@ module tm_sdram_engine
   // every command keeps the full set of conditions it had before the ready flags
   always @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
+      assert (c_hit_next == (b_open[c.bank] && (b_row[c.bank] == c.row)))
+        else $error("registered row compare differs from the bank's row");
       assert (!col_go || (st_run && c_valid && c_hit && !c_settle && |(c_oh & b_rw_ok)))
         else $error("column command without its bank ready");
       assert (!c_pre_go || (st_run && c_valid && c_conf && !c_settle))
