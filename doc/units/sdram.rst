@@ -80,31 +80,41 @@ Command choice
 
 The engine picks at most one command per cycle, and every command, address and data pin
 comes straight from a flop. To keep the choice short, each command's condition is split.
-The terms that only depend on the requests and the channel state are computed a cycle
-ahead into ready flags, from the next values of the registers they read:
+The terms that depend only on the requests and the channel state are computed a cycle
+ahead into ready flags:
 
 ================ =========================================================================
 Flag             Set when
 ================ =========================================================================
-``c_ready``      C is valid and its row is open, and the bank's tRCD has passed
+``c_ready``      C is valid, its row is open and the bank's tRCD has passed
 ``c_pre_ready``  another row is open in C's bank
 ``c_act_ready``  C's bank is closed
 ``n_ready``      C's row is open, N is valid in another bank, and fewer than four refreshes
                  are owed
 ================ =========================================================================
 
-All four also need the engine running, no stop request and no refresh starting, and none
-is set in a cycle after C, N or one of their banks has changed (the settle bits). In the
+All four also need the engine running, no stop request and no refresh starting. In the
 cycle of the command only the bus spacing, the FIFO flags and the bank flags are left. For
 example a WRITE goes when ``c_ready``, ``wr_ok``, a beat in the write-data FIFO and, for the
-last beat, room for the completion are all there. Assertions in the engine check every
-command against its full condition, and the unit test runs with them.
+last beat, room for the completion are all there.
 
-Two of these terms are read a cycle early on purpose. ``c_ready`` uses ``c_valid`` from the
-cycle of the previous column command, which is harmless because the bus flags block the
-two cycles after every column command. The stop request (``down_req``) is taken a cycle
-early too, so one more command can leave as a drain starts, and the drain waits for it like
-any other.
+The flags are built from the next values of the registers they read, but not from the
+command chosen in the same cycle, so a flag can be a cycle out of date after C, N or one of
+their banks changes. The settle bits are set by exactly those changes and block the
+precharge and activate flags in that cycle. ``c_ready`` needs no settle bit, because after
+any such change C's row is either not open or still inside tRCD. The row compare of C
+against each bank's row is a register as well, taken from C's next row. The only row
+change that can reach C's bank is C's own ACTIVE, which opens C's row, so the engine counts
+C as a hit in the cycle after it. Assertions in the engine check the registered compare
+against the direct one in every cycle, and every command against its full condition, and
+the unit test runs with them.
+
+Two terms are read a cycle early on purpose. ``c_ready`` uses ``c_valid`` from the cycle of
+the previous column command, which is harmless because the bus flags block the two cycles
+after every column command. The stop request (``down_req``) is taken a cycle early too, so
+one more command can leave as a drain starts, and the drain waits for it like any other.
+The drain's own condition (no read in flight and no write beat on the pins) is registered
+as well, and a command in the cycle it misses holds the drain through ``nop_q``.
 
 The bank machines get every command registered, a cycle late, and load their counters two
 less. Their flags still drop in the cycle right after a command, so the spacing is the one

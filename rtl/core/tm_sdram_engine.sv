@@ -319,23 +319,26 @@ module tm_sdram_engine
   end
 
   // C's row against every bank's row, registered
-  // The compare takes C's next row and each bank's present row. The only row change that
-  // can reach C's own bank is C's own ACTIVE, which opens C's row, so in the cycle after it
-  // (c_act_q) C is taken as a hit whatever the late compare says.
-  logic [3:0]  row_match;
-  logic [11:0] c_row_next;
-  logic        c_act_q;
+  // The compare takes C's next row (N's row when N moves up) and each bank's present row.
+  // The only row change that can reach C's own bank is C's own ACTIVE, which opens C's row,
+  // so in the cycle after it (c_act_q) C is taken as a hit whatever the late compare says.
+  logic [3:0] row_match;
+  logic [3:0] c_row_match;
+  logic [3:0] n_row_match;
+  logic       c_act_q;
 
-  assign c_row_next = c_load ? n.row : c.row;
+  for (genvar b = 0; b < 4; b++) begin : g_match
+    assign c_row_match[b] = (b_row[b] == c.row);
+    assign n_row_match[b] = (b_row[b] == n.row);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_match <= '0;
       c_act_q   <= 1'b0;
     end else begin
-      for (int b = 0; b < 4; b++)
-        row_match[b] <= (b_row[b] == c_row_next);
-      c_act_q <= c_act_go;
+      row_match <= c_load ? n_row_match : c_row_match;
+      c_act_q   <= c_act_go;
     end
   end
 
@@ -357,8 +360,8 @@ module tm_sdram_engine
     end else begin
       c_hit    <= c_hit_next;
       c_conf   <= c_conf_next;
-      n_hit    <= b_open[n.bank] && (b_row[n.bank] == n.row);
-      n_conf   <= b_open[n.bank] && (b_row[n.bank] != n.row);
+      n_hit    <= |(n_oh & b_open & n_row_match);
+      n_conf   <= |(n_oh & b_open & ~n_row_match);
       n_same   <= n_same_next;
       c_settle <= c_settle_next;
       n_settle <= n_settle_next;
