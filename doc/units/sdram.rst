@@ -256,26 +256,23 @@ the packers and reassemblers, and only the full-length runs can confirm them.
 Results
 -------
 
-Out-of-context build with ``syn/ooc/tm_sdram_ctrl.ys`` and nextpnr-ecp5 (LFE5U-85F-8,
-static placer, seed 1), targets 67 MHz for ``clk_core`` and 167 MHz for ``clk_sdram``:
+Out-of-context build with ``make ooc-tm_sdram_ctrl OOC_FREQ=167`` on seeds 1 to 4 (record
+in ``runs/ooc/tm_sdram_ctrl.md``, commit 02afb28), targets 67 MHz for ``clk_core`` and
+167 MHz for ``clk_sdram``:
 
 ====================== ==========================================================
 Figure                 Value
 ====================== ==========================================================
-LUT4, carry (CCU2C)    2,078 and 207
-distributed RAM        80 TRELLIS_DPR16X4 (the four crossing FIFOs)
-TRELLIS_COMB in total  3,130
-flip-flops             1,732
+LUT4 (nextpnr)         3,035: 2,163 logic, 392 carry, 320 RAM (crossing FIFOs)
+flip-flops             1,780
 block RAMs             0
-``clk_core``           81.0 MHz, met
-``clk_sdram``          139.5 MHz, 167 MHz not met (125 MHz met)
+``clk_core``           96.1, 103.0, 101.1 and 101.7 MHz, met on every seed
+``clk_sdram``          177.4, 167.5, 178.7 and 176.4 MHz, met on every seed
 ====================== ==========================================================
 
-The ``clk_sdram`` limit is the read side of ``tm_afifo``, whose ``r_valid`` converts the
-synchronized Gray pointer to binary and subtracts before it enables the read pointer. With
-a copy of the FIFO that compares Gray codes for ``r_valid`` and ``w_ready`` the same build
-reached 149.3 MHz, and the limit moved to the engine's column decision, which fans out to
-the pins, the request registers and the FIFO pops. The crossing from ``clk_sdram_rd`` is
+The worst ``clk_sdram`` paths are the registered row compare, the command FIFO pop and the
+capture latency tap, each with six to nine logic cells (LUTs and carry cells). The ``clk_core`` limit is the round
+robin into the command FIFO and the request counters. The crossing from ``clk_sdram_rd`` is
 not in this build, because its source is the input register in the FPGA top.
 
 Unit tests

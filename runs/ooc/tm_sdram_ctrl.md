@@ -1,0 +1,95 @@
+# SDRAM controller out of context
+
+`clk_sdram` missed its 167 MHz target on every seed (148.5 to 160.9 MHz at commit 0887dbc).
+The worst paths all ran through the engine's command choice: the column decision (`col_go`)
+into the DQM and DQ enable pin registers, whose synchronous pin reset Yosys had merged into
+the same LUTs, and the precharge and activate decisions into the bank machines' counters.
+Every command's condition mixed terms that change only when a request or a bank changes with
+the bus and FIFO flags of the current cycle, and each decision fanned out to the pins, the
+request registers, four bank machines and the FIFO pops.
+
+## Change
+
+The request and channel terms of each command are now registered a cycle ahead (`c_ready`,
+`c_pre_ready`, `c_act_ready`, `n_ready`), built from the next values of the registers they
+read. The settle bits, which already marked a cycle after a request or bank change, block a
+flag that is out of date in that cycle. DQM and the DQ enable are set whenever a WRITE of the
+current request could go, without waiting for the decision. The bank machines take every
+command registered, a cycle late, with loads two less, as they already did for column
+commands. The drain condition is registered, and the row compare of the current request
+against the four bank rows is a register fed from both candidate rows. The command spacing
+is unchanged, and the unit test's efficiency figures stayed the same to the cycle at every
+step (97.7%, 97.8%, 85.0% and 51.5%, `make -C tests/unit/sdram efficiency`, seed 1). They
+were not measured again on the commit before the change. Assertions in the
+engine check every command against its full condition and the registered compare against
+the direct one.
+
+## Results
+
+`make ooc-tm_sdram_ctrl OOC_FREQ=167 OOC_SEEDS="1 2 3 4"` (one synthesis with
+`synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA756 --speed 8
+--out-of-context --placer static` per seed, clocks from `syn/ooc/tm_sdram_ctrl_clocks.py`:
+`clk_core` 67 MHz, `clk_sdram` and `clk_sdram_rd` 167 MHz). Final figures after routing.
+
+| Commit | Seed | `clk_sdram` (MHz) | `clk_core` (MHz) |
+|---|---|---|---|
+| 0887dbc (before) | 1 | 148.5 | 101.5 |
+| | 2 | 158.6 | 103.1 |
+| | 3 | 160.9 | 97.7 |
+| | 4 | 149.9 | 96.5 |
+| 02afb28 (after) | 1 | 177.4 | 96.1 |
+| | 2 | 167.5 | 103.0 |
+| | 3 | 178.7 | 101.1 |
+| | 4 | 176.4 | 101.7 |
+
+Both clocks meet their targets on all four seeds at 02afb28. Seed 2 passes `clk_sdram` by
+0.5 MHz.
+
+| Resource (nextpnr, seed 1) | Before | After |
+|---|---|---|
+| LUT4 (logic, carry and distributed RAM) | 3,016 | 3,035 |
+| TRELLIS_FF | 1,765 | 1,780 |
+| TRELLIS_RAMW (crossing FIFOs) | 80 | 80 |
+| DP16KD | 0 | 0 |
+
+The steps in between, each on its own commit of this branch (seeds 1 and 4 only for the first
+two), show how the limit moved:
+
+| Step | Seeds 1, 2, 3, 4 (MHz) | Worst path afterwards |
+|---|---|---|
+| `c_ready` and DQM/DQ enable without `col_go` | 157.9, -, -, 144.5 | precharge and activate choice into the bank counters |
+| bank counters from registered strobes | 148.6, -, -, 145.6 | bank flags (gated by the registered strobes) into the command pins |
+| bank flags registered whole, precharge and activate ready flags | 149.1, 162.9, 157.0, 152.4 | read-in-flight count through the drain condition into the bank flags |
+| drain condition registered, per-bank row compare | 165.4, 164.1, 149.6, 157.6 | request registers and bank flags through the settle bits into the ready flags |
+| settle bits out of the ready flags' next state | 158.5, 156.5, 160.4, 161.5 | current request's row through the compare into the ready flags |
+| registered row compare | 162.0, 175.3, 173.8, 152.1 | next request's row through the row multiplexer into the compare |
+| compare on both rows, then choose | 177.4, 167.5, 178.7, 176.4 | see below |
+
+## Worst paths at 02afb28
+
+`clk_sdram`, as nextpnr reported them (source and sink cells traced to the RTL through the
+`src` attributes of the synthesized netlist):
+
+| Seed | Path | Delay |
+|---|---|---|
+| 1 | `n.row` through a 12-bit compare into `row_match` | 5.63 ns, 1.65 ns logic |
+| 2 | `down_req` synchronizer output through `c_load`, `n_load` and the command FIFO pop into its `r_valid` register (`tm_afifo`) | 5.97 ns, 2.03 ns logic |
+| 3 | `CAPTURE` copy (`tm_cfg_sync`) through the tap multiplexer into `tap` (`tm_sdram_rdpath`) | 5.60 ns, 1.48 ns logic |
+| 4 | `n.row` through a 12-bit compare into `row_match` | 5.66 ns, 1.65 ns logic |
+
+```
+Info: Max frequency for clock 'clk_sdram': 167.48 MHz (PASS at 167.00 MHz)
+Info: 2.03 ns logic, 3.94 ns routing
+```
+
+`clk_core` is limited by the front end on three seeds: a requester's valid through the round
+robin and the command FIFO push into the enable of the request counters (10.4 ns on seed 1,
+2.38 ns logic and 8.03 ns routing). On seed 2 it is the write-data FIFO output through the
+beat check (`tm_beat_ecc_dec`) into `ecc_double`.
+
+## Not checked
+
+The `clk_sdram_rd` to `clk_sdram` transfer is not in this build, because its source is the
+DQ input register in the FPGA top. The DQ output data and enable registers stay in the
+fabric (the timing budgets page gives the reason), so their route to the pads is not timed
+here either. The full design was not placed and routed on this branch.
