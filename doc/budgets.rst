@@ -112,9 +112,9 @@ Gb/s raw.
 
 The controller's cost per burst (row changes in the same bank, bus turnarounds of 9 cycles
 from a READ to a WRITE and 4 from a WRITE to a READ, and refresh) is derived in its own page.
-Its derived efficiency is 97.2% for 32-beat bursts from four requesters and 84.4% for bursts
-of about four beats, and its unit test measured 97.7% and 85.8% (``make efficiency``,
-seed 1). The channel is then busy for 65% of its cycles with 1,518-byte frames and 79% with
+Its derived efficiency is 97.3% for 32-beat bursts from four requesters and 84.4% for bursts
+of about four beats, and its unit test measured 97.8% and 85.0% (``make efficiency``,
+seed 1). The channel is then busy for 64% of its cycles with 1,518-byte frames and 79% with
 64-byte frames, and 65% to 75% with IMIX.
 
 The 64-byte case over all 32 queues is the budget's tightest. At 2.5 Gb/s each queue gets a

@@ -229,7 +229,7 @@ The costs around a burst of *n* beats (4*n* data cycles) in this controller are:
 * Next request in the same bank on another row: its precharge and activate cannot overlap,
   6 extra cycles after a read and 7 after a write. With segments spread over four banks
   this happens to about one request in four, 1.6 cycles per burst on average.
-* Refresh: four refreshes every 62.4 us under load, about 45 cycles per 7,800, 0.6%.
+* Refresh: four refreshes every 62.4 us under load, about 41 cycles per 7,800, 0.5%.
 
 With all four requesters busy the round robin gives two writes then two reads, two
 turnarounds per four bursts, 1.25 cycles per burst.
@@ -237,18 +237,18 @@ turnarounds per four bursts, 1.25 cycles per burst.
 ================================= ============ ============ ============== ==================
 Traffic                           Burst        Derived      Measured       Busy at 2.5 Gb/s
 ================================= ============ ============ ============== ==================
-1,518-byte frames, 4 requesters   32 beats     97.2%        97.7%          65%
-alternating write and read        32 beats     96.3%        97.9%
-64-byte frames, 32 queues         about 4      84.4%        85.8%          79%
+1,518-byte frames, 4 requesters   32 beats     97.3%        97.8%          64%
+alternating write and read        32 beats     96.4%        97.7%
+64-byte frames, 32 queues         about 4      84.4%        85.0%          79%
 mixed frames (IMIX)               4 to 32      84 to 97%                   66 to 77%
-single beats                      1 beat                    51.9%
+single beats                      1 beat                    51.5%
 ================================= ============ ============ ============== ==================
 
-The derived column is 4*n* / (4*n* + *t* + 1.6) less 0.6% of refresh, with *t* = 1.25
+The derived column is 4*n* / (4*n* + *t* + 1.6) less 0.5% of refresh, with *t* = 1.25
 turnaround cycles per burst for four requesters and 2.5 for strict alternation, and the last
 column is the data share needed divided by the derived efficiency. The measured figures are
-higher because the test's pool of ten segments gives fewer row changes than one in four. Measured figures are from the unit
-test (``make efficiency``, seed 1), saturating requesters over 200 us, random banks and
+higher because the test's pool of ten segments gives fewer row changes than one in four.
+Measured figures are from the unit test (``make efficiency``, seed 1, commit 02afb28), saturating requesters over 200 us, random banks and
 rows from a pool of ten segments, ``SD_DATA`` / ``SD_BUSY``. The test fails if the 32-beat
 cases fall below 95% or the 4-beat case below 80%. The burst sizes for real traffic come from
 the packers and reassemblers, and only the full-length runs can confirm them.

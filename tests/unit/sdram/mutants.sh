@@ -35,7 +35,9 @@ mutant() {
   fi
 }
 
-mutant trcd_short     random      tm_sdram_pkg.sv    's/T_RCD_PS   = 18000;/T_RCD_PS   = 16000;/'
+# trcd_short (tRCD of 16 ns, 2 cycles) is equivalent: a bank machine takes an ACTIVE a cycle
+# late and holds rw_ok low in between, so no READ or WRITE can follow sooner than 3 cycles.
+mutant trcd_gap       random      tm_sdram_bank.sv   's/assign rw_due = !act_q \&\& (rw_wait <= 4.d1);/assign rw_due = (rw_wait <= 4'"'"'d1);/'
 mutant twr_short      random      tm_sdram_pkg.sv    's/WR_TO_PRE  = BURST_LEN - 1 + T_WR;/WR_TO_PRE  = BURST_LEN - 2 + T_WR;/'
 mutant turnaround     random      tm_sdram_pkg.sv    's/RD_TO_WR   = CAS_LAT + BURST_LEN + 2;/RD_TO_WR   = CAS_LAT + BURST_LEN;/'
 mutant dqm_polarity   random      tm_sdram_engine.sv 's/sd_dqm   <= ~wd_masks\[wr_word\];/sd_dqm   <= wd_masks[wr_word];/'
