@@ -303,28 +303,36 @@ Test            Checks
 ``xcheck``      Icarus: no unknown control output or pin from 100 ns after reset until ``ch_up``
 =============== ==================================================================================
 
-Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL):
+The engine's assertions (every command against its full condition, and the registered row
+compare against the direct one) are on in every test, and a failed one stops the run.
 
-============================== =============== =============================================
-Seeded bug                     Test            Failure seen
-============================== =============== =============================================
-tRCD of 2 cycles               ``random``      model: tRCD violated
-tWR one cycle short            ``random``      model: tWR violated
-no idle bus cycles             ``random``      model: bus contention on DQ
-DQM inverted                   ``random``      read data mismatch
-pins reset by a channel reset  ``reset``       model: write data not driven
-read beats not gated by ch_up  ``reset``       read beat while ``ch_up`` is low
-core reset resets clk_sdram    ``core_reset``  ``ch_up`` late (full power-up wait)
-power-up wait of 20 us         ``board_reset`` model: command within the power-up wait
-write data not corrected       ``ecc``         read data mismatch
-capture tap one stage late     ``capture``     read data mismatch at latency 5
-no look-ahead                  ``efficiency``  4-beat efficiency 79.2%, below 80%
-refresh urgent at 8 owed       ``refresh``     more than five intervals owed
-============================== =============== =============================================
+Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL,
+on the RTL of commit 02afb28):
 
-Leaving the drain before the banks are closed was tried as well and found equivalent: the
-drain ends only after the last write beat, when every bank may already be precharged, so
-the precharge of all banks goes out in the same cycle.
+================================= =============== =============================================
+Seeded bug                        Test            Failure seen
+================================= =============== =============================================
+tRCD gap after ACTIVE removed     ``random``      model: tRCD violated
+tWR one cycle short               ``random``      model: tWR violated
+no idle bus cycles                ``random``      model: bus contention on DQ
+DQM inverted                      ``random``      read data mismatch
+pins reset by a channel reset     ``reset``       model: write data not driven
+read beats not gated by ch_up     ``reset``       read beat while ``ch_up`` is low
+core reset resets clk_sdram       ``core_reset``  ``ch_up`` did not rise in time (full power-up wait)
+power-up wait of 20 us            ``board_reset`` model: command within the power-up wait
+write data not corrected          ``ecc``         read data mismatch
+capture tap one stage late        ``capture``     read data mismatch at latency 5
+no look-ahead                     ``efficiency``  4-beat efficiency 78.7%, below 80%
+refresh urgent at 8 owed          ``refresh``     more than five intervals owed
+precharge flag without settle     ``random``      assertion: precharge for C out of turn
+bank flag ignores delayed strobe  ``random``      model: tRFC violated
+================================= =============== =============================================
+
+Two more were tried and found equivalent. Leaving the drain before the banks are closed
+changes nothing, because the drain ends only after the last write beat, when every bank may
+already be precharged, so the precharge of all banks goes out in the same cycle. A tRCD of
+2 cycles changes nothing either, because a bank machine takes an ACTIVE a cycle late and
+holds its flag low in between, so no READ or WRITE can follow an ACTIVE sooner than 3 cycles.
 
 Not covered here: the ``clk_sdram_rd`` to ``clk_sdram`` transfer against routed delays (it
 needs the FPGA top), the pin-level timing of the real part, and line coverage, which was not

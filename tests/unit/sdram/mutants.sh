@@ -31,7 +31,7 @@ mutant() {
     echo "$name: $test passed, the bug was not caught"
     status=1
   else
-    echo "$name: $test fails: $(grep -m1 -E 'ERROR|SDRAM model: [a-z]|%Error' "$dir/make.log" | sed 's/^ *[0-9]* //')"
+    echo "$name: $test fails: $(cat "$dir/$test.log" "$dir/make.log" 2>/dev/null | grep -m1 -E 'ERROR|SDRAM model: [a-z]|%Error' | sed 's/^ *\[*[0-9]*\]* //')"
   fi
 }
 
