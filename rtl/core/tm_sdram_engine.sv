@@ -370,13 +370,14 @@ module tm_sdram_engine
 
   // Ready flags one cycle ahead
   // Each flag is its command's condition less the bus, FIFO and bank flags, built from the
-  // next values of the registers it reads, but from this cycle's command choice. The settle
-  // bits cover the choice instead: whatever moves C or N (a new request, an ACTIVE or
-  // PRECHARGE of its bank, an all-bank command) sets one, and it blocks the stale flag in
-  // the next cycle. c_ready takes c_valid a cycle early, which is safe
-  // because the bus flags block the two cycles after every column command. down_req is
-  // taken a cycle early, so one more command can leave as the drain starts, and the drain
-  // waits for it like any other.
+  // next values of the registers it reads except for this cycle's command choice. The
+  // settle bits cover the choice instead: whatever moves C or N (a new request, an ACTIVE
+  // or PRECHARGE of its bank, an all-bank command) sets one, and it blocks the stale flag
+  // in the next cycle. c_ready needs no settle bit, because after such a change C's row is
+  // closed or still inside tRCD. It takes c_valid a cycle early, which is safe because the
+  // bus flags block the two cycles after every column command. down_req is taken a cycle
+  // early, so one more command can leave as the drain starts, and the drain waits for it
+  // like any other.
   assign c_step = st_run && !down_req && !(ref_now && owed) && c_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -610,7 +611,7 @@ module tm_sdram_engine
   assign col_issued = col_q;
 
 `ifndef SYNTHESIS
-  // every command keeps the full set of conditions it had before the ready flags
+  // full command conditions
   always @(posedge clk or negedge rst_n) begin
     if (rst_n) begin
       assert (c_hit_next == (b_open[c.bank] && (b_row[c.bank] == c.row)))
