@@ -307,7 +307,7 @@ The engine's assertions (every command against its full condition, and the regis
 compare against the direct one) are on in every test, and a failed one stops the run.
 
 Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL,
-on the RTL of commit 02afb28):
+at commit 3378e47):
 
 ================================= =============== =============================================
 Seeded bug                        Test            Failure seen
