@@ -2,8 +2,8 @@ SDR SDRAM controller
 ====================
 
 Each SDRAM channel has its own controller (``tm_sdram_ctrl``, parameter ``CHANNEL``), in
-front of one x32 128-Mbit SDR device (4 banks x 4,096 rows x 256 columns, -6/-7 grade, CAS
-latency 3 at 125 MHz). The controller takes requests from the two packers and the two
+front of one x32 128-Mbit SDR device (4 banks x 4,096 rows x 256 columns, -6 grade rated
+for 166 MHz, run at 125 MHz with CAS latency 3). The controller takes requests from the two packers and the two
 reassemblers in ``clk_core``, arbitrates them round robin into one command FIFO, and serves
 them strictly in that order in ``clk_sdram``. Write data follow their request through a
 write-data FIFO, and read beats and write completions come back through two more FIFOs. All
@@ -50,8 +50,10 @@ is full, and the three free command slots between them precharge and activate N'
 it is another bank. Rows stay open after a request and are closed only for a row change or a
 refresh.
 
-Every datasheet figure below is assumed for the device class and rounded up to 125 MHz
-cycles. The SDRAM model of the unit test checks each of them in nanoseconds.
+Every datasheet figure below is assumed for the -6 part and rounded up to 125 MHz cycles.
+``tm_sdram_pkg`` holds the figures in picoseconds and derives the cycles from them, and the
+SDRAM models of the unit test and of the top-level testbench check the same figures in
+nanoseconds.
 
 ============================ ============ ================================================
 Spacing                      Cycles       From
@@ -65,13 +67,65 @@ last WRITE to PRECHARGE      5            burst of 4, then tWR 2 clocks or 12 ns
 last READ to PRECHARGE       4            burst of 4, no data cut
 WRITE to READ                4            write burst finished
 READ to WRITE                9            CL 3 + burst of 4 + 2 idle bus cycles
-AUTO REFRESH to any command  9            tRFC 60 to 70 ns
-LOAD MODE to any command     2            tMRD
+AUTO REFRESH to any command  8            tRFC 60 ns
+LOAD MODE to any command     2            tMRD, 3 in this controller
 ============================ ============ ================================================
 
 The two idle bus cycles between a read and a write cover the SDRAM's output turn-off (tHZ
 5.4 ns after its last data edge) against the FPGA driving half a cycle ahead of the SDRAM's
 clock. One cycle would leave about 1.4 ns of possible overlap.
+
+Command choice
+--------------
+
+The engine picks at most one command per cycle, and every command, address and data pin
+comes straight from a flop. To keep the choice short, each command's condition is split.
+The terms that depend only on the requests and the channel state are computed a cycle
+ahead into ready flags:
+
+================ =========================================================================
+Flag             Set when
+================ =========================================================================
+``c_ready``      C is valid, its row is open and the bank's tRCD has passed
+``c_pre_ready``  another row is open in C's bank
+``c_act_ready``  C's bank is closed
+``n_ready``      C's row is open, N is valid in another bank, and fewer than four refreshes
+                 are owed
+================ =========================================================================
+
+All four also need the engine running, no stop request and no refresh starting. In the
+cycle of the command only the bus spacing, the FIFO flags and the bank flags are left. For
+example a WRITE goes when ``c_ready``, ``wr_ok``, a beat in the write-data FIFO and, for the
+last beat, room for the completion are all there.
+
+The flags are built from the next values of the registers they read, but not from the
+command chosen in the same cycle, so a flag can be a cycle out of date after C, N or one of
+their banks changes. The settle bits are set by exactly those changes and block the
+precharge and activate flags in that cycle. ``c_ready`` needs no settle bit, because after
+any such change C's row is either not open or still inside tRCD. The row compare of C
+against each bank's row is a register as well, taken from C's next row. The only row
+change that can reach C's bank is C's own ACTIVE, which opens C's row, so the engine counts
+C as a hit in the cycle after it. Assertions in the engine check the registered compare
+against the direct one in every cycle, and every command against its full condition, and
+the unit test runs with them.
+
+Two terms are read a cycle early on purpose. ``c_ready`` uses ``c_valid`` from the cycle of
+the previous column command, which is harmless because the bus flags block the two cycles
+after every column command. The stop request (``down_req``) is taken a cycle early too, so
+one more command can leave as a drain starts, and the drain waits for it like any other.
+The drain's own condition (no read in flight and no write beat on the pins) is registered
+as well, and a command in the cycle it misses holds the drain through ``nop_q``.
+
+The bank machines get every command registered, a cycle late, and load their counters two
+less. Their flags still drop in the cycle right after a command, so the spacing is the one
+in the table. The one exception is LOAD MODE, after which the next command comes 3 cycles
+later instead of 2, which only matters during initialisation.
+
+DQ, its output enable and DQM do not wait for the choice either. The enable and the DQM of
+word 0 are set whenever C is a write with ``c_ready`` and ``wr_ok``, whether or not the WRITE
+goes in that cycle. ``wr_ok`` keeps this clear of read data and of the DQM of any READ (read
+data come 3 cycles after their READ, their DQM 2 cycles after it, and a WRITE follows a READ
+by 9 cycles at least), so the SDRAM ignores DQ and DQM in such a cycle.
 
 Refresh and initialisation
 --------------------------
@@ -84,7 +138,8 @@ resumes afterwards. The limit of eight postponed refreshes is therefore never re
 a row is never open longer than about 63 us.
 
 After the board reset the pins go to command inhibit with CKE low, then CKE rises and NOP is
-driven for 200 us (25,000 cycles). Initialisation is precharge all, eight AUTO REFRESH and
+driven for 200 us (25,000 cycles), twice the 100 us that the part asks for (assumed), which
+also covers parts of the class that ask for 200 us. Initialisation is precharge all, eight AUTO REFRESH and
 the mode register, after which ``ch_up`` rises. The unit test measured 0.88 us from clearing
 the soft reset bit to ``ch_up``.
 
@@ -174,7 +229,7 @@ The costs around a burst of *n* beats (4*n* data cycles) in this controller are:
 * Next request in the same bank on another row: its precharge and activate cannot overlap,
   6 extra cycles after a read and 7 after a write. With segments spread over four banks
   this happens to about one request in four, 1.6 cycles per burst on average.
-* Refresh: four refreshes every 62.4 us under load, about 45 cycles per 7,800, 0.6%.
+* Refresh: four refreshes every 62.4 us under load, about 41 cycles per 7,800, 0.5%.
 
 With all four requesters busy the round robin gives two writes then two reads, two
 turnarounds per four bursts, 1.25 cycles per burst.
@@ -182,18 +237,18 @@ turnarounds per four bursts, 1.25 cycles per burst.
 ================================= ============ ============ ============== ==================
 Traffic                           Burst        Derived      Measured       Busy at 2.5 Gb/s
 ================================= ============ ============ ============== ==================
-1,518-byte frames, 4 requesters   32 beats     97.2%        97.7%          65%
-alternating write and read        32 beats     96.3%        97.9%
-64-byte frames, 32 queues         about 4      84.4%        85.8%          79%
+1,518-byte frames, 4 requesters   32 beats     97.3%        97.8%          64%
+alternating write and read        32 beats     96.4%        97.7%
+64-byte frames, 32 queues         about 4      84.4%        85.0%          79%
 mixed frames (IMIX)               4 to 32      84 to 97%                   66 to 77%
-single beats                      1 beat                    51.9%
+single beats                      1 beat                    51.5%
 ================================= ============ ============ ============== ==================
 
-The derived column is 4*n* / (4*n* + *t* + 1.6) less 0.6% of refresh, with *t* = 1.25
+The derived column is 4*n* / (4*n* + *t* + 1.6) less 0.5% of refresh, with *t* = 1.25
 turnaround cycles per burst for four requesters and 2.5 for strict alternation, and the last
 column is the data share needed divided by the derived efficiency. The measured figures are
-higher because the test's pool of ten segments gives fewer row changes than one in four. Measured figures are from the unit
-test (``make efficiency``, seed 1), saturating requesters over 200 us, random banks and
+higher because the test's pool of ten segments gives fewer row changes than one in four.
+Measured figures are from the unit test (``make efficiency``, seed 1, commit 02afb28), saturating requesters over 200 us, random banks and
 rows from a pool of ten segments, ``SD_DATA`` / ``SD_BUSY``. The test fails if the 32-beat
 cases fall below 95% or the 4-beat case below 80%. The burst sizes for real traffic come from
 the packers and reassemblers, and only the full-length runs can confirm them.
@@ -201,26 +256,23 @@ the packers and reassemblers, and only the full-length runs can confirm them.
 Results
 -------
 
-Out-of-context build with ``syn/ooc/tm_sdram_ctrl.ys`` and nextpnr-ecp5 (LFE5U-85F-8,
-static placer, seed 1), targets 67 MHz for ``clk_core`` and 167 MHz for ``clk_sdram``:
+Out-of-context build with ``make ooc-tm_sdram_ctrl OOC_FREQ=167`` on seeds 1 to 4 (record
+in ``runs/ooc/tm_sdram_ctrl.md``, commit 02afb28), targets 67 MHz for ``clk_core`` and
+167 MHz for ``clk_sdram``:
 
 ====================== ==========================================================
 Figure                 Value
 ====================== ==========================================================
-LUT4, carry (CCU2C)    2,078 and 207
-distributed RAM        80 TRELLIS_DPR16X4 (the four crossing FIFOs)
-TRELLIS_COMB in total  3,130
-flip-flops             1,732
+LUT4 (nextpnr)         3,035: 2,163 logic, 392 carry, 320 RAM (crossing FIFOs)
+flip-flops             1,780
 block RAMs             0
-``clk_core``           81.0 MHz, met
-``clk_sdram``          139.5 MHz, 167 MHz not met (125 MHz met)
+``clk_core``           96.1, 103.0, 101.1 and 101.7 MHz, met on every seed
+``clk_sdram``          177.4, 167.5, 178.7 and 176.4 MHz, met on every seed
 ====================== ==========================================================
 
-The ``clk_sdram`` limit is the read side of ``tm_afifo``, whose ``r_valid`` converts the
-synchronized Gray pointer to binary and subtracts before it enables the read pointer. With
-a copy of the FIFO that compares Gray codes for ``r_valid`` and ``w_ready`` the same build
-reached 149.3 MHz, and the limit moved to the engine's column decision, which fans out to
-the pins, the request registers and the FIFO pops. The crossing from ``clk_sdram_rd`` is
+The worst ``clk_sdram`` paths are the registered row compare, the command FIFO pop and the
+capture latency tap, each with six to nine logic cells (LUTs and carry cells). The ``clk_core`` limit is the round
+robin into the command FIFO and the request counters. The crossing from ``clk_sdram_rd`` is
 not in this build, because its source is the input register in the FPGA top.
 
 Unit tests
@@ -251,28 +303,36 @@ Test            Checks
 ``xcheck``      Icarus: no unknown control output or pin from 100 ns after reset until ``ch_up``
 =============== ==================================================================================
 
-Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL):
+The engine's assertions (every command against its full condition, and the registered row
+compare against the direct one) are on in every test, and a failed one stops the run.
 
-============================== =============== =============================================
-Seeded bug                     Test            Failure seen
-============================== =============== =============================================
-tRCD of 2 cycles               ``random``      model: tRCD violated
-tWR one cycle short            ``random``      model: tWR violated
-no idle bus cycles             ``random``      model: bus contention on DQ
-DQM inverted                   ``random``      read data mismatch
-pins reset by a channel reset  ``reset``       model: write data not driven
-read beats not gated by ch_up  ``reset``       read beat while ``ch_up`` is low
-core reset resets clk_sdram    ``core_reset``  ``ch_up`` late (full power-up wait)
-power-up wait of 20 us         ``board_reset`` model: command within the power-up wait
-write data not corrected       ``ecc``         read data mismatch
-capture tap one stage late     ``capture``     read data mismatch at latency 5
-no look-ahead                  ``efficiency``  4-beat efficiency 79.2%, below 80%
-refresh urgent at 8 owed       ``refresh``     more than five intervals owed
-============================== =============== =============================================
+Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL,
+at commit 3378e47):
 
-Leaving the drain before the banks are closed was tried as well and found equivalent: the
-drain ends only after the last write beat, when every bank may already be precharged, so
-the precharge of all banks goes out in the same cycle.
+================================= =============== =============================================
+Seeded bug                        Test            Failure seen
+================================= =============== =============================================
+tRCD gap after ACTIVE removed     ``random``      model: tRCD violated
+tWR one cycle short               ``random``      model: tWR violated
+no idle bus cycles                ``random``      model: bus contention on DQ
+DQM inverted                      ``random``      read data mismatch
+pins reset by a channel reset     ``reset``       model: write data not driven
+read beats not gated by ch_up     ``reset``       read beat while ``ch_up`` is low
+core reset resets clk_sdram       ``core_reset``  ``ch_up`` did not rise in time (full power-up wait)
+power-up wait of 20 us            ``board_reset`` model: command within the power-up wait
+write data not corrected          ``ecc``         read data mismatch
+capture tap one stage late        ``capture``     read data mismatch at latency 5
+no look-ahead                     ``efficiency``  4-beat efficiency 78.7%, below 80%
+refresh urgent at 8 owed          ``refresh``     more than five intervals owed
+precharge flag without settle     ``random``      assertion: precharge for C out of turn
+bank flag ignores delayed strobe  ``random``      model: tRFC violated
+================================= =============== =============================================
+
+Two more were tried and found equivalent. Leaving the drain before the banks are closed
+changes nothing, because the drain ends only after the last write beat, when every bank may
+already be precharged, so the precharge of all banks goes out in the same cycle. A tRCD of
+2 cycles changes nothing either, because a bank machine takes an ACTIVE a cycle late and
+holds its flag low in between, so no READ or WRITE can follow an ACTIVE sooner than 3 cycles.
 
 Not covered here: the ``clk_sdram_rd`` to ``clk_sdram`` transfer against routed delays (it
 needs the FPGA top), the pin-level timing of the real part, and line coverage, which was not

@@ -89,6 +89,18 @@ module tm_sdram_engine
   logic    n_same;
   logic    c_settle;
   logic    n_settle;
+  logic    c_hit_next;
+  logic    c_conf_next;
+  logic    c_settle_next;
+  logic    n_same_next;
+  logic    n_settle_next;
+  logic    c_step;
+
+  // what C and N may do as far as their banks and the channel state go, one cycle ahead
+  logic    c_ready;
+  logic    c_pre_ready;
+  logic    c_act_ready;
+  logic    n_ready;
 
   // bus and bank-to-bank spacing, column commands counted from their registered copy
   logic [3:0] rd_wait;
@@ -130,6 +142,7 @@ module tm_sdram_engine
   logic [3:0][11:0]  b_row;
   logic [3:0]        b_act_ok;
   logic [3:0]        b_rw_ok;
+  logic [3:0]        b_rw_due;
   logic [3:0]        b_pre_ok;
   logic [11:0]       act_row;
 
@@ -186,23 +199,28 @@ module tm_sdram_engine
       .row     (b_row[b]),
       .act_ok  (b_act_ok[b]),
       .rw_ok   (b_rw_ok[b]),
+      .rw_due  (b_rw_due[b]),
       .pre_ok  (b_pre_ok[b])
     );
   end
 
   // All-bank commands look at bank flags registered one cycle earlier. That is exact after a
   // cycle without a command (nop_q), because then the counters have only counted down.
+  // drain_quiet is a cycle late as well, and a column command in the cycle it misses clears
+  // nop_q, which holds the drain until drain_quiet has seen the command.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      all_pre_ok <= 1'b1;
-      all_act_ok <= 1'b1;
-      any_open   <= 1'b0;
-      nop_q      <= 1'b1;
+      all_pre_ok  <= 1'b1;
+      all_act_ok  <= 1'b1;
+      any_open    <= 1'b0;
+      nop_q       <= 1'b1;
+      drain_quiet <= 1'b1;
     end else begin
-      all_pre_ok <= &b_pre_ok;
-      all_act_ok <= &b_act_ok;
-      any_open   <= |b_open;
-      nop_q      <= !(col_go || any_pre || any_act || ref_go || mrs_go);
+      all_pre_ok  <= &b_pre_ok;
+      all_act_ok  <= &b_act_ok;
+      any_open    <= |b_open;
+      nop_q       <= !(col_go || any_pre || any_act || ref_go || mrs_go);
+      drain_quiet <= rd_idle && !wr_active;
     end
   end
 
@@ -220,25 +238,24 @@ module tm_sdram_engine
                   (pending >= 4'(REF_LIMIT - 1)));
   end
   assign run         = st_run && !down_req;
-  assign drain_quiet = rd_idle && !wr_active;
 
   // Commands for C first. N's bank is prepared only in cycles where C is open and waits for
   // the data bus, so the two never compete for a command slot. Every input here is a flop,
-  // and the banks are selected by one-hot copies of the bank numbers.
+  // and the banks are selected by one-hot copies of the bank numbers. The request and
+  // channel terms come from the ready flags a cycle ahead, so only the bus, FIFO and bank
+  // flags are decided in the cycle of the command.
   always_comb begin
-    col_go = run && c_valid && c_hit && !c_settle && |(c_oh & b_rw_ok);
     if (c.write)
-      col_go = col_go && wr_ok && wd_has && (!c_last || done_room);
+      col_go = c_ready && wr_ok && wd_has && (!c_last || done_room);
     else
-      col_go = col_go && rd_ok && rd_room && (c_started || !hold_req);
+      col_go = c_ready && rd_ok && rd_room && (c_started || !hold_req);
 
-    c_pre_want = run && c_valid && c_conf && !c_settle;
-    c_act_want = run && c_valid && !c_hit && !c_conf && !c_settle && rrd_ok;
+    c_pre_want = c_pre_ready && c_valid && !c_settle;
+    c_act_want = c_act_ready && c_valid && !c_settle && rrd_ok;
     c_pre_go   = c_pre_want && |(c_oh & b_pre_ok);
     c_act_go   = c_act_want && |(c_oh & b_act_ok);
 
-    n_prep     = run && !ref_urgent && c_valid && c_hit && n_valid && !n_same && !n_settle &&
-                 (c.write ? !wr_ok : !rd_ok);
+    n_prep     = n_ready && c_valid && !n_settle && (c.write ? !wr_ok : !rd_ok);
     n_pre_want = n_prep && n_conf;
     n_act_want = n_prep && !n_hit && !n_conf && rrd_ok;
     n_pre_go   = n_pre_want && |(n_oh & b_pre_ok);
@@ -301,6 +318,36 @@ module tm_sdram_engine
     end
   end
 
+  // C's row against every bank's row, registered
+  // The compare takes C's next row (N's row when N moves up) and each bank's present row.
+  // The only row change that can reach C's own bank is C's own ACTIVE, which opens C's row,
+  // so in the cycle after it (c_act_q) C is taken as a hit whatever the late compare says.
+  logic [3:0] row_match;
+  logic [3:0] c_row_match;
+  logic [3:0] n_row_match;
+  logic       c_act_q;
+
+  for (genvar b = 0; b < 4; b++) begin : g_match
+    assign c_row_match[b] = (b_row[b] == c.row);
+    assign n_row_match[b] = (b_row[b] == n.row);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_match <= '0;
+      c_act_q   <= 1'b0;
+    end else begin
+      row_match <= c_load ? n_row_match : c_row_match;
+      c_act_q   <= c_act_go;
+    end
+  end
+
+  assign c_hit_next    = c_act_q || |(c_oh & b_open & row_match);
+  assign c_conf_next   = !c_act_q && |(c_oh & b_open & ~row_match);
+  assign c_settle_next = c_load || c_pre_go || c_act_go || all_cmd;
+  assign n_same_next   = (n.bank == c.bank);
+  assign n_settle_next = n_load || c_load || n_pre_go || n_act_go || all_cmd;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c_hit    <= 1'b0;
@@ -311,13 +358,40 @@ module tm_sdram_engine
       c_settle <= 1'b1;
       n_settle <= 1'b1;
     end else begin
-      c_hit    <= b_open[c.bank] && (b_row[c.bank] == c.row);
-      c_conf   <= b_open[c.bank] && (b_row[c.bank] != c.row);
-      n_hit    <= b_open[n.bank] && (b_row[n.bank] == n.row);
-      n_conf   <= b_open[n.bank] && (b_row[n.bank] != n.row);
-      n_same   <= (n.bank == c.bank);
-      c_settle <= c_load || c_pre_go || c_act_go || all_cmd;
-      n_settle <= n_load || c_load || n_pre_go || n_act_go || all_cmd;
+      c_hit    <= c_hit_next;
+      c_conf   <= c_conf_next;
+      n_hit    <= |(n_oh & b_open & n_row_match);
+      n_conf   <= |(n_oh & b_open & ~n_row_match);
+      n_same   <= n_same_next;
+      c_settle <= c_settle_next;
+      n_settle <= n_settle_next;
+    end
+  end
+
+  // Ready flags one cycle ahead
+  // Each flag is its command's condition less the bus, FIFO and bank flags, built from the
+  // next values of the registers it reads except for this cycle's command choice. The
+  // settle bits cover the choice instead: whatever moves C or N (a new request, an ACTIVE
+  // or PRECHARGE of its bank, an all-bank command) sets one, and it blocks the stale flag
+  // in the next cycle. c_ready needs no settle bit, because after such a change C's row is
+  // closed or still inside tRCD. It takes c_valid a cycle early, which is safe because the
+  // bus flags block the two cycles after every column command. down_req is taken a cycle
+  // early, so one more command can leave as the drain starts, and the drain waits for it
+  // like any other.
+  assign c_step = st_run && !down_req && !(ref_now && owed) && c_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      c_ready     <= 1'b0;
+      c_pre_ready <= 1'b0;
+      c_act_ready <= 1'b0;
+      n_ready     <= 1'b0;
+    end else begin
+      c_ready     <= c_step && c_hit_next && |(c_oh & b_rw_due);
+      c_pre_ready <= c_step && c_conf_next;
+      c_act_ready <= c_step && !c_hit_next && !c_conf_next;
+      n_ready     <= st_run && !down_req && !(ref_now && owed) && (pending < 4'(REF_URGENT)) &&
+                     c_hit_next && n_valid && !n_same_next;
     end
   end
 
@@ -536,6 +610,25 @@ module tm_sdram_engine
 
   assign col_issued = col_q;
 
+`ifndef SYNTHESIS
+  // full command conditions
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (c_hit_next == (b_open[c.bank] && (b_row[c.bank] == c.row)))
+        else $error("registered row compare differs from the bank's row");
+      assert (!col_go || (st_run && c_valid && c_hit && !c_settle && |(c_oh & b_rw_ok)))
+        else $error("column command without its bank ready");
+      assert (!c_pre_go || (st_run && c_valid && c_conf && !c_settle))
+        else $error("precharge for C out of turn");
+      assert (!c_act_go || (st_run && c_valid && !c_hit && !c_conf && !c_settle))
+        else $error("activate for C out of turn");
+      assert (!(n_pre_go || n_act_go) ||
+              (st_run && !ref_urgent && c_valid && c_hit && n_valid && !n_same && !n_settle))
+        else $error("command for N out of turn");
+    end
+  end
+`endif
+
   // Next command on the pins. Bank and address follow from which request owns the slot,
   // not from the command chosen, so they do not wait for the choice: C owns it unless C is
   // open and waits for the bus, and only a PRECHARGE of one bank needs A10 low.
@@ -581,9 +674,11 @@ module tm_sdram_engine
       {sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n} <= nx_cmd;
       sd_ba  <= nx_ba;
       sd_a   <= nx_a;
-      // wr_word is 0 between beats, so the data need not wait for the command choice
+      // wr_word is 0 between beats, so the data need not wait for the command choice.
+      // DQ and DQM are driven whenever a WRITE of C could go, whether or not it does,
+      // because wr_ok keeps that clear of read data and of the DQM of a READ.
       sd_dq_out <= wd_words[wr_word];
-      if ((col_go && c.write) || wr_active) begin
+      if ((c_ready && c.write && wr_ok) || wr_active) begin
         sd_dqm   <= ~wd_masks[wr_word];
         sd_dq_oe <= 1'b1;
       end else begin

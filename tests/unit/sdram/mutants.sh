@@ -31,11 +31,13 @@ mutant() {
     echo "$name: $test passed, the bug was not caught"
     status=1
   else
-    echo "$name: $test fails: $(grep -m1 -E 'ERROR|SDRAM model: [a-z]|%Error' "$dir/make.log" | sed 's/^ *[0-9]* //')"
+    echo "$name: $test fails: $(cat "$dir/$test.log" "$dir/make.log" 2>/dev/null | grep -m1 -E 'ERROR|SDRAM model: [a-z]|%Error' | sed 's/^ *\[*[0-9]*\]* //')"
   fi
 }
 
-mutant trcd_short     random      tm_sdram_pkg.sv    's/T_RCD      = 3;/T_RCD      = 2;/'
+# trcd_short (tRCD of 16 ns, 2 cycles) is equivalent: a bank machine takes an ACTIVE a cycle
+# late and holds rw_ok low in between, so no READ or WRITE can follow sooner than 3 cycles.
+mutant trcd_gap       random      tm_sdram_bank.sv   's/assign rw_due = !act_q \&\& (rw_wait <= 4.d1);/assign rw_due = (rw_wait <= 4'"'"'d1);/'
 mutant twr_short      random      tm_sdram_pkg.sv    's/WR_TO_PRE  = BURST_LEN - 1 + T_WR;/WR_TO_PRE  = BURST_LEN - 2 + T_WR;/'
 mutant turnaround     random      tm_sdram_pkg.sv    's/RD_TO_WR   = CAS_LAT + BURST_LEN + 2;/RD_TO_WR   = CAS_LAT + BURST_LEN;/'
 mutant dqm_polarity   random      tm_sdram_engine.sv 's/sd_dqm   <= ~wd_masks\[wr_word\];/sd_dqm   <= wd_masks[wr_word];/'
@@ -48,8 +50,10 @@ mutant core_to_sdram  core_reset  tm_sdram_ctrl.sv   's/.arst_n(arst_sdram_n), .
 mutant pwrup_short    board_reset tm_sdram_pkg.sv    's/PWRUP_WAIT = 25000;/PWRUP_WAIT = 2500;/'
 mutant ecc_uncorrected ecc        tm_sdram_front.sv  's/assign wd.data    = fixed;/assign wd.data    = stage_data.data;/'
 mutant capture_tap    capture     tm_sdram_rdpath.sv "s/tap <= line\[latency - 1'b1\];/tap <= line[latency];/"
-mutant no_lookahead   efficiency  tm_sdram_engine.sv "s/n_prep     = run \&\& !ref_urgent/n_prep     = 1'b0 \&\& run \&\& !ref_urgent/"
+mutant no_lookahead   efficiency  tm_sdram_engine.sv "s/n_prep     = n_ready \&\& c_valid/n_prep     = 1'b0 \&\& n_ready \&\& c_valid/"
 mutant late_refresh   refresh     tm_sdram_pkg.sv    's/REF_URGENT         = 4;/REF_URGENT         = 8;/'
+mutant ready_unsettled random     tm_sdram_engine.sv 's/c_pre_want = c_pre_ready \&\& c_valid \&\& !c_settle;/c_pre_want = c_pre_ready \&\& c_valid;/'
+mutant bank_flag_gap  random      tm_sdram_bank.sv   's/act_ok    <= !(act || pre || refresh || mrs || any_q)/act_ok    <= !(act || pre || refresh || mrs)/'
 
 exit $status
 
