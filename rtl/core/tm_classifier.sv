@@ -6,8 +6,8 @@
 // next port in round robin whose lookup is done and whose queue has staging credit for the
 // frame and header, sends the header beat and then the frame's beats to the packer of the
 // queue's side, and runs the next arbitration while the last beat is still in the output
-// register, so a 64-byte frame takes five cycles. Frames are dropped only when the free
-// segment count is below its limit, and queue occupancy drives the admission pauses.
+// register, so a 64-byte frame takes five cycles. Queue occupancy drives the admission pauses,
+// and every port is paused while the free segment count is below a fixed floor.
 module tm_classifier
   import tm_pkg::*;
 (
@@ -55,6 +55,16 @@ module tm_classifier
   localparam int CREDIT_W   = 12;
   localparam int RING_BYTES = SEG_BYTES;
   localparam logic [PTR_W:0] DROP_RESET = (PTR_W + 1)'(34);
+
+  // admission floor, derived in the unit page
+  localparam int ALLOC_OUTSTANDING = 8;
+  localparam logic [PTR_W:0] FLOOR_SEG  = (PTR_W + 1)'(64 + ALLOC_OUTSTANDING);
+  localparam logic [PTR_W:0] FLOOR_HYST = (PTR_W + 1)'(16);
+
+  // The dequeue FIFO bound in tm_classifier_occ assumes packets of at least four beats.
+  if ((MIN_FRAME + BEAT_BYTES - 1) / BEAT_BYTES < 4) begin : g_bad_min_frame
+    $error("tm_classifier: MIN_FRAME below four beats breaks the dequeue FIFO bound");
+  end
 
   typedef enum logic [1:0] {S_ARB, S_DATA, S_DROP} state_t;
 
@@ -128,6 +138,8 @@ module tm_classifier
   logic                       advance;
   logic                       take_beat;
   logic                       below_limit;
+  logic [PTR_W:0]             free_q;
+  logic                       floor_pause;
   logic                       arb_go;
   logic                       start_frame;
   logic                       start_drop;
@@ -162,7 +174,8 @@ module tm_classifier
   logic                       occ_ready;
   mem_stat_t                  table_stat;
   mem_stat_t                  occ_stat;
-  logic [NPORT-1:0]           pause_prev;
+  logic [NPORT-1:0]           occ_pause;
+  logic [NPORT-1:0]           pause_next;
 
   // register access in progress
   logic                       reg_wait_occ;
@@ -353,7 +366,8 @@ module tm_classifier
   assign credit_ok   = (13'(outstanding) + 13'(need)) <= 13'(RING_BYTES);
 
   // a credit register read borrows the credit files for one arbitration cycle
-  assign arb_go      = state == S_ARB && ready && desc_ready && cand_valid && !reg_wait_credit;
+  assign arb_go      = state == S_ARB && ready && desc_ready && cand_valid && !reg_wait_credit &&
+                       !floor_pause;
   assign advance     = !out_valid || pk_ready[out_side];
   assign start_drop  = arb_go && below_limit;
   assign start_frame = arb_go && !below_limit && advance && credit_ok;
@@ -370,11 +384,22 @@ module tm_classifier
       out_lq      <= '0;
       out_beat    <= '0;
       below_limit <= 1'b0;
+      free_q      <= '0;
+      floor_pause <= 1'b0;
       enq_valid   <= 1'b0;
       enq_qid     <= '0;
       ev_drop     <= '0;
     end else begin
-      below_limit <= free_segments < drop_limit;
+      free_q      <= free_segments;
+      below_limit <= free_q < drop_limit;
+
+      // admission floor with hysteresis, counted only once the free list is built
+      if (!desc_ready)
+        floor_pause <= 1'b0;
+      else if (free_q < FLOOR_SEG)
+        floor_pause <= 1'b1;
+      else if (free_q > FLOOR_SEG + FLOOR_HYST)
+        floor_pause <= 1'b0;
       enq_valid   <= start_frame;
       enq_qid     <= cand_qid;
       ev_drop     <= '0;
@@ -506,20 +531,24 @@ module tm_classifier
     .reg_wdata (rb_req.wdata),
     .reg_ack   (occ_reg_ack),
     .reg_rdata (occ_reg_rdata),
-    .pause     (pause_req),
+    .pause     (occ_pause),
     .init_done (occ_ready),
     .mem_ctl   (mem_ctl),
     .mem_stat  (occ_stat)
   );
 
-  assign ev_pause  = pause_req & ~pause_prev;
-  assign mem_stat  = table_stat | occ_stat;
+  // pause_req crosses into each MAC, so it leaves from a flop
+  assign pause_next = occ_pause | {NPORT{floor_pause}};
+  assign mem_stat   = table_stat | occ_stat;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      pause_prev <= '0;
-    else
-      pause_prev <= pause_req;
+    if (!rst_n) begin
+      pause_req <= '0;
+      ev_pause  <= '0;
+    end else begin
+      pause_req <= pause_next;
+      ev_pause  <= pause_next & ~pause_req;
+    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -628,7 +657,8 @@ module tm_classifier
             endcase
           end else begin
             case (word)
-              A_STATUS:     rb_rsp.rdata <= 32'({table_overrun, table_busy, pause_req, 2'b00, desc_ready, ready});
+              A_STATUS:     rb_rsp.rdata <= 32'({floor_pause, table_overrun, table_busy, pause_req, 2'b00,
+                                                 desc_ready, ready});
               A_DROP:       rb_rsp.rdata <= 32'(drop_limit);
               A_TABLE_HI:   rb_rsp.rdata <= 32'(table_mac[47:32]);
               A_TABLE_LO:   rb_rsp.rdata <= table_mac[31:0];
@@ -663,12 +693,15 @@ module tm_classifier
 
 `ifndef SYNTHESIS
   // frames started, for the unit test's report
+  // The checks wait for a first reset, because the state before it is arbitrary.
   int frames_started;
+  bit reset_seen = 1'b0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frames_started <= 0;
-    end else begin
+      reset_seen     <= 1'b1;
+    end else if (reset_seen) begin
       if (start_frame)
         frames_started <= frames_started + 1;
       assert (!(cr_valid[0] && credit_init)) else $error("credit returned during init");

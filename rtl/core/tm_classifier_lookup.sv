@@ -266,9 +266,13 @@ module tm_classifier_lookup
   /* verilator lint_on PINCONNECTEMPTY */
 
 `ifndef SYNTHESIS
-  // the datapath only asks for lookups once the table is clear
+  // the datapath only asks for lookups once the table is clear, checked after a first reset
+  bit reset_seen = 1'b0;
+
   always @(posedge clk or negedge rst_n)
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    else if (reset_seen)
       assert (!(in_valid && init_run)) else $error("lookup during table clear");
 `endif
 

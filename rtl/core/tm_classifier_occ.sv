@@ -336,13 +336,16 @@ module tm_classifier_occ
 `ifndef SYNTHESIS
   // A shadow copy of the occupancy, updated in operation order, must agree with what stage 2
   // works from, with or without the bypass. bypass_count shows that the test reached it.
+  // The checks wait for a first reset, because the state before it is arbitrary.
   state_t [NQ-1:0] shadow;
   int bypass_count;
+  bit reset_seen = 1'b0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bypass_count <= 0;
-    end else if (s2.valid) begin
+      reset_seen   <= 1'b1;
+    end else if (reset_seen && s2.valid) begin
       if (s2.kind == OP_ENQ || s2.kind == OP_DEQ || s2.kind == OP_READ_OCC)
         assert (old_state == shadow[s2.lq])
           else $error("occupancy bypass: queue %0d has %0d, expected %0d", s2.lq, old_state.bytes, shadow[s2.lq].bytes);
@@ -357,7 +360,7 @@ module tm_classifier_occ
 
   // never more work than slots: the enqueue and the register access wait at most a cycle or so
   always @(posedge clk or negedge rst_n)
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!(enq_valid && enq_pend && !(s0.valid && s0.kind == OP_ENQ)))
         else $error("enqueue update overrun");
       assert (!(dq_valid[0] && !deq_in_ready[0])) else $error("side 0 dequeue FIFO overflow");

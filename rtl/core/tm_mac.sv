@@ -52,6 +52,15 @@ module tm_mac
 
   import tm_mac_pkg::*;
 
+  // The classifier's bound on its dequeue FIFOs counts on these two.
+  if (TXF_DEPTH > 64) begin : g_bad_tx_depth
+    $error("tm_mac: a transmit FIFO of more than 64 beats breaks the dequeue FIFO bound");
+  end
+
+  if ((LEN_MIN + 11'd15) / 11'd16 < 11'd4) begin : g_bad_len_min
+    $error("tm_mac: frames shorter than four beats break the dequeue FIFO bound");
+  end
+
   // ------------------------------------------------------------------
   // resets
   // The committed side of the receive FIFO follows the core reset only. The front end also

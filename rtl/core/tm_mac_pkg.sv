@@ -50,18 +50,6 @@ package tm_mac_pkg;
     return c;
   endfunction
 
-  function automatic logic [7:0] gray8(input logic [7:0] bin);
-    return bin ^ (bin >> 1);
-  endfunction
-
-  function automatic logic [7:0] ungray8(input logic [7:0] gray);
-    logic [7:0] bin;
-    bin[7] = gray[7];
-    for (int i = 6; i >= 0; i--)
-      bin[i] = bin[i + 1] ^ gray[i];
-    return bin;
-  endfunction
-
   function automatic logic [9:0] gray10(input logic [9:0] bin);
     return bin ^ (bin >> 1);
   endfunction

@@ -1,9 +1,9 @@
 // Receive FIFO: 512 beats in a dual-clock SRAM, committed a whole frame at a time.
-// The receive side writes beats at an uncommitted pointer, and at a good frame end it writes the
-// frame length into the length FIFO, advances the committed pointer and then the committed frame
-// count, whose Gray copy crosses to the core. A bad frame rewinds the write pointer. The core side
-// turns each length into beat positions, reads through a four-entry prefetch and returns its
-// read pointer in Gray code, one beat at a time, for the free space.
+// The receive side writes beats at an uncommitted pointer, and at a good frame end it advances
+// the committed pointer and, a cycle later, pushes the frame length into a dual-clock length
+// FIFO, whose pointer crossing tells the core that the frame is whole. A bad frame rewinds the
+// write pointer. The core side turns each length into beat positions, reads through a four-entry
+// prefetch and returns its read pointer in Gray code, one beat at a time, for the free space.
 module tm_mac_rx_buf
   import tm_pkg::*;
   import tm_mac_pkg::*;
@@ -67,41 +67,38 @@ module tm_mac_rx_buf
 
   // write and commit
   logic [9:0]   commit_ptr;
-  logic [7:0]   commit_count;
-  logic [7:0]   commit_gray;
   logic         frame_ovf;
   logic         ram_we;
   logic         commit;
+  logic         len_ready;
 
   assign ram_we = !hold && beat_we && !used[9] && !frame_ovf;
-  assign commit = !hold && end_valid && end_store && !frame_ovf;
+  assign commit = !hold && end_valid && end_store && !frame_ovf && len_ready;
 
   // write port, the beat and then its check bits
-  // The code is linear, so a beat's check bits are the XOR of those of its low 32-bit words and
-  // of its high 32-bit words, each with the other words zeroed. Both parts are encoded and
-  // registered, and the XOR comes a cycle later at the SRAM input, which keeps each step short
-  // at 167 MHz. The encoders read wr_data, which holds for two cycles because front-end beats
-  // are at least two cycles apart, so the SRAM is written two cycles after the pointer moves.
-  localparam logic [127:0] LOW_WORDS = {32'h0, 32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFF};
-
+  // The code is linear, so a beat's check bits are the XOR of those of its four 16-bit groups
+  // per half, each with the other bits zeroed. The group parts are encoded from beat_data in the
+  // cycle of the write and registered with wr_data, and their XOR is registered a cycle later,
+  // so neither step has more than two LUT levels and no wr_data bit feeds an encoder. The SRAM is
+  // written two cycles after the pointer moves, which needs front-end beats at least two cycles
+  // apart, because wr_data must hold until then.
   logic              wr_stage;
   logic              wr_en;
   logic [RXF_AW-1:0] wr_addr;
   logic [127:0]      wr_data;
-  logic [15:0]       ecc_low;
-  logic [15:0]       ecc_high;
-  logic [15:0]       ecc_low_q;
-  logic [15:0]       ecc_high_q;
+  logic [3:0][15:0]  ecc_part;
+  logic [3:0][15:0]  ecc_part_q;
+  logic [15:0]       ecc_q;
 
-  tm_beat_ecc_enc u_ecc_low (
-    .data (wr_data & LOW_WORDS),
-    .ecc  (ecc_low)
-  );
+  for (genvar g = 0; g < 4; g++) begin : g_ecc_part
+    localparam logic [63:0]  GROUP_HALF = 64'hFFFF << (16 * g);
+    localparam logic [127:0] GROUP      = {GROUP_HALF, GROUP_HALF};
 
-  tm_beat_ecc_enc u_ecc_high (
-    .data (wr_data & ~LOW_WORDS),
-    .ecc  (ecc_high)
-  );
+    tm_beat_ecc_enc u_ecc (
+      .data (beat_data & GROUP),
+      .ecc  (ecc_part[g])
+    );
+  end
 
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
@@ -115,19 +112,17 @@ module tm_mac_rx_buf
 
   always_ff @(posedge clk_rx) begin
     if (ram_we) begin
-      wr_addr <= write_ptr[RXF_AW-1:0];
-      wr_data <= beat_data;
+      wr_addr    <= write_ptr[RXF_AW-1:0];
+      wr_data    <= beat_data;
+      ecc_part_q <= ecc_part;
     end
-    ecc_low_q  <= ecc_low;
-    ecc_high_q <= ecc_high;
+    ecc_q <= ecc_part_q[0] ^ ecc_part_q[1] ^ ecc_part_q[2] ^ ecc_part_q[3];
   end
 
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
       write_ptr    <= '0;
       commit_ptr   <= '0;
-      commit_count <= '0;
-      commit_gray  <= '0;
       frame_ovf    <= 1'b0;
       ev_ok        <= 1'b0;
       ev_ovf       <= 1'b0;
@@ -148,37 +143,58 @@ module tm_mac_rx_buf
 
         if (end_valid) begin
           if (commit) begin
-            commit_ptr   <= write_ptr;
-            commit_count <= commit_count + 8'd1;
+            commit_ptr <= write_ptr;
           end else begin
             write_ptr <= commit_ptr;
           end
           frame_ovf <= 1'b0;
           ev_ok     <= commit;
-          ev_ovf    <= end_store && frame_ovf;
+          ev_ovf    <= end_store && (frame_ovf || !len_ready);
         end
       end
-
-      // the Gray copy follows one cycle after the length is written
-      commit_gray <= gray8(commit_count);
 
       above_xoff <= (used > xoff_level);
       below_xon  <= (used < xon_level);
     end
   end
 
-  // frame lengths, written at the commit, read by the core after the count has crossed
-  logic [6:0]  len_raddr;
+  // frame lengths
+  // The push comes a cycle after the commit, so the write pointer that crosses to the core moves
+  // one cycle after the frame's last beat is in the SRAM. The length FIFO is never full in
+  // practice, because 128 frames of at least four beats fill the SRAM first, but a commit still
+  // waits for its room and counts an overflow without it.
+  logic        len_push;
+  logic [10:0] len_wdata;
+  logic        len_valid;
+  logic        len_pop;
   logic [10:0] len_rdata;
 
-  tm_rf #(.DEPTH(RXF_FRAMES), .WIDTH(11)) u_len (
-    .wclk  (clk_rx),
-    .we    (commit),
-    .waddr (commit_count[6:0]),
-    .wdata (end_len),
-    .raddr (len_raddr),
-    .rdata (len_rdata)
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      len_push  <= 1'b0;
+      len_wdata <= '0;
+    end else begin
+      len_push  <= commit;
+      len_wdata <= end_len;
+    end
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  tm_afifo #(.WIDTH(11), .DEPTH(RXF_FRAMES)) u_len (
+    .wclk    (clk_rx),
+    .wrst_n  (rst_rx_n),
+    .w_valid (len_push),
+    .w_ready (len_ready),
+    .w_data  (len_wdata),
+    .rclk    (clk_core),
+    .rrst_n  (rst_core_n),
+    .r_valid (len_valid),
+    .r_ready (len_pop),
+    .r_data  (len_rdata),
+    .w_level (),
+    .r_level ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // beat storage
   logic [RXF_AW-1:0] ram_raddr;
@@ -193,7 +209,7 @@ module tm_mac_rx_buf
     .wrst_n      (rst_rx_n),
     .we          (wr_en),
     .waddr       (wr_addr),
-    .wdata       ({wr_data, ecc_low_q ^ ecc_high_q}),
+    .wdata       ({wr_data, ecc_q}),
     .rclk        (clk_core),
     .rrst_n      (rst_core_n),
     .re          (ram_re),
@@ -205,21 +221,6 @@ module tm_mac_rx_buf
     .mem_ctl     (mem_ctl),
     .mem_stat    (mem_stat)
   );
-
-  // core side: committed frames
-  logic [7:0] commit_gray_core;
-  logic [7:0] frames_committed;
-  logic [7:0] frames_started;
-
-  tm_sync #(.WIDTH(8)) u_commit_sync (
-    .clk   (clk_core),
-    .rst_n (rst_core_n),
-    .d     (commit_gray),
-    .q     (commit_gray_core)
-  );
-
-  assign frames_committed = ungray8(commit_gray_core);
-  assign len_raddr        = frames_started[6:0];
 
   // read requests
   typedef struct packed {
@@ -256,6 +257,7 @@ module tm_mac_rx_buf
   assign credit        = (3'(pf_level) + 3'(re_d1) + 3'(re_d2)) < 3'd4;
   assign ram_re        = issuing && credit;
   assign ram_raddr     = read_addr;
+  assign len_pop       = len_valid && !issuing;
 
   always_comb begin
     tag_new.sop = first_beat;
@@ -271,7 +273,6 @@ module tm_mac_rx_buf
       beats_left     <= '0;
       first_beat     <= 1'b0;
       read_addr      <= '0;
-      frames_started <= '0;
       free_ptr       <= '0;
       free_gray      <= '0;
       re_d1          <= 1'b0;
@@ -279,14 +280,11 @@ module tm_mac_rx_buf
       tag_d1         <= '0;
       tag_d2         <= '0;
     end else begin
-      if (!issuing) begin
-        if (frames_committed != frames_started) begin
-          issuing        <= 1'b1;
-          cur_len        <= len_rdata;
-          beats_left     <= 7'((len_rdata + 11'd15) >> 4);
-          first_beat     <= 1'b1;
-          frames_started <= frames_started + 8'd1;
-        end
+      if (len_pop) begin
+        issuing    <= 1'b1;
+        cur_len    <= len_rdata;
+        beats_left <= 7'((len_rdata + 11'd15) >> 4);
+        first_beat <= 1'b1;
       end else if (ram_re) begin
         read_addr  <= read_addr + 9'd1;
         beats_left <= beats_left - 7'd1;

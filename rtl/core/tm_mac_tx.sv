@@ -215,8 +215,10 @@ module tm_mac_tx
   end
 
   // line sequencer, one-hot
-  // The CRC takes each byte from line_byte one cycle after it is sent, to keep the lane mux and
-  // the CRC apart, so the FCS of a pause frame and the check of a data frame look one cycle later.
+  // The CRC of a data frame takes each byte from line_byte one cycle after it is sent, to keep
+  // the lane mux and the CRC apart. A pause frame's bytes come from a register that is loaded a
+  // step ahead, and the CRC takes them in the step they are sent, so its FCS is shifted out of
+  // the CRC register without a byte mux.
   logic        st_idle;
   logic        st_preamble;
   logic        st_data;
@@ -229,7 +231,6 @@ module tm_mac_tx
   logic [3:0]  lane;
   logic        last_lane;         // lane is the last valid one of the current beat
   logic [31:0] crc;
-  logic [31:0] crc_now;
   logic        crc_take;
   logic        send_pause;        // the frame after the preamble is a pause frame
   logic        check_pending;
@@ -239,6 +240,10 @@ module tm_mac_tx
   logic        xon_start;
   logic [7:0]  data_byte;
   logic [7:0]  pause_byte;
+  logic [7:0]  pause_next;
+  logic [4:0]  pause_index;
+  logic [7:0]  byte_next;
+  logic        byte_load;
   logic        data_bad;
   logic        drain_done;
 
@@ -264,31 +269,52 @@ module tm_mac_tx
   assign cur_pop       = cur_valid && ((step && st_data && last_lane) || st_drain || (st_idle && !cur_sop));
   assign drain_done    = st_drain && cur_pop && cur_eop;
   assign data_bad      = frame_bad || cur_bad;
-  assign crc_now       = crc_take ? crc32_byte(crc, line_byte) : crc;
 
   always_comb begin
-    case (index)
-      6'd0:    pause_byte = 8'h01;
-      6'd1:    pause_byte = 8'h80;
-      6'd2:    pause_byte = 8'hC2;
-      6'd3:    pause_byte = 8'h00;
-      6'd4:    pause_byte = 8'h00;
-      6'd5:    pause_byte = 8'h01;
-      6'd6:    pause_byte = mac_addr[47:40];
-      6'd7:    pause_byte = mac_addr[39:32];
-      6'd8:    pause_byte = mac_addr[31:24];
-      6'd9:    pause_byte = mac_addr[23:16];
-      6'd10:   pause_byte = mac_addr[15:8];
-      6'd11:   pause_byte = mac_addr[7:0];
-      6'd12:   pause_byte = 8'h88;
-      6'd13:   pause_byte = 8'h08;
-      6'd14:   pause_byte = 8'h00;
-      6'd15:   pause_byte = 8'h01;
-      6'd16:   pause_byte = pause_quanta[15:8];
-      6'd17:   pause_byte = pause_quanta[7:0];
-      default: pause_byte = 8'h00;
+    case (pause_index)
+      5'd0:    pause_next = 8'h01;
+      5'd1:    pause_next = 8'h80;
+      5'd2:    pause_next = 8'hC2;
+      5'd3:    pause_next = 8'h00;
+      5'd4:    pause_next = 8'h00;
+      5'd5:    pause_next = 8'h01;
+      5'd6:    pause_next = mac_addr[47:40];
+      5'd7:    pause_next = mac_addr[39:32];
+      5'd8:    pause_next = mac_addr[31:24];
+      5'd9:    pause_next = mac_addr[23:16];
+      5'd10:   pause_next = mac_addr[15:8];
+      5'd11:   pause_next = mac_addr[7:0];
+      5'd12:   pause_next = 8'h88;
+      5'd13:   pause_next = 8'h08;
+      5'd14:   pause_next = 8'h00;
+      5'd15:   pause_next = 8'h01;
+      5'd16:   pause_next = pause_quanta[15:8];
+      5'd17:   pause_next = pause_quanta[7:0];
+      default: pause_next = 8'h00;
     endcase
   end
+
+  // pause bytes, one step ahead of the line
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pause_byte  <= '0;
+      pause_index <= '0;
+    end else if (step && st_preamble) begin
+      pause_byte  <= 8'h01;
+      pause_index <= 5'd1;
+    end else if (step && st_pause) begin
+      pause_byte  <= pause_next;
+      if (pause_index != 5'd18)
+        pause_index <= pause_index + 5'd1;
+    end
+  end
+
+  // next line byte, the states are one-hot
+  assign byte_next = ({8{st_preamble}} & (index_last ? 8'hD5 : 8'h55)) |
+                     ({8{st_data}} & data_byte) |
+                     ({8{st_pause}} & pause_byte) |
+                     ({8{st_fcs}} & ~crc[7:0]);
+  assign byte_load = step && (st_preamble || (st_data && cur_valid) || st_pause || st_fcs);
 
   // state flags
   // preamble 8 steps, pause frame 60, its FCS 4, gap 12
@@ -379,7 +405,10 @@ module tm_mac_tx
       ev_fcs   <= 1'b0;
       ev_pause <= 1'b0;
       crc_take <= 1'b0;
-      crc      <= crc_now;
+      if (crc_take)
+        crc <= crc32_byte(crc, line_byte);
+      if (byte_load)
+        line_byte <= byte_next;
 
       if (cur_pop && cur_eop)
         frames_done <= frames_done + 6'd1;
@@ -402,9 +431,8 @@ module tm_mac_tx
         end
 
         if (st_preamble) begin
-          line_en   <= 1'b1;
-          line_er   <= 1'b0;
-          line_byte <= index_last ? 8'hD5 : 8'h55;
+          line_en <= 1'b1;
+          line_er <= 1'b0;
         end
 
         if (st_data) begin
@@ -415,7 +443,6 @@ module tm_mac_tx
             ev_fcs  <= 1'b1;
           end else begin
             line_er   <= data_bad;
-            line_byte <= data_byte;
             crc_take  <= 1'b1;
             frame_bad <= data_bad;
             lane      <= last_lane ? 4'd0 : lane + 4'd1;
@@ -426,14 +453,12 @@ module tm_mac_tx
           end
         end
 
-        if (st_pause) begin
-          line_byte <= pause_byte;
-          crc_take  <= 1'b1;
-        end
+        if (st_pause)
+          crc <= crc32_byte(crc, pause_byte);
 
         if (st_fcs) begin
-          line_byte <= ~crc_now[8 * index[1:0] +: 8];
-          ev_pause  <= index_last;
+          crc      <= {8'h00, crc[31:8]};
+          ev_pause <= index_last;
         end
 
         if (st_drain || st_gap) begin

@@ -321,6 +321,20 @@ module tb_classifier;
     end
   end
 
+  // free segments falling with every enqueue, as if each frame took a segment
+  bit free_follow = 1'b0;
+  int below_floor_cycle = -1;
+  int late_starts = 0;
+
+  always @(posedge clk) begin
+    if (free_follow && enq_valid) begin
+      if (below_floor_cycle >= 0 && cycle > below_floor_cycle + 3) late_starts++;
+      free_segments <= free_segments - 1'b1;
+    end
+    if (free_follow && below_floor_cycle < 0 && free_segments < (PTR_W + 1)'(72))
+      below_floor_cycle = cycle;
+  end
+
   // ---------------------------------------------------------------------------------------
   // register access with the acknowledge limit checked
   task automatic reg_access(input logic we, input logic [11:0] addr, input logic [31:0] wdata,
@@ -555,18 +569,63 @@ module tb_classifier;
     end
     cr_delay = 20;
 
-    $display("%0t test: drops only while the free segments are below the limit", $time);
-    free_segments = (PTR_W + 1)'(30);
+    $display("%0t test: admission floor with thresholds far above it", $time);
+    // every queue may hold 64 MB, so only the floor of 72 free segments stops admission
+    for (int q = 0; q < 32; q++) reg_write(12'(12'h100 + 4 * q), 32'hFFF0_FFFF);
+    reg_check(12'h17C, 32'hFFF0_FFFF, "THRESH 31 as written");
+    begin
+      automatic int pauses_before [4];
+      automatic int started;
+      automatic int held;
+      for (int p = 0; p < 4; p++) pauses_before[p] = pauses_seen[p];
+      free_segments = (PTR_W + 1)'(120);
+      free_follow = 1'b1;
+      for (int k = 0; k < 20; k++)
+        for (int p = 0; p < 4; p++) void'(make_frame(p, 300, known_mac[k % 8], 0, 0));
+      wait (below_floor_cycle >= 0);
+      wait_cycles(5);
+      if (pause_req != 4'b1111) fail($sformatf("pause_req %b below the floor", pause_req));
+      reg_access(1'b0, 12'h000, 32'h0, value);
+      if (!value[10] || value[7:4] != 4'hF) fail($sformatf("STATUS %08x below the floor", value));
+      wait_cycles(200);
+      started = dut.frames_started;
+      held = frames.size();
+      if (held == 0) fail("every frame went through below the floor");
+      // at the floor plus 16 the pause holds, one more segment ends it
+      free_follow = 1'b0;
+      free_segments = (PTR_W + 1)'(88);
+      wait_cycles(200);
+      if (dut.frames_started != started) fail("frames started at the floor plus 16");
+      if (pause_req != 4'b1111) fail("pause released at the floor plus 16");
+      free_segments = (PTR_W + 1)'(89);
+      wait_drained(40000);
+      if (pause_req != 4'b0000) fail("pause not released above the floor plus 16");
+      if (late_starts != 0) fail($sformatf("%0d frames started more than 3 cycles below the floor", late_starts));
+      for (int p = 0; p < 4; p++)
+        if (pauses_seen[p] != pauses_before[p] + 1) fail($sformatf("port %0d paused %0d times at the floor", p, pauses_seen[p] - pauses_before[p]));
+      if (drops_total != 0) fail("frames dropped at the floor");
+      $display("floor reached at cycle %0d, %0d frames held at the pause", below_floor_cycle, held);
+    end
+    for (int q = 0; q < 32; q++) reg_write(12'(12'h100 + 4 * q), 32'h0200_0300);
+
+    $display("%0t test: drops only while the free segments are below DROP_SEG", $time);
+    // a limit above the floor, so drops can happen at all
+    reg_write(12'h004, 32'd300);
+    reg_check(12'h004, 32'd300, "DROP_SEG as written");
+    free_segments = (PTR_W + 1)'(200);
     for (int k = 0; k < 20; k++)
       for (int p = 0; p < 4; p++) void'(make_frame(p, 300, known_mac[k % 8], 0, 0));
     wait_drained(20000);
     for (int p = 0; p < 4; p++)
       if (dropped_seen[p] != 20) fail($sformatf("port %0d dropped %0d of 20", p, dropped_seen[p]));
+    if (pause_req != 4'b0000) fail("pause_req while dropping above the floor");
     for (int k = 0; k < 80; k++) frames.delete(next_id - 1 - k);
-    free_segments = (PTR_W + 1)'(34);
+    free_segments = (PTR_W + 1)'(300);
     for (int k = 0; k < 20; k++) void'(make_frame(k % 4, 300, known_mac[k % 8], 0, 0));
     wait_drained(20000);
     if (drops_total != 80) fail($sformatf("%0d drops, expected 80", drops_total));
+    reg_write(12'h004, 32'd34);
+    free_segments = (PTR_W + 1)'(16000);
 
     wait_cycles(100);
     if (frames.size() != 0) fail($sformatf("%0d frames not delivered", frames.size()));

@@ -339,10 +339,10 @@ module tb_mac;
     end
   end
 
-  // the core never reads more than the length FIFO holds
-  always @(posedge clk_core) begin
-    if (rst_core_n && (8'(dut.u_rx_buf.frames_committed - dut.u_rx_buf.frames_started) > 8'd128))
-      fail("length FIFO beyond 128 frames");
+  // a commit always finds room in the length FIFO
+  always @(posedge clk_rx) begin
+    if (dut.rst_rx_n && dut.u_rx_buf.len_push && !dut.u_rx_buf.len_ready)
+      fail("length FIFO push while full");
   end
 
   // ------------------------------------------------------------------
@@ -354,6 +354,7 @@ module tb_mac;
   int           txq_stall[$];   // cycles to stall after beat 30
   byte unsigned tx_exp_bytes[$];
   int           tx_exp_len[$];
+  int           tx_exp_lo[$];
   int           tx_exp_bad[$];    // 0 good, 1 bad FCS only, 2 with TX_ER, 3 cut by underrun
   int           tx_gap_pct = 0;
 
@@ -416,6 +417,7 @@ module tb_mac;
     txq_flip.push_back(flip);
     txq_stall.push_back(stall);
     tx_exp_len.push_back(len);
+    tx_exp_lo.push_back(lo);
     tx_exp_bad.push_back((stall > 0) ? 3 : (flip == 2 || flip == 3) ? 2 : bad_fcs ? 1 : 0);
   endtask
 
@@ -494,6 +496,8 @@ module tb_mac;
   bit         in_frame = 1'b0;
   bit         frame_er = 1'b0;
   byte unsigned line_bytes[$];
+  bit           line_er_bytes[$];
+  bit           nibble_er = 1'b0;
   int         idle_bytes = 100;
   int         min_ifg = 1000;
   int         tx_line_frames = 0;
@@ -536,17 +540,24 @@ module tb_mac;
     end
     prev_en = en;
     if (en) frame_er = frame_er | er;
-    if (got) line_symbol(b, en);
+    if (got) begin
+      line_symbol(b, en, er || nibble_er);
+      nibble_er = 1'b0;
+    end else begin
+      nibble_er = en && er;
+    end
   end
 
-  task automatic line_symbol(input logic [7:0] b, input logic en);
+  task automatic line_symbol(input logic [7:0] b, input logic en, input logic er);
     if (en) begin
       if (!in_frame) begin
         in_frame = 1'b1;
         line_bytes.delete();
+        line_er_bytes.delete();
         if (idle_bytes < min_ifg) min_ifg = idle_bytes;
       end
       line_bytes.push_back(b);
+      line_er_bytes.push_back(er);
     end else begin
       if (in_frame) begin
         in_frame = 1'b0;
@@ -589,7 +600,7 @@ module tb_mac;
       if (partner_obeys)
         partner_pause_until = $realtime + real'(q) * 512.0 * (1000.0 / rx_mbps);
     end else begin
-      int len, bad;
+      int len, bad, lo;
       tx_start_times.push_back($realtime - (n * 8.0 * 1000.0 / tx_mbps));
       if (tx_exp_len.size() == 0) begin
         fail("line frame that was never queued");
@@ -597,6 +608,16 @@ module tb_mac;
       end
       len = tx_exp_len.pop_front();
       bad = tx_exp_bad.pop_front();
+      lo  = tx_exp_lo.pop_front();
+      // a bad second beat: TX_ER from its first byte to the end of the frame, never before it
+      if (bad == 2) begin
+        for (int i = 0; i < n - 8; i++) begin
+          if ((lo + i) / 16 >= 1 && !line_er_bytes[i + 8])
+            fail($sformatf("line frame %0d byte %0d of the bad beat or after it without TX_ER", tx_line_frames, i));
+          if ((lo + i) / 16 == 0 && line_er_bytes[i + 8])
+            fail($sformatf("line frame %0d byte %0d before the bad beat with TX_ER", tx_line_frames, i));
+        end
+      end
       if (n - 8 != len && bad != 3) fail($sformatf("line frame length %0d, expected %0d", n - 8, len));
       for (int i = 0; i < len; i++) begin
         byte unsigned e;
