@@ -54,12 +54,4 @@ package tm_mac_pkg;
     return bin ^ (bin >> 1);
   endfunction
 
-  function automatic logic [9:0] ungray10(input logic [9:0] gray);
-    logic [9:0] bin;
-    bin[9] = gray[9];
-    for (int i = 8; i >= 0; i--)
-      bin[i] = bin[i + 1] ^ gray[i];
-    return bin;
-  endfunction
-
 endpackage

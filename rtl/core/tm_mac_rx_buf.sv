@@ -52,16 +52,32 @@ module tm_mac_rx_buf
 
   // The occupancy is registered and so lags the write pointer by a cycle. That is safe because
   // beats of the front end are at least two cycles apart, and a late read pointer only makes
-  // the FIFO look fuller.
+  // the FIFO look fuller. For the same reason the Gray decode takes two steps, the upper five
+  // bits first, because Yosys builds it as one XOR chain through all ten bits.
   logic [9:0] write_ptr;
+  logic [4:0] read_high;
+  logic [4:0] read_gray_low;
+  logic [4:0] read_high_next;
+  logic [4:0] read_low;
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      read_high_next[i] = ^(free_gray_rx[9:5] >> i);
+      read_low[i]       = read_high[0] ^ (^(read_gray_low >> i));
+    end
+  end
 
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
-      read_ptr_rx <= '0;
-      used        <= '0;
+      read_high     <= '0;
+      read_gray_low <= '0;
+      read_ptr_rx   <= '0;
+      used          <= '0;
     end else begin
-      read_ptr_rx <= ungray10(free_gray_rx);
-      used        <= write_ptr - read_ptr_rx;
+      read_high     <= read_high_next;
+      read_gray_low <= free_gray_rx[4:0];
+      read_ptr_rx   <= {read_high, read_low};
+      used          <= write_ptr - read_ptr_rx;
     end
   end
 

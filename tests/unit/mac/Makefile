@@ -17,17 +17,33 @@ RTL := $(ROOT)/rtl/core/tm_pkg.sv $(ROOT)/rtl/core/tm_mac_pkg.sv \
        $(ROOT)/rtl/core/tm_mac_rx.sv $(ROOT)/rtl/core/tm_mac_rx_buf.sv \
        $(ROOT)/rtl/core/tm_mac_tx.sv $(ROOT)/rtl/core/tm_mac_link.sv $(ROOT)/rtl/core/tm_mac.sv
 
-.PHONY: all lint sim four_state cover clean
+.PHONY: all lint sim param_checks four_state cover clean
 
-all: lint sim
+all: lint param_checks sim
 
 lint:
 	verilator --lint-only -Wall --top-module tm_mac lint.vlt $(RTL)
 
 $(BUILD)/obj/Vtb_mac: $(RTL) tb_mac.sv
 	mkdir -p $(BUILD)
-	verilator --binary --timing --timescale 1ns/1fs -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_mac \
+	verilator --binary --timing --timescale 1ns/1fs -j 2 -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style --top-module tb_mac \
 	  -Mdir $(BUILD)/obj -o Vtb_mac $(RTL) tb_mac.sv > $(BUILD)/build.log 2>&1 || (tail -30 $(BUILD)/build.log; false)
+
+# a bad parameter must stop the lint at the static checks of tm_mac
+PARAM_PKG := $(BUILD)/param/tm_mac_pkg.sv
+PARAM_RTL := $(subst $(ROOT)/rtl/core/tm_mac_pkg.sv,$(PARAM_PKG),$(RTL))
+
+param_checks:
+	mkdir -p $(BUILD)/param
+	sed 's/TXF_DEPTH = 32;/TXF_DEPTH = 128;/' $(ROOT)/rtl/core/tm_mac_pkg.sv > $(PARAM_PKG)
+	grep -q 'TXF_DEPTH = 128;' $(PARAM_PKG)
+	! verilator --lint-only --top-module tm_mac lint.vlt $(PARAM_RTL) > $(BUILD)/param/txf_depth.log 2>&1
+	grep -q 'transmit FIFO of more than 64 beats' $(BUILD)/param/txf_depth.log
+	sed "s/LEN_MIN      = 11'd64;/LEN_MIN      = 11'd48;/" $(ROOT)/rtl/core/tm_mac_pkg.sv > $(PARAM_PKG)
+	grep -q "LEN_MIN      = 11'd48;" $(PARAM_PKG)
+	! verilator --lint-only --top-module tm_mac lint.vlt $(PARAM_RTL) > $(BUILD)/param/len_min.log 2>&1
+	grep -q 'frames shorter than four beats' $(BUILD)/param/len_min.log
+	@echo "PASS param_checks: both static checks stop the lint"
 
 # every test runs, and the target fails if any of them did not print its PASSED line
 sim: $(BUILD)/obj/Vtb_mac
