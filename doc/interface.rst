@@ -24,7 +24,15 @@ scheduler chooses.
 Apart from resets, a good frame is dropped in two cases only, and both are counted. The receive FIFO drops a
 frame that finds it full (``EV_MAC_RX_OVF``), which needs a partner that ignores pause
 frames. The classifier drops a frame whose turn comes while fewer than ``DROP_SEG`` segments
-are free (``EV_CL_DROP``), which the admission thresholds keep out of reach.
+are free (``EV_CL_DROP``). With the reset value of ``DROP_SEG`` (34) this cannot happen,
+because the admission floor below stops every port well before that.
+
+A beat that reaches an egress MAC with an uncorrectable error (``err`` set upstream, or a
+double-bit error found by the MAC's own check) does not drop its frame. The MAC sends the
+frame at full length, with TX_ER asserted (the RGMII TX_CTL error encoding) on every byte
+from the first byte of that beat to the end of the frame, FCS included, and counts the frame
+once in ``EV_MAC_TX_FCS``, the same count as an underrun or a wrong FCS. Bytes before that
+beat, and every other frame, go out as normal.
 
 Flow control
 ------------
@@ -34,6 +42,16 @@ port's source address and the configured quanta) when its receive FIFO holds mor
 3 KB or admission asks it to, and repeats it each time half of the quanta have run out
 while the condition holds. It sends an XON (quanta 0) when the FIFO holds less than 1.5 KB
 and admission no longer asks. Pause frames are sent only between frames.
+
+Admission asks a port for pause while a queue that the port feeds is over its high
+threshold (``THRESH``), and asks every port while the free-segment count is below the
+admission floor of 72 segments (64 plus the 8 allocations that the two packers can have
+outstanding). In that state no frame is started from any port and none is dropped, so the
+frames wait in the receive FIFOs behind the pause frames. The floor pause ends when the
+count is above 88 (the floor plus a hysteresis of 16). The classifier registers the count
+and its decision, so a frame can still start up to 3 ``clk_core`` cycles after the count
+falls below the floor. The floor is fixed. A ``THRESH`` value that would let the queues
+take more of the buffer is accepted and stored as written, and the floor still holds.
 
 A pause frame received on a port stops that port's transmitter at the next frame
 boundary for quanta x 512 bit times at the port's speed. Received pause frames are
@@ -379,3 +397,8 @@ Memories, resets and pause
      - the clear wins and the received pause is dropped
      - ``tm_mac_tx``
      - none
+   * - Admission floor and a queue over its threshold on one port
+     - ``pause_req`` of the port is high while either asks, and each ends on its own
+       condition. ``EV_CL_PAUSE`` counts once per rise of ``pause_req``, not per cause
+     - ``tm_classifier``
+     - classifier unit test, admission floor

@@ -26,9 +26,9 @@ We follow one 1,518-byte frame from port 1 to port 2 to show the flow.
 
 1. MAC 1 receives the frame on its RXC, checks the FCS and length, packs it into 16-byte
    beats with SECDED check bits and writes it into its 8 KB receive FIFO. At the end of
-   the frame it stores the frame length in a length FIFO and steps a Gray-coded count of
-   committed frames, which the core clock samples. A bad frame is dropped by rewinding the
-   write pointer, so the core never sees it.
+   the frame it pushes the frame length into a dual-clock length FIFO, whose pointer
+   crossing tells the core clock that the frame is whole. A bad frame is dropped by
+   rewinding the write pointer, so the core never sees it.
 2. The classifier picks the frame when its turn in the port round robin comes and the
    staging ring of the target queue has credit for the whole frame. It has already looked
    up the destination address (egress port 2) and the class (say 5, from the VLAN
@@ -204,7 +204,7 @@ behind it is in reset: ``rx_valid``, ``tx_ready``, ``al_ready``, ``ch_up``, ``wr
      - ``rx_reset``, ``rxc_stop``, ``rxc_speed``, ``rxc_speed_change``
    * - rx(n) FIFO side (``rst_rx_n``)
      - ``rst_core_n`` only
-     - Receive FIFO, length FIFO and committed count emptied, pause levels and
+     - Receive FIFO and both sides of the length FIFO emptied, pause levels and
        received pause quanta cleared.
      - ``board_reset``
    * - tx (``rst_tx_n``, and in each MAC ``rst_txp_n`` and ``rst_txw_n``)
@@ -241,8 +241,8 @@ behind it is in reset: ``rx_valid``, ``tx_ready``, ``al_ready``, ``ch_up``, ``wr
 The plan had one reset per domain. The RTL splits three of them, for these reasons:
 
 * The receive domain has two resets. The committed side of the receive FIFO follows only
-  the core reset, so that a lost RXC never moves the committed pointer or its Gray copy
-  (design review finding 9). The front end is held synchronously as soon as the port
+  the core reset, so that a lost RXC never moves the committed pointer or the length
+  FIFO's write pointer (design review finding 9). The front end is held synchronously as soon as the port
   leaves service and reset asynchronously 255 core cycles later, so a running RXC never
   sees its reset assert in mid-cycle. While the hold is seen, the uncommitted write
   pointer is reloaded from the committed one every cycle.
@@ -286,15 +286,11 @@ Each row is per MAC, per SDRAM controller or per chip, as its first column says,
    * - MAC: receive FIFO beats
      - rx(n), core
      - ``tm_sram_2c``
-     - read only behind the committed frame count
-   * - MAC: committed frame count
-     - rx(n), core
-     - ``tm_sync`` x 8, Gray
-     - steps of one frame
+     - read only for frames whose length has crossed
    * - MAC: frame lengths
      - rx(n), core
-     - ``tm_rf`` 128 x 11
-     - written one cycle before the count steps, read after the count has crossed
+     - ``tm_afifo`` 128 x 11
+     - pushed one cycle after the frame's last beat is written
    * - MAC: free read pointer
      - core, rx(n)
      - ``tm_sync`` x 10, Gray
@@ -593,7 +589,7 @@ The register files (``tm_rf``, flop arrays in the ASIC) hold FIFOs and per-queue
    * - Unit
      - Register files
    * - MAC (each)
-     - length FIFO 128 x 11, transmit FIFO 32 x 139 (``tm_afifo``), read prefetch 4 x 162
+     - length FIFO 128 x 11 and transmit FIFO 32 x 139 (``tm_afifo``), read prefetch 4 x 162
        (``tm_sfifo``)
    * - Classifier
      - port slots 16 x 151, charged credit 32 x 12, returned credit 16 x 12 per side in two
