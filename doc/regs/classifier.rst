@@ -7,8 +7,8 @@ writes, and bits not listed read 0. Queue *q* is {egress port, class}, 0 to 31.
 ============= ============== ====== =========== =========================================================
 Offset        Name           Access Reset       Description
 ============= ============== ====== =========== =========================================================
-0x000         STATUS         RO     0x100       [0] ready (credit files, address table and occupancy cleared), [1] ``desc_ready``, [7:4] ``pause_req`` of port *n*, [8] table busy, [9] table overrun
-0x004         DROP_SEG       RW     34          [14:0] frames are dropped while ``free_segments`` is below this value
+0x000         STATUS         RO     0x100       [0] ready (credit files, address table and occupancy cleared), [1] ``desc_ready``, [7:4] ``pause_req`` of port *n*, [8] table busy, [9] table overrun, [10] admission held by the free-segment floor
+0x004         DROP_SEG       RW     34          [14:0] frames are dropped while ``free_segments`` is below this value and the floor does not hold admission
 0x010 + 4 *p* PORT_CFG[*p*]  RW     *p*         [1:0] egress port for frames of ingress port *p* that miss the table, [6:4] class of its frames that are neither VLAN tagged nor IP
 0x020         TABLE_MAC_HI   RW     0           [15:0] address bytes 0 and 1 (byte 0 first on the wire, in bits 15 to 8)
 0x024         TABLE_MAC_LO   RW     0           [31:0] address bytes 2 to 5 (byte 5 in bits 7 to 0)
@@ -44,5 +44,8 @@ THRESH, OCC and CREDIT accesses are acknowledged within 10 cycles. A threshold w
 effect at the next enqueue or dequeue of its queue, which is when the queue's pause state is
 evaluated. An OCC read returns the occupancy after every enqueue and dequeue that reached the
 occupancy pipeline before it. The reset thresholds (768 KB and 512 KB) are derived in the unit
-page. CREDIT shows 2,048 minus the bytes charged to the queue and not yet returned, as seen by
+page. A THRESH value is stored as written, even one that would let the queues take the
+segments below the admission floor, because the floor (72 free segments, released above 88,
+see :doc:`../interface`) is enforced on the free-segment count and not on the register.
+CREDIT shows 2,048 minus the bytes charged to the queue and not yet returned, as seen by
 the arbiter, and a credit read holds arbitration for one cycle.

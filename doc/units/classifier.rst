@@ -36,8 +36,8 @@ the next frame enters as soon as the current frame has started, the lookup of a 
 frame overlaps the transfer of the current one.
 
 The arbiter looks at the ports in round-robin order from the one after the last served, and
-takes the first with a head result. It starts the frame if ``desc_ready`` is high and the
-queue's credit covers the frame length plus 4. Otherwise it moves its pointer past that port
+takes the first with a head result. It starts the frame if ``desc_ready`` is high, admission
+is not held by the floor (below) and the queue's credit covers the frame length plus 4. Otherwise it moves its pointer past that port
 and tries the next one in the following cycle, so a queue without credit never holds up the
 other ports. A started frame puts its header beat into the output register (``sop``, ``lo`` 0,
 ``hi`` 3, header in bytes 0 to 3, check bits from ``tm_beat_ecc_enc``), followed by one beat per
@@ -89,9 +89,10 @@ in the testbench checks every operation against the bypass.
 
 An enqueue adds its port to the feeding mask and sets the pause flag when the occupancy in KB
 exceeds the queue's high threshold. A dequeue that leaves the occupancy below the low threshold
-clears both. Each port keeps a count of the paused queues whose mask has its bit, and
-``pause_req`` is high while that count is not zero. ``ev_pause`` marks the cycle in which a port's
-``pause_req`` rises.
+clears both. Each port keeps a count of the paused queues whose mask has its bit, and the
+port's pause is asked while that count is not zero. ``pause_req`` is the registered OR of that
+and the floor pause, because it crosses into the MAC's transmit clock, and ``ev_pause``
+marks the cycle in which a port's ``pause_req`` rises.
 
 The dequeues wait in a 16-entry FIFO per side. They can arrive faster than the pipeline serves
 them only in a burst: a port starts at most one packet every 4 cycles (a packet has at least
@@ -106,15 +107,66 @@ partners send before reacting, about 12 KB per port or 48 KB for four. With all 
 their high threshold the buffer then holds 32 x (768 + 48 + 2) KB = 25.6 MB of its 32 MB, so a
 drop stays unreachable with the defaults.
 
+Admission floor
+---------------
+
+The thresholds are registers, and nothing stops the host from setting them so high that the
+queues could take every segment. The classifier therefore holds admission on every port while
+the free-segment count is below a fixed floor, whatever the thresholds are:
+
+* ``free_segments`` is registered at the input, and the comparison is registered again,
+* below 72 segments the floor pause is set: no frame starts or is dropped, and ``pause_req``
+  is high on all four ports, so the MACs send XOFF and the frames wait in their receive FIFOs,
+* above 88 segments (the floor plus a hysteresis of 16) it is cleared,
+* while ``desc_ready`` is low the count is not yet valid and the floor pause stays clear.
+
+The floor is 64 plus the most allocations that can be outstanding. An outstanding allocation
+is one that a packer has asked for and the descriptor manager has not yet taken from its free
+count, which happens when it grants the request. Each packer's segment chain
+(``tm_packer_seg``) makes a request only while its counter of unanswered requests is below 4,
+and the counter drops only at the response, which comes after the grant. So one packer has
+at most 4 requests not yet answered, and the two packers 8, which bounds the requests not yet
+granted as well:
+
+    floor = 64 + 2 x 4 = 72 segments, resume above 72 + 16 = 88 segments.
+
+The 64 leaves two segments per queue for the bytes that are already admitted. A queue's staged
+bytes are at most its 2,048-byte credit, and writing them out crosses at most two segment
+ends, each of which asks for one segment. The two registers on the way let a frame start up
+to 3 cycles after the count falls below the floor. Such a frame is inside its queue's credit,
+which the 64 already covers.
+
+``STATUS`` bit 10 shows the floor pause. A ``THRESH`` write is stored as written even when its
+thresholds would let the queues go below the floor. The floor is enforced by this check, not
+by clamping the register.
+
 Drops
 -----
 
-A frame is dropped only when ``free_segments`` is below ``DROP_SEG`` (34 by default) at its turn.
-That limit covers one segment for each of the 32 staging rings, whose bytes may not yet have a
-segment, and two for a frame of up to 1,526 bytes with its header that straddles a segment end.
-A dropped frame is read out of the slots at one beat per cycle without going to a packer, and
-``ev_drop`` of its ingress port is raised once. It takes no credit and does not enter the
-occupancy.
+A frame is dropped only when ``free_segments`` is below ``DROP_SEG`` at its turn and the floor
+does not hold admission. With the reset value (34) the floor always comes first, so drops need
+a ``DROP_SEG`` above 88. The value 34 is one segment for each of the 32 staging rings, whose
+bytes may not yet have a segment, and two for a frame of up to 1,526 bytes with its header
+that straddles a segment end. A dropped frame is read out of the slots at one beat per cycle
+without going to a packer, and ``ev_drop`` of its ingress port is raised once. It takes no
+credit and does not enter the occupancy.
+
+Static checks
+-------------
+
+The dequeue FIFO bound above holds only for packets of at least 4 beats and transmit FIFOs of
+at most 64 beats. ``tm_classifier`` stops elaboration (``$error`` in a generate block) when
+``MIN_FRAME`` is under 4 beats, and ``tm_mac`` does the same for its ``TXF_DEPTH`` and
+``LEN_MIN``. ``make param_check`` in the unit test directory lints a copy with
+``MIN_FRAME`` = 48 and requires the lint to fail with that message.
+
+Assertions
+----------
+
+The assertions of ``tm_classifier``, ``tm_classifier_occ`` and ``tm_classifier_lookup`` are
+simulation only and are checked from the first reset on. Each module sets a flag in its
+reset branch and checks nothing before it, so the arbitrary state before the first reset
+cannot fire them.
 
 Reset
 -----
@@ -194,5 +246,12 @@ queue without credit fed by port 0                  port 1 keeps flowing, the he
 queue with 6 KB and 2 KB thresholds fed by ports    OCC value, feeding mask, ``pause_req``
 2 and 3, then drained                               1100 then 0000, ``ev_pause`` counts
 1,200 64-byte frames to one queue while dequeuing   bypass used, every OCC against the reference
-80 frames with ``free_segments`` below the limit    all dropped, counted per port, none sent
+80 frames with ``THRESH`` far above the floor and    starts held within 3 cycles of the count
+``free_segments`` falling by one per frame from 120 falling below 72, ``pause_req`` 1111 and
+                                                    ``STATUS`` bit 10, still held at 88, all
+                                                    frames sent above 88, no drop, one
+                                                    ``ev_pause`` per port
+80 frames with ``DROP_SEG`` 300 and 200 segments   all dropped, counted per port, none sent,
+free, then 20 with 300 free                         no pause, then all 20 sent
+``MIN_FRAME`` of 48 (``make param_check``)          the lint stops at the static check
 =================================================== ===============================================

@@ -38,12 +38,16 @@ fall of RX_DV. It is good when all of these hold:
 Bytes are packed into 16-byte beats, and a new beat clears its lanes above the first byte,
 so the unused lanes of a frame's last beat are zero and its check bits (``tm_beat_ecc_enc``)
 cover a defined value. Beats are written into ``tm_sram_2c`` (512 x 144, ``CODE`` = 1,
-``MEM_ID`` = ``MEM_RXFIFO0`` + port) at an uncommitted write pointer. The write port has two
-register stages. The first holds the beat, and the second holds the check bits of its low and
-high 32-bit words, each from its own ``tm_beat_ecc_enc`` with the other words zeroed. The code
-is linear, so their XOR at the SRAM input is the beat's check bits, and neither step is deeper
-than half an encoder. This relies on front-end beats being at least two cycles apart, which the
-testbench asserts. At most 96 beats are written for one frame, which covers 1,522 bytes. The
+``MEM_ID`` = ``MEM_RXFIFO0`` + port) at an uncommitted write pointer. The code is linear, so
+a beat's check bits are the XOR of the check bits of its 16-bit groups, each encoded with the
+other bits zeroed. Four ``tm_beat_ecc_enc`` instances encode the groups straight from the
+front end's beat register in the cycle of the write, and their results are registered beside
+the beat (``wr_data``). A cycle later the XOR of the four parts is registered, and the SRAM is
+written in the cycle after that, two cycles after the pointer moved, as before. Each step is
+at most two LUT levels, and no ``wr_data`` bit feeds an encoder. In an earlier version the
+encoders read ``wr_data`` and each of its bits fanned out to the check-bit trees, which was the
+worst ``clk_rx`` path of the full design (98.8 MHz). The beat must hold in ``wr_data`` until the
+write, so front-end beats must be at least two cycles apart, which the testbench asserts. At most 96 beats are written for one frame, which covers 1,522 bytes. The
 frame end reaches the FIFO at least two cycles after the last beat, and the FIFO then either
 commits the frame or rewinds the write pointer to the committed pointer, so the core never
 sees a partial or bad frame.
@@ -56,12 +60,13 @@ Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
 
 A commit moves the committed beat pointer by up to 96 beats, so that pointer never crosses
-the clock boundary. At a commit the receive side writes the frame length into a length FIFO
-(``tm_rf``, 128 x 11), advances the committed pointer and the committed frame count, and one
-cycle later updates the Gray copy of the count. The count steps by one per frame and is the
-only value that crosses (``tm_sync``, 8 bits). The core side keeps its own read address and, for
-each new frame, reads the length and makes exactly ceil(length / 16) beat reads, which is the
-number of beats the receive side wrote for it.
+the clock boundary. What crosses is the frame length. At a commit the receive side advances
+the committed pointer, and one cycle later pushes the length into a dual-clock length FIFO
+(``tm_afifo``, 128 x 11), so the FIFO's Gray write pointer moves one cycle after the frame's
+last beat is in the SRAM. The core side keeps its own read address and, for each length it
+pops, makes exactly ceil(length / 16) beat reads, which is the number of beats the receive
+side wrote for that frame. Because the length storage is a standard ``tm_afifo``, the crossing
+check covers it with its rule for dual-clock FIFO storage.
 
 The SRAM has a two-cycle read latency. The core side starts a read whenever the four-entry
 prefetch (``tm_sfifo``) plus the reads in flight leave room, so beats stream at one per cycle,
@@ -70,10 +75,13 @@ the beat, its ``sop``, ``eop``, ``hi``, the frame length for ``rx_len`` and ``er
 uncorrectable SRAM error). A beat counts as free once its data are out of the SRAM, and that
 read pointer goes back to ``clk_rx`` in Gray code, one beat per step, for the free space.
 
-The length FIFO cannot overflow. Every stored frame has at least 4 beats, so 512 beats hold at
-most 128 frames, and the core reads a frame's length before it frees any beat of it. The 8-bit
-frame count therefore never runs more than 128 ahead of the core. The testbench checks this and
-checks that every commit moves the pointer by exactly the beats of its length.
+The length FIFO does not fill in practice. Every stored frame has at least 4 beats, so 512
+beats hold at most 128 frames, and the core pops a frame's length before it frees any beat of
+it. A commit still needs the FIFO's ``w_ready``, and a good frame that finds it low is rewound
+and counted as ``EV_MAC_RX_OVF``. The push comes one cycle after a commit, and commits are a
+frame apart, so a commit that sees ``w_ready`` high always finds room. The testbench checks that
+no push meets a full FIFO and that every commit moves the pointer by exactly the beats of its
+length.
 
 A frame that finds the FIFO full is marked, its remaining beats are not written, and it is
 rewound at its end and counted as ``EV_MAC_RX_OVF``. A frame in progress when the front end is
@@ -85,7 +93,9 @@ Receive FIFO pause
 Occupancy on the receive side is the uncommitted write pointer minus the returned read pointer,
 in beats, so it includes the frame being received. It is registered and so lags the write
 pointer by a cycle, which is safe for the full check because beats are at least two cycles
-apart, and a late read pointer only makes the FIFO look fuller. Two flags are registered in
+apart, and a late read pointer only makes the FIFO look fuller. For the same reason the
+returned Gray pointer is decoded in two registered steps (the upper five bits first), because
+Yosys builds the decode as one XOR chain through all ten bits, nine LUT levels deep. Two flags are registered in
 ``clk_rx`` and synchronized into the transmit engine: above the XOFF level (192 beats, 3 KB) and
 below the XON level (96 beats, 1.5 KB). ``pause_req`` from admission is synchronized beside them.
 
@@ -171,7 +181,10 @@ at once. The quanta cross from ``clk_rx`` with a two-bit sequence number through
 ``tm_cfg_sync``, so two pauses with the same quanta are both seen. Pause frames are sent from
 the idle state only, ahead of any waiting data frame, and also while a received pause runs.
 They go to ``01-80-C2-00-00-01`` from the port's ``MAC`` address with 42 bytes of zero padding
-and a computed FCS.
+and a computed FCS. Each byte of a pause frame is looked up one step ahead into a register,
+and the CRC takes it in the step it is sent. The FCS is then complete when the last byte has
+gone, and its four bytes are shifted out of the CRC register. Before, the byte lookup and the
+FCS byte select fed the line byte in the same cycle, which made ``clk_tx`` miss on two seeds.
 
 TXC at 10 and 100 Mb/s
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +252,7 @@ The front end is held in three ways at once. A synchronous hold crosses into ``c
 (``tm_sync``) and returns the frame parser to idle, which is all a running RXC needs. The
 asynchronous front-end reset (``fe_run``, through ``tm_reset_sync``) follows 255 core cycles
 later, so it only ever asserts on an RXC that is stopped or already held, and never in mid-cycle
-of a running one. The committed pointer, the committed frame count and its Gray copy are on the
+of a running one. The committed pointer and the write side of the length FIFO are on the
 receive side's own reset, which follows ``rst_core_n`` only, and while the hold is seen the
 uncommitted write pointer is reloaded from the committed one every cycle. On release the
 write pointer therefore starts at the last committed frame, and the core sees no pointer jump.
@@ -276,8 +289,7 @@ Crossings
 Signal                           Direction             Cell
 ================================ ===================== ==================================
 beats                            rx to core            ``tm_sram_2c``
-committed frame count (Gray)     rx to core            ``tm_sync`` x 8
-frame lengths                    rx to core            ``tm_rf``, read after the count
+frame lengths                    rx to core            ``tm_afifo`` 128 x 11
 free read pointer (Gray)         core to rx            ``tm_sync`` x 10
 RXC / 16                         rx to core            ``tm_sync``
 hold                             core to rx            ``tm_sync``
@@ -368,8 +380,8 @@ Test             Checks
 ``forced``       forced speed over the measured one and back
 ================ =================================================================
 
-The testbench also asserts that the receive FIFO never holds more than 512 beats, that the
-length FIFO never runs more than 128 frames ahead, that each commit moves the committed
+The testbench also asserts that the receive FIFO never holds more than 512 beats, that no
+length is pushed into a full length FIFO, that each commit moves the committed
 pointer by exactly the beats of its length, that front-end beats are never in consecutive
 cycles (the registered occupancy and the write-port stages rely on it), and that a frame never
 starts on a stale registered start condition. It also checks that no control output is unknown
