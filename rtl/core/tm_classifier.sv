@@ -139,6 +139,8 @@ module tm_classifier
   logic                       take_beat;
   logic                       below_limit;
   logic [PTR_W:0]             free_q;
+  logic                       desc_ready_q;
+  logic                       admit_ready;
   logic                       floor_pause;
   logic                       arb_go;
   logic                       start_frame;
@@ -366,7 +368,7 @@ module tm_classifier
   assign credit_ok   = (13'(outstanding) + 13'(need)) <= 13'(RING_BYTES);
 
   // a credit register read borrows the credit files for one arbitration cycle
-  assign arb_go      = state == S_ARB && ready && desc_ready && cand_valid && !reg_wait_credit &&
+  assign arb_go      = state == S_ARB && ready && admit_ready && cand_valid && !reg_wait_credit &&
                        !floor_pause;
   assign advance     = !out_valid || pk_ready[out_side];
   assign start_drop  = arb_go && below_limit;
@@ -376,33 +378,41 @@ module tm_classifier
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= S_ARB;
-      act_port    <= '0;
-      arb_ptr     <= '0;
-      out_valid   <= 1'b0;
-      out_side    <= 1'b0;
-      out_lq      <= '0;
-      out_beat    <= '0;
-      below_limit <= 1'b0;
-      free_q      <= '0;
-      floor_pause <= 1'b0;
-      enq_valid   <= 1'b0;
-      enq_qid     <= '0;
-      ev_drop     <= '0;
+      state        <= S_ARB;
+      act_port     <= '0;
+      arb_ptr      <= '0;
+      out_valid    <= 1'b0;
+      out_side     <= 1'b0;
+      out_lq       <= '0;
+      out_beat     <= '0;
+      below_limit  <= 1'b0;
+      free_q       <= '0;
+      desc_ready_q <= 1'b0;
+      admit_ready  <= 1'b0;
+      floor_pause  <= 1'b0;
+      enq_valid    <= 1'b0;
+      enq_qid      <= '0;
+      ev_drop      <= '0;
     end else begin
-      free_q      <= free_segments;
-      below_limit <= free_q < drop_limit;
+      // admission floor with hysteresis, and the drop limit
+      // The free list is built in the cycle in which desc_ready rises, so the registered count
+      // is valid one cycle after desc_ready and the decisions one more cycle later. Frames
+      // start from admit_ready, which has the same delay, so neither decision is stale.
+      free_q       <= free_segments;
+      desc_ready_q <= desc_ready;
+      admit_ready  <= desc_ready_q;
+      below_limit  <= free_q < drop_limit;
 
-      // admission floor with hysteresis, counted only once the free list is built
-      if (!desc_ready)
+      if (!desc_ready_q)
         floor_pause <= 1'b0;
       else if (free_q < FLOOR_SEG)
         floor_pause <= 1'b1;
       else if (free_q > FLOOR_SEG + FLOOR_HYST)
         floor_pause <= 1'b0;
-      enq_valid   <= start_frame;
-      enq_qid     <= cand_qid;
-      ev_drop     <= '0;
+
+      enq_valid    <= start_frame;
+      enq_qid      <= cand_qid;
+      ev_drop      <= '0;
 
       if (advance)
         out_valid <= 1'b0;
@@ -695,7 +705,9 @@ module tm_classifier
   // frames started, for the unit test's report
   // The checks wait for a first reset, because the state before it is arbitrary.
   int frames_started;
-  bit reset_seen = 1'b0;
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

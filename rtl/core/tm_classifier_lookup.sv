@@ -267,7 +267,9 @@ module tm_classifier_lookup
 
 `ifndef SYNTHESIS
   // the datapath only asks for lookups once the table is clear, checked after a first reset
-  bit reset_seen = 1'b0;
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)

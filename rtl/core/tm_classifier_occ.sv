@@ -339,7 +339,9 @@ module tm_classifier_occ
   // The checks wait for a first reset, because the state before it is arbitrary.
   state_t [NQ-1:0] shadow;
   int bypass_count;
-  bit reset_seen = 1'b0;
+  bit reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

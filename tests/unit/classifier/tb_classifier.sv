@@ -25,7 +25,7 @@ module tb_classifier;
   logic  [1:0][LQID_W-1:0]      dq_qid = '0;
   logic  [1:0][LEN_W-1:0]       dq_len = '0;
   logic                         desc_ready = 1'b0;
-  logic  [PTR_W:0]              free_segments = (PTR_W + 1)'(16000);
+  logic  [PTR_W:0]              free_segments = '0;
   rb_req_t                      rb_req = '0;
   rb_rsp_t                      rb_rsp;
   mem_ctl_t                     mem_ctl = {8'hFF, 3'b000};
@@ -456,8 +456,12 @@ module tb_classifier;
     void'(make_frame(0, 100, known_mac[1], 0, 0));
     wait_cycles(50);
     if (received != 0 || in_packet[0] || in_packet[1]) fail("frame started before desc_ready");
+    // the free list is built in the cycle desc_ready rises, which must not trip the floor
     desc_ready = 1'b1;
+    free_segments = (PTR_W + 1)'(16000);
     wait_drained(2000);
+    if (pause_req != '0 || pauses_seen[0] + pauses_seen[1] + pauses_seen[2] + pauses_seen[3] != 0)
+      fail("admission paused when desc_ready rose");
 
     $display("%0t test: random frames, every class source, hits and misses, stalls", $time);
     dq_enable = 1'b1;
