@@ -45,7 +45,7 @@ effect at the next enqueue or dequeue of its queue, which is when the queue's pa
 evaluated. An OCC read returns the occupancy after every enqueue and dequeue that reached the
 occupancy pipeline before it. The reset thresholds (768 KB and 512 KB) are derived in the unit
 page. A THRESH value is stored as written, even one that would let the queues take the
-segments below the admission floor, because the floor (72 free segments, released above 88,
-see :doc:`../interface`) is enforced on the free-segment count and not on the register.
+segments below the admission floor (72 free segments, released above 88), because the floor
+is enforced on the free-segment count and not on the register.
 CREDIT shows 2,048 minus the bytes charged to the queue and not yet returned, as seen by
 the arbiter, and a credit read holds arbitration for one cycle.

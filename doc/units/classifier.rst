@@ -36,13 +36,14 @@ the next frame enters as soon as the current frame has started, the lookup of a 
 frame overlaps the transfer of the current one.
 
 The arbiter looks at the ports in round-robin order from the one after the last served, and
-takes the first with a head result. It starts the frame if ``desc_ready`` is high, admission
-is not held by the floor (below) and the queue's credit covers the frame length plus 4. Otherwise it moves its pointer past that port
-and tries the next one in the following cycle, so a queue without credit never holds up the
-other ports. A started frame puts its header beat into the output register (``sop``, ``lo`` 0,
-``hi`` 3, header in bytes 0 to 3, check bits from ``tm_beat_ecc_enc``), followed by one beat per
-cycle from the slots while the packer is ready. Both sides see the same output register, and
-``pk_valid`` is raised only on the side of the queue.
+takes the first with a head result. It starts the frame if ``desc_ready`` has been high for two
+cycles, admission is not held by the floor (below) and the queue's credit covers the frame
+length plus 4. Otherwise it moves its pointer past that port and tries the next one in the
+following cycle, so a queue without credit never holds up the other ports. A started frame puts
+its header beat into the output register (``sop``, ``lo`` 0, ``hi`` 3, header in bytes 0 to 3,
+check bits from ``tm_beat_ecc_enc``), followed by one beat per cycle from the slots while the
+packer is ready. Both sides see the same output register, and ``pk_valid`` is raised only on
+the side of the queue.
 
 The next arbitration happens while the last beat still waits in the output register, so a
 frame of *n* beats occupies *n* + 1 cycles (header and beats) and a 64-byte frame takes 5
@@ -118,7 +119,9 @@ the free-segment count is below a fixed floor, whatever the thresholds are:
 * below 72 segments the floor pause is set: no frame starts or is dropped, and ``pause_req``
   is high on all four ports, so the MACs send XOFF and the frames wait in their receive FIFOs,
 * above 88 segments (the floor plus a hysteresis of 16) it is cleared,
-* while ``desc_ready`` is low the count is not yet valid and the floor pause stays clear.
+* the count is only valid from the cycle in which ``desc_ready`` rises, because the free list
+  is built in that cycle, so the floor pause stays clear until the registered count comes
+  from such a cycle.
 
 The floor is 64 plus the most allocations that can be outstanding. An outstanding allocation
 is one that a packer has asked for and the descriptor manager has not yet taken from its free
@@ -173,7 +176,10 @@ Reset
 
 After reset the credit files are cleared in 32 cycles, the occupancy RAM and thresholds in 32
 and the address table in 512. The slots take no beat from the MACs before the table is clear,
-and no frame starts before all three are done and ``desc_ready`` is high.
+and no frame starts before all three are done and two cycles after ``desc_ready`` rises. The
+two cycles are those of the registered free count and of the floor and drop decisions taken
+from it. Starting from ``desc_ready`` itself would let the first frame meet a drop decision
+made from the count of the cycle before the free list was built, which is 0.
 
 Ports
 -----
@@ -235,7 +241,8 @@ Case                                                Check
 =================================================== ===============================================
 register reset values, table write by hash and      values, hash, read-back entry
 read back by index
-frame before ``desc_ready``                         nothing sent
+frame before ``desc_ready``, free count 0 until     nothing sent, then the frame is sent and no
+the cycle ``desc_ready`` rises                      port is paused
 600 random frames (64 to 1,522 bytes, VLAN, IPv4,   queue, header fields and CRC, every beat and
 IPv6, other, hits and misses) with 30% packer       its check bits, order per port, credit at
 stalls and 20% MAC gaps                             every start
@@ -246,12 +253,12 @@ queue without credit fed by port 0                  port 1 keeps flowing, the he
 queue with 6 KB and 2 KB thresholds fed by ports    OCC value, feeding mask, ``pause_req``
 2 and 3, then drained                               1100 then 0000, ``ev_pause`` counts
 1,200 64-byte frames to one queue while dequeuing   bypass used, every OCC against the reference
-80 frames with ``THRESH`` far above the floor and    starts held within 3 cycles of the count
-``free_segments`` falling by one per frame from 120 falling below 72, ``pause_req`` 1111 and
+80 frames with ``THRESH`` far above the floor,      starts held within 3 cycles of the count
+``free_segments`` from 120 down by one per frame    falling below 72, ``pause_req`` 1111 and
                                                     ``STATUS`` bit 10, still held at 88, all
                                                     frames sent above 88, no drop, one
                                                     ``ev_pause`` per port
-80 frames with ``DROP_SEG`` 300 and 200 segments   all dropped, counted per port, none sent,
+80 frames with ``DROP_SEG`` 300 and 200 segments    all dropped, counted per port, none sent,
 free, then 20 with 300 free                         no pause, then all 20 sent
 ``MIN_FRAME`` of 48 (``make param_check``)          the lint stops at the static check
 =================================================== ===============================================

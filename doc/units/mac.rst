@@ -35,22 +35,21 @@ fall of RX_DV. It is good when all of these hold:
 * the length is 64 to 1,518 bytes, or up to 1,522 when bytes 12 and 13 are ``0x8100``,
 * RX_ER (``rx_ctl[0] xor rx_ctl[1]``) was never asserted during the frame.
 
-Bytes are packed into 16-byte beats, and a new beat clears its lanes above the first byte,
-so the unused lanes of a frame's last beat are zero and its check bits (``tm_beat_ecc_enc``)
-cover a defined value. Beats are written into ``tm_sram_2c`` (512 x 144, ``CODE`` = 1,
-``MEM_ID`` = ``MEM_RXFIFO0`` + port) at an uncommitted write pointer. The code is linear, so
-a beat's check bits are the XOR of the check bits of its 16-bit groups, each encoded with the
-other bits zeroed. Four ``tm_beat_ecc_enc`` instances encode the groups straight from the
-front end's beat register in the cycle of the write, and their results are registered beside
-the beat (``wr_data``). A cycle later the XOR of the four parts is registered, and the SRAM is
-written in the cycle after that, two cycles after the pointer moved, as before. Each step is
-at most two LUT levels, and no ``wr_data`` bit feeds an encoder. In an earlier version the
-encoders read ``wr_data`` and each of its bits fanned out to the check-bit trees, which was the
-worst ``clk_rx`` path of the full design (98.8 MHz). The beat must hold in ``wr_data`` until the
-write, so front-end beats must be at least two cycles apart, which the testbench asserts. At most 96 beats are written for one frame, which covers 1,522 bytes. The
-frame end reaches the FIFO at least two cycles after the last beat, and the FIFO then either
-commits the frame or rewinds the write pointer to the committed pointer, so the core never
-sees a partial or bad frame.
+Bytes are packed into 16-byte beats, and a new beat clears its lanes above the first byte, so
+the unused lanes of a frame's last beat are zero and its check bits (``tm_beat_ecc_enc``) cover
+a defined value. Beats are written into ``tm_sram_2c`` (512 x 144, ``CODE`` = 1, ``MEM_ID`` =
+``MEM_RXFIFO0`` + port) at an uncommitted write pointer. The code is linear, so a beat's check
+bits are the XOR of the check bits of its 16-bit groups, each encoded with the other bits
+zeroed. Four ``tm_beat_ecc_enc`` instances encode the groups straight from the front end's beat
+register in the cycle of the write, and their results are registered beside the beat
+(``wr_data``). A cycle later the XOR of the four parts is registered, and the SRAM is written
+in the cycle after that, two cycles after the pointer moved. Each step is at most two LUT
+levels, and no ``wr_data`` bit feeds an encoder, so ``wr_data`` can sit beside the SRAM and the
+encoders beside the front end. The beat must hold in ``wr_data`` until the write, so front-end
+beats must be at least two cycles apart, which the testbench asserts. At most 96 beats are
+written for one frame, which covers 1,522 bytes. The frame end reaches the FIFO at least two
+cycles after the last beat, and the FIFO then either commits the frame or rewinds the write
+pointer to the committed pointer, so the core never sees a partial or bad frame.
 
 A MAC control frame with opcode 1 (pause, type ``0x8808``) is never stored. When it is good its
 quanta go to the transmit side. Frames of other MAC control opcodes are stored and passed on
@@ -95,9 +94,10 @@ in beats, so it includes the frame being received. It is registered and so lags 
 pointer by a cycle, which is safe for the full check because beats are at least two cycles
 apart, and a late read pointer only makes the FIFO look fuller. For the same reason the
 returned Gray pointer is decoded in two registered steps (the upper five bits first), because
-Yosys builds the decode as one XOR chain through all ten bits, nine LUT levels deep. Two flags are registered in
-``clk_rx`` and synchronized into the transmit engine: above the XOFF level (192 beats, 3 KB) and
-below the XON level (96 beats, 1.5 KB). ``pause_req`` from admission is synchronized beside them.
+Yosys builds the decode as one XOR chain through all ten bits, nine LUT levels deep. Two flags
+are registered in ``clk_rx`` and synchronized into the transmit engine: above the XOFF level
+(192 beats, 3 KB) and below the XON level (96 beats, 1.5 KB). ``pause_req`` from admission is
+synchronized beside them.
 
 * An XOFF (quanta from ``PAUSE_QUANTA``, ``0xFFFF`` after reset) is sent when occupancy rises
   above the XOFF level or ``pause_req`` is high.
@@ -183,8 +183,8 @@ the idle state only, ahead of any waiting data frame, and also while a received 
 They go to ``01-80-C2-00-00-01`` from the port's ``MAC`` address with 42 bytes of zero padding
 and a computed FCS. Each byte of a pause frame is looked up one step ahead into a register,
 and the CRC takes it in the step it is sent. The FCS is then complete when the last byte has
-gone, and its four bytes are shifted out of the CRC register. Before, the byte lookup and the
-FCS byte select fed the line byte in the same cycle, which made ``clk_tx`` miss on two seeds.
+gone, and its four bytes are shifted out of the CRC register, so neither the byte lookup nor
+an FCS byte select lies in front of the line byte register.
 
 TXC at 10 and 100 Mb/s
 ~~~~~~~~~~~~~~~~~~~~~~
