@@ -330,23 +330,25 @@ Implementation
 --------------
 
 Out of context, ``syn/ooc/tm_mac.ys`` (Yosys 0.69, ``synth_ecp5 -nowidelut``) and nextpnr-ecp5
-0.11 (``--placer static``, clocks from ``syn/ooc/tm_mac_clocks.py``) give 2,418 LUT4, 196 CCU2C,
-135 TRELLIS_DPR16X4, 2,053 flip-flops and 4 DP16KD, which nextpnr packs into 3,814
+0.11 (``--placer static``, clocks from ``syn/ooc/tm_mac_clocks.py``) give 2,495 LUT4, 196 CCU2C,
+135 TRELLIS_DPR16X4, 2,152 flip-flops and 4 DP16KD, which nextpnr packs into 3,891
 TRELLIS_COMB. That is above the unit's budget of about 2,800. The distributed RAM of the
-transmit FIFO, the prefetch and the length FIFO takes about 540 of the packed cells.
+transmit FIFO, the prefetch and the length FIFO takes about 540 of the packed cells. The run
+record is ``runs/ooc/tm_mac.md``.
 
 ==== ============ ============ ============
 Seed ``clk_core`` ``clk_rx``   ``clk_tx``
 ==== ============ ============ ============
-1    86.5 MHz     194.3 MHz    169.7 MHz
-2    86.2 MHz     179.1 MHz    164.0 MHz
-3    83.2 MHz     188.8 MHz    172.0 MHz
-4    89.2 MHz     189.8 MHz    162.3 MHz
+1    87.9 MHz     200.2 MHz    168.9 MHz
+2    86.4 MHz     193.3 MHz    168.0 MHz
+3    90.6 MHz     193.7 MHz    166.7 MHz
+4    85.7 MHz     207.0 MHz    170.1 MHz
 ==== ============ ============ ============
 
-The targets are 67 MHz and 167 MHz. Seeds 1 and 3 meet all three. On seeds 2 and 4 ``clk_tx``
-misses by 2 to 3 %, on paths of the transmit engine from its state flags into the line byte
-and CRC registers. Every seed meets 125 MHz with at least 29 % to spare.
+The targets are 67 MHz and 167 MHz. Every clock meets on three seeds or more, and ``clk_tx``
+misses by 0.3 MHz on seed 3. Its worst paths run into the pause byte register and the line
+byte register, seven LUT levels with about 4.3 ns of routing. Every seed meets 125 MHz with at
+least 33 % to spare.
 
 Verification
 ------------
@@ -388,8 +390,13 @@ starts on a stale registered start condition. It also checks that no control out
 after reset, which only a four-state simulator can see. ``make four_state`` runs ``regs`` and
 ``rx_good`` in Icarus for that, and both pass.
 
-All 16 tests pass with seed 1 (``make sim``). ``seeded_bugs.py`` plants 16 bugs, one per entry,
-and every listed test fails on its bug, so every test has been seen to fail. The unknown-output
+All 16 tests pass with seed 1 (``make sim``). ``seeded_bugs.py`` plants 19 bugs, one per
+entry, and every listed test fails on its bug, so every test has been seen to fail. The
+``tx_1000`` and ``tx_100`` tests check TX_ER byte by byte on the frames with a bad second beat:
+none before that beat, and every byte from its first byte to the end of the frame.
+``make param_checks`` lints copies of the package with ``TXF_DEPTH`` = 128 and with
+``LEN_MIN`` = 48 and requires each lint to stop at the static check of ``tm_mac``, which guards
+the classifier's dequeue FIFO bound. The unknown-output
 check was seen to fail in Icarus with the reset of ``line_en`` removed. Line coverage over all
 tests (``make cover``) is 100 % of ``tm_mac_rx_buf`` and ``tm_mac_tx``, 98 % of ``tm_mac_rx``,
 94 % of ``tm_mac`` and 83 % of ``tm_mac_link``. No test writes ``CTRL`` or the address
