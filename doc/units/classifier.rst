@@ -204,20 +204,20 @@ Port                                   Direction Use
 Resources and timing
 --------------------
 
-The out-of-context run (``syn/ooc/ooc.sh tm_classifier 67 <dir> clk=67``, Yosys 0.69,
-nextpnr-ecp5 0.11, seed 1) gave these figures. The unit test measures 5.00 cycles per 64-byte
-frame on four ports and 8.00 from one port.
+The out-of-context run (``make ooc-tm_classifier``, Yosys 0.69, nextpnr-ecp5 0.11, seeds 1
+to 4, record in ``runs/ooc/tm_classifier.md``) gave these figures. The unit test measures
+5.00 cycles per 64-byte frame on four ports and 8.00 from one port.
 
-=========================== ===================== ==========
-Quantity                    Result                Budget
-=========================== ===================== ==========
-LUT4 (Yosys), CCU2C         2,990, 190
-TRELLIS_COMB (nextpnr)      4,000                 2,400
-flip-flops                  1,773
-DP16KD                      4                     4
+=========================== ============================== ==========
+Quantity                    Result                         Budget
+=========================== ============================== ==========
+LUT4 (Yosys), CCU2C         3,015, 202
+TRELLIS_COMB (nextpnr)      4,057                          2,400
+flip-flops                  1,807
+DP16KD                      4                              4
 distributed RAM (RAMW)      80
-``clk``                     79.0 MHz              67 MHz
-=========================== ===================== ==========
+``clk``, seeds 1 to 4       79.5, 74.9, 77.8, 77.1 MHz     67 MHz
+=========================== ============================== ==========
 
 The block is over its LUT budget. The two memory wrappers take about 700 LUTs, the 80
 distributed RAM blocks (slots, credit files, thresholds, dequeue FIFOs) about 500, and merging
@@ -225,8 +225,10 @@ four 151-bit beat streams into one and adding the header about 600. The first pl
 reached only 57 MHz, because a ready from the packer ran through the slot fill, the lookup and
 the class mapping in one cycle, and the arbitration read the credit files through the port
 selection. Registering the lookup request, making the slot fill depend only on registered
-counts (hence four slots per port) and picking the next port one cycle ahead gave 76 MHz, and
-the present RTL 79 MHz.
+counts (hence four slots per port) and picking the next port one cycle ahead gave 76 MHz.
+The worst paths now run from the candidate's queue through the credit check into the output
+register, and from the occupancy write-back through the bypass compare into the new
+occupancy word, both about 12.6 to 13.3 ns with 9 ns of routing.
 
 Verification
 ------------
