@@ -33,9 +33,9 @@ record, which was made with the per-unit Yosys script rather than `ooc.sh`.
 | TRELLIS_COMB (nextpnr) | 3,997 | 4,057 |
 | DP16KD | 4 | 4 |
 
-After is commit 24184c3, whose classifier RTL is unchanged in the later commits of this round. The target is met on all
-four seeds before and after. A run between the two, before the registered `desc_ready`, gave
-77.1, 76.6, 75.5 and 81.0 MHz.
+After is commit 24184c3, whose classifier RTL is unchanged in the later commits of this round.
+The target is met on all four seeds before and after. A run between the two, before the
+registered `desc_ready`, gave 77.1, 76.6, 75.5 and 81.0 MHz.
 
 ## Worst paths after the change
 
