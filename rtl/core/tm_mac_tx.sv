@@ -244,6 +244,8 @@ module tm_mac_tx
   logic [4:0]  pause_index;
   logic [7:0]  byte_next;
   logic        byte_load;
+  logic [7:0]  crc_byte;
+  logic        crc_step;
   logic        data_bad;
   logic        drain_done;
 
@@ -270,42 +272,58 @@ module tm_mac_tx
   assign drain_done    = st_drain && cur_pop && cur_eop;
   assign data_bad      = frame_bad || cur_bad;
 
+  // Pause bytes, one step ahead of the line. The byte after the one in pause_byte is kept
+  // decoded, as its constant bits and a one-hot pick of an address or quanta byte, so the
+  // byte register sees a short AND-OR and the index decode has a step of its own.
+  logic [4:0]       decode_index;
+  logic [7:0]       decode_const;
+  logic [7:0]       decode_pick;
+  logic [7:0]       pause_const;
+  logic [7:0]       pause_pick;
+  logic [7:0][7:0]  pause_field;
+
+  assign decode_index = st_preamble ? 5'd1 : pause_index + 5'd1;
+  assign pause_field  = {pause_quanta[7:0], pause_quanta[15:8], mac_addr[7:0], mac_addr[15:8],
+                         mac_addr[23:16], mac_addr[31:24], mac_addr[39:32], mac_addr[47:40]};
+
   always_comb begin
-    case (pause_index)
-      5'd0:    pause_next = 8'h01;
-      5'd1:    pause_next = 8'h80;
-      5'd2:    pause_next = 8'hC2;
-      5'd3:    pause_next = 8'h00;
-      5'd4:    pause_next = 8'h00;
-      5'd5:    pause_next = 8'h01;
-      5'd6:    pause_next = mac_addr[47:40];
-      5'd7:    pause_next = mac_addr[39:32];
-      5'd8:    pause_next = mac_addr[31:24];
-      5'd9:    pause_next = mac_addr[23:16];
-      5'd10:   pause_next = mac_addr[15:8];
-      5'd11:   pause_next = mac_addr[7:0];
-      5'd12:   pause_next = 8'h88;
-      5'd13:   pause_next = 8'h08;
-      5'd14:   pause_next = 8'h00;
-      5'd15:   pause_next = 8'h01;
-      5'd16:   pause_next = pause_quanta[15:8];
-      5'd17:   pause_next = pause_quanta[7:0];
-      default: pause_next = 8'h00;
+    decode_const = 8'h00;
+    decode_pick  = 8'h00;
+    case (decode_index)
+      5'd1:    decode_const = 8'h80;
+      5'd2:    decode_const = 8'hC2;
+      5'd5:    decode_const = 8'h01;
+      5'd6:    decode_pick  = 8'h01;
+      5'd7:    decode_pick  = 8'h02;
+      5'd8:    decode_pick  = 8'h04;
+      5'd9:    decode_pick  = 8'h08;
+      5'd10:   decode_pick  = 8'h10;
+      5'd11:   decode_pick  = 8'h20;
+      5'd12:   decode_const = 8'h88;
+      5'd13:   decode_const = 8'h08;
+      5'd15:   decode_const = 8'h01;
+      5'd16:   decode_pick  = 8'h40;
+      5'd17:   decode_pick  = 8'h80;
+      default: ;
     endcase
+
+    pause_next = pause_const;
+    for (int k = 0; k < 8; k++)
+      pause_next = pause_next | ({8{pause_pick[k]}} & pause_field[k]);
   end
 
-  // pause bytes, one step ahead of the line
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pause_byte  <= '0;
       pause_index <= '0;
-    end else if (step && st_preamble) begin
-      pause_byte  <= 8'h01;
-      pause_index <= 5'd1;
-    end else if (step && st_pause) begin
-      pause_byte  <= pause_next;
-      if (pause_index != 5'd18)
-        pause_index <= pause_index + 5'd1;
+      pause_const <= '0;
+      pause_pick  <= '0;
+    end else if (step && (st_preamble || st_pause)) begin
+      pause_byte  <= st_preamble ? 8'h01 : pause_next;
+      pause_const <= decode_const;
+      pause_pick  <= decode_pick;
+      if (decode_index != 5'd19)
+        pause_index <= decode_index;
     end
   end
 
@@ -315,6 +333,10 @@ module tm_mac_tx
                      ({8{st_pause}} & pause_byte) |
                      ({8{st_fcs}} & ~crc[7:0]);
   assign byte_load = step && (st_preamble || (st_data && cur_valid) || st_pause || st_fcs);
+
+  // one CRC update for both kinds of frame, data bytes a cycle late and pause bytes at once
+  assign crc_byte = crc_take ? line_byte : pause_byte;
+  assign crc_step = crc_take || (step && st_pause);
 
   // state flags
   // preamble 8 steps, pause frame 60, its FCS 4, gap 12
@@ -405,8 +427,8 @@ module tm_mac_tx
       ev_fcs   <= 1'b0;
       ev_pause <= 1'b0;
       crc_take <= 1'b0;
-      if (crc_take)
-        crc <= crc32_byte(crc, line_byte);
+      if (crc_step)
+        crc <= crc32_byte(crc, crc_byte);
       if (byte_load)
         line_byte <= byte_next;
 
@@ -452,9 +474,6 @@ module tm_mac_tx
               check_pending <= 1'b1;
           end
         end
-
-        if (st_pause)
-          crc <= crc32_byte(crc, pause_byte);
 
         if (st_fcs) begin
           crc      <= {8'h00, crc[31:8]};
