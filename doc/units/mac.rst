@@ -181,10 +181,13 @@ at once. The quanta cross from ``clk_rx`` with a two-bit sequence number through
 ``tm_cfg_sync``, so two pauses with the same quanta are both seen. Pause frames are sent from
 the idle state only, ahead of any waiting data frame, and also while a received pause runs.
 They go to ``01-80-C2-00-00-01`` from the port's ``MAC`` address with 42 bytes of zero padding
-and a computed FCS. Each byte of a pause frame is looked up one step ahead into a register,
-and the CRC takes it in the step it is sent. The FCS is then complete when the last byte has
-gone, and its four bytes are shifted out of the CRC register, so neither the byte lookup nor
-an FCS byte select lies in front of the line byte register.
+and a computed FCS. Each byte of a pause frame waits in a register one step ahead of the
+line, and the byte after it is kept decoded, as its constant bits and a one-hot pick of one of
+the six address bytes or two quanta bytes. The CRC takes a pause byte from that register in
+the step it is sent (a data byte one cycle after it is sent, through the same update), so the
+FCS is complete when the last byte has gone, and its four bytes are shifted out of the CRC
+register. Neither the byte lookup nor an FCS byte select then lies in front of the line byte
+register.
 
 TXC at 10 and 100 Mb/s
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -330,8 +333,8 @@ Implementation
 --------------
 
 Out of context, ``syn/ooc/tm_mac.ys`` (Yosys 0.69, ``synth_ecp5 -nowidelut``) and nextpnr-ecp5
-0.11 (``--placer static``, clocks from ``syn/ooc/tm_mac_clocks.py``) give 2,495 LUT4, 196 CCU2C,
-135 TRELLIS_DPR16X4, 2,152 flip-flops and 4 DP16KD, which nextpnr packs into 3,891
+0.11 (``--placer static``, clocks from ``syn/ooc/tm_mac_clocks.py``) give 2,421 LUT4, 199 CCU2C,
+135 TRELLIS_DPR16X4, 2,164 flip-flops and 4 DP16KD, which nextpnr packs into 3,827
 TRELLIS_COMB. That is above the unit's budget of about 2,800. The distributed RAM of the
 transmit FIFO, the prefetch and the length FIFO takes about 540 of the packed cells. The run
 record is ``runs/ooc/tm_mac.md``.
@@ -339,16 +342,16 @@ record is ``runs/ooc/tm_mac.md``.
 ==== ============ ============ ============
 Seed ``clk_core`` ``clk_rx``   ``clk_tx``
 ==== ============ ============ ============
-1    87.9 MHz     200.2 MHz    168.9 MHz
-2    86.4 MHz     193.3 MHz    168.0 MHz
-3    90.6 MHz     193.7 MHz    166.7 MHz
-4    85.7 MHz     207.0 MHz    170.1 MHz
+1    89.3 MHz     193.7 MHz    177.2 MHz
+2    90.1 MHz     194.0 MHz    182.2 MHz
+3    87.7 MHz     181.7 MHz    177.2 MHz
+4    87.4 MHz     193.6 MHz    172.1 MHz
 ==== ============ ============ ============
 
-The targets are 67 MHz and 167 MHz. Every clock meets on three seeds or more, and ``clk_tx``
-misses by 0.3 MHz on seed 3. Its worst paths run into the pause byte register and the line
-byte register, seven LUT levels with about 4.3 ns of routing. Every seed meets 125 MHz with at
-least 33 % to spare.
+The targets are 67 MHz and 167 MHz, and every seed meets all three. The worst ``clk_tx``
+paths run inside the line and frame state of ``tm_mac_tx`` (seven LUT levels) or into the TXC
+pattern register, and the worst ``clk_core`` path is the SECDED check behind the receive
+SRAM. Every seed meets 125 MHz with at least 37 % to spare.
 
 Verification
 ------------

@@ -10,67 +10,74 @@ clocks come from `syn/ooc/tm_mac_clocks.py`: 67 MHz for `clk_core` and 167 MHz f
 On the starting commit (0887dbc) `clk_tx` missed 167 MHz on seeds 2 and 4. Both worst paths ran
 from the transmit engine's state index through the pause-frame byte lookup into the line byte
 register, eight LUT levels with 1.65 ns of logic and 4.4 to 4.5 ns of routing. The FCS byte of a
-pause frame was also selected by the index from the CRC of the byte sent a cycle earlier, on
-the same register. We now look the pause byte up one step ahead into its own register, let the
-CRC take each pause byte in the step it is sent, and shift the FCS out of the CRC register, so
-the line byte register sees only one-hot state gating of registered bytes.
+pause frame was also selected by the index, from the CRC of the byte sent a cycle earlier, into
+the same register.
 
-The first placement after that change (ad5b38f) met `clk_tx` on every seed but missed `clk_rx`
-on seed 1 (154.9 MHz). The worst path was the Gray decode of the read pointer returned from the
-core, which Yosys built as one XOR chain through all ten bits (nine LUT levels). The decode now
-takes two registered steps, which only delays the free space by a cycle.
+We made three changes to the transmit engine, placed after each:
+
+1. ad5b38f: the pause byte is looked up one step ahead into its own register, the CRC takes
+   each pause byte in the step it is sent, and the FCS is shifted out of the CRC register.
+   `clk_tx` met on all four seeds (173.3, 174.3, 173.8, 171.6 MHz), but `clk_rx` missed on
+   seed 1 (154.9 MHz) in the Gray decode of the returned read pointer, which Yosys built as
+   one XOR chain through all ten bits. 08a268e decodes it in two registered steps.
+2. 08a268e: `clk_rx` met on every seed, and `clk_tx` gave 168.9, 168.0, 166.7 and 170.1 MHz,
+   a miss on seed 3. The worst paths now ran from the pause index through the byte lookup
+   into the pause byte register (seven LUT levels).
+3. 594e1dd: the byte after the pause byte is kept decoded, as constant bits and a one-hot
+   pick of an address or quanta byte, and a single CRC update takes either the data byte a
+   cycle late or the pause byte at once. This also removed one of two CRC trees.
 
 The receive write port was changed for the full design, where `clk_rx1` reached 98.8 MHz on a
 `wr_data` net of 4.9 ns into the check-bit encoders. The check bits are now encoded from the
 front end's beat register in 16-bit groups and XORed a cycle later, so no `wr_data` bit feeds an
-encoder and each step has at most two LUT levels. Out of context this path is the worst
-`clk_rx` path on seed 4 only (1.48 ns logic, 3.36 ns routing). The full design was not placed
-again here, so the figure at 125 MHz is not known.
+encoder and each step has at most two LUT levels. Out of context that path no longer appears
+among the worst of any seed. The full design was not placed again here, so the figure at
+125 MHz is not known.
 
 ## Results
 
 | Seed | `clk_core` before | after | `clk_rx` before | after | `clk_tx` before | after |
 |---|---|---|---|---|---|---|
-| 1 | 86.5 | 87.9 | 194.3 | 200.2 | 169.7 | 168.9 |
-| 2 | 86.2 | 86.4 | 179.1 | 193.3 | 164.0 | 168.0 |
-| 3 | 83.2 | 90.6 | 188.8 | 193.7 | 172.0 | 166.7 |
-| 4 | 89.2 | 85.7 | 189.8 | 207.0 | 162.3 | 170.1 |
+| 1 | 86.5 | 89.3 | 194.3 | 193.7 | 169.7 | 177.2 |
+| 2 | 86.2 | 90.1 | 179.1 | 194.0 | 164.0 | 182.2 |
+| 3 | 83.2 | 87.7 | 188.8 | 181.7 | 172.0 | 177.2 |
+| 4 | 89.2 | 87.4 | 189.8 | 193.6 | 162.3 | 172.1 |
 
-Figures in MHz. Before is commit 0887dbc, after is commit 08a268e, whose MAC RTL is unchanged
-in the later commits of this round. Every clock meets its target on at least three of four
-seeds. `clk_tx` misses by 0.3 MHz on seed 3, and its margin is 1 to 2 % on the other seeds.
-The run on ad5b38f, with the same transmit RTL, gave 173.3, 174.3, 173.8 and 171.6 MHz for
-`clk_tx`, so placement alone moves it by about 4 %.
+Figures in MHz. Before is commit 0887dbc, after is commit 594e1dd. Every clock meets its
+target on all four seeds. Seeds 1 and 3 ran together (`OOC_SEEDS="1 3"`) and seeds 2 and 4
+together, to stay within four jobs beside another run, and both syntheses gave the same
+netlist.
 
 | Resource | before | after |
 |---|---|---|
-| LUT4 (Yosys) | 2,418 | 2,495 |
-| TRELLIS_FF | 2,053 | 2,152 |
-| CCU2C | 196 | 196 |
+| LUT4 (Yosys) | 2,418 | 2,421 |
+| TRELLIS_FF | 2,053 | 2,164 |
+| CCU2C | 196 | 199 |
 | TRELLIS_DPR16X4 | 135 | 135 |
-| TRELLIS_COMB (nextpnr) | 3,814 | 3,891 |
+| TRELLIS_COMB (nextpnr) | 3,814 | 3,827 |
 | DP16KD | 4 | 4 |
 
 The extra flip-flops are mainly the group check bits, the pointers and levels of the length
-FIFO, the second Gray step and the pause byte register.
+FIFO, the second Gray step and the pause byte registers.
 
 ## Worst paths after the change
 
 | Clock | Seeds | Path | Logic, routing |
 |---|---|---|---|
-| `clk_tx` | 1, 2, 4 | pause byte index (or `gigabit` through the step enable) into the pause byte register, 7 LUT levels | 1.65 ns, 4.2 to 4.3 ns |
-| `clk_tx` | 3 | line and frame state into the line byte register, 7 LUT levels | 1.65 ns, 4.34 ns |
-| `clk_rx` | 1, 2, 3 | frame verdict in `tm_mac_rx` (type and length compares into `len_bad`) | 2.02 ns, 3.0 to 3.2 ns |
-| `clk_rx` | 4 | `beat_data` into the group check bits | 1.48 ns, 3.36 ns |
-| `clk_core` | 1 to 4 | receive SRAM output (DP16KD, 4.26 ns clock to output) through the SECDED check of `tm_sram_2c` into `rerr_double` | 5.9 to 6.2 ns, 4.8 to 5.7 ns |
+| `clk_tx` | 1, 3 | line and frame state of `tm_mac_tx` into its own registers, 7 LUT levels | 1.65 ns, 3.99 ns |
+| `clk_tx` | 2, 4 | nibble phase counter into the TXC pattern register of the pin stage | 2.36 ns, 3.1 to 3.5 ns |
+| `clk_rx` | 1, 3 | frame verdict in `tm_mac_rx` (type and length compares into `len_bad`) | 2.0 ns, 3.2 to 3.5 ns |
+| `clk_rx` | 2 | length FIFO write pointer into its registered flags | 1.85 ns, 3.30 ns |
+| `clk_rx` | 4 | synchronized hold into the front end's verdict registers | 1.29 ns, 3.87 ns |
+| `clk_core` | 1 to 4 | receive SRAM output (DP16KD, about 4.3 ns clock to output) through the SECDED check of `tm_sram_2c` | 6.2 ns, 4.9 to 5.3 ns |
 
 ```
-ERROR: Max frequency for clock   'clk_tx': 166.72 MHz (FAIL at 167.00 MHz)
-Info: Max frequency for clock   'clk_rx': 193.69 MHz (PASS at 167.00 MHz)
-Info: Max frequency for clock 'clk_core': 90.56 MHz (PASS at 67.00 MHz)
+Info: Max frequency for clock   'clk_tx': 172.09 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock   'clk_rx': 193.57 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk_core': 87.37 MHz (PASS at 67.00 MHz)
 ```
 
-(seed 3, the only miss)
+(seed 4, the lowest `clk_tx`)
 
 ## Not checked
 
