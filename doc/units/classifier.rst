@@ -36,13 +36,14 @@ the next frame enters as soon as the current frame has started, the lookup of a 
 frame overlaps the transfer of the current one.
 
 The arbiter looks at the ports in round-robin order from the one after the last served, and
-takes the first with a head result. It starts the frame if ``desc_ready`` is high and the
-queue's credit covers the frame length plus 4. Otherwise it moves its pointer past that port
-and tries the next one in the following cycle, so a queue without credit never holds up the
-other ports. A started frame puts its header beat into the output register (``sop``, ``lo`` 0,
-``hi`` 3, header in bytes 0 to 3, check bits from ``tm_beat_ecc_enc``), followed by one beat per
-cycle from the slots while the packer is ready. Both sides see the same output register, and
-``pk_valid`` is raised only on the side of the queue.
+takes the first with a head result. It starts the frame if ``desc_ready`` has been high for two
+cycles, admission is not held by the floor (below) and the queue's credit covers the frame
+length plus 4. Otherwise it moves its pointer past that port and tries the next one in the
+following cycle, so a queue without credit never holds up the other ports. A started frame puts
+its header beat into the output register (``sop``, ``lo`` 0, ``hi`` 3, header in bytes 0 to 3,
+check bits from ``tm_beat_ecc_enc``), followed by one beat per cycle from the slots while the
+packer is ready. Both sides see the same output register, and ``pk_valid`` is raised only on
+the side of the queue.
 
 The next arbitration happens while the last beat still waits in the output register, so a
 frame of *n* beats occupies *n* + 1 cycles (header and beats) and a 64-byte frame takes 5
@@ -89,9 +90,10 @@ in the testbench checks every operation against the bypass.
 
 An enqueue adds its port to the feeding mask and sets the pause flag when the occupancy in KB
 exceeds the queue's high threshold. A dequeue that leaves the occupancy below the low threshold
-clears both. Each port keeps a count of the paused queues whose mask has its bit, and
-``pause_req`` is high while that count is not zero. ``ev_pause`` marks the cycle in which a port's
-``pause_req`` rises.
+clears both. Each port keeps a count of the paused queues whose mask has its bit, and the
+port's pause is asked while that count is not zero. ``pause_req`` is the registered OR of that
+and the floor pause, because it crosses into the MAC's transmit clock, and ``ev_pause``
+marks the cycle in which a port's ``pause_req`` rises.
 
 The dequeues wait in a 16-entry FIFO per side. They can arrive faster than the pipeline serves
 them only in a burst: a port starts at most one packet every 4 cycles (a packet has at least
@@ -106,22 +108,78 @@ partners send before reacting, about 12 KB per port or 48 KB for four. With all 
 their high threshold the buffer then holds 32 x (768 + 48 + 2) KB = 25.6 MB of its 32 MB, so a
 drop stays unreachable with the defaults.
 
+Admission floor
+---------------
+
+The thresholds are registers, and nothing stops the host from setting them so high that the
+queues could take every segment. The classifier therefore holds admission on every port while
+the free-segment count is below a fixed floor, whatever the thresholds are:
+
+* ``free_segments`` is registered at the input, and the comparison is registered again,
+* below 72 segments the floor pause is set: no frame starts or is dropped, and ``pause_req``
+  is high on all four ports, so the MACs send XOFF and the frames wait in their receive FIFOs,
+* above 88 segments (the floor plus a hysteresis of 16) it is cleared,
+* the count is only valid from the cycle in which ``desc_ready`` rises, because the free list
+  is built in that cycle, so the floor pause stays clear until the registered count comes
+  from such a cycle.
+
+The floor is 64 plus the most allocations that can be outstanding. An outstanding allocation
+is one that a packer has asked for and the descriptor manager has not yet taken from its free
+count, which happens when it grants the request. Each packer's segment chain
+(``tm_packer_seg``) makes a request only while its counter of unanswered requests is below 4,
+and the counter drops only at the response, which comes after the grant. So one packer has
+at most 4 requests not yet answered, and the two packers 8, which bounds the requests not yet
+granted as well:
+
+    floor = 64 + 2 x 4 = 72 segments, resume above 72 + 16 = 88 segments.
+
+The 64 leaves two segments per queue for the bytes that are already admitted. A queue's staged
+bytes are at most its 2,048-byte credit, and writing them out crosses at most two segment
+ends, each of which asks for one segment. The two registers on the way let a frame start up
+to 3 cycles after the count falls below the floor. Such a frame is inside its queue's credit,
+which the 64 already covers.
+
+``STATUS`` bit 10 shows the floor pause. A ``THRESH`` write is stored as written even when its
+thresholds would let the queues go below the floor. The floor is enforced by this check, not
+by clamping the register.
+
 Drops
 -----
 
-A frame is dropped only when ``free_segments`` is below ``DROP_SEG`` (34 by default) at its turn.
-That limit covers one segment for each of the 32 staging rings, whose bytes may not yet have a
-segment, and two for a frame of up to 1,526 bytes with its header that straddles a segment end.
-A dropped frame is read out of the slots at one beat per cycle without going to a packer, and
-``ev_drop`` of its ingress port is raised once. It takes no credit and does not enter the
-occupancy.
+A frame is dropped only when ``free_segments`` is below ``DROP_SEG`` at its turn and the floor
+does not hold admission. With the reset value (34) the floor always comes first, so drops need
+a ``DROP_SEG`` above 88. The value 34 is one segment for each of the 32 staging rings, whose
+bytes may not yet have a segment, and two for a frame of up to 1,526 bytes with its header
+that straddles a segment end. A dropped frame is read out of the slots at one beat per cycle
+without going to a packer, and ``ev_drop`` of its ingress port is raised once. It takes no
+credit and does not enter the occupancy.
+
+Static checks
+-------------
+
+The dequeue FIFO bound above holds only for packets of at least 4 beats and transmit FIFOs of
+at most 64 beats. ``tm_classifier`` stops elaboration (``$error`` in a generate block) when
+``MIN_FRAME`` is under 4 beats, and ``tm_mac`` does the same for its ``TXF_DEPTH`` and
+``LEN_MIN``. ``make param_check`` in the unit test directory lints a copy with
+``MIN_FRAME`` = 48 and requires the lint to fail with that message.
+
+Assertions
+----------
+
+The assertions of ``tm_classifier``, ``tm_classifier_occ`` and ``tm_classifier_lookup`` are
+simulation only and are checked from the first reset on. Each module sets a flag in its
+reset branch and checks nothing before it, so the arbitrary state before the first reset
+cannot fire them.
 
 Reset
 -----
 
 After reset the credit files are cleared in 32 cycles, the occupancy RAM and thresholds in 32
 and the address table in 512. The slots take no beat from the MACs before the table is clear,
-and no frame starts before all three are done and ``desc_ready`` is high.
+and no frame starts before all three are done and two cycles after ``desc_ready`` rises. The
+two cycles are those of the registered free count and of the floor and drop decisions taken
+from it. Starting from ``desc_ready`` itself would let the first frame meet a drop decision
+made from the count of the cycle before the free list was built, which is 0.
 
 Ports
 -----
@@ -146,20 +204,20 @@ Port                                   Direction Use
 Resources and timing
 --------------------
 
-The out-of-context run (``syn/ooc/ooc.sh tm_classifier 67 <dir> clk=67``, Yosys 0.69,
-nextpnr-ecp5 0.11, seed 1) gave these figures. The unit test measures 5.00 cycles per 64-byte
-frame on four ports and 8.00 from one port.
+The out-of-context run (``make ooc-tm_classifier``, Yosys 0.69, nextpnr-ecp5 0.11, seeds 1
+to 4, record in ``runs/ooc/tm_classifier.md``) gave these figures. The unit test measures
+5.00 cycles per 64-byte frame on four ports and 8.00 from one port.
 
-=========================== ===================== ==========
-Quantity                    Result                Budget
-=========================== ===================== ==========
-LUT4 (Yosys), CCU2C         2,990, 190
-TRELLIS_COMB (nextpnr)      4,000                 2,400
-flip-flops                  1,773
-DP16KD                      4                     4
+=========================== ============================== ==========
+Quantity                    Result                         Budget
+=========================== ============================== ==========
+LUT4 (Yosys), CCU2C         3,015, 202
+TRELLIS_COMB (nextpnr)      4,057                          2,400
+flip-flops                  1,807
+DP16KD                      4                              4
 distributed RAM (RAMW)      80
-``clk``                     79.0 MHz              67 MHz
-=========================== ===================== ==========
+``clk``, seeds 1 to 4       79.5, 74.9, 77.8, 77.1 MHz     67 MHz
+=========================== ============================== ==========
 
 The block is over its LUT budget. The two memory wrappers take about 700 LUTs, the 80
 distributed RAM blocks (slots, credit files, thresholds, dequeue FIFOs) about 500, and merging
@@ -167,8 +225,10 @@ four 151-bit beat streams into one and adding the header about 600. The first pl
 reached only 57 MHz, because a ready from the packer ran through the slot fill, the lookup and
 the class mapping in one cycle, and the arbitration read the credit files through the port
 selection. Registering the lookup request, making the slot fill depend only on registered
-counts (hence four slots per port) and picking the next port one cycle ahead gave 76 MHz, and
-the present RTL 79 MHz.
+counts (hence four slots per port) and picking the next port one cycle ahead gave 76 MHz.
+The worst paths now run from the candidate's queue through the credit check into the output
+register, and from the occupancy write-back through the bypass compare into the new
+occupancy word, both about 12.6 to 13.3 ns with 9 ns of routing.
 
 Verification
 ------------
@@ -183,7 +243,8 @@ Case                                                Check
 =================================================== ===============================================
 register reset values, table write by hash and      values, hash, read-back entry
 read back by index
-frame before ``desc_ready``                         nothing sent
+frame before ``desc_ready``, free count 0 until     nothing sent, then the frame is sent and no
+the cycle ``desc_ready`` rises                      port is paused
 600 random frames (64 to 1,522 bytes, VLAN, IPv4,   queue, header fields and CRC, every beat and
 IPv6, other, hits and misses) with 30% packer       its check bits, order per port, credit at
 stalls and 20% MAC gaps                             every start
@@ -194,5 +255,12 @@ queue without credit fed by port 0                  port 1 keeps flowing, the he
 queue with 6 KB and 2 KB thresholds fed by ports    OCC value, feeding mask, ``pause_req``
 2 and 3, then drained                               1100 then 0000, ``ev_pause`` counts
 1,200 64-byte frames to one queue while dequeuing   bypass used, every OCC against the reference
-80 frames with ``free_segments`` below the limit    all dropped, counted per port, none sent
+80 frames with ``THRESH`` far above the floor,      starts held within 3 cycles of the count
+``free_segments`` from 120 down by one per frame    falling below 72, ``pause_req`` 1111 and
+                                                    ``STATUS`` bit 10, still held at 88, all
+                                                    frames sent above 88, no drop, one
+                                                    ``ev_pause`` per port
+80 frames with ``DROP_SEG`` 300 and 200 segments    all dropped, counted per port, none sent,
+free, then 20 with 300 free                         no pause, then all 20 sent
+``MIN_FRAME`` of 48 (``make param_check``)          the lint stops at the static check
 =================================================== ===============================================

@@ -35,18 +35,21 @@ fall of RX_DV. It is good when all of these hold:
 * the length is 64 to 1,518 bytes, or up to 1,522 when bytes 12 and 13 are ``0x8100``,
 * RX_ER (``rx_ctl[0] xor rx_ctl[1]``) was never asserted during the frame.
 
-Bytes are packed into 16-byte beats, and a new beat clears its lanes above the first byte,
-so the unused lanes of a frame's last beat are zero and its check bits (``tm_beat_ecc_enc``)
-cover a defined value. Beats are written into ``tm_sram_2c`` (512 x 144, ``CODE`` = 1,
-``MEM_ID`` = ``MEM_RXFIFO0`` + port) at an uncommitted write pointer. The write port has two
-register stages. The first holds the beat, and the second holds the check bits of its low and
-high 32-bit words, each from its own ``tm_beat_ecc_enc`` with the other words zeroed. The code
-is linear, so their XOR at the SRAM input is the beat's check bits, and neither step is deeper
-than half an encoder. This relies on front-end beats being at least two cycles apart, which the
-testbench asserts. At most 96 beats are written for one frame, which covers 1,522 bytes. The
-frame end reaches the FIFO at least two cycles after the last beat, and the FIFO then either
-commits the frame or rewinds the write pointer to the committed pointer, so the core never
-sees a partial or bad frame.
+Bytes are packed into 16-byte beats, and a new beat clears its lanes above the first byte, so
+the unused lanes of a frame's last beat are zero and its check bits (``tm_beat_ecc_enc``) cover
+a defined value. Beats are written into ``tm_sram_2c`` (512 x 144, ``CODE`` = 1, ``MEM_ID`` =
+``MEM_RXFIFO0`` + port) at an uncommitted write pointer. The code is linear, so a beat's check
+bits are the XOR of the check bits of its 16-bit groups, each encoded with the other bits
+zeroed. Four ``tm_beat_ecc_enc`` instances encode the groups straight from the front end's beat
+register in the cycle of the write, and their results are registered beside the beat
+(``wr_data``). A cycle later the XOR of the four parts is registered, and the SRAM is written
+in the cycle after that, two cycles after the pointer moved. Each step is at most two LUT
+levels, and no ``wr_data`` bit feeds an encoder, so ``wr_data`` can sit beside the SRAM and the
+encoders beside the front end. The beat must hold in ``wr_data`` until the write, so front-end
+beats must be at least two cycles apart, which the testbench asserts. At most 96 beats are
+written for one frame, which covers 1,522 bytes. The frame end reaches the FIFO at least two
+cycles after the last beat, and the FIFO then either commits the frame or rewinds the write
+pointer to the committed pointer, so the core never sees a partial or bad frame.
 
 A MAC control frame with opcode 1 (pause, type ``0x8808``) is never stored. When it is good its
 quanta go to the transmit side. Frames of other MAC control opcodes are stored and passed on
@@ -56,12 +59,13 @@ Crossing to the core
 ~~~~~~~~~~~~~~~~~~~~
 
 A commit moves the committed beat pointer by up to 96 beats, so that pointer never crosses
-the clock boundary. At a commit the receive side writes the frame length into a length FIFO
-(``tm_rf``, 128 x 11), advances the committed pointer and the committed frame count, and one
-cycle later updates the Gray copy of the count. The count steps by one per frame and is the
-only value that crosses (``tm_sync``, 8 bits). The core side keeps its own read address and, for
-each new frame, reads the length and makes exactly ceil(length / 16) beat reads, which is the
-number of beats the receive side wrote for it.
+the clock boundary. What crosses is the frame length. At a commit the receive side advances
+the committed pointer, and one cycle later pushes the length into a dual-clock length FIFO
+(``tm_afifo``, 128 x 11), so the FIFO's Gray write pointer moves one cycle after the frame's
+last beat is in the SRAM. The core side keeps its own read address and, for each length it
+pops, makes exactly ceil(length / 16) beat reads, which is the number of beats the receive
+side wrote for that frame. Because the length storage is a standard ``tm_afifo``, the crossing
+check covers it with its rule for dual-clock FIFO storage.
 
 The SRAM has a two-cycle read latency. The core side starts a read whenever the four-entry
 prefetch (``tm_sfifo``) plus the reads in flight leave room, so beats stream at one per cycle,
@@ -70,10 +74,13 @@ the beat, its ``sop``, ``eop``, ``hi``, the frame length for ``rx_len`` and ``er
 uncorrectable SRAM error). A beat counts as free once its data are out of the SRAM, and that
 read pointer goes back to ``clk_rx`` in Gray code, one beat per step, for the free space.
 
-The length FIFO cannot overflow. Every stored frame has at least 4 beats, so 512 beats hold at
-most 128 frames, and the core reads a frame's length before it frees any beat of it. The 8-bit
-frame count therefore never runs more than 128 ahead of the core. The testbench checks this and
-checks that every commit moves the pointer by exactly the beats of its length.
+The length FIFO does not fill in practice. Every stored frame has at least 4 beats, so 512
+beats hold at most 128 frames, and the core pops a frame's length before it frees any beat of
+it. A commit still needs the FIFO's ``w_ready``, and a good frame that finds it low is rewound
+and counted as ``EV_MAC_RX_OVF``. The push comes one cycle after a commit, and commits are a
+frame apart, so a commit that sees ``w_ready`` high always finds room. The testbench checks that
+no push meets a full FIFO and that every commit moves the pointer by exactly the beats of its
+length.
 
 A frame that finds the FIFO full is marked, its remaining beats are not written, and it is
 rewound at its end and counted as ``EV_MAC_RX_OVF``. A frame in progress when the front end is
@@ -85,9 +92,12 @@ Receive FIFO pause
 Occupancy on the receive side is the uncommitted write pointer minus the returned read pointer,
 in beats, so it includes the frame being received. It is registered and so lags the write
 pointer by a cycle, which is safe for the full check because beats are at least two cycles
-apart, and a late read pointer only makes the FIFO look fuller. Two flags are registered in
-``clk_rx`` and synchronized into the transmit engine: above the XOFF level (192 beats, 3 KB) and
-below the XON level (96 beats, 1.5 KB). ``pause_req`` from admission is synchronized beside them.
+apart, and a late read pointer only makes the FIFO look fuller. For the same reason the
+returned Gray pointer is decoded in two registered steps (the upper five bits first), because
+Yosys builds the decode as one XOR chain through all ten bits, nine LUT levels deep. Two flags
+are registered in ``clk_rx`` and synchronized into the transmit engine: above the XOFF level
+(192 beats, 3 KB) and below the XON level (96 beats, 1.5 KB). ``pause_req`` from admission is
+synchronized beside them.
 
 * An XOFF (quanta from ``PAUSE_QUANTA``, ``0xFFFF`` after reset) is sent when occupancy rises
   above the XOFF level or ``pause_req`` is high.
@@ -171,7 +181,13 @@ at once. The quanta cross from ``clk_rx`` with a two-bit sequence number through
 ``tm_cfg_sync``, so two pauses with the same quanta are both seen. Pause frames are sent from
 the idle state only, ahead of any waiting data frame, and also while a received pause runs.
 They go to ``01-80-C2-00-00-01`` from the port's ``MAC`` address with 42 bytes of zero padding
-and a computed FCS.
+and a computed FCS. Each byte of a pause frame waits in a register one step ahead of the
+line, and the byte after it is kept decoded, as its constant bits and a one-hot pick of one of
+the six address bytes or two quanta bytes. The CRC takes a pause byte from that register in
+the step it is sent (a data byte one cycle after it is sent, through the same update), so the
+FCS is complete when the last byte has gone, and its four bytes are shifted out of the CRC
+register. Neither the byte lookup nor an FCS byte select then lies in front of the line byte
+register.
 
 TXC at 10 and 100 Mb/s
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +255,7 @@ The front end is held in three ways at once. A synchronous hold crosses into ``c
 (``tm_sync``) and returns the frame parser to idle, which is all a running RXC needs. The
 asynchronous front-end reset (``fe_run``, through ``tm_reset_sync``) follows 255 core cycles
 later, so it only ever asserts on an RXC that is stopped or already held, and never in mid-cycle
-of a running one. The committed pointer, the committed frame count and its Gray copy are on the
+of a running one. The committed pointer and the write side of the length FIFO are on the
 receive side's own reset, which follows ``rst_core_n`` only, and while the hold is seen the
 uncommitted write pointer is reloaded from the committed one every cycle. On release the
 write pointer therefore starts at the last committed frame, and the core sees no pointer jump.
@@ -276,8 +292,7 @@ Crossings
 Signal                           Direction             Cell
 ================================ ===================== ==================================
 beats                            rx to core            ``tm_sram_2c``
-committed frame count (Gray)     rx to core            ``tm_sync`` x 8
-frame lengths                    rx to core            ``tm_rf``, read after the count
+frame lengths                    rx to core            ``tm_afifo`` 128 x 11
 free read pointer (Gray)         core to rx            ``tm_sync`` x 10
 RXC / 16                         rx to core            ``tm_sync``
 hold                             core to rx            ``tm_sync``
@@ -318,23 +333,25 @@ Implementation
 --------------
 
 Out of context, ``syn/ooc/tm_mac.ys`` (Yosys 0.69, ``synth_ecp5 -nowidelut``) and nextpnr-ecp5
-0.11 (``--placer static``, clocks from ``syn/ooc/tm_mac_clocks.py``) give 2,418 LUT4, 196 CCU2C,
-135 TRELLIS_DPR16X4, 2,053 flip-flops and 4 DP16KD, which nextpnr packs into 3,814
+0.11 (``--placer static``, clocks from ``syn/ooc/tm_mac_clocks.py``) give 2,421 LUT4, 199 CCU2C,
+135 TRELLIS_DPR16X4, 2,164 flip-flops and 4 DP16KD, which nextpnr packs into 3,827
 TRELLIS_COMB. That is above the unit's budget of about 2,800. The distributed RAM of the
-transmit FIFO, the prefetch and the length FIFO takes about 540 of the packed cells.
+transmit FIFO, the prefetch and the length FIFO takes about 540 of the packed cells. The run
+record is ``runs/ooc/tm_mac.md``.
 
 ==== ============ ============ ============
 Seed ``clk_core`` ``clk_rx``   ``clk_tx``
 ==== ============ ============ ============
-1    86.5 MHz     194.3 MHz    169.7 MHz
-2    86.2 MHz     179.1 MHz    164.0 MHz
-3    83.2 MHz     188.8 MHz    172.0 MHz
-4    89.2 MHz     189.8 MHz    162.3 MHz
+1    89.3 MHz     193.7 MHz    177.2 MHz
+2    90.1 MHz     194.0 MHz    182.2 MHz
+3    87.7 MHz     181.7 MHz    177.2 MHz
+4    87.4 MHz     193.6 MHz    172.1 MHz
 ==== ============ ============ ============
 
-The targets are 67 MHz and 167 MHz. Seeds 1 and 3 meet all three. On seeds 2 and 4 ``clk_tx``
-misses by 2 to 3 %, on paths of the transmit engine from its state flags into the line byte
-and CRC registers. Every seed meets 125 MHz with at least 29 % to spare.
+The targets are 67 MHz and 167 MHz, and every seed meets all three. The worst ``clk_tx``
+paths run inside the line and frame state of ``tm_mac_tx`` (seven LUT levels) or into the TXC
+pattern register, and the worst ``clk_core`` path is the SECDED check behind the receive
+SRAM. Every seed meets 125 MHz with at least 37 % to spare.
 
 Verification
 ------------
@@ -368,16 +385,21 @@ Test             Checks
 ``forced``       forced speed over the measured one and back
 ================ =================================================================
 
-The testbench also asserts that the receive FIFO never holds more than 512 beats, that the
-length FIFO never runs more than 128 frames ahead, that each commit moves the committed
+The testbench also asserts that the receive FIFO never holds more than 512 beats, that no
+length is pushed into a full length FIFO, that each commit moves the committed
 pointer by exactly the beats of its length, that front-end beats are never in consecutive
 cycles (the registered occupancy and the write-port stages rely on it), and that a frame never
 starts on a stale registered start condition. It also checks that no control output is unknown
 after reset, which only a four-state simulator can see. ``make four_state`` runs ``regs`` and
 ``rx_good`` in Icarus for that, and both pass.
 
-All 16 tests pass with seed 1 (``make sim``). ``seeded_bugs.py`` plants 16 bugs, one per entry,
-and every listed test fails on its bug, so every test has been seen to fail. The unknown-output
+All 16 tests pass with seed 1 (``make sim``). ``seeded_bugs.py`` plants 19 bugs, one per
+entry, and every listed test fails on its bug, so every test has been seen to fail. The
+``tx_1000`` and ``tx_100`` tests check TX_ER byte by byte on the frames with a bad second beat:
+none before that beat, and every byte from its first byte to the end of the frame.
+``make param_checks`` lints copies of the package with ``TXF_DEPTH`` = 128 and with
+``LEN_MIN`` = 48 and requires each lint to stop at the static check of ``tm_mac``, which guards
+the classifier's dequeue FIFO bound. The unknown-output
 check was seen to fail in Icarus with the reset of ``line_en`` removed. Line coverage over all
 tests (``make cover``) is 100 % of ``tm_mac_rx_buf`` and ``tm_mac_tx``, 98 % of ``tm_mac_rx``,
 94 % of ``tm_mac`` and 83 % of ``tm_mac_link``. No test writes ``CTRL`` or the address
