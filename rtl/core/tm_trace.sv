@@ -46,6 +46,7 @@ module tm_trace
   logic [1:0][31:0]     event_mask;
   logic                 arm_toggle;
   logic                 force_toggle;
+  logic                 arm_force;
   logic                 armed;
 
   // capture
@@ -95,6 +96,7 @@ module tm_trace
     .events       (events),
     .arm_toggle   (arm_toggle),
     .force_toggle (force_toggle),
+    .arm_force    (arm_force),
     .value        (value),
     .mask         (mask),
     .event_mask   (event_mask),
@@ -149,6 +151,7 @@ module tm_trace
       event_mask   <= '0;
       arm_toggle   <= 1'b0;
       force_toggle <= 1'b0;
+      arm_force    <= 1'b0;
       armed        <= 1'b0;
       read_addr    <= '0;
       fetch        <= 1'b0;
@@ -208,6 +211,7 @@ module tm_trace
                 // stop wins over arm in one write, so the engine never misses a toggle
                 if (rb_req.wdata[0] && !rb_req.wdata[1]) begin
                   arm_toggle <= ~arm_toggle;
+                  arm_force  <= rb_req.wdata[2];
                   armed      <= 1'b1;
                 end
                 if (rb_req.wdata[1])

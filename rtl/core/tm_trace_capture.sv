@@ -20,6 +20,7 @@ module tm_trace_capture
 
   input  logic               arm_toggle,
   input  logic               force_toggle,
+  input  logic               arm_force,     // the arm write also forced a trigger
   input  logic [127:0]       value,
   input  logic [127:0]       mask,
   input  logic [EV_W-1:0]    event_mask,
@@ -96,7 +97,9 @@ module tm_trace_capture
 
       if (restart) begin
         arm_seen   <= arm_toggle;
-        force_seen <= force_toggle;
+        // A force written with the arm toggled force_toggle in the same write, so we keep it
+        // pending here instead of taking it as already seen.
+        force_seen <= force_toggle ^ arm_force;
         have_last  <= 1'b0;
         delta      <= '0;
         count      <= '0;

@@ -214,6 +214,27 @@ module tb_trace;
     repeat (100) @(posedge clk);
     if (gate_cycles != 0) fail("capture gate open after stop");
 
+    $display("%0t test: arm and forced trigger in one write", $time);
+    reg_write(12'h008, 32'd50);
+    reg_write(12'h000, 32'h0000_0025);      // group 2, no trigger source, arm and force
+    wait_done(400);
+    reg_read(12'h004, status);
+    begin
+      logic [31:0] first;
+      reg_read(12'h024, first);
+      if (status[26:16] != 11'(first + 50)) fail("forced trigger with the arm not taken after the pre-trigger samples");
+    end
+    read_capture();
+    for (int i = 1; i < 2048; i++)
+      if (word_cycle(words[i]) != word_cycle(words[i - 1]) + 1) begin fail("capture armed with a forced trigger not consecutive"); break; end
+    if (words[0][127:96] != 32'd2) fail("capture armed with a forced trigger, wrong group");
+    // a later arm alone must not reuse that force
+    reg_write(12'h000, 32'h0000_0021);
+    repeat (3000) @(posedge clk);
+    reg_read(12'h004, status);
+    if (status[2:0] != 3'b101) fail($sformatf("arm after a forced arm triggered by itself: status %08x", status));
+    reg_write(12'h000, 32'h0000_0022);
+
     $display("%0t test: error injection into the trace RAM", $time);
     @(posedge clk);
     #1;
