@@ -3,8 +3,10 @@
 // Bytes from the bridge chip cross into clk_core through a 16-entry host-to-core FIFO, where
 // the command engine turns each command into one register bus access and queues its answer in
 // the core-to-host FIFO. Units 0 (global registers) and 15 (counters) live here and answer on
-// internal buses. The host soft reset clears the clk_host side and both host FIFOs together,
-// because resetting one side of a Gray-pointer FIFO alone would corrupt it.
+// internal buses. Every status and event input and every unit's response is registered here
+// first, because they come from units all over the die. The host soft reset clears the
+// clk_host side and both host FIFOs together, because resetting one side of a Gray-pointer
+// FIFO alone would corrupt it.
 module tm_host
   import tm_pkg::*;
 (
@@ -84,6 +86,16 @@ module tm_host
   logic               tx_idle_core;
   logic               host_reset_req;
   rb_rsp_t [15:0]     rsp_all;
+  rb_rsp_t [15:0]     rsp_q;
+  logic               desc_ready_q;
+  logic [1:0]         ch_up_q;
+  logic [NPORT-1:0]   link_ok_q;
+  mem_stat_t          mem_stat_q;
+  logic [EV_W-1:0]    events_q;
+  logic               enq_valid_q;
+  logic [QID_W-1:0]   enq_qid_q;
+  logic [1:0]         deq_valid_q;
+  logic [1:0][QID_W-1:0] deq_qid_q;
   rb_rsp_t            regs_rsp;
   rb_rsp_t            count_rsp;
   mem_stat_t          count_stat;
@@ -168,6 +180,33 @@ module tm_host
     .q     (tx_idle_core)
   );
 
+  // status, events and responses in
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      desc_ready_q <= 1'b0;
+      ch_up_q      <= '0;
+      link_ok_q    <= '0;
+      mem_stat_q   <= '0;
+      events_q     <= '0;
+      enq_valid_q  <= 1'b0;
+      enq_qid_q    <= '0;
+      deq_valid_q  <= '0;
+      deq_qid_q    <= '0;
+      rsp_q        <= '0;
+    end else begin
+      desc_ready_q <= desc_ready;
+      ch_up_q      <= ch_up;
+      link_ok_q    <= link_ok;
+      mem_stat_q   <= mem_stat;
+      events_q     <= events;
+      enq_valid_q  <= enq_valid;
+      enq_qid_q    <= enq_qid;
+      deq_valid_q  <= deq_valid;
+      deq_qid_q    <= deq_qid;
+      rsp_q        <= rsp_all;
+    end
+  end
+
   // command engine and bus master
   always_comb begin
     rsp_all            = rb_rsp;
@@ -187,7 +226,7 @@ module tm_host
     .ans_level       (ans_w_level),
     .tx_idle         (tx_idle_core),
     .rb_req          (rb_req),
-    .rb_rsp          (rsp_all),
+    .rb_rsp          (rsp_q),
     .host_reset_req  (host_reset_req),
     .soft_reset_host (soft_reset_host)
   );
@@ -201,9 +240,9 @@ module tm_host
     .soft_reset_rx    (soft_reset_rx),
     .soft_reset_tx    (soft_reset_tx),
     .host_reset_req   (host_reset_req),
-    .desc_ready       (desc_ready),
-    .ch_up            (ch_up),
-    .link_ok          (link_ok),
+    .desc_ready       (desc_ready_q),
+    .ch_up            (ch_up_q),
+    .link_ok          (link_ok_q),
     .mdc              (mdc),
     .mdio_out         (mdio_out),
     .mdio_oe          (mdio_oe),
@@ -213,7 +252,7 @@ module tm_host
     .sdram_phase_step (sdram_phase_step),
     .sdram_phase_dir  (sdram_phase_dir),
     .mem_ctl          (mem_ctl),
-    .mem_stat         (mem_stat | count_stat)
+    .mem_stat         (mem_stat_q | count_stat)
   );
 
   // counters
@@ -222,11 +261,11 @@ module tm_host
     .rst_n     (rst_core_n),
     .rb_req    (rb_req[RB_COUNT]),
     .rb_rsp    (count_rsp),
-    .events    (events),
-    .enq_valid (enq_valid),
-    .enq_qid   (enq_qid),
-    .deq_valid (deq_valid),
-    .deq_qid   (deq_qid),
+    .events    (events_q),
+    .enq_valid (enq_valid_q),
+    .enq_qid   (enq_qid_q),
+    .deq_valid (deq_valid_q),
+    .deq_qid   (deq_qid_q),
     .mem_ctl   (mem_ctl),
     .mem_stat  (count_stat)
   );

@@ -41,9 +41,10 @@ module tm_host_cmd
   localparam logic [7:0] ANS_UNKNOWN = 8'h3F;
   localparam logic [31:0] NO_DATA   = 32'hDEADBEEF;
 
-  // an acknowledge in cycle k after the strobe is seen here with timer = k + 1
-  localparam int ACK_LIMIT   = 33;
-  localparam int GUARD_END   = 64;
+  // The host registers every response before it reaches us, so an acknowledge in cycle k
+  // after the strobe is seen here with timer = k + 2.
+  localparam int ACK_LIMIT   = 34;
+  localparam int GUARD_END   = ACK_LIMIT + 32;
   localparam int DRAIN_WAIT  = 4;
   localparam int RESET_END   = 16;
   localparam int SETTLE_END  = 24;

@@ -8,7 +8,9 @@
 // is far smaller than 128 binary incrementers. A register access rides on the sweep's operation
 // for its word, or is slipped into the sweep as an extra operation when the sweep is not about
 // to reach that word, so the answer comes within ten cycles, and either way its snapshot is
-// taken after the strobe.
+// taken after the strobe. A clear-all empties every pending count in one cycle and marks every
+// word stale, and the first write-back of a stale word drops the RAM word but keeps its
+// snapshot, so no event that arrives while the sweep goes round is lost.
 module tm_host_count
   import tm_pkg::*;
 (
@@ -63,7 +65,6 @@ module tm_host_count
 
   typedef struct packed {
     logic              valid;
-    logic              zero;     // clear: ignore the RAM word and the snapshot
     logic [WORD_W-1:0] word;
   } op_t;
 
@@ -71,7 +72,10 @@ module tm_host_count
   logic [NCOUNT-1:0]              strobe;
   logic [NCOUNT-1:0][PEND_W-1:0]  pending;
   logic [WORD_W-1:0]              sweep_ptr;
-  logic [WORD_W:0]                clear_left;
+  logic                           flush;
+  logic                           flush_q;
+  logic [NWORD-1:0]               stale;
+  logic                           drop_old;
   logic                           clearing;
   logic                           clear_on_read;
 
@@ -123,11 +127,10 @@ module tm_host_count
                      (s3.valid && s3.word == acc_word) || (s4_valid && s4_word == acc_word);
   assign distance  = acc_word - sweep_ptr;
   assign insert    = acc_pend && !in_flight && distance >= WORD_W'(INSERT_GAP);
-  assign clearing  = clear_left != '0;
+  assign clearing  = |stale;
 
   always_comb begin
     s0.valid = 1'b1;
-    s0.zero  = clearing;
     s0.word  = insert ? acc_word : sweep_ptr;
   end
 
@@ -135,7 +138,9 @@ module tm_host_count
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_ptr     <= '0;
-      clear_left    <= (WORD_W + 1)'(NWORD);
+      flush         <= 1'b1;
+      flush_q       <= 1'b0;
+      stale         <= '1;
       clear_on_read <= 1'b0;
       acc_pend      <= 1'b0;
       acc_we        <= 1'b0;
@@ -157,12 +162,16 @@ module tm_host_count
       s4_valid <= s3.valid;
       s4_word  <= s3.word;
       rb_rsp <= '0;
+      flush   <= 1'b0;
+      flush_q <= flush;
 
-      if (!insert) begin
+      if (!insert)
         sweep_ptr <= sweep_ptr + 1'b1;
-        if (clearing)
-          clear_left <= clear_left - 1'b1;
-      end
+
+      if (drop_old)
+        stale[s3.word] <= 1'b0;
+      if (flush)
+        stale <= '1;
 
       if (rb_req.valid) begin
         if (!rb_req.addr[11] && !rb_req.addr[10] && !rb_req.addr[9]) begin
@@ -177,7 +186,7 @@ module tm_host_count
             if (rb_req.we) begin
               clear_on_read <= rb_req.wdata[0];
               if (rb_req.wdata[1])
-                clear_left <= (WORD_W + 1)'(NWORD);
+                flush <= 1'b1;
             end else begin
               rb_rsp.rdata <= {30'h0, clearing, clear_on_read};
             end
@@ -193,8 +202,8 @@ module tm_host_count
     end
   end
 
-  // Pending counts, taken at the snapshot stage. They need no reset because the clear sweep
-  // after reset drops every snapshot before anything is counted.
+  // Pending counts, taken at the snapshot stage. They need no reset because the flush after
+  // reset empties them.
   always_comb begin
     for (int w = 0; w < NWORD; w++)
       take[w] = s2.valid && s2.word == WORD_W'(w);
@@ -206,7 +215,7 @@ module tm_host_count
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < NCOUNT; i++) begin
-      if (take[i / LANES])
+      if (take[i / LANES] || flush)
         pending[i] <= {{(PEND_W - 1){1'b0}}, strobe[i]};
       else if (strobe[i])
         pending[i] <= lfsr_step(pending[i]);
@@ -226,9 +235,13 @@ module tm_host_count
   // sum and write back, serving an access only from a snapshot taken after its strobe
   assign serve = acc_pend && s3_fresh && s3.valid && s3.word == acc_word;
 
+  // A snapshot taken in the flush cycle still holds events from before the clear, so the
+  // operation at s3 in the next cycle adds it to the old word and leaves the word stale.
+  assign drop_old = s3.valid && stale[s3.word] && !flush_q;
+
   always_comb begin
     for (int l = 0; l < LANES; l++)
-      sum[l] = s3.zero ? 32'h0 : old_q[l] + 32'(pend_table[snap_q[l]]);
+      sum[l] = (drop_old ? 32'h0 : old_q[l]) + 32'(pend_table[snap_q[l]]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -245,6 +258,7 @@ module tm_host_count
     end
   end
 
+  // A stale word is not read, so the RAM's initial contents never reach its error check.
   /* verilator lint_off PINCONNECTEMPTY */
   tm_sram_1c #(
     .DEPTH  (NWORD),
@@ -257,7 +271,7 @@ module tm_host_count
     .we          (s4_valid),
     .waddr       (s4_word),
     .wdata       (sum_q),
-    .re          (s0.valid && !s0.zero),
+    .re          (s0.valid && !stale[s0.word]),
     .raddr       (s0.word),
     .rdata       (ram_rdata),
     .rvalid      (),
@@ -278,7 +292,7 @@ module tm_host_count
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       max_pending <= 0;
-    end else if (clear_left == '0) begin
+    end else if (!clearing) begin
       largest = max_pending;
       for (int i = 0; i < NCOUNT; i++) begin
         if (int'(pend_table[pending[i]]) > largest)

@@ -76,9 +76,6 @@ module tm_host_regs
   logic                    phase_error;
   logic                    phase_pending;
   mem_stat_t               stat_q;
-  logic                    status_desc;
-  logic [1:0]              status_ch;
-  logic [NPORT-1:0]        status_link;
 
   assign word = rb_req.addr[11:2];
   assign wr   = rb_req.valid && rb_req.we;
@@ -91,7 +88,8 @@ module tm_host_regs
     .q     (rd_held)
   );
 
-  assign status = 32'({rd_held, status_link, 1'b0, status_ch, status_desc});
+  // the status inputs come from the host's input registers
+  assign status = 32'({rd_held, link_ok, 1'b0, ch_up, desc_ready});
 
   assign phase_next = rb_req.wdata[1] ? phase_pos + 8'sd1 : phase_pos - 8'sd1;
 
@@ -118,9 +116,6 @@ module tm_host_regs
       sdram_phase_dir  <= 1'b0;
       mem_ctl          <= {8'hFF, 3'b000};
       stat_q           <= '0;
-      status_desc      <= 1'b0;
-      status_ch        <= '0;
-      status_link      <= '0;
     end else begin
       host_reset_req      <= 1'b0;
       mdio_start          <= 1'b0;
@@ -128,9 +123,6 @@ module tm_host_regs
       mem_ctl.inj_double  <= 1'b0;
       mem_ctl.clear       <= 1'b0;
       stat_q              <= mem_stat;
-      status_desc         <= desc_ready;
-      status_ch           <= ch_up;
-      status_link         <= link_ok;
 
       // the direction is set a cycle ahead of the step pulse
       sdram_phase_step <= phase_pending;

@@ -289,13 +289,16 @@ module tb_host;
   bit              traffic = 1'b0;
   bit              all_events = 1'b0;
 
-  // Counts at the strobe of an access to unit 15 (before this edge's strobes) and at its
-  // acknowledge (after them), the bounds of what the read may return.
+  // Counts at the strobe of an access to unit 15 and at its acknowledge, the bounds of what the
+  // read may return. The host registers its event inputs, so the lower bound leaves out the
+  // strobes of the cycle before the access as well as those of its own cycle.
   longint unsigned at_req [128];
   longint unsigned at_ack [128];
+  longint unsigned ref_prev [128];
 
   always @(posedge clk_core) begin
-    if (dut.rb_req[RB_COUNT].valid) at_req = ref_count;
+    if (dut.rb_req[RB_COUNT].valid) at_req = ref_prev;
+    ref_prev = ref_count;
     if (rst_core_n) begin
       for (int i = 0; i < 64; i++) if (events[i]) ref_count[i]++;
       if (enq_valid) ref_count[64 + enq_qid]++;
@@ -470,6 +473,29 @@ module tb_host;
     core_cycles(5);
     check_reg(16'h0010, 32'h0000_01B5, "STATUS");
 
+    $display("%0t test: every STATUS bit alone in each state, within two cycles", $time);
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      if (bit_index == 3) continue;
+      for (int state = 0; state < 2; state++) begin
+        automatic logic [9:0] want = state == 0 ? 10'(1) << bit_index : ~(10'(1) << bit_index) & 10'h3F7;
+        @(posedge clk_core);
+        #2;
+        desc_ready    = want[0];
+        ch_up         = want[2:1];
+        link_ok       = want[7:4];
+        sdram_rd_held = want[9:8];
+        core_cycles(2);
+        #1;
+        if (dut.u_regs.status !== 32'(want))
+          fail($sformatf("STATUS %03x two cycles after its sources changed, expected %03x", dut.u_regs.status, want));
+        check_reg(16'h0010, 32'(want), $sformatf("STATUS bit %0d, %0s", bit_index, state == 0 ? "alone" : "only one clear"));
+      end
+    end
+    desc_ready    = 1'b1;
+    ch_up         = 2'b10;
+    link_ok       = 4'b1011;
+    sdram_rd_held = 2'b01;
+
     $display("%0t test: host soft reset with an answer still waiting on TXE#", $time);
     tx_stall = 100;
     n = host_reset_pulses;
@@ -605,6 +631,28 @@ module tb_host;
     core_cycles(60);
     check_reg(counter_addr(128), 32'h0, "CTRL after clear all");
     for (int i = 0; i < 128; i += 9) check_reg(counter_addr(i), 32'h0, $sformatf("counter %0d after clear all", i));
+
+    $display("%0t test: clear all while events arrive", $time);
+    for (int pass = 0; pass < 3; pass++) begin
+      // every event from the cycle before the clear's strobe at the counters on is counted
+      longint unsigned base [128];
+      all_events = pass == 1;
+      traffic = 1'b1;
+      core_cycles(150 + 37 * pass);
+      write_reg(counter_addr(128), 32'h2);
+      base = at_req;
+      read_value(counter_addr(128), value);
+      if (!value[1] && pass == 0) fail("CTRL does not show the clear running");
+      core_cycles(40 * pass);
+      traffic = 1'b0;
+      all_events = 1'b0;
+      core_cycles(60);
+      for (int i = 0; i < 128; i++) begin
+        read_value(counter_addr(i), value);
+        if (value != 32'(ref_count[i] - base[i]))
+          fail($sformatf("pass %0d counter %0d after a clear under traffic: %0d, expected %0d", pass, i, value, ref_count[i] - base[i]));
+      end
+    end
 
     $display("%0t test: core reset in the middle of a command, resync with zero bytes", $time);
     rxq.push_back(8'h57);
