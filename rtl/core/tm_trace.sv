@@ -113,28 +113,37 @@ module tm_trace
     .ram_wdata    (ram_wdata)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  tm_sram_1c #(
-    .DEPTH  (DEPTH),
-    .WIDTH  (144),
-    .CODE   (1'b0),
-    .MEM_ID (MEM_TR_RAM)
-  ) u_ram (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .we          (ram_we),
-    .waddr       (ram_waddr),
-    .wdata       (ram_wdata),
-    .re          (fetch),
-    .raddr       (read_addr),
-    .rdata       (ram_rdata),
-    .rvalid      (),
-    .rerr_single (),
-    .rerr_double (),
-    .mem_ctl     (mem_ctl),
-    .mem_stat    (mem_stat)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  // Trace RAM in two halves of 72 bits, each with its own word code. One 144-bit code put
+  // 17 blocks and a 153-bit correction on a single read path, which did not close at full size.
+  // The upper half takes the next memory number after MEM_TR_RAM.
+  mem_stat_t [1:0] half_stat;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    /* verilator lint_off PINCONNECTEMPTY */
+    tm_sram_1c #(
+      .DEPTH  (DEPTH),
+      .WIDTH  (72),
+      .CODE   (1'b0),
+      .MEM_ID (MEM_TR_RAM + 8'(h))
+    ) u_ram (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .we          (ram_we),
+      .waddr       (ram_waddr),
+      .wdata       (ram_wdata[72 * h +: 72]),
+      .re          (fetch),
+      .raddr       (read_addr),
+      .rdata       (ram_rdata[72 * h +: 72]),
+      .rvalid      (),
+      .rerr_single (),
+      .rerr_double (),
+      .mem_ctl     (mem_ctl),
+      .mem_stat    (half_stat[h])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  assign mem_stat = half_stat[0] | half_stat[1];
 
   // registers and read back
   always_ff @(posedge clk or negedge rst_n) begin

@@ -250,6 +250,22 @@ module tb_trace;
       if (word_cycle(words[i]) != word_cycle(words[i - 1]) + 1) begin fail("corrected capture differs"); break; end
     if (mem_stat.sbe_count == 0) fail("injected error not counted");
 
+    $display("%0t test: error injection into the upper half of the trace RAM", $time);
+    @(posedge clk);
+    #1;
+    mem_ctl = {MEM_TR_RAM + 8'd1, 3'b100};
+    @(posedge clk);
+    #1;
+    mem_ctl = {MEM_TR_RAM + 8'd1, 3'b000};
+    if (mem_stat.sbe_count != 0) fail("upper half shows the lower half's errors");
+    reg_write(12'h000, 32'h0000_0131);
+    wait_done(400);
+    read_capture();
+    for (int i = 1; i < 2048; i++)
+      if (word_cycle(words[i]) != word_cycle(words[i - 1]) + 1 || words[i][143:128] != 16'd1)
+        begin fail("corrected capture of the upper half differs"); break; end
+    if (mem_stat.sbe_count != 1) fail($sformatf("upper half counted %0d errors, expected 1", mem_stat.sbe_count));
+
     if (errors == 0) $display("PASS tb_trace");
     else $display("FAIL tb_trace: %0d errors", errors);
     $finish;
