@@ -9,7 +9,9 @@
 // FIFO alone would corrupt it.
 module tm_host
   import tm_pkg::*;
-(
+#(
+  parameter bit PAD_REGS = 1'b0    // the pad ring registers every host FIFO pin
+) (
   input  logic                  arst_n,
   input  logic                  clk_core,
   input  logic                  rst_core_n,
@@ -115,8 +117,9 @@ module tm_host
 
   // bridge chip pins
   tm_host_fifo_if #(
-    .LEVEL_W (LEVEL_W),
-    .DEPTH   (FIFO_DEPTH)
+    .LEVEL_W  (LEVEL_W),
+    .DEPTH    (FIFO_DEPTH),
+    .PAD_REGS (PAD_REGS)
   ) u_fifo_if (
     .clk       (clk_host),
     .rst_n     (rst_host_n),

@@ -9,14 +9,22 @@ SRCS  := $(RTL)/tm_pkg.sv $(LIB) $(RTL)/tm_host_fifo_if.sv $(RTL)/tm_host_cmd.sv
 
 .PHONY: test xcheck clean
 
-test: $(OUT)/Vtb_host
+# once with the pins straight to the model, once with the FPGA top's pad registers
+test: $(OUT)/Vtb_host $(OUT)/Vtb_host_pads
 	$(OUT)/Vtb_host | tee $(OUT)/run.log
 	grep -q "^PASS tb_host" $(OUT)/run.log
+	$(OUT)/Vtb_host_pads | tee $(OUT)/run_pads.log
+	grep -q "^PASS tb_host" $(OUT)/run_pads.log
 
 $(OUT)/Vtb_host: $(SRCS)
 	mkdir -p $(OUT)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert --top-module tb_host \
 	  -Mdir $(OUT)/obj -o ../Vtb_host $(SRCS)
+
+$(OUT)/Vtb_host_pads: $(SRCS)
+	mkdir -p $(OUT)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert --top-module tb_host \
+	  -GPAD_REGS=1 -Mdir $(OUT)/obj_pads -o ../Vtb_host_pads $(SRCS)
 
 # four-state run with Icarus
 xcheck:

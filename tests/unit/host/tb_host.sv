@@ -1,7 +1,9 @@
 // Host bridge unit testbench: FIFO chip model, dummy register units, PHY model, counter reference
 `timescale 1ns / 1ps
 
-module tb_host;
+module tb_host #(
+  parameter bit PAD_REGS = 1'b0
+);
   import tm_pkg::*;
 
   // clocks and resets
@@ -49,7 +51,60 @@ module tb_host;
   logic [1:0]            deq_valid = '0;
   logic [1:0][QID_W-1:0] deq_qid = '0;
 
-  tm_host dut (.*);
+  // host FIFO pins of the core, and the pad registers of the FPGA top when PAD_REGS is set
+  logic [7:0] core_d_in;
+  logic [7:0] core_d_out;
+  logic       core_d_oe;
+  logic       core_rxf_n;
+  logic       core_txe_n;
+  logic       core_rd_n;
+  logic       core_wr_n;
+  logic       core_oe_n;
+
+  tm_host #(.PAD_REGS(PAD_REGS)) dut (
+    .*,
+    .usb_d_in  (core_d_in),
+    .usb_d_out (core_d_out),
+    .usb_d_oe  (core_d_oe),
+    .usb_rxf_n (core_rxf_n),
+    .usb_txe_n (core_txe_n),
+    .usb_rd_n  (core_rd_n),
+    .usb_wr_n  (core_wr_n),
+    .usb_oe_n  (core_oe_n)
+  );
+
+  if (PAD_REGS) begin : g_pads
+    always_ff @(posedge clk_host or negedge arst_n) begin
+      if (!arst_n) begin
+        usb_d_out <= 8'h00;
+        usb_d_oe  <= 1'b0;
+        usb_rd_n  <= 1'b1;
+        usb_wr_n  <= 1'b1;
+        usb_oe_n  <= 1'b1;
+      end else begin
+        usb_d_out <= core_d_out;
+        usb_d_oe  <= core_d_oe;
+        usb_rd_n  <= core_rd_n;
+        usb_wr_n  <= core_wr_n;
+        usb_oe_n  <= core_oe_n;
+      end
+    end
+
+    always_ff @(posedge clk_host) begin
+      core_d_in  <= usb_d_in;
+      core_rxf_n <= usb_rxf_n;
+      core_txe_n <= usb_txe_n;
+    end
+  end else begin : g_wires
+    assign usb_d_out  = core_d_out;
+    assign usb_d_oe   = core_d_oe;
+    assign usb_rd_n   = core_rd_n;
+    assign usb_wr_n   = core_wr_n;
+    assign usb_oe_n   = core_oe_n;
+    assign core_d_in  = usb_d_in;
+    assign core_rxf_n = usb_rxf_n;
+    assign core_txe_n = usb_txe_n;
+  end
 
   int errors = 0;
 
