@@ -177,15 +177,56 @@ module tm_fpga_top #(
     .sd_dq        (sd1_dq)
   );
 
-  // host FIFO: straight to the pads, because the bridge logic samples RXF# and TXE# at the
-  // same edge at which it drives the strobes
+  // host FIFO, every pin registered once on usb_clk
   logic [7:0] usb_d_out;
   logic [7:0] usb_d_in;
   logic       usb_d_oe;
+  logic       usb_rxf_core_n;
+  logic       usb_txe_core_n;
+  logic       usb_rd_core_n;
+  logic       usb_wr_core_n;
+  logic       usb_oe_core_n;
+
+  // The strobes and the data enables must be high while arst_n is low, and OFS1P3DX can only
+  // clear, so they are fabric registers with a preset, kept apart to sit by their pads. Data
+  // out, data in, RXF# and TXE# are registered in the I/O cells.
+  (* keep *) logic       usb_rd_q;
+  (* keep *) logic       usb_wr_q;
+  (* keep *) logic       usb_oe_q;
+  (* keep *) logic [7:0] usb_hiz_q;
+
+  always_ff @(posedge usb_clk or negedge arst_n) begin
+    if (!arst_n) begin
+      usb_rd_q  <= 1'b1;
+      usb_wr_q  <= 1'b1;
+      usb_oe_q  <= 1'b1;
+      usb_hiz_q <= '1;
+    end else begin
+      usb_rd_q  <= usb_rd_core_n;
+      usb_wr_q  <= usb_wr_core_n;
+      usb_oe_q  <= usb_oe_core_n;
+      usb_hiz_q <= {8{!usb_d_oe}};
+    end
+  end
+
+  assign usb_rd_n = usb_rd_q;
+  assign usb_wr_n = usb_wr_q;
+  assign usb_oe_n = usb_oe_q;
 
   for (genvar i = 0; i < 8; i++) begin : g_usb_d
-    TRELLIS_IO #(.DIR("BIDIR")) u_pad (.B(usb_d[i]), .I(usb_d_out[i]), .T(!usb_d_oe), .O(usb_d_in[i]));
+    logic out_q;
+    logic pad_in;
+
+    OFS1P3DX u_out (.D(usb_d_out[i]), .SP(1'b1), .SCLK(usb_clk), .CD(1'b0), .Q(out_q));
+    TRELLIS_IO #(.DIR("BIDIR")) u_pad (.B(usb_d[i]), .I(out_q), .T(usb_hiz_q[i]), .O(pad_in));
+    IFS1P3BX u_in (.D(pad_in), .SP(1'b1), .SCLK(usb_clk), .PD(1'b0), .Q(usb_d_in[i]));
   end
+
+  IFS1P3BX u_usb_rxf (.D(usb_rxf_n), .SP(1'b1), .SCLK(usb_clk), .PD(!arst_n), .Q(usb_rxf_core_n));
+  IFS1P3BX u_usb_txe (.D(usb_txe_n), .SP(1'b1), .SCLK(usb_clk), .PD(!arst_n), .Q(usb_txe_core_n));
+
+  // the bridge logic counts these registers in its protocol timing
+  defparam u_chip.u_host.PAD_REGS = 1'b1;
 
   // core
   tm_chip u_chip (
@@ -223,11 +264,11 @@ module tm_fpga_top #(
     .usb_d_in          (usb_d_in),
     .usb_d_out         (usb_d_out),
     .usb_d_oe          (usb_d_oe),
-    .usb_rxf_n         (usb_rxf_n),
-    .usb_txe_n         (usb_txe_n),
-    .usb_rd_n          (usb_rd_n),
-    .usb_wr_n          (usb_wr_n),
-    .usb_oe_n          (usb_oe_n),
+    .usb_rxf_n         (usb_rxf_core_n),
+    .usb_txe_n         (usb_txe_core_n),
+    .usb_rd_n          (usb_rd_core_n),
+    .usb_wr_n          (usb_wr_core_n),
+    .usb_oe_n          (usb_oe_core_n),
     .usb_siwu_n        (usb_siwu_n)
   );
 
