@@ -189,7 +189,8 @@ module tm_fpga_top #(
 
   // The strobes and the data enables must be high while arst_n is low, and OFS1P3DX can only
   // clear, so they are fabric registers with a preset, kept apart to sit by their pads. Data
-  // out, data in, RXF# and TXE# are registered in the I/O cells.
+  // out, data in, RXF# and TXE# are registered in the I/O cells, the inputs behind the
+  // zero-hold input delay because the bridge may change them 1 ns after its clock edge.
   (* keep *) logic       usb_rd_q;
   (* keep *) logic       usb_wr_q;
   (* keep *) logic       usb_oe_q;
@@ -216,14 +217,21 @@ module tm_fpga_top #(
   for (genvar i = 0; i < 8; i++) begin : g_usb_d
     logic out_q;
     logic pad_in;
+    logic pad_late;
 
     OFS1P3DX u_out (.D(usb_d_out[i]), .SP(1'b1), .SCLK(usb_clk), .CD(1'b0), .Q(out_q));
     TRELLIS_IO #(.DIR("BIDIR")) u_pad (.B(usb_d[i]), .I(out_q), .T(usb_hiz_q[i]), .O(pad_in));
-    IFS1P3BX u_in (.D(pad_in), .SP(1'b1), .SCLK(usb_clk), .PD(1'b0), .Q(usb_d_in[i]));
+    DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay (.A(pad_in), .Z(pad_late));
+    IFS1P3BX u_in (.D(pad_late), .SP(1'b1), .SCLK(usb_clk), .PD(1'b0), .Q(usb_d_in[i]));
   end
 
-  IFS1P3BX u_usb_rxf (.D(usb_rxf_n), .SP(1'b1), .SCLK(usb_clk), .PD(!arst_n), .Q(usb_rxf_core_n));
-  IFS1P3BX u_usb_txe (.D(usb_txe_n), .SP(1'b1), .SCLK(usb_clk), .PD(!arst_n), .Q(usb_txe_core_n));
+  logic usb_rxf_late_n;
+  logic usb_txe_late_n;
+
+  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_usb_rxf_delay (.A(usb_rxf_n), .Z(usb_rxf_late_n));
+  DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_usb_txe_delay (.A(usb_txe_n), .Z(usb_txe_late_n));
+  IFS1P3BX u_usb_rxf (.D(usb_rxf_late_n), .SP(1'b1), .SCLK(usb_clk), .PD(!arst_n), .Q(usb_rxf_core_n));
+  IFS1P3BX u_usb_txe (.D(usb_txe_late_n), .SP(1'b1), .SCLK(usb_clk), .PD(!arst_n), .Q(usb_txe_core_n));
 
   // the bridge logic counts these registers in its protocol timing
   defparam u_chip.u_host.PAD_REGS = 1'b1;
