@@ -26,10 +26,13 @@ SIWU#       out       held high (no send-immediate)
 =========== ========= ===========================================================================
 
 A byte moves from the chip to the FPGA on every rising CLKOUT edge at which RD#, OE# and RXF#
-are low, and from the FPGA to the chip on every edge at which WR# and TXE# are low. The FPGA
-drives OE#, RD#, WR# and D from flops clocked by CLKOUT and evaluates these conditions with
-RXF# and TXE# as they are at the same edge, so the pad ring must not add an input register
-stage in front of the bridge logic.
+are low, and from the FPGA to the chip on every edge at which WR# and TXE# are low. In the FPGA
+every pin passes through one register on CLKOUT at the pads, so the bridge logic learns two
+edges later whether a byte moved at an edge. It therefore reads with RD# held low and counts a
+byte for every edge at which the delayed RD# and RXF# were both low. It writes a byte by holding
+WR# low for one cycle and waiting for that edge's TXE#, and a byte that did not move is sent
+again. A write then takes three CLKOUT cycles and the next answer byte goes out one cycle
+later, so an answer of five bytes leaves in about 20 cycles (0.33 us).
 
 The FPGA keeps the directions apart on the bus:
 
@@ -41,7 +44,9 @@ The FPGA keeps the directions apart on the bus:
 Answers go out as soon as one is waiting. The FPGA then stops reading at the next edge and
 resumes when the answer has been written, because the core engine cannot take the next command
 before the current answer is queued anyway. The FPGA holds up to 16 received bytes and stops
-reading (RD# high) while 13 or more are waiting, so RXF# may stay low while RD# is high.
+reading (RD# high) while 12 or more are waiting, so RXF# may stay low while RD# is high. The
+four free places take the byte in the input register, the byte of the current edge and the two
+bytes that can still move before the chip sees RD# high.
 
 Commands
 --------

@@ -184,6 +184,11 @@ Register writes against hardware updates
        engine and the old capture shows as complete. Arm and stop must be written apart
      - ``tm_trace`` (a defect, listed)
      - none
+   * - Trace: ``CTRL`` write that arms and forces a trigger together
+     - a capture starts, and the forced trigger is taken once the pre-trigger samples are
+       stored, as for a force written later
+     - ``tm_trace`` arm force flag
+     - trace unit test, arm and forced trigger in one write
    * - Trace: ``CTRL``, ``PRETRIG``, ``VALUE``, ``MASK`` or ``EVENT_MASK`` written while armed
      - the engine uses the new value from the next cycle, in mid-capture
      - host software
@@ -201,8 +206,8 @@ Counters read or cleared while they count
      - Enforced by
      - Test
    * - Counter unit: read while the counter increments
-     - returns every strobe up to the cycle before the access and possibly later ones up
-       to the acknowledge, never one after it
+     - returns every strobe that reached the host block up to the second cycle before the
+       access and possibly later ones up to the acknowledge, never one after it
      - ``tm_host_count`` snapshot
      - host unit test, every strobe high every cycle
    * - Counter unit: clear on read while it increments
@@ -216,19 +221,26 @@ Counters read or cleared while they count
      - ``tm_host_count``
      - host unit test, counter load under traffic
    * - Counter unit: clear all while counting
-     - strobes during the 64 clearing cycles may or may not be counted, a counter read
-       meanwhile returns 0, and a counter write meanwhile may be undone
-     - ``tm_host_count``
-     - host unit test, clear all
+     - every counter is cleared at one point. A strobe that reaches the host block in the
+       second cycle before the write's access or later is counted, an earlier one is
+       cleared, and no strobe during the clear is lost. A counter read or write while the
+       bit reads 1 acts as at any other time
+     - ``tm_host_count`` flush and stale words
+     - host unit test, clear all while events arrive
    * - SDRAM: read of ``SD_CYCLES``, ``SD_BUSY``, ``SD_DATA`` while they count
      - returns the last copy taken into ``clk_core``, up to about ten core cycles old, and
        the three copies are taken together
      - ``tm_cfg_sync``
      - SDRAM unit test ``efficiency``
    * - Memory status: ``MEM_STAT0`` and ``MEM_STAT1`` read while errors are counted
-     - the counters as they were at most two cycles before the read
-     - ``tm_host_regs``
+     - the counters as they were at the host block's input two cycles before the read
+     - ``tm_host`` input register and ``tm_host_regs``
      - none
+   * - Global: ``STATUS`` read while a source changes
+     - each bit shows its source as it was at the host block's input one cycle (bits 7:0)
+       or two cycles (bits 9:8, synchronized) before the read
+     - ``tm_host`` input register and ``tm_host_regs``
+     - host unit test, every STATUS bit
    * - Reassembler, packer, descriptor manager counters read while they count
      - the value of the cycle in which the access arrives
      - each unit

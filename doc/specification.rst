@@ -101,7 +101,7 @@ Units
    * - Trace capture (``tm_trace``)
      - 1
      - core
-     - trace RAM 2,048 x 144
+     - trace RAM 2,048 x 144 in two halves
 
 Side 0 (the left of the die) owns egress ports 0 and 1 with queues 0 to 15, and side 1
 (the right) owns ports 2 and 3 with queues 16 to 31. All state of a queue's tail lives in
@@ -571,18 +571,18 @@ the synthesis runs named in the budgets.
      - 2
    * - Trace RAM
      - ``tm_sram_1c``
-     - 2,048 x 144 (153)
+     - 2,048 x 72 (80), two halves
      - word
-     - 1
-     - 17
-     - 17
+     - 2
+     - 9
+     - 18
    * - **Total**
      -
      -
      -
      -
      -
-     - **144**
+     - **145**
 
 The register files (``tm_rf``, flop arrays in the ASIC) hold FIFOs and per-queue state.
 

@@ -60,24 +60,36 @@ The capture latency register is set to match the phase, and reads are held while
 steps. The assumed delays carry about 1 ns of uncertainty, which is why the phase is a
 build setting and a register rather than a fixed design value.
 
-**Host FIFO (60 MHz, 16.67 ns).** CLKOUT enters on a primary clock pin and clocks the bridge
-logic in the fabric. The pins have no I/O registers, because the logic samples RXF# and TXE#
-at the edge at which it drives its strobes. The bridge (USB 2.0 FIFO bridge, synchronous 245
-mode, FT232H class) needs RD#, WR#, OE# and write data 8 ns before its clock edge and 0 ns
-after (a), and drives RXF#, TXE# and read data from 1 to 7.15 ns after its edge (a). Let
-*c* be the delay from the CLKOUT pin to the clock of the bridge flops (input buffer and
-global network), *o* the delay from such a flop to an output pin and *i* the delay from an
-input pin to a flop. The budget is then:
+**Host FIFO (60 MHz, 16.67 ns).** CLKOUT enters on a primary clock pin and clocks the pin
+registers and the bridge logic. Every host pin is registered once on that clock at the pads.
+Write data leave OFS1P3DX output registers in the I/O cells, and read data, RXF# and TXE# enter
+IFS1P3BX input registers in the I/O cells behind the zero-hold input delay (DELAYG,
+``SCLK_ZEROHOLD``). RD#, WR#, OE# and the data enables must be preset while the board reset is
+low, which the I/O register cells known to the flow cannot do, so they are fabric registers
+kept by their pads. The bridge logic counts the extra register in each direction
+(``PAD_REGS``), as the host protocol page describes. The bridge (USB 2.0 FIFO bridge,
+synchronous 245 mode, FT232H class) needs RD#, WR#, OE# and write data 8 ns before its clock
+edge and 0 ns after (a), and drives RXF#, TXE# and read data from 1 to 7.15 ns after its edge
+(a). The budget, with 0.3 ns of flight each way, is below.
 
-* outputs: *c* + *o* + 0.3 ns of flight must stay below 16.67 - 8 = 8.67 ns, and the 0 ns
-  hold is met by any delay;
-* inputs, setup: 7.15 + 0.3 + *i* must stay below 16.67 + *c* less the flop's setup;
-* inputs, hold: 1 + 0.3 + *i* must stay above *c* plus the flop's hold.
+================================= ================================ =========== ===========
+Path                              Arrival                          Setup       Hold
+================================= ================================ =========== ===========
+write data, I/O register          3.5 to 5.4 + 0.3 ns (a)          2.97 ns     3.8 ns
+RD#, WR#, OE#, fabric register    3.5 to 5.4 + *d* + 0.3 ns        2.97 - *d*  3.8 ns
+read data, RXF#, TXE#, I/O        1 to 7.15 + 0.3 ns (a)           8.02 ns     1.3 ns
+register with zero-hold delay
+================================= ================================ =========== ===========
 
-*c*, *o* and *i* come from the placed design, and nextpnr reports them only as path delays
-inside its timing report, not against the pins. The host interface timing is therefore
-unchecked, and the hold condition is the one to watch, because the clock path *c* is
-usually longer than an input path *i* of a flop placed next to its pad.
+The output setup margin is 16.67 - 8 - 5.4 - 0.3 = 2.97 ns, and the output hold margin is the
+fastest clock to pad, 3.5 + 0.3 = 3.8 ns, against the bridge's 0 ns. For the inputs, the
+register needs 1.2 ns of setup and 0 ns of hold with the delay (a), so the setup margin is
+16.67 - 7.15 - 0.3 - 1.2 = 8.02 ns and the hold margin 1 + 0.3 = 1.3 ns. Without the delay the
+register needs 2.7 ns of hold (a) and the hold would fail by 1.4 ns. Here *d* is the route
+from a fabric strobe register to its pad, which nextpnr does not report against the pad, so
+the strobe setup margin is unchecked. A route over 2.97 ns would break it. The data enables
+change only at bus turnaround, which has a whole idle cycle, so they have 16.67 ns more. None
+of these figures is checked by a tool.
 
 **MDIO.** MDC runs at 2.5 MHz from the divided ``clk_core``, and MDIO leaves a flop on the
 same clock, so MDIO changes hundreds of nanoseconds away from the MDC edges and needs no

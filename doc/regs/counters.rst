@@ -23,9 +23,10 @@ Each counter collects its strobes in a small pending count, and the RAM copy is 
 date at a snapshot. A read, a write or a clear on read of a counter acts at one snapshot, which
 falls between the cycle of the access and its acknowledge. At that snapshot:
 
-* A read returns every strobe up to and including the cycle before the access, and may include
-  strobes of later cycles up to the acknowledge. It never includes a strobe after the
-  acknowledge.
+* A read returns every strobe that reached the host block up to the second cycle before the
+  access, and may include strobes of later cycles up to the acknowledge. It never includes a
+  strobe after the acknowledge. The two cycles are the host's input register and the counters'
+  own strobe register.
 * With clear on read, the strobes that the read returned are removed and every later strobe is
   kept, so the values read add up to the total exactly, however close the strobes come.
 * A write replaces every strobe up to the snapshot by the written value. Strobes after the
@@ -36,7 +37,13 @@ Several strobes in one cycle, to one or to many counters, are all counted.
 Clear all
 ---------
 
-Writing 1 to ``CTRL`` bit 1 clears the 64 RAM words in 64 cycles, one after the other, and the
-bit reads 1 meanwhile. Strobes during those cycles may or may not be counted, a counter read
-during the clear returns 0, and a counter write during the clear may be undone by it. The same
-clear runs after reset, so counting starts at most 64 cycles after ``rst_core_n`` is released.
+Writing 1 to ``CTRL`` bit 1 clears all 128 counters at one point in time. A strobe that reaches
+the host block in the second cycle before the write's access or later is counted, and every
+earlier strobe is cleared, so nothing is lost while the clear runs. The RAM copy is brought up
+to date word by word over the next 64 to 74 cycles, and the bit reads 1 meanwhile. A counter
+read during that time returns the strobes counted since the clear, and a counter write loads
+the counter as usual. The same clear runs after reset, so every strobe from the second cycle
+after ``rst_core_n`` is released is counted.
+
+For example, with the clear written while event 5 strobes every cycle, event 5 reads back
+exactly the number of its strobes from two cycles before the access on, whenever it is read.

@@ -32,6 +32,16 @@ for as long as its bit is 1, and the effect on traffic is described with the MAC
 host bridge itself, and the write that sets it is answered only after that reset, as described in
 the host protocol page.
 
+Status
+------
+
+``STATUS`` is read straight from the host block's input registers. Each bit shows its source as
+it was at the host block's input one cycle before the read's access (bits 7:0), or two cycles
+before it for bits 9:8, which pass a synchronizer because the controllers raise them in their
+own clock. ``tm_chip`` places register stages of its own between the units and the host block,
+and these add their cycles. With the buffer ready, both channels up, all four links up and no
+capture phase hold, the register reads 0x0F7.
+
 MDIO
 ----
 
@@ -54,5 +64,5 @@ Memory errors
 
 ``MEM_CTL`` writes the select and the strobes together, so an injection goes to the memory
 selected by the same write. The status registers show the selected memory's counters as they
-were at most two cycles before the read. When a counter clear and an error meet in one cycle,
+were at the host block's input two cycles before the read. When a counter clear and an error meet in one cycle,
 the clear wins. The counters of every memory are described with the memory wrappers.

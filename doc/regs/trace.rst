@@ -8,7 +8,7 @@ other access in 1.
 ============= ============== ====== ========== ===========================================================
 Offset        Name           Access Reset      Description
 ============= ============== ====== ========== ===========================================================
-0x000         CTRL           RW     0          [6:4] group, [8] trigger on value, [9] trigger on events, [12] store only changed samples. Write 1 to [0] to arm, to [1] to stop, to [2] to force a trigger (these read 0). A write with both [0] and [1] set stops and does not arm
+0x000         CTRL           RW     0          [6:4] group, [8] trigger on value, [9] trigger on events, [12] store only changed samples. Write 1 to [0] to arm, to [1] to stop, to [2] to force a trigger (these read 0). A write with both [0] and [1] set stops and does not arm. A write with [0] and [2] set arms and forces the trigger of that capture
 0x004         STATUS         RO     3          [1:0] phase (0 filling the pre-trigger part, 1 waiting for the trigger, 2 after the trigger, 3 complete), [2] armed, [26:16] RAM address of the trigger sample
 0x008         PRETRIG        RW     1024       [10:0] samples kept before the trigger sample
 0x00C         READ_ADDR      RW     0          [10:0] RAM word to read. A write also fetches that word into DATA0 to DATA4
@@ -20,5 +20,7 @@ Offset        Name           Access Reset      Description
 ============= ============== ====== ========== ===========================================================
 
 CTRL, PRETRIG, VALUE, MASK and EVENT_MASK are read by the capture engine in every cycle, so they
-should only be changed while the unit is not armed. The delta of the first sample stored after
+should only be changed while the unit is not armed. A forced trigger, whether written with the
+arm or later, is taken once the PRETRIG samples are stored. The trace RAM is two memories for
+``MEM_CTL``: bits 71:0 of a word (``MEM_TR_RAM``, 0x38) and bits 143:72 (0x39). The delta of the first sample stored after
 arming is 0, and a delta saturates at 0xFFFF.

@@ -7,7 +7,9 @@ runs on ``clk_core``. Command bytes cross into the core through a 16-entry host-
 answer bytes go back through a 16-entry core-to-host FIFO, both ``tm_afifo`` cells with Gray
 pointers. The command engine turns each command into one register bus access. Two of the
 register bus units live inside the block: the global registers (unit 0) and the counters
-(unit 15). The byte protocol is specified in the host protocol page, and the registers in the
+(unit 15). Every status and event input and every unit's ``rb_rsp`` is registered at the edge of
+the block before any multiplexer, OR or counter uses it, because these signals come from units
+all over the die. The outgoing ``rb_req`` and ``mem_ctl`` leave straight from flops. The byte protocol is specified in the host protocol page, and the registers in the
 pages for the global registers and the counters.
 
 =================== ============ =========================================================
@@ -46,27 +48,49 @@ Port                                      Direction Use
 Bridge pins
 -----------
 
-The pin logic is a four-state machine (idle, open, read, write). From idle it starts writing as
-soon as an answer byte is waiting, otherwise it starts reading when RXF# is low and the
-host-to-core FIFO has room. A read lowers OE# for one cycle before RD#. Every pin is a flop
-output, and a byte is counted as moved when the registered strobe and the pin sampled at the
-same edge are both low. Received bytes go through one register before the FIFO, so the room
-check keeps three places free: one for the byte in that register, one for the byte arriving at
-the current edge and one for the byte that can still arrive on the edge after RD# goes high.
+The pin logic is a small state machine (idle, open, read, write, and wait for the write's
+result). From idle it starts writing as soon as an answer byte is waiting, otherwise it starts
+reading when RXF# is low and the host-to-core FIFO has room. A read lowers OE# for one cycle
+before RD#. Every pin is a flop output.
+
+The parameter ``PAD_REGS`` tells the logic whether the pad ring adds one register on every pin in
+each direction. The FPGA top sets it and registers the pins on ``clk_host`` (data, RXF# and TXE#
+in the I/O cells, the strobes and data enables in preset fabric registers next to the pads,
+because the two I/O register cells known to the flow can only clear). ``tm_chip`` alone, as the
+top-level testbench runs it, has the default of 0.
+
+============================ ============================== ==============================
+Behaviour                    ``PAD_REGS`` = 0               ``PAD_REGS`` = 1
+============================ ============================== ==============================
+transfer judged from         strobe and RXF# or TXE# of     strobe delayed by two cycles,
+                             the same edge                  RXF# or TXE# from the pad
+places kept free for reads   3                              5
+write of one byte            one cycle, back to back        WR# low one cycle, result two
+                                                            cycles later, retry if TXE# was
+                                                            high
+============================ ============================== ==============================
+
+Received bytes go through one register before the FIFO. Without pad registers the room check
+keeps three places free: one for the byte in that register, one for the byte arriving at the
+current edge and one for the byte that can still arrive on the edge after RD# goes high. The
+pad registers put two more bytes on the way before the chip sees RD# high, so five places are
+kept free. With the pad registers the answer FIFO pops a byte as it goes onto the pins, and the
+wait state holds it there until the delayed TXE# shows that it moved.
 
 Commands and the register bus
 -----------------------------
 
 The engine takes one byte per core cycle. A read needs 3 bytes and a write 7, then the access is
-sent as a one-cycle ``rb_req[unit].valid`` with the address, data and direction registered. The
-responses of all sixteen units are ORed, which works because a unit drives zero unless it
-acknowledges and only one access is outstanding. The acknowledge is registered before it is
-used. An acknowledge in cycle *k* after the strobe is accepted for *k* up to 32, and after that the
-access has timed out. Following a time-out, acknowledges are ignored until 64 cycles after the
-strobe, so that a unit answering late cannot complete the next access.
+sent as a one-cycle ``rb_req[unit].valid`` with the address, data and direction registered. Each
+unit's response is registered, and the sixteen registered responses are ORed into one more
+register, which works because a unit drives zero unless it acknowledges and only one access is
+outstanding. An acknowledge in cycle *k* after the strobe therefore reaches the engine two cycles
+later, and it is accepted for *k* up to 32. After that the access has timed out. Following a
+time-out, acknowledges are ignored until 64 cycles after the strobe, so that a unit answering
+late cannot complete the next access.
 
 A read of a unit that answers in one cycle takes 3 bytes in, the FIFO crossing (about three
-cycles of the receiving clock), 6 core cycles from the command byte to the registered
+cycles of the receiving clock), 7 core cycles from the command byte to the registered
 acknowledge, 5 cycles to queue the answer and 5 bytes out. That is well under a microsecond,
 far below the rate at which a USB host can deliver commands.
 
@@ -105,9 +129,14 @@ be written. The worst case is an access that just missed its word's snapshot: it
 for that operation to leave, up to 3 more for the sweep, and 4 for its own operation, so it is
 acknowledged within 10 cycles.
 
-After reset the sweep first writes zeros to all 64 words without reading them, which also drops
-the pending counts, so neither the RAM nor the pending flops need a reset value and
-uninitialised RAM never produces a false ECC error.
+A clear-all must not lose the events that arrive while the sweep goes round, so it is done in
+one cycle for all counters. The write empties every pending count (a strobe in that cycle
+starts it at 1) and marks all 64 words stale. An operation on a stale word ignores the RAM
+word, adds only its snapshot and clears the mark. A snapshot taken in the flush cycle still
+holds older events, so the operation that reaches stage 3 in the next cycle keeps the old
+word and leaves the mark set. A stale word is not read, so the RAM's initial contents never
+reach its error check. Reset does the same flush, so neither the RAM nor the pending flops
+need a reset value.
 
 MDIO
 ----
@@ -175,9 +204,10 @@ Verification
 ------------
 
 The unit testbench (``tests/unit/host``) drives the block through a model of the bridge chip that
-checks the pin rules on every edge (no contention, OE# ahead of RD#, turnaround). Dummy units
-answer with delays from 1 to 32 cycles, one unit never answers and one answers after 33 or 40
-cycles. A PHY model checks MDC period and frame format and drives read data 280 ns after the
+checks the pin rules on every edge (no contention, OE# ahead of RD#, turnaround). It runs twice,
+once with the pins wired to the model and once with ``PAD_REGS`` set and a register on every pin
+between the block and the model, as in the FPGA top. Dummy units answer with delays from 1 to
+32 cycles, one unit never answers and one answers after 33 or 40 cycles. A PHY model checks MDC period and frame format and drives read data 280 ns after the
 rising edge. The counters are compared against a reference count of every strobe.
 
 ===================================================== =============================================
@@ -190,6 +220,8 @@ unknown command bytes                                 ``?`` per byte
 180 back-to-back commands, RXF# and TXE# stalled up   answer stream byte for byte
 to 60% and 80% of cycles
 soft resets, PHY resets, status inputs                register and pin values
+each ``STATUS`` bit alone set, alone clear            value two cycles after the change, and the
+                                                      register read
 host soft reset with an earlier answer held by TXE#   earlier answer first, reset, then ``w``,
                                                       next command at once
 MDIO write and read on all four ports, PHY address    PHY register contents, MDC period, overrun
@@ -202,5 +234,7 @@ counters after random traffic                         all 128 exact
 counters read with every strobe high every cycle      value between the counts at strobe and ack
 clear on read under traffic                           reads add up to the reference exactly
 counter load under traffic, clear all                 bounds of the load, all zero after clear
+clear all under random and all-ones strobes, three    all 128 counters equal to the strobes from
+passes                                                the second cycle before the clear on
 core reset inside a command                           resynchronisation with zero bytes
 ===================================================== =============================================

@@ -12,7 +12,7 @@ Part                             Job
 registers and read back          configuration, arm, stop, RAM word fetch, free clock
 ``tm_clk_gate``                  clock of the capture engine, enabled while armed
 ``tm_trace_capture``             sample, trigger, write pointer and phase
-trace RAM (``tm_sram_1c``)       2,048 x 144 data bits, ``MEM_TR_RAM``
+trace RAM (``tm_sram_1c``, two)  2,048 x 72 data bits each, ``MEM_TR_RAM`` and the next number
 ================================ ======================================================
 
 Ports
@@ -45,7 +45,10 @@ PRETRIG samples (phase 0), then waits for a trigger while it goes on storing aro
 * an event of the event vector is set in EVENT_MASK,
 * a forced trigger from CTRL.
 
-A trigger during phase 0 does not count, except that a forced one waits for phase 1. The
+A trigger during phase 0 does not count, except that a forced one waits for phase 1. A force
+can come in the arm write itself. The arm write then records it, and the engine's restart
+leaves it pending instead of taking it as already seen, so it is taken at the start of phase 1
+like a force written later. The
 trigger sample is stored at the address shown in STATUS, the engine keeps storing until
 2,048 - PRETRIG samples from the trigger on are in the RAM (phase 2) and then stops (phase 3).
 The capture runs from FIRST = trigger address - PRETRIG around the RAM, oldest first. For example,
@@ -66,7 +69,8 @@ driven by the engine, whose flops sit on the same clock tree.
 Read back
 ---------
 
-Writing READ_ADDR fetches that word into a holding register in 3 cycles. DATA0 to DATA4 read
+Writing READ_ADDR fetches that word from both halves of the RAM into a holding register in
+3 cycles. DATA0 to DATA4 read
 the holding register, and reading DATA4 moves on to the next word, so a capture is read as
 five register reads per word starting at FIRST. A data read that arrives while a fetch is in
 progress is acknowledged when the fetch is done.
@@ -74,10 +78,14 @@ progress is acknowledged when the fetch is done.
 Sizes
 -----
 
-The RAM is 2,048 words of 144 data bits. With the wrapper's 9 check bits a word is 153 bits,
-which takes 17 DP16KD blocks in 2,048 x 9 mode. That is one block more than the trace budget of
-16, and the result of keeping the full 16-bit delta field with the word code required of every
-memory.
+The RAM is 2,048 words of 144 data bits, kept in two memories of 72 bits (the sample's low 72
+bits, and the rest of the sample with the delta field). With the wrapper's 8 check bits each
+half stores 80 bits, which takes 9 DP16KD blocks in 2,048 x 9 mode, 18 in all. One memory of 153
+bits would take 17 blocks, but then a single correction of 153 bits ends the read path of
+blocks that the placer spread over half the die, which did not close at full size. Each half
+now has its own correction of 80 bits and its own error counters. The split costs one block,
+so the unit is two blocks over the trace budget of 16, which is the price of the full 16-bit
+delta field, the word code required of every memory and the split.
 
 Resources and timing
 --------------------
@@ -117,5 +125,8 @@ trigger true at once with PRETRIG 500               trigger taken after 500 stor
 change-only storage on a group changing every       sample spacing and deltas, trigger sample
 7 cycles                                            stored
 forced trigger, stop                                phases, armed flag, gate closed after stop
-single-bit error injected into the trace RAM        capture read back intact, error counted
+arm and forced trigger in one write, PRETRIG 50     trigger address, 2,048 consecutive samples,
+                                                    a later arm alone does not trigger
+single-bit error injected into each half of the     capture read back intact, error counted by
+trace RAM                                           that half only
 =================================================== ============================================
