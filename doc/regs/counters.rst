@@ -42,8 +42,8 @@ the host block in the second cycle before the write's access or later is counted
 earlier strobe is cleared, so nothing is lost while the clear runs. The RAM copy is brought up
 to date word by word over the next 64 to 74 cycles, and the bit reads 1 meanwhile. A counter
 read during that time returns the strobes counted since the clear, and a counter write loads
-the counter as usual. The same clear runs after reset, so every strobe from the second cycle
-after ``rst_core_n`` is released is counted.
+the counter as usual. The same clear runs after reset, so every strobe after ``rst_core_n`` is
+released is counted.
 
 For example, with the clear written while event 5 strobes every cycle, event 5 reads back
 exactly the number of its strobes from two cycles before the access on, whenever it is read.

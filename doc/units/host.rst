@@ -181,24 +181,28 @@ host soft reset                 ``clk_core`` to ``clk_host``   ``tm_reset_sync``
 Resources and timing
 --------------------
 
-The out-of-context run (``syn/ooc/ooc.sh tm_host 67 <dir> clk_core=67 clk_host=80``, Yosys 0.69,
-nextpnr-ecp5 0.11, seed 1) gave these figures for the block with its wrappers.
+The out-of-context run (``OOC_SEEDS="1 2 3" syn/ooc/ooc.sh tm_host 67 <dir> clk_core=67
+clk_host=80`` and seed 4 alone, Yosys 0.69, nextpnr-ecp5 0.11.1, commit 825b9ea, recorded in
+``runs/ooc/tm_host.md``) gave these figures for the block with its wrappers and the default
+``PAD_REGS`` of 0.
 
 =========================== ===================== ==========
 Quantity                    Result                Budget
 =========================== ===================== ==========
-LUT4 (Yosys), CCU2C         2,713, 123
-TRELLIS_COMB (nextpnr)      3,097                 2,500
-flip-flops                  2,156
+LUT4 (Yosys), CCU2C         3,021, 113
+TRELLIS_COMB (nextpnr)      3,373                 2,500
+flip-flops                  2,888
 DP16KD                      2                     4
 distributed RAM (RAMW)      4
-``clk_core``                86.8 MHz              67 MHz
-``clk_host``                163.3 MHz             80 MHz
+``clk_core``, seeds 1 to 4  83.75 to 90.07 MHz    67 MHz
+``clk_host``, seeds 1 to 4  222.62 to 251.70 MHz  80 MHz
 =========================== ===================== ==========
 
 The block is over its LUT budget. About 430 LUTs are the counter RAM wrapper (SECDED on 64 bits
 and the same-address bypass of the FPGA body), and the counters' pending counts with their
-selection take about 900, which the worst case of every strobe in every cycle requires.
+selection take about 900, which the worst case of every strobe in every cycle requires (both
+figures from an earlier build of 3,097 TRELLIS_COMB). The registered inputs and responses and
+the one-cycle clear-all added the rest.
 
 Verification
 ------------

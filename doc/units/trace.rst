@@ -90,22 +90,25 @@ delta field, the word code required of every memory and the split.
 Resources and timing
 --------------------
 
-The out-of-context run (``syn/ooc/ooc.sh tm_trace 67 <dir> clk=67``, Yosys 0.69,
-nextpnr-ecp5 0.11, seed 1) gave these figures.
+The out-of-context run (``OOC_SEEDS="1 2 3 4" syn/ooc/ooc.sh tm_trace 67 <dir> clk=67``, Yosys
+0.69, nextpnr-ecp5 0.11.1, commit f0cde27, recorded in ``runs/ooc/tm_trace.md``) gave these
+figures.
 
 =========================== ===================== ==========
 Quantity                    Result                Budget
 =========================== ===================== ==========
-LUT4 (Yosys), CCU2C         2,681, 56
-TRELLIS_COMB (nextpnr)      2,831                 2,000
-flip-flops                  1,462
-DP16KD                      17                    16
-``clk``                     81.4 MHz              67 MHz
+LUT4 (Yosys), CCU2C         2,803, 70
+TRELLIS_COMB (nextpnr)      2,985                 2,000
+flip-flops                  1,535
+DP16KD                      18                    16
+``clk``, seeds 1 to 4       88.67 to 90.50 MHz    67 MHz
 =========================== ===================== ==========
 
-The block is over its LUT budget. The trace RAM wrapper alone takes about 830 LUTs (SECDED on
-144 bits and the same-address bypass of the FPGA body on 153 bits), and the group selection,
-128 bits out of eight, about 650.
+The block is over its LUT budget. Most of it is the two trace RAM wrappers (SECDED on 72 bits
+each and the same-address bypass of the FPGA body) and the group selection, 128 bits out of
+eight. Before the split, one wrapper took about 830 LUTs and the selection about 650. The worst
+path of every seed runs from a DP16KD output through a
+half's correction into its output register.
 
 Verification
 ------------
