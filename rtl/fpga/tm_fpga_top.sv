@@ -177,7 +177,7 @@ module tm_fpga_top #(
     .sd_dq        (sd1_dq)
   );
 
-  // host FIFO, every pin registered once on usb_clk
+  // host FIFO, every pin registered once on usb_clk in its I/O cell
   logic [7:0] usb_d_out;
   logic [7:0] usb_d_in;
   logic       usb_d_oe;
@@ -188,25 +188,23 @@ module tm_fpga_top #(
   logic       usb_oe_core_n;
 
   // The strobes and the data enables must be high while arst_n is low, and OFS1P3DX can only
-  // clear, so they are fabric registers with a preset, kept apart to sit by their pads. Data
-  // out, data in, RXF# and TXE# are registered in the I/O cells, the inputs behind the
-  // zero-hold input delay because the bridge may change them 1 ns after its clock edge.
-  (* keep *) logic       usb_rd_q;
-  (* keep *) logic       usb_wr_q;
-  (* keep *) logic       usb_oe_q;
-  (* keep *) logic [7:0] usb_hiz_q;
+  // clear, so they are written as flops with a preset and syn_useioff, which nextpnr packs
+  // into the I/O cell like the primitives. The inputs sit behind the zero-hold input delay
+  // because the bridge may change them 1 ns after its clock edge. Every register of a pin
+  // shares arst_n, because an I/O cell has one set/reset net.
+  (* syn_useioff *) logic usb_rd_q;
+  (* syn_useioff *) logic usb_wr_q;
+  (* syn_useioff *) logic usb_oe_q;
 
   always_ff @(posedge usb_clk or negedge arst_n) begin
     if (!arst_n) begin
-      usb_rd_q  <= 1'b1;
-      usb_wr_q  <= 1'b1;
-      usb_oe_q  <= 1'b1;
-      usb_hiz_q <= '1;
+      usb_rd_q <= 1'b1;
+      usb_wr_q <= 1'b1;
+      usb_oe_q <= 1'b1;
     end else begin
-      usb_rd_q  <= usb_rd_core_n;
-      usb_wr_q  <= usb_wr_core_n;
-      usb_oe_q  <= usb_oe_core_n;
-      usb_hiz_q <= {8{!usb_d_oe}};
+      usb_rd_q <= usb_rd_core_n;
+      usb_wr_q <= usb_wr_core_n;
+      usb_oe_q <= usb_oe_core_n;
     end
   end
 
@@ -215,14 +213,24 @@ module tm_fpga_top #(
   assign usb_oe_n = usb_oe_q;
 
   for (genvar i = 0; i < 8; i++) begin : g_usb_d
+    (* syn_useioff *) logic hiz_q;
     logic out_q;
     logic pad_in;
     logic pad_late;
 
-    OFS1P3DX u_out (.D(usb_d_out[i]), .SP(1'b1), .SCLK(usb_clk), .CD(1'b0), .Q(out_q));
-    TRELLIS_IO #(.DIR("BIDIR")) u_pad (.B(usb_d[i]), .I(out_q), .T(usb_hiz_q[i]), .O(pad_in));
+    // kept, or the eight equal enable flops are merged and none fits an I/O cell
+    (* keep *)
+    always_ff @(posedge usb_clk or negedge arst_n) begin
+      if (!arst_n)
+        hiz_q <= 1'b1;
+      else
+        hiz_q <= !usb_d_oe;
+    end
+
+    OFS1P3DX u_out (.D(usb_d_out[i]), .SP(1'b1), .SCLK(usb_clk), .CD(!arst_n), .Q(out_q));
+    TRELLIS_IO #(.DIR("BIDIR")) u_pad (.B(usb_d[i]), .I(out_q), .T(hiz_q), .O(pad_in));
     DELAYG #(.DEL_MODE("SCLK_ZEROHOLD")) u_delay (.A(pad_in), .Z(pad_late));
-    IFS1P3BX u_in (.D(pad_late), .SP(1'b1), .SCLK(usb_clk), .PD(1'b0), .Q(usb_d_in[i]));
+    IFS1P3BX u_in (.D(pad_late), .SP(1'b1), .SCLK(usb_clk), .PD(!arst_n), .Q(usb_d_in[i]));
   end
 
   logic usb_rxf_late_n;
