@@ -61,12 +61,10 @@ steps. The assumed delays carry about 1 ns of uncertainty, which is why the phas
 build setting and a register rather than a fixed design value.
 
 **Host FIFO (60 MHz, 16.67 ns).** CLKOUT enters on a primary clock pin and clocks the pin
-registers and the bridge logic. Every host pin is registered once on that clock at the pads.
-Write data leave OFS1P3DX output registers in the I/O cells, and read data, RXF# and TXE# enter
-IFS1P3BX input registers in the I/O cells behind the zero-hold input delay (DELAYG,
-``SCLK_ZEROHOLD``). RD#, WR#, OE# and the data enables must be preset while the board reset is
-low, which the I/O register cells known to the flow cannot do, so they are fabric registers
-kept by their pads. The bridge logic counts the extra register in each direction
+registers and the bridge logic. Every host pin is registered once on that clock in its I/O
+cell. Write data, RD#, WR#, OE# and the data enables leave output registers, and read data,
+RXF# and TXE# enter input registers behind the zero-hold input delay (DELAYG,
+``SCLK_ZEROHOLD``). The bridge logic counts the extra register in each direction
 (``PAD_REGS``), as the host protocol page describes. The bridge (USB 2.0 FIFO bridge,
 synchronous 245 mode, FT232H class) needs RD#, WR#, OE# and write data 8 ns before its clock
 edge and 0 ns after (a), and drives RXF#, TXE# and read data from 1 to 7.15 ns after its edge
@@ -75,21 +73,20 @@ edge and 0 ns after (a), and drives RXF#, TXE# and read data from 1 to 7.15 ns a
 ================================= ================================ =========== ===========
 Path                              Arrival                          Setup       Hold
 ================================= ================================ =========== ===========
-write data, I/O register          3.5 to 5.4 + 0.3 ns (a)          2.97 ns     3.8 ns
-RD#, WR#, OE#, fabric register    3.5 to 5.4 + *d* + 0.3 ns        2.97 - *d*  3.8 ns
-read data, RXF#, TXE#, I/O        1 to 7.15 + 0.3 ns (a)           8.02 ns     1.3 ns
-register with zero-hold delay
+write data, RD#, WR#, OE#         3.5 to 5.4 + 0.3 ns (a)          2.97 ns     3.8 ns
+read data, RXF#, TXE#             1 to 7.15 + 0.3 ns (a)           8.02 ns     1.3 ns
 ================================= ================================ =========== ===========
 
 The output setup margin is 16.67 - 8 - 5.4 - 0.3 = 2.97 ns, and the output hold margin is the
 fastest clock to pad, 3.5 + 0.3 = 3.8 ns, against the bridge's 0 ns. For the inputs, the
 register needs 1.2 ns of setup and 0 ns of hold with the delay (a), so the setup margin is
 16.67 - 7.15 - 0.3 - 1.2 = 8.02 ns and the hold margin 1 + 0.3 = 1.3 ns. Without the delay the
-register needs 2.7 ns of hold (a) and the hold would fail by 1.4 ns. Here *d* is the route
-from a fabric strobe register to its pad, which nextpnr does not report against the pad, so
-the strobe setup margin is unchecked. A route over 2.97 ns would break it. The data enables
-change only at bus turnaround, which has a whole idle cycle, so they have 16.67 ns more. None
-of these figures is checked by a tool.
+register needs 2.7 ns of hold (a) and the hold would fail by 1.4 ns. The data enables change
+only at bus turnaround, which has a whole idle cycle, so they have 16.67 ns more. Because every
+register sits in its I/O cell, no figure depends on the placement, but none of them is checked
+by a tool. The full design's pack (``make pack`` at the commit that put the strobes into the
+I/O cells) places 13 I/O logic cells on the host pins, one per pin, and fails by design if a
+flop marked for an I/O cell does not fit one.
 
 **MDIO.** MDC runs at 2.5 MHz from the divided ``clk_core``, and MDIO leaves a flop on the
 same clock, so MDIO changes hundreds of nanoseconds away from the MDC edges and needs no

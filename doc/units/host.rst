@@ -54,10 +54,8 @@ reading when RXF# is low and the host-to-core FIFO has room. A read lowers OE# f
 before RD#. Every pin is a flop output.
 
 The parameter ``PAD_REGS`` tells the logic whether the pad ring adds one register on every pin in
-each direction. The FPGA top sets it and registers the pins on ``clk_host`` (data, RXF# and TXE#
-in the I/O cells, the strobes and data enables in preset fabric registers next to the pads,
-because the two I/O register cells known to the flow can only clear). ``tm_chip`` alone, as the
-top-level testbench runs it, has the default of 0.
+each direction. The FPGA top sets it and registers every host pin on ``clk_host`` in its I/O
+cell. ``tm_chip`` alone, as the top-level testbench runs it, has the default of 0.
 
 ============================ ============================== ==============================
 Behaviour                    ``PAD_REGS`` = 0               ``PAD_REGS`` = 1
