@@ -46,6 +46,7 @@ module tm_trace
   logic [1:0][31:0]     event_mask;
   logic                 arm_toggle;
   logic                 force_toggle;
+  logic                 arm_force;
   logic                 armed;
 
   // capture
@@ -95,6 +96,7 @@ module tm_trace
     .events       (events),
     .arm_toggle   (arm_toggle),
     .force_toggle (force_toggle),
+    .arm_force    (arm_force),
     .value        (value),
     .mask         (mask),
     .event_mask   (event_mask),
@@ -111,28 +113,37 @@ module tm_trace
     .ram_wdata    (ram_wdata)
   );
 
-  /* verilator lint_off PINCONNECTEMPTY */
-  tm_sram_1c #(
-    .DEPTH  (DEPTH),
-    .WIDTH  (144),
-    .CODE   (1'b0),
-    .MEM_ID (MEM_TR_RAM)
-  ) u_ram (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .we          (ram_we),
-    .waddr       (ram_waddr),
-    .wdata       (ram_wdata),
-    .re          (fetch),
-    .raddr       (read_addr),
-    .rdata       (ram_rdata),
-    .rvalid      (),
-    .rerr_single (),
-    .rerr_double (),
-    .mem_ctl     (mem_ctl),
-    .mem_stat    (mem_stat)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  // Trace RAM in two halves of 72 bits, each with its own word code. One 144-bit code put
+  // 17 blocks and a 153-bit correction on a single read path, which did not close at full size.
+  // The upper half takes the next memory number after MEM_TR_RAM.
+  mem_stat_t [1:0] half_stat;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    /* verilator lint_off PINCONNECTEMPTY */
+    tm_sram_1c #(
+      .DEPTH  (DEPTH),
+      .WIDTH  (72),
+      .CODE   (1'b0),
+      .MEM_ID (MEM_TR_RAM + 8'(h))
+    ) u_ram (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .we          (ram_we),
+      .waddr       (ram_waddr),
+      .wdata       (ram_wdata[72 * h +: 72]),
+      .re          (fetch),
+      .raddr       (read_addr),
+      .rdata       (ram_rdata[72 * h +: 72]),
+      .rvalid      (),
+      .rerr_single (),
+      .rerr_double (),
+      .mem_ctl     (mem_ctl),
+      .mem_stat    (half_stat[h])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
+  assign mem_stat = half_stat[0] | half_stat[1];
 
   // registers and read back
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,6 +160,7 @@ module tm_trace
       event_mask   <= '0;
       arm_toggle   <= 1'b0;
       force_toggle <= 1'b0;
+      arm_force    <= 1'b0;
       armed        <= 1'b0;
       read_addr    <= '0;
       fetch        <= 1'b0;
@@ -208,6 +220,7 @@ module tm_trace
                 // stop wins over arm in one write, so the engine never misses a toggle
                 if (rb_req.wdata[0] && !rb_req.wdata[1]) begin
                   arm_toggle <= ~arm_toggle;
+                  arm_force  <= rb_req.wdata[2];
                   armed      <= 1'b1;
                 end
                 if (rb_req.wdata[1])
