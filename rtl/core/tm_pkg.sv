@@ -146,7 +146,7 @@ package tm_pkg;
   localparam logic [7:0] MEM_RA_HEAD0   = 8'h20;   // +side
   localparam logic [7:0] MEM_SC_STATE0  = 8'h28;   // +port
   localparam logic [7:0] MEM_HB_COUNT   = 8'h30;
-  localparam logic [7:0] MEM_TR_RAM     = 8'h38;
+  localparam logic [7:0] MEM_TR_RAM     = 8'h38;   // +half, bits 71:0 and 143:72
 
   // SDRAM request as it crosses into a controller
   typedef struct packed {
