@@ -176,6 +176,17 @@ module tm_packer
     .mem_stat    (mem_stat)
   );
 
+  // The channel state comes from the controllers on both sides of the die, so the
+  // writer works from a registered copy.
+  logic [1:0] ch_up_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ch_up_q <= '0;
+    else
+      ch_up_q <= ch_up;
+  end
+
   // DRAM writer
   logic [CFG_W-1:0]          flush_limit;
   logic [CFG_W-1:0]          flush_time;
@@ -204,7 +215,7 @@ module tm_packer
     .wd_mask       (wd_mask),
     .wc_valid      (wc_valid),
     .wc_id         (wc_id),
-    .ch_up         (ch_up),
+    .ch_up         (ch_up_q),
     .cm_valid      (cm_valid),
     .cm_qid        (cm_qid),
     .cm_pos        (cm_pos),

@@ -326,6 +326,7 @@ module tm_packer_writer
   // channel engines: request register, beat reader and data FIFO
   logic [1:0][LQID_W-1:0] rd_qid;
   logic [1:0][8:0]        rd_beat;
+  logic [1:0][8:0]        rd_first;      // first beat of the request
   logic [1:0][3:0]        rd_tail;       // bytes in the last beat, 0 for a full beat
   logic [1:0][6:0]        owed;          // beats of accepted requests not yet sent
   logic [1:0]             rd_want;
@@ -384,10 +385,14 @@ module tm_packer_writer
       rd_turn   <= 1'b0;
     end else begin
       for (int c = 0; c < 2; c++) begin
+        // A request still waiting for its ready stays valid through a channel reset and
+        // meets the controller in the first cycle after it. Its beats are read again, so
+        // the data FIFO can be flushed with the beats of the lost requests. The controller
+        // can take it before the registered channel state rises.
         if (!ch_up[c]) begin
-          req_valid[c] <= 1'b0;
-          rd_left[c]   <= '0;
-          owed[c]      <= '0;
+          req_valid[c] <= req_valid[c] && !wr_fire[c];
+          rd_left[c]   <= req_valid[c] ? wr_req[c].beats : '0;
+          owed[c]      <= wr_fire[c] ? 7'(wr_req[c].beats) : 7'd0;
         end else begin
           if (fire && (c_chan == 1'(c))) begin
             req_valid[c] <= 1'b1;
@@ -414,7 +419,10 @@ module tm_packer_writer
         wr_req[c].id    <= REQ_ID_W'(c_qid);
         rd_qid[c]       <= c_qid;
         rd_beat[c]      <= c_request.lo[LPOS_W-1:4];
+        rd_first[c]     <= c_request.lo[LPOS_W-1:4];
         rd_tail[c]      <= c_request.hi[3:0];
+      end else if (!ch_up[c]) begin
+        rd_beat[c] <= rd_first[c];
       end else if (rd_any && (rd_chan == 1'(c))) begin
         rd_beat[c] <= rd_beat[c] + 1'b1;
       end
@@ -653,7 +661,7 @@ module tm_packer_writer
         end else if (c1_valid && (c1_qid == LQID_W'(q)) && (c1_chan == 1'(c))) begin
           slot[q][c] <= SLOT_FREE;
         end else if (!ch_up[c]) begin
-          if (slot[q][c] == SLOT_SENT)
+          if ((slot[q][c] == SLOT_SENT) && !(req_valid[c] && (rd_qid[c] == LQID_W'(q))))
             slot[q][c] <= SLOT_LOST;
         end else if (fire && (c_qid == LQID_W'(q)) && (c_chan == 1'(c))) begin
           slot[q][c] <= SLOT_SENT;

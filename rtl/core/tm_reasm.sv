@@ -105,6 +105,18 @@ module tm_reasm
   logic                       reg_ack;
   logic [31:0]                reg_rdata;
 
+  // The channel state comes from the controllers on both sides of the die, so the
+  // reassembler works from a registered copy. The controllers hold rd_ready low while a
+  // channel is down, so a request offered in the cycle before the copy falls is not taken.
+  logic [1:0] ch_up_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      ch_up_q <= '0;
+    else
+      ch_up_q <= ch_up;
+  end
+
   // head buffer ports
   logic                       hb_we;
   logic [RING_AW-1:0]         hb_waddr;
@@ -140,7 +152,7 @@ module tm_reasm
     .rd_valid         (rd_valid),
     .rd_ready         (rd_ready),
     .rd_req           (rd_req),
-    .ch_up            (ch_up),
+    .ch_up            (ch_up_q),
     .ring_we          (ring_we),
     .ring_waddr       (ring_waddr),
     .ring_wdata       (ring_wdata),
@@ -189,7 +201,7 @@ module tm_reasm
     .rr_data     (rr_data),
     .rr_id       (rr_id),
     .rr_last     (rr_last),
-    .ch_up       (ch_up),
+    .ch_up       (ch_up_q),
     .ring_we     (ring_we),
     .ring_waddr  (ring_waddr),
     .ring_wdata  (ring_wdata),
@@ -354,7 +366,7 @@ module tm_reasm
       end else if (rb_req.valid) begin
         case (rb_req.addr)
           12'h000: local_rdata <= {31'd0, fetch_enable};
-          12'h004: local_rdata <= {25'd0, ch_up, rd_valid, rl_valid, lk_valid, init_done};
+          12'h004: local_rdata <= {25'd0, ch_up_q, rd_valid, rl_valid, lk_valid, init_done};
           12'h008: local_rdata <= {16'd0, hdr_err_count};
           12'h00C: local_rdata <= {16'd0, skip_count};
           12'h010: local_rdata <= {16'd0, tx_ecc_count};
@@ -364,14 +376,19 @@ module tm_reasm
     end
   end
 
-  always_comb begin
-    rb_rsp = '0;
-    if (local_ack) begin
-      rb_rsp.ack   = 1'b1;
-      rb_rsp.rdata = local_rdata;
-    end else if (reg_ack) begin
-      rb_rsp.ack   = 1'b1;
-      rb_rsp.rdata = reg_rdata;
+  // response register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_rsp <= '0;
+    end else begin
+      rb_rsp <= '0;
+      if (local_ack) begin
+        rb_rsp.ack   <= 1'b1;
+        rb_rsp.rdata <= local_rdata;
+      end else if (reg_ack) begin
+        rb_rsp.ack   <= 1'b1;
+        rb_rsp.rdata <= reg_rdata;
+      end
     end
   end
 

@@ -1219,16 +1219,21 @@ module tm_reasm_engine
   end
 
 `ifndef SYNTHESIS
-  logic check;
+  // Checks start only after the unit has been in reset, because a two-state simulation
+  // starts from random state and a reset net that starts low gives its flops no edge.
+  logic reset_seen = 1'b0;
+  logic check = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      check <= 1'b0;
-    else
-      check <= 1'b1;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      check      <= 1'b0;
+    end else begin
+      check <= reset_seen;
+    end
 
   always_ff @(posedge clk) begin
-    if (check) begin
+    if (rst_n && check) begin
       for (int k = 0; k < 2; k++)
         if (deq_valid[k] && deq_ready[k])
           assert (avail[{k[0], deq_cls[k]}])

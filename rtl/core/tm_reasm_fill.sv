@@ -118,16 +118,21 @@ module tm_reasm_fill
   end
 
 `ifndef SYNTHESIS
-  logic check;
+  // Checks start only after the unit has been in reset, because a two-state simulation
+  // starts from random state and a reset net that starts low gives its flops no edge.
+  logic reset_seen = 1'b0;
+  logic check = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      check <= 1'b0;
-    else
-      check <= 1'b1;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      check      <= 1'b0;
+    end else begin
+      check <= reset_seen;
+    end
 
   always_ff @(posedge clk) begin
-    if (check)
+    if (rst_n && check)
       assert (!accept[1] || in_ready)
         else $error("tm_reasm_fill: channel 1 delivered a beat with its FIFO full");
   end

@@ -130,16 +130,21 @@ module tm_reasm_tx
   assign ev_ecc = rd_valid && rd_double;
 
 `ifndef SYNTHESIS
-  logic check;
+  // Checks start only after the unit has been in reset, because a two-state simulation
+  // starts from random state and a reset net that starts low gives its flops no edge.
+  logic reset_seen = 1'b0;
+  logic check = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      check <= 1'b0;
-    else
-      check <= 1'b1;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      check      <= 1'b0;
+    end else begin
+      check <= reset_seen;
+    end
 
   always_ff @(posedge clk) begin
-    if (check) begin
+    if (rst_n && check) begin
       assert (rd_valid == grant_pipe[1])
         else $error("tm_reasm_tx: head buffer data out of step with the reads");
       assert (!rd_valid || !tx_valid)

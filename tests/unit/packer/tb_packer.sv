@@ -39,6 +39,7 @@ module tb_packer;
   logic [10:0]                fh_offset;
   logic     [1:0]             wr_valid;
   logic     [1:0]             wr_ready;
+  logic     [1:0]             wr_ready_q;
   sd_req_t  [1:0]             wr_req;
   logic     [1:0]             wd_valid;
   logic     [1:0]             wd_ready;
@@ -356,6 +357,9 @@ module tb_packer;
   longint      full_target = 0;
   longint      full_time = -1;
 
+  // The controller takes a request in the first cycle after a channel reset.
+  assign wr_ready = wr_ready_q & ch_up;
+
   task automatic perform(input int c, input sd_write w, input int upto);
     for (int j = 0; j < upto; j++)
       for (int i = 0; i < 16; i++)
@@ -376,14 +380,14 @@ module tb_packer;
   for (genvar c = 0; c < 2; c++) begin : g_sd
     always @(posedge clk) begin
       if (!rst_n) begin
-        wr_ready[c] <= 1'b0;
+        wr_ready_q[c] <= 1'b0;
         wd_ready[c] <= 1'b0;
         wc_valid[c] <= 1'b0;
         sd_wait_data[c].delete();
         sd_wait_done[c].delete();
         sd_last_due[c] = 0;
       end else if (!ch_up[c]) begin
-        wr_ready[c] <= 1'b0;
+        wr_ready_q[c] <= 1'b1;
         wd_ready[c] <= 1'b0;
         wc_valid[c] <= 1'b0;
       end else begin
@@ -445,9 +449,34 @@ module tb_packer;
           wc_id[c]    <= REQ_ID_W'(w.id);
         end
 
-        wr_ready[c] <= chance(wr_ready_pct[c]);
+        wr_ready_q[c] <= chance(wr_ready_pct[c]);
         wd_ready[c] <= chance(wd_ready_pct[c]);
       end
+    end
+  end
+
+  // a request pending as its channel goes down stays valid and is taken first
+  bit was_up [2] = '{1'b0, 1'b0};
+  bit held [2] = '{1'b0, 1'b0};
+  int first_cycle_takes = 0;
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (!rst_n) begin
+        held[c] = 1'b0;
+      end else if (was_up[c] && !ch_up[c]) begin
+        held[c] = wr_valid[c];
+      end else if (!ch_up[c]) begin
+        if (held[c] && !wr_valid[c])
+          fail($sformatf("request on channel %0d dropped during its reset", c));
+      end else if (!was_up[c] && held[c]) begin
+        if (!(wr_valid[c] && wr_ready[c]))
+          fail($sformatf("pending request on channel %0d not taken in the first cycle after reset", c));
+        else
+          first_cycle_takes++;
+        held[c] = 1'b0;
+      end
+      was_up[c] = rst_n && ch_up[c];
     end
   end
 
@@ -743,10 +772,24 @@ module tb_packer;
         channel_down(0, 1);
         repeat (2000) step();
         channel_down(1, 2);
+        // resets that hit a request waiting for its ready
+        for (int i = 0; i < 24; i++) begin
+          int waited;
+          repeat (rand_range(100, 400)) step();
+          waited = 0;
+          while (!wr_valid[i % 2] && (waited < 2000)) begin
+            step();
+            waited++;
+          end
+          channel_down(i % 2, rand_range(1, 20));
+        end
       end
     join
     drain(200000);
     final_checks();
+    $display("%0d pending requests taken in the first cycle after a channel reset", first_cycle_takes);
+    if (first_cycle_takes == 0)
+      fail("no request was pending at a channel reset");
   endtask
 
   // queues 1 to 15 backlogged against slow channels, one frame to queue 0 leaves a residue
