@@ -2,7 +2,9 @@
 // A beat is accepted against the queue's byte position, its check bits are decoded, it is
 // rotated by the queue's byte offset and merged with the queue's residue beat, and the
 // check bits of the result are generated again. Completed beats go into the staging ring
-// and the new residue stays in a register file until more bytes arrive.
+// and the new residue stays in a register file until more bytes arrive. The bytes of a beat
+// with an uncorrectable error are tracked by lane, and every 64-bit half that holds one of
+// them is written with poisoned check bits instead of a clean code.
 module tm_packer_align
   import tm_pkg::*;
   import tm_packer_pkg::*;
@@ -125,9 +127,14 @@ module tm_packer_align
   assign advance      = head_valid && segment_ok
                         && (!needs_header || (fh_space && !fh_pending[head_qid]));
 
+  // lanes that hold the beat's bytes
+  logic [15:0] lanes;
+
   always_comb begin
-    for (int i = 0; i < 16; i++)
-      keep[i] = 4'(i) < offset;
+    for (int i = 0; i < 16; i++) begin
+      keep[i]  = 4'(i) < offset;
+      lanes[i] = (4'(i) >= head_beat.lo) && (4'(i) <= head_beat.hi);
+    end
   end
 
   tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(POS_W)) u_accept_pos (
@@ -197,7 +204,10 @@ module tm_packer_align
   logic         s4_valid;
   logic [127:0] s1_data;
   logic [15:0]  s1_ecc;
+  logic         s1_err;
+  logic [15:0]  s1_lanes;
   logic [127:0] s2_data;
+  logic [15:0]  s2_poison;
   logic [127:0] s3_rotated;
   logic [127:0] s3_residue;
   logic [127:0] s4_merged;
@@ -221,6 +231,8 @@ module tm_packer_align
     if (advance) begin
       s1_data          <= head_beat.data;
       s1_ecc           <= head_beat.ecc;
+      s1_err           <= head_beat.err;
+      s1_lanes         <= lanes;
       s1_meta.qid      <= head_qid;
       s1_meta.rotate   <= rotate;
       s1_meta.keep     <= keep;
@@ -235,6 +247,7 @@ module tm_packer_align
   logic [127:0] corrected;
   logic         dec_single;
   logic         dec_double;
+  logic         uncorrectable;
 
   tm_beat_ecc_dec u_dec (
     .data      (s1_data),
@@ -250,23 +263,32 @@ module tm_packer_align
       ecc_double <= 1'b0;
     end else begin
       ecc_single <= s1_valid && dec_single;
-      ecc_double <= s1_valid && dec_double;
+      ecc_double <= s1_valid && uncorrectable;
     end
   end
 
+  // A beat that arrives marked bad counts as uncorrectable whatever its check bits say.
+  assign uncorrectable = dec_double || s1_err;
+
   always_ff @(posedge clk) begin
-    s2_data <= corrected;
-    s2_meta <= s1_meta;
+    s2_data   <= corrected;
+    s2_poison <= uncorrectable ? s1_lanes : '0;
+    s2_meta   <= s1_meta;
   end
 
   // rotate up by the lane difference, one stage per bit of the amount
   logic [4:0][127:0] shift;
+  logic [4:0][15:0]  shift_poison;
 
-  assign shift[0] = s2_data;
+  assign shift[0]        = s2_data;
+  assign shift_poison[0] = s2_poison;
 
   for (genvar k = 0; k < 4; k++) begin : g_rotate
-    localparam int B = 8 * (1 << k);
-    assign shift[k + 1] = s2_meta.rotate[k] ? {shift[k][127-B:0], shift[k][127:128-B]} : shift[k];
+    localparam int L = 1 << k;
+    localparam int B = 8 * L;
+    assign shift[k + 1]        = s2_meta.rotate[k] ? {shift[k][127-B:0], shift[k][127:128-B]} : shift[k];
+    assign shift_poison[k + 1] = s2_meta.rotate[k] ? {shift_poison[k][15-L:0], shift_poison[k][15:16-L]}
+                                                   : shift_poison[k];
   end
 
   // residue file, read one stage ahead of the merge
@@ -279,6 +301,26 @@ module tm_packer_align
   logic [127:0]      bypass_data;
   logic              bypass_hit;
 
+  // poisoned lanes, kept beside the data
+  logic [15:0]       poison_read;
+  logic [15:0]       poison_in;
+  logic [15:0]       poison_merged;
+  logic [15:0]       poison_next;
+  logic [15:0]       bypass_poison;
+  logic [15:0]       s3_rot_poison;
+  logic [15:0]       s3_res_poison;
+  logic [15:0]       s4_merged_poison;
+  logic [15:0]       s4_residue_poison;
+
+  tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(16)) u_residue_poison (
+    .wclk  (clk),
+    .we    (s3_valid),
+    .waddr (s3_meta.qid),
+    .wdata (poison_next),
+    .raddr (s2_meta.qid),
+    .rdata (poison_read)
+  );
+
   tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(128)) u_residue (
     .wclk  (clk),
     .we    (s3_valid),
@@ -289,9 +331,11 @@ module tm_packer_align
   );
 
   always_ff @(posedge clk) begin
-    s3_rotated <= shift[4];
-    s3_residue <= residue_read;
-    s3_meta    <= s2_meta;
+    s3_rotated    <= shift[4];
+    s3_residue    <= residue_read;
+    s3_rot_poison <= shift_poison[4];
+    s3_res_poison <= poison_read;
+    s3_meta       <= s2_meta;
   end
 
   // merge
@@ -306,6 +350,11 @@ module tm_packer_align
 
   assign residue_next = s3_meta.full ? s3_rotated : merged;
 
+  // A full beat leaves only its wrapped lanes, those below the old offset, as the residue.
+  assign poison_in     = bypass_hit ? bypass_poison : s3_res_poison;
+  assign poison_merged = (s3_meta.keep & poison_in) | (~s3_meta.keep & s3_rot_poison);
+  assign poison_next   = s3_meta.full ? (s3_rot_poison & s3_meta.keep) : poison_merged;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       bypass_valid <= 1'b0;
@@ -315,12 +364,15 @@ module tm_packer_align
 
   always_ff @(posedge clk) begin
     if (s3_valid) begin
-      bypass_qid  <= s3_meta.qid;
-      bypass_data <= residue_next;
+      bypass_qid    <= s3_meta.qid;
+      bypass_data   <= residue_next;
+      bypass_poison <= poison_next;
     end
-    s4_merged  <= merged;
-    s4_residue <= residue_next;
-    s4_meta    <= s3_meta;
+    s4_merged         <= merged;
+    s4_residue        <= residue_next;
+    s4_merged_poison  <= poison_merged;
+    s4_residue_poison <= poison_next;
+    s4_meta           <= s3_meta;
   end
 
   // encode and write
@@ -330,15 +382,23 @@ module tm_packer_align
   tm_beat_ecc_enc u_enc_full (.data(s4_merged), .ecc(merged_ecc));
   tm_beat_ecc_enc u_enc_residue (.data(s4_residue), .ecc(residue_ecc));
 
+  // Check bits 1 and 0 of a half are inverted to poison it. Every SECDED decoder of the
+  // design sees two flipped check bits, which it reports as uncorrectable.
+  function automatic logic [15:0] poison_code(input logic [15:0] code, input logic [15:0] poison);
+    logic [15:0] mask;
+    mask = {6'd0, {2{|poison[15:8]}}, 6'd0, {2{|poison[7:0]}}};
+    return code ^ mask;
+  endfunction
+
   assign stage_we    = s4_valid && s4_meta.full;
   assign stage_waddr = {s4_meta.qid, s4_meta.beat[6:0]};
-  assign stage_wdata = {s4_merged, merged_ecc};
+  assign stage_wdata = {s4_merged, poison_code(merged_ecc, s4_merged_poison)};
 
   tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(144)) u_residue_coded (
     .wclk  (clk),
     .we    (s4_valid),
     .waddr (s4_meta.qid),
-    .wdata ({s4_residue, residue_ecc}),
+    .wdata ({s4_residue, poison_code(residue_ecc, s4_residue_poison)}),
     .raddr (residue_raddr),
     .rdata (residue_rdata)
   );
@@ -359,6 +419,6 @@ module tm_packer_align
   assign staged.pos   = s4_meta.next_pos;
 
   logic unused;
-  assign unused = ^{head_beat.err, head_beat.hi, fill[3:0], s4_meta.rotate, s4_meta.keep, s4_meta.beat[8:7]};
+  assign unused = ^{head_beat.hi, fill[3:0], s4_meta.rotate, s4_meta.keep, s4_meta.beat[8:7]};
 
 endmodule

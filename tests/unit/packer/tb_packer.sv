@@ -66,6 +66,7 @@ module tb_packer;
   int    n_frames;
   int    stall_pct;
   int    single_pct;
+  int    err_pct;
   int    wr_ready_pct [2];
   int    wd_ready_pct [2];
   int    delay_min [2];
@@ -141,6 +142,7 @@ module tb_packer;
 
   // classifier-side driver
   byte unsigned exp_stream [NQL][$];
+  bit           exp_bad [NQL][$];      // byte of a beat with an uncorrectable error
   longint       hdr_pos [NQL][$];
   longint       accepted [NQL];
   longint       credit [NQL];
@@ -148,6 +150,7 @@ module tb_packer;
   longint       eop_time [NQL];
   int           singles_injected = 0;
   int           doubles_injected = 0;
+  int           errs_injected = 0;
   int           frames_sent = 0;
 
   task automatic send_beat(input beat_t b, input int q);
@@ -173,13 +176,15 @@ module tb_packer;
   endtask
 
   // one frame with its header, single errors at single_pct, optionally one double error
-  task automatic send_frame(input int q, input int len, input bit with_double);
+  // and one beat marked bad upstream
+  task automatic send_frame(input int q, input int len, input bit with_double, input bit with_err = 1'b0);
     hdr_t             h;
     logic [31:0]      hdr;
     byte unsigned     frame [];
     beat_t            b;
     int               nbeats;
     int               bad_beat;
+    int               err_beat;
     logic [4:0]       gq;
 
     gq      = {SIDE, 4'(q)};
@@ -197,8 +202,10 @@ module tb_packer;
     if (credit[q] < 0)
       fail($sformatf("driver overdrew credit of queue %0d", q));
     hdr_pos[q].push_back(exp_stream[q].size());
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++) begin
       exp_stream[q].push_back(hdr[8 * i +: 8]);
+      exp_bad[q].push_back(1'b0);
+    end
 
     b      = '0;
     b.sop  = 1'b1;
@@ -209,6 +216,7 @@ module tb_packer;
 
     nbeats   = (len + 15) / 16;
     bad_beat = with_double ? rand_range(0, nbeats - 1) : -1;
+    err_beat = with_err ? rand_range(0, nbeats - 1) : -1;
     for (int j = 0; j < nbeats; j++) begin
       b      = '0;
       b.lo   = 4'd0;
@@ -218,12 +226,17 @@ module tb_packer;
         if (16 * j + i < len)
           b.data[8 * i +: 8] = frame[16 * j + i];
       b.ecc = ref_ecc(b.data);
+      b.err = j == err_beat;
+      if (b.err)
+        errs_injected++;
 
       // A single error is corrected on the way in, a double error is not, so the stream
       // carries the flipped bits of a double error only.
       for (int i = 0; i <= int'(b.hi); i++)
-        if (j != bad_beat)
+        if (j != bad_beat) begin
           exp_stream[q].push_back(b.data[8 * i +: 8]);
+          exp_bad[q].push_back(b.err);
+        end
 
       if (j == bad_beat) begin
         int bit0;
@@ -245,8 +258,10 @@ module tb_packer;
       end
 
       if (j == bad_beat)
-        for (int i = 0; i <= int'(b.hi); i++)
+        for (int i = 0; i <= int'(b.hi); i++) begin
           exp_stream[q].push_back(b.data[8 * i +: 8]);
+          exp_bad[q].push_back(1'b1);
+        end
       send_beat(b, q);
     end
     frames_sent++;
@@ -262,7 +277,7 @@ module tb_packer;
       q   = rand_range(0, NQL - 1);
       len = rand_range(MIN_FRAME, max_len);
       if (qmask[q] && (credit[q] >= len + 4)) begin
-        send_frame(q, len, 1'b0);
+        send_frame(q, len, 1'b0, chance(err_pct));
         sent++;
       end else begin
         step();
@@ -345,12 +360,14 @@ module tb_packer;
     int           due;
     logic [127:0] data [32];
     logic [15:0]  mask [32];
+    logic [1:0]   poison [32];
   endclass
 
   sd_write     sd_wait_data [2][$];
   sd_write     sd_wait_done [2][$];
   int          sd_last_due [2];
   byte unsigned mem [int];
+  bit           mem_poison [int];
   int          cover_q = -1;
   longint      cover_pos;
   longint      cover_time;
@@ -363,8 +380,10 @@ module tb_packer;
   task automatic perform(input int c, input sd_write w, input int upto);
     for (int j = 0; j < upto; j++)
       for (int i = 0; i < 16; i++)
-        if (w.mask[j][i])
-          mem[(((c << WADDR_W) | (w.addr + 4 * j)) << 2) + i] = w.data[j][8 * i +: 8];
+        if (w.mask[j][i]) begin
+          mem[(((c << WADDR_W) | (w.addr + 4 * j)) << 2) + i]        = w.data[j][8 * i +: 8];
+          mem_poison[(((c << WADDR_W) | (w.addr + 4 * j)) << 2) + i] = w.poison[j][i / 8];
+        end
   endtask
 
   // a lost request may have reached the SDRAM in part
@@ -422,8 +441,14 @@ module tb_packer;
           end else begin
             sd_write w;
             w = sd_wait_data[c][0];
-            if (ref_ecc(wd_data[c].data) != wd_data[c].ecc)
-              fail($sformatf("write data with bad check bits on channel %0d", c));
+            // each half carries its clean code or the poisoned one, check bits 1 and 0 inverted
+            for (int h = 0; h < 2; h++) begin
+              logic [7:0] code;
+              code = ref_ecc64(wd_data[c].data[64 * h +: 64]);
+              w.poison[w.got][h] = wd_data[c].ecc[8 * h +: 8] == (code ^ 8'h03);
+              if ((wd_data[c].ecc[8 * h +: 8] != code) && !w.poison[w.got][h])
+                fail($sformatf("write data with bad check bits on channel %0d", c));
+            end
             w.data[w.got] = wd_data[c].data;
             w.mask[w.got] = wd_mask[c];
             if ((w.got != w.beats - 1) && (wd_mask[c] != 16'hFFFF))
@@ -494,6 +519,9 @@ module tb_packer;
   int     hdr_checked [NQL];
   int     commits = 0;
 
+  int poisoned_bytes = 0;
+  int poisoned_beside = 0;
+
   function automatic void check_bytes(input int q, input longint from, input longint upto);
     for (longint p = from; p < upto; p++) begin
       bit ok;
@@ -511,6 +539,26 @@ module tb_packer;
         fail($sformatf("queue %0d byte %0d is %h, expected %h", q, p, mem[key], exp_stream[q][p]));
         return;
       end
+      if (exp_bad[q][p] && !mem_poison[key]) begin
+        fail($sformatf("queue %0d byte %0d of a bad beat written with clean check bits", q, p));
+        return;
+      end
+
+      // a clean byte is poisoned only beside a bad one in its 64-bit half
+      if (!exp_bad[q][p] && mem_poison[key]) begin
+        bit near;
+        near = 1'b0;
+        for (longint n = p & ~longint'(7); n <= (p | 7); n++)
+          if ((n < exp_bad[q].size()) && exp_bad[q][n])
+            near = 1'b1;
+        if (!near) begin
+          fail($sformatf("queue %0d clean byte %0d written with poisoned check bits", q, p));
+          return;
+        end
+        poisoned_beside++;
+      end
+      if (exp_bad[q][p])
+        poisoned_bytes++;
     end
   endfunction
 
@@ -661,6 +709,7 @@ module tb_packer;
     mem_ctl    <= '{sel: 8'hFF, default: 1'b0};
     for (int q = 0; q < NQL; q++) begin
       exp_stream[q].delete();
+      exp_bad[q].delete();
       hdr_pos[q].delete();
       chain[q].delete();
       accepted[q]    = 0;
@@ -734,6 +783,7 @@ module tb_packer;
     n_frames     = 1500;
     stall_pct    = 20;
     single_pct   = 2;
+    err_pct      = 2;
     max_len      = MAX_FRAME;
     wr_ready_pct = '{80, 60};
     wd_ready_pct = '{80, 70};
@@ -927,10 +977,10 @@ module tb_packer;
 
     single_pct = 10;
     for (int i = 0; i < 30; i++)
-      send_frame(rand_range(0, NQL - 1), rand_range(MIN_FRAME, 400), i % 10 == 3);
+      send_frame(rand_range(0, NQL - 1), rand_range(MIN_FRAME, 400), i % 10 == 3, i % 10 == 6);
     single_pct = 0;
     drain(50000);
-    reg_expect(12'h008, {16'(doubles_injected), 16'(singles_injected)}, "error counts");
+    reg_expect(12'h008, {16'(doubles_injected + errs_injected), 16'(singles_injected)}, "error counts");
     reg_access(1'b1, 12'h008, '0, r);
     reg_expect(12'h008, 32'd0, "error counts after clear");
 
@@ -987,8 +1037,12 @@ module tb_packer;
 
     $display("test %s side %0d seed %0d: %0d frames, %0d commits, %0d merges (%0d through the bypass), %0d flushes",
              test, SIDE, seed, frames_sent, commits, merges, bypass_hits, flushes);
+    $display("%0d beats marked bad, %0d double errors, %0d bad bytes committed poisoned, %0d clean bytes poisoned beside them",
+             errs_injected, doubles_injected, poisoned_bytes, poisoned_beside);
     if (commits == 0)
       fail("nothing committed");
+    if ((errs_injected + doubles_injected > 0) && (poisoned_bytes == 0))
+      fail("no poisoned byte committed");
     if (errors == 0)
       $display("PASS");
     else
