@@ -44,7 +44,6 @@ module tm_reasm_parse
   logic [18:0][7:0]  window;        // the first beat and three bytes of the next
   logic [1:0]        byte_count;
   logic [4:0]        byte_index;
-  logic              bad_ecc;
   logic [31:0]       header;
   /* verilator lint_off UNUSEDSIGNAL */
   hdr_t              fields;
@@ -63,7 +62,6 @@ module tm_reasm_parse
       offset    <= '0;
       pending   <= '0;
       got_first <= 1'b0;
-      bad_ecc   <= 1'b0;
       done      <= 1'b0;
       ok        <= 1'b0;
       len       <= '0;
@@ -73,11 +71,8 @@ module tm_reasm_parse
       else
         pending <= pending - 2'(rd_valid);
 
-      if (rd_valid) begin
+      if (rd_valid)
         got_first <= 1'b1;
-        if (rd_double)
-          bad_ecc <= 1'b1;
-      end
 
       case (state)
         P_IDLE: begin
@@ -86,7 +81,6 @@ module tm_reasm_parse
             qid       <= start_qid;
             offset    <= start_offset;
             got_first <= 1'b0;
-            bad_ecc   <= 1'b0;
           end
         end
         P_READ_FIRST:
@@ -106,7 +100,7 @@ module tm_reasm_parse
         P_CHECK: begin
           state <= P_DONE;
           done  <= 1'b1;
-          ok    <= hdr_ok(header) && !bad_ecc;
+          ok    <= hdr_ok(header);
           len   <= fields.len;
         end
         default: begin
@@ -136,7 +130,10 @@ module tm_reasm_parse
 
   assign done_qid = qid;
 
+  // The header is judged by its own CRC-8 and never by the check bits, because a half that
+  // the packer poisoned for the end of a bad frame can also hold the next frame's header.
+  // The CRC-8 finds every error of up to three bits in the four header bytes.
   logic unused;
-  assign unused = ^rd_data.ecc;
+  assign unused = ^{rd_data.ecc, rd_double};
 
 endmodule

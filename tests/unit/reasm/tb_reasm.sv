@@ -67,15 +67,17 @@ module tb_reasm;
 
   // read data carry their check bits, egress beats are checked against theirs
   logic [1:0][127:0] rr_raw;
+  logic [1:0][1:0]   rr_poison;
   logic [1:0]        tx_single;
   logic [1:0]        tx_double;
 
+  // a poisoned half carries its code with check bits 1 and 0 inverted, as the packer writes it
   for (genvar c = 0; c < 2; c++) begin : g_ecc
     logic [15:0]  ecc;
     logic [127:0] fixed;
     tm_beat_ecc_enc u_enc (.data(rr_raw[c]), .ecc(ecc));
     assign rr_data[c].data = rr_raw[c];
-    assign rr_data[c].ecc  = ecc;
+    assign rr_data[c].ecc  = ecc ^ {6'd0, {2{rr_poison[c][1]}}, 6'd0, {2{rr_poison[c][0]}}};
     tm_beat_ecc_dec u_dec (.data(tx_beat[c].data), .ecc(tx_beat[c].ecc), .corrected(fixed),
                            .single(tx_single[c]), .double(tx_double[c]));
   end
@@ -104,6 +106,7 @@ module tb_reasm;
   int    hold_q;          // queue held idle after a corrupted header, or -1
   int    pause_q;         // queue whose commits pause at every segment end, or -1
   int    single_inj;
+  int    poison_pct;      // packets with one poisoned 64-bit half
 
   function automatic void fail(input string msg);
     errors++;
@@ -139,6 +142,10 @@ module tb_reasm;
   int         nxt [int];
   int         fh [int];
   logic [7:0] dram [int];
+  bit         dram_poison [int];   // by 8-byte half of the model's DRAM
+  bit         stream_poison [NQL][int];   // by 8-byte half of a queue's stream
+  int         poison_made = 0;
+  int         poison_headers = 0;
   longint     hold_until [NQL];
   longint     commit_hold [NQL];
   int         generated = 0;
@@ -221,6 +228,20 @@ module tb_reasm;
       write_byte(q, pos + b, hdr[8 * b +: 8]);
     for (int i = 0; i < len; i++)
       write_byte(q, pos + 4 + i, data_byte(q, pkts[q].size(), i));
+
+    // One half of the packet is poisoned, sometimes its last, which can hold the next
+    // header, and sometimes the half of its own header.
+    if (!bad && !padding && chance(poison_pct)) begin
+      int at;
+      int r;
+      r  = urand(10);
+      at = (r == 0) ? pos : (r < 4) ? pos + 4 + len - 1 : pos + 4 + urand(len);
+      stream_poison[q][at / 8] = 1'b1;
+      dram_poison[(seg_ptr(q, at / SEG_BYTES) * SEG_BYTES + at % SEG_BYTES) / 8] = 1'b1;
+      poison_made++;
+      if (r == 0)
+        poison_headers++;
+    end
     pkts[q].push_back('{pos: pos, len: len, bad: bad, idx: pkts[q].size()});
     written[q] += len + HDR_BYTES;
   endfunction
@@ -245,6 +266,7 @@ module tb_reasm;
   int   ev_skip_count = 0;
   int   ev_ecc_count = 0;
   int   err_beats = 0;
+  int   poisoned_out = 0;
 
   // walk past packets lost to a bad header: the queue resumes at the first header of the
   // segment after the one holding the bad header
@@ -364,6 +386,7 @@ module tb_reasm;
       rr_last      <= '0;
       rr_id        <= '0;
       rr_raw       <= '0;
+      rr_poison    <= '0;
       deq_valid    <= '0;
       deq_cls      <= '0;
       tx_ready     <= '0;
@@ -490,6 +513,8 @@ module tb_reasm;
           seg_base[q]++;
           for (int o = 0; o < SEG_BYTES; o++)
             dram[p * SEG_BYTES + o] = 8'(urand(256));
+          for (int o = 0; o < SEG_BYTES / 8; o++)
+            dram_poison.delete(p * SEG_BYTES / 8 + o);
           fh[p] = -1;
           if (chance(50))
             pool_free.push_front(p);
@@ -560,6 +585,8 @@ module tb_reasm;
                             ? dram[r.ptr * SEG_BYTES + r.off + 16 * cbeat[c] + b] : 8'hEE;
           rr_valid[c] <= 1'b1;
           rr_raw[c]   <= d;
+          for (int h = 0; h < 2; h++)
+            rr_poison[c][h] <= dram_poison.exists((r.ptr * SEG_BYTES + r.off + 16 * cbeat[c]) / 8 + h);
           rr_id[c]    <= REQ_ID_W'(r.q);
           hbq[c].push_back(r.ptr);
           if (cbeat[c] == r.beats - 1) begin
@@ -680,6 +707,22 @@ module tb_reasm;
           end
           if ((b.lo > b.hi) || (!b.sop && (b.lo != 0)) || (!b.eop && (b.hi != 15)))
             fail($sformatf("port %0d lanes %0d to %0d on a beat with sop %0b eop %0b", k, b.lo, b.hi, b.sop, b.eop));
+
+          // a beat is marked bad exactly when its stored beat holds a poisoned half
+          if (poison_pct > 0) begin
+            int  at;
+            bit  want;
+            at   = cur_pkt[k].pos + HDR_BYTES + got[k];
+            want = stream_poison[cur_q[k]].exists((at / 16) * 2) || stream_poison[cur_q[k]].exists((at / 16) * 2 + 1);
+            if (at % 16 != int'(b.lo))
+              fail($sformatf("port %0d beat starts at lane %0d for stream byte %0d", k, b.lo, at));
+            if (b.err != want)
+              fail($sformatf("port %0d beat at stream byte %0d marked bad %0b, its stored beat poisoned %0b",
+                             k, at, b.err, want));
+            if (b.err)
+              poisoned_out++;
+          end
+
           for (int l = int'(b.lo); l <= int'(b.hi); l++) begin
             if (!b.err && (b.data[8 * l +: 8] != data_byte(cur_q[k], cur_pkt[k].idx, got[k])))
               fail($sformatf("port %0d queue %0d packet %0d byte %0d: 0x%02h, expected 0x%02h", k, cur_q[k],
@@ -743,6 +786,7 @@ module tb_reasm;
     hold_q          = -1;
     pause_q         = -1;
     single_inj      = 0;
+    poison_pct      = 0;
   endtask
 
   task automatic run_traffic();
@@ -938,6 +982,11 @@ module tb_reasm;
         single_inj = 20;
         n_pkts     = 1500;
       end
+      // halves poisoned by the packer for an uncorrectable input error
+      "poison": begin
+        poison_pct = 10;
+        n_pkts     = 2000;
+      end
       "regs": begin
         n_pkts = 1500;
       end
@@ -1007,6 +1056,18 @@ module tb_reasm;
         fail($sformatf("%0d uncorrectable errors counted, expected 1", mem_stat.dbe_count));
       if (err_beats != 1)
         fail($sformatf("%0d egress beats marked bad, expected 1", err_beats));
+    end
+
+    if (test == "poison") begin
+      logic [31:0] v;
+      reg_access(1'b0, 12'h010, '0, v);
+      if (int'(v) != err_beats)
+        fail($sformatf("TX_ECC reads %0d, %0d beats marked bad", v, err_beats));
+      if ((poison_made == 0) || (poisoned_out == 0) || (poison_headers == 0))
+        fail($sformatf("%0d halves poisoned, %0d of them at a header, %0d beats out marked bad",
+                       poison_made, poison_headers, poisoned_out));
+      $display("%0d halves poisoned (%0d at a header), %0d egress beats marked bad", poison_made,
+               poison_headers, poisoned_out);
     end
 
     if (test == "regs" || test == "corrupt") begin
