@@ -189,6 +189,7 @@ module tm_packer_align
     logic [3:0]        rotate;
     logic [15:0]       keep;       // lanes taken from the residue
     logic              full;
+    logic              sop;
     logic              eop;
     logic [8:0]        beat;       // position of the completed beat, bits 12 to 4
     logic [LPOS_W-1:0] next_pos;
@@ -237,6 +238,7 @@ module tm_packer_align
       s1_meta.rotate   <= rotate;
       s1_meta.keep     <= keep;
       s1_meta.full     <= fill[4];
+      s1_meta.sop      <= head_beat.sop;
       s1_meta.eop      <= head_beat.eop;
       s1_meta.beat     <= accept_pos[12:4];
       s1_meta.next_pos <= next_pos[LPOS_W-1:0];
@@ -415,6 +417,7 @@ module tm_packer_align
   assign staged.valid = s4_valid;
   assign staged.qid   = s4_meta.qid;
   assign staged.full  = s4_meta.full;
+  assign staged.sop   = s4_meta.sop;
   assign staged.eop   = s4_meta.eop;
   assign staged.pos   = s4_meta.next_pos;
 

@@ -12,6 +12,7 @@ package tm_packer_pkg;
   localparam int CFG_W     = 16;                      // flush limit and flush time
   localparam int DATA_FIFO = 8;                       // write data beats per channel
   localparam int FH_FIFO   = 4;
+  localparam int LONG_FRAME = 512;                    // bytes, from header to end
 
   // write slot of one queue on one channel
   typedef enum logic [1:0] {
@@ -33,6 +34,7 @@ package tm_packer_pkg;
     logic              valid;
     logic [LQID_W-1:0] qid;
     logic              full;     // a beat was completed into the ring
+    logic              sop;      // the beat starts a frame with its header
     logic              eop;      // the beat ends a frame
     logic [LPOS_W-1:0] pos;      // staged position after the beat
   } staged_t;

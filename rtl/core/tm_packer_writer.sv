@@ -63,6 +63,7 @@ module tm_packer_writer
   logic  [NQ_SIDE-1:0]             fresh_eop;  // its end is staged at fresh_end
   logic  [NQ_SIDE-1:0][LPOS_W-1:0] fresh_end;
   logic  [NQ_SIDE-1:0]             aged;       // residue older than the flush limit
+  logic  [NQ_SIDE-1:0]             long_end;   // residue ends a frame of LONG_FRAME bytes or more
   logic  [NQ_SIDE-1:0]             idle;       // no input for the flush time
 
   logic  [NQ_SIDE-1:0]             has_full;
@@ -611,11 +612,40 @@ module tm_packer_writer
   logic              restart;
   logic              aged_scan;
   logic              idle_scan;
+  logic              idle_time;
+  logic [LPOS_W-1:0] frame_start;
+  logic              long_frame;
+  logic [NQ_SIDE-1:0] frame_open;
 
-  assign scan_q    = now[LQID_W-1:0];
-  assign restart   = staged.full || !residue_waiting[staged.qid] || (fire_new && (c_qid == staged.qid));
-  assign aged_scan = residue_waiting[scan_q] && ((now - res_time) >= TIME_W'(flush_limit));
-  assign idle_scan = residue_waiting[scan_q] && ((now - last_in) >= TIME_W'(flush_time));
+  // The residue that ends a long frame ages at the flush time once its queue is idle, so
+  // an idle queue's 1,518-byte frame does not wait for the flush limit under load. Short
+  // frames keep the flush limit, because under the 64-byte load the next frame of a queue
+  // completes the residue about 6.6 us later, and flushing it first would write it twice.
+  assign scan_q     = now[LQID_W-1:0];
+  assign restart    = staged.full || !residue_waiting[staged.qid] || (fire_new && (c_qid == staged.qid));
+  assign idle_time  = (now - last_in) >= TIME_W'(flush_time);
+  assign aged_scan  = residue_waiting[scan_q]
+                      && (((now - res_time) >= TIME_W'(flush_limit)) || (long_end[scan_q] && idle_time));
+  assign idle_scan  = residue_waiting[scan_q] && idle_time;
+  assign long_frame = (staged.pos - frame_start) >= LPOS_W'(LONG_FRAME);
+
+  // The first frame beat can repeat the header beat's sop, so only a sop outside a frame
+  // marks its start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_open <= '0;
+    else if (staged.valid)
+      frame_open[staged.qid] <= !staged.eop && (staged.sop || frame_open[staged.qid]);
+  end
+
+  tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(LPOS_W)) u_frame_start (
+    .wclk  (clk),
+    .we    (staged.valid && staged.sop && !frame_open[staged.qid]),
+    .waddr (staged.qid),
+    .wdata (staged.pos - LPOS_W'(HDR_BYTES)),
+    .raddr (staged.qid),
+    .rdata (frame_start)
+  );
 
   tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(TIME_W)) u_res_time (
     .wclk  (clk),
@@ -679,6 +709,7 @@ module tm_packer_writer
         fresh_eop[q] <= 1'b0;
         fresh_end[q] <= '0;
         aged[q]      <= 1'b0;
+        long_end[q]  <= 1'b0;
         idle[q]      <= 1'b0;
       end else begin
         if (fire_new && (c_qid == LQID_W'(q))) begin
@@ -704,6 +735,11 @@ module tm_packer_writer
           aged[q] <= 1'b0;
         else if (scan_here)
           aged[q] <= aged_scan;
+
+        if (staged_here && staged.eop)
+          long_end[q] <= long_frame;
+        else if (staged_here && restart)
+          long_end[q] <= 1'b0;
 
         if (staged_here)
           idle[q] <= 1'b0;

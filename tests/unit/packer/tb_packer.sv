@@ -845,21 +845,24 @@ module tb_packer;
   // queues 1 to 15 backlogged against slow channels, one frame to queue 0 leaves a residue
   task automatic run_aged();
     longint limit;
+    longint flush_wait;
     longint bound;
     longint start;
     longint waited;
     int     backlogged;
+    int     frame_len [2] = '{1099, 300};
     logic [31:0] r;
 
     reg_access(1'b0, 12'h000, '0, r);
     limit        = longint'(r);
+    reg_access(1'b0, 12'h004, '0, r);
+    flush_wait   = longint'(r);
     stall_pct    = 0;
     wd_ready_pct = '{25, 25};
     wr_ready_pct = '{50, 50};
     delay_min    = '{100, 100};
     delay_max    = '{300, 300};
     keep_going   = 1'b1;
-    cover_time   = -1;
     pause_drive = 1'b0;
     fork
       while (keep_going) begin
@@ -871,15 +874,21 @@ module tb_packer;
           driver_busy = 1'b0;
         end
       end
+      // A long frame's residue ages at the flush time once its queue is idle, and a short
+      // frame's residue at the flush limit.
       begin
+      for (int f = 0; f < 2; f++) begin
+        bit long_one;
+        long_one = frame_len[f] + 4 >= tm_packer_pkg::LONG_FRAME;
         repeat (4000) step();
         pause_drive = 1'b1;
         while (driver_busy)
           step();
-        send_frame(0, 1099, 1'b0);
+        send_frame(0, frame_len[f], 1'b0);
         pause_drive = 1'b0;
         cover_q     = 0;
         cover_pos   = accepted[0] - 1;
+        cover_time  = -1;
         full_target = accepted[0] - accepted[0] % 16;
         full_time   = -1;
         waited    = 0;
@@ -892,7 +901,7 @@ module tb_packer;
           if (accepted[q] - last_cm[q] >= 1024)
             backlogged++;
 
-        // The frame's 68 full beats keep the idle queue's priority over three blocks. After
+        // The frame's full beats keep the idle queue's priority over three blocks. After
         // the frame's end they wait at most for the engine's current burst and two writes of
         // their own in sequence on one channel (a round-robin write may have taken part of a
         // block before it filled), each 32 beats at 25% data ready and the model's longest
@@ -903,25 +912,29 @@ module tb_packer;
           fail($sformatf("full beats of the idle queue's frame committed %0d cycles after it",
                          (full_time - eop_time[0]) / 20));
 
-        // The residue waits for the limit and for that write, as the queue has one write per
+        // The residue waits for its age and for that write, as the queue has one write per
         // channel. From then on it waits for the scan of 16 queues, the pipeline and the
         // engine's current burst.
-        start = eop_time[0] + 20 * limit;
+        start = eop_time[0] + 20 * (long_one ? flush_wait : limit);
         if (full_time > start)
           start = full_time;
         bound = 16 + 20 + 32 * 4 + 40;
         if (cover_time < 0)
-          fail("residue of the idle queue never written under backlog");
+          fail($sformatf("residue of the idle queue's %0d-byte frame never written under backlog", frame_len[f]));
         else if ((cover_time - start) / 20 > bound)
-          fail($sformatf("aged residue written %0d cycles after the limit, bound %0d",
-                         (cover_time - start) / 20, bound));
+          fail($sformatf("residue of the %0d-byte frame written %0d cycles after its age, bound %0d",
+                         frame_len[f], (cover_time - start) / 20, bound));
+        else if (!long_one && (cover_time < eop_time[0] + 20 * (limit - 16)))
+          fail($sformatf("residue of the short frame written %0d cycles after it, before the limit",
+                         (cover_time - eop_time[0]) / 20));
         else
-          $display("idle queue: full beats committed %0d cycles after the frame, residue written %0d cycles after it (%0d after the limit, bound %0d), %0d queues backlogged",
-                   (full_time - eop_time[0]) / 20, (cover_time - eop_time[0]) / 20,
+          $display("idle queue, %0d bytes: full beats committed %0d cycles after the frame, residue written %0d cycles after it (%0d after its age, bound %0d), %0d queues backlogged",
+                   frame_len[f], (full_time - eop_time[0]) / 20, (cover_time - eop_time[0]) / 20,
                    (cover_time - start) / 20, bound, backlogged);
         if (backlogged < 10)
           fail($sformatf("only %0d queues backlogged, not an overload", backlogged));
-        keep_going = 1'b0;
+      end
+      keep_going = 1'b0;
       end
     join
     wd_ready_pct = '{90, 90};
