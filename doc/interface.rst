@@ -345,10 +345,23 @@ Memories, resets and pause
        write however long it takes
      - ``tm_mem_write``
      - wrapper test ``tb_sram`` (strobe and write apart), ``mem_inject``
+   * - A beat with an uncorrectable error (``err`` set, or a double error in its check bits)
+       at the packer, next to another frame's bytes
+     - the beat is counted once in ``ECC_COUNT[31:16]`` of its packer, and every 64-bit half
+       holding one of its bytes is written with its correct code and check bits 1 and 0
+       inverted. The reassembler sets ``err`` on every egress beat whose stored beat holds
+       such a half and counts it in ``TX_ECC``, and the MAC sends that beat with TX_ER. The
+       frame is not dropped. A frame whose bytes share a half with the bad bytes gets ``err``
+       on that beat as well, and a header in such a half is judged by its CRC-8 alone, so no
+       frame is lost
+     - ``tm_packer_align``, ``tm_reasm_tx``, ``tm_reasm_parse``
+     - packer unit tests ``random`` and ``regs``, reassembler unit test ``poison``
    * - Channel stop (``CTRL[0]`` of unit 12 or 13) and a request in flight
      - the request gets no completion and no further data. Its requester sends it again
        after ``ch_up`` rises, a write with the same data and a read to the same head-buffer
-       place, so nothing is lost or duplicated
+       place, so nothing is lost or duplicated. A packer or reassembler request that is still
+       waiting for its ready when ``ch_up`` falls stays valid through the reset and is taken
+       in the first cycle after it
      - SDRAM controller, packer, reassembler
      - SDRAM unit test ``reset``, packer ``channel_down``, reassembler ``chdrop``,
        ``sdram_reset_0`` and ``sdram_reset_1``

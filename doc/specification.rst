@@ -36,7 +36,8 @@ We follow one 1,518-byte frame from port 1 to port 2 to show the flow.
    the 95 frame beats in 96 core cycles to the packer of side 1, which owns ports 2 and 3.
 3. The packer rotates every beat by the queue's byte offset, merges it with the queue's
    residue beat, regenerates the check bits, and writes full beats into the queue's 2 KB
-   staging ring. Queue 21 (port 2, class 5) happened to stand at segment offset 1,100, so
+   staging ring. A beat that arrived with an uncorrectable error is given poisoned check
+   bits instead, so the error stays with its bytes up to the egress MAC. Queue 21 (port 2, class 5) happened to stand at segment offset 1,100, so
    the header lands at bytes 1,100 to 1,103 of its current segment.
 4. The packer's DRAM writer drains the ring in block-bounded bursts of up to 32 beats.
    Offsets 1,100 to 1,535 are in block 2 (channel 0), 1,536 to 2,047 in block 3

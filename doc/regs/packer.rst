@@ -12,10 +12,13 @@ Offset           Name           Access Reset Description
 0x000            FLUSH_LIMIT    RW     400   [15:0] age in cycles at which a residue is written ahead of
                                              full beats (8 us)
 0x004            FLUSH_TIME     RW     50    [15:0] cycles without input after which a queue's residue is
-                                             written when its channel has nothing else to write (1 us)
+                                             written when its channel has nothing else to write, and
+                                             after which the residue that ends a frame of 512 bytes or
+                                             more is aged (1 us)
 0x008            ECC_COUNT      RW     0     [15:0] input beats with a corrected single error, [31:16]
-                                             input beats with an uncorrectable error. Both saturate at
-                                             0xFFFF. A write of any value clears both
+                                             input beats with a double error or with ``err`` set, each
+                                             counted once. Both saturate at 0xFFFF. A write of any value
+                                             clears both
 0x100 + 16 *q*   WRITE_POS[q]   RO     0     [27:0] bytes accepted for the queue since reset, headers
                                              included (stream position, wraps at 2^28)
 0x104 + 16 *q*   COMMIT_POS[q]  RO     0     [27:0] committed position, the last ``cm_pos`` sent

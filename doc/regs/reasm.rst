@@ -5,8 +5,8 @@ Units 9 and 10 (``RB_RA0`` + side). Every register is 32 bits. Addresses that ar
 read 0 and ignore writes, and bits not listed read 0. Queue *q* is the local queue 0 to 15 of
 the side, that is global queue 16 x side + *q*. Positions are stream byte positions modulo
 2\ :sup:`28`. A per-queue register is read through the reassembler's engine and is
-acknowledged within 4 cycles, and within 20 cycles in the first 16 cycles after reset. Every
-other register is acknowledged in the next cycle.
+acknowledged within 5 cycles, and within 21 cycles in the first 16 cycles after reset. Every
+other register is acknowledged in the second cycle. The response leaves from a register.
 
 ============== ============= ====== ========== ===============================================================
 Offset         Name          Access Reset      Description
@@ -15,12 +15,12 @@ Offset         Name          Access Reset      Description
                                                requested, and reads lost to a channel reset, still complete.
 0x004          STATUS        RO     0          [0] initialised, [1] lookup waiting for ``lk_ready``, [2] release
                                                waiting for ``rl_ready``, [4:3] read request waiting on channel
-                                               1, 0, [6:5] ``ch_up`` of channel 1, 0
+                                               1, 0, [6:5] ``ch_up`` of channel 1, 0 as registered in the unit
 0x008          HDR_ERR       RW     0          [15:0] headers that failed the check, saturating. A write clears.
 0x00C          SKIP          RW     0          [15:0] segments skipped after a header error, saturating. A write
                                                clears.
-0x010          TX_ECC        RW     0          [15:0] egress beats with an uncorrectable error, saturating. A
-                                               write clears.
+0x010          TX_ECC        RW     0          [15:0] egress beats with an uncorrectable error, poisoned
+                                               beats included, saturating. A write clears.
 0x100 + 16 *q* Q_COMMIT[*q*] RO     0          committed position *C*
 0x104 + 16 *q* Q_FETCH[*q*]  RO     0          fetched position *F*
 0x108 + 16 *q* Q_ARRIVE[*q*] RO     0          arrived position *A*

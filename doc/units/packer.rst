@@ -40,12 +40,13 @@ Stage            Work
 accept           read the queue's position, work out the offset, rotation, lane mask and next
                  position, check the segment, request the first-header write, write the
                  position back
-decode           ``tm_beat_ecc_dec``, single errors corrected and counted, double errors counted
+decode           ``tm_beat_ecc_dec``, single errors corrected and counted, double errors and
+                 beats with ``err`` counted and their lanes marked as poisoned
 rotate           byte rotation by (offset - ``lo``) mod 16 in four 2:1 stages, residue file read
 merge            lanes below the offset from the residue and the rest from the rotated beat, new
                  residue written to the residue file
 encode and write ``tm_beat_ecc_enc`` on the completed beat (ring write) and on the new residue
-                 (coded residue file), staged position updated
+                 (coded residue file), poisoned halves marked, staged position updated
 ================ =================================================================================
 
 The input is a register with one skid entry, so ``in_ready`` comes from a flop. Nothing after
@@ -64,8 +65,24 @@ through its own address decoder. There are two files, one of 16 x 128 for the me
 one of 16 x 144 with check bits for the writer, because the writer needs the check bits and
 the merge loop cannot wait for the encoder.
 
-A double error in an input beat is counted and the beat goes on with new check bits over the
-bad data. The frame's FCS still covers it and the MAC finds it on the way out.
+Uncorrectable errors
+--------------------
+
+A beat that arrives with ``err`` set, or whose check bits show a double error, is never given
+a clean code. It is counted once in the double-error half of ``ECC_COUNT``, and a 16-bit lane
+mask of its bytes travels with it through the rotation, the merge and the residue file (with
+its own bypass, like the data). The encoder then writes every 64-bit half that holds one of
+those bytes with its correct code and check bits 1 and 0 inverted. Every SECDED decoder of the
+design sees two flipped check bits and reports the half as uncorrectable, so the poison
+survives the staging ring, the SDRAM and the head buffer, and the reassembler marks the beat on
+its way out. A corrected single error in the same beat is still counted as a single.
+
+The poison covers whole halves, so the bytes that share a half with a bad byte are marked too.
+For example, a bad last beat that ends at stream byte 1,029 poisons bytes 1,024 to 1,031, and
+the next frame's header in bytes 1,030 to 1,033 lies in that half. The reassembler checks
+headers by their CRC alone for that reason. The next frame's first data beat is marked as well
+when it shares that half, which the MAC then sends with TX_ER. Note that the staging ring's own
+uncorrectable count (``mem_stat``) also counts every poisoned beat it reads.
 
 Segments and first headers
 --------------------------
@@ -106,14 +123,20 @@ engine is free, in this order:
 2. an aged residue with no full beats ahead of it (a one-beat burst with the residue),
 3. the first frame of a queue that was idle (no full beats waiting, nothing outstanding),
 4. full beats, round robin over the queues,
-5. the residue of a queue that has had no input for the flush time, only when nothing else
-   is waiting for that channel.
+5. the residue of a queue that has had no input for the flush time (``FLUSH_TIME``), only when
+   nothing else is waiting for that channel.
 
 An idle queue that receives a frame waits until the frame's end is staged or a block is full,
 and then keeps its priority until the full beats of that frame are sent, so a short frame goes
 in one burst and a long one is not left behind backlogged queues after its first block. The
 frame's residue is left for the flush rules. A residue is aged when its oldest unwritten byte
-has waited ``FLUSH_LIMIT`` cycles. A queue
+has waited ``FLUSH_LIMIT`` cycles, or when it holds the end of a frame of at least 512 bytes
+(header included) and its queue has had no input for ``FLUSH_TIME`` cycles. The second rule
+is there for latency. Under load the channels always have full beats to write, so an idle
+queue's 1,518-byte frame would otherwise wait 8 us for its last beat. Short frames keep the
+flush limit, because at the rated 64-byte load a queue's next frame completes its residue about
+6.6 us later, and flushing it before that would write it twice. A long frame adds at most one
+flushed beat per 32 written. A queue
 whose aged residue sits behind its own full beats reaches it through the round robin, since
 its earlier bytes must go first anyway. The age and idle checks visit one queue per cycle,
 so they are up to 16 cycles late. A residue write masks the unused lanes (``wd_mask``) and
@@ -146,12 +169,20 @@ classifier is therefore 2,048 minus (position mod 16).
 Channel reset
 -------------
 
-While ``ch_up[c]`` is low, channel *c*'s engine is cleared, its data FIFO and the reads on
-their way to it are dropped, and every sent slot of the channel becomes lost. After ``ch_up``
-rises the lost requests go first, with the same position range, segment pointer and beat count
-(kept per queue and channel in a register file). Their data come from the ring, which frees no
-beat before it is committed, or from the residue file when the beat is still partial. A
-``wc_valid`` while ``ch_up`` is low is ignored, and the request is written again.
+The writer works from a registered copy of ``ch_up``, because the controllers sit on both
+sides of the die. A controller holds ``wr_ready`` and ``wd_ready`` low while its channel is
+down, so nothing is taken in the cycle before the copy falls.
+
+While the copy of ``ch_up[c]`` is low, channel *c*'s data FIFO and the reads on their way to it
+are dropped, and every sent slot of the channel becomes lost, except the one of a request that
+is still waiting for ``wr_ready``. That request stays on ``wr_valid`` through the reset and
+meets the controller in the first cycle after it. Its engine rewinds to the request's first
+beat and reads its data again once the copy is high. The controller can take it before then,
+which the engine counts as accepted as usual. After ``ch_up`` rises the lost requests go
+first, with the same position range, segment pointer and beat count (kept per queue and channel
+in a register file). Their data come from the ring, which frees no beat before it is
+committed, or from the residue file when the beat is still partial. A ``wc_valid`` while
+``ch_up`` is low is ignored, and the request is written again.
 
 Protocol model
 --------------
@@ -227,25 +258,35 @@ per-queue registers.
 ==================== ==============================================================================
 Test                 Case
 ==================== ==============================================================================
-``random``           1,500 frames on 16 queues, long ``fh_ready`` stalls
+``random``           1,500 frames on 16 queues, long ``fh_ready`` stalls, 2% of frames with one
+                     beat marked ``err``
 ``back_to_back``     short frames to two queues without gaps, at least 100 merges through the bypass
-``channel_down``     ``ch_up`` of each channel dropped in mid-traffic (300, 50, 1 and 2 cycles)
-``aged``             queues 1 to 15 backlogged on slow channels, one 100-byte frame to queue 0
+``channel_down``     ``ch_up`` of each channel dropped in mid-traffic (300, 50, 1 and 2 cycles),
+                     then 24 resets of 1 to 20 cycles while a write request waits for its ready
+``aged``             queues 1 to 15 backlogged on slow channels, a 1,099-byte and a 300-byte frame
+                     to queue 0
 ``idle_flush``       single frames on an idle buffer, each committed within the flush time plus
                      the write
 ``regs``             register reset values and writes, error counts, staging memory injection
 ``reset``            core reset in mid-traffic, a frame offered in the first cycle after it
 ==================== ==============================================================================
 
+Every write data beat must carry, in each half, either the correct code or the poisoned one.
+The memory model keeps the poison per byte, and the commit checker requires it on every byte
+of a beat that was marked ``err`` or had a double error. A clean byte may be poisoned only
+when a bad byte shares its 64-bit half. In ``channel_down`` a request that was on ``wr_valid``
+when ``ch_up`` fell must stay there while the channel is down and be taken in the first cycle
+after the reset (the SDRAM model is ready in that cycle), and at least one such case must occur.
+
 In ``aged`` queues 1 to 15 are kept backlogged against channels that take one data beat in
 four and complete writes after 100 to 300 cycles, and queue 0 then receives one frame of
-1,099 bytes (68 full beats over three blocks and a 15-byte residue). While at least 10 other
-queues hold 1 KB or more, the frame's full beats must be committed within 1,044 cycles of its
-end (the engine's current burst and two writes of its own in sequence on one channel, each 32
-beats at that rate plus the longest completion), and the residue must be written within 204
-cycles of the later of the flush limit and that commit (the 16-cycle scan, the pipeline and
-one burst ahead). With seeds 1 to 6 the full beats took 666 to 853 cycles and the residue
-followed 67 to 121 cycles after them.
+1,099 bytes (68 full beats over three blocks and a 15-byte residue), and later one of 300
+bytes. While at least 10 other queues hold 1 KB or more, each frame's full beats must be
+committed within 1,044 cycles of its end (the engine's current burst and two writes of its own
+in sequence on one channel, each 32 beats at that rate plus the longest completion), and the
+residue must be written within 204 cycles of the later of its age and that commit (the 16-cycle
+scan, the pipeline and one burst ahead). The age is the flush time for the long frame and the
+flush limit for the short one, whose residue must not go out before the limit.
 
 ``make mutants`` builds copies of the RTL with one seeded bug each (bypass removed, commits out
 of order, no retry after a channel reset, no aged priority, an idle queue's priority ending

@@ -124,8 +124,10 @@ When at least four bytes have arrived past *R* and no header is held, the parser
 beat holding *R*, and the next beat as well when the header starts in lane 13 or above. It
 checks the CRC-8 and the length with ``tm_pkg::hdr_ok``. A good header gives the packet length
 and *E* = *R* + 4 + length, and ``pkt_avail`` of the queue rises once *A* reaches *E*, with
-``pkt_len`` set at the same time. An uncorrectable ECC error in a header beat counts as a bad
-header.
+``pkt_len`` set at the same time. The header's check bits play no part in the decision. A
+64-bit half that the packer poisoned for the end of a bad frame can also hold the next frame's
+header, and that header is good. The CRC-8 finds every error of up to three bits in the four
+header bytes, so a real double error in a header is still caught.
 
 Egress
 ------
@@ -136,7 +138,9 @@ packet on ``dq_*``. The port's reader then sends one head-buffer read per beat, 
 holding *R* + 4 to the beat holding *E* - 1, and puts each beat on ``tx_*`` exactly as stored:
 ``sop`` and ``lo`` = (*R* + 4)[3:0] on the first, ``eop`` and ``hi`` = (*E* - 1)[3:0] on the
 last. The beat keeps the check bits it was stored with, and ``err`` is set on a beat whose
-read had an uncorrectable error, which is also counted on ``ev_tx_ecc``. Once the last read
+read had an uncorrectable error, which is also counted on ``ev_tx_ecc`` and in ``TX_ECC``.
+A beat that the packer poisoned arrives that way, so its frame leaves with ``err`` on that
+beat and is not dropped. Once the last read
 has been sent, *R* moves to *E* and the ring space is free.
 
 ``deq_ready`` stays low until the last beat has left and the queue's next header has been read,
@@ -164,7 +168,11 @@ segment's first header, and the queue goes on.
 Channel resets
 --------------
 
-When ``ch_up`` of a channel falls, every read that the channel had accepted and not finished is
+The engine and the fill path use a registered copy of ``ch_up``, so the route from the
+controller on the far side of the die ends at a flop here. The controller holds ``rd_ready``
+low while its channel is down, so a request offered in the cycle before the copy falls is not
+taken, and the lost-read bookkeeping moves by one cycle. When the copy of ``ch_up`` of a
+channel falls, every read that the channel had accepted and not finished is
 lost. Its slot is marked lost and the same request is sent again from the slot once ``ch_up``
 is high, ahead of new reads. Beats delivered before the reset are delivered again and written
 to the same place. A request still waiting in the request register was not accepted and is
@@ -216,6 +224,10 @@ corrupt_lag    corrupted headers with commits in steps of at most 100 bytes, so 
 chdrop         twelve ``ch_up`` drops of 50 to 450 cycles in mid traffic
 ecc            single-bit injections into the head buffer, then one double-bit error in the
                body of a 1,518-byte frame
+poison         one 64-bit half poisoned in 10% of packets, a third of them in the packet's
+               last half (which can hold the next header) and a tenth in its own header's
+               half. Every egress beat must have ``err`` exactly when its stored beat holds
+               a poisoned half, no header may fail, and ``TX_ECC`` must match
 regs           register readout in mid traffic and fetching disabled by register
 mixed          corruption, channel drops and stalls together, on both sides
 ============== ==================================================================================
