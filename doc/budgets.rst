@@ -122,9 +122,10 @@ The 64-byte case over all 32 queues is the budget's tightest. At 2.5 Gb/s each q
 four beats. The full-length run ``full_64`` decides it, and has not been run yet.
 
 Residue flushes add traffic only when a flushed beat is later completed. Under load, a
-queue's residue is written ahead of full beats only at the flush limit (8 us), and with 32
-queues at 2.5 Gb/s a queue's next 64-byte frame arrives after 6.6 us and completes the beat
-first. The early flush (1 us without input to the queue) is taken only in a cycle in which
+queue's residue is written ahead of full beats only at the flush limit (8 us), or 1 us after
+the end of a frame of 512 bytes or more if no input follows (at most one beat per 32 written,
+see the latency section below). With 32 queues at 2.5 Gb/s of 64-byte frames a queue's next
+frame arrives after 6.6 us and completes the beat first. The early flush (1 us without input to the queue) is taken only in a cycle in which
 that channel has nothing else to write, so it never delays a full beat, although the
 rewrite of a flushed beat later costs one beat. Design review finding 2 computed
 6.25 Gb/s for flushing every residue, which this rule avoids.
@@ -134,7 +135,8 @@ Latency of a 1,518-byte frame on an idle queue
 
 The budget is 20 us from the frame's last byte in at the pins to its first byte out.
 The frame is held whole in the receive FIFO (store and forward at the MAC), so every
-step below starts after the last byte has arrived. All figures are in microseconds.
+step below starts after the last byte has arrived. All figures are in microseconds. A burst
+of 32 beats holds a channel for about 1.1 us (4.5 cycles of 125 MHz per beat).
 
 .. list-table::
    :header-rows: 1
@@ -156,10 +158,15 @@ step below starts after the last byte has arrived. All figures are in microsecon
      - 1.92
      - 1.92
      - 1.92
-   * - residue written: flush time or flush limit, age scan, one burst ahead per channel
-     - 1.3
-     - 8 + 0.3 + 1.1
-     - 8 + 0.3 + 1.1
+   * - last full beats: one burst ahead on the channel, then their own burst
+     - 1.1
+     - 1.1 + 1.1
+     - 1.1 + 1.1
+   * - residue: aged after the flush time and the age scan (1.3 after the frame, already
+       past), the queue's slot free once the full beats are performed, one burst ahead
+     - 0.3
+     - 0.3 + 1.1
+     - 0.3 + 1.1
    * - write performed, commit, crossings
      - 0.3
      - 0.3
@@ -173,27 +180,38 @@ step below starts after the last byte has arrived. All figures are in microsecon
      - 2.0
      - 2.0
    * - **total, estimate**
-     - **6.7**
-     - **20.6**
-     - **20.6**, plus the wait in its own receive FIFO
+     - **6.8**
+     - **14.8**
+     - **14.8**, plus the wait in its own receive FIFO
 
-With the rest of the buffer idle, the full beats are written while the frame is still
-moving, and the residue goes out 1 us after the last input, behind the last full burst of
-its channel. With the other ports at the rated load, a residue is normally completed by
-the next frame of its queue, but an idle queue's residue waits for the flush limit. An aged
-residue goes ahead of backlogged full beats, with the priority of an idle queue's first
-burst, so it waits at most one burst per channel after the age scan (16 cycles) finds it.
+The frame's first blocks are written while it is still moving, because an idle queue's first
+frame has priority over the full beats of backlogged queues. The beats of its last block go
+once its end is staged, and its residue (the last, partial beat) follows them on the same
+channel, since a queue has one write per channel outstanding. With the rest of the buffer
+idle nothing is ahead of either write.
 
-The loaded estimate, 20.6 us, is over the 20 us budget by about 0.6 us in this worst
-alignment, and the ``latency_loaded`` case, which has not been run yet, decides it. Two
-settings bear on it. The flush limit is a register (``FLUSH_LIMIT``, 8 us at reset), and each
-microsecond taken off it comes off the loaded latency, but below the 6.6 us between a
-queue's frames under the 64-byte load it makes residues go out twice. The MAC's start
-level of 24 beats costs 1.92 us, because the reassembler feeds a port one beat every four
-cycles, and a lower level would trade latency for underrun margin. Under overload the frame
-can also wait in its own port's receive FIFO behind up to 3 KB of other frames that are
-paused there (24 us at 1 Gb/s), which is outside the buffer's control and is recorded, not
-bounded, by the latency test.
+Under load the residue is the step that needs care. The channels always have full beats to
+write, so the early flush for an idle queue never finds a free cycle, and before this rule the
+residue waited for the flush limit (``FLUSH_LIMIT``, 8 us). That gave 20.6 us, over the
+budget. The residue that ends a frame of 512 bytes or more is now aged once its queue has had
+no input for the flush time (``FLUSH_TIME``, 1 us), and an aged residue goes ahead of
+backlogged full beats. It is aged 1.3 us after the frame's end, before the last full beats
+have been written and performed, so the age no longer shows in the total, which leaves
+5.2 us of margin.
+
+The rule costs little write bandwidth. It flushes at most one beat per frame of 512 bytes or
+more, that is at most one beat per 32 written, and only when the queue then goes quiet for
+1 us. A short frame's residue keeps the flush limit, because at the rated 64-byte load a
+queue's next frame arrives about 6.6 us later and completes the beat, so flushing it earlier
+would write most residues twice. Design review finding 2 computed 6.25 Gb/s for flushing
+every residue.
+
+The MAC's start level of 24 beats costs 1.92 us, because the reassembler feeds a port one beat
+every four cycles, and a lower level would trade latency for underrun margin. Under overload
+the frame can also wait in its own port's receive FIFO behind up to 3 KB of other frames that
+are paused there (24 us at 1 Gb/s), which is outside the buffer's control and is recorded,
+not bounded, by the latency test. The ``latency_idle``, ``latency_loaded`` and
+``latency_overload`` cases measure the three columns.
 
 Block RAMs and LUTs
 -------------------
