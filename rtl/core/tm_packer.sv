@@ -53,6 +53,7 @@ module tm_packer
   output logic                        cm_valid,
   output logic [LQID_W-1:0]           cm_qid,
   output logic [POS_W-1:0]            cm_pos,
+  output logic                        cm_frame,    // cm_pos ends a frame
 
   input  rb_req_t                     rb_req,
   output rb_rsp_t                     rb_rsp,
@@ -219,6 +220,7 @@ module tm_packer
     .cm_valid      (cm_valid),
     .cm_qid        (cm_qid),
     .cm_pos        (cm_pos),
+    .cm_frame      (cm_frame),
     .cr_valid      (cr_valid),
     .cr_qid        (cr_qid),
     .cr_beats      (cr_beats),

@@ -46,6 +46,7 @@ module tm_packer_writer
   output logic                             cm_valid,
   output logic [LQID_W-1:0]                cm_qid,
   output logic [POS_W-1:0]                 cm_pos,
+  output logic                             cm_frame,
   output logic                             cr_valid,
   output logic [LQID_W-1:0]                cr_qid,
   output logic [BURST_W-1:0]               cr_beats,
@@ -64,6 +65,7 @@ module tm_packer_writer
   logic  [NQ_SIDE-1:0][LPOS_W-1:0] fresh_end;
   logic  [NQ_SIDE-1:0]             aged;       // residue older than the flush limit
   logic  [NQ_SIDE-1:0]             long_end;   // residue ends a frame of LONG_FRAME bytes or more
+  logic  [NQ_SIDE-1:0]             frame_open; // staged up to a sop but not yet to its eop
   logic  [NQ_SIDE-1:0]             idle;       // no input for the flush time
 
   logic  [NQ_SIDE-1:0]             has_full;
@@ -588,6 +590,7 @@ module tm_packer_writer
       cm_valid   <= 1'b0;
       cm_qid     <= '0;
       cm_pos     <= '0;
+      cm_frame   <= 1'b0;
       cr_valid   <= 1'b0;
       cr_qid     <= '0;
       cr_beats   <= '0;
@@ -598,6 +601,7 @@ module tm_packer_writer
         cm_started[c1_qid] <= 1'b1;
         cm_qid             <= c1_qid;
         cm_pos             <= cm_next;
+        cm_frame           <= !frame_open[c1_qid] && (cm_next[LPOS_W-1:0] == staged_pos[c1_qid]);
         cr_qid             <= c1_qid;
         cr_beats           <= BURST_W'(freed);
       end
@@ -615,7 +619,6 @@ module tm_packer_writer
   logic              idle_time;
   logic [LPOS_W-1:0] frame_start;
   logic              long_frame;
-  logic [NQ_SIDE-1:0] frame_open;
 
   // The residue that ends a long frame ages at the flush time once its queue is idle, so
   // an idle queue's 1,518-byte frame does not wait for the flush limit under load. Short

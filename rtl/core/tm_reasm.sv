@@ -16,6 +16,7 @@ module tm_reasm
   input  logic                           cm_valid,
   input  logic [LQID_W-1:0]              cm_qid,
   input  logic [POS_W-1:0]               cm_pos,
+  input  logic                           cm_frame,
 
   // chain lookups, responses in request order
   output logic                           lk_valid,
@@ -136,6 +137,7 @@ module tm_reasm
     .cm_valid         (cm_valid),
     .cm_qid           (cm_qid),
     .cm_pos           (cm_pos),
+    .cm_frame         (cm_frame),
     .lk_valid         (lk_valid),
     .lk_ready         (lk_ready),
     .lk_head          (lk_head),

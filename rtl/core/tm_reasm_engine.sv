@@ -18,6 +18,7 @@ module tm_reasm_engine
   input  logic                              cm_valid,
   input  logic [LQID_W-1:0]                 cm_qid,
   input  logic [POS_W-1:0]                  cm_pos,
+  input  logic                              cm_frame,
 
   output logic                              lk_valid,
   input  logic                              lk_ready,
@@ -165,6 +166,7 @@ module tm_reasm_engine
   logic [NQL-1:0]      want_rl;
   logic [NQL-1:0]      want_lk;
   logic [NQL-1:0]      want_skip;
+  logic [NQL-1:0]      skip_wait;      // skipping after a bad header
   logic [NQL-1:0]      retry;
   logic [NQL-1:0]      avail;
   logic [NQL-1:0]      deq_lock;
@@ -225,6 +227,7 @@ module tm_reasm_engine
   queue_row_t        n;
   logic              row_we;
   logic [POS_W-1:0]  c_rdata;
+  logic              c_frame;
   logic [POS_W-1:0]  c_read;
   logic [POS_W-1:0]  cpos;
   read_slot_t [1:0]  slot_rdata;
@@ -241,13 +244,13 @@ module tm_reasm_engine
     .rdata (row_rdata)
   );
 
-  tm_rf #(.DEPTH(NQL), .WIDTH(POS_W)) u_commit (
+  tm_rf #(.DEPTH(NQL), .WIDTH(POS_W + 1)) u_commit (
     .wclk  (clk),
     .we    (cm_valid),
     .waddr (cm_qid),
-    .wdata (cm_pos),
+    .wdata ({cm_frame, cm_pos}),
     .raddr (s1_q),
-    .rdata (c_rdata)
+    .rdata ({c_frame, c_rdata})
   );
 
   for (genvar c = 0; c < 2; c++) begin : g_slot
@@ -469,6 +472,7 @@ module tm_reasm_engine
     logic       parse_ready;      // the header at the read position has arrived
     logic       next_ready;       // the header after the pending packet has arrived
     logic       fetch_short;      // fetch position before the skip target
+    logic       resync;           // skip can end at the committed frame end
     logic [POS_W-1:0] pkt_end;    // end of the packet whose header was parsed
   } compare_t;
 
@@ -520,6 +524,7 @@ module tm_reasm_engine
     cmp.parse_ready     = near_ahead(a.arrive, a.read) >= NEAR_W'(HDR_BYTES);
     cmp.next_ready      = !near_behind(a.arrive, a.pkt_end) && (near_ahead(a.arrive, a.pkt_end) >= NEAR_W'(HDR_BYTES));
     cmp.fetch_short     = near_behind(a.fetch, {a.cur_seg, a.fh_offset});
+    cmp.resync          = s1_seen && c_frame && behind(a.read, c_rdata) && behind(c_rdata, seg_end);
     cmp.pkt_end         = a.read + POS_W'(HDR_BYTES) + POS_W'(s1_len);
   end
 
@@ -548,6 +553,7 @@ module tm_reasm_engine
   logic               lk_is_retry;
   logic               lk_is_next;
   logic               skip_ready;
+  logic               resync_ready;
   logic [POS_W-1:0]   skip_target;
 
   // stage 2 results
@@ -599,6 +605,12 @@ module tm_reasm_engine
 
     skip_target = {r.cur_seg, r.fh_offset};
     skip_ready  = r.skipping && !k1.read_in_cur && r.fh_valid && !busy[0][op_q] && !busy[1][op_q];
+
+    // A bad header in the queue's last segment has no next first header to skip to until
+    // the segment fills. A commit that ends a frame inside the segment gives the next
+    // header's place, so the skip ends there once no read of the queue is outstanding.
+    resync_ready = r.skipping && k1.read_in_cur && r.cur_valid && k1.resync
+                   && !busy[0][op_q] && !busy[1][op_q];
   end
 
   always_comb begin
@@ -775,7 +787,16 @@ module tm_reasm_engine
       end
 
       OP_SKIP: begin
-        if (skip_ready) begin
+        if (resync_ready) begin
+          n.read      = cpos;
+          n.fetch     = cpos;
+          n.arrive    = cpos;
+          n.skipping  = 1'b0;
+          n.hdr_valid = 1'b0;
+          row_we      = 1'b1;
+          ev_skip     = 1'b1;
+          fetch_hint  = 1'b1;
+        end else if (skip_ready) begin
           n.read      = skip_target;
           n.skipping  = 1'b0;
           n.hdr_valid = 1'b0;
@@ -930,6 +951,7 @@ module tm_reasm_engine
       want_rl    <= '0;
       want_lk    <= '0;
       want_skip  <= '0;
+      skip_wait  <= '0;
       retry      <= '0;
       avail      <= '0;
       deq_lock   <= '0;
@@ -958,10 +980,15 @@ module tm_reasm_engine
         else if (op_hit[q] && idle_set)
           idle[q] <= 1'b1;
 
-        if (op_hit[q] && skip_hint)
+        if ((op_hit[q] && skip_hint) || (cm_hit[q] && cm_frame && skip_wait[q]))
           want_skip[q] <= 1'b1;
         else if ((s1_op == OP_SKIP) && s1_hit[q])
           want_skip[q] <= 1'b0;
+
+        if (op_hit[q] && ev_hdr_err)
+          skip_wait[q] <= 1'b1;
+        else if (op_hit[q] && ev_skip)
+          skip_wait[q] <= 1'b0;
 
         if (cm_hit[q])
           retry[q] <= 1'b1;
@@ -1221,8 +1248,10 @@ module tm_reasm_engine
 `ifndef SYNTHESIS
   // Checks start only after the unit has been in reset, because a two-state simulation
   // starts from random state and a reset net that starts low gives its flops no edge.
+  /* verilator lint_off PROCASSINIT */
   logic reset_seen = 1'b0;
   logic check = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1233,7 +1262,7 @@ module tm_reasm_engine
     end
 
   always_ff @(posedge clk) begin
-    if (rst_n && check) begin
+    if (check) begin
       for (int k = 0; k < 2; k++)
         if (deq_valid[k] && deq_ready[k])
           assert (avail[{k[0], deq_cls[k]}])

@@ -120,8 +120,10 @@ module tm_reasm_fill
 `ifndef SYNTHESIS
   // Checks start only after the unit has been in reset, because a two-state simulation
   // starts from random state and a reset net that starts low gives its flops no edge.
+  /* verilator lint_off PROCASSINIT */
   logic reset_seen = 1'b0;
   logic check = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -132,7 +134,7 @@ module tm_reasm_fill
     end
 
   always_ff @(posedge clk) begin
-    if (rst_n && check)
+    if (check)
       assert (!accept[1] || in_ready)
         else $error("tm_reasm_fill: channel 1 delivered a beat with its FIFO full");
   end

@@ -132,8 +132,10 @@ module tm_reasm_tx
 `ifndef SYNTHESIS
   // Checks start only after the unit has been in reset, because a two-state simulation
   // starts from random state and a reset net that starts low gives its flops no edge.
+  /* verilator lint_off PROCASSINIT */
   logic reset_seen = 1'b0;
   logic check = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -144,7 +146,7 @@ module tm_reasm_tx
     end
 
   always_ff @(posedge clk) begin
-    if (rst_n && check) begin
+    if (check) begin
       assert (rd_valid == grant_pipe[1])
         else $error("tm_reasm_tx: head buffer data out of step with the reads");
       assert (!rd_valid || !tx_valid)

@@ -49,6 +49,7 @@ module tb_packer;
   logic     [1:0][REQ_ID_W-1:0] wc_id;
   logic     [1:0]             ch_up;
   logic                       cm_valid;
+  logic                       cm_frame;
   logic [LQID_W-1:0]          cm_qid;
   logic [POS_W-1:0]           cm_pos;
   rb_req_t                    rb_req;
@@ -148,6 +149,8 @@ module tb_packer;
   longint       credit [NQL];
   longint       cr_total [NQL];
   longint       eop_time [NQL];
+  bit           frame_ends [NQL][longint];
+  int           framed_commits = 0;
   int           singles_injected = 0;
   int           doubles_injected = 0;
   int           errs_injected = 0;
@@ -170,8 +173,10 @@ module tb_packer;
         break;
     end
     accepted[q] += longint'(b.hi) - longint'(b.lo) + 1;
-    if (b.eop)
+    if (b.eop) begin
       eop_time[q] = $time;
+      frame_ends[q][accepted[q]] = 1'b1;
+    end
     in_valid <= 1'b0;
   endtask
 
@@ -597,6 +602,11 @@ module tb_packer;
       else
         check_bytes(q, last_cm[q], pos);
       check_headers(q, pos);
+      if (cm_frame) begin
+        framed_commits++;
+        if (!frame_ends[q].exists(pos))
+          fail($sformatf("queue %0d commit at %0d marked as a frame end", q, pos));
+      end
       last_cm[q]      = pos;
       last_cm_time[q] = $time;
       if ((q == cover_q) && (full_time < 0) && (pos >= full_target))
@@ -710,6 +720,7 @@ module tb_packer;
     for (int q = 0; q < NQL; q++) begin
       exp_stream[q].delete();
       exp_bad[q].delete();
+      frame_ends[q].delete();
       hdr_pos[q].delete();
       chain[q].delete();
       accepted[q]    = 0;
@@ -1054,6 +1065,8 @@ module tb_packer;
              errs_injected, doubles_injected, poisoned_bytes, poisoned_beside);
     if (commits == 0)
       fail("nothing committed");
+    if (framed_commits == 0)
+      fail("no commit marked as a frame end");
     if ((errs_injected + doubles_injected > 0) && (poisoned_bytes == 0))
       fail("no poisoned byte committed");
     if (errors == 0)

@@ -23,6 +23,7 @@ module tb_reasm;
   logic                           cm_valid;
   logic [LQID_W-1:0]              cm_qid;
   logic [POS_W-1:0]               cm_pos;
+  logic                           cm_frame;
   logic                           lk_valid;
   logic                           lk_ready;
   logic                           lk_head;
@@ -145,6 +146,9 @@ module tb_reasm;
   bit         dram_poison [int];   // by 8-byte half of the model's DRAM
   bit         stream_poison [NQL][int];   // by 8-byte half of a queue's stream
   int         poison_made = 0;
+  bit         pkt_ends [NQL][int];   // stream positions at which a packet ends
+  int         skip_to [NQL][$];      // read positions the DUT skipped to
+  int         resyncs = 0;
   int         poison_headers = 0;
   longint     hold_until [NQL];
   longint     commit_hold [NQL];
@@ -244,6 +248,7 @@ module tb_reasm;
     end
     pkts[q].push_back('{pos: pos, len: len, bad: bad, idx: pkts[q].size()});
     written[q] += len + HDR_BYTES;
+    pkt_ends[q][written[q]] = 1'b1;
   endfunction
 
   // position of the first header that starts in segment k of queue q
@@ -267,17 +272,32 @@ module tb_reasm;
   int   ev_ecc_count = 0;
   int   err_beats = 0;
   int   poisoned_out = 0;
+  int   tail_ok = 0;
 
   // walk past packets lost to a bad header: the queue resumes at the first header of the
   // segment after the one holding the bad header
+  // A skip ends either at the first header of the next segment or, when the bad header is in
+  // the queue's last segment, at a committed packet end inside that segment.
   function automatic int next_expected(input int q);
     int k;
     int i;
+    int target;
     while ((exp_idx[q] < pkts[q].size()) && pkts[q][exp_idx[q]].bad) begin
+      if (skip_to[q].size() == 0)
+        return -1;
+      target = skip_to[q].pop_front();
       k = pkts[q][exp_idx[q]].pos / SEG_BYTES + 1;
       i = first_header(q, exp_idx[q], k);
-      if (i < 0)
-        return -1;
+      if ((i < 0) || (pkts[q][i].pos != target)) begin
+        if (!pkt_ends[q].exists(target) || (target <= pkts[q][exp_idx[q]].pos)
+            || (target >= k * SEG_BYTES))
+          fail($sformatf("queue %0d skipped from %0d to %0d, neither the next first header nor a packet end in its segment",
+                         q, pkts[q][exp_idx[q]].pos, target));
+        resyncs++;
+        i = exp_idx[q];
+        while ((i < pkts[q].size()) && (pkts[q][i].pos < target))
+          i++;
+      end
       hdr_err_expected++;
       exp_idx[q] = i;
     end
@@ -378,6 +398,7 @@ module tb_reasm;
   always @(posedge clk) begin
     if (!rst_n) begin
       cm_valid     <= 1'b0;
+      cm_frame     <= 1'b0;
       lk_ready     <= 1'b0;
       lk_rsp_valid <= 1'b0;
       rl_ready     <= 1'b0;
@@ -452,6 +473,7 @@ module tb_reasm;
             cm_valid <= 1'b1;
             cm_qid   <= LQID_W'(q);
             cm_pos   <= POS_W'(committed[q]);
+            cm_frame <= pkt_ends[q].exists(committed[q]);
             break;
           end
         end
@@ -662,6 +684,10 @@ module tb_reasm;
                dut.u_engine.credit[0], dut.u_engine.credit[1], dut.u_engine.busy);
   end
 
+  always @(posedge clk)
+    if (rst_n && dut.u_engine.ev_skip)
+      skip_to[dut.u_engine.op_q].push_back(int'(dut.u_engine.n.read));
+
   // coverage of a skip whose target is not yet committed
   int skip_ahead = 0;
 
@@ -758,6 +784,8 @@ module tb_reasm;
       if (committed[q] != written[q])
         return 1'b0;
       if (next_expected(q) >= 0)
+        return 1'b0;
+      if (exp_idx[q] < pkts[q].size())
         return 1'b0;
     end
     return (port_exp[0].size() == 0) && (port_exp[1].size() == 0) && !in_frame[0] && !in_frame[1];
@@ -924,6 +952,45 @@ module tb_reasm;
     gen_paused   = 1'b0;
   endtask
 
+  // A bad header in a queue's last segment, then one good packet after a pause and no other
+  // traffic: the packet must come out, because the skip ends at the committed packet end.
+  task automatic tail_skip();
+    int     q;
+    int     hdr_before;
+    longint t0;
+    q = 3;
+    gen_paused = 1'b1;
+    while (!all_delivered())
+      @(posedge clk);
+    commit_whole = 1'b1;
+    while ((written[q] % SEG_BYTES) > SEG_BYTES - 400) begin
+      while (!can_generate(q))
+        @(posedge clk);
+      gen_packet(q, 1'b0, 100);
+      generated++;
+    end
+    hdr_before = ev_hdr_count;
+    gen_packet(q, 1'b1, 100);
+    generated++;
+    t0 = cycle;
+    while ((ev_hdr_count == hdr_before) && (cycle - t0 < 20000))
+      @(posedge clk);
+    if (ev_hdr_count == hdr_before)
+      fail($sformatf("bad header of queue %0d not reported", q));
+    repeat (3000) @(posedge clk);
+    gen_packet(q, 1'b0, 100);
+    generated++;
+    t0 = cycle;
+    while (!all_delivered() && (cycle - t0 < 20000))
+      @(posedge clk);
+    if (!all_delivered())
+      fail($sformatf("queue %0d stalled after a bad header in its last segment", q));
+    else
+      tail_ok++;
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
   // ------------------------------------------------------------------ top
 
   initial begin
@@ -990,6 +1057,10 @@ module tb_reasm;
       "regs": begin
         n_pkts = 1500;
       end
+      // bad headers in queues' last segments with the queue idle afterwards
+      "corrupt_tail": begin
+        n_pkts = 1500;
+      end
       "mixed": begin
         corrupt_pm      = 15;
         drops           = 6;
@@ -1045,6 +1116,11 @@ module tb_reasm;
       end
     join
 
+    // after the random traffic, so that nothing else moves
+    if (test == "corrupt_tail")
+      repeat (4)
+        tail_skip();
+
     final_checks();
 
     if (test == "ecc") begin
@@ -1057,6 +1133,9 @@ module tb_reasm;
       if (err_beats != 1)
         fail($sformatf("%0d egress beats marked bad, expected 1", err_beats));
     end
+
+    if ((test == "corrupt_tail") && (tail_ok != 4))
+      fail($sformatf("%0d of 4 skips in a last segment resolved", tail_ok));
 
     if (test == "poison") begin
       logic [31:0] v;
@@ -1084,6 +1163,7 @@ module tb_reasm;
         fail("HDR_ERR not cleared by a write");
     end
 
+    $display("%0d skips ended at a committed packet end", resyncs);
     $display("%s: %0d packets, %0d frames out, %0d releases, %0d bad headers made, %0d parsed bad, %0d skips to an uncommitted header, %0d channel drops, %0d cycles",
              test, generated, frames_out, releases, bad_made, ev_hdr_count, skip_ahead, drops_done, cycle);
     if (errors == 0)
