@@ -484,6 +484,28 @@ ruleset q : qid do
     skipping[q] := false;
   end;
 
+  -- A skip can also end at a committed frame end in the segment of the bad header,
+  -- once no read of the queue is outstanding. The reader then needs no next segment,
+  -- which in a queue's last segment may not exist until more traffic arrives.
+  rule "skip resolve at commit"
+    skipping[q]
+    & cm[q] > consume[q] & cm[q] % PKT_UNITS = 0
+    & cm[q] < seg_end(seg_of(consume[q]))
+    & forall c : cid do rreq[q][c].st = S_IDLE end
+  ==>
+  begin
+    for p : pos do
+      if p >= consume[q] & p < cm[q] then
+        undefine hb[q][p % HB_UNITS];
+      end;
+    end;
+    consume[q] := cm[q];
+    if fetch[q] < cm[q] then
+      fetch[q] := cm[q];
+    end;
+    skipping[q] := false;
+  end;
+
   -- Release after every unit arrived and the next segment is known, and only
   -- once the commit has passed the end, so no write to it is outstanding.
   rule "release"

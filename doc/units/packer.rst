@@ -159,7 +159,9 @@ Commits and credits
 
 A done slot retires when the other slot of its queue is free or holds the younger request.
 One queue retires per cycle, round robin. The committed position moves to the end of the
-retired request (``cm_*``), and the beats that this completes are returned as credit
+retired request (``cm_*``), with ``cm_frame`` set when the new position is the staged
+position and no frame is open there, that is when it ends a frame. The beats that this
+completes are returned as credit
 (``cr_*``, 1 to 32 beats, in the same cycle). For example, a queue with a 32-beat write to
 channel 0 and a younger write to channel 1 that completes first commits nothing until channel
 0 reports, and then commits both, two cycles apart. A partial beat is never credited, because it
@@ -271,7 +273,9 @@ Test                 Case
 ``reset``            core reset in mid-traffic, a frame offered in the first cycle after it
 ==================== ==============================================================================
 
-Every write data beat must carry, in each half, either the correct code or the poisoned one.
+A commit marked with ``cm_frame`` must land on the end of a frame that was sent, and at least
+one must occur. Every write data beat must carry, in each half, either the correct code or the
+poisoned one.
 The memory model keeps the poison per byte, and the commit checker requires it on every byte
 of a beat that was marked ``err`` or had a double error. A clean byte may be poisoned only
 when a bad byte shares its 64-bit half. In ``channel_down`` a request that was on ``wr_valid``
