@@ -671,3 +671,12 @@ invariant "reader holds only its own segments"
 invariant "commit never passes the written data"
   forall q : qid do cm[q] <= wr[q] & wr[q] <= fill[q] end;
 
+
+-- the skip at a committed frame end is reachable (the configuration without skips has none)
+cover "skip can end at a committed frame end"
+  SKIPS = 0
+  | exists q : qid do
+      skipping[q] & cm[q] > consume[q] & cm[q] % PKT_UNITS = 0
+      & cm[q] < seg_end(seg_of(consume[q]))
+      & forall c : cid do rreq[q][c].st = S_IDLE end
+    end;

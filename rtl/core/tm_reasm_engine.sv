@@ -507,10 +507,13 @@ module tm_reasm_engine
       n_commit = (full_ahead[POS_W-6:5] != '0) ? 6'd32 : full_ahead[5:0];
     n_room              = (room_ahead[7:5] != '0) ? 6'd32 : room_ahead[5:0];
     n_block             = 6'd32 - {1'b0, a.fetch[8:4]};
-    cmp.n_full          = n_commit;
-    if (n_block < cmp.n_full)
+
+    // smallest of the three, with the comparisons side by side
+    if ((n_commit <= n_block) && (n_commit <= n_room))
+      cmp.n_full = n_commit;
+    else if (n_block <= n_room)
       cmp.n_full = n_block;
-    if (n_room < cmp.n_full)
+    else
       cmp.n_full = n_room;
     cmp.partial         = s1_seen && (c_rdata[3:0] != 4'd0) && a.hdr_valid && !behind(c_rdata, a.pkt_end)
                           && near_behind(a.fetch, a.pkt_end) && behind({c_rdata[POS_W-1:4], 4'd0}, a.pkt_end)
