@@ -212,36 +212,32 @@ segment being written, the one being filled and the one allocated ahead.
 Timing and resources
 --------------------
 
-The figures come from one out-of-context run of this RTL with the FPGA wrapper bodies
-(``syn/ooc/tm_packer.ys``, Yosys 0.69, then nextpnr-ecp5 0.11 with the static placer on
+The figures come from the out-of-context runs recorded in ``runs/ooc/tm_packer.md``
+(``make ooc-tm_packer``, Yosys 0.69, then nextpnr-ecp5 0.11.1 with the static placer on
 LFE5U-85F-8, CABGA756, 67 MHz target):
 
 ============================ =============================================================
 Figure                       Value
 ============================ =============================================================
-Fmax, seeds 1, 2, 3, 4       70.1, 67.3, 68.8, 65.4 MHz (seed 4 misses 67 MHz)
-LUT4 (Yosys)                 5,685, plus 290 CCU2C and 252 TRELLIS_DPR16X4
-TRELLIS_COMB (nextpnr)       7,987
-Flip-flops                   4,096
+Fmax, seeds 1, 2, 3, 4       80.4, 73.1, 76.4, 77.0 MHz
+LUT4 (nextpnr, LUT RAM in)   8,319
+LUT4 (Yosys)                 6,165, plus 297 CCU2C and 260 TRELLIS_DPR16X4
+Flip-flops                   4,269
 DP16KD                       16
 ============================ =============================================================
 
-On all four seeds the critical path is inside the staging ring's wrapper: the DP16KD read
-output (4.3 ns clock to output) through the SECDED correction into the wrapper's output
-register, about 10 ns of logic and routing after the block RAM, so the figure depends on how
-far the correction logic lands from the 16 block RAMs. For comparison the same RTL was run with
-a copy of the wrapper that registers the read word uncorrected (build folder only). Seed 1
-then reached 80.4 MHz with the writer's pick stage as the worst path, and seed 2 reached
-76.7 MHz, still on a wrapper path (the error flags). Before its segment check stopped waiting
-for the position read, the aligner's accept stage had been the packer's worst path in that
-comparison (65.8 MHz on seed 2).
+On all four seeds the critical path is the writer's pick stage, from the registered candidate
+vectors through the class choice and the round robin into ``b_qid``, with about 3 ns of logic
+and 9 to 11 ns of routing. Before the changes recorded there, the worst path of every seed was
+inside the staging ring's wrapper, from the DP16KD read output through the SECDED correction.
+The channel state (``ch_up``) arrives from controllers on both sides of the die, and the
+writer uses a registered copy of it, so that route ends at a flop.
 
-The LUT figure is above the 5,000 of the requirement. Synthesized alone with the same
-script, the aligner takes 1,938 LUT4 (the input decoder 333 and the two encoders 168 each,
-the rest mostly rotation, merge and the input register), the writer 2,445 (per-queue send
-state, the pick and size stages, the read pipeline and commits) and the segment block 385.
-The remaining 900 or so are the registers and the ring wrapper's read correction. The
-register files count as LUTs in nextpnr's TRELLIS_COMB figure.
+The LUT figure is above the 5,000 of the requirement. An earlier synthesis of the unit alone
+split it into the aligner (1,938 LUT4, the input decoder 333 and the two encoders 168 each, the
+rest mostly rotation, merge and the input register), the writer (2,445) and the segment block
+(385), with the rest in the registers and the ring wrapper's read correction. The poison lanes,
+the start-position file and the commit mark added about 480 LUT4 since.
 
 Verification
 ------------

@@ -265,25 +265,30 @@ than the core reset are not applied, since the unit has no other clock.
 Implementation
 --------------
 
-Out of context on the LFE5U-85F-8 (``syn/ooc/tm_reasm.ys``, then nextpnr-ecp5 with
-``--out-of-context --placer static`` and the 67 MHz clock of ``syn/ooc/tm_reasm_clocks.py``):
+Out of context on the LFE5U-85F-8 (``make ooc-tm_reasm``, four seeds, the 67 MHz clock of
+``syn/ooc/tm_reasm_clocks.py``), as recorded in ``runs/ooc/tm_reasm.md``:
 
 ======================================= ==================
 Figure                                  Value
 ======================================= ==================
-LUT sites (logic, carries and LUT RAM)  6,033
-flip-flops                              2,698
-LUT RAM (TRELLIS_RAMW)                  164
+LUT4 (nextpnr, LUT RAM in)              6,004
+LUT4 (Yosys)                            4,286, plus 364 CCU2C and 165 TRELLIS_DPR16X4
+flip-flops                              2,758
 DP16KD                                  16
-Fmax, routed, seed 1                    71.7 MHz
-Fmax, routed, seed 2                    70.7 MHz
+Fmax, routed, seeds 1, 2, 3, 4          66.2, 68.9, 70.8, 72.1 MHz
 ======================================= ==================
 
-The requirement allots about 4,200 LUTs to a reassembler, and this is 44% more. A synthesis
-that kept the hierarchy, counting each LUT RAM cell as seven sites, splits it into the engine
-(about 3,700 sites with its register files), the fill path (about 960, of which the channel 1
-FIFO, 32 x 156 bits in LUT RAM, is about 740), the head buffer's correction and output stage
-(about 660, inside ``tm_sram_1c``), the parser (about 230) and the two egress ports (about
-170). Seed 1's critical path is the head buffer itself, from the DP16KD output (4.3 ns clock
-to out, no output register) through the 144-bit correction, and seed 2's is stage 1 of the
-engine.
+Seed 1 misses 67 MHz. Its worst path, and seed 2's, is the engine's operation pick, from the
+stage 1 queue through the open-queue mask, the candidates and the one-hot type choice to the
+stage 1 registers, with about 4 ns of logic and 11 ns of routing. On seeds 3 and 4 it is the
+channel 1 credit, from the fill FIFO's pointers through its level and the credit to the
+reserved count. The engine and the fill path use a registered copy of ``ch_up``, so the route
+from a controller on the other side of the die ends at a flop here, and ``rb_rsp`` leaves from
+a register.
+
+The requirement allots about 4,200 LUTs to a reassembler, and this is about 43% more. A
+synthesis that kept the hierarchy, counting each LUT RAM cell as seven sites, split it into the
+engine (about 3,700 sites with its register files), the fill path (about 960, of which the
+channel 1 FIFO, 32 x 156 bits in LUT RAM, is about 740), the head buffer's correction and
+output stage (about 660, inside ``tm_sram_1c``), the parser (about 230) and the two egress
+ports (about 170). That split was made before the changes recorded in the run record.

@@ -1,0 +1,48 @@
+# Write packer out of context
+
+Command, from the repository root: `make ooc-tm_packer OOC_SEEDS="1 2" BUILD=build/final`, then
+the same with `OOC_SEEDS="3 4"` (one synthesis per pair, two placements side by side). The unit
+is synthesized alone with `synth_ecp5 -nowidelut` (Yosys 0.69) and placed and routed with
+nextpnr-ecp5 0.11.1, `--out-of-context --placer static` on the LFE5U-85F-8, CABGA756, with
+`clk` at 67 MHz, a third above the 50 MHz core clock. Fmax is the routed figure. LUT4 and FF
+are nextpnr's totals (LUT RAM included in the LUT4 figure).
+
+| Commit | Seed | Fmax (MHz) | Target | LUT4 | FF | DP16KD | Worst path |
+|---|---|---|---|---|---|---|---|
+| 0887dbc (before) | 1 | 79.47 | 67 | 7,764 | 4,107 | 16 | staging ring wrapper, DP16KD read to the corrected output |
+| 0887dbc (before) | 2 | 83.77 | 67 | | | | staging ring wrapper, same |
+| 0887dbc (before) | 3 | 80.27 | 67 | | | | staging ring wrapper, same |
+| 0887dbc (before) | 4 | 83.21 | 67 | | | | staging ring wrapper, same |
+| 07e6852 | 1 to 4 | 80.06, 80.17, 81.77, 80.03 | 67 | 8,175 | 4,268 | 16 | writer pick to `b_qid` |
+| 2169bbf (final) | 1 | 80.44 | 67 | 8,319 | 4,269 | 16 | writer pick to `b_qid` |
+| 2169bbf (final) | 2 | 73.13 | 67 | | | | writer pick to `b_qid` |
+| 2169bbf (final) | 3 | 76.35 | 67 | | | | writer pick to `b_qid` |
+| 2169bbf (final) | 4 | 76.97 | 67 | | | | writer pick to `b_qid` |
+
+Every seed meets 67 MHz on the final commit. The earlier record of 65.4 MHz on seed 4
+(`runs/ooc_units.md`) was made with an older body of the 2,048 x 144 SRAM wrapper. On the
+commit this work started from, every seed already passed, and the worst path of all four was
+inside that wrapper, for example on seed 1:
+
+```
+clk-to-q  4.26  4.26 Source u_stage.mem.0.15.DOB6
+routing   1.41  5.67 Net u_stage.ram_q[141] (60,70) -> (60,59)
+...
+setup     0.00 12.58 Source u_stage.u_check.corrected_..._TRELLIS_FF_Q.DI
+5.88 ns logic, 6.70 ns routing
+```
+
+That path starts at the wrapper's block RAM output and belongs to the wrapper. With the
+packer's own changes (registered `ch_up`, poisoned check bits, the long-frame residue age and
+the frame-end mark on commits) the worst path moved into the writer's pick stage, from the
+registered candidate vectors through the class choice and the round robin into `b_qid`, 14 to
+15 LUT levels with about 3 ns of logic and 9.3 to 10.8 ns of routing. The wrapper path is no
+longer the worst on any seed, so its new length is not reported.
+
+The registered copy of `ch_up` ends the cross-die route at a flop in the packer. Nothing in
+this run has the other side of the die, so its effect shows only in the full placement.
+
+The LUT4 figure grew by 555 over the starting commit. Most of it is the poison lane mask that
+follows the data through the rotation, the merge and the residue file, the start position
+file for the long-frame rule and the commit mark. The figures here are one synthesis per pair
+of seeds, and the two syntheses of a commit gave the same counts.
