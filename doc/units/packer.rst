@@ -236,8 +236,9 @@ writer uses a registered copy of it, so that route ends at a flop.
 The LUT figure is above the 5,000 of the requirement. An earlier synthesis of the unit alone
 split it into the aligner (1,938 LUT4, the input decoder 333 and the two encoders 168 each, the
 rest mostly rotation, merge and the input register), the writer (2,445) and the segment block
-(385), with the rest in the registers and the ring wrapper's read correction. The poison lanes,
-the start-position file and the commit mark added about 480 LUT4 since.
+(385), with the rest in the registers and the ring wrapper's read correction. That synthesis
+counted 5,685 LUT4 in all, against 6,165 now, and the poison lanes, the start-position file and
+the commit mark are among what came after it.
 
 Verification
 ------------
