@@ -213,6 +213,12 @@ are paused there (24 us at 1 Gb/s), which is outside the buffer's control and is
 not bounded, by the latency test. The ``latency_idle``, ``latency_loaded`` and
 ``latency_overload`` cases measure the three columns.
 
+The measured figures are above these estimates, so some step costs more than derived here.
+With this rule ``make test`` measured 8.6 to 8.8 us in ``latency_idle``, 12.4 to 15.4 us in
+``latency_loaded`` and 12.0 to 12.7 us in ``latency_overload`` (receive FIFO wait included).
+Before it, ``latency_loaded`` measured 12.4 to 15.9 us (``runs/testbench.md``), already under
+the budget, because its probes do not meet the worst alignment derived above.
+
 Block RAMs and LUTs
 -------------------
 
