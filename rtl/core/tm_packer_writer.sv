@@ -330,6 +330,7 @@ module tm_packer_writer
   logic [1:0][LQID_W-1:0] rd_qid;
   logic [1:0][8:0]        rd_beat;
   logic [1:0][8:0]        rd_first;      // first beat of the request
+  logic [1:0]             taken_down;    // request taken while the copy of ch_up was low
   logic [1:0][3:0]        rd_tail;       // bytes in the last beat, 0 for a full beat
   logic [1:0][6:0]        owed;          // beats of accepted requests not yet sent
   logic [1:0]             rd_want;
@@ -382,21 +383,25 @@ module tm_packer_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_valid <= '0;
-      rd_left   <= '0;
-      owed      <= '0;
-      rd_turn   <= 1'b0;
+      req_valid  <= '0;
+      rd_left    <= '0;
+      owed       <= '0;
+      rd_turn    <= 1'b0;
+      taken_down <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         // A request still waiting for its ready stays valid through a channel reset and
         // meets the controller in the first cycle after it. Its beats are read again, so
-        // the data FIFO can be flushed with the beats of the lost requests. The controller
-        // can take it before the registered channel state rises.
+        // the data FIFO can be flushed with the beats of the lost requests. A request taken
+        // while the copy of ch_up is low, by the controller in the first cycle after the
+        // reset or by a register slice on the way, stays sent and keeps its beats owed.
         if (!ch_up[c]) begin
-          req_valid[c] <= req_valid[c] && !wr_fire[c];
-          rd_left[c]   <= req_valid[c] ? wr_req[c].beats : '0;
-          owed[c]      <= wr_fire[c] ? 7'(wr_req[c].beats) : 7'd0;
+          req_valid[c]  <= req_valid[c] && !wr_fire[c];
+          rd_left[c]    <= req_valid[c] ? wr_req[c].beats : (taken_down[c] ? rd_left[c] : '0);
+          owed[c]       <= wr_fire[c] ? 7'(wr_req[c].beats) : (taken_down[c] ? owed[c] : 7'd0);
+          taken_down[c] <= taken_down[c] || wr_fire[c];
         end else begin
+          taken_down[c] <= 1'b0;
           if (fire && (c_chan == 1'(c))) begin
             req_valid[c] <= 1'b1;
             rd_left[c]   <= c_beats;
@@ -694,7 +699,7 @@ module tm_packer_writer
         end else if (c1_valid && (c1_qid == LQID_W'(q)) && (c1_chan == 1'(c))) begin
           slot[q][c] <= SLOT_FREE;
         end else if (!ch_up[c]) begin
-          if ((slot[q][c] == SLOT_SENT) && !(req_valid[c] && (rd_qid[c] == LQID_W'(q))))
+          if ((slot[q][c] == SLOT_SENT) && !((req_valid[c] || taken_down[c]) && (rd_qid[c] == LQID_W'(q))))
             slot[q][c] <= SLOT_LOST;
         end else if (fire && (c_qid == LQID_W'(q)) && (c_chan == 1'(c))) begin
           slot[q][c] <= SLOT_SENT;
