@@ -180,7 +180,9 @@ are dropped, and every sent slot of the channel becomes lost, except the one of 
 is still waiting for ``wr_ready``. That request stays on ``wr_valid`` through the reset and
 meets the controller in the first cycle after it. Its engine rewinds to the request's first
 beat and reads its data again once the copy is high. The controller can take it before then,
-which the engine counts as accepted as usual. After ``ch_up`` rises the lost requests go
+in the first cycle after its reset, and a register slice on the way can take it during the
+reset. Either way the request stays sent and its beats stay owed. Only the first case is
+tested, because the unit's SDRAM model has no slice. After ``ch_up`` rises the lost requests go
 first, with the same position range, segment pointer and beat count (kept per queue and channel
 in a register file). Their data come from the ring, which frees no beat before it is
 committed, or from the residue file when the beat is still partial. A ``wc_valid`` while
