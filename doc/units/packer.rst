@@ -221,17 +221,17 @@ LFE5U-85F-8, CABGA756, 67 MHz target):
 ============================ =============================================================
 Figure                       Value
 ============================ =============================================================
-Fmax, seeds 1, 2, 3, 4       80.4, 73.1, 76.4, 77.0 MHz
-LUT4 (nextpnr, LUT RAM in)   8,319
-LUT4 (Yosys)                 6,165, plus 297 CCU2C and 260 TRELLIS_DPR16X4
-Flip-flops                   4,269
+Fmax, seeds 1, 2, 3, 4       74.5, 80.8, 79.4, 78.3 MHz
+LUT4 (nextpnr, LUT RAM in)   8,328
+LUT4 (Yosys)                 6,168, plus 300 CCU2C and 260 TRELLIS_DPR16X4
+Flip-flops                   4,271
 DP16KD                       16
 ============================ =============================================================
 
-On all four seeds the critical path is the writer's pick stage, from the registered candidate
-vectors through the class choice and the round robin into ``b_qid``, with about 3 ns of logic
-and 9 to 11 ns of routing. Before the changes recorded there, the worst path of every seed was
-inside the staging ring's wrapper, from the DP16KD read output through the SECDED correction.
+On seeds 1 to 3 the critical path is inside the staging ring's wrapper (on seeds 2 and 3 from
+the DP16KD read output through the SECDED correction). On seed 4 it is the writer's pick
+stage, from the registered candidate vectors through the class choice and the round robin into
+``b_qid``, with about 3 ns of logic and 10 ns of routing.
 The channel state (``ch_up``) arrives from controllers on both sides of the die, and the
 writer uses a registered copy of it, so that route ends at a flop.
 
@@ -239,7 +239,7 @@ The LUT figure is above the 5,000 of the requirement. An earlier synthesis of th
 split it into the aligner (1,938 LUT4, the input decoder 333 and the two encoders 168 each, the
 rest mostly rotation, merge and the input register), the writer (2,445) and the segment block
 (385), with the rest in the registers and the ring wrapper's read correction. That synthesis
-counted 5,685 LUT4 in all, against 6,165 now, and the poison lanes, the start-position file and
+counted 5,685 LUT4 in all, against 6,168 now, and the poison lanes, the start-position file and
 the commit mark are among what came after it.
 
 Verification

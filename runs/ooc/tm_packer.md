@@ -1,7 +1,8 @@
 # Write packer out of context
 
-Command, from the repository root: `make ooc-tm_packer OOC_SEEDS="1 2" BUILD=build/final`, then
-the same with `OOC_SEEDS="3 4"` (one synthesis per pair, two placements side by side). The unit
+Command, from the repository root: `make ooc-tm_packer BUILD=build/final2` for the final
+commit (one synthesis, four placements side by side), and `OOC_SEEDS="1 2"` then `"3 4"` for
+the earlier ones. The unit
 is synthesized alone with `synth_ecp5 -nowidelut` (Yosys 0.69) and placed and routed with
 nextpnr-ecp5 0.11.1, `--out-of-context --placer static` on the LFE5U-85F-8, CABGA756, with
 `clk` at 67 MHz, a third above the 50 MHz core clock. Fmax is the routed figure. LUT4 and FF
@@ -14,12 +15,13 @@ are nextpnr's totals (LUT RAM included in the LUT4 figure).
 | 0887dbc (before) | 3 | 80.27 | 67 | | | | staging ring wrapper, same |
 | 0887dbc (before) | 4 | 83.21 | 67 | | | | staging ring wrapper, same |
 | 07e6852 | 1 to 4 | 80.06, 80.17, 81.77, 80.03 | 67 | 8,175 | 4,268 | 16 | writer pick to `b_qid` |
-| 2169bbf (final) | 1 | 80.44 | 67 | 8,319 | 4,269 | 16 | writer pick to `b_qid` |
-| 2169bbf (final) | 2 | 73.13 | 67 | | | | writer pick to `b_qid` |
-| 2169bbf (final) | 3 | 76.35 | 67 | | | | writer pick to `b_qid` |
-| 2169bbf (final) | 4 | 76.97 | 67 | | | | writer pick to `b_qid` |
+| 2169bbf | 1 to 4 | 80.44, 73.13, 76.35, 76.97 | 67 | 8,319 | 4,269 | 16 | writer pick to `b_qid` |
+| 631fd6d (final) | 1 | 74.46 | 67 | 8,328 | 4,271 | 16 | staging ring wrapper, `ram_addr` to the output register |
+| 631fd6d (final) | 2 | 80.75 | 67 | | | | staging ring wrapper, DP16KD read to the corrected output |
+| 631fd6d (final) | 3 | 79.43 | 67 | | | | staging ring wrapper, same |
+| 631fd6d (final) | 4 | 78.33 | 67 | | | | writer pick to `b_qid` |
 
-Every seed meets 67 MHz on the final commit. The earlier record of 65.4 MHz on seed 4
+Every seed meets 67 MHz on every commit run here. The earlier record of 65.4 MHz on seed 4
 (`runs/ooc_units.md`) was made with an older body of the 2,048 x 144 SRAM wrapper. On the
 commit this work started from, every seed already passed, and the worst path of all four was
 inside that wrapper, for example on seed 1:
@@ -34,10 +36,13 @@ setup     0.00 12.58 Source u_stage.u_check.corrected_..._TRELLIS_FF_Q.DI
 
 That path starts at the wrapper's block RAM output and belongs to the wrapper. With the
 packer's own changes (registered `ch_up`, poisoned check bits, the long-frame residue age and
-the frame-end mark on commits) the worst path moved into the writer's pick stage, from the
-registered candidate vectors through the class choice and the round robin into `b_qid`, 14 to
-15 LUT levels with about 3 ns of logic and 9.3 to 10.8 ns of routing. The wrapper path is no
-longer the worst on any seed, so its new length is not reported.
+the frame-end mark on commits) the writer's pick stage became the worst path on most seeds,
+from the registered candidate vectors through the class choice and the round robin into
+`b_qid`, 14 to 15 LUT levels with about 3 ns of logic and 9.3 to 10.8 ns of routing. On the
+final commit the wrapper is the worst again on seeds 1 to 3 (seed 1 from its `ram_addr`
+register to its output register, 13 levels, 2.73 ns of logic and 10.69 ns of routing), and
+those paths are the wrapper's. The last change from 2169bbf to the final commit adds two flops
+and their logic to the writer's channel engines.
 
 The registered copy of `ch_up` ends the cross-die route at a flop in the packer. Nothing in
 this run has the other side of the die, so its effect shows only in the full placement.
