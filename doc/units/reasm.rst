@@ -124,8 +124,10 @@ When at least four bytes have arrived past *R* and no header is held, the parser
 beat holding *R*, and the next beat as well when the header starts in lane 13 or above. It
 checks the CRC-8 and the length with ``tm_pkg::hdr_ok``. A good header gives the packet length
 and *E* = *R* + 4 + length, and ``pkt_avail`` of the queue rises once *A* reaches *E*, with
-``pkt_len`` set at the same time. An uncorrectable ECC error in a header beat counts as a bad
-header.
+``pkt_len`` set at the same time. The header's check bits play no part in the decision. A
+64-bit half that the packer poisoned for the end of a bad frame can also hold the next frame's
+header, and that header is good. The CRC-8 finds every error of up to three bits in the four
+header bytes, so a real double error in a header is still caught.
 
 Egress
 ------
@@ -136,7 +138,9 @@ packet on ``dq_*``. The port's reader then sends one head-buffer read per beat, 
 holding *R* + 4 to the beat holding *E* - 1, and puts each beat on ``tx_*`` exactly as stored:
 ``sop`` and ``lo`` = (*R* + 4)[3:0] on the first, ``eop`` and ``hi`` = (*E* - 1)[3:0] on the
 last. The beat keeps the check bits it was stored with, and ``err`` is set on a beat whose
-read had an uncorrectable error, which is also counted on ``ev_tx_ecc``. Once the last read
+read had an uncorrectable error, which is also counted on ``ev_tx_ecc`` and in ``TX_ECC``.
+A beat that the packer poisoned arrives that way, so its frame leaves with ``err`` on that
+beat and is not dropped. Once the last read
 has been sent, *R* moves to *E* and the ring space is free.
 
 ``deq_ready`` stays low until the last beat has left and the queue's next header has been read,
@@ -161,10 +165,25 @@ returned. The target header may already be placed and not yet committed, in whic
 fetching resumes once *C* passes it. A corrupted header costs the packets up to the next
 segment's first header, and the queue goes on.
 
+In the queue's last segment there is no next first header until the segment fills, and a
+queue that then goes quiet would wait for more traffic. So the skip can also end at *C*, when
+the packer marked the commit as a frame end (``cm_frame``), *C* lies after *R* and before the
+current segment's end, and no read of the queue is outstanding. *R*, *A* and *F* then all move
+to *C*, the next header will be written there, and one skip is counted as before. The commit
+register file keeps the flag next to *C*, and a marked commit of a skipping queue raises its
+skip flag. For example, a queue stands in segment 5 at *R* = 10,300 when that header fails,
+and its last commit, at 10,420, ended a frame. Once its reads have returned, *R* moves to
+10,420 and the packets between are lost. A commit exactly at the segment's end still waits for
+the next segment as before.
+
 Channel resets
 --------------
 
-When ``ch_up`` of a channel falls, every read that the channel had accepted and not finished is
+The engine and the fill path use a registered copy of ``ch_up``, so the route from the
+controller on the far side of the die ends at a flop here. The controller holds ``rd_ready``
+low while its channel is down, so a request offered in the cycle before the copy falls is not
+taken, and the lost-read bookkeeping moves by one cycle. When the copy of ``ch_up`` of a
+channel falls, every read that the channel had accepted and not finished is
 lost. Its slot is marked lost and the same request is sent again from the slot once ``ch_up``
 is high, ahead of new reads. Beats delivered before the reset are delivered again and written
 to the same place. A request still waiting in the request register was not accepted and is
@@ -213,15 +232,24 @@ corrupt        headers corrupted by one bit (4%), and queue 5 held idle after it
                header so that the skip waits on a segment still being filled
 corrupt_lag    corrupted headers with commits in steps of at most 100 bytes, so that skip
                targets are often not yet committed
+corrupt_tail   after the random traffic, four times a bad header in queue 3's last segment
+               with whole commits, then after 3,000 cycles one good packet and no other
+               traffic, which must come out within 20,000 cycles
 chdrop         twelve ``ch_up`` drops of 50 to 450 cycles in mid traffic
 ecc            single-bit injections into the head buffer, then one double-bit error in the
                body of a 1,518-byte frame
+poison         one 64-bit half poisoned in 10% of packets, a third of them in the packet's
+               last half (which can hold the next header) and a tenth in its own header's
+               half. Every egress beat must have ``err`` exactly when its stored beat holds
+               a poisoned half, no header may fail, and ``TX_ECC`` must match
 regs           register readout in mid traffic and fetching disabled by register
 mixed          corruption, channel drops and stalls together, on both sides
 ============== ==================================================================================
 
-Every test ends by padding each queue with 5,000 clean bytes and checks that every expected
-packet came out, that each queue holds only its tail segment, that no segment was lost, and
+The testbench takes each skip's target from the engine and accepts it only if it is the next
+segment's first header or a packet end after the bad header in the same segment, which it marks
+on ``cm_frame``. Every test ends by padding each queue with 5,000 clean bytes and checks that
+every expected packet came out, that each queue holds only its tail segment, that no segment was lost, and
 that ``ev_hdr_err``, ``ev_skip`` and ``ev_tx_ecc`` match the testbench's count. ``make mutants``
 builds the testbench on eleven seeded bugs listed in ``mutants.txt`` and fails unless each is
 caught. A bug that breaks a check made both by the flags and by the acting stage is seeded in
@@ -237,25 +265,30 @@ than the core reset are not applied, since the unit has no other clock.
 Implementation
 --------------
 
-Out of context on the LFE5U-85F-8 (``syn/ooc/tm_reasm.ys``, then nextpnr-ecp5 with
-``--out-of-context --placer static`` and the 67 MHz clock of ``syn/ooc/tm_reasm_clocks.py``):
+Out of context on the LFE5U-85F-8 (``make ooc-tm_reasm``, four seeds, the 67 MHz clock of
+``syn/ooc/tm_reasm_clocks.py``), as recorded in ``runs/ooc/tm_reasm.md``:
 
 ======================================= ==================
 Figure                                  Value
 ======================================= ==================
-LUT sites (logic, carries and LUT RAM)  6,033
-flip-flops                              2,698
-LUT RAM (TRELLIS_RAMW)                  164
+LUT4 (nextpnr, LUT RAM in)              6,004
+LUT4 (Yosys)                            4,286, plus 364 CCU2C and 165 TRELLIS_DPR16X4
+flip-flops                              2,758
 DP16KD                                  16
-Fmax, routed, seed 1                    71.7 MHz
-Fmax, routed, seed 2                    70.7 MHz
+Fmax, routed, seeds 1, 2, 3, 4          66.2, 68.9, 70.8, 72.1 MHz
 ======================================= ==================
 
-The requirement allots about 4,200 LUTs to a reassembler, and this is 44% more. A synthesis
-that kept the hierarchy, counting each LUT RAM cell as seven sites, splits it into the engine
-(about 3,700 sites with its register files), the fill path (about 960, of which the channel 1
-FIFO, 32 x 156 bits in LUT RAM, is about 740), the head buffer's correction and output stage
-(about 660, inside ``tm_sram_1c``), the parser (about 230) and the two egress ports (about
-170). Seed 1's critical path is the head buffer itself, from the DP16KD output (4.3 ns clock
-to out, no output register) through the 144-bit correction, and seed 2's is stage 1 of the
-engine.
+Seed 1 misses 67 MHz. Its worst path, and seed 2's, is the engine's operation pick, from the
+stage 1 queue through the open-queue mask, the candidates and the one-hot type choice to the
+stage 1 registers, with about 4 ns of logic and 11 ns of routing. On seeds 3 and 4 it is the
+channel 1 credit, from the fill FIFO's pointers through its level and the credit to the
+reserved count. The engine and the fill path use a registered copy of ``ch_up``, so the route
+from a controller on the other side of the die ends at a flop here, and ``rb_rsp`` leaves from
+a register.
+
+The requirement allots about 4,200 LUTs to a reassembler, and this is about 43% more. A
+synthesis that kept the hierarchy, counting each LUT RAM cell as seven sites, split it into the
+engine (about 3,700 sites with its register files), the fill path (about 960, of which the
+channel 1 FIFO, 32 x 156 bits in LUT RAM, is about 740), the head buffer's correction and
+output stage (about 660, inside ``tm_sram_1c``), the parser (about 230) and the two egress
+ports (about 170). That split was made before the changes recorded in the run record.

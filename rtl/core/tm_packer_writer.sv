@@ -46,6 +46,7 @@ module tm_packer_writer
   output logic                             cm_valid,
   output logic [LQID_W-1:0]                cm_qid,
   output logic [POS_W-1:0]                 cm_pos,
+  output logic                             cm_frame,
   output logic                             cr_valid,
   output logic [LQID_W-1:0]                cr_qid,
   output logic [BURST_W-1:0]               cr_beats,
@@ -63,6 +64,8 @@ module tm_packer_writer
   logic  [NQ_SIDE-1:0]             fresh_eop;  // its end is staged at fresh_end
   logic  [NQ_SIDE-1:0][LPOS_W-1:0] fresh_end;
   logic  [NQ_SIDE-1:0]             aged;       // residue older than the flush limit
+  logic  [NQ_SIDE-1:0]             long_end;   // residue ends a frame of LONG_FRAME bytes or more
+  logic  [NQ_SIDE-1:0]             frame_open; // staged up to a sop but not yet to its eop
   logic  [NQ_SIDE-1:0]             idle;       // no input for the flush time
 
   logic  [NQ_SIDE-1:0]             has_full;
@@ -326,6 +329,8 @@ module tm_packer_writer
   // channel engines: request register, beat reader and data FIFO
   logic [1:0][LQID_W-1:0] rd_qid;
   logic [1:0][8:0]        rd_beat;
+  logic [1:0][8:0]        rd_first;      // first beat of the request
+  logic [1:0]             taken_down;    // request taken while the copy of ch_up was low
   logic [1:0][3:0]        rd_tail;       // bytes in the last beat, 0 for a full beat
   logic [1:0][6:0]        owed;          // beats of accepted requests not yet sent
   logic [1:0]             rd_want;
@@ -378,17 +383,25 @@ module tm_packer_writer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req_valid <= '0;
-      rd_left   <= '0;
-      owed      <= '0;
-      rd_turn   <= 1'b0;
+      req_valid  <= '0;
+      rd_left    <= '0;
+      owed       <= '0;
+      rd_turn    <= 1'b0;
+      taken_down <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
+        // A request still waiting for its ready stays valid through a channel reset and
+        // meets the controller in the first cycle after it. Its beats are read again, so
+        // the data FIFO can be flushed with the beats of the lost requests. A request taken
+        // while the copy of ch_up is low, by the controller in the first cycle after the
+        // reset or by a register slice on the way, stays sent and keeps its beats owed.
         if (!ch_up[c]) begin
-          req_valid[c] <= 1'b0;
-          rd_left[c]   <= '0;
-          owed[c]      <= '0;
+          req_valid[c]  <= req_valid[c] && !wr_fire[c];
+          rd_left[c]    <= req_valid[c] ? wr_req[c].beats : (taken_down[c] ? rd_left[c] : '0);
+          owed[c]       <= wr_fire[c] ? 7'(wr_req[c].beats) : (taken_down[c] ? owed[c] : 7'd0);
+          taken_down[c] <= taken_down[c] || wr_fire[c];
         end else begin
+          taken_down[c] <= 1'b0;
           if (fire && (c_chan == 1'(c))) begin
             req_valid[c] <= 1'b1;
             rd_left[c]   <= c_beats;
@@ -414,7 +427,10 @@ module tm_packer_writer
         wr_req[c].id    <= REQ_ID_W'(c_qid);
         rd_qid[c]       <= c_qid;
         rd_beat[c]      <= c_request.lo[LPOS_W-1:4];
+        rd_first[c]     <= c_request.lo[LPOS_W-1:4];
         rd_tail[c]      <= c_request.hi[3:0];
+      end else if (!ch_up[c]) begin
+        rd_beat[c] <= rd_first[c];
       end else if (rd_any && (rd_chan == 1'(c))) begin
         rd_beat[c] <= rd_beat[c] + 1'b1;
       end
@@ -579,6 +595,7 @@ module tm_packer_writer
       cm_valid   <= 1'b0;
       cm_qid     <= '0;
       cm_pos     <= '0;
+      cm_frame   <= 1'b0;
       cr_valid   <= 1'b0;
       cr_qid     <= '0;
       cr_beats   <= '0;
@@ -589,6 +606,7 @@ module tm_packer_writer
         cm_started[c1_qid] <= 1'b1;
         cm_qid             <= c1_qid;
         cm_pos             <= cm_next;
+        cm_frame           <= !frame_open[c1_qid] && (cm_next[LPOS_W-1:0] == staged_pos[c1_qid]);
         cr_qid             <= c1_qid;
         cr_beats           <= BURST_W'(freed);
       end
@@ -603,11 +621,39 @@ module tm_packer_writer
   logic              restart;
   logic              aged_scan;
   logic              idle_scan;
+  logic              idle_time;
+  logic [LPOS_W-1:0] frame_start;
+  logic              long_frame;
 
-  assign scan_q    = now[LQID_W-1:0];
-  assign restart   = staged.full || !residue_waiting[staged.qid] || (fire_new && (c_qid == staged.qid));
-  assign aged_scan = residue_waiting[scan_q] && ((now - res_time) >= TIME_W'(flush_limit));
-  assign idle_scan = residue_waiting[scan_q] && ((now - last_in) >= TIME_W'(flush_time));
+  // The residue that ends a long frame ages at the flush time once its queue is idle, so
+  // an idle queue's 1,518-byte frame does not wait for the flush limit under load. Short
+  // frames keep the flush limit, because under the 64-byte load the next frame of a queue
+  // completes the residue about 6.6 us later, and flushing it first would write it twice.
+  assign scan_q     = now[LQID_W-1:0];
+  assign restart    = staged.full || !residue_waiting[staged.qid] || (fire_new && (c_qid == staged.qid));
+  assign idle_time  = (now - last_in) >= TIME_W'(flush_time);
+  assign aged_scan  = residue_waiting[scan_q]
+                      && (((now - res_time) >= TIME_W'(flush_limit)) || (long_end[scan_q] && idle_time));
+  assign idle_scan  = residue_waiting[scan_q] && idle_time;
+  assign long_frame = (staged.pos - frame_start) >= LPOS_W'(LONG_FRAME);
+
+  // The first frame beat can repeat the header beat's sop, so only a sop outside a frame
+  // marks its start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      frame_open <= '0;
+    else if (staged.valid)
+      frame_open[staged.qid] <= !staged.eop && (staged.sop || frame_open[staged.qid]);
+  end
+
+  tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(LPOS_W)) u_frame_start (
+    .wclk  (clk),
+    .we    (staged.valid && staged.sop && !frame_open[staged.qid]),
+    .waddr (staged.qid),
+    .wdata (staged.pos - LPOS_W'(HDR_BYTES)),
+    .raddr (staged.qid),
+    .rdata (frame_start)
+  );
 
   tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(TIME_W)) u_res_time (
     .wclk  (clk),
@@ -653,7 +699,7 @@ module tm_packer_writer
         end else if (c1_valid && (c1_qid == LQID_W'(q)) && (c1_chan == 1'(c))) begin
           slot[q][c] <= SLOT_FREE;
         end else if (!ch_up[c]) begin
-          if (slot[q][c] == SLOT_SENT)
+          if ((slot[q][c] == SLOT_SENT) && !((req_valid[c] || taken_down[c]) && (rd_qid[c] == LQID_W'(q))))
             slot[q][c] <= SLOT_LOST;
         end else if (fire && (c_qid == LQID_W'(q)) && (c_chan == 1'(c))) begin
           slot[q][c] <= SLOT_SENT;
@@ -671,6 +717,7 @@ module tm_packer_writer
         fresh_eop[q] <= 1'b0;
         fresh_end[q] <= '0;
         aged[q]      <= 1'b0;
+        long_end[q]  <= 1'b0;
         idle[q]      <= 1'b0;
       end else begin
         if (fire_new && (c_qid == LQID_W'(q))) begin
@@ -696,6 +743,11 @@ module tm_packer_writer
           aged[q] <= 1'b0;
         else if (scan_here)
           aged[q] <= aged_scan;
+
+        if (staged_here && staged.eop)
+          long_end[q] <= long_frame;
+        else if (staged_here && restart)
+          long_end[q] <= 1'b0;
 
         if (staged_here)
           idle[q] <= 1'b0;

@@ -39,6 +39,7 @@ module tb_packer;
   logic [10:0]                fh_offset;
   logic     [1:0]             wr_valid;
   logic     [1:0]             wr_ready;
+  logic     [1:0]             wr_ready_q;
   sd_req_t  [1:0]             wr_req;
   logic     [1:0]             wd_valid;
   logic     [1:0]             wd_ready;
@@ -48,6 +49,7 @@ module tb_packer;
   logic     [1:0][REQ_ID_W-1:0] wc_id;
   logic     [1:0]             ch_up;
   logic                       cm_valid;
+  logic                       cm_frame;
   logic [LQID_W-1:0]          cm_qid;
   logic [POS_W-1:0]           cm_pos;
   rb_req_t                    rb_req;
@@ -65,6 +67,7 @@ module tb_packer;
   int    n_frames;
   int    stall_pct;
   int    single_pct;
+  int    err_pct;
   int    wr_ready_pct [2];
   int    wd_ready_pct [2];
   int    delay_min [2];
@@ -140,13 +143,17 @@ module tb_packer;
 
   // classifier-side driver
   byte unsigned exp_stream [NQL][$];
+  bit           exp_bad [NQL][$];      // byte of a beat with an uncorrectable error
   longint       hdr_pos [NQL][$];
   longint       accepted [NQL];
   longint       credit [NQL];
   longint       cr_total [NQL];
   longint       eop_time [NQL];
+  bit           frame_ends [NQL][longint];
+  int           framed_commits = 0;
   int           singles_injected = 0;
   int           doubles_injected = 0;
+  int           errs_injected = 0;
   int           frames_sent = 0;
 
   task automatic send_beat(input beat_t b, input int q);
@@ -166,19 +173,23 @@ module tb_packer;
         break;
     end
     accepted[q] += longint'(b.hi) - longint'(b.lo) + 1;
-    if (b.eop)
+    if (b.eop) begin
       eop_time[q] = $time;
+      frame_ends[q][accepted[q]] = 1'b1;
+    end
     in_valid <= 1'b0;
   endtask
 
   // one frame with its header, single errors at single_pct, optionally one double error
-  task automatic send_frame(input int q, input int len, input bit with_double);
+  // and one beat marked bad upstream
+  task automatic send_frame(input int q, input int len, input bit with_double, input bit with_err = 1'b0);
     hdr_t             h;
     logic [31:0]      hdr;
     byte unsigned     frame [];
     beat_t            b;
     int               nbeats;
     int               bad_beat;
+    int               err_beat;
     logic [4:0]       gq;
 
     gq      = {SIDE, 4'(q)};
@@ -196,8 +207,10 @@ module tb_packer;
     if (credit[q] < 0)
       fail($sformatf("driver overdrew credit of queue %0d", q));
     hdr_pos[q].push_back(exp_stream[q].size());
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++) begin
       exp_stream[q].push_back(hdr[8 * i +: 8]);
+      exp_bad[q].push_back(1'b0);
+    end
 
     b      = '0;
     b.sop  = 1'b1;
@@ -208,6 +221,7 @@ module tb_packer;
 
     nbeats   = (len + 15) / 16;
     bad_beat = with_double ? rand_range(0, nbeats - 1) : -1;
+    err_beat = with_err ? rand_range(0, nbeats - 1) : -1;
     for (int j = 0; j < nbeats; j++) begin
       b      = '0;
       b.lo   = 4'd0;
@@ -217,12 +231,17 @@ module tb_packer;
         if (16 * j + i < len)
           b.data[8 * i +: 8] = frame[16 * j + i];
       b.ecc = ref_ecc(b.data);
+      b.err = j == err_beat;
+      if (b.err)
+        errs_injected++;
 
       // A single error is corrected on the way in, a double error is not, so the stream
       // carries the flipped bits of a double error only.
       for (int i = 0; i <= int'(b.hi); i++)
-        if (j != bad_beat)
+        if (j != bad_beat) begin
           exp_stream[q].push_back(b.data[8 * i +: 8]);
+          exp_bad[q].push_back(b.err);
+        end
 
       if (j == bad_beat) begin
         int bit0;
@@ -244,8 +263,10 @@ module tb_packer;
       end
 
       if (j == bad_beat)
-        for (int i = 0; i <= int'(b.hi); i++)
+        for (int i = 0; i <= int'(b.hi); i++) begin
           exp_stream[q].push_back(b.data[8 * i +: 8]);
+          exp_bad[q].push_back(1'b1);
+        end
       send_beat(b, q);
     end
     frames_sent++;
@@ -261,7 +282,7 @@ module tb_packer;
       q   = rand_range(0, NQL - 1);
       len = rand_range(MIN_FRAME, max_len);
       if (qmask[q] && (credit[q] >= len + 4)) begin
-        send_frame(q, len, 1'b0);
+        send_frame(q, len, 1'b0, chance(err_pct));
         sent++;
       end else begin
         step();
@@ -344,23 +365,30 @@ module tb_packer;
     int           due;
     logic [127:0] data [32];
     logic [15:0]  mask [32];
+    logic [1:0]   poison [32];
   endclass
 
   sd_write     sd_wait_data [2][$];
   sd_write     sd_wait_done [2][$];
   int          sd_last_due [2];
   byte unsigned mem [int];
+  bit           mem_poison [int];
   int          cover_q = -1;
   longint      cover_pos;
   longint      cover_time;
   longint      full_target = 0;
   longint      full_time = -1;
 
+  // The controller takes a request in the first cycle after a channel reset.
+  assign wr_ready = wr_ready_q & ch_up;
+
   task automatic perform(input int c, input sd_write w, input int upto);
     for (int j = 0; j < upto; j++)
       for (int i = 0; i < 16; i++)
-        if (w.mask[j][i])
-          mem[(((c << WADDR_W) | (w.addr + 4 * j)) << 2) + i] = w.data[j][8 * i +: 8];
+        if (w.mask[j][i]) begin
+          mem[(((c << WADDR_W) | (w.addr + 4 * j)) << 2) + i]        = w.data[j][8 * i +: 8];
+          mem_poison[(((c << WADDR_W) | (w.addr + 4 * j)) << 2) + i] = w.poison[j][i / 8];
+        end
   endtask
 
   // a lost request may have reached the SDRAM in part
@@ -376,14 +404,14 @@ module tb_packer;
   for (genvar c = 0; c < 2; c++) begin : g_sd
     always @(posedge clk) begin
       if (!rst_n) begin
-        wr_ready[c] <= 1'b0;
+        wr_ready_q[c] <= 1'b0;
         wd_ready[c] <= 1'b0;
         wc_valid[c] <= 1'b0;
         sd_wait_data[c].delete();
         sd_wait_done[c].delete();
         sd_last_due[c] = 0;
       end else if (!ch_up[c]) begin
-        wr_ready[c] <= 1'b0;
+        wr_ready_q[c] <= 1'b1;
         wd_ready[c] <= 1'b0;
         wc_valid[c] <= 1'b0;
       end else begin
@@ -418,8 +446,14 @@ module tb_packer;
           end else begin
             sd_write w;
             w = sd_wait_data[c][0];
-            if (ref_ecc(wd_data[c].data) != wd_data[c].ecc)
-              fail($sformatf("write data with bad check bits on channel %0d", c));
+            // each half carries its clean code or the poisoned one, check bits 1 and 0 inverted
+            for (int h = 0; h < 2; h++) begin
+              logic [7:0] code;
+              code = ref_ecc64(wd_data[c].data[64 * h +: 64]);
+              w.poison[w.got][h] = wd_data[c].ecc[8 * h +: 8] == (code ^ 8'h03);
+              if ((wd_data[c].ecc[8 * h +: 8] != code) && !w.poison[w.got][h])
+                fail($sformatf("write data with bad check bits on channel %0d", c));
+            end
             w.data[w.got] = wd_data[c].data;
             w.mask[w.got] = wd_mask[c];
             if ((w.got != w.beats - 1) && (wd_mask[c] != 16'hFFFF))
@@ -445,9 +479,34 @@ module tb_packer;
           wc_id[c]    <= REQ_ID_W'(w.id);
         end
 
-        wr_ready[c] <= chance(wr_ready_pct[c]);
+        wr_ready_q[c] <= chance(wr_ready_pct[c]);
         wd_ready[c] <= chance(wd_ready_pct[c]);
       end
+    end
+  end
+
+  // a request pending as its channel goes down stays valid and is taken first
+  bit was_up [2] = '{1'b0, 1'b0};
+  bit held [2] = '{1'b0, 1'b0};
+  int first_cycle_takes = 0;
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (!rst_n) begin
+        held[c] = 1'b0;
+      end else if (was_up[c] && !ch_up[c]) begin
+        held[c] = wr_valid[c];
+      end else if (!ch_up[c]) begin
+        if (held[c] && !wr_valid[c])
+          fail($sformatf("request on channel %0d dropped during its reset", c));
+      end else if (!was_up[c] && held[c]) begin
+        if (!(wr_valid[c] && wr_ready[c]))
+          fail($sformatf("pending request on channel %0d not taken in the first cycle after reset", c));
+        else
+          first_cycle_takes++;
+        held[c] = 1'b0;
+      end
+      was_up[c] = rst_n && ch_up[c];
     end
   end
 
@@ -464,6 +523,9 @@ module tb_packer;
   longint last_cm_time [NQL];
   int     hdr_checked [NQL];
   int     commits = 0;
+
+  int poisoned_bytes = 0;
+  int poisoned_beside = 0;
 
   function automatic void check_bytes(input int q, input longint from, input longint upto);
     for (longint p = from; p < upto; p++) begin
@@ -482,6 +544,26 @@ module tb_packer;
         fail($sformatf("queue %0d byte %0d is %h, expected %h", q, p, mem[key], exp_stream[q][p]));
         return;
       end
+      if (exp_bad[q][p] && !mem_poison[key]) begin
+        fail($sformatf("queue %0d byte %0d of a bad beat written with clean check bits", q, p));
+        return;
+      end
+
+      // a clean byte is poisoned only beside a bad one in its 64-bit half
+      if (!exp_bad[q][p] && mem_poison[key]) begin
+        bit near;
+        near = 1'b0;
+        for (longint n = p & ~longint'(7); n <= (p | 7); n++)
+          if ((n < exp_bad[q].size()) && exp_bad[q][n])
+            near = 1'b1;
+        if (!near) begin
+          fail($sformatf("queue %0d clean byte %0d written with poisoned check bits", q, p));
+          return;
+        end
+        poisoned_beside++;
+      end
+      if (exp_bad[q][p])
+        poisoned_bytes++;
     end
   endfunction
 
@@ -520,6 +602,11 @@ module tb_packer;
       else
         check_bytes(q, last_cm[q], pos);
       check_headers(q, pos);
+      if (cm_frame) begin
+        framed_commits++;
+        if (!frame_ends[q].exists(pos))
+          fail($sformatf("queue %0d commit at %0d marked as a frame end", q, pos));
+      end
       last_cm[q]      = pos;
       last_cm_time[q] = $time;
       if ((q == cover_q) && (full_time < 0) && (pos >= full_target))
@@ -632,6 +719,8 @@ module tb_packer;
     mem_ctl    <= '{sel: 8'hFF, default: 1'b0};
     for (int q = 0; q < NQL; q++) begin
       exp_stream[q].delete();
+      exp_bad[q].delete();
+      frame_ends[q].delete();
       hdr_pos[q].delete();
       chain[q].delete();
       accepted[q]    = 0;
@@ -705,6 +794,7 @@ module tb_packer;
     n_frames     = 1500;
     stall_pct    = 20;
     single_pct   = 2;
+    err_pct      = 2;
     max_len      = MAX_FRAME;
     wr_ready_pct = '{80, 60};
     wd_ready_pct = '{80, 70};
@@ -743,30 +833,47 @@ module tb_packer;
         channel_down(0, 1);
         repeat (2000) step();
         channel_down(1, 2);
+        // resets that hit a request waiting for its ready
+        for (int i = 0; i < 24; i++) begin
+          int waited;
+          repeat (rand_range(100, 400)) step();
+          waited = 0;
+          while (!wr_valid[i % 2] && (waited < 2000)) begin
+            step();
+            waited++;
+          end
+          channel_down(i % 2, rand_range(1, 20));
+        end
       end
     join
     drain(200000);
     final_checks();
+    $display("%0d pending requests taken in the first cycle after a channel reset", first_cycle_takes);
+    if (first_cycle_takes == 0)
+      fail("no request was pending at a channel reset");
   endtask
 
   // queues 1 to 15 backlogged against slow channels, one frame to queue 0 leaves a residue
   task automatic run_aged();
     longint limit;
+    longint flush_wait;
     longint bound;
     longint start;
     longint waited;
     int     backlogged;
+    int     frame_len [2] = '{1099, 300};
     logic [31:0] r;
 
     reg_access(1'b0, 12'h000, '0, r);
     limit        = longint'(r);
+    reg_access(1'b0, 12'h004, '0, r);
+    flush_wait   = longint'(r);
     stall_pct    = 0;
     wd_ready_pct = '{25, 25};
     wr_ready_pct = '{50, 50};
     delay_min    = '{100, 100};
     delay_max    = '{300, 300};
     keep_going   = 1'b1;
-    cover_time   = -1;
     pause_drive = 1'b0;
     fork
       while (keep_going) begin
@@ -778,15 +885,21 @@ module tb_packer;
           driver_busy = 1'b0;
         end
       end
+      // A long frame's residue ages at the flush time once its queue is idle, and a short
+      // frame's residue at the flush limit.
       begin
+      for (int f = 0; f < 2; f++) begin
+        bit long_one;
+        long_one = frame_len[f] + 4 >= tm_packer_pkg::LONG_FRAME;
         repeat (4000) step();
         pause_drive = 1'b1;
         while (driver_busy)
           step();
-        send_frame(0, 1099, 1'b0);
+        send_frame(0, frame_len[f], 1'b0);
         pause_drive = 1'b0;
         cover_q     = 0;
         cover_pos   = accepted[0] - 1;
+        cover_time  = -1;
         full_target = accepted[0] - accepted[0] % 16;
         full_time   = -1;
         waited    = 0;
@@ -799,7 +912,7 @@ module tb_packer;
           if (accepted[q] - last_cm[q] >= 1024)
             backlogged++;
 
-        // The frame's 68 full beats keep the idle queue's priority over three blocks. After
+        // The frame's full beats keep the idle queue's priority over three blocks. After
         // the frame's end they wait at most for the engine's current burst and two writes of
         // their own in sequence on one channel (a round-robin write may have taken part of a
         // block before it filled), each 32 beats at 25% data ready and the model's longest
@@ -810,25 +923,29 @@ module tb_packer;
           fail($sformatf("full beats of the idle queue's frame committed %0d cycles after it",
                          (full_time - eop_time[0]) / 20));
 
-        // The residue waits for the limit and for that write, as the queue has one write per
+        // The residue waits for its age and for that write, as the queue has one write per
         // channel. From then on it waits for the scan of 16 queues, the pipeline and the
         // engine's current burst.
-        start = eop_time[0] + 20 * limit;
+        start = eop_time[0] + 20 * (long_one ? flush_wait : limit);
         if (full_time > start)
           start = full_time;
         bound = 16 + 20 + 32 * 4 + 40;
         if (cover_time < 0)
-          fail("residue of the idle queue never written under backlog");
+          fail($sformatf("residue of the idle queue's %0d-byte frame never written under backlog", frame_len[f]));
         else if ((cover_time - start) / 20 > bound)
-          fail($sformatf("aged residue written %0d cycles after the limit, bound %0d",
-                         (cover_time - start) / 20, bound));
+          fail($sformatf("residue of the %0d-byte frame written %0d cycles after its age, bound %0d",
+                         frame_len[f], (cover_time - start) / 20, bound));
+        else if (!long_one && (cover_time < eop_time[0] + 20 * (limit - 16)))
+          fail($sformatf("residue of the short frame written %0d cycles after it, before the limit",
+                         (cover_time - eop_time[0]) / 20));
         else
-          $display("idle queue: full beats committed %0d cycles after the frame, residue written %0d cycles after it (%0d after the limit, bound %0d), %0d queues backlogged",
-                   (full_time - eop_time[0]) / 20, (cover_time - eop_time[0]) / 20,
+          $display("idle queue, %0d bytes: full beats committed %0d cycles after the frame, residue written %0d cycles after it (%0d after its age, bound %0d), %0d queues backlogged",
+                   frame_len[f], (full_time - eop_time[0]) / 20, (cover_time - eop_time[0]) / 20,
                    (cover_time - start) / 20, bound, backlogged);
         if (backlogged < 10)
           fail($sformatf("only %0d queues backlogged, not an overload", backlogged));
-        keep_going = 1'b0;
+      end
+      keep_going = 1'b0;
       end
     join
     wd_ready_pct = '{90, 90};
@@ -884,10 +1001,10 @@ module tb_packer;
 
     single_pct = 10;
     for (int i = 0; i < 30; i++)
-      send_frame(rand_range(0, NQL - 1), rand_range(MIN_FRAME, 400), i % 10 == 3);
+      send_frame(rand_range(0, NQL - 1), rand_range(MIN_FRAME, 400), i % 10 == 3, i % 10 == 6);
     single_pct = 0;
     drain(50000);
-    reg_expect(12'h008, {16'(doubles_injected), 16'(singles_injected)}, "error counts");
+    reg_expect(12'h008, {16'(doubles_injected + errs_injected), 16'(singles_injected)}, "error counts");
     reg_access(1'b1, 12'h008, '0, r);
     reg_expect(12'h008, 32'd0, "error counts after clear");
 
@@ -944,8 +1061,14 @@ module tb_packer;
 
     $display("test %s side %0d seed %0d: %0d frames, %0d commits, %0d merges (%0d through the bypass), %0d flushes",
              test, SIDE, seed, frames_sent, commits, merges, bypass_hits, flushes);
+    $display("%0d beats marked bad, %0d double errors, %0d bad bytes committed poisoned, %0d clean bytes poisoned beside them",
+             errs_injected, doubles_injected, poisoned_bytes, poisoned_beside);
     if (commits == 0)
       fail("nothing committed");
+    if (framed_commits == 0)
+      fail("no commit marked as a frame end");
+    if ((errs_injected + doubles_injected > 0) && (poisoned_bytes == 0))
+      fail("no poisoned byte committed");
     if (errors == 0)
       $display("PASS");
     else

@@ -23,6 +23,7 @@ module tb_reasm;
   logic                           cm_valid;
   logic [LQID_W-1:0]              cm_qid;
   logic [POS_W-1:0]               cm_pos;
+  logic                           cm_frame;
   logic                           lk_valid;
   logic                           lk_ready;
   logic                           lk_head;
@@ -67,15 +68,17 @@ module tb_reasm;
 
   // read data carry their check bits, egress beats are checked against theirs
   logic [1:0][127:0] rr_raw;
+  logic [1:0][1:0]   rr_poison;
   logic [1:0]        tx_single;
   logic [1:0]        tx_double;
 
+  // a poisoned half carries its code with check bits 1 and 0 inverted, as the packer writes it
   for (genvar c = 0; c < 2; c++) begin : g_ecc
     logic [15:0]  ecc;
     logic [127:0] fixed;
     tm_beat_ecc_enc u_enc (.data(rr_raw[c]), .ecc(ecc));
     assign rr_data[c].data = rr_raw[c];
-    assign rr_data[c].ecc  = ecc;
+    assign rr_data[c].ecc  = ecc ^ {6'd0, {2{rr_poison[c][1]}}, 6'd0, {2{rr_poison[c][0]}}};
     tm_beat_ecc_dec u_dec (.data(tx_beat[c].data), .ecc(tx_beat[c].ecc), .corrected(fixed),
                            .single(tx_single[c]), .double(tx_double[c]));
   end
@@ -104,6 +107,7 @@ module tb_reasm;
   int    hold_q;          // queue held idle after a corrupted header, or -1
   int    pause_q;         // queue whose commits pause at every segment end, or -1
   int    single_inj;
+  int    poison_pct;      // packets with one poisoned 64-bit half
 
   function automatic void fail(input string msg);
     errors++;
@@ -139,6 +143,13 @@ module tb_reasm;
   int         nxt [int];
   int         fh [int];
   logic [7:0] dram [int];
+  bit         dram_poison [int];   // by 8-byte half of the model's DRAM
+  bit         stream_poison [NQL][int];   // by 8-byte half of a queue's stream
+  int         poison_made = 0;
+  bit         pkt_ends [NQL][int];   // stream positions at which a packet ends
+  int         skip_to [NQL][$];      // read positions the DUT skipped to
+  int         resyncs = 0;
+  int         poison_headers = 0;
   longint     hold_until [NQL];
   longint     commit_hold [NQL];
   int         generated = 0;
@@ -221,8 +232,23 @@ module tb_reasm;
       write_byte(q, pos + b, hdr[8 * b +: 8]);
     for (int i = 0; i < len; i++)
       write_byte(q, pos + 4 + i, data_byte(q, pkts[q].size(), i));
+
+    // One half of the packet is poisoned, sometimes its last, which can hold the next
+    // header, and sometimes the half of its own header.
+    if (!bad && !padding && chance(poison_pct)) begin
+      int at;
+      int r;
+      r  = urand(10);
+      at = (r == 0) ? pos : (r < 4) ? pos + 4 + len - 1 : pos + 4 + urand(len);
+      stream_poison[q][at / 8] = 1'b1;
+      dram_poison[(seg_ptr(q, at / SEG_BYTES) * SEG_BYTES + at % SEG_BYTES) / 8] = 1'b1;
+      poison_made++;
+      if (r == 0)
+        poison_headers++;
+    end
     pkts[q].push_back('{pos: pos, len: len, bad: bad, idx: pkts[q].size()});
     written[q] += len + HDR_BYTES;
+    pkt_ends[q][written[q]] = 1'b1;
   endfunction
 
   // position of the first header that starts in segment k of queue q
@@ -245,17 +271,33 @@ module tb_reasm;
   int   ev_skip_count = 0;
   int   ev_ecc_count = 0;
   int   err_beats = 0;
+  int   poisoned_out = 0;
+  int   tail_ok = 0;
 
   // walk past packets lost to a bad header: the queue resumes at the first header of the
   // segment after the one holding the bad header
+  // A skip ends either at the first header of the next segment or, when the bad header is in
+  // the queue's last segment, at a committed packet end inside that segment.
   function automatic int next_expected(input int q);
     int k;
     int i;
+    int target;
     while ((exp_idx[q] < pkts[q].size()) && pkts[q][exp_idx[q]].bad) begin
+      if (skip_to[q].size() == 0)
+        return -1;
+      target = skip_to[q].pop_front();
       k = pkts[q][exp_idx[q]].pos / SEG_BYTES + 1;
       i = first_header(q, exp_idx[q], k);
-      if (i < 0)
-        return -1;
+      if ((i < 0) || (pkts[q][i].pos != target)) begin
+        if (!pkt_ends[q].exists(target) || (target <= pkts[q][exp_idx[q]].pos)
+            || (target >= k * SEG_BYTES))
+          fail($sformatf("queue %0d skipped from %0d to %0d, neither the next first header nor a packet end in its segment",
+                         q, pkts[q][exp_idx[q]].pos, target));
+        resyncs++;
+        i = exp_idx[q];
+        while ((i < pkts[q].size()) && (pkts[q][i].pos < target))
+          i++;
+      end
       hdr_err_expected++;
       exp_idx[q] = i;
     end
@@ -356,6 +398,7 @@ module tb_reasm;
   always @(posedge clk) begin
     if (!rst_n) begin
       cm_valid     <= 1'b0;
+      cm_frame     <= 1'b0;
       lk_ready     <= 1'b0;
       lk_rsp_valid <= 1'b0;
       rl_ready     <= 1'b0;
@@ -364,6 +407,7 @@ module tb_reasm;
       rr_last      <= '0;
       rr_id        <= '0;
       rr_raw       <= '0;
+      rr_poison    <= '0;
       deq_valid    <= '0;
       deq_cls      <= '0;
       tx_ready     <= '0;
@@ -429,6 +473,7 @@ module tb_reasm;
             cm_valid <= 1'b1;
             cm_qid   <= LQID_W'(q);
             cm_pos   <= POS_W'(committed[q]);
+            cm_frame <= pkt_ends[q].exists(committed[q]);
             break;
           end
         end
@@ -490,6 +535,8 @@ module tb_reasm;
           seg_base[q]++;
           for (int o = 0; o < SEG_BYTES; o++)
             dram[p * SEG_BYTES + o] = 8'(urand(256));
+          for (int o = 0; o < SEG_BYTES / 8; o++)
+            dram_poison.delete(p * SEG_BYTES / 8 + o);
           fh[p] = -1;
           if (chance(50))
             pool_free.push_front(p);
@@ -560,6 +607,8 @@ module tb_reasm;
                             ? dram[r.ptr * SEG_BYTES + r.off + 16 * cbeat[c] + b] : 8'hEE;
           rr_valid[c] <= 1'b1;
           rr_raw[c]   <= d;
+          for (int h = 0; h < 2; h++)
+            rr_poison[c][h] <= dram_poison.exists((r.ptr * SEG_BYTES + r.off + 16 * cbeat[c]) / 8 + h);
           rr_id[c]    <= REQ_ID_W'(r.q);
           hbq[c].push_back(r.ptr);
           if (cbeat[c] == r.beats - 1) begin
@@ -635,6 +684,10 @@ module tb_reasm;
                dut.u_engine.credit[0], dut.u_engine.credit[1], dut.u_engine.busy);
   end
 
+  always @(posedge clk)
+    if (rst_n && dut.u_engine.ev_skip)
+      skip_to[dut.u_engine.op_q].push_back(int'(dut.u_engine.n.read));
+
   // coverage of a skip whose target is not yet committed
   int skip_ahead = 0;
 
@@ -680,6 +733,22 @@ module tb_reasm;
           end
           if ((b.lo > b.hi) || (!b.sop && (b.lo != 0)) || (!b.eop && (b.hi != 15)))
             fail($sformatf("port %0d lanes %0d to %0d on a beat with sop %0b eop %0b", k, b.lo, b.hi, b.sop, b.eop));
+
+          // a beat is marked bad exactly when its stored beat holds a poisoned half
+          if (poison_pct > 0) begin
+            int  at;
+            bit  want;
+            at   = cur_pkt[k].pos + HDR_BYTES + got[k];
+            want = stream_poison[cur_q[k]].exists((at / 16) * 2) || stream_poison[cur_q[k]].exists((at / 16) * 2 + 1);
+            if (at % 16 != int'(b.lo))
+              fail($sformatf("port %0d beat starts at lane %0d for stream byte %0d", k, b.lo, at));
+            if (b.err != want)
+              fail($sformatf("port %0d beat at stream byte %0d marked bad %0b, its stored beat poisoned %0b",
+                             k, at, b.err, want));
+            if (b.err)
+              poisoned_out++;
+          end
+
           for (int l = int'(b.lo); l <= int'(b.hi); l++) begin
             if (!b.err && (b.data[8 * l +: 8] != data_byte(cur_q[k], cur_pkt[k].idx, got[k])))
               fail($sformatf("port %0d queue %0d packet %0d byte %0d: 0x%02h, expected 0x%02h", k, cur_q[k],
@@ -716,6 +785,8 @@ module tb_reasm;
         return 1'b0;
       if (next_expected(q) >= 0)
         return 1'b0;
+      if (exp_idx[q] < pkts[q].size())
+        return 1'b0;
     end
     return (port_exp[0].size() == 0) && (port_exp[1].size() == 0) && !in_frame[0] && !in_frame[1];
   endfunction
@@ -743,6 +814,7 @@ module tb_reasm;
     hold_q          = -1;
     pause_q         = -1;
     single_inj      = 0;
+    poison_pct      = 0;
   endtask
 
   task automatic run_traffic();
@@ -880,6 +952,45 @@ module tb_reasm;
     gen_paused   = 1'b0;
   endtask
 
+  // A bad header in a queue's last segment, then one good packet after a pause and no other
+  // traffic: the packet must come out, because the skip ends at the committed packet end.
+  task automatic tail_skip();
+    int     q;
+    int     hdr_before;
+    longint t0;
+    q = 3;
+    gen_paused = 1'b1;
+    while (!all_delivered())
+      @(posedge clk);
+    commit_whole = 1'b1;
+    while ((written[q] % SEG_BYTES) > SEG_BYTES - 400) begin
+      while (!can_generate(q))
+        @(posedge clk);
+      gen_packet(q, 1'b0, 100);
+      generated++;
+    end
+    hdr_before = ev_hdr_count;
+    gen_packet(q, 1'b1, 100);
+    generated++;
+    t0 = cycle;
+    while ((ev_hdr_count == hdr_before) && (cycle - t0 < 20000))
+      @(posedge clk);
+    if (ev_hdr_count == hdr_before)
+      fail($sformatf("bad header of queue %0d not reported", q));
+    repeat (3000) @(posedge clk);
+    gen_packet(q, 1'b0, 100);
+    generated++;
+    t0 = cycle;
+    while (!all_delivered() && (cycle - t0 < 20000))
+      @(posedge clk);
+    if (!all_delivered())
+      fail($sformatf("queue %0d stalled after a bad header in its last segment", q));
+    else
+      tail_ok++;
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
   // ------------------------------------------------------------------ top
 
   initial begin
@@ -938,7 +1049,16 @@ module tb_reasm;
         single_inj = 20;
         n_pkts     = 1500;
       end
+      // halves poisoned by the packer for an uncorrectable input error
+      "poison": begin
+        poison_pct = 10;
+        n_pkts     = 2000;
+      end
       "regs": begin
+        n_pkts = 1500;
+      end
+      // bad headers in queues' last segments with the queue idle afterwards
+      "corrupt_tail": begin
         n_pkts = 1500;
       end
       "mixed": begin
@@ -996,6 +1116,11 @@ module tb_reasm;
       end
     join
 
+    // after the random traffic, so that nothing else moves
+    if (test == "corrupt_tail")
+      repeat (4)
+        tail_skip();
+
     final_checks();
 
     if (test == "ecc") begin
@@ -1007,6 +1132,21 @@ module tb_reasm;
         fail($sformatf("%0d uncorrectable errors counted, expected 1", mem_stat.dbe_count));
       if (err_beats != 1)
         fail($sformatf("%0d egress beats marked bad, expected 1", err_beats));
+    end
+
+    if ((test == "corrupt_tail") && (tail_ok != 4))
+      fail($sformatf("%0d of 4 skips in a last segment resolved", tail_ok));
+
+    if (test == "poison") begin
+      logic [31:0] v;
+      reg_access(1'b0, 12'h010, '0, v);
+      if (int'(v) != err_beats)
+        fail($sformatf("TX_ECC reads %0d, %0d beats marked bad", v, err_beats));
+      if ((poison_made == 0) || (poisoned_out == 0) || (poison_headers == 0))
+        fail($sformatf("%0d halves poisoned, %0d of them at a header, %0d beats out marked bad",
+                       poison_made, poison_headers, poisoned_out));
+      $display("%0d halves poisoned (%0d at a header), %0d egress beats marked bad", poison_made,
+               poison_headers, poisoned_out);
     end
 
     if (test == "regs" || test == "corrupt") begin
@@ -1023,6 +1163,7 @@ module tb_reasm;
         fail("HDR_ERR not cleared by a write");
     end
 
+    $display("%0d skips ended at a committed packet end", resyncs);
     $display("%s: %0d packets, %0d frames out, %0d releases, %0d bad headers made, %0d parsed bad, %0d skips to an uncommitted header, %0d channel drops, %0d cycles",
              test, generated, frames_out, releases, bad_made, ev_hdr_count, skip_ahead, drops_done, cycle);
     if (errors == 0)
