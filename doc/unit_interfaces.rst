@@ -102,7 +102,8 @@ Commits
 ``cm_valid`` with ``cm_qid`` and ``cm_pos`` tells the reassembler of the same side that every
 byte of the queue before ``cm_pos`` is in SDRAM. ``cm_pos`` never moves backwards and moves at
 most 2,048 bytes per commit. The packer commits in byte order: it only advances to the
-end of the oldest write that is not yet performed.
+end of the oldest write that is not yet performed. ``cm_frame`` is set with a commit whose ``cm_pos``
+ends a frame, so the reassembler can end a header skip there when no later segment exists.
 
 Chain lookups and releases
 --------------------------
