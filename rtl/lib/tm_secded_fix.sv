@@ -14,85 +14,32 @@ module tm_secded_fix #(
   output logic         double
 );
 
-  localparam int NPOS = W + R;
-
-  function automatic logic [W-1:0] cover_mask(input int k);
-    logic [W-1:0] mask;
-    int           pos;
-    int           n;
-    mask = '0;
-    pos  = 1;
-    n    = 0;
-    while (n < W) begin
-      if ((pos & (pos - 1)) != 0) begin
-        mask[n] = ((pos >> k) & 1) != 0;
-        n++;
-      end
-      pos++;
-    end
-    return mask;
-  endfunction
-
-  // codeword position of data bit i
-  function automatic int data_pos(input int i);
-    int pos;
-    int n;
-    pos = 1;
-    n   = 0;
-    while (1) begin
-      if ((pos & (pos - 1)) != 0) begin
-        if (n == i)
-          return pos;
-        n++;
-      end
-      pos++;
-    end
-  endfunction
-
-  logic [R-1:0] syndrome;
-  logic         parity;
-
-  for (genvar k = 0; k < R; k++) begin : g_syndrome
-    localparam logic [W-1:0] MASK = cover_mask(k);
-    assign syndrome[k] = check[k] ^ (^(data & MASK));
-  end
-
-  assign parity = ^{data, check};
-
-  // syndrome split into two one-hot halves, so each bit's flip is a single 4-input function
-  localparam int RL    = R - R / 2;
-  localparam int LO_N  = 1 << RL;
-  localparam int HI_N  = 1 << (R - RL);
+  localparam int RL   = R - R / 2;
+  localparam int LO_N = 1 << RL;
+  localparam int HI_N = 1 << (R - RL);
 
   logic [LO_N-1:0] lo_hot;
   logic [HI_N-1:0] hi_hot;
+  logic            parity;
 
-  assign lo_hot = LO_N'(1) << syndrome[RL-1:0];
-  assign hi_hot = HI_N'(1) << syndrome[R-1:RL];
+  tm_secded_locate #(.W(W), .R(R)) u_locate (
+    .data   (data),
+    .check  (check),
+    .lo_hot (lo_hot),
+    .hi_hot (hi_hot),
+    .parity (parity),
+    .single (single),
+    .double (double)
+  );
 
-  // correction, only with odd overall parity
-  for (genvar i = 0; i < W; i++) begin : g_data
-    localparam int POS = data_pos(i);
-    assign corrected[i] = data[i] ^ (parity && lo_hot[POS % LO_N] && hi_hot[POS / LO_N]);
-  end
-
-  for (genvar k = 0; k < R; k++) begin : g_fix_check
-    localparam int POS = 1 << k;
-    assign corrected_check[k] = check[k] ^ (parity && lo_hot[POS % LO_N] && hi_hot[POS / LO_N]);
-  end
-
-  assign corrected_check[R] = check[R] ^ (parity && lo_hot[0] && hi_hot[0]);
-
-  // a syndrome beyond the last position is an even number of flips seen as odd
-  logic beyond;
-
-  if (NPOS >= (1 << R) - 1) begin : g_all_positions
-    assign beyond = 1'b0;
-  end else begin : g_some_positions
-    assign beyond = (syndrome > R'(NPOS));
-  end
-
-  assign single = parity && !beyond;
-  assign double = (!parity && (syndrome != '0)) || (parity && beyond);
+  tm_secded_flip #(.W(W), .R(R)) u_flip (
+    .data            (data),
+    .check           (check),
+    .lo_hot          (lo_hot),
+    .hi_hot          (hi_hot),
+    .parity          (parity),
+    .corrected       (corrected),
+    .corrected_check (corrected_check)
+  );
 
 endmodule

@@ -94,6 +94,41 @@ module tm_sram_2c #(
       ram_valid <= re;
   end
 
+`ifndef SYNTHESIS
+  // random contents at time zero
+  // Every word starts random, so a read of a word that was never written shows up in the
+  // results. +tm_mem_seed=<n> picks the contents, otherwise the simulator's own seed does. A
+  // four-state simulator keeps X unless the plusarg is given.
+  initial begin : fill
+    int unsigned       state;
+    string             path;
+    logic [SW+31:0]    bits;
+
+    if (!$value$plusargs("tm_mem_seed=%d", state)) begin
+`ifdef VERILATOR
+      state = $urandom;
+`else
+      disable fill;
+`endif
+    end
+    path = $sformatf("%m");
+    for (int i = 0; i < path.len(); i++)
+      state = state * 32'd33 + {24'd0, path[i]};
+    state |= 32'd1;
+
+    bits = '0;
+    for (int a = 0; a < DEPTH; a++) begin
+      for (int b = 0; b < SW; b += 32) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        bits = {bits[SW-1:0], state};
+      end
+      mem[a] = bits[SW-1:0];
+    end
+  end
+`endif
+
   // check, correct and second stage
   tm_mem_check #(.WIDTH(WIDTH), .CODE(CODE), .AW(AW), .MEM_ID(MEM_ID), .R(R), .SW(SW)) u_check (
     .clk         (rclk),
