@@ -97,20 +97,19 @@ module tm_sram_2c #(
 `ifndef SYNTHESIS
   // random contents at time zero
   // Every word starts random, so a read of a word that was never written shows up in the
-  // results. +tm_mem_seed=<n> picks the contents, otherwise the simulator's own seed does. A
-  // four-state simulator keeps X unless the plusarg is given.
+  // results. Verilator draws the contents from its own seed (+verilator+seed, or the seed the
+  // harness sets). Another simulator keeps X unless +tm_mem_seed=<n> is given.
   initial begin : fill
     int unsigned       state;
     string             path;
-    logic [SW+31:0]    bits;
+    logic [SW-1:0]     bits;
 
-    if (!$value$plusargs("tm_mem_seed=%d", state)) begin
 `ifdef VERILATOR
-      state = $urandom;
+    state = $urandom;
 `else
+    if (!$value$plusargs("tm_mem_seed=%d", state))
       disable fill;
 `endif
-    end
     path = $sformatf("%m");
     for (int i = 0; i < path.len(); i++)
       state = state * 32'd33 + {24'd0, path[i]};
@@ -122,9 +121,9 @@ module tm_sram_2c #(
         state ^= state << 13;
         state ^= state >> 17;
         state ^= state << 5;
-        bits = {bits[SW-1:0], state};
+        bits = SW'({bits, state});
       end
-      mem[a] = bits[SW-1:0];
+      mem[a] = bits;
     end
   end
 `endif
