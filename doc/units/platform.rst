@@ -64,19 +64,43 @@ FPGA and ASIC bodies
 --------------------
 
 The FPGA bodies map the storage to DP16KD with a ``syn_ramstyle`` attribute. The first read
-register is the DP16KD's own output latch, and the corrected word goes into a fabric
-register, which is the second stage. DP16KD does not define a read on one port of an address
+register is the DP16KD's own output latch. In a word memory (CODE 0) the corrected word goes
+into a fabric register, which is the second stage. In a beat memory (CODE 1) only the syndrome
+logic sits between the block RAM and that register. The register holds the stored word, each
+half's syndrome as two one-hot groups, its parity and its error flags, and the flip of the
+faulty bit follows it as one LUT level in front of ``rdata``. The ports keep their two-cycle
+latency, and ``rerr_single`` and ``rerr_double`` come from those registers through one gate.
+We split the beat correction this way because the DP16KD clock to output (4.3 ns) and the full
+correction of 144 bits did not fit one 67 MHz cycle inside the packer and the reassembler.
+DP16KD does not define a read on one port of an address
 that the other port writes in the same cycle, so ``tm_sram_1c`` performs every write one
 edge late from registers, and a read that meets such a late write of an earlier request
 takes the registered word in front of the check. The block RAM then never sees a read and a
 write of one address at one edge, and Yosys's own collision logic is turned off
 (``no_rw_check``). Yosys's logic cost about 150 LUTs and 300 flip-flops for a 144-bit memory,
 and the late write costs about the same (the whole design went from 44,501 to 44,555 LUT4
-in synthesis), but it stays off the read address path. ``tm_rf`` maps to TRELLIS_DPR16X4 distributed RAM with an asynchronous read. The clock
+in synthesis), but it stays off the read address path.
+
+``tm_rf`` maps to TRELLIS_DPR16X4 distributed RAM with an asynchronous read. It cannot move to
+block RAM, because its read latency is zero and every DP16KD read is registered. Its users
+take the word in the cycle in which they present the address (the show-ahead heads of the
+FIFOs and the per-queue tables of the classifier, packer and reassembler). Two packer tables
+(``u_chain_hdr`` and ``u_accept_pos``) are addressed from registers, which Yosys turns into a
+registered read that sees a write of the same edge. A DP16KD does not pass a write through to
+its other port, and the tables hold only 64 and 16 words, so they stay in distributed RAM.
+
+The clock
 gate and divider pass the clock through and turn into enables. ``tm_sync`` and
 ``tm_reset_sync`` are flip-flop chains marked ``async_reg``, which Yosys keeps but nextpnr does
 not use for placement, so the chains are not forced together. Their routed delays are
 bounded by ``syn/cdc_check.py`` instead.
+
+In simulation every memory body fills its array with random words at time zero, so a read of
+a word that was never written shows up in the results. Verilator draws them from its own seed
+(``+verilator+seed+N``, or the seed that the testbench sets from its ``--seed``). Another
+simulator keeps X unless ``+tm_mem_seed=N`` is given, so the Icarus four-state run still sees an
+unwritten word as X. The fill is left out of synthesis (``SYNTHESIS``), and the block RAM model
+of the netlist tests fills its blocks the same way.
 
 The ASIC bodies are behavioural models. The SRAMs have the same array, pipeline and error
 logic. The register file is a flop array. The clock gate is a latch-based ICG, and the

@@ -1,6 +1,6 @@
 // Behavioural DP16KD for netlist simulation, in the modes that synth_ecp5 uses: equal port widths
-// of 1 to 18 bits or the 36-bit pseudo dual port, no output register, no chip select decode. A read
-// of a word that the other port writes in the same time step returns X.
+// of 1 to 18 bits or the 36-bit pseudo dual port, no output register, no chip select decode and no
+// initial contents. A read of a word that the other port writes in the same time step returns X.
 `timescale 1ns / 1ps
 module DP16KD (
   input  DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
@@ -99,9 +99,20 @@ module DP16KD (
   localparam W    = WIDE ? 36 : DATA_WIDTH_A;
   localparam AW   = (W == 36) ? 9 : (W == 18) ? 10 : (W == 9) ? 11 : (W == 4) ? 12 : (W == 2) ? 13 : 14;
 
+  // initial contents are not modelled, so a block with any must stop the run
+  localparam HAS_INIT = |{INITVAL_00, INITVAL_01, INITVAL_02, INITVAL_03, INITVAL_04, INITVAL_05, INITVAL_06, INITVAL_07,
+                         INITVAL_08, INITVAL_09, INITVAL_0A, INITVAL_0B, INITVAL_0C, INITVAL_0D, INITVAL_0E, INITVAL_0F,
+                         INITVAL_10, INITVAL_11, INITVAL_12, INITVAL_13, INITVAL_14, INITVAL_15, INITVAL_16, INITVAL_17,
+                         INITVAL_18, INITVAL_19, INITVAL_1A, INITVAL_1B, INITVAL_1C, INITVAL_1D, INITVAL_1E, INITVAL_1F,
+                         INITVAL_20, INITVAL_21, INITVAL_22, INITVAL_23, INITVAL_24, INITVAL_25, INITVAL_26, INITVAL_27,
+                         INITVAL_28, INITVAL_29, INITVAL_2A, INITVAL_2B, INITVAL_2C, INITVAL_2D, INITVAL_2E, INITVAL_2F,
+                         INITVAL_30, INITVAL_31, INITVAL_32, INITVAL_33, INITVAL_34, INITVAL_35, INITVAL_36, INITVAL_37,
+                         INITVAL_38, INITVAL_39, INITVAL_3A, INITVAL_3B, INITVAL_3C, INITVAL_3D, INITVAL_3E, INITVAL_3F};
+
   initial begin
     if (DATA_WIDTH_A != DATA_WIDTH_B || REGMODE_A != "NOREG" || REGMODE_B != "NOREG" ||
-        CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB") begin
+        CSDECODE_A != "0b000" || CSDECODE_B != "0b000" || CLKAMUX != "CLKA" || CLKBMUX != "CLKB" ||
+        HAS_INIT) begin
       $display("DP16KD model: unsupported configuration in %m");
       $finish(1);
     end
@@ -113,8 +124,8 @@ module DP16KD (
   wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
 
   reg [W-1:0]  mem [0:(1 << AW) - 1];
-  reg [17:0]   doa;
-  reg [17:0]   dob;
+  reg [17:0]   doa = 18'd0;
+  reg [17:0]   dob = 18'd0;
   reg [AW-1:0] a_word;
   reg [AW-1:0] b_word;
   reg [AW-1:0] a_wr_word;
@@ -130,9 +141,37 @@ module DP16KD (
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
 
-  initial begin
+  // Contents start random, as in the wrapper bodies of the RTL, from Verilator's seed. Another
+  // simulator keeps X unless +tm_mem_seed=<n> is given. The output latches start at zero, as
+  // the primitive's do after configuration.
+  initial begin : fill
+    int unsigned state;
+    string       path;
+    reg [W+31:0] bits;
+
     for (i = 0; i < (1 << AW); i = i + 1)
       mem[i] = {W{1'bx}};
+`ifdef VERILATOR
+    state = $urandom;
+`else
+    if (!$value$plusargs("tm_mem_seed=%d", state))
+      disable fill;
+`endif
+    path = $sformatf("%m");
+    for (int n = 0; n < path.len(); n++)
+      state = state * 32'd33 + {24'd0, path[n]};
+    state |= 32'd1;
+
+    bits = '0;
+    for (i = 0; i < (1 << AW); i = i + 1) begin
+      for (int b = 0; b < W; b += 32) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        bits = {bits[W-1:0], state};
+      end
+      mem[i] = bits[W-1:0];
+    end
   end
 
   // byte enables sit in the low address bits in the 18 and 36-bit modes
@@ -173,9 +212,10 @@ module DP16KD (
         a_rd_word = a_word;
         a_rd_time = $realtime;
       end
-      if (RSTA && !WIDE)
-        doa <= 18'b0;
     end
+    // the output reset is not gated by the clock enable
+    if (RSTA && !WIDE && RESETMODE == "SYNC")
+      doa <= 18'b0;
   end
 
   // port B
@@ -201,11 +241,23 @@ module DP16KD (
         b_rd_word = b_word;
         b_rd_time = $realtime;
       end
-      if (RSTB && !WIDE)
-        dob <= 18'b0;
-      else if (RSTB)
-        {dob, doa} <= 36'b0;
     end
+    if (RSTB && !WIDE && RESETMODE == "SYNC")
+      dob <= 18'b0;
+    else if (RSTB && RESETMODE == "SYNC")
+      {dob, doa} <= 36'b0;
   end
+
+  // asynchronous output reset
+  always @(posedge RSTA)
+    if (!WIDE && RESETMODE == "ASYNC")
+      doa <= 18'b0;
+
+  always @(posedge RSTB)
+    if (RESETMODE == "ASYNC") begin
+      dob <= 18'b0;
+      if (WIDE)
+        doa <= 18'b0;
+    end
 
 endmodule

@@ -29,9 +29,12 @@ SEEDS = [
     ("tech/fpga/tm_reset_sync.sv", "chain <= {chain[STAGES-2:0], 1'b1};", "chain <= '1;", "sync_fast_s"),
     ("tech/fpga/tm_clk_gate.sv", "assign en_out  = en || test_en;", "assign en_out  = en;", "clk_fpga"),
     ("tech/asic/tm_clk_div.sv", "assign last = (count + W'(1) >= ratio);", "assign last = (count >= ratio);", "clk_asic"),
-    # the block RAM model must expose a same-address read that Yosys does not protect
-    ("tech/fpga/tm_sram_1c.sv", '(* syn_ramstyle = "block_ram" *) logic [SW-1:0] mem [DEPTH];',
-     '(* syn_ramstyle = "block_ram", no_rw_check *) logic [SW-1:0] mem [DEPTH];', "netlist"),
+    # the block RAM model must expose a read that meets the late write without its bypass
+    ("tech/fpga/tm_sram_1c.sv", "assign ram_word = (met_we && (met_addr == ram_addr)) ? met_word : ram_q;",
+     "assign ram_word = ram_q;", "netlist"),
+    ("lib/tm_secded_flip.sv", "assign corrected_check[R] = check[R] ^ (parity && lo_hot[0] && hi_hot[0]);",
+     "assign corrected_check[R] = check[R];", "sram_1c_beat"),
+    ("lib/tm_mem_check.sv", "held_parity <= parity;", "held_parity <= '0;", "sram_2c_beat"),
 ]
 
 caught = 0
