@@ -157,8 +157,12 @@ Tests
 -----
 
 ``make wrappers-test`` runs the testbenches in ``tests/unit/wrappers`` with Verilator, each with
-the FPGA and with the ASIC bodies where the bodies differ, and the single-clock SRAM again as a
-synthesized netlist in Icarus with a DP16KD model that returns X on a same-address collision.
+the FPGA and with the ASIC bodies where the bodies differ. The single-clock SRAM runs again as
+a synthesized netlist with a DP16KD model that returns X on a same-address collision, as a
+144-bit beat memory in Icarus and as a 32 x 28 word memory (one 36-bit pseudo dual port block)
+in Verilator on three seeds. The Verilator run is there because the netlist smoke test uses
+that simulator, and an earlier model with one process per port passed in Icarus but returned
+wrong words in Verilator.
 
 =============== ===================================================================================
 Testbench       Checks
@@ -176,9 +180,9 @@ tb_sync         chain latencies and reset values, reset synchronizer release aft
 tb_clk          gated and divided logic counts the same edges with either body, ratios 0 to 11
 =============== ===================================================================================
 
-``make wrappers-seeded`` plants one bug at a time in a copy of ``rtl`` (19 bugs, at least one per
-testbench, the last one turning off Yosys's collision logic for the netlist test) and fails
-unless the named test catches each.
+``make wrappers-seeded`` plants one bug at a time in a copy of ``rtl`` (21 bugs, at least one per
+testbench, one of them removing the late-write bypass for the netlist test) and fails unless
+the named test catches each.
 
 Flow
 ----

@@ -126,6 +126,12 @@ module DP16KD (
   reg [W-1:0]  mem [0:(1 << AW) - 1];
   reg [17:0]   doa = 18'd0;
   reg [17:0]   dob = 18'd0;
+  reg          clka_seen = 1'b0;
+  reg          clkb_seen = 1'b0;
+  reg          a_rise;
+  reg          b_rise;
+  reg          a_write;
+  reg          b_write;
   reg [AW-1:0] a_word;
   reg [AW-1:0] b_word;
   reg [AW-1:0] a_wr_word;
@@ -189,75 +195,84 @@ module DP16KD (
     end
   endfunction
 
-  // port A
-  always @(posedge CLKA) begin
-    a_word = ada[13 -: AW];
-    if (CEA) begin
-      if (WIDE || WEA) begin
-        if (WIDE ? (|ada[3:0]) : 1'b1) begin
-          mem[a_word] <= merge(mem[a_word], WIDE ? {dib, dia} : dia[W-1:0], ada[3:0]);
-          a_wr_word = a_word;
-          a_wr_time = $realtime;
-          if (b_rd_time == $realtime && b_rd_word == a_word && WIDE)
-            {dob, doa} <= 36'bx;
-          else if (b_rd_time == $realtime && b_rd_word == a_word)
-            dob <= 18'bx;
-        end
-        if (!WIDE && WRITEMODE_A == "WRITETHROUGH")
-          doa <= merge(mem[a_word], dia[W-1:0], ada[3:0]);
-        else if (!WIDE && WRITEMODE_A == "READBEFOREWRITE")
-          doa <= mem[a_word];
-      end else if (!WIDE) begin
-        doa <= (b_wr_time == $realtime && b_wr_word == a_word) ? 18'bx : mem[a_word];
+  // Both ports live in one process, so the array and the outputs have one driver each. With a
+  // process per port, the Verilator build did not keep the order of the two ports'
+  // non-blocking writes to one output, and a collision X then landed on the next read. Reads
+  // are taken before the writes of the same edge. A write that meets a read of the same word
+  // at the same time, in this activation or an earlier one, makes that read X.
+  always @(CLKA or CLKB or RSTA or RSTB) begin
+    a_rise    = CLKA && !clka_seen;
+    b_rise    = CLKB && !clkb_seen;
+    clka_seen = CLKA;
+    clkb_seen = CLKB;
+    a_word    = ada[13 -: AW];
+    b_word    = adb[13 -: AW];
+    a_write   = a_rise && CEA && (WIDE ? (|ada[3:0]) : WEA);
+    b_write   = b_rise && CEB && !WIDE && WEB;
+
+    // reads
+    if (a_rise && CEA && !WIDE) begin
+      if (!WEA) begin
+        doa <= (b_write && b_word == a_word) || (b_wr_time == $realtime && b_wr_word == a_word) ? 18'bx : mem[a_word];
         a_rd_word = a_word;
         a_rd_time = $realtime;
+      end else if (WRITEMODE_A == "WRITETHROUGH") begin
+        doa <= merge(mem[a_word], {18'd0, dia}, ada[3:0]);
+      end else if (WRITEMODE_A == "READBEFOREWRITE") begin
+        doa <= mem[a_word];
       end
     end
-    // the output reset is not gated by the clock enable
-    if (RSTA && !WIDE && RESETMODE == "SYNC")
-      doa <= 18'b0;
-  end
-
-  // port B
-  always @(posedge CLKB) begin
-    b_word = adb[13 -: AW];
-    if (CEB) begin
-      if (!WIDE && WEB) begin
-        mem[b_word] <= merge(mem[b_word], dib[W-1:0], adb[3:0]);
-        b_wr_word = b_word;
-        b_wr_time = $realtime;
-        if (a_rd_time == $realtime && a_rd_word == b_word)
-          doa <= 18'bx;
-        if (WRITEMODE_B == "WRITETHROUGH")
-          dob <= merge(mem[b_word], dib[W-1:0], adb[3:0]);
-        else if (WRITEMODE_B == "READBEFOREWRITE")
-          dob <= mem[b_word];
-      end else if (WIDE) begin
-        {dob, doa} <= (a_wr_time == $realtime && a_wr_word == b_word) ? 36'bx : mem[b_word];
+    if (b_rise && CEB && WIDE) begin
+      {dob, doa} <= (a_write && a_word == b_word) || (a_wr_time == $realtime && a_wr_word == b_word) ? 36'bx : mem[b_word];
+      b_rd_word = b_word;
+      b_rd_time = $realtime;
+    end else if (b_rise && CEB) begin
+      if (!WEB) begin
+        dob <= (a_write && a_word == b_word) || (a_wr_time == $realtime && a_wr_word == b_word) ? 18'bx : mem[b_word];
         b_rd_word = b_word;
         b_rd_time = $realtime;
-      end else begin
-        dob <= (a_wr_time == $realtime && a_wr_word == b_word) ? 18'bx : mem[b_word];
-        b_rd_word = b_word;
-        b_rd_time = $realtime;
+      end else if (WRITEMODE_B == "WRITETHROUGH") begin
+        dob <= merge(mem[b_word], {18'd0, dib}, adb[3:0]);
+      end else if (WRITEMODE_B == "READBEFOREWRITE") begin
+        dob <= mem[b_word];
       end
     end
-    if (RSTB && !WIDE && RESETMODE == "SYNC")
-      dob <= 18'b0;
-    else if (RSTB && RESETMODE == "SYNC")
-      {dob, doa} <= 36'b0;
-  end
 
-  // asynchronous output reset
-  always @(posedge RSTA)
-    if (!WIDE && RESETMODE == "ASYNC")
-      doa <= 18'b0;
+    // writes, and the reads of an earlier activation at this time that they meet
+    if (a_write) begin
+      mem[a_word] <= merge(mem[a_word], WIDE ? {dib, dia} : {18'd0, dia}, ada[3:0]);
+      if (!b_rise && b_rd_time == $realtime && b_rd_word == a_word) begin
+        if (WIDE)
+          {dob, doa} <= 36'bx;
+        else
+          dob <= 18'bx;
+      end
+      a_wr_word = a_word;
+      a_wr_time = $realtime;
+    end
+    if (b_write) begin
+      mem[b_word] <= merge(mem[b_word], {18'd0, dib}, adb[3:0]);
+      if (!a_rise && a_rd_time == $realtime && a_rd_word == b_word)
+        doa <= 18'bx;
+      b_wr_word = b_word;
+      b_wr_time = $realtime;
+    end
 
-  always @(posedge RSTB)
-    if (RESETMODE == "ASYNC") begin
-      dob <= 18'b0;
+    // output resets, not gated by the clock enable
+    if (RESETMODE == "SYNC" && a_rise && RSTA && !WIDE)
+      doa <= 18'd0;
+    if (RESETMODE == "SYNC" && b_rise && RSTB) begin
+      dob <= 18'd0;
       if (WIDE)
-        doa <= 18'b0;
+        doa <= 18'd0;
     end
+    if (RESETMODE == "ASYNC" && RSTA && !WIDE)
+      doa <= 18'd0;
+    if (RESETMODE == "ASYNC" && RSTB) begin
+      dob <= 18'd0;
+      if (WIDE)
+        doa <= 18'd0;
+    end
+  end
 
 endmodule

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Wrapper and library unit tests, with both technology bodies, then the synthesized SRAM netlist.
+# Wrapper and library unit tests, with both technology bodies, then synthesized SRAM netlists.
 # usage: run.sh [OUT] [RTL_ROOT]    (RTL_ROOT lets the seeded-bug check run on a mutated copy)
 set -u
 HERE=$(cd "$(dirname "$0")" && pwd)
@@ -82,6 +82,30 @@ if [ -z "$ONLY" ] || [[ " $ONLY " == *" netlist "* ]]; then
     grep -q "PASSED" "$dir/run.log" || status=1
   fi
   record netlist "$status" "$dir"
+fi
+
+# a synthesized word SRAM (36-bit pseudo dual port block) with the same model in Verilator, the
+# simulator of the netlist smoke test
+if [ -z "$ONLY" ] || [[ " $ONLY " == *" netlist_word "* ]]; then
+  dir=$OUT/netlist_word
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  cells=$(yosys-config --datdir)/ecp5
+  status=1
+  if yosys -q -l "$dir/synth.log" -p "read_slang $ROOT/rtl/core/tm_pkg.sv $RTL/lib/*.sv $RTL/tech/fpga/*.sv --top tm_sram_1c \
+        -G DEPTH=32 -G WIDTH=28 -G CODE=0 -G MEM_ID=90; synth_ecp5 -nowidelut -top tm_sram_1c; write_verilog -noattr $dir/netlist.v" \
+        > /dev/null 2>&1 &&
+     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -j 2 --top-module tb_sram -DNETLIST \
+        -GCODE=0 -GWIDTH=28 -GDEPTH=32 --x-assign unique --x-initial unique -I"$HERE" -I"$cells" \
+        "$ROOT/rtl/core/tm_pkg.sv" "$dir/netlist.v" "$HERE/dp16kd_model.v" "$cells/cells_sim.v" "$HERE/tb_sram.sv" \
+        -Mdir "$dir/obj" -o sim > "$dir/build.log" 2>&1; then
+    status=0
+    for seed in 1 2 3; do
+      "$dir/obj/sim" +verilator+seed+$seed > "$dir/run_$seed.log" 2>&1 || status=1
+      grep -q "PASSED" "$dir/run_$seed.log" || status=1
+    done
+  fi
+  record netlist_word "$status" "$dir"
 fi
 
 [ -n "$failures" ] && echo "failed:$failures"

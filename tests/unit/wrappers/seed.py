@@ -12,7 +12,7 @@ OUT = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "platfor
 # file under rtl/, text, replacement, test that must fail
 SEEDS = [
     ("lib/tm_secded_enc.sv", "mask[n] = ((pos >> k) & 1) != 0;", "mask[n] = ((pos >> k) & 1) != 0 && n != 5;", "secded"),
-    ("lib/tm_secded_fix.sv", "localparam int POS = data_pos(i);", "localparam int POS = data_pos(i) ^ (i == 40 ? 1 : 0);", "secded"),
+    ("lib/tm_secded_flip.sv", "localparam int POS = data_pos(i);", "localparam int POS = data_pos(i) ^ (i == 40 ? 1 : 0);", "secded"),
     ("lib/tm_beat_ecc_dec.sv", "assign single = (|half_single) && !double;", "assign single = |half_single;", "secded"),
     ("tech/fpga/tm_sram_1c.sv", "ram_q <= mem[raddr];", "ram_q <= (we && waddr == raddr) ? word : mem[raddr];", "sram_1c_beat"),
     ("tech/fpga/tm_sram_1c.sv", "ram_valid <= re;", "ram_valid <= re || ram_valid;", "sram_1c_word"),
@@ -21,7 +21,7 @@ SEEDS = [
     ("lib/tm_mem_check.sv", "if (rerr_double && (dbe_count != 16'hFFFF))", "if (rerr_double)", "sram_2c_word"),
     ("lib/tm_mem_check.sv", "end else if (selected && mem_ctl.clear) begin", "end else if (mem_ctl.clear) begin", "sram_1c_word"),
     ("tech/asic/tm_sram_1c.sv", "ram_valid <= re;", "ram_valid <= re && !we;", "asic_1c_beat"),
-    ("lib/tm_afifo.sv", "assign w_ready = (w_level != (AW + 1)'(DEPTH));", "assign w_ready = (w_level <= (AW + 1)'(DEPTH));", "fifo_fast_w"),
+    ("lib/tm_afifo.sv", ": (wptr_gray != (rptr_gray_w ^ FULL_MASK));", ": 1'b1;", "fifo_fast_w"),
     ("tech/fpga/tm_rf.sv", "assign rdata = mem[raddr];", "assign rdata = mem[raddr ^ 1'b1];", "fifo_fast_r"),
     ("lib/tm_sfifo.sv", "assign pop     = r_valid && r_ready;", "assign pop     = r_ready;", "asic_fifo"),
     ("lib/tm_pulse_sync.sv", "assign pulse_out = toggle_dst ^ toggle_seen;", "assign pulse_out = toggle_dst & !toggle_seen;", "sync_fast_s"),
