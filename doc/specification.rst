@@ -444,7 +444,7 @@ Technology wrappers
      - FPGA body
    * - ``tm_sram_1c``
      - compiled macro, ECC, 2-cycle read latency
-     - DP16KD blocks, SECDED logic, output register
+     - DP16KD blocks, SECDED logic, second-stage register (beats flipped after it)
    * - ``tm_sram_2c``
      - the same with two clocks
      - DP16KD with independent port clocks

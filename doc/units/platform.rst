@@ -114,17 +114,19 @@ Utilisation of sample configurations, from ``make wrapper-util``:
 ============================ ====== ======= ==== ===
 Configuration                DP16KD DPR16X4 LUT4 FF
 ============================ ====== ======= ==== ===
-tm_sram_1c 2048 x 144, beat  16     0       637  516
-tm_sram_1c 512 x 144, beat   4      0       638  508
-tm_sram_2c 512 x 144, beat   4      0       489  217
-tm_sram_1c 16384 x 14, word  20     0       220  150
+tm_sram_1c 2048 x 144, beat  16     0       665  573
+tm_sram_1c 512 x 144, beat   4      0       660  563
+tm_sram_2c 512 x 144, beat   4      0       462  263
+tm_sram_1c 16384 x 14, word  20     0       227  164
 tm_rf 16 x 144               0      36      0    0
 tm_rf 64 x 40                0      40      124  0
 ============================ ====== ======= ==== ===
 
 The check and correction logic of a 144-bit word is about 480 LUTs. A 2048 x 144 beat memory
-placed out of context (runs/platform/wrapper_ooc.md) reaches 81.8 MHz on its read path (DP16KD clock to output 4.3 ns, then
-the syndrome and correction), against the 67 MHz out-of-context target of the core clock.
+placed out of context reaches 93.6 MHz on seed 1 and 93.9 MHz on seed 2, against the 67 MHz
+out-of-context target of the core clock (runs/ooc/wrappers.md). Its worst path runs from the
+DP16KD output through the bypass and the syndrome into the error flags of the second stage.
+With the whole correction in that stage it reached 81.8 MHz (runs/platform/wrapper_ooc.md).
 
 Library
 -------
