@@ -56,7 +56,7 @@ for this fix.
 | commit 7624b70 (split beat correction) | new, one process | 1 to 20 | passes on every seed, 160 frames each, 61 to 80 s |
 
 The last row is `make synth-chip sim-netlist` (seed 1, `PASS smoke 66.2 s`) and the same
-binary run with `--seed 2` to `--seed 20`. Its synthesis took about 19 min on the loaded
+binary run with `--seed 2` to `--seed 20`. Its synthesis took about 18 min on the loaded
 machine and gave 44,298 LUT4, 32,802 TRELLIS_FF, 3,040 CCU2C, 1,616 TRELLIS_DPR16X4 and
 144 DP16KD. The RTL did not change between commit 7624b70 and the fix.
 
