@@ -71,6 +71,9 @@ RESULT PASS smoke
 | RTL smoke (`make sim`, then `build/tb/obj/tm_tb --case tests/cases/smoke.case --seed N`), commit 7624b70 | passes on seeds 1 to 20, 160 frames each |
 | `make wrappers-test`, commit f2745b5 | 16 passed, 0 failed |
 | `make wrappers-seeded`, commit f2745b5 | 21 of 21 planted bugs caught |
+| `make test-asic` (ASIC bodies, with their random fill), commit 28286b6 | smoke passes |
+| `make sim-4state` (Icarus, memories stay X), commit 28286b6 | no unknown control output in 1,950 core cycles |
+| `make lint`, commit 7624b70 | clean |
 | `tb_sram` on a synthesized 32 x 28 SRAM, old model, Verilator seeds 1 to 3 | fails, 257, 257 and 291 errors |
 | the same, old model, Icarus | passes |
 | the same, new model, Verilator seeds 1 to 3 and Icarus | passes |
