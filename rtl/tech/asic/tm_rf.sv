@@ -20,4 +20,38 @@ module tm_rf #(
 
   assign rdata = mem[raddr];
 
+`ifndef SYNTHESIS
+  // random contents at time zero
+  // Every word starts random, so a read of a word that was never written shows up in the
+  // results. Verilator draws the contents from its own seed (+verilator+seed, or the seed the
+  // harness sets). Another simulator keeps X unless +tm_mem_seed=<n> is given.
+  initial begin : fill
+    int unsigned       state;
+    string             path;
+    logic [WIDTH-1:0]  bits;
+
+`ifdef VERILATOR
+    state = $urandom;
+`else
+    if (!$value$plusargs("tm_mem_seed=%d", state))
+      disable fill;
+`endif
+    path = $sformatf("%m");
+    for (int i = 0; i < path.len(); i++)
+      state = state * 32'd33 + {24'd0, path[i]};
+    state |= 32'd1;
+
+    bits = '0;
+    for (int a = 0; a < DEPTH; a++) begin
+      for (int b = 0; b < WIDTH; b += 32) begin
+        state ^= state << 13;
+        state ^= state >> 17;
+        state ^= state << 5;
+        bits = WIDTH'({bits, state});
+      end
+      mem[a] = bits;
+    end
+  end
+`endif
+
 endmodule

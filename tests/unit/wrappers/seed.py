@@ -12,7 +12,7 @@ OUT = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "platfor
 # file under rtl/, text, replacement, test that must fail
 SEEDS = [
     ("lib/tm_secded_enc.sv", "mask[n] = ((pos >> k) & 1) != 0;", "mask[n] = ((pos >> k) & 1) != 0 && n != 5;", "secded"),
-    ("lib/tm_secded_fix.sv", "localparam int POS = data_pos(i);", "localparam int POS = data_pos(i) ^ (i == 40 ? 1 : 0);", "secded"),
+    ("lib/tm_secded_flip.sv", "localparam int POS = data_pos(i);", "localparam int POS = data_pos(i) ^ (i == 40 ? 1 : 0);", "secded"),
     ("lib/tm_beat_ecc_dec.sv", "assign single = (|half_single) && !double;", "assign single = |half_single;", "secded"),
     ("tech/fpga/tm_sram_1c.sv", "ram_q <= mem[raddr];", "ram_q <= (we && waddr == raddr) ? word : mem[raddr];", "sram_1c_beat"),
     ("tech/fpga/tm_sram_1c.sv", "ram_valid <= re;", "ram_valid <= re || ram_valid;", "sram_1c_word"),
@@ -21,7 +21,7 @@ SEEDS = [
     ("lib/tm_mem_check.sv", "if (rerr_double && (dbe_count != 16'hFFFF))", "if (rerr_double)", "sram_2c_word"),
     ("lib/tm_mem_check.sv", "end else if (selected && mem_ctl.clear) begin", "end else if (mem_ctl.clear) begin", "sram_1c_word"),
     ("tech/asic/tm_sram_1c.sv", "ram_valid <= re;", "ram_valid <= re && !we;", "asic_1c_beat"),
-    ("lib/tm_afifo.sv", "assign w_ready = (w_level != (AW + 1)'(DEPTH));", "assign w_ready = (w_level <= (AW + 1)'(DEPTH));", "fifo_fast_w"),
+    ("lib/tm_afifo.sv", ": (wptr_gray != (rptr_gray_w ^ FULL_MASK));", ": 1'b1;", "fifo_fast_w"),
     ("tech/fpga/tm_rf.sv", "assign rdata = mem[raddr];", "assign rdata = mem[raddr ^ 1'b1];", "fifo_fast_r"),
     ("lib/tm_sfifo.sv", "assign pop     = r_valid && r_ready;", "assign pop     = r_ready;", "asic_fifo"),
     ("lib/tm_pulse_sync.sv", "assign pulse_out = toggle_dst ^ toggle_seen;", "assign pulse_out = toggle_dst & !toggle_seen;", "sync_fast_s"),
@@ -29,9 +29,12 @@ SEEDS = [
     ("tech/fpga/tm_reset_sync.sv", "chain <= {chain[STAGES-2:0], 1'b1};", "chain <= '1;", "sync_fast_s"),
     ("tech/fpga/tm_clk_gate.sv", "assign en_out  = en || test_en;", "assign en_out  = en;", "clk_fpga"),
     ("tech/asic/tm_clk_div.sv", "assign last = (count + W'(1) >= ratio);", "assign last = (count >= ratio);", "clk_asic"),
-    # the block RAM model must expose a same-address read that Yosys does not protect
-    ("tech/fpga/tm_sram_1c.sv", '(* syn_ramstyle = "block_ram" *) logic [SW-1:0] mem [DEPTH];',
-     '(* syn_ramstyle = "block_ram", no_rw_check *) logic [SW-1:0] mem [DEPTH];', "netlist"),
+    # the block RAM model must expose a read that meets the late write without its bypass
+    ("tech/fpga/tm_sram_1c.sv", "assign ram_word = (met_we && (met_addr == ram_addr)) ? met_word : ram_q;",
+     "assign ram_word = ram_q;", "netlist"),
+    ("lib/tm_secded_flip.sv", "assign corrected_check[R] = check[R] ^ (parity && lo_hot[0] && hi_hot[0]);",
+     "assign corrected_check[R] = check[R];", "sram_1c_beat"),
+    ("lib/tm_mem_check.sv", "held_parity <= parity;", "held_parity <= '0;", "sram_2c_beat"),
 ]
 
 caught = 0
