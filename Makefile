@@ -9,6 +9,7 @@ all: ci
 help:
 	@echo "ci           lint, testbench cases, planted faults, synthesis and pack (what CI runs)"
 	@echo "lint         Verilator lint of tm_chip"
+	@echo "slice-test   register slice cells against their model, and one broken copy"
 	@echo "test         top-level testbench cases"
 	@echo "synth        whole-design synthesis with synth_ecp5"
 	@echo "pack         nextpnr-ecp5 --pack-only on the synthesized design"
@@ -16,7 +17,7 @@ help:
 	@echo "model        Murphi protocol models (outside CI)"
 	@echo "release      every full-size result from a clean checkout"
 
-ci: lint pins-check docs-check test faults synth pack
+ci: lint slice-test pins-check docs-check test faults synth pack
 
 model:
 	$(MAKE) -C model

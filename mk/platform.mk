@@ -20,7 +20,7 @@ PNR_SEEDS    := $(PNR_SEED) $(PNR_OTHERS)
 PNR_FLAGS    ?= --placer static --router router2
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
-.PHONY: synth synth-chip pack pnr cdc bitstream pins pins-check platform-selftest wrappers-test wrappers-seeded wrapper-util FORCE
+.PHONY: synth synth-chip pack pnr cdc bitstream pins pins-check platform-selftest slice-test wrappers-test wrappers-seeded wrapper-util FORCE
 FORCE:
 
 # stamps hold a sha256 of each stage's inputs and change only with their content
@@ -104,6 +104,9 @@ pins-check:
 # the flow's own checks must fail on bad input
 platform-selftest:
 	bash syn/selftest.sh $(BUILD)/platform/selftest
+
+slice-test:
+	$(MAKE) -C tests/unit/slice OUT=$(abspath $(BUILD))/platform/slice
 
 wrappers-test:
 	tests/unit/wrappers/run.sh $(BUILD)/platform/wrappers

@@ -393,22 +393,66 @@ module tm_chip
   // SDRAM controllers, one per channel, each serving both sides
   for (genvar c = 0; c < 2; c++) begin : g_sdram
     for (genvar s = 0; s < 2; s++) begin : g_req
-      assign c_wr_valid[c][s] = wr_valid[s][c];
-      assign c_wr_req[c][s]   = wr_req[s][c];
-      assign c_wd_valid[c][s] = wd_valid[s][c];
-      assign c_wd_data[c][s]  = wd_data[s][c];
-      assign c_wd_mask[c][s]  = wd_mask[s][c];
-      assign wr_ready[s][c]   = c_wr_ready[c][s];
-      assign wd_ready[s][c]   = c_wd_ready[c][s];
-      assign wc_valid[s][c]   = c_wc_valid[c][s];
-      assign wc_id[s][c]      = c_wc_id[c];
-      assign c_rd_valid[c][s] = rd_valid[s][c];
-      assign c_rd_req[c][s]   = rd_req[s][c];
-      assign rd_ready[s][c]   = c_rd_ready[c][s];
-      assign rr_valid[s][c]   = c_rr_valid[c][s];
-      assign rr_data[s][c]    = c_rr_data[c];
-      assign rr_id[s][c]      = c_rr_id[c];
-      assign rr_last[s][c]    = c_rr_last[c];
+      // A bus to the far channel crosses the die, so it has a stage at each end, and a bus
+      // to the near channel has one. Every stage of a channel is emptied while the channel
+      // is down, because the requesters send again whatever was in flight when ch_up fell.
+      localparam int STAGES = (c == s) ? 1 : 2;
+
+      tm_slice #(.WIDTH($bits(sd_req_t)), .STAGES(STAGES)) u_wr (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .flush     (!ch_up[c]),
+        .in_valid  (wr_valid[s][c]),
+        .in_ready  (wr_ready[s][c]),
+        .in_data   (wr_req[s][c]),
+        .out_valid (c_wr_valid[c][s]),
+        .out_ready (c_wr_ready[c][s]),
+        .out_data  (c_wr_req[c][s])
+      );
+
+      tm_slice #(.WIDTH($bits(word144_t) + 16), .STAGES(STAGES)) u_wd (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .flush     (!ch_up[c]),
+        .in_valid  (wd_valid[s][c]),
+        .in_ready  (wd_ready[s][c]),
+        .in_data   ({wd_data[s][c], wd_mask[s][c]}),
+        .out_valid (c_wd_valid[c][s]),
+        .out_ready (c_wd_ready[c][s]),
+        .out_data  ({c_wd_data[c][s], c_wd_mask[c][s]})
+      );
+
+      tm_slice #(.WIDTH($bits(sd_req_t)), .STAGES(STAGES)) u_rd (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .flush     (!ch_up[c]),
+        .in_valid  (rd_valid[s][c]),
+        .in_ready  (rd_ready[s][c]),
+        .in_data   (rd_req[s][c]),
+        .out_valid (c_rd_valid[c][s]),
+        .out_ready (c_rd_ready[c][s]),
+        .out_data  (c_rd_req[c][s])
+      );
+
+      tm_pipe #(.WIDTH(REQ_ID_W), .STAGES(STAGES)) u_wc (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .flush     (!ch_up[c]),
+        .in_valid  (c_wc_valid[c][s]),
+        .in_data   (c_wc_id[c]),
+        .out_valid (wc_valid[s][c]),
+        .out_data  (wc_id[s][c])
+      );
+
+      tm_pipe #(.WIDTH($bits(word144_t) + REQ_ID_W + 1), .STAGES(STAGES)) u_rr (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .flush     (!ch_up[c]),
+        .in_valid  (c_rr_valid[c][s]),
+        .in_data   ({c_rr_data[c], c_rr_id[c], c_rr_last[c]}),
+        .out_valid (rr_valid[s][c]),
+        .out_data  ({rr_data[s][c], rr_id[s][c], rr_last[s][c]})
+      );
     end
 
     tm_sdram_ctrl #(.CHANNEL(c)) u_sdram (
@@ -519,6 +563,45 @@ module tm_chip
   assign deq_qid[0] = {1'b0, dq_qid[0]};
   assign deq_qid[1] = {1'b1, dq_qid[1]};
 
+  // Status and events reach the host from flops here, one core cycle late, so no unit's
+  // output logic shares a cycle with the host's own registers across the die.
+  logic                  host_desc_ready;
+  logic [1:0]            host_ch_up;
+  logic [1:0]            host_rd_held;
+  logic [NPORT-1:0]      host_link_ok;
+  mem_stat_t             host_mem_stat;
+  logic [EV_W-1:0]       host_events;
+  logic                  host_enq_valid;
+  logic [QID_W-1:0]      host_enq_qid;
+  logic [1:0]            host_deq_valid;
+  logic [1:0][QID_W-1:0] host_deq_qid;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      host_desc_ready <= 1'b0;
+      host_ch_up      <= '0;
+      host_rd_held    <= '0;
+      host_link_ok    <= '0;
+      host_mem_stat   <= '0;
+      host_events     <= '0;
+      host_enq_valid  <= 1'b0;
+      host_enq_qid    <= '0;
+      host_deq_valid  <= '0;
+      host_deq_qid    <= '0;
+    end else begin
+      host_desc_ready <= desc_ready;
+      host_ch_up      <= ch_up;
+      host_rd_held    <= rd_held;
+      host_link_ok    <= link_ok;
+      host_mem_stat   <= mem_stat;
+      host_events     <= events;
+      host_enq_valid  <= enq_valid;
+      host_enq_qid    <= enq_qid;
+      host_deq_valid  <= dq_valid;
+      host_deq_qid    <= deq_qid;
+    end
+  end
+
   tm_host u_host (
     .arst_n           (arst_n),
     .clk_core         (clk_core),
@@ -543,19 +626,19 @@ module tm_chip
     .mdio_oe          (mdio_oe),
     .mdio_in          (mdio_in),
     .phy_reset_n      (phy_reset_n),
-    .desc_ready       (desc_ready),
-    .ch_up            (ch_up),
-    .link_ok          (link_ok),
-    .sdram_rd_held    (rd_held),
+    .desc_ready       (host_desc_ready),
+    .ch_up            (host_ch_up),
+    .link_ok          (host_link_ok),
+    .sdram_rd_held    (host_rd_held),
     .sdram_phase_step (sdram_phase_step),
     .sdram_phase_dir  (sdram_phase_dir),
     .mem_ctl          (mem_ctl),
-    .mem_stat         (mem_stat),
-    .events           (events),
-    .enq_valid        (enq_valid),
-    .enq_qid          (enq_qid),
-    .deq_valid        (dq_valid),
-    .deq_qid          (deq_qid)
+    .mem_stat         (host_mem_stat),
+    .events           (host_events),
+    .enq_valid        (host_enq_valid),
+    .enq_qid          (host_enq_qid),
+    .deq_valid        (host_deq_valid),
+    .deq_qid          (host_deq_qid)
   );
 
   assign rb_rsp[RB_GLOBAL] = '0;
