@@ -18,9 +18,10 @@ PNR_SEEDS    := $(PNR_SEED) $(PNR_OTHERS)
 # the placer of the first full-size run; runs/closure/02_placer_and_floorplan.md compares HeAP
 # and the floorplan (--placer heap --pre-place syn/floorplan.py), which are not the default yet
 PNR_FLAGS    ?= --placer static --router router2
+PNR_PRE_PLACE :=
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
-.PHONY: synth synth-chip pack pnr cdc bitstream pins pins-check platform-selftest slice-test wrappers-test wrappers-seeded wrapper-util FORCE
+.PHONY: synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test wrappers-seeded wrapper-util FORCE
 FORCE:
 
 # stamps hold a sha256 of each stage's inputs and change only with their content
@@ -54,34 +55,54 @@ $(FPGA_BUILD)/pack/pack.log: $(FPGA_BUILD)/pack.stamp $(FPGA_BUILD)/tm_fpga_top.
 
 pack: $(FPGA_BUILD)/pack/pack.log
 
-# full place and route, one folder per seed
+# full place and route: the committed seed and three others, launched side by side because
+# nextpnr uses one core
 $(FPGA_BUILD)/pnr.stamp: FORCE
-	@python3 syn/stamp.py $@ --text "$$(nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS)" $(FPGA_BUILD)/synth.stamp $(LPF) syn/floorplan.py
+	@python3 syn/stamp.py $@ --text "$$(nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS) $(PNR_SEEDS)" $(FPGA_BUILD)/synth.stamp $(LPF) $(PNR_PRE_PLACE)
 
-$(FPGA_BUILD)/seed_%/timing.txt: $(FPGA_BUILD)/pnr.stamp $(FPGA_BUILD)/tm_fpga_top.json
-	@rm -rf $(FPGA_BUILD)/seed_$*
-	@mkdir -p $(FPGA_BUILD)/seed_$*
-	-$(NEXTPNR) --json $(FPGA_BUILD)/tm_fpga_top.json --lpf $(LPF) $(PNR_FLAGS) --seed $* \
-	  --report $(FPGA_BUILD)/seed_$*/report.json --detailed-timing-report \
-	  --write $(FPGA_BUILD)/seed_$*/routed.json \
-	  --textcfg $(FPGA_BUILD)/seed_$*/tm_fpga_top.config --log $(FPGA_BUILD)/seed_$*/pnr.log > /dev/null 2>&1
-	-python3 syn/placement_png.py $(FPGA_BUILD)/seed_$*/routed.json $(FPGA_BUILD)/seed_$*/placement.png
-	-python3 syn/timing_report.py $(FPGA_BUILD)/seed_$*/report.json $(FPGA_BUILD)/seed_$*/pnr.log > $@.tmp 2>&1
-	mv $@.tmp $@
+$(FPGA_BUILD)/pnr.done: $(FPGA_BUILD)/pnr.stamp $(FPGA_BUILD)/tm_fpga_top.json
+	@rm -f $@
+	for seed in $(PNR_SEEDS); do \
+	  rm -rf $(FPGA_BUILD)/seed_$$seed; mkdir -p $(FPGA_BUILD)/seed_$$seed; \
+	  ( $(NEXTPNR) --json $(FPGA_BUILD)/tm_fpga_top.json --lpf $(LPF) $(PNR_FLAGS) --seed $$seed \
+	      --report $(FPGA_BUILD)/seed_$$seed/report.json --detailed-timing-report \
+	      --write $(FPGA_BUILD)/seed_$$seed/routed.json \
+	      --textcfg $(FPGA_BUILD)/seed_$$seed/tm_fpga_top.config --log $(FPGA_BUILD)/seed_$$seed/pnr.log \
+	      > /dev/null 2>&1; echo $$? > $(FPGA_BUILD)/seed_$$seed/exit.txt ) & \
+	done; wait
+	for seed in $(PNR_SEEDS); do \
+	  python3 syn/placement_png.py $(FPGA_BUILD)/seed_$$seed/routed.json $(FPGA_BUILD)/seed_$$seed/placement.png; \
+	  python3 syn/timing_report.py $(FPGA_BUILD)/seed_$$seed/report.json $(FPGA_BUILD)/seed_$$seed/pnr.log \
+	    > $(FPGA_BUILD)/seed_$$seed/timing.txt 2>&1; \
+	done; true
+	touch $@
 
-pnr: $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed_$(seed)/timing.txt)
+pnr: $(FPGA_BUILD)/pnr.done
 	python3 syn/seeds.py --committed $(PNR_SEED) $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed_$(seed))
-	$(MAKE) --no-print-directory cdc
+	$(MAKE) --no-print-directory cdc io-timing
 
-# clock crossings of the committed seed against the permitted list and their bounds
-cdc: $(FPGA_BUILD)/seed_$(PNR_SEED)/timing.txt
-	python3 syn/cdc_check.py --report $(FPGA_BUILD)/seed_$(PNR_SEED)/report.json \
-	  --netlist $(FPGA_BUILD)/seed_$(PNR_SEED)/routed.json \
-	  --lpf $(LPF) --list > $(FPGA_BUILD)/seed_$(PNR_SEED)/cdc.txt; status=$$?; tail -n 8 $(FPGA_BUILD)/seed_$(PNR_SEED)/cdc.txt; exit $$status
+# clock crossings of the committed seed against the permitted list and their bounds. Routed
+# delays that the report leaves out are read back from the routed design by nextpnr itself.
+PNR_DIR     ?= $(FPGA_BUILD)/seed_$(PNR_SEED)
+PHASE_RANGE := $(shell sed -n 's/.*PHASE_LOW *= *-8.sd\([0-9]*\);.*/-\1/p' rtl/core/tm_host_regs.sv):$(shell sed -n 's/.*PHASE_HIGH *= *8.sd\([0-9]*\);.*/\1/p' rtl/core/tm_host_regs.sv)
+
+$(PNR_DIR)/delays.tsv: $(PNR_DIR)/routed.json
+	NET_DELAYS_OUT=$(abspath $@) $(NEXTPNR) --json $< --lpf $(LPF) --run syn/net_delays.py --log $(PNR_DIR)/delays.log > /dev/null
+
+cdc: $(PNR_DIR)/delays.tsv
+	python3 syn/cdc_check.py --report $(PNR_DIR)/report.json --netlist $(PNR_DIR)/routed.json \
+	  --delays $(PNR_DIR)/delays.tsv --lpf $(LPF) --phase-range "$(PHASE_RANGE)" --list \
+	  > $(PNR_DIR)/cdc.txt; status=$$?; grep -E "^(read transfer|cdc_check)" $(PNR_DIR)/cdc.txt; exit $$status
+
+# pad to first register and last register to pad of every external interface, against the
+# budgets of doc/timing_budgets.rst
+io-timing: $(PNR_DIR)/delays.tsv
+	python3 syn/io_timing.py --netlist $(PNR_DIR)/routed.json --delays $(PNR_DIR)/delays.tsv \
+	  --report $(PNR_DIR)/report.json > $(PNR_DIR)/io_timing.txt; status=$$?; cat $(PNR_DIR)/io_timing.txt; exit $$status
 
 # bitstream of the committed seed, only when its timing passed
-$(FPGA_BUILD)/tm_fpga_top.bit: $(FPGA_BUILD)/seed_$(PNR_SEED)/timing.txt
-	grep -q "^timing: PASS" $<
+$(FPGA_BUILD)/tm_fpga_top.bit: $(FPGA_BUILD)/pnr.done
+	grep -q "^timing: PASS" $(FPGA_BUILD)/seed_$(PNR_SEED)/timing.txt
 	ecppack --compress $(FPGA_BUILD)/seed_$(PNR_SEED)/tm_fpga_top.config $@
 
 bitstream: $(FPGA_BUILD)/tm_fpga_top.bit

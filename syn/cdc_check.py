@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """List every clock-domain crossing of the routed design and check it against the permitted crossings.
 
-The timing graph comes from nextpnr's detailed JSON report: each net with its driver, the clock
-event that launches it, and every endpoint with its routed delay. Paths are followed backwards
-through combinational cells from every clocked endpoint to the clocked drivers or pads that
-feed it. A crossing passes when a rule below names it and its routed delay, with the assumed
-cell delays, stays under the rule's bound. An unlisted crossing, a missing report section or a
-clock of unknown frequency is an error.
+Connectivity comes from the routed netlist (nextpnr --write), and the routed delay of every cell
+input from syn/net_delays.py, which asks nextpnr for it on the same routed design. Paths are followed backwards through combinational cells from every clocked
+input to the clocked cells or pads that feed it. A crossing passes when a rule below names it
+and its routed delay, with the assumed cell delays, stays under the rule's bound. An unlisted
+crossing, a pin on a bounded crossing with no routed delay, a missing input or a clock
+of unknown frequency is an error. The read transfer from clk_sdram_rd into clk_sdram is checked
+at every capture phase that the register bus can step to.
 """
 import argparse
 import json
@@ -15,13 +16,20 @@ import sys
 
 # assumed cell delays in ns, above nextpnr's figures for speed grade 8
 CLOCK_TO_OUT = {"TRELLIS_FF": 0.6, "IOLOGIC": 0.6, "SIOLOGIC": 0.6, "DP16KD": 4.5, "TRELLIS_COMB": 1.5}
+CLOCK_TO_OUT_MIN = 0.3
 LOGIC_DELAY = 0.45
 SETUP = 0.2
+HOLD = 0.1
+# skew between two global clocks of one PLL, assumed
+PLL_SKEW = 0.3
 
 # clock frequencies of the board top; nextpnr's report lists only clocks with paths inside them
 DEFAULT_MHZ = {"clk_osc": 25.0, "clk_tx": 125.0, "clk_tx90": 125.0, "clk_core": 50.0, "clk_sdram": 125.0,
                "clk_sdram_rd": 125.0, "clk_host": 60.0, "clk_rx0": 125.0, "clk_rx1": 125.0, "clk_rx2": 125.0,
                "clk_rx3": 125.0}
+
+SEQUENTIAL = ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC", "DP16KD")
+WRITE_PINS = re.compile(r"^(WCK|WRE|WD\d*|WAD\d*|DI\d+)$")
 
 
 def canonical(event):
@@ -43,6 +51,10 @@ def source_file(cell):
     return " ".join(re.findall(r"([\w.]+\.s?v):", src))
 
 
+def is_read_transfer(s, d, sf, df, port, dtype):
+    return s is not None and s.get("type") == "IOLOGIC" and "tm_sdram_rdpath.sv" in df
+
+
 # permitted crossings: name, test on (source cell, destination cell, source file, destination
 # file, destination port, destination type), bound in ns from (source period, destination period)
 RULES = [
@@ -61,10 +73,8 @@ RULES = [
     ("TXC pattern into clk_tx90",
      lambda s, d, sf, df, port, dtype: "tm_fpga_rgmii_io.sv" in df,
      lambda ts, td: 6.0 - SETUP),
-    ("SDRAM read transfer into clk_sdram",
-     lambda s, d, sf, df, port, dtype: s is not None and s.get("type") == "IOLOGIC" and "tm_sdram_rdpath.sv" in df,
-     # the capture edge may lie 0 to 90 degrees after clk_sdram, leaving 8 - 2 ns at worst
-     lambda ts, td: 6.0 - SETUP),
+    # bounded per capture phase in check_read_transfer
+    ("SDRAM read transfer into clk_sdram", is_read_transfer, None),
     ("PLL phase step",
      lambda s, d, sf, df, port, dtype: dtype == "EHXPLLL" and port in ("PHASESTEP", "PHASEDIR"),
      lambda ts, td: float("inf")),
@@ -79,24 +89,39 @@ def load(path, what):
         sys.exit("cdc_check.py: cannot read the %s %s: %s" % (what, path, error))
 
 
+def number(value):
+    """A netlist parameter, written as a binary string or a number."""
+    text = str(value)
+    return int(text, 2) if re.fullmatch(r"[01]{8,}", text) else int(text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--report", required=True, help="nextpnr --report JSON with --detailed-timing-report")
+    parser.add_argument("--report", required=True, help="nextpnr --report JSON, for the clock constraints")
     parser.add_argument("--netlist", required=True, help="nextpnr --write JSON of the same run")
+    parser.add_argument("--delays", required=True, help="routed delay of every cell input, from syn/net_delays.py")
     parser.add_argument("--lpf", help="LPF with FREQUENCY constraints on clock ports")
+    parser.add_argument("--phase-range", default="-4:4",
+                        help="capture phase steps the register bus allows around the build setting, LOW:HIGH")
     parser.add_argument("--list", action="store_true", help="print every crossing, not only failures")
     args = parser.parse_args()
 
+    match = re.fullmatch(r"(-?\d+):(-?\d+)", args.phase_range)
+    if match is None or int(match.group(1)) > int(match.group(2)):
+        sys.exit("cdc_check.py: cannot parse the phase range %r" % args.phase_range)
+    phase_low, phase_high = int(match.group(1)), int(match.group(2))
+
     report = load(args.report, "report")
-    for section in ("fmax", "detailed_net_timings"):
-        if section not in report:
-            sys.exit("cdc_check.py: the report has no %s section" % section)
+    if not report.get("fmax"):
+        sys.exit("cdc_check.py: the report has no fmax section")
     netlist = load(args.netlist, "netlist")
     modules = netlist.get("modules", {})
     tops = [m for m in modules.values() if m.get("attributes", {}).get("top")] or list(modules.values())
     if not tops:
         sys.exit("cdc_check.py: the netlist has no module")
     cells = tops[0].get("cells", {})
+    if not cells:
+        sys.exit("cdc_check.py: the netlist has no cells")
 
     # clock periods
     period = {}
@@ -113,17 +138,36 @@ def main():
     for clock, mhz in DEFAULT_MHZ.items():
         period.setdefault(clock, 1000.0 / mhz)
 
-    # timing graph
-    nets = {}
-    inputs = {}
-    for entry in report["detailed_net_timings"]:
-        try:
-            net = entry["net"]
-            nets[net] = entry
-            for endpoint in entry["endpoints"]:
-                inputs.setdefault(endpoint["cell"], []).append((net, float(max(endpoint["delay"])), endpoint["port"]))
-        except (KeyError, TypeError, ValueError):
-            sys.exit("cdc_check.py: cannot parse the net timing entry %s" % str(entry)[:200])
+    # routed delay of each cell input pin, as nextpnr gives it for the routed design. The
+    # detailed report is no source for these, because its figure for a pin is the arrival time
+    # along the worst path, and it leaves out some nets (distributed RAM read data among them).
+    pin_delay = {}
+    try:
+        for line in open(args.delays):
+            cell, port, delay = line.rstrip("\n").split("\t")
+            pin_delay[(cell, port)] = float(delay)
+    except (OSError, ValueError) as error:
+        sys.exit("cdc_check.py: cannot read the delay file %s: %s" % (args.delays, error))
+    if not pin_delay:
+        sys.exit("cdc_check.py: the delay file %s is empty" % args.delays)
+
+    # connectivity: the driver of every bit and the cell input pins on it
+    driver = {}
+    for name, cell in cells.items():
+        directions = cell.get("port_directions")
+        if directions is None:
+            sys.exit("cdc_check.py: cell %s has no port directions" % name)
+        for port, bits in cell.get("connections", {}).items():
+            if directions.get(port) == "output":
+                for bit in bits:
+                    if isinstance(bit, int):
+                        driver[bit] = (name, port)
+
+    bit_names = {}
+    for name, info in tops[0].get("netnames", {}).items():
+        for bit in info.get("bits", []):
+            if bit not in bit_names or len(name) < len(bit_names[bit]):
+                bit_names[bit] = name
 
     # distributed RAM of a dual-clock FIFO: tm_afifo names its storage u_rf and its write
     # pointer synchronizer u_wptr_sync, and flattening keeps both names under the instance
@@ -131,11 +175,9 @@ def main():
     for name, cell in cells.items():
         cell["in_afifo"] = "$DPRAM_COMB" in name and name.split(".u_rf.mem")[0] in fifos
 
-    bit_names = {}
-    for name, info in tops[0].get("netnames", {}).items():
-        for bit in info.get("bits", []):
-            if bit not in bit_names or len(name) < len(bit_names[bit]):
-                bit_names[bit] = name
+    def clock_of_bit(bits):
+        name = bit_names.get(bits[0]) if bits and isinstance(bits[0], int) else None
+        return canonical("posedge " + name)[0] if name else None
 
     def clock_at(cell, port):
         """Clock of a sequential cell's pin, from its clock connection."""
@@ -149,106 +191,171 @@ def main():
             pin = "WCK"
         else:
             pin = "CLK"
-        bits = cell.get("connections", {}).get(pin, [])
-        name = bit_names.get(bits[0]) if bits else None
-        return canonical("posedge " + name)[0] if name else None
+        return clock_of_bit(cell.get("connections", {}).get(pin, []))
 
     def is_dpram(cell):
         return cell.get("type") == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM"
 
-    write_pins = re.compile(r"^(WCK|WRE|WD\d*|WAD\d*|DI\d+)$")
-
     def capture_pin(cell, port):
         kind = cell.get("type")
         if kind in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC"):
-            return port != "CLK"
+            return port not in ("CLK", "ECLK")
         if kind == "DP16KD":
             return not port.startswith("CLK")
         if is_dpram(cell):
-            return bool(write_pins.match(port)) and port != "WCK"
+            return bool(WRITE_PINS.match(port)) and port != "WCK"
         return False
 
-    sys.setrecursionlimit(200000)
+    sys.setrecursionlimit(400000)
     memo = {}
 
-    def arrival(net, stack=()):
-        """Latest arrival per launching domain: {domain: (ns, source cell)}."""
-        if net in memo:
-            return memo[net]
-        entry = nets[net]
-        driver = entry["driver"]
-        cell = cells.get(driver, {})
-        kind = cell.get("type")
+    def arrival(bit, stack=()):
+        """Latest and earliest arrival per launching domain: {domain: [max ns, min ns, source, known]}."""
+        if bit in memo:
+            return memo[bit]
         result = {}
-        if kind in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC", "DP16KD"):
-            domain = clock_at(cell, entry.get("port", ""))
+        if bit not in driver:
+            memo[bit] = result
+            return result
+        name, out_port = driver[bit]
+        cell = cells[name]
+        kind = cell.get("type")
+        if kind in SEQUENTIAL:
+            domain = clock_at(cell, out_port)
             if domain is None:
-                sys.exit("cdc_check.py: no clock found for %s" % driver)
-            result[domain] = (CLOCK_TO_OUT.get(kind, 1.5), driver)
+                sys.exit("cdc_check.py: no clock found for %s" % name)
+            result[domain] = [CLOCK_TO_OUT.get(kind, 1.5), CLOCK_TO_OUT_MIN, name, True]
         elif kind == "TRELLIS_IO":
-            result["pad"] = (0.0, driver)
-        elif kind in ("EHXPLLL", "DCCA") or driver in stack:
-            result = {}
+            result["pad"] = [0.0, 0.0, name, True]
+        elif kind in ("EHXPLLL", "DCCA") or name in stack:
+            pass
         else:
-            for source, delay, port in inputs.get(driver, []):
-                if write_pins.match(port):
+            directions = cell.get("port_directions", {})
+            for port, bits in cell.get("connections", {}).items():
+                if directions.get(port) != "input" or WRITE_PINS.match(port):
                     continue
-                for domain, (time, origin) in arrival(source, stack + (driver,)).items():
-                    total = time + delay + LOGIC_DELAY
-                    if domain not in result or total > result[domain][0]:
-                        result[domain] = (total, origin)
-            # nets that nextpnr leaves out of the report (promoted resets, for one) still show
-            # their latest launching clock at the driver
-            launch = canonical(entry.get("event", ""))
-            if launch is not None and launch[0] not in result:
-                result[launch[0]] = (CLOCK_TO_OUT["TRELLIS_FF"] + LOGIC_DELAY, driver)
+                for source in bits:
+                    if not isinstance(source, int):
+                        continue
+                    delay = pin_delay.get((name, port))
+                    for domain, (late, early, origin, known) in arrival(source, stack + (name,)).items():
+                        if delay is None:
+                            total, least, ok = late + LOGIC_DELAY, early, False
+                        else:
+                            total, least, ok = late + delay + LOGIC_DELAY, early + delay, known
+                        if domain not in result:
+                            result[domain] = [total, least, origin, ok]
+                        else:
+                            entry = result[domain]
+                            if total > entry[0]:
+                                entry[0], entry[2] = total, origin
+                            entry[1] = min(entry[1], least)
+                            entry[3] = entry[3] and ok
             # distributed RAM read data are launched by the write clock as well
             if is_dpram(cell):
                 domain = clock_at(cell, "F")
                 if domain and domain not in result:
-                    result[domain] = (CLOCK_TO_OUT["TRELLIS_COMB"], driver)
-        memo[net] = result
+                    result[domain] = [CLOCK_TO_OUT["TRELLIS_COMB"], CLOCK_TO_OUT_MIN, name, True]
+        memo[bit] = result
         return result
 
     crossings = {}
-    for net, entry in nets.items():
-        for endpoint in entry["endpoints"]:
-            cell = cells.get(endpoint["cell"], {})
+    for name, cell in cells.items():
+        directions = cell.get("port_directions", {})
+        for port, bits in cell.get("connections", {}).items():
+            if directions.get(port) != "input":
+                continue
             if cell.get("type") == "EHXPLLL":
                 capture = "pll"
-            elif capture_pin(cell, endpoint["port"]):
-                capture = clock_at(cell, endpoint["port"])
+            elif capture_pin(cell, port):
+                capture = clock_at(cell, port)
             else:
                 continue
-            for domain, (time, origin) in arrival(net).items():
-                if domain == capture or domain == "pad":
+            for source in bits:
+                if not isinstance(source, int):
                     continue
-                key = (origin, endpoint["cell"], domain, capture)
-                delay = time + float(max(endpoint["delay"]))
-                if key not in crossings or delay > crossings[key][0]:
-                    crossings[key] = (delay, endpoint["port"])
+                delay = pin_delay.get((name, port))
+                for domain, (late, early, origin, known) in arrival(source).items():
+                    if domain == capture or domain == "pad":
+                        continue
+                    if delay is None:
+                        total, least, ok = late, early, False
+                    else:
+                        total, least, ok = late + delay, early + delay, known
+                    key = (origin, name, domain, capture)
+                    if key not in crossings or total > crossings[key][0]:
+                        crossings[key] = (total, least, port, ok)
+
+    # capture phase of clk_sdram_rd against clk_sdram, in steps of an eighth of a VCO cycle
+    def pll_phase():
+        for name, cell in cells.items():
+            if cell.get("type") != "EHXPLLL":
+                continue
+            outputs = {}
+            for port in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+                bits = cell.get("connections", {}).get(port, [])
+                if bits and isinstance(bits[0], int):
+                    outputs[clock_of_bit(bits)] = port
+            if "clk_sdram" in outputs and "clk_sdram_rd" in outputs:
+                params = cell.get("parameters", {})
+
+                def eighths(port):
+                    return ((number(params[port + "_CPHASE"]) - (number(params[port + "_DIV"]) - 1)) * 8
+                            + number(params[port + "_FPHASE"]))
+                try:
+                    offset = eighths(outputs["clk_sdram_rd"]) - eighths(outputs["clk_sdram"])
+                    vco = period["clk_sdram"] / number(params[outputs["clk_sdram"] + "_DIV"])
+                except (KeyError, ValueError):
+                    sys.exit("cdc_check.py: cannot read the phase settings of %s" % name)
+                return offset, vco / 8.0
+        return None
+
+    read_keys = []
+    for key in crossings:
+        origin, target, source_clock, dest_clock = key
+        src, dst = cells.get(origin), cells.get(target)
+        if is_read_transfer(src, dst, source_file(src), source_file(dst), crossings[key][2], dst.get("type")):
+            read_keys.append(key)
+    phases = []
+    if read_keys:
+        found = pll_phase()
+        if found is None:
+            sys.exit("cdc_check.py: no PLL drives both clk_sdram and clk_sdram_rd")
+        base, step = found
+        tsd = period["clk_sdram"]
+        for k in range(phase_low, phase_high + 1):
+            phase = (base + k) * step
+            phases.append((k, phase))
+        print("cdc_check.py: capture phase %d steps of %.3f ns (%.2f ns) after clk_sdram, permitted %+d to %+d"
+              % (base, step, base * step, phase_low, phase_high))
 
     failures = 0
     counts = {}
-    for (origin, target, source_clock, dest_clock), (delay, port) in sorted(crossings.items()):
+    for key, (delay, least, port, known) in sorted(crossings.items()):
+        origin, target, source_clock, dest_clock = key
         src = cells.get(origin)
         dst = cells.get(target)
         sf = source_file(src)
         df = source_file(dst)
         dtype = dst.get("type") if dst else ""
         rule = next((r for r in RULES if r[1](src, dst, sf, df, port, dtype)), None)
+        bound = None
         if dest_clock == "pll":
-            bound = None
             status = "PASS" if rule is not None else "FAIL unlisted"
         elif source_clock not in period or dest_clock not in period:
             status = "FAIL unknown clock period"
-            bound = None
         elif rule is None:
             status = "FAIL unlisted"
-            bound = None
+        elif rule[2] is None:
+            status = "PASS" if known else "FAIL no routed delay"
         else:
             bound = rule[2](period[source_clock], period[dest_clock])
-            status = "PASS" if delay <= bound else "FAIL over bound"
+            if bound == float("inf"):
+                status = "PASS"
+            elif not known:
+                status = "FAIL no routed delay"
+            else:
+                status = "PASS" if delay <= bound else "FAIL over bound"
         if status != "PASS":
             failures += 1
         name = rule[0] if rule else "unlisted"
@@ -256,7 +363,33 @@ def main():
         if args.list or status != "PASS":
             print("%-26s %s -> %s  %s.%s <- %s  %.2f ns%s  %s" % (
                 name, source_clock, dest_clock, target, port, origin, delay,
-                "" if bound is None else " (bound %.2f)" % bound, status))
+                "" if bound is None or bound == float("inf") else " (bound %.2f)" % bound, status))
+
+    # read transfer: launched at the capture phase, taken at the next clk_sdram edge, and it must
+    # not reach the clk_sdram flop before that flop's previous edge has closed. The routed clock
+    # insertion delay of each end is counted as well.
+    if read_keys:
+        late_path = []
+        early_path = []
+        for key in read_keys:
+            origin, target = key[0], key[1]
+            launch = pin_delay.get((origin, "CLK"))
+            capture = pin_delay.get((target, "CLK"))
+            if launch is None or capture is None:
+                sys.exit("cdc_check.py: no routed clock delay for %s or %s" % (origin, target))
+            late_path.append(crossings[key][0] + launch - capture)
+            early_path.append(crossings[key][1] + launch - capture)
+        worst_late = max(late_path)
+        worst_early = min(early_path)
+        for k, phase in phases:
+            setup_bound = tsd - phase - SETUP - PLL_SKEW
+            hold_bound = HOLD + PLL_SKEW - phase
+            ok = 0.0 <= phase < tsd and worst_late <= setup_bound and worst_early >= hold_bound
+            if not ok:
+                failures += 1
+            print("read transfer at step %+d (%.2f ns after clk_sdram): %d paths, latest %.2f ns (bound %.2f), "
+                  "earliest %.2f ns (bound %.2f)  %s" % (k, phase, len(read_keys), worst_late, setup_bound,
+                                                         worst_early, hold_bound, "PASS" if ok else "FAIL"))
 
     for name, count in sorted(counts.items()):
         print("cdc_check.py: %4d crossings: %s" % (count, name))

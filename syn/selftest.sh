@@ -72,20 +72,38 @@ expect_fail timing_missed_clock python3 syn/timing_report.py "$out/slow.json" "$
 printf 'Info: Max frequency for clock '"'"'clk_core'"'"': 61.20 MHz (PASS at 50.00 MHz)\nWarning: 3 Hold/min time violations (showing 10 worst paths):\nInfo: Program finished normally.\n' > "$out/hold.log"
 expect_fail timing_hold_violation python3 syn/timing_report.py "$out/good.json" "$out/hold.log"
 
-# clock crossings: the same two flops through a synchronizer and directly
-for variant in sync raw; do
-  define=""
-  [ "$variant" = raw ] && define="-D RAW"
-  yosys -q -p "read_slang $define rtl/tech/fpga/tm_sync.sv tests/cases/cdc/crossing.sv --top cdc_case; \
-    synth_ecp5 -top cdc_case -json $out/cdc_$variant.json" > "$out/cdc_${variant}_synth.log" 2>&1
-  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/cdc_$variant.json" --lpf tests/cases/cdc/crossing.lpf \
-    --report "$out/cdc_${variant}_report.json" --detailed-timing-report --write "$out/cdc_${variant}_routed.json" \
-    > "$out/cdc_${variant}_pnr.log" 2>&1
-done
-expect_pass cdc_synchronized python3 syn/cdc_check.py --report "$out/cdc_sync_report.json" --netlist "$out/cdc_sync_routed.json" --lpf tests/cases/cdc/crossing.lpf
-expect_fail cdc_unlisted python3 syn/cdc_check.py --report "$out/cdc_raw_report.json" --netlist "$out/cdc_raw_routed.json" --lpf tests/cases/cdc/crossing.lpf
-echo '{"fmax": {}}' > "$out/cdc_nonets.json"
-expect_fail cdc_missing_section python3 syn/cdc_check.py --report "$out/cdc_nonets.json" --netlist "$out/cdc_sync_routed.json"
+# clock crossings: the same two flops through a synchronizer and directly, and a distributed
+# RAM read in another clock outside the FIFO cell, which nextpnr's report leaves out
+cdc_case() {
+  local name=$1 top=$2
+  shift 2
+  yosys -q -p "read_slang $* --top $top; synth_ecp5 -top $top -json $out/cdc_$name.json" > "$out/cdc_${name}_synth.log" 2>&1
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/cdc_$name.json" --lpf tests/cases/cdc/crossing.lpf \
+    --report "$out/cdc_${name}_report.json" --detailed-timing-report --write "$out/cdc_${name}_routed.json" \
+    > "$out/cdc_${name}_pnr.log" 2>&1
+  NET_DELAYS_OUT="$PWD/$out/cdc_${name}_delays.tsv" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json "$out/cdc_${name}_routed.json" --lpf tests/cases/cdc/crossing.lpf --run syn/net_delays.py \
+    > "$out/cdc_${name}_delays.log" 2>&1
+}
+cdc_case sync cdc_case rtl/tech/fpga/tm_sync.sv tests/cases/cdc/crossing.sv
+cdc_case raw cdc_case -D RAW rtl/tech/fpga/tm_sync.sv tests/cases/cdc/crossing.sv
+cdc_case ram cdc_ram_case rtl/tech/fpga/tm_rf.sv tests/cases/cdc/ram_crossing.sv
+
+cdc_args() {
+  echo --report "$out/cdc_$1_report.json" --netlist "$out/cdc_$1_routed.json" --delays "$out/cdc_$1_delays.tsv" \
+    --lpf tests/cases/cdc/crossing.lpf
+}
+expect_pass cdc_synchronized python3 syn/cdc_check.py $(cdc_args sync)
+expect_fail cdc_unlisted python3 syn/cdc_check.py $(cdc_args raw)
+expect_fail cdc_ram_unlisted python3 syn/cdc_check.py $(cdc_args ram)
+echo '{"fmax": {}}' > "$out/cdc_nofmax.json"
+expect_fail cdc_missing_section python3 syn/cdc_check.py $(cdc_args sync) --report "$out/cdc_nofmax.json"
+expect_fail cdc_missing_delays python3 syn/cdc_check.py $(cdc_args sync) --delays "$out/none.tsv"
+: > "$out/cdc_empty.tsv"
+expect_fail cdc_empty_delays python3 syn/cdc_check.py $(cdc_args sync) --delays "$out/cdc_empty.tsv"
+grep -v "^u_sync.chain_TRELLIS_FF_Q	M" "$out/cdc_sync_delays.tsv" > "$out/cdc_sync_partial.tsv"
+expect_fail cdc_pin_without_delay python3 syn/cdc_check.py $(cdc_args sync) --delays "$out/cdc_sync_partial.tsv"
+expect_fail cdc_bad_phase_range python3 syn/cdc_check.py $(cdc_args sync) --phase-range 4:-4
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
