@@ -105,5 +105,11 @@ grep -v "^u_sync.chain_TRELLIS_FF_Q	M" "$out/cdc_sync_delays.tsv" > "$out/cdc_sy
 expect_fail cdc_pin_without_delay python3 syn/cdc_check.py $(cdc_args sync) --delays "$out/cdc_sync_partial.tsv"
 expect_fail cdc_bad_phase_range python3 syn/cdc_check.py $(cdc_args sync) --phase-range 4:-4
 
+# interface timing: a design without the interface pads, a report without clocks, no delays
+io_args="--netlist $out/cdc_sync_routed.json --delays $out/cdc_sync_delays.tsv --report $out/cdc_sync_report.json"
+expect_fail io_no_interface python3 syn/io_timing.py $io_args
+expect_fail io_missing_section python3 syn/io_timing.py $io_args --report "$out/cdc_nofmax.json"
+expect_fail io_missing_delays python3 syn/io_timing.py $io_args --delays "$out/none.tsv"
+
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
