@@ -6,18 +6,48 @@ output register clock to pad 3.5 to 5.4 ns from a global clock, input register s
 and hold 2.7 ns without the input delay, setup 1.2 ns and hold 0 ns with it, generic
 DDR X1 centred input setup and hold 0.6 ns each, and output skew between pins of one bank
 of 0.4 ns. nextpnr times the paths inside the FPGA but not the pads against these
-figures, so no budget below is checked by a tool.
+figures directly. ``syn/io_timing.py`` (``make io-timing``) follows every pad of the routed
+design to its first or last register, takes the interconnect delays that nextpnr gives for
+that routing, and turns them into margins against the budgets below. For the cells on the
+way it assumes 0.6 ns from a fabric register's clock to its output, 0.45 ns per LUT, 1.0 ns
+for an input buffer and 2.5 ns for an output buffer. The "routed" figures below are from the
+HeAP run of commit c373509, seed 1 (run 03 of ``runs/fullsize/03_heap_late_write.md``).
 
 **RGMII receive (1 Gb/s, 4 ns per edge).** The PHY's receive clock delay is on (RGMII-ID
 class PHY), so it presents data centred on RXC with at least 1.2 ns of setup and 1.2 ns
 of hold at its pins (a). The board adds up to 0.1 ns of skew. The IDDRX1F capture on
 RXC in centred mode needs 0.6 ns each side (a), which leaves 0.5 ns of margin on each
-side. At 10 and 100 Mb/s the window is 40 or 400 ns wide.
+side. At 10 and 100 Mb/s the window is 40 or 400 ns wide. The registers are in the I/O
+cells, so routing can only add a spread between the pad delays of one port's five pins,
+which comes off both margins.
+
+============================== ========= ========= =========================
+RGMII receive, each port       Setup     Hold      Routed (run 03)
+============================== ========= ========= =========================
+PHY output window at its pins  1.2       1.2       (a)
+board skew                     -0.1      -0.1      (a)
+IDDRX1F requirement            -0.6      -0.6      (a)
+margin before routing          0.5       0.5
+pad to register, every pin                         0.05 ns, spread 0
+margin after routing                               0.5 and 0.5 ns, all ports
+============================== ========= ========= =========================
 
 **RGMII transmit (1 Gb/s).** TXD and TX_CTL leave ODDRX1F cells on ``clk_tx``, and TXC
 leaves an ODDRX1F on ``clk_tx90``, 2 ns later. The PHY's transmit delay is off, and it
 needs 1.0 ns of setup and 0.8 ns of hold (a). With 0.4 ns of output skew and 0.1 ns of
 board skew the margins are 0.5 ns of setup and 0.7 ns of hold.
+
+============================== ========= ========= =========================
+RGMII transmit, each port      Setup     Hold      Routed (run 03)
+============================== ========= ========= =========================
+TXC 2 ns after the data         2.0       2.0
+PHY requirement                -1.0      -0.8      (a)
+output skew, one bank          -0.4      -0.4      (a)
+board skew                     -0.1      -0.1      (a)
+margin before routing          0.5       0.7
+register to pad, every pin                         0.10 ns, spread 0
+margin after routing                               0.5 and 0.7 ns, all ports
+============================== ========= ========= =========================
 
 **RGMII transmit (10 and 100 Mb/s).** The MAC places the TXC edges of its pattern a
 quarter nibble from the changes of TXD and TX_CTL (12 and 32 ns after a nibble change at
@@ -84,3 +114,31 @@ same clock, so MDIO changes hundreds of nanoseconds away from the MDC edges and 
 budget beyond the PHY's 10 ns setup and hold (a). MDIO input is synchronized in
 ``clk_core`` and sampled at the rising MDC edge, which leaves the PHY 340 ns after the
 previous rising edge to drive a bit, against the 300 ns that clause 22 allows it.
+
+Routed margins
+~~~~~~~~~~~~~~
+
+``make io-timing`` prints one line per interface. On run 03 it gave the figures below, in
+ns. "Late" and "early" are the slowest and fastest routed paths between a pad and its
+register, including the assumed cell delays where the register is in the fabric.
+
+====================== ========== ====== ====== ====== ====== ======
+Interface              Registers  Late   Early  Setup  Hold   Result
+====================== ========== ====== ====== ====== ====== ======
+RGMII 0 to 3 receive   I/O cell   0.05   0.05   0.50   0.50   pass
+RGMII 0 to 3 transmit  I/O cell   0.10   0.10   0.50   0.70   pass
+SDRAM 0 and 1 command  I/O cell   0.10   0.10   2.00   2.70   pass
+SDRAM 0 write data     fabric     1.99   0.59   0.01   3.29   pass
+SDRAM 1 write data     fabric     5.18   1.95   -3.18  4.65   fail
+SDRAM 0 and 1 read     I/O cell   0.05   0.05   1.10   3.00   pass
+host FIFO inputs       fabric     7.18   1.89   2.08   2.84   pass
+host FIFO outputs      fabric     3.49   1.86   0.53   6.51   pass
+====================== ========== ====== ====== ====== ====== ======
+
+SDRAM channel 1's write data fail because the placer put their fabric registers up to
+5.2 ns of routing from the pads (``u_sdram1.g_dq[9]`` is the worst). The write data budget
+above allows 2.0 ns. For the host FIFO the routed clock path *c* is 1.25 ns, the input paths
+*i* are 2.9 to 8.2 ns and the output paths *o* 5.0 to 6.6 ns, each with its buffer.
+``SIWU#`` is tied and not timed. The read transfer from ``clk_sdram_rd`` into ``clk_sdram`` is
+checked by ``make cdc`` at every phase step that the ``PHASE`` register allows.
+

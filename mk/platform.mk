@@ -15,10 +15,11 @@ NEXTPNR      := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 PNR_SEED     ?= 1
 PNR_OTHERS   ?= 2 3 4
 PNR_SEEDS    := $(PNR_SEED) $(PNR_OTHERS)
-# the placer of the first full-size run; runs/closure/02_placer_and_floorplan.md compares HeAP
-# and the floorplan (--placer heap --pre-place syn/floorplan.py), which are not the default yet
-PNR_FLAGS    ?= --placer static --router router2
-PNR_PRE_PLACE :=
+# HeAP with its density cap lowered from 0.9, because router2's overuse gathers where the
+# placement is densest (runs/closure/04_congestion.md). No floorplan: set PNR_PRE_PLACE to
+# syn/floorplan.py and add --pre-place with it to try one.
+PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router2
+PNR_PRE_PLACE ?=
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
 .PHONY: synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test wrappers-seeded wrapper-util FORCE
