@@ -14,7 +14,13 @@ holds the logic cells and block RAMs of every unit in a rectangle of tiles, and 
 the rectangles are large enough before it constrains anything. It is not part of the
 default ``make pnr`` flow, because router2 has not yet converged on a placement made with it
 (see Placer and router below). It is used with
-``make pnr PNR_FLAGS="--placer heap --router router2 --pre-place syn/floorplan.py"``.
+``make pnr PNR_PRE_PLACE=syn/floorplan.py PNR_FLAGS="--placer heap --router router2 --pre-place syn/floorplan.py"``.
+
+Without the floorplan, both placers gather the same units around block RAM row 22 near the
+top of the die, where the four receive FIFO RAMs, the trace RAM, the classifier and the host
+counters meet, and that is where router2's overuse sits
+(``runs/closure/04_congestion.md``). The default flow therefore uses HeAP with its density
+cap lowered to 0.8, which spreads that band over more tiles.
 
 Device
 ------

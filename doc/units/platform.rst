@@ -118,7 +118,24 @@ tm_afifo           Gray pointers through ``tm_sync``, ``tm_rf`` storage, show-ah
 tm_sfifo           single clock, ``tm_rf`` storage, show-ahead read, exact ``level``
 tm_cfg_sync        request and acknowledge toggles, the hold register is stable while a copy is
                    in flight, the destination follows a change within about two round trips
+tm_slice           ``STAGES`` valid/ready stages, each a main and a skid register, so ``in_ready``
+                   is a flop and one beat a cycle passes, and ``flush`` empties every stage and
+                   holds ``in_ready`` and ``out_valid`` low
+tm_pipe            ``STAGES`` plain registers for a valid-only channel, valids cleared by
+                   ``flush``
 ================== ==============================================================================
+
+``tm_chip`` puts these cells on the SDRAM buses. A packer or reassembler on side *s* talks
+to controller *c* through two stages when *s* differs from *c*, one near each end, and
+through one stage otherwise. Write and read requests and write data go through
+``tm_slice``, write completions and read returns through ``tm_pipe``, and every stage of
+channel *c* is flushed while ``ch_up[c]`` is low. A request that was in a stage when the
+channel went down is therefore dropped, and the requester sends it again as it does for one
+the controller had taken. A requester that holds its valid through the reset sees
+``in_ready`` low until ``ch_up`` rises, and its request is taken in that first cycle. The
+status and event inputs of the host (``desc_ready``, ``ch_up``, ``rd_held``, ``link_ok``,
+``mem_stat``, ``events`` and the enqueue and dequeue strobes) leave a register in
+``tm_chip``, one core cycle after their source.
 
 In ``tm_afifo`` ``w_level`` is exact in ``wclk`` and never below the true content, and
 ``r_level`` is exact in ``rclk`` and never above it, because each side sees the other's pointer
@@ -174,36 +191,43 @@ Target                  Does
 ``synth-chip``          the same for ``tm_chip`` alone, into ``$(BUILD)/synth``, for the netlist
                         smoke test
 ``pack``                ``nextpnr-ecp5 --pack-only`` with the LPF, for CI
-``pnr``                 the committed seed (``PNR_SEED``, 1) and three others (2, 3, 4), each in
-                        ``seed_N`` with its log, JSON report, timing summary, placement picture
-                        (``placed.svg``), routed netlist and configuration. Passes when the
+``pnr``                 the committed seed (``PNR_SEED``, 1) and three others (2, 3, 4), four
+                        nextpnr processes started side by side, each in ``seed_N`` with its log,
+                        JSON report, timing summary, placement picture, routed netlist and
+                        configuration. ``syn/seeds.py`` reports all four and passes when the
                         committed seed and at least one other meet every clock with no hold
-                        violation, then runs ``cdc``
-``cdc``                 ``syn/cdc_check.py`` on the committed seed
+                        violation, then ``cdc`` and ``io-timing`` run
+``cdc``                 ``syn/cdc_check.py`` on the committed seed (``PNR_DIR``)
+``io-timing``           ``syn/io_timing.py`` on the committed seed, against the interface budgets
 ``bitstream``           ``ecppack`` of the committed seed, only after its timing passed
 ``ooc-<unit>``          ``syn/ooc/ooc.sh <unit> 67 $(BUILD)/ooc/<unit>`` with the clocks of
                         ``syn/ooc/<unit>_clocks.py``
 ``pins``                regenerate the LPF and the pin table
 ``pins-check``          check the LPF against the pin plan and the banks
 ``platform-selftest``   feeds each flow check a bad input that it must reject
+``slice-test``          the register slice cells against a queue model, and a broken copy
 ``wrappers-test``       the wrapper and library testbenches
 ``wrappers-seeded``     the seeded-bug check of those testbenches
 ``wrapper-util``        the utilisation table above
 ======================= ===========================================================================
 
-nextpnr runs with ``--placer static --router router2`` and neither ``--timing-allow-fail`` nor
+nextpnr runs with ``--placer heap --placer-heap-beta 0.8 --router router2``
+(``runs/closure/04_congestion.md`` gives the reason) and neither ``--timing-allow-fail`` nor
 ``--lpf-allow-unconstrained``. ``syn/timing_report.py`` prints each clock's achieved and required
 frequency from the JSON report and the hold result from the log (nextpnr prints hold violations
 only when it finds some), and fails on a missing section, an unparsed line, a missed clock or a
 hold violation.
 
 nextpnr's ``set_false_path`` has no effect, so every path between clocks is timed as nextpnr
-sees fit and then checked separately. ``syn/cdc_check.py`` follows the routed timing graph of
-the detailed report backwards from every clocked endpoint, through combinational cells, to the
-clocked cells and pads that feed it, and lists each pair of source and destination cells on
-different clocks. Its path delay is the sum of the routed net delays plus assumed cell delays
-(0.6 ns from a flip-flop, 4.5 ns from a DP16KD, 1.5 ns from distributed RAM, 0.45 ns per LUT and
-0.2 ns of setup). A crossing passes only under one of these rules:
+sees fit and then checked separately. ``syn/cdc_check.py`` follows the routed netlist
+backwards from every clocked input, through combinational cells, to the clocked cells and pads
+that feed it, and lists each pair of source and destination cells on different clocks. The
+routed delay of each net comes from ``syn/net_delays.py``, which nextpnr runs on the routed
+design (``--run``), because the detailed report gives arrival times rather than net delays and
+leaves out the read nets of distributed RAM. A path's delay is the sum of its routed net delays
+plus assumed cell delays (0.6 ns from a flip-flop, 4.5 ns from a DP16KD, 1.5 ns from
+distributed RAM, 0.45 ns per LUT and 0.2 ns of setup), and a pin with no routed delay fails
+the crossing. A crossing passes only under one of these rules:
 
 ================================= ============================================ ===================
 Crossing                          Recognised by                                Bound
@@ -214,10 +238,17 @@ configuration copy                source and destination in ``tm_cfg_sync``     
 dual-clock FIFO storage read      distributed RAM of ``tm_rf`` addressed by a   destination period
                                   ``tm_afifo`` pointer
 TXC pattern into ``clk_tx90``     destination in ``tm_fpga_rgmii_io``           6 ns
-SDRAM read transfer               capture register to ``tm_sdram_rdpath``       6 ns, the 90 degree
-                                                                                end of the range
+SDRAM read transfer               capture register to ``tm_sdram_rdpath``       per phase step,
+                                                                                see below
 PLL phase step                    destination is the PLL                        none, asynchronous
 ================================= ============================================ ===================
 
-Paths from input pads are I/O timing and are not listed. ``tm_sram_2c`` crosses inside the
+The read transfer is launched on ``clk_sdram_rd`` at the capture phase and taken by the next
+``clk_sdram`` edge. The check reads the build phase from the PLL's parameters and the step
+range from the ``PHASE`` register's limits (4 steps of 0.25 ns either way), and for every
+step from -4 to 4, at a phase *p* after ``clk_sdram``, it requires the latest path to stay under
+8 - *p* - 0.2 - 0.3 ns and the earliest above 0.1 + 0.3 - *p* ns. Here 0.3 ns is the assumed
+skew between two outputs of one PLL, and the routed clock insertion of both ends is counted
+as well. Each step is one line of the output. Paths from input pads are I/O timing, which
+``syn/io_timing.py`` checks. ``tm_sram_2c`` crosses inside the
 DP16KD, so its only fabric crossings are the injection pulses, which go through ``tm_sync``.
