@@ -17,7 +17,7 @@ help:
 	@echo "model        Murphi protocol models (outside CI)"
 	@echo "release      every full-size result from a clean checkout"
 
-ci: lint slice-test pins-check docs-check test faults synth pack
+ci: lint slice-test pins-check docs-check platform-selftest test faults synth pack
 
 model:
 	$(MAKE) -C model
