@@ -88,6 +88,8 @@ cdc_case() {
 cdc_case sync cdc_case rtl/tech/fpga/tm_sync.sv tests/cases/cdc/crossing.sv
 cdc_case raw cdc_case -D RAW rtl/tech/fpga/tm_sync.sv tests/cases/cdc/crossing.sv
 cdc_case ram cdc_ram_case rtl/tech/fpga/tm_rf.sv tests/cases/cdc/ram_crossing.sv
+cdc_case afifo cdc_afifo_case rtl/tech/fpga/tm_sync.sv rtl/tech/fpga/tm_rf.sv rtl/lib/tm_afifo.sv \
+  tests/cases/cdc/afifo_crossing.sv
 
 cdc_args() {
   echo --report "$out/cdc_$1_report.json" --netlist "$out/cdc_$1_routed.json" --delays "$out/cdc_$1_delays.tsv" \
@@ -96,6 +98,7 @@ cdc_args() {
 expect_pass cdc_synchronized python3 syn/cdc_check.py $(cdc_args sync)
 expect_fail cdc_unlisted python3 syn/cdc_check.py $(cdc_args raw)
 expect_fail cdc_ram_unlisted python3 syn/cdc_check.py $(cdc_args ram)
+expect_pass cdc_afifo_storage python3 syn/cdc_check.py $(cdc_args afifo)
 echo '{"fmax": {}}' > "$out/cdc_nofmax.json"
 expect_fail cdc_missing_section python3 syn/cdc_check.py $(cdc_args sync) --report "$out/cdc_nofmax.json"
 expect_fail cdc_missing_delays python3 syn/cdc_check.py $(cdc_args sync) --delays "$out/none.tsv"
