@@ -78,9 +78,10 @@ $(FPGA_BUILD)/pnr.done: $(FPGA_BUILD)/pnr.stamp $(FPGA_BUILD)/tm_fpga_top.json
 	done; true
 	touch $@
 
+# the crossing and interface checks run even when a seed misses timing, and any failure fails pnr
 pnr: $(FPGA_BUILD)/pnr.done
-	python3 syn/seeds.py --committed $(PNR_SEED) $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed_$(seed))
-	$(MAKE) --no-print-directory cdc io-timing
+	python3 syn/seeds.py --committed $(PNR_SEED) $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed_$(seed)); \
+	  seeds=$$?; $(MAKE) --no-print-directory -k cdc io-timing; checks=$$?; test $$seeds = 0 -a $$checks = 0
 
 # clock crossings of the committed seed against the permitted list and their bounds. Routed
 # delays that the report leaves out are read back from the routed design by nextpnr itself.

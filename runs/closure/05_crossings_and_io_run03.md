@@ -66,6 +66,12 @@ Channel 0's write data have 0.01 ns of setup margin left. Both want their output
 held beside the pads, or moved into the I/O cells. The full table is in
 `doc/timing_budgets.rst`.
 
+## Bitstream
+
+`ecppack --compress` packed the run 03 configuration (`tm_fpga_top.config` of seed 1) into a
+1,632,918-byte bitstream in 29 s. It was not committed. `make bitstream` does the same for
+the committed seed once that seed's timing passes.
+
 ## Not checked
 
 The checks ran on the run 03 routing, which has neither the register slices nor the MAC's
