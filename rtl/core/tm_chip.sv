@@ -153,6 +153,8 @@ module tm_chip
   logic     [1:0][REQ_ID_W-1:0]       c_rr_id;
   logic     [1:0]                     c_rr_last;
   logic     [1:0]                     ch_up, rd_held;
+  logic     [1:0][1:0]                side_ch_up;
+  logic     [1:0][1:0]                bus_flush;
 
   // egress scheduling
   logic  [1:0][1:0][NCLASS-1:0]            pkt_avail;
@@ -263,7 +265,7 @@ module tm_chip
       .wd_mask      (wd_mask[s]),
       .wc_valid     (wc_valid[s]),
       .wc_id        (wc_id[s]),
-      .ch_up        (ch_up),
+      .ch_up        (side_ch_up[s]),
       .cm_valid     (cm_valid[s]),
       .cm_qid       (cm_qid[s]),
       .cm_pos       (cm_pos[s]),
@@ -300,7 +302,7 @@ module tm_chip
       .rr_data          (rr_data[s]),
       .rr_id            (rr_id[s]),
       .rr_last          (rr_last[s]),
-      .ch_up            (ch_up),
+      .ch_up            (side_ch_up[s]),
       .pkt_avail        (pkt_avail[s]),
       .pkt_len          (pkt_len[s]),
       .deq_valid        (deq_valid[s]),
@@ -394,14 +396,26 @@ module tm_chip
   for (genvar c = 0; c < 2; c++) begin : g_sdram
     for (genvar s = 0; s < 2; s++) begin : g_req
       // A bus to the far channel crosses the die, so it has a stage at each end, and a bus
-      // to the near channel has one. Every stage of a channel is emptied while the channel
-      // is down, because the requesters send again whatever was in flight when ch_up fell.
+      // to the near channel has one. Each side sees ch_up one cycle late from its own flop,
+      // and the stages between them stay empty while either copy is low, because the
+      // requesters send again whatever was in flight when their ch_up fell.
       localparam int STAGES = (c == s) ? 1 : 2;
+
+      // kept, so synthesis does not merge the two sides' copies into one flop
+      (* keep *)
+      always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+          side_ch_up[s][c] <= 1'b0;
+        else
+          side_ch_up[s][c] <= ch_up[c];
+      end
+
+      assign bus_flush[c][s] = !(ch_up[c] && side_ch_up[s][c]);
 
       tm_slice #(.WIDTH($bits(sd_req_t)), .STAGES(STAGES)) u_wr (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
-        .flush     (!ch_up[c]),
+        .flush     (bus_flush[c][s]),
         .in_valid  (wr_valid[s][c]),
         .in_ready  (wr_ready[s][c]),
         .in_data   (wr_req[s][c]),
@@ -413,7 +427,7 @@ module tm_chip
       tm_slice #(.WIDTH($bits(word144_t) + 16), .STAGES(STAGES)) u_wd (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
-        .flush     (!ch_up[c]),
+        .flush     (bus_flush[c][s]),
         .in_valid  (wd_valid[s][c]),
         .in_ready  (wd_ready[s][c]),
         .in_data   ({wd_data[s][c], wd_mask[s][c]}),
@@ -425,7 +439,7 @@ module tm_chip
       tm_slice #(.WIDTH($bits(sd_req_t)), .STAGES(STAGES)) u_rd (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
-        .flush     (!ch_up[c]),
+        .flush     (bus_flush[c][s]),
         .in_valid  (rd_valid[s][c]),
         .in_ready  (rd_ready[s][c]),
         .in_data   (rd_req[s][c]),
@@ -437,7 +451,7 @@ module tm_chip
       tm_pipe #(.WIDTH(REQ_ID_W), .STAGES(STAGES)) u_wc (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
-        .flush     (!ch_up[c]),
+        .flush     (bus_flush[c][s]),
         .in_valid  (c_wc_valid[c][s]),
         .in_data   (c_wc_id[c]),
         .out_valid (wc_valid[s][c]),
@@ -447,7 +461,7 @@ module tm_chip
       tm_pipe #(.WIDTH($bits(word144_t) + REQ_ID_W + 1), .STAGES(STAGES)) u_rr (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
-        .flush     (!ch_up[c]),
+        .flush     (bus_flush[c][s]),
         .in_valid  (c_rr_valid[c][s]),
         .in_data   ({c_rr_data[c], c_rr_id[c], c_rr_last[c]}),
         .out_valid (rr_valid[s][c]),
