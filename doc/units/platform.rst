@@ -128,11 +128,13 @@ tm_pipe            ``STAGES`` plain registers for a valid-only channel, valids c
 ``tm_chip`` puts these cells on the SDRAM buses. A packer or reassembler on side *s* talks
 to controller *c* through two stages when *s* differs from *c*, one near each end, and
 through one stage otherwise. Write and read requests and write data go through
-``tm_slice``, write completions and read returns through ``tm_pipe``, and every stage of
-channel *c* is flushed while ``ch_up[c]`` is low. A request that was in a stage when the
-channel went down is therefore dropped, and the requester sends it again as it does for one
-the controller had taken. A requester that holds its valid through the reset sees
-``in_ready`` low until ``ch_up`` rises, and its request is taken in that first cycle. The
+``tm_slice``, write completions and read returns through ``tm_pipe``. Each side's packer and
+reassembler see ``ch_up`` from their own flop, one core cycle after the controller, and every
+stage of channel *c* is flushed while either the controller's ``ch_up[c]`` or that side's copy
+is low. A request that was in a stage when the channel went down is therefore dropped, and
+the requester sends it again as it does for one the controller had taken. A requester that
+holds its valid through the reset sees ``in_ready`` low until its own copy of ``ch_up`` rises,
+and its request is taken in that first cycle. The
 status and event inputs of the host (``desc_ready``, ``ch_up``, ``rd_held``, ``link_ok``,
 ``mem_stat``, ``events`` and the enqueue and dequeue strobes) leave a register in
 ``tm_chip``, one core cycle after their source.

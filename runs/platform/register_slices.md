@@ -6,8 +6,9 @@ run of commit c373509 the worst `clk_core` path started at controller 0's `ch_up
 left edge and crossed the die in one cycle. `tm_chip` now puts `tm_slice` stages (skid
 registers) on the write and read requests and the write data, and `tm_pipe` registers on
 the write completions and read returns: two stages on a far-side bus and one on a near-side
-bus. Every stage of a channel empties while its `ch_up` is low. The status and event inputs
-of the host are registered in `tm_chip` as well.
+bus. Each side's requesters see `ch_up` from their own flop one cycle late, and every stage
+of a channel empties while the controller's `ch_up` or the side's copy is low. The status
+and event inputs of the host are registered in `tm_chip` as well.
 
 ## Latency assumptions of the units
 
@@ -25,9 +26,13 @@ We read the three units that sit on these buses for any fixed latency.
   takes write data only for the write it granted, so beats waiting in a slice for another
   write are never taken out of order.
 
-Because the slices are flushed by the same `ch_up` that the requesters see, a request or a
-return that is in a stage when the channel goes down is dropped exactly when the requester
-treats it as lost, and nothing from before the reset is left in a stage when `ch_up` rises.
+The stages are flushed from the first cycle in which the controller's `ch_up` is low until
+the side's copy is high again. A request in a stage when the channel goes down is dropped,
+and the requester, which sees the fall one cycle later, treats it as lost. A completion or
+read beat that reaches the requester in that one cycle was produced while the channel was
+up, so taking it is correct. Nothing from before the reset is left in a stage when the
+side's copy rises. The testbench's measure of the first request after a channel reset now
+counts from the controller's `ch_up`, one cycle before the requesters see it.
 
 ## Results
 
@@ -35,7 +40,7 @@ treats it as lost, and nothing from before the reset is left in a stage when `ch
 |---|---|---|
 | lint of `tm_chip` | `make lint` | clean |
 | slice cells, 1 and 2 stages, 6,000 cycles each with random stalls and flushes | `make slice-test` | pass, a copy whose `in_ready` ignores the skid register fails |
-| testbench cases | `make test TB_JOBS=3` | 40 of 40 pass |
+| testbench cases | `make test TB_JOBS=3` | 40 of 40 pass, before and after the `ch_up` copies |
 | smoke case | `make test-smoke` | pass |
 
 Synthesis of the whole design (`make synth`) before and after:
