@@ -12,8 +12,8 @@ FPGA_BUILD   := $(BUILD)/fpga
 SYNTH_INPUTS := $(RTL_PKG) $(RTL_CORE) $(RTL_LIB) $(TECH_FPGA) $(RTL_FPGA) syn/synth.tcl syn/ecp5_stubs.v
 LPF          := syn/tm_fpga_top.lpf
 NEXTPNR      := nextpnr-ecp5 --85k --package CABGA756 --speed 8
-PNR_SEED     ?= 1
-PNR_OTHERS   ?= 2 3 4
+PNR_SEED     ?= 3
+PNR_OTHERS   ?= 1 2 4
 PNR_SEEDS    := $(PNR_SEED) $(PNR_OTHERS)
 # HeAP with its density cap lowered from 0.9, because router2's overuse gathers where the
 # placement is densest (runs/closure/04_congestion.md). No floorplan: set PNR_PRE_PLACE to
@@ -93,7 +93,7 @@ $(PNR_DIR)/delays.tsv: $(PNR_DIR)/routed.json
 
 cdc: $(PNR_DIR)/delays.tsv
 	python3 syn/cdc_check.py --report $(PNR_DIR)/report.json --netlist $(PNR_DIR)/routed.json \
-	  --delays $(PNR_DIR)/delays.tsv --lpf $(LPF) --phase-range "$(PHASE_RANGE)" --list \
+	  --delays $(PNR_DIR)/delays.tsv --lpf $(LPF) --phase-range="$(PHASE_RANGE)" --list \
 	  > $(PNR_DIR)/cdc.txt; status=$$?; grep -E "^(read transfer|cdc_check)" $(PNR_DIR)/cdc.txt; exit $$status
 
 # pad to first register and last register to pad of every external interface, against the
