@@ -193,7 +193,7 @@ Target                  Does
 ``synth-chip``          the same for ``tm_chip`` alone, into ``$(BUILD)/synth``, for the netlist
                         smoke test
 ``pack``                ``nextpnr-ecp5 --pack-only`` with the LPF, for CI
-``pnr``                 the committed seed (``PNR_SEED``, 1) and three others (2, 3, 4), four
+``pnr``                 the committed seed (``PNR_SEED``, 3) and three others (1, 2, 4), four
                         nextpnr processes started side by side, each in ``seed_N`` with its log,
                         JSON report, timing summary, placement picture, routed netlist and
                         configuration. ``syn/seeds.py`` reports all four and passes when the

@@ -80,17 +80,59 @@ the static placement's congestion and 2.5% of HeAP's, and on the HeAP placement 
 only 324 of the 6,464 DPRAM halves sit in the four most overused regions. Their placement is
 set by their owners, which mostly sit at the sides.
 
-## Choice for make pnr
+## HeAP with a lower density cap
 
 HeAP has routed two of its three full-size placements and the static placer one of four, and
-HeAP's 125 MHz clocks were better. We keep HeAP and lower its density cap (`--placer-heap-beta`) from 0.9
-to 0.8, so the band around row 22 is spread over more tiles. The floorplan stays out of the
-default flow. Its tight regions did not legalise, and relaxed ones did not route (records
-02 and 03). The band it would have to relieve is set by the block RAM row and the units that
-must share it, so region sizes alone do not remove it.
+HeAP's 125 MHz clocks were better, so we kept HeAP. To relieve the band around row 22 we
+lowered its density cap (`--placer-heap-beta`) from 0.9 to 0.8 and ran `make pnr` with it on
+the netlist with the register slices (commit fb562f9, 45,893 LUT4, 36,370 flip-flops), four
+seeds side by side:
 
-`make pnr` now runs `--placer heap --placer-heap-beta 0.8 --router router2` on the committed
-seed 1 and seeds 2 to 4, four nextpnr processes side by side.
+| Seed | Iteration 10 | Iteration 20 | Iteration 30 | Outcome |
+|---|---|---|---|---|
+| 1 | 4,366 | 1,810 | 4,789 | rising, stopped at iteration 31 |
+| 2 | 4,784 | 1,267 | 869 | rising from 1,185 at 40, stopped at 49 |
+| 3 | 3,247 | 673 | 234 | routed at iteration 128 |
+| 4 | 4,921 | 3,479 | | rising, stopped at iteration 27 |
+
+Overused wires per router2 iteration. HeAP took 20 to 27 minutes per seed with the lower
+cap (11 minutes at 0.9 for run 03's seed 2), and the routed wire count rose by 4 to 8%. Seed 3
+placed in 23 minutes, refined in 22 and routed in 16, at 74% of the LUT4 (61,717):
+
+```
+$glbnet$clk_core          46.13 MHz of 50.00   FAIL
+$glbnet$clk_sdram        118.23 MHz of 125.00  FAIL
+$glbnet$clk_tx           120.61 MHz of 125.00  FAIL
+$glbnet$clk_rx[0..3]     110.05, 111.15, 110.42, 123.76 MHz of 125.00  FAIL
+$glbnet$clk_tx90         183.08 MHz of 125.00  PASS
+$glbnet$usb_clk          219.64 MHz of 60.00   PASS
+hold violations: 0
+clk_core: 21.68 ns = 3.46 logic + 18.22 routing, 17 LUT levels
+  from u_chip.g_sdram[0].u_sdram (8,48) u_front.ch_up
+  to   u_chip.g_side[0].u_reasm.u_engine (84,78)
+  longest net 7.28 ns (8,48) -> (78,84) u_chip.ch_up[0]
+```
+
+`clk_core` improves on run 03 (43.66 MHz), and its worst path is now `ch_up` crossing the
+die into reassembler 0, which the lower cap placed on the right (`04_heap08_seed3_placement.png`).
+Commit 53dbe6e gives each side its own registered copy of `ch_up` for that reason, after this
+run. The 125 MHz clocks are worse than run 03's, on paths inside the MACs and the SDRAM
+controller that the spread placement stretched (MAC 0's receive FIFO write data run from
+y = 3 to its block RAM at y = 46, one 8.5 ns net).
+
+On this routing `make cdc` lists 2,315 crossings with the same 72 failures as run 03 (the
+MAC frame-length store), every capture phase step passes, and `make io-timing` fails both
+SDRAM channels' write data (setup margins -0.41 and -1.03 ns).
+
+## Choice for make pnr
+
+`make pnr` runs `--placer heap --placer-heap-beta 0.8 --router router2` with seed 3 as the
+committed seed and seeds 1, 2 and 4 as the others, because seed 3 is the one that routed.
+One of four seeds routing is no better than the default cap's record, so the lower cap is
+not shown to help. The floorplan stays out of the default flow. Its tight regions did not
+legalise, and relaxed ones did not route (records 02 and 03). The band it would have to
+relieve is set by the block RAM row and the units that must share it, so region sizes alone
+do not remove it.
 
 ## Not run or not checked
 
