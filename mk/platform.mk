@@ -83,8 +83,8 @@ pnr: $(FPGA_BUILD)/pnr.done
 	python3 syn/seeds.py --committed $(PNR_SEED) $(foreach seed,$(PNR_SEEDS),$(FPGA_BUILD)/seed_$(seed)); \
 	  seeds=$$?; $(MAKE) --no-print-directory -k cdc io-timing; checks=$$?; test $$seeds = 0 -a $$checks = 0
 
-# clock crossings of the committed seed against the permitted list and their bounds. Routed
-# delays that the report leaves out are read back from the routed design by nextpnr itself.
+# clock crossings of the committed seed against the permitted list and their bounds, with the
+# net delays that nextpnr gives for its own routing
 PNR_DIR     ?= $(FPGA_BUILD)/seed_$(PNR_SEED)
 PHASE_RANGE := $(shell sed -n 's/.*PHASE_LOW *= *-8.sd\([0-9]*\);.*/-\1/p' rtl/core/tm_host_regs.sv):$(shell sed -n 's/.*PHASE_HIGH *= *8.sd\([0-9]*\);.*/\1/p' rtl/core/tm_host_regs.sv)
 
