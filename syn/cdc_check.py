@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
 """List every clock-domain crossing of the routed design and check it against the permitted crossings.
 
-Connectivity comes from the routed netlist (nextpnr --write), and the routed delay of every cell
-input from syn/net_delays.py, which asks nextpnr for it on the same routed design. Paths are followed backwards through combinational cells from every clocked
-input to the clocked cells or pads that feed it. A crossing passes when a rule below names it
-and its routed delay, with the assumed cell delays, stays under the rule's bound. An unlisted
-crossing, a pin on a bounded crossing with no routed delay, a missing input or a clock
-of unknown frequency is an error. The read transfer from clk_sdram_rd into clk_sdram is checked
-at every capture phase that the register bus can step to.
+Connectivity comes from the routed netlist (nextpnr --write), and the routed delay of every
+cell input from syn/net_delays.py, which asks nextpnr for it on the same routed design. Paths
+are followed backwards through combinational cells from every clocked input to the clocked
+cells or pads that feed it. A crossing passes when a rule below names it and its routed delay,
+with the assumed cell delays, stays under the rule's bound. An unlisted crossing, a pin on a
+bounded crossing with no routed delay, a missing input or a clock of unknown frequency is an
+error. The read transfer from clk_sdram_rd into clk_sdram is checked at every capture phase
+that the register bus can step to.
 """
 import argparse
 import json
