@@ -114,12 +114,15 @@ void Dut::set_class_maps(const Classification& c) {
 
 // A capture from RAM address 0 with a trigger forced during the pre-trigger part, so that it
 // ends after exactly 2,048 samples and address 0 still holds the first sample, which is then
-// fetched back. The force goes in its own write, because one written together with the arm
-// bit was not seen.
-void Dut::trace_capture() {
-  h.write(TR | TR_CTRL, 1u);
-  h.wait(2 * US);
-  h.write(TR | TR_CTRL, 4u);
+// fetched back. The force goes in its own write 2 us after the arm, or in the arming write.
+void Dut::trace_capture(bool together) {
+  if (together) {
+    h.write(TR | TR_CTRL, 5u);
+  } else {
+    h.write(TR | TR_CTRL, 1u);
+    h.wait(2 * US);
+    h.write(TR | TR_CTRL, 4u);
+  }
   uint64_t start = h.sim->now();
   uint32_t status;
   while (((status = h.read(TR | TR_STATUS)) & 3) != 3) {

@@ -25,7 +25,7 @@ class Dut {
   void set_address(uint64_t mac, int port);
   void set_port_default(int in_port, int out_port, int cls);
   void check_table();
-  void trace_capture();
+  void trace_capture(bool together);
   void set_class_maps(const Classification& c);
   void set_port_mac(int port, uint64_t mac);
   bool link(int port, int* speed);

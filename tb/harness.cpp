@@ -145,6 +145,11 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   context->randReset(2);
   context->randSeed(static_cast<int>(seed & 0x7FFFFFFF));
   context->fatalOnError(false);
+
+  // the memory wrappers seed their random initial contents from this plusarg
+  std::string mem_seed = format("+mem_seed=%llu", static_cast<unsigned long long>(seed));
+  const char* arguments[] = {"tm_tb", mem_seed.c_str()};
+  context->commandArgs(2, arguments);
   top = new Vtm_chip(context.get(), "top");
   sim = std::make_unique<Sim>(context.get(), top);
 
@@ -199,6 +204,9 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     top->sd_dq_in = value;
   });
 
+#ifdef TB_INTERNAL
+  internal = true;
+#endif
   Clock& core = sim->add_clock("clk_core", 20000.0, random.range(0, 19999), [this](bool v) { top->clk_core = v; });
   // the PLL moves clk_sdram_rd by one step per sdram_phase_step pulse
   core.pre.push_back([this](bool rising) {
@@ -225,29 +233,96 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
       last_enqueue_cycle = core_cycles;
       backlogged = waiting;
     }
+    auto* root = top->rootp;
+    const uint8_t channel_up[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__ch_up,
+                                   root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__ch_up};
+    const uint8_t write_valid[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__wr_valid,
+                                    root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__wr_valid};
+    const uint8_t write_ready[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__wr_ready,
+                                    root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__wr_ready};
+    const uint8_t read_valid[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__rd_valid,
+                                   root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__rd_valid};
+    const uint8_t read_ready[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__rd_ready,
+                                   root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__rd_ready};
+
+    // requests at each controller's own port, before and in the first cycle after ch_up rises
     for (int c = 0; c < 2; c++) {
-      bool up = (top->rootp->tm_chip__DOT__ch_up >> c) & 1;
+      bool up = channel_up[c] & 1;
+      bool pending = (write_valid[c] | read_valid[c]) & 3;
+      bool taken = ((write_valid[c] & write_ready[c]) | (read_valid[c] & read_ready[c])) & 3;
+      if (!up) {
+        if (channel_was_up[c]) pending_when_down[c] = false;
+        pending_when_down[c] |= pending;
+        pending_last_down[c] = pending;
+      }
       if (up && !channel_was_up[c]) {
         channel_rises[c]++;
         cycles_since_up[c] = 0;
         first_access_delay[c] = -1;
+        valid_at_rise[c] = pending;
+        taken_at_rise[c] = taken;
       }
       if (up && first_access_delay[c] < 0) {
-        bool access = false;
-        bool pending = false;
-        for (int side = 0; side < 2; side++) {
-          int bit = 2 * side + c;
-          bool wv = (top->rootp->tm_chip__DOT__wr_valid >> bit) & 1, wr = (top->rootp->tm_chip__DOT__wr_ready >> bit) & 1;
-          bool rv = (top->rootp->tm_chip__DOT__rd_valid >> bit) & 1, rr = (top->rootp->tm_chip__DOT__rd_ready >> bit) & 1;
-          access |= (wv && wr) || (rv && rr);
-          pending |= wv || rv;
-        }
-        if (access) first_access_delay[c] = cycles_since_up[c];
-        if (cycles_since_up[c] == 0) valid_at_rise[c] = pending;
+        if (taken) first_access_delay[c] = cycles_since_up[c];
         cycles_since_up[c]++;
       }
       channel_was_up[c] = up;
     }
+
+    // transmit paths of the four MACs
+    const uint8_t transmit_run[4] = {root->tm_chip__DOT__g_mac__BRA__0__KET____DOT__u_mac__DOT__rst_txw_n,
+                                     root->tm_chip__DOT__g_mac__BRA__1__KET____DOT__u_mac__DOT__rst_txw_n,
+                                     root->tm_chip__DOT__g_mac__BRA__2__KET____DOT__u_mac__DOT__rst_txw_n,
+                                     root->tm_chip__DOT__g_mac__BRA__3__KET____DOT__u_mac__DOT__rst_txw_n};
+    const uint8_t transmit_valid[4] = {root->tm_chip__DOT__g_mac__BRA__0__KET____DOT__u_mac__DOT__tx_valid,
+                                       root->tm_chip__DOT__g_mac__BRA__1__KET____DOT__u_mac__DOT__tx_valid,
+                                       root->tm_chip__DOT__g_mac__BRA__2__KET____DOT__u_mac__DOT__tx_valid,
+                                       root->tm_chip__DOT__g_mac__BRA__3__KET____DOT__u_mac__DOT__tx_valid};
+    const uint8_t transmit_ready[4] = {root->tm_chip__DOT__g_mac__BRA__0__KET____DOT__u_mac__DOT__tx_ready,
+                                       root->tm_chip__DOT__g_mac__BRA__1__KET____DOT__u_mac__DOT__tx_ready,
+                                       root->tm_chip__DOT__g_mac__BRA__2__KET____DOT__u_mac__DOT__tx_ready,
+                                       root->tm_chip__DOT__g_mac__BRA__3__KET____DOT__u_mac__DOT__tx_ready};
+    bool transmit_running = transmit_run[0] && transmit_run[1] && transmit_run[2] && transmit_run[3];
+    if (transmit_running && !transmit_was_running && powered) {
+      transmit_releases++;
+      transmit_valid_at_release = transmit_taken_at_release = 0;
+      for (int p = 0; p < 4; p++) {
+        transmit_valid_at_release += transmit_valid[p] & 1;
+        transmit_taken_at_release += transmit_valid[p] & transmit_ready[p] & 1;
+      }
+    }
+    transmit_was_running = transmit_running;
+
+    // STATUS sources as the host block sees them
+    uint32_t status = (root->tm_chip__DOT__u_host__DOT__desc_ready & 1) | ((root->tm_chip__DOT__u_host__DOT__ch_up & 3u) << 1) |
+                      ((root->tm_chip__DOT__u_host__DOT__link_ok & 15u) << 4) | ((root->tm_chip__DOT__u_host__DOT__sdram_rd_held & 3u) << 8);
+    if (status_history.empty() || status != status_now) {
+      status_history.push_back({sim->now(), status});
+      status_now = status;
+      if (status_history.size() > 4096) status_history.erase(status_history.begin(), status_history.begin() + 2048);
+    }
+
+    // counter strobes at the counter unit, split around the last clear-all
+    bool clearing = root->tm_chip__DOT__u_host__DOT__u_count__DOT__clearing;
+    uint64_t event_bits = root->tm_chip__DOT__u_host__DOT__u_count__DOT__events;
+    bool strobe[128] = {};
+    for (int e = 0; e < 64; e++) strobe[e] = (event_bits >> e) & 1;
+    if (root->tm_chip__DOT__u_host__DOT__u_count__DOT__enq_valid) strobe[64 + (root->tm_chip__DOT__u_host__DOT__u_count__DOT__enq_qid & 31)] = true;
+    for (int side = 0; side < 2; side++)
+      if ((root->tm_chip__DOT__u_host__DOT__u_count__DOT__deq_valid >> side) & 1)
+        strobe[96 + ((root->tm_chip__DOT__u_host__DOT__u_count__DOT__deq_qid >> (5 * side)) & 31)] = true;
+    if (clearing && !clear_running && powered) {
+      clear_runs++;
+      for (int i = 0; i < 128; i++) {
+        clear_during[i] = clear_after[i] = 0;
+        clear_edge[i] = strobe_before[i];
+      }
+    }
+    for (int i = 0; i < 128; i++) {
+      if (strobe[i]) (clearing ? clear_during : clear_after)[i]++;
+      strobe_before[i] = strobe[i];
+    }
+    clear_running = clearing;
 #endif
   });
 
@@ -265,6 +340,16 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   };
   hc.pre.push_back([this, host_pins](bool rising) {
     if (rising && top->arst_n && powered) host->sample(host_pins());
+#ifdef TB_INTERNAL
+    // the bridge pins stay idle while the host domain is in reset
+    host_in_reset = !top->rootp->tm_chip__DOT__u_host__DOT__rst_host_n;
+    if (rising && powered && host_in_reset) {
+      host_reset_cycles++;
+      HostPins pins = host_pins();
+      if (!pins.rd_n || !pins.wr_n || !pins.oe_n || pins.d_oe)
+        fail("host.reset", format("bridge pins active during the host reset (RD# %d, WR# %d, OE# %d, D enable %d)", pins.rd_n, pins.wr_n, pins.oe_n, pins.d_oe));
+    }
+#endif
   });
   hc.post.push_back([this, host_pins](bool rising) {
     if (!rising) return;
@@ -289,6 +374,32 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     rx.drift_phase = 2.0 * M_PI * random.real();
     rx.post.push_back([this, p](bool rising) {
       if (!rising) return;
+#ifdef TB_INTERNAL
+      // the front end leaves reset: a frame waiting for this moment starts in the next cycle
+      auto* root = top->rootp;
+      const uint8_t fe_reset_n[4] = {root->tm_chip__DOT__g_mac__BRA__0__KET____DOT__u_mac__DOT__u_rx__DOT__rst_n,
+                                     root->tm_chip__DOT__g_mac__BRA__1__KET____DOT__u_mac__DOT__u_rx__DOT__rst_n,
+                                     root->tm_chip__DOT__g_mac__BRA__2__KET____DOT__u_mac__DOT__u_rx__DOT__rst_n,
+                                     root->tm_chip__DOT__g_mac__BRA__3__KET____DOT__u_mac__DOT__u_rx__DOT__rst_n};
+      const uint8_t fe_hold[4] = {root->tm_chip__DOT__g_mac__BRA__0__KET____DOT__u_mac__DOT__u_rx__DOT__hold,
+                                  root->tm_chip__DOT__g_mac__BRA__1__KET____DOT__u_mac__DOT__u_rx__DOT__hold,
+                                  root->tm_chip__DOT__g_mac__BRA__2__KET____DOT__u_mac__DOT__u_rx__DOT__hold,
+                                  root->tm_chip__DOT__g_mac__BRA__3__KET____DOT__u_mac__DOT__u_rx__DOT__hold};
+      bool running = fe_reset_n[p] && !fe_hold[p];
+      if (running && !front_end_running[p] && powered) {
+        front_end_releases[p]++;
+        front_end_release_ps[p] = sim->now();
+        if (first_cycle_frame[p]) {
+          if (phy_rx[p]->current) fail("tb.first_cycle", format("port %d is still sending a frame when its front end leaves reset", p));
+          board.close_rx_out(p, sim->now() - 1);
+          phy_rx[p]->urgent.push_front(first_cycle_frame[p]);
+          phy_rx[p]->start_now();
+          first_cycle_frame_ps[p] = sim->now();
+          first_cycle_frame[p] = nullptr;
+        }
+      }
+      front_end_running[p] = running;
+#endif
       uint8_t d, ctl;
       phy_rx[p]->clock(sim->now(), d, ctl);
       top->rgmii_rxd = (top->rgmii_rxd & ~(0xFFu << (8 * p))) | (static_cast<uint32_t>(d) << (8 * p));
@@ -330,30 +441,33 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   };
 }
 
-// Power-on is two reset pulses of 1 us with 1 us between them, with the models and the RTL
-// assertions off throughout. In a two-state simulation a reset net that starts at 0 gives its
-// flops no falling edge, so they are reset only at a clock edge, and never behind a clock
-// gate that is closed. The first pulse lets every reset synchronizer fill with ones in the
-// gap, and the second then gives every reset net a real falling edge, as a four-state
-// power-up would. 1 us is two cycles of the slowest receive clock.
-void Harness::power_on_reset() {
-  context->assertOn(false);
+// Power-on holds arst_n low for 1 us. With two pulses (1 us apart) the models and the RTL
+// assertions stay off until the second release. In a two-state simulation a reset net that
+// starts at 0 gives its flops no falling edge, so they are reset only at a clock edge, and
+// never behind a clock gate that is closed. The first pulse fills every reset synchronizer
+// with ones in the gap, and the second gives every reset net a real falling edge, as a
+// four-state power-up would. With one pulse the assertions are on from time 0, which needs
+// every RTL assertion to be gated by its reset. 1 us is two cycles of the slowest RXC.
+void Harness::power_on_reset(int pulses) {
+  if (pulses > 1) context->assertOn(false);
   top->arst_n = 1;
   top->eval();
-  for (int pulse = 0; pulse < 2; pulse++) {
+  for (int pulse = 0; pulse < pulses; pulse++) {
     top->arst_n = 0;
     top->eval();
     sim->run_for(1000000);
     top->arst_n = 1;
     top->eval();
-    if (pulse == 0) sim->run_for(1000000);
+    if (pulse + 1 < pulses) sim->run_for(1000000);
   }
   context->assertOn(true);
   sim->mark_inputs_changed();
   powered = true;
 }
 
-void Harness::board_reset(uint64_t hold_ps) {
+// With host_first a read of ID waits at the bridge (RXF# low) through the reset and its
+// release, and must be answered once the chip is out of reset.
+void Harness::board_reset(uint64_t hold_ps, bool host_first) {
   context->assertOn(false);
   top->arst_n = 0;
   top->eval();
@@ -366,10 +480,23 @@ void Harness::board_reset(uint64_t hold_ps) {
   host->flush();
   host->from_device.clear();
   for (int c = 0; c < 2; c++) sdram[c]->power_cycle();
+  if (host_first) host->to_device.insert(host->to_device.end(), {0x52, 0x00, 0x00});
   sim->run_for(hold_ps);
   top->arst_n = 1;
   context->assertOn(true);
   sim->mark_inputs_changed();
+  if (!host_first) return;
+  if (!sim->run_until([&]() { return host->from_device.size() >= 5; }, host_timeout_ps)) {
+    if (!Log::get().stopped()) fail("host.timeout", "no answer to the read that waited through the board reset");
+    return;
+  }
+  std::vector<uint8_t> a(host->from_device.begin(), host->from_device.end());
+  host->from_device.clear();
+  uint32_t id = a[1] | (a[2] << 8) | (a[3] << 16) | (static_cast<uint32_t>(a[4]) << 24);
+  if (a.size() != 5 || a[0] != 0x72 || id != 0x434D544D)
+    fail("host.answer", format("the read that waited through the board reset was answered %zu bytes, 0x%02x, ID 0x%08x", a.size(), a[0], id));
+  else
+    Log::get().info("the read that waited through the board reset was answered at %.3f us", sim->now() * 1e-6);
 }
 
 bool Harness::wait(uint64_t ps) {
@@ -447,7 +574,28 @@ bool Harness::host_transaction(const std::vector<uint8_t>& command, size_t answe
   return ok;
 }
 
+// A STATUS bit must show a value its source held within the delay bound before the access,
+// which falls between the command's first byte and the answer.
+void Harness::check_status_read(uint32_t value, uint64_t from_ps, uint64_t to_ps) {
+  uint64_t start = from_ps > status_delay_cycles * 20000 ? from_ps - status_delay_cycles * 20000 : 0;
+  uint32_t seen_one = 0, seen_zero = 0;
+  for (size_t i = 0; i < status_history.size(); i++) {
+    uint64_t begin = status_history[i].time_ps;
+    uint64_t end = i + 1 < status_history.size() ? status_history[i + 1].time_ps : UINT64_MAX;
+    if (end <= start || begin > to_ps) continue;
+    seen_one |= status_history[i].value;
+    seen_zero |= ~status_history[i].value;
+  }
+  uint32_t fixed_one = seen_one & ~seen_zero & 0x3F7, fixed_zero = seen_zero & ~seen_one & 0x3F7;
+  uint32_t wrong = (fixed_one & ~value) | (fixed_zero & value);
+  status_reads_checked++;
+  if (wrong)
+    fail("status", format("STATUS reads 0x%03x, but its sources held 0x%03x throughout the read and the %llu cycles before it (bits 0x%03x differ)", value & 0x3FF,
+                          fixed_one, static_cast<unsigned long long>(status_delay_cycles), wrong));
+}
+
 uint32_t Harness::read(uint16_t address, bool* ok) {
+  uint64_t from_ps = sim->now();
   std::vector<uint8_t> answer;
   bool good = host_transaction({0x52, static_cast<uint8_t>(address), static_cast<uint8_t>(address >> 8)}, 5, answer, host_timeout_ps);
   uint32_t data = 0;
@@ -456,6 +604,7 @@ uint32_t Harness::read(uint16_t address, bool* ok) {
     fail("host.answer", format("read of 0x%04x answered 0x%02x", address, answer[0]));
     good = false;
   }
+  if (good && internal && address == 0x0010) check_status_read(data, from_ps, sim->now());
   if (ok) *ok = good;
   return data;
 }

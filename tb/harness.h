@@ -64,8 +64,8 @@ class Harness {
   ~Harness();
 
   void build(uint64_t seed, double phase_ps, double drift_ppm, double drift_period_us);
-  void power_on_reset();
-  void board_reset(uint64_t hold_ps);
+  void power_on_reset(int pulses);
+  void board_reset(uint64_t hold_ps, bool host_first = false);
 
   // register access over the host bridge
   bool host_transaction(const std::vector<uint8_t>& command, size_t answer_length, std::vector<uint8_t>& answer, uint64_t timeout_ps);
@@ -115,13 +115,50 @@ class Harness {
   std::function<void(const FramePtr&, const TxFrame&)> on_delivered;
 
   // observed core signals, when the build makes them visible
+  bool internal = false;
   uint64_t core_cycles = 0, enqueued = 0;
   uint64_t last_enqueue_cycle = 0, backlog_cycles = 0, backlog_frames = 0;
   bool backlogged = false;
+
+  // SDRAM controller request ports around a channel stop
   bool channel_was_up[2] = {};
   int channel_rises[2] = {};
   int cycles_since_up[2] = {}, first_access_delay[2] = {-1, -1};
-  bool valid_at_rise[2] = {};
+  bool valid_at_rise[2] = {}, taken_at_rise[2] = {};
+  bool pending_when_down[2] = {}, pending_last_down[2] = {};
+
+  // receive front ends: release seen on clk_rx, and a frame to start in the next cycle
+  bool front_end_running[4] = {};
+  int front_end_releases[4] = {};
+  uint64_t front_end_release_ps[4] = {};
+  FramePtr first_cycle_frame[4];
+  uint64_t first_cycle_frame_ps[4] = {};
+
+  // transmit paths: the first core cycle after rst_txw_n rises
+  bool transmit_was_running = false;
+  int transmit_releases = 0;
+  int transmit_valid_at_release = 0, transmit_taken_at_release = 0;
+
+  // host bridge pins while its reset is asserted
+  bool host_in_reset = false;
+  uint64_t host_reset_cycles = 0;
+
+  // STATUS sources at the host block, as a list of changes
+  struct StatusChange {
+    uint64_t time_ps;
+    uint32_t value;
+  };
+  std::vector<StatusChange> status_history;
+  uint32_t status_now = 0;
+  uint64_t status_delay_cycles = 8;
+  uint64_t status_reads_checked = 0;
+  void check_status_read(uint32_t value, uint64_t from_ps, uint64_t to_ps);
+
+  // counter strobes seen at the counter unit around a clear-all
+  bool clear_running = false;
+  int clear_runs = 0;
+  uint64_t clear_during[128] = {}, clear_after[128] = {}, clear_edge[128] = {};
+  bool strobe_before[128] = {};
 
   // capture phase steps of the PLL, assumed 1/8 of a 500 MHz VCO period
   double phase_step_ps = 250.0;

@@ -28,6 +28,9 @@ struct Runner {
   double phase = 0;
   uint64_t window_enqueued = 0, window_backlog_frames = 0, window_backlog_cycles = 0;
 
+  // register values before a poisoned frame
+  uint32_t poison_ecc_count[2] = {}, poison_tx_ecc[2] = {}, poison_tx_ecc_events[2] = {};
+
   Runner(Harness& harness, CaseFile& f) : h(harness), dut(harness), file(f) {}
 
   std::vector<int> ports_of(const Statement& st) {
@@ -198,6 +201,9 @@ struct Runner {
       FramePtr probe = h.generator[port]->make(queue, size, FrameKind::GOOD);
       if (!probe) return;
       double measured = -1;
+      if (st.integer("ahead", 0)) {
+        if (!frames_ahead(st, port)) return;
+      }
       h.on_delivered = [&](const FramePtr& f, const TxFrame& t) {
         if (f == probe) measured = (static_cast<double>(t.start_ps) - static_cast<double>(f->end_ps)) * 1e-6;
       };
@@ -209,6 +215,148 @@ struct Runner {
       std::printf("MEASURE latency port=%d queue=%d size=%d last_in_to_first_out_us=%.3f\n", port, queue, size, measured);
       if (measured > max_us) fail("latency", format("%d-byte frame to queue %d took %.2f us, limit %.2f us", size, queue, measured, max_us));
     }
+  }
+
+  // Worst alignment in the classifier: a short frame from the probe's port is served first, so
+  // the port round robin then starts at the next port, and every other port sends a 1,518-byte
+  // frame that ends just before the probe, so all three are committed ahead of it.
+  bool frames_ahead(const Statement& st, int port) {
+    int prime_queue = static_cast<int>(st.integer("prime_queue", ((port ^ 2) << 3)));
+    FramePtr prime = h.generator[port]->make(prime_queue, 64, FrameKind::GOOD);
+    if (!prime) return false;
+    bool primed = false;
+    h.on_delivered = [&](const FramePtr& f, const TxFrame&) { primed |= f == prime; };
+    h.phy_rx[port]->urgent.push_back(prime);
+    bool ok = h.wait_until([&]() { return primed; }, 200 * US, "the frame that sets the port round robin");
+    h.on_delivered = nullptr;
+    if (!ok) return false;
+    std::vector<int> queues = st.list("ahead_queues", {});
+    int n = 0;
+    for (int other = 0; other < 4; other++) {
+      if (other == port) continue;
+      if (h.phy_rx[other]->current) {
+        fail("tb.latency", format("port %d is busy, so its frame cannot be placed ahead of the probe", other));
+        return false;
+      }
+      int q = n < static_cast<int>(queues.size()) ? queues[n] : (((other + 1) & 3) << 3) | 6;
+      n++;
+      FramePtr f = h.generator[other]->make(q, 1518, FrameKind::GOOD);
+      if (!f) return false;
+      h.phy_rx[other]->urgent.push_back(f);
+    }
+    h.wait(static_cast<uint64_t>(st.real("lead_ns", 400) * 1000));
+    return true;
+  }
+
+  // A receive soft reset in mid-traffic. With first_frame=1 the port's own traffic pauses after
+  // the reset is asserted and a frame starts in the first RXC cycle after its front end leaves
+  // reset, which must then be received and delivered.
+  void rx_soft_reset(const Statement& st) {
+    int p = static_cast<int>(st.integer("port", 0));
+    bool first = st.integer("first_frame", 0) != 0;
+    double rx_period_ps = 8000.0 * 1000 / h.rx_speed[p];
+    int releases = h.front_end_releases[p];
+    h.board.open_rx_out(p, h.sim->now());
+    dut.soft_reset(1u << p);
+    bool resume = h.generator[p]->active;
+    if (first) h.generator[p]->stop();
+    h.wait(static_cast<uint64_t>(st.real("hold_us", 5) * US));
+    FramePtr probe;
+    if (first) {
+      if (!h.internal) throw std::runtime_error("first_frame needs the core signals of the main build");
+      if (!h.wait_until([&]() { return !h.phy_rx[p]->current && h.phy_rx[p]->urgent.empty(); }, 100 * US, "the port idle")) return;
+      const TrafficSpec& spec = h.generator[p]->spec;
+      int queue = static_cast<int>(st.integer("first_queue", spec.queues.empty() ? ((p ^ 2) << 3) : spec.queues.front()));
+      probe = h.generator[p]->make(queue, static_cast<int>(st.integer("first_size", 128)), FrameKind::GOOD);
+      if (!probe) return;
+      h.first_cycle_frame[p] = probe;
+    }
+    dut.soft_reset(0);
+
+    // the port measures its clock again before it takes frames
+    uint64_t released = h.sim->now();
+    int speed = 0;
+    while (!dut.link(p, &speed) && h.sim->now() - released < 1000 * US && !Log::get().stopped()) h.wait(5 * US);
+    if (!dut.link(p, &speed)) fail("link", format("port %d not back in service 1 ms after its receive soft reset", p));
+    std::printf("MEASURE port=%d back_in_service_after_rx_reset_us=%.1f\n", p, (h.sim->now() - released) * 1e-6);
+    if (first) {
+      if (h.front_end_releases[p] == releases || !probe->sent) {
+        fail("rx.first_cycle", format("port %d: no front-end release seen, so the first-cycle frame was not sent", p));
+        return;
+      }
+      std::printf("MEASURE port=%d first-cycle frame %llx started %.3f us after the soft reset ended\n", p, static_cast<unsigned long long>(probe->key),
+                  (probe->start_ps - released) * 1e-6);
+      if (probe->may_lose) fail("tb.first_cycle", "the first-cycle frame fell inside the out-of-service span");
+      if (resume) h.generator[p]->active = true;
+    } else {
+      h.board.close_rx_out(p, h.sim->now() + static_cast<uint64_t>(50 * rx_period_ps));
+    }
+  }
+
+  // A double-bit error in the next write of a receive FIFO. One frame from the port may then
+  // leave with TX_ER on the poisoned beats.
+  void rx_poison(const Statement& st) {
+    int p = static_cast<int>(st.integer("port", 0));
+    for (int side = 0; side < 2; side++) {
+      poison_ecc_count[side] = h.read(static_cast<uint16_t>(0x6008 + 0x1000 * side));
+      poison_tx_ecc[side] = h.read(static_cast<uint16_t>(0x9010 + 0x1000 * side));
+      poison_tx_ecc_events[side] = h.read(static_cast<uint16_t>(0xF000 + 4 * (58 + side)));
+    }
+    h.board.poison_allowed[p] = 1;
+    dut.mem_inject(p, true);
+  }
+
+  void expect_poison(const Statement& st) {
+    int p = static_cast<int>(st.integer("port", 0));
+    auto seen = [&]() {
+      for (auto& v : h.board.poisoned)
+        if (v.in_port == p) return &v;
+      return static_cast<Scoreboard::Poisoned*>(nullptr);
+    };
+    if (!h.wait_until([&]() { return seen() != nullptr; }, st.integer("timeout_us", 500) * US, "a frame leaving with TX_ER after the receive FIFO error")) return;
+    Scoreboard::Poisoned v = *seen();
+    int side = v.egress_port / 2;
+    uint32_t ecc_count = h.read(static_cast<uint16_t>(0x6008 + 0x1000 * side));
+    uint32_t tx_ecc = h.read(static_cast<uint16_t>(0x9010 + 0x1000 * side));
+    uint32_t tx_ecc_events = h.read(static_cast<uint16_t>(0xF000 + 4 * (58 + side)));
+    uint32_t uncorrectable = (ecc_count >> 16) - (poison_ecc_count[side] >> 16);
+    uint32_t beats = (tx_ecc & 0xFFFF) - (poison_tx_ecc[side] & 0xFFFF);
+    uint32_t beat_events = tx_ecc_events - poison_tx_ecc_events[side];
+    std::printf("MEASURE poisoned frame %llx: TX_ER on bytes %d to %d, %d bytes changed, packer %d uncorrectable input beats, reassembler %u beats, events %u\n",
+                static_cast<unsigned long long>(v.key), v.first, v.last, v.differing, uncorrectable, beats, beat_events);
+    if (uncorrectable != 1) fail("poison.packer", format("packer %d ECC_COUNT moved by %u uncorrectable input beats, expected 1", side, uncorrectable));
+    if (static_cast<int>(beats) < v.beats_min || static_cast<int>(beats) > v.beats_max)
+      fail("poison.reasm", format("reassembler %d TX_ECC moved by %u, the TX_ER run covers %d to %d beats", side, beats, v.beats_min, v.beats_max));
+    if (beat_events != beats) fail("poison.events", format("EV_TX_ECC of side %d moved by %u, TX_ECC by %u", side, beat_events, beats));
+  }
+
+  // After a clear-all, each counter holds the strobes from the clear on. A strobe may be lost
+  // only where the outcome allows it (mode own_cycle: at most one, the one in the counter's own
+  // clear cycle), and a strobe in the cycle of the clearing write may fall either side.
+  void expect_clear_outcome(const Statement& st) {
+    if (!h.internal) throw std::runtime_error("expect_clear_outcome needs the core signals of the main build");
+    bool own_cycle = st.text("mode", "own_cycle") == "own_cycle";
+    if (!h.clear_runs) {
+      fail("counters.clear", "no clear-all was seen");
+      return;
+    }
+    uint64_t during_total = 0;
+    for (int i = 0; i < 128; i++) during_total += h.clear_during[i];
+    int wrong = 0;
+    for (int i = 0; i < 128; i++) {
+      uint16_t address = static_cast<uint16_t>(i < 64 ? 0xF000 + 4 * i : i < 96 ? 0xF100 + 4 * (i - 64) : 0xF180 + 4 * (i - 96));
+      uint64_t value = h.read(address);
+      uint64_t counted = h.clear_during[i] + h.clear_after[i];
+      uint64_t low = counted - (own_cycle && h.clear_during[i] ? 1 : 0);
+      uint64_t high = counted + h.clear_edge[i];
+      if ((value < low || value > high) && wrong++ < 8)
+        fail("counters.clear", format("counter 0x%04x reads %llu after the clear-all, with %llu strobes during it and %llu after (allowed %llu to %llu)", address,
+                                      static_cast<unsigned long long>(value), static_cast<unsigned long long>(h.clear_during[i]),
+                                      static_cast<unsigned long long>(h.clear_after[i]), static_cast<unsigned long long>(low), static_cast<unsigned long long>(high)));
+    }
+    std::printf("MEASURE clear-all: %llu strobes during the last clear, %d counters outside the outcome\n", static_cast<unsigned long long>(during_total), wrong);
+    if (during_total < static_cast<uint64_t>(st.integer("min_during", 1)))
+      fail("counters.clear", format("only %llu strobes fell inside the clear-all, so the case did not make them meet", static_cast<unsigned long long>(during_total)));
   }
 
   void measure_stop() {
@@ -284,11 +432,15 @@ struct Runner {
       uint16_t a = static_cast<uint16_t>(st.integer("addr", 0));
       uint32_t v = h.read(a);
       std::printf("REG 0x%04x = 0x%08x\n", a, v);
+      uint32_t mask = static_cast<uint32_t>(st.integer("mask", 0xFFFFFFFF));
       if (st.has("expect")) {
-        uint32_t mask = static_cast<uint32_t>(st.integer("mask", 0xFFFFFFFF));
         uint32_t want = static_cast<uint32_t>(st.integer("expect", 0));
         if ((v & mask) != (want & mask)) fail("register", format("0x%04x reads 0x%08x, expected 0x%08x under mask 0x%08x", a, v, want, mask));
       }
+      if (st.has("min") && (v & mask) < static_cast<uint32_t>(st.integer("min", 0)))
+        fail("register", format("0x%04x reads %u under mask 0x%08x, expected at least %lld", a, v & mask, mask, st.integer("min", 0)));
+      if (st.has("max") && (v & mask) > static_cast<uint32_t>(st.integer("max", 0)))
+        fail("register", format("0x%04x reads %u under mask 0x%08x, expected at most %lld", a, v & mask, mask, st.integer("max", 0)));
     } else if (k == "raw") {
       std::vector<uint8_t> bytes, answer, want;
       for (int b : st.list("bytes", {})) bytes.push_back(static_cast<uint8_t>(b));
@@ -354,7 +506,7 @@ struct Runner {
       for (int p = 0; p < 4; p++) h.generator[p]->stop();
       uint64_t hold = static_cast<uint64_t>(st.real("hold_us", 20) * US);
       h.board.ignore_before_ps = h.sim->now() + hold;
-      h.board_reset(hold);
+      h.board_reset(hold, st.integer("host_first", 0) != 0);
     } else if (k == "sdram_hold") {
       // a channel soft reset held across later statements
       int c = static_cast<int>(st.integer("channel", 0));
@@ -365,29 +517,26 @@ struct Runner {
       dut.sdram_soft_reset(c, on);
       if (!on) h.wait_until([&]() { return h.sdram[c]->inits > inits && dut.sdram_up(c); }, 500 * US, "the channel up again after its soft reset");
     } else if (k == "rx_soft_reset") {
-      int p = static_cast<int>(st.integer("port", 0));
-      double rx_period_ps = 8000.0 * 1000 / h.rx_speed[p];
-      h.board.open_rx_out(p, h.sim->now());
-      dut.soft_reset(1u << p);
-      h.wait(static_cast<uint64_t>(st.real("hold_us", 5) * US));
-      dut.soft_reset(0);
-      // the port measures its clock again before it takes frames
-      uint64_t released = h.sim->now();
-      int speed = 0;
-      while (!dut.link(p, &speed) && h.sim->now() - released < 1000 * US && !Log::get().stopped()) h.wait(5 * US);
-      if (!dut.link(p, &speed)) fail("link", format("port %d not back in service 1 ms after its receive soft reset", p));
-      std::printf("MEASURE port=%d back_in_service_after_rx_reset_us=%.1f\n", p, (h.sim->now() - released) * 1e-6);
-      h.board.close_rx_out(p, h.sim->now() + static_cast<uint64_t>(50 * rx_period_ps));
+      rx_soft_reset(st);
     } else if (k == "tx_soft_reset") {
       uint64_t hold = static_cast<uint64_t>(st.real("hold_us", 3) * US);
       // the frame on the line and those in the transmit FIFO (32 beats) may be lost
       for (int p = 0; p < 4; p++) h.board.tolerate_bad_until_ps[p] = h.sim->now() + hold + 2 * US;
       h.board.allow_transmit_loss(10);
+      int releases = h.transmit_releases;
       dut.soft_reset(1u << 4);
       h.wait(hold);
       dut.soft_reset(0);
+      if (h.internal && st.integer("first_cycle", 0)) {
+        if (!h.wait_until([&]() { return h.transmit_releases > releases; }, 50 * US, "the transmit paths out of reset")) return;
+        std::printf("MEASURE transmit reset: %d MACs with a beat waiting in the first cycle after the release, %d of them took it\n", h.transmit_valid_at_release,
+                    h.transmit_taken_at_release);
+        if (h.transmit_valid_at_release == 0) fail("tx.first_cycle", "no egress beat waited at any MAC in the first cycle after the transmit reset");
+      }
     } else if (k == "host_soft_reset") {
+      uint64_t cycles = h.host_reset_cycles;
       dut.soft_reset(1u << 8);
+      if (h.internal && h.host_reset_cycles == cycles) fail("host.reset", "the host soft reset was not seen at the bridge");
     } else if (k == "sdram_reset") {
       int c = static_cast<int>(st.integer("channel", 0));
       uint64_t inits = h.sdram[c]->inits;
@@ -398,14 +547,22 @@ struct Runner {
       h.wait(static_cast<uint64_t>(st.real("hold_us", 2) * US));
       dut.sdram_soft_reset(c, false);
       h.wait_until([&]() { return h.sdram[c]->inits > inits; }, 500 * US, "the SDRAM initialised again after the soft reset");
-#ifdef TB_INTERNAL
-      // when does the first request go in after ch_up rises
-      if (h.sim->run_until([&]() { return h.channel_rises[c] > rises && h.first_access_delay[c] >= 0; }, 100 * US))
-        std::printf("MEASURE sdram%d soft reset: first request taken %d core cycles after ch_up rose, a request %s waiting in that cycle\n", c,
-                    h.first_access_delay[c], h.valid_at_rise[c] ? "was" : "was not");
-      else
-        std::printf("MEASURE sdram%d soft reset: no request within 100 us of ch_up rising\n", c);
-#endif
+      if (h.internal) {
+        // the controller's request port in the first cycle after ch_up rises
+        bool check = st.text("first_cycle", "report") == "check";
+        if (!h.wait_until([&]() { return h.channel_rises[c] > rises; }, 100 * US, "ch_up after the channel stop")) return;
+        std::printf("MEASURE sdram%d channel stop: request %s at the controller in the last cycle before ch_up rose, %s in the first cycle after, %s\n", c,
+                    h.pending_last_down[c] ? "pending" : "none", h.valid_at_rise[c] ? "pending" : "none", h.taken_at_rise[c] ? "taken" : "not taken");
+        if (check && h.pending_last_down[c] && !h.valid_at_rise[c])
+          fail("sdram.first_cycle", format("channel %d: a request pending through the stop was withdrawn as ch_up rose", c));
+        else if (check && h.valid_at_rise[c] && !h.taken_at_rise[c])
+          fail("sdram.first_cycle", format("channel %d: a request waited in the first cycle after the stop and was not taken", c));
+        else if (check && !h.valid_at_rise[c])
+          fail("sdram.first_cycle", format("channel %d: no request met the controller in the first cycle after the stop, %s while it was down", c,
+                                           h.pending_when_down[c] ? "though one was pending" : "and none was pending"));
+        if (h.sim->run_until([&]() { return h.first_access_delay[c] >= 0; }, 100 * US))
+          std::printf("MEASURE sdram%d channel stop: first request taken %d core cycles after ch_up rose\n", c, h.first_access_delay[c]);
+      }
     } else if (k == "mem_inject") {
       dut.mem_inject(static_cast<int>(st.integer("mem", 0)), st.text("kind", "single") == "double");
     } else if (k == "mem_expect") {
@@ -418,7 +575,13 @@ struct Runner {
       if (st.has("double") && s.double_errors != static_cast<uint32_t>(st.integer("double", 0)))
         fail("mem.double", format("memory 0x%02x counts %u uncorrectable errors, expected %lld", mem, s.double_errors, st.integer("double", 0)));
     } else if (k == "trace_capture") {
-      dut.trace_capture();
+      dut.trace_capture(st.text("force", "apart") == "together");
+    } else if (k == "rx_poison") {
+      rx_poison(st);
+    } else if (k == "expect_poison") {
+      expect_poison(st);
+    } else if (k == "expect_clear_outcome") {
+      expect_clear_outcome(st);
     } else if (k == "dram_flip") {
       dram_flip(st);
     } else if (k == "slow_channel") {
@@ -527,6 +690,7 @@ int main(int argc, char** argv) {
   double phase = options.sdram_phase_ps, drift_ppm = 100, drift_period_us = 400;
   std::string fault;
   bool counters_on = true;
+  int pulses = 2;
   std::vector<std::pair<int, int>> start_speeds;
   try {
     for (auto& st : file.settings) {
@@ -537,6 +701,8 @@ int main(int argc, char** argv) {
       else if (st.keyword == "expect_fail") expected_check = st.value;
       else if (st.keyword == "tb_fault") fault = st.value;
       else if (st.keyword == "counters") counters_on = st.value == "on";
+      else if (st.keyword == "power_on") pulses = static_cast<int>(st.integer("pulses", 2));
+      else if (st.keyword == "status_delay_cycles") h.status_delay_cycles = static_cast<uint64_t>(parse_integer(st.value));
       else if (st.keyword == "start_speed") {
         std::string p = st.text("port", "all");
         for (int port = 0; port < 4; port++)
@@ -548,7 +714,7 @@ int main(int argc, char** argv) {
     return 2;
   }
 
-  std::printf("CASE %s seed=%llu sdram_phase_ps=%.0f drift_ppm=%.0f\n", file.name.c_str(), static_cast<unsigned long long>(seed), phase, drift_ppm);
+  std::printf("CASE %s seed=%llu sdram_phase_ps=%.0f drift_ppm=%.0f reset_pulses=%d\n", file.name.c_str(), static_cast<unsigned long long>(seed), phase, drift_ppm, pulses);
   h.build(seed, phase, drift_ppm, drift_period_us);
   for (auto [port, speed] : start_speeds) h.set_rx_speed(port, speed);
   if (fault == "corrupt_byte") h.board.fault_corrupt_byte = true;
@@ -559,7 +725,7 @@ int main(int argc, char** argv) {
   Runner runner(h, file);
   runner.phase = phase;
   log.stop_on_failure = expected_check.empty();
-  h.power_on_reset();
+  h.power_on_reset(pulses);
   try {
     for (auto& st : file.actions) {
       runner.run_action(st);

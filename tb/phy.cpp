@@ -104,10 +104,12 @@ void PhyTransmit::byte(uint8_t value, bool en, bool er, uint64_t time_ps, int sp
     active = true;
     error = false;
     raw.clear();
+    raw_error.clear();
     start_ps = time_ps;
   }
   if (en) {
     raw.push_back(value);
+    raw_error.push_back(er);
     error |= er;
     return;
   }
@@ -128,7 +130,10 @@ void PhyTransmit::byte(uint8_t value, bool en, bool er, uint64_t time_ps, int sp
   f.preamble_ok = raw.size() >= 8;
   for (size_t i = 0; i < 7 && i < raw.size(); i++) f.preamble_ok &= raw[i] == 0x55;
   if (raw.size() >= 8) f.preamble_ok &= raw[7] == 0xD5;
-  if (raw.size() > 8) f.bytes.assign(raw.begin() + 8, raw.end());
+  if (raw.size() > 8) {
+    f.bytes.assign(raw.begin() + 8, raw.end());
+    f.error_bytes.assign(raw_error.begin() + 8, raw_error.end());
+  }
   if (f.bytes.size() >= 5) {
     size_t n = f.bytes.size() - 4;
     uint32_t fcs = f.bytes[n] | (f.bytes[n + 1] << 8) | (f.bytes[n + 2] << 16) | (static_cast<uint32_t>(f.bytes[n + 3]) << 24);

@@ -37,6 +37,7 @@ struct TxFrame {
   bool preamble_ok = false;
   bool fcs_ok = false;
   bool error = false;           // TX_ER seen
+  std::vector<bool> error_bytes;   // TX_ER of each byte, destination address to FCS
   uint64_t start_ps = 0, end_ps = 0;
   int speed = 1000;
 };
@@ -51,6 +52,10 @@ class PhyReceive {
   // after every RXC rising edge: what the DUT samples at the next one
   void clock(uint64_t now_ps, uint8_t& rxd, uint8_t& rx_ctl);
   void clock_stopped(uint64_t now_ps);
+  void start_now() {
+    gap = 0;
+    nibble = 0;
+  }
 
   // pause from the DUT, honoured from end_ps plus the reaction time
   void pause(int quanta, uint64_t end_ps);
@@ -99,6 +104,7 @@ class PhyTransmit {
   bool active = false;
   bool error = false;
   std::vector<uint8_t> raw;
+  std::vector<bool> raw_error;
   uint64_t start_ps = 0, last_end_ps = 0;
   int idle_bits_ps = 0;
   bool seen_frame = false;

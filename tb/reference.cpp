@@ -149,7 +149,14 @@ void Scoreboard::egress(TxFrame& t) {
     return;
   }
 
-  if (bad && !f->may_corrupt)
+  bool poison = bad && t.error && poison_allowed[f->in_port] > 0;
+  if (poison) {
+    poison_allowed[f->in_port]--;
+    check_poison(t, *f);
+    tally.tx_fcs_expected++;
+  }
+
+  if (bad && !f->may_corrupt && !poison)
     fail("egress.fcs", format("port %d frame %llx leaves with a bad FCS or TX_ER", t.port, static_cast<unsigned long long>(key)));
   if (f->epoch != epoch)
     fail("egress.stale", format("port %d frame %llx from before the board reset", t.port, static_cast<unsigned long long>(key)));
@@ -157,7 +164,7 @@ void Scoreboard::egress(TxFrame& t) {
   int expected_queue = fault_wrong_queue ? (f->queue ^ 8) : f->queue;
   if (t.port != expected_queue / 8)
     fail("egress.port", format("frame %llx left port %d, expected queue %d", static_cast<unsigned long long>(key), t.port, expected_queue));
-  if (t.bytes != f->bytes && !f->may_corrupt) {
+  if (t.bytes != f->bytes && !f->may_corrupt && !poison) {
     size_t i = 0;
     while (i < t.bytes.size() && i < f->bytes.size() && t.bytes[i] == f->bytes[i]) i++;
     fail("egress.data", format("port %d frame %llx differs at byte %zu of %zu (sent %zu)", t.port, static_cast<unsigned long long>(key), i, t.bytes.size(), f->bytes.size()));
@@ -226,6 +233,39 @@ void Scoreboard::allow_transmit_loss(int per_port) {
       if (++marked == per_port) break;
     }
   }
+}
+
+// TX_ER must cover one run of whole egress beats (16-byte stream beats, clipped at the frame's
+// ends), at most two of them, and every byte that differs from the frame sent.
+void Scoreboard::check_poison(const TxFrame& t, const Frame& f) {
+  int n = static_cast<int>(t.bytes.size());
+  if (n != static_cast<int>(f.bytes.size()) || static_cast<int>(t.error_bytes.size()) != n) {
+    fail("poison.length", format("poisoned frame %llx left port %d with %d bytes, sent %zu", static_cast<unsigned long long>(f.key), t.port, n, f.bytes.size()));
+    return;
+  }
+  int first = -1, last = -1, differing = 0;
+  for (int i = 0; i < n; i++)
+    if (t.error_bytes[i]) {
+      if (first < 0) first = i;
+      last = i;
+    }
+  for (int i = first; i >= 0 && i <= last; i++)
+    if (!t.error_bytes[i]) fail("poison.run", format("frame %llx: TX_ER drops at byte %d inside its run %d to %d", static_cast<unsigned long long>(f.key), i, first, last));
+  for (int i = 0; i < n; i++)
+    if (t.bytes[i] != f.bytes[i]) {
+      differing++;
+      if (i < first || i > last)
+        fail("poison.data", format("frame %llx differs at byte %d, outside its TX_ER run %d to %d", static_cast<unsigned long long>(f.key), i, first, last));
+    }
+  int length = last - first + 1;
+  bool clipped = first == 0 || last == n - 1;
+  if (length > 32) fail("poison.run", format("frame %llx: TX_ER on %d bytes, more than two beats", static_cast<unsigned long long>(f.key), length));
+  if (!clipped && length % 16)
+    fail("poison.beat", format("frame %llx: TX_ER on bytes %d to %d, not whole 16-byte beats", static_cast<unsigned long long>(f.key), first, last));
+  int beats = (length + 15) / 16;
+  poisoned.push_back({f.key, f.in_port, t.port, first, last, beats, clipped ? beats + 1 : beats, differing});
+  Log::get().note(format("frame %llx from port %d left port %d with TX_ER on bytes %d to %d, %d bytes changed", static_cast<unsigned long long>(f.key), f.in_port, t.port,
+                         first, last, differing));
 }
 
 void Scoreboard::plan_skip(int queue, const FramePtr& victim, int segment_offset) {

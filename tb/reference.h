@@ -77,6 +77,16 @@ class Scoreboard {
   int transmit_lost[4] = {};
   int max_transmit_loss = 0;
 
+  // A double-bit error injected into a receive FIFO lets one frame from that ingress port leave
+  // with TX_ER on the bytes of the poisoned beats, and only there may its data differ.
+  struct Poisoned {
+    uint64_t key;
+    int in_port, egress_port, first, last, beats_min, beats_max, differing;
+  };
+  int poison_allowed[4] = {};
+  std::vector<Poisoned> poisoned;
+  void check_poison(const TxFrame& t, const Frame& f);
+
   // deliberate faults in the harness itself, to show that its checks fire
   bool fault_wrong_queue = false;
   bool fault_corrupt_byte = false;
