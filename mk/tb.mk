@@ -17,7 +17,7 @@ TB_VERILATOR  := verilator --cc --exe --build -j 2 --top-module tm_chip \
 TB_INTERNAL   := -CFLAGS -DTB_INTERNAL tb/tm_chip.vlt
 TB_RUN        := python3 tb/run_tests.py --known-fail tests/known_fail.txt
 
-.PHONY: lint sim test test-asic test-full coverage sim-4state sim-netlist
+.PHONY: lint sim test test-asic test-boot test-full coverage sim-4state sim-netlist
 
 lint:
 	verilator --lint-only -Wall --top-module tm_chip $(TB_RTL)
@@ -32,20 +32,26 @@ sim: $(TB_BUILD)/obj/tm_tb
 test: sim
 	$(TB_RUN) --bin $(TB_BUILD)/obj/tm_tb --out $(TB_BUILD)/runs --jobs $(TB_JOBS) $(TB_CASES)
 
-# the same smoke case with the ASIC wrapper bodies
-$(BUILD)/tb_asic/obj/tm_tb: $(TB_RTL_ASIC) $(TB_CPP) $(TB_HDR) mk/tb.mk
+# every CI case with the ASIC wrapper bodies
+$(BUILD)/tb_asic/obj/tm_tb: $(TB_RTL_ASIC) $(TB_CPP) $(TB_HDR) tb/tm_chip.vlt mk/tb.mk
 	@mkdir -p $(BUILD)/tb_asic
 	$(TB_VERILATOR) $(TB_INTERNAL) --Mdir $(BUILD)/tb_asic/obj $(TB_RTL_ASIC) $(abspath $(TB_CPP)) > $(BUILD)/tb_asic/build.log 2>&1 || (tail -40 $(BUILD)/tb_asic/build.log; exit 1)
 
 test-asic: $(BUILD)/tb_asic/obj/tm_tb
-	$(TB_RUN) --bin $(BUILD)/tb_asic/obj/tm_tb --out $(BUILD)/tb_asic/runs --jobs 1 $(TB_SMOKE)
+	$(TB_RUN) --bin $(BUILD)/tb_asic/obj/tm_tb --out $(BUILD)/tb_asic/runs --jobs $(TB_JOBS) $(TB_CASES)
+
+# power-on with a single reset pulse, 40 seeds
+TB_BOOT := tests/cases/boot_single_reset.case
+
+test-boot: sim
+	$(TB_RUN) --bin $(TB_BUILD)/obj/tm_tb --out $(TB_BUILD)/boot --jobs $(TB_JOBS) --seeds 40 $(TB_BOOT)
 
 # full-length runs at the rated load, outside CI
 test-full: sim
 	$(TB_RUN) --bin $(TB_BUILD)/obj/tm_tb --out $(BUILD)/tb_full/runs --jobs 2 --timeout 14400 $(TB_FULL_CASES)
 
 # line coverage over the CI cases
-$(BUILD)/tb_cov/obj/tm_tb: $(TB_RTL) $(TB_CPP) $(TB_HDR) mk/tb.mk
+$(BUILD)/tb_cov/obj/tm_tb: $(TB_RTL) $(TB_CPP) $(TB_HDR) tb/tm_chip.vlt mk/tb.mk
 	@mkdir -p $(BUILD)/tb_cov
 	$(TB_VERILATOR) $(TB_INTERNAL) --coverage-line --Mdir $(BUILD)/tb_cov/obj $(TB_RTL) $(abspath $(TB_CPP)) > $(BUILD)/tb_cov/build.log 2>&1 || (tail -40 $(BUILD)/tb_cov/build.log; exit 1)
 

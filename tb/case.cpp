@@ -33,7 +33,7 @@ const std::vector<KeywordSpec>& keywords() {
       {"sdram_phase_ps", true, "int", {}},
       {"drift", true, nullptr, {{"max_ppm", "real"}, {"period_us", "real"}}},
       {"expect_fail", true, "text", {}},
-      {"tb_fault", true, "corrupt_byte|wrong_queue|sdram_trcd|sdram_refresh", {}},
+      {"tb_fault", true, "corrupt_byte|wrong_queue|sdram_trcd|sdram_refresh|status_flip|clear_miscount", {}},
       {"counters", true, "on|off", {}},
       {"start_speed", true, nullptr, {{"port", "port"}, {"speed", "10|100|1000"}}},
       {"power_on", true, nullptr, {{"pulses", "1|2"}}},

@@ -604,7 +604,7 @@ uint32_t Harness::read(uint16_t address, bool* ok) {
     fail("host.answer", format("read of 0x%04x answered 0x%02x", address, answer[0]));
     good = false;
   }
-  if (good && internal && address == 0x0010) check_status_read(data, from_ps, sim->now());
+  if (good && internal && address == 0x0010) check_status_read(fault_status_flip ? data ^ 1 : data, from_ps, sim->now());
   if (ok) *ok = good;
   return data;
 }

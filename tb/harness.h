@@ -152,6 +152,8 @@ class Harness {
   uint32_t status_now = 0;
   uint64_t status_delay_cycles = 8;
   uint64_t status_reads_checked = 0;
+  bool fault_status_flip = false;     // harness fault: STATUS bit 0 inverted before the check
+  bool fault_clear_miscount = false;  // harness fault: one strobe too many after a clear-all
   void check_status_read(uint32_t value, uint64_t from_ps, uint64_t to_ps);
 
   // counter strobes seen at the counter unit around a clear-all

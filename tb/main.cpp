@@ -346,7 +346,7 @@ struct Runner {
     for (int i = 0; i < 128; i++) {
       uint16_t address = static_cast<uint16_t>(i < 64 ? 0xF000 + 4 * i : i < 96 ? 0xF100 + 4 * (i - 64) : 0xF180 + 4 * (i - 96));
       uint64_t value = h.read(address);
-      uint64_t counted = h.clear_during[i] + h.clear_after[i];
+      uint64_t counted = h.clear_during[i] + h.clear_after[i] + (h.fault_clear_miscount && i == 0 ? 1 : 0);
       uint64_t low = counted - (own_cycle && h.clear_during[i] ? 1 : 0);
       uint64_t high = counted + h.clear_edge[i];
       if ((value < low || value > high) && wrong++ < 8)
@@ -721,6 +721,8 @@ int main(int argc, char** argv) {
   if (fault == "wrong_queue") h.board.fault_wrong_queue = true;
   if (fault == "sdram_trcd") h.sdram[0]->timing.trcd_ns = 40.0;
   if (fault == "sdram_refresh") h.sdram[1]->timing.trefi_ns = 1000.0;
+  if (fault == "status_flip") h.fault_status_flip = true;
+  if (fault == "clear_miscount") h.fault_clear_miscount = true;
 
   Runner runner(h, file);
   runner.phase = phase;

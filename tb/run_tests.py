@@ -26,11 +26,15 @@ def read_known_fail(path):
     return known
 
 
-def run_case(binary, case, out_dir, timeout, coverage):
+def run_case(binary, case, out_dir, timeout, coverage, seed=None):
     name = os.path.splitext(os.path.basename(case))[0]
+    if seed is not None:
+        name += f'.seed{seed}'
     log_path = os.path.join(out_dir, name + '.log')
     command = [binary]
     command += ['--selftest'] if case == 'selftest' else ['--case', case]
+    if seed is not None:
+        command += ['--seed', str(seed)]
     if coverage:
         command += ['--coverage', os.path.join(out_dir, name + '.dat')]
     start = time.time()
@@ -69,6 +73,7 @@ def main():
     parser.add_argument('--timeout', type=int, default=1200, help='wall seconds per case')
     parser.add_argument('--known-fail', default=None)
     parser.add_argument('--coverage', action='store_true')
+    parser.add_argument('--seeds', type=int, default=0, help='run each case at seeds 1 to N instead of its own seed')
     args = parser.parse_args()
 
     if not os.access(args.bin, os.X_OK):
@@ -77,11 +82,12 @@ def main():
         return 1
     os.makedirs(args.out, exist_ok=True)
     known = read_known_fail(args.known_fail)
-    cases = ['selftest'] + args.cases if args.cases else []
+    cases = ['selftest'] + args.cases if args.cases and not args.seeds else list(args.cases)
     if not cases:
         print('no cases given')
         print('0 passed, 1 failed')
         return 1
+    runs = [(c, s) for c in cases for s in range(1, args.seeds + 1)] if args.seeds else [(c, None) for c in cases]
     names = {os.path.splitext(os.path.basename(c))[0] for c in cases}
     for name in known:
         if name not in names and not os.path.exists(os.path.join('tests/cases', name + '.case')):
@@ -89,10 +95,10 @@ def main():
 
     passed = failed = expected = unexpected = 0
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        futures = [pool.submit(run_case, args.bin, c, args.out, args.timeout, args.coverage) for c in cases]
+        futures = [pool.submit(run_case, args.bin, c, args.out, args.timeout, args.coverage, s) for c, s in runs]
         for future in concurrent.futures.as_completed(futures):
             name, ok, detail, elapsed = future.result()
-            listed = name in known
+            listed = name.split('.seed')[0] in known
             if ok and not listed:
                 passed += 1
                 print(f'PASS  {name:28s} {elapsed:7.1f} s  {detail}', flush=True)
