@@ -527,7 +527,8 @@ struct Runner {
       dut.soft_reset(1u << 4);
       h.wait(hold);
       dut.soft_reset(0);
-      if (h.internal && st.integer("first_cycle", 0)) {
+      if (st.integer("first_cycle", 0) && !h.internal) throw std::runtime_error("first_cycle needs the core signals of the main build");
+      if (st.integer("first_cycle", 0)) {
         if (!h.wait_until([&]() { return h.transmit_releases > releases; }, 50 * US, "the transmit paths out of reset")) return;
         std::printf("MEASURE transmit reset: %d MACs with a beat waiting in the first cycle after the release, %d of them took it\n", h.transmit_valid_at_release,
                     h.transmit_taken_at_release);
@@ -547,9 +548,10 @@ struct Runner {
       h.wait(static_cast<uint64_t>(st.real("hold_us", 2) * US));
       dut.sdram_soft_reset(c, false);
       h.wait_until([&]() { return h.sdram[c]->inits > inits; }, 500 * US, "the SDRAM initialised again after the soft reset");
+      bool check = st.text("first_cycle", "report") == "check";
+      if (check && !h.internal) throw std::runtime_error("first_cycle=check needs the core signals of the main build");
       if (h.internal) {
         // the controller's request port in the first cycle after ch_up rises
-        bool check = st.text("first_cycle", "report") == "check";
         if (!h.wait_until([&]() { return h.channel_rises[c] > rises; }, 100 * US, "ch_up after the channel stop")) return;
         std::printf("MEASURE sdram%d channel stop: request %s at the controller in the last cycle before ch_up rose, %s in the first cycle after, %s\n", c,
                     h.pending_last_down[c] ? "pending" : "none", h.valid_at_rise[c] ? "pending" : "none", h.taken_at_rise[c] ? "taken" : "not taken");
