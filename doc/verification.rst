@@ -5,10 +5,13 @@ The top-level testbench drives ``tm_chip`` from the outside only: four RGMII PHY
 devices and the USB FIFO bridge, all modelled in a C++ harness around the Verilator model of
 the chip. Every register access in a test goes through the host protocol at the bridge pins,
 and every frame that leaves an egress port is compared with a reference model of the buffer.
-The testbench forces no signal inside the chip and no check depends on one, so the same
-harness also runs the ASIC wrapper bodies and the synthesized netlist. A few core signals
-are read, through ``tb/tm_chip.vlt``, for two measurements only (classifier cycles per frame
-and the first request after an SDRAM channel reset), and the netlist build leaves them out.
+The testbench forces no signal inside the chip, so the same harness also runs the ASIC
+wrapper bodies and the synthesized netlist. A few core signals are read, through
+``tb/tm_chip.vlt``, where the pins cannot show the moment that a check is about: the first
+cycle after a reset ends, the sources of the global ``STATUS`` register, and the strobes into
+the counters around a clear-all. They also give the classifier's cycles per frame. The
+netlist build leaves them out, and a case that needs them then stops with ``RESULT ERROR``
+rather than pass without its check.
 
 Test cases are small text files in ``tests/cases/``. The harness reads one case, runs it, and
 prints a ``RESULT`` line, and ``tb/run_tests.py`` runs many of them in parallel.
@@ -36,7 +39,8 @@ Clock                Frequency                    Notes
 ==================== ============================ ===============================================
 
 Power-on is two pulses of ``arst_n`` low for 1 us each with 1 us between them, with the
-models and the RTL assertions switched off until the second release. In a two-state
+models and the RTL assertions switched off until the second release, unless a case asks for a
+single pulse (``power_on pulses=1``), which keeps every assertion on from time 0. In a two-state
 simulation a reset net that starts at 0 gives its flops no falling edge, so they are reset
 only at a clock edge, and never behind a clock gate that stays closed. The first pulse lets
 every reset synchronizer fill with ones in the gap, and the second gives every reset net a
@@ -170,6 +174,50 @@ arrive later, since the queue resumes at the next segment's first header. A tran
 cuts the frame on the line and empties the 32-beat transmit FIFO, so it allows the oldest
 frames of each flow to be lost, at most 10 per egress port.
 
+Resets
+~~~~~~
+
+Every reset of the specification's reset table is applied alone at the top level, once in
+mid-traffic and once with an access in the first cycle after it ends. The reference model then
+checks the traffic, the counters are compared with it at the end of the case, and registers
+written before the reset are read back (kept after a soft reset, at their reset values after
+the board reset). The core reset and the ``clk_sdram`` logic of the controllers have no source
+but ``arst_n``, so the board reset covers them. The first cycle is found from core signals:
+
+* receive front end: the first ``clk_rx`` cycle in which the MAC's receive logic is out of
+  reset and no longer held. The port's own traffic pauses during the reset, and a 128-byte frame
+  then starts its preamble in exactly that cycle and must be delivered.
+* transmit: the first core cycle after the MACs' transmit path reset (``rst_txw_n``) rises. At
+  least one MAC must have an egress beat waiting there, and the number taken in that cycle is
+  reported.
+* SDRAM channel stop: the controller's own request ports in the first cycle with ``ch_up`` high.
+  A request must be waiting there and must be taken in that cycle. A request that was pending
+  while the channel was down and is gone at the rise, or no request at all, fails the case.
+* host: the bridge pins must stay idle while the host domain is in reset, and the next
+  command follows the answer of the resetting write at once.
+* board: a register read waits at the bridge, with RXF# low, through the reset and its release,
+  and must be answered.
+
+======== ===================== ============================================ ============
+Reset    Mid-traffic case      First-cycle access                           Result
+======== ===================== ============================================ ============
+rx0      ``rx_reset_0``        frame in the first RXC cycle (same case)     pass
+rx1      ``rx_reset_1``        the same                                     pass
+rx2      ``rx_reset_2``        the same                                     pass
+rx3      ``rx_reset_3``        the same                                     pass
+tx       ``tx_reset``          egress beat waiting at release (same case)   pass
+sdram 0  ``sdram_reset_0``     request taken in the first cycle, two stops  fail
+sdram 1  ``sdram_reset_1``     the same                                     fail
+core     ``board_reset``       read held through the release                pass
+host     ``host_reset``        pins idle in reset, command after the answer pass
+board    ``board_reset``       read held through the release                pass
+======== ===================== ============================================ ============
+
+The results are those of ``runs/testbench.md``. The SDRAM cases fail because no request is
+presented at the controller in the first cycle after ``ch_up`` rises: the requesters withdraw
+their requests while a channel is down and raise them a few cycles later, while the
+specification now has them hold each pending request through the stop.
+
 Measurements
 ~~~~~~~~~~~~
 
@@ -191,7 +239,7 @@ Back in service                from the restart of RXC (or the release of a rece
                                the first read of ``STATUS.link_ok`` = 1 at the expected speed, polled
                                every 10 us
 First request after a channel  core cycles from ``ch_up`` rising to the first request taken by that
-reset                          controller (read from ``ch_up`` and the request handshakes)
+reset                          controller, at its own ports
 ============================== =======================================================================
 
 Case files
@@ -201,50 +249,56 @@ A case is one statement a line: a keyword, at most one value, then ``key=value``
 starts a comment. Settings come first. The harness stops with ``RESULT ERROR`` on an unknown
 keyword or key, a value that does not parse, or a setting after the first action.
 
-===================== ======================================================================
-Keyword               Meaning
-===================== ======================================================================
-``seed``              random seed of the case (setting)
-``time_limit_us``     simulated time after which the case fails (setting)
-``sdram_phase_ps``    ``clk_sdram_rd`` delay after ``clk_sdram`` (setting)
-``drift``             receive clock drift: ``max_ppm``, ``period_us`` (setting)
-``start_speed``       receive clock speed of a port at power-up (setting)
-``expect_fail``       the case passes only if this check fires and no other (setting)
-``tb_fault``          break the harness on purpose, to show a check firing (setting)
-``counters``          ``off`` skips the counter comparison (setting)
-``configure``         wait for the chip to be ready, then program the standard tables
-``traffic``           start frames on ports: ``frames``, ``size``, ``rate_mbps`` or ``load``,
-                      ``queues``, ``order``, ``vlan``, and shares of bad frames
-``wait_us``,          advance time, wait for the generators, wait for every expected
-``wait_sent``,        frame
+========================= ======================================================================
+Keyword                   Meaning
+========================= ======================================================================
+``seed``                  random seed of the case (setting)
+``time_limit_us``         simulated time after which the case fails (setting)
+``sdram_phase_ps``        ``clk_sdram_rd`` delay after ``clk_sdram`` (setting)
+``drift``                 receive clock drift: ``max_ppm``, ``period_us`` (setting)
+``start_speed``           receive clock speed of a port at power-up (setting)
+``expect_fail``           the case passes only if this check fires and no other (setting)
+``tb_fault``              break the harness on purpose, to show a check firing (setting)
+``counters``              ``off`` skips the counter comparison (setting)
+``configure``             wait for the chip to be ready, then program the standard tables
+``traffic``               start frames on ports: ``frames``, ``size``, ``rate_mbps`` or ``load``,
+                          ``queues``, ``order``, ``vlan``, and shares of bad frames
+``wait_us``,              advance time, wait for the generators, wait for every expected
+``wait_sent``,            frame
 ``drain``
-``pause_to_dut``      send a pause frame to a port
-``rxc_stop``,         stop, restart or change a receive clock, and wait for the port to be
-``rxc_start``,        in service again at a speed
+``pause_to_dut``          send a pause frame to a port
+``rxc_stop``,             stop, restart or change a receive clock, and wait for the port to be
+``rxc_start``,            in service again at a speed
 ``rxc_speed``,
 ``expect_link``
-``addr``,             address table entries and the ingress port defaults
+``addr``,                 address table entries and the ingress port defaults
 ``default_port``
-``reset``             board reset in mid-run
-``rx_soft_reset``,    soft reset of one domain through the registers, and a channel soft
-``tx_soft_reset``,    reset held across later statements
+``reset``                 board reset in mid-run
+``rx_soft_reset``,        soft reset of one domain through the registers, and a channel soft
+``tx_soft_reset``,        reset held across later statements
 ``host_soft_reset``,
 ``sdram_reset``,
 ``sdram_hold``
-``mem_inject``,       memory error injection and counters
+``mem_inject``,           memory error injection and counters
 ``mem_expect``
-``dram_flip``         flip one or two bits of the next header (or frame data) of a queue in
-                      the SDRAM model, within a window of segment offsets, and invert them in
-                      every later write of that word until it is read
-``trace_capture``     a trace capture from address 0, then that word read back
-``slow_channel``      shorten one channel's refresh interval
-``phase_step``        step the read capture phase with reads held
-``measure``           open and close the throughput and SDRAM utilisation window
-``latency``           send a frame to an idle queue and bound its latency
-``expect_*``          pause sent or not, egress rate, channel balance, header errors
-``read``, ``write``,  register access and raw protocol bytes
+``dram_flip``             flip one or two bits of the next header (or frame data) of a queue in
+                          the SDRAM model, within a window of segment offsets, and invert them in
+                          every later write of that word until it is read
+``trace_capture``         a trace capture from address 0, then that word read back, with the
+                          trigger forced in a later write or in the arming write
+``rx_poison``,            a double-bit error into a receive FIFO, then the poisoned frame and
+``expect_poison``         the packer, reassembler and event counts it must move
+``expect_clear_outcome``  every counter after a clear-all against the strobes seen from it on
+``power_on``              one or two reset pulses at power-on (setting)
+``status_delay_cycles``   the ``STATUS`` delay bound used by the check (setting, 8 cycles)
+``slow_channel``          shorten one channel's refresh interval
+``phase_step``            step the read capture phase with reads held
+``measure``               open and close the throughput and SDRAM utilisation window
+``latency``               send a frame to an idle queue and bound its latency
+``expect_*``              pause sent or not, egress rate, channel balance, header errors
+``read``,                 ``write``,  register access and raw protocol bytes
 ``raw``
-===================== ======================================================================
+========================= ======================================================================
 
 Running
 -------
@@ -256,7 +310,8 @@ Command                   What it does
 ``make sim``              builds the testbench in ``build/tb/obj``
 ``make test``             the harness self-test and every case in ``tests/cases/`` (8 at once,
                           ``TB_JOBS`` changes that)
-``make test-asic``        the smoke case with the ASIC wrapper bodies
+``make test-asic``        every case of ``tests/cases/`` with the ASIC wrapper bodies
+``make test-boot``        ``boot_single_reset`` at seeds 1 to 40 (``run_tests.py --seeds``)
 ``make test-full``        the full-length runs of ``tests/cases/full/``, outside CI
 ``make coverage``         the CI cases with ``--coverage-line``, fails under 90% of RTL lines
 ``make sim-4state``       a 40 us Icarus run after reset, fails on any unknown control output
@@ -313,22 +368,37 @@ Case                    What it adds
 ``lockstep_3q``         three queues in lockstep at 833 Mb/s each, channel utilisation within 0.1
 ``pause_egress``        pause frames to ports 0 to 3 stall egress, then XON and expiry resume it
 ``bad_frames``          bad FCS, runts, oversize frames and receive errors: dropped and counted
-``board_reset``         board reset in mid-traffic, then configuration and traffic again
-``rx_reset``            receive soft reset of one port in mid-traffic
-``tx_reset``            transmit soft reset in mid-traffic
-``host_reset``          host soft reset, with commands right after it and an unknown byte
-``sdram_reset_0``,      soft reset of one channel alone, first while it writes, then again
-``sdram_reset_1``
+``board_reset``         board reset in mid-traffic with a read waiting at the bridge through the
+                        release, reset values, then configuration and traffic again
+``rx_reset_0`` to        receive soft reset of one port in mid-traffic, then a frame in the first
+``rx_reset_3``          RXC cycle after its front end leaves reset
+``tx_reset``            transmit soft reset in mid-traffic, a beat waiting at release
+``host_reset``          host soft reset, with commands right after it and an unknown byte, pins
+                        idle during the reset
+``sdram_reset_0``,      soft reset of one channel alone, first while it writes, then again, each
+``sdram_reset_1``       with a request taken in the first cycle after ``ch_up`` rises
 ``slow_channel``        channel 0 refreshing every 64 cycles, which delays its writes
 ``mem_inject``          single-bit errors into four memories corrected and counted, a double-bit
                         error counted
+``rx_fifo_poison``      a double-bit error in port 1's receive FIFO under traffic: one frame
+                        leaves with TX_ER on the bytes of the poisoned beats (one run of whole
+                        16-byte beats, at most two), no byte differs outside them, the packer
+                        counts one uncorrectable input beat, the reassembler's ``TX_ECC`` and
+                        ``EV_TX_ECC`` count the poisoned beats, ``EV_MAC_TX_FCS`` counts the frame,
+                        and every other frame is intact
 ``hdr_corrupt``         a double and a single bit flip in headers in SDRAM: counted, the queue
                         skips at most two segments and keeps delivering
 ``hdr_corrupt_filling`` a corrupt header early in a segment that is still being filled
+``hdr_corrupt_last``    a corrupt header in a queue's last segment with no traffic behind it:
+                        the frames before it leave, ``HDR_ERR`` and ``SKIP`` count, and the queue
+                        is no longer skipping
 ``payload_flip``        a frame data bit flipped in SDRAM: the frame leaves with a bad FCS
 ``latency_idle``        1,518-byte frame to an idle queue, rest idle: 20 us
 ``latency_loaded``      the same with the other ports at 2.5 Gb/s in all: 20 us
-``latency_overload``    every port overloaded: 20 us plus 24 us in the port's own receive FIFO
+``latency_overload``    every port overloaded: 20 us
+``latency_worst``       three 1,518-byte frames from the other ports committed just ahead of
+                        the probe, and the early flush disabled so that its residue waits the
+                        whole flush limit: 20 us
 ``rxc_stop``            RXC stopped in mid-frame and restored
 ``rxc_stop_pause``      pause of 0xFFFF quanta received, RXC stopped, transmit resumes
 ``rxc_speed``           RXC returning at 100, 10 and 1000 Mb/s
@@ -336,10 +406,33 @@ Case                    What it adds
 ``rx_fifo_commit``      back-to-back short frames at the ends of the drift range
 ``phase_step``          capture phase stepped up and down during traffic, reads held
 ``registers``           reset values and behaviour from the register pages, MDIO frames,
-                        table read-back, counter load and clear
+                        table read-back, counter load and clear, and every ``STATUS`` bit
+                        after reset, with the buffer ready, and with each channel stopped,
+                        each channel's reads held and each link down
+``trace_arm_force``     one ``CTRL`` write that arms and forces the trigger completes a capture
+``counters_clear_all``  clear-all during line-rate traffic: every counter holds exactly the
+                        strobes from the clear on, less at most one in its own clear cycle
+``admission_thresh``    ``THRESH`` of every queue written far above what the buffer holds and
+                        read back as written, 300 us of line rate with egress held: no
+                        admission pause, no drop, everything leaves after XON
+``boot_single_reset``   power-on with one reset pulse and the assertions on from time 0
 ``proto_*``             the protocol scenarios (below)
-``selftest_*``          harness faults that a check must catch (above)
+``selftest_*``          harness faults that a check must catch (above), and a ``STATUS`` bit
+                        and a counter after a clear-all changed in the harness
 ======================= ============================================================================
+
+``STATUS`` is checked in two ways. Each read must match what the case expects once its
+sources have settled, and every read in any case is compared with the sources at the host
+block: a bit whose source held one value from 8 core cycles before the command until the
+answer must read that value. The bound is a setting of the harness and must match the one of
+the global register page.
+
+The admission floor itself is reached only after about 65 ms of filling, so it is the
+full-length case ``admission_floor``: thresholds far above the buffer, egress held, every port
+at line rate until admission pauses every port (``EV_CL_PAUSE`` of each port), with no drop,
+no allocation finding the free list empty (``EV_DS_EMPTY``), ``FREE_MIN`` at least 1 and at most
+the floor plus the hysteresis (144, for at most 64 outstanding allocations), and everything
+delivered after XON.
 
 The full-length runs (``make test-full``) are ``full_1518`` (10 ms of 1,518-byte frames at
 2.5 Gb/s), ``full_64`` (5 ms of 64-byte frames over all 32 queues at 2.5 Gb/s),
@@ -363,9 +456,8 @@ Design review coverage
     bypass assertion belongs to the classifier's unit test, since no pin shows it
 6   not a testbench matter: the synthesis utilisation report
 7   ``hdr_corrupt`` (double and single bit flips in headers in SDRAM)
-8   ``sdram_reset_0``, ``sdram_reset_1``. The requesters raise their requests a few cycles
-    after ``ch_up`` rises, so an access in the very first cycle does not happen at the top
-    level. The harness reports the delay, and the SDRAM unit test makes that access
+8   ``sdram_reset_0``, ``sdram_reset_1``, with the request taken at the controller's port in
+    the first cycle after ``ch_up`` rises
 9   ``rxc_stop``, ``rx_fifo_commit``
 10  ``rxc_stop_pause``
 11  ``rxc_speed``
@@ -423,7 +515,11 @@ Other builds
 ------------
 
 ``make test-asic`` builds the same testbench with ``rtl/tech/asic`` instead of
-``rtl/tech/fpga`` (gated and divided clocks, behavioural macros) and runs ``smoke``.
+``rtl/tech/fpga`` (gated and divided clocks, behavioural macros) and runs every case of
+``tests/cases/``.
+
+``make test-boot`` runs ``boot_single_reset`` at seeds 1 to 40. The default power-on stays at two
+pulses until every seed passes with one.
 
 ``make sim-4state`` runs ``tb/tb_4state.sv`` in Icarus: the chip with all clocks running, the
 reset for 1 us, idle inputs and no traffic, for 40 us. From 2 us on it checks every control
@@ -443,7 +539,12 @@ definition. The netlist has the same port list as the RTL, so no wrapper is need
 ``make coverage`` builds with ``--coverage-line``, runs every CI case, merges the data with
 ``verilator_coverage`` and counts the lines of the RTL files (``tb/coverage_report.py``).
 Package files and purely combinational libraries without coverage points are listed and not
-counted.
+counted. Lines of a function that is called only to compute parameters are not counted
+either, and are listed. Verilator evaluates such a function while it elaborates, so no
+simulation reaches its lines. This is why ``tm_secded_enc.sv`` and ``tm_secded_fix.sv`` showed 0
+of 13 and 0 of 24 lines: every line with a coverage point was in ``cover_mask`` or
+``data_pos``, and the rest of each file is continuous assignments, which carry no line
+coverage points.
 
 Results
 -------
@@ -486,8 +587,7 @@ is empty: every case passes. The following are not covered, or only partly:
   returns the old data on a same-address read and write, and also with the X model plus
   collision reports, the smoke case passed on an earlier netlist. The cause is not settled
   (``runs/testbench.md``).
-* The first-cycle access after an SDRAM channel reset and the cycle-level descriptor
-  scenarios are not exercised at the top level (see above).
+* The cycle-level descriptor scenarios are not exercised at the top level (see above).
 * The descriptor tables' memory error counters are not checked at the top level, because an
   injected error lands in whichever entry is written next, which may not be read again within
   a case.
