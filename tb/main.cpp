@@ -202,7 +202,7 @@ struct Runner {
       if (!probe) return;
       double measured = -1;
       if (st.integer("ahead", 0)) {
-        if (!frames_ahead(st, port)) return;
+        if (!frames_ahead(st, port, queue)) return;
       }
       h.on_delivered = [&](const FramePtr& f, const TxFrame& t) {
         if (f == probe) measured = (static_cast<double>(t.start_ps) - static_cast<double>(f->end_ps)) * 1e-6;
@@ -220,8 +220,8 @@ struct Runner {
   // Worst alignment in the classifier: a short frame from the probe's port is served first, so
   // the port round robin then starts at the next port, and every other port sends a 1,518-byte
   // frame that ends just before the probe, so all three are committed ahead of it.
-  bool frames_ahead(const Statement& st, int port) {
-    int prime_queue = static_cast<int>(st.integer("prime_queue", ((port ^ 2) << 3)));
+  bool frames_ahead(const Statement& st, int port, int probe_queue) {
+    int prime_queue = static_cast<int>(st.integer("prime_queue", (((probe_queue / 8) ^ 1) << 3)));
     FramePtr prime = h.generator[port]->make(prime_queue, 64, FrameKind::GOOD);
     if (!prime) return false;
     bool primed = false;
@@ -230,7 +230,11 @@ struct Runner {
     bool ok = h.wait_until([&]() { return primed; }, 200 * US, "the frame that sets the port round robin");
     h.on_delivered = nullptr;
     if (!ok) return false;
+    // the frames ahead leave by the three other egress ports, so the probe's own stays idle
     std::vector<int> queues = st.list("ahead_queues", {});
+    std::vector<int> egress;
+    for (int e = 0; e < 4; e++)
+      if (e != probe_queue / 8) egress.push_back(e);
     int n = 0;
     for (int other = 0; other < 4; other++) {
       if (other == port) continue;
@@ -238,7 +242,7 @@ struct Runner {
         fail("tb.latency", format("port %d is busy, so its frame cannot be placed ahead of the probe", other));
         return false;
       }
-      int q = n < static_cast<int>(queues.size()) ? queues[n] : (((other + 1) & 3) << 3) | 6;
+      int q = n < static_cast<int>(queues.size()) ? queues[n] : (egress[n] << 3) | 6;
       n++;
       FramePtr f = h.generator[other]->make(q, 1518, FrameKind::GOOD);
       if (!f) return false;
