@@ -550,13 +550,18 @@ Results
 -------
 
 The figures below are from the runs recorded in ``runs/testbench.md``, on the RTL of commit
-f700e0d unless that record says otherwise.
+f700e0d unless that record says otherwise. The rows of ``make test``, ``make coverage``,
+``make test-asic``, ``make test-boot`` and the latency cases are from the testbench of commit
+046a90c and after, on the RTL of commit 0887dbc.
 
 ================================= =====================================================================
 Run                               Result
 ================================= =====================================================================
 ``make lint``                     clean
-``make test``                     every case and the harness self-test pass
+``make test``                     45 of 52 pass. ``sdram_reset_0``, ``sdram_reset_1``, ``trace_arm_force``,
+                                  ``counters_clear_all``, ``rx_fifo_poison``, ``hdr_corrupt_last`` and
+                                  ``latency_worst`` fail (``runs/testbench.md`` gives each first
+                                  failure)
 ``make sim-4state``               no unknown control output in 1,950 core cycles after reset
 ``make test-full``                ``full_1518``: 2,482 Mb/s out of 2,500 offered in a 20 ms window,
                                   no loss, no pause, SDRAM utilisation 0.628 and 0.626.
@@ -566,11 +571,18 @@ Run                               Result
                                   channels. ``full_lockstep_3q``: 831 Mb/s on each of three ports,
                                   utilisation 0.631 on both
 ``full/proto_free_pool``          about 30 MB held, then drained: 22,048 frames, no loss, no drop
-``make coverage``                 94.8% of RTL lines (3,956 of 4,171)
-``make test-asic``                smoke passes
+``make coverage``                 96.1% of RTL lines (3,965 of 4,128), 43 lines of parameter-only
+                                  functions set aside
+``make test-asic``                42 of 52 pass: the seven failures above, ``boot_single_reset``,
+                                  ``rxc_speed`` and ``rxc_speed_change``
+``make test-boot``                35 of 40 seeds pass, the others stop on reassembler assertions
+                                  that are not gated by reset
+``full/admission_floor``          fails: 1,412 frames dropped per port and 32 segments free after
+                                  85 ms, no admission pause
 ``latency_idle``                  8.6 to 8.8 us for a 1,518-byte frame (5 probes), against 20 us
 ``latency_loaded``                12.4 to 15.9 us (4 probes), against 20 us
-``latency_overload``              12.0 to 12.7 us (3 probes), against 44 us
+``latency_overload``              12.0 to 12.7 us (3 probes), against 20 us
+``latency_worst``                 20.71 us, against 20 us
 ``rxc_stop``, ``rxc_speed``       back in service 105 us after RXC returns at 1000, 100 and 10 Mb/s,
                                   136 us after a 25 to 125 MHz step, 105 us after a receive soft reset
 ================================= =====================================================================
@@ -578,8 +590,9 @@ Run                               Result
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons, and
-is empty: every case passes. The following are not covered, or only partly:
+``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. It is
+empty, and the seven cases that fail on the RTL of commit 0887dbc are not listed in it. The
+following are not covered, or only partly:
 
 * ``make sim-netlist`` fails on the current RTL: on the netlist the descriptor manager
   answers the first head lookup of queue 8 with segment 0x2a31 while the packer wrote 0x20,

@@ -4,16 +4,100 @@ Runs of the `tm_chip` testbench (`doc/verification.rst`) on the RTL as checked o
 build machine, Verilator 5.046, Icarus 13, Yosys 0.69, one or two jobs at a time. The RTL
 changed during the day. The runs marked "current" are on commit f700e0d, which has the
 late-write SRAM wrapper and the Icarus-readable descriptor manager. The others are older.
+The section "Reset table and specification cases" is newer than all of them: the testbench
+of commit 046a90c and after, on the RTL of commit 0887dbc.
 
 ## Commands
 
 ```
-make test TB_JOBS=2        # harness self-test and the CI cases
+make test TB_JOBS=4        # harness self-test and the CI cases
 make coverage TB_JOBS=2    # line coverage over the CI cases
-make test-asic             # smoke with the ASIC wrapper bodies
+make test-asic TB_JOBS=4   # every CI case with the ASIC wrapper bodies
+make test-boot TB_JOBS=3   # boot_single_reset at seeds 1 to 40
 make sim-4state            # Icarus, 40 us after reset
 make test-full             # full-length runs, outside CI
 ```
+
+## Reset table and specification cases
+
+New cases check the first cycle after each reset, every `STATUS` bit, the trace arm with a
+forced trigger, the counters' clear-all, an uncorrectable error from a receive FIFO, a corrupt
+header in a queue's last segment, the latency at its worst alignment, the admission floor and
+a power-on with one reset pulse. They were written from the specification and the behaviour
+that the units are being changed to, so several fail on this RTL. None is in
+`tests/known_fail.txt`.
+
+`make test TB_JOBS=4`: 45 passed, 7 failed, 3 min 22 s on the shared machine (a direct
+`run_tests.py --jobs 4` of the same cases took 1 min 22 s when it was quieter).
+
+| Case | Result | First failure, and what it waits for |
+|---|---|---|
+| `rx_reset_0` to `rx_reset_3` | pass | first-cycle frame started 102.3 to 102.4 us after the soft reset ended and was delivered |
+| `tx_reset` | pass | 3 MACs had a beat waiting in the first cycle after `rst_txw_n` rose, none took it in that cycle |
+| `host_reset`, `board_reset` | pass | pins idle in the host reset, the read held through the board reset answered |
+| `registers` | pass | 14 `STATUS` reads: 0x000 after reset, 0x0f7 ready, 0x0f5 and 0x0f3 with a channel stopped, 0x1f7 and 0x2f7 with reads held, 0x0e7 to 0x007 as links went down, 0x0f7 again |
+| `admission_thresh` | pass | `THRESH` 0xfff0ffff read back, FREE 16,281 after 300 us held, no admission pause, no drop |
+| `hdr_corrupt_last` | fail | `SKIP` (0x900c) reads 0: the queue still waits to skip the corrupt segment |
+| `sdram_reset_0`, `sdram_reset_1` | fail | "no request met the controller in the first cycle after the stop, and none was pending while it was down": the requesters drop their requests while `ch_up` is low |
+| `trace_arm_force` | fail | capture not complete within 200 us, `STATUS` 0x5 (armed, waiting for the trigger) |
+| `counters_clear_all` | fail | 45 counters outside the outcome, for example ENQ[4] 0 after 2 strobes during the clear |
+| `rx_fifo_poison` | fail | frame 0x100000004 left port 0 with a bad FCS and no TX_ER, its bytes 16 on changed: the packer re-encodes the poisoned beat |
+| `latency_worst` | fail | 20.71 us against 20 us. The budget's loaded estimate is 20.6 us |
+| `boot_single_reset` | pass at seed 1 | see below |
+
+`latency_worst` first ran with one of the three frames ahead going to the probe's own egress
+port, which added that frame's 12.3 us on the line (29.30 us). The frames ahead now leave by
+the other three ports. `latency_overload` is now bounded at 20 us and passes with 12.72,
+11.98 and 12.26 us, because its probe never waited behind held frames in its own receive
+FIFO in this run. If it did, up to 3 KB ahead of it would add 24.6 us at 1 Gb/s to the
+20.6 us estimate, about 45 us, so that case cannot be bounded at 20 us by the buffer.
+
+The self-test cases `selftest_status` (one `STATUS` bit inverted in the harness) and
+`selftest_clear` (one counter's expected value raised after a clear-all) make the new checks
+fire, and pass.
+
+Power-on with one reset pulse (`make test-boot TB_JOBS=3`): 35 of 40 seeds pass. Seeds 20,
+23, 24, 30 and 33 stop at the first clock edges on reassembler assertions that are not
+gated by reset:
+
+```
+%Error: tm_reasm_tx.sv:144: Assertion failed in top.tm_chip.g_side[0].u_reasm.g_port[1].u_tx: tm_reasm_tx: head buffer data out of step with the reads
+%Error: tm_reasm_tx.sv:148: ... tm_reasm_tx: new frame while one is being read
+... top.tm_chip.g_side[1].u_reasm.u_engine: tm_reasm_engine: lookup response with no lookup outstanding
+```
+
+The default therefore stays at two pulses. With the ASIC wrapper bodies `boot_single_reset`
+also fails at seed 1, on a frame without preamble leaving port 0 right after reset, which is
+the flop behind a closed clock gate that the second pulse was introduced for.
+
+ASIC wrapper bodies on every case (`make test-asic TB_JOBS=4`, 3 min 4 s): 42 passed, 10
+failed. Besides the seven above and `boot_single_reset`, `rxc_speed` and `rxc_speed_change`
+fail with the ASIC bodies only: frames to an egress port whose speed changes leave out of
+order or are lost (`egress.order`, queue 5: frame 0x200000016 from port 2 left before
+0x200000000). Both pass with the FPGA bodies. The cause was not looked into.
+
+Admission floor at full size (`full/admission_floor`, first run, 85.4 ms simulated in 422 s):
+fails. After 85 ms of line rate with egress held, `FREE` and `FREE_MIN` read 32 segments and
+`EV_CL_DROP` counted 1,412, 1,413, 1,412 and 1,412 dropped frames on ports 0 to 3, with no
+admission pause, so the free-segment floor is not yet in the classifier. The case has since
+been reordered to fail on the drops first.
+
+Coverage: the SECDED encoder and correction files counted 0 of 13 and 0 of 24 lines because
+every line with a coverage point is in a function (`cover_mask`, `data_pos`) that is only
+called to compute a localparam. Verilator evaluates those while it elaborates. The report now
+sets such lines aside and lists them, with the number reached (0 in every file).
+
+| Coverage run | Lines counted | Hit | Share |
+|---|---|---|---|
+| commit f700e0d, 40 cases | 4,171 | 3,956 | 94.8% |
+| this round, 52 cases, parameter-only function lines set aside (43 lines in 3 files) | 4,128 | 3,965 | 96.1% |
+
+The coverage run used the testbench binary of commit 046a90c with `run_tests.py --jobs 3
+--coverage`, `verilator_coverage` and `tb/coverage_report.py` as `make coverage` calls them.
+Lowest files: `tm_trace.sv` 75.3%, `tm_mac_link.sv` 79.4%, `tm_sdram_regs.sv` 81.5%.
+
+Not run this round: `make sim-netlist`, `make sim-4state`, `make lint` (the RTL did not
+change) and the other full-length runs.
 
 ## CI cases
 
