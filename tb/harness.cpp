@@ -147,7 +147,7 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   context->fatalOnError(false);
 
   // the memory wrappers seed their random initial contents from this plusarg
-  std::string mem_seed = format("+mem_seed=%llu", static_cast<unsigned long long>(seed));
+  std::string mem_seed = format("+tm_mem_seed=%llu", static_cast<unsigned long long>(seed));
   const char* arguments[] = {"tm_tb", mem_seed.c_str()};
   context->commandArgs(2, arguments);
   top = new Vtm_chip(context.get(), "top");
@@ -224,6 +224,10 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     bool waiting = top->rootp->tm_chip__DOT__rx_valid != 0;
     bool enqueue = top->rootp->tm_chip__DOT__enq_valid;
     enqueued += enqueue;
+    if (enqueue) {
+      enqueue_log.push_back({sim->now(), static_cast<int>(top->rootp->tm_chip__DOT__u_host__DOT__u_count__DOT__enq_qid & 31)});
+      if (enqueue_log.size() > 4096) enqueue_log.erase(enqueue_log.begin(), enqueue_log.begin() + 2048);
+    }
     backlogged &= waiting;
     if (enqueue) {
       if (backlogged && last_enqueue_cycle) {

@@ -119,6 +119,7 @@ class Harness {
   uint64_t core_cycles = 0, enqueued = 0;
   uint64_t last_enqueue_cycle = 0, backlog_cycles = 0, backlog_frames = 0;
   bool backlogged = false;
+  std::vector<std::pair<uint64_t, int>> enqueue_log;   // time and queue of recent enqueues
 
   // SDRAM controller request ports around a channel stop
   bool channel_was_up[2] = {};

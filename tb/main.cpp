@@ -195,15 +195,14 @@ struct Runner {
     int size = static_cast<int>(st.integer("size", 1518));
     double max_us = st.real("max_us", 20.0);
     int count = static_cast<int>(st.integer("count", 1));
+    int most_ahead = -1;
     for (int n = 0; n < count; n++) {
       if (!h.wait_until([&]() { return h.board.outstanding_in_queue(queue).empty() && !h.phy_rx[port]->current; }, 2000 * US, "the probe queue idle")) return;
       h.wait(5 * US);
       FramePtr probe = h.generator[port]->make(queue, size, FrameKind::GOOD);
       if (!probe) return;
       double measured = -1;
-      if (st.integer("ahead", 0)) {
-        if (!frames_ahead(st, port, queue)) return;
-      }
+      if (st.has("after_port") && !align_after(st)) return;
       h.on_delivered = [&](const FramePtr& f, const TxFrame& t) {
         if (f == probe) measured = (static_cast<double>(t.start_ps) - static_cast<double>(f->end_ps)) * 1e-6;
       };
@@ -212,43 +211,37 @@ struct Runner {
       h.on_delivered = nullptr;
       if (!ok) return;
       latencies_us.push_back(measured);
-      std::printf("MEASURE latency port=%d queue=%d size=%d last_in_to_first_out_us=%.3f\n", port, queue, size, measured);
+      int ahead = -1;
+      if (h.internal) {
+        // frames the classifier started between the end of the aligned frames (or the probe's
+        // last byte) and the probe itself
+        uint64_t from = probe->end_ps - (st.has("after_port") ? static_cast<uint64_t>(st.real("lead_ns", 400) * 1000) : 0);
+        ahead = 0;
+        for (auto& [time, q] : h.enqueue_log) {
+          if (time <= from) continue;
+          if (q == queue) break;
+          ahead++;
+        }
+      }
+      std::printf("MEASURE latency port=%d queue=%d size=%d last_in_to_first_out_us=%.3f frames_enqueued_ahead=%d\n", port, queue, size, measured, ahead);
+      most_ahead = std::max(most_ahead, ahead);
       if (measured > max_us) fail("latency", format("%d-byte frame to queue %d took %.2f us, limit %.2f us", size, queue, measured, max_us));
     }
+    if (st.has("min_ahead") && most_ahead < st.integer("min_ahead", 0) && !Log::get().stopped())
+      fail("tb.latency", format("at most %d frames were enqueued ahead of a probe, so the alignment was never reached", most_ahead));
   }
 
-  // Worst alignment in the classifier: a short frame from the probe's port is served first, so
-  // the port round robin then starts at the next port, and every other port sends a 1,518-byte
-  // frame that ends just before the probe, so all three are committed ahead of it.
-  bool frames_ahead(const Statement& st, int port, int probe_queue) {
-    int prime_queue = static_cast<int>(st.integer("prime_queue", (((probe_queue / 8) ^ 1) << 3)));
-    FramePtr prime = h.generator[port]->make(prime_queue, 64, FrameKind::GOOD);
-    if (!prime) return false;
-    bool primed = false;
-    h.on_delivered = [&](const FramePtr& f, const TxFrame&) { primed |= f == prime; };
-    h.phy_rx[port]->urgent.push_back(prime);
-    bool ok = h.wait_until([&]() { return primed; }, 200 * US, "the frame that sets the port round robin");
-    h.on_delivered = nullptr;
-    if (!ok) return false;
-    // the frames ahead leave by the three other egress ports, so the probe's own stays idle
-    std::vector<int> queues = st.list("ahead_queues", {});
-    std::vector<int> egress;
-    for (int e = 0; e < 4; e++)
-      if (e != probe_queue / 8) egress.push_back(e);
-    int n = 0;
-    for (int other = 0; other < 4; other++) {
-      if (other == port) continue;
-      if (h.phy_rx[other]->current) {
-        fail("tb.latency", format("port %d is busy, so its frame cannot be placed ahead of the probe", other));
-        return false;
-      }
-      int q = n < static_cast<int>(queues.size()) ? queues[n] : (egress[n] << 3) | 6;
-      n++;
-      FramePtr f = h.generator[other]->make(q, 1518, FrameKind::GOOD);
-      if (!f) return false;
-      h.phy_rx[other]->urgent.push_back(f);
-    }
-    h.wait(static_cast<uint64_t>(st.real("lead_ns", 400) * 1000));
+  // Worst alignment in the classifier: the other ports send 1,518-byte frames that started
+  // together, and the probe starts lead_ns after one of them, so it is committed just after
+  // all three. The port round robin then serves the three first when the probe's port comes
+  // after them in its order.
+  bool align_after(const Statement& st) {
+    int other = static_cast<int>(st.integer("after_port", 0));
+    uint64_t since = h.sim->now();
+    if (!h.wait_until([&]() { return h.phy_rx[other]->current && h.phy_rx[other]->current->start_ps > since; }, 200 * US, "a frame start on the aligned port"))
+      return false;
+    uint64_t target = h.phy_rx[other]->current->start_ps + static_cast<uint64_t>(st.real("lead_ns", 400) * 1000);
+    if (target > h.sim->now()) h.wait(target - h.sim->now());
     return true;
   }
 
