@@ -63,7 +63,7 @@ const std::vector<KeywordSpec>& keywords() {
       {"rx_soft_reset", false, nullptr, {{"port", "int"}, {"hold_us", "real"}, {"first_frame", "int"}, {"first_queue", "int"}, {"first_size", "int"}}},
       {"tx_soft_reset", false, nullptr, {{"hold_us", "real"}, {"first_cycle", "int"}}},
       {"host_soft_reset", false, nullptr, {}},
-      {"sdram_reset", false, nullptr, {{"channel", "int"}, {"hold_us", "real"}, {"during", "write|any"}, {"first_cycle", "check|report"}}},
+      {"sdram_reset", false, nullptr, {{"channel", "int"}, {"hold_us", "real"}, {"during", "write|any|pending"}, {"first_cycle", "check|report"}}},
       {"mem_inject", false, nullptr, {{"mem", "int"}, {"kind", "single|double"}}},
       {"mem_expect", false, nullptr, {{"mem", "int"}, {"single", "int"}, {"double", "int"}, {"single_min", "int"}}},
       {"trace_capture", false, nullptr, {{"force", "apart|together"}}},

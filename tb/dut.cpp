@@ -171,6 +171,8 @@ void Dut::phase_step(bool later) {
 
 void Dut::sdram_soft_reset(int channel, bool on) { h.write(sdram_unit(channel) | S_CTRL, on ? 1u : 0u); }
 
+void Dut::sdram_control(int channel, uint32_t value) { h.write(sdram_unit(channel) | S_CTRL, value); }
+
 void Dut::set_refresh_interval(int channel, int cycles) { h.write(sdram_unit(channel) | S_REFRESH, static_cast<uint32_t>(cycles)); }
 
 bool Dut::sdram_up(int channel) { return h.read(sdram_unit(channel) | S_STATUS) & 1; }

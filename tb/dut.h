@@ -30,6 +30,7 @@ class Dut {
   void set_port_mac(int port, uint64_t mac);
   bool link(int port, int* speed);
   void sdram_soft_reset(int channel, bool on);
+  void sdram_control(int channel, uint32_t value);
   void soft_reset(uint32_t bits);
   int port_speed(int port);
   void force_speed(int port, int speed);

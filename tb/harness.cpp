@@ -254,6 +254,7 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
       bool up = channel_up[c] & 1;
       bool pending = (write_valid[c] | read_valid[c]) & 3;
       bool taken = ((write_valid[c] & write_ready[c]) | (read_valid[c] & read_ready[c])) & 3;
+      request_waiting[c] = ((write_valid[c] & ~write_ready[c]) | (read_valid[c] & ~read_ready[c])) & 3;
       if (!up) {
         if (channel_was_up[c]) pending_when_down[c] = false;
         pending_when_down[c] |= pending;

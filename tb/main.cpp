@@ -541,7 +541,15 @@ struct Runner {
       if (st.text("during", "any") == "write")
         h.wait_until([&]() { return h.sdram[c]->write_burst_pending() >= 2; }, 500 * US, "a write burst on the channel");
       int rises = h.channel_rises[c];
-      dut.sdram_soft_reset(c, true);
+      if (st.text("during", "any") == "pending") {
+        // reads held until requests back up to the controller's port, then the stop on top
+        if (!h.internal) throw std::runtime_error("during=pending needs the core signals of the main build");
+        dut.sdram_control(c, 2);
+        if (!h.wait_until([&]() { return h.request_waiting[c]; }, 200 * US, "a request waiting at the controller with reads held")) return;
+        dut.sdram_control(c, 3);
+      } else {
+        dut.sdram_soft_reset(c, true);
+      }
       h.wait(static_cast<uint64_t>(st.real("hold_us", 2) * US));
       dut.sdram_soft_reset(c, false);
       h.wait_until([&]() { return h.sdram[c]->inits > inits; }, 500 * US, "the SDRAM initialised again after the soft reset");
