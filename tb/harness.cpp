@@ -255,6 +255,7 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
       bool pending = (write_valid[c] | read_valid[c]) & 3;
       bool taken = ((write_valid[c] & write_ready[c]) | (read_valid[c] & read_ready[c])) & 3;
       request_waiting[c] = ((write_valid[c] & ~write_ready[c]) | (read_valid[c] & ~read_ready[c])) & 3;
+      waiting_cycles[c] = request_waiting[c] ? waiting_cycles[c] + 1 : 0;
       if (!up) {
         if (channel_was_up[c]) pending_when_down[c] = false;
         pending_when_down[c] |= pending;

@@ -128,6 +128,7 @@ class Harness {
   bool valid_at_rise[2] = {}, taken_at_rise[2] = {};
   bool pending_when_down[2] = {}, pending_last_down[2] = {};
   bool request_waiting[2] = {};   // valid without ready at the controller's port this cycle
+  int waiting_cycles[2] = {};     // consecutive cycles of it
 
   // receive front ends: release seen on clk_rx, and a frame to start in the next cycle
   bool front_end_running[4] = {};

@@ -545,7 +545,7 @@ struct Runner {
         // reads held until requests back up to the controller's port, then the stop on top
         if (!h.internal) throw std::runtime_error("during=pending needs the core signals of the main build");
         dut.sdram_control(c, 2);
-        if (!h.wait_until([&]() { return h.request_waiting[c]; }, 200 * US, "a request waiting at the controller with reads held")) return;
+        if (!h.wait_until([&]() { return h.waiting_cycles[c] >= 200; }, 200 * US, "a request waiting 200 cycles at the controller with reads held")) return;
         dut.sdram_control(c, 3);
       } else {
         dut.sdram_soft_reset(c, true);
