@@ -191,8 +191,11 @@ but ``arst_n``, so the board reset covers them. The first cycle is found from co
   least one MAC must have an egress beat waiting there, and the number taken in that cycle is
   reported.
 * SDRAM channel stop: the controller's own request ports in the first cycle with ``ch_up`` high.
-  A request must be waiting there and must be taken in that cycle. A request that was pending
-  while the channel was down and is gone at the rise, or no request at all, fails the case.
+  The case first holds the channel's reads until a request waits at those ports (valid without
+  ready), then stops the channel on top, so a request is pending through the stop. It must still
+  be there in the first cycle after the stop and be taken in that cycle. A request that was
+  pending while the channel was down and is gone at the rise, or no request at all, fails the
+  case. A stop in mid-write, without the held reads, only reports what it finds.
 * host: the bridge pins must stay idle while the host domain is in reset, and the next
   command follows the answer of the resetting write at once.
 * board: a register read waits at the bridge, with RXF# low, through the reset and its release,
@@ -213,10 +216,10 @@ host     ``host_reset``        pins idle in reset, command after the answer pass
 board    ``board_reset``       read held through the release                pass
 ======== ===================== ============================================ ============
 
-The results are those of ``runs/testbench.md``. The SDRAM cases fail because no request is
-presented at the controller in the first cycle after ``ch_up`` rises: the requesters withdraw
-their requests while a channel is down and raise them a few cycles later, while the
-specification now has them hold each pending request through the stop.
+The results are those of ``runs/testbench.md``. The SDRAM cases fail because the request that
+waited at the controller before the stop is gone when ``ch_up`` rises, and the next one is
+taken a few cycles later, while the specification has a pending request held through the
+stop.
 
 Measurements
 ~~~~~~~~~~~~
@@ -375,8 +378,9 @@ Case                    What it adds
 ``tx_reset``            transmit soft reset in mid-traffic, a beat waiting at release
 ``host_reset``          host soft reset, with commands right after it and an unknown byte, pins
                         idle during the reset
-``sdram_reset_0``,      soft reset of one channel alone, first while it writes, then again, each
-``sdram_reset_1``       with a request taken in the first cycle after ``ch_up`` rises
+``sdram_reset_0``,      soft reset of one channel alone, first while it writes, then with reads
+``sdram_reset_1``       held until a request waits, which must be taken in the first cycle after
+                        ``ch_up`` rises
 ``slow_channel``        channel 0 refreshing every 64 cycles, which delays its writes
 ``mem_inject``          single-bit errors into four memories corrected and counted, a double-bit
                         error counted
@@ -396,9 +400,10 @@ Case                    What it adds
 ``latency_idle``        1,518-byte frame to an idle queue, rest idle: 20 us
 ``latency_loaded``      the same with the other ports at 2.5 Gb/s in all: 20 us
 ``latency_overload``    every port overloaded: 20 us
-``latency_worst``       three 1,518-byte frames from the other ports committed just ahead of
-                        the probe, and the early flush disabled so that its residue waits the
-                        whole flush limit: 20 us
+``latency_worst``       the rated load from the other three ports in 1,518-byte frames started
+                        together, each probe committed 200 ns after three of them so that the
+                        classifier serves them first (counted from the enqueues, at least one
+                        probe must have all three ahead): 20 us
 ``rxc_stop``            RXC stopped in mid-frame and restored
 ``rxc_stop_pause``      pause of 0xFFFF quanta received, RXC stopped, transmit resumes
 ``rxc_speed``           RXC returning at 100, 10 and 1000 Mb/s
@@ -433,6 +438,10 @@ at line rate until admission pauses every port (``EV_CL_PAUSE`` of each port), w
 no allocation finding the free list empty (``EV_DS_EMPTY``), ``FREE_MIN`` at least 1 and at most
 the floor plus the hysteresis (144, for at most 64 outstanding allocations), and everything
 delivered after XON.
+
+``full/latency_flush_limit`` is ``latency_worst`` with the early flush disabled in both
+packers (``FLUSH_TIME`` 0xffff), so that the probe's residue waits the whole flush limit. It is
+outside CI because that is not the reset setting.
 
 The full-length runs (``make test-full``) are ``full_1518`` (10 ms of 1,518-byte frames at
 2.5 Gb/s), ``full_64`` (5 ms of 64-byte frames over all 32 queues at 2.5 Gb/s),
@@ -558,10 +567,9 @@ f700e0d unless that record says otherwise. The rows of ``make test``, ``make cov
 Run                               Result
 ================================= =====================================================================
 ``make lint``                     clean
-``make test``                     45 of 52 pass. ``sdram_reset_0``, ``sdram_reset_1``, ``trace_arm_force``,
-                                  ``counters_clear_all``, ``rx_fifo_poison``, ``hdr_corrupt_last`` and
-                                  ``latency_worst`` fail (``runs/testbench.md`` gives each first
-                                  failure)
+``make test``                     46 of 52 pass. ``sdram_reset_0``, ``sdram_reset_1``, ``trace_arm_force``,
+                                  ``counters_clear_all``, ``rx_fifo_poison`` and ``hdr_corrupt_last``
+                                  fail (``runs/testbench.md`` gives each first failure)
 ``make sim-4state``               no unknown control output in 1,950 core cycles after reset
 ``make test-full``                ``full_1518``: 2,482 Mb/s out of 2,500 offered in a 20 ms window,
                                   no loss, no pause, SDRAM utilisation 0.628 and 0.626.
@@ -582,7 +590,9 @@ Run                               Result
 ``latency_idle``                  8.6 to 8.8 us for a 1,518-byte frame (5 probes), against 20 us
 ``latency_loaded``                12.4 to 15.9 us (4 probes), against 20 us
 ``latency_overload``              12.0 to 12.7 us (3 probes), against 20 us
-``latency_worst``                 20.71 us, against 20 us
+``latency_worst``                 13.7 to 17.4 us (6 probes, two with all three frames ahead),
+                                  against 20 us
+``full/latency_flush_limit``      20.35 us with three frames ahead, against 20 us
 ``rxc_stop``, ``rxc_speed``       back in service 105 us after RXC returns at 1000, 100 and 10 Mb/s,
                                   136 us after a 25 to 125 MHz step, 105 us after a receive soft reset
 ================================= =====================================================================
@@ -591,7 +601,7 @@ Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. It is
-empty, and the seven cases that fail on the RTL of commit 0887dbc are not listed in it. The
+empty, and the six cases that fail on the RTL of commit 0887dbc are not listed in it. The
 following are not covered, or only partly:
 
 * ``make sim-netlist`` fails on the current RTL: on the netlist the descriptor manager

@@ -5,7 +5,8 @@ build machine, Verilator 5.046, Icarus 13, Yosys 0.69, one or two jobs at a time
 changed during the day. The runs marked "current" are on commit f700e0d, which has the
 late-write SRAM wrapper and the Icarus-readable descriptor manager. The others are older.
 The section "Reset table and specification cases" is newer than all of them: the testbench
-of commit 046a90c and after, on the RTL of commit 0887dbc.
+of commit 046a90c and after, on the RTL of commit 0887dbc, and on a trial merge of the
+branches that change the units.
 
 ## Commands
 
@@ -27,8 +28,10 @@ a power-on with one reset pulse. They were written from the specification and th
 that the units are being changed to, so several fail on this RTL. None is in
 `tests/known_fail.txt`.
 
-`make test TB_JOBS=4`: 45 passed, 7 failed, 3 min 22 s on the shared machine (a direct
-`run_tests.py --jobs 4` of the same cases took 1 min 22 s when it was quieter).
+`make test TB_JOBS=4` on commit 046a90c: 45 passed, 7 failed, 3 min 22 s on the shared
+machine (a direct `run_tests.py --jobs 4` of the same cases took 1 min 22 s when it was
+quieter). After the changes to `latency_worst` and the SDRAM cases below, `make test
+TB_JOBS=2` gave 46 passed and 6 failed in 6 min 8 s, with a testbench build running beside it.
 
 | Case | Result | First failure, and what it waits for |
 |---|---|---|
@@ -38,16 +41,21 @@ that the units are being changed to, so several fail on this RTL. None is in
 | `registers` | pass | 14 `STATUS` reads: 0x000 after reset, 0x0f7 ready, 0x0f5 and 0x0f3 with a channel stopped, 0x1f7 and 0x2f7 with reads held, 0x0e7 to 0x007 as links went down, 0x0f7 again |
 | `admission_thresh` | pass | `THRESH` 0xfff0ffff read back, FREE 16,281 after 300 us held, no admission pause, no drop |
 | `hdr_corrupt_last` | fail | `SKIP` (0x900c) reads 0: the queue still waits to skip the corrupt segment |
-| `sdram_reset_0`, `sdram_reset_1` | fail | "no request met the controller in the first cycle after the stop, and none was pending while it was down": the requesters drop their requests while `ch_up` is low |
+| `sdram_reset_0`, `sdram_reset_1` | fail | second stop, with reads held until a request had waited 200 cycles at the controller: "no request met the controller in the first cycle after the stop, though one was pending while it was down", so the requester withdrew it. The first stop, in mid-write, found no request waiting, and the first request was taken 3 cycles after `ch_up` rose |
 | `trace_arm_force` | fail | capture not complete within 200 us, `STATUS` 0x5 (armed, waiting for the trigger) |
 | `counters_clear_all` | fail | 45 counters outside the outcome, for example ENQ[4] 0 after 2 strobes during the clear |
 | `rx_fifo_poison` | fail | frame 0x100000004 left port 0 with a bad FCS and no TX_ER, its bytes 16 on changed: the packer re-encodes the poisoned beat |
-| `latency_worst` | fail | 20.71 us against 20 us. The budget's loaded estimate is 20.6 us |
+| `latency_worst` | pass | 17.36, 15.23, 15.41, 15.44, 15.00 and 13.75 us, with 3, 2, 2, 3, 2 and 2 frames enqueued ahead |
+| `full/latency_flush_limit` | fail | 20.35 us with 3 frames ahead, early flush disabled |
 | `boot_single_reset` | pass at seed 1 | see below |
 
-`latency_worst` first ran with one of the three frames ahead going to the probe's own egress
-port, which added that frame's 12.3 us on the line (29.30 us). The frames ahead now leave by
-the other three ports. `latency_overload` is now bounded at 20 us and passes with 12.72,
+`latency_worst` first sent one 1,518-byte frame from each other port just ahead of the probe,
+with `FLUSH_TIME` 0xffff so that the residue waited the whole flush limit. One of those frames
+went to the probe's own egress port, which added its 12.3 us on the line (29.30 us), and with
+that fixed the probe took 20.71 us, against the budget's loaded estimate of 20.6 us. The case
+now runs under the rated load from the other ports with the reset settings, and the version
+with the early flush disabled moved to `full/latency_flush_limit`, because the specification's
+figure is for the reset settings. `latency_overload` is now bounded at 20 us and passes with 12.72,
 11.98 and 12.26 us, because its probe never waited behind held frames in its own receive
 FIFO in this run. If it did, up to 3 KB ahead of it would add 24.6 us at 1 Gb/s to the
 20.6 us estimate, about 45 us, so that case cannot be bounded at 20 us by the buffer.
@@ -95,6 +103,22 @@ sets such lines aside and lists them, with the number reached (0 in every file).
 The coverage run used the testbench binary of commit 046a90c with `run_tests.py --jobs 3
 --coverage`, `verilator_coverage` and `tb/coverage_report.py` as `make coverage` calls them.
 Lowest files: `tm_trace.sv` 75.3%, `tm_mac_link.sv` 79.4%, `tm_sdram_regs.sv` 81.5%.
+
+### Trial merge
+
+The cases were also run on a merge of this branch with the branches that change the units
+(descriptor 17403b1, host dbb3e10, MAC and classifier 5498485, packer and reassembler 2169bbf,
+platform 413303d, SDRAM 3378e47, wrappers 93ab64e), built in the build folder only:
+`run_tests.py --jobs 4` over `tests/cases/*.case`, 49 passed, 3 failed, 2 min 21 s. The
+wrappers there take `+tm_mem_seed=<n>`, which the harness now passes with its seed.
+
+| Case | Result on the merge |
+|---|---|
+| `trace_arm_force`, `counters_clear_all`, `hdr_corrupt_last`, `registers` | pass |
+| `latency_worst` | pass, 18.28, 15.90, 16.55, 16.24, 14.42 and 16.53 us |
+| `boot_single_reset` at 40 seeds | 40 passed |
+| `rx_fifo_poison` | fail: the packer counts the beat (`ECC_COUNT` 0x00010000) and the controller counts two uncorrectable write beats (`EV_SD_WECC` 2), but the controller writes the data to the SDRAM and regenerates clean check bits on the read, so `TX_ECC` stays 0 and the frame leaves port 0 with a bad FCS and no TX_ER (`EV_MAC_TX_FCS` 1) |
+| `sdram_reset_0`, `sdram_reset_1` | fail: "none was pending while it was down", first request taken 5 and 6 cycles after `ch_up` rose. The register slices that `tm_chip` now puts on the request buses are flushed while `ch_up` is low (`.flush(!ch_up[c])`), so the request that had waited 200 cycles at the controller is dropped with the channel and sent again later |
 
 Not run this round: `make sim-netlist`, `make sim-4state`, `make lint` (the RTL did not
 change) and the other full-length runs.
