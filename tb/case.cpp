@@ -69,7 +69,7 @@ const std::vector<KeywordSpec>& keywords() {
       {"trace_capture", false, nullptr, {{"force", "apart|together"}}},
       {"rx_poison", false, nullptr, {{"port", "int"}}},
       {"expect_poison", false, nullptr, {{"port", "int"}, {"timeout_us", "int"}}},
-      {"expect_clear_outcome", false, nullptr, {{"mode", "own_cycle|every"}, {"min_during", "int"}}},
+      {"expect_clear_outcome", false, nullptr, {{"min_during", "int"}}},
       {"dram_flip", false, nullptr,
        {{"queue", "int"}, {"kind", "single|double"}, {"place", "header|payload"}, {"offset_min", "int"}, {"offset_max", "int"}, {"timeout_us", "int"}}},
       {"slow_channel", false, nullptr, {{"channel", "int"}, {"refresh_cycles", "int"}}},

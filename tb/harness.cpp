@@ -225,7 +225,7 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     bool enqueue = top->rootp->tm_chip__DOT__enq_valid;
     enqueued += enqueue;
     if (enqueue) {
-      enqueue_log.push_back({sim->now(), static_cast<int>(top->rootp->tm_chip__DOT__u_host__DOT__u_count__DOT__enq_qid & 31)});
+      enqueue_log.push_back({sim->now(), static_cast<int>(top->rootp->tm_chip__DOT__u_host__DOT__enq_qid & 31)});
       if (enqueue_log.size() > 4096) enqueue_log.erase(enqueue_log.begin(), enqueue_log.begin() + 2048);
     }
     backlogged &= waiting;
@@ -308,27 +308,28 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
       if (status_history.size() > 4096) status_history.erase(status_history.begin(), status_history.begin() + 2048);
     }
 
-    // counter strobes at the counter unit, split around the last clear-all
-    bool clearing = root->tm_chip__DOT__u_host__DOT__u_count__DOT__clearing;
-    uint64_t event_bits = root->tm_chip__DOT__u_host__DOT__u_count__DOT__events;
+    // Counter strobes as they reach the host block. A clear-all written at the counter unit's
+    // access in cycle k keeps every strobe from cycle k - 2 on.
+    uint64_t event_bits = root->tm_chip__DOT__u_host__DOT__events;
     bool strobe[128] = {};
     for (int e = 0; e < 64; e++) strobe[e] = (event_bits >> e) & 1;
-    if (root->tm_chip__DOT__u_host__DOT__u_count__DOT__enq_valid) strobe[64 + (root->tm_chip__DOT__u_host__DOT__u_count__DOT__enq_qid & 31)] = true;
+    if (root->tm_chip__DOT__u_host__DOT__enq_valid) strobe[64 + (root->tm_chip__DOT__u_host__DOT__enq_qid & 31)] = true;
     for (int side = 0; side < 2; side++)
-      if ((root->tm_chip__DOT__u_host__DOT__u_count__DOT__deq_valid >> side) & 1)
-        strobe[96 + ((root->tm_chip__DOT__u_host__DOT__u_count__DOT__deq_qid >> (5 * side)) & 31)] = true;
-    if (clearing && !clear_running && powered) {
+      if ((root->tm_chip__DOT__u_host__DOT__deq_valid >> side) & 1) strobe[96 + ((root->tm_chip__DOT__u_host__DOT__deq_qid >> (5 * side)) & 31)] = true;
+    uint64_t access = root->tm_chip__DOT__u_host__DOT__u_count__DOT__rb_req;
+    bool clear_write = ((access >> 45) & 1) && ((access >> 44) & 1) && ((access >> 32) & 0xFFF) == 0x200 && ((access >> 1) & 1);
+    if (clear_write && powered) {
       clear_runs++;
-      for (int i = 0; i < 128; i++) {
-        clear_during[i] = clear_after[i] = 0;
-        clear_edge[i] = strobe_before[i];
-      }
+      cycles_since_clear = 0;
+      for (int i = 0; i < 128; i++) clear_counted[i] = clear_near[i] = strobe_history[0][i] + strobe_history[1][i];
     }
     for (int i = 0; i < 128; i++) {
-      if (strobe[i]) (clearing ? clear_during : clear_after)[i]++;
-      strobe_before[i] = strobe[i];
+      clear_counted[i] += strobe[i];
+      if (cycles_since_clear <= 74) clear_near[i] += strobe[i];
+      strobe_history[1][i] = strobe_history[0][i];
+      strobe_history[0][i] = strobe[i];
     }
-    clear_running = clearing;
+    cycles_since_clear++;
 #endif
   });
 

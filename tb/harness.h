@@ -159,11 +159,11 @@ class Harness {
   bool fault_clear_miscount = false;  // harness fault: one strobe too many after a clear-all
   void check_status_read(uint32_t value, uint64_t from_ps, uint64_t to_ps);
 
-  // counter strobes seen at the counter unit around a clear-all
-  bool clear_running = false;
+  // counter strobes at the host block's inputs, counted from the cut of the last clear-all
   int clear_runs = 0;
-  uint64_t clear_during[128] = {}, clear_after[128] = {}, clear_edge[128] = {};
-  bool strobe_before[128] = {};
+  uint64_t clear_counted[128] = {}, clear_near[128] = {};
+  uint64_t cycles_since_clear = 0;
+  bool strobe_history[2][128] = {};   // the two cycles before this one
 
   // capture phase steps of the PLL, assumed 1/8 of a 500 MHz VCO period
   double phase_step_ps = 250.0;

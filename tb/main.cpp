@@ -327,33 +327,32 @@ struct Runner {
     if (beat_events != beats) fail("poison.events", format("EV_TX_ECC of side %d moved by %u, TX_ECC by %u", side, beat_events, beats));
   }
 
-  // After a clear-all, each counter holds the strobes from the clear on. A strobe may be lost
-  // only where the outcome allows it (mode own_cycle: at most one, the one in the counter's own
-  // clear cycle), and a strobe in the cycle of the clearing write may fall either side.
+  // After a clear-all, each counter holds exactly the strobes that reached the host block from
+  // the second cycle before the write's access on, and none is lost while the clear runs.
   void expect_clear_outcome(const Statement& st) {
     if (!h.internal) throw std::runtime_error("expect_clear_outcome needs the core signals of the main build");
-    bool own_cycle = st.text("mode", "own_cycle") == "own_cycle";
     if (!h.clear_runs) {
       fail("counters.clear", "no clear-all was seen");
       return;
     }
-    uint64_t during_total = 0;
-    for (int i = 0; i < 128; i++) during_total += h.clear_during[i];
+    uint64_t near_total = 0;
+    for (int i = 0; i < 128; i++) near_total += h.clear_near[i];
+    // every counter is read before any comparison, because a failure stops the bridge model
+    uint64_t values[128];
+    for (int i = 0; i < 128; i++) values[i] = h.read(static_cast<uint16_t>(i < 64 ? 0xF000 + 4 * i : i < 96 ? 0xF100 + 4 * (i - 64) : 0xF180 + 4 * (i - 96)));
     int wrong = 0;
     for (int i = 0; i < 128; i++) {
       uint16_t address = static_cast<uint16_t>(i < 64 ? 0xF000 + 4 * i : i < 96 ? 0xF100 + 4 * (i - 64) : 0xF180 + 4 * (i - 96));
-      uint64_t value = h.read(address);
-      uint64_t counted = h.clear_during[i] + h.clear_after[i] + (h.fault_clear_miscount && i == 0 ? 1 : 0);
-      uint64_t low = counted - (own_cycle && h.clear_during[i] ? 1 : 0);
-      uint64_t high = counted + h.clear_edge[i];
-      if ((value < low || value > high) && wrong++ < 8)
-        fail("counters.clear", format("counter 0x%04x reads %llu after the clear-all, with %llu strobes during it and %llu after (allowed %llu to %llu)", address,
-                                      static_cast<unsigned long long>(value), static_cast<unsigned long long>(h.clear_during[i]),
-                                      static_cast<unsigned long long>(h.clear_after[i]), static_cast<unsigned long long>(low), static_cast<unsigned long long>(high)));
+      uint64_t value = values[i];
+      uint64_t want = h.clear_counted[i] + (h.fault_clear_miscount && i == 0 ? 1 : 0);
+      if (value != want && wrong++ < 8)
+        fail("counters.clear", format("counter 0x%04x reads %llu after the clear-all, %llu strobes reached the host block from its cut on (%llu of them while it ran)",
+                                      address, static_cast<unsigned long long>(value), static_cast<unsigned long long>(want),
+                                      static_cast<unsigned long long>(h.clear_near[i])));
     }
-    std::printf("MEASURE clear-all: %llu strobes during the last clear, %d counters outside the outcome\n", static_cast<unsigned long long>(during_total), wrong);
-    if (during_total < static_cast<uint64_t>(st.integer("min_during", 1)))
-      fail("counters.clear", format("only %llu strobes fell inside the clear-all, so the case did not make them meet", static_cast<unsigned long long>(during_total)));
+    std::printf("MEASURE clear-all: %llu strobes within 74 cycles of the cut, %d counters wrong\n", static_cast<unsigned long long>(near_total), wrong);
+    if (near_total < static_cast<uint64_t>(st.integer("min_during", 1)))
+      fail("counters.clear", format("only %llu strobes fell inside the clear-all, so the case did not make them meet", static_cast<unsigned long long>(near_total)));
   }
 
   void measure_stop() {

@@ -17,9 +17,9 @@ public_flat_rd -module "tm_host" -var "desc_ready"
 public_flat_rd -module "tm_host" -var "ch_up"
 public_flat_rd -module "tm_host" -var "link_ok"
 public_flat_rd -module "tm_host" -var "sdram_rd_held"
-public_flat_rd -module "tm_host_count" -var "events"
-public_flat_rd -module "tm_host_count" -var "enq_valid"
-public_flat_rd -module "tm_host_count" -var "enq_qid"
-public_flat_rd -module "tm_host_count" -var "deq_valid"
-public_flat_rd -module "tm_host_count" -var "deq_qid"
-public_flat_rd -module "tm_host_count" -var "clearing"
+public_flat_rd -module "tm_host" -var "events"
+public_flat_rd -module "tm_host" -var "enq_valid"
+public_flat_rd -module "tm_host" -var "enq_qid"
+public_flat_rd -module "tm_host" -var "deq_valid"
+public_flat_rd -module "tm_host" -var "deq_qid"
+public_flat_rd -module "tm_host_count" -var "rb_req"
