@@ -308,8 +308,10 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
       if (status_history.size() > 4096) status_history.erase(status_history.begin(), status_history.begin() + 2048);
     }
 
-    // Counter strobes as they reach the host block. A clear-all written at the counter unit's
-    // access in cycle k keeps every strobe from cycle k - 2 on.
+    // Counter strobes as they reach the host block. A clear-all whose write reaches the counter
+    // unit in cycle k keeps every strobe from cycle k - 1 on, and one in cycle k - 2 may fall
+    // either side, because the stated cut counts from the access and the cycle of the access
+    // inside the host block is not visible at the pins.
     uint64_t event_bits = root->tm_chip__DOT__u_host__DOT__events;
     bool strobe[128] = {};
     for (int e = 0; e < 64; e++) strobe[e] = (event_bits >> e) & 1;
@@ -321,7 +323,10 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     if (clear_write && powered) {
       clear_runs++;
       cycles_since_clear = 0;
-      for (int i = 0; i < 128; i++) clear_counted[i] = clear_near[i] = strobe_history[0][i] + strobe_history[1][i];
+      for (int i = 0; i < 128; i++) {
+        clear_counted[i] = clear_near[i] = strobe_history[0][i];
+        clear_edge[i] = strobe_history[1][i];
+      }
     }
     for (int i = 0; i < 128; i++) {
       clear_counted[i] += strobe[i];

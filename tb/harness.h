@@ -161,7 +161,7 @@ class Harness {
 
   // counter strobes at the host block's inputs, counted from the cut of the last clear-all
   int clear_runs = 0;
-  uint64_t clear_counted[128] = {}, clear_near[128] = {};
+  uint64_t clear_counted[128] = {}, clear_near[128] = {}, clear_edge[128] = {};
   uint64_t cycles_since_clear = 0;
   bool strobe_history[2][128] = {};   // the two cycles before this one
 

@@ -328,7 +328,7 @@ struct Runner {
   }
 
   // After a clear-all, each counter holds exactly the strobes that reached the host block from
-  // the second cycle before the write's access on, and none is lost while the clear runs.
+  // the clear's cut on, and none is lost while the clear runs.
   void expect_clear_outcome(const Statement& st) {
     if (!h.internal) throw std::runtime_error("expect_clear_outcome needs the core signals of the main build");
     if (!h.clear_runs) {
@@ -345,10 +345,11 @@ struct Runner {
       uint16_t address = static_cast<uint16_t>(i < 64 ? 0xF000 + 4 * i : i < 96 ? 0xF100 + 4 * (i - 64) : 0xF180 + 4 * (i - 96));
       uint64_t value = values[i];
       uint64_t want = h.clear_counted[i] + (h.fault_clear_miscount && i == 0 ? 1 : 0);
-      if (value != want && wrong++ < 8)
-        fail("counters.clear", format("counter 0x%04x reads %llu after the clear-all, %llu strobes reached the host block from its cut on (%llu of them while it ran)",
+      if ((value < want || value > want + h.clear_edge[i]) && wrong++ < 8)
+        fail("counters.clear", format("counter 0x%04x reads %llu after the clear-all, %llu strobes reached the host block from its cut on (%llu of them while it "
+                                      "ran, %llu more at the cut)",
                                       address, static_cast<unsigned long long>(value), static_cast<unsigned long long>(want),
-                                      static_cast<unsigned long long>(h.clear_near[i])));
+                                      static_cast<unsigned long long>(h.clear_near[i]), static_cast<unsigned long long>(h.clear_edge[i])));
     }
     std::printf("MEASURE clear-all: %llu strobes within 74 cycles of the cut, %d counters wrong\n", static_cast<unsigned long long>(near_total), wrong);
     if (near_total < static_cast<uint64_t>(st.integer("min_during", 1)))
