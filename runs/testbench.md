@@ -43,7 +43,7 @@ TB_JOBS=2` gave 46 passed and 6 failed in 6 min 8 s, with a testbench build runn
 | `hdr_corrupt_last` | fail | `SKIP` (0x900c) reads 0: the queue still waits to skip the corrupt segment |
 | `sdram_reset_0`, `sdram_reset_1` | fail | second stop, with reads held until a request had waited 200 cycles at the controller: "no request met the controller in the first cycle after the stop, though one was pending while it was down", so the requester withdrew it. The first stop, in mid-write, found no request waiting, and the first request was taken 3 cycles after `ch_up` rose |
 | `trace_arm_force` | fail | capture not complete within 200 us, `STATUS` 0x5 (armed, waiting for the trigger) |
-| `counters_clear_all` | fail | 45 counters outside the outcome, for example ENQ[4] 0 after 2 strobes during the clear |
+| `counters_clear_all` | fail | strobes while the clear runs are lost, for example EVENT[0] reads 5 after 6 strobes from the cut, 3 of them while the clear ran |
 | `rx_fifo_poison` | fail | frame 0x100000004 left port 0 with a bad FCS and no TX_ER, its bytes 16 on changed: the packer re-encodes the poisoned beat |
 | `latency_worst` | pass | 17.36, 15.23, 15.41, 15.44, 15.00 and 13.75 us, with 3, 2, 2, 3, 2 and 2 frames enqueued ahead |
 | `full/latency_flush_limit` | fail | 20.35 us with 3 frames ahead, early flush disabled |
@@ -78,11 +78,14 @@ The default therefore stays at two pulses. With the ASIC wrapper bodies `boot_si
 also fails at seed 1, on a frame without preamble leaving port 0 right after reset, which is
 the flop behind a closed clock gate that the second pulse was introduced for.
 
-ASIC wrapper bodies on every case (`make test-asic TB_JOBS=4`, 3 min 4 s): 42 passed, 10
-failed. Besides the seven above and `boot_single_reset`, `rxc_speed` and `rxc_speed_change`
-fail with the ASIC bodies only: frames to an egress port whose speed changes leave out of
-order or are lost (`egress.order`, queue 5: frame 0x200000016 from port 2 left before
-0x200000000). Both pass with the FPGA bodies. The cause was not looked into.
+ASIC wrapper bodies on every case (`make test-asic TB_JOBS=4`, 3 min 4 s, testbench of
+046a90c): 42 passed, 10 failed. Again with the later `latency_worst` and SDRAM cases
+(`run_tests.py --jobs 1`): 43 passed, 9 failed, the six failures of the FPGA build and
+`boot_single_reset`, `rxc_speed` and `rxc_speed_change`. The last two fail with the ASIC
+bodies only: frames to an egress port whose speed changes leave out of order or are lost
+(`egress.order`, queue 5: frame 0x200000016 from port 2 left before 0x200000000). Both pass
+with the FPGA bodies, and both fail the same way on the trial merge below. The cause was not
+looked into.
 
 Admission floor at full size (`full/admission_floor`, first run, 85.4 ms simulated in 422 s):
 fails. After 85 ms of line rate with egress held, `FREE` and `FREE_MIN` read 32 segments and
@@ -106,6 +109,10 @@ Lowest files: `tm_trace.sv` 75.3%, `tm_mac_link.sv` 79.4%, `tm_sdram_regs.sv` 81
 
 ### Trial merge
 
+The last run of the merge (descriptor 17403b1, host dbb3e10, MAC and classifier 098259a,
+packer and reassembler 631fd6d, platform 413303d, SDRAM 35af09b, wrappers f2745b5) gave 49
+passed and 3 failed in 1 min 33 s, the same three as below. The first runs follow.
+
 The cases were also run on a merge of this branch with the branches that change the units
 (descriptor 17403b1, host dbb3e10, MAC and classifier 5498485, packer and reassembler 2169bbf,
 platform 413303d, SDRAM 3378e47, wrappers 93ab64e), built in the build folder only:
@@ -115,10 +122,19 @@ wrappers there take `+tm_mem_seed=<n>`, which the harness now passes with its se
 | Case | Result on the merge |
 |---|---|
 | `trace_arm_force`, `counters_clear_all`, `hdr_corrupt_last`, `registers` | pass |
+| `counters_clear_all` at seeds 1 to 12 | 12 passed, with 8 to 35 strobes within 74 cycles of each cut |
 | `latency_worst` | pass, 18.28, 15.90, 16.55, 16.24, 14.42 and 16.53 us |
-| `boot_single_reset` at 40 seeds | 40 passed |
+| `boot_single_reset` at 40 seeds | 40 passed. With the ASIC bodies it fails at seed 1 on a 43-byte frame of 0xcb bytes from port 0 at 1.47 us, as on this branch |
+| `rxc_speed`, `rxc_speed_change` with the ASIC bodies | fail as on this branch |
 | `rx_fifo_poison` | fail: the packer counts the beat (`ECC_COUNT` 0x00010000) and the controller counts two uncorrectable write beats (`EV_SD_WECC` 2), but the controller writes the data to the SDRAM and regenerates clean check bits on the read, so `TX_ECC` stays 0 and the frame leaves port 0 with a bad FCS and no TX_ER (`EV_MAC_TX_FCS` 1) |
 | `sdram_reset_0`, `sdram_reset_1` | fail: "none was pending while it was down", first request taken 5 and 6 cycles after `ch_up` rose. The register slices that `tm_chip` now puts on the request buses are flushed while `ch_up` is low (`.flush(!ch_up[c])`), so the request that had waited 200 cycles at the controller is dropped with the channel and sent again later |
+
+The clear-all check first took the cut exactly at the second cycle before the clearing
+write reaches the counter unit. On the merge 4 of 10 seeds then failed by one strobe, each
+time a strobe in exactly that cycle that the unit had cleared, while a strobe one cycle
+later was always counted. The counter page names the write's access as the reference and
+does not say in which cycle of the host block it falls, so the check now lets a strobe in that
+one cycle fall either side and requires every later strobe.
 
 Not run this round: `make sim-netlist`, `make sim-4state`, `make lint` (the RTL did not
 change) and the other full-length runs.
