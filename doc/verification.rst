@@ -535,9 +535,10 @@ Other builds
 ``tests/cases/``.
 
 ``make test-boot`` runs ``boot_single_reset`` at seeds 1 to 40. The default power-on stays at two
-pulses. With one pulse the ASIC bodies send a frame of garbage from port 0 right after reset,
-from flops on a divided clock that a two-state simulation does not reset before that clock
-first ticks (``runs/testbench.md``).
+pulses. With one pulse the ASIC bodies send a frame of garbage from port 0 right after reset, which
+points at transmit flops behind a clock cell of the ASIC bodies that a two-state simulation
+does not reset before their clock first ticks (``runs/testbench.md``). The cause was not
+traced further.
 
 ``make sim-4state`` runs ``tb/tb_4state.sv`` in Icarus: the chip with all clocks running, the
 reset for 1 us, idle inputs and no traffic, for 40 us. From 2 us on it checks every control
