@@ -589,8 +589,8 @@ Run                               Result
                                   channels. ``full_lockstep_3q``: 831 Mb/s on each of three ports,
                                   utilisation 0.631 on both
 ``full/proto_free_pool``          about 30 MB held, then drained: 22,048 frames, no loss, no drop
-``make coverage``                 96.1% of RTL lines (3,965 of 4,128), 43 lines of parameter-only
-                                  functions set aside
+``make coverage``                 96.0% of RTL lines (3,962 of 4,128) on the testbench of commit
+                                  7fd4a0d, 43 lines of parameter-only functions set aside
 ``make test-asic``                43 of 52 pass: the six failures above, ``boot_single_reset``,
                                   ``rxc_speed`` and ``rxc_speed_change``
 ``make test-boot``                35 of 40 seeds pass, the others stop on reassembler assertions

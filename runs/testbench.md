@@ -102,6 +102,7 @@ sets such lines aside and lists them, with the number reached (0 in every file).
 |---|---|---|---|
 | commit f700e0d, 40 cases | 4,171 | 3,956 | 94.8% |
 | this round, 52 cases, parameter-only function lines set aside (43 lines in 3 files) | 4,128 | 3,965 | 96.1% |
+| `make coverage TB_JOBS=2` on commit 7fd4a0d (46 cases passed, 6 failed, 5 min 52 s) | 4,128 | 3,962 | 96.0% |
 
 The coverage run used the testbench binary of commit 046a90c with `run_tests.py --jobs 3
 --coverage`, `verilator_coverage` and `tb/coverage_report.py` as `make coverage` calls them.
