@@ -209,7 +209,7 @@ rx1      ``rx_reset_1``        the same                                     pass
 rx2      ``rx_reset_2``        the same                                     pass
 rx3      ``rx_reset_3``        the same                                     pass
 tx       ``tx_reset``          egress beat waiting at release (same case)   pass
-sdram 0  ``sdram_reset_0``     request taken in the first cycle, two stops  fail
+sdram 0  ``sdram_reset_0``     held request taken in the first cycle        fail
 sdram 1  ``sdram_reset_1``     the same                                     fail
 core     ``board_reset``       read held through the release                pass
 host     ``host_reset``        pins idle in reset, command after the answer pass
