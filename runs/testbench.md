@@ -75,8 +75,8 @@ gated by reset:
 ```
 
 The default therefore stays at two pulses. With the ASIC wrapper bodies `boot_single_reset`
-also fails at seed 1, on a frame without preamble leaving port 0 right after reset, which is
-the flop behind a closed clock gate that the second pulse was introduced for.
+also fails at seed 1, on a frame without preamble leaving port 0 right after reset, the same
+symptom that the second pulse was introduced for. It was not traced further.
 
 ASIC wrapper bodies on every case (`make test-asic TB_JOBS=4`, 3 min 4 s, testbench of
 046a90c): 42 passed, 10 failed. Again with the later `latency_worst` and SDRAM cases
@@ -104,7 +104,7 @@ sets such lines aside and lists them, with the number reached (0 in every file).
 | this round, 52 cases, parameter-only function lines set aside (43 lines in 3 files) | 4,128 | 3,965 | 96.1% |
 | `make coverage TB_JOBS=2` on commit 7fd4a0d (46 cases passed, 6 failed, 5 min 52 s) | 4,128 | 3,962 | 96.0% |
 
-The coverage run used the testbench binary of commit 046a90c with `run_tests.py --jobs 3
+The 96.1% run used the testbench binary of commit 046a90c with `run_tests.py --jobs 3
 --coverage`, `verilator_coverage` and `tb/coverage_report.py` as `make coverage` calls them.
 Lowest files: `tm_trace.sv` 75.3%, `tm_mac_link.sv` 79.4%, `tm_sdram_regs.sv` 81.5%.
 
