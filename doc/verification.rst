@@ -293,7 +293,6 @@ Keyword                   Meaning
 ``expect_poison``         the packer, reassembler and event counts it must move
 ``expect_clear_outcome``  every counter after a clear-all against the strobes seen from it on
 ``power_on``              one or two reset pulses at power-on (setting)
-``status_delay_cycles``   the ``STATUS`` delay bound used by the check (setting, 8 cycles)
 ``slow_channel``          shorten one channel's refresh interval
 ``phase_step``            step the read capture phase with reads held
 ``measure``               open and close the throughput and SDRAM utilisation window
@@ -435,9 +434,12 @@ is then compared exactly.
 
 ``STATUS`` is checked in two ways. Each read must match what the case expects once its
 sources have settled, and every read in any case is compared with the sources at the host
-block: a bit whose source held one value from 8 core cycles before the command until the
-answer must read that value. The bound is a setting of the harness and must match the one of
-the global register page.
+block's inputs as the global register page states them: bits 7:0 as they were one cycle
+before the access and bits 9:8 two cycles before it. The harness sees the access where the
+request reaches the global registers and also accepts the value of one cycle earlier, for
+the same reason as with the clear-all. A read lands close enough to a change of its source
+to test the delay only by chance, since the reads of ``registers`` wait for the sources to
+settle.
 
 The admission floor itself is reached only after about 65 ms of filling, so it is the
 full-length case ``admission_floor``: thresholds far above the buffer, egress held, every port

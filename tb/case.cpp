@@ -37,7 +37,6 @@ const std::vector<KeywordSpec>& keywords() {
       {"counters", true, "on|off", {}},
       {"start_speed", true, nullptr, {{"port", "port"}, {"speed", "10|100|1000"}}},
       {"power_on", true, nullptr, {{"pulses", "1|2"}}},
-      {"status_delay_cycles", true, "int", {}},
       // actions
       {"configure", false, nullptr, {{"timeout_us", "int"}}},
       {"wait_ready", false, nullptr, {{"timeout_us", "int"}}},

@@ -302,11 +302,11 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     // STATUS sources as the host block sees them
     uint32_t status = (root->tm_chip__DOT__u_host__DOT__desc_ready & 1) | ((root->tm_chip__DOT__u_host__DOT__ch_up & 3u) << 1) |
                       ((root->tm_chip__DOT__u_host__DOT__link_ok & 15u) << 4) | ((root->tm_chip__DOT__u_host__DOT__sdram_rd_held & 3u) << 8);
-    if (status_history.empty() || status != status_now) {
-      status_history.push_back({sim->now(), status});
-      status_now = status;
-      if (status_history.size() > 4096) status_history.erase(status_history.begin(), status_history.begin() + 2048);
-    }
+    uint64_t request = root->tm_chip__DOT__u_host__DOT__u_regs__DOT__rb_req;
+    if (((request >> 45) & 1) && !((request >> 44) & 1) && ((request >> 32) & 0xFFF) == 0x010)
+      status_accesses.push_back({{status_source[0], status_source[1]}, {status_source[1], status_source[2]}});
+    for (int d = 3; d > 0; d--) status_source[d] = status_source[d - 1];
+    status_source[0] = status;
 
     // Counter strobes as they reach the host block. A clear-all whose write reaches the counter
     // unit in cycle k keeps every strobe from cycle k - 1 on, and one in cycle k - 2 may fall
@@ -586,28 +586,31 @@ bool Harness::host_transaction(const std::vector<uint8_t>& command, size_t answe
   return ok;
 }
 
-// A STATUS bit must show a value its source held within the delay bound before the access,
-// which falls between the command's first byte and the answer.
-void Harness::check_status_read(uint32_t value, uint64_t from_ps, uint64_t to_ps) {
-  uint64_t start = from_ps > status_delay_cycles * 20000 ? from_ps - status_delay_cycles * 20000 : 0;
-  uint32_t seen_one = 0, seen_zero = 0;
-  for (size_t i = 0; i < status_history.size(); i++) {
-    uint64_t begin = status_history[i].time_ps;
-    uint64_t end = i + 1 < status_history.size() ? status_history[i + 1].time_ps : UINT64_MAX;
-    if (end <= start || begin > to_ps) continue;
-    seen_one |= status_history[i].value;
-    seen_zero |= ~status_history[i].value;
-  }
-  uint32_t fixed_one = seen_one & ~seen_zero & 0x3F7, fixed_zero = seen_zero & ~seen_one & 0x3F7;
-  uint32_t wrong = (fixed_one & ~value) | (fixed_zero & value);
+// A STATUS read returns bits 7:0 as the host block's inputs were one cycle before the access
+// and bits 9:8 as they were two cycles before it. The harness sees the access where the
+// request reaches the global registers, and takes one cycle more either way as the same access.
+void Harness::check_status_read(uint32_t value) {
   status_reads_checked++;
+  if (status_accesses.empty()) {
+    fail("status", "a STATUS read was answered but no access reached the global registers");
+    return;
+  }
+  StatusAccess a = status_accesses.back();
+  status_accesses.clear();
+  uint32_t wrong = 0;
+  for (int bit = 0; bit < 10; bit++) {
+    if (bit == 3) continue;
+    const uint32_t* candidates = bit < 8 ? a.low : a.high;
+    bool got = (value >> bit) & 1;
+    if (got != ((candidates[0] >> bit) & 1) && got != ((candidates[1] >> bit) & 1)) wrong |= 1u << bit;
+  }
   if (wrong)
-    fail("status", format("STATUS reads 0x%03x, but its sources held 0x%03x throughout the read and the %llu cycles before it (bits 0x%03x differ)", value & 0x3FF,
-                          fixed_one, static_cast<unsigned long long>(status_delay_cycles), wrong));
+    fail("status", format("STATUS reads 0x%03x, but its sources were 0x%03x and 0x%03x one and two cycles before the access (0x%03x and 0x%03x two and three "
+                          "cycles before, for bits 9:8), bits 0x%03x differ",
+                          value & 0x3FF, a.low[0], a.low[1], a.high[0], a.high[1], wrong));
 }
 
 uint32_t Harness::read(uint16_t address, bool* ok) {
-  uint64_t from_ps = sim->now();
   std::vector<uint8_t> answer;
   bool good = host_transaction({0x52, static_cast<uint8_t>(address), static_cast<uint8_t>(address >> 8)}, 5, answer, host_timeout_ps);
   uint32_t data = 0;
@@ -616,7 +619,7 @@ uint32_t Harness::read(uint16_t address, bool* ok) {
     fail("host.answer", format("read of 0x%04x answered 0x%02x", address, answer[0]));
     good = false;
   }
-  if (good && internal && address == 0x0010) check_status_read(fault_status_flip ? data ^ 1 : data, from_ps, sim->now());
+  if (good && internal && address == 0x0010) check_status_read(fault_status_flip ? data ^ 1 : data);
   if (ok) *ok = good;
   return data;
 }

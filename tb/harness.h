@@ -146,18 +146,18 @@ class Harness {
   bool host_in_reset = false;
   uint64_t host_reset_cycles = 0;
 
-  // STATUS sources at the host block, as a list of changes
-  struct StatusChange {
-    uint64_t time_ps;
-    uint32_t value;
+  // STATUS sources at the host block's inputs in the last cycles, and for each STATUS access
+  // the candidates that the read may return for bits 7:0 (one or two cycles before the
+  // access) and bits 9:8 (two or three cycles before it)
+  uint32_t status_source[4] = {};
+  struct StatusAccess {
+    uint32_t low[2], high[2];
   };
-  std::vector<StatusChange> status_history;
-  uint32_t status_now = 0;
-  uint64_t status_delay_cycles = 8;
+  std::vector<StatusAccess> status_accesses;
   uint64_t status_reads_checked = 0;
   bool fault_status_flip = false;     // harness fault: STATUS bit 0 inverted before the check
   bool fault_clear_miscount = false;  // harness fault: one strobe too many after a clear-all
-  void check_status_read(uint32_t value, uint64_t from_ps, uint64_t to_ps);
+  void check_status_read(uint32_t value);
 
   // counter strobes at the host block's inputs, counted from the cut of the last clear-all
   int clear_runs = 0;

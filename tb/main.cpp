@@ -709,7 +709,6 @@ int main(int argc, char** argv) {
       else if (st.keyword == "tb_fault") fault = st.value;
       else if (st.keyword == "counters") counters_on = st.value == "on";
       else if (st.keyword == "power_on") pulses = static_cast<int>(st.integer("pulses", 2));
-      else if (st.keyword == "status_delay_cycles") h.status_delay_cycles = static_cast<uint64_t>(parse_integer(st.value));
       else if (st.keyword == "start_speed") {
         std::string p = st.text("port", "all");
         for (int port = 0; port < 4; port++)

@@ -23,3 +23,4 @@ public_flat_rd -module "tm_host" -var "enq_qid"
 public_flat_rd -module "tm_host" -var "deq_valid"
 public_flat_rd -module "tm_host" -var "deq_qid"
 public_flat_rd -module "tm_host_count" -var "rb_req"
+public_flat_rd -module "tm_host_regs" -var "rb_req"

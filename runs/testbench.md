@@ -60,6 +60,10 @@ figure is for the reset settings. `latency_overload` is now bounded at 20 us and
 FIFO in this run. If it did, up to 3 KB ahead of it would add 24.6 us at 1 Gb/s to the
 20.6 us estimate, about 45 us, so that case cannot be bounded at 20 us by the buffer.
 
+Every `STATUS` read was first compared with its sources over a window from 8 cycles before
+the command to the answer, and later, as above, with the sources one or two cycles before the
+access at the global registers (two or three for bits 9:8). `registers` passes with both.
+
 The self-test cases `selftest_status` (one `STATUS` bit inverted in the harness) and
 `selftest_clear` (one counter's expected value raised after a clear-all) make the new checks
 fire, and pass.
