@@ -445,8 +445,7 @@ The admission floor itself is reached only after about 65 ms of filling, so it i
 full-length case ``admission_floor``: thresholds far above the buffer, egress held, every port
 at line rate until admission pauses every port (``EV_CL_PAUSE`` of each port), with no drop,
 no allocation finding the free list empty (``EV_DS_EMPTY``), ``FREE_MIN`` at least 1 and at most
-the floor plus the hysteresis (144, for at most 64 outstanding allocations), and everything
-delivered after XON.
+the floor plus the hysteresis (88), and everything delivered after XON.
 
 ``full/latency_flush_limit`` is ``latency_worst`` with the early flush disabled in both
 packers (``FLUSH_TIME`` 0xffff), so that the probe's residue waits the whole flush limit. It is
