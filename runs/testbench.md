@@ -115,8 +115,10 @@ Lowest files: `tm_trace.sv` 75.3%, `tm_mac_link.sv` 79.4%, `tm_sdram_regs.sv` 81
 ### Trial merge
 
 The last run of the merge (descriptor 17403b1, host dbb3e10, MAC and classifier 098259a,
-packer and reassembler 631fd6d, platform 413303d, SDRAM 35af09b, wrappers f2745b5) gave 49
-passed and 3 failed in 1 min 33 s, the same three as below. The first runs follow.
+packer and reassembler f46ced5, platform 413303d, SDRAM 35af09b, wrappers 2be0d72), with the
+testbench's final `STATUS` and clear-all checks, gave 49 passed and 3 failed in 2 min 4 s at
+three jobs, the same three as below. On it `boot_single_reset` passed at seeds 1 to 40 and
+`counters_clear_all` at seeds 1 to 12. The earlier runs follow.
 
 The cases were also run on a merge of this branch with the branches that change the units
 (descriptor 17403b1, host dbb3e10, MAC and classifier 5498485, packer and reassembler 2169bbf,
