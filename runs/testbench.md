@@ -31,7 +31,9 @@ that the units are being changed to, so several fail on this RTL. None is in
 `make test TB_JOBS=4` on commit 046a90c: 45 passed, 7 failed, 3 min 22 s on the shared
 machine (a direct `run_tests.py --jobs 4` of the same cases took 1 min 22 s when it was
 quieter). After the changes to `latency_worst` and the SDRAM cases below, `make test
-TB_JOBS=2` gave 46 passed and 6 failed in 6 min 8 s, with a testbench build running beside it.
+TB_JOBS=2` gave 46 passed and 6 failed in 6 min 8 s, with a testbench build running beside it,
+and on the final testbench (commit 4b9c11e) `make test TB_JOBS=3` gave the same 46 and 6 in
+1 min 51 s.
 
 | Case | Result | First failure, and what it waits for |
 |---|---|---|
