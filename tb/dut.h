@@ -25,11 +25,12 @@ class Dut {
   void set_address(uint64_t mac, int port);
   void set_port_default(int in_port, int out_port, int cls);
   void check_table();
-  void trace_capture();
+  void trace_capture(bool together);
   void set_class_maps(const Classification& c);
   void set_port_mac(int port, uint64_t mac);
   bool link(int port, int* speed);
   void sdram_soft_reset(int channel, bool on);
+  void sdram_control(int channel, uint32_t value);
   void soft_reset(uint32_t bits);
   int port_speed(int port);
   void force_speed(int port, int speed);

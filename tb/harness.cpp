@@ -145,6 +145,11 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   context->randReset(2);
   context->randSeed(static_cast<int>(seed & 0x7FFFFFFF));
   context->fatalOnError(false);
+
+  // the memory wrappers seed their random initial contents from this plusarg
+  std::string mem_seed = format("+tm_mem_seed=%llu", static_cast<unsigned long long>(seed));
+  const char* arguments[] = {"tm_tb", mem_seed.c_str()};
+  context->commandArgs(2, arguments);
   top = new Vtm_chip(context.get(), "top");
   sim = std::make_unique<Sim>(context.get(), top);
 
@@ -199,6 +204,9 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     top->sd_dq_in = value;
   });
 
+#ifdef TB_INTERNAL
+  internal = true;
+#endif
   Clock& core = sim->add_clock("clk_core", 20000.0, random.range(0, 19999), [this](bool v) { top->clk_core = v; });
   // the PLL moves clk_sdram_rd by one step per sdram_phase_step pulse
   core.pre.push_back([this](bool rising) {
@@ -216,6 +224,10 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     bool waiting = top->rootp->tm_chip__DOT__rx_valid != 0;
     bool enqueue = top->rootp->tm_chip__DOT__enq_valid;
     enqueued += enqueue;
+    if (enqueue) {
+      enqueue_log.push_back({sim->now(), static_cast<int>(top->rootp->tm_chip__DOT__u_host__DOT__enq_qid & 31)});
+      if (enqueue_log.size() > 4096) enqueue_log.erase(enqueue_log.begin(), enqueue_log.begin() + 2048);
+    }
     backlogged &= waiting;
     if (enqueue) {
       if (backlogged && last_enqueue_cycle) {
@@ -225,29 +237,104 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
       last_enqueue_cycle = core_cycles;
       backlogged = waiting;
     }
+    auto* root = top->rootp;
+    const uint8_t channel_up[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__ch_up,
+                                   root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__ch_up};
+    const uint8_t write_valid[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__wr_valid,
+                                    root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__wr_valid};
+    const uint8_t write_ready[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__wr_ready,
+                                    root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__wr_ready};
+    const uint8_t read_valid[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__rd_valid,
+                                   root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__rd_valid};
+    const uint8_t read_ready[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__rd_ready,
+                                   root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__rd_ready};
+
+    // requests at each controller's own port, before and in the first cycle after ch_up rises
     for (int c = 0; c < 2; c++) {
-      bool up = (top->rootp->tm_chip__DOT__ch_up >> c) & 1;
+      bool up = channel_up[c] & 1;
+      bool pending = (write_valid[c] | read_valid[c]) & 3;
+      bool taken = ((write_valid[c] & write_ready[c]) | (read_valid[c] & read_ready[c])) & 3;
+      request_waiting[c] = ((write_valid[c] & ~write_ready[c]) | (read_valid[c] & ~read_ready[c])) & 3;
+      waiting_cycles[c] = request_waiting[c] ? waiting_cycles[c] + 1 : 0;
+      if (!up) {
+        if (channel_was_up[c]) pending_when_down[c] = false;
+        pending_when_down[c] |= pending;
+        pending_last_down[c] = pending;
+      }
       if (up && !channel_was_up[c]) {
         channel_rises[c]++;
         cycles_since_up[c] = 0;
         first_access_delay[c] = -1;
+        valid_at_rise[c] = pending;
+        taken_at_rise[c] = taken;
       }
       if (up && first_access_delay[c] < 0) {
-        bool access = false;
-        bool pending = false;
-        for (int side = 0; side < 2; side++) {
-          int bit = 2 * side + c;
-          bool wv = (top->rootp->tm_chip__DOT__wr_valid >> bit) & 1, wr = (top->rootp->tm_chip__DOT__wr_ready >> bit) & 1;
-          bool rv = (top->rootp->tm_chip__DOT__rd_valid >> bit) & 1, rr = (top->rootp->tm_chip__DOT__rd_ready >> bit) & 1;
-          access |= (wv && wr) || (rv && rr);
-          pending |= wv || rv;
-        }
-        if (access) first_access_delay[c] = cycles_since_up[c];
-        if (cycles_since_up[c] == 0) valid_at_rise[c] = pending;
+        if (taken) first_access_delay[c] = cycles_since_up[c];
         cycles_since_up[c]++;
       }
       channel_was_up[c] = up;
     }
+
+    // transmit paths of the four MACs
+    const uint8_t transmit_run[4] = {root->tm_chip__DOT__g_mac__BRA__0__KET____DOT__u_mac__DOT__rst_txw_n,
+                                     root->tm_chip__DOT__g_mac__BRA__1__KET____DOT__u_mac__DOT__rst_txw_n,
+                                     root->tm_chip__DOT__g_mac__BRA__2__KET____DOT__u_mac__DOT__rst_txw_n,
+                                     root->tm_chip__DOT__g_mac__BRA__3__KET____DOT__u_mac__DOT__rst_txw_n};
+    const uint8_t transmit_valid[4] = {root->tm_chip__DOT__g_mac__BRA__0__KET____DOT__u_mac__DOT__tx_valid,
+                                       root->tm_chip__DOT__g_mac__BRA__1__KET____DOT__u_mac__DOT__tx_valid,
+                                       root->tm_chip__DOT__g_mac__BRA__2__KET____DOT__u_mac__DOT__tx_valid,
+                                       root->tm_chip__DOT__g_mac__BRA__3__KET____DOT__u_mac__DOT__tx_valid};
+    const uint8_t transmit_ready[4] = {root->tm_chip__DOT__g_mac__BRA__0__KET____DOT__u_mac__DOT__tx_ready,
+                                       root->tm_chip__DOT__g_mac__BRA__1__KET____DOT__u_mac__DOT__tx_ready,
+                                       root->tm_chip__DOT__g_mac__BRA__2__KET____DOT__u_mac__DOT__tx_ready,
+                                       root->tm_chip__DOT__g_mac__BRA__3__KET____DOT__u_mac__DOT__tx_ready};
+    bool transmit_running = transmit_run[0] && transmit_run[1] && transmit_run[2] && transmit_run[3];
+    if (transmit_running && !transmit_was_running && powered) {
+      transmit_releases++;
+      transmit_valid_at_release = transmit_taken_at_release = 0;
+      for (int p = 0; p < 4; p++) {
+        transmit_valid_at_release += transmit_valid[p] & 1;
+        transmit_taken_at_release += transmit_valid[p] & transmit_ready[p] & 1;
+      }
+    }
+    transmit_was_running = transmit_running;
+
+    // STATUS sources as the host block sees them
+    uint32_t status = (root->tm_chip__DOT__u_host__DOT__desc_ready & 1) | ((root->tm_chip__DOT__u_host__DOT__ch_up & 3u) << 1) |
+                      ((root->tm_chip__DOT__u_host__DOT__link_ok & 15u) << 4) | ((root->tm_chip__DOT__u_host__DOT__sdram_rd_held & 3u) << 8);
+    uint64_t request = root->tm_chip__DOT__u_host__DOT__u_regs__DOT__rb_req;
+    if (((request >> 45) & 1) && !((request >> 44) & 1) && ((request >> 32) & 0xFFF) == 0x010)
+      status_accesses.push_back({{status_source[0], status_source[1]}, {status_source[1], status_source[2]}});
+    for (int d = 3; d > 0; d--) status_source[d] = status_source[d - 1];
+    status_source[0] = status;
+
+    // Counter strobes as they reach the host block. A clear-all whose write reaches the counter
+    // unit in cycle k keeps every strobe from cycle k - 1 on, and one in cycle k - 2 may fall
+    // either side, because the stated cut counts from the access and the cycle of the access
+    // inside the host block is not visible at the pins.
+    uint64_t event_bits = root->tm_chip__DOT__u_host__DOT__events;
+    bool strobe[128] = {};
+    for (int e = 0; e < 64; e++) strobe[e] = (event_bits >> e) & 1;
+    if (root->tm_chip__DOT__u_host__DOT__enq_valid) strobe[64 + (root->tm_chip__DOT__u_host__DOT__enq_qid & 31)] = true;
+    for (int side = 0; side < 2; side++)
+      if ((root->tm_chip__DOT__u_host__DOT__deq_valid >> side) & 1) strobe[96 + ((root->tm_chip__DOT__u_host__DOT__deq_qid >> (5 * side)) & 31)] = true;
+    uint64_t access = root->tm_chip__DOT__u_host__DOT__u_count__DOT__rb_req;
+    bool clear_write = ((access >> 45) & 1) && ((access >> 44) & 1) && ((access >> 32) & 0xFFF) == 0x200 && ((access >> 1) & 1);
+    if (clear_write && powered) {
+      clear_runs++;
+      cycles_since_clear = 0;
+      for (int i = 0; i < 128; i++) {
+        clear_counted[i] = clear_near[i] = strobe_history[0][i];
+        clear_edge[i] = strobe_history[1][i];
+      }
+    }
+    for (int i = 0; i < 128; i++) {
+      clear_counted[i] += strobe[i];
+      if (cycles_since_clear <= 74) clear_near[i] += strobe[i];
+      strobe_history[1][i] = strobe_history[0][i];
+      strobe_history[0][i] = strobe[i];
+    }
+    cycles_since_clear++;
 #endif
   });
 
@@ -265,6 +352,16 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   };
   hc.pre.push_back([this, host_pins](bool rising) {
     if (rising && top->arst_n && powered) host->sample(host_pins());
+#ifdef TB_INTERNAL
+    // the bridge pins stay idle while the host domain is in reset
+    host_in_reset = !top->rootp->tm_chip__DOT__u_host__DOT__rst_host_n;
+    if (rising && powered && host_in_reset) {
+      host_reset_cycles++;
+      HostPins pins = host_pins();
+      if (!pins.rd_n || !pins.wr_n || !pins.oe_n || pins.d_oe)
+        fail("host.reset", format("bridge pins active during the host reset (RD# %d, WR# %d, OE# %d, D enable %d)", pins.rd_n, pins.wr_n, pins.oe_n, pins.d_oe));
+    }
+#endif
   });
   hc.post.push_back([this, host_pins](bool rising) {
     if (!rising) return;
@@ -289,6 +386,32 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     rx.drift_phase = 2.0 * M_PI * random.real();
     rx.post.push_back([this, p](bool rising) {
       if (!rising) return;
+#ifdef TB_INTERNAL
+      // the front end leaves reset: a frame waiting for this moment starts in the next cycle
+      auto* root = top->rootp;
+      const uint8_t fe_reset_n[4] = {root->tm_chip__DOT__g_mac__BRA__0__KET____DOT__u_mac__DOT__u_rx__DOT__rst_n,
+                                     root->tm_chip__DOT__g_mac__BRA__1__KET____DOT__u_mac__DOT__u_rx__DOT__rst_n,
+                                     root->tm_chip__DOT__g_mac__BRA__2__KET____DOT__u_mac__DOT__u_rx__DOT__rst_n,
+                                     root->tm_chip__DOT__g_mac__BRA__3__KET____DOT__u_mac__DOT__u_rx__DOT__rst_n};
+      const uint8_t fe_hold[4] = {root->tm_chip__DOT__g_mac__BRA__0__KET____DOT__u_mac__DOT__u_rx__DOT__hold,
+                                  root->tm_chip__DOT__g_mac__BRA__1__KET____DOT__u_mac__DOT__u_rx__DOT__hold,
+                                  root->tm_chip__DOT__g_mac__BRA__2__KET____DOT__u_mac__DOT__u_rx__DOT__hold,
+                                  root->tm_chip__DOT__g_mac__BRA__3__KET____DOT__u_mac__DOT__u_rx__DOT__hold};
+      bool running = fe_reset_n[p] && !fe_hold[p];
+      if (running && !front_end_running[p] && powered) {
+        front_end_releases[p]++;
+        front_end_release_ps[p] = sim->now();
+        if (first_cycle_frame[p]) {
+          if (phy_rx[p]->current) fail("tb.first_cycle", format("port %d is still sending a frame when its front end leaves reset", p));
+          board.close_rx_out(p, sim->now() - 1);
+          phy_rx[p]->urgent.push_front(first_cycle_frame[p]);
+          phy_rx[p]->start_now();
+          first_cycle_frame_ps[p] = sim->now();
+          first_cycle_frame[p] = nullptr;
+        }
+      }
+      front_end_running[p] = running;
+#endif
       uint8_t d, ctl;
       phy_rx[p]->clock(sim->now(), d, ctl);
       top->rgmii_rxd = (top->rgmii_rxd & ~(0xFFu << (8 * p))) | (static_cast<uint32_t>(d) << (8 * p));
@@ -330,30 +453,33 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   };
 }
 
-// Power-on is two reset pulses of 1 us with 1 us between them, with the models and the RTL
-// assertions off throughout. In a two-state simulation a reset net that starts at 0 gives its
-// flops no falling edge, so they are reset only at a clock edge, and never behind a clock
-// gate that is closed. The first pulse lets every reset synchronizer fill with ones in the
-// gap, and the second then gives every reset net a real falling edge, as a four-state
-// power-up would. 1 us is two cycles of the slowest receive clock.
-void Harness::power_on_reset() {
-  context->assertOn(false);
+// Power-on holds arst_n low for 1 us. With two pulses (1 us apart) the models and the RTL
+// assertions stay off until the second release. In a two-state simulation a reset net that
+// starts at 0 gives its flops no falling edge, so they are reset only at a clock edge, and
+// never behind a clock gate that is closed. The first pulse fills every reset synchronizer
+// with ones in the gap, and the second gives every reset net a real falling edge, as a
+// four-state power-up would. With one pulse the assertions are on from time 0, which needs
+// every RTL assertion to be gated by its reset. 1 us is two cycles of the slowest RXC.
+void Harness::power_on_reset(int pulses) {
+  if (pulses > 1) context->assertOn(false);
   top->arst_n = 1;
   top->eval();
-  for (int pulse = 0; pulse < 2; pulse++) {
+  for (int pulse = 0; pulse < pulses; pulse++) {
     top->arst_n = 0;
     top->eval();
     sim->run_for(1000000);
     top->arst_n = 1;
     top->eval();
-    if (pulse == 0) sim->run_for(1000000);
+    if (pulse + 1 < pulses) sim->run_for(1000000);
   }
   context->assertOn(true);
   sim->mark_inputs_changed();
   powered = true;
 }
 
-void Harness::board_reset(uint64_t hold_ps) {
+// With host_first a read of ID waits at the bridge (RXF# low) through the reset and its
+// release, and must be answered once the chip is out of reset.
+void Harness::board_reset(uint64_t hold_ps, bool host_first) {
   context->assertOn(false);
   top->arst_n = 0;
   top->eval();
@@ -366,10 +492,23 @@ void Harness::board_reset(uint64_t hold_ps) {
   host->flush();
   host->from_device.clear();
   for (int c = 0; c < 2; c++) sdram[c]->power_cycle();
+  if (host_first) host->to_device.insert(host->to_device.end(), {0x52, 0x00, 0x00});
   sim->run_for(hold_ps);
   top->arst_n = 1;
   context->assertOn(true);
   sim->mark_inputs_changed();
+  if (!host_first) return;
+  if (!sim->run_until([&]() { return host->from_device.size() >= 5; }, host_timeout_ps)) {
+    if (!Log::get().stopped()) fail("host.timeout", "no answer to the read that waited through the board reset");
+    return;
+  }
+  std::vector<uint8_t> a(host->from_device.begin(), host->from_device.end());
+  host->from_device.clear();
+  uint32_t id = a[1] | (a[2] << 8) | (a[3] << 16) | (static_cast<uint32_t>(a[4]) << 24);
+  if (a.size() != 5 || a[0] != 0x72 || id != 0x434D544D)
+    fail("host.answer", format("the read that waited through the board reset was answered %zu bytes, 0x%02x, ID 0x%08x", a.size(), a[0], id));
+  else
+    Log::get().info("the read that waited through the board reset was answered at %.3f us", sim->now() * 1e-6);
 }
 
 bool Harness::wait(uint64_t ps) {
@@ -447,6 +586,30 @@ bool Harness::host_transaction(const std::vector<uint8_t>& command, size_t answe
   return ok;
 }
 
+// A STATUS read returns bits 7:0 as the host block's inputs were one cycle before the access
+// and bits 9:8 as they were two cycles before it. The harness sees the access where the
+// request reaches the global registers, and takes one cycle more either way as the same access.
+void Harness::check_status_read(uint32_t value) {
+  status_reads_checked++;
+  if (status_accesses.empty()) {
+    fail("status", "a STATUS read was answered but no access reached the global registers");
+    return;
+  }
+  StatusAccess a = status_accesses.back();
+  status_accesses.clear();
+  uint32_t wrong = 0;
+  for (int bit = 0; bit < 10; bit++) {
+    if (bit == 3) continue;
+    const uint32_t* candidates = bit < 8 ? a.low : a.high;
+    bool got = (value >> bit) & 1;
+    if (got != ((candidates[0] >> bit) & 1) && got != ((candidates[1] >> bit) & 1)) wrong |= 1u << bit;
+  }
+  if (wrong)
+    fail("status", format("STATUS reads 0x%03x, but its sources were 0x%03x and 0x%03x one and two cycles before the access (0x%03x and 0x%03x two and three "
+                          "cycles before, for bits 9:8), bits 0x%03x differ",
+                          value & 0x3FF, a.low[0], a.low[1], a.high[0], a.high[1], wrong));
+}
+
 uint32_t Harness::read(uint16_t address, bool* ok) {
   std::vector<uint8_t> answer;
   bool good = host_transaction({0x52, static_cast<uint8_t>(address), static_cast<uint8_t>(address >> 8)}, 5, answer, host_timeout_ps);
@@ -456,6 +619,7 @@ uint32_t Harness::read(uint16_t address, bool* ok) {
     fail("host.answer", format("read of 0x%04x answered 0x%02x", address, answer[0]));
     good = false;
   }
+  if (good && internal && address == 0x0010) check_status_read(fault_status_flip ? data ^ 1 : data);
   if (ok) *ok = good;
   return data;
 }

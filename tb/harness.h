@@ -64,8 +64,8 @@ class Harness {
   ~Harness();
 
   void build(uint64_t seed, double phase_ps, double drift_ppm, double drift_period_us);
-  void power_on_reset();
-  void board_reset(uint64_t hold_ps);
+  void power_on_reset(int pulses);
+  void board_reset(uint64_t hold_ps, bool host_first = false);
 
   // register access over the host bridge
   bool host_transaction(const std::vector<uint8_t>& command, size_t answer_length, std::vector<uint8_t>& answer, uint64_t timeout_ps);
@@ -115,13 +115,55 @@ class Harness {
   std::function<void(const FramePtr&, const TxFrame&)> on_delivered;
 
   // observed core signals, when the build makes them visible
+  bool internal = false;
   uint64_t core_cycles = 0, enqueued = 0;
   uint64_t last_enqueue_cycle = 0, backlog_cycles = 0, backlog_frames = 0;
   bool backlogged = false;
+  std::vector<std::pair<uint64_t, int>> enqueue_log;   // time and queue of recent enqueues
+
+  // SDRAM controller request ports around a channel stop
   bool channel_was_up[2] = {};
   int channel_rises[2] = {};
   int cycles_since_up[2] = {}, first_access_delay[2] = {-1, -1};
-  bool valid_at_rise[2] = {};
+  bool valid_at_rise[2] = {}, taken_at_rise[2] = {};
+  bool pending_when_down[2] = {}, pending_last_down[2] = {};
+  bool request_waiting[2] = {};   // valid without ready at the controller's port this cycle
+  int waiting_cycles[2] = {};     // consecutive cycles of it
+
+  // receive front ends: release seen on clk_rx, and a frame to start in the next cycle
+  bool front_end_running[4] = {};
+  int front_end_releases[4] = {};
+  uint64_t front_end_release_ps[4] = {};
+  FramePtr first_cycle_frame[4];
+  uint64_t first_cycle_frame_ps[4] = {};
+
+  // transmit paths: the first core cycle after rst_txw_n rises
+  bool transmit_was_running = false;
+  int transmit_releases = 0;
+  int transmit_valid_at_release = 0, transmit_taken_at_release = 0;
+
+  // host bridge pins while its reset is asserted
+  bool host_in_reset = false;
+  uint64_t host_reset_cycles = 0;
+
+  // STATUS sources at the host block's inputs in the last cycles, and for each STATUS access
+  // the candidates that the read may return for bits 7:0 (one or two cycles before the
+  // access) and bits 9:8 (two or three cycles before it)
+  uint32_t status_source[4] = {};
+  struct StatusAccess {
+    uint32_t low[2], high[2];
+  };
+  std::vector<StatusAccess> status_accesses;
+  uint64_t status_reads_checked = 0;
+  bool fault_status_flip = false;     // harness fault: STATUS bit 0 inverted before the check
+  bool fault_clear_miscount = false;  // harness fault: one strobe too many after a clear-all
+  void check_status_read(uint32_t value);
+
+  // counter strobes at the host block's inputs, counted from the cut of the last clear-all
+  int clear_runs = 0;
+  uint64_t clear_counted[128] = {}, clear_near[128] = {}, clear_edge[128] = {};
+  uint64_t cycles_since_clear = 0;
+  bool strobe_history[2][128] = {};   // the two cycles before this one
 
   // capture phase steps of the PLL, assumed 1/8 of a 500 MHz VCO period
   double phase_step_ps = 250.0;
