@@ -26,7 +26,7 @@ The same value for every address is what Verilator puts in place of an X constan
 write of its word. Its data bits give head 0x2a31, which then spread through the queue table
 and into every lookup.
 
-The wrapper and the synthesis were not at fault. The descriptor manager alone, synthesized with
+We found no fault in the wrapper or the synthesis. The descriptor manager alone, synthesized with
 the same flow and run against its RTL in Icarus on 40,000 cycles of random requests (6,855
 allocations, 6,765 lookups), showed no difference. A synthesized 32 x 28 word SRAM (the shape
 of the queue table) passed `tb_sram` in Icarus with the same model, and failed it in Verilator
