@@ -119,7 +119,8 @@ seed 1). The channel is then busy for 64% of its cycles with 1,518-byte frames a
 
 The 64-byte case over all 32 queues is the budget's tightest. At 2.5 Gb/s each queue gets a
 68-byte packet every 6.6 us, so each visit of the writer or the reader finds only about
-four beats. The full-length run ``full_64`` decides it, and has not been run yet.
+four beats. The full-length run ``full_64`` decides it. It carried 2,483 Mb/s with no loss and no pause,
+at SDRAM utilisation 0.665 and 0.662 (``runs/testbench.md``).
 
 Residue flushes add traffic only when a flushed beat is later completed. Under load, a
 queue's residue is written ahead of full beats only at the flush limit (8 us), or 1 us after
@@ -146,7 +147,7 @@ of 32 beats holds a channel for about 1.1 us (4.5 cycles of 125 MHz per beat).
      - Rest idle
      - Others at 2.5 Gb/s
      - Overload
-   * - FCS check, commit, frame count crossing
+   * - FCS check, commit, length FIFO crossing
      - 0.1
      - 0.1
      - 0.1
@@ -285,14 +286,14 @@ specification's memory table gives each SRAM's stored width.
      - (1)
    * - Trace
      - 1
-     - trace RAM 2,048 x 153
-     - 17
+     - trace RAM, two halves of 2,048 x 72 with their own check bits
+     - 18
      - 16
      - (3)
    * - **Total**
      -
      -
-     - **144**
+     - **145**
      - **146**
      -
 
@@ -301,9 +302,11 @@ DP16KD without the descriptor manager and trace. (2) ``syn/ooc/tm_desc.ys`` synt
 alone with Yosys 0.69 on the working copy of ``tm_desc.sv`` used for this page. (3) the
 trace unit's out-of-context run in its page.
 
-The design needs 144 of 208 blocks (69%). The descriptor tables cost more than the
+The design needs 145 of 208 blocks (70%). The descriptor tables cost more than the
 requirement allows because of their check bits: 16,384 x 20 takes 20 blocks as 16K x 1,
-and 16,384 x 18 takes 16 as 2K x 9. The trace RAM's 153-bit word takes 17 blocks as 2K x 9.
+and 16,384 x 18 takes 16 as 2K x 9. The trace RAM is split into two halves of 72 data bits, each with its own check bits, so
+that each half corrects its own read beside its blocks. Each half takes 9 blocks as 2K x 9,
+18 in all.
 The SDRAM crossing FIFOs and the host FIFOs are register files, which saves the 6 blocks
 the requirement allows there.
 
