@@ -47,16 +47,23 @@ module tm_fpga_sdram_io (
     OFS1P3DX u_reg (.D(cmd_d[i]), .SP(1'b1), .SCLK(clk_sdram), .CD(1'b0), .Q(cmd_q[i]));
   end
 
-  // data: one output and one enable register per pin, kept apart so each can sit by its pad
+  // data: one output and one enable register per pin
+  // The registers are instantiated because Yosys merges inferred flops with equal inputs, and
+  // 32 enables from one flop cannot each sit by its pad. syn/io_place.py holds them there.
   for (genvar i = 0; i < 32; i++) begin : g_dq
-    (* keep *) logic out_q;
-    (* keep *) logic hiz_q;
-    logic            pad_in;
+    logic out_q;
+    logic hiz_q;
+    logic pad_in;
 
-    always_ff @(posedge clk_sdram) begin
-      out_q <= dq_out[i];
-      hiz_q <= !dq_oe;
-    end
+    (* keep *) TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"),
+                            .REGSET("RESET")) u_out (
+      .CLK (clk_sdram), .LSR (1'b0), .CE (1'b1), .DI (dq_out[i]), .Q (out_q)
+    );
+
+    (* keep *) TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"),
+                            .REGSET("RESET")) u_hiz (
+      .CLK (clk_sdram), .LSR (1'b0), .CE (1'b1), .DI (!dq_oe), .Q (hiz_q)
+    );
 
     TRELLIS_IO #(.DIR("BIDIR")) u_pad (.B(sd_dq[i]), .I(out_q), .T(hiz_q), .O(pad_in));
 
