@@ -16,10 +16,10 @@ PNR_SEED     ?= 3
 PNR_OTHERS   ?= 1 2 4
 PNR_SEEDS    := $(PNR_SEED) $(PNR_OTHERS)
 # HeAP with its density cap lowered from 0.9, because router2's overuse gathers where the
-# placement is densest (runs/closure/04_congestion.md). No floorplan: set PNR_PRE_PLACE to
-# syn/floorplan.py and add --pre-place with it to try one.
-PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router2
-PNR_PRE_PLACE ?=
+# placement is densest (runs/closure/04_congestion.md). syn/io_place.py holds the SDRAM DQ
+# registers beside their pads. syn/floorplan.py is the unit floorplan, not used by default.
+PNR_PRE_PLACE ?= syn/io_place.py
+PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router2 --pre-place $(PNR_PRE_PLACE)
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
 .PHONY: synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test wrappers-seeded wrapper-util FORCE
