@@ -136,6 +136,7 @@ wrappers there take `+tm_mem_seed=<n>`, which the harness now passes with its se
 | `boot_single_reset` at 40 seeds | 40 passed. With the ASIC bodies it fails at seed 1 on a 43-byte frame of 0xcb bytes from port 0 at 1.47 us, as on this branch |
 | `rxc_speed`, `rxc_speed_change` with the ASIC bodies | fail as on this branch |
 | `rx_fifo_poison` | fail: the packer counts the beat (`ECC_COUNT` 0x00010000) and the controller counts two uncorrectable write beats (`EV_SD_WECC` 2), but the controller writes the data to the SDRAM and regenerates clean check bits on the read, so `TX_ECC` stays 0 and the frame leaves port 0 with a bad FCS and no TX_ER (`EV_MAC_TX_FCS` 1) |
+| `full/admission_floor` (the version with the bound of 144 on `FREE_MIN`) | after 85 ms of line rate with egress held: `FREE` and `FREE_MIN` 71, no drop on any port, `EV_DS_EMPTY` 0, `EV_CL_PAUSE` 1 on every port and XOFF sent by every port, so every check before the drain passed. The drain after XON had not finished after 70 min of wall time, and the run was stopped, so the case has no result |
 | `sdram_reset_0`, `sdram_reset_1` | fail: "none was pending while it was down", first request taken 5 and 6 cycles after `ch_up` rose. The register slices that `tm_chip` now puts on the request buses are flushed while `ch_up` is low (`.flush(!ch_up[c])`), so the request that had waited 200 cycles at the controller is dropped with the channel and sent again later |
 
 The clear-all check first took the cut exactly at the second cycle before the clearing
