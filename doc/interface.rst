@@ -240,8 +240,9 @@ Counters read or cleared while they count
      - host unit test, counter load under traffic
    * - Counter unit: clear all while counting
      - every counter is cleared at one point. A strobe that reaches the host block in the
-       second cycle before the write's access or later is counted, an earlier one is
-       cleared, and no strobe during the clear is lost. A counter read or write while the
+       cycle before the write's access or later is counted, one three or more cycles
+       before is cleared, one two cycles before may fall either way, and no strobe during
+       the clear is lost. A counter read or write while the
        bit reads 1 acts as at any other time
      - ``tm_host_count`` flush and stale words
      - host unit test, clear all while events arrive

@@ -37,13 +37,16 @@ Several strobes in one cycle, to one or to many counters, are all counted.
 Clear all
 ---------
 
-Writing 1 to ``CTRL`` bit 1 clears all 128 counters at one point in time. A strobe that reaches
-the host block in the second cycle before the write's access or later is counted, and every
-earlier strobe is cleared, so nothing is lost while the clear runs. The RAM copy is brought up
+Writing 1 to ``CTRL`` bit 1 clears all 128 counters at one point in time. The access is the
+cycle in which the write reaches the counter unit on the host's internal register bus. A
+strobe that reaches the host block in the cycle before the access or later is counted, a
+strobe three or more cycles before it is cleared, and a strobe in the second cycle before it
+may fall either way. Nothing is lost while the clear runs. The RAM copy is brought up
 to date word by word over the next 64 to 74 cycles, and the bit reads 1 meanwhile. A counter
 read during that time returns the strobes counted since the clear, and a counter write loads
 the counter as usual. The same clear runs after reset, so every strobe after ``rst_core_n`` is
 released is counted.
 
 For example, with the clear written while event 5 strobes every cycle, event 5 reads back
-exactly the number of its strobes from two cycles before the access on, whenever it is read.
+the number of its strobes from the cycle before the access on, plus one if the strobe two
+cycles before the access was kept, whenever it is read.
