@@ -115,7 +115,7 @@ Row open at most (tRAS max)                    100 us
 ACTIVE to ACTIVE, one bank (tRC)               60 ns      8
 ACTIVE to ACTIVE, two banks (tRRD)             12 ns      2
 Last write data to PRECHARGE (tWR)             12 ns      2
-REFRESH to any command (tRFC)                  70 ns      9
+REFRESH to any command (tRFC)                  60 ns      8
 LOAD MODE to any command (tMRD)                2 cycles   2
 CL2 allowed down to a period of                10 ns
 Refreshes in 64 ms                             4,096

@@ -12,7 +12,7 @@ TB_RTL        := $(RTL_PKG) $(TB_UNIT_PKG) $(RTL_LIB) $(TECH_FPGA) $(filter-out 
 TB_RTL_ASIC   := $(RTL_PKG) $(TB_UNIT_PKG) $(RTL_LIB) $(TECH_ASIC) $(filter-out %_pkg.sv,$(RTL_CORE))
 TB_CFLAGS     := -O2 -std=c++17
 TB_VERILATOR  := verilator --cc --exe --build -j 2 --top-module tm_chip \
-                 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+                 --x-assign unique --x-initial unique -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style \
                  -CFLAGS "$(TB_CFLAGS)" -CFLAGS -I$(CURDIR)/tb -o tm_tb
 TB_INTERNAL   := -CFLAGS -DTB_INTERNAL tb/tm_chip.vlt
 TB_RUN        := python3 tb/run_tests.py --known-fail tests/known_fail.txt
