@@ -22,7 +22,7 @@ PNR_PRE_PLACE ?= syn/io_place.py
 PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router2 --pre-place $(PNR_PRE_PLACE)
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
-.PHONY: synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test wrappers-seeded wrapper-util FORCE
+.PHONY: ooc-all synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test wrappers-seeded wrapper-util FORCE
 FORCE:
 
 # stamps hold a sha256 of each stage's inputs and change only with their content
@@ -116,6 +116,14 @@ OOC_SEEDS ?= 1 2 3 4
 ooc-%: FORCE
 	OOC_SEEDS="$(OOC_SEEDS)" syn/ooc/ooc.sh $* $(OOC_FREQ) $(BUILD)/ooc/$* \
 	  $$(test -f syn/ooc/$*_clocks.py && sed -n 's/^ctx.addClock("\([^"]*\)", *\([0-9.]*\)).*/\1=\2/p' syn/ooc/$*_clocks.py)
+
+# every unit out of context on OOC_SEEDS, then the table of runs/ooc_units.md
+OOC_UNITS := tm_mac tm_classifier tm_packer tm_desc tm_reasm tm_egress_sched tm_sdram_ctrl tm_host tm_trace
+
+ooc-all:
+	for unit in $(OOC_UNITS); do $(MAKE) --no-print-directory ooc-$$unit > $(BUILD)/ooc-$$unit.log 2>&1; done; \
+	  python3 syn/ooc/table.py --build $(BUILD)/ooc --seeds "$(OOC_SEEDS)" > $(BUILD)/ooc/table.md; status=$$?; \
+	  cat $(BUILD)/ooc/table.md; exit $$status
 
 # pins: the LPF and the pin table are generated from the plan
 pins:
