@@ -115,15 +115,16 @@ PLL.
 An ECP5 I/O cell has one clock for its input, output and tristate registers (nextpnr rejects
 two), so a DQ pin cannot capture on ``clk_sdram_rd`` and launch on ``clk_sdram`` in the same
 cell. The capture stays in the I/O cell, where the read budget needs it, and the write data
-and enable registers move into the fabric. Their clock-to-pad delay is longer than the
-budget's output-register figure by the fabric route, which nextpnr does not report, so the
-write setup margin of the SDRAM budget is smaller by an unmeasured amount of about 1 to 2 ns.
+and enable registers move into the fabric. Each pin has its own data and enable register,
+instantiated so that synthesis cannot merge the 32 enables into one, and ``syn/io_place.py``
+fixes each pair in a slice beside its pad before placement. ``make io-timing`` reports their
+routed clock-to-pad delay against the SDRAM budget.
 
 The top adds one ``clk_sdram`` register to every SDRAM output, so everything leaves the pins
 one cycle after ``tm_sdram_ctrl`` registers it, and the read data reach ``sd_dq_in`` from the
-capture register on ``clk_sdram_rd``. The host FIFO pins have no pad registers, because the
-bridge logic samples RXF# and TXE# at the edge at which it drives its strobes. MDIO and
-the PHY resets are slow and also go straight to the pads.
+capture register on ``clk_sdram_rd``. Every host FIFO pin has its register in its I/O cell,
+and the bridge logic (``PAD_REGS`` = 1 in the FPGA top) counts the extra cycle in each
+direction. MDIO and the PHY resets are slow and go straight to the pads.
 
 Pin table
 ---------
