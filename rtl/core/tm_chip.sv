@@ -1,7 +1,9 @@
 // Packet buffer chip core: MACs, buffer, SDRAM controllers, host bridge and trace
 module tm_chip
   import tm_pkg::*;
-(
+#(
+  parameter bit HOST_PAD_REGS = 1'b0   // the board top registers every host FIFO pin
+) (
   input  logic                       arst_n,          // board reset and both PLLs locked
 
   input  logic                       clk_core,
@@ -619,7 +621,7 @@ module tm_chip
     end
   end
 
-  tm_host u_host (
+  tm_host #(.PAD_REGS(HOST_PAD_REGS)) u_host (
     .arst_n           (arst_n),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),

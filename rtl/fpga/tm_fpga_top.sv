@@ -241,11 +241,9 @@ module tm_fpga_top #(
   IFS1P3BX u_usb_rxf (.D(usb_rxf_late_n), .SP(1'b1), .SCLK(usb_clk), .PD(!arst_n), .Q(usb_rxf_core_n));
   IFS1P3BX u_usb_txe (.D(usb_txe_late_n), .SP(1'b1), .SCLK(usb_clk), .PD(!arst_n), .Q(usb_txe_core_n));
 
-  // the bridge logic counts these registers in its protocol timing
-  defparam u_chip.u_host.PAD_REGS = 1'b1;
-
   // core
-  tm_chip u_chip (
+  // the bridge logic counts the pad registers in its protocol timing
+  tm_chip #(.HOST_PAD_REGS(1'b1)) u_chip (
     .arst_n            (arst_n),
     .clk_core          (clk_core),
     .clk_tx            (clk_tx),
