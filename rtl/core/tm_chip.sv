@@ -156,6 +156,7 @@ module tm_chip
   logic     [1:0]                     ch_up, rd_held;
   logic     [1:0][1:0]                side_ch_up;
   logic     [1:0][1:0]                bus_flush;
+  logic     [1:0][1:0]                return_flush;
 
   // egress scheduling
   logic  [1:0][1:0][NCLASS-1:0]            pkt_avail;
@@ -399,9 +400,7 @@ module tm_chip
   for (genvar c = 0; c < 2; c++) begin : g_sdram
     for (genvar s = 0; s < 2; s++) begin : g_req
       // A bus to the far channel crosses the die, so it has a stage at each end, and a bus
-      // to the near channel has one. Each side sees ch_up one cycle late from its own flop,
-      // and the stages between them stay empty while either copy is low, because the
-      // requesters send again whatever was in flight when their ch_up fell.
+      // to the near channel has one.
       localparam int STAGES = (c == s) ? 1 : 2;
 
       // kept, so synthesis does not merge the two sides' copies into one flop
@@ -413,7 +412,20 @@ module tm_chip
           side_ch_up[s][c] <= ch_up[c];
       end
 
-      assign bus_flush[c][s] = !(ch_up[c] && side_ch_up[s][c]);
+      // The packer and reassembler see ch_up through this copy and a flop of their own, two
+      // cycles after the controller. They send again every request they handed over before
+      // they saw the fall and count one handed over after it as sent. So the request stages
+      // are emptied only in the cycle after the fall, the last one before the requesters see
+      // it, and a request handed over during the stop waits at the controller's port.
+      always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n)
+          bus_flush[c][s] <= 1'b0;
+        else
+          bus_flush[c][s] <= side_ch_up[s][c] && !ch_up[c];
+      end
+
+      // completions and read data dropped for the whole stop
+      assign return_flush[c][s] = !(ch_up[c] && side_ch_up[s][c]);
 
       tm_slice #(.WIDTH($bits(sd_req_t)), .STAGES(STAGES)) u_wr (
         .clk       (clk_core),
@@ -454,7 +466,7 @@ module tm_chip
       tm_pipe #(.WIDTH(REQ_ID_W), .STAGES(STAGES)) u_wc (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
-        .flush     (bus_flush[c][s]),
+        .flush     (return_flush[c][s]),
         .in_valid  (c_wc_valid[c][s]),
         .in_data   (c_wc_id[c]),
         .out_valid (wc_valid[s][c]),
@@ -464,7 +476,7 @@ module tm_chip
       tm_pipe #(.WIDTH($bits(word144_t) + REQ_ID_W + 1), .STAGES(STAGES)) u_rr (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
-        .flush     (bus_flush[c][s]),
+        .flush     (return_flush[c][s]),
         .in_valid  (c_rr_valid[c][s]),
         .in_data   ({c_rr_data[c], c_rr_id[c], c_rr_last[c]}),
         .out_valid (rr_valid[s][c]),

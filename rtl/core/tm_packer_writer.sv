@@ -510,8 +510,10 @@ module tm_packer_writer
       .level   (fifo_level[c])
     );
 
-    // beats go out only behind their accepted request
-    assign wd_valid[c] = head_valid && (owed[c] != '0);
+    // Beats go out only behind their accepted request and never while the copy of ch_up is
+    // low. The FIFO head is still valid in the first cycle of a reset, and a register slice
+    // that took it then would hand a stale beat to the next write after the reset.
+    assign wd_valid[c] = head_valid && (owed[c] != '0) && ch_up[c];
 
     logic unused_space;
     assign unused_space = space;
