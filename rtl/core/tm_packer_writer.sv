@@ -208,7 +208,7 @@ module tm_packer_writer
 
       engine_free[c] = !req_valid[c] && (rd_left[c] == '0) && !(b_valid && (b_chan == 1'(c)))
                        && !(c_valid && (c_chan == 1'(c)));
-      want[c]        = ch_up[c] && engine_free[c] && (lost_any[c] || (arb_req[c] != '0));
+      want[c]        = engine_free[c] && (lost_any[c] || (ch_up[c] && (arb_req[c] != '0)));
     end
   end
 
@@ -304,8 +304,10 @@ module tm_packer_writer
     end
   end
 
-  // fire: the burst is lost here if its channel went down after the pick
-  assign fire     = c_valid && ch_up[c_chan] && (c_beats != '0);
+  // fire: a new burst is dropped here if its channel went down after the pick
+  // A lost request is sent again while its channel is still down, so that it waits at the
+  // controller's port and is taken in the first cycle after the reset.
+  assign fire     = c_valid && (ch_up[c_chan] || c_resend) && (c_beats != '0);
   assign fire_new = fire && !c_resend;
 
   for (genvar c = 0; c < 2; c++) begin : g_kept
@@ -396,8 +398,9 @@ module tm_packer_writer
         // while the copy of ch_up is low, by the controller in the first cycle after the
         // reset or by a register slice on the way, stays sent and keeps its beats owed.
         if (!ch_up[c]) begin
-          req_valid[c]  <= req_valid[c] && !wr_fire[c];
-          rd_left[c]    <= req_valid[c] ? wr_req[c].beats : (taken_down[c] ? rd_left[c] : '0);
+          req_valid[c]  <= (req_valid[c] && !wr_fire[c]) || (fire && (c_chan == 1'(c)));
+          rd_left[c]    <= (fire && (c_chan == 1'(c))) ? c_beats
+                           : req_valid[c] ? wr_req[c].beats : (taken_down[c] ? rd_left[c] : '0);
           owed[c]       <= wr_fire[c] ? 7'(wr_req[c].beats) : (taken_down[c] ? owed[c] : 7'd0);
           taken_down[c] <= taken_down[c] || wr_fire[c];
         end else begin
@@ -701,7 +704,9 @@ module tm_packer_writer
         end else if (c1_valid && (c1_qid == LQID_W'(q)) && (c1_chan == 1'(c))) begin
           slot[q][c] <= SLOT_FREE;
         end else if (!ch_up[c]) begin
-          if ((slot[q][c] == SLOT_SENT) && !((req_valid[c] || taken_down[c]) && (rd_qid[c] == LQID_W'(q))))
+          if (fire && (c_qid == LQID_W'(q)) && (c_chan == 1'(c)))
+            slot[q][c] <= SLOT_SENT;
+          else if ((slot[q][c] == SLOT_SENT) && !((req_valid[c] || taken_down[c]) && (rd_qid[c] == LQID_W'(q))))
             slot[q][c] <= SLOT_LOST;
         end else if (fire && (c_qid == LQID_W'(q)) && (c_chan == 1'(c))) begin
           slot[q][c] <= SLOT_SENT;

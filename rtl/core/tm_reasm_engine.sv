@@ -284,6 +284,7 @@ module tm_reasm_engine
   logic [NQL-1:0]      open_q;
   logic [NQL-1:0]      arr_cand [2];
   logic [1:0]          chan_free;
+  logic [1:0]          resend_free;
 
   always_comb begin
     open_q = '1;
@@ -291,13 +292,18 @@ module tm_reasm_engine
       open_q[s1_q] = 1'b0;
     chan_free[0] = ch_up[0] && !req_valid[0];
     chan_free[1] = ch_up[1] && !req_valid[1] && !blocked;
+
+    // A lost read is sent again while its channel is still down, so that it waits at the
+    // controller's port and is taken in the first cycle after the reset.
+    resend_free[0] = !req_valid[0];
+    resend_free[1] = !req_valid[1] && !blocked;
     for (int q = 0; q < NQL; q++) begin
       cand_fetch[q] = want_fetch[q] && open_q[q] && fetch_enable && !busy[want_ch[q]][q]
                       && chan_free[want_ch[q]];
       cand_fresh[q] = cand_fetch[q] && fresh[q];
     end
     for (int c = 0; c < 2; c++) begin
-      cand_resend[c] = chan_free[c] ? (lost[c] & open_q) : '0;
+      cand_resend[c] = resend_free[c] ? (lost[c] & open_q) : '0;
       arr_cand[c]    = arr_pend[c] & open_q;
     end
     cand_rl    = rl_valid ? '0 : (want_rl & open_q);
@@ -716,7 +722,8 @@ module tm_reasm_engine
       end
 
       OP_RESEND: begin
-        if (!ch_up[op_c] || req_valid[op_c]) begin
+        // not in the cycle of the fall, which sets the channel 1 reservation
+        if (req_valid[op_c] || fall[op_c]) begin
           lost_set[op_c][op_q] = 1'b1;
         end else if (op_c && (7'(slot[op_c].beats) > credit)) begin
           lost_set[op_c][op_q] = 1'b1;
