@@ -6,9 +6,7 @@ run of commit c373509 the worst `clk_core` path started at controller 0's `ch_up
 left edge and crossed the die in one cycle. `tm_chip` now puts `tm_slice` stages (skid
 registers) on the write and read requests and the write data, and `tm_pipe` registers on
 the write completions and read returns: two stages on a far-side bus and one on a near-side
-bus. Each side's requesters see `ch_up` from their own flop one cycle late, and every stage
-of a channel empties while the controller's `ch_up` or the side's copy is low. The status
-and event inputs of the host are registered in `tm_chip` as well.
+bus. The status and event inputs of the host are registered in `tm_chip` as well.
 
 ## Latency assumptions of the units
 
@@ -16,48 +14,114 @@ We read the three units that sit on these buses for any fixed latency.
 
 - `tm_packer_writer` keeps one request per channel (`req_valid`) until `wr_ready`, counts
   owed data beats from its own accepted requests, and marks a queue's slot done only on a
-  completion with the queue's id. On `!ch_up` a sent slot becomes lost and is sent again,
-  and a completion that arrives while `ch_up` is low is ignored. No latency is assumed.
+  completion with the queue's id. No latency is assumed.
 - `tm_reasm_engine` reserves room in the channel 1 fill FIFO for every beat it has
-  requested and frees it per beat that arrives, and on the fall of `ch_up` keeps only the
-  request it still holds. `tm_reasm_fill` takes beats only while `ch_up` is high. The extra
-  stages make the reservation last longer but never make it short. No latency is assumed.
+  requested and frees it per beat that arrives. `tm_reasm_fill` takes beats only while its
+  copy of `ch_up` is high. The extra stages make the reservation last longer but never make
+  it short. No latency is assumed.
 - `tm_sdram_front` takes a request only while `ch_up` is high and its slot is free, and
   takes write data only for the write it granted, so beats waiting in a slice for another
   write are never taken out of order.
 
-The stages are flushed from the first cycle in which the controller's `ch_up` is low until
-the side's copy is high again. A request in a stage when the channel goes down is dropped,
-and the requester, which sees the fall one cycle later, treats it as lost. A completion or
-read beat that reaches the requester in that one cycle was produced while the channel was
-up, so taking it is correct. Nothing from before the reset is left in a stage when the
-side's copy rises. The testbench's measure of the first request after a channel reset now
-counts from the controller's `ch_up`, one cycle before the requesters see it.
+## Channel stop
+
+The packer and the reassembler see `ch_up` through the side's copy in `tm_chip` and a flop
+of their own, two core cycles after the controller. When their copy falls they treat every
+request they handed over before as lost and send it again. A request handed over while
+their copy is low counts as sent (the packer's `taken_down`, the reassembler's `sent` bit,
+which the fall clears only in its own cycle). The slices must therefore drop exactly the
+requests handed over up to the cycle before the requesters see the fall, and carry every
+later one to the controller.
+
+`bus_flush` is a flop set to `side_ch_up && !ch_up`, so it is high for one cycle, the cycle
+after the controller's `ch_up` falls. In that cycle the request slices hold `in_ready` and
+`out_valid` low and empty every stage. For the rest of the stop they work normally. The
+completion and read-return pipes are still cleared for the whole stop
+(`!(ch_up && side_ch_up)`), which drops whatever was in flight when the channel went down.
+
+A request in a slice when the channel goes down is dropped and sent again, so the
+requesters would have nothing at the controller's port in the first cycle after the stop
+unless one of them still held a request in its own register. With the slices absorbing
+requests, that is rare. We found it in `sdram_reset_0`, where a packer write waited in the
+slice behind a full controller slot while its engine waited for data room, so the packer
+held nothing. Both requesters now load their first lost request during the stop. It passes
+the slices after the flush, counts as sent, and waits at the controller's port until
+`ch_up` rises. The packer sends one such request per channel, because its engine is busy
+until the request's beats are read after the stop. The reassembler can send several,
+limited by the slice depth and, on channel 1, by its fill FIFO credit. It skips the cycle of
+the fall, in which the channel 1 reservation is reloaded. The packer also never offers a
+data beat while its copy of `ch_up` is low. Its data FIFO is cleared in that first cycle, but
+the head is still valid, and a slice that took it would hand a stale beat to the first
+write after the stop.
+
+The cycles around a stop, counted from the first cycle with the controller's `ch_up` low
+(cycle 0) and its rise (cycle R), are:
+
+| Cycle | Controller `ch_up` | Side copy | Requester copy | `bus_flush` | Request slices |
+|---|---|---|---|---|---|
+| -1 | 1 | 1 | 1 | 0 | normal |
+| 0 | 0 | 1 | 1 | 0 | take from the requesters, controller ready low |
+| 1 | 0 | 0 | 1 | 1 | ready low, every stage emptied |
+| 2 | 0 | 0 | 0 | 0 | requesters see the fall, a held request is taken and counts as sent |
+| 3 to R-1 | 0 | 0 | 0 | 0 | the first lost requests are sent and wait at the controller's port |
+| R | 1 | 0 | 0 | 0 | the controller takes the waiting request |
+| R+1 | 1 | 1 | 0 | 0 | normal |
+| R+2 | 1 | 1 | 1 | 0 | requesters send the other lost requests and new ones |
+
+The rule holds for a stop of any length. With `ch_up` low for cycle 0 alone, the flush is in
+cycle 1, the controller's ready is high there but the slices show nothing, and the
+requesters see the channel down in cycle 2 only, so whatever they hand over then is
+delivered. The flush depends on the requesters' lag, so a change to their `ch_up` register
+must move it as well. Every signal the slices take from it is a flop, so no new
+combinational path crosses the die. The request flush was a gate of two flops before and
+is one flop now.
+
+We also considered tagging each slice entry with the requester's view of `ch_up` when it
+was taken and dropping the entries tagged up. That drops the same requests with an extra
+bit in every stage, so we kept the one-cycle flush.
 
 ## Results
 
 | Check | Command | Result |
 |---|---|---|
 | lint of `tm_chip` | `make lint` | clean |
-| slice cells, 1 and 2 stages, 6,000 cycles each with random stalls and flushes | `make slice-test` | pass, a copy whose `in_ready` ignores the skid register fails |
-| testbench cases | `make test TB_JOBS=3` | 40 of 40 pass, before and after the `ch_up` copies |
-| smoke case | `make test-smoke` | pass |
+| slice cells, 1 and 2 stages | `make slice-test` | pass, the seeded copy fails |
+| packer unit tests | `make -C tests/unit/packer` | 8 of 8 pass, with the library list completed on the command line |
+| reassembler unit tests | `make -C tests/unit/reasm VJ=1` | 13 of 13 pass, library list completed the same way |
+| testbench cases | `make test TB_JOBS=3` | 51 of 52 pass, `rx_fifo_poison` fails as on the merged main |
+| channel stops at 8 seeds | `tb/run_tests.py --seeds 8` | `sdram_reset_0` 8 of 8, `proto_reset_stale_completion` 8 of 8, `sdram_reset_1` 1 of 8 |
+| message model, resend allowed while a controller is down | `check_variant.sh ... messages.m pass CONFIG=1` | pass, 2,435,610 states in 95 s |
 
-Synthesis of the whole design (`make synth`) before and after:
+The two channel-stop cases before and after:
 
-| Cell | Commit c373509 (run 03) | With the slices |
-|---|---|---|
-| LUT4 | 44,555 | 45,893 |
-| TRELLIS_FF | 32,620 | 36,370 |
-| CCU2C | 3,055 | 3,064 |
-| TRELLIS_DPR16X4 | 1,616 | 1,616 |
-| DP16KD | 144 | 144 |
+| Case | Merged main | One-cycle flush | With the resend during the stop |
+|---|---|---|---|
+| `sdram_reset_0` | fail, no request at the port, none pending while down | fail, a stale one pending in cycles 0 and 1 only | pass, taken 0 cycles after `ch_up` rose, both stops |
+| `sdram_reset_1` | fail, same | fail, same | pass, taken 0 cycles after `ch_up` rose, both stops |
 
-The 3,750 extra flip-flops are the slice and skid registers (six 160-bit write-data
-stages among them) and about 140 host input registers, and the 1,338 extra LUT4 are mostly
-the skid multiplexers.
+The measure lines of the final run read:
+
+```
+MEASURE sdram0 channel stop: request pending at the controller in the last cycle before ch_up rose, pending in the first cycle after, taken
+MEASURE sdram0 channel stop: first request taken 0 core cycles after ch_up rose
+```
+
+Two probes show that the testbench sees both hazards. With `bus_flush` tied low, stale
+requests reach the controller after the stop. Without the gate on the packer's data valid, a
+stale beat enters the next write.
+
+| Probe | `sdram_reset_0` | `sdram_reset_1` | `proto_reset_stale_completion` |
+|---|---|---|---|
+| no request flush | fail, bad FCS | fail, bad FCS | fail, frames out of order |
+| data valid not gated by `ch_up` | fail, bad FCS | fail, bad FCS | fail, bad FCS |
+
+`slow_channel`, `phase_step` and `board_reset` pass in both probes.
 
 ## Not checked
 
-The netlist smoke test and the ASIC-body run were not repeated with the slices. The four-state
-run (`make sim-4state`) passed: no unknown control output in 1,950 core cycles after reset.
+`sdram_reset_1` at seeds 1 to 4 and 6 to 8 stops before the channel reset, because no
+request waits 200 cycles at controller 1 with reads held. It stops there on the merged main
+as well, so the case only reaches its check at seed 5 and at its own seed. The
+netlist smoke test, the ASIC-body run and the four-state run were not repeated. The message
+model in the repository still requires the controller to be up for a resend. The run above
+used a copy with that condition removed.
