@@ -85,7 +85,8 @@ bit in every stage, so we kept the one-cycle flush.
 | Check | Command | Result |
 |---|---|---|
 | lint of `tm_chip` | `make lint` | clean |
-| slice cells, 1 and 2 stages | `make slice-test` | pass, the seeded copy fails |
+| slice cells, 1 and 2 stages | `make slice-test` | pass (68 and 136 beats dropped by 57 flushes), the seeded copy fails |
+| four-state run | `make sim-4state` | no unknown control output in 1,950 core cycles after reset |
 | packer unit tests | `make -C tests/unit/packer` | 8 of 8 pass, with the library list completed on the command line |
 | reassembler unit tests | `make -C tests/unit/reasm VJ=1` | 13 of 13 pass, library list completed the same way |
 | testbench cases | `make test TB_JOBS=3` | 51 of 52 pass, `rx_fifo_poison` fails as on the merged main |
@@ -117,11 +118,40 @@ stale beat enters the next write.
 
 `slow_channel`, `phase_step` and `board_reset` pass in both probes.
 
+## Timing of the two requesters
+
+The changes add a term to the packer's pick (`want`) and fire, and change the reassembler's
+resend candidates, so we ran both units out of context at 67 MHz, four seeds each, on the
+merged main (exported to a scratch folder) and on this change. The command was
+`make ooc-tm_packer BUILD=build/ooc_slice` and the same for `tm_reasm`. Fmax is the routed
+figure.
+
+| Unit | Commit | Fmax, seeds 1 to 4 (MHz) | LUT4 | FF | DP16KD | Worst path |
+|---|---|---|---|---|---|---|
+| `tm_packer` | merged main c34516d | 82.56, 80.04, 79.18, 80.70 | 8,291 | 4,318 | 16 | writer pick, `b_qid` to `b_qid` on every seed |
+| `tm_packer` | this change | 77.13, 83.63, 81.04, 80.72 | 8,294 | 4,318 | 16 | writer pick to `b_qid` or `c_beats`, staging ring check on seed 3 |
+| `tm_reasm` | merged main c34516d | 69.83, 74.13, 73.75, 71.21 | 5,987 | 2,804 | 16 | fill FIFO pointer to `pop`, `u_engine.s1_q` to `last_in` on seed 3 |
+| `tm_reasm` | this change | 71.12, 73.53, 69.25, 71.71 | 5,978 | 2,804 | 16 | fill FIFO pointer to `pop` or through the credit to the request register |
+
+Every seed meets 67 MHz before and after. The packer's seed 1 drops by 5.4 MHz on the same
+pick path, with 10.05 ns of its 12.97 ns in routing, and seed 2 gains 3.6 MHz, so we read
+both as placement spread.
+
+```
+clk-to-q  0.40  0.40 Source u_writer.b_qid_TRELLIS_FF_Q_2.Q
+routing   0.94  1.33 Net chain_qid[2] (60,88) -> (59,84)
+...
+routing   1.14 12.67 Net u_writer.rd_any_LUT4_Z_D_..._LUT4_C_Z[2] (61,91) -> (60,83)
+setup     0.00 12.97 Source u_writer.b_qid_TRELLIS_FF_Q_3.DI
+2.91 ns logic, 10.05 ns routing
+```
+
 ## Not checked
 
 `sdram_reset_1` at seeds 1 to 4 and 6 to 8 stops before the channel reset, because no
 request waits 200 cycles at controller 1 with reads held. It stops there on the merged main
 as well, so the case only reaches its check at seed 5 and at its own seed. The
-netlist smoke test, the ASIC-body run and the four-state run were not repeated. The message
+netlist smoke test and the ASIC-body run were not repeated, and the whole chip was not
+placed and routed. The message
 model in the repository still requires the controller to be up for a resend. The run above
 used a copy with that condition removed.
