@@ -41,10 +41,9 @@ completion and read-return pipes are still cleared for the whole stop
 
 A request in a slice when the channel goes down is dropped and sent again, so the
 requesters would have nothing at the controller's port in the first cycle after the stop
-unless one of them still held a request in its own register. With the slices absorbing
-requests, that is rare. We found it in `sdram_reset_0`, where a packer write waited in the
-slice behind a full controller slot while its engine waited for data room, so the packer
-held nothing. Both requesters now load their first lost request during the stop. It passes
+unless one of them still held a request in its own register. In `sdram_reset_0` none did.
+A packer write waited in the slice behind a full controller slot while the packer's engine
+waited for data room, so the packer held nothing. Both requesters now load their first lost request during the stop. It passes
 the slices after the flush, counts as sent, and waits at the controller's port until
 `ch_up` rises. The packer sends one such request per channel, because its engine is busy
 until the request's beats are read after the stop. The reassembler can send several,
@@ -68,13 +67,13 @@ The cycles around a stop, counted from the first cycle with the controller's `ch
 | R+1 | 1 | 1 | 0 | 0 | normal |
 | R+2 | 1 | 1 | 1 | 0 | requesters send the other lost requests and new ones |
 
-The rule holds for a stop of any length. With `ch_up` low for cycle 0 alone, the flush is in
-cycle 1, the controller's ready is high there but the slices show nothing, and the
-requesters see the channel down in cycle 2 only, so whatever they hand over then is
+By the same count the rule holds for a stop of any length, although every stop in the
+testbench lasts through an SDRAM initialisation. With `ch_up` low for cycle 0 alone, the
+flush is in cycle 1, where the controller's ready is high but the slices show nothing, and
+the requesters see the channel down in cycle 2 only, so whatever they hand over then is
 delivered. The flush depends on the requesters' lag, so a change to their `ch_up` register
-must move it as well. Every signal the slices take from it is a flop, so no new
-combinational path crosses the die. The request flush was a gate of two flops before and
-is one flop now.
+must move it as well. `bus_flush` and each stage's ready are flops, so no new combinational
+path crosses the die. The request flush was a gate of two flops before.
 
 We also considered tagging each slice entry with the requester's view of `ch_up` when it
 was taken and dropping the entries tagged up. That drops the same requests with an extra
@@ -87,17 +86,19 @@ bit in every stage, so we kept the one-cycle flush.
 | lint of `tm_chip` | `make lint` | clean |
 | slice cells, 1 and 2 stages | `make slice-test` | pass (68 and 136 beats dropped by 57 flushes), the seeded copy fails |
 | four-state run | `make sim-4state` | no unknown control output in 1,950 core cycles after reset |
-| packer unit tests | `make -C tests/unit/packer` | 8 of 8 pass, with the library list completed on the command line |
-| reassembler unit tests | `make -C tests/unit/reasm VJ=1` | 13 of 13 pass, library list completed the same way |
+| packer unit tests | `make -C tests/unit/packer RTL=...` | 8 of 8 pass |
+| reassembler unit tests | `make -C tests/unit/reasm VJ=1 RTL=...` | 13 of 13 pass |
 | testbench cases | `make test TB_JOBS=3` | 51 of 52 pass, `rx_fifo_poison` fails as on the merged main |
 | channel stops at 8 seeds | `tb/run_tests.py --seeds 8` | `sdram_reset_0` 8 of 8, `proto_reset_stale_completion` 8 of 8, `sdram_reset_1` 1 of 8 |
-| message model, resend allowed while a controller is down | `check_variant.sh ... messages.m pass CONFIG=1` | pass, 2,435,610 states in 95 s |
+| message model, resend allowed while a controller is down | `model/check_variant.sh` on a copy, `CONFIG=1` | pass, 2,435,610 states in 95 s |
 
-The two channel-stop cases before and after:
+The unit test Makefiles leave `tm_secded_locate.sv` and `tm_secded_flip.sv` out of their
+`RTL` list and stop in lint, so both runs gave the list with those two files added on the
+command line. The two channel-stop cases before and after:
 
 | Case | Merged main | One-cycle flush | With the resend during the stop |
 |---|---|---|---|
-| `sdram_reset_0` | fail, no request at the port, none pending while down | fail, a stale one pending in cycles 0 and 1 only | pass, taken 0 cycles after `ch_up` rose, both stops |
+| `sdram_reset_0` | fail, no request at the port, none pending while down | fail, a stale request pending in cycle 0 only | pass, taken 0 cycles after `ch_up` rose, both stops |
 | `sdram_reset_1` | fail, same | fail, same | pass, taken 0 cycles after `ch_up` rose, both stops |
 
 The measure lines of the final run read:
@@ -150,8 +151,8 @@ setup     0.00 12.97 Source u_writer.b_qid_TRELLIS_FF_Q_3.DI
 
 `sdram_reset_1` at seeds 1 to 4 and 6 to 8 stops before the channel reset, because no
 request waits 200 cycles at controller 1 with reads held. It stops there on the merged main
-as well, so the case only reaches its check at seed 5 and at its own seed. The
-netlist smoke test and the ASIC-body run were not repeated, and the whole chip was not
-placed and routed. The message
-model in the repository still requires the controller to be up for a resend. The run above
-used a copy with that condition removed.
+as well, so the case only reaches its check at seed 5 and at its own seed. The netlist
+smoke test and the ASIC-body run were not repeated, and the whole chip was not placed and
+routed. The message model in
+the repository still requires the controller to be up for a resend, and the run above used
+a copy with that condition removed.
