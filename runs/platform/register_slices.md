@@ -89,6 +89,7 @@ bit in every stage, so we kept the one-cycle flush.
 | packer unit tests | `make -C tests/unit/packer RTL=...` | 8 of 8 pass |
 | reassembler unit tests | `make -C tests/unit/reasm VJ=1 RTL=...` | 13 of 13 pass |
 | testbench cases | `make test TB_JOBS=3` | 51 of 52 pass, `rx_fifo_poison` fails as on the merged main |
+| testbench cases, ASIC wrapper bodies | `make test-asic TB_JOBS=2` | 48 of 52 pass, merged main 46 of 52 |
 | channel stops at 8 seeds | `tb/run_tests.py --seeds 8` | `sdram_reset_0` 8 of 8, `proto_reset_stale_completion` 8 of 8, `sdram_reset_1` 1 of 8 |
 | message model, resend allowed while a controller is down | `model/check_variant.sh` on a copy, `CONFIG=1` | pass, 2,435,610 states in 95 s |
 
@@ -118,6 +119,10 @@ stale beat enters the next write.
 | data valid not gated by `ch_up` | fail, bad FCS | fail, bad FCS | fail, bad FCS |
 
 `slow_channel`, `phase_step` and `board_reset` pass in both probes.
+
+With the ASIC wrapper bodies, `boot_single_reset`, `rx_fifo_poison`, `rxc_speed` and
+`rxc_speed_change` fail with the same first failure before and after this change, and
+`sdram_reset_0` and `sdram_reset_1` move from fail to pass.
 
 ## Timing of the two requesters
 
@@ -152,7 +157,8 @@ setup     0.00 12.97 Source u_writer.b_qid_TRELLIS_FF_Q_3.DI
 `sdram_reset_1` at seeds 1 to 4 and 6 to 8 stops before the channel reset, because no
 request waits 200 cycles at controller 1 with reads held. It stops there on the merged main
 as well, so the case only reaches its check at seed 5 and at its own seed. The netlist
-smoke test and the ASIC-body run were not repeated, and the whole chip was not placed and
-routed. The message model in
+smoke test could not run, because `make synth-chip` stops with `no valid mapping found for
+memory tm_chip.g_sdram[1].u_sdram.u_wd_fifo.u_rf.mem`, and it stops the same way on the
+merged main (on channel 0's FIFO). The whole chip was not placed and routed. The message model in
 the repository still requires the controller to be up for a resend, and the run above used
 a copy with that condition removed.
