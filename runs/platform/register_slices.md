@@ -43,15 +43,17 @@ A request in a slice when the channel goes down is dropped and sent again, so th
 requesters would have nothing at the controller's port in the first cycle after the stop
 unless one of them still held a request in its own register. In `sdram_reset_0` none did.
 A packer write waited in the slice behind a full controller slot while the packer's engine
-waited for data room, so the packer held nothing. Both requesters now load their first lost request during the stop. It passes
-the slices after the flush, counts as sent, and waits at the controller's port until
-`ch_up` rises. The packer sends one such request per channel, because its engine is busy
-until the request's beats are read after the stop. The reassembler can send several,
-limited by the slice depth and, on channel 1, by its fill FIFO credit. It skips the cycle of
-the fall, in which the channel 1 reservation is reloaded. The packer also never offers a
-data beat while its copy of `ch_up` is low. Its data FIFO is cleared in that first cycle, but
-the head is still valid, and a slice that took it would hand a stale beat to the first
-write after the stop.
+waited for data room, so the packer held nothing.
+
+Both requesters now load their first lost request during the stop. It passes the slices
+after the flush, counts as sent, and waits at the controller's port until `ch_up` rises.
+The packer sends one such request per channel, because its engine is busy until the
+request's beats are read after the stop. The reassembler can send several, limited by the
+slice depth and, on channel 1, by its fill FIFO credit. It skips the cycle of the fall, in
+which the channel 1 reservation is reloaded. The packer also never offers a data beat while
+its copy of `ch_up` is low. Its data FIFO is cleared in that first cycle, but the head is
+still valid, and a slice that took it would hand a stale beat to the first write after the
+stop.
 
 The cycles around a stop, counted from the first cycle with the controller's `ch_up` low
 (cycle 0) and its rise (cycle R), are:
