@@ -92,6 +92,7 @@ bit in every stage, so we kept the one-cycle flush.
 | reassembler unit tests | `make -C tests/unit/reasm VJ=1 RTL=...` | 13 of 13 pass |
 | testbench cases | `make test TB_JOBS=3` | 51 of 52 pass, `rx_fifo_poison` fails as on the merged main |
 | testbench cases, ASIC wrapper bodies | `make test-asic TB_JOBS=2` | 48 of 52 pass, merged main 46 of 52 |
+| power-on with one reset pulse, 40 seeds | `make test-boot TB_JOBS=4` | 40 of 40 pass |
 | channel stops at 8 seeds | `tb/run_tests.py --seeds 8` | `sdram_reset_0` 8 of 8, `proto_reset_stale_completion` 8 of 8, `sdram_reset_1` 1 of 8 |
 | message model, resend allowed while a controller is down | `model/check_variant.sh` on a copy, `CONFIG=1` | pass, 2,435,610 states in 95 s |
 
@@ -163,4 +164,5 @@ smoke test could not run, because `make synth-chip` stops with `no valid mapping
 memory tm_chip.g_sdram[1].u_sdram.u_wd_fifo.u_rf.mem`, and it stops the same way on the
 merged main (on channel 0's FIFO). The whole chip was not placed and routed. The message model in
 the repository still requires the controller to be up for a resend, and the run above used
-a copy with that condition removed.
+a copy with that condition removed. The packer and reassembler mutant scripts were not run,
+because they build from the same incomplete library list.
