@@ -395,9 +395,11 @@ Memories, resets and pause
      - ``tm_packer_align``, ``tm_reasm_tx``, ``tm_reasm_parse``
      - packer unit tests ``random`` and ``regs``, reassembler unit test ``poison``
    * - Channel stop (``CTRL[0]`` of unit 12 or 13) and a request in flight
-     - the request gets no completion and no further data. Its requester sends it again
-       after ``ch_up`` rises, a write with the same data and a read to the same head-buffer
-       place, so nothing is lost or duplicated. A packer or reassembler request that is still
+     - the request gets no completion and no further data. Its requester sends it again,
+       a write with the same data and a read to the same head-buffer place, so nothing is
+       lost or duplicated. The first lost request of each requester and channel is sent
+       during the stop, waits at the controller's port and is taken in the first cycle
+       after ``ch_up`` rises. A packer or reassembler request that is still
        waiting for its ready when ``ch_up`` falls stays valid through the reset and is taken
        in the first cycle after it
      - SDRAM controller, packer, reassembler

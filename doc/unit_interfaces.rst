@@ -146,7 +146,8 @@ reassembler reserves head buffer room before it sends a read.
 ``ch_up`` is low while a controller is in reset, stopped or initialising the SDRAM, and
 ``wr_ready`` and ``rd_ready`` are low with it. When ``ch_up`` falls, every request that had
 not completed is lost: it gets no completion and no further data. Requesters keep every
-request until it completes and send the lost ones again after ``ch_up`` rises. Beats of a
+request until it completes and send the lost ones again, starting while ``ch_up`` is still
+low, when such a request waits for its ready. Beats of a
 read that were delivered before the reset are delivered again.
 
 Egress

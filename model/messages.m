@@ -593,7 +593,7 @@ ruleset q : qid do
     end;
 
     rule "write sent again"
-      wreq[q][c].st = S_WAIT & wreq[q][c].msg = M_NONE & ctrl_up[c]
+      wreq[q][c].st = S_WAIT & wreq[q][c].msg = M_NONE
     ==>
     begin
       wreq[q][c].st := S_SENT;
@@ -601,7 +601,7 @@ ruleset q : qid do
     end;
 
     rule "read sent again"
-      rreq[q][c].st = S_WAIT & rreq[q][c].msg = M_NONE & ctrl_up[c]
+      rreq[q][c].st = S_WAIT & rreq[q][c].msg = M_NONE
     ==>
     begin
       rreq[q][c].st := S_SENT;

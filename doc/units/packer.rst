@@ -181,9 +181,11 @@ is still waiting for ``wr_ready``. That request stays on ``wr_valid`` through th
 meets the controller in the first cycle after it. Its engine rewinds to the request's first
 beat and reads its data again once the copy is high. The controller can take it before then,
 in the first cycle after its reset, and a register slice on the way can take it during the
-reset. Either way the request stays sent and its beats stay owed. Only the first case is
-tested, because the unit's SDRAM model has no slice. After ``ch_up`` rises the lost requests go
-first, with the same position range, segment pointer and beat count (kept per queue and channel
+reset. Either way the request stays sent and its beats stay owed. The writer offers no data
+beat while its copy of ``ch_up`` is low, because a slice that took one would feed a stale beat
+to the next write. The first lost request of a channel is sent again while the channel is
+still down and waits at the controller's port, and the rest go first after ``ch_up`` rises,
+with the same position range, segment pointer and beat count (kept per queue and channel
 in a register file). Their data come from the ring, which frees no beat before it is
 committed, or from the residue file when the beat is still partial. A ``wc_valid`` while
 ``ch_up`` is low is ignored, and the request is written again.

@@ -155,12 +155,15 @@ tm_pipe            ``STAGES`` plain registers for a valid-only channel, valids c
 to controller *c* through two stages when *s* differs from *c*, one near each end, and
 through one stage otherwise. Write and read requests and write data go through
 ``tm_slice``, write completions and read returns through ``tm_pipe``. Each side's packer and
-reassembler see ``ch_up`` from their own flop, one core cycle after the controller, and every
-stage of channel *c* is flushed while either the controller's ``ch_up[c]`` or that side's copy
-is low. A request that was in a stage when the channel went down is therefore dropped, and
-the requester sends it again as it does for one the controller had taken. A requester that
-holds its valid through the reset sees ``in_ready`` low until its own copy of ``ch_up`` rises,
-and its request is taken in that first cycle. The
+reassembler see ``ch_up`` from their own flop, one core cycle after the controller, and
+register it once more inside the unit. The request slices of channel *c* are flushed for one
+cycle, the cycle after ``ch_up[c]`` falls, which is the last cycle before the requesters see
+the fall. A request that was in a stage then is dropped, and the requester sends it again as
+it does for one the controller had taken. For the rest of the stop the slices carry requests
+as usual, so a request handed over during the stop waits at the controller's port and is
+taken in the first cycle after ``ch_up`` rises. The completion and read-return pipes are
+cleared for the whole stop. The one-cycle flush is tied to the requesters' two-cycle lag of
+``ch_up``, and must move with it (``runs/platform/register_slices.md``). The
 status and event inputs of the host (``desc_ready``, ``ch_up``, ``rd_held``, ``link_ok``,
 ``mem_stat``, ``events`` and the enqueue and dequeue strobes) leave a register in
 ``tm_chip``, one core cycle after their source.

@@ -184,8 +184,8 @@ controller on the far side of the die ends at a flop here. The controller holds 
 low while its channel is down, so a request offered in the cycle before the copy falls is not
 taken, and the lost-read bookkeeping moves by one cycle. When the copy of ``ch_up`` of a
 channel falls, every read that the channel had accepted and not finished is
-lost. Its slot is marked lost and the same request is sent again from the slot once ``ch_up``
-is high, ahead of new reads. Beats delivered before the reset are delivered again and written
+lost. Its slot is marked lost and the same request is sent again from the slot during the
+stop, from the cycle after the fall, ahead of new reads, which still wait for ``ch_up``. Beats delivered before the reset are delivered again and written
 to the same place. A request still waiting in the request register was not accepted and is
 sent as it is.
 
