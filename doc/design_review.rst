@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, with concrete
 cases worked through it step by step. Each fault below was shown with its failing case,
 and the design carries the fix. A second set of cases (rows 13 to 17) was found later by
-reading the plan and the requirements. The last column names the test or run that
+reading the plan and the requirements. Rows 18 to 23 were found while the closure changes
+(register slices between the die's sides, registered arbiter and status paths) and the
+release defects were worked through, by the protocol models, the top-level cases written
+from the specification, and the netlist run. The last column names the test or run that
 covers the row and its current result. A row whose test has not run says so.
 
 .. list-table::
@@ -154,3 +157,53 @@ covers the row and its current result. A row whose test has not run says so.
      - The receive clock is measured all the time, and leaving the band of the current
        speed is treated as a clock loss.
      - ``rxc_speed_change`` case and MAC unit test. Passed: back in service 126 us after a 25 to 125 MHz step without a gap, ``runs/testbench.md``.
+   * - 18
+     - A beat that arrives at the write packer with an uncorrectable error was written to
+       SDRAM with clean check bits, and the SDRAM keeps only the 128 data bits, so the
+       frame left its egress port with a good FCS over corrupt data.
+     - high
+     - The packer writes poisoned check bits (check bits 1:0 inverted) and counts the beat,
+       the SDRAM controller keeps the addresses of poisoned beats in a table and poisons
+       them again on read, and the egress MAC asserts TX_ER on the bad beat.
+     - Packer, reassembler and SDRAM unit tests, ``rx_fifo_poison`` case.
+   * - 19
+     - Admission thresholds that leave fewer than 64 segments plus the outstanding
+       allocations free let an allocation wait for ever, found by the message model.
+     - high
+     - The classifier holds admission on every port below 72 free segments and resumes
+       above 88, whatever the thresholds are.
+     - Classifier unit test (free count falling with thresholds far above the floor),
+       ``admission_thresh`` case, ``full/admission_floor`` outside CI.
+   * - 20
+     - A corrupt header in a queue's last segment, with no more traffic for the queue, left
+       the header skip waiting for a next segment that never comes.
+     - medium
+     - The packer marks commits that end a frame (``cm_frame``), and a skip with no next
+       segment ends at such a commit inside the current segment.
+     - Reassembler unit test ``corrupt_tail``, ``hdr_corrupt_last`` case, message model
+       cover.
+   * - 21
+     - The register slices between the sides were flushed for the whole SDRAM channel stop,
+       so a request held through the stop reached the controller only cycles after
+       ``ch_up`` rose. A flush of one cycle alone let a slice feed a stale write beat to the
+       next write.
+     - medium
+     - The request slices are flushed in the one cycle before the requesters see the fall,
+       the writer offers no data beat while its copy of ``ch_up`` is low, and the first lost
+       request is sent during the stop and waits at the controller's port.
+     - ``sdram_reset_0`` and ``sdram_reset_1`` (first-cycle check), with the flush or the
+       data gate removed they and ``proto_reset_stale_completion`` fail.
+   * - 22
+     - The classifier decided its first frame from the free count read while the free list
+       was being built, which is 0, and dropped the frame.
+     - medium
+     - Frames start two cycles after ``desc_ready`` rises.
+     - Classifier unit test, ``board_reset``.
+   * - 23
+     - The netlist smoke test returned a wrong head segment because the block RAM
+       simulation model drove its outputs from two processes, whose order Verilator may
+       choose, and read an unknown word.
+     - medium
+     - The model handles both ports in one process, reads before writes.
+     - ``make wrappers-test`` case ``netlist_word`` (fails with the old model),
+       ``make synth-chip sim-netlist`` on 20 seeds, ``runs/netlist_smoke.md``.
