@@ -476,13 +476,26 @@ module tm_mac
     .ev_pause        (tx_ev_pause)
   );
 
+  // line steps into clk_tx
+  // The pins follow the line steps through a toggle on the line clock. The divider's enable
+  // cannot be used in clk_tx, because the ASIC body gates the clock and ties the enable high.
+  logic line_toggle;
+
+  always_ff @(posedge clk_line or negedge rst_txp_n) begin
+    if (!rst_txp_n)
+      line_toggle <= 1'b0;
+    else if (line_step)
+      line_toggle <= !line_toggle;
+  end
+
   // ------------------------------------------------------------------
   // pins, in clk_tx
   // At 10 and 100 Mb/s a nibble lasts 2 * ratio half cycles of clk_tx (H). TXC is high from
   // half cycle ceil(H/4) to ceil(3H/4) - 1, so both TXC edges sit a quarter nibble away from the
   // data change. TX_CTL carries TX_EN in the first half of the nibble and TX_EN xor TX_ER in
   // the second, so each TXC edge sees its own value with the same margin.
-  logic       step_q;
+  logic       stepped;
+  logic       toggle_seen;
   logic [5:0] phase;
   logic [5:0] phase_next;
   logic [6:0] half_first;
@@ -492,7 +505,8 @@ module tm_mac
   logic [6:0] ctl_swap;
   logic [3:0] nibble;
 
-  assign phase_next  = step_q ? '0 : phase + 6'd1;
+  assign stepped     = line_toggle != toggle_seen;
+  assign phase_next  = stepped ? '0 : phase + 6'd1;
   assign half_first  = {phase_next, 1'b0};
   assign half_second = {phase_next, 1'b1};
   assign txc_rise    = (ratio == 6'd5) ? 7'd3 : 7'd25;
@@ -502,16 +516,16 @@ module tm_mac
 
   always_ff @(posedge clk_tx or negedge rst_txp_n) begin
     if (!rst_txp_n) begin
-      step_q      <= 1'b0;
+      toggle_seen <= 1'b0;
       phase       <= '0;
       txd         <= '0;
       tx_ctl      <= '0;
       txc_pattern <= 2'b01;
       tx_gigabit  <= 1'b1;
     end else begin
-      step_q     <= line_step;
-      phase      <= phase_next;
-      tx_gigabit <= gigabit;
+      toggle_seen <= line_toggle;
+      phase       <= phase_next;
+      tx_gigabit  <= gigabit;
       if (gigabit) begin
         txd         <= line_byte;
         tx_ctl      <= {line_en ^ line_er, line_en};
