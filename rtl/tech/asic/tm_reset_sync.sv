@@ -18,4 +18,11 @@ module tm_reset_sync #(
 
   assign rst_n = chain[STAGES-1];
 
+`ifndef SYNTHESIS
+  // The model starts released, so the first assertion of arst_n gives rst_n a real falling
+  // edge. A reset net that is low from time zero has no edge in a two-state simulator, and the
+  // flops behind a closed clock gate would then never see the reset that silicon applies by level.
+  initial chain = '1;
+`endif
+
 endmodule
