@@ -29,6 +29,7 @@ SEEDS = [
     ("tech/fpga/tm_reset_sync.sv", "chain <= {chain[STAGES-2:0], 1'b1};", "chain <= '1;", "sync_fast_s"),
     ("tech/fpga/tm_clk_gate.sv", "assign en_out  = en || test_en;", "assign en_out  = en;", "clk_fpga"),
     ("tech/asic/tm_clk_div.sv", "assign last = (count + W'(1) >= ratio);", "assign last = (count >= ratio);", "clk_asic"),
+    ("tech/asic/tm_reset_sync.sv", "initial chain = '1;", "", "clk_asic"),
     # the block RAM model must expose a read that meets the late write without its bypass
     ("tech/fpga/tm_sram_1c.sv", "assign ram_word = (met_we && (met_addr == ram_addr)) ? met_word : ram_q;",
      "assign ram_word = ram_q;", "netlist"),

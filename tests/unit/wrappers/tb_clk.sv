@@ -48,6 +48,53 @@ module tb_clk;
       div_count <= div_count + 1;
   end
 
+  // power-on behind a closed gate and a held divider
+  // The board reset is low from time zero, so its synchronized net has no falling edge unless
+  // the synchronizer gives it one. The logic behind both clocks starts away from its reset value.
+  logic por_arst_n = 1'b0;
+  logic por_n;
+  logic por_en = 1'b0;
+  logic por_gate_clk;
+  logic por_gate_en;
+  logic por_div_clk;
+  logic por_div_en;
+  int   por_gate_count = 7;
+  int   por_div_count = 7;
+
+  tm_reset_sync u_por (.clk(clk), .arst_n(por_arst_n), .rst_n(por_n));
+
+  tm_clk_gate u_por_gate (.clk(clk), .en(por_en), .test_en(1'b0), .clk_out(por_gate_clk), .en_out(por_gate_en));
+
+  tm_clk_div #(.W(8)) u_por_div (.clk(clk), .rst_n(por_n), .ratio(8'd4), .clk_out(por_div_clk), .en_out(por_div_en));
+
+  always @(posedge por_gate_clk or negedge por_n) begin
+    if (!por_n)
+      por_gate_count <= 0;
+    else if (por_gate_en)
+      por_gate_count <= por_gate_count + 1;
+  end
+
+  always @(posedge por_div_clk or negedge por_n) begin
+    if (!por_n)
+      por_div_count <= 0;
+    else if (por_div_en)
+      por_div_count <= por_div_count + 1;
+  end
+
+  initial begin
+    repeat (4) @(negedge clk);
+    por_arst_n = 1'b1;
+    @(posedge por_n);
+    @(negedge clk);
+    check(por_gate_count == 0, $sformatf("count behind the closed gate %0d after a single reset", por_gate_count));
+    check(por_div_count == 0, $sformatf("count behind the divider %0d after a single reset", por_div_count));
+
+    por_en = 1'b1;
+    repeat (10) @(negedge clk);
+    por_en = 1'b0;
+    check(por_gate_count == 10, $sformatf("count behind the opened gate %0d expected 10", por_gate_count));
+  end
+
   // reference counts kept on clk
   int gate_expected = 0;
   int edges = 0;
