@@ -30,7 +30,7 @@ The MAC unit tests (`tests/unit/mac`, all 16) were also run with the ASIC bodies
 ```
 before  FAIL tx_100         3104850 ns ERROR: 19 frames not transmitted
         FAIL pause_rx_100   1448540 ns ERROR: 8 frames not transmitted
-        FAIL clock_loss     3755052 ns ERROR: 2 frames not transmitted
+        FAIL clock_loss     1032101 ns ERROR: 1 frames not transmitted
 after   PASS (16 of 16)
 ```
 
