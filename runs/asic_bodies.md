@@ -95,6 +95,36 @@ TB_JOBS=4`, `make test TB_JOBS=4`, `make test-boot TB_JOBS=4`, and for the ASIC 
 --out <dir> --jobs 4 --seeds 40 <case>`. The "before" column used a copy of the ASIC binary
 built from bfc4a58.
 
+## MAC out of context
+
+The toggle puts an XOR of two flops in front of the `phase` reset, where a flop was before. We
+placed the MAC alone (`syn/ooc/ooc.sh tm_mac 67 <dir> clk_core=67 clk_tx=167 clk_rx=167`, as
+`make ooc-tm_mac` does) on seeds 1 to 8, on bfc4a58 and on 2aada5b.
+
+| Seed | `clk_tx` before | after | `clk_rx` before | after | `clk_core` before | after |
+|---|---|---|---|---|---|---|
+| 1 | 187.1 | 172.0 | 185.1 | 190.3 | 104.3 | 99.9 |
+| 2 | 176.4 | 160.1 | 195.7 | 190.4 | 101.8 | 101.8 |
+| 3 | 174.2 | 183.7 | 180.6 | 193.8 | 103.9 | 100.8 |
+| 4 | 192.9 | 179.7 | 193.8 | 198.4 | 98.8 | 102.0 |
+| 5 | 185.2 | 180.1 | 193.5 | 200.0 | 101.5 | 103.1 |
+| 6 | 174.5 | 179.5 | 192.3 | 206.5 | 100.4 | 99.0 |
+| 7 | 176.6 | 187.7 | 193.2 | 195.3 | 95.2 | 101.4 |
+| 8 | 170.9 | 180.5 | 193.7 | 185.0 | 102.4 | 100.4 |
+
+Figures in MHz, targets 167, 167 and 67 MHz. After the change `clk_tx` misses on seed 2
+(160.1 MHz) and meets on the other seven. nextpnr reports 3,596 LUT4 and 2,211 flip-flops
+against 3,586 and 2,210 before. The worst `clk_tx` path of seed 2 is the one that was already
+worst before, from `phase` through its increment, the step multiplexer and the TX_CTL compare:
+
+```
+Info: 2.30 ns logic, 3.94 ns routing        (seed 2 after)
+Info: 2.32 ns logic, 3.35 ns routing        (seed 2 before)
+```
+
+The logic depth is the same, so we take the miss as placement spread, but it is a miss on one of
+the four seeds that the unit is placed on and stays open.
+
 ## Not covered
 
 The `tests/unit/mac` makefile lists neither `tm_secded_locate.sv` nor `tm_secded_flip.sv`, so
