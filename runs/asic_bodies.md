@@ -81,6 +81,9 @@ The same change is planted by `tests/unit/wrappers/seed.py`.
 | `make test` | FPGA | | 49 pass, 3 fail |
 | MAC unit tests | ASIC | 13 pass, 3 fail | 16 pass |
 | MAC unit tests | FPGA | | 16 pass, lint and parameter checks pass |
+| `tests/unit/wrappers/run.sh` | both | | 16 pass |
+| `tests/unit/wrappers/seed.py` | both | | 22 of 22 planted bugs caught |
+| `make lint`, `make sim-4state` | FPGA | | pass |
 
 Before the change, the 26 boot failures were stray frames without a preamble, frames that the
 testbench never sent and extra `tx_ok`, `tx_fcs` and `pause_tx` counts, on every port. The
