@@ -639,8 +639,10 @@ Gates and dividers
      - ``tm_trace_capture``
      - 1
 
-The RGMII transmit pins are driven on ``clk_tx`` with the divider's enable, and MDC and
-MDIO leave flops on the divided clock, so each port on a divided clock gets that clock or
+The RGMII transmit pins are driven on ``clk_tx``. They follow the line steps through a flop
+on the divided line clock that toggles at each step, which ``clk_tx`` logic compares with its
+own copy, so the pins step in the same cycle with either divider body. MDC and MDIO leave
+flops on the divided clock, so each port on a divided clock gets that clock or
 its phase at the boundary.
 
 Budgets

@@ -38,14 +38,14 @@ Clock                Frequency                    Notes
                                                   sine (period 280 to 520 us), each port its own
 ==================== ============================ ===============================================
 
-Power-on is two pulses of ``arst_n`` low for 1 us each with 1 us between them, with the
-models and the RTL assertions switched off until the second release, unless a case asks for a
-single pulse (``power_on pulses=1``), which keeps every assertion on from time 0. In a two-state
-simulation a reset net that starts at 0 gives its flops no falling edge, so they are reset
-only at a clock edge, and never behind a clock gate that stays closed. The first pulse lets
-every reset synchronizer fill with ones in the gap, and the second gives every reset net a
-real falling edge, as a four-state power-up would. 1 us is two cycles of the slowest receive
-clock.
+Power-on is one pulse of ``arst_n`` low for 1 us, with every RTL assertion on from time 0,
+because every assertion is gated by its unit's reset. 1 us is two cycles of the slowest
+receive clock. In a two-state simulation a reset net that starts at 0 gives its flops no
+falling edge, so flops behind a closed clock gate would never be reset. The simulation model
+of the ASIC reset synchronizer therefore starts released, so its first assertion is a real
+falling edge, as a four-state power-up would give (``runs/asic_bodies.md``). A case may ask for
+two pulses 1 us apart (``power_on pulses=2``), with the models and assertions off until the
+second release.
 
 RGMII PHY models
 ~~~~~~~~~~~~~~~~

@@ -453,13 +453,9 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   };
 }
 
-// Power-on holds arst_n low for 1 us. With two pulses (1 us apart) the models and the RTL
-// assertions stay off until the second release. In a two-state simulation a reset net that
-// starts at 0 gives its flops no falling edge, so they are reset only at a clock edge, and
-// never behind a clock gate that is closed. The first pulse fills every reset synchronizer
-// with ones in the gap, and the second gives every reset net a real falling edge, as a
-// four-state power-up would. With one pulse the assertions are on from time 0, which needs
-// every RTL assertion to be gated by its reset. 1 us is two cycles of the slowest RXC.
+// Power-on holds arst_n low for 1 us, once by default. The RTL assertions are gated by their
+// resets and are on from time 0. A case may ask for two pulses 1 us apart, with the models
+// and assertions off until the second release. 1 us is two cycles of the slowest RXC.
 void Harness::power_on_reset(int pulses) {
   if (pulses > 1) context->assertOn(false);
   top->arst_n = 1;

@@ -697,7 +697,7 @@ int main(int argc, char** argv) {
   double phase = options.sdram_phase_ps, drift_ppm = 100, drift_period_us = 400;
   std::string fault;
   bool counters_on = true;
-  int pulses = 2;
+  int pulses = 1;
   std::vector<std::pair<int, int>> start_speeds;
   try {
     for (auto& st : file.settings) {
@@ -708,7 +708,7 @@ int main(int argc, char** argv) {
       else if (st.keyword == "expect_fail") expected_check = st.value;
       else if (st.keyword == "tb_fault") fault = st.value;
       else if (st.keyword == "counters") counters_on = st.value == "on";
-      else if (st.keyword == "power_on") pulses = static_cast<int>(st.integer("pulses", 2));
+      else if (st.keyword == "power_on") pulses = static_cast<int>(st.integer("pulses", 1));
       else if (st.keyword == "start_speed") {
         std::string p = st.text("port", "all");
         for (int port = 0; port < 4; port++)

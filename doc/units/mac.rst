@@ -211,8 +211,10 @@ Speed        Half cycle TXC rises     TXC falls      TX_CTL changes
 ============ ========== ============= ============== =================
 
 At 100 Mb/s the testbench measures at least 12 ns of setup and 8 ns of hold at the PHY pins,
-before board skew. The pattern needs the enable of the FPGA divider body. With the ASIC body the
-enable is always high, and TXC would be made from the divided clock instead.
+before board skew. The pin logic on ``clk_tx`` finds each line step from a flop on the divided
+line clock that toggles at every step, not from the divider's enable, because the ASIC
+divider body gates the clock and ties its enable high. The pattern is then the same with
+both bodies.
 
 Clock monitor and speed
 -----------------------

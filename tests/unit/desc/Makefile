@@ -5,7 +5,7 @@ TECH  ?= fpga
 SEED  ?= 1
 
 RTL := $(ROOT)/rtl/core/tm_pkg.sv \
-       $(ROOT)/rtl/lib/tm_secded_enc.sv $(ROOT)/rtl/lib/tm_secded_fix.sv \
+       $(ROOT)/rtl/lib/tm_secded_enc.sv $(ROOT)/rtl/lib/tm_secded_fix.sv $(ROOT)/rtl/lib/tm_secded_locate.sv $(ROOT)/rtl/lib/tm_secded_flip.sv \
        $(ROOT)/rtl/lib/tm_mem_write.sv $(ROOT)/rtl/lib/tm_mem_check.sv \
        $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
 

@@ -6,7 +6,7 @@ TESTS   ?= regs rx_good rx_errors rx_100 rx_10 overflow pause_gen pause_rx pause
            tx_1000 tx_100 underrun clock_loss speed_step soft_reset forced
 
 RTL := $(ROOT)/rtl/core/tm_pkg.sv $(ROOT)/rtl/core/tm_mac_pkg.sv \
-       $(ROOT)/rtl/lib/tm_secded_enc.sv $(ROOT)/rtl/lib/tm_secded_fix.sv $(ROOT)/rtl/lib/tm_secded_dec.sv \
+       $(ROOT)/rtl/lib/tm_secded_enc.sv $(ROOT)/rtl/lib/tm_secded_fix.sv $(ROOT)/rtl/lib/tm_secded_locate.sv $(ROOT)/rtl/lib/tm_secded_flip.sv $(ROOT)/rtl/lib/tm_secded_dec.sv \
        $(ROOT)/rtl/lib/tm_beat_ecc_enc.sv $(ROOT)/rtl/lib/tm_beat_ecc_dec.sv \
        $(ROOT)/rtl/lib/tm_mem_write.sv $(ROOT)/rtl/lib/tm_mem_check.sv \
        $(ROOT)/rtl/lib/tm_pulse_sync.sv $(ROOT)/rtl/lib/tm_cfg_sync.sv \

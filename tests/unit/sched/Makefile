@@ -8,7 +8,7 @@ VJ    ?= 2
 RTL_DIR ?= $(ROOT)/rtl/core
 
 RTL := $(RTL_DIR)/tm_pkg.sv $(RTL_DIR)/tm_egress_sched.sv \
-       $(ROOT)/rtl/lib/tm_secded_enc.sv $(ROOT)/rtl/lib/tm_secded_fix.sv \
+       $(ROOT)/rtl/lib/tm_secded_enc.sv $(ROOT)/rtl/lib/tm_secded_fix.sv $(ROOT)/rtl/lib/tm_secded_locate.sv $(ROOT)/rtl/lib/tm_secded_flip.sv \
        $(ROOT)/rtl/lib/tm_mem_write.sv $(ROOT)/rtl/lib/tm_mem_check.sv \
        $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
 
