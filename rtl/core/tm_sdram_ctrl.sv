@@ -99,6 +99,8 @@ module tm_sdram_ctrl
   logic        rd_granted;
   logic        ecc_single;
   logic        ecc_double;
+  logic        poison_overflow;
+  logic [$clog2(POISON_ENTRIES):0] poison_used;
   logic [2:0][31:0] sd_stats;
   logic [2:0][31:0] sd_stats_core;
 
@@ -135,6 +137,8 @@ module tm_sdram_ctrl
     .rd_granted  (rd_granted),
     .ecc_single  (ecc_single),
     .ecc_double  (ecc_double),
+    .poison_overflow (poison_overflow),
+    .poison_used (poison_used),
     .sd_cycles   (sd_stats_core[0]),
     .sd_busy     (sd_stats_core[1]),
     .sd_data     (sd_stats_core[2])
@@ -247,7 +251,9 @@ module tm_sdram_ctrl
     .wr_granted    (wr_granted),
     .rd_granted    (rd_granted),
     .ecc_single    (ecc_single),
-    .ecc_double    (ecc_double)
+    .ecc_double    (ecc_double),
+    .poison_overflow (poison_overflow),
+    .poison_used   (poison_used)
   );
 
   // control into clk_sdram, the channel stays down until the core side says otherwise
@@ -286,6 +292,7 @@ module tm_sdram_ctrl
   logic       rd_issue_side;
   logic [3:0] rd_issue_id;
   logic       rd_issue_last;
+  logic [BEAT_ADDR_W-1:0] rd_issue_addr;
   logic       rd_room;
   logic       rd_idle;
   logic       busy;
@@ -308,6 +315,7 @@ module tm_sdram_ctrl
     .rd_issue_side (rd_issue_side),
     .rd_issue_id   (rd_issue_id),
     .rd_issue_last (rd_issue_last),
+    .rd_issue_addr (rd_issue_addr),
     .rd_room       (rd_room),
     .rd_idle       (rd_idle),
     .down_req      (down_req_sd),
@@ -342,6 +350,7 @@ module tm_sdram_ctrl
     .issue_side (rd_issue_side),
     .issue_id   (rd_issue_id),
     .issue_last (rd_issue_last),
+    .issue_addr (rd_issue_addr),
     .push       (rb_push),
     .push_beat  (rb_in),
     .fifo_level (rb_level),

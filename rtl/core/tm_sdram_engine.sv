@@ -27,6 +27,7 @@ module tm_sdram_engine
   output logic        rd_issue_side,
   output logic [3:0]  rd_issue_id,
   output logic        rd_issue_last,
+  output logic [BEAT_ADDR_W-1:0] rd_issue_addr,
   input  logic        rd_room,
   input  logic        rd_idle,
 
@@ -600,6 +601,7 @@ module tm_sdram_engine
   assign rd_issue_side = c.side;
   assign rd_issue_id   = c.id;
   assign rd_issue_last = c_last;
+  assign rd_issue_addr = {c.row, c.bank, c.col};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

@@ -65,7 +65,9 @@ module tm_sdram_front
   output logic                        wr_granted,
   output logic                        rd_granted,
   output logic                        ecc_single,
-  output logic                        ecc_double
+  output logic                        ecc_double,
+  output logic                        poison_overflow,
+  output logic [$clog2(POISON_ENTRIES):0] poison_used
 );
 
   // channel state
@@ -209,6 +211,8 @@ module tm_sdram_front
   logic     stage_valid;
   word144_t stage_data;
   logic [15:0] stage_mask;
+  logic [BEAT_ADDR_W-1:0] stage_addr;
+  logic [BEAT_ADDR_W-1:0] data_addr;
   logic     room;
   logic     wd_take;
 
@@ -223,53 +227,112 @@ module tm_sdram_front
       stage_valid <= 1'b0;
       stage_data  <= '0;
       stage_mask  <= '0;
+      stage_addr  <= '0;
+      data_addr   <= '0;
     end else if (!up_next) begin
       owed        <= '0;
       stage_valid <= 1'b0;
     end else begin
       if (wr_granted) begin
-        owed  <= cmd.beats;
-        owner <= grant[1];
+        owed      <= cmd.beats;
+        owner     <= grant[1];
+        data_addr <= {cmd.row, cmd.bank, cmd.col};
       end else if (wd_take) begin
-        owed <= owed - 1'b1;
+        owed           <= owed - 1'b1;
+        data_addr[5:0] <= data_addr[5:0] + 1'b1;
       end
       stage_valid <= wd_take;
       if (wd_take) begin
         stage_data <= wd_data[owner];
         stage_mask <= wd_mask[owner];
+        stage_addr <= data_addr;
       end
     end
   end
 
+  // write check, one code per 64-bit half
   logic [127:0] fixed;
-  logic         fix_single;
-  logic         fix_double;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0]  fixed_ecc;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]   fix_single;
+  logic [1:0]   fix_double;
+  logic [1:0]   half_written;
+  logic [1:0]   half_whole;
 
-  tm_beat_ecc_dec u_check (
-    .data      (stage_data.data),
-    .ecc       (stage_data.ecc),
-    .corrected (fixed),
-    .single    (fix_single),
-    .double    (fix_double)
-  );
+  for (genvar h = 0; h < 2; h++) begin : g_check
+    tm_secded_fix #(.W(64)) u_check (
+      .data            (stage_data.data[64 * h +: 64]),
+      .check           (stage_data.ecc[8 * h +: 8]),
+      .corrected       (fixed[64 * h +: 64]),
+      .corrected_check (fixed_ecc[8 * h +: 8]),
+      .single          (fix_single[h]),
+      .double          (fix_double[h])
+    );
+
+    assign half_written[h] = |stage_mask[8 * h +: 8];
+    assign half_whole[h]   = &stage_mask[8 * h +: 8];
+  end
 
   assign wd_push    = stage_valid;
   assign wd.data    = fixed;
   assign wd.mask    = stage_mask;
-  assign ecc_single = stage_valid && fix_single;
-  assign ecc_double = stage_valid && fix_double;
+  assign ecc_single = stage_valid && (fix_single != '0) && (fix_double == '0);
+  assign ecc_double = stage_valid && (fix_double != '0);
+
+  // A half written with an uncorrectable error is marked in the poison table and read back
+  // with poisoned check bits. Only the halves that the beat writes are marked, because the
+  // SDRAM keeps the old bytes of a half whose byte enables are all clear.
+  logic [1:0] read_poison;
+
+  tm_sdram_poison u_poison (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .write       (wd_push),
+    .write_addr  (stage_addr),
+    .write_bad   (fix_double & half_written),
+    .write_whole (half_whole),
+    .read_addr   (rbeat.addr),
+    .read_poison (read_poison),
+    .overflow    (poison_overflow),
+    .used        (poison_used)
+  );
 
   // Read beats and completions are taken as they arrive. They are passed on only while the
-  // channel is up, so nothing that was in flight at a reset comes out afterwards.
-  logic [15:0] rr_ecc;
-
-  tm_beat_ecc_enc u_regen (
-    .data (rbeat.data),
-    .ecc  (rr_ecc)
-  );
+  // channel is up, so nothing that was in flight at a reset comes out afterwards. A read
+  // beat is held one cycle while the poison table looks up its address.
+  logic         return_valid;
+  logic         return_side;
+  logic [3:0]   return_id;
+  logic         return_last;
+  logic [127:0] return_data;
+  logic [15:0]  rr_ecc;
 
   assign rb_pop = rb_valid;
   assign dn_pop = dn_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_valid <= 1'b0;
+      return_side  <= 1'b0;
+      return_id    <= '0;
+      return_last  <= 1'b0;
+      return_data  <= '0;
+    end else begin
+      return_valid <= rb_valid && up_next;
+      if (rb_valid) begin
+        return_side <= rbeat.side;
+        return_id   <= rbeat.id;
+        return_last <= rbeat.last;
+        return_data <= rbeat.data;
+      end
+    end
+  end
+
+  tm_beat_ecc_enc u_regen (
+    .data (return_data),
+    .ecc  (rr_ecc)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,13 +343,13 @@ module tm_sdram_front
       wc_valid <= '0;
       wc_id    <= '0;
     end else begin
-      rr_valid <= {2{rb_valid && up_next}} & (rbeat.side ? 2'b10 : 2'b01);
+      rr_valid <= {2{return_valid && up_next}} & (return_side ? 2'b10 : 2'b01);
       wc_valid <= {2{dn_valid && up_next}} & (dn.side ? 2'b10 : 2'b01);
-      if (rb_valid) begin
-        rr_data.data <= rbeat.data;
-        rr_data.ecc  <= rr_ecc;
-        rr_id   <= rbeat.id;
-        rr_last <= rbeat.last;
+      if (return_valid) begin
+        rr_data.data <= return_data;
+        rr_data.ecc  <= rr_ecc ^ {6'd0, {2{read_poison[1]}}, 6'd0, {2{read_poison[0]}}};
+        rr_id   <= return_id;
+        rr_last <= return_last;
       end
       if (dn_valid)
         wc_id <= dn.id;

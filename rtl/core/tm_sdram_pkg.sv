@@ -53,6 +53,10 @@ package tm_sdram_pkg;
   localparam int RD_DEPTH   = 16;
   localparam int CMP_DEPTH  = 16;
 
+  // poison table, beats of this channel written with an uncorrectable error
+  localparam int POISON_ENTRIES = 16;
+  localparam int BEAT_ADDR_W    = 20;     // {row, bank, col}
+
   // command pins {cs_n, ras_n, cas_n, we_n}: NOP 0111, ACTIVE 0011, READ 0101, WRITE 0100,
   // PRECHARGE 0010, AUTO REFRESH 0001, LOAD MODE 0000
   localparam logic [3:0] CMD_INHIBIT = 4'b1111;
@@ -74,12 +78,13 @@ package tm_sdram_pkg;
     logic [127:0] data;
   } sd_wbeat_t;
 
-  // read beat back to clk_core
+  // read beat back to clk_core, with its beat address for the poison table
   typedef struct packed {
-    logic         side;
-    logic [3:0]   id;
-    logic         last;
-    logic [127:0] data;
+    logic                   side;
+    logic [3:0]             id;
+    logic                   last;
+    logic [BEAT_ADDR_W-1:0] addr;
+    logic [127:0]           data;
   } sd_rbeat_t;
 
   // write completion back to clk_core

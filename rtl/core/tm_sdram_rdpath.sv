@@ -14,6 +14,7 @@ module tm_sdram_rdpath
   input  logic              issue_side,
   input  logic [3:0]        issue_id,
   input  logic              issue_last,
+  input  logic [BEAT_ADDR_W-1:0] issue_addr,
   output logic              push,
   output sd_rbeat_t         push_beat,
   input  logic [$clog2(RD_DEPTH):0] fifo_level,
@@ -26,6 +27,7 @@ module tm_sdram_rdpath
     logic       side;
     logic [3:0] id;
     logic       last;
+    logic [BEAT_ADDR_W-1:0] addr;
   } tag_t;
 
   // fixed-phase transfer from clk_sdram_rd
@@ -43,6 +45,7 @@ module tm_sdram_rdpath
   assign entry.side  = issue_side;
   assign entry.id    = issue_id;
   assign entry.last  = issue_last;
+  assign entry.addr  = issue_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -68,6 +71,7 @@ module tm_sdram_rdpath
   logic            held_side;
   logic [3:0]      held_id;
   logic            held_last;
+  logic [BEAT_ADDR_W-1:0] held_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,12 +80,14 @@ module tm_sdram_rdpath
       held_side <= 1'b0;
       held_id   <= '0;
       held_last <= 1'b0;
+      held_addr <= '0;
     end else if (tap.valid) begin
       word      <= 2'd1;
       busy      <= 1'b1;
       held_side <= tap.side;
       held_id   <= tap.id;
       held_last <= tap.last;
+      held_addr <= tap.addr;
     end else if (busy) begin
       word <= word + 1'b1;
       busy <= (word != 2'd3);
@@ -99,6 +105,7 @@ module tm_sdram_rdpath
   assign push_beat.side = held_side;
   assign push_beat.id   = held_id;
   assign push_beat.last = held_last;
+  assign push_beat.addr = held_addr;
   assign push_beat.data = {dq_q, held[2], held[1], held[0]};
 
   // Beats issued but not yet pushed are counted against the FIFO, so it can never overflow.

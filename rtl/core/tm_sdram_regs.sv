@@ -27,6 +27,8 @@ module tm_sdram_regs
   input  logic        rd_granted,
   input  logic        ecc_single,
   input  logic        ecc_double,
+  input  logic        poison_overflow,
+  input  logic [$clog2(POISON_ENTRIES):0] poison_used,
   input  logic [31:0] sd_cycles,
   input  logic [31:0] sd_busy,
   input  logic [31:0] sd_data
@@ -42,12 +44,14 @@ module tm_sdram_regs
   localparam logic [11:0] A_BUSY     = 12'h01C;
   localparam logic [11:0] A_DATA     = 12'h020;
   localparam logic [11:0] A_ECC      = 12'h024;
+  localparam logic [11:0] A_POISON   = 12'h028;
 
   logic        write;
   logic [31:0] wr_reqs;
   logic [31:0] rd_reqs;
   logic [15:0] ecc_fixed;
   logic [15:0] ecc_bad;
+  logic [15:0] poison_lost;
 
   assign write = rb_req.valid && rb_req.we;
 
@@ -78,11 +82,13 @@ module tm_sdram_regs
       rd_reqs   <= '0;
       ecc_fixed <= '0;
       ecc_bad   <= '0;
+      poison_lost <= '0;
     end else if (clear) begin
       wr_reqs   <= '0;
       rd_reqs   <= '0;
       ecc_fixed <= '0;
       ecc_bad   <= '0;
+      poison_lost <= '0;
     end else begin
       wr_reqs <= wr_reqs + 32'(wr_granted);
       rd_reqs <= rd_reqs + 32'(rd_granted);
@@ -90,6 +96,8 @@ module tm_sdram_regs
         ecc_fixed <= ecc_fixed + 1'b1;
       if (ecc_double && (ecc_bad != '1))
         ecc_bad <= ecc_bad + 1'b1;
+      if (poison_overflow && (poison_lost != '1))
+        poison_lost <= poison_lost + 1'b1;
     end
   end
 
@@ -113,6 +121,7 @@ module tm_sdram_regs
             A_BUSY:    rb_rsp.rdata <= sd_busy;
             A_DATA:    rb_rsp.rdata <= sd_data;
             A_ECC:     rb_rsp.rdata <= {ecc_bad, ecc_fixed};
+            A_POISON:  rb_rsp.rdata <= 32'({poison_used, poison_lost});
             default:   rb_rsp.rdata <= '0;
           endcase
         end

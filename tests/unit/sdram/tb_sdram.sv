@@ -28,6 +28,8 @@ module tb_sdram;
   localparam logic [11:0] R_BUSY    = 12'h01C;
   localparam logic [11:0] R_DATA    = 12'h020;
   localparam logic [11:0] R_ECC     = 12'h024;
+  localparam logic [11:0] R_POISON  = 12'h028;
+  localparam int          POISON_ENTRIES = 16;
 
   // clocks
   logic clk_core     = 1'b0;
@@ -237,6 +239,7 @@ module tb_sdram;
     logic [31:0][127:0]  data;
     logic [31:0][15:0]   mask;
     logic [31:0][1:0]    inject;
+    logic [31:0][1:0]    bad_half;     // halves given the error: 1 low, 2 high, 3 both
   } req_t;
 
   // requester r: 0 and 1 write for side 0 and 1, 2 and 3 read for side 0 and 1
@@ -260,6 +263,8 @@ module tb_sdram;
   bit          up_seen;
   int          wecc_events;
   int          read_mismatches;
+  int          poisoned_beats;
+  int          poison_lost;
   bit          mismatch_ok;
   bit [3:0]    enabled;
   int          down_checks;
@@ -311,27 +316,29 @@ module tb_sdram;
       x.data[b]   = {$urandom, $urandom, $urandom, $urandom};
       x.mask[b]   = ($urandom_range(3) == 0) ? 16'($urandom) : 16'hFFFF;
       x.inject[b] = '0;
+      x.bad_half[b] = $urandom_range(1) ? 2'b10 : 2'b01;
       if (inject_ecc && x.write)
         x.inject[b] = ($urandom_range(7) == 0) ? 2'd1 : ($urandom_range(15) == 0) ? 2'd2 : 2'd0;
     end
     return x;
   endfunction
 
-  // one flipped bit, or two in the same 72-bit half
-  function automatic word144_t to_bus(input logic [127:0] d, input logic [1:0] inject);
+  // one flipped bit, or two in the same 72-bit half, in each half that bad_half selects
+  function automatic word144_t to_bus(input logic [127:0] d, input logic [1:0] inject,
+                                      input logic [1:0] bad_half);
     word144_t w;
-    int       half;
     int       p1;
     int       p2;
     w.data = d;
     w.ecc  = beat_ecc(d);
-    half   = $urandom_range(1);
-    p1     = $urandom_range(71);
-    p2     = (p1 + 1 + $urandom_range(70)) % 72;
-    if (inject != 2'd0)
-      flip(w, half, p1);
-    if (inject == 2'd2)
-      flip(w, half, p2);
+    for (int half = 0; half < 2; half++) begin
+      p1 = $urandom_range(71);
+      p2 = (p1 + 1 + $urandom_range(70)) % 72;
+      if (inject != 2'd0 && bad_half[half])
+        flip(w, half, p1);
+      if (inject == 2'd2 && bad_half[half])
+        flip(w, half, p2);
+    end
     return w;
   endfunction
 
@@ -342,8 +349,42 @@ module tb_sdram;
       w.ecc[8 * half + p - 64] = !w.ecc[8 * half + p - 64];
   endfunction
 
+  // Poison reference, beat address to the halves read back with poisoned check bits. A
+  // half written with a double error is marked, a half written whole and clean is cleared,
+  // and a new beat that finds all entries in use is counted and left clean.
+  logic [1:0] ref_poison [int];
+
+  function automatic logic [15:0] poison_bits(input logic [1:0] halves);
+    return {6'd0, {2{halves[1]}}, 6'd0, {2{halves[0]}}};
+  endfunction
+
+  task automatic commit_poison(input req_t x, input int b);
+    int         key;
+    logic [1:0] written;
+    logic [1:0] whole;
+    logic [1:0] bad;
+    key = (x.addr >> 2) + b;
+    for (int h = 0; h < 2; h++) begin
+      written[h] = |x.mask[b][8 * h +: 8];
+      whole[h]   = &x.mask[b][8 * h +: 8];
+    end
+    bad = (x.inject[b] == 2'd2) ? (x.bad_half[b] & written) : 2'b00;
+    if (ref_poison.exists(key)) begin
+      ref_poison[key] = (ref_poison[key] | bad) & ~(whole & ~bad);
+      if (ref_poison[key] == '0)
+        ref_poison.delete(key);
+    end else if (bad != '0) begin
+      if (ref_poison.size() < POISON_ENTRIES)
+        ref_poison[key] = bad;
+      else
+        poison_lost++;
+    end
+  endtask
+
   // apply a completed write to the reference
   task automatic commit_write(input req_t x);
+    for (int b = 0; b < x.beats; b++)
+      commit_poison(x, b);
     for (int b = 0; b < x.beats; b++)
       for (int w = 0; w < 4; w++) begin
         int          addr;
@@ -469,7 +510,7 @@ module tb_sdram;
       if (data_left[s] > 0 && sent[s].size() > 0 && (!stalls || $urandom_range(4) != 0)) begin
         automatic req_t x = sent[s][sent[s].size() - 1];
         wd_valid[s] <= 1'b1;
-        wd_data[s]  <= to_bus(x.data[data_index[s]], x.inject[data_index[s]]);
+        wd_data[s]  <= to_bus(x.data[data_index[s]], x.inject[data_index[s]], x.bad_half[data_index[s]]);
         wd_mask[s]  <= x.mask[data_index[s]];
       end else begin
         wd_valid[s] <= 1'b0;
@@ -510,8 +551,14 @@ module tb_sdram;
             fail($sformatf("read beat id %0d, expected %0d", rr_id, x.id));
           if (rr_last != (b == x.beats - 1))
             fail("read beat last flag");
-          if (rr_data.ecc != beat_ecc(rr_data.data))
-            fail("read beat check bits");
+          begin
+            automatic int         key = (x.addr >> 2) + b;
+            automatic logic [1:0] halves = ref_poison.exists(key) ? ref_poison[key] : 2'b00;
+            if (rr_data.ecc != (beat_ecc(rr_data.data) ^ poison_bits(halves)))
+              fail($sformatf("read beat check bits at %06h, poisoned halves %b expected", 4 * key, halves));
+            if (halves != '0)
+              poisoned_beats++;
+          end
           for (int w = 0; w < 4; w++) begin
             automatic int addr = x.addr + 4 * b + w;
             if (!ref_unknown.exists(addr) && rr_data.data[32 * w +: 32] !== ref_peek(addr)) begin
@@ -643,6 +690,7 @@ module tb_sdram;
     wd_valid = '0;
     ref_mem.delete();
     ref_unknown.delete();
+    ref_poison.delete();
     power_n = 1'b1;
     #100;
     arst_n = 1'b1;
@@ -710,6 +758,7 @@ module tb_sdram;
       run_us(20 + $urandom_range(30));
       accesses_before = first_cycle_accesses;
       core_arst_n = 1'b0;
+      ref_poison.delete();
       run_us(1 + $urandom_range(3));
       core_arst_n = 1'b1;
       wait_up(50);
@@ -750,6 +799,133 @@ module tb_sdram;
       fail("ECC injection did not reach both counters");
     if (v[31:16] != 16'(wecc_events))
       fail("ev_wecc count differs from the register");
+    rb_read(R_POISON, v);
+    $display("ECC poisoned beats read %0d, poison table %0d in use, %0d lost (%0d expected)",
+             poisoned_beats, v[20:16], v[15:0], poison_lost);
+    if (poisoned_beats == 0)
+      fail("no read beat came back poisoned");
+    if (v[15:0] != 16'(poison_lost) || v[20:16] != 5'(ref_poison.size()))
+      fail("poison table count or use differs from the reference");
+  endtask
+
+  // one write or read request of its own, sent when the ports are idle
+  task automatic send(input req_t x);
+    traffic = 1'b0;
+    wait_idle(200);
+    todo[x.write ? x.side : 2 + x.side].push_back(x);
+    wait_idle(200);
+  endtask
+
+  function automatic req_t fixed_req(input bit write, input int addr, input int beats);
+    req_t x;
+    x       = make_req(write ? 0 : 2);
+    x.addr  = addr;
+    x.beats = beats;
+    for (int b = 0; b < 32; b++) begin
+      x.mask[b]     = 16'hFFFF;
+      x.inject[b]   = 2'd0;
+      x.bad_half[b] = 2'b01;
+    end
+    return x;
+  endfunction
+
+  task automatic expect_poison(input string step, input int beats, input int used, input int lost);
+    logic [31:0] v;
+    rb_read(R_POISON, v);
+    $display("POISON %-36s %0d beats read poisoned, table %0d in use, %0d lost", step,
+             poisoned_beats, v[20:16], v[15:0]);
+    if (poisoned_beats != beats)
+      fail($sformatf("%s: %0d poisoned read beats, expected %0d", step, poisoned_beats, beats));
+    if (v[20:16] != 5'(used) || v[15:0] != 16'(lost))
+      fail($sformatf("%s: poison table %0d in use and %0d lost, expected %0d and %0d", step,
+                     v[20:16], v[15:0], used, lost));
+    if (ref_poison.size() != used || poison_lost != lost)
+      fail($sformatf("%s: reference holds %0d and lost %0d", step, ref_poison.size(), poison_lost));
+    poisoned_beats = 0;
+  endtask
+
+  // Poisoned writes read back poisoned, a clean rewrite clears the mark, and a full table
+  // counts the beat it cannot hold.
+  task automatic t_poison();
+    req_t x;
+    int   a;
+    int   b;
+    logic [31:0] v;
+    a = ptr_pool[0] << 8;
+    b = ptr_pool[2] << 8;
+
+    // beats 1, 3 and 5 with the low half, the high half and both halves bad
+    x = fixed_req(1, a, 8);
+    x.inject[1] = 2'd2;
+    x.inject[3] = 2'd2;
+    x.inject[5] = 2'd2;
+    x.bad_half[1] = 2'b01;
+    x.bad_half[3] = 2'b10;
+    x.bad_half[5] = 2'b11;
+    // beat 6 bad in a half it does not write, so nothing is marked
+    x.inject[6] = 2'd2;
+    x.bad_half[6] = 2'b10;
+    x.mask[6] = 16'h00FF;
+    send(x);
+    send(fixed_req(0, a, 8));
+    expect_poison("poisoned write", 3, 3, 0);
+
+    // beat 1 rewritten clean over its low half, beat 3 only partly over its high half
+    x = fixed_req(1, a + 4, 1);
+    x.mask[0] = 16'h00FF;
+    send(x);
+    x = fixed_req(1, a + 12, 1);
+    x.mask[0] = 16'h0FFF;
+    send(x);
+    send(fixed_req(0, a, 8));
+    expect_poison("clean and partial rewrite", 2, 2, 0);
+
+    // beat 5 rewritten clean over its low half only
+    x = fixed_req(1, a + 20, 1);
+    x.mask[0] = 16'h00FF;
+    send(x);
+    send(fixed_req(0, a, 8));
+    expect_poison("half of a two-half mark cleared", 2, 2, 0);
+
+    // 20 more bad beats, of which 14 fit
+    x = fixed_req(1, b, 20);
+    for (int k = 0; k < 20; k++) begin
+      x.inject[k]   = 2'd2;
+      x.bad_half[k] = 2'b10;
+    end
+    send(x);
+    send(fixed_req(0, b, 20));
+    expect_poison("table overflow", 14, POISON_ENTRIES, 6);
+
+    // clean rewrites free every entry
+    send(fixed_req(1, a, 8));
+    send(fixed_req(1, b, 20));
+    send(fixed_req(0, a, 8));
+    send(fixed_req(0, b, 20));
+    expect_poison("clean rewrite of both", 0, 0, 6);
+
+    rb_write(R_CTRL, 32'h4);
+    rb_read(R_POISON, v);
+    if (v[15:0] != 0)
+      fail("CTRL[2] did not clear the lost-mark count");
+    poison_lost = 0;
+
+    // a soft reset keeps the table, a core reset clears it
+    x = fixed_req(1, a, 2);
+    x.inject[0] = 2'd2;
+    send(x);
+    soft_reset(2);
+    wait_up(50);
+    send(fixed_req(0, a, 2));
+    expect_poison("after a soft reset", 1, 1, 0);
+    core_arst_n = 1'b0;
+    ref_poison.delete();
+    run_us(1);
+    core_arst_n = 1'b1;
+    wait_up(50);
+    send(fixed_req(0, a, 2));
+    expect_poison("after a core reset", 0, 0, 0);
+    traffic = 1'b1;
   endtask
 
   // capture latency sweep, then a phase step during traffic
@@ -938,6 +1114,7 @@ module tb_sdram;
       "core_reset":  t_core_reset();
       "board_reset": t_board_reset();
       "ecc":         t_ecc();
+      "poison":      t_poison();
       "capture":     t_capture();
       "efficiency":  t_efficiency();
       "refresh":     t_refresh();
