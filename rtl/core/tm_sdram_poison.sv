@@ -124,7 +124,7 @@ module tm_sdram_poison
 
 `ifndef SYNTHESIS
   // one entry per address
-  always_ff @(posedge clk) begin
+  always @(posedge clk or negedge rst_n) begin
     if (rst_n)
       assert ($countones(match) <= 1)
         else $error("poison table holds one beat address twice");

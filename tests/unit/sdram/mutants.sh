@@ -45,10 +45,13 @@ mutant dqm_polarity   random      tm_sdram_engine.sv 's/sd_dqm   <= ~wd_masks\[w
 # drain is left only once no write beat is on the pins, and by then every bank may be
 # precharged, so PRECHARGE ALL goes out in the same cycle either way.
 mutant soft_reset_pins reset      tm_sdram_ctrl.sv   's/.pin_rst_n     (pin_rst_n),/.pin_rst_n     (pin_rst_n \&\& !down_req_sd),/'
-mutant stale_beats    reset       tm_sdram_front.sv  's/rr_valid <= {2{rb_valid \&\& up_next}}/rr_valid <= {2{rb_valid}}/'
+mutant stale_beats    reset       tm_sdram_front.sv  's/rr_valid <= {2{return_valid \&\& up_next}}/rr_valid <= {2{return_valid}}/'
 mutant core_to_sdram  core_reset  tm_sdram_ctrl.sv   's/.arst_n(arst_sdram_n), .rst_n(sdram_n)/.arst_n(arst_sdram_n \&\& rst_core_n), .rst_n(sdram_n)/'
 mutant pwrup_short    board_reset tm_sdram_pkg.sv    's/PWRUP_WAIT = 25000;/PWRUP_WAIT = 2500;/'
 mutant ecc_uncorrected ecc        tm_sdram_front.sv  's/assign wd.data    = fixed;/assign wd.data    = stage_data.data;/'
+mutant poison_kept    poison      tm_sdram_poison.sv "s/update_clear <= write_whole \& ~write_bad;/update_clear <= 2'b00;/"
+mutant poison_partial poison      tm_sdram_front.sv  's/half_whole\[h\]   = \&stage_mask/half_whole[h]   = |stage_mask/'
+mutant poison_uncounted poison    tm_sdram_poison.sv "s/overflow <= 1'b1;/overflow <= 1'b0;/"
 mutant capture_tap    capture     tm_sdram_rdpath.sv "s/tap <= line\[latency - 1'b1\];/tap <= line[latency];/"
 mutant no_lookahead   efficiency  tm_sdram_engine.sv "s/n_prep     = n_ready \&\& c_valid/n_prep     = 1'b0 \&\& n_ready \&\& c_valid/"
 mutant late_refresh   refresh     tm_sdram_pkg.sv    's/REF_URGENT         = 4;/REF_URGENT         = 8;/'
