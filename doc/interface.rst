@@ -307,6 +307,12 @@ Frames and queues
        the command FIFO
      - SDRAM controller order
      - SDRAM unit test ``random``
+   * - Read of a beat and a later write of the same beat, both in one SDRAM controller
+     - the read returns the old data, and its check bits follow the poison table as it
+       stands when the beat leaves, which may already hold the write's mark. The order of
+       the mark is free. The requesters never send such a pair
+     - ``tm_sdram_poison``
+     - none
    * - Dequeue and a new packet of the same port
      - ``deq_ready`` is high only while ``pkt_avail`` is current, so a dequeue never takes a
        packet that is not whole
@@ -386,13 +392,19 @@ Memories, resets and pause
        at the packer, next to another frame's bytes
      - the beat is counted once in ``ECC_COUNT[31:16]`` of its packer, and every 64-bit half
        holding one of its bytes is written with its correct code and check bits 1 and 0
-       inverted. The reassembler sets ``err`` on every egress beat whose stored beat holds
-       such a half and counts it in ``TX_ECC``, and the MAC sends that beat with TX_ER. The
-       frame is not dropped. A frame whose bytes share a half with the bad bytes gets ``err``
-       on that beat as well, and a header in such a half is judged by its CRC-8 alone, so no
-       frame is lost
-     - ``tm_packer_align``, ``tm_reasm_tx``, ``tm_reasm_parse``
-     - packer unit tests ``random`` and ``regs``, reassembler unit test ``poison``
+       inverted. The SDRAM controller counts such a beat in its ``ECC[31:16]`` and marks the
+       half in its poison table, and every read of the beat returns the half with the same
+       poisoned check bits until the half is written again whole and clean. When all 16
+       entries of the table hold other beats, the controller counts the beat in
+       ``POISON[15:0]`` instead and reads it back with clean check bits, so that error is
+       not seen downstream. The reassembler sets ``err`` on every egress beat whose stored
+       beat holds a poisoned half and counts it in ``TX_ECC``, and the MAC sends that beat
+       with TX_ER. The frame is not dropped. A frame whose bytes share a half with the bad
+       bytes gets ``err`` on that beat as well, and a header in such a half is judged by its
+       CRC-8 alone, so no frame is lost
+     - ``tm_packer_align``, ``tm_sdram_poison``, ``tm_reasm_tx``, ``tm_reasm_parse``
+     - packer unit tests ``random`` and ``regs``, SDRAM unit tests ``poison`` and ``ecc``,
+       reassembler unit test ``poison``, ``rx_fifo_poison``
    * - Channel stop (``CTRL[0]`` of unit 12 or 13) and a request in flight
      - the request gets no completion and no further data. Its requester sends it again
        after ``ch_up`` rises, a write with the same data and a read to the same head-buffer

@@ -3,7 +3,7 @@ SDRAM controllers
 
 Units 12 and 13 (``RB_SD0`` + channel) are the two SDRAM controllers, with identical
 registers. Every access is acknowledged one cycle after the strobe. Counters are 32 bits
-and wrap, and the ECC counts saturate at 0xFFFF.
+and wrap, and the counts in ``ECC`` and ``POISON`` saturate at 0xFFFF.
 
 ====== ============ ====== ====== ==========================================================================
 Offset Name         Access Reset  Description
@@ -22,6 +22,8 @@ Offset Name         Access Reset  Description
 0x020  SD_DATA      RO     0      ``clk_sdram`` cycles with a data word on DQ, read or write
 0x024  ECC          RO     0      [15:0] write beats with a corrected error, [31:16] write beats with an
                                   uncorrectable error
+0x028  POISON       RO     0      [15:0] bad write beats that found the poison table full and were not
+                                  marked. [20:16] poison table entries in use, 0 to 16
 ====== ============ ====== ====== ==========================================================================
 
 Soft reset
@@ -57,6 +59,17 @@ at 125 MHz, is 15.6 us, 4,096 rows per 64 ms. Writing 975 gives 7.8 us. Values b
 used as 64 and values above 1953 as 1953. ``STATUS[4]`` is set if a ninth refresh falls due
 while eight are owed, which the controller's own policy never allows.
 
+Poison table
+------------
+
+A write beat with an uncorrectable error in a half that it writes is counted in
+``ECC[31:16]``, and the half is marked in the channel's poison table, so every later read of
+that beat returns it with poisoned check bits (the correct code with bits 1 and 0 of that
+half's code inverted). The mark stays until the half is written again whole and clean. If
+all 16 entries hold other beats, the beat is counted in ``POISON[15:0]`` instead and reads
+back with clean check bits. ``POISON[20:16]`` is the number of entries in use, read a cycle
+late. A soft reset leaves the table alone, and a core or board reset empties it.
+
 Counters
 --------
 
@@ -65,5 +78,5 @@ clock together, about every ten core cycles, so one read of each within a few cy
 consistent ratio over a long window. ``SD_DATA`` / ``SD_BUSY`` is the controller's efficiency
 under load, and ``SD_DATA`` / ``SD_CYCLES`` the share of the raw 4 Gb/s in use. A clear through
 ``CTRL[2]`` reaches the ``clk_sdram`` counters a few cycles after the core counters. A clear
-and a count in the same cycle leave the counter at 0. A soft reset leaves every counter
-alone, and the board reset clears them.
+and a count in the same cycle leave the counter at 0. A soft reset leaves every counter alone, and the board reset
+clears them.

@@ -15,8 +15,9 @@ Part                Clock          Job
 =================== ============== ==================================================================
 ``tm_sdram_front``  ``clk_core``   request holding registers, round robin, write-data check, read
                                    check-bit regeneration, completion routing, channel state, read hold
+``tm_sdram_poison`` ``clk_core``   poison table, 16 beat addresses with a flag per 64-bit half
 ``tm_sdram_regs``   ``clk_core``   registers and counters (:doc:`../regs/sdram`)
-``tm_afifo`` x 4    both           commands (32 bits), write beats (144), read beats (134), completions (5)
+``tm_afifo`` x 4    both           commands (32 bits), write beats (144), read beats (154), completions (5)
 ``tm_sdram_engine`` ``clk_sdram``  current and next request, commands, initialisation, refresh, drain
 ``tm_sdram_bank``   ``clk_sdram``  one per bank: open row and the bank's command spacing
 ``tm_sdram_rdpath`` ``clk_sdram``  DQ transfer from ``clk_sdram_rd``, capture latency tap, beat assembly
@@ -30,14 +31,56 @@ high while it is empty and ``ch_up`` is high. The round robin over {write 0, wri
 read 1} moves one request per cycle into the command FIFO. A write is picked only when the
 previous write's data beats have all been taken, so the write-data FIFO holds beats in the
 order of the write commands, and ``wd_ready`` is high only for the side whose write is being
-fed. Each beat is registered, checked with ``tm_beat_ecc_dec`` and written corrected with its
-byte enables. Uncorrectable beats are written as they came, counted and reported on
-``ev_wecc``. Read beats are given new check bits with ``tm_beat_ecc_enc`` on their way out.
+fed. Each beat is registered, checked one 64-bit half at a time with ``tm_secded_fix`` and
+written corrected with its byte enables. Uncorrectable beats are written as they came, counted
+and reported on ``ev_wecc``. Read beats are given new check bits with ``tm_beat_ecc_enc`` on
+their way out.
 
 Read beats and completions are taken from their FIFOs every cycle and passed on only while
-``ch_up`` is high. The completion of a write leaves the SDRAM side one cycle after its last
-WRITE command, so a read taken after ``wc_valid`` is behind the write in the command FIFO and
-sees its data.
+``ch_up`` is high. A read beat spends one cycle in a return register while the poison table
+looks up its address, so ``rr_valid`` follows the read-data FIFO by two core cycles. The
+completion of a write leaves the SDRAM side one cycle after its last WRITE command, so a read
+taken after ``wc_valid`` is behind the write in the command FIFO and sees its data.
+
+Poison table
+------------
+
+The SDRAM stores only the 128 data bits of a beat, so the controller keeps the mark of an
+uncorrectable error itself, as memories without spare bits usually do. The write packer sends
+a beat that arrived with ``err`` set with poisoned check bits, and the controller's check finds
+those halves uncorrectable. ``tm_sdram_poison`` then records the beat's address and a flag for
+each bad half that the beat writes (a half whose eight byte enables are all clear keeps its old
+bytes and is not marked). When a read beat comes back, the table is looked up with its address,
+and each flagged half leaves with the correct code of its data and check bits 1 and 0
+inverted, which every SECDED decoder of the design reports as uncorrectable. The reassembler
+then finds the error, just as it would have if the SDRAM had kept the check bits.
+
+The table has 16 entries in flops. An entry holds a 20-bit beat address ({row, bank, column
+/ 4}) and two half flags, and it is free while both flags are clear. A later write clears the
+flag of every half that it writes whole (eight byte enables) and clean. A partial clean write
+leaves the flag set, because the bytes it does not write are still the bad ones. For example,
+a beat poisoned in its high half and then written with byte enables 0x0FFF keeps its mark,
+and a second write with 0xFF00 frees the entry. A bad beat that finds all 16 entries in use
+and no entry of its own is counted in ``POISON[15:0]`` and leaves clean, so its error is lost.
+Note that an entry lasts until its beat is written again whole and clean, which for a segment
+happens only once the free list hands it out again. One bad input beat takes one or two
+entries (it can straddle two stored beats), so the table holds the marks of about eight bad
+input beats between reuses, and a longer run of errors loses marks. The count shows when that
+happens.
+
+The write side registers the check result before the table is updated, so a mark is in place
+two core cycles after the beat enters the write-data FIFO. A read behind that write in the
+command FIFO returns its data much later than that, so it always sees the mark. A read that
+is ahead of a write of the same beat in the command FIFO returns the old data, but it is looked
+up after the write has updated the table, so its mark can be the new one. The requesters
+never send such a pair (a segment is read only after its write has completed, and rewritten
+only after it has been released), so the table does not order them.
+
+The table is cleared by a core or board reset, but not by a soft reset of the channel. The
+SDRAM keeps its contents through a soft reset, and a write that was in flight is sent again
+with the same data afterwards, so the marks stay valid. After a board reset the SDRAM is
+initialised again and its contents are lost, and a core reset restarts every packer and
+reassembler, so nothing is read back that was written before it.
 
 Commands
 --------
@@ -296,7 +339,10 @@ Test            Checks
                 ``ch_up``, nothing delivered while it is low, contents kept, read back
 ``core_reset``  the same with ``rst_core_n`` alone
 ``board_reset`` board reset in traffic, power-up sequence again, first-cycle access
-``ecc``         single and double errors injected into write beats, corrected data, counters, ``ev_wecc``
+``ecc``         single and double errors injected into write beats, corrected data, counters, ``ev_wecc``,
+                poisoned check bits on read against a reference table, lost marks counted
+``poison``      poisoned halves read back, clean, partial and half rewrites, 20 bad beats for 14 free
+                entries, ``POISON`` counts, table kept through a soft reset and cleared by a core reset
 ``capture``     phase and latency sweep under the read hold, then eight phase steps in traffic
 ``efficiency``  the figures in the table above
 ``refresh``     refresh counts idle and saturated at 15.6 and 7.8 us, at most five intervals owed
@@ -321,6 +367,9 @@ read beats not gated by ch_up     ``reset``       read beat while ``ch_up`` is l
 core reset resets clk_sdram       ``core_reset``  ``ch_up`` did not rise in time (full power-up wait)
 power-up wait of 20 us            ``board_reset`` model: command within the power-up wait
 write data not corrected          ``ecc``         read data mismatch
+poison flag never cleared         ``poison``      read beat check bits, table use 3 for 2
+partial write clears the flag     ``poison``      read beat check bits, table use 1 for 2
+full table not counted            ``poison``      0 lost marks, expected 6
 capture tap one stage late        ``capture``     read data mismatch at latency 5
 no look-ahead                     ``efficiency``  4-beat efficiency 78.7%, below 80%
 refresh urgent at 8 owed          ``refresh``     more than five intervals owed
