@@ -353,7 +353,8 @@ The engine's assertions (every command against its full condition, and the regis
 compare against the direct one) are on in every test, and a failed one stops the run.
 
 Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL,
-at commit 3378e47):
+at commit 3378e47, and at 73104b6 for the three poison rows and for ``read beats not gated
+by ch_up`` and ``write data not corrected``, run again after the read return changed):
 
 ================================= =============== =============================================
 Seeded bug                        Test            Failure seen
@@ -367,9 +368,9 @@ read beats not gated by ch_up     ``reset``       read beat while ``ch_up`` is l
 core reset resets clk_sdram       ``core_reset``  ``ch_up`` did not rise in time (full power-up wait)
 power-up wait of 20 us            ``board_reset`` model: command within the power-up wait
 write data not corrected          ``ecc``         read data mismatch
-poison flag never cleared         ``poison``      read beat check bits, table use 3 for 2
-partial write clears the flag     ``poison``      read beat check bits, table use 1 for 2
-full table not counted            ``poison``      0 lost marks, expected 6
+poison flag never cleared         ``poison``      read beat check bits, a clean half still poisoned
+partial write clears the flag     ``poison``      read beat check bits, a poisoned half clean
+full table not counted            ``poison``      ``POISON`` shows 0 lost marks, expected 6
 capture tap one stage late        ``capture``     read data mismatch at latency 5
 no look-ahead                     ``efficiency``  4-beat efficiency 78.7%, below 80%
 refresh urgent at 8 owed          ``refresh``     more than five intervals owed
