@@ -404,7 +404,7 @@ Memories, resets and pause
        CRC-8 alone, so no frame is lost
      - ``tm_packer_align``, ``tm_sdram_poison``, ``tm_reasm_tx``, ``tm_reasm_parse``
      - packer unit tests ``random`` and ``regs``, SDRAM unit tests ``poison`` and ``ecc``,
-       reassembler unit test ``poison``, ``rx_fifo_poison``
+       reassembler unit test ``poison``
    * - Channel stop (``CTRL[0]`` of unit 12 or 13) and a request in flight
      - the request gets no completion and no further data. Its requester sends it again
        after ``ch_up`` rises, a write with the same data and a read to the same head-buffer

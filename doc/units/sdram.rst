@@ -385,5 +385,6 @@ already be precharged, so the precharge of all banks goes out in the same cycle.
 holds its flag low in between, so no READ or WRITE can follow an ACTIVE sooner than 3 cycles.
 
 Not covered here: the ``clk_sdram_rd`` to ``clk_sdram`` transfer against routed delays (it
-needs the FPGA top), the pin-level timing of the real part, and line coverage, which was not
-measured.
+needs the FPGA top), the pin-level timing of the real part, a read and a later write of the
+same beat in flight together (the unit test never sends such a pair, so the order of the
+poison mark is not exercised), and line coverage, which was not measured.
