@@ -394,7 +394,7 @@ Memories, resets and pause
        holding one of its bytes is written with its correct code and check bits 1 and 0
        inverted. The SDRAM controller counts such a beat in its ``ECC[31:16]`` and marks the
        half in its poison table, and every read of the beat returns the half with the same
-       poisoned check bits until the half is written again whole and clean. When all 16
+       poisoned check bits until the half is written again whole and clean. When all eight
        entries of the table hold other beats, the controller counts the beat in
        ``POISON[15:0]`` instead and reads it back with clean check bits, so that error is
        not seen downstream. The reassembler sets ``err`` on every egress beat whose stored

@@ -23,7 +23,7 @@ Offset Name         Access Reset  Description
 0x024  ECC          RO     0      [15:0] write beats with a corrected error, [31:16] write beats with an
                                   uncorrectable error
 0x028  POISON       RO     0      [15:0] bad write beats that found the poison table full and were not
-                                  marked. [20:16] poison table entries in use, 0 to 16
+                                  marked. [19:16] poison table entries in use, 0 to 8
 ====== ============ ====== ====== ==========================================================================
 
 Soft reset
@@ -66,8 +66,8 @@ A write beat with an uncorrectable error in a half that it writes is counted in
 ``ECC[31:16]``, and the half is marked in the channel's poison table, so every later read of
 that beat returns it with poisoned check bits (the correct code with bits 1 and 0 of that
 half's code inverted). The mark stays until the half is written again whole and clean. If
-all 16 entries hold other beats, the beat is counted in ``POISON[15:0]`` instead and reads
-back with clean check bits. ``POISON[20:16]`` is the number of entries in use, read a cycle
+all eight entries hold other beats, the beat is counted in ``POISON[15:0]`` instead and reads
+back with clean check bits. ``POISON[19:16]`` is the number of entries in use, read a cycle
 late. A soft reset leaves the table alone, and a core or board reset empties it.
 
 Counters

@@ -15,12 +15,13 @@ Part                Clock          Job
 =================== ============== ==================================================================
 ``tm_sdram_front``  ``clk_core``   request holding registers, round robin, write-data check, read
                                    check-bit regeneration, completion routing, channel state, read hold
-``tm_sdram_poison`` ``clk_core``   poison table, 16 beat addresses with a flag per 64-bit half
+``tm_sdram_poison`` ``clk_core``   poison table, eight beat addresses with a flag per 64-bit half
 ``tm_sdram_regs``   ``clk_core``   registers and counters (:doc:`../regs/sdram`)
 ``tm_afifo`` x 4    both           commands (32 bits), write beats (144), read beats (154), completions (5)
 ``tm_sdram_engine`` ``clk_sdram``  current and next request, commands, initialisation, refresh, drain
 ``tm_sdram_bank``   ``clk_sdram``  one per bank: open row and the bank's command spacing
-``tm_sdram_rdpath`` ``clk_sdram``  DQ transfer from ``clk_sdram_rd``, capture latency tap, beat assembly
+``tm_sdram_rdpath`` ``clk_sdram``  DQ transfer from ``clk_sdram_rd``, capture latency tap, beat assembly,
+                                   READ addresses for the poison table
 =================== ============== ==================================================================
 
 Requests
@@ -55,16 +56,20 @@ and each flagged half leaves with the correct code of its data and check bits 1 
 inverted, which every SECDED decoder of the design reports as uncorrectable. The reassembler
 then finds the error, just as it would have if the SDRAM had kept the check bits.
 
-The table has 16 entries in flops. An entry holds a 20-bit beat address ({row, bank, column
+The beat address comes back through the read-data FIFO with the beat (154 bits wide). The
+read path keeps the address of each READ in one of eight slots used in turn, and the READ's
+tag carries only the slot number through the capture delay line.
+
+The table has eight entries in flops. An entry holds a 20-bit beat address ({row, bank, column
 / 4}) and two half flags, and it is free while both flags are clear. A later write clears the
 flag of every half that it writes whole (eight byte enables) and clean. A partial clean write
 leaves the flag set, because the bytes it does not write are still the bad ones. For example,
 a beat poisoned in its high half and then written with byte enables 0x0FFF keeps its mark,
-and a second write with 0xFF00 frees the entry. A bad beat that finds all 16 entries in use
+and a second write with 0xFF00 frees the entry. A bad beat that finds all eight entries in use
 and no entry of its own is counted in ``POISON[15:0]`` and leaves clean, so its error is lost.
 Note that an entry lasts until its beat is written again whole and clean, which for a segment
 happens only once the free list hands it out again. One bad input beat takes one or two
-entries (it can straddle two stored beats), so the table holds the marks of about eight bad
+entries (it can straddle two stored beats), so the table holds the marks of about four bad
 input beats between reuses, and a longer run of errors loses marks. The count shows when that
 happens.
 
@@ -341,7 +346,7 @@ Test            Checks
 ``board_reset`` board reset in traffic, power-up sequence again, first-cycle access
 ``ecc``         single and double errors injected into write beats, corrected data, counters, ``ev_wecc``,
                 poisoned check bits on read against a reference table, lost marks counted
-``poison``      poisoned halves read back, clean, partial and half rewrites, 20 bad beats for 14 free
+``poison``      poisoned halves read back, clean, partial and half rewrites, 20 bad beats for 6 free
                 entries, ``POISON`` counts, table kept through a soft reset and cleared by a core reset
 ``capture``     phase and latency sweep under the read hold, then eight phase steps in traffic
 ``efficiency``  the figures in the table above
@@ -370,7 +375,7 @@ power-up wait of 20 us            ``board_reset`` model: command within the powe
 write data not corrected          ``ecc``         read data mismatch
 poison flag never cleared         ``poison``      read beat check bits, a clean half still poisoned
 partial write clears the flag     ``poison``      read beat check bits, a poisoned half clean
-full table not counted            ``poison``      ``POISON`` shows 0 lost marks, expected 6
+full table not counted            ``poison``      ``POISON`` shows 0 lost marks, expected 14
 capture tap one stage late        ``capture``     read data mismatch at latency 5
 no look-ahead                     ``efficiency``  4-beat efficiency 78.7%, below 80%
 refresh urgent at 8 owed          ``refresh``     more than five intervals owed

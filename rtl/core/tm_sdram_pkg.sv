@@ -54,7 +54,7 @@ package tm_sdram_pkg;
   localparam int CMP_DEPTH  = 16;
 
   // poison table, beats of this channel written with an uncorrectable error
-  localparam int POISON_ENTRIES = 16;
+  localparam int POISON_ENTRIES = 8;
   localparam int BEAT_ADDR_W    = 20;     // {row, bank, col}
 
   // command pins {cs_n, ras_n, cas_n, we_n}: NOP 0111, ACTIVE 0011, READ 0101, WRITE 0100,

@@ -27,7 +27,7 @@ module tm_sdram_rdpath
     logic       side;
     logic [3:0] id;
     logic       last;
-    logic [BEAT_ADDR_W-1:0] addr;
+    logic [2:0] slot;
   } tag_t;
 
   // fixed-phase transfer from clk_sdram_rd
@@ -35,6 +35,23 @@ module tm_sdram_rdpath
 
   always_ff @(posedge clk)
     dq_q <= dq_in;
+
+  // READ addresses, kept in eight slots used in turn, and the tag carries the slot number.
+  // The slot at the pointer takes the address in every cycle and keeps it once a READ moves
+  // the pointer on. READs are at least four cycles apart, so a slot is written again no
+  // sooner than 28 cycles later, long after its tag has left the delay line.
+  logic [2:0]                    slot;
+  logic [7:0][BEAT_ADDR_W-1:0]   slot_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      slot <= '0;
+    else
+      slot <= slot + 3'(issue);
+  end
+
+  always_ff @(posedge clk)
+    slot_addr[slot] <= issue_addr;
 
   // tag delay line, stage k holds the READ of k cycles ago
   tag_t [CAPTURE_MAX-1:0] line;
@@ -45,7 +62,7 @@ module tm_sdram_rdpath
   assign entry.side  = issue_side;
   assign entry.id    = issue_id;
   assign entry.last  = issue_last;
-  assign entry.addr  = issue_addr;
+  assign entry.slot  = slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -87,7 +104,7 @@ module tm_sdram_rdpath
       held_side <= tap.side;
       held_id   <= tap.id;
       held_last <= tap.last;
-      held_addr <= tap.addr;
+      held_addr <= slot_addr[tap.slot];
     end else if (busy) begin
       word <= word + 1'b1;
       busy <= (word != 2'd3);

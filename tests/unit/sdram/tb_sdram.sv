@@ -29,7 +29,7 @@ module tb_sdram;
   localparam logic [11:0] R_DATA    = 12'h020;
   localparam logic [11:0] R_ECC     = 12'h024;
   localparam logic [11:0] R_POISON  = 12'h028;
-  localparam int          POISON_ENTRIES = 16;
+  localparam int          POISON_ENTRIES = 8;
 
   // clocks
   logic clk_core     = 1'b0;
@@ -887,7 +887,7 @@ module tb_sdram;
     send(fixed_req(0, a, 8));
     expect_poison("half of a two-half mark cleared", 2, 2, 0);
 
-    // 20 more bad beats, of which 14 fit
+    // 20 more bad beats for the entries left free
     x = fixed_req(1, b, 20);
     for (int k = 0; k < 20; k++) begin
       x.inject[k]   = 2'd2;
@@ -895,14 +895,14 @@ module tb_sdram;
     end
     send(x);
     send(fixed_req(0, b, 20));
-    expect_poison("table overflow", 14, POISON_ENTRIES, 6);
+    expect_poison("table overflow", POISON_ENTRIES - 2, POISON_ENTRIES, 22 - POISON_ENTRIES);
 
     // clean rewrites free every entry
     send(fixed_req(1, a, 8));
     send(fixed_req(1, b, 20));
     send(fixed_req(0, a, 8));
     send(fixed_req(0, b, 20));
-    expect_poison("clean rewrite of both", 0, 0, 6);
+    expect_poison("clean rewrite of both", 0, 0, 22 - POISON_ENTRIES);
 
     rb_write(R_CTRL, 32'h4);
     rb_read(R_POISON, v);
