@@ -93,3 +93,69 @@ The `clk_sdram_rd` to `clk_sdram` transfer is not in this build, because its sou
 DQ input register in the FPGA top. The DQ output data and enable registers stay in the
 fabric (the timing budgets page gives the reason), so their route to the pads is not timed
 here either. The full design was not placed and routed on this branch.
+
+# Poison table
+
+The controller now keeps a table of beats written with an uncorrectable error and reads them
+back with poisoned check bits (`tm_sdram_poison`, see the unit page). Read beats carry their
+beat address through the read-data FIFO, and the read path holds the address of each READ in
+one of eight slots while the tag in the capture delay line carries the slot number.
+
+The first version had 16 fully associative entries and carried the whole 20-bit address in
+every stage of the delay line. It added about 1,200 LUT4 and 900 flip-flops, most of them in
+the table's two sets of 20-bit compares (805 LUT4 for the table alone, `synth_ecp5` of
+`tm_sdram_poison` by itself, against 421 with eight entries). `clk_core` kept its margin, but
+`clk_sdram` failed on three seeds. Its worst paths were the engine's own (the down request and
+`any_col` into the bank machines' precharge flags, and the next row through the row compare),
+with the same 1.65 to 1.84 ns of logic as before and more routing, so the larger design spread
+the engine out. With eight entries and the slot number in the delay line, `clk_sdram` passes
+on three seeds and misses on seed 2 by 0.3 MHz.
+
+`make ooc-tm_sdram_ctrl OOC_FREQ=167` (seeds 1 to 4, clocks from
+`syn/ooc/tm_sdram_ctrl_clocks.py`, `clk_core` at 67 MHz and both SDRAM clocks at 167 MHz). The
+before run is the same command on an export of bfc4a58. Final figures after routing.
+
+| Commit | Seed | `clk_sdram` (MHz) | `clk_core` (MHz) |
+|---|---|---|---|
+| bfc4a58 (before) | 1 | 169.3 | 102.0 |
+| | 2 | 171.0 | 101.1 |
+| | 3 | 167.6 | 88.3 |
+| | 4 | 152.8 | 99.4 |
+| 73104b6 (16 entries) | 1 | 165.0 | 97.3 |
+| | 2 | 164.7 | 96.8 |
+| | 3 | 164.0 | 93.9 |
+| | 4 | 168.1 | 98.1 |
+| 7465497 (8 entries, slots) | 1 | 173.7 | 97.2 |
+| | 2 | 166.7 | 99.7 |
+| | 3 | 171.5 | 98.8 |
+| | 4 | 182.2 | 93.7 |
+
+Note that the base commit itself misses `clk_sdram` on seed 4, so the margin of this clock
+was already thin.
+
+| Resource (nextpnr, seed 1) | bfc4a58 | 73104b6 | 7465497 |
+|---|---|---|---|
+| LUT4 (logic, carry and distributed RAM) | 3,018 | 4,225 | 3,718 |
+| TRELLIS_FF | 1,780 | 2,696 | 2,410 |
+| TRELLIS_RAMW (crossing FIFOs) | 80 | 85 | 85 |
+| DP16KD | 0 | 0 | 0 |
+
+Worst paths at 7465497:
+
+| Seed | `clk_sdram` | `clk_core` |
+|---|---|---|
+| 1 | down request synchronizer into a bank's precharge flag, 5.76 ns | request holding register through the round robin into a request counter, 10.3 ns |
+| 2 | `any_col` into a bank's precharge flag, 6.00 ns | request holding register through the round robin into a request counter, 10.0 ns |
+| 3 | next row through the compare into `c_conf_next`, 5.83 ns | write-data FIFO output through the beat check into the poison table's update register, 10.1 ns |
+| 4 | down request synchronizer into a bank's precharge flag, 5.49 ns | request holding register through the round robin into a request counter, 10.7 ns |
+
+```
+Info: Max frequency for clock 'clk_sdram': 166.72 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock  'clk_core': 99.70 MHz (PASS at 67.00 MHz)
+Info: 1.65 ns logic, 4.34 ns routing
+```
+
+The read lookup does not show among the worst `clk_core` paths, because the beat waits a
+cycle in the return register while the table is searched. The table was not tried at 16
+entries with the slot change alone, so we do not know how much of the `clk_sdram` loss each
+of the two changes caused.
