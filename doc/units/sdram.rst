@@ -361,8 +361,9 @@ The engine's assertions (every command against its full condition, and the regis
 compare against the direct one) are on in every test, and a failed one stops the run.
 
 Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL,
-at commit 3378e47, and at 73104b6 for the three poison rows and for ``read beats not gated
-by ch_up`` and ``write data not corrected``, run again after the read return changed):
+at commit 3378e47, at 73104b6 for ``read beats not gated by ch_up`` and ``write data not
+corrected``, run again after the read return changed, and at 7465497 for the three poison
+rows):
 
 ================================= =============== =============================================
 Seeded bug                        Test            Failure seen
