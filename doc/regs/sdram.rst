@@ -62,9 +62,9 @@ while eight are owed, which the controller's own policy never allows.
 Poison table
 ------------
 
-A write beat with an uncorrectable error in a half that it writes is counted in
-``ECC[31:16]``, and the half is marked in the channel's poison table, so every later read of
-that beat returns it with poisoned check bits (the correct code with bits 1 and 0 of that
+Every write beat with an uncorrectable error is counted in ``ECC[31:16]``, and each bad
+half that it writes is marked in the channel's poison table, so every later read of that
+beat returns the half with poisoned check bits (the correct code with bits 1 and 0 of that
 half's code inverted). The mark stays until the half is written again whole and clean. If
 all eight entries hold other beats, the beat is counted in ``POISON[15:0]`` instead and reads
 back with clean check bits. ``POISON[19:16]`` is the number of entries in use, read a cycle
@@ -78,5 +78,5 @@ clock together, about every ten core cycles, so one read of each within a few cy
 consistent ratio over a long window. ``SD_DATA`` / ``SD_BUSY`` is the controller's efficiency
 under load, and ``SD_DATA`` / ``SD_CYCLES`` the share of the raw 4 Gb/s in use. A clear through
 ``CTRL[2]`` reaches the ``clk_sdram`` counters a few cycles after the core counters. A clear
-and a count in the same cycle leave the counter at 0. A soft reset leaves every counter alone, and the board reset
-clears them.
+and a count in the same cycle leave the counter at 0. A soft reset leaves every counter
+alone, and the board reset clears them.
