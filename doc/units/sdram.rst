@@ -87,8 +87,8 @@ only after it has been released), so the table does not order them.
 The table is cleared by a core or board reset, but not by a soft reset of the channel. The
 SDRAM keeps its contents through a soft reset, and a write that was in flight is sent again
 with the same data afterwards, so the marks stay valid. After a board reset the SDRAM is
-initialised again and its contents are lost, and a core reset restarts every packer and
-reassembler, so nothing is read back that was written before it.
+initialised again and its contents are lost, and a core reset empties the whole buffer, so
+nothing written before it is read back.
 
 Commands
 --------
