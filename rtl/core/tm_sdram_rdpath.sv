@@ -149,4 +149,19 @@ module tm_sdram_rdpath
 
   assign idle = (inflight == '0);
 
+`ifndef SYNTHESIS
+  // Every READ between its issue and its beat assembly holds a slot, so at most seven may be
+  // in flight for the slot at the pointer to be free.
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin : live_slots
+      int live;
+      live = int'(tap.valid);
+      for (int k = 0; k < CAPTURE_MAX; k++)
+        live += int'(line[k].valid);
+      assert (live <= 7)
+        else $error("tm_sdram_rdpath: READ address slot written while its tag is in flight");
+    end
+  end
+`endif
+
 endmodule
