@@ -358,7 +358,9 @@ Test            Checks
 =============== ==================================================================================
 
 The engine's assertions (every command against its full condition, and the registered row
-compare against the direct one) are on in every test, and a failed one stops the run.
+compare against the direct one), the read path's check that no READ address slot is written
+while its tag is in flight, and the poison table's check that no beat address is held twice
+are on in every test, and a failed one stops the run.
 
 Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL,
 at commit 3378e47, at 73104b6 for ``read beats not gated by ch_up`` and ``write data not
