@@ -60,10 +60,10 @@ The beat address comes back through the read-data FIFO with the beat (154 bits w
 read path keeps the address of each READ in one of eight slots used in turn, and the READ's
 tag carries only the slot number through the capture delay line.
 
-The table has eight entries in flops. Each entry needs two 20-bit compares, one for the
-write and one for the read lookup, and sixteen entries cost about 800 LUTs and took
-``clk_sdram`` below its out-of-context target on three seeds of four (the record is in
-``runs/ooc/tm_sdram_ctrl.md``). An entry holds a 20-bit beat address ({row, bank, column
+The table has eight entries in flops (``POISON_ENTRIES``). Each entry needs two 20-bit
+compares, one for the write and one for the read lookup, so the table costs about 50 LUTs per
+entry, and sixteen entries would add about 450 LUTs to each controller
+(``runs/ooc/tm_sdram_ctrl.md``). An entry holds a 20-bit beat address ({row, bank, column
 / 4}) and two half flags, and it is free while both flags are clear. A later write clears the
 flag of every half that it writes whole (eight byte enables) and clean. A partial clean write
 leaves the flag set, because the bytes it does not write are still the bad ones. For example,

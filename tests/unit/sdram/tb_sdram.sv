@@ -29,7 +29,7 @@ module tb_sdram;
   localparam logic [11:0] R_DATA    = 12'h020;
   localparam logic [11:0] R_ECC     = 12'h024;
   localparam logic [11:0] R_POISON  = 12'h028;
-  localparam int          POISON_ENTRIES = 8;
+  localparam int          POISON_ENTRIES = tm_sdram_pkg::POISON_ENTRIES;
 
   // clocks
   logic clk_core     = 1'b0;

@@ -107,8 +107,7 @@ the table's two sets of 20-bit compares (805 LUT4 for the table alone, `synth_ec
 `tm_sdram_poison` by itself, against 421 with eight entries). `clk_core` kept its margin, but
 `clk_sdram` failed on three seeds. Its worst paths were the engine's own (the down request and
 `any_col` into the bank machines' precharge flags, and the next row through the row compare),
-with the same 1.65 to 1.84 ns of logic as before and more routing, so the larger design spread
-the engine out. With eight entries and the slot number in the delay line, `clk_sdram` passes
+with the same 1.65 to 1.84 ns of logic as before and more routing. With eight entries and the slot number in the delay line, `clk_sdram` passes
 on three seeds and misses on seed 2 by 0.3 MHz.
 
 `make ooc-tm_sdram_ctrl OOC_FREQ=167` (seeds 1 to 4, clocks from
@@ -156,6 +155,11 @@ Info: 1.65 ns logic, 4.34 ns routing
 ```
 
 The read lookup does not show among the worst `clk_core` paths, because the beat waits a
-cycle in the return register while the table is searched. The table was not tried at 16
-entries with the slot change alone, so we do not know how much of the `clk_sdram` loss each
-of the two changes caused.
+cycle in the return register while the table is searched.
+
+We also ran 16 entries with the slot change (7465497 with `POISON_ENTRIES` set to 16, an
+export that was not committed). `clk_sdram` reached 171.7, 177.1, 178.5 and 161.0 MHz and
+`clk_core` 96.5, 95.9, 92.9 and 94.7 MHz on seeds 1 to 4, with 4,170 LUT4 on seed 1. So the
+`clk_sdram` loss of the first version came from the full addresses in the delay line, and
+sixteen entries also pass on three seeds, at about 450 LUT4 more than eight. We kept eight
+entries for the area.
