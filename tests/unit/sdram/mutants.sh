@@ -52,6 +52,7 @@ mutant ecc_uncorrected ecc        tm_sdram_front.sv  's/assign wd.data    = fixe
 mutant poison_kept    poison      tm_sdram_poison.sv "s/update_clear <= write_whole \& ~write_bad;/update_clear <= 2'b00;/"
 mutant poison_partial poison      tm_sdram_front.sv  's/half_whole\[h\]   = \&stage_mask/half_whole[h]   = |stage_mask/'
 mutant poison_uncounted poison    tm_sdram_poison.sv "s/overflow <= 1'b1;/overflow <= 1'b0;/"
+mutant poison_twice   poison      tm_sdram_poison.sv "s/if (match != '0) begin/if (1'b0) begin/"
 mutant capture_tap    capture     tm_sdram_rdpath.sv "s/tap <= line\[latency - 1'b1\];/tap <= line[latency];/"
 mutant no_lookahead   efficiency  tm_sdram_engine.sv "s/n_prep     = n_ready \&\& c_valid/n_prep     = 1'b0 \&\& n_ready \&\& c_valid/"
 mutant late_refresh   refresh     tm_sdram_pkg.sv    's/REF_URGENT         = 4;/REF_URGENT         = 8;/'

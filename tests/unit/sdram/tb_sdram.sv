@@ -870,6 +870,15 @@ module tb_sdram;
     send(fixed_req(0, a, 8));
     expect_poison("poisoned write", 3, 3, 0);
 
+    // beat 3 written again over its low half only, with that half bad, joins its own entry
+    x = fixed_req(1, a + 12, 1);
+    x.inject[0]   = 2'd2;
+    x.bad_half[0] = 2'b01;
+    x.mask[0]     = 16'h00FF;
+    send(x);
+    send(fixed_req(0, a, 8));
+    expect_poison("bad rewrite of a marked beat", 3, 3, 0);
+
     // beat 1 rewritten clean over its low half, beat 3 only partly over its high half
     x = fixed_req(1, a + 4, 1);
     x.mask[0] = 16'h00FF;
