@@ -349,8 +349,9 @@ Test            Checks
 ``board_reset`` board reset in traffic, power-up sequence again, first-cycle access
 ``ecc``         single and double errors injected into write beats, corrected data, counters, ``ev_wecc``,
                 poisoned check bits on read against a reference table, lost marks counted
-``poison``      poisoned halves read back, clean, partial and half rewrites, 20 bad beats for 6 free
-                entries, ``POISON`` counts, table kept through a soft reset and cleared by a core reset
+``poison``      poisoned halves read back, a bad rewrite joining its beat's entry, clean, partial and
+                half rewrites, 20 bad beats for 6 free entries, ``POISON`` counts, table kept through a
+                soft reset and cleared by a core reset
 ``capture``     phase and latency sweep under the read hold, then eight phase steps in traffic
 ``efficiency``  the figures in the table above
 ``refresh``     refresh counts idle and saturated at 15.6 and 7.8 us, at most five intervals owed
@@ -364,7 +365,7 @@ are on in every test, and a failed one stops the run.
 
 Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL,
 at commit 3378e47, at 73104b6 for ``read beats not gated by ch_up`` and ``write data not
-corrected``, run again after the read return changed, and at 7465497 for the three poison
+corrected``, run again after the read return changed, and at e864159 for the four poison
 rows):
 
 ================================= =============== =============================================
@@ -382,6 +383,7 @@ write data not corrected          ``ecc``         read data mismatch
 poison flag never cleared         ``poison``      read beat check bits, a clean half still poisoned
 partial write clears the flag     ``poison``      read beat check bits, a poisoned half clean
 full table not counted            ``poison``      ``POISON`` shows 0 lost marks, expected 14
+bad rewrite takes a second entry  ``poison``      assertion: one beat address held twice
 capture tap one stage late        ``capture``     read data mismatch at latency 5
 no look-ahead                     ``efficiency``  4-beat efficiency 78.7%, below 80%
 refresh urgent at 8 owed          ``refresh``     more than five intervals owed
