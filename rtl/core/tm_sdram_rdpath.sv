@@ -14,6 +14,7 @@ module tm_sdram_rdpath
   input  logic              issue_side,
   input  logic [3:0]        issue_id,
   input  logic              issue_last,
+  input  logic [BEAT_ADDR_W-1:0] issue_addr,
   output logic              push,
   output sd_rbeat_t         push_beat,
   input  logic [$clog2(RD_DEPTH):0] fifo_level,
@@ -26,6 +27,7 @@ module tm_sdram_rdpath
     logic       side;
     logic [3:0] id;
     logic       last;
+    logic [2:0] slot;
   } tag_t;
 
   // fixed-phase transfer from clk_sdram_rd
@@ -33,6 +35,23 @@ module tm_sdram_rdpath
 
   always_ff @(posedge clk)
     dq_q <= dq_in;
+
+  // READ addresses, kept in eight slots used in turn, and the tag carries the slot number.
+  // The slot at the pointer takes the address in every cycle and keeps it once a READ moves
+  // the pointer on. READs are at least four cycles apart, so a slot is written again no
+  // sooner than 28 cycles later, long after its tag has left the delay line.
+  logic [2:0]                    slot;
+  logic [7:0][BEAT_ADDR_W-1:0]   slot_addr;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      slot <= '0;
+    else
+      slot <= slot + 3'(issue);
+  end
+
+  always_ff @(posedge clk)
+    slot_addr[slot] <= issue_addr;
 
   // tag delay line, stage k holds the READ of k cycles ago
   tag_t [CAPTURE_MAX-1:0] line;
@@ -43,6 +62,7 @@ module tm_sdram_rdpath
   assign entry.side  = issue_side;
   assign entry.id    = issue_id;
   assign entry.last  = issue_last;
+  assign entry.slot  = slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -68,6 +88,7 @@ module tm_sdram_rdpath
   logic            held_side;
   logic [3:0]      held_id;
   logic            held_last;
+  logic [BEAT_ADDR_W-1:0] held_addr;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,12 +97,14 @@ module tm_sdram_rdpath
       held_side <= 1'b0;
       held_id   <= '0;
       held_last <= 1'b0;
+      held_addr <= '0;
     end else if (tap.valid) begin
       word      <= 2'd1;
       busy      <= 1'b1;
       held_side <= tap.side;
       held_id   <= tap.id;
       held_last <= tap.last;
+      held_addr <= slot_addr[tap.slot];
     end else if (busy) begin
       word <= word + 1'b1;
       busy <= (word != 2'd3);
@@ -99,6 +122,7 @@ module tm_sdram_rdpath
   assign push_beat.side = held_side;
   assign push_beat.id   = held_id;
   assign push_beat.last = held_last;
+  assign push_beat.addr = held_addr;
   assign push_beat.data = {dq_q, held[2], held[1], held[0]};
 
   // Beats issued but not yet pushed are counted against the FIFO, so it can never overflow.
@@ -124,5 +148,20 @@ module tm_sdram_rdpath
   end
 
   assign idle = (inflight == '0);
+
+`ifndef SYNTHESIS
+  // Every READ between its issue and its beat assembly holds a slot, so at most seven may be
+  // in flight for the slot at the pointer to be free.
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin : live_slots
+      int live;
+      live = int'(tap.valid);
+      for (int k = 0; k < CAPTURE_MAX; k++)
+        live += int'(line[k].valid);
+      assert (live <= 7)
+        else $error("tm_sdram_rdpath: READ address slot written while its tag is in flight");
+    end
+  end
+`endif
 
 endmodule
