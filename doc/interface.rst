@@ -400,7 +400,7 @@ Memories, resets and pause
        ``POISON[15:0]`` instead and reads it back with clean check bits, so that error is
        not seen downstream. The reassembler sets ``err`` on every egress beat whose stored
        beat holds a poisoned half and counts it in ``TX_ECC``, and the MAC sends that beat
-       with TX_ER. The frame is not dropped. A frame whose bytes share a half with the bad
+       with TX_ER from that beat to the end of the frame. The frame is not dropped. A frame whose bytes share a half with the bad
        bytes gets ``err`` on that beat as well, and a header in such a half is judged by its
        CRC-8 alone, so no frame is lost
      - ``tm_packer_align``, ``tm_sdram_poison``, ``tm_reasm_tx``, ``tm_reasm_parse``

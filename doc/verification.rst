@@ -384,8 +384,8 @@ Case                    What it adds
 ``mem_inject``          single-bit errors into four memories corrected and counted, a double-bit
                         error counted
 ``rx_fifo_poison``      a double-bit error in port 1's receive FIFO under traffic: one frame
-                        leaves with TX_ER on the bytes of the poisoned beats (one run of whole
-                        16-byte beats, at most two), no byte differs outside them, the packer
+                        leaves with TX_ER from less than a beat before its first bad byte to
+                        its end, no byte differs outside that run, the packer
                         counts one uncorrectable input beat, the reassembler's ``TX_ECC`` and
                         ``EV_TX_ECC`` count the poisoned beats, ``EV_MAC_TX_FCS`` counts the frame,
                         and every other frame is intact

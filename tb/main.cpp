@@ -291,7 +291,7 @@ struct Runner {
   }
 
   // A double-bit error in the next write of a receive FIFO. One frame from the port may then
-  // leave with TX_ER on the poisoned beats.
+  // leave with TX_ER from the poisoned beat to its end.
   void rx_poison(const Statement& st) {
     int p = static_cast<int>(st.integer("port", 0));
     for (int side = 0; side < 2; side++) {
@@ -323,7 +323,7 @@ struct Runner {
                 static_cast<unsigned long long>(v.key), v.first, v.last, v.differing, uncorrectable, beats, beat_events);
     if (uncorrectable != 1) fail("poison.packer", format("packer %d ECC_COUNT moved by %u uncorrectable input beats, expected 1", side, uncorrectable));
     if (static_cast<int>(beats) < v.beats_min || static_cast<int>(beats) > v.beats_max)
-      fail("poison.reasm", format("reassembler %d TX_ECC moved by %u, the TX_ER run covers %d to %d beats", side, beats, v.beats_min, v.beats_max));
+      fail("poison.reasm", format("reassembler %d TX_ECC moved by %u, expected %d to %d poisoned beats", side, beats, v.beats_min, v.beats_max));
     if (beat_events != beats) fail("poison.events", format("EV_TX_ECC of side %d moved by %u, TX_ECC by %u", side, beat_events, beats));
   }
 

@@ -235,15 +235,16 @@ void Scoreboard::allow_transmit_loss(int per_port) {
   }
 }
 
-// TX_ER must cover one run of whole egress beats (16-byte stream beats, clipped at the frame's
-// ends), at most two of them, and every byte that differs from the frame sent.
+// TX_ER must run from the first byte of the first poisoned egress beat to the frame's end,
+// as the MAC ends a frame whose beat came with an error, and cover every byte that differs
+// from the frame sent. The run starts less than one beat before the first differing byte.
 void Scoreboard::check_poison(const TxFrame& t, const Frame& f) {
   int n = static_cast<int>(t.bytes.size());
   if (n != static_cast<int>(f.bytes.size()) || static_cast<int>(t.error_bytes.size()) != n) {
     fail("poison.length", format("poisoned frame %llx left port %d with %d bytes, sent %zu", static_cast<unsigned long long>(f.key), t.port, n, f.bytes.size()));
     return;
   }
-  int first = -1, last = -1, differing = 0;
+  int first = -1, last = -1, differing = 0, first_differing = -1;
   for (int i = 0; i < n; i++)
     if (t.error_bytes[i]) {
       if (first < 0) first = i;
@@ -251,19 +252,19 @@ void Scoreboard::check_poison(const TxFrame& t, const Frame& f) {
     }
   for (int i = first; i >= 0 && i <= last; i++)
     if (!t.error_bytes[i]) fail("poison.run", format("frame %llx: TX_ER drops at byte %d inside its run %d to %d", static_cast<unsigned long long>(f.key), i, first, last));
+  if (last != n - 1)
+    fail("poison.run", format("frame %llx: TX_ER ends at byte %d, before the frame's last byte %d", static_cast<unsigned long long>(f.key), last, n - 1));
   for (int i = 0; i < n; i++)
     if (t.bytes[i] != f.bytes[i]) {
       differing++;
+      if (first_differing < 0) first_differing = i;
       if (i < first || i > last)
         fail("poison.data", format("frame %llx differs at byte %d, outside its TX_ER run %d to %d", static_cast<unsigned long long>(f.key), i, first, last));
     }
-  int length = last - first + 1;
-  bool clipped = first == 0 || last == n - 1;
-  if (length > 32) fail("poison.run", format("frame %llx: TX_ER on %d bytes, more than two beats", static_cast<unsigned long long>(f.key), length));
-  if (!clipped && length % 16)
-    fail("poison.beat", format("frame %llx: TX_ER on bytes %d to %d, not whole 16-byte beats", static_cast<unsigned long long>(f.key), first, last));
-  int beats = (length + 15) / 16;
-  poisoned.push_back({f.key, f.in_port, t.port, first, last, beats, clipped ? beats + 1 : beats, differing});
+  if (first_differing >= 0 && first_differing - first >= 16)
+    fail("poison.beat", format("frame %llx: TX_ER starts at byte %d, more than a beat before the first bad byte %d", static_cast<unsigned long long>(f.key), first, first_differing));
+  // one input beat of 16 bytes lands in one or two stored beats
+  poisoned.push_back({f.key, f.in_port, t.port, first, last, 1, 2, differing});
   Log::get().note(format("frame %llx from port %d left port %d with TX_ER on bytes %d to %d, %d bytes changed", static_cast<unsigned long long>(f.key), f.in_port, t.port,
                          first, last, differing));
 }

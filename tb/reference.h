@@ -78,7 +78,7 @@ class Scoreboard {
   int max_transmit_loss = 0;
 
   // A double-bit error injected into a receive FIFO lets one frame from that ingress port leave
-  // with TX_ER on the bytes of the poisoned beats, and only there may its data differ.
+  // with TX_ER from its first poisoned beat to its end, and only there may its data differ.
   struct Poisoned {
     uint64_t key;
     int in_port, egress_port, first, last, beats_min, beats_max, differing;
