@@ -354,7 +354,7 @@ Each row is per MAC, per SDRAM controller or per chip, as its first column says,
      - Gray pointers
    * - SDRAM: read beats
      - sdram(c), core
-     - ``tm_afifo`` 16 x 134
+     - ``tm_afifo`` 16 x 154
      - Gray pointers
    * - SDRAM: write completions
      - sdram(c), core
@@ -603,7 +603,7 @@ The register files (``tm_rf``, flop arrays in the ASIC) hold FIFOs and per-queue
      - queue rows, committed positions 16 x 28, read slots per channel, fill rings 16 x 7
        per channel, channel 1 FIFO of 32 beats (``tm_sfifo``)
    * - SDRAM controller (each)
-     - crossing FIFOs 16 x 32, 16 x 144, 16 x 134 and 16 x 5 (``tm_afifo``)
+     - crossing FIFOs 16 x 32, 16 x 144, 16 x 154 and 16 x 5 (``tm_afifo``)
    * - Host
      - host FIFOs 16 x 8, two (``tm_afifo``)
 

@@ -139,8 +139,10 @@ issued the last WRITE command of the request to the SDRAM, and any read it accep
 that sees the data. It checks the ECC of write data, counts errors and writes the
 corrected data.
 
-A read returns ``beats`` beats on ``rr_valid`` for the requesting side, with ``rr_data`` (ECC
-regenerated), ``rr_id`` and ``rr_last`` on the last beat. There is no backpressure. The
+A read returns ``beats`` beats on ``rr_valid`` for the requesting side, with ``rr_data``,
+``rr_id`` and ``rr_last`` on the last beat. The controller regenerates the check bits of
+``rr_data``, except for a half that its poison table marks, which comes back with poisoned
+check bits. There is no backpressure. The
 reassembler reserves head buffer room before it sends a read.
 
 ``ch_up`` is low while a controller is in reset, stopped or initialising the SDRAM, and
