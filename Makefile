@@ -31,7 +31,7 @@ check-pins: pins-check
 faults:
 	python3 tools/mutate.py run --build $(abspath $(BUILD))/faults
 
-release: model test test-asic test-boot coverage sim-4state synth-chip sim-netlist test-full pnr bitstream
+release: model test test-asic test-boot coverage sim-4state synth-chip sim-netlist test-full ooc-all pnr bitstream
 
 include mk/platform.mk
 include mk/tb.mk
