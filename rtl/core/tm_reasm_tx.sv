@@ -1,8 +1,8 @@
 // Reassembler egress port: streams one dequeued frame from the head buffer to the MAC
 // Beats leave exactly as stored, with lo and hi marking the frame's lanes, so the first beat
-// can start at any lane and the check bits stay those of the stored beat. One output register
-// is enough: a read is sent only when the register is empty and no read is in flight, which
-// gives a beat every four cycles, 1.6 Gb/s against the port's 1 Gb/s.
+// can start at any lane and the check bits stay those of the stored beat. Reads in flight and
+// beats held are kept to two, the size of the output register and its spare, which gives a
+// beat every two cycles, so the MAC's start level is reached well before its FIFO runs dry.
 module tm_reasm_tx
   import tm_pkg::*;
   import tm_reasm_pkg::*;
@@ -45,7 +45,11 @@ module tm_reasm_tx
   logic                  first;
   logic [3:0]            first_lo;
   logic [3:0]            last_hi;
-  logic                  inflight;
+  logic [1:0]            owed;
+  logic                  pop;
+  logic                  spare_valid;
+  beat_t                 spare;
+  beat_t                 arriving;
   lanes_t                lanes;
   lanes_t [1:0]          lanes_pipe;
   logic [1:0]            grant_pipe;
@@ -60,11 +64,12 @@ module tm_reasm_tx
   assign lanes.lo  = first ? first_lo : 4'd0;
   assign lanes.hi  = (remaining == 7'd1) ? last_hi : 4'd15;
 
-  assign rd_req  = active && (remaining != '0) && !inflight && !tx_valid;
+  assign rd_req  = active && (remaining != '0) && (owed < 2'd2);
   assign rd_addr = {qid, beat};
   assign issue   = rd_req && rd_grant;
   assign done    = issue && (remaining == 7'd1);
-  assign idle    = !active && !inflight && !tx_valid;
+  assign idle    = !active && (owed == '0);
+  assign pop     = tx_valid && tx_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -75,7 +80,7 @@ module tm_reasm_tx
       first      <= 1'b0;
       first_lo   <= '0;
       last_hi    <= '0;
-      inflight   <= 1'b0;
+      owed       <= '0;
       grant_pipe <= '0;
       lanes_pipe <= '0;
     end else begin
@@ -95,35 +100,46 @@ module tm_reasm_tx
           active <= 1'b0;
       end
 
-      if (issue)
-        inflight <= 1'b1;
-      else if (rd_valid)
-        inflight <= 1'b0;
+      owed <= owed + 2'(issue) - 2'(pop);
       grant_pipe    <= {grant_pipe[0], issue};
       lanes_pipe[0] <= lanes;
       lanes_pipe[1] <= lanes_pipe[0];
     end
   end
 
-  // output register
+  // output register and spare
+  always_comb begin
+    arriving.data = rd_data.data;
+    arriving.ecc  = rd_data.ecc;
+    arriving.sop  = lanes_pipe[1].sop;
+    arriving.eop  = lanes_pipe[1].eop;
+    arriving.lo   = lanes_pipe[1].lo;
+    arriving.hi   = lanes_pipe[1].hi;
+    arriving.err  = rd_double;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      tx_valid <= 1'b0;
-    else if (rd_valid)
-      tx_valid <= 1'b1;
-    else if (tx_ready)
-      tx_valid <= 1'b0;
+    if (!rst_n) begin
+      tx_valid    <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (!tx_valid || pop) begin
+      tx_valid    <= spare_valid || rd_valid;
+      spare_valid <= spare_valid && rd_valid;
+    end else if (rd_valid) begin
+      spare_valid <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_valid) begin
-      tx_beat.data <= rd_data.data;
-      tx_beat.ecc  <= rd_data.ecc;
-      tx_beat.sop  <= lanes_pipe[1].sop;
-      tx_beat.eop  <= lanes_pipe[1].eop;
-      tx_beat.lo   <= lanes_pipe[1].lo;
-      tx_beat.hi   <= lanes_pipe[1].hi;
-      tx_beat.err  <= rd_double;
+    if (!tx_valid || pop) begin
+      if (spare_valid)
+        tx_beat <= spare;
+      else if (rd_valid)
+        tx_beat <= arriving;
+      if (spare_valid && rd_valid)
+        spare <= arriving;
+    end else if (rd_valid) begin
+      spare <= arriving;
     end
   end
 
@@ -149,8 +165,10 @@ module tm_reasm_tx
     if (check) begin
       assert (rd_valid == grant_pipe[1])
         else $error("tm_reasm_tx: head buffer data out of step with the reads");
-      assert (!rd_valid || !tx_valid)
-        else $error("tm_reasm_tx: beat arrived with the output register full");
+      assert (!(rd_valid && tx_valid && spare_valid && !pop))
+        else $error("tm_reasm_tx: beat arrived with the output register and spare full");
+      assert (owed <= 2'd2)
+        else $error("tm_reasm_tx: more than two beats owed");
       assert (!(job_valid && active))
         else $error("tm_reasm_tx: new frame while one is being read");
     end
