@@ -147,9 +147,13 @@ has been sent, *R* moves to *E* and the ring space is free.
 if its bytes are there. ``pkt_avail`` is therefore current whenever ``deq_ready`` is high, and a
 queue whose next packet is already in the ring shows it before the scheduler decides again.
 
-The parser and the two ports share the head buffer's read port round robin. A port sends a
-read only when its output register is empty and no read is in flight, one beat every four
-cycles, which is 1.6 Gb/s against the port's 1 Gb/s.
+The parser and the two ports share the head buffer's read port round robin. A port keeps at
+most two beats in flight or held, in its output register and one spare, so it reads a beat
+every two cycles (3.2 Gb/s against the port's 1 Gb/s). The rate matters at the start of each
+frame rather than in its body. The MAC starts a long frame only once 24 beats are buffered,
+and at a beat every four cycles that fill took 96 cycles, which together with the fetch of
+the frame's last blocks was longer than the MAC's own FIFO covers. Two lockstep queues at
+line rate then lost up to 4% of the line (``runs/rate_lockstep.md``).
 
 Header errors
 -------------
@@ -198,7 +202,7 @@ Item                             Size and reason
 head buffer                      16 queues x 2 KB, one ring per queue, room for the largest
                                  packet (1,526 bytes with its header) plus the fetch in flight
 channel 1 FIFO                   32 beats, one whole burst
-egress rate per port             one beat every 4 cycles, 1.6 Gb/s
+egress rate per port             one beat every 2 cycles, 3.2 Gb/s
 reads outstanding                one per queue and channel, 32 slots
 lookups outstanding              one per side
 ================================ ================================================================
