@@ -73,14 +73,36 @@ The check asks for 950 Mb/s, so the case passes with 32 Mb/s to spare.
 
 ## Other checks
 
-`make -C tests/unit/reasm` passed its lint and all twelve tests on side 0 and the mixed test
-on side 1, seed 1. The run of `make test TB_JOBS=3` is listed below.
+| Run | Result |
+|---|---|
+| `make test TB_JOBS=3` | 51 passed, 1 failed (`rx_fifo_poison`) |
+| `full_lockstep_3q` | 830.6 Mb/s on ports 1, 2 and 3, as on 8e3f5d9 |
+| `make -C tests/unit/reasm` | lint and all twelve tests on side 0, the mixed test on side 1, seed 1, passed |
+| `make -C tests/unit/reasm icarus` | PASS xcheck |
+| `make -C tests/unit/reasm mutants` | all eleven seeded bugs caught |
+
+Out of context, `make ooc-tm_reasm OOC_FREQ=67 OOC_SEEDS="1 2"` on 8e3f5d9 and on this change
+(routed Fmax, nextpnr's totals):
+
+| Commit | Seed 1 (MHz) | Seed 2 (MHz) | LUT4 | FF | DP16KD |
+|---|---|---|---|---|---|
+| 8e3f5d9 | 71.12 | 73.53 | 5,978 | 2,804 | 16 |
+| 0a003ff | 72.37 | 74.25 | 6,297 | 3,118 | 16 |
+
+The two spare beat registers cost about 320 LUT4 and 314 flip-flops, most of it the
+144-bit beat and its mux in each port. The worst paths stay in the engine, from the fill
+FIFO's read pointer to the channel request on seed 1 (4.41 ns logic, 9.41 ns routing) and from
+the lookup response on seed 2. Seeds 3 and 4 were not run.
+
+`rx_fifo_poison` fails in the same way on 8e3f5d9 without this change. The frame leaves port 0
+with a bad FCS and no TX_ER, because the poisoned beat does not reach the reassembler as such
+(`runs/testbench.md`). It is not in `tests/known_fail.txt`, so `make test` fails on both
+commits.
 
 ## Not done
 
 Steps 1 to 3 are still serial, so a longer round trip still widens the gap, only from a lower
 start. Releasing ring room as the egress port reads, instead of at the frame's end, would
 overlap step 2 with the frame on the line. It touches the engine's fetch room and flags and
-was not tried. The latency budget in `doc/budgets.rst` still charges 1.92 us for the MAC's
-start level at a beat every four cycles. The unit's out-of-context timing was not rerun after
-this change, and `make mutants` and the Icarus run of the unit were not run.
+was not tried. The latency budget in `doc/budgets.rst` still charges 2.0 us for the MAC's
+start level at a beat every four cycles.
