@@ -176,14 +176,14 @@ of 32 beats holds a channel for about 1.1 us (4.5 cycles of 125 MHz per beat).
      - 1.1
      - 1.1
      - 1.1
-   * - egress: 24 beats at one per 4 cycles before the MAC starts, preamble
-     - 2.0
-     - 2.0
-     - 2.0
+   * - egress: 24 beats at one per 2 cycles before the MAC starts, preamble
+     - 1.0
+     - 1.0
+     - 1.0
    * - **total, estimate**
-     - **6.8**
-     - **14.8**
-     - **14.8**, plus the wait in its own receive FIFO
+     - **5.8**
+     - **13.8**
+     - **13.8**, plus the wait in its own receive FIFO
 
 The frame's first blocks are written while it is still moving, because an idle queue's first
 frame has priority over the full beats of backlogged queues. The beats of its last block go
@@ -198,7 +198,7 @@ budget. The residue that ends a frame of 512 bytes or more is now aged once its 
 no input for the flush time (``FLUSH_TIME``, 1 us), and an aged residue goes ahead of
 backlogged full beats. It is aged 1.3 us after the frame's end, before the last full beats
 have been written and performed, so the age no longer shows in the total, which leaves
-5.2 us of margin.
+6.2 us of margin.
 
 The rule costs little write bandwidth. It flushes at most one beat per frame of 512 bytes or
 more, that is at most one beat per 32 written, and only when the queue then goes quiet for
@@ -207,8 +207,8 @@ queue's next frame arrives about 6.6 us later and completes the beat, so flushin
 would write most residues twice. Design review finding 2 computed 6.25 Gb/s for flushing
 every residue.
 
-The MAC's start level of 24 beats costs 1.92 us, because the reassembler feeds a port one beat
-every four cycles, and a lower level would trade latency for underrun margin. Under overload
+The MAC's start level of 24 beats costs 0.96 us, because the reassembler feeds a port one beat
+every two cycles, and a lower level would trade latency for underrun margin. Under overload
 the frame can also wait in its own port's receive FIFO behind up to 3 KB of other frames that
 are paused there (24 us at 1 Gb/s), which is outside the buffer's control and is recorded,
 not bounded, by the latency test. The ``latency_idle``, ``latency_loaded`` and
