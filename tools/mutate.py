@@ -118,6 +118,9 @@ def run(ids, build):
         if row["status"] == "equivalent":
             print(f"fault {row['id']}: listed as equivalent, skipped")
             continue
+        if row["status"] == "gone":
+            print(f"fault {row['id']}: its line is gone from the design, listed and skipped")
+            continue
         tree = os.path.join(build, f"fault_{row['id']}")
         shutil.rmtree(tree, ignore_errors=True)
         shutil.copytree(ROOT, tree, ignore=shutil.ignore_patterns("build", ".git"), symlinks=False)
@@ -139,7 +142,7 @@ def run(ids, build):
             failures += 1
         else:
             print(f"fault {row['id']}: {row['file']}:{row['line']} {row['operator']} caught by {row['check']}")
-    print(f"{sum(1 for r in rows if (not ids or r['id'] in ids) and r['status'] != 'equivalent') - failures} passed, {failures} failed")
+    print(f"{sum(1 for r in rows if (not ids or r['id'] in ids) and r['status'] not in ('equivalent', 'gone')) - failures} passed, {failures} failed")
     return 1 if failures else 0
 
 
