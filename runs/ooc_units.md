@@ -1,44 +1,66 @@
 # Out-of-context timing of each unit
 
-Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
-`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static`, with its
-clocks a third above their targets: 67 MHz for `clk_core`, 167 MHz for `clk_sdram`, `clk_tx`
-and `clk_rx`, 80 MHz for `clk_host`. The scripts are `syn/ooc/ooc.sh` and `syn/ooc/<unit>.ys`
-with `syn/ooc/<unit>_clocks.py`. The figures are the routed Fmax that nextpnr reported on
-the final RTL of each unit as it landed, and the resources that nextpnr counted.
+Each unit is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with
+`nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static` on seeds
+1 to 4 side by side, with its clocks a third above their targets: 67 MHz for `clk_core`, 167
+MHz for `clk_sdram`, `clk_tx` and `clk_rx`, 80 MHz for `clk_host`. `make ooc-all` runs every
+unit and writes the table with `syn/ooc/table.py`, which fails when a log or a routed figure
+is missing or a clock misses on more than one seed of four. The scripts are
+`syn/ooc/ooc.sh` and `syn/ooc/<unit>.ys` with `syn/ooc/<unit>_clocks.py`.
 
-| Unit | Seeds | Fmax (MHz) | Target | LUT4 | DP16KD | Result |
-|---|---|---|---|---|---|---|
-| MAC, clk_core | 1 to 4 | 86.5, 86.2, 83.2, 89.2 | 67 | 2,418 (3,814 cells) | 4 | met |
-| MAC, clk_rx | 1 to 4 | 194.3, 179.1, 188.8, 189.8 | 167 | | | met |
-| MAC, clk_tx | 1 to 4 | 169.7, 164.0, 172.0, 162.3 | 167 | | | missed on seeds 2 and 4 |
-| Classifier | 1 | 79.0 | 67 | 4,000 | 4 | met |
-| Write packer | 1 to 4 | 70.1, 67.3, 68.8, 65.4 | 67 | 5,685 | 16 | missed on seed 4 |
-| Descriptor manager | 1 | 76.7 | 67 | 1,643 | 37 | met |
-| Reassembler | 1, 2 | 71.7, 70.7 | 67 | 6,033 sites | 16 | met |
-| Egress scheduler | 1 | 115.7 | 67 | 580 sites | 1 | met |
-| SDRAM controller, clk_core | 1 | 101.5 | 67 | 2,144 | 0 | met |
-| SDRAM controller, clk_sdram | 1 | 148.5 | 167 | | | missed |
-| Host bridge, clk_core | 1 | 86.8 | 67 | 3,097 | 2 | met |
-| Host bridge, clk_host | 1 | 163.3 | 80 | | | met |
-| Trace | 1 | 81.4 | 67 | 2,831 | 17 | met |
+## Final RTL
 
-The SDRAM controller's figure is after the dual-clock FIFO flags were registered
-(`runs/closure/01_afifo_flags.md`, 139.5 MHz before). Its worst path is now in the engine's
-column decision (five LUT levels, 5.0 ns of its 6.7 ns in routing).
+`make ooc-all` on commit f8647f4, and `make ooc-tm_reasm` again on commit 49daebf, whose only
+RTL change since is the reassembler's egress port. Routed Fmax in MHz; LUT4 is nextpnr's
+packed count of seed 1.
 
-The packer and the reassembler are both limited by the FPGA body of the 2,048 x 144 SRAM
-wrapper: the DP16KD output has no register (4.3 ns clock to output) and feeds the SECDED
-correction of 144 bits before the wrapper's output register. With the correction taken out
-of a copy of the wrapper, the packer reached 80.4 MHz on seed 1. The wrapper alone reaches
-81.8 MHz (`runs/platform/wrapper_ooc.md`).
+| Unit | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met | LUT4 | DP16KD |
+|---|---|---|---|---|---|---|---|---|---|
+| MAC | clk_core | 67 | 99.9 | 101.8 | 100.8 | 102.0 | 4 of 4 | 3596 | 4 |
+| MAC | clk_rx | 167 | 190.3 | 190.4 | 193.8 | 198.4 | 4 of 4 | 3596 | 4 |
+| MAC | clk_tx | 167 | 172.0 | 160.1 | 183.7 | 179.7 | 3 of 4 | 3596 | 4 |
+| Classifier | clk | 67 | 78.8 | 79.3 | 73.7 | 78.5 | 4 of 4 | 3886 | 4 |
+| Write packer | clk | 67 | 77.1 | 83.6 | 81.0 | 80.7 | 4 of 4 | 8294 | 16 |
+| Descriptor manager | clk | 67 | 80.7 | 78.6 | 79.8 | 81.4 | 4 of 4 | 1642 | 37 |
+| Reassembler (49daebf) | clk | 67 | 72.4 | 74.2 | 71.0 | 75.1 | 4 of 4 | 6297 | 16 |
+| Egress scheduler | clk | 67 | 113.1 | 107.4 | 107.3 | 108.5 | 4 of 4 | 579 | 1 |
+| SDRAM controller | clk_core | 67 | 97.2 | 99.7 | 98.8 | 93.7 | 4 of 4 | 3718 | 0 |
+| SDRAM controller | clk_sdram | 167 | 173.7 | 166.7 | 171.5 | 182.2 | 3 of 4 | 3718 | 0 |
+| Host bridge | clk_core | 67 | 90.9 | 86.4 | 91.3 | 85.1 | 4 of 4 | 3282 | 2 |
+| Host bridge | clk_host | 80 | 201.7 | 218.0 | 209.9 | 186.5 | 4 of 4 | 3282 | 2 |
+| Trace | clk | 67 | 90.7 | 88.0 | 91.0 | 84.0 | 4 of 4 | 2870 | 18 |
 
-The descriptor manager's first version reached 42.2 MHz, limited by a loop-built
-round-robin arbiter, which a masked priority pick replaced. The classifier first placed at
-57 MHz and was re-pipelined (registered lookup request, four beat slots per port, next port
-picked a cycle ahead).
+Every clock of every unit meets its raised target on at least three of its four seeds. The
+misses are the MAC's `clk_tx` on seed 2 (160.1 MHz) and the SDRAM controller's `clk_sdram` on
+seed 2 (166.7 MHz).
+
+The MAC's `clk_tx` path is the one from the transmit engine into the line-step logic, which
+now follows the divided line clock through a toggle (`runs/asic_bodies.md`). Logic depth is
+unchanged against the previous version, and the loss is routing. The SDRAM controller's
+`clk_sdram` worst paths are the registered row compare, the command FIFO pop and the capture
+latency tap after the column decision moved a cycle ahead (`runs/ooc/tm_sdram_ctrl.md`).
+Each unit's own record under `runs/ooc/` gives its worst path per seed and the figures before
+its changes.
+
+## Against the requirements' table
+
+| Unit | LUT4 (packed, seed 1) | Requirement | DP16KD | Requirement |
+|---|---|---|---|---|
+| RGMII MAC | 3,596 | 2,800 | 4 | 4 |
+| Classifier and admission | 3,886 | 2,400 | 4 | 4 |
+| Write packer | 8,294 | 5,000 | 16 | 16 |
+| Descriptor manager | 1,642 | 4,500 | 37 | 34 |
+| Read reassembler | 6,297 | 4,200 | 16 | 16 |
+| Egress scheduler | 579 | 1,500 | 1 | 1 |
+| SDR SDRAM controller | 3,718 | 2,000 | 0 | 2 |
+| Host bridge | 3,282 | 2,500 | 2 | 4 |
+| Trace capture | 2,870 | 2,000 | 18 | 16 |
+
+The packed count includes carries and distributed RAM, which the requirement's LUT figures
+do not separate. `syn/unit_util.py` gives the Yosys LUT4 of each unit in the whole design
+(`runs/fullsize/04_merged_heap08.md`), where the total is 47,827 against 51,000.
 
 ## Not checked
 
-Only the seeds listed were run. The LUT figures are nextpnr's packed counts and differ
-from the Yosys cell counts in the unit pages.
+Only seeds 1 to 4 were run. The static placer is used out of context, while the full-size
+flow uses HeAP.
