@@ -177,3 +177,18 @@ s2.op:OP_RELEASE
 - The free-list build after reset and ECC errors in the tables (left to the unit testbench).
 - Liveness in rumur's sense (from every state a drained state is reachable) was not run to
   completion; the no-cycle argument in the document stands in for it.
+
+## Requests sent during a channel stop
+
+The register slices between the die's sides now let a requester send its first lost request
+while the channel is still down, so `model/messages.m` no longer waits for `ctrl_up` in the
+rules "write sent again" and "read sent again". On commit 49daebf, `make -C model`:
+
+| Run | States | Rules fired | Time |
+|---|---|---|---|
+| messages_skip | 1,134,596 | 5,876,004 | 56 s |
+| messages_reset | 2,435,610 | 12,660,786 | 124 s |
+| pipeline_all | 1,184,352 | 8,636,402 | 79 s |
+| pipeline_free | 814,388 | 2,975,447 | 46 s |
+
+`make -C model seeded` caught all eight seeded bugs (four of each model) on the same commit.
