@@ -209,8 +209,8 @@ rx1      ``rx_reset_1``        the same                                     pass
 rx2      ``rx_reset_2``        the same                                     pass
 rx3      ``rx_reset_3``        the same                                     pass
 tx       ``tx_reset``          egress beat waiting at release (same case)   pass
-sdram 0  ``sdram_reset_0``     held request taken in the first cycle        fail
-sdram 1  ``sdram_reset_1``     the same                                     fail
+sdram 0  ``sdram_reset_0``     held request taken in the first cycle        pass
+sdram 1  ``sdram_reset_1``     the same                                     pass
 core     ``board_reset``       read held through the release                pass
 host     ``host_reset``        pins idle in reset, command after the answer pass
 board    ``board_reset``       read held through the release                pass
@@ -535,11 +535,10 @@ Other builds
 ``rtl/tech/fpga`` (gated and divided clocks, behavioural macros) and runs every case of
 ``tests/cases/``.
 
-``make test-boot`` runs ``boot_single_reset`` at seeds 1 to 40. The default power-on stays at two
-pulses. With one pulse the ASIC bodies send a frame of garbage from port 0 right after reset, which
-points at transmit flops behind a clock cell of the ASIC bodies that a two-state simulation
-does not reset before their clock first ticks (``runs/testbench.md``). The cause was not
-traced further.
+``make test-boot`` runs ``boot_single_reset`` at seeds 1 to 40. The default power-on is one
+pulse since the simulation model of the ASIC reset synchronizer starts released. Before that,
+the ASIC bodies sent a frame of garbage from port 0 right after a single pulse, because logic
+behind a closed clock gate never saw a reset edge (``runs/asic_bodies.md``).
 
 ``make sim-4state`` runs ``tb/tb_4state.sv`` in Icarus: the chip with all clocks running, the
 reset for 1 us, idle inputs and no traffic, for 40 us. From 2 us on it checks every control
