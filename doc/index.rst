@@ -15,3 +15,4 @@ registers, how its units talk to each other, where its pins go, and how it is ve
    floorplan
    verification
    design_review
+   handoff

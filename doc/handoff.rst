@@ -1,0 +1,45 @@
+Hand-off
+========
+
+The prototype is handed over as its sources, its flow and the pages below. Each item names
+the page that holds it and the run its figures come from. Figures that a run has not yet
+produced on the final RTL are marked so, and the README lists them with the known issues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Item
+     - Page
+     - Source of its figures
+   * - Pin and bank plan
+     - :doc:`pins`, with the pin table generated from ``syn/pin_plan.csv``
+     - ``make pins-check`` on every CI run: 183 ports, each with its site, bank and I/O
+       standard
+   * - Clock and reset plan
+     - the Clocks, Resets and Clock crossings sections of :doc:`specification`
+     - the reset table of :doc:`verification`, every reset run alone at the top level on
+       the final RTL. The crossing check on routed delays has not run on the final RTL
+       (no routed placement)
+   * - Floorplan as built
+     - :doc:`floorplan`
+     - the placements of the routed runs of earlier commits and the placer's view of
+       run 04 (``runs/fullsize/``). No placement of the final RTL routed
+   * - External timing budgets
+     - the interface timing budgets in the Budgets section of :doc:`specification`
+       (``doc/timing_budgets.rst``)
+     - data-sheet figures marked (a), and routed pad delays from run 03 of commit c373509.
+       ``make io-timing`` gives them again from any routed run
+   * - What is seen at the ports and registers
+     - :doc:`interface`, with the register pages
+     - the top-level cases of :doc:`verification`, with the outcome of every case where
+       requests meet on one address or resource
+   * - Design review
+     - :doc:`design_review`
+     - each row names its test or run and the result on the final RTL
+
+The sources follow the ASIC team's layout. ``rtl/core`` holds the units and ``tm_chip``,
+``rtl/lib`` the shared cells, and ``rtl/tech/asic`` and ``rtl/tech/fpga`` the two bodies of
+every technology wrapper. Only the FPGA bodies and ``rtl/fpga`` are specific to this
+prototype. An ASIC build replaces ``rtl/tech/asic`` with the library's macros and cells,
+keeping each wrapper's ports, read latency and error injection.
