@@ -22,6 +22,14 @@ counters meet, and that is where router2's overuse sits
 (``runs/closure/04_congestion.md``). The default flow therefore uses HeAP with its density
 cap lowered to 0.8, which spreads that band over more tiles.
 
+As built, the only cells that the flow places by hand are the 64 pairs of SDRAM DQ output
+and enable registers. ``syn/io_place.py`` fixes each pair in the slice of the nearest logic
+column beside its pad (x = 2 on the left, 124 on the right), before placement, because no
+pad path is timed and a region of a few tiles around each pad did not legalise under HeAP.
+Every other cell is placed by HeAP. No placement of the final RTL has routed yet, so the
+arrangement below is the plan, and the placements of the routed runs of earlier commits are
+in ``runs/fullsize/`` and ``runs/closure/``.
+
 Device
 ------
 
