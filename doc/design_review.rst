@@ -27,7 +27,7 @@ covers the row and its current result. A row whose test has not run says so.
      - Every segment is striped over both channels in 512-byte blocks (one 1 KB row at the
        same bank and row in each channel), with one free list.
      - ``lockstep_2q`` and ``lockstep_3q`` full-length runs, per-channel utilisation.
-       Passed: both cases in CI, and at full length 957 and 956 Mb/s with utilisation 0.490 on both channels (two queues), 831 Mb/s per port with 0.631 on both (three queues), ``runs/testbench.md``.
+       Passed on commit 49daebf: both cases in CI, and at full length 982.4 Mb/s on each port with utilisation 0.498 on both channels (two queues), 830.6 Mb/s per port with 0.631 on both (three queues), ``runs/testbench.md``.
    * - 2
      - A 1 us flush makes 64-byte frames over 32 queues at 2.5 Gb/s flush every residue,
        writing and reading each partial beat twice, about 6.25 Gb/s against 5.6 Gb/s.
@@ -36,7 +36,7 @@ covers the row and its current result. A row whose test has not run says so.
        writer to be idle for the flush time, and a partial beat is fetched again only when
        it completes a packet.
      - ``small_32q`` full-length run at 2.5 Gb/s, no loss and no pause below the rated
-       load. Passed: 2,483 Mb/s at the rated load with no loss and no pause, utilisation 0.665 and 0.662, ``runs/testbench.md``.
+       load. Passed on commit 49daebf: 2,497 Mb/s at the rated load with no loss and no pause, utilisation 0.665 and 0.662, ``runs/release_verification.md``.
    * - 3
      - A commit could run ahead of the data: the queue's next block goes to an idle
        channel 1 and completes before the earlier block on a busy channel 0, so the count
@@ -53,7 +53,7 @@ covers the row and its current result. A row whose test has not run says so.
      - The classifier starts a frame only when its ring has credit for all of it, the
        writer and reader serve an idle queue's first burst ahead of backlogged queues, and
        the loaded latency is derived in the specification.
-     - ``latency_idle``, ``latency_loaded`` and ``latency_overload`` cases. Passed: 8.6 to 8.8 us with the rest idle, 12.4 to 15.9 us loaded, 12.0 to 12.7 us under overload, ``runs/testbench.md``.
+     - ``latency_idle``, ``latency_loaded`` and ``latency_overload`` cases. Passed on commit 49daebf: 7.9 to 8.2 us with the rest idle, 11.8 to 17.4 us loaded, 11.0 to 12.1 us under overload, ``runs/testbench.md``.
    * - 5
      - The classifier needed 11 to 13 cycles per frame because the header waits for the
        address-table and occupancy reads, so 64-byte frames carry at most 2.33 Gb/s.
@@ -69,7 +69,7 @@ covers the row and its current result. A row whose test has not run says so.
      - medium
      - Shallow FIFOs use the register-file wrapper (distributed RAM here), beats keep their
        own check bits, and the budget is about 150 blocks.
-     - Synthesis utilisation report. Passed: 144 DP16KD of 208 after synthesis and placement, ``runs/fullsize/01_baseline.md``.
+     - Synthesis utilisation report. Passed: 145 DP16KD of 208 after synthesis of commit 49daebf (the trace RAM split in two halves takes one more), ``runs/fullsize/04_merged_heap08.md``.
    * - 7
      - A double error in an in-band header (1,518 read as 3,566) passes because the
        controller regenerates ECC on read, and the queue then waits for an impossible
@@ -85,7 +85,7 @@ covers the row and its current result. A row whose test has not run says so.
      - Requesters keep every request until it is performed or its data have arrived, both
        sides of the crossing FIFOs are flushed together, and lost requests are issued
        again after re-initialisation.
-     - ``sdram_reset_0`` and ``sdram_reset_1`` cases, message model reset action. Passed: both cases in CI and the model's reset action (planted stale completion caught). The first-cycle access is made in the SDRAM unit test only.
+     - ``sdram_reset_0`` and ``sdram_reset_1`` cases, message model reset action. Passed: both cases in CI and the model's reset action (planted stale completion caught). Since commit 49daebf both cases also check that a request held through the stop is taken at the controller's port in the first cycle after it.
    * - 9
      - The clock-loss reset cleared the receive FIFO's Gray write pointer asynchronously
        (442 to 0), so the core saw 824 entries and read stale frames.
@@ -114,7 +114,7 @@ covers the row and its current result. A row whose test has not run says so.
      - The phase is a build setting, stepping stays on one side of the edge, reads are
        held while it steps, and a capture latency register matches it.
      - Crossing slack at every permitted phase from the routed design, and a step during
-       traffic in the testbench. Partly run: ``phase_step`` passes in CI. The crossing check on routed delays ran on the trial routing at the default phase only (64 transfers, 1.6 to 2.0 ns against 5.8 ns, ``runs/platform/pnr_trial.md``), not at every permitted phase.
+       traffic in the testbench. Partly run: ``phase_step`` passes in CI. ``make cdc`` bounds the read transfer at each of the nine permitted phase steps, and every step passed on the routings of commits c373509 and fb562f9 (``runs/closure/04_congestion.md``). No placement of the final RTL has routed, so it has not run there.
    * - 13
      - Skipping a corrupt header released the segment the packer was still filling. The
        segment went to another queue while the first queue's next frames were still
@@ -146,10 +146,10 @@ covers the row and its current result. A row whose test has not run says so.
        frame, so a core clock edge during the change can see a pointer that is neither the
        old nor the new value.
      - high
-     - A Gray-coded count of committed frames, which steps by one, crosses instead, and
-       each frame's length is kept beside the FIFO. The count is outside the clock-loss
-       reset.
-     - MAC unit test with drifting clocks and the ``rxc_stop`` case. Passed: the MAC unit test with drifting clocks, and ``rx_fifo_commit`` and ``rxc_stop`` in CI.
+     - Each committed frame's length is pushed into a dual-clock FIFO (``tm_afifo``) whose
+       Gray pointer steps by one per frame, and the core reads a frame only when its length
+       has crossed. The committed state is outside the clock-loss reset.
+     - MAC unit test with drifting clocks and the ``rxc_stop`` case. Passed on commit 49daebf: the MAC unit test with drifting clocks, and ``rx_fifo_commit`` and ``rxc_stop`` in CI.
    * - 17
      - A receive clock that changes frequency without stopping (25 to 125 MHz after
        auto-negotiation) is not seen as a loss, so the port stays at the wrong speed.
@@ -165,7 +165,10 @@ covers the row and its current result. A row whose test has not run says so.
      - The packer writes poisoned check bits (check bits 1:0 inverted) and counts the beat,
        the SDRAM controller keeps the addresses of poisoned beats in a table and poisons
        them again on read, and the egress MAC asserts TX_ER on the bad beat.
-     - Packer, reassembler and SDRAM unit tests, ``rx_fifo_poison`` case.
+     - Packer, reassembler and SDRAM unit tests, ``rx_fifo_poison`` case. Passed on commit
+       49daebf: the frame leaves with TX_ER from its poisoned beat to its end, the packer
+       counts one beat and the reassembler two. The table holds eight beats, and a beat that
+       finds it full leaves clean (README known issues).
    * - 19
      - Admission thresholds that leave fewer than 64 segments plus the outstanding
        allocations free let an allocation wait for ever, found by the message model.
@@ -173,7 +176,9 @@ covers the row and its current result. A row whose test has not run says so.
      - The classifier holds admission on every port below 72 free segments and resumes
        above 88, whatever the thresholds are.
      - Classifier unit test (free count falling with thresholds far above the floor),
-       ``admission_thresh`` case, ``full/admission_floor`` outside CI.
+       ``admission_thresh`` case, ``full/admission_floor`` outside CI. The unit test and
+       ``admission_thresh`` pass on commit 49daebf. ``full/admission_floor`` passed its checks
+       at 85 ms on a trial build, and its drain has not finished on the final RTL.
    * - 20
      - A corrupt header in a queue's last segment, with no more traffic for the queue, left
        the header skip waiting for a next segment that never comes.
@@ -181,7 +186,8 @@ covers the row and its current result. A row whose test has not run says so.
      - The packer marks commits that end a frame (``cm_frame``), and a skip with no next
        segment ends at such a commit inside the current segment.
      - Reassembler unit test ``corrupt_tail``, ``hdr_corrupt_last`` case, message model
-       cover.
+       cover. Passed on commit 49daebf. A last commit exactly at the segment's end still
+       waits (README known issues).
    * - 21
      - The register slices between the sides were flushed for the whole SDRAM channel stop,
        so a request held through the stop reached the controller only cycles after
@@ -192,13 +198,14 @@ covers the row and its current result. A row whose test has not run says so.
        the writer offers no data beat while its copy of ``ch_up`` is low, and the first lost
        request is sent during the stop and waits at the controller's port.
      - ``sdram_reset_0`` and ``sdram_reset_1`` (first-cycle check), with the flush or the
-       data gate removed they and ``proto_reset_stale_completion`` fail.
+       data gate removed they and ``proto_reset_stale_completion`` fail. Passed on commit
+       49daebf.
    * - 22
      - The classifier decided its first frame from the free count read while the free list
        was being built, which is 0, and dropped the frame.
      - medium
      - Frames start two cycles after ``desc_ready`` rises.
-     - Classifier unit test, ``board_reset``.
+     - Classifier unit test, ``board_reset``. Passed on commit 49daebf.
    * - 23
      - The netlist smoke test returned a wrong head segment because the block RAM
        simulation model drove its outputs from two processes, whose order Verilator may
