@@ -1,5 +1,8 @@
 # Top-level testbench runs
 
+The runs on the final RTL (commit 49daebf) are in `release_verification.md`. This record keeps
+the runs that led there.
+
 Runs of the `tm_chip` testbench (`doc/verification.rst`) on the RTL as checked out on the
 build machine, Verilator 5.046, Icarus 13, Yosys 0.69, one or two jobs at a time. The RTL
 changed during the day. The runs marked "current" are on commit f700e0d, which has the
