@@ -568,58 +568,45 @@ coverage points.
 Results
 -------
 
-The figures below are from the runs recorded in ``runs/testbench.md``, on the RTL of commit
-f700e0d unless that record says otherwise. The rows of ``make test``, ``make coverage``,
-``make test-asic``, ``make test-boot`` and the latency cases are from the testbench of commit
-046a90c and after, on the RTL of commit 0887dbc.
+The figures below are from the runs on commit 49daebf recorded in
+``runs/release_verification.md``. Earlier runs are in ``runs/testbench.md``.
 
 ================================= =====================================================================
 Run                               Result
 ================================= =====================================================================
 ``make lint``                     clean
-``make test``                     46 of 52 pass. ``sdram_reset_0``, ``sdram_reset_1``, ``trace_arm_force``,
-                                  ``counters_clear_all``, ``rx_fifo_poison`` and ``hdr_corrupt_last``
-                                  fail (``runs/testbench.md`` gives each first failure)
+``make test``                     52 of 52 pass
+``make test-asic``                52 of 52 pass
+``make test-boot``                40 of 40 seeds pass with one power-on pulse
 ``make sim-4state``               no unknown control output in 1,950 core cycles after reset
+``make coverage``                 96.0% of RTL lines (4,377 of 4,558), parameter-only functions set
+                                  aside
+``make sim-netlist``              the smoke case passes on the synthesized ``tm_chip`` (78 s)
 ``make test-full``                ``full_1518``: 2,482 Mb/s out of 2,500 offered in a 20 ms window,
-                                  no loss, no pause, SDRAM utilisation 0.628 and 0.626.
-                                  ``full_64``: 2,483 Mb/s, no loss, no pause, utilisation 0.665 and
-                                  0.662, classifier 5.00 cycles per frame with frames waiting.
-                                  ``full_lockstep_2q``: 957 and 956 Mb/s, utilisation 0.490 on both
-                                  channels. ``full_lockstep_3q``: 831 Mb/s on each of three ports,
-                                  utilisation 0.631 on both
+                                  no loss, no pause, SDRAM utilisation 0.627 and 0.626.
+                                  ``full_64``: 2,497 Mb/s, no loss, no pause, utilisation 0.665 and
+                                  0.662. ``full_lockstep_2q``: 982.4 Mb/s on each port, utilisation
+                                  0.498 on both channels. ``full_lockstep_3q``: 830.6 Mb/s on each of
+                                  three ports, utilisation 0.631 on both
+``full/latency_flush_limit``      16.5 to 19.9 us (6 probes) with the early flush off, against 20 us
 ``full/proto_free_pool``          about 30 MB held, then drained: 22,048 frames, no loss, no drop
-``make coverage``                 96.0% of RTL lines (3,962 of 4,128) on the testbench of commit
-                                  7fd4a0d, 43 lines of parameter-only functions set aside
-``make test-asic``                43 of 52 pass: the six failures above, ``boot_single_reset``,
-                                  ``rxc_speed`` and ``rxc_speed_change``
-``make test-boot``                35 of 40 seeds pass, the others stop on reassembler assertions
-                                  that are not gated by reset
-``full/admission_floor``          fails: 1,412 frames dropped per port and 32 segments free after
-                                  85 ms, no admission pause
-``latency_idle``                  8.6 to 8.8 us for a 1,518-byte frame (5 probes), against 20 us
-``latency_loaded``                12.4 to 15.9 us (4 probes), against 20 us
-``latency_overload``              12.0 to 12.7 us (3 probes), against 20 us
-``latency_worst``                 13.7 to 17.4 us (6 probes, two with all three frames ahead),
-                                  against 20 us
-``full/latency_flush_limit``      20.35 us with three frames ahead, against 20 us
+``full/admission_floor``          not finished: the drain runs for more than 40 minutes of wall
+                                  time, and it was stopped
+``latency_idle``                  7.9 to 8.2 us for a 1,518-byte frame (5 probes), against 20 us
+``latency_loaded``                11.8 to 17.4 us, against 20 us
+``latency_overload``              11.0 to 12.1 us, against 20 us
+``latency_worst``                 13.9 to 15.9 us, against 20 us
 ``rxc_stop``, ``rxc_speed``       back in service 105 us after RXC returns at 1000, 100 and 10 Mb/s,
-                                  136 us after a 25 to 125 MHz step, 105 us after a receive soft reset
+                                  136 us after a 25 to 125 MHz step, 102 us after a receive soft
+                                  reset (``runs/testbench.md``)
 ================================= =====================================================================
 
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. It is
-empty, and the six cases that fail on the RTL of commit 0887dbc are not listed in it. The
-following are not covered, or only partly:
+empty, because every case passes. The following are not covered, or only partly:
 
-* ``make sim-netlist`` fails on the current RTL: on the netlist the descriptor manager
-  answers the first head lookup of queue 8 with segment 0x2a31 while the packer wrote 0x20,
-  so the reassembler reads random DRAM and nothing is delivered. With a block RAM model that
-  returns the old data on a same-address read and write, and also with the X model plus
-  collision reports, the smoke case passed on an earlier netlist. The cause is not settled
-  (``runs/testbench.md``).
 * The cycle-level descriptor scenarios are not exercised at the top level (see above).
 * The descriptor tables' memory error counters are not checked at the top level, because an
   injected error lands in whichever entry is written next, which may not be read again within

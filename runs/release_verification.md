@@ -1,0 +1,52 @@
+# Verification runs on the final RTL
+
+Commit 49daebf, a clean worktree of it with an empty build folder, on the 15-core build
+machine while place-and-route runs shared it. Verilator 5.046, Icarus 13, Yosys 0.69, rumur
+(Debian package), nextpnr-ecp5 0.11.
+
+| Run | Command | Result | Wall time |
+|---|---|---|---|
+| CI cases and harness self-test | `make ci` (its `test` step) | 52 passed, 0 failed | |
+| lint, slice test, pins, documents, flow self-test, synthesis, pack | `make ci` | pass | 11 min 28 s for all of `make ci` |
+| planted faults | `make ci` (its `faults` step) | rows 2 and 4 caught, rows 1 and 3 could not be applied (their lines are gone) | |
+| planted faults, after the table update | `tools/mutate.py run 5 6` | rows 5 and 6 caught | |
+| ASIC wrapper bodies | `make test-asic TB_JOBS=3` | 52 passed, 0 failed | 5 min |
+| power-on with one pulse | `make test-boot TB_JOBS=3` | 40 of 40 seeds pass | 46 s |
+| line coverage | `make coverage TB_JOBS=3` | 96.0% (4,377 of 4,558 lines), required 90% | 6 min 25 s |
+| four-state run | `make sim-4state` | no unknown control output in 1,950 core cycles after reset | 22 s |
+| protocol models | `make model` | 4 runs pass, longest 124 s | 5 min 55 s |
+| seeded protocol bugs | `make -C model seeded` | 8 of 8 caught | 89 s |
+| netlist smoke | `make synth-chip sim-netlist` | smoke passes on the netlist (78 s of simulation) | 11 min synthesis, 22 min build and run |
+| full-length runs | `make test-full` | every case below passes but `admission_floor`, which did not finish | |
+
+The `make ci` run failed on its `faults` step, because two rows of the planted-fault table
+pointed at lines that the closure changes removed. The table keeps them as listed rows
+(status `gone`), and two more rows were drawn with `tools/mutate.py draw --seed 20261221`
+from the same operators; both were caught. `make ci` was then run again from a clean clone
+of the landed commit (`README.md`).
+
+## Full-length runs
+
+| Case | Out | Loss, pause | SDRAM utilisation | Wall time |
+|---|---|---|---|---|
+| `full_1518` | 2,482.2 Mb/s of 2,500 offered (20 ms) | none | 0.627, 0.626 | 126 s |
+| `full_64` | 2,496.8 Mb/s | none | 0.665, 0.662 | 136 s |
+| `full_lockstep_2q` | 982.4 Mb/s on each of ports 1 and 3 (986.1 offered) | none | 0.498, 0.498 | 65 s |
+| `full_lockstep_3q` | 830.6 Mb/s on each of three ports | none | 0.631, 0.631 | 49 s |
+| `latency_flush_limit` | six probes 16.5 to 19.9 us, early flush off | | | 10 s |
+| `proto_free_pool` | about 30 MB held, then drained: 22,048 frames | none lost, pause only while held | | 820 s |
+| `admission_floor` | not finished: still draining after more than 40 minutes, stopped | | | |
+
+## Latency probes (CI cases)
+
+| Case | Probes (us) |
+|---|---|
+| `latency_idle` | 7.9 to 8.2 |
+| `latency_loaded` | 11.8 to 17.4 |
+| `latency_worst` | 13.9 to 15.9 |
+| `latency_overload` | 11.0 to 12.1 |
+
+## Not run
+
+The full-size place-and-route of this commit did not route (`runs/fullsize/`), so the
+crossing check, the interface timing and the bitstream were not run on it.
