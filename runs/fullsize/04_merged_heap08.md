@@ -38,17 +38,22 @@ distributed RAM (about six each with their write ports) bring the packed count t
 HeAP placed each seed in about 9 minutes (541 s on seed 3). The placer's estimate after
 placement, MHz:
 
-| Clock | Target | Seed 3 | Seed 1 | Seed 2 | Seed 4 |
-|---|---|---|---|---|---|
-| clk_core | 50 | 52.6 | 45.7 | 57.2 | 56.8 |
-| clk_sdram | 125 | 130.0 | 144.6 | 123.6 | 139.6 |
-| clk_tx | 125 | 139.2 | 119.6 | 119.6 | 119.6 |
-| clk_tx90 | 125 | 144.3 | 175.8 | 158.5 | 172.0 |
-| clk_rx0 | 125 | 106.1 | 127.0 | 127.4 | 156.7 |
-| clk_rx1 | 125 | 131.3 | 149.5 | 125.1 | 136.8 |
-| clk_rx2 | 125 | 120.4 | 120.5 | 111.3 | 92.7 |
-| clk_rx3 | 125 | 118.6 | 124.1 | 109.7 | 127.0 |
-| clk_host | 60 | 168.4 | 230.8 | 153.9 | 181.7 |
+| Clock | Target | Run 03, seed 1, routed | Run 03, seed 1, estimate | Seed 3 | Seed 1 | Seed 2 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| clk_core | 50 | 43.66 | 40.4 | 52.6 | 45.7 | 57.2 | 56.8 |
+| clk_sdram | 125 | 123.05 | | 130.0 | 144.6 | 123.6 | 139.6 |
+| clk_tx | 125 | 133.24 | | 139.2 | 119.6 | 119.6 | 119.6 |
+| clk_tx90 | 125 | | | 144.3 | 175.8 | 158.5 | 172.0 |
+| clk_rx0 | 125 | 135.8 | | 106.1 | 127.0 | 127.4 | 156.7 |
+| clk_rx1 | 125 | 98.8 | | 131.3 | 149.5 | 125.1 | 136.8 |
+| clk_rx2 | 125 | 134.3 | | 120.4 | 120.5 | 111.3 | 92.7 |
+| clk_rx3 | 125 | 140.8 | | 118.6 | 124.1 | 109.7 | 127.0 |
+| clk_host | 60 | | | 168.4 | 230.8 | 153.9 | 181.7 |
+
+Run 03 is `03_heap_late_write.md` (commit 26228f6, HeAP at density 0.9); its routed
+`clk_tx90` and `clk_host` passed. The placer's estimate is not the routed figure: on run 03
+`clk_core` rose from 40.4 to 43.66 MHz through routing. The worst routed paths of run 03 are
+in that record; run 04 has none, because it did not route.
 
 `clk_core` is above 50 MHz on three seeds after placement, against 40.4 MHz for run 03's
 seed 1, so the unit fixes took the arbitration and `ch_up` cones out of the estimate. The
