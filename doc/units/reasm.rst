@@ -275,16 +275,17 @@ Out of context on the LFE5U-85F-8 (``make ooc-tm_reasm``, four seeds, the 67 MHz
 ======================================= ==================
 Figure                                  Value
 ======================================= ==================
-LUT4 (nextpnr, LUT RAM in)              6,004
-LUT4 (Yosys)                            4,286, plus 364 CCU2C and 165 TRELLIS_DPR16X4
-flip-flops                              2,758
+LUT4 (nextpnr, LUT RAM in)              6,297
+flip-flops                              3,118
 DP16KD                                  16
-Fmax, routed, seeds 1, 2, 3, 4          66.2, 68.9, 70.8, 72.1 MHz
+Fmax, routed, seeds 1, 2, 3, 4          72.4, 74.2, 71.0, 75.1 MHz
 ======================================= ==================
 
-Seed 1 misses 67 MHz. Its worst path, and seed 2's, is the engine's operation pick, from the
+These are from commit 49daebf (``runs/ooc_units.md``). Before the egress port kept two beats
+in flight, seed 1 missed 67 MHz at 66.2 MHz (commit 2169bbf). Its worst path then, and seed
+2's, was the engine's operation pick, from the
 stage 1 queue through the open-queue mask, the candidates and the one-hot type choice to the
-stage 1 registers, with about 4 ns of logic and 11 ns of routing. On seeds 3 and 4 it is the
+stage 1 registers, with about 4 ns of logic and 11 ns of routing. On seeds 3 and 4 it was the
 channel 1 credit, from the fill FIFO's pointers through its level and the credit to the
 reserved count. The engine and the fill path use a registered copy of ``ch_up``, so the route
 from a controller on the other side of the die ends at a flop here, and ``rb_rsp`` leaves from
