@@ -46,7 +46,9 @@ Figures are from the runs named, on the commit given. The testbench, coverage, m
 netlist and out-of-context figures are from the final RTL (commit 49daebf, and commit
 f8647f4 for the out-of-context table except the reassembler). No full-size placement of the
 final RTL routed, so the full-size figures are the placer's estimates of commit 588bf97 and
-the routed figures of earlier commits, each named. A target that is not met is marked so.
+the routed figures of earlier commits, each named. `.ci/run` passed from a clean clone of
+commit 78b2f6c with an empty HOME in 9 min 54 s, with 52 cases and 4 planted faults caught.
+A target that is not met is marked so.
 
 | Target | Figure | Met | Run, commit |
 |---|---|---|---|
@@ -65,14 +67,14 @@ the routed figures of earlier commits, each named. A target that is not met is m
 | clk_core 50 MHz at full size | not routed on the final RTL. Placer's estimate 52.6, 45.7, 57.2 and 56.8 MHz (588bf97). Best routed: 47.7 MHz (274586c, static) | **no** | `runs/fullsize/04_merged_heap08.md`, `runs/fullsize/01_baseline.md` |
 | clk_sdram 125 MHz | estimate 123.6 to 144.6 MHz (588bf97). Best routed: 131.9 MHz (274586c, HeAP) | **no** | as above, `runs/closure/02_placer_and_floorplan.md` |
 | clk_tx, clk_tx90 125 MHz | estimate clk_tx 119.6 to 139.2 MHz, clk_tx90 144 to 176 MHz (588bf97). Best routed clk_tx: 133.2 MHz (26228f6) | **no** | as above, `runs/fullsize/03_heap_late_write.md` |
-| clk_rx0 to clk_rx3 125 MHz | estimate 92.7 to 156.7 MHz, each clock under 125 on at least one seed (588bf97). Best routed: 113.9, 152.0, 134.0, 139.4 MHz (274586c, HeAP) | **no** | as above |
+| clk_rx0 to clk_rx3 125 MHz | estimate 92.7 to 156.7 MHz, each clock under 125 on at least one seed (588bf97). Routed before: 113.9, 152.0, 134.0, 139.4 MHz (274586c, HeAP) and 135.8, 98.8, 134.3, 140.8 MHz (26228f6) | **no** | as above |
 | clk_host 60 MHz | estimate 154 to 231 MHz (588bf97), 110.9 MHz and more on every routed run | yes where routed | as above |
 | Hold at full size | no violation on the routed runs of earlier commits | not on the final RTL | as above |
-| Every clock on the committed seed and one other | no seed of the final RTL routed | **no** | runs 04 to 07 |
+| Every clock on the committed seed and one other | no seed of the final RTL routed | **no** | `runs/fullsize/04_merged_heap08.md`, `runs/fullsize/05_density.md` |
 | Every crossing listed and bounded in routed delays | 2,315 crossings on the routing of fb562f9, every capture phase step bounded; 72 failures on the MAC length store, which is now a `tm_afifo` | **no** on the final RTL | `runs/closure/04_congestion.md`, `runs/closure/05_crossings_and_io_run03.md` |
 | External interface budgets with routed figures | routed figures of run 03; SDRAM write data margin negative there, DQ registers now fixed beside their pads but not routed | **no** | `doc/timing_budgets.rst` |
 | Bitstream packs | not packed, timing not met | **no** | |
-| LUTs, requirement's estimate 51,000 | 49,511 LUT4 from Yosys, 79% of the logic cells after packing with carries and distributed RAM | under the estimate, over its 61% | `runs/fullsize/04_merged_heap08.md`, `make synth` on 49daebf |
+| LUTs, requirement's estimate 51,000 | 49,511 LUT4 from Yosys; 68,057 logic cells (81%) after packing, with carries and distributed RAM | under the estimate, over its 61% | `runs/fullsize/04_merged_heap08.md`, `make synth` on 49daebf |
 | Block RAMs, estimate 146 | 145 | yes | as above |
 | Every port has its pin and I/O standard | 183 ports, checked | yes | `make pins-check` |
 | Each unit out of context with a third of margin | every clock of every unit on three or four of four seeds | yes | `runs/ooc_units.md` |
@@ -90,15 +92,17 @@ Timing and size:
   three of four seeds (run 04). But the design now fills 79% of the logic cells after
   packing (66,617 TRELLIS_COMB, against 74% in run 03), and router2 diverged on every
   seed: HeAP at density 0.8 on four seeds (run 04), at 0.9 on two, at 0.7 on four (runs 05
-  and 06) and at 0.6 on two (run 07, RUN07_NOTE). The overuse gathers in a band at the top of
-  the die around block RAM row 22, where the four receive FIFO RAMs, the trace RAM, the
+  and 06) and at 0.6 on two (run 07, the final RTL at 81%), in
+  `runs/fullsize/04_merged_heap08.md` and `runs/fullsize/05_density.md`. The overuse gathers
+  in a band at the top of the die around block RAM row 22, where the four receive FIFO RAMs, the trace RAM, the
   classifier and the host counters meet (`runs/closure/04_congestion.md`). The static placer
   aborted (exit code 134) in its refinement on the netlist with the DQ registers fixed to
   their slices, which was not looked into. Attempts at the placement alone are recorded in
   runs 01 to 03 and the floorplan record. The best routed figures are from earlier commits:
   `clk_core` 47.7 MHz (274586c, static, seed 2), 46.1 MHz (fb562f9, HeAP 0.8, seed 3).
   What would relieve the band next: register each MAC's receive beats before the
-  classifier so the receive FIFO RAMs can sit in the RAM rows beside their banks, select
+  classifier so the receive FIFO RAMs can sit in the RAM rows beside their banks (run 08
+  tried it, but its synthesis failed, see below), select
   the trace groups near their sources, and move the widest distributed-RAM FIFOs (MAC
   transmit FIFO, packer data FIFOs, reassembler fill FIFO) to block RAM behind a
   registered-read variant of the FIFO cells (63 blocks are free).
@@ -111,7 +115,7 @@ Timing and size:
   (`syn/io_place.py`) are meant to fix, unrouted so far.
 - The LUT4 count from Yosys (49,511) is under the requirement's 51,000, but carries and
   distributed RAM (1,644 TRELLIS_DPR16X4, about six logic cells each with their write port)
-  bring the packed count to 79% against the requirement's 61%. Most units exceed their
+  bring the packed count to 81% (68,057 logic cells) against the requirement's 61%. Most units exceed their
   share of the table (`runs/ooc_units.md`): the packer, the reassembler, the SDRAM
   controller (register slices and poison table), the classifier, the host and the MAC.
   Nothing was cut to fit.
@@ -142,8 +146,7 @@ Function and verification:
   two-cycle lag of `ch_up` (`runs/platform/register_slices.md`).
 - `full/admission_floor` (outside CI) passed its checks at 85 ms on a trial build, but its
   drain runs for more than 40 minutes of wall time and was stopped on the final RTL, so it
-  has no result there.
-  `admission_thresh` in CI covers a threshold write far above the floor under load.
+  has no result there. `admission_thresh` in CI covers a threshold write far above the floor under load.
 - The top-level testbench drives the host FIFO pins of `tm_chip` directly. The pad-register
   mode of the FPGA top (`HOST_PAD_REGS`) is covered by the host unit test only.
 - `STATUS` was once seen reading 0x41. It did not recur, and `registers` now checks every
@@ -155,9 +158,9 @@ Function and verification:
   without that optimisation (`runs/netlist_smoke.md`).
 - The tools' package versions: rumur is Debian's `rumur` package, docutils is used for the
   document check.
-- Whole-design synthesis failed twice on one branch of the last changes (a Yosys segmentation
-  fault in `opt_clean`, then "no valid mapping found" for the SDRAM write-data FIFO's
-  distributed RAM), and the same message was seen once on an earlier merge. The same flow
+- Whole-design synthesis failed twice on the run 08 branch (a Yosys segmentation fault in
+  `opt_clean`, then "no valid mapping found" for the SDRAM write-data FIFO's distributed
+  RAM), and the same message was seen once on an earlier merge. The same flow
   synthesized every other netlist of the day, the final commit's among them. The cause was
   not looked into.
 
