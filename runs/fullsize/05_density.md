@@ -65,7 +65,20 @@ receive FIFO RAMs by their MACs (the run 08 slice), the trace groups selected ne
 sources, and the widest distributed-RAM FIFOs in block RAM behind a registered-read FIFO
 cell. The distributed RAM takes about 9,700 logic cells in all, and 63 block RAMs are free.
 
+## Placement of the final RTL
+
+To have a picture of the final netlist, the default flow of `make pnr` (HeAP at density 0.8,
+seed 3, `syn/io_place.py`) placed commit 49daebf's netlist with `--no-route`
+(`05_final_heap08_seed3_placement.png`, y = 0 at the top). The MACs (blue) fill the top
+corners by their PHY banks, with the host (brown), classifier (purple), trace (pink),
+descriptor manager (cyan) and schedulers (yellow) packed between them in the band around
+block RAM row 22. The reassemblers (green) span the middle, the packers (red) the bottom
+centre and the SDRAM controllers (orange) the bottom corners by their banks. The placer's
+estimate after placement: `clk_core` 61.1, `clk_sdram` 156.7, `clk_tx` 144.2, `clk_tx90`
+158.5, `clk_rx0` to `clk_rx3` 150.6, 122.3, 124.1 and 107.6 MHz, `clk_host` 170.9 MHz.
+
 ## Not run
 
 No seed routed, so there is no routed timing, hold, crossing or interface figure and no
-bitstream. nextpnr writes the design only after routing, so there is no placement picture.
+bitstream. nextpnr writes the design only after routing, so the runs above have no placement
+picture. The picture is from the separate placement-only run.
