@@ -26,9 +26,14 @@ As built, the only cells that the flow places by hand are the 64 pairs of SDRAM 
 and enable registers. ``syn/io_place.py`` fixes each pair in the slice of the nearest logic
 column beside its pad (x = 2 on the left, 124 on the right), before placement, because no
 pad path is timed and a region of a few tiles around each pad did not legalise under HeAP.
-Every other cell is placed by HeAP. No placement of the final RTL has routed yet, so the
-arrangement below is the plan, and the placements of the routed runs of earlier commits are
-in ``runs/fullsize/`` and ``runs/closure/``.
+Every other cell is placed by HeAP. No placement of the final RTL has routed yet. HeAP's
+placement of the final netlist with the default flow is
+``runs/fullsize/05_final_heap08_seed3_placement.png``: the MACs in the top corners, the host,
+classifier, trace, descriptor manager and schedulers between them around block RAM row 22,
+the reassemblers across the middle, the packers at the bottom centre and the SDRAM
+controllers in the bottom corners. The arrangement below is the plan that
+``syn/floorplan.py`` holds, and the placements of the routed runs of earlier commits are in
+``runs/fullsize/`` and ``runs/closure/``.
 
 Device
 ------
