@@ -3,6 +3,11 @@
 BUILD      ?= build
 SHELL      := /bin/bash
 
+# Yosys 0.69 runs opt_clean on several threads, and on the whole design that now and then drops
+# a memory write port or crashes (runs/platform/yosys_threads.md), so every Yosys call here
+# runs on one thread.
+export YOSYS_MAX_THREADS := 1
+
 .PHONY: all ci model release faults test-smoke check-pins help
 all: ci
 

@@ -27,7 +27,7 @@ FORCE:
 
 # stamps hold a sha256 of each stage's inputs and change only with their content
 $(FPGA_BUILD)/synth.stamp: FORCE
-	@python3 syn/stamp.py $@ --text "$$(yosys -V)" $(SYNTH_INPUTS)
+	@python3 syn/stamp.py $@ --text "$$(yosys -V) threads $$YOSYS_MAX_THREADS" $(SYNTH_INPUTS)
 
 $(FPGA_BUILD)/tm_fpga_top.json: $(FPGA_BUILD)/synth.stamp
 	$(YOSYS_ENV) TM_OUT=$(FPGA_BUILD) yosys -q -l $(FPGA_BUILD)/synth.log -c syn/synth.tcl
@@ -37,7 +37,7 @@ synth: $(FPGA_BUILD)/tm_fpga_top.json
 
 # tm_chip alone, for the netlist smoke test
 $(BUILD)/synth/synth.stamp: FORCE
-	@python3 syn/stamp.py $@ --text "$$(yosys -V)" $(SYNTH_INPUTS)
+	@python3 syn/stamp.py $@ --text "$$(yosys -V) threads $$YOSYS_MAX_THREADS" $(SYNTH_INPUTS)
 
 $(BUILD)/synth/tm_chip.json: $(BUILD)/synth/synth.stamp
 	$(YOSYS_ENV) TM_OUT=$(BUILD)/synth TM_TOP=tm_chip yosys -q -l $(BUILD)/synth/synth.log -c syn/synth.tcl
