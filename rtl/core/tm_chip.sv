@@ -94,6 +94,9 @@ module tm_chip
   logic  [NPORT-1:0]            rx_valid, rx_ready;
   beat_t [NPORT-1:0]            rx_beat;
   logic  [NPORT-1:0][LEN_W-1:0] rx_len;
+  logic  [NPORT-1:0]            mac_rx_valid, mac_rx_ready;
+  beat_t [NPORT-1:0]            mac_rx_beat;
+  logic  [NPORT-1:0][LEN_W-1:0] mac_rx_len;
   logic  [NPORT-1:0]            pause_req;
   logic  [NPORT-1:0]            tx_valid, tx_ready;
   beat_t [NPORT-1:0]            tx_beat;
@@ -184,10 +187,10 @@ module tm_chip
       .clk_core      (clk_core),
       .rst_core_n    (rst_core_n),
       .rx_soft_reset (soft_reset_rx[p]),
-      .rx_valid      (rx_valid[p]),
-      .rx_ready      (rx_ready[p]),
-      .rx_beat       (rx_beat[p]),
-      .rx_len        (rx_len[p]),
+      .rx_valid      (mac_rx_valid[p]),
+      .rx_ready      (mac_rx_ready[p]),
+      .rx_beat       (mac_rx_beat[p]),
+      .rx_len        (mac_rx_len[p]),
       .tx_valid      (tx_valid[p]),
       .tx_ready      (tx_ready[p]),
       .tx_beat       (tx_beat[p]),
@@ -198,6 +201,20 @@ module tm_chip
       .mem_stat      (mac_mem_stat[p]),
       .events        (mac_events[p]),
       .link_ok       (link_ok[p])
+    );
+
+    // The receive beats reach the classifier through a register slice, so each receive FIFO
+    // RAM can sit by its MAC at the die's edge instead of by the classifier.
+    tm_slice #(.WIDTH($bits(beat_t) + LEN_W), .STAGES(1)) u_rx_slice (
+      .clk       (clk_core),
+      .rst_n     (rst_core_n),
+      .flush     (1'b0),
+      .in_valid  (mac_rx_valid[p]),
+      .in_ready  (mac_rx_ready[p]),
+      .in_data   ({mac_rx_beat[p], mac_rx_len[p]}),
+      .out_valid (rx_valid[p]),
+      .out_ready (rx_ready[p]),
+      .out_data  ({rx_beat[p], rx_len[p]})
     );
 
     // egress port p is port p[0] of side p[1]
