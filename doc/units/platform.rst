@@ -166,7 +166,9 @@ cleared for the whole stop. The one-cycle flush is tied to the requesters' two-c
 ``ch_up``, and must move with it (``runs/platform/register_slices.md``). The
 status and event inputs of the host (``desc_ready``, ``ch_up``, ``rd_held``, ``link_ok``,
 ``mem_stat``, ``events`` and the enqueue and dequeue strobes) leave a register in
-``tm_chip``, one core cycle after their source.
+``tm_chip``, one core cycle after their source. Each MAC's receive beats and frame lengths
+reach the classifier through a one-stage ``tm_slice``, so the receive buffer's block RAMs can
+be placed by their MAC at the die's edge rather than by the classifier.
 
 In ``tm_afifo`` ``w_level`` is exact in ``wclk`` and never below the true content, and
 ``r_level`` is exact in ``rclk`` and never above it, because each side sees the other's pointer
