@@ -158,11 +158,12 @@ Function and verification:
   without that optimisation (`runs/netlist_smoke.md`).
 - The tools' package versions: rumur is Debian's `rumur` package, docutils is used for the
   document check.
-- Whole-design synthesis failed twice on the run 08 branch (a Yosys segmentation fault in
-  `opt_clean`, then "no valid mapping found" for the SDRAM write-data FIFO's distributed
-  RAM), and the same message was seen once on an earlier merge. The same flow
-  synthesized every other netlist of the day, the final commit's among them. The cause was
-  not looked into.
+- Whole-design synthesis used to fail now and then (a segmentation fault in `opt_clean`, or
+  "no valid mapping found" for an SDRAM FIFO's distributed RAM, which failed CI on commit
+  0a37253). The cause is Yosys 0.69's threaded `opt_clean`, which on the same input
+  sometimes dropped a memory's write port. Every Yosys call now runs on one thread
+  (`YOSYS_MAX_THREADS=1` in the Makefile), which made no failure in 42 runs of the failing
+  step and takes whole-design synthesis to about 10 minutes (`runs/platform/yosys_threads.md`).
 
 ## Repository
 
