@@ -546,7 +546,11 @@ module tm_chip
   end
 
   // trace capture
+  // Each group is gated and registered by its source, so two buses reach the trace unit
+  // instead of eight groups.
   logic [7:0][127:0] trace_groups;
+  logic [7:0]        trace_select;
+  logic [1:0][127:0] trace_buses;
 
   always_comb begin
     trace_groups[0] = pk_beat[0].data;
@@ -566,15 +570,24 @@ module tm_chip
     trace_groups[7] = 128'({events, enq_valid, enq_qid, dq_valid, dq_qid, dq_len});
   end
 
+  tm_trace_select u_trace_select (
+    .clk    (clk_core),
+    .rst_n  (rst_core_n),
+    .select (trace_select),
+    .groups (trace_groups),
+    .buses  (trace_buses)
+  );
+
   tm_trace u_trace (
-    .clk      (clk_core),
-    .rst_n    (rst_core_n),
-    .groups   (trace_groups),
-    .events   (events),
-    .rb_req   (rb_req[RB_TR]),
-    .rb_rsp   (rb_rsp[RB_TR]),
-    .mem_ctl  (mem_ctl),
-    .mem_stat (tr_mem_stat)
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .group_select (trace_select),
+    .group_buses  (trace_buses),
+    .events       (events),
+    .rb_req       (rb_req[RB_TR]),
+    .rb_rsp       (rb_rsp[RB_TR]),
+    .mem_ctl      (mem_ctl),
+    .mem_stat     (tr_mem_stat)
   );
 
   // event vector
