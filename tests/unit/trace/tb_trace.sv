@@ -59,6 +59,7 @@ module tb_trace;
   // RAM writes of markers, and the first write after each arm
   int unsigned marker_write_cycle;
   int unsigned first_write_sample;
+  int unsigned first_write_group;
   logic        first_write_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -66,6 +67,7 @@ module tb_trace;
       marker_write_cycle <= cycle;
     if (dut.ram_we && !first_write_seen) begin
       first_write_sample <= dut.ram_wdata[95:64];
+      first_write_group  <= dut.ram_wdata[127:96];
       first_write_seen   <= 1'b1;
     end
   end
@@ -207,6 +209,27 @@ module tb_trace;
         fail($sformatf("group %0d: sample after the trigger %032x", g, around[2][127:0]));
     end
     reg_write(12'h060, 32'h0);
+
+    $display("%0t test: arm again while armed, with another group", $time);
+    reg_write(12'h000, 32'h0000_0011);      // group 1, no trigger source, arm
+    repeat (100) @(posedge clk);
+    begin
+      int unsigned arm_cycle;
+      @(posedge clk);
+      #1;
+      arm_cycle = cycle;
+      rb_req = '{valid: 1'b1, we: 1'b1, addr: 12'h000, wdata: 32'h0000_0061};
+      @(posedge clk);
+      #1;
+      rb_req = '0;
+      // writes up to the edge that takes the arm belong to the old capture
+      first_write_seen = 1'b0;
+      repeat (10) @(posedge clk);
+      if (!first_write_seen || first_write_group != 32'd6 || first_write_sample != arm_cycle + 1)
+        fail($sformatf("first sample after arming again: group %0d cycle %0d, armed in cycle %0d",
+                       first_write_group, first_write_sample, arm_cycle));
+    end
+    reg_write(12'h000, 32'h0000_0062);
 
     $display("%0t test: value trigger on group 3 with 100 samples before it", $time);
     trig_cycle = cycle + 3000;
