@@ -572,7 +572,6 @@ module tm_chip
 
   tm_trace_select u_trace_select (
     .clk    (clk_core),
-    .rst_n  (rst_core_n),
     .select (trace_select),
     .groups (trace_groups),
     .buses  (trace_buses)

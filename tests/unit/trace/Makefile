@@ -20,7 +20,7 @@ $(OUT)/Vtb_trace: $(SRCS)
 # Group 3 reaches the second select stage one cycle early in this copy, so the test must fail.
 broken:
 	mkdir -p $(OUT)/broken
-	sed 's/near\[2\] | near\[3\]/gated[3] | near[3]/' $(RTL)/tm_trace_select.sv > $(OUT)/broken/tm_trace_select.sv
+	sed 's/buses\[1\] <= near\[3\]/buses[1] <= (groups[3] \& {128{select[3]}})/' $(RTL)/tm_trace_select.sv > $(OUT)/broken/tm_trace_select.sv
 	! cmp -s $(RTL)/tm_trace_select.sv $(OUT)/broken/tm_trace_select.sv
 	verilator $(VFLAGS) -Mdir $(OUT)/broken/obj -o ../Vtb_trace $(UNIT) $(OUT)/broken/tm_trace_select.sv tb_trace.sv
 	$(OUT)/broken/Vtb_trace > $(OUT)/broken/run.log || true

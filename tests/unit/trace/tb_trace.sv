@@ -20,7 +20,6 @@ module tb_trace;
 
   tm_trace_select u_select (
     .clk    (clk),
-    .rst_n  (rst_n),
     .select (group_select),
     .groups (groups),
     .buses  (group_buses)

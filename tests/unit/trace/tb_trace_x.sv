@@ -19,7 +19,6 @@ module tb_trace_x;
 
   tm_trace_select u_select (
     .clk    (clk),
-    .rst_n  (rst_n),
     .select (group_select),
     .groups (groups),
     .buses  (group_buses)
