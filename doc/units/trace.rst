@@ -143,8 +143,8 @@ DP16KD                      18                    16
 ``clk``, seeds 1 to 4       84.50 to 90.04 MHz    67 MHz
 =========================== ===================== ==========
 
-``tm_trace_select`` synthesized alone with the same Yosys takes 264 LUT4 (the two 4-input ORs
-of the second stage) and 1,280 flip-flops. In ``tm_chip`` the flops of the bits that groups 5
+``tm_trace_select`` synthesized alone with the same Yosys takes 264 LUT4 (256 for the ORs of
+the second stage, one for each select bit) and 1,280 flip-flops. In ``tm_chip`` the flops of the bits that groups 5
 to 7 leave at zero are removed, which leaves at most 1,230 by the group widths (112, 120 and
 102 bits).
 

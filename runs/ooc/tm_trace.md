@@ -1,5 +1,93 @@
 # Out-of-context run of the trace unit (`tm_trace`)
 
+At full size the trace unit took its eight 128-bit groups from all over the die and selected
+one with an AND-OR inside the unit. The placer put those 1,024 wires into the congested band
+around block RAM row 22, where the trace RAM nets carried 11% of router2's overuse on the
+static placement of `runs/closure/04_congestion.md`. The selection now sits in
+`tm_trace_select`, instantiated in `tm_chip`: each group is cleared by its select bit into a
+first register by its source, and a second register stage ORs them into two 128-bit buses
+for the unit. The unit exports the one-hot select (zero while not armed), ORs the two buses
+into its sample register, delays the events by the same two cycles, and keeps the engine's
+gate closed for two cycles after an arm while the stages fill.
+
+Command, from the repository root:
+
+    make ooc-tm_trace OOC_FREQ=67
+
+which runs `OOC_SEEDS="1 2 3 4" syn/ooc/ooc.sh tm_trace 67 build/ooc/tm_trace clk=67`.
+Yosys 0.69, nextpnr-ecp5 0.11.1, static placer, commit f28aa26 (the `tm_trace` sources are
+the same at the end of the branch). The run covers `tm_trace` and its capture engine only.
+`tm_trace_select` is spread over `tm_chip` and is not in it.
+
+## Results
+
+| Seed | clk (MHz) | Target | Result |
+|---|---|---|---|
+| 1 | 84.50 | 67 | met |
+| 2 | 90.04 | 67 | met |
+| 3 | 86.21 | 67 | met |
+| 4 | 84.50 | 67 | met |
+
+Resources (nextpnr, every seed the same): 2,337 LUT4 (2,387 TRELLIS_COMB), 1,665 flip-flops,
+18 DP16KD. Yosys counts 2,183 LUT4 and 77 CCU2C.
+
+Worst paths, as nextpnr reported them:
+
+| Seed | From | To | LUT levels | Logic, routing (ns) |
+|---|---|---|---|---|
+| 1 | `g_half[0].u_ram.mem.0.0.DOB5` | `g_half[0].u_ram.u_check` output register | 8 | 5.70, 6.12 |
+| 2 | `g_half[0].u_ram.mem.0.6.DOB1` | `g_half[0].u_ram.u_check` output register | 7 | 5.52, 5.58 |
+| 3 | `g_half[1].u_ram.mem.0.1.DOB4` | `g_half[1].u_ram.u_check` output register | 7 | 5.52, 6.07 |
+| 4 | `g_half[0].u_ram.mem.0.5.DOB7` | `g_half[0].u_ram.u_check` output register | 8 | 5.70, 6.15 |
+
+```
+Info: Max frequency for clock 'clk': 84.50 MHz (PASS at 67.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source g_half[0].u_ram.mem.0.0.DOB5
+Info:    routing  1.54  5.80 Net g_half[0].u_ram.ram_q[5] (53,70) -> (53,50)
+```
+
+The worst path is the trace RAM read through a half's correction on every seed, as before.
+The new paths (the OR of the two buses into the sample register, the event delay and the
+select register) are not among them.
+
+## Before and after
+
+The same script ran on the parent commit (3ac2414, selection inside the unit) in an export of
+that commit, seeds 1 to 4 side by side.
+
+| Seed | Before (MHz) | After (MHz) |
+|---|---|---|
+| 1 | 90.68 | 84.50 |
+| 2 | 87.95 | 90.04 |
+| 3 | 91.04 | 86.21 |
+| 4 | 84.03 | 84.50 |
+
+| Quantity | Before | After |
+|---|---|---|
+| LUT4 (nextpnr) | 2,870 | 2,337 |
+| TRELLIS_COMB | 2,916 | 2,387 |
+| flip-flops | 1,535 | 1,665 |
+| DP16KD | 18 | 18 |
+| input wires of the groups | 1,024 | 256 |
+
+The 130 new flops are the two 64-bit event delay registers and the two fill flags, with the
+8-bit select register replacing the old one-hot register. The frequency moves by seed within
+the spread of the RAM read path, which did not change.
+
+`tm_trace_select` synthesized alone (`read_slang rtl/core/tm_trace_select.sv`, `synth_ecp5
+-nowidelut`) takes 264 LUT4 and 1,280 flip-flops. Its first stage maps to the flops'
+synchronous reset and takes one LUT per select bit, and the ORs of the second stage take the
+other 256. So the whole selection costs 264 LUTs in `tm_chip` and saves 529 logic cells in the
+unit.
+
+## Not checked
+
+The full-size place and route with this change has not been run here, so the effect on the
+congestion around block RAM row 22 is not measured. Out of context the placer has the whole
+die for one unit, and the stages of `tm_trace_select` are not placed at all.
+
+# Earlier run: trace RAM in two halves
+
 At full size the 17 block RAMs of the trace RAM were placed across half the die, and their
 153 outputs met in one SECDED correction in front of the wrapper's output register. The RAM is
 now two `tm_sram_1c` instances of 2,048 x 72 with their own word codes (memory numbers
@@ -14,7 +102,7 @@ Command, from the repository root:
 Yosys 0.69, nextpnr-ecp5 0.11.1, static placer, commit f0cde27 (the `tm_trace` sources are the
 same at the end of the branch).
 
-## Results
+### Results
 
 | Seed | clk (MHz) | Target | Result |
 |---|---|---|---|
@@ -38,7 +126,7 @@ Worst paths, as nextpnr reported them:
 The DP16KD output has no register in the FPGA body of the wrapper, so 4.26 ns of every path
 is the block's clock to output.
 
-## Before and after
+### Before and after
 
 The same script ran on the parent commit of the split (d8991d7, one 144-bit memory, the
 arm-and-force fix already in) as `OOC_SEEDS="1 2"` and `OOC_SEEDS="3 4"` in an export of that
@@ -63,7 +151,7 @@ the 153-bit correction, with 5.7 to 6.4 ns of routing. After, it has 7 to 8 leve
 5.8 ns of routing. The split adds the second correction and error counters, so the LUT count grows by
 about 210.
 
-## Not checked
+### Not checked
 
 Out of context the placer has the whole die for one unit, so the full-size spread of the
 blocks is not reproduced here. That needs the full-size run.
