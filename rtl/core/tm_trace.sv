@@ -24,10 +24,10 @@ module tm_trace
 
   localparam int DEPTH  = 2048;
   localparam int ADDR_W = $clog2(DEPTH);
+  localparam logic [ADDR_W-1:0] PRE_RESET = ADDR_W'(DEPTH / 2);
 
   // register stages of tm_trace_select
   localparam int SELECT_STAGES = 2;
-  localparam logic [ADDR_W-1:0] PRE_RESET = ADDR_W'(DEPTH / 2);
 
   localparam logic [9:0] A_CTRL       = 10'h000;
   localparam logic [9:0] A_STATUS     = 10'h001;
