@@ -15,8 +15,8 @@ Command, from the repository root:
     make ooc-tm_trace OOC_FREQ=67
 
 which runs `OOC_SEEDS="1 2 3 4" syn/ooc/ooc.sh tm_trace 67 build/ooc/tm_trace clk=67`.
-Yosys 0.69, nextpnr-ecp5 0.11.1, static placer, commit f28aa26 (the `tm_trace` sources are
-the same at the end of the branch). The run covers `tm_trace` and its capture engine only.
+Yosys 0.69, nextpnr-ecp5 0.11.1, static placer, commit f28aa26 (at the end of the branch
+`tm_trace.sv` differs only in where one constant is declared). The run covers `tm_trace` and its capture engine only.
 `tm_trace_select` is spread over `tm_chip` and is not in it.
 
 ## Results
@@ -79,6 +79,24 @@ the spread of the RAM read path, which did not change.
 synchronous reset and takes one LUT per select bit, and the ORs of the second stage take the
 other 256. So the whole selection costs 264 LUTs in `tm_chip` and saves 529 logic cells in the
 unit.
+
+## Whole design, synthesis and pack
+
+`make synth pack` ran on commit 9f60ffd of this change and, in an export, on the parent commit
+3ac2414, one Yosys thread each (12 minutes apiece).
+
+| Quantity | Before (3ac2414) | After |
+|---|---|---|
+| LUT4 (Yosys) | 50,148 | 50,032 |
+| CCU2C | 3,167 | 3,179 |
+| flip-flops (Yosys) | 41,739 | 43,064 |
+| TRELLIS_COMB after packing | 68,700 | 68,624 |
+| DP16KD | 145 | 145 |
+
+In the whole design the change saves 116 LUT4 and 76 logic cells, less than the 529 cells out
+of context less the 264 LUT4 of the select stages, because synthesis had already dropped the
+constant bits of groups 5 to 7 from the old AND-OR. It adds 1,325 flip-flops, 130 in the unit
+and 1,195 in `tm_trace_select`.
 
 ## Not checked
 
