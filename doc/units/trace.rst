@@ -129,7 +129,7 @@ Resources and timing
 --------------------
 
 The out-of-context run (``make ooc-tm_trace OOC_FREQ=67``, which runs ``syn/ooc/ooc.sh`` on
-seeds 1 to 4, Yosys 0.69, nextpnr-ecp5 0.11.1, commit f28aa26, recorded in
+seeds 1 to 4, Yosys 0.69, nextpnr-ecp5 0.11.1, commit 96de02a, recorded in
 ``runs/ooc/tm_trace.md``) gave these figures. It covers ``tm_trace`` only, because
 ``tm_trace_select`` is spread over ``tm_chip``.
 

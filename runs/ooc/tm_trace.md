@@ -15,8 +15,9 @@ Command, from the repository root:
     make ooc-tm_trace OOC_FREQ=67
 
 which runs `OOC_SEEDS="1 2 3 4" syn/ooc/ooc.sh tm_trace 67 build/ooc/tm_trace clk=67`.
-Yosys 0.69, nextpnr-ecp5 0.11.1, static placer, commit f28aa26 (at the end of the branch
-`tm_trace.sv` differs only in where one constant is declared). The run covers `tm_trace` and its capture engine only.
+Yosys 0.69, nextpnr-ecp5 0.11.1, static placer, commit f28aa26, repeated on 96de02a
+(where `tm_trace.sv` differs only in where one constant is declared) with the same figures on
+every seed. The run covers `tm_trace` and its capture engine only.
 `tm_trace_select` is spread over `tm_chip` and is not in it.
 
 ## Results
