@@ -13,7 +13,8 @@ Part                             Job
 ``tm_trace_select`` (in          group select, two register stages by the sources
 ``tm_chip``)
 registers and read back          configuration, arm, stop, RAM word fetch, free clock
-``tm_clk_gate``                  clock of the capture engine, enabled while armed
+``tm_clk_gate``                  clock of the capture engine, enabled while armed and
+                                 the select stages are full
 ``tm_trace_capture``             sample, trigger, write pointer and phase
 trace RAM (``tm_sram_1c``, two)  2,048 x 72 data bits each, ``MEM_TR_RAM`` and the next number
 ================================ ======================================================
@@ -31,8 +32,16 @@ Port                      Direction Use
 ``mem_ctl``, ``mem_stat`` both      error control of the trace RAM
 ========================= ========= ==============================================
 
-``tm_trace_select`` takes ``select`` from ``group_select``, the eight ``groups`` and the core
-clock, and drives ``buses``. It has no reset.
+``tm_trace_select`` has no reset.
+
+========================= ========= ==============================================
+Port                      Direction Use
+========================= ========= ==============================================
+``clk``                   in        core clock
+``select``                in        ``group_select`` of the trace unit
+``groups``                in        eight 128-bit signal groups
+``buses``                 out       ``group_buses`` of the trace unit
+========================= ========= ==============================================
 
 Capture
 -------
@@ -67,15 +76,15 @@ The groups come from all over the die, so we select one near the sources instead
 1,024 wires to the trace unit. ``tm_trace_select`` clears each group with its select bit into a
 first register of its own, which the placer can put by the group's source. The select bit acts
 through the flop's synchronous reset, so this stage takes no LUTs. A second register stage ORs
-the first registers into two buses, one for groups 0, 1, 2 and 5 (the classifier, packer 0 and
-the commits) and one for groups 3, 4, 6 and 7 (SDRAM channel 0, reassembler 0 and the control
+the first registers into two buses, one for groups 0, 1, 2 and 5 (the classifier, packer 0, and
+the commit and allocation signals) and one for groups 3, 4, 6 and 7 (SDRAM channel 0, reassembler 0 and the control
 groups). The trace unit ORs the two buses into the engine's sample register.
 
 Every group takes these two cycles, and the trace unit delays the event vector by two registers
 as well, so a sample and the events of its cycle reach the trigger logic together. A capture
 holds the same samples as before, in the same relation to the events, and the only difference
 is a fixed latency. A value that is on a group during core cycle *n* is written into the trace
-RAM at the end of cycle *n* + 3, two cycles later than without the stages.
+RAM at the end of cycle *n* + 3, two cycles later than with the selection inside the unit.
 
 The select register (``group_select``) is loaded with the one-hot group while the unit is armed
 and with zero otherwise, so both stages hold zero between captures. After an arm the engine's
