@@ -635,7 +635,7 @@ Gates and dividers
    * - Trace capture gate (``tm_trace``)
      - ``tm_clk_gate``
      - ``clk_core``
-     - armed flag
+     - armed flag, once the two select stages have filled
      - ``tm_trace_capture``
      - 1
 
