@@ -1,13 +1,15 @@
-// Dual-clock FIFO with Gray-coded pointers and register-file storage.
+// Dual-clock FIFO with Gray-coded pointers, show-ahead read.
 // Each side keeps a binary pointer and a registered Gray copy, and the other side's Gray copy
 // arrives through a two-stage synchronizer. The flags and levels are registers computed from
 // the next own pointer and the synchronized far pointer, so each level is exact for its own
-// side and sees the far side three or four of its cycles late. The read side is show-ahead:
-// r_data is the oldest entry while r_valid is high. Both resets must be asserted together,
-// because a pointer reset on one side alone looks like a jump to the other.
+// side and sees the far side three or four of its cycles late. With REG_READ set the storage has
+// a registered read port (block RAM on the FPGA) and the read side adds a head register, so
+// r_data still comes from a register and the read pointer sent back counts pops. Both resets
+// must be asserted together, because a pointer reset on one side alone looks like a jump.
 module tm_afifo #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 16
+  parameter int WIDTH    = 8,
+  parameter int DEPTH    = 16,
+  parameter bit REG_READ = 1'b0
 ) (
   input  logic                   wclk,
   input  logic                   wrst_n,
@@ -28,8 +30,12 @@ module tm_afifo #(
   // a full FIFO's write pointer differs from the read pointer in the two top Gray bits
   localparam logic [AW:0] FULL_MASK = (AW + 1)'(3) << (AW - 1);
 
-  if ((DEPTH != (1 << AW)) || (DEPTH < 2) || (DEPTH > 128)) begin : g_bad_depth
+  if (!REG_READ && ((DEPTH != (1 << AW)) || (DEPTH < 2) || (DEPTH > 128))) begin : g_bad_depth
     $error("tm_afifo: DEPTH must be a power of 2 from 2 to 128");
+  end
+
+  if (REG_READ && ((DEPTH != (1 << AW)) || (DEPTH < 16) || (DEPTH > 512))) begin : g_bad_depth_reg
+    $error("tm_afifo: DEPTH must be a power of 2 from 16 to 512 with REG_READ");
   end
 
   function automatic logic [AW:0] to_gray(input logic [AW:0] bin);
@@ -84,42 +90,120 @@ module tm_afifo #(
     end
   end
 
-  // storage
-  tm_rf #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_rf (
-    .wclk  (wclk),
-    .we    (push),
-    .waddr (wptr[AW-1:0]),
-    .wdata (w_data),
-    .raddr (rptr[AW-1:0]),
-    .rdata (r_data)
-  );
+  // storage and read side
+  // The pointer sent back to the write side counts pops, so a word read ahead into the head
+  // registers still holds its place in w_level and w_ready.
+  if (!REG_READ) begin : g_async
+    tm_rf #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_rf (
+      .wclk  (wclk),
+      .we    (push),
+      .waddr (wptr[AW-1:0]),
+      .wdata (w_data),
+      .raddr (rptr[AW-1:0]),
+      .rdata (r_data)
+    );
 
-  // read side
+    tm_sync #(.WIDTH(AW + 1)) u_wptr_sync (
+      .clk   (rclk),
+      .rst_n (rrst_n),
+      .d     (wptr_gray),
+      .q     (wptr_gray_r)
+    );
 
-  tm_sync #(.WIDTH(AW + 1)) u_wptr_sync (
-    .clk   (rclk),
-    .rst_n (rrst_n),
-    .d     (wptr_gray),
-    .q     (wptr_gray_r)
-  );
+    assign pop      = r_valid && r_ready;
+    assign rptr_inc = rptr + 1'b1;
 
-  assign pop      = r_valid && r_ready;
-  assign rptr_inc = rptr + 1'b1;
-
-  always_ff @(posedge rclk or negedge rrst_n) begin
-    if (!rrst_n) begin
-      rptr      <= '0;
-      rptr_gray <= '0;
-      r_valid   <= 1'b0;
-      r_level   <= '0;
-    end else begin
-      if (pop) begin
-        rptr      <= rptr_inc;
-        rptr_gray <= to_gray(rptr_inc);
+    always_ff @(posedge rclk or negedge rrst_n) begin
+      if (!rrst_n) begin
+        rptr      <= '0;
+        rptr_gray <= '0;
+        r_valid   <= 1'b0;
+        r_level   <= '0;
+      end else begin
+        if (pop) begin
+          rptr      <= rptr_inc;
+          rptr_gray <= to_gray(rptr_inc);
+        end
+        r_valid <= pop ? (wptr_gray_r != to_gray(rptr_inc)) : (wptr_gray_r != rptr_gray);
+        r_level <= from_gray(wptr_gray_r) - rptr - (AW + 1)'(pop);
       end
-      r_valid <= pop ? (wptr_gray_r != to_gray(rptr_inc)) : (wptr_gray_r != rptr_gray);
-      r_level <= from_gray(wptr_gray_r) - rptr - (AW + 1)'(pop);
     end
+  end else begin : g_reg
+    logic [AW:0]      fptr;           // next word to fetch from storage
+    logic [AW:0]      fptr_inc;
+    logic [AW:0]      fptr_gray;
+    logic [AW:0]      visible;        // stored words that the read side may fetch
+    logic             re;
+    logic             port_valid;     // read port output holds a word
+    logic             port_next;
+    logic             head_load;
+    logic             head_next;
+    logic [WIDTH-1:0] port_data;
+
+    tm_sync #(.WIDTH(AW + 1)) u_wptr_sync (
+      .clk   (rclk),
+      .rst_n (rrst_n),
+      .d     (wptr_gray),
+      .q     (wptr_gray_r)
+    );
+
+    // A fetch is made in the cycle after the synchronized write pointer shows the word, so the
+    // read edge comes at least one rclk cycle after that pointer changed and never meets the
+    // word's own write.
+    assign pop       = r_valid && r_ready;
+    assign rptr_inc  = rptr + 1'b1;
+    assign fptr_inc  = fptr + 1'b1;
+    assign visible   = from_gray(wptr_gray_r) - fptr;
+    assign head_load = port_valid && (!r_valid || r_ready);
+    assign re        = (wptr_gray_r != fptr_gray) && (!port_valid || head_load);
+    assign port_next = re || (port_valid && !head_load);
+    assign head_next = head_load || (r_valid && !r_ready);
+
+    // r_level counts the stored words only while both registers are full, because only then
+    // does each pop start the fetch that refills them in time for a pop in every cycle.
+    always_ff @(posedge rclk or negedge rrst_n) begin
+      if (!rrst_n) begin
+        fptr       <= '0;
+        fptr_gray  <= '0;
+        rptr       <= '0;
+        rptr_gray  <= '0;
+        port_valid <= 1'b0;
+        r_valid    <= 1'b0;
+        r_level    <= '0;
+      end else begin
+        if (re) begin
+          fptr      <= fptr_inc;
+          fptr_gray <= to_gray(fptr_inc);
+        end
+        if (pop) begin
+          rptr      <= rptr_inc;
+          rptr_gray <= to_gray(rptr_inc);
+        end
+        port_valid <= port_next;
+        r_valid    <= head_next;
+        if (port_next && head_next)
+          r_level <= visible - (AW + 1)'(re) + (AW + 1)'(2);
+        else
+          r_level <= (AW + 1)'(head_next);
+      end
+    end
+
+    // the head takes the read port's output with no logic in front
+    always_ff @(posedge rclk) begin
+      if (head_load)
+        r_data <= port_data;
+    end
+
+    tm_rf_reg #(.DEPTH(DEPTH), .WIDTH(WIDTH)) u_rf (
+      .wclk  (wclk),
+      .we    (push),
+      .waddr (wptr[AW-1:0]),
+      .wdata (w_data),
+      .rclk  (rclk),
+      .re    (re),
+      .raddr (fptr[AW-1:0]),
+      .rdata (port_data)
+    );
   end
 
 endmodule
