@@ -3,9 +3,10 @@
 // arrives through a two-stage synchronizer. The flags and levels are registers computed from
 // the next own pointer and the synchronized far pointer, so each level is exact for its own
 // side and sees the far side three or four of its cycles late. With REG_READ set the storage has
-// a registered read port (block RAM on the FPGA) and the read side adds a head register, so
-// r_data still comes from a register and the read pointer sent back counts pops. Both resets
-// must be asserted together, because a pointer reset on one side alone looks like a jump.
+// a registered read port (block RAM on the FPGA) and a head register follows it, the read
+// pointer sent back counts pops, and r_level counts only words that can be popped back to
+// back. Both resets must be asserted together, because a pointer reset on one side alone looks
+// like a jump to the other.
 module tm_afifo #(
   parameter int WIDTH    = 8,
   parameter int DEPTH    = 16,
@@ -132,12 +133,13 @@ module tm_afifo #(
     logic [AW:0]      fptr;           // next word to fetch from storage
     logic [AW:0]      fptr_inc;
     logic [AW:0]      fptr_gray;
-    logic [AW:0]      visible;        // stored words that the read side may fetch
+    logic [AW:0]      written_one;    // decoded write pointer plus one, a cycle late
+    logic [AW:0]      written_two;
+    logic [AW:0]      burst;          // pops that can follow back to back from now
+    logic [AW:0]      burst_less;     // the same after one pop
     logic             re;
     logic             port_valid;     // read port output holds a word
-    logic             port_next;
     logic             head_load;
-    logic             head_next;
     logic [WIDTH-1:0] port_data;
 
     tm_sync #(.WIDTH(AW + 1)) u_wptr_sync (
@@ -153,38 +155,50 @@ module tm_afifo #(
     assign pop       = r_valid && r_ready;
     assign rptr_inc  = rptr + 1'b1;
     assign fptr_inc  = fptr + 1'b1;
-    assign visible   = from_gray(wptr_gray_r) - fptr;
     assign head_load = port_valid && (!r_valid || r_ready);
     assign re        = (wptr_gray_r != fptr_gray) && (!port_valid || head_load);
-    assign port_next = re || (port_valid && !head_load);
-    assign head_next = head_load || (r_valid && !r_ready);
 
-    // r_level counts the stored words only while both registers are full, because only then
-    // does each pop start the fetch that refills them in time for a pop in every cycle.
+    // The stored words count only while both registers are full, because only then does each
+    // pop start the fetch that refills them in time for a pop in every cycle. Both counts come
+    // from registers, and the pop only picks one, to keep r_ready off the carry chains. The
+    // decoded write pointer is a cycle late, which only makes the count smaller.
+    assign burst      = port_valid ? written_two - fptr : (AW + 1)'(1);
+    assign burst_less = port_valid ? written_one - fptr : '0;
+
     always_ff @(posedge rclk or negedge rrst_n) begin
       if (!rrst_n) begin
-        fptr       <= '0;
-        fptr_gray  <= '0;
-        rptr       <= '0;
-        rptr_gray  <= '0;
-        port_valid <= 1'b0;
-        r_valid    <= 1'b0;
-        r_level    <= '0;
+        fptr        <= '0;
+        fptr_gray   <= '0;
+        written_one <= (AW + 1)'(1);
+        written_two <= (AW + 1)'(2);
+        rptr        <= '0;
+        rptr_gray   <= '0;
+        port_valid  <= 1'b0;
+        r_valid     <= 1'b0;
+        r_level     <= '0;
       end else begin
         if (re) begin
           fptr      <= fptr_inc;
           fptr_gray <= to_gray(fptr_inc);
         end
+        written_one <= from_gray(wptr_gray_r) + (AW + 1)'(1);
+        written_two <= from_gray(wptr_gray_r) + (AW + 1)'(2);
         if (pop) begin
           rptr      <= rptr_inc;
           rptr_gray <= to_gray(rptr_inc);
         end
-        port_valid <= port_next;
-        r_valid    <= head_next;
-        if (port_next && head_next)
-          r_level <= visible - (AW + 1)'(re) + (AW + 1)'(2);
+        if (re)
+          port_valid <= 1'b1;
+        else if (head_load)
+          port_valid <= 1'b0;
+        if (head_load)
+          r_valid <= 1'b1;
+        else if (r_ready)
+          r_valid <= 1'b0;
+        if (!r_valid)
+          r_level <= (AW + 1)'(port_valid);
         else
-          r_level <= (AW + 1)'(head_next);
+          r_level <= r_ready ? burst_less : burst;
       end
     end
 
