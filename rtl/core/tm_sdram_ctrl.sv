@@ -190,7 +190,7 @@ module tm_sdram_ctrl
     .w_level (wd_level), .r_level (wd_rlevel)
   );
 
-  tm_afifo #(.WIDTH($bits(sd_rbeat_t)), .DEPTH(RD_DEPTH), .REG_READ(1'b1)) u_rd_fifo (
+  tm_afifo #(.WIDTH($bits(sd_rbeat_t)), .DEPTH(RD_DEPTH)) u_rd_fifo (
     .wclk (clk_sdram), .wrst_n (fifo_sd_n),   .w_valid (rb_push), .w_ready (), .w_data (rb_in),
     .rclk (clk_core),  .rrst_n (fifo_core_n), .r_valid (rb_valid), .r_ready (rb_pop), .r_data (rb_out),
     .w_level (rb_level), .r_level ()
