@@ -83,3 +83,40 @@ Info: Max frequency for clock 'clk_core': 87.37 MHz (PASS at 67.00 MHz)
 
 Only these four seeds were run, and only out of context. The full design was not placed with
 the new RTL, so whether `clk_rx` of each port now meets 125 MHz there is still open.
+
+# Transmit FIFO in block RAM (2026-12-21)
+
+The transmit FIFO (`u_tx_fifo`, 32 x 139, `clk_core` to `clk_tx`) moved from distributed RAM
+to DP16KD behind a registered read port (`tm_afifo` with `REG_READ`, commit 6641045, with the
+`r_level` timing fix of 8229bb0). The transmit engine starts a frame on the synchronized eop
+count or on `r_level`, and both stay safe, because `r_level` only counts beats that can be
+popped back to back. A beat reaches the FIFO head one `clk_tx` cycle later than before.
+
+`make ooc-tm_mac` on seeds 1 to 4 side by side, with `clk_core` at 67 MHz and `clk_rx` and
+`clk_tx` at 167 MHz. The resources are the Yosys counts of the out-of-context synthesis.
+Before is 3ac2414, synthesized from an exported copy and not placed.
+
+| Resource | Before (3ac2414) | After |
+|---|---|---|
+| LUT4 | 2,404 | 2,262 |
+| TRELLIS_FF | 2,211 | 2,374 |
+| CCU2C | 191 | 205 |
+| TRELLIS_DPR16X4 | 135 | 65 |
+| DP16KD | 4 | 8 |
+
+| Seed | `clk_core` | `clk_rx` | `clk_tx` |
+|---|---|---|---|
+| 1 | 93.99 | 203.00 | 172.71 |
+| 2 | 99.20 | 202.92 | 179.99 |
+| 3 | 100.22 | 198.57 | 177.71 |
+| 4 | 102.59 | 199.84 | 187.02 |
+
+Figures in MHz after routing. Every clock meets its target on all four seeds, and no reported
+worst path touches the transmit FIFO. `clk_tx` is limited by the nibble phase counter into the
+TXC pattern register (seeds 1 to 3) and by the engine's byte load into `cur_bad` (seed 4),
+`clk_rx` by the frame verdict and the length FIFO flags, and `clk_core` by the receive SRAM's
+SECDED check, as before. The first version of the FIFO, which computed `r_level` from this
+cycle's pop through two carry chains, also met every clock here (lowest `clk_tx` 177.65 MHz)
+but missed `clk_sdram` in the controller.
+
+The full design was not placed with this change.

@@ -51,3 +51,35 @@ The LUT4 figure grew by 555 over the starting commit. Most of it is the poison l
 follows the data through the rotation, the merge and the residue file, the start position
 file for the long-frame rule and the commit mark. The figures here are one synthesis per pair
 of seeds, and the two syntheses of a commit gave the same counts.
+
+# Writer data FIFOs in block RAM (2026-12-21)
+
+The writer's two data FIFOs (`u_writer.g_data[c].u_fifo`, 160 bits) moved from distributed RAM
+to DP16KD behind a registered read port (`tm_packer_fifo` with `REG_READ`, commit cb1327d).
+Block RAM storage needs 16 entries, so each FIFO is now 16 deep, and the read credit still
+keeps at most `DATA_FIFO` (8) beats in each. `level` counts the head and the read port's
+register as well, and a beat reaches the head one cycle later than before. `flush` still
+empties the whole FIFO in one cycle.
+
+`make ooc-tm_packer` on seeds 1 to 4 side by side (67 MHz). The resources are the Yosys counts
+of the out-of-context synthesis. Before is 3ac2414, synthesized from an exported copy and not
+placed. After is commit 041015d, whose packer RTL is that of cb1327d.
+
+| Resource | Before (3ac2414) | After |
+|---|---|---|
+| LUT4 | 6,140 | 6,156 |
+| TRELLIS_FF | 4,318 | 4,334 |
+| CCU2C | 297 | 323 |
+| TRELLIS_DPR16X4 | 260 | 180 |
+| DP16KD | 16 | 26 |
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| `clk` (MHz), target 67 | 80.71 | 78.25 | 79.88 | 81.18 |
+
+Every seed meets 67 MHz. On all four the worst path is the writer's pick into `b_qid`
+(12.4 to 12.8 ns, about 2.8 ns of it logic), as before, and no path through the data FIFOs
+is reported. The 8-deep FIFOs already had a registered head, so the flip-flop count hardly
+changes, and the 80 DPR16X4 of the two FIFOs become ten DP16KD.
+
+The full design was not placed with this change.

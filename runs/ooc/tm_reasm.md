@@ -46,3 +46,35 @@ Not tried for lack of time: registering the one-hot `open_q` with the stage 1 re
 round robin for the fetch choice that does not run two priority encoders over 16 queues, and a
 channel 1 credit that is registered one cycle ahead (it must then subtract the beat arriving in
 that cycle to stay safe).
+
+# Fill FIFO in block RAM (2026-12-21)
+
+The channel 1 fill FIFO (`u_fill.u_fifo`, 32 x 156) moved from distributed RAM to a DP16KD
+behind a registered read port (`tm_sfifo` with `REG_READ`, commit 8b57a96). Its `level` still
+counts every beat from write to pop, so the engine's credit and `reserved` logic is unchanged.
+A beat now reaches the head buffer write one cycle later than before, which the unit tests do
+not notice.
+
+`make ooc-tm_reasm` on seeds 1 to 4 side by side (67 MHz). The resources are the Yosys counts
+of the out-of-context synthesis. Before is 3ac2414, synthesized from an exported copy and not
+placed. After is commit 041015d, whose reassembler RTL is that of 8b57a96.
+
+| Resource | Before (3ac2414) | After |
+|---|---|---|
+| LUT4 | 4,579 | 4,459 |
+| TRELLIS_FF | 3,118 | 3,282 |
+| CCU2C | 364 | 367 |
+| TRELLIS_DPR16X4 | 165 | 87 |
+| DP16KD | 16 | 21 |
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| `clk` (MHz), target 67 | 75.30 | 73.22 | 71.80 | 73.98 |
+
+Every seed meets 67 MHz. The worst paths are the ones recorded above: the fill FIFO's write
+pointer through the level and the credit into `reserved` and `req_new` on seeds 1 and 3
+(13.3 ns, 4.6 ns of it logic, on seed 1), and engine stage 1 into the row table's write data
+on seeds 2 and 4. The extra flip-flops are the 156-bit head register and the pop pointer, and
+the 120 fewer LUT4 are the asynchronous read multiplexer of the old storage.
+
+The full design was not placed with this change.

@@ -163,3 +163,62 @@ export that was not committed). `clk_sdram` reached 171.7, 177.1, 178.5 and 161.
 `clk_sdram` loss of the first version came from the full addresses in the delay line, and
 sixteen entries also pass on three seeds, at about 450 LUT4 more than eight. We kept eight
 entries for the area.
+
+# Write-data FIFO in block RAM (2026-12-21)
+
+The write-data crossing FIFO (`u_wd_fifo`, 16 x 144, `clk_core` to `clk_sdram`) moved from
+distributed RAM to DP16KD behind a registered read port (`tm_afifo` with `REG_READ`). The
+engine starts a column write on `r_level` of that FIFO, which counts only beats that can be
+popped back to back, and the front end reserves room by `w_level`, which still counts every
+beat until its pop. The read FIFO (`u_rd_fifo`, 16 x 154) was moved as well and then moved
+back, for the timing below.
+
+`make ooc-tm_sdram_ctrl` on seeds 1 to 4 side by side (`clk_core` 67 MHz, `clk_sdram` and
+`clk_sdram_rd` 167 MHz). The base commit 3ac2414 and the two single-FIFO variants were run
+with `syn/ooc/ooc.sh` from exported copies. Final figures after routing, `clk_sdram` in MHz.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 3ac2414, both FIFOs distributed | 173.70 | **166.72** | 171.53 | 182.22 |
+| both in block RAM, first `r_level` (041015d) | **162.34** | **163.13** | **160.21** | 168.10 |
+| both in block RAM (8229bb0) | **162.34** | 167.98 | **166.53** | **157.85** |
+| read FIFO alone in block RAM | 173.82 | 168.78 | **164.72** | 178.06 |
+| write-data FIFO alone (final) | 169.61 | 177.84 | 174.46 | 172.89 |
+
+Misses in bold. `clk_core` met 67 MHz in every run, from 88.0 to 103.6 MHz, and on the final
+RTL it reached 101.81, 101.14, 92.19 and 94.84 MHz.
+
+The first version computed `r_level` from this cycle's pop through the Gray decode and two
+adders, and that path was the worst on seeds 1 to 3:
+
+```
+u_wd_fifo.g_reg.fptr -> port_next -> re -> visible - re + 2 (two CCU2C chains) -> r_level
+Info: Max frequency for clock 'clk_sdram': 162.34 MHz (FAIL at 167.00 MHz)
+```
+
+8229bb0 picks `r_level` from two counts that come from registers, and no FIFO path was among
+the worst after it. With both FIFOs in block RAM the misses were then the engine's own paths,
+the next request's row through the bank compare into `c_conf_next` (seed 1, 6.16 ns, eight
+LUT levels) and a settle bit through the bank flags into a bank's precharge register (seed 4,
+6.34 ns). Those paths were not changed here, and they meet with either FIFO alone, so we read
+the misses as placement spread from the nine DP16KD and their 300 head flip-flops beside the
+engine. The read FIFO stays in distributed RAM, because the write-data FIFO alone met on every
+seed and the read FIFO alone on three.
+
+| Resource | Before (3ac2414) | After (write-data FIFO) | Both FIFOs |
+|---|---|---|---|
+| LUT4 | 2,786 | 2,838 | 2,814 |
+| TRELLIS_FF | 2,410 | 2,574 | 2,738 |
+| CCU2C | 211 | 218 | 221 |
+| TRELLIS_DPR16X4 | 85 | 49 | 10 |
+| DP16KD | 0 | 4 | 9 |
+
+Yosys counts of the out-of-context synthesis. On the final RTL the worst `clk_sdram` paths
+are the engine's: the next request's row into a bank's precharge flag (seeds 1 and 4, about
+5.9 ns with 1.65 ns of logic), the output of `u_ctl_sync` through a carry chain (seed 2) and
+the column strobe into the next command register (seed 3).
+
+The efficiency test (`make -C tests/unit/sdram efficiency`, seed 1) gives 97.7%, 97.6%, 83.8%
+and 51.4% of busy cycles on the final RTL, the same to the cycle as on 3ac2414. With both
+FIFOs in block RAM it gave 97.8%, 97.9%, 84.0% and 50.2%, the last one lower because each
+read beat reached the core a cycle later. The full design was not placed with this change.
