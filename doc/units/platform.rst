@@ -242,10 +242,14 @@ Unit                 FIFO            Size     Read on                DP16KD
 ==================== =============== ======== ====================== ======
 
 A DP16KD holds 36 bits of a word, so each of these FIFOs takes one block for every 36 bits
-of its width, as the out-of-context syntheses show (``runs/ooc``). With four MACs, two packers, two reassemblers and two controllers that is 54
-blocks for the whole design. The packer's data FIFOs are 16 deep, the smallest block RAM FIFO,
-although the packer's read credit still holds at most 8 beats in each. The controller's read
-FIFO (16 x 154) stays in distributed RAM. With it in block RAM as well, ``clk_sdram`` met
+of its width, as the out-of-context syntheses show (``runs/ooc``). With four MACs, two
+packers, two reassemblers and two controllers that is 54 blocks. In a whole-design synthesis
+(``make synth``) the design went from 145 to 199 DP16KD, from 1,644 to 976 TRELLIS_DPR16X4 and
+from 50,148 to 49,320 LUT4, and gained 1,340 flip-flops, most of them the head registers.
+
+The packer's data FIFOs are 16 deep, the smallest block RAM FIFO, although the packer's read
+credit still holds at most 8 beats in each. The controller's read FIFO (16 x 154) stays in
+distributed RAM. With it in block RAM as well, ``clk_sdram`` met
 167 MHz out of context on one seed of four, against four of four with the write-data FIFO
 alone (``runs/ooc/tm_sdram_ctrl.md``).
 
