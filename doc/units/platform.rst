@@ -246,6 +246,8 @@ of its width, as the out-of-context syntheses show (``runs/ooc``). With four MAC
 packers, two reassemblers and two controllers that is 54 blocks. In a whole-design synthesis
 (``make synth``) the design went from 145 to 199 DP16KD, from 1,644 to 976 TRELLIS_DPR16X4 and
 from 50,148 to 49,320 LUT4, and gained 1,340 flip-flops, most of them the head registers.
+After packing (``make pack``) it takes 64,324 TRELLIS_COMB (76% of the device) against 68,700
+(82%), and 95% of the block RAMs against 69%.
 
 The packer's data FIFOs are 16 deep, the smallest block RAM FIFO, although the packer's read
 credit still holds at most 8 beats in each. The controller's read FIFO (16 x 154) stays in
