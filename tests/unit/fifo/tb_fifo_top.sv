@@ -1,0 +1,53 @@
+// Every FIFO at DEPTH 16 and 32, each on its own clocks
+`timescale 1ns / 1ps
+module tb_fifo_top #(
+  parameter bit REG_READ = 1'b1
+);
+
+  localparam int SINGLE_LATENCY = REG_READ ? 2 : 1;
+  localparam int PACKER_LATENCY = 2;
+  localparam int DUAL_LATENCY   = REG_READ ? 5 : 4;
+
+  logic [5:0] done;
+  int         errors [6];
+
+  tb_fifo_single #(.PACKER(1'b0), .DEPTH(16), .REG_READ(REG_READ), .LATENCY(SINGLE_LATENCY))
+    u_sfifo_16 (.done(done[0]), .errors(errors[0]));
+  tb_fifo_single #(.PACKER(1'b0), .DEPTH(32), .REG_READ(REG_READ), .LATENCY(SINGLE_LATENCY))
+    u_sfifo_32 (.done(done[1]), .errors(errors[1]));
+  tb_fifo_single #(.PACKER(1'b1), .DEPTH(16), .REG_READ(REG_READ), .LATENCY(PACKER_LATENCY))
+    u_packer_16 (.done(done[2]), .errors(errors[2]));
+  tb_fifo_single #(.PACKER(1'b1), .DEPTH(32), .REG_READ(REG_READ), .LATENCY(PACKER_LATENCY))
+    u_packer_32 (.done(done[3]), .errors(errors[3]));
+  tb_fifo_dual #(.DEPTH(16), .REG_READ(REG_READ), .READ_LATENCY(DUAL_LATENCY),
+                 .WRITE_LATENCY(DUAL_LATENCY))
+    u_afifo_16 (.done(done[4]), .errors(errors[4]));
+  tb_fifo_dual #(.DEPTH(32), .REG_READ(REG_READ), .READ_LATENCY(DUAL_LATENCY),
+                 .WRITE_LATENCY(DUAL_LATENCY))
+    u_afifo_32 (.done(done[5]), .errors(errors[5]));
+
+  initial begin
+    int total;
+    int seed;
+
+    if (!$value$plusargs("verilator+seed+%d", seed))
+      seed = 0;
+    fork
+      wait (&done);
+      #5ms;
+    join_any
+    total = 0;
+    for (int i = 0; i < 6; i++)
+      total += errors[i];
+    if (!(&done)) begin
+      $display("ERROR time-out, done %b", done);
+      total++;
+    end
+    if (total == 0)
+      $display("PASS REG_READ=%0d seed %0d", REG_READ, seed);
+    else
+      $display("FAIL REG_READ=%0d seed %0d, %0d errors", REG_READ, seed, total);
+    $finish;
+  end
+
+endmodule
