@@ -12,7 +12,7 @@ FPGA      := $(sort $(wildcard $(RTL)/tech/fpga/*.sv))
 ASIC      := $(sort $(wildcard $(RTL)/tech/asic/*.sv))
 STRICT    := $(filter-out %/tm_rf_reg.sv,$(FPGA)) $(HERE)/tm_rf_reg_strict.sv
 BENCH     := $(HERE)/tb_fifo_single.sv $(HERE)/tb_fifo_dual.sv $(HERE)/tb_fifo_top.sv
-VERILATOR := verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR \
+VERILATOR := verilator --binary --timing -j 4 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR \
              --top-module tb_fifo_top
 
 .PHONY: all test reference bodies model depth broken
@@ -27,7 +27,7 @@ define bench
 endef
 
 define passes
-	@grep -h "^tm_\|^ERROR" $(1)/run.log | head -20
+	@grep -h "^tm_\|^ERROR" $(1)/run.log | head -40
 	@tail -n 1 $(1)/run.log
 	@grep -q "^PASS" $(1)/run.log
 endef
@@ -53,3 +53,7 @@ bodies:
 model:
 	$(call bench,$(OUT)/model,1,$(RTL)/core/tm_pkg.sv $(OTHER_LIB) $(STRICT) $(HERE)/model/*.sv)
 	$(call passes,$(OUT)/model)
+
+# DEPTH limits
+depth:
+	./depth.sh $(RTL) $(OUT)/depth

@@ -103,9 +103,14 @@ module tb_fifo_dual #(
   int    next_sequence = 0;
   string segment = "";
 
+  `include "tb_fifo_kinds.svh"
+
+  // the first three errors of each kind are shown
   task automatic fail(input string what);
+    string kind = kind_of(what);
     errors++;
-    if (errors <= 10)
+    kinds[kind]++;
+    if (kinds[kind] <= 3)
       $display("ERROR tm_afifo DEPTH=%0d REG_READ=%0d %s at %.1f ns (wclk %0d, rclk %0d): %s", DEPTH,
                REG_READ, segment, $realtime, write_cycle, read_cycle, what);
   endtask
@@ -484,6 +489,7 @@ module tb_fifo_dual #(
       fail($sformatf("only %0d idle checks", quiet_checks));
     $display("tm_afifo DEPTH=%0d REG_READ=%0d: %0d resets, %0d full-rate write and %0d read cycles, %0d bursts, %0d dropped, %0d errors",
              DEPTH, REG_READ, resets, full_writes, full_reads, bursts, dropped, errors);
+    show_kinds($sformatf("tm_afifo DEPTH=%0d REG_READ=%0d", DEPTH, REG_READ));
     done = 1'b1;
   end
 

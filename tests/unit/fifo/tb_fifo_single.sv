@@ -86,9 +86,14 @@ module tb_fifo_single #(
   int    flush_per_mille = 0;
   int    next_sequence = 0;
 
+  `include "tb_fifo_kinds.svh"
+
+  // the first three errors of each kind are shown
   task automatic fail(input string what);
+    string kind = kind_of(what);
     errors++;
-    if (errors <= 10)
+    kinds[kind]++;
+    if (kinds[kind] <= 3)
       $display("ERROR %s DEPTH=%0d REG_READ=%0d cycle %0d: %s", NAME, DEPTH, REG_READ, cycle, what);
   endtask
 
@@ -326,6 +331,7 @@ module tb_fifo_single #(
       fail($sformatf("%0d written, %0d read, %0d dropped", pushed, popped, dropped));
     $display("%s DEPTH=%0d REG_READ=%0d: %0d written, %0d read, %0d dropped, %0d flushes, %0d resets, %0d full-rate cycles, %0d errors",
              NAME, DEPTH, REG_READ, pushed, popped, dropped, flushes, resets, full_cycles, errors);
+    show_kinds($sformatf("%s DEPTH=%0d REG_READ=%0d", NAME, DEPTH, REG_READ));
     done = 1'b1;
   end
 

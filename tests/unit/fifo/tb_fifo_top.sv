@@ -1,12 +1,11 @@
 // Every FIFO at DEPTH 16 and 32, each on its own clocks
 `timescale 1ns / 1ps
 module tb_fifo_top #(
-  parameter bit REG_READ = 1'b1
+  parameter bit REG_READ       = 1'b1,
+  parameter int SINGLE_LATENCY = REG_READ ? 2 : 1,
+  parameter int PACKER_LATENCY = 2,
+  parameter int DUAL_LATENCY   = REG_READ ? 5 : 4
 );
-
-  localparam int SINGLE_LATENCY = REG_READ ? 2 : 1;
-  localparam int PACKER_LATENCY = 2;
-  localparam int DUAL_LATENCY   = REG_READ ? 5 : 4;
 
   logic [5:0] done;
   int         errors [6];
