@@ -5,55 +5,84 @@ OUT  ?= ../../../build/platform/fifo
 SEED ?= 1
 
 HERE      := $(abspath .)
-LIB       := $(sort $(wildcard $(RTL)/lib/*.sv))
-FIFOS     := $(RTL)/lib/tm_sfifo.sv $(RTL)/lib/tm_afifo.sv $(RTL)/core/tm_packer_fifo.sv
-OTHER_LIB := $(filter-out $(FIFOS),$(LIB))
+PKG       := $(RTL)/core/tm_pkg.sv
+LIB       := $(sort $(wildcard $(RTL)/lib/*.sv)) $(RTL)/core/tm_packer_fifo.sv
 FPGA      := $(sort $(wildcard $(RTL)/tech/fpga/*.sv))
 ASIC      := $(sort $(wildcard $(RTL)/tech/asic/*.sv))
 STRICT    := $(filter-out %/tm_rf_reg.sv,$(FPGA)) $(HERE)/tm_rf_reg_strict.sv
-BENCH     := $(HERE)/tb_fifo_single.sv $(HERE)/tb_fifo_dual.sv $(HERE)/tb_fifo_top.sv
-VERILATOR := verilator --binary --timing -j 4 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR \
-             --top-module tb_fifo_top
+BENCH     := $(HERE)/tb_fifo_single.sv $(HERE)/tb_fifo_dual.sv $(HERE)/tb_fifo_top.sv \
+             $(HERE)/tb_fifo_kinds.svh
+VERILATOR := verilator --binary --timing -j 4 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style \
+             -Werror-USERERROR --top-module tb_fifo_top -I$(HERE)
 
-.PHONY: all test reference bodies model depth broken
+# each broken copy and the source it is made from
+BROKEN        := sfifo_head_drop afifo_fetch_pointer afifo_early_valid packer_flush_port \
+                 packer_no_prefetch
+SOURCE_sfifo  := lib/tm_sfifo.sv
+SOURCE_afifo  := lib/tm_afifo.sv
+SOURCE_packer := core/tm_packer_fifo.sv
 
-all: test reference bodies depth broken
+# error kinds of a run, one line per instance and kind
+KINDS := s/^\(tm_[^:]*\): [0-9]* x /\1: /p; s/^ERROR time-out.*/time-out/p
 
-# build and run one bench: directory, REG_READ, sources
-define bench
+.PHONY: all checks test fpga asic reference model depth broken $(addprefix broken-,$(BROKEN))
+
+all:
+	$(MAKE) -j4 -k --output-sync=target checks
+
+checks: test fpga reference depth broken
+
+# build the bench and run it once: directory, REG_READ, sources
+define run_bench
 	@rm -rf $(1) && mkdir -p $(1)
-	$(VERILATOR) -GREG_READ=$(2) --Mdir $(1)/obj -o tb $(3) $(BENCH) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
-	$(1)/obj/tb +verilator+seed+$(SEED) > $(1)/run.log 2>&1; true
+	$(VERILATOR) -GREG_READ=$(2) --Mdir $(1)/obj -o tb $(3) $(filter %.sv,$(BENCH)) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+	$(1)/obj/tb +verilator+seed+$(SEED) > $(1)/run.log.tmp 2>&1; true
+	@mv $(1)/run.log.tmp $(1)/run.log
+	@grep -h "^ERROR\|^tm_\|^PASS\|^FAIL" $(1)/run.log | head -40
 endef
 
-define passes
-	@grep -h "^tm_\|^ERROR" $(1)/run.log | head -40
-	@tail -n 1 $(1)/run.log
-	@grep -q "^PASS" $(1)/run.log
-endef
+# REG_READ = 1 with the testbench's storage body, which spoils a read of a fresh word
+$(OUT)/test/run.log: $(BENCH) $(PKG) $(LIB) $(STRICT)
+	$(call run_bench,$(OUT)/test,1,$(PKG) $(LIB) $(STRICT))
 
-# REG_READ = 1 on the testbench's storage model, which spoils reads of fresh words
-test:
-	$(call bench,$(OUT)/reg1,1,$(RTL)/core/tm_pkg.sv $(LIB) $(STRICT) $(RTL)/core/tm_packer_fifo.sv)
-	$(call passes,$(OUT)/reg1)
+# REG_READ = 1 with the FPGA and the ASIC bodies of tm_rf_reg
+$(OUT)/fpga/run.log: $(BENCH) $(PKG) $(LIB) $(FPGA)
+	$(call run_bench,$(OUT)/fpga,1,$(PKG) $(LIB) $(FPGA))
 
-# REG_READ = 0, today's FIFOs
-reference:
-	$(call bench,$(OUT)/reg0,0,$(RTL)/core/tm_pkg.sv $(LIB) $(FPGA) $(RTL)/core/tm_packer_fifo.sv)
-	$(call passes,$(OUT)/reg0)
+$(OUT)/asic/run.log: $(BENCH) $(PKG) $(LIB) $(ASIC)
+	$(call run_bench,$(OUT)/asic,1,$(PKG) $(LIB) $(ASIC))
 
-# REG_READ = 1 on the FPGA and ASIC bodies of tm_rf_reg
-bodies:
-	$(call bench,$(OUT)/reg1_fpga,1,$(RTL)/core/tm_pkg.sv $(LIB) $(FPGA) $(RTL)/core/tm_packer_fifo.sv)
-	$(call passes,$(OUT)/reg1_fpga)
-	$(call bench,$(OUT)/reg1_asic,1,$(RTL)/core/tm_pkg.sv $(LIB) $(ASIC) $(RTL)/core/tm_packer_fifo.sv)
-	$(call passes,$(OUT)/reg1_asic)
+# REG_READ = 0, the FIFOs as they were before the option
+$(OUT)/reference/run.log: $(BENCH) $(PKG) $(LIB) $(FPGA)
+	$(call run_bench,$(OUT)/reference,0,$(PKG) $(LIB) $(FPGA))
 
 # the testbench's own registered-read FIFOs, a second design of the same contract
-model:
-	$(call bench,$(OUT)/model,1,$(RTL)/core/tm_pkg.sv $(OTHER_LIB) $(STRICT) $(HERE)/model/*.sv)
-	$(call passes,$(OUT)/model)
+MODEL := $(sort $(wildcard $(HERE)/model/*.sv))
 
-# DEPTH limits
+$(OUT)/model/run.log: $(BENCH) $(PKG) $(LIB) $(STRICT) $(MODEL)
+	$(call run_bench,$(OUT)/model,1,$(PKG) $(filter-out %/tm_sfifo.sv %/tm_afifo.sv %/tm_packer_fifo.sv,$(LIB)) $(STRICT) $(MODEL))
+
+test fpga asic reference model: %: $(OUT)/%/run.log
+	@grep -q "^PASS" $<
+
+# DEPTH limits of both storage options
 depth:
-	./depth.sh $(RTL) $(OUT)/depth
+	$(HERE)/depth.sh $(RTL) $(OUT)/depth
+
+# A broken copy is caught when its run fails with an error kind that the unbroken run on the
+# same storage body does not show.
+broken: $(addprefix broken-,$(BROKEN))
+
+source_of = $(SOURCE_$(firstword $(subst _, ,$(1))))
+
+$(addprefix broken-,$(BROKEN)): broken-%: $(OUT)/test/run.log
+	@rm -rf $(OUT)/broken/$* && mkdir -p $(OUT)/broken/$*
+	sed -f $(HERE)/broken/$*.sed $(RTL)/$(call source_of,$*) > $(OUT)/broken/$*/$(notdir $(call source_of,$*))
+	! cmp -s $(RTL)/$(call source_of,$*) $(OUT)/broken/$*/$(notdir $(call source_of,$*))
+	$(call run_bench,$(OUT)/broken/$*/sim,1,$(PKG) $(filter-out %/$(notdir $(call source_of,$*)),$(LIB)) $(OUT)/broken/$*/$(notdir $(call source_of,$*)) $(STRICT))
+	@sed -n '$(KINDS)' $(OUT)/test/run.log | sort -u > $(OUT)/broken/$*/unbroken.kinds
+	@sed -n '$(KINDS)' $(OUT)/broken/$*/sim/run.log | sort -u > $(OUT)/broken/$*/broken.kinds
+	@comm -13 $(OUT)/broken/$*/unbroken.kinds $(OUT)/broken/$*/broken.kinds > $(OUT)/broken/$*/new.kinds
+	@grep -q "^FAIL" $(OUT)/broken/$*/sim/run.log
+	@test -s $(OUT)/broken/$*/new.kinds || (echo "broken copy $* not caught"; exit 1)
+	@echo "broken copy $* caught:" && sed 's/^/  /' $(OUT)/broken/$*/new.kinds
