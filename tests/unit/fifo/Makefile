@@ -2,7 +2,7 @@
 
 RTL  ?= ../../../rtl
 OUT  ?= ../../../build/platform/fifo
-SEED ?= 1
+SEEDS ?= 1 2 3
 
 HERE      := $(abspath .)
 PKG       := $(RTL)/core/tm_pkg.sv
@@ -32,38 +32,38 @@ all:
 
 checks: test fpga reference depth broken
 
-# build the bench and run it once: directory, REG_READ, sources
+# build the bench and run it: directory, REG_READ, sources, seeds
 define run_bench
 	@rm -rf $(1) && mkdir -p $(1)
 	$(VERILATOR) -GREG_READ=$(2) --Mdir $(1)/obj -o tb $(3) $(filter %.sv,$(BENCH)) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
-	$(1)/obj/tb +verilator+seed+$(SEED) > $(1)/run.log.tmp 2>&1; true
+	for seed in $(4); do $(1)/obj/tb +verilator+seed+$$seed; done > $(1)/run.log.tmp 2>&1; true
 	@mv $(1)/run.log.tmp $(1)/run.log
 	@grep -h "^ERROR\|^tm_\|^PASS\|^FAIL" $(1)/run.log | head -40
 endef
 
 # REG_READ = 1 with the testbench's storage body, which spoils a read of a fresh word
 $(OUT)/test/run.log: $(BENCH) $(PKG) $(LIB) $(STRICT)
-	$(call run_bench,$(OUT)/test,1,$(PKG) $(LIB) $(STRICT))
+	$(call run_bench,$(OUT)/test,1,$(PKG) $(LIB) $(STRICT),$(SEEDS))
 
 # REG_READ = 1 with the FPGA and the ASIC bodies of tm_rf_reg
 $(OUT)/fpga/run.log: $(BENCH) $(PKG) $(LIB) $(FPGA)
-	$(call run_bench,$(OUT)/fpga,1,$(PKG) $(LIB) $(FPGA))
+	$(call run_bench,$(OUT)/fpga,1,$(PKG) $(LIB) $(FPGA),$(SEEDS))
 
 $(OUT)/asic/run.log: $(BENCH) $(PKG) $(LIB) $(ASIC)
-	$(call run_bench,$(OUT)/asic,1,$(PKG) $(LIB) $(ASIC))
+	$(call run_bench,$(OUT)/asic,1,$(PKG) $(LIB) $(ASIC),$(SEEDS))
 
 # REG_READ = 0, the FIFOs as they were before the option
 $(OUT)/reference/run.log: $(BENCH) $(PKG) $(LIB) $(FPGA)
-	$(call run_bench,$(OUT)/reference,0,$(PKG) $(LIB) $(FPGA))
+	$(call run_bench,$(OUT)/reference,0,$(PKG) $(LIB) $(FPGA),$(SEEDS))
 
 # the testbench's own registered-read FIFOs, a second design of the same contract
 MODEL := $(sort $(wildcard $(HERE)/model/*.sv))
 
 $(OUT)/model/run.log: $(BENCH) $(PKG) $(LIB) $(STRICT) $(MODEL)
-	$(call run_bench,$(OUT)/model,1,$(PKG) $(filter-out %/tm_sfifo.sv %/tm_afifo.sv %/tm_packer_fifo.sv,$(LIB)) $(STRICT) $(MODEL))
+	$(call run_bench,$(OUT)/model,1,$(PKG) $(filter-out %/tm_sfifo.sv %/tm_afifo.sv %/tm_packer_fifo.sv,$(LIB)) $(STRICT) $(MODEL),$(SEEDS))
 
 test fpga asic reference model: %: $(OUT)/%/run.log
-	@grep -q "^PASS" $<
+	@test $$(grep -c "^PASS" $<) -eq $(words $(SEEDS))
 
 # DEPTH limits of both storage options
 depth:
@@ -79,7 +79,7 @@ $(addprefix broken-,$(BROKEN)): broken-%: $(OUT)/test/run.log
 	@rm -rf $(OUT)/broken/$* && mkdir -p $(OUT)/broken/$*
 	sed -f $(HERE)/broken/$*.sed $(RTL)/$(call source_of,$*) > $(OUT)/broken/$*/$(notdir $(call source_of,$*))
 	! cmp -s $(RTL)/$(call source_of,$*) $(OUT)/broken/$*/$(notdir $(call source_of,$*))
-	$(call run_bench,$(OUT)/broken/$*/sim,1,$(PKG) $(filter-out %/$(notdir $(call source_of,$*)),$(LIB)) $(OUT)/broken/$*/$(notdir $(call source_of,$*)) $(STRICT))
+	$(call run_bench,$(OUT)/broken/$*/sim,1,$(PKG) $(filter-out %/$(notdir $(call source_of,$*)),$(LIB)) $(OUT)/broken/$*/$(notdir $(call source_of,$*)) $(STRICT),$(firstword $(SEEDS)))
 	@sed -n '$(KINDS)' $(OUT)/test/run.log | sort -u > $(OUT)/broken/$*/unbroken.kinds
 	@sed -n '$(KINDS)' $(OUT)/broken/$*/sim/run.log | sort -u > $(OUT)/broken/$*/broken.kinds
 	@comm -13 $(OUT)/broken/$*/unbroken.kinds $(OUT)/broken/$*/broken.kinds > $(OUT)/broken/$*/new.kinds

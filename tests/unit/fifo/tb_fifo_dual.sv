@@ -103,6 +103,9 @@ module tb_fifo_dual #(
   int    next_sequence = 0;
   string segment = "";
 
+  // an edge at the very time of the reset may see the outputs from before it
+  realtime reset_time = 0.0;
+
   `include "tb_fifo_kinds.svh"
 
   // the first three errors of each kind are shown
@@ -163,7 +166,7 @@ module tb_fifo_dual #(
     push = 1'b0;
     if (!wrst_n) begin
       write_edges.delete();
-      if (w_level != '0)
+      if ((w_level != '0) && (now > reset_time))
         fail($sformatf("w_level %0d in reset", w_level));
     end else begin
       write_edges.push_back(now);
@@ -241,9 +244,9 @@ module tb_fifo_dual #(
       promise     = 0;
       popped_last = 1'b0;
       burst_left  = 0;
-      if (r_valid)
+      if (r_valid && (now > reset_time))
         fail("r_valid high in reset");
-      if (r_level != '0)
+      if ((r_level != '0) && (now > reset_time))
         fail($sformatf("r_level %0d in reset", r_level));
     end else begin
       read_edges.push_back(now);
@@ -420,8 +423,9 @@ module tb_fifo_dual #(
     if (in_traffic)
       random_traffic($urandom_range(400, 20));
     #($urandom_range(97, 1) * 0.1);
-    wrst_n = 1'b0;
-    rrst_n = 1'b0;
+    wrst_n     = 1'b0;
+    rrst_n     = 1'b0;
+    reset_time = $realtime;
     resets++;
     slow_cycles(3);
     write_mode = FULL;

@@ -1,5 +1,10 @@
 // Every FIFO at DEPTH 16 and 32, each on its own clocks
 `timescale 1ns / 1ps
+// A latency counts the clock edges from the one that takes a write into an empty FIFO to the
+// first one at which the reader can take the word. Without REG_READ that is 1 for tm_sfifo,
+// 2 for tm_packer_fifo (its head is a register) and 4 read edges for tm_afifo. With REG_READ
+// the bound is 2 for the single-clock FIFOs and one read edge more for tm_afifo. A pop shows in
+// w_level and w_ready of tm_afifo within the same number of write edges.
 module tb_fifo_top #(
   parameter bit REG_READ       = 1'b1,
   parameter int SINGLE_LATENCY = REG_READ ? 2 : 1,
