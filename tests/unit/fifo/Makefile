@@ -16,11 +16,15 @@ VERILATOR := verilator --binary --timing -j 4 -CFLAGS -O0 -Wno-fatal -Wno-lint -
              -Werror-USERERROR --top-module tb_fifo_top -I$(HERE)
 
 # each broken copy and the source it is made from
-BROKEN        := sfifo_head_drop afifo_fetch_pointer afifo_early_valid packer_flush_port \
+BROKEN        := sfifo_head_drop afifo_fetch_pointer afifo_early_valid afifo_level_early \
+                 packer_flush_port \
                  packer_no_prefetch
 SOURCE_sfifo  := lib/tm_sfifo.sv
 SOURCE_afifo  := lib/tm_afifo.sv
 SOURCE_packer := core/tm_packer_fifo.sv
+ONLY_sfifo    := -GRUN_PACKER=0 -GRUN_AFIFO=0
+ONLY_afifo    := -GRUN_SFIFO=0 -GRUN_PACKER=0
+ONLY_packer   := -GRUN_SFIFO=0 -GRUN_AFIFO=0
 
 # error kinds of a run, one line per instance and kind
 KINDS := s/^\(tm_[^:]*\): [0-9]* x /\1: /p; s/^ERROR time-out.*/time-out/p
@@ -32,10 +36,10 @@ all:
 
 checks: test fpga reference depth broken
 
-# build the bench and run it: directory, REG_READ, sources, seeds
+# build the bench and run it: directory, options, sources, seeds
 define run_bench
 	@rm -rf $(1) && mkdir -p $(1)
-	$(VERILATOR) -GREG_READ=$(2) --Mdir $(1)/obj -o tb $(3) $(filter %.sv,$(BENCH)) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+	$(VERILATOR) $(2) --Mdir $(1)/obj -o tb $(3) $(filter %.sv,$(BENCH)) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
 	for seed in $(4); do $(1)/obj/tb +verilator+seed+$$seed; done > $(1)/run.log.tmp 2>&1; true
 	@mv $(1)/run.log.tmp $(1)/run.log
 	@grep -h "^ERROR\|^tm_\|^PASS\|^FAIL" $(1)/run.log | head -40
@@ -43,24 +47,24 @@ endef
 
 # REG_READ = 1 with the testbench's storage body, which spoils a read of a fresh word
 $(OUT)/test/run.log: $(BENCH) $(PKG) $(LIB) $(STRICT)
-	$(call run_bench,$(OUT)/test,1,$(PKG) $(LIB) $(STRICT),$(SEEDS))
+	$(call run_bench,$(OUT)/test,-GREG_READ=1,$(PKG) $(LIB) $(STRICT),$(SEEDS))
 
 # REG_READ = 1 with the FPGA and the ASIC bodies of tm_rf_reg
 $(OUT)/fpga/run.log: $(BENCH) $(PKG) $(LIB) $(FPGA)
-	$(call run_bench,$(OUT)/fpga,1,$(PKG) $(LIB) $(FPGA),$(SEEDS))
+	$(call run_bench,$(OUT)/fpga,-GREG_READ=1,$(PKG) $(LIB) $(FPGA),$(SEEDS))
 
 $(OUT)/asic/run.log: $(BENCH) $(PKG) $(LIB) $(ASIC)
-	$(call run_bench,$(OUT)/asic,1,$(PKG) $(LIB) $(ASIC),$(SEEDS))
+	$(call run_bench,$(OUT)/asic,-GREG_READ=1,$(PKG) $(LIB) $(ASIC),$(SEEDS))
 
 # REG_READ = 0, the FIFOs as they were before the option
 $(OUT)/reference/run.log: $(BENCH) $(PKG) $(LIB) $(FPGA)
-	$(call run_bench,$(OUT)/reference,0,$(PKG) $(LIB) $(FPGA),$(SEEDS))
+	$(call run_bench,$(OUT)/reference,-GREG_READ=0,$(PKG) $(LIB) $(FPGA),$(SEEDS))
 
 # the testbench's own registered-read FIFOs, a second design of the same contract
 MODEL := $(sort $(wildcard $(HERE)/model/*.sv))
 
 $(OUT)/model/run.log: $(BENCH) $(PKG) $(LIB) $(STRICT) $(MODEL)
-	$(call run_bench,$(OUT)/model,1,$(PKG) $(filter-out %/tm_sfifo.sv %/tm_afifo.sv %/tm_packer_fifo.sv,$(LIB)) $(STRICT) $(MODEL),$(SEEDS))
+	$(call run_bench,$(OUT)/model,-GREG_READ=1,$(PKG) $(filter-out %/tm_sfifo.sv %/tm_afifo.sv %/tm_packer_fifo.sv,$(LIB)) $(STRICT) $(MODEL),$(SEEDS))
 
 test fpga asic reference model: %: $(OUT)/%/run.log
 	@test $$(grep -c "^PASS" $<) -eq $(words $(SEEDS))
@@ -74,12 +78,13 @@ depth:
 broken: $(addprefix broken-,$(BROKEN))
 
 source_of = $(SOURCE_$(firstword $(subst _, ,$(1))))
+only_for  = $(ONLY_$(firstword $(subst _, ,$(1))))
 
 $(addprefix broken-,$(BROKEN)): broken-%: $(OUT)/test/run.log
 	@rm -rf $(OUT)/broken/$* && mkdir -p $(OUT)/broken/$*
 	sed -f $(HERE)/broken/$*.sed $(RTL)/$(call source_of,$*) > $(OUT)/broken/$*/$(notdir $(call source_of,$*))
 	! cmp -s $(RTL)/$(call source_of,$*) $(OUT)/broken/$*/$(notdir $(call source_of,$*))
-	$(call run_bench,$(OUT)/broken/$*/sim,1,$(PKG) $(filter-out %/$(notdir $(call source_of,$*)),$(LIB)) $(OUT)/broken/$*/$(notdir $(call source_of,$*)) $(STRICT),$(firstword $(SEEDS)))
+	$(call run_bench,$(OUT)/broken/$*/sim,-GREG_READ=1 $(call only_for,$*),$(PKG) $(filter-out %/$(notdir $(call source_of,$*)),$(LIB)) $(OUT)/broken/$*/$(notdir $(call source_of,$*)) $(STRICT),$(firstword $(SEEDS)))
 	@sed -n '$(KINDS)' $(OUT)/test/run.log | sort -u > $(OUT)/broken/$*/unbroken.kinds
 	@sed -n '$(KINDS)' $(OUT)/broken/$*/sim/run.log | sort -u > $(OUT)/broken/$*/broken.kinds
 	@comm -13 $(OUT)/broken/$*/unbroken.kinds $(OUT)/broken/$*/broken.kinds > $(OUT)/broken/$*/new.kinds

@@ -9,26 +9,47 @@ module tb_fifo_top #(
   parameter bit REG_READ       = 1'b1,
   parameter int SINGLE_LATENCY = REG_READ ? 2 : 1,
   parameter int PACKER_LATENCY = 2,
-  parameter int DUAL_LATENCY   = REG_READ ? 5 : 4
+  parameter int DUAL_LATENCY   = REG_READ ? 5 : 4,
+  parameter bit RUN_SFIFO      = 1'b1,
+  parameter bit RUN_PACKER     = 1'b1,
+  parameter bit RUN_AFIFO      = 1'b1
 );
 
   logic [5:0] done;
   int         errors [6];
 
-  tb_fifo_single #(.PACKER(1'b0), .DEPTH(16), .REG_READ(REG_READ), .LATENCY(SINGLE_LATENCY))
-    u_sfifo_16 (.done(done[0]), .errors(errors[0]));
-  tb_fifo_single #(.PACKER(1'b0), .DEPTH(32), .REG_READ(REG_READ), .LATENCY(SINGLE_LATENCY))
-    u_sfifo_32 (.done(done[1]), .errors(errors[1]));
-  tb_fifo_single #(.PACKER(1'b1), .DEPTH(16), .REG_READ(REG_READ), .LATENCY(PACKER_LATENCY))
-    u_packer_16 (.done(done[2]), .errors(errors[2]));
-  tb_fifo_single #(.PACKER(1'b1), .DEPTH(32), .REG_READ(REG_READ), .LATENCY(PACKER_LATENCY))
-    u_packer_32 (.done(done[3]), .errors(errors[3]));
-  tb_fifo_dual #(.DEPTH(16), .REG_READ(REG_READ), .READ_LATENCY(DUAL_LATENCY),
-                 .WRITE_LATENCY(DUAL_LATENCY))
-    u_afifo_16 (.done(done[4]), .errors(errors[4]));
-  tb_fifo_dual #(.DEPTH(32), .REG_READ(REG_READ), .READ_LATENCY(DUAL_LATENCY),
-                 .WRITE_LATENCY(DUAL_LATENCY))
-    u_afifo_32 (.done(done[5]), .errors(errors[5]));
+  // each pair can be left out, so a broken copy of one FIFO builds only its own bench
+  if (RUN_SFIFO) begin : g_sfifo
+    tb_fifo_single #(.PACKER(1'b0), .DEPTH(16), .REG_READ(REG_READ), .LATENCY(SINGLE_LATENCY))
+      u_sfifo_16 (.done(done[0]), .errors(errors[0]));
+    tb_fifo_single #(.PACKER(1'b0), .DEPTH(32), .REG_READ(REG_READ), .LATENCY(SINGLE_LATENCY))
+      u_sfifo_32 (.done(done[1]), .errors(errors[1]));
+  end else begin : g_no_sfifo
+    assign done[1:0] = 2'b11;
+    initial errors[0:1] = '{0, 0};
+  end
+
+  if (RUN_PACKER) begin : g_packer
+    tb_fifo_single #(.PACKER(1'b1), .DEPTH(16), .REG_READ(REG_READ), .LATENCY(PACKER_LATENCY))
+      u_packer_16 (.done(done[2]), .errors(errors[2]));
+    tb_fifo_single #(.PACKER(1'b1), .DEPTH(32), .REG_READ(REG_READ), .LATENCY(PACKER_LATENCY))
+      u_packer_32 (.done(done[3]), .errors(errors[3]));
+  end else begin : g_no_packer
+    assign done[3:2] = 2'b11;
+    initial errors[2:3] = '{0, 0};
+  end
+
+  if (RUN_AFIFO) begin : g_afifo
+    tb_fifo_dual #(.DEPTH(16), .REG_READ(REG_READ), .READ_LATENCY(DUAL_LATENCY),
+                   .WRITE_LATENCY(DUAL_LATENCY))
+      u_afifo_16 (.done(done[4]), .errors(errors[4]));
+    tb_fifo_dual #(.DEPTH(32), .REG_READ(REG_READ), .READ_LATENCY(DUAL_LATENCY),
+                   .WRITE_LATENCY(DUAL_LATENCY))
+      u_afifo_32 (.done(done[5]), .errors(errors[5]));
+  end else begin : g_no_afifo
+    assign done[5:4] = 2'b11;
+    initial errors[4:5] = '{0, 0};
+  end
 
   initial begin
     int total;
@@ -36,6 +57,7 @@ module tb_fifo_top #(
 
     if (!$value$plusargs("verilator+seed+%d", seed))
       seed = 0;
+    #1;
     fork
       wait (&done);
       #5ms;
