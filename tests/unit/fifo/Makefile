@@ -1,7 +1,7 @@
 # Registered-read FIFO storage against its contract, reference runs and broken copies
 
-RTL  ?= ../../../rtl
-OUT  ?= ../../../build/platform/fifo
+RTL   ?= ../../../rtl
+OUT   ?= ../../../build/platform/fifo
 SEEDS ?= 1 2 3
 
 HERE      := $(abspath .)
@@ -17,8 +17,7 @@ VERILATOR := verilator --binary --timing -j 4 -CFLAGS -O0 -Wno-fatal -Wno-lint -
 
 # each broken copy and the source it is made from
 BROKEN        := sfifo_head_drop afifo_fetch_pointer afifo_early_valid afifo_level_early \
-                 packer_flush_port \
-                 packer_no_prefetch
+                 packer_flush_port packer_no_prefetch
 SOURCE_sfifo  := lib/tm_sfifo.sv
 SOURCE_afifo  := lib/tm_afifo.sv
 SOURCE_packer := core/tm_packer_fifo.sv
@@ -29,7 +28,7 @@ ONLY_packer   := -GRUN_SFIFO=0 -GRUN_AFIFO=0
 # error kinds of a run, one line per instance and kind
 KINDS := s/^\(tm_[^:]*\): [0-9]* x /\1: /p; s/^ERROR time-out.*/time-out/p
 
-.PHONY: all checks test fpga asic reference model depth broken $(addprefix broken-,$(BROKEN))
+.PHONY: all checks test fpga asic reference model depth broken $(addprefix broken-,$(BROKEN)) FORCE
 
 all:
 	$(MAKE) -j4 -k --output-sync=target checks
@@ -37,6 +36,7 @@ all:
 checks: test fpga reference depth broken
 
 # build the bench and run it: directory, options, sources, seeds
+# Runs are never skipped, because a result made from another RTL folder could look up to date.
 define run_bench
 	@rm -rf $(1) && mkdir -p $(1)
 	$(VERILATOR) $(2) --Mdir $(1)/obj -o tb $(3) $(filter %.sv,$(BENCH)) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
@@ -46,24 +46,24 @@ define run_bench
 endef
 
 # REG_READ = 1 with the testbench's storage body, which spoils a read of a fresh word
-$(OUT)/test/run.log: $(BENCH) $(PKG) $(LIB) $(STRICT)
+$(OUT)/test/run.log: FORCE $(BENCH) $(PKG) $(LIB) $(STRICT)
 	$(call run_bench,$(OUT)/test,-GREG_READ=1,$(PKG) $(LIB) $(STRICT),$(SEEDS))
 
 # REG_READ = 1 with the FPGA and the ASIC bodies of tm_rf_reg
-$(OUT)/fpga/run.log: $(BENCH) $(PKG) $(LIB) $(FPGA)
+$(OUT)/fpga/run.log: FORCE $(BENCH) $(PKG) $(LIB) $(FPGA)
 	$(call run_bench,$(OUT)/fpga,-GREG_READ=1,$(PKG) $(LIB) $(FPGA),$(SEEDS))
 
-$(OUT)/asic/run.log: $(BENCH) $(PKG) $(LIB) $(ASIC)
+$(OUT)/asic/run.log: FORCE $(BENCH) $(PKG) $(LIB) $(ASIC)
 	$(call run_bench,$(OUT)/asic,-GREG_READ=1,$(PKG) $(LIB) $(ASIC),$(SEEDS))
 
 # REG_READ = 0, the FIFOs as they were before the option
-$(OUT)/reference/run.log: $(BENCH) $(PKG) $(LIB) $(FPGA)
+$(OUT)/reference/run.log: FORCE $(BENCH) $(PKG) $(LIB) $(FPGA)
 	$(call run_bench,$(OUT)/reference,-GREG_READ=0,$(PKG) $(LIB) $(FPGA),$(SEEDS))
 
 # the testbench's own registered-read FIFOs, a second design of the same contract
 MODEL := $(sort $(wildcard $(HERE)/model/*.sv))
 
-$(OUT)/model/run.log: $(BENCH) $(PKG) $(LIB) $(STRICT) $(MODEL)
+$(OUT)/model/run.log: FORCE $(BENCH) $(PKG) $(LIB) $(STRICT) $(MODEL)
 	$(call run_bench,$(OUT)/model,-GREG_READ=1,$(PKG) $(filter-out %/tm_sfifo.sv %/tm_afifo.sv %/tm_packer_fifo.sv,$(LIB)) $(STRICT) $(MODEL),$(SEEDS))
 
 test fpga asic reference model: %: $(OUT)/%/run.log
@@ -91,3 +91,5 @@ $(addprefix broken-,$(BROKEN)): broken-%: $(OUT)/test/run.log
 	@grep -q "^FAIL" $(OUT)/broken/$*/sim/run.log
 	@test -s $(OUT)/broken/$*/new.kinds || (echo "broken copy $* not caught"; exit 1)
 	@echo "broken copy $* caught:" && sed 's/^/  /' $(OUT)/broken/$*/new.kinds
+
+FORCE:
