@@ -1,2 +1,5 @@
 # tm_afifo: r_valid rises with the fetch, one read cycle before the word reaches r_data
-s/assign head_next = head_load || (r_valid && !r_ready);/assign head_next = head_load || re || (r_valid \&\& !r_ready);/
+/^ *if (head_load)$/ {
+  N
+  s/if (head_load)\(\n *r_valid <= 1'b1;\)/if (head_load || re)\1/
+}
