@@ -22,7 +22,7 @@ PNR_PRE_PLACE ?= syn/io_place.py
 PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router2 --pre-place $(PNR_PRE_PLACE)
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
-.PHONY: ooc-all synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test wrappers-seeded wrapper-util FORCE
+.PHONY: ooc-all synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test fifo-test wrappers-seeded wrapper-util FORCE
 FORCE:
 
 # stamps hold a sha256 of each stage's inputs and change only with their content
@@ -141,6 +141,10 @@ slice-test:
 
 wrappers-test:
 	tests/unit/wrappers/run.sh $(BUILD)/platform/wrappers
+
+# the FIFO contract bench on both storage bodies, and its broken copies
+fifo-test:
+	$(MAKE) -C tests/unit/fifo OUT=$(abspath $(BUILD))/platform/fifo
 
 wrappers-seeded:
 	tests/unit/wrappers/seed.py $(BUILD)/platform/wrappers_seeded

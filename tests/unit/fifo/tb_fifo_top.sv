@@ -3,12 +3,13 @@
 // A latency counts the clock edges from the one that takes a write into an empty FIFO to the
 // first one at which the reader can take the word. Without REG_READ that is 1 for tm_sfifo,
 // 2 for tm_packer_fifo (its head is a register) and 4 read edges for tm_afifo. With REG_READ
-// the bound is 2 for the single-clock FIFOs and one read edge more for tm_afifo. A pop shows in
-// w_level and w_ready of tm_afifo within the same number of write edges.
+// the bound is 3 for the single-clock FIFOs, because the block RAM's output register and the
+// head register both lie between the write and r_data, and one read edge more for tm_afifo.
+// A pop shows in w_level and w_ready of tm_afifo within the same number of write edges.
 module tb_fifo_top #(
   parameter bit REG_READ       = 1'b1,
-  parameter int SINGLE_LATENCY = REG_READ ? 2 : 1,
-  parameter int PACKER_LATENCY = 2,
+  parameter int SINGLE_LATENCY = REG_READ ? 3 : 1,
+  parameter int PACKER_LATENCY = REG_READ ? 3 : 2,
   parameter int DUAL_LATENCY   = REG_READ ? 5 : 4,
   parameter bit RUN_SFIFO      = 1'b1,
   parameter bit RUN_PACKER     = 1'b1,
