@@ -186,7 +186,8 @@ def main():
     def verdict(interface, rows, setup, hold, note=""):
         nonlocal failures
         kinds = sorted({kind for row in rows for kind in row[3]})
-        place = "I/O cell" if kinds == ["IOLOGIC"] else "fabric" if "IOLOGIC" not in kinds else "mixed"
+        in_cell = [kind in ("IOLOGIC", "SIOLOGIC") for kind in kinds]
+        place = "I/O cell" if all(in_cell) else "fabric" if not any(in_cell) else "mixed"
         late = max(row[1] for row in rows)
         early = min(row[2] for row in rows)
         ok = setup >= 0.0 and hold >= 0.0
@@ -229,12 +230,12 @@ def main():
         spread = max(r[1] for r in rows) - min(r[2] for r in rows)
         verdict("SDRAM %d read capture" % channel, rows, 1.1 - spread, 3.0 - spread)
 
-    # host FIFO: fabric registers on the CLKOUT clock, c, o and i of the budget
+    # host FIFO: I/O-cell or fabric registers on the CLKOUT clock, c, o and i of the budget
     period = 1000.0 / 60.0
     in_rows = inputs(r"^(g_usb_d\[\d\]\.u_pad|usb_rxf_n\$tr_io|usb_txe_n\$tr_io)$")
-    out_rows = outputs(r"^(g_usb_d\[\d\]\.u_pad|usb_(rd_n|wr_n|oe_n|siwu_n)\$tr_io)$", ("I", "T"))
+    out_rows = outputs(r"^(g_usb_d\[\d\]\.u_pad|usb_(rd_n|wr_n|oe_n|siwu_n)\$tr_io)$")
     registers = {r for row in in_rows + out_rows for r in row[4]}
-    insertion = [clock_insertion(r) for r in registers if cells[r]["type"] == "TRELLIS_FF"]
+    insertion = [clock_insertion(r) for r in registers if cells[r]["type"] in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC")]
     if not insertion:
         fail("no host FIFO register found")
     c_late, c_early = max(insertion), min(insertion)
