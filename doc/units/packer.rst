@@ -143,21 +143,20 @@ its earlier bytes must go first anyway. The age and idle checks visit one queue 
 so they are up to 16 cycles late. A residue write masks the unused lanes (``wd_mask``) and
 strobes ``ev_flush``. When more bytes arrive, the beat is written again in full.
 
-Sending a burst takes three cycles: pick, size (positions, segment pointer, beats), fire. The candidate
-vectors behind the pick are registered, and the queues in the size and fire stages are masked
-out until their new state is visible. The fired burst loads the channel engine, which
+Sending a burst takes three cycles: pick, size (positions, segment pointer, beats), fire. The
+candidate vectors behind the pick are registered, and the queues in the size and fire stages are
+masked out until their new state is visible. The fired burst loads the channel engine, which
 presents ``wr_req``, then reads the beats one per cycle into its data FIFO, the two engines
-sharing the ring's read port in turn. The data FIFO is 16 x 160 in five DP16KD
-(``REG_READ``), because block RAM storage needs at least 16 entries, and the read credit still
-keeps at most 8 beats (``DATA_FIFO``) in it. Its ``level`` counts the head and the read port's
-register as well, a beat reaches the head one cycle later than from a register file, and
-``flush`` still empties the whole FIFO in one cycle. ``wd_valid`` follows only for beats of requests
-the controller has accepted. A beat is read from the residue file instead of the ring when it
-is still the queue's partial beat. That decision, the ring read and the residue file read are
-made in one cycle against the state of one clock edge, because the aligner writes the ring,
-the residue file and the staged position on the same edge. The residue data then follow the
-ring's two-cycle latency in registers. The testbench checks that ``rvalid`` comes exactly
-where the writer expects it.
+sharing the ring's read port in turn. The data FIFO is 16 x 160 in five DP16KD (``REG_READ``),
+because block RAM storage needs at least 16 entries, and the read credit still keeps at most 8
+beats (``DATA_FIFO``) in it. Its ``level`` counts the head and the read port's register as well,
+a beat reaches the head one cycle later than from a register file, and ``flush`` still empties
+the whole FIFO in one cycle. ``wd_valid`` follows only for beats of requests the controller has
+accepted. A beat is read from the residue file instead of the ring when it is still the queue's
+partial beat. That decision, the ring read and the residue file read are made in one cycle
+against the state of one clock edge, because the aligner writes the ring, the residue file and
+the staged position on the same edge. The residue data then follow the ring's two-cycle latency
+in registers. The testbench checks that ``rvalid`` comes exactly where the writer expects it.
 
 Commits and credits
 -------------------
