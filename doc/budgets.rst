@@ -315,12 +315,12 @@ keep their words in block RAM behind a registered read (``tm_rf_reg``): the MAC 
 the packer's two data FIFOs, the reassembler's channel 1 FIFO and the SDRAM controller's
 write-data FIFO. A DP16KD gives 36 bits of a word, so each FIFO takes one block per 36 bits of
 its width, whatever its depth. They were moved because router2 did not converge at full size
-with 81% of the logic cells in use (``runs/fullsize/05_density.md``), while 63 blocks were
-free. The move is a storage choice and not a cut. It takes the whole design from 1,644 to 976
+with 81% of the logic cells in use (``runs/fullsize/05_density.md``), while 63 blocks were free.
+The move is a storage choice and not a cut. It takes the whole design from 1,644 to 976
 TRELLIS_DPR16X4 (commit 3ac2414 against 086e989), and the packed logic cells from 68,700 to
-64,254. Whether the design now routes has not been run with these pages. The SDRAM read FIFO and the host FIFOs stay register files. With the read
-FIFO in block RAM as well, ``clk_sdram`` met its out-of-context target on one seed of four
-(``runs/ooc/tm_sdram_ctrl.md``).
+64,254. No full-size routing of this design is recorded yet. The SDRAM read FIFO and the host
+FIFOs stay register files. With the read FIFO in block RAM as well, ``clk_sdram`` met its
+out-of-context target on one seed of four (``runs/ooc/tm_sdram_ctrl.md``).
 
 Note that at 96% the block RAM fill is far above the 70% at which the requirement asks the
 packing shifter and the descriptor chaining to close.
