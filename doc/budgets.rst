@@ -310,17 +310,17 @@ descriptor tables cost more than the requirement allows because of their check b
 two halves of 72 data bits, each with its own check bits, so that each half corrects its own
 read beside its blocks. Each half takes 9 blocks as 2K x 9, 18 in all.
 
-The other 54 blocks above the requirement's count are the four widest FIFOs of the core, which
-keep their words in block RAM behind a registered read (``tm_rf_reg``): the MAC transmit FIFO,
-the packer's two data FIFOs, the reassembler's channel 1 FIFO and the SDRAM controller's
-write-data FIFO. A DP16KD gives 36 bits of a word, so each FIFO takes one block per 36 bits of
-its width, whatever its depth. They were moved because router2 did not converge at full size
-with 81% of the logic cells in use (``runs/fullsize/05_density.md``), while 63 blocks were free.
-The move is a storage choice and not a cut. It takes the whole design from 1,644 to 976
-TRELLIS_DPR16X4 (commit 3ac2414 against 086e989), and the packed logic cells from 68,700 to
-64,254. No full-size routing of this design is recorded yet. The SDRAM read FIFO and the host
-FIFOs stay register files. With the read FIFO in block RAM as well, ``clk_sdram`` met its
-out-of-context target on one seed of four (``runs/ooc/tm_sdram_ctrl.md``).
+Another 54 blocks hold the four widest FIFOs of the core, which keep their words in block RAM
+behind a registered read (``tm_rf_reg``): the MAC transmit FIFO, the packer's two data FIFOs,
+the reassembler's channel 1 FIFO and the SDRAM controller's write-data FIFO. A DP16KD gives 36
+bits of a word, so each FIFO takes one block per 36 bits of its width, whatever its depth. They
+were moved because router2 did not converge at full size with 81% of the logic cells in use
+(``runs/fullsize/05_density.md``), while 63 blocks were free. The move is a storage choice and
+not a cut. It takes the whole design from 1,644 to 976 TRELLIS_DPR16X4 (commit 3ac2414 against
+086e989), and the packed logic cells from 68,700 to 64,254. No full-size routing of this design
+is recorded yet. The SDRAM read FIFO and the host FIFOs stay register files. With the read FIFO
+in block RAM as well, ``clk_sdram`` met its out-of-context target on one seed of four
+(``runs/ooc/tm_sdram_ctrl.md``).
 
 Note that at 96% the block RAM fill is far above the 70% at which the requirement asks the
 packing shifter and the descriptor chaining to close.
