@@ -79,15 +79,23 @@ sdram_right  (104,47)-(124,93) SDRAM controller 1, its DQ registers       2,642/
 The rectangles follow from the pins and the block RAM rows. A MAC pair's receive FIFOs need
 eight DP16KD, and row 22 is the only block RAM row level with bank 7, so ``mac_left`` spans
 x = 2 to 34 to take the 14 sites of that row on the left. Its rows 2 to 45 cover the whole
-of bank 7. An SDRAM controller has no block RAM and about 2,600 logic cells, so
+of bank 7. An SDRAM controller had no block RAM then and about 2,600 logic cells, so
 ``sdram_left`` is a narrow strip along bank 6, 21 columns wide, at 36% of its logic cells.
 The side regions run the full height and reach the middle of the die (x = 54 and x = 72), so
 that a packer or reassembler can sit next to the centre units and next to its own bank alike.
-They contain the MAC and SDRAM regions of their side. The centre needs 58 block RAMs (37 for
+They contain the MAC and SDRAM regions of their side. The centre needed 58 block RAMs (37 for
 the descriptor tables, 17 for the trace RAM and 4 for the classifier), and 47 columns give
 80 sites in its four rows. The host rectangle covers the top rows on both sides of bank 0.
 The side and centre regions overlap by 15 columns on each side, which leaves the placer room
 to balance them.
+
+The block counts above are those of commit 26228f6. Since then the trace RAM has grown to 18
+blocks, and four FIFOs have moved into block RAM (commit 086e989), so a MAC takes 8 DP16KD, an
+SDRAM controller 4, a packer 26 and a reassembler 21. A MAC pair now needs 16 blocks, more than
+the 14 sites of ``mac_left`` and the 13 of ``mac_right``, and the size check will stop nextpnr
+until the MAC regions are resized. The SDRAM strips have room for their 4 blocks, a side
+region's own units take 49 blocks and the centre 59. The regions have not been resized or
+checked with this design.
 
 Which cells are held
 --------------------
