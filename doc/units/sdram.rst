@@ -327,6 +327,7 @@ synthesis.
 Figure                 Value
 ====================== ==========================================================
 LUT4 (Yosys)           2,838, plus 218 CCU2C and 49 TRELLIS_DPR16X4
+LUT4 (nextpnr)         3,568, carries and LUT RAM in (``--pack-only`` at commit f792a60)
 flip-flops             2,574
 block RAMs             4 DP16KD (write-data FIFO)
 ``clk_core``           101.8, 101.1, 92.2 and 94.8 MHz, met on every seed
