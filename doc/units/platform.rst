@@ -276,11 +276,18 @@ tb_sram         2-cycle latency, back-to-back reads, same-address collisions (1c
                 injection for this and another ``MEM_ID``, counters, ``last_addr``, saturation,
                 clear, status zero when not selected, 2c with unrelated clocks
 tb_fifo         20,000 items each through ``tm_afifo`` (8 and 20.3 ns clocks both ways, drifting
-                read clock) and ``tm_sfifo``, random stalls, order, no loss or duplicate, levels
+                read clock) and ``tm_sfifo``, random stalls, order, no loss or duplicate, levels,
+                each with ``REG_READ`` clear and set
+tb_fifo_top     ``make fifo-test``: the contract of the block RAM FIFOs for ``tm_sfifo``,
+                ``tm_packer_fifo`` and ``tm_afifo`` at depths 16 and 32, latency bounds, level
+                bounds, ``r_level`` bursts, flushes, six broken copies and the ``DEPTH`` checks
+                (``tests/unit/fifo``, verification page)
 tb_sync         chain latencies and reset values, reset synchronizer release after two edges and
                 assertion without a clock, 400 pulses, 300 configuration values shown in order
 tb_clk          gated and divided logic counts the same edges with either body, ratios 0 to 11
 =============== ===================================================================================
+
+``make wrappers-test`` and ``make fifo-test`` both run in CI.
 
 ``make wrappers-seeded`` plants one bug at a time in a copy of ``rtl`` (21 bugs, at least one per
 testbench, one of them removing the late-write bypass for the netlist test) and fails unless
