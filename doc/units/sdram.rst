@@ -320,8 +320,7 @@ Results
 
 Out-of-context build with ``make ooc-tm_sdram_ctrl`` on seeds 1 to 4 at commit 736eb99 (record
 in ``runs/ooc/tm_sdram_ctrl.md``), targets 67 MHz for ``clk_core`` and 167 MHz for
-``clk_sdram`` and ``clk_sdram_rd``. The resources are the Yosys counts of the out-of-context
-synthesis.
+``clk_sdram`` and ``clk_sdram_rd``:
 
 ====================== ==========================================================
 Figure                 Value
