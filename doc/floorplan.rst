@@ -92,10 +92,16 @@ to balance them.
 The block counts above are those of commit 26228f6. Since then the trace RAM has grown to 18
 blocks, and four FIFOs have moved into block RAM (commit 086e989), so a MAC takes 8 DP16KD, an
 SDRAM controller 4, a packer 26 and a reassembler 21. A MAC pair now needs 16 blocks, more than
-the 14 sites of ``mac_left`` and the 13 of ``mac_right``, and the size check will stop nextpnr
-until the MAC regions are resized. The SDRAM strips have room for their 4 blocks, a side
-region's own units take 49 blocks and the centre 59. The regions have not been resized or
-checked with this design.
+the 14 sites of ``mac_left`` and the 13 of ``mac_right``. On commit f792a60, which has the RTL
+of 086e989, the script counts 4 blocks in each SDRAM strip, 49 in each side region and 59 in the
+centre, and stops nextpnr before placement::
+
+    floorplan: too full: mac_left: 16 DP16KD cells for 14 bels
+    floorplan: too full: mac_right: 16 DP16KD cells for 13 bels
+    floorplan: too full: mac_left+mac_right: 32 DP16KD cells for 27 bels
+
+The MAC regions must be resized before the floorplan can be used with this design, and that
+has not been done.
 
 Which cells are held
 --------------------
