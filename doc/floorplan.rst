@@ -93,8 +93,9 @@ The block counts above are those of commit 26228f6. Since then the trace RAM has
 blocks, and four FIFOs have moved into block RAM (commit 086e989), so a MAC takes 8 DP16KD, an
 SDRAM controller 4, a packer 26 and a reassembler 21. A MAC pair now needs 16 blocks, more than
 the 14 sites of ``mac_left`` and the 13 of ``mac_right``. On commit f792a60, which has the RTL
-of 086e989, the script counts 4 blocks in each SDRAM strip, 49 in each side region and 59 in the
-centre, and stops nextpnr before placement::
+of 086e989, nextpnr-ecp5 with ``--placer heap --router router2 --pre-place syn/floorplan.py`` on
+the netlist of ``make synth`` counts 4 blocks in each SDRAM strip, 49 in each side region and 59
+in the centre, and stops before placement::
 
     floorplan: too full: mac_left: 16 DP16KD cells for 14 bels
     floorplan: too full: mac_right: 16 DP16KD cells for 13 bels
