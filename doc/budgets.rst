@@ -325,12 +325,13 @@ in block RAM as well, ``clk_sdram`` met its out-of-context target on one seed of
 Note that at 96% the block RAM fill is far above the 70% at which the requirement asks the
 packing shifter and the descriptor chaining to close.
 
-Logic is over budget. On commit 086e989 ``make synth`` counts 49,294 LUT4, 3,295 CCU2C and 976
-TRELLIS_DPR16X4, and ``make pack`` places them in 64,254 of the device's 83,640 logic cells
-(76.8%), against the requirement's 51,000 LUTs (61%). The LUT4 count alone is under the
-estimate, and the carries and the distributed RAM take the packed count above it. The unit pages
-name the parts that take the excess, mainly the SECDED logic of the memory wrappers (about 480
-LUTs per 144-bit memory) and the per-queue state of the packers and reassemblers.
+Logic is over budget. On commit 086e989, and again on f792a60 with the same RTL, ``make synth``
+counts 49,294 LUT4, 3,295 CCU2C and 976 TRELLIS_DPR16X4, and ``make pack`` places them in 64,254
+of the device's 83,640 logic cells (76.8%), against the requirement's 51,000 LUTs (61%). The
+LUT4 count alone is under the estimate, and the carries and the distributed RAM take the packed
+count above it. The unit pages name the parts that take the excess, mainly the SECDED logic of
+the memory wrappers (about 480 LUTs per 144-bit memory) and the per-queue state of the packers
+and reassemblers.
 
 Pins, clocks and PLLs
 ---------------------

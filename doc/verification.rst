@@ -644,6 +644,11 @@ Run                               Result
                                   reset (``runs/testbench.md``)
 ================================= =====================================================================
 
+On commit f792a60 ``make wrappers-test`` passed all 19 of its runs, and ``make fifo-test``
+passed three seeds each with the testbench's storage body, with the FPGA body and with
+``REG_READ`` clear, passed its 33 depth checks and caught all six broken copies. The top-level
+runs above were not repeated on that commit here.
+
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
