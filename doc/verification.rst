@@ -644,10 +644,10 @@ Run                               Result
                                   reset (``runs/testbench.md``)
 ================================= =====================================================================
 
-On commit f792a60 ``make wrappers-test`` passed all 19 of its runs, and ``make fifo-test``
-passed three seeds each with the testbench's storage body, with the FPGA body and with
-``REG_READ`` clear, passed its 33 depth checks and caught all six broken copies. The top-level
-runs above were not repeated on that commit here.
+On commit f792a60 ``make wrappers-test`` passed all 19 of its runs, and the targets of ``make
+fifo-test``, run one after another, passed three seeds each with the testbench's storage body,
+with the FPGA body and with ``REG_READ`` clear, passed its 33 depth checks and caught all six
+broken copies. The runs in the table were not repeated on that commit.
 
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
