@@ -318,8 +318,8 @@ Command                   What it does
 ``make coverage``         the CI cases with ``--coverage-line``, fails under 90% of RTL lines
 ``make sim-4state``       a 40 us Icarus run after reset, fails on any unknown control output
 ``make sim-netlist``      the smoke case on the synthesized netlist with the ECP5 cell models
-``make wrappers-test``    the wrapper and library testbenches of ``tests/unit/wrappers``, each
-                          with the FPGA and the ASIC bodies (platform page)
+``make wrappers-test``    the wrapper and library testbenches of ``tests/unit/wrappers``, with
+                          the FPGA and the ASIC bodies where they differ (platform page)
 ``make fifo-test``        the FIFO contract bench of ``tests/unit/fifo`` and its broken copies
 ========================= =====================================================================
 
@@ -579,11 +579,11 @@ A latency counts the edges from the one that takes a write into an empty FIFO to
 one at which the reader can take the word.
 
 ================== ================ ================ ================
-FIFO               ``REG_READ`` = 0 ``REG_READ`` = 1 Clock
+FIFO               ``REG_READ`` = 0 ``REG_READ`` = 1 Edges of
 ================== ================ ================ ================
-``tm_sfifo``       1                3                one
-``tm_packer_fifo`` 2                3                one
-``tm_afifo``       4                5                read side
+``tm_sfifo``       1                3                its clock
+``tm_packer_fifo`` 2                3                its clock
+``tm_afifo``       4                5                ``rclk``
 ================== ================ ================ ================
 
 ``tm_afifo`` must also show a pop in ``w_level`` and ``w_ready`` within the same number of write
