@@ -345,9 +345,9 @@ TRELLIS_COMB (``--pack-only`` at commit f792a60), which is above the unit's budg
 
 Four of the DP16KD are the receive FIFO and four the transmit FIFO. With the transmit FIFO in
 distributed RAM the unit took 2,404 LUT4, 135 TRELLIS_DPR16X4 and 2,211 flip-flops (commit
-3ac2414). The block RAM saves about 140 LUT4 and 70 RAM cells, and adds about 160 flip-flops,
-most of them the FIFO's head register. The distributed RAM left is the prefetch and the
-length FIFO.
+3ac2414). The block RAM saves about 140 LUT4 and 70 TRELLIS_DPR16X4, and adds about 160
+flip-flops, most of them the FIFO's head register. The distributed RAM left is the prefetch and
+the length FIFO.
 
 ==== ============ ============ ============
 Seed ``clk_core`` ``clk_rx``   ``clk_tx``
