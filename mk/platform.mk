@@ -15,11 +15,12 @@ NEXTPNR      := nextpnr-ecp5 --85k --package CABGA756 --speed 8
 PNR_SEED     ?= 3
 PNR_OTHERS   ?= 1 2 4
 PNR_SEEDS    := $(PNR_SEED) $(PNR_OTHERS)
-# HeAP with its density cap lowered from 0.9, because router2's overuse gathers where the
-# placement is densest (runs/closure/04_congestion.md). syn/io_place.py holds the SDRAM DQ
-# registers beside their pads. syn/floorplan.py is the unit floorplan, not used by default.
+# HeAP with its density cap lowered from 0.9 (runs/closure/04_congestion.md) and router1,
+# nextpnr-ecp5's default router. router2 diverged on every full-size seed from 79% of the
+# logic cells up, where router1 routed (runs/fullsize/06_router1.md). syn/io_place.py holds the
+# SDRAM DQ registers beside their pads. syn/floorplan.py is the unit floorplan, not used.
 PNR_PRE_PLACE ?= syn/io_place.py
-PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router2 --pre-place $(PNR_PRE_PLACE)
+PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router1 --pre-place $(PNR_PRE_PLACE)
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
 .PHONY: ooc-all synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test fifo-test wrappers-seeded wrapper-util FORCE
