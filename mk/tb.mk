@@ -79,7 +79,8 @@ TB_NETLIST      := verilator --cc --exe --build -j 2 --top-module tm_chip \
                    --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
                    -I$(TB_ECP5_CELLS) -CFLAGS "-O1 -std=c++17" -CFLAGS -I$(CURDIR)/tb -o tm_tb
 
-sim-netlist: $(TB_CPP) $(TB_HDR) $(TB_DP16KD)
+# the netlist is a prerequisite, so make release under -j synthesizes it first
+sim-netlist: $(TB_NETLIST_JSON) $(TB_CPP) $(TB_HDR) $(TB_DP16KD)
 	@test -f $(TB_NETLIST_JSON) || (echo "no netlist at $(TB_NETLIST_JSON): run make synth-chip first"; exit 1)
 	@mkdir -p $(BUILD)/tb_netlist
 	yosys -q -p "read_json $(TB_NETLIST_JSON); write_verilog -noattr $(BUILD)/tb_netlist/netlist.v"
