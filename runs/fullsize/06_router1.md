@@ -22,10 +22,11 @@ thread each, side by side with other work on the machine.
 | 2 | 12 min HeAP, then refinement | stopped after 79 min | 174,375 arcs still queued and not falling for the last 40 minutes |
 
 Router1's queue of unrouted arcs on seed 3 went from 317,093 to 39,455 in the first 72
-minutes and to zero 21 minutes later. The placement of seed 3 is the one that router2 was
-given by the default flow (the placer's estimates agree to the digit with the placement-only
-run of the same netlist and seed in `05_density.md`), so the router alone makes the
-difference there.
+minutes and to zero 21 minutes later. The placement of seed 3 is the one that these HeAP
+settings always give this netlist (the placer's estimates agree to the digit with the
+placement-only run of the same netlist and seed in `05_density.md`). router2 was not run on
+this exact placement. On this netlist it diverged after HeAP at density 0.6 (run 07), and at
+0.8 on the netlists of runs 04 to 06.
 
 ## Timing, MHz
 
