@@ -26,7 +26,7 @@ minutes and to zero 21 minutes later. The placement of seed 3 is the one that th
 settings always give this netlist (the placer's estimates agree to the digit with the
 placement-only run of the same netlist and seed in `05_density.md`). router2 was not run on
 this exact placement. On this netlist it diverged after HeAP at density 0.6 (run 07), and at
-0.8 on the netlists of runs 04 to 06.
+0.7 to 0.9 on the earlier netlists of runs 04 to 06.
 
 ## Timing, MHz
 
