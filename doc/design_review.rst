@@ -7,8 +7,9 @@ and the design carries the fix. A second set of cases (rows 13 to 17) was found 
 reading the plan and the requirements. Rows 18 to 23 were found while the closure changes
 (register slices between the die's sides, registered arbiter and status paths) and the
 release defects were worked through, by the protocol models, the top-level cases written
-from the specification, and the netlist run. The last column names the test or run that
-covers the row and its current result. A row whose test has not run says so.
+from the specification, and the netlist run. Rows 24 to 26 come from the flow and from the
+block RAM FIFOs' contract bench. The last column names the test or run that covers the row
+and its current result. A row whose test has not run says so.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,34 @@ covers the row and its current result. A row whose test has not run says so.
      - The model handles both ports in one process, reads before writes.
      - ``make wrappers-test`` case ``netlist_word`` (fails with the old model),
        ``make synth-chip sim-netlist`` on 20 seeds, ``runs/netlist_smoke.md``.
+   * - 24
+     - Whole-design synthesis on the same RTL sometimes failed with no mapping for an SDRAM
+       FIFO's distributed RAM, or crashed. The memory had lost its write port in Yosys's
+       threaded ``opt_clean``. A memory without the ``syn_ramstyle`` attribute would have
+       become a ROM without a message.
+     - high
+     - Every Yosys call runs on one thread (``YOSYS_MAX_THREADS=1``), and the synthesis
+       stamps include the setting.
+     - ``runs/platform/yosys_threads.md``: the failing step lost ports in 6 of 52 threaded
+       runs and in none of 42 one-thread runs. CI synthesizes on one thread.
+   * - 25
+     - The registered-read FIFOs in block RAM were specified to show a word two edges after
+       its write, but a head register behind the block RAM's own output register takes
+       three, and the register-file FIFOs' figures in the same clause did not match their
+       RTL.
+     - low
+     - The latency is stated as three edges for the single-clock FIFOs and one read edge
+       more than the register-file build for ``tm_afifo``. No unit depends on the earlier
+       figure (unit tests and the 52 cases pass).
+     - ``make fifo-test`` (contract bench written from the specification, six broken
+       copies caught), in CI.
+   * - 26
+     - router2 diverged on every full-size seed from 79% of the logic cells up, so no
+       placement of the final RTL routed and no routed figure existed.
+     - high
+     - The flow routes with router1. The widest FIFOs moved to block RAM and the trace
+       groups are selected by their sources, which take the packed logic cells from 82% to
+       77%.
+     - ``runs/fullsize/06_router1.md``: seeds 3, 4 and 1 of the 49daebf netlist route with
+       every clock, hold, crossing and interface met. ``make pnr`` on the release commit
+       (README).
