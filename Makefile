@@ -38,7 +38,8 @@ check-pins: pins-check
 faults:
 	python3 tools/mutate.py run --build $(abspath $(BUILD))/faults
 
-release: model test test-asic test-boot coverage sim-4state synth-chip sim-netlist test-full ooc-all pnr bitstream
+# place and route first, because it is the longest and make -j starts prerequisites in order
+release: pnr bitstream test-full model test test-asic test-boot coverage sim-4state synth-chip sim-netlist ooc-all
 
 include mk/platform.mk
 include mk/tb.mk
