@@ -8,7 +8,31 @@ unit and writes the table with `syn/ooc/table.py`, which fails when a log or a r
 is missing or a clock misses on more than one seed of four. The scripts are
 `syn/ooc/ooc.sh` and `syn/ooc/<unit>.ys` with `syn/ooc/<unit>_clocks.py`.
 
-## Final RTL
+## Release commit
+
+`make ooc-all` from a clean clone of commit ace44a5, within `make release`, with the MAC
+transmit FIFO, the reassembler fill FIFO, the packer data FIFOs and the SDRAM write-data FIFO
+in block RAM and the trace groups selected outside the trace unit. Every clock of every unit
+meets its raised target on all four seeds. Routed Fmax in MHz; LUT4 is nextpnr's packed
+count of seed 1.
+
+| Unit | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met | LUT4 | DP16KD |
+|---|---|---|---|---|---|---|---|---|---|
+| tm_mac | clk_core | 67 | 94.0 | 99.2 | 100.2 | 102.6 | 4 of 4 | 3062 | 8 |
+| tm_mac | clk_rx | 167 | 203.0 | 202.9 | 198.6 | 199.8 | 4 of 4 | 3062 | 8 |
+| tm_mac | clk_tx | 167 | 172.7 | 180.0 | 177.7 | 187.0 | 4 of 4 | 3062 | 8 |
+| tm_classifier | clk | 67 | 73.8 | 71.2 | 73.2 | 76.8 | 4 of 4 | 3877 | 4 |
+| tm_packer | clk | 67 | 80.7 | 78.2 | 79.9 | 81.2 | 4 of 4 | 7882 | 26 |
+| tm_desc | clk | 67 | 80.7 | 78.6 | 79.8 | 81.4 | 4 of 4 | 1642 | 37 |
+| tm_reasm | clk | 67 | 75.3 | 73.2 | 71.8 | 74.0 | 4 of 4 | 5715 | 21 |
+| tm_egress_sched | clk | 67 | 113.1 | 107.4 | 107.3 | 108.5 | 4 of 4 | 579 | 1 |
+| tm_sdram_ctrl | clk_core | 67 | 101.8 | 101.1 | 92.2 | 94.8 | 4 of 4 | 3568 | 4 |
+| tm_sdram_ctrl | clk_sdram | 167 | 169.6 | 177.8 | 174.5 | 172.9 | 4 of 4 | 3568 | 4 |
+| tm_host | clk_core | 67 | 89.1 | 90.0 | 87.2 | 86.2 | 4 of 4 | 3282 | 2 |
+| tm_host | clk_host | 80 | 201.9 | 208.8 | 196.3 | 204.9 | 4 of 4 | 3282 | 2 |
+| tm_trace | clk | 67 | 84.5 | 90.0 | 86.2 | 84.5 | 4 of 4 | 2337 | 18 |
+
+## Commits f8647f4 and 49daebf
 
 `make ooc-all` on commit f8647f4, and `make ooc-tm_reasm` again on commit 49daebf, whose only
 RTL change since is the reassembler's egress port. Routed Fmax in MHz; LUT4 is nextpnr's
