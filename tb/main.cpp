@@ -640,7 +640,15 @@ struct Runner {
   }
 
   void drain(uint64_t timeout_ps) {
-    if (h.wait_until([&]() { return h.traffic_done() && h.board.outstanding_count() == 0; }, timeout_ps, "every expected frame at its egress port")) return;
+    // The scoreboard is walked at most once a simulated microsecond, because a walk per
+    // evaluation over some 20,000 held frames made the drain of a full buffer take hours.
+    uint64_t next_walk = 0;
+    auto drained = [&]() {
+      if (!h.traffic_done() || h.sim->now() < next_walk) return false;
+      next_walk = h.sim->now() + US;
+      return h.board.outstanding_count() == 0;
+    };
+    if (h.wait_until(drained, timeout_ps, "every expected frame at its egress port")) return;
     int shown = 0;
     for (auto& [key, f] : h.board.outstanding)
       if (!f->may_lose && shown++ < 5)

@@ -16,11 +16,13 @@ enable in the FPGA bodies. The FPGA build changes only `rtl/tech/fpga` and the b
 
     make ci
 
-`make ci` lints `tm_chip` with Verilator, runs the register-slice test, checks the pin plan
-and the documents, runs the flow's own self-test, the top-level testbench cases and the
-planted faults of `tests/mutation/table.csv`, synthesizes the whole design with
-`synth_ecp5` and packs it with `nextpnr-ecp5 --pack-only`. `.ci/run` installs what it needs
-and calls it. The runner ends with a line `N passed, N failed`.
+`make ci` lints `tm_chip` with Verilator, runs the register-slice test, the memory and FIFO
+wrapper tests and the FIFO contract bench, checks the pin plan and the documents, runs the
+flow's own self-test, the top-level testbench cases and the planted faults of
+`tests/mutation/table.csv`, synthesizes the whole design with `synth_ecp5` and packs it with
+`nextpnr-ecp5 --pack-only`. `.ci/run` installs what it needs and calls it. The runner ends
+with a line `N passed, N failed`. Cases listed in `tests/known_fail.txt` run and are reported
+as XFAIL.
 
 Outside CI:
 
@@ -34,7 +36,7 @@ Outside CI:
 | `make test-boot` | power-on with one reset pulse, 40 seeds |
 | `make sim-4state` | Icarus run after reset, no unknown control output |
 | `make synth-chip sim-netlist` | the smoke case on the synthesized netlist |
-| `make pnr` | full-size place and route, committed seed 3 and seeds 1, 2 and 4 side by side, then the crossing and interface checks |
+| `make pnr` | full-size place and route (HeAP, router1), committed seed 3 and seeds 1, 2 and 4 side by side, then the crossing and interface checks, about two hours |
 | `make bitstream` | ecppack of the committed seed, only when its timing passed |
 | `make ooc-all` | every unit out of context on four seeds, and the table of `runs/ooc_units.md` |
 | `make release` | every result above from a clean checkout |
