@@ -244,10 +244,10 @@ Unit                 FIFO            Size     Read on                DP16KD
 A DP16KD holds 36 bits of a word, so each of these FIFOs takes one block for every 36 bits
 of its width, as the out-of-context syntheses show (``runs/ooc``). With four MACs, two
 packers, two reassemblers and two controllers that is 54 blocks. In a whole-design synthesis
-(``make synth``) the design went from 145 to 199 DP16KD, from 1,644 to 976 TRELLIS_DPR16X4 and
-from 50,148 to 49,320 LUT4, and gained 1,340 flip-flops, most of them the head registers.
-After packing (``make pack``) it takes 64,324 TRELLIS_COMB (76% of the device) against 68,700
-(82%), and 95% of the block RAMs against 69%.
+(``make synth``, commit 3ac2414 against 086e989, which also has the trace select stages) the
+design went from 145 to 199 DP16KD, from 1,644 to 976 TRELLIS_DPR16X4 and from 50,148 to
+49,294 LUT4. After packing (``make pack``) it takes 64,254 TRELLIS_COMB (76.8% of the device)
+against 68,700 (82%), and 199 of the 208 block RAMs against 145.
 
 The packer's data FIFOs are 16 deep, the smallest block RAM FIFO, although the packer's read
 credit still holds at most 8 beats in each. The controller's read FIFO (16 x 154) stays in
