@@ -372,3 +372,5 @@ skew between two outputs of one PLL, and the routed clock insertion of both ends
 as well. Each step is one line of the output. Paths from input pads are I/O timing, which
 ``syn/io_timing.py`` checks. ``tm_sram_2c`` crosses inside the
 DP16KD, so its only fabric crossings are the injection pulses, which go through ``tm_sync``.
+A ``tm_afifo`` with ``REG_READ`` also crosses inside the DP16KD (write port on ``wclk``, read
+port on ``rclk``), so its only fabric crossings are its two pointer synchronizers.
