@@ -48,7 +48,7 @@ pipeline_seed1:
 	$(CHECK) $@ pipeline.m "read data used before it was settled" CONFIG=0 SEEDED=1
 
 pipeline_seed2:
-	$(CHECK) $@ pipeline.m "free list matches the reference" CONFIG=1 SEEDED=2
+	$(CHECK) $@ pipeline.m "free list matches the reference|read data used before it was settled" CONFIG=1 SEEDED=2
 
 pipeline_seed3:
 	$(CHECK) $@ pipeline.m "free list matches the reference" CONFIG=1 SEEDED=3

@@ -43,13 +43,20 @@ if [ "$expect" = pass ]; then
   exit 1
 fi
 
-# seeded variant, must stop on the expected error
-case "$error" in
-  *"$expect"*)
-    if [ $rc -ne 0 ]; then
-      echo "CAUGHT $name: $error ($summary)"
-      exit 0
-    fi ;;
-esac
+# seeded variant, must stop on the expected error. EXPECT may name several errors as
+# 'text|text', because a planted bug can break more than one property and the verifier's
+# threads decide which one it reports first.
+old_ifs=$IFS
+IFS='|'
+for text in $expect; do
+  case "$error" in
+    *"$text"*)
+      if [ $rc -ne 0 ]; then
+        echo "CAUGHT $name: $error ($summary)"
+        exit 0
+      fi ;;
+  esac
+done
+IFS=$old_ifs
 echo "MISSED $name: expected \"$expect\", exit $rc, got \"${error:-no error}\", log $log"
 exit 1
