@@ -1,4 +1,54 @@
-# Verification runs on the final RTL
+# Verification runs for the release
+
+## Release commit
+
+`make -k -j4 release TB_JOBS=3` from a clean clone of commit f01a0f0, with an empty build
+folder, on the 15-core build machine while two other place-and-route runs shared it.
+Verilator 5.046, Icarus 13, Yosys 0.69 on one thread, rumur (Debian package), nextpnr-ecp5
+0.11. The RTL is that of commit 086e989 (block RAM FIFOs, trace select stages, receive slice).
+Place and route, the crossing and interface checks and the bitstream of the same run are in
+`runs/fullsize/07_release.md`.
+
+| Run | Command | Result |
+|---|---|---|
+| CI cases and harness self-test | `make test` | 52 passed, 0 failed |
+| ASIC wrapper bodies | `make test-asic` | 52 passed, 0 failed |
+| power-on with one pulse | `make test-boot` | 40 of 40 seeds pass |
+| line coverage | `make coverage` | 96.1% (4,497 of 4,680 lines), required 90% |
+| four-state run | `make sim-4state` | no unknown control output in 1,950 core cycles after reset |
+| protocol models | `make model` | 4 runs pass, longest 114 s |
+| netlist smoke | `make synth-chip sim-netlist` | smoke passes on the netlist (895 us simulated, 101 s) |
+| full-length runs | `make test-full` | 7 passed, `latency_flush_limit` fails as listed in `tests/known_fail.txt` |
+| out of context | `make ooc-all` | every clock of every unit on four of four seeds (`runs/ooc_units.md`) |
+| seeded protocol bugs | `make -C model seeded`, on commit f01a0f0 in the main checkout | 8 of 8 caught |
+
+`make -C model seeded` missed planted pipeline bug 2 once in the main checkout before this
+run. The bug breaks two properties and the verifier reports whichever its threads reach
+first, so the check now accepts either (`model/check_variant.sh`), and it still reports a
+miss when the error is neither.
+
+| Case | Out | Loss, pause | SDRAM utilisation | Wall time |
+|---|---|---|---|---|
+| `full_1518` | 2,482.2 Mb/s of 2,500 offered (20 ms) | none | 0.627, 0.626 | 118 s |
+| `full_64` | 2,497.4 Mb/s | none | 0.665, 0.663 | 128 s |
+| `full_lockstep_2q` | 982.4 and 981.2 Mb/s on ports 1 and 3 (986.1 offered) | none | 0.498, 0.498 | 72 s |
+| `full_lockstep_3q` | 830.6 Mb/s on each of three ports | none | 0.631, 0.631 | 65 s |
+| `proto_free_pool` | about 30 MB held, then drained: 22,048 frames | none lost, pause only while held | | 936 s |
+| `admission_floor` | floor reached (`FREE_MIN` 71, at most 88 allowed), every port paused, then drained: 21,939 frames | none lost, free list never empty | | 998 s |
+| `latency_flush_limit` | 17.1 us, then 20.06 us against 20 us, early flush off | | | 4 s |
+
+`admission_floor` had not finished in any earlier run. Its drain walked the whole scoreboard
+at every simulation step, which over some 20,000 held frames took hours. The harness now
+walks it once a simulated microsecond (commit f01a0f0).
+
+| Case (CI) | Probes (us) |
+|---|---|
+| `latency_idle` | 8.0 to 8.3 |
+| `latency_loaded` | 13.4 to 15.7 |
+| `latency_worst` | 13.6 to 15.9 |
+| `latency_overload` | 11.1 to 11.7 |
+
+## Commit 49daebf
 
 Commit 49daebf, a clean worktree of it with an empty build folder, on the 15-core build
 machine while place-and-route runs shared it. Verilator 5.046, Icarus 13, Yosys 0.69, rumur
@@ -25,7 +75,7 @@ pointed at lines that the closure changes removed. The table keeps them as liste
 from the same operators; both were caught. `make ci` was then run again from a clean clone
 of the landed commit (`README.md`).
 
-## Full-length runs
+### Full-length runs
 
 | Case | Out | Loss, pause | SDRAM utilisation | Wall time |
 |---|---|---|---|---|
@@ -37,7 +87,7 @@ of the landed commit (`README.md`).
 | `proto_free_pool` | about 30 MB held, then drained: 22,048 frames | none lost, pause only while held | | 820 s |
 | `admission_floor` | not finished: still draining after more than 40 minutes, stopped | | | |
 
-## Latency probes (CI cases)
+### Latency probes (CI cases)
 
 | Case | Probes (us) |
 |---|---|
@@ -46,7 +96,7 @@ of the landed commit (`README.md`).
 | `latency_worst` | 13.9 to 15.9 |
 | `latency_overload` | 11.0 to 12.1 |
 
-## Not run
+### Not run
 
 The full-size place-and-route of this commit did not route (`runs/fullsize/`), so the
 crossing check, the interface timing and the bitstream were not run on it.
