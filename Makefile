@@ -16,7 +16,6 @@ help:
 	@echo "lint         Verilator lint of tm_chip"
 	@echo "slice-test   register slice cells against their model, and one broken copy"
 	@echo "wrappers-test  memory, FIFO, synchronizer and clock wrappers, both bodies"
-	@echo "fifo-test    FIFO contract bench on both storage bodies, and its broken copies"
 	@echo "test         top-level testbench cases"
 	@echo "synth        whole-design synthesis with synth_ecp5"
 	@echo "pack         nextpnr-ecp5 --pack-only on the synthesized design"
@@ -24,7 +23,7 @@ help:
 	@echo "model        Murphi protocol models (outside CI)"
 	@echo "release      every full-size result from a clean checkout"
 
-ci: lint slice-test wrappers-test fifo-test pins-check docs-check platform-selftest test faults synth pack
+ci: lint slice-test wrappers-test pins-check docs-check platform-selftest test faults synth pack
 
 model:
 	$(MAKE) -C model

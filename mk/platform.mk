@@ -21,9 +21,11 @@ PNR_SEEDS    := $(PNR_SEED) $(PNR_OTHERS)
 # SDRAM DQ registers beside their pads. syn/floorplan.py is the unit floorplan, not used.
 PNR_PRE_PLACE ?= syn/io_place.py
 PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router1 --pre-place $(PNR_PRE_PLACE)
+# a seed that router1 cannot finish is stopped and reported, so make pnr always ends
+PNR_TIME_LIMIT ?= 4h
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
-.PHONY: ooc-all synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test fifo-test wrappers-seeded wrapper-util FORCE
+.PHONY: ooc-all synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test wrappers-seeded wrapper-util FORCE
 FORCE:
 
 # stamps hold a sha256 of each stage's inputs and change only with their content
@@ -66,7 +68,7 @@ $(FPGA_BUILD)/pnr.done: $(FPGA_BUILD)/pnr.stamp $(FPGA_BUILD)/tm_fpga_top.json
 	@rm -f $@
 	for seed in $(PNR_SEEDS); do \
 	  rm -rf $(FPGA_BUILD)/seed_$$seed; mkdir -p $(FPGA_BUILD)/seed_$$seed; \
-	  ( $(NEXTPNR) --json $(FPGA_BUILD)/tm_fpga_top.json --lpf $(LPF) $(PNR_FLAGS) --seed $$seed \
+	  ( timeout $(PNR_TIME_LIMIT) $(NEXTPNR) --json $(FPGA_BUILD)/tm_fpga_top.json --lpf $(LPF) $(PNR_FLAGS) --seed $$seed \
 	      --report $(FPGA_BUILD)/seed_$$seed/report.json --detailed-timing-report \
 	      --write $(FPGA_BUILD)/seed_$$seed/routed.json \
 	      --textcfg $(FPGA_BUILD)/seed_$$seed/tm_fpga_top.config --log $(FPGA_BUILD)/seed_$$seed/pnr.log \
@@ -142,10 +144,6 @@ slice-test:
 
 wrappers-test:
 	tests/unit/wrappers/run.sh $(BUILD)/platform/wrappers
-
-# the FIFO contract bench on both storage bodies, and its broken copies
-fifo-test:
-	$(MAKE) -C tests/unit/fifo OUT=$(abspath $(BUILD))/platform/fifo
 
 wrappers-seeded:
 	tests/unit/wrappers/seed.py $(BUILD)/platform/wrappers_seeded

@@ -21,7 +21,7 @@ UNITS = [
     (r"u_chip\.g_side\[\d\]\.g_sched\[\d\]\.", "scheduler", (225, 200, 40)),
     (r"u_chip\.u_classifier\.", "classifier", (140, 70, 200)),
     (r"u_chip\.u_desc\.", "descriptor manager", (30, 185, 200)),
-    (r"u_chip\.u_trace(_select)?\.", "trace", (235, 110, 185)),
+    (r"u_chip\.u_trace\.", "trace", (235, 110, 185)),
     (r"u_chip\.u_host\.", "host", (140, 95, 55)),
 ]
 OTHER = (120, 120, 120)

@@ -21,7 +21,10 @@ def main():
         verdict = re.search(r"^timing: (PASS|FAIL)$", text, re.M)
         hold = re.search(r"^hold: (\d+) violations", text, re.M)
         results[seed] = ("PASS" if verdict and verdict.group(1) == "PASS" else "FAIL", clocks, hold)
-        print("seed %s: %s" % (seed, results[seed][0] if verdict else "FAIL (no complete timing report)"))
+        exit_path = os.path.join(folder, "exit.txt")
+        status = open(exit_path).read().strip() if os.path.exists(exit_path) else "unknown"
+        reason = "stopped at the time limit" if status == "124" else "nextpnr exit %s" % status
+        print("seed %s: %s" % (seed, results[seed][0] if verdict else "FAIL (no complete timing report, %s)" % reason))
         for clock, achieved, required, result in clocks:
             print("    %-36s %8s MHz of %8s  %s" % (clock, achieved, required, result))
         print("    hold violations: %s" % (hold.group(1) if hold else "unknown"))

@@ -20,7 +20,7 @@ UNITS = [
     ("Egress scheduler", 4, 1500, 1, [r"^u_chip\.g_side\[\d\]\.g_sched\[\d\]\."]),
     ("SDR SDRAM controller", 2, 2000, 2, [r"^u_chip\.g_sdram\[\d\]\.", r"^u_sdram\d\."]),
     ("Host bridge", 1, 2500, 4, [r"^u_chip\.u_host\."]),
-    ("Trace capture", 1, 2000, 16, [r"^u_chip\.u_trace\.", r"^u_chip\.u_trace_select\."]),
+    ("Trace capture", 1, 2000, 16, [r"^u_chip\.u_trace\."]),
 ]
 KINDS = ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD")
 

@@ -14,8 +14,6 @@ configs=(
   "sram_1c_16384x14_word tm_sram_1c -G DEPTH=16384 -G WIDTH=14 -G CODE=0"
   "rf_16x144             tm_rf      -G DEPTH=16 -G WIDTH=144"
   "rf_64x40              tm_rf      -G DEPTH=64 -G WIDTH=40"
-  "rf_reg_32x144         tm_rf_reg  -G DEPTH=32 -G WIDTH=144"
-  "rf_reg_16x140         tm_rf_reg  -G DEPTH=16 -G WIDTH=140"
 )
 
 printf "%-24s %8s %8s %8s %8s\n" configuration DP16KD DPR16X4 LUT4 FF

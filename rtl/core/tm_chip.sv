@@ -94,9 +94,6 @@ module tm_chip
   logic  [NPORT-1:0]            rx_valid, rx_ready;
   beat_t [NPORT-1:0]            rx_beat;
   logic  [NPORT-1:0][LEN_W-1:0] rx_len;
-  logic  [NPORT-1:0]            mac_rx_valid, mac_rx_ready;
-  beat_t [NPORT-1:0]            mac_rx_beat;
-  logic  [NPORT-1:0][LEN_W-1:0] mac_rx_len;
   logic  [NPORT-1:0]            pause_req;
   logic  [NPORT-1:0]            tx_valid, tx_ready;
   beat_t [NPORT-1:0]            tx_beat;
@@ -187,10 +184,10 @@ module tm_chip
       .clk_core      (clk_core),
       .rst_core_n    (rst_core_n),
       .rx_soft_reset (soft_reset_rx[p]),
-      .rx_valid      (mac_rx_valid[p]),
-      .rx_ready      (mac_rx_ready[p]),
-      .rx_beat       (mac_rx_beat[p]),
-      .rx_len        (mac_rx_len[p]),
+      .rx_valid      (rx_valid[p]),
+      .rx_ready      (rx_ready[p]),
+      .rx_beat       (rx_beat[p]),
+      .rx_len        (rx_len[p]),
       .tx_valid      (tx_valid[p]),
       .tx_ready      (tx_ready[p]),
       .tx_beat       (tx_beat[p]),
@@ -201,20 +198,6 @@ module tm_chip
       .mem_stat      (mac_mem_stat[p]),
       .events        (mac_events[p]),
       .link_ok       (link_ok[p])
-    );
-
-    // The receive beats reach the classifier through a register slice, so each receive FIFO
-    // RAM can sit by its MAC at the die's edge instead of by the classifier.
-    tm_slice #(.WIDTH($bits(beat_t) + LEN_W), .STAGES(1)) u_rx_slice (
-      .clk       (clk_core),
-      .rst_n     (rst_core_n),
-      .flush     (1'b0),
-      .in_valid  (mac_rx_valid[p]),
-      .in_ready  (mac_rx_ready[p]),
-      .in_data   ({mac_rx_beat[p], mac_rx_len[p]}),
-      .out_valid (rx_valid[p]),
-      .out_ready (rx_ready[p]),
-      .out_data  ({rx_beat[p], rx_len[p]})
     );
 
     // egress port p is port p[0] of side p[1]
@@ -546,11 +529,7 @@ module tm_chip
   end
 
   // trace capture
-  // Each group is gated and registered by its source, so two buses reach the trace unit
-  // instead of eight groups.
   logic [7:0][127:0] trace_groups;
-  logic [7:0]        trace_select;
-  logic [1:0][127:0] trace_buses;
 
   always_comb begin
     trace_groups[0] = pk_beat[0].data;
@@ -570,23 +549,15 @@ module tm_chip
     trace_groups[7] = 128'({events, enq_valid, enq_qid, dq_valid, dq_qid, dq_len});
   end
 
-  tm_trace_select u_trace_select (
-    .clk    (clk_core),
-    .select (trace_select),
-    .groups (trace_groups),
-    .buses  (trace_buses)
-  );
-
   tm_trace u_trace (
-    .clk          (clk_core),
-    .rst_n        (rst_core_n),
-    .group_select (trace_select),
-    .group_buses  (trace_buses),
-    .events       (events),
-    .rb_req       (rb_req[RB_TR]),
-    .rb_rsp       (rb_rsp[RB_TR]),
-    .mem_ctl      (mem_ctl),
-    .mem_stat     (tr_mem_stat)
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .groups   (trace_groups),
+    .events   (events),
+    .rb_req   (rb_req[RB_TR]),
+    .rb_rsp   (rb_rsp[RB_TR]),
+    .mem_ctl  (mem_ctl),
+    .mem_stat (tr_mem_stat)
   );
 
   // event vector

@@ -411,7 +411,7 @@ module tm_mac
   assign fifo_w_word.hi  = tx_beat.hi;
   assign fifo_w_word.bad = tx_beat.err || tx_ecc_double;
 
-  tm_afifo #(.WIDTH($bits(tx_word_t)), .DEPTH(TXF_DEPTH), .REG_READ(1'b1)) u_tx_fifo (
+  tm_afifo #(.WIDTH($bits(tx_word_t)), .DEPTH(TXF_DEPTH)) u_tx_fifo (
     .wclk    (clk_core),
     .wrst_n  (rst_txw_n),
     .w_valid (tx_push),

@@ -328,10 +328,6 @@ module tm_packer_writer
       ev_flush <= fire_new && (c_request.hi[3:0] != 4'd0);
   end
 
-  // The data FIFOs are block RAM, which needs 16 entries or more, and the read credit still
-  // keeps at most DATA_FIFO beats in each.
-  localparam int DATA_DEPTH = (DATA_FIFO < 16) ? 16 : DATA_FIFO;
-
   // channel engines: request register, beat reader and data FIFO
   logic [1:0][LQID_W-1:0] rd_qid;
   logic [1:0][8:0]        rd_beat;
@@ -343,7 +339,7 @@ module tm_packer_writer
   logic                   rd_turn;
   logic                   rd_any;
   logic                   rd_chan;
-  logic [1:0][$clog2(DATA_DEPTH)+1:0] fifo_level;
+  logic [1:0][$clog2(DATA_FIFO)+1:0] fifo_level;
   logic [1:0][2:0]        inflight;
   logic [1:0]             wr_fire;
   logic [1:0]             wd_fire;
@@ -504,7 +500,7 @@ module tm_packer_writer
 
     assign push = p2_valid && p2_live && ch_up[c] && (p2.chan == 1'(c));
 
-    tm_packer_fifo #(.WIDTH($bits(word144_t) + 16), .DEPTH(DATA_DEPTH), .REG_READ(1'b1)) u_fifo (
+    tm_packer_fifo #(.WIDTH($bits(word144_t) + 16), .DEPTH(DATA_FIFO)) u_fifo (
       .clk     (clk),
       .rst_n   (rst_n),
       .flush   (!ch_up[c]),

@@ -82,7 +82,7 @@ module tm_reasm_fill
     assign last_in_qid[c] = LQID_W'(rr_id[c]);
   end
 
-  tm_sfifo #(.WIDTH(FILL_W), .DEPTH(FILL_DEPTH), .REG_READ(1'b1)) u_fifo (
+  tm_sfifo #(.WIDTH(FILL_W), .DEPTH(FILL_DEPTH)) u_fifo (
     .clk     (clk),
     .rst_n   (rst_n),
     .w_valid (accept[1]),

@@ -184,7 +184,7 @@ module tm_sdram_ctrl
     .w_level (), .r_level (cmd_level)
   );
 
-  tm_afifo #(.WIDTH($bits(sd_wbeat_t)), .DEPTH(WD_DEPTH), .REG_READ(1'b1)) u_wd_fifo (
+  tm_afifo #(.WIDTH($bits(sd_wbeat_t)), .DEPTH(WD_DEPTH)) u_wd_fifo (
     .wclk (clk_core),  .wrst_n (fifo_core_n), .w_valid (wd_push), .w_ready (), .w_data (wd_in),
     .rclk (clk_sdram), .rrst_n (fifo_sd_n),   .r_valid (), .r_ready (wd_pop), .r_data (wd_out),
     .w_level (wd_level), .r_level (wd_rlevel)

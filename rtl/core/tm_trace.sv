@@ -1,19 +1,17 @@
 // Trace capture: one of eight 128-bit signal groups into a 2,048-entry trace RAM
 //
-// The group is selected by tm_trace_select near the sources, two cycles ahead of the sample
-// register, and the events are delayed here by the same two cycles. The capture engine runs
-// behind a clock gate that opens once those stages hold samples of the current arm and closes
-// when the capture is complete or stopped. Each RAM word holds a sample and the cycles since
-// the previous stored sample, and the host reads words one at a time through a read address
-// and five data registers.
+// The registers and the RAM read side run on the free clock. The capture engine runs behind a
+// clock gate that is enabled from the arm write until the capture is complete or stopped, so
+// the sampling flops only toggle while a capture is wanted. Each RAM word holds a sample and
+// the cycles since the previous stored sample, and the host reads words one at a time through
+// a read address and five data registers.
 module tm_trace
   import tm_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst_n,
 
-  output logic [7:0]            group_select,  // one-hot, zero while not armed
-  input  logic [1:0][127:0]     group_buses,   // selected group, ORed here
+  input  logic [7:0][127:0]     groups,      // signal groups, one is sampled
   input  logic [EV_W-1:0]       events,
 
   input  rb_req_t               rb_req,
@@ -25,9 +23,6 @@ module tm_trace
   localparam int DEPTH  = 2048;
   localparam int ADDR_W = $clog2(DEPTH);
   localparam logic [ADDR_W-1:0] PRE_RESET = ADDR_W'(DEPTH / 2);
-
-  // register stages of tm_trace_select
-  localparam int SELECT_STAGES = 2;
 
   localparam logic [9:0] A_CTRL       = 10'h000;
   localparam logic [9:0] A_STATUS     = 10'h001;
@@ -41,7 +36,7 @@ module tm_trace
 
   // configuration
   logic [2:0]           group_sel;
-  logic [2:0]           group_sel_next;
+  logic [7:0]           group_hot;
   logic                 value_enable;
   logic                 event_enable;
   logic                 change_only;
@@ -53,15 +48,8 @@ module tm_trace
   logic                 force_toggle;
   logic                 arm_force;
   logic                 armed;
-  logic                 armed_next;
-  logic                 ctrl_write;
-  logic                 arm_write;
-  logic                 stop_write;
-  logic                 done;
 
   // capture
-  logic [SELECT_STAGES-1:0]           filled;
-  logic [SELECT_STAGES-1:0][EV_W-1:0] event_delay;
   logic                 cap_clk;
   logic                 cap_en;
   logic [127:0]         sample;
@@ -84,43 +72,17 @@ module tm_trace
   logic [9:0]           word;
 
   assign word   = rb_req.addr[11:2];
-  assign sample = group_buses[0] | group_buses[1];
-
-  // arm and stop
-  assign ctrl_write = rb_req.valid && rb_req.we && word == A_CTRL;
-  assign arm_write  = ctrl_write && rb_req.wdata[0] && !rb_req.wdata[1];
-  assign stop_write = ctrl_write && rb_req.wdata[1];
-  // the gate closes once the engine has taken the arm and finished
-  assign done       = armed && cap_arm_seen == arm_toggle && phase == 2'd3;
-  // stop wins over arm in one write, so the engine never misses a toggle
-  assign armed_next = !stop_write && (arm_write || (armed && !done));
-  assign group_sel_next = ctrl_write ? rb_req.wdata[6:4] : group_sel;
-
-  // The select stages hold samples of an earlier capture, or zeros, for two cycles after an
-  // arm, so the gate stays closed until they have filled. The first stored sample is then
-  // still the one of the cycle after the arm write.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_select <= '0;
-      filled       <= '0;
-      event_delay  <= '0;
-    end else begin
-      group_select <= armed_next ? 8'(1) << group_sel_next : 8'h00;
-
-      if (!armed || arm_write)
-        filled <= '0;
-      else
-        filled <= {filled[SELECT_STAGES-2:0], 1'b1};
-
-      if (armed)
-        event_delay <= {event_delay[SELECT_STAGES-2:0], events};
-    end
+  // one-hot select, an AND-OR is smaller than an 8-way multiplexer on 128 bits
+  always_comb begin
+    sample = '0;
+    for (int g = 0; g < 8; g++)
+      sample = sample | (groups[g] & {128{group_hot[g]}});
   end
 
   // capture behind the gate
   tm_clk_gate u_gate (
     .clk     (clk),
-    .en      (armed && filled[SELECT_STAGES-1]),
+    .en      (armed),
     .test_en (1'b0),
     .clk_out (cap_clk),
     .en_out  (cap_en)
@@ -131,7 +93,7 @@ module tm_trace
     .en           (cap_en),
     .rst_n        (rst_n),
     .sample       (sample),
-    .events       (event_delay[SELECT_STAGES-1]),
+    .events       (events),
     .arm_toggle   (arm_toggle),
     .force_toggle (force_toggle),
     .arm_force    (arm_force),
@@ -188,6 +150,7 @@ module tm_trace
     if (!rst_n) begin
       rb_rsp       <= '0;
       group_sel    <= '0;
+      group_hot    <= 8'h01;
       value_enable <= 1'b0;
       event_enable <= 1'b0;
       change_only  <= 1'b0;
@@ -208,7 +171,10 @@ module tm_trace
     end else begin
       rb_rsp <= '0;
       fetch  <= 1'b0;
-      armed  <= armed_next;
+
+      // the gate closes once the engine has taken the arm and finished
+      if (armed && cap_arm_seen == arm_toggle && phase == 2'd3)
+        armed <= 1'b0;
 
       // trace RAM words reach hold two cycles after the fetch
       if (fetch)
@@ -246,14 +212,19 @@ module tm_trace
           if (rb_req.we) begin
             case (word)
               A_CTRL: begin
-                group_sel    <= group_sel_next;
+                group_sel    <= rb_req.wdata[6:4];
+                group_hot    <= 8'(1) << rb_req.wdata[6:4];
                 value_enable <= rb_req.wdata[8];
                 event_enable <= rb_req.wdata[9];
                 change_only  <= rb_req.wdata[12];
-                if (arm_write) begin
+                // stop wins over arm in one write, so the engine never misses a toggle
+                if (rb_req.wdata[0] && !rb_req.wdata[1]) begin
                   arm_toggle <= ~arm_toggle;
                   arm_force  <= rb_req.wdata[2];
+                  armed      <= 1'b1;
                 end
+                if (rb_req.wdata[1])
+                  armed <= 1'b0;
                 if (rb_req.wdata[2])
                   force_toggle <= ~force_toggle;
               end

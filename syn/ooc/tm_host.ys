@@ -1,7 +1,7 @@
 # Out-of-context synthesis of the host bridge, registers and counters
 read_slang -D SYNTHESIS \
   rtl/core/tm_pkg.sv \
-  rtl/tech/fpga/tm_sync.sv rtl/tech/fpga/tm_reset_sync.sv rtl/tech/fpga/tm_rf.sv rtl/tech/fpga/tm_rf_reg.sv \
+  rtl/tech/fpga/tm_sync.sv rtl/tech/fpga/tm_reset_sync.sv rtl/tech/fpga/tm_rf.sv \
   rtl/tech/fpga/tm_clk_div.sv rtl/tech/fpga/tm_sram_1c.sv \
   rtl/lib/tm_afifo.sv rtl/lib/tm_secded_enc.sv rtl/lib/tm_secded_fix.sv \
   rtl/lib/tm_mem_write.sv rtl/lib/tm_mem_check.sv \

@@ -7,7 +7,7 @@ read_slang --top tm_mac \
   rtl/lib/tm_beat_ecc_enc.sv rtl/lib/tm_beat_ecc_dec.sv \
   rtl/lib/tm_mem_write.sv rtl/lib/tm_mem_check.sv \
   rtl/lib/tm_pulse_sync.sv rtl/lib/tm_cfg_sync.sv rtl/lib/tm_afifo.sv rtl/lib/tm_sfifo.sv \
-  rtl/tech/fpga/tm_sync.sv rtl/tech/fpga/tm_reset_sync.sv rtl/tech/fpga/tm_rf.sv rtl/tech/fpga/tm_rf_reg.sv \
+  rtl/tech/fpga/tm_sync.sv rtl/tech/fpga/tm_reset_sync.sv rtl/tech/fpga/tm_rf.sv \
   rtl/tech/fpga/tm_clk_div.sv rtl/tech/fpga/tm_sram_2c.sv \
   rtl/core/tm_mac_rx.sv rtl/core/tm_mac_rx_buf.sv rtl/core/tm_mac_tx.sv \
   rtl/core/tm_mac_link.sv rtl/core/tm_mac.sv

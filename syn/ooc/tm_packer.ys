@@ -6,7 +6,7 @@ read_slang --top tm_packer \
   rtl/lib/tm_secded_enc.sv rtl/lib/tm_secded_fix.sv \
   rtl/lib/tm_beat_ecc_enc.sv rtl/lib/tm_beat_ecc_dec.sv \
   rtl/lib/tm_mem_write.sv rtl/lib/tm_mem_check.sv \
-  rtl/tech/fpga/tm_rf.sv rtl/tech/fpga/tm_rf_reg.sv rtl/tech/fpga/tm_sram_1c.sv \
+  rtl/tech/fpga/tm_rf.sv rtl/tech/fpga/tm_sram_1c.sv \
   rtl/core/tm_packer_fifo.sv rtl/core/tm_packer_arb.sv \
   rtl/core/tm_packer_align.sv rtl/core/tm_packer_seg.sv rtl/core/tm_packer_writer.sv \
   rtl/core/tm_packer.sv

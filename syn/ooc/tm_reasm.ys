@@ -5,7 +5,7 @@ read_slang -D SYNTHESIS --top tm_reasm \
   rtl/core/tm_pkg.sv rtl/core/tm_reasm_pkg.sv \
   rtl/lib/tm_secded_enc.sv rtl/lib/tm_secded_fix.sv \
   rtl/lib/tm_mem_write.sv rtl/lib/tm_mem_check.sv rtl/lib/tm_sfifo.sv \
-  rtl/tech/fpga/tm_rf.sv rtl/tech/fpga/tm_rf_reg.sv rtl/tech/fpga/tm_sram_1c.sv \
+  rtl/tech/fpga/tm_rf.sv rtl/tech/fpga/tm_sram_1c.sv \
   rtl/core/tm_reasm_engine.sv rtl/core/tm_reasm_fill.sv \
   rtl/core/tm_reasm_parse.sv rtl/core/tm_reasm_tx.sv rtl/core/tm_reasm.sv
 synth_ecp5 -nowidelut -top tm_reasm -json build/reasm/ooc/tm_reasm.json

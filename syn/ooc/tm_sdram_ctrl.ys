@@ -4,7 +4,7 @@ read_slang -D SYNTHESIS --top tm_sdram_ctrl \
   rtl/lib/tm_secded_enc.sv rtl/lib/tm_secded_locate.sv rtl/lib/tm_secded_flip.sv rtl/lib/tm_secded_fix.sv \
   rtl/lib/tm_beat_ecc_enc.sv \
   rtl/lib/tm_pulse_sync.sv rtl/lib/tm_cfg_sync.sv rtl/lib/tm_afifo.sv \
-  rtl/tech/fpga/tm_sync.sv rtl/tech/fpga/tm_reset_sync.sv rtl/tech/fpga/tm_rf.sv rtl/tech/fpga/tm_rf_reg.sv \
+  rtl/tech/fpga/tm_sync.sv rtl/tech/fpga/tm_reset_sync.sv rtl/tech/fpga/tm_rf.sv \
   rtl/core/tm_sdram_bank.sv rtl/core/tm_sdram_rdpath.sv rtl/core/tm_sdram_engine.sv \
   rtl/core/tm_sdram_poison.sv rtl/core/tm_sdram_front.sv rtl/core/tm_sdram_regs.sv rtl/core/tm_sdram_ctrl.sv
 synth_ecp5 -nowidelut -top tm_sdram_ctrl -json build/sdram/ooc/tm_sdram_ctrl.json

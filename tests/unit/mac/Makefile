@@ -12,7 +12,7 @@ RTL := $(ROOT)/rtl/core/tm_pkg.sv $(ROOT)/rtl/core/tm_mac_pkg.sv \
        $(ROOT)/rtl/lib/tm_pulse_sync.sv $(ROOT)/rtl/lib/tm_cfg_sync.sv \
        $(ROOT)/rtl/lib/tm_afifo.sv $(ROOT)/rtl/lib/tm_sfifo.sv \
        $(ROOT)/rtl/tech/fpga/tm_sync.sv $(ROOT)/rtl/tech/fpga/tm_reset_sync.sv \
-       $(ROOT)/rtl/tech/fpga/tm_rf.sv $(ROOT)/rtl/tech/fpga/tm_rf_reg.sv $(ROOT)/rtl/tech/fpga/tm_clk_div.sv \
+       $(ROOT)/rtl/tech/fpga/tm_rf.sv $(ROOT)/rtl/tech/fpga/tm_clk_div.sv \
        $(ROOT)/rtl/tech/fpga/tm_sram_2c.sv \
        $(ROOT)/rtl/core/tm_mac_rx.sv $(ROOT)/rtl/core/tm_mac_rx_buf.sv \
        $(ROOT)/rtl/core/tm_mac_tx.sv $(ROOT)/rtl/core/tm_mac_link.sv $(ROOT)/rtl/core/tm_mac.sv

@@ -9,7 +9,7 @@ RTL := $(ROOT)/rtl/core/tm_pkg.sv $(ROOT)/rtl/core/tm_packer_pkg.sv \
        $(ROOT)/rtl/lib/tm_secded_enc.sv $(ROOT)/rtl/lib/tm_secded_fix.sv $(ROOT)/rtl/lib/tm_secded_locate.sv $(ROOT)/rtl/lib/tm_secded_flip.sv \
        $(ROOT)/rtl/lib/tm_beat_ecc_enc.sv $(ROOT)/rtl/lib/tm_beat_ecc_dec.sv \
        $(ROOT)/rtl/lib/tm_mem_write.sv $(ROOT)/rtl/lib/tm_mem_check.sv \
-       $(ROOT)/rtl/tech/$(TECH)/tm_rf.sv $(ROOT)/rtl/tech/$(TECH)/tm_rf_reg.sv $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
+       $(ROOT)/rtl/tech/$(TECH)/tm_rf.sv $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
 
 TESTS := random back_to_back channel_down aged idle_flush regs reset
 

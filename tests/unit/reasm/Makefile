@@ -15,7 +15,7 @@ RTL := $(RTL_DIR)/tm_pkg.sv $(RTL_DIR)/tm_reasm_pkg.sv \
        $(ROOT)/rtl/lib/tm_beat_ecc_enc.sv $(ROOT)/rtl/lib/tm_beat_ecc_dec.sv \
        $(ROOT)/rtl/lib/tm_mem_write.sv $(ROOT)/rtl/lib/tm_mem_check.sv \
        $(ROOT)/rtl/lib/tm_sfifo.sv \
-       $(ROOT)/rtl/tech/$(TECH)/tm_rf.sv $(ROOT)/rtl/tech/$(TECH)/tm_rf_reg.sv $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
+       $(ROOT)/rtl/tech/$(TECH)/tm_rf.sv $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
 
 TESTS := random light small backlog corrupt corrupt_lag corrupt_tail chdrop ecc poison regs mixed
 

@@ -1,5 +1,4 @@
-// Trace unit testbench: group selection stages, triggers, pre-trigger depth, change-only
-// storage, gate, read back
+// Trace unit testbench: triggers, pre-trigger depth, change-only storage, gate, read back
 `timescale 1ns / 1ps
 
 module tb_trace;
@@ -10,26 +9,13 @@ module tb_trace;
   always #10 clk = ~clk;
 
   logic [7:0][127:0] groups;
-  logic [7:0]        group_select;
-  logic [1:0][127:0] group_buses;
   logic [EV_W-1:0]   events = '0;
   rb_req_t           rb_req = '0;
   rb_rsp_t           rb_rsp;
   mem_ctl_t          mem_ctl = {8'hFF, 3'b000};
   mem_stat_t         mem_stat;
 
-  tm_trace_select u_select (
-    .clk    (clk),
-    .select (group_select),
-    .groups (groups),
-    .buses  (group_buses)
-  );
-
   tm_trace dut (.*);
-
-  // A group value is written into the trace RAM this many cycles after the cycle it is on
-  // the group: two select stages, the sample register and the RAM write.
-  localparam int WRITE_LATENCY = 3;
 
   int errors = 0;
   int unsigned cycle = 0;
@@ -42,33 +28,12 @@ module tb_trace;
   endtask
 
   // Every group carries the cycle number, so each stored sample tells when it was taken.
-  // Group 5 changes only every slow_step cycles. A group whose mark bit is set carries a
-  // marker value instead.
-  logic [7:0] mark = '0;
-
+  // Group 5 changes only every slow_step cycles.
   always @(posedge clk) cycle <= cycle + 1;
   always_comb begin
     for (int g = 0; g < 8; g++)
       groups[g] = {32'(g), cycle, ~cycle, 32'hA5A5_0000 | 32'(g)};
     groups[5] = {32'd5, cycle / slow_step * slow_step, 32'h0, 32'hA5A5_0005};
-    for (int g = 0; g < 8; g++)
-      if (mark[g]) groups[g] = {32'hC0DE_0000 | 32'(g), cycle, 64'h0};
-  end
-
-  // RAM writes of markers, and the first write after each arm
-  int unsigned marker_write_cycle;
-  int unsigned first_write_sample;
-  int unsigned first_write_group;
-  logic        first_write_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (dut.ram_we && dut.ram_wdata[127:112] == 16'hC0DE)
-      marker_write_cycle <= cycle;
-    if (dut.ram_we && !first_write_seen) begin
-      first_write_sample <= dut.ram_wdata[95:64];
-      first_write_group  <= dut.ram_wdata[127:96];
-      first_write_seen   <= 1'b1;
-    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -154,81 +119,6 @@ module tb_trace;
     end
     repeat (20) @(posedge clk);
     if (gate_cycles != 0) fail("capture gate open while not armed");
-
-    $display("%0t test: a marker on each group, against an event in its cycle", $time);
-    reg_write(12'h008, 32'd8);
-    reg_write(12'h060, 32'h0000_0080);      // event 7
-    for (int g = 0; g < 8; g++) begin
-      int unsigned arm_cycle, mark_cycle, expect_first;
-      logic [31:0] trig;
-      logic [143:0] around [3];
-
-      // the request is taken at the next edge, so the first sample is the cycle after it
-      first_write_seen = 1'b0;
-      @(posedge clk);
-      #1;
-      arm_cycle = cycle;
-      rb_req = '{valid: 1'b1, we: 1'b1, addr: 12'h000, wdata: 32'h0000_0201 | (32'(g) << 4)};
-      @(posedge clk);
-      #1;
-      rb_req = '0;
-      repeat (40) @(posedge clk);
-      expect_first = g == 5 ? (arm_cycle + 1) / slow_step * slow_step : arm_cycle + 1;
-      if (!first_write_seen || first_write_sample != expect_first)
-        fail($sformatf("group %0d: first sample from cycle %0d, armed in cycle %0d", g, first_write_sample, arm_cycle));
-
-      #1;
-      mark_cycle = cycle;
-      mark[g]    = 1'b1;
-      events[7]  = 1'b1;
-      @(posedge clk);
-      #1;
-      mark[g]    = 1'b0;
-      events[7]  = 1'b0;
-      wait_done(400);
-      if (marker_write_cycle != mark_cycle + WRITE_LATENCY)
-        fail($sformatf("group %0d: marker written %0d cycles after it was on the group, expected %0d",
-                       g, marker_write_cycle - mark_cycle, WRITE_LATENCY));
-
-      // the trigger sample and its neighbours
-      reg_read(12'h004, status);
-      trig = 32'(status[26:16]);
-      reg_write(12'h00C, 32'(11'(trig - 1)));
-      for (int i = 0; i < 3; i++)
-        for (int k = 0; k < 5; k++) begin
-          reg_read(12'(12'h010 + 4 * k), value);
-          around[i][32 * k +: 32] = value;
-        end
-      if (around[1][127:96] != (32'hC0DE_0000 | 32'(g)) || word_cycle(around[1]) != mark_cycle)
-        fail($sformatf("group %0d: trigger sample %032x is not the marker of cycle %0d", g, around[1][127:0], mark_cycle));
-      // group 5 carries a slower count, so only its group number is checked here
-      if (around[0][127:96] != 32'(g) || (g != 5 && word_cycle(around[0]) != mark_cycle - 1))
-        fail($sformatf("group %0d: sample before the trigger %032x", g, around[0][127:0]));
-      if (around[2][127:96] != 32'(g) || (g != 5 && word_cycle(around[2]) != mark_cycle + 1))
-        fail($sformatf("group %0d: sample after the trigger %032x", g, around[2][127:0]));
-    end
-    reg_write(12'h060, 32'h0);
-
-    $display("%0t test: arm again while armed, with another group", $time);
-    reg_write(12'h000, 32'h0000_0011);      // group 1, no trigger source, arm
-    repeat (100) @(posedge clk);
-    begin
-      int unsigned arm_cycle;
-      @(posedge clk);
-      #1;
-      arm_cycle = cycle;
-      rb_req = '{valid: 1'b1, we: 1'b1, addr: 12'h000, wdata: 32'h0000_0061};
-      @(posedge clk);
-      #1;
-      rb_req = '0;
-      // writes up to the edge that takes the arm belong to the old capture
-      first_write_seen = 1'b0;
-      repeat (10) @(posedge clk);
-      if (!first_write_seen || first_write_group != 32'd6 || first_write_sample != arm_cycle + 1)
-        fail($sformatf("first sample after arming again: group %0d cycle %0d, armed in cycle %0d",
-                       first_write_group, first_write_sample, arm_cycle));
-    end
-    reg_write(12'h000, 32'h0000_0062);
 
     $display("%0t test: value trigger on group 3 with 100 samples before it", $time);
     trig_cycle = cycle + 3000;

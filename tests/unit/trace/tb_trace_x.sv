@@ -9,20 +9,11 @@ module tb_trace_x;
   always #10 clk = ~clk;
 
   logic [7:0][127:0] groups = '0;
-  logic [7:0]        group_select;
-  logic [1:0][127:0] group_buses;
   logic [EV_W-1:0]   events = '0;
   rb_req_t           rb_req = '0;
   rb_rsp_t           rb_rsp;
   mem_ctl_t          mem_ctl = {8'hFF, 3'b000};
   mem_stat_t         mem_stat;
-
-  tm_trace_select u_select (
-    .clk    (clk),
-    .select (group_select),
-    .groups (groups),
-    .buses  (group_buses)
-  );
 
   tm_trace dut (.*);
 
@@ -32,9 +23,9 @@ module tb_trace_x;
   always @(posedge clk) groups[0] <= groups[0] + 1'b1;
 
   always @(posedge clk)
-    if (rst_n && ^{rb_rsp.ack, dut.armed, dut.cap_en, dut.phase, group_select} === 1'bx) begin
+    if (rst_n && ^{rb_rsp.ack, dut.armed, dut.cap_en, dut.phase} === 1'bx) begin
       errors = errors + 1;
-      $display("%0t ERROR: unknown control state %b %b %b %b %b", $time, rb_rsp.ack, dut.armed, dut.cap_en, dut.phase, group_select);
+      $display("%0t ERROR: unknown control state %b %b %b %b", $time, rb_rsp.ack, dut.armed, dut.cap_en, dut.phase);
     end
 
   task automatic access(input logic we, input logic [11:0] addr, input logic [31:0] wdata);

@@ -1,11 +1,10 @@
 // FIFOs: tm_afifo on unrelated clocks and tm_sfifo, random stalls, order, no loss, no duplicates, levels
 `timescale 1ns / 1ps
 module tb_fifo #(
-  parameter int  DEPTH    = 16,
-  parameter real WPER     = 8.0,
-  parameter real RPER     = 20.3,
-  parameter int  ITEMS    = 20000,
-  parameter bit  REG_READ = 1'b0
+  parameter int  DEPTH = 16,
+  parameter real WPER  = 8.0,
+  parameter real RPER  = 20.3,
+  parameter int  ITEMS = 20000
 );
 
   localparam int WIDTH = 32;
@@ -48,7 +47,7 @@ module tb_fifo #(
   logic [LW-1:0]    a_w_level;
   logic [LW-1:0]    a_r_level;
 
-  tm_afifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .REG_READ(REG_READ)) u_afifo (
+  tm_afifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_afifo (
     .wclk (wclk), .wrst_n (rst_n), .w_valid (a_w_valid), .w_ready (a_w_ready), .w_data (a_w_data),
     .rclk (rclk), .rrst_n (rst_n), .r_valid (a_r_valid), .r_ready (a_r_ready), .r_data (a_r_data),
     .w_level (a_w_level), .r_level (a_r_level)
@@ -63,7 +62,7 @@ module tb_fifo #(
   logic [WIDTH-1:0] s_r_data;
   logic [LW-1:0]    s_level;
 
-  tm_sfifo #(.WIDTH(WIDTH), .DEPTH(DEPTH), .REG_READ(REG_READ)) u_sfifo (
+  tm_sfifo #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_sfifo (
     .clk (wclk), .rst_n (rst_n), .w_valid (s_w_valid), .w_ready (s_w_ready), .w_data (s_w_data),
     .r_valid (s_r_valid), .r_ready (s_r_ready), .r_data (s_r_data), .level (s_level)
   );
@@ -71,11 +70,8 @@ module tb_fifo #(
   // counts of accepted and delivered items
   int a_pushed = 0;
   int a_popped = 0;
-  int a_promise = 0;
   int s_pushed = 0;
   int s_popped = 0;
-  int s_held_1 = 0;
-  int s_held_2 = 0;
   int a_full_seen = 0;
   int a_empty_seen = 0;
   int w_stall = 50;
@@ -103,11 +99,6 @@ module tb_fifo #(
     if (rst_n) begin
       check(int'(a_r_level) <= a_pushed - a_popped, $sformatf("afifo r_level %0d above content %0d", a_r_level, a_pushed - a_popped));
       check(a_r_valid == (a_r_level != 0), "afifo r_valid against r_level");
-      // r_level entries can be popped in back-to-back cycles from now
-      a_promise = (int'(a_r_level) > a_promise) ? int'(a_r_level) : a_promise;
-      check(a_r_valid || (a_promise == 0), $sformatf("afifo r_valid low with %0d pops promised", a_promise));
-      if (a_r_valid && a_r_ready)
-        a_promise--;
       if (!a_r_valid)
         a_empty_seen++;
       if (a_r_valid && a_r_ready) begin
@@ -124,15 +115,7 @@ module tb_fifo #(
     if (rst_n) begin
       check(int'(s_level) == s_pushed - s_popped, $sformatf("sfifo level %0d expected %0d", s_level, s_pushed - s_popped));
       check(s_w_ready == (s_level != LW'(DEPTH)), "sfifo w_ready");
-      if (REG_READ) begin
-        // an entry held two edges ago and not popped since must be at the head
-        check(!s_r_valid || (s_level != 0), "sfifo r_valid without an entry");
-        check(s_r_valid || (s_held_2 <= 0), $sformatf("sfifo r_valid low with %0d entries held two edges", s_held_2));
-        s_held_2 = s_held_1 - int'(s_r_valid && s_r_ready);
-        s_held_1 = int'(s_level) - int'(s_r_valid && s_r_ready);
-      end else begin
-        check(s_r_valid == (s_level != 0), "sfifo r_valid");
-      end
+      check(s_r_valid == (s_level != 0), "sfifo r_valid");
       if (s_r_valid && s_r_ready) begin
         check(s_r_data == WIDTH'(s_popped), $sformatf("sfifo data %0d expected %0d", s_r_data, s_popped));
         s_popped++;
