@@ -238,10 +238,10 @@ specification's memory table gives each SRAM's stored width.
      - Source
    * - MAC
      - 4
-     - receive FIFO 512 x 144, transmit FIFO 32 x 139
-     - 8
+     - receive FIFO 512 x 144
      - 4
-     - (1), (4)
+     - 4
+     - (1)
    * - Classifier
      - 1
      - address table 512 x 58, occupancy 32 x 38
@@ -250,10 +250,10 @@ specification's memory table gives each SRAM's stored width.
      - (1)
    * - Write packer
      - 2
-     - staging 2,048 x 144, two data FIFOs 16 x 160
-     - 26
+     - staging 2,048 x 144
      - 16
-     - (1), (4)
+     - 16
+     - (1)
    * - Descriptor manager
      - 1
      - next 16K x 20, first header 16K x 18, queue 32 x 35
@@ -262,10 +262,10 @@ specification's memory table gives each SRAM's stored width.
      - (2)
    * - Reassembler
      - 2
-     - head buffers 2,048 x 144, channel 1 FIFO 32 x 156
-     - 21
+     - head buffers 2,048 x 144
      - 16
-     - (1), (4)
+     - 16
+     - (1)
    * - Egress scheduler
      - 4
      - state 16 x 23
@@ -274,10 +274,10 @@ specification's memory table gives each SRAM's stored width.
      - (1)
    * - SDRAM controller
      - 2
-     - write-data FIFO 16 x 144, the other crossing FIFOs in distributed RAM
-     - 4
+     - crossing FIFOs in distributed RAM
+     - 0
      - 2
-     - (4)
+     - (1)
    * - Host, registers, counters
      - 1
      - counter RAM 64 x 72
@@ -293,45 +293,30 @@ specification's memory table gives each SRAM's stored width.
    * - **Total**
      -
      -
-     - **199**
+     - **145**
      - **146**
      -
 
 Sources: (1) the first whole-design synthesis, ``runs/platform/synth_pack_first.md``, 90
 DP16KD without the descriptor manager and trace. (2) ``syn/ooc/tm_desc.ys`` synthesized
 alone with Yosys 0.69 on the working copy of ``tm_desc.sv`` used for this page. (3) the
-trace unit's out-of-context run in its page. (4) the out-of-context syntheses of the MAC,
-packer, reassembler and SDRAM controller with their FIFOs in block RAM (``runs/ooc``), and the
-whole-design synthesis of commit 086e989, which counts 199 DP16KD.
+trace unit's out-of-context run in its page.
 
-The design needs 199 of 208 blocks (96%), against the requirement's 146 (70%). The
-descriptor tables cost more than the requirement allows because of their check bits: 16,384 x
-20 takes 20 blocks as 16K x 1, and 16,384 x 18 takes 16 as 2K x 9. The trace RAM is split into
-two halves of 72 data bits, each with its own check bits, so that each half corrects its own
-read beside its blocks. Each half takes 9 blocks as 2K x 9, 18 in all.
+The design needs 145 of 208 blocks (70%). The descriptor tables cost more than the
+requirement allows because of their check bits: 16,384 x 20 takes 20 blocks as 16K x 1,
+and 16,384 x 18 takes 16 as 2K x 9. The trace RAM is split into two halves of 72 data bits, each with its own check bits, so
+that each half corrects its own read beside its blocks. Each half takes 9 blocks as 2K x 9,
+18 in all.
+The SDRAM crossing FIFOs and the host FIFOs are register files, which saves the 6 blocks
+the requirement allows there.
 
-Another 54 blocks hold the four widest FIFOs of the core, which keep their words in block RAM
-behind a registered read (``tm_rf_reg``): the MAC transmit FIFO, the packer's two data FIFOs,
-the reassembler's channel 1 FIFO and the SDRAM controller's write-data FIFO. A DP16KD gives 36
-bits of a word, so each FIFO takes one block per 36 bits of its width, whatever its depth. They
-were moved because router2 did not converge at full size with 81% of the logic cells in use
-(``runs/fullsize/05_density.md``), while 63 blocks were free. The move is a storage choice and
-not a cut. It takes the whole design from 1,644 to 976 TRELLIS_DPR16X4 (commit 3ac2414 against
-086e989), and the packed logic cells from 68,700 to 64,254. No full-size routing of this design
-is recorded yet. The SDRAM read FIFO and the host FIFOs stay register files. With the read FIFO
-in block RAM as well, ``clk_sdram`` met its out-of-context target on one seed of four
-(``runs/ooc/tm_sdram_ctrl.md``).
-
-Note that at 96% the block RAM fill is far above the 70% at which the requirement asks the
-packing shifter and the descriptor chaining to close.
-
-Logic is over budget. On commit 086e989, and again on f792a60 with the same RTL, ``make synth``
-counts 49,294 LUT4, 3,295 CCU2C and 976 TRELLIS_DPR16X4, and ``make pack`` places them in 64,254
-of the device's 83,640 logic cells (76.8%), against the requirement's 51,000 LUTs (61%). The
-LUT4 count alone is under the estimate, and the carries and the distributed RAM take the packed
-count above it. The unit pages name the parts that take the excess, mainly the SECDED logic of
-the memory wrappers (about 480 LUTs per 144-bit memory) and the per-queue state of the packers
-and reassemblers.
+LUTs are over budget. The first whole-design synthesis counts 60,374 LUT4 (logic, carry
+and distributed RAM) without the descriptor manager and trace, 72% of the 83,640 of the
+device. The descriptor manager synthesized alone adds 1,379 LUT4 and 112 carry cells, and
+the trace unit's out-of-context run 2,831, which brings the estimate to about 64,800 (77%)
+against the requirement's 51,000 (61%). The unit pages name the parts that take the
+excess, mainly the SECDED logic of the memory wrappers (about 480 LUTs per 144-bit memory)
+and the per-queue state of the packers and reassemblers.
 
 Pins, clocks and PLLs
 ---------------------

@@ -7,9 +7,9 @@ and the design carries the fix. A second set of cases (rows 13 to 17) was found 
 reading the plan and the requirements. Rows 18 to 23 were found while the closure changes
 (register slices between the die's sides, registered arbiter and status paths) and the
 release defects were worked through, by the protocol models, the top-level cases written
-from the specification, and the netlist run. Rows 24 to 26 come from the flow and from the
-block RAM FIFOs' contract bench. The last column names the test or run that covers the row
-and its current result. A row whose test has not run says so.
+from the specification, and the netlist run. Rows 24 and 25 come from the flow. The last
+column names the test or run that covers the row and its current result. A row whose test
+has not run says so.
 
 .. list-table::
    :header-rows: 1
@@ -226,23 +226,12 @@ and its current result. A row whose test has not run says so.
      - ``runs/platform/yosys_threads.md``: the failing step lost ports in 6 of 52 threaded
        runs and in none of 42 one-thread runs. CI synthesizes on one thread.
    * - 25
-     - The registered-read FIFOs in block RAM were specified to show a word two edges after
-       its write, but a head register behind the block RAM's own output register takes
-       three, and the register-file FIFOs' figures in the same clause did not match their
-       RTL.
-     - low
-     - The latency is stated as three edges for the single-clock FIFOs and one read edge
-       more than the register-file build for ``tm_afifo``. No unit depends on the earlier
-       figure (unit tests and the 52 cases pass).
-     - ``make fifo-test`` (contract bench written from the specification, six broken
-       copies caught), in CI.
-   * - 26
      - router2 diverged on every full-size seed from 79% of the logic cells up, so no
        placement of the final RTL routed and no routed figure existed.
      - high
-     - The flow routes with router1. The widest FIFOs moved to block RAM and the trace
-       groups are selected by their sources, which take the packed logic cells from 82% to
-       77%.
-     - ``runs/fullsize/06_router1.md``: seeds 3, 4 and 1 of the 49daebf netlist route with
-       every clock, hold, crossing and interface met. ``make pnr`` on the release commit
-       (README).
+     - The flow routes with router1. Moving the widest FIFOs to block RAM (199 of 208
+       blocks) and selecting the trace groups by their sources took the packed logic cells
+       from 82% to 77% but made router1's work slower, so those changes were withdrawn.
+     - ``runs/fullsize/06_router1.md``: seeds 3, 4 and 1 of the released netlist route with
+       every clock, hold, crossing and interface met. ``runs/fullsize/07_bram_fifos.md`` for
+       the withdrawn changes.

@@ -12,9 +12,9 @@ controllers and every reassembler reads from both.
 ``syn/floorplan.py`` puts this plan into nextpnr. It runs after packing (``--pre-place``),
 holds the logic cells and block RAMs of every unit in a rectangle of tiles, and checks that
 the rectangles are large enough before it constrains anything. It is not part of the
-default ``make pnr`` flow, because router2 has not yet converged on a placement made with it
-(see Placer and router below). It is used with
-``make pnr PNR_PRE_PLACE=syn/floorplan.py PNR_FLAGS="--placer heap --router router2 --pre-place syn/floorplan.py"``.
+default ``make pnr`` flow, because router2 did not converge on a placement made with it
+(see Placer and router below) and the flow routes without it. It is used with
+``make pnr PNR_PRE_PLACE=syn/floorplan.py PNR_FLAGS="--placer heap --router router1 --pre-place syn/floorplan.py"``.
 
 Without the floorplan, both placers gather the same units around block RAM row 22 near the
 top of the die, where the four receive FIFO RAMs, the trace RAM, the classifier and the host
@@ -26,9 +26,9 @@ As built, the only cells that the flow places by hand are the 64 pairs of SDRAM 
 and enable registers. ``syn/io_place.py`` fixes each pair in the slice of the nearest logic
 column beside its pad (x = 2 on the left, 124 on the right), before placement, because no
 pad path is timed and a region of a few tiles around each pad did not legalise under HeAP.
-Every other cell is placed by HeAP. No placement of the final RTL has routed yet. HeAP's
-placement of the final netlist with the default flow is
-``runs/fullsize/05_final_heap08_seed3_placement.png``: the MACs in the top corners, the host,
+Every other cell is placed by HeAP, and router1 routes the result (``runs/fullsize/06_router1.md``,
+seeds 3, 4 and 1 met every clock). HeAP's placement of the final netlist with the default flow is
+``runs/fullsize/06_router1_seed3_placement.png``: the MACs in the top corners, the host,
 classifier, trace, descriptor manager and schedulers between them around block RAM row 22,
 the reassemblers across the middle, the packers at the bottom centre and the SDRAM
 controllers in the bottom corners. The arrangement below is the plan that
@@ -79,30 +79,15 @@ sdram_right  (104,47)-(124,93) SDRAM controller 1, its DQ registers       2,642/
 The rectangles follow from the pins and the block RAM rows. A MAC pair's receive FIFOs need
 eight DP16KD, and row 22 is the only block RAM row level with bank 7, so ``mac_left`` spans
 x = 2 to 34 to take the 14 sites of that row on the left. Its rows 2 to 45 cover the whole
-of bank 7. An SDRAM controller had no block RAM then and about 2,600 logic cells, so
+of bank 7. An SDRAM controller has no block RAM and about 2,600 logic cells, so
 ``sdram_left`` is a narrow strip along bank 6, 21 columns wide, at 36% of its logic cells.
 The side regions run the full height and reach the middle of the die (x = 54 and x = 72), so
 that a packer or reassembler can sit next to the centre units and next to its own bank alike.
-They contain the MAC and SDRAM regions of their side. The centre needed 58 block RAMs (37 for
+They contain the MAC and SDRAM regions of their side. The centre needs 58 block RAMs (37 for
 the descriptor tables, 17 for the trace RAM and 4 for the classifier), and 47 columns give
 80 sites in its four rows. The host rectangle covers the top rows on both sides of bank 0.
 The side and centre regions overlap by 15 columns on each side, which leaves the placer room
 to balance them.
-
-The block counts above are those of commit 26228f6. Since then the trace RAM has grown to 18
-blocks, and four FIFOs have moved into block RAM (commit 086e989), so a MAC takes 8 DP16KD, an
-SDRAM controller 4, a packer 26 and a reassembler 21. A MAC pair now needs 16 blocks, more than
-the 14 sites of ``mac_left`` and the 13 of ``mac_right``. On commit f792a60, which has the RTL
-of 086e989, nextpnr-ecp5 with ``--placer heap --router router2 --pre-place syn/floorplan.py`` on
-the netlist of ``make synth`` counts 4 blocks in each SDRAM strip, 49 in each side region and 59
-in the centre, and stops before placement::
-
-    floorplan: too full: mac_left: 16 DP16KD cells for 14 bels
-    floorplan: too full: mac_right: 16 DP16KD cells for 13 bels
-    floorplan: too full: mac_left+mac_right: 32 DP16KD cells for 27 bels
-
-The MAC regions must be resized before the floorplan can be used with this design, and that
-has not been done.
 
 Which cells are held
 --------------------

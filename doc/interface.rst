@@ -208,9 +208,7 @@ Register writes against hardware updates
      - ``tm_trace`` arm force flag
      - trace unit test, arm and forced trigger in one write
    * - Trace: ``CTRL``, ``PRETRIG``, ``VALUE``, ``MASK`` or ``EVENT_MASK`` written while armed
-     - the engine uses the new value from the next cycle, in mid-capture. ``VALUE`` and
-       ``MASK`` then meet samples taken two cycles before the write, and a new group field
-       applies from the sample of the cycle after the write
+     - the engine uses the new value from the next cycle, in mid-capture
      - host software
      - none
 

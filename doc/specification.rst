@@ -70,8 +70,7 @@ Units
    * - RGMII MAC (``tm_mac``)
      - 4
      - rx(n), tx, core
-     - receive FIFO 512 x 144 (dual-clock SRAM), length FIFO, transmit FIFO 32 x 139 (block
-       RAM)
+     - receive FIFO 512 x 144 (dual-clock SRAM), length FIFO, transmit FIFO
    * - Classifier and admission (``tm_classifier``)
      - 1
      - core
@@ -79,7 +78,7 @@ Units
    * - Write packer (``tm_packer``)
      - 2
      - core
-     - staging 2,048 x 144 (16 queues x 2 KB), two data FIFOs 16 x 160 (block RAM)
+     - staging 2,048 x 144 (16 queues x 2 KB)
    * - Descriptor manager (``tm_desc``)
      - 1
      - core
@@ -87,7 +86,7 @@ Units
    * - Read reassembler (``tm_reasm``)
      - 2
      - core
-     - head buffers 2,048 x 144 (16 queues x 2 KB), channel 1 FIFO 32 x 156 (block RAM)
+     - head buffers 2,048 x 144 (16 queues x 2 KB)
    * - Egress scheduler (``tm_egress_sched``)
      - 4
      - core
@@ -95,7 +94,7 @@ Units
    * - SDR SDRAM controller (``tm_sdram_ctrl``)
      - 2
      - sdram, sdram_rd, core
-     - four crossing FIFOs, the write-data FIFO in block RAM and the others in register files
+     - four crossing FIFOs (register files)
    * - Host bridge, registers, counters (``tm_host``)
      - 1
      - host, core
@@ -327,7 +326,7 @@ Each row is per MAC, per SDRAM controller or per chip, as its first column says,
      - quasi-static, handshake
    * - MAC: transmit FIFO
      - core, tx
-     - ``tm_afifo`` 32 x 139, block RAM
+     - ``tm_afifo`` 32 x 139
      - Gray pointers
    * - MAC: written ``eop`` count
      - core, tx
@@ -351,7 +350,7 @@ Each row is per MAC, per SDRAM controller or per chip, as its first column says,
      - Gray pointers
    * - SDRAM: write beats
      - core, sdram(c)
-     - ``tm_afifo`` 16 x 144, block RAM
+     - ``tm_afifo`` 16 x 144
      - Gray pointers
    * - SDRAM: read beats
      - sdram(c), core
@@ -449,9 +448,6 @@ Technology wrappers
    * - ``tm_rf``
      - flop array, no ECC
      - distributed RAM, asynchronous read
-   * - ``tm_rf_reg``
-     - flop array and output register, no ECC
-     - DP16KD, registered read on the read clock
    * - ``tm_clk_gate``
      - latch-based ICG, gated clock out
      - clock passed through, enable out
@@ -472,14 +468,7 @@ and from there to the egress MAC. Other memories (``CODE`` = 0) add their own R 
 bits. Injection flips one or two bits of the next write of the selected memory, and in
 ``tm_sram_2c`` the request is carried into the write clock by a pulse synchronizer.
 
-``tm_rf_reg`` is a register file whose read port loads ``rdata`` at the read clock's edge
-where ``re`` is high. The widest FIFOs use it (``REG_READ``), so their words sit in block RAM
-on the FPGA, and in the ASIC it stands for a 2-port register-file macro or a latch array with
-an output register. A read of a word that is being written returns an undefined word, and the
-FIFOs never make one. The packer's data FIFOs and the reassembler's channel 1 FIFO carry beats
-with their own check bits, which the SDRAM controller and the head buffer check next.
-
-Two kinds of FIFO carry corrected data without check bits. The SDRAM controller
+Two register-file FIFOs carry corrected data without check bits. The SDRAM controller
 checks write beats at its core side and regenerates the check bits of read beats there, so
 its crossing FIFOs and the SDRAM itself are covered by the FCS and the header's CRC-8. The
 MAC's transmit FIFO carries corrected data and a bad flag, because the correction does not
@@ -492,9 +481,9 @@ bodies are kept as simulation models and one regression runs the core with them.
 Memories
 --------
 
-The SRAMs and the block RAM FIFOs of the design are listed below. The stored width includes
-the wrapper's check bits, and the FIFOs have none. The block counts follow from the DP16KD's
-shapes (512 x 36 to 16K x 1) and agree with the synthesis runs named in the budgets.
+The SRAMs of the design are listed below. The stored width includes the wrapper's check
+bits. The block counts follow from the DP16KD's shapes (512 x 36 to 16K x 1) and agree with
+the synthesis runs named in the budgets.
 
 .. list-table::
    :header-rows: 1
@@ -584,41 +573,13 @@ shapes (512 x 36 to 16K x 1) and agree with the synthesis runs named in the budg
      - 2
      - 9
      - 18
-   * - MAC transmit FIFO
-     - ``tm_rf_reg``
-     - 32 x 139
-     - none
-     - 4
-     - 4
-     - 16
-   * - Packer data FIFOs
-     - ``tm_rf_reg``
-     - 16 x 160
-     - none
-     - 4
-     - 5
-     - 20
-   * - Reassembler channel 1 FIFO
-     - ``tm_rf_reg``
-     - 32 x 156
-     - none
-     - 2
-     - 5
-     - 10
-   * - SDRAM write-data FIFO
-     - ``tm_rf_reg``
-     - 16 x 144
-     - none
-     - 2
-     - 4
-     - 8
    * - **Total**
      -
      -
      -
      -
      -
-     - **199**
+     - **145**
 
 The register files (``tm_rf``, flop arrays in the ASIC) hold FIFOs and per-queue state.
 
@@ -629,18 +590,20 @@ The register files (``tm_rf``, flop arrays in the ASIC) hold FIFOs and per-queue
    * - Unit
      - Register files
    * - MAC (each)
-     - length FIFO 128 x 11 (``tm_afifo``), read prefetch 4 x 162 (``tm_sfifo``)
+     - length FIFO 128 x 11 and transmit FIFO 32 x 139 (``tm_afifo``), read prefetch 4 x 162
+       (``tm_sfifo``)
    * - Classifier
      - port slots 16 x 151, charged credit 32 x 12, returned credit 16 x 12 per side in two
        copies, thresholds 32 x 32, dequeue FIFOs 16 x 15 per side (``tm_sfifo``)
    * - Packer (each)
      - residues 16 x 128 and 16 x 144, positions 16 x 28 (four files), chain tables 64 x 14
-       (two), per-channel request files, timers 16 x 17 (two), first-header FIFO 4 x 29
+       (two), per-channel request files, timers 16 x 17 (two), first-header FIFO 4 x 29 and
+       write-data FIFOs
    * - Reassembler (each)
      - queue rows, committed positions 16 x 28, read slots per channel, fill rings 16 x 7
-       per channel
+       per channel, channel 1 FIFO of 32 beats (``tm_sfifo``)
    * - SDRAM controller (each)
-     - crossing FIFOs 16 x 32, 16 x 154 and 16 x 5 (``tm_afifo``)
+     - crossing FIFOs 16 x 32, 16 x 144, 16 x 154 and 16 x 5 (``tm_afifo``)
    * - Host
      - host FIFOs 16 x 8, two (``tm_afifo``)
 
@@ -672,7 +635,7 @@ Gates and dividers
    * - Trace capture gate (``tm_trace``)
      - ``tm_clk_gate``
      - ``clk_core``
-     - armed flag, once the two select stages have filled
+     - armed flag
      - ``tm_trace_capture``
      - 1
 

@@ -11,7 +11,7 @@ design to its first or last register, takes the interconnect delays that nextpnr
 that routing, and turns them into margins against the budgets below. For the cells on the
 way it assumes 0.6 ns from a fabric register's clock to its output, 0.45 ns per LUT, 1.0 ns
 for an input buffer and 2.5 ns for an output buffer. The "routed" figures below are from the
-HeAP run of commit c373509, seed 1 (run 03 of ``runs/fullsize/03_heap_late_write.md``).
+committed seed 3 of run 06 (``runs/fullsize/06_router1.md``), the released netlist.
 
 **RGMII receive (1 Gb/s, 4 ns per edge).** The PHY's receive clock delay is on (RGMII-ID
 class PHY), so it presents data centred on RXC with at least 1.2 ns of setup and 1.2 ns
@@ -22,7 +22,7 @@ cells, so routing can only add a spread between the pad delays of one port's fiv
 which comes off both margins.
 
 ============================== ========= ========= =========================
-RGMII receive, each port       Setup     Hold      Routed (run 03)
+RGMII receive, each port       Setup     Hold      Routed (run 06)
 ============================== ========= ========= =========================
 PHY output window at its pins  1.2       1.2       (a)
 board skew                     -0.1      -0.1      (a)
@@ -38,7 +38,7 @@ needs 1.0 ns of setup and 0.8 ns of hold (a). With 0.4 ns of output skew and 0.1
 board skew the margins are 0.5 ns of setup and 0.7 ns of hold.
 
 ============================== ========= ========= =========================
-RGMII transmit, each port      Setup     Hold      Routed (run 03)
+RGMII transmit, each port      Setup     Hold      Routed (run 06)
 ============================== ========= ========= =========================
 TXC 2 ns after the data         2.0       2.0
 PHY requirement                -1.0      -0.8      (a)
@@ -91,8 +91,10 @@ would move the write data later by the capture phase *p* (0 to 2 ns), leaving 2.
 of setup, which is no better than the fabric registers and changes with every phase step.
 The fabric route to the pad adds a delay *d* that nextpnr does not report against the pad,
 so the write data margins are 2.0 - *d* ns of setup and 2.7 + *d* ns of hold. With *d* of 1
-to 2 ns the setup margin is 0 to 1 ns. The routed *d* comes from the pad delay report of the
-placed design, and is unchecked here.
+to 2 ns the setup margin is 0 to 1 ns. ``syn/io_place.py`` therefore fixes each pin's two
+registers in the logic slice nearest its pad, and the routed *d* (with the assumed clock to
+output) is 0.18 to 1.22 ns on channel 0 and 0.57 to 1.08 ns on channel 1 in run 06, which
+leaves 0.78 and 0.92 ns of setup.
 
 **SDRAM read capture (CL3).** Take the READ launch edge as 0. The SDRAM clock reaches the
 device at 4 ns plus the clock-to-pad delay (2.5 ns, a) plus flight (0.3 ns), so the READ
@@ -134,8 +136,8 @@ register needs 1.2 ns of setup and 0 ns of hold with the delay (a), so the setup
 16.67 - 7.15 - 0.3 - 1.2 = 8.02 ns and the hold margin 1 + 0.3 = 1.3 ns. Without the delay the
 register needs 2.7 ns of hold (a) and the hold would fail by 1.4 ns. The data enables change
 only at bus turnaround, which has a whole idle cycle, so they have 16.67 ns more. Because every
-register sits in its I/O cell, no figure depends on the placement, but none of them is checked
-by a tool. The full design's pack (``make pack`` at the commit that put the strobes into the
+register sits in its I/O cell, no figure depends on the placement. ``make io-timing`` checks
+them on the routed design with its own assumed cell figures (below). The full design's pack (``make pack`` at the commit that put the strobes into the
 I/O cells) places 13 I/O logic cells on the host pins, one per pin, and fails by design if a
 flop marked for an I/O cell does not fit one.
 
@@ -148,9 +150,10 @@ previous rising edge to drive a bit, against the 300 ns that clause 22 allows it
 Routed margins
 ~~~~~~~~~~~~~~
 
-``make io-timing`` prints one line per interface. On run 03 it gave the figures below, in
-ns. "Late" and "early" are the slowest and fastest routed paths between a pad and its
-register, including the assumed cell delays where the register is in the fabric.
+``make io-timing`` prints one line per interface. On run 06, seed 3, it gave the figures
+below, in ns. "Late" and "early" are the slowest and fastest routed paths between a pad and
+its register, including the assumed cell delays where the register is in the fabric. Seed 4
+gave the same figures but for the SDRAM write data (setup 0.99 and 0.98 ns).
 
 ====================== ========== ====== ====== ====== ====== ======
 Interface              Registers  Late   Early  Setup  Hold   Result
@@ -158,17 +161,17 @@ Interface              Registers  Late   Early  Setup  Hold   Result
 RGMII 0 to 3 receive   I/O cell   0.05   0.05   0.50   0.50   pass
 RGMII 0 to 3 transmit  I/O cell   0.10   0.10   0.50   0.70   pass
 SDRAM 0 and 1 command  I/O cell   0.10   0.10   2.00   2.70   pass
-SDRAM 0 write data     fabric     1.99   0.59   0.01   3.29   pass
-SDRAM 1 write data     fabric     5.18   1.95   -3.18  4.65   fail
+SDRAM 0 write data     fabric     1.22   0.18   0.78   2.88   pass
+SDRAM 1 write data     fabric     1.08   0.57   0.92   3.27   pass
 SDRAM 0 and 1 read     I/O cell   0.05   0.05   1.10   3.00   pass
-host FIFO inputs       fabric     7.18   1.89   2.08   2.84   pass
-host FIFO outputs      fabric     3.49   1.86   0.53   6.51   pass
+host FIFO inputs       I/O cell   0.05   0.05   9.22   1.00   pass
+host FIFO outputs      I/O cell   0.10   0.05   3.92   4.70   pass
 ====================== ========== ====== ====== ====== ====== ======
 
-SDRAM channel 1's write data fail because the placer put their fabric registers up to
-5.2 ns of routing from the pads (``u_sdram1.g_dq[9]`` is the worst). The write data budget
-above allows 2.0 ns. For the host FIFO the routed clock path *c* is 1.25 ns, the input paths
-*i* are 2.9 to 8.2 ns and the output paths *o* 5.0 to 6.6 ns, each with its buffer.
-``SIWU#`` is tied and not timed. The read transfer from ``clk_sdram_rd`` into ``clk_sdram`` is
-checked by ``make cdc`` at every phase step that the ``PHASE`` register allows.
+For the host FIFO the routed clock path *c* is 1.25 ns, the input paths *i* 1.05 ns and the
+output paths *o* 3.15 to 3.20 ns, each with its buffer. ``SIWU#`` is tied and not timed. On
+run 03, before the DQ registers were fixed beside their pads, channel 1's write data failed
+by 3.18 ns. The read transfer from ``clk_sdram_rd`` into ``clk_sdram`` is checked by
+``make cdc`` at every phase step that the ``PHASE`` register allows (run 06: latest 1.88 ns,
+earliest 0.86 ns, every step from -4 to +4 passes).
 

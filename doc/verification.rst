@@ -318,9 +318,6 @@ Command                   What it does
 ``make coverage``         the CI cases with ``--coverage-line``, fails under 90% of RTL lines
 ``make sim-4state``       a 40 us Icarus run after reset, fails on any unknown control output
 ``make sim-netlist``      the smoke case on the synthesized netlist with the ECP5 cell models
-``make wrappers-test``    the wrapper and library testbenches of ``tests/unit/wrappers``, with
-                          the FPGA and the ASIC bodies where they differ (platform page)
-``make fifo-test``        the FIFO contract bench of ``tests/unit/fifo`` and its broken copies
 ========================= =====================================================================
 
 One case can be run alone, for example
@@ -558,46 +555,6 @@ and no behaviour, so the block RAM model of the wrapper tests
 (``tests/unit/wrappers/dp16kd_model.v``) is read first, and Verilator keeps the first
 definition. The netlist has the same port list as the RTL, so no wrapper is needed.
 
-FIFO contract bench
-~~~~~~~~~~~~~~~~~~~
-
-CI runs ``make wrappers-test`` and ``make fifo-test`` beside the top-level cases. The wrapper
-tests are described in the platform page, and since the block RAM FIFOs they run ``tb_fifo``
-with ``REG_READ`` set as well, on both bodies. The contract bench checks ``tm_sfifo``,
-``tm_packer_fifo`` and ``tm_afifo`` at depths 16 and 32 against a queue model, with random
-stalls, stretches at one write and one read per cycle, flushes of the packer FIFO and, for
-``tm_afifo``, two unrelated drifting clocks. Every word must come out once and in order, and
-the bench fails a run on any of these:
-
-* ``r_valid`` low while a word has waited longer than the latency bound below,
-* a write-side level below the content, or ``w_ready`` low while the FIFO is not full,
-* ``r_level`` above the content, or ``r_valid`` low before a burst of ``r_level`` pops ends,
-* a word or a level left after a flush or a reset,
-* too few full-rate cycles, full FIFOs, idle checks or flushes to make the run count.
-
-A latency counts the edges from the one that takes a write into an empty FIFO to the first
-one at which the reader can take the word.
-
-================== ================ ================ ================
-FIFO               ``REG_READ`` = 0 ``REG_READ`` = 1 Edges of
-================== ================ ================ ================
-``tm_sfifo``       1                3                its clock
-``tm_packer_fifo`` 2                3                its clock
-``tm_afifo``       4                5                ``rclk``
-================== ================ ================ ================
-
-``tm_afifo`` must also show a pop in ``w_level`` and ``w_ready`` within the same number of write
-edges. Each run takes three seeds. ``make fifo-test`` runs the FIFOs with ``REG_READ`` set on a
-testbench body of ``tm_rf_reg`` that returns a random word when a read meets a word written
-since the previous read edge, then on the FPGA body, and with ``REG_READ`` clear as the
-reference. It elaborates every FIFO at legal and illegal depths (16 to 512 with ``REG_READ``, 2
-to 128 without) and requires the ``$error`` on each illegal one. Six broken copies (a head that
-drops its word, a pointer returned to the write side at the fetch rather than the pop, an early
-``r_valid``, an ``r_level`` taken ahead of its synchronizer, a flush that leaves the read port's
-word, and a storage read that waits for an empty port) must each fail with an error that the
-unbroken run does not show. The ASIC body (``asic``) and the bench's own second design of the
-contract (``model``) are targets of ``tests/unit/fifo/Makefile`` outside CI.
-
 ``make coverage`` builds with ``--coverage-line``, runs every CI case, merges the data with
 ``verilator_coverage`` and counts the lines of the RTL files (``tb/coverage_report.py``).
 Package files and purely combinational libraries without coverage points are listed and not
@@ -643,11 +600,6 @@ Run                               Result
                                   136 us after a 25 to 125 MHz step, 102 us after a receive soft
                                   reset (``runs/testbench.md``)
 ================================= =====================================================================
-
-On commit f792a60 ``make wrappers-test`` passed all 19 of its runs, and the targets of ``make
-fifo-test``, run one after another, passed three seeds each with the testbench's storage body,
-with the FPGA body and with ``REG_READ`` clear, passed its 33 depth checks and caught all six
-broken copies. The runs in the table were not repeated on that commit.
 
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~

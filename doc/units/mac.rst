@@ -132,11 +132,10 @@ at 10 and 100 Mb/s. The margin is at least 1,501 bytes. In the ``pause_gen`` tes
 Transmit
 --------
 
-The transmit FIFO is a ``tm_afifo`` of 32 beats from ``clk_core`` to the line clock. Its 139-bit
-words are kept in four DP16KD behind a registered read (``REG_READ``). The line side is written
-with the clock and the enable of a ``tm_clk_div``, whose ratio is 1 at 1000 Mb/s (a byte per
-enable), 5 at 100 Mb/s and 50 at 10 Mb/s (a nibble per enable, low nibble first). With the FPGA
-body the line clock is ``clk_tx`` itself.
+The transmit FIFO is a ``tm_afifo`` of 32 beats (``tm_rf`` storage) from ``clk_core`` to the
+line clock. The line side is written with the clock and the enable of a ``tm_clk_div``, whose
+ratio is 1 at 1000 Mb/s (a byte per enable), 5 at 100 Mb/s and 50 at 10 Mb/s (a nibble per
+enable, low nibble first). With the FPGA body the line clock is ``clk_tx`` itself.
 
 The check bits of each egress beat are used on the core side, where ``tm_beat_ecc_dec`` corrects
 a single-bit error and flags a double one, and the FIFO carries the corrected data with a
@@ -145,21 +144,20 @@ because the correction does not fit in one cycle at 167 MHz, and the FCS check o
 side covers the FIFO itself. Beats leave the FIFO into a raw register and then into the
 register that feeds the byte mux. A frame starts when that register holds its first beat and
 either its last beat has been written (a Gray count of written ``eop`` beats crosses to the line
-side) or at least 24 beats are buffered. The buffered count is taken from the FIFO's
-``r_level``, which counts only beats that can be popped back to back. The line sends
-preamble, SFD, the bytes ``lo`` to ``hi`` of each beat as stored, and at least 12 bytes of
-idle.
+side) or at least 24 beats are buffered. The line sends preamble, SFD, the bytes ``lo`` to ``hi``
+of each beat as stored, and at least 12 bytes of idle.
 
 The start level follows from the rates. At 1000 Mb/s a beat leaves every 128 ns (6.4 core
-cycles), and the egress path writes one beat per core cycle while it runs. With 24 beats in hand
-the line is covered for 3.07 us, less about 60 ns of crossing and one more ``clk_tx`` cycle for
-the block RAM read, so a frame underruns only if the reassembler pauses for longer than 3 us
-within one frame or averages less than one beat per 6.4 core cycles. We assume this holds,
-because the reassembler starts a packet only when the whole packet is in its head buffer, so its
-pauses are arbitration with the other port of its side. Frames up to 24 beats (about 380 bytes)
-start only when whole. The 8 beats above the start level let the core run ahead without being
-throttled at once. If an underrun happens anyway, the next byte goes out with TX_ER, the frame
-ends there, the rest of it is drained from the FIFO and ``EV_MAC_TX_FCS`` is counted.
+cycles), and the egress path writes one beat per core cycle while it runs. With 24 beats in
+hand the line is covered for 3.07 us, less about 60 ns of crossing, so a frame underruns only if
+the reassembler pauses for longer than 3 us within one frame or averages less than one beat per
+6.4 core cycles. We assume this holds, because the reassembler starts a packet only when the
+whole packet is in its head buffer, so its pauses are arbitration with the other port of its
+side. Frames up to 24 beats
+(about 380 bytes) start only when whole. The 8 beats above the start level let the core run
+ahead without being throttled at once. If an underrun happens anyway, the next byte goes out
+with TX_ER, the frame ends there, the rest of it is drained from the FIFO and
+``EV_MAC_TX_FCS`` is counted.
 
 Checking on the way out
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,7 +304,7 @@ received pause quanta            rx to tx              ``tm_cfg_sync``
 occupancy flags, ``pause_req``   rx and core to tx     ``tm_sync`` x 3
 pause clear                      core to tx            ``tm_pulse_sync``
 speed, enable, address, quanta   core to tx            ``tm_cfg_sync``
-egress beats                     core to tx            ``tm_afifo`` 32 x 139
+egress beats                     core to tx            ``tm_afifo``
 written ``eop`` count (Gray)     core to tx            ``tm_sync`` x 6
 XOFF and pause status            tx to core            ``tm_sync`` x 2
 events                           rx and tx to core     ``tm_pulse_sync``
@@ -336,33 +334,26 @@ Event                 Counted when
 Implementation
 --------------
 
-Out of context, ``make ooc-tm_mac`` (Yosys 0.69, ``synth_ecp5 -nowidelut``, then nextpnr-ecp5
-0.11 with ``--placer static`` and the clocks of ``syn/ooc/tm_mac_clocks.py``) gives 2,262 LUT4,
-205 CCU2C, 65 TRELLIS_DPR16X4, 2,374 flip-flops and 8 DP16KD (commit 6641045 with the
-``r_level`` change of 8229bb0, ``runs/ooc/tm_mac.md``). nextpnr packs that netlist into 3,268
-TRELLIS_COMB (``--pack-only`` at commit f792a60), which is above the unit's budget of about
-2,800.
-
-Four of the DP16KD are the receive FIFO and four the transmit FIFO. With the transmit FIFO in
-distributed RAM the unit took 2,404 LUT4, 135 TRELLIS_DPR16X4 and 2,211 flip-flops (commit
-3ac2414). The block RAM saves about 140 LUT4 and 70 TRELLIS_DPR16X4, and adds about 160
-flip-flops, most of them the FIFO's head register. The distributed RAM left is the prefetch and
-the length FIFO.
+Out of context, ``syn/ooc/tm_mac.ys`` (Yosys 0.69, ``synth_ecp5 -nowidelut``) and nextpnr-ecp5
+0.11 (``--placer static``, clocks from ``syn/ooc/tm_mac_clocks.py``) give 2,421 LUT4, 199 CCU2C,
+135 TRELLIS_DPR16X4, 2,164 flip-flops and 4 DP16KD, which nextpnr packs into 3,827
+TRELLIS_COMB. That is above the unit's budget of about 2,800. The distributed RAM of the
+transmit FIFO, the prefetch and the length FIFO takes about 540 of the packed cells. The run
+record is ``runs/ooc/tm_mac.md``.
 
 ==== ============ ============ ============
 Seed ``clk_core`` ``clk_rx``   ``clk_tx``
 ==== ============ ============ ============
-1    94.0 MHz     203.0 MHz    172.7 MHz
-2    99.2 MHz     202.9 MHz    180.0 MHz
-3    100.2 MHz    198.6 MHz    177.7 MHz
-4    102.6 MHz    199.8 MHz    187.0 MHz
+1    89.3 MHz     193.7 MHz    177.2 MHz
+2    90.1 MHz     194.0 MHz    182.2 MHz
+3    87.7 MHz     181.7 MHz    177.2 MHz
+4    87.4 MHz     193.6 MHz    172.1 MHz
 ==== ============ ============ ============
 
-The targets are 67 MHz and 167 MHz, and every seed meets all three. The worst ``clk_tx`` paths
-run from the nibble phase counter into the TXC pattern register (seeds 1 to 3) and from the
-engine's byte load into ``cur_bad`` (seed 4). ``clk_rx`` is limited by the frame verdict and the
-length FIFO flags, and ``clk_core`` by the SECDED check behind the receive SRAM. No reported
-worst path touches the transmit FIFO. Every seed meets 125 MHz with at least 38 % to spare.
+The targets are 67 MHz and 167 MHz, and every seed meets all three. The worst ``clk_tx``
+paths run inside the line and frame state of ``tm_mac_tx`` (seven LUT levels) or into the TXC
+pattern register, and the worst ``clk_core`` path is the SECDED check behind the receive
+SRAM. Every seed meets 125 MHz with at least 37 % to spare.
 
 Verification
 ------------

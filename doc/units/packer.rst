@@ -15,8 +15,7 @@ Part                         Job
 ``tm_packer_seg``            segment allocation ahead of the aligner, first-header writes
 ``tm_packer_writer``         burst selection, two channel engines, retries, commits, credits
 staging ring                 ``tm_sram_1c`` 2,048 x 144, CODE 1, ``MEM_PK_STAGE0`` + ``SIDE``
-``tm_packer_fifo``           FIFO with a registered head, in block RAM for the two data FIFOs
-                             and in a register file for the first headers
+``tm_packer_fifo``           register-file FIFO with a registered head (data, first headers)
 ``tm_packer_arb``            round-robin arbiter (bursts per channel, commits)
 ============================ ==============================================================
 
@@ -143,20 +142,17 @@ its earlier bytes must go first anyway. The age and idle checks visit one queue 
 so they are up to 16 cycles late. A residue write masks the unused lanes (``wd_mask``) and
 strobes ``ev_flush``. When more bytes arrive, the beat is written again in full.
 
-Sending a burst takes three cycles: pick, size (positions, segment pointer, beats), fire. The
-candidate vectors behind the pick are registered, and the queues in the size and fire stages are
-masked out until their new state is visible. The fired burst loads the channel engine, which
-presents ``wr_req``, then reads the beats one per cycle into its data FIFO, the two engines
-sharing the ring's read port in turn. The data FIFO is 16 x 160 in five DP16KD (``REG_READ``),
-because block RAM storage needs at least 16 entries, and the read credit still keeps at most 8
-beats (``DATA_FIFO``) in it. Its ``level`` counts the head and the read port's register as well,
-a beat reaches the head one cycle later than from a register file, and ``flush`` still empties
-the whole FIFO in one cycle. ``wd_valid`` follows only for beats of requests the controller has
-accepted. A beat is read from the residue file instead of the ring when it is still the queue's
-partial beat. That decision, the ring read and the residue file read are made in one cycle
-against the state of one clock edge, because the aligner writes the ring, the residue file and
-the staged position on the same edge. The residue data then follow the ring's two-cycle latency
-in registers. The testbench checks that ``rvalid`` comes exactly where the writer expects it.
+Sending a burst takes three cycles: pick, size (positions, segment pointer, beats), fire. The candidate
+vectors behind the pick are registered, and the queues in the size and fire stages are masked
+out until their new state is visible. The fired burst loads the channel engine, which
+presents ``wr_req``, then reads the beats one per cycle into its 8-beat data FIFO, the two
+engines sharing the ring's read port in turn. ``wd_valid`` follows only for beats of requests
+the controller has accepted. A beat is read from the residue file instead of the ring when it
+is still the queue's partial beat. That decision, the ring read and the residue file read are
+made in one cycle against the state of one clock edge, because the aligner writes the ring,
+the residue file and the staged position on the same edge. The residue data then follow the
+ring's two-cycle latency in registers. The testbench checks that ``rvalid`` comes exactly
+where the writer expects it.
 
 Commits and credits
 -------------------
@@ -222,35 +218,30 @@ Timing and resources
 
 The figures come from the out-of-context runs recorded in ``runs/ooc/tm_packer.md``
 (``make ooc-tm_packer``, Yosys 0.69, then nextpnr-ecp5 0.11.1 with the static placer on
-LFE5U-85F-8, CABGA756, 67 MHz target) at commit 041015d, whose packer RTL is that of cb1327d:
+LFE5U-85F-8, CABGA756, 67 MHz target):
 
 ============================ =============================================================
 Figure                       Value
 ============================ =============================================================
-Fmax, seeds 1, 2, 3, 4       80.7, 78.3, 79.9, 81.2 MHz
-LUT4 (nextpnr, LUT RAM in)   7,882
-LUT4 (Yosys)                 6,156, plus 323 CCU2C and 180 TRELLIS_DPR16X4
-Flip-flops                   4,334
-DP16KD                       26
+Fmax, seeds 1, 2, 3, 4       74.5, 80.8, 79.4, 78.3 MHz
+LUT4 (nextpnr, LUT RAM in)   8,328
+LUT4 (Yosys)                 6,168, plus 300 CCU2C and 260 TRELLIS_DPR16X4
+Flip-flops                   4,271
+DP16KD                       16
 ============================ =============================================================
 
-The nextpnr count is from a ``--pack-only`` run of the same synthesis at commit f792a60. Of the
-26 DP16KD, 16 are the staging ring and 10 the two data FIFOs. With the data FIFOs in
-distributed RAM (commit 3ac2414) the unit took 6,140 LUT4, 260 TRELLIS_DPR16X4 and 4,318
-flip-flops. The 8-deep FIFOs already had a registered head, so the flip-flop count hardly
-changes, and their 80 TRELLIS_DPR16X4 become ten DP16KD.
-
-On all four seeds the critical path is the writer's pick stage, from the registered candidate
-vectors through the class choice and the round robin into ``b_qid`` (12.4 to 12.8 ns, about
-2.8 ns of it logic). No path through the data FIFOs is among the worst. The channel state
-(``ch_up``) arrives from controllers on both sides of the die, and the writer uses a
-registered copy of it, so that route ends at a flop.
+On seeds 1 to 3 the critical path is inside the staging ring's wrapper (on seeds 2 and 3 from
+the DP16KD read output through the SECDED correction). On seed 4 it is the writer's pick
+stage, from the registered candidate vectors through the class choice and the round robin into
+``b_qid``, with about 3 ns of logic and 10 ns of routing.
+The channel state (``ch_up``) arrives from controllers on both sides of the die, and the
+writer uses a registered copy of it, so that route ends at a flop.
 
 The LUT figure is above the 5,000 of the requirement. An earlier synthesis of the unit alone
 split it into the aligner (1,938 LUT4, the input decoder 333 and the two encoders 168 each, the
 rest mostly rotation, merge and the input register), the writer (2,445) and the segment block
 (385), with the rest in the registers and the ring wrapper's read correction. That synthesis
-counted 5,685 LUT4 in all, against 6,156 now, and the poison lanes, the start-position file and
+counted 5,685 LUT4 in all, against 6,168 now, and the poison lanes, the start-position file and
 the commit mark are among what came after it.
 
 Verification

@@ -89,22 +89,6 @@ FIFOs and the per-queue tables of the classifier, packer and reassembler). Two p
 registered read that sees a write of the same edge. A DP16KD does not pass a write through to
 its other port, and the tables hold only 64 and 16 words, so they stay in distributed RAM.
 
-``tm_rf_reg`` is the register file with a registered read port, for FIFOs that are too wide
-for distributed RAM. ``rdata`` is loaded at the ``rclk`` edge where ``re`` is high and holds
-while ``re`` is low, so the FPGA body is a DP16KD read port with its clock enable. A read of a
-word that is being written, at the same edge or from the other clock at about the same time,
-returns an undefined word, as in a 2-port register-file macro. The FIFOs never make such a
-read, so Yosys's collision logic is turned off (``no_rw_check``). With it a single-clock
-32 x 144 instance needed another 150 LUTs and 295 flip-flops. There is no ECC, as in ``tm_rf``.
-
-=========== ===== =======================================================================
-Port        Clock Meaning
-=========== ===== =======================================================================
-``we``      wclk  writes ``wdata`` to ``waddr`` at the edge
-``re``      rclk  loads the word at ``raddr`` into ``rdata`` at the edge
-``rdata``   rclk  register output, holds while ``re`` is low
-=========== ===== =======================================================================
-
 The clock
 gate and divider pass the clock through and turn into enables. ``tm_sync`` and
 ``tm_reset_sync`` are flip-flop chains marked ``async_reg``, which Yosys keeps but nextpnr does
@@ -119,7 +103,7 @@ unwritten word as X. The fill is left out of synthesis (``SYNTHESIS``), and the 
 of the netlist tests fills its blocks the same way.
 
 The ASIC bodies are behavioural models. The SRAMs have the same array, pipeline and error
-logic. The register files are flop arrays, and ``tm_rf_reg`` adds its output register. The clock gate is a latch-based ICG, and the
+logic. The register file is a flop array. The clock gate is a latch-based ICG, and the
 divider is the same counter driving an ICG, so the divided clock rises on exactly the edges
 at which the FPGA body's enable is sampled. A synthesis of the ASIC bodies must map the
 latch and AND to the library ICG cell and declare the gated and divided clocks as generated
@@ -136,8 +120,6 @@ tm_sram_2c 512 x 144, beat   4      0       462  263
 tm_sram_1c 16384 x 14, word  20     0       227  164
 tm_rf 16 x 144               0      36      0    0
 tm_rf 64 x 40                0      40      124  0
-tm_rf_reg 32 x 144           4      0       0    0
-tm_rf_reg 16 x 140           4      0       0    0
 ============================ ====== ======= ==== ===
 
 The check and correction logic of a 144-bit word is about 480 LUTs. A 2048 x 144 beat memory
@@ -158,10 +140,8 @@ tm_beat_ecc_enc    ``ecc[7:0]`` over ``data[63:0]`` and ``ecc[15:8]`` over ``dat
 tm_beat_ecc_dec    corrects each half, ``double`` when either half is uncorrectable
 tm_pulse_sync      toggle in the source, two-stage synchronizer and edge detect, one destination
                    pulse per source pulse, pulses at least three destination cycles apart
-tm_afifo           Gray pointers through ``tm_sync``, show-ahead read, ``tm_rf`` storage or with
-                   ``REG_READ`` ``tm_rf_reg`` storage and a head register
-tm_sfifo           single clock, show-ahead read, exact ``level``, ``tm_rf`` storage or with
-                   ``REG_READ`` ``tm_rf_reg`` storage and a head register
+tm_afifo           Gray pointers through ``tm_sync``, ``tm_rf`` storage, show-ahead read
+tm_sfifo           single clock, ``tm_rf`` storage, show-ahead read, exact ``level``
 tm_cfg_sync        request and acknowledge toggles, the hold register is stable while a copy is
                    in flight, the destination follows a change within about two round trips
 tm_slice           ``STAGES`` valid/ready stages, each a main and a skid register, so ``in_ready``
@@ -186,9 +166,7 @@ cleared for the whole stop. The one-cycle flush is tied to the requesters' two-c
 ``ch_up``, and must move with it (``runs/platform/register_slices.md``). The
 status and event inputs of the host (``desc_ready``, ``ch_up``, ``rd_held``, ``link_ok``,
 ``mem_stat``, ``events`` and the enqueue and dequeue strobes) leave a register in
-``tm_chip``, one core cycle after their source. Each MAC's receive beats and frame lengths
-reach the classifier through a one-stage ``tm_slice``, so the receive buffer's block RAMs can
-be placed by their MAC at the die's edge rather than by the classifier.
+``tm_chip``, one core cycle after their source.
 
 In ``tm_afifo`` ``w_level`` is exact in ``wclk`` and never below the true content, and
 ``r_level`` is exact in ``rclk`` and never above it, because each side sees the other's pointer
@@ -198,62 +176,6 @@ register file. Both resets of a ``tm_afifo`` must be asserted together, because 
 pointer reset alone looks like a jump to the other side. A reset of the source of a
 ``tm_pulse_sync`` while its toggle is high gives one extra pulse. ``tm_cfg_sync`` recovers from
 a reset of either side alone within one round trip.
-
-FIFOs in block RAM
-------------------
-
-The widest FIFOs of the core keep their words in block RAM (table below). ``tm_sfifo``,
-``tm_afifo`` and ``tm_packer_fifo`` take a parameter ``REG_READ``. When it is clear they are
-built as described above on ``tm_rf``. When it is set the storage is a ``tm_rf_reg`` and two
-registers follow it: the read port's own output register and the head register, which drives
-``r_data``. A word is fetched from storage whenever one of the two registers is free or is
-emptied in the same cycle, and the head takes the port output through its enable alone,
-because the DP16KD clock to output (4.3 ns) leaves no room for logic in front of it. One write
-and one read per cycle are sustained, in both clocks of ``tm_afifo``, whatever the fill.
-
-The write side counts a word from its write to its pop, wherever it is held. ``level`` of
-``tm_sfifo`` and ``tm_packer_fifo`` is that count exactly, and ``w_ready`` is low only at
-``DEPTH``. ``tm_afifo`` sends the pop pointer back to ``wclk``, so ``w_level`` and ``w_ready``
-behave as with ``REG_READ`` clear and a producer that reserves room by the level cannot
-overrun. ``DEPTH`` is a power of two from 16 to 512, and an elaboration check enforces this
-and the 2 to 128 range of the register-file build.
-
-The head is one cycle further from the write. In ``tm_sfifo`` and ``tm_packer_fifo`` a word
-written at edge *k* is fetched at edge *k* + 1 and is at the head (``r_valid`` high) after
-edge *k* + 2. In ``tm_afifo`` the fetch is made at the first ``rclk`` edge after the
-synchronized write pointer shows the word, so ``r_valid`` rises one ``rclk`` cycle later than
-with ``REG_READ`` clear. That edge is at least a full ``rclk`` cycle after the synchronizer
-output changed, so the read never meets the word's write. ``r_level`` counts the stored words
-only while both registers are full, because only then does every pop start the fetch that
-refills the head in time. It is registered from the state of the previous cycle less that
-cycle's pop, with the write pointer decoded one cycle late. So it is never more than the pops
-a reader can make back to back, starting in the cycle it reads ``r_level``, and it is zero
-exactly when ``r_valid`` is low. For example, a word that reaches an empty FIFO's head raises
-``r_valid`` and sets ``r_level`` to 1, and the words behind it join the count one or two
-cycles later.
-
-==================== =============== ======== ====================== ======
-Unit                 FIFO            Size     Read on                DP16KD
-==================== =============== ======== ====================== ======
-``tm_mac``           ``u_tx_fifo``   32 x 139 eop count, ``r_level`` 4
-``tm_reasm_fill``    ``u_fifo``      32 x 156 ``r_valid``            5
-``tm_packer_writer`` ``u_fifo``, two 16 x 160 ``r_valid``            5 each
-``tm_sdram_ctrl``    ``u_wd_fifo``   16 x 144 ``r_level``            4
-==================== =============== ======== ====================== ======
-
-A DP16KD holds 36 bits of a word, so each of these FIFOs takes one block for every 36 bits
-of its width, as the out-of-context syntheses show (``runs/ooc``). With four MACs, two
-packers, two reassemblers and two controllers that is 54 blocks. In a whole-design synthesis
-(``make synth``, commit 3ac2414 against 086e989, which also has the trace select stages) the
-design went from 145 to 199 DP16KD, from 1,644 to 976 TRELLIS_DPR16X4 and from 50,148 to
-49,294 LUT4. After packing (``make pack``) it takes 64,254 TRELLIS_COMB (76.8% of the device)
-against 68,700 (82%), and 199 of the 208 block RAMs against 145.
-
-The packer's data FIFOs are 16 deep, the smallest block RAM FIFO, although the packer's read
-credit still holds at most 8 beats in each. The controller's read FIFO (16 x 154) stays in
-distributed RAM. With it in block RAM as well, ``clk_sdram`` met
-167 MHz out of context on one seed of four, against four of four with the write-data FIFO
-alone (``runs/ooc/tm_sdram_ctrl.md``).
 
 Tests
 -----
@@ -276,18 +198,11 @@ tb_sram         2-cycle latency, back-to-back reads, same-address collisions (1c
                 injection for this and another ``MEM_ID``, counters, ``last_addr``, saturation,
                 clear, status zero when not selected, 2c with unrelated clocks
 tb_fifo         20,000 items each through ``tm_afifo`` (8 and 20.3 ns clocks both ways, drifting
-                read clock) and ``tm_sfifo``, random stalls, order, no loss or duplicate, levels,
-                each with ``REG_READ`` clear and set
-tb_fifo_top     ``make fifo-test``: the contract of the block RAM FIFOs for ``tm_sfifo``,
-                ``tm_packer_fifo`` and ``tm_afifo`` at depths 16 and 32, latency bounds, level
-                bounds, ``r_level`` bursts, flushes, six broken copies and the ``DEPTH`` checks
-                (``tests/unit/fifo``, verification page)
+                read clock) and ``tm_sfifo``, random stalls, order, no loss or duplicate, levels
 tb_sync         chain latencies and reset values, reset synchronizer release after two edges and
                 assertion without a clock, 400 pulses, 300 configuration values shown in order
 tb_clk          gated and divided logic counts the same edges with either body, ratios 0 to 11
 =============== ===================================================================================
-
-``make wrappers-test`` and ``make fifo-test`` both run in CI.
 
 ``make wrappers-seeded`` plants one bug at a time in a copy of ``rtl`` (21 bugs, at least one per
 testbench, one of them removing the late-write bypass for the netlist test) and fails unless
@@ -326,13 +241,15 @@ Target                  Does
 ``pins-check``          check the LPF against the pin plan and the banks
 ``platform-selftest``   feeds each flow check a bad input that it must reject
 ``slice-test``          the register slice cells against a queue model, and a broken copy
-``wrappers-test``       the wrapper and library testbenches
+``wrappers-test``       the wrapper and library testbenches, in CI
 ``wrappers-seeded``     the seeded-bug check of those testbenches
 ``wrapper-util``        the utilisation table above
 ======================= ===========================================================================
 
-nextpnr runs with ``--placer heap --placer-heap-beta 0.8 --router router2``
-(``runs/closure/04_congestion.md`` gives the reason) and neither ``--timing-allow-fail`` nor
+nextpnr runs with ``--placer heap --placer-heap-beta 0.8 --router router1``
+(``runs/closure/04_congestion.md`` gives the density, ``runs/fullsize/06_router1.md`` the
+router), each seed under a time limit of four hours (``PNR_TIME_LIMIT``), and neither
+``--timing-allow-fail`` nor
 ``--lpf-allow-unconstrained``. ``syn/timing_report.py`` prints each clock's achieved and required
 frequency from the JSON report and the hold result from the log (nextpnr prints hold violations
 only when it finds some), and fails on a missing section, an unparsed line, a missed clock or a
@@ -372,5 +289,3 @@ skew between two outputs of one PLL, and the routed clock insertion of both ends
 as well. Each step is one line of the output. Paths from input pads are I/O timing, which
 ``syn/io_timing.py`` checks. ``tm_sram_2c`` crosses inside the
 DP16KD, so its only fabric crossings are the injection pulses, which go through ``tm_sync``.
-A ``tm_afifo`` with ``REG_READ`` also crosses inside the DP16KD (write port on ``wclk``, read
-port on ``rclk``), so its only fabric crossings are its two pointer synchronizers.

@@ -13,7 +13,7 @@ Part                Job
 ``tm_reasm_engine`` per-queue state and every decision: reads, lookups, releases, header
                     parsing, dequeues, header skips
 ``tm_reasm_fill``   read data from the two channels into the head buffer, one FIFO for
-                    channel 1 in 5 DP16KD
+                    channel 1
 head buffer         ``tm_sram_1c`` 2,048 x 144, beat code, ``MEM_RA_HEAD0`` + side, 16 DP16KD
 ``tm_reasm_parse``  reads the 4-byte header at a queue's read position and checks it
 ``tm_reasm_tx`` (2) one per egress port, reads a dequeued frame beat by beat
@@ -87,13 +87,10 @@ Arrival
 
 Channel 0 writes its beats straight into the head buffer. Channel 1's beats wait in a 32-beat
 FIFO for the cycles that channel 0 leaves free, because both channels can deliver in one cycle
-and there is no backpressure. The FIFO is a ``tm_sfifo`` with ``REG_READ``, so its 156-bit words
-sit in block RAM behind a registered read, and a beat reaches the head buffer write one cycle
-later than it would from distributed RAM. Its ``level`` counts every beat from write to pop,
-wherever the FIFO holds it, so the free room is taken from it as before. A burst is sent on
-channel 1 only when it fits the FIFO's free room less the beats already asked for. One that does
-not fit is cut to the beats that fit, once at least 16 fit. Until then every channel 1 read
-waits, so that short bursts cannot starve a long one.
+and there is no backpressure. A burst is sent on channel 1 only when it fits the FIFO's free
+room less the beats already asked for. One that does not fit is cut to the beats that fit,
+once at least 16 fit. Until then every channel 1 read waits, so that short bursts cannot
+starve a long one.
 
 Each beat goes to its ring at the slot's first beat plus its count, so the two channels can
 arrive in any order. A queue's two outstanding reads always cover consecutive ranges, and
@@ -204,7 +201,7 @@ Item                             Size and reason
 ================================ ================================================================
 head buffer                      16 queues x 2 KB, one ring per queue, room for the largest
                                  packet (1,526 bytes with its header) plus the fetch in flight
-channel 1 FIFO                   32 beats, one whole burst, 32 x 156 in 5 DP16KD
+channel 1 FIFO                   32 beats, one whole burst
 egress rate per port             one beat every 2 cycles, 3.2 Gb/s
 reads outstanding                one per queue and channel, 32 slots
 lookups outstanding              one per side
@@ -273,37 +270,30 @@ Implementation
 --------------
 
 Out of context on the LFE5U-85F-8 (``make ooc-tm_reasm``, four seeds, the 67 MHz clock of
-``syn/ooc/tm_reasm_clocks.py``), as recorded in ``runs/ooc/tm_reasm.md`` for commit 041015d:
+``syn/ooc/tm_reasm_clocks.py``), as recorded in ``runs/ooc/tm_reasm.md``:
 
-======================================= ==============================================
+======================================= ==================
 Figure                                  Value
-======================================= ==============================================
-LUT4 (Yosys)                            4,459, plus 367 CCU2C and 87 TRELLIS_DPR16X4
-LUT4 (nextpnr, LUT RAM in)              5,715
-flip-flops                              3,282
-DP16KD                                  21
-Fmax, routed, seeds 1, 2, 3, 4          75.3, 73.2, 71.8, 74.0 MHz
-======================================= ==============================================
+======================================= ==================
+LUT4 (nextpnr, LUT RAM in)              6,297
+flip-flops                              3,118
+DP16KD                                  16
+Fmax, routed, seeds 1, 2, 3, 4          72.4, 74.2, 71.0, 75.1 MHz
+======================================= ==================
 
-The nextpnr count is from a ``--pack-only`` run of the same synthesis at commit f792a60. Of the
-21 DP16KD, 16 are the head buffer and 5 the channel 1 FIFO. With that FIFO in distributed RAM
-(commit 3ac2414) the unit took 4,579 LUT4, 165 TRELLIS_DPR16X4 and 3,118 flip-flops. The block
-RAM saves the FIFO's asynchronous read multiplexer and about 80 TRELLIS_DPR16X4, and adds the
-156-bit head register and the pop pointer.
+These are from commit 49daebf (``runs/ooc_units.md``). Before the egress port kept two beats
+in flight, seed 1 missed 67 MHz at 66.2 MHz (commit 2169bbf). Its worst path then, and seed
+2's, was the engine's operation pick, from the
+stage 1 queue through the open-queue mask, the candidates and the one-hot type choice to the
+stage 1 registers, with about 4 ns of logic and 11 ns of routing. On seeds 3 and 4 it was the
+channel 1 credit, from the fill FIFO's pointers through its level and the credit to the
+reserved count. The engine and the fill path use a registered copy of ``ch_up``, so the route
+from a controller on the other side of the die ends at a flop here, and ``rb_rsp`` leaves from
+a register.
 
-On seeds 1 and 3 the worst path runs from the fill FIFO's write pointer through its level and
-the channel 1 credit into ``reserved`` and ``req_new`` (13.3 ns on seed 1, 4.6 ns of it logic),
-and on seeds 2 and 4 from engine stage 1 into the row table's write data. Earlier, before the
-egress port kept two beats in flight, seed 1 missed 67 MHz at 66.2 MHz (commit 2169bbf), on the
-engine's operation pick from the stage 1 queue through the open-queue mask, the candidates and
-the one-hot type choice to the stage 1 registers. The engine and the fill path use a
-registered copy of ``ch_up``, so the route from a controller on the other side of the die ends
-at a flop here, and ``rb_rsp`` leaves from a register.
-
-The requirement allots about 4,200 LUTs to a reassembler, and the nextpnr count is about 36%
-more. A synthesis that kept the hierarchy, counting each LUT RAM cell as seven sites, split
-the unit into the engine (about 3,700 sites with its register files), the fill path (about
-960, of which the channel 1 FIFO, then 32 x 156 bits in LUT RAM, was about 740), the head
-buffer's correction and output stage (about 660, inside ``tm_sram_1c``), the parser (about
-230) and the two egress ports (about 170). That split was made before the changes recorded in
-the run record, and the channel 1 FIFO has since left the LUTs for block RAM.
+The requirement allots about 4,200 LUTs to a reassembler, and this is about 43% more. A
+synthesis that kept the hierarchy, counting each LUT RAM cell as seven sites, split it into the
+engine (about 3,700 sites with its register files), the fill path (about 960, of which the
+channel 1 FIFO, 32 x 156 bits in LUT RAM, is about 740), the head buffer's correction and
+output stage (about 660, inside ``tm_sram_1c``), the parser (about 230) and the two egress
+ports (about 170). That split was made before the changes recorded in the run record.

@@ -7,8 +7,8 @@ for 166 MHz, run at 125 MHz with CAS latency 3). The controller takes requests f
 reassemblers in ``clk_core``, arbitrates them round robin into one command FIFO, and serves
 them strictly in that order in ``clk_sdram``. Write data follow their request through a
 write-data FIFO, and read beats and write completions come back through two more FIFOs. All
-four are ``tm_afifo`` cells of 16 entries. The write-data FIFO keeps its beats in four DP16KD
-behind a registered read (``REG_READ``), and the other three are register files.
+four are ``tm_afifo`` cells (16 entries, register files), so the controller uses no block
+RAM.
 
 =================== ============== ==================================================================
 Part                Clock          Job
@@ -17,8 +17,7 @@ Part                Clock          Job
                                    check-bit regeneration, completion routing, channel state, read hold
 ``tm_sdram_poison`` ``clk_core``   poison table, eight beat addresses with a flag per 64-bit half
 ``tm_sdram_regs``   ``clk_core``   registers and counters (:doc:`../regs/sdram`)
-``tm_afifo`` x 4    both           commands (32 bits), write beats (144, block RAM), read beats (154),
-                                   completions (5)
+``tm_afifo`` x 4    both           commands (32 bits), write beats (144), read beats (154), completions (5)
 ``tm_sdram_engine`` ``clk_sdram``  current and next request, commands, initialisation, refresh, drain
 ``tm_sdram_bank``   ``clk_sdram``  one per bank: open row and the bank's command spacing
 ``tm_sdram_rdpath`` ``clk_sdram``  DQ transfer from ``clk_sdram_rd``, capture latency tap, beat assembly,
@@ -37,13 +36,6 @@ fed. Each beat is registered, checked one 64-bit half at a time with ``tm_secded
 written corrected with its byte enables. Uncorrectable beats are written as they came, counted
 and reported on ``ev_wecc``. Read beats are given new check bits with ``tm_beat_ecc_enc`` on
 their way out.
-
-The front end reserves room in the write-data FIFO by its ``w_level``, which counts a beat
-from its write until the engine pops it, wherever the FIFO holds it. The engine counts a beat
-as present through ``r_level``, which never promises more beats than can be popped back to
-back, so a WRITE never finds the FIFO's head empty. A beat reaches the head one ``clk_sdram``
-cycle later than it would from distributed RAM, and the efficiency test gives the same
-figures to the cycle with either storage (``runs/ooc/tm_sdram_ctrl.md``).
 
 Read beats and completions are taken from their FIFOs every cycle and passed on only while
 ``ch_up`` is high. A read beat spends one cycle in a return register while the poison table
@@ -303,47 +295,36 @@ mixed frames (IMIX)               4 to 32      84 to 97%                   66 to
 single beats                      1 beat                    51.5%
 ================================= ============ ============ ============== ==================
 
-The derived column is 4*n* / (4*n* + *t* + 1.6) less 0.5% of refresh, with *t* = 1.25 turnaround
-cycles per burst for four requesters and 2.5 for strict alternation, and the last column is the
-data share needed divided by the derived efficiency. The measured figures are higher because the
-test's pool of ten segments gives fewer row changes than one in four. Measured figures are from
-the unit test (``make efficiency``, seed 1, commit 02afb28), saturating requesters over 200 us,
-random banks and rows from a pool of ten segments, ``SD_DATA`` / ``SD_BUSY``. The test fails if
-the 32-beat cases fall below 95% or the 4-beat case below 80%. At commit 736eb99, with the
-write-data FIFO in block RAM, the four measured rows read 97.7%, 97.6%, 83.8% and 51.4%, the
-same to the cycle as before that change (``runs/ooc/tm_sdram_ctrl.md``). The burst sizes for
-real traffic come from the packers and reassemblers, and only the full-length runs can confirm
-them.
+The derived column is 4*n* / (4*n* + *t* + 1.6) less 0.5% of refresh, with *t* = 1.25
+turnaround cycles per burst for four requesters and 2.5 for strict alternation, and the last
+column is the data share needed divided by the derived efficiency. The measured figures are
+higher because the test's pool of ten segments gives fewer row changes than one in four.
+Measured figures are from the unit test (``make efficiency``, seed 1, commit 02afb28), saturating requesters over 200 us, random banks and
+rows from a pool of ten segments, ``SD_DATA`` / ``SD_BUSY``. The test fails if the 32-beat
+cases fall below 95% or the 4-beat case below 80%. The burst sizes for real traffic come from
+the packers and reassemblers, and only the full-length runs can confirm them.
 
 Results
 -------
 
-Out-of-context build with ``make ooc-tm_sdram_ctrl`` on seeds 1 to 4 at commit 736eb99 (record
-in ``runs/ooc/tm_sdram_ctrl.md``), targets 67 MHz for ``clk_core`` and 167 MHz for
-``clk_sdram`` and ``clk_sdram_rd``:
+Out-of-context build with ``make ooc-tm_sdram_ctrl OOC_FREQ=167`` on seeds 1 to 4 (record
+in ``runs/ooc/tm_sdram_ctrl.md``, commit 02afb28), targets 67 MHz for ``clk_core`` and
+167 MHz for ``clk_sdram``:
 
 ====================== ==========================================================
 Figure                 Value
 ====================== ==========================================================
-LUT4 (Yosys)           2,838, plus 218 CCU2C and 49 TRELLIS_DPR16X4
-LUT4 (nextpnr)         3,568, carries and LUT RAM in (``--pack-only`` at commit f792a60)
-flip-flops             2,574
-block RAMs             4 DP16KD (write-data FIFO)
-``clk_core``           101.8, 101.1, 92.2 and 94.8 MHz, met on every seed
-``clk_sdram``          169.6, 177.8, 174.5 and 172.9 MHz, met on every seed
+LUT4 (nextpnr)         3,035: 2,163 logic, 392 carry, 320 RAM (crossing FIFOs)
+flip-flops             1,780
+block RAMs             0
+``clk_core``           96.1, 103.0, 101.1 and 101.7 MHz, met on every seed
+``clk_sdram``          177.4, 167.5, 178.7 and 176.4 MHz, met on every seed
 ====================== ==========================================================
 
-The worst ``clk_sdram`` paths are the engine's own: the next request's row into a bank's
-precharge flag (seeds 1 and 4, about 5.9 ns with 1.65 ns of logic), the output of
-``u_ctl_sync`` through a carry chain (seed 2) and the column strobe into the next command
-register (seed 3). The crossing from ``clk_sdram_rd`` is not in this build, because its source
-is the input register in the FPGA top.
-
-The read FIFO (16 x 154) stays in distributed RAM. With both FIFOs in block RAM ``clk_sdram``
-met 167 MHz on one seed of four, at 162.3, 168.0, 166.5 and 157.8 MHz, and every read beat
-reached the core a cycle later, which took the single-beat efficiency from 51.4% to 50.2%. The
-misses were engine paths that meet with either FIFO alone, so we put them down to the spread
-of nine DP16KD and their head registers beside the engine.
+The worst ``clk_sdram`` paths are the registered row compare, the command FIFO pop and the
+capture latency tap, each with six to nine logic cells (LUTs and carry cells). The ``clk_core`` limit is the round
+robin into the command FIFO and the request counters. The crossing from ``clk_sdram_rd`` is
+not in this build, because its source is the input register in the FPGA top.
 
 Unit tests
 ----------

@@ -1,20 +1,16 @@
 Trace capture
 =============
 
-The trace unit (``tm_trace``) records one of eight 128-bit groups of core signals (wired in
-``tm_chip``) into a trace RAM of 2,048 words, one word per core cycle or per change, and stops
-a programmable number of samples after a trigger. The group is selected near its source by
-``tm_trace_select``, so only two 128-bit buses reach the unit. The host reads the RAM back
-through the register bus.
+The trace unit (``tm_trace``) records one of eight 128-bit groups of core signals (``groups``,
+wired in ``tm_chip``) into a trace RAM of 2,048 words, one word per core cycle or per change, and
+stops a programmable number of samples after a trigger. The host reads the RAM back through
+the register bus.
 
 ================================ ======================================================
 Part                             Job
 ================================ ======================================================
-``tm_trace_select`` (in          group select, two register stages by the sources
-``tm_chip``)
 registers and read back          configuration, arm, stop, RAM word fetch, free clock
-``tm_clk_gate``                  clock of the capture engine, enabled while armed and
-                                 the select stages are full
+``tm_clk_gate``                  clock of the capture engine, enabled while armed
 ``tm_trace_capture``             sample, trigger, write pointer and phase
 trace RAM (``tm_sram_1c``, two)  2,048 x 72 data bits each, ``MEM_TR_RAM`` and the next number
 ================================ ======================================================
@@ -22,26 +18,14 @@ trace RAM (``tm_sram_1c``, two)  2,048 x 72 data bits each, ``MEM_TR_RAM`` and t
 Ports
 -----
 
-========================= ========= ==============================================
+========================= ========= =================================
 Port                      Direction Use
-========================= ========= ==============================================
-``group_select``          out       one-hot group select, zero while not armed
-``group_buses``           in        two 128-bit buses from ``tm_trace_select``
+========================= ========= =================================
+``groups``                in        eight 128-bit signal groups
 ``events``                in        64 event strobes, for the trigger
 ``rb_req``, ``rb_rsp``    both      registers, unit 14
 ``mem_ctl``, ``mem_stat`` both      error control of the trace RAM
-========================= ========= ==============================================
-
-``tm_trace_select`` has no reset.
-
-========================= ========= ==============================================
-Port                      Direction Use
-========================= ========= ==============================================
-``clk``                   in        core clock
-``select``                in        ``group_select`` of the trace unit
-``groups``                in        eight 128-bit signal groups
-``buses``                 out       ``group_buses`` of the trace unit
-========================= ========= ==============================================
+========================= ========= =================================
 
 Capture
 -------
@@ -49,7 +33,9 @@ Capture
 A trace RAM word holds a 128-bit sample and a 16-bit field with the number of cycles since the
 previous stored sample. In the default mode every cycle is stored and the field is 1, and in
 change-only mode a sample is stored only when it differs from the last stored one (or is the
-trigger sample), so the field gives the time that passed.
+trigger sample), so the field gives the time that passed. The group is picked with a one-hot
+select and registered together with the event vector, so a sample and the events of its cycle
+arrive at the trigger logic together.
 
 Writing CTRL with the arm bit starts a capture from RAM address 0. The engine first stores
 PRETRIG samples (phase 0), then waits for a trigger while it goes on storing around the RAM
@@ -69,49 +55,16 @@ The capture runs from FIRST = trigger address - PRETRIG around the RAM, oldest f
 with PRETRIG = 100 and the trigger sample at address 700, the capture is addresses 600 to 2,047
 and 0 to 599, and address 700 holds the trigger sample.
 
-Group selection
----------------
-
-The groups come from all over the die, so we select one near the sources instead of bringing
-1,024 wires to the trace unit. ``tm_trace_select`` clears each group with its select bit into a
-first register of its own, which the placer can put by the group's source. The select bit acts
-through the flop's synchronous reset, so this stage takes no LUTs. A second register stage ORs
-the first registers into two buses, one for groups 0, 1, 2 and 5 (the classifier, packer 0, and
-the commit and allocation signals) and one for groups 3, 4, 6 and 7 (SDRAM channel 0, reassembler 0 and the control
-groups). The trace unit ORs the two buses into the engine's sample register.
-
-Every group takes these two cycles, and the trace unit delays the event vector by two registers
-as well, so a sample and the events of its cycle reach the trigger logic together. A capture
-holds the same samples as before, in the same relation to the events, and the only difference
-is a fixed latency. A value that is on a group during core cycle *n* is written into the trace
-RAM at the end of cycle *n* + 3, two cycles later than with the selection inside the unit.
-
-The select register (``group_select``) is loaded with the one-hot group while the unit is armed
-and with zero otherwise, so both stages hold zero between captures. After an arm the engine's
-gate stays closed for two cycles while the stages fill with the selected group. For example,
-an arm written at the end of cycle 100 still stores the sample of cycle 101 first, and this is
-also true for an arm written while armed with another group. A forced trigger is taken on the
-sample that is in the sample register when the engine sees the force, which is now a sample
-from two cycles earlier relative to the force write.
-
 Clock gate
 ----------
 
 The capture engine is written with the gated clock and its enable from ``tm_clk_gate``. The
-enable is the armed flag, once the select stages have filled. The arm write sets the flag, and
-it drops when the engine reports phase 3 for the current arm or when the host writes the stop
-bit, which closes the gate in the next cycle as before. The engine notices a new arm by a
-toggle that differs from the one it saw last, so it restarts correctly on its first gated
+enable is the armed flag, which the arm write sets and which drops when the engine reports
+phase 3 for the current arm or when the host writes the stop bit. The engine notices a new arm
+by a toggle that differs from the one it saw last, so it restarts correctly on its first gated
 edge. In the FPGA the clock is passed through and the enable gates every flop of the engine.
 The registers, the RAM and the read back stay on the free clock, and the RAM write port is
 driven by the engine, whose flops sit on the same clock tree.
-
-The two event delay registers are on the free clock with the armed flag as their enable. The
-select stages in ``tm_chip`` have no enable. Their data stays at zero between captures, and
-while a capture runs only the selected group's flops change, so they do not toggle while no
-capture is wanted. We did not give them the armed flag as an enable because that would be a
-net to about 1,200 flops spread over the die, the wiring the stages are there to remove. Their
-clock pins still toggle in every cycle, which in the ASIC costs the clock power of those flops.
 
 Read back
 ---------
@@ -137,52 +90,37 @@ delta field, the word code required of every memory and the split.
 Resources and timing
 --------------------
 
-The out-of-context run (``make ooc-tm_trace OOC_FREQ=67``, which runs ``syn/ooc/ooc.sh`` on
-seeds 1 to 4, Yosys 0.69, nextpnr-ecp5 0.11.1, commit 96de02a, recorded in
-``runs/ooc/tm_trace.md``) gave these figures. It covers ``tm_trace`` only, because
-``tm_trace_select`` is spread over ``tm_chip``.
+The out-of-context run (``OOC_SEEDS="1 2 3 4" syn/ooc/ooc.sh tm_trace 67 <dir> clk=67``, Yosys
+0.69, nextpnr-ecp5 0.11.1, commit f0cde27, recorded in ``runs/ooc/tm_trace.md``) gave these
+figures.
 
 =========================== ===================== ==========
 Quantity                    Result                Budget
 =========================== ===================== ==========
-LUT4 (Yosys), CCU2C         2,183, 77
-TRELLIS_COMB (nextpnr)      2,387                 2,000
-flip-flops                  1,665
+LUT4 (Yosys), CCU2C         2,803, 70
+TRELLIS_COMB (nextpnr)      2,985                 2,000
+flip-flops                  1,535
 DP16KD                      18                    16
-``clk``, seeds 1 to 4       84.50 to 90.04 MHz    67 MHz
+``clk``, seeds 1 to 4       88.67 to 90.50 MHz    67 MHz
 =========================== ===================== ==========
 
-``tm_trace_select`` synthesized alone with the same Yosys takes 264 LUT4 (256 for the ORs of
-the second stage, one for each select bit) and 1,280 flip-flops. In ``tm_chip`` the flops of the bits that groups 5
-to 7 leave at zero are removed, which leaves at most 1,230 by the group widths (112, 120 and
-102 bits).
-
-The block is over its LUT budget, and the two trace RAM wrappers (SECDED on 72 bits each and
-the same-address bypass of the FPGA body) take most of it. With the AND-OR of eight groups
-still inside, the same run on the parent commit gave 2,916 logic cells, so the move saved 529
-here against 264 LUT4 in ``tm_trace_select``. The worst path of every seed runs from a DP16KD
-output through a half's correction into its output register.
+The block is over its LUT budget. Most of it is the two trace RAM wrappers (SECDED on 72 bits
+each and the same-address bypass of the FPGA body) and the group selection, 128 bits out of
+eight. Before the split, one wrapper took about 830 LUTs and the selection about 650. The worst
+path of every seed runs from a DP16KD output through a
+half's correction into its output register.
 
 Verification
 ------------
 
-The unit testbench (``tests/unit/trace``) runs ``tm_trace_select`` and ``tm_trace`` together.
-It drives every group with the cycle number, so each stored sample tells when it was taken, and
-reads every capture back through the registers. ``make broken`` in that folder builds a copy of
-``tm_trace_select`` in which group 3 skips its first register and passes only if the testbench
-fails on it.
+The unit testbench (``tests/unit/trace``) drives every group with the cycle number, so each stored
+sample tells when it was taken, and reads every capture back through the registers.
 
 =================================================== ============================================
 Case                                                Check
 =================================================== ============================================
 register reset values and read back, gate while     values, capture enable low
 idle
-a marker on each group in turn, in the cycle of an  first stored sample is of the cycle after the
-event trigger, PRETRIG 8                            arm write, the marker is written 3 cycles after
-                                                    its cycle and is the trigger sample, and its
-                                                    neighbours are that group's samples
-arm again while armed, group 1 to group 6           first sample after the arm is group 6 of the
-                                                    cycle after the arm write
 value trigger on group 3 with 100 samples before    2,048 consecutive samples around the trigger
                                                     cycle, deltas, group, trigger address
 event trigger with no pre-trigger samples           first sample is the event cycle
