@@ -8,12 +8,14 @@ unit and writes the table with `syn/ooc/table.py`, which fails when a log or a r
 is missing or a clock misses on more than one seed of four. The scripts are
 `syn/ooc/ooc.sh` and `syn/ooc/<unit>.ys` with `syn/ooc/<unit>_clocks.py`.
 
-## Release commit
+## Block RAM FIFOs, withdrawn
 
 `make ooc-all` from a clean clone of commit ace44a5, within `make release`, with the MAC
 transmit FIFO, the reassembler fill FIFO, the packer data FIFOs and the SDRAM write-data FIFO
 in block RAM and the trace groups selected outside the trace unit. Every clock of every unit
-meets its raised target on all four seeds. Routed Fmax in MHz; LUT4 is nextpnr's packed
+met its raised target on all four seeds. These changes were withdrawn before the release,
+because they made full-size routing slower (`runs/fullsize/07_bram_fifos.md`), so the
+released RTL's figures are those of the next section. Routed Fmax in MHz; LUT4 is nextpnr's packed
 count of seed 1.
 
 | Unit | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met | LUT4 | DP16KD |
@@ -32,7 +34,7 @@ count of seed 1.
 | tm_host | clk_host | 80 | 201.9 | 208.8 | 196.3 | 204.9 | 4 of 4 | 3282 | 2 |
 | tm_trace | clk | 67 | 84.5 | 90.0 | 86.2 | 84.5 | 4 of 4 | 2337 | 18 |
 
-## Commits f8647f4 and 49daebf
+## Commits f8647f4 and 49daebf, the released RTL
 
 `make ooc-all` on commit f8647f4, and `make ooc-tm_reasm` again on commit 49daebf, whose only
 RTL change since is the reassembler's egress port. Routed Fmax in MHz; LUT4 is nextpnr's

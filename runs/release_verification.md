@@ -1,13 +1,15 @@
 # Verification runs for the release
 
-## Release commit
+## Commit f01a0f0, block RAM FIFOs (withdrawn)
 
 `make -k -j4 release TB_JOBS=3` from a clean clone of commit f01a0f0, with an empty build
 folder, on the 15-core build machine while two other place-and-route runs shared it.
 Verilator 5.046, Icarus 13, Yosys 0.69 on one thread, rumur (Debian package), nextpnr-ecp5
-0.11. The RTL is that of commit 086e989 (block RAM FIFOs, trace select stages, receive slice).
-Place and route, the crossing and interface checks and the bitstream of the same run are in
-`runs/fullsize/07_release.md`.
+0.11. The RTL was that of commit 086e989 (block RAM FIFOs, trace select stages, receive
+slice), which was withdrawn before the release because its routing was slower
+(`runs/fullsize/07_bram_fifos.md`). The run was stopped during place and route, so the
+table below is everything but place and route. The released RTL is that of 49daebf (next
+section, and the full-length runs of the released commit at the end).
 
 | Run | Command | Result |
 |---|---|---|
