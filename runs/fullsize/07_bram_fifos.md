@@ -35,7 +35,8 @@ seed 3 for example:
 Router1's queue of unrouted arcs fell much more slowly than on the released netlist. After
 93 minutes of routing it held 74,363 arcs on seed 3, 71,291 on seed 4, 108,384 on seed 2 and
 140,295 on seed 1, where the released netlist had finished seed 3 at 93 minutes and held 39,455
-arcs on it at 72. A likely cause is that with 199 of the 208 block RAM sites taken, each
+arcs on it at 72. The run was stopped after 94 to 101 minutes of routing, with 74,339 arcs
+queued on seed 3, 68,641 on seed 4, 112,622 on seed 2 and 121,513 on seed 1. A likely cause is that with 199 of the 208 block RAM sites taken, each
 FIFO's block RAMs land wherever a site is left, often away from their users, and each FIFO's
 140 to 160-bit write and read buses must reach them there.
 
