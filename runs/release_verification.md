@@ -1,5 +1,21 @@
 # Verification runs for the release
 
+## Full-length runs on commit 93787d5
+
+The RTL of commit 93787d5 is that of 49daebf. Its harness walks the scoreboard once a
+simulated microsecond while draining (from f01a0f0), which lets `admission_floor` finish.
+`make sim test-full` in a worktree of that commit: 8 passed, 0 failed.
+
+| Case | Out | Loss, pause | SDRAM utilisation | Wall time |
+|---|---|---|---|---|
+| `full_1518` | 2,482.2 Mb/s of 2,500 offered (20 ms) | none | 0.627, 0.626 | |
+| `full_64` | 2,496.8 Mb/s | none | 0.665, 0.662 | 143 s |
+| `full_lockstep_2q` | 982.4 Mb/s on each of ports 1 and 3 (986.1 offered) | none | 0.498, 0.498 | 89 s |
+| `full_lockstep_3q` | 830.6 Mb/s on each of three ports | none | 0.631, 0.631 | 66 s |
+| `latency_flush_limit` | six probes 16.5 to 19.9 us, early flush off | | | 14 s |
+| `proto_free_pool` | about 30 MB held, then drained: 22,048 frames | none lost, pause only while held | | 802 s |
+| `admission_floor` | every port paused at the floor (`FREE_MIN` 71, at most 88), then 21,939 frames drained | none lost, free list never empty | | 987 s |
+
 ## Commit f01a0f0, block RAM FIFOs (withdrawn)
 
 `make -k -j4 release TB_JOBS=3` from a clean clone of commit f01a0f0, with an empty build

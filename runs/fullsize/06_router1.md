@@ -8,7 +8,9 @@ keeps everything else of the flow and changes only the router.
 
 Netlist: commit 0a37253, whose RTL is that of 49daebf (the release verification), synthesized
 with one Yosys thread: 49,511 LUT4, 3,166 CCU2C, 1,644 TRELLIS_DPR16X4, 40,435 TRELLIS_FF,
-145 DP16KD, and after packing 68,057 TRELLIS_COMB (81%). Flow: `--placer heap
+145 DP16KD, and after packing 68,057 TRELLIS_COMB (81%). After the changes of run 07 were
+withdrawn, `make synth` on commit 93787d5 produced a byte-identical netlist (`cmp`), so this
+run stands for that commit and its successors with the same RTL and flow. Flow: `--placer heap
 --placer-heap-beta 0.8 --router router1 --pre-place syn/io_place.py`, seeds 1 to 4, one
 thread each, side by side with other work on the machine.
 
