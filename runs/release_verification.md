@@ -8,7 +8,7 @@ simulated microsecond while draining (from f01a0f0), which lets `admission_floor
 
 | Case | Out | Loss, pause | SDRAM utilisation | Wall time |
 |---|---|---|---|---|
-| `full_1518` | 2,482.2 Mb/s of 2,500 offered (20 ms) | none | 0.627, 0.626 | |
+| `full_1518` | 2,482.2 Mb/s of 2,500 offered (20 ms) | none | 0.627, 0.626 | 119 s |
 | `full_64` | 2,496.8 Mb/s | none | 0.665, 0.662 | 143 s |
 | `full_lockstep_2q` | 982.4 Mb/s on each of ports 1 and 3 (986.1 offered) | none | 0.498, 0.498 | 89 s |
 | `full_lockstep_3q` | 830.6 Mb/s on each of three ports | none | 0.631, 0.631 | 66 s |
