@@ -19,17 +19,17 @@ produced on the final RTL are marked so, and the README lists them with the know
    * - Clock and reset plan
      - the Clocks, Resets and Clock crossings sections of :doc:`specification`
      - the reset table of :doc:`verification`, every reset run alone at the top level on
-       the final RTL. The crossing check on routed delays has not run on the final RTL
-       (no routed placement)
+       the final RTL. The crossing check on the routed delays of run 06
+       (``runs/fullsize/06_router1.md``): 2,317 crossings, none failing, on seeds 3 and 4
    * - Floorplan as built
      - :doc:`floorplan`
-     - the placements of the routed runs of earlier commits and the placer's view of
-       run 04 (``runs/fullsize/``). No placement of the final RTL routed
+     - run 06, whose seeds 3, 4 and 1 routed the final netlist with every clock met
+       (``runs/fullsize/06_router1_seed3_placement.png``)
    * - External timing budgets
      - the interface timing budgets in the Budgets section of :doc:`specification`
        (``doc/timing_budgets.rst``)
-     - data-sheet figures marked (a), and routed pad delays from run 03 of commit c373509.
-       ``make io-timing`` gives them again from any routed run
+     - data-sheet figures marked (a), and routed pad delays from run 06, seed 3, where every
+       interface passes. ``make io-timing`` gives them again from any routed run
    * - What is seen at the ports and registers
      - :doc:`interface`, with the register pages
      - the top-level cases of :doc:`verification`, with the outcome of every case where
