@@ -115,7 +115,10 @@ has not run says so.
      - The phase is a build setting, stepping stays on one side of the edge, reads are
        held while it steps, and a capture latency register matches it.
      - Crossing slack at every permitted phase from the routed design, and a step during
-       traffic in the testbench. Partly run: ``phase_step`` passes in CI. ``make cdc`` bounds the read transfer at each of the nine permitted phase steps, and every step passed on the routings of commits c373509 and fb562f9 (``runs/closure/04_congestion.md``). No placement of the final RTL has routed, so it has not run there.
+       traffic in the testbench. ``phase_step`` passes in CI. ``make cdc`` bounds the read
+       transfer at each of the nine permitted phase steps, and every step passed on seeds 3
+       and 4 of run 06, the final netlist (latest 1.88 ns against bounds of 5.50 to 7.50 ns,
+       ``runs/fullsize/06_router1.md``), as on the routings of commits c373509 and fb562f9.
    * - 13
      - Skipping a corrupt header released the segment the packer was still filling. The
        segment went to another queue while the first queue's next frames were still
