@@ -52,7 +52,7 @@ The verification figures are from the release verification of 49daebf
 (`runs/release_verification.md`), and the full-length runs were repeated on commit 93787d5,
 whose harness drains faster, so `admission_floor` finished for the first time. `make release`
 has not been run from a clean checkout of this commit, so version 1.0 is not declared.
-`.ci/run` passed from a clean clone of commit fb9c56e with an empty HOME in 11 min 45 s, with
+`.ci/run` passed from a clean clone of commit 00c2a8c with an empty HOME in 12 min 35 s, with
 52 cases and 4 planted faults caught.
 
 | Target | Figure | Met | Run, commit |
