@@ -21,8 +21,10 @@ PNR_SEEDS    := $(PNR_SEED) $(PNR_OTHERS)
 # SDRAM DQ registers beside their pads. syn/floorplan.py is the unit floorplan, not used.
 PNR_PRE_PLACE ?= syn/io_place.py
 PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router1 --pre-place $(PNR_PRE_PLACE)
-# a seed that router1 cannot finish is stopped and reported, so make pnr always ends
-PNR_TIME_LIMIT ?= 4h
+# a seed that router1 cannot finish is stopped and reported, so make pnr always ends. The
+# routed seeds of run 06 ended within 135 minutes (placement and routing); seed 2's queue had
+# stopped falling after 40 minutes of routing.
+PNR_TIME_LIMIT ?= 3h
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
 .PHONY: ooc-all synth synth-chip pack pnr cdc io-timing bitstream pins pins-check platform-selftest slice-test wrappers-test wrappers-seeded wrapper-util FORCE

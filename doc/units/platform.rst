@@ -248,7 +248,8 @@ Target                  Does
 
 nextpnr runs with ``--placer heap --placer-heap-beta 0.8 --router router1``
 (``runs/closure/04_congestion.md`` gives the density, ``runs/fullsize/06_router1.md`` the
-router), each seed under a time limit of four hours (``PNR_TIME_LIMIT``), and neither
+router), each seed under a time limit of three hours (``PNR_TIME_LIMIT``; the routed seeds of run 06
+ended within 135 minutes), and neither
 ``--timing-allow-fail`` nor
 ``--lpf-allow-unconstrained``. ``syn/timing_report.py`` prints each clock's achieved and required
 frequency from the JSON report and the hold result from the log (nextpnr prints hold violations

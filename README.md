@@ -95,7 +95,7 @@ Timing and size:
   so version 1.0 is not declared. Run 06's place and route was made from the main checkout
   of 0a37253, whose synthesized netlist the release commit reproduces exactly. Seed 2 was
   stopped there after 79 minutes of routing, so its figure is unknown. `make pnr` now stops a
-  seed after four hours (`PNR_TIME_LIMIT`) and reports it, so it ends even when one seed does
+  seed after three hours (`PNR_TIME_LIMIT`; run 06's routed seeds ended within 135 minutes) and reports it, so it ends even when one seed does
   not route.
 - Full-size place and route takes about two hours per seed: router1 needs 93 to 111 minutes
   on the seeds that route. router2 diverges on this design at every density tried, and the
