@@ -8,8 +8,10 @@ reading the plan and the requirements. Rows 18 to 23 were found while the closur
 (register slices between the die's sides, registered arbiter and status paths) and the
 release defects were worked through, by the protocol models, the top-level cases written
 from the specification, and the netlist run. Rows 24 and 25 come from the flow. The last
-column names the test or run that covers the row and its current result. A row whose test
-has not run says so.
+column names the test or run that covers the row and its current result. The results are
+those of the release run of version 1.0 on commit a60efbf (``runs/release_verification.md``
+and ``runs/fullsize/08_release.md``), where the unit tests were also run on the same clone,
+unless a row names another run. A row whose test has not run says so.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ has not run says so.
      - Every segment is striped over both channels in 512-byte blocks (one 1 KB row at the
        same bank and row in each channel), with one free list.
      - ``lockstep_2q`` and ``lockstep_3q`` full-length runs, per-channel utilisation.
-       Passed on commit 49daebf: both cases in CI, and at full length 982.4 Mb/s on each port with utilisation 0.498 on both channels (two queues), 830.6 Mb/s per port with 0.631 on both (three queues), ``runs/testbench.md``.
+       Passed on commit a60efbf: both cases in CI, and at full length 982.4 Mb/s on each port with utilisation 0.498 on both channels (two queues), 830.6 Mb/s per port with 0.631 on both (three queues), ``runs/release_verification.md``.
    * - 2
      - A 1 us flush makes 64-byte frames over 32 queues at 2.5 Gb/s flush every residue,
        writing and reading each partial beat twice, about 6.25 Gb/s against 5.6 Gb/s.
@@ -37,7 +39,7 @@ has not run says so.
        writer to be idle for the flush time, and a partial beat is fetched again only when
        it completes a packet.
      - ``small_32q`` full-length run at 2.5 Gb/s, no loss and no pause below the rated
-       load. Passed on commit 49daebf: 2,497 Mb/s at the rated load with no loss and no pause, utilisation 0.665 and 0.662, ``runs/release_verification.md``.
+       load. Passed on commit a60efbf: 2,497 Mb/s at the rated load with no loss and no pause, utilisation 0.665 and 0.662, ``runs/release_verification.md``.
    * - 3
      - A commit could run ahead of the data: the queue's next block goes to an idle
        channel 1 and completes before the earlier block on a busy channel 0, so the count
@@ -54,7 +56,7 @@ has not run says so.
      - The classifier starts a frame only when its ring has credit for all of it, the
        writer and reader serve an idle queue's first burst ahead of backlogged queues, and
        the loaded latency is derived in the specification.
-     - ``latency_idle``, ``latency_loaded`` and ``latency_overload`` cases. Passed on commit 49daebf: 7.9 to 8.2 us with the rest idle, 11.8 to 17.4 us loaded, 11.0 to 12.1 us under overload, ``runs/testbench.md``.
+     - ``latency_idle``, ``latency_loaded`` and ``latency_overload`` cases. Passed on commit a60efbf: 7.9 to 8.2 us with the rest idle, 11.8 to 17.4 us loaded, 11.0 to 12.1 us under overload, ``runs/testbench.md``.
    * - 5
      - The classifier needed 11 to 13 cycles per frame because the header waits for the
        address-table and occupancy reads, so 64-byte frames carry at most 2.33 Gb/s.
@@ -70,7 +72,7 @@ has not run says so.
      - medium
      - Shallow FIFOs use the register-file wrapper (distributed RAM here), beats keep their
        own check bits, and the budget is about 150 blocks.
-     - Synthesis utilisation report. Passed: 145 DP16KD of 208 after synthesis of commit 49daebf (the trace RAM split in two halves takes one more), ``runs/fullsize/04_merged_heap08.md``.
+     - Synthesis utilisation report. Passed: 145 DP16KD of 208 after synthesis of commit a60efbf (the trace RAM split in two halves takes one more), ``runs/fullsize/08_release.md``.
    * - 7
      - A double error in an in-band header (1,518 read as 3,566) passes because the
        controller regenerates ECC on read, and the queue then waits for an impossible
@@ -117,8 +119,9 @@ has not run says so.
      - Crossing slack at every permitted phase from the routed design, and a step during
        traffic in the testbench. ``phase_step`` passes in CI. ``make cdc`` bounds the read
        transfer at each of the nine permitted phase steps, and every step passed on seeds 3
-       and 4 of run 06, the final netlist (latest 1.88 ns against bounds of 5.50 to 7.50 ns,
-       ``runs/fullsize/06_router1.md``), as on the routings of commits c373509 and fb562f9.
+       and 4 of run 06 and on seed 3 of the release run 08 (latest 1.88 ns against bounds of
+       5.50 to 7.50 ns, ``runs/fullsize/08_release.md``), as on the routings of commits
+       c373509 and fb562f9.
    * - 13
      - Skipping a corrupt header released the segment the packer was still filling. The
        segment went to another queue while the first queue's next frames were still
@@ -153,7 +156,7 @@ has not run says so.
      - Each committed frame's length is pushed into a dual-clock FIFO (``tm_afifo``) whose
        Gray pointer steps by one per frame, and the core reads a frame only when its length
        has crossed. The committed state is outside the clock-loss reset.
-     - MAC unit test with drifting clocks and the ``rxc_stop`` case. Passed on commit 49daebf: the MAC unit test with drifting clocks, and ``rx_fifo_commit`` and ``rxc_stop`` in CI.
+     - MAC unit test with drifting clocks and the ``rxc_stop`` case. Passed on commit a60efbf: the MAC unit test with drifting clocks, and ``rx_fifo_commit`` and ``rxc_stop`` in CI.
    * - 17
      - A receive clock that changes frequency without stopping (25 to 125 MHz after
        auto-negotiation) is not seen as a loss, so the port stays at the wrong speed.
@@ -170,7 +173,7 @@ has not run says so.
        the SDRAM controller keeps the addresses of poisoned beats in a table and poisons
        them again on read, and the egress MAC asserts TX_ER on the bad beat.
      - Packer, reassembler and SDRAM unit tests, ``rx_fifo_poison`` case. Passed on commit
-       49daebf: the frame leaves with TX_ER from its poisoned beat to its end, the packer
+       a60efbf: the frame leaves with TX_ER from its poisoned beat to its end, the packer
        counts one beat and the reassembler two. The table holds eight beats, and a beat that
        finds it full leaves clean (README known issues).
    * - 19
@@ -181,8 +184,8 @@ has not run says so.
        above 88, whatever the thresholds are.
      - Classifier unit test (free count falling with thresholds far above the floor),
        ``admission_thresh`` case, ``full/admission_floor`` outside CI. The unit test and
-       ``admission_thresh`` pass on commit 49daebf. ``full/admission_floor`` passed its checks
-       at 85 ms on a trial build, and its drain has not finished on the final RTL.
+       ``admission_thresh`` pass on commit a60efbf, and so does ``full/admission_floor``:
+       every port paused at the floor, no drop, the free list never empty, then drained.
    * - 20
      - A corrupt header in a queue's last segment, with no more traffic for the queue, left
        the header skip waiting for a next segment that never comes.
@@ -190,7 +193,7 @@ has not run says so.
      - The packer marks commits that end a frame (``cm_frame``), and a skip with no next
        segment ends at such a commit inside the current segment.
      - Reassembler unit test ``corrupt_tail``, ``hdr_corrupt_last`` case, message model
-       cover. Passed on commit 49daebf. A last commit exactly at the segment's end still
+       cover. Passed on commit a60efbf. A last commit exactly at the segment's end still
        waits (README known issues).
    * - 21
      - The register slices between the sides were flushed for the whole SDRAM channel stop,
@@ -203,13 +206,13 @@ has not run says so.
        request is sent during the stop and waits at the controller's port.
      - ``sdram_reset_0`` and ``sdram_reset_1`` (first-cycle check), with the flush or the
        data gate removed they and ``proto_reset_stale_completion`` fail. Passed on commit
-       49daebf.
+       a60efbf.
    * - 22
      - The classifier decided its first frame from the free count read while the free list
        was being built, which is 0, and dropped the frame.
      - medium
      - Frames start two cycles after ``desc_ready`` rises.
-     - Classifier unit test, ``board_reset``. Passed on commit 49daebf.
+     - Classifier unit test, ``board_reset``. Passed on commit a60efbf.
    * - 23
      - The netlist smoke test returned a wrong head segment because the block RAM
        simulation model drove its outputs from two processes, whose order Verilator may
@@ -235,6 +238,7 @@ has not run says so.
      - The flow routes with router1. Moving the widest FIFOs to block RAM (199 of 208
        blocks) and selecting the trace groups by their sources took the packed logic cells
        from 82% to 77% but made router1's work slower, so those changes were withdrawn.
-     - ``runs/fullsize/06_router1.md``: seeds 3, 4 and 1 of the released netlist route with
-       every clock, hold, crossing and interface met. ``runs/fullsize/07_bram_fifos.md`` for
-       the withdrawn changes.
+     - ``runs/fullsize/06_router1.md`` and the release run ``runs/fullsize/08_release.md``:
+       seeds 3, 4 and 1 of the released netlist route with every clock and hold met, and the
+       crossing and interface checks pass on the committed seed.
+       ``runs/fullsize/07_bram_fifos.md`` for the withdrawn changes.

@@ -20,16 +20,18 @@ produced on the final RTL are marked so, and the README lists them with the know
      - the Clocks, Resets and Clock crossings sections of :doc:`specification`
      - the reset table of :doc:`verification`, every reset run alone at the top level on
        the final RTL. The crossing check on the routed delays of run 06
-       (``runs/fullsize/06_router1.md``): 2,317 crossings, none failing, on seeds 3 and 4
+       (``runs/fullsize/06_router1.md``) and of the release run 08
+       (``runs/fullsize/08_release.md``): 2,317 crossings, none failing, on seeds 3 and 4
+       of run 06 and seed 3 of run 08
    * - Floorplan as built
      - :doc:`floorplan`
-     - run 06, whose seeds 3, 4 and 1 routed the final netlist with every clock met
-       (``runs/fullsize/06_router1_seed3_placement.png``)
+     - runs 06 and 08, whose seeds 3, 4 and 1 routed the final netlist with every clock met
+       (``runs/fullsize/08_release_seed3_placement.png``)
    * - External timing budgets
      - the interface timing budgets in the Budgets section of :doc:`specification`
        (``doc/timing_budgets.rst``)
-     - data-sheet figures marked (a), and routed pad delays from run 06, seed 3, where every
-       interface passes. ``make io-timing`` gives them again from any routed run
+     - data-sheet figures marked (a), and routed pad delays from seed 3 of runs 06 and 08,
+       where every interface passes. ``make io-timing`` gives them again from any routed run
    * - What is seen at the ports and registers
      - :doc:`interface`, with the register pages
      - the top-level cases of :doc:`verification`, with the outcome of every case where

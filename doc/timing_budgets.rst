@@ -11,7 +11,9 @@ design to its first or last register, takes the interconnect delays that nextpnr
 that routing, and turns them into margins against the budgets below. For the cells on the
 way it assumes 0.6 ns from a fabric register's clock to its output, 0.45 ns per LUT, 1.0 ns
 for an input buffer and 2.5 ns for an output buffer. The "routed" figures below are from the
-committed seed 3 of run 06 (``runs/fullsize/06_router1.md``), the released netlist.
+committed seed 3 of run 06 (``runs/fullsize/06_router1.md``), the released netlist, and the
+release run 08 of commit a60efbf (``runs/fullsize/08_release.md``) gave every one of them
+again.
 
 **RGMII receive (1 Gb/s, 4 ns per edge).** The PHY's receive clock delay is on (RGMII-ID
 class PHY), so it presents data centred on RXC with at least 1.2 ns of setup and 1.2 ns
@@ -151,7 +153,7 @@ Routed margins
 ~~~~~~~~~~~~~~
 
 ``make io-timing`` prints one line per interface. On run 06, seed 3, it gave the figures
-below, in ns. "Late" and "early" are the slowest and fastest routed paths between a pad and
+below, in ns, and on seed 3 of the release run 08 the same. "Late" and "early" are the slowest and fastest routed paths between a pad and
 its register, including the assumed cell delays where the register is in the fabric. Seed 4
 gave the same figures but for the SDRAM write data (setup 0.99 and 0.98 ns).
 
@@ -172,6 +174,6 @@ For the host FIFO the routed clock path *c* is 1.25 ns, the input paths *i* 1.05
 output paths *o* 3.15 to 3.20 ns, each with its buffer. ``SIWU#`` is tied and not timed. On
 run 03, before the DQ registers were fixed beside their pads, channel 1's write data failed
 by 3.18 ns. The read transfer from ``clk_sdram_rd`` into ``clk_sdram`` is checked by
-``make cdc`` at every phase step that the ``PHASE`` register allows (run 06: latest 1.88 ns,
-earliest 0.86 ns, every step from -4 to +4 passes).
+``make cdc`` at every phase step that the ``PHASE`` register allows (runs 06 and 08: latest
+1.88 ns, earliest 0.86 ns, every step from -4 to +4 passes).
 

@@ -568,8 +568,9 @@ coverage points.
 Results
 -------
 
-The figures below are from the runs on commit 49daebf recorded in
-``runs/release_verification.md``. Earlier runs are in ``runs/testbench.md``.
+The figures below are from the release run of version 1.0, ``make release`` from a fresh
+clone of commit a60efbf, recorded in ``runs/release_verification.md``. The RTL is that of
+commit 49daebf, which gave the same figures. Earlier runs are in ``runs/testbench.md``.
 
 ================================= =====================================================================
 Run                               Result
@@ -581,7 +582,7 @@ Run                               Result
 ``make sim-4state``               no unknown control output in 1,950 core cycles after reset
 ``make coverage``                 96.0% of RTL lines (4,377 of 4,558), parameter-only functions set
                                   aside
-``make sim-netlist``              the smoke case passes on the synthesized ``tm_chip`` (78 s)
+``make sim-netlist``              the smoke case passes on the synthesized ``tm_chip`` (75 s)
 ``make test-full``                ``full_1518``: 2,482 Mb/s out of 2,500 offered in a 20 ms window,
                                   no loss, no pause, SDRAM utilisation 0.627 and 0.626.
                                   ``full_64``: 2,497 Mb/s, no loss, no pause, utilisation 0.665 and
@@ -590,8 +591,8 @@ Run                               Result
                                   three ports, utilisation 0.631 on both
 ``full/latency_flush_limit``      16.5 to 19.9 us (6 probes) with the early flush off, against 20 us
 ``full/proto_free_pool``          about 30 MB held, then drained: 22,048 frames, no loss, no drop
-``full/admission_floor``          not finished: the drain runs for more than 40 minutes of wall
-                                  time, and it was stopped
+``full/admission_floor``          every port paused at the admission floor, no drop, the free list
+                                  never empty, then drained (834 s of wall time)
 ``latency_idle``                  7.9 to 8.2 us for a 1,518-byte frame (5 probes), against 20 us
 ``latency_loaded``                11.8 to 17.4 us, against 20 us
 ``latency_overload``              11.0 to 12.1 us, against 20 us

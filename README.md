@@ -36,7 +36,7 @@ Outside CI:
 | `make test-boot` | power-on with one reset pulse, 40 seeds |
 | `make sim-4state` | Icarus run after reset, no unknown control output |
 | `make synth-chip sim-netlist` | the smoke case on the synthesized netlist |
-| `make pnr` | full-size place and route (HeAP, router1), committed seed 3 and seeds 1, 2 and 4 side by side, then the crossing and interface checks, about two hours |
+| `make pnr` | full-size place and route (HeAP, router1), committed seed 3 and seeds 1, 2 and 4 side by side, then the crossing and interface checks, about three hours because seed 2 runs to its limit |
 | `make bitstream` | ecppack of the committed seed, only when its timing passed |
 | `make ooc-all` | every unit out of context on four seeds, and the table of `runs/ooc_units.md` |
 | `make release` | every result above from a clean checkout |
@@ -44,63 +44,57 @@ Outside CI:
 
 ## Status
 
-The RTL of this commit is that of commit 49daebf. Its full-size figures come from run 06
-(`runs/fullsize/06_router1.md`): the flow of `make pnr` (HeAP at density 0.8, router1,
-`syn/io_place.py`) on the netlist of commit 0a37253, which this commit's flow synthesizes
-again bit for bit (the whole-design JSON is identical, checked with `cmp` on commit 93787d5).
-The verification figures are from the release verification of 49daebf
-(`runs/release_verification.md`), and the full-length runs were repeated on commit 93787d5,
-whose harness drains faster, so `admission_floor` finished for the first time. `make release`
-has not been run from a clean checkout of this commit, so version 1.0 is not declared.
-`.ci/run` passed from a clean clone of commit 00c2a8c with an empty HOME in 12 min 35 s, with
-52 cases and 4 planted faults caught.
+Version 1.0 is commit a60efbf. `make release` ran from a fresh clone of it with an empty
+build folder, and every figure below comes from that run unless the row names another: run 08
+(`runs/fullsize/08_release.md`) for place and route, and the a60efbf section of
+`runs/release_verification.md` for the rest. The RTL is that of commit 49daebf, and run 08
+reproduced the netlist counts, clock figures and worst paths of run 06 exactly.
 
 | Target | Figure | Met | Run, commit |
 |---|---|---|---|
-| Whole function at full size, end to end | 52 CI cases pass against the reference model, 52 with the ASIC wrapper bodies | yes | `runs/release_verification.md`, 49daebf |
-| 2.5 Gb/s through DRAM without loss, 1,518-byte frames | 2,482.2 Mb/s out of 2,500 offered in 20 ms, no loss, no pause, SDRAM utilisation 0.627 and 0.626 | yes | `full_1518`, 93787d5 |
-| The same with 64-byte frames over 32 queues | 2,496.8 Mb/s, no loss, no pause, utilisation 0.665 and 0.662 | yes | `full_64`, 93787d5 |
-| Two and three queues in lockstep, both channels | two queues 982.4 Mb/s each (986.1 offered), utilisation 0.498 on both channels; three queues 830.6 Mb/s each, 0.631 on both | yes | `full_lockstep_2q`, `full_lockstep_3q`, 93787d5 |
-| Latency of a 1,518-byte frame on an idle queue, 20 us | 7.9 to 8.2 us idle, 11.8 to 17.4 us loaded, 13.9 to 15.9 us at the worst alignment, 11.0 to 12.1 us under overload; derived worst case 13.8 us | yes | `latency_*` cases, 49daebf |
-| The same with the early flush disabled (not the reset setting) | six probes 16.5 to 19.9 us | yes | `latency_flush_limit`, 93787d5 |
-| Admission floor at full size, no drop, free list never empty | every port paused at the floor (`FREE_MIN` 71, at most 88 allowed), no drop, then 21,939 frames drained | yes | `admission_floor`, 93787d5 |
+| Whole function at full size, end to end | 52 CI cases pass against the reference model, 52 with the ASIC wrapper bodies | yes | `runs/release_verification.md`, a60efbf |
+| 2.5 Gb/s through DRAM without loss, 1,518-byte frames | 2,482.2 Mb/s out of 2,500 offered in 20 ms, no loss, no pause, SDRAM utilisation 0.627 and 0.626 | yes | `full_1518`, a60efbf |
+| The same with 64-byte frames over 32 queues | 2,496.8 Mb/s, no loss, no pause, utilisation 0.665 and 0.662 | yes | `full_64`, a60efbf |
+| Two and three queues in lockstep, both channels | two queues 982.4 Mb/s each (986.1 offered), utilisation 0.498 on both channels; three queues 830.6 Mb/s each, 0.631 on both | yes | `full_lockstep_2q`, `full_lockstep_3q`, a60efbf |
+| Latency of a 1,518-byte frame on an idle queue, 20 us | 7.9 to 8.2 us idle, 11.8 to 17.4 us loaded, 13.9 to 15.9 us at the worst alignment, 11.0 to 12.1 us under overload; derived worst case 13.8 us | yes | `latency_*` cases, a60efbf |
+| The same with the early flush disabled (not the reset setting) | six probes 16.5 to 19.9 us | yes | `latency_flush_limit`, a60efbf |
+| Admission floor at full size, no drop, free list never empty | every port paused at the floor, no drop, then drained (`FREE_MIN` 71, at most 88 allowed, on 93787d5) | yes | `admission_floor`, a60efbf |
 | Lost receive clock back in service within 1 ms | 102 to 136 us | yes | `rxc_stop`, `rxc_speed`, `rxc_speed_change`, `runs/testbench.md` |
-| Each reset alone in mid-traffic and a first-cycle access after it | all ten rows of the reset table pass | yes | `doc/verification.rst`, 49daebf |
-| Protocol models, each under five minutes, seeded bugs caught | 4 runs pass (longest 124 s), 8 of 8 seeded bugs caught | yes | `runs/model-protocol.md`, 49daebf; seeded bugs again on f01a0f0 |
-| RTL line coverage 90% | 96.0% (4,377 of 4,558 lines) | yes | `make coverage`, 49daebf |
-| Four-state run after reset | no unknown control output in 1,950 core cycles | yes | `make sim-4state`, 49daebf |
-| Smoke test on the synthesized netlist | passes | yes | `make synth-chip sim-netlist`, 49daebf, `runs/netlist_smoke.md` |
+| Each reset alone in mid-traffic and a first-cycle access after it | all ten rows of the reset table pass | yes | `doc/verification.rst`, a60efbf |
+| Protocol models, each under five minutes, seeded bugs caught | 4 runs pass (longest 94 s), 8 of 8 seeded bugs caught | yes | `make model`, `make -C model seeded`, a60efbf |
+| RTL line coverage 90% | 96.0% (4,377 of 4,558 lines) | yes | `make coverage`, a60efbf |
+| Four-state run after reset | no unknown control output in 1,950 core cycles | yes | `make sim-4state`, a60efbf |
+| Smoke test on the synthesized netlist | passes | yes | `make synth-chip sim-netlist`, a60efbf, `runs/netlist_smoke.md` |
 | Planted faults caught | 4 live rows caught (2 rows listed as gone) | yes | `make faults`, `tests/mutation/table.csv` |
-| clk_core 50 MHz at full size | 65.56 MHz on committed seed 3, 67.17 on seed 4, 64.99 on seed 1 | yes | run 06, 0a37253 netlist |
-| clk_sdram 125 MHz | 172.21, 166.03, 152.23 MHz | yes | run 06 |
-| clk_sdram_rd 125 MHz | I/O-cell capture only; the transfer into clk_sdram is bounded at every phase step (latest 1.88 ns against 5.50 to 7.50 ns) | yes | run 06, `make cdc` |
-| clk_tx, clk_tx90 125 MHz | clk_tx 162.15, 155.84, 164.72 MHz; clk_tx90 187.69, 183.35, 195.85 MHz | yes | run 06 |
-| clk_rx0 to clk_rx3 125 MHz | seed 3: 171.53, 171.12, 171.47, 138.54; seed 4: 164.74, 162.84, 139.30, 151.91; seed 1: 177.05, 158.20, 140.21, 157.31 MHz | yes | run 06 |
-| clk_host 60 MHz | 179.37, 194.21, 173.01 MHz | yes | run 06 |
-| Hold at full size | no violation on seeds 3, 4 and 1 | yes | run 06 |
-| Every clock on the committed seed and one other, all four reported | seeds 3, 4 and 1 meet every clock; seed 2 was stopped unrouted after 79 minutes of routing with 174,375 arcs queued | yes | run 06 |
-| Every crossing listed and bounded in routed delays | 2,317 crossings, 0 failures, every capture phase step from -4 to +4, on seeds 3 and 4 | yes | run 06, `make cdc` |
-| External interface budgets with routed figures | every interface passes on seeds 3 and 4 (SDRAM write data setup 0.78 ns at the least) | yes | run 06, `make io-timing`, `doc/timing_budgets.rst` |
-| Bitstream packs | `ecppack --compress` of seed 3 | yes | run 06 |
-| LUTs, requirement's estimate 51,000 | 49,511 LUT4 from Yosys; 68,057 logic cells (81%) after packing, with carries and distributed RAM | under the estimate, over its 61% | run 06 |
-| Block RAMs, estimate 146 | 145 of 208 (70%) | yes | run 06 |
+| clk_core 50 MHz at full size | 65.56 MHz on committed seed 3, 67.17 on seed 4, 64.99 on seed 1 | yes | run 08, a60efbf |
+| clk_sdram 125 MHz | 172.21, 166.03, 152.23 MHz | yes | run 08 |
+| clk_sdram_rd 125 MHz | I/O-cell capture only; the transfer into clk_sdram is bounded at every phase step (latest 1.88 ns against 5.50 to 7.50 ns) | yes | run 08, `make cdc` |
+| clk_tx, clk_tx90 125 MHz | clk_tx 162.15, 155.84, 164.72 MHz; clk_tx90 187.69, 183.35, 195.85 MHz | yes | run 08 |
+| clk_rx0 to clk_rx3 125 MHz | seed 3: 171.53, 171.12, 171.47, 138.54; seed 4: 164.74, 162.84, 139.30, 151.91; seed 1: 177.05, 158.20, 140.21, 157.31 MHz | yes | run 08 |
+| clk_host 60 MHz | 179.37, 194.21, 173.01 MHz | yes | run 08 |
+| Hold at full size | no violation on seeds 3, 4 and 1 | yes | run 08 |
+| Every clock on the committed seed and one other, all four reported | seeds 3, 4 and 1 meet every clock; seed 2 was stopped unrouted at the three-hour limit with 115,830 arcs queued | yes | run 08 |
+| Every crossing listed and bounded in routed delays | 2,317 crossings, 0 failures, every capture phase step from -4 to +4, on seed 3 | yes | run 08, `make cdc` |
+| External interface budgets with routed figures | every interface passes on seed 3 (SDRAM write data setup 0.78 ns at the least) | yes | run 08, `make io-timing`, `doc/timing_budgets.rst` |
+| Bitstream packs | `ecppack --compress` of seed 3 | yes | run 08 |
+| LUTs, requirement's estimate 51,000 | 49,511 LUT4 from Yosys; 68,057 logic cells (81%) after packing, with carries and distributed RAM | under the estimate, over its 61% | run 08 |
+| Block RAMs, estimate 146 | 145 of 208 (70%) | yes | run 08 |
 | Every port has its pin and I/O standard | 183 ports, checked | yes | `make pins-check` |
-| Each unit out of context with a third of margin | every clock of every unit on three or four of four seeds | yes | `runs/ooc_units.md` (f8647f4, 49daebf) |
+| Each unit out of context with a third of margin | every clock of every unit on three or four of four seeds | yes | `runs/ooc_units.md`, `make ooc-all` on a60efbf |
 
 ## Known issues
 
 Timing and size:
 
-- `make release` was not run from a clean checkout of the release commit within this work,
-  so version 1.0 is not declared. Run 06's place and route was made from the main checkout
-  of 0a37253, whose synthesized netlist the release commit reproduces exactly. Seed 2 was
-  stopped there after 79 minutes of routing, so its figure is unknown. `make pnr` now stops a
-  seed after three hours (`PNR_TIME_LIMIT`; run 06's routed seeds ended within 135 minutes) and reports it, so it ends even when one seed does
-  not route.
-- Full-size place and route takes about two hours per seed: router1 needs 93 to 111 minutes
-  on the seeds that route. router2 diverges on this design at every density tried, and the
-  static placer of nextpnr 0.11 aborts (`assertion slot == nullptr`) when `syn/io_place.py`
-  fixes the DQ registers.
+- Seed 2 of `make pnr` does not route. In run 08 router1's queue of unrouted arcs stood at
+  about 177,000 for 40 minutes (where run 06 stopped it), then at 115,000 to 118,000 for the
+  last 80 minutes, until the three-hour limit (`PNR_TIME_LIMIT`) stopped it. Three of the four
+  seeds meet every clock, and the fourth has no figure.
+- Full-size place and route takes one and a half to two hours per seed: router1 needs 67 to
+  81 minutes on the seeds that route in run 08 (93 to 111 minutes on the slower machine of
+  run 06), and `make pnr` waits for seed 2 to reach the three-hour limit. router2 diverges
+  on this design at every density tried, and the static placer of nextpnr 0.11 aborts
+  (`assertion slot == nullptr`) when `syn/io_place.py` fixes the DQ registers.
 - The design fills 81% of the logic cells after packing against the requirement's 61%,
   although Yosys's LUT4 count (49,511) is under its 51,000. Carries and distributed RAM
   (1,644 TRELLIS_DPR16X4, about six logic cells each) make the difference. Most units exceed

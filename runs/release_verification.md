@@ -1,5 +1,45 @@
 # Verification runs for the release
 
+## Commit a60efbf, version 1.0
+
+`make -k -j4 release TB_JOBS=3` from a fresh clone of commit a60efbf, with an empty build
+folder, on a newly installed 15-core build machine, beside one other place-and-route run.
+Verilator 5.046, Icarus 13, Yosys 0.69 on one thread, rumur 2025.02.02 (Debian package),
+nextpnr-ecp5 0.11. The place-and-route part is `runs/fullsize/08_release.md`. Every
+simulation figure below equals that of the runs on 49daebf and 93787d5, whose RTL is the same.
+
+| Run | Command | Result |
+|---|---|---|
+| CI cases and harness self-test | `make test` | 52 passed, 0 failed |
+| ASIC wrapper bodies | `make test-asic` | 52 passed, 0 failed |
+| power-on with one pulse | `make test-boot` | 40 of 40 seeds pass |
+| line coverage | `make coverage` | 96.0% (4,377 of 4,558 lines), required 90% |
+| four-state run | `make sim-4state` | no unknown control output in 1,950 core cycles after reset |
+| protocol models | `make model` | 4 runs pass, longest 94 s (`messages_reset`) |
+| seeded protocol bugs | `make -C model seeded`, same clone, while the release target ran | 8 of 8 caught, 71 s |
+| netlist smoke | `make synth-chip sim-netlist` | harness self-test and smoke pass on the netlist (895 us simulated in 74.9 s) |
+| full-length runs | `make test-full` | 8 passed, 0 failed (table below) |
+| out of context | `make ooc-all` | the table of `runs/ooc_units.md` again, figure for figure |
+| place and route, crossings, interfaces, bitstream | `make pnr bitstream` | seeds 3, 4 and 1 meet every clock with no hold violation, seed 2 stopped unrouted at the three-hour limit; 2,317 crossings, 0 failures; every interface passes; the bitstream packs |
+| unit testbenches | `make -C tests/unit/<unit>` for each of the nine units, same clone, while the release target ran | 9 of 9 pass, longest 139 s (`reasm`) |
+
+The release target took 196 minutes and ended with exit code 0. Place and route is most of
+it, and its last hour is seed 2 running to its limit.
+
+| Case | Out | Loss, pause | SDRAM utilisation | Wall time |
+|---|---|---|---|---|
+| `full_1518` | 2,482.2 Mb/s of 2,500 offered (20 ms) | none | 0.627, 0.626 | 92 s |
+| `full_64` | 2,496.8 Mb/s | none | 0.665, 0.662 | 99 s |
+| `full_lockstep_2q` | 982.4 Mb/s on each of ports 1 and 3 (986.1 offered) | none | 0.498, 0.498 | 50 s |
+| `full_lockstep_3q` | 830.6 Mb/s on each of three ports | none | 0.631, 0.631 | 42 s |
+| `latency_flush_limit` | six probes 16.5 to 19.9 us, early flush off | | | 6 s |
+| `proto_free_pool` | held, then drained | none lost, pause only while held | | 819 s |
+| `admission_floor` | every port paused at the floor, then drained | none lost, free list never empty | | 834 s |
+
+Latency probes of the CI cases, in us: `latency_idle` 7.9 to 8.2, `latency_loaded` 11.8 to
+17.4, `latency_worst` 13.9 to 15.9, `latency_overload` 11.0 to 12.1.
+
+
 ## Full-length runs on commit 93787d5
 
 The RTL of commit 93787d5 is that of 49daebf. Its harness walks the scoreboard once a
