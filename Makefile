@@ -8,7 +8,7 @@ SHELL      := /bin/bash
 # runs on one thread.
 export YOSYS_MAX_THREADS := 1
 
-.PHONY: all ci model release faults test-smoke check-pins help
+.PHONY: all ci model release faults test-smoke check-pins help unit-test
 all: ci
 
 help:
@@ -16,6 +16,7 @@ help:
 	@echo "lint         Verilator lint of tm_chip"
 	@echo "slice-test   register slice cells against their model, and one broken copy"
 	@echo "wrappers-test  memory, FIFO, synchronizer and clock wrappers, both bodies"
+	@echo "unit-test    every unit testbench (tests/unit), lint and simulation"
 	@echo "test         top-level testbench cases"
 	@echo "synth        whole-design synthesis with synth_ecp5"
 	@echo "pack         nextpnr-ecp5 --pack-only on the synthesized design"
@@ -23,7 +24,19 @@ help:
 	@echo "model        Murphi protocol models (outside CI)"
 	@echo "release      every full-size result from a clean checkout"
 
-ci: lint slice-test wrappers-test pins-check docs-check platform-selftest test faults synth pack
+ci: lint slice-test wrappers-test unit-test pins-check docs-check platform-selftest test faults synth pack
+
+# unit testbenches, each in its own build folder under build/
+# Some testbenches wait for a count of dequeues or frames with no cycle limit, so a design
+# that stops granting would hang them. The time limit turns that into a failure.
+UNITS        := classifier desc host mac packer reasm sched sdram trace
+UNIT_TIMEOUT ?= 20m
+
+unit-test: $(addprefix unit-,$(UNITS))
+
+.PHONY: $(addprefix unit-,$(UNITS))
+$(addprefix unit-,$(UNITS)): unit-%:
+	timeout $(UNIT_TIMEOUT) $(MAKE) --no-print-directory -C tests/unit/$*
 
 model:
 	$(MAKE) -C model
@@ -38,7 +51,7 @@ faults:
 	python3 tools/mutate.py run --build $(abspath $(BUILD))/faults
 
 # place and route first, because it is the longest and make -j starts prerequisites in order
-release: pnr bitstream test-full model test test-asic test-boot coverage sim-4state synth-chip sim-netlist ooc-all
+release: pnr bitstream test-full model unit-test test test-asic test-boot coverage sim-4state synth-chip sim-netlist ooc-all
 
 include mk/platform.mk
 include mk/tb.mk

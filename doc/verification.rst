@@ -318,7 +318,14 @@ Command                   What it does
 ``make coverage``         the CI cases with ``--coverage-line``, fails under 90% of RTL lines
 ``make sim-4state``       a 40 us Icarus run after reset, fails on any unknown control output
 ``make sim-netlist``      the smoke case on the synthesized netlist with the ECP5 cell models
+``make unit-test``        the nine unit testbenches of ``tests/unit/`` (``make unit-sched`` runs
+                          one), each stopped as failed after 20 minutes (``UNIT_TIMEOUT``), in CI
 ========================= =====================================================================
+
+Some unit testbenches wait for a count of dequeues or frames with no cycle limit of their
+own. With the scheduler's strict grants removed (``grant_strict`` tied low), the scheduler's
+``strict`` test waited for ever, and ``make unit-sched UNIT_TIMEOUT=90s`` failed with exit
+code 124.
 
 One case can be run alone, for example
 ``build/tb/obj/tm_tb --case tests/cases/smoke.case --seed 7``. The runner prints one line per
