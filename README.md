@@ -48,7 +48,10 @@ Version 1.0 is commit a60efbf. `make release` ran from a fresh clone of it with 
 build folder, and every figure below comes from that run unless the row names another: run 08
 (`runs/fullsize/08_release.md`) for place and route, and the a60efbf section of
 `runs/release_verification.md` for the rest. The RTL is that of commit 49daebf, and run 08
-reproduced the netlist counts, clock figures and worst paths of run 06 exactly.
+reproduced the netlist counts, clock figures and worst paths of run 06 exactly. `.ci/run`
+passed from a clean clone of commit e16391d (this flow with the unit testbenches in CI) with an
+empty HOME in 16 min 40 s, beside two other runs on the machine, with 52 cases, the nine unit
+testbenches and 4 planted faults caught.
 
 | Target | Figure | Met | Run, commit |
 |---|---|---|---|
