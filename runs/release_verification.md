@@ -3,7 +3,8 @@
 ## Commit a60efbf, version 1.0
 
 `make -k -j4 release TB_JOBS=3` from a fresh clone of commit a60efbf, with an empty build
-folder, on a newly installed 15-core build machine, beside one other place-and-route run.
+folder, on a newly installed 15-core build machine, beside other runs (among them a second
+four-seed place and route in its last hour and a half).
 Verilator 5.046, Icarus 13, Yosys 0.69 on one thread, rumur 2025.02.02 (Debian package),
 nextpnr-ecp5 0.11. The place-and-route part is `runs/fullsize/08_release.md`. Every
 simulation figure below equals that of the runs on 49daebf and 93787d5, whose RTL is the same.

@@ -1,7 +1,8 @@
 # Run 08: `make release` from a clean checkout of commit a60efbf
 
 This is the release run of version 1.0. A fresh clone of commit a60efbf, with an empty build
-folder on a newly installed 15-core build machine, ran `make -k -j4 release TB_JOBS=3`.
+folder on a newly installed 15-core build machine, ran `make -k -j4 release TB_JOBS=3`, with
+other runs on the machine (a second four-seed place and route in the last hour and a half).
 Yosys 0.69 on one thread, nextpnr-ecp5 0.11, Verilator 5.046, Icarus 13, rumur 2025.02.02
 (Debian package). The flow is that of run 06 (HeAP at density 0.8, router1,
 `syn/io_place.py`), now stopped per seed after three hours. Nothing in the RTL or the flow
