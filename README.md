@@ -89,10 +89,17 @@ testbenches and 4 planted faults caught.
 
 Timing and size:
 
-- Seed 2 of `make pnr` does not route. In run 08 router1's queue of unrouted arcs stood at
-  about 177,000 for 40 minutes (where run 06 stopped it), then at 115,000 to 118,000 for the
-  last 80 minutes, until the three-hour limit (`PNR_TIME_LIMIT`) stopped it. Three of the four
-  seeds meet every clock, and the fourth has no figure.
+- Routing is marginal, and seed 2 of `make pnr` shows it. In run 08 router1's queue of
+  unrouted arcs stood at about 177,000 for 40 minutes (where run 06 stopped it), then at
+  115,000 to 118,000 for the last 80 minutes, until the three-hour limit (`PNR_TIME_LIMIT`)
+  stopped it. Run 08 shared the machine with other runs. A later `make release` of commit
+  02e7a3a (the RTL and flow of a60efbf) on a 15-core machine with nothing else running passed
+  in 191 minutes, gave run 08's figures for seeds 3, 4 and 1 exactly (router1 52 to 65
+  minutes), and routed seed 2 after 163 minutes of router1, one minute before the limit, with
+  every clock met (`clk_core` 66.94 MHz, `clk_rx0` 155.67, `clk_sdram` 158.05) and hold
+  clean; its queue stood near 115,000 arcs for over an hour first. Run 08's seed 2 failure
+  was therefore the time limit on a loaded machine, not a placement that cannot route. The
+  logs of that later run are not kept in `runs/`.
 - Full-size place and route takes one and a half to two hours per seed: router1 needs 67 to
   81 minutes on the seeds that route in run 08 (93 to 111 minutes on the slower machine of
   run 06), and `make pnr` waits for seed 2 to reach the three-hour limit. router2 diverges
