@@ -55,6 +55,7 @@ release: pnr bitstream test-full model unit-test test test-asic test-boot covera
 
 include mk/platform.mk
 include mk/tb.mk
+include mk/board.mk
 include mk/docs.mk
 
 # the pack and place stamps read the synthesis stamp, so it must exist first under make -j

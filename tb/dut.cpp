@@ -18,7 +18,7 @@ constexpr uint16_t M_SPEED = 0x004, M_STATUS = 0x008, M_MAC_HI = 0x00C, M_MAC_LO
 uint16_t mac_unit(int port) { return static_cast<uint16_t>((1 + port) << 12); }
 
 // SDRAM controller of channel c, unit 12 + c
-constexpr uint16_t S_CTRL = 0x000, S_STATUS = 0x004, S_REFRESH = 0x00C;
+constexpr uint16_t S_CTRL = 0x000, S_STATUS = 0x004, S_CAPTURE = 0x008, S_REFRESH = 0x00C;
 uint16_t sdram_unit(int channel) { return static_cast<uint16_t>((12 + channel) << 12); }
 
 // classifier, unit 5
@@ -166,6 +166,38 @@ void Dut::phase_step(bool later) {
   if (after & 0x10000) fail("phase", format("phase step refused at position %d", static_cast<int8_t>(before & 0xFF)));
   if (static_cast<int8_t>(after & 0xFF) != static_cast<int8_t>(before & 0xFF) + (later ? 1 : -1))
     fail("phase", format("phase position %d after a step from %d", static_cast<int8_t>(after & 0xFF), static_cast<int8_t>(before & 0xFF)));
+  for (int c = 0; c < 2; c++) h.write(sdram_unit(c) | S_CTRL, 0);
+}
+
+// The capture phase moved to a position and the capture latency of both controllers set, all
+// under one read hold.
+void Dut::set_capture(int position, int latency) {
+  for (int c = 0; c < 2; c++) h.write(sdram_unit(c) | S_CTRL, 2);
+  uint64_t start = h.sim->now();
+  while (((h.read(GLOBAL | G_STATUS) >> 8) & 3) != 3) {
+    if (h.sim->now() - start > 100 * US || Log::get().stopped()) {
+      fail("phase", "reads not held within 100 us");
+      return;
+    }
+  }
+  int now = static_cast<int8_t>(h.read(GLOBAL | G_PHASE) & 0xFF);
+  while (now != position && !Log::get().stopped()) {
+    bool later = position > now;
+    h.write(GLOBAL | G_PHASE, 1u | (later ? 2u : 0u));
+    uint32_t after = h.read(GLOBAL | G_PHASE);
+    if ((after & 0x10000) || static_cast<int8_t>(after & 0xFF) != now + (later ? 1 : -1)) {
+      fail("phase", format("phase step from %d toward %d refused or wrong (PHASE reads 0x%05x)", now, position, after));
+      return;
+    }
+    now = static_cast<int8_t>(after & 0xFF);
+  }
+  for (int c = 0; c < 2; c++) {
+    h.write(sdram_unit(c) | S_CAPTURE, static_cast<uint32_t>(latency));
+    uint32_t back = h.read(sdram_unit(c) | S_CAPTURE);
+    if (back != static_cast<uint32_t>(latency)) fail("register", format("channel %d CAPTURE reads %u after a write of %d", c, back, latency));
+  }
+  // the copy into clk_sdram takes about ten core cycles
+  h.wait(US);
   for (int c = 0; c < 2; c++) h.write(sdram_unit(c) | S_CTRL, 0);
 }
 

@@ -40,6 +40,7 @@ class Dut {
   MemoryStatus mem_status(int mem);
   DutCounters counters();
   void phase_step(bool up);
+  void set_capture(int position, int latency);
 
  private:
   Harness& h;

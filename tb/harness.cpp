@@ -3,7 +3,7 @@
 
 #include <algorithm>
 
-#include "Vtm_chip.h"
+#include "top_model.h"
 #include "verilated.h"
 #ifdef TB_INTERNAL
 #include "Vtm_chip___024root.h"
@@ -139,6 +139,8 @@ Harness::~Harness() {
   }
 }
 
+// the board-top testbench has its own pin-level versions of these three
+#ifndef TB_BOARD
 void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double drift_period_us) {
   random = Random(seed * 7919 + 17);
   context = std::make_unique<VerilatedContext>();
@@ -506,6 +508,7 @@ void Harness::board_reset(uint64_t hold_ps, bool host_first) {
   else
     Log::get().info("the read that waited through the board reset was answered at %.3f us", sim->now() * 1e-6);
 }
+#endif
 
 bool Harness::wait(uint64_t ps) {
   uint64_t end = sim->now() + ps;

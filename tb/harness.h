@@ -84,7 +84,7 @@ class Harness {
 
   Options options;
   std::unique_ptr<VerilatedContext> context;
-  Vtm_chip* top = nullptr;
+  TopModel* top = nullptr;
   std::unique_ptr<Sim> sim;
   std::unique_ptr<SdramModel> sdram[2];
   std::unique_ptr<PhyReceive> phy_rx[4];
@@ -168,6 +168,11 @@ class Harness {
   // capture phase steps of the PLL, assumed 1/8 of a 500 MHz VCO period
   double phase_step_ps = 250.0;
   double phase_offset_ps = 0;
+
+  // board-top build: models at the package pins, and the capture edge as the PLL model places
+  // it (ps after the clk_sdram rising edge)
+  std::shared_ptr<struct BoardPins> pins;
+  std::function<double()> capture_phase_ps;
 };
 
 }  // namespace tb

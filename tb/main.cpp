@@ -4,7 +4,7 @@
 #include <cstring>
 #include <stdexcept>
 
-#include "Vtm_chip.h"
+#include "top_model.h"
 #include "case.h"
 #include "dut.h"
 #include "verilated.h"
@@ -13,6 +13,9 @@ using namespace tb;
 
 namespace tb {
 int run_selftest();
+#ifdef TB_BOARD
+void board_report(Harness& h);
+#endif
 }
 
 namespace {
@@ -631,6 +634,15 @@ struct Runner {
         fail("hdr_errors", format("side %d counted %llu header errors", side, static_cast<unsigned long long>(c.header_errors[side])));
     } else if (k == "check_counters") {
       check_counters();
+    } else if (k == "capture") {
+      int position = static_cast<int>(st.integer("position", 0));
+      int latency = static_cast<int>(st.integer("latency", 5));
+      dut.set_capture(position, latency);
+      double expected = phase + position * h.phase_step_ps;
+      double measured = h.capture_phase_ps ? h.capture_phase_ps() : phase + h.phase_offset_ps;
+      std::printf("MEASURE capture position=%d latency=%d edge %.0f ps after clk_sdram (%.0f ps expected)\n", position, latency, measured, expected);
+      if (std::abs(measured - expected) > 1.0)
+        fail("phase.pll", format("capture edge %.0f ps after clk_sdram at position %d, expected %.0f ps", measured, position, expected));
     } else if (k == "phase_step") {
       for (int i = 0; i < st.integer("steps", 1); i++) dut.phase_step(st.text("dir", "up") == "up");
       std::printf("MEASURE capture phase now %.0f ps after clk_sdram (%+.0f ps from the build setting)\n", phase + h.phase_offset_ps, h.phase_offset_ps);
@@ -765,6 +777,9 @@ int main(int argc, char** argv) {
   }
 
   // summary
+#ifdef TB_BOARD
+  board_report(h);
+#endif
   double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
   for (int p = 0; p < 4; p++) {
     const PortTally& t = h.board.ports[p];

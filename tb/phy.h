@@ -92,6 +92,9 @@ class PhyTransmit {
   void reset_decoder();
   bool in_frame() const { return active; }
 
+  // one byte period as decoded from the pins, TX_EN low closes a frame
+  void byte(uint8_t value, bool en, bool er, uint64_t time_ps, int speed);
+
   int port;
   std::function<void(TxFrame&)> on_frame;
   uint64_t frames = 0;
@@ -99,7 +102,6 @@ class PhyTransmit {
 
  private:
   void half(uint64_t time_ps, bool txc, int data, bool en, bool er, bool gigabit);
-  void byte(uint8_t value, bool en, bool er, uint64_t time_ps, int speed);
 
   bool active = false;
   bool error = false;

@@ -291,6 +291,15 @@ void SdramModel::clock_edge(const SdramPins& pins, uint64_t time_ps) {
   prev_oe = pins.oe;
 }
 
+bool SdramModel::output_beat(int64_t k, uint32_t& data, int& dqm) const {
+  auto r = reads_out.find(k);
+  if (r == reads_out.end()) return false;
+  auto m = read_mask.find(k);
+  dqm = m == read_mask.end() ? 0 : m->second;
+  data = memory[r->second.index];
+  return dqm != 0xF;
+}
+
 uint32_t SdramModel::capture(uint64_t capture_ps, const SdramPins& pins) {
   if (pins.oe) return pins.dq;
   double tck_ps = timing.tck_ns * 1000.0;

@@ -84,6 +84,11 @@ class SdramModel {
   void clear_counts() { edges = data_edges = read_beats = write_beats = 0; }
 
   uint32_t& word(uint32_t index) { return memory[index]; }
+
+  // the device's own edge count, and the read data it drives from tAC after edge k - 1 to tOH
+  // after edge k (false when it drives nothing then)
+  int64_t edge_index() const { return edge; }
+  bool output_beat(int64_t k, uint32_t& data, int& dqm) const;
   static uint32_t index_of(int bank, int row, int col) { return (static_cast<uint32_t>(bank) << 20) | (static_cast<uint32_t>(row) << 8) | col; }
 
  private:

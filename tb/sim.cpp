@@ -5,7 +5,7 @@
 #include <algorithm>
 #include <climits>
 
-#include "Vtm_chip.h"
+#include "top_model.h"
 #include "verilated.h"
 
 namespace tb {
@@ -42,7 +42,7 @@ std::string format(const char* fmt, ...) {
   return buffer;
 }
 
-Sim::Sim(VerilatedContext* context_, Vtm_chip* top_) : context(context_), top(top_) {}
+Sim::Sim(VerilatedContext* context_, TopModel* top_) : context(context_), top(top_) {}
 
 Clock& Sim::add_clock(const std::string& name, double period_ps, double offset_ps, std::function<void(bool)> drive) {
   auto c = std::make_unique<Clock>();
@@ -89,6 +89,11 @@ void Sim::step() {
   int64_t t = INT64_MAX;
   for (auto& c : clocks)
     if (c->running && c->next_ps < t) t = c->next_ps;
+  if (!events.empty() && static_cast<int64_t>(events.begin()->first) < t) t = static_cast<int64_t>(events.begin()->first);
+#ifdef TB_BOARD
+  // delays inside the model (the PLLs)
+  if (top->eventsPending() && static_cast<int64_t>(top->nextTimeSlot()) < t) t = static_cast<int64_t>(top->nextTimeSlot());
+#endif
   if (t == INT64_MAX) {
     abort = true;
     Log::get().aborted = true;
@@ -97,6 +102,12 @@ void Sim::step() {
 
   now_ps = static_cast<uint64_t>(t);
   Log::get().now_ps = now_ps;
+
+  while (!events.empty() && events.begin()->first <= now_ps) {
+    auto action = std::move(events.begin()->second);
+    events.erase(events.begin());
+    action();
+  }
 
   Clock* due[16];
   int count = 0;

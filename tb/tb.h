@@ -11,10 +11,20 @@
 #include <string>
 #include <vector>
 
+#ifdef TB_BOARD
+class Vtm_fpga_top;
+#else
 class Vtm_chip;
+#endif
 class VerilatedContext;
 
 namespace tb {
+
+#ifdef TB_BOARD
+using TopModel = Vtm_fpga_top;
+#else
+using TopModel = Vtm_chip;
+#endif
 
 // failures
 // Every check reports through fail(). A case that expects one named check to fire (the
@@ -73,7 +83,7 @@ struct Clock {
 
 class Sim {
  public:
-  Sim(VerilatedContext* context, Vtm_chip* top);
+  Sim(VerilatedContext* context, TopModel* top);
   Clock& add_clock(const std::string& name, double period_ps, double offset_ps, std::function<void(bool)> drive);
   Clock& clock(const std::string& name);
 
@@ -86,16 +96,20 @@ class Sim {
   void shift_clock(Clock& c, double delta_ps);
   void start_clock(Clock& c, double period_ps);
 
+  // an input change at a set time, applied before the clock edges of that instant
+  void at(uint64_t time_ps, std::function<void()> action) { events.emplace(time_ps, std::move(action)); }
+
   // per-step observers (checks that look at every step)
   std::vector<std::function<void()>> observers;
 
   VerilatedContext* context;
-  Vtm_chip* top;
+  TopModel* top;
   uint64_t evals = 0;
   bool abort = false;
 
  private:
   std::vector<std::unique_ptr<Clock>> clocks;
+  std::multimap<uint64_t, std::function<void()>> events;
   uint64_t now_ps = 0;
   bool inputs_changed = false;
 };

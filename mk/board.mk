@@ -1,0 +1,33 @@
+# Board-top testbench: tm_fpga_top at its package pins, Verilator with timing and the C++ harness.
+# The I/O registers and the fabric flop come from the installed Yosys ECP5 simulation library
+# (cells_sim.v, read from the install path). The PLL, DDR cells, input delay and pad are the
+# project's models in tb/board, and they go first so that Verilator keeps them over the
+# library's pad.
+
+BOARD_BUILD  := $(BUILD)/tb_board
+BOARD_CASES  := $(sort $(wildcard tests/cases/board/*.case))
+BOARD_SMOKE  := tests/cases/board/board_smoke.case
+BOARD_CELLS  := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+BOARD_MODELS := tb/board/ecp5_models.sv
+BOARD_CPP    := $(TB_CPP) $(sort $(wildcard tb/board/*.cpp))
+BOARD_RTL    := $(TB_RTL) $(RTL_FPGA)
+BOARD_VERILATOR := verilator --cc --exe --build -j 2 --top-module tm_fpga_top --timing --pins-inout-enables --timescale 1ps/1ps \
+                   --x-assign unique --x-initial unique -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style -Wno-MODDUP \
+                   -Wno-SPECIFYIGN -Wno-ZERODLY -I$(BOARD_CELLS) -CFLAGS "-O2 -std=c++20 -DTB_BOARD" -CFLAGS -I$(CURDIR)/tb \
+                   -o tm_board_tb
+
+.PHONY: sim-board test-board test-board-smoke
+
+$(BOARD_BUILD)/obj/tm_board_tb: $(BOARD_RTL) $(BOARD_MODELS) $(BOARD_CPP) $(TB_HDR) tb/board/tm_fpga_top.vlt mk/board.mk
+	@test -f $(BOARD_CELLS)/cells_sim.v || (echo "no Yosys ECP5 simulation library at $(BOARD_CELLS)"; exit 1)
+	@mkdir -p $(BOARD_BUILD)
+	$(BOARD_VERILATOR) --Mdir $(BOARD_BUILD)/obj tb/board/tm_fpga_top.vlt $(BOARD_RTL) $(BOARD_MODELS) $(BOARD_CELLS)/cells_sim.v \
+	  $(abspath $(BOARD_CPP)) > $(BOARD_BUILD)/build.log 2>&1 || (tail -40 $(BOARD_BUILD)/build.log; exit 1)
+
+sim-board: $(BOARD_BUILD)/obj/tm_board_tb
+
+test-board: sim-board
+	$(TB_RUN) --bin $(BOARD_BUILD)/obj/tm_board_tb --out $(BOARD_BUILD)/runs --jobs $(TB_JOBS) --timeout 3600 $(BOARD_CASES)
+
+test-board-smoke: sim-board
+	$(TB_RUN) --bin $(BOARD_BUILD)/obj/tm_board_tb --out $(BOARD_BUILD)/smoke --jobs 1 $(BOARD_SMOKE)
