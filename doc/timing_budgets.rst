@@ -107,8 +107,9 @@ buffer delay (a) the window at the input register runs from 29.5 to 34.6 ns. The
 needs 0.5 ns each side (a) from ``clk_sdram_rd``, so the capture edge may fall between
 30.0 and 34.1 ns. We place it at 33.0 ns, 45 degrees after the ``clk_sdram`` edge at 32 ns,
 which leaves 3.0 ns of early and 1.1 ns of late margin. The captured word then moves into
-``clk_sdram`` at 40 ns, 7 ns later, which is a path inside one PLL that nextpnr times, and
-the capture latency register's reset value (5) names that ``clk_sdram`` edge. Bring-up may
+``clk_sdram`` at 40 ns, 7 ns later, which is a path inside one PLL that nextpnr times. The
+capture latency register counts from the controller's pin register, one cycle ahead of the
+I/O register that launches the READ, so its reset value in the board top is 6. Bring-up may
 step the phase from 0 to 90 degrees (capture between 32 and 34 ns), a range that keeps the
 capture edge after the ``clk_sdram`` edge at 32 ns, so the transfer keeps at least 6 ns.
 The capture latency register is set to match the phase, and reads are held while it

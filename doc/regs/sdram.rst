@@ -13,7 +13,7 @@ Offset Name         Access Reset  Description
 0x004  STATUS       RO     0      [0] ``ch_up``. [1] SDRAM initialised and running. [2] ``rd_held``. [3] channel
                                   stopped and its crossing FIFOs flushed. [4] refresh overrun, sticky until the
                                   board reset
-0x008  CAPTURE      RW     5      [3:0] capture latency in ``clk_sdram`` cycles
+0x008  CAPTURE      RW     5 (a)  [3:0] capture latency in ``clk_sdram`` cycles
 0x00C  REFRESH      RW     1950   [11:0] refresh interval in ``clk_sdram`` cycles, used within 64 to 1953
 0x010  WR_REQUESTS  RO     0      Write requests taken by the arbiter
 0x014  RD_REQUESTS  RO     0      Read requests taken by the arbiter
@@ -25,6 +25,8 @@ Offset Name         Access Reset  Description
 0x028  POISON       RO     0      [15:0] bad write beats that found the poison table full and were not
                                   marked. [19:16] poison table entries in use, 0 to 8
 ====== ============ ====== ====== ==========================================================================
+
+(a) 6 in ``tm_fpga_top``, which builds ``tm_chip`` with ``SDRAM_PAD_REGS``.
 
 Soft reset
 ----------
@@ -46,10 +48,12 @@ cleared. The host steps the capture phase and writes ``CAPTURE`` only while ``rd
 because ``CAPTURE`` is copied into ``clk_sdram`` with no regard to reads in flight. The copy
 takes effect within about ten core cycles.
 
-``CAPTURE`` is the number of ``clk_sdram`` cycles from the edge that puts a READ on the pins to
-the edge that loads word 0 of that beat from the input register. The reset value of 5 matches
-capture phases from 0 to 90 degrees after ``clk_sdram`` (the read timing budget is in the
-controller's unit page).
+``CAPTURE`` is the number of ``clk_sdram`` cycles from the edge that loads a READ into the
+controller's pin register to the edge that loads word 0 of that beat from the input register.
+The reset value of 5 matches capture phases from 0 to 90 degrees after ``clk_sdram`` when that
+register drives the pins (the read timing budget is in the controller's unit page). The FPGA
+top registers every command and DQ pin again in its I/O cells, so the READ reaches the pins
+one cycle later, and it builds the controllers with a reset value of 6 (``SDRAM_PAD_REGS``).
 
 Refresh
 -------

@@ -224,7 +224,11 @@ The capture edge is placed at 33 ns, 45 degrees after the ``clk_sdram`` edge at 
 leaves 3.0 ns early and 1.1 ns late margin. The transfer flop loads at 40 ns (cycle 5), 7 ns
 after the capture, so ``CAPTURE`` is 5. The phase may be stepped from 0 to 90 degrees (32 to
 34 ns) under the read hold, which keeps the capture edge after the ``clk_sdram`` edge and the
-transfer at 6 ns or more, and ``CAPTURE`` stays 5 over that range. If bring-up finds the
+transfer at 6 ns or more, and ``CAPTURE`` stays 5 over that range. ``CAPTURE`` counts from the
+engine's pin register. In ``tm_fpga_top`` a second register in the I/O cell launches the READ
+one cycle after it, so the whole table moves one cycle later and the top builds the
+controller with ``PAD_REGS``, which makes the reset value 6. The board-top testbench found
+this, because with 5 every read took the word before its own. If bring-up finds the
 window a cycle away from this budget, ``CAPTURE`` follows it by whole cycles and the phase
 stays within the same range. The unit test swept the phase and latency with these figures
 in its board model: latency 5 passed at 0.25, 1.0, 1.5 and 2.0 ns of phase, every other

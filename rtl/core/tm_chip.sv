@@ -2,7 +2,8 @@
 module tm_chip
   import tm_pkg::*;
 #(
-  parameter bit HOST_PAD_REGS = 1'b0   // the board top registers every host FIFO pin
+  parameter bit HOST_PAD_REGS = 1'b0,   // the board top registers every host FIFO pin
+  parameter bit SDRAM_PAD_REGS = 1'b0   // the board top registers every SDRAM command and DQ pin again
 ) (
   input  logic                       arst_n,          // board reset and both PLLs locked
 
@@ -486,7 +487,7 @@ module tm_chip
       );
     end
 
-    tm_sdram_ctrl #(.CHANNEL(c)) u_sdram (
+    tm_sdram_ctrl #(.CHANNEL(c), .PAD_REGS(SDRAM_PAD_REGS)) u_sdram (
       .clk_core     (clk_core),
       .rst_core_n   (rst_core_n),
       .clk_sdram    (clk_sdram),

@@ -10,8 +10,9 @@ module tm_sdram_ctrl
 #(
   // both channels are built alike
   /* verilator lint_off UNUSEDPARAM */
-  parameter bit CHANNEL = 1'b0
+  parameter bit CHANNEL = 1'b0,
   /* verilator lint_on UNUSEDPARAM */
+  parameter bit PAD_REGS = 1'b0   // a pad register after the engine's pin registers
 ) (
   input  logic                        clk_core,
   input  logic                        rst_core_n,
@@ -118,7 +119,11 @@ module tm_sdram_ctrl
   logic hold_ack;
   logic ref_overrun;
 
-  tm_sdram_regs u_regs (
+  // The capture latency counts from the engine's pin register, so a pad register after it
+  // puts every READ on the pins one cycle later and the data come back one cycle later too.
+  localparam logic [3:0] LATENCY_RESET = CAPTURE_RESET + 4'(PAD_REGS);
+
+  tm_sdram_regs #(.LATENCY_RESET(LATENCY_RESET)) u_regs (
     .clk         (clk_core),
     .rst_n       (core_n),
     .rb_req      (rb_req),
@@ -265,7 +270,7 @@ module tm_sdram_ctrl
     .clk (clk_sdram), .rst_n (sdram_n), .d ({hold_req, down_req}), .q ({hold_req_sd, down_req_sd})
   );
 
-  tm_cfg_sync #(.WIDTH(16), .RESET_VALUE({CAPTURE_RESET, REF_INTERVAL_RESET})) u_cfg_sync (
+  tm_cfg_sync #(.WIDTH(16), .RESET_VALUE({LATENCY_RESET, REF_INTERVAL_RESET})) u_cfg_sync (
     .src_clk (clk_core),  .src_rst_n (core_n),  .src_data ({latency, interval}),
     .dst_clk (clk_sdram), .dst_rst_n (sdram_n), .dst_data ({latency_sd, interval_sd})
   );

@@ -2,7 +2,9 @@
 module tm_sdram_regs
   import tm_pkg::*;
   import tm_sdram_pkg::*;
-(
+#(
+  parameter logic [3:0] LATENCY_RESET = CAPTURE_RESET
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  rb_req_t     rb_req,
@@ -60,7 +62,7 @@ module tm_sdram_regs
       soft_reset <= 1'b0;
       hold_reads <= 1'b0;
       clear      <= 1'b0;
-      latency    <= CAPTURE_RESET;
+      latency    <= LATENCY_RESET;
       interval   <= REF_INTERVAL_RESET;
     end else begin
       clear <= write && (rb_req.addr == A_CTRL) && rb_req.wdata[2];

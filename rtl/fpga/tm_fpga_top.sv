@@ -242,8 +242,9 @@ module tm_fpga_top #(
   IFS1P3BX u_usb_txe (.D(usb_txe_late_n), .SP(1'b1), .SCLK(usb_clk), .PD(!arst_n), .Q(usb_txe_core_n));
 
   // core
-  // the bridge logic counts the pad registers in its protocol timing
-  tm_chip #(.HOST_PAD_REGS(1'b1)) u_chip (
+  // The bridge logic counts the host pad registers in its protocol timing, and the SDRAM
+  // controllers count the command and DQ pad registers in their capture latency.
+  tm_chip #(.HOST_PAD_REGS(1'b1), .SDRAM_PAD_REGS(1'b1)) u_chip (
     .arst_n            (arst_n),
     .clk_core          (clk_core),
     .clk_tx            (clk_tx),
