@@ -31,3 +31,19 @@ test-board: sim-board
 
 test-board-smoke: sim-board
 	$(TB_RUN) --bin $(BOARD_BUILD)/obj/tm_board_tb --out $(BOARD_BUILD)/smoke --jobs 1 $(BOARD_SMOKE)
+
+# The bench must fail on a planted fault of the board top: the RXD nibbles swapped at the IDDR
+# outputs in a copy of tm_fpga_rgmii_io.sv, run with the board smoke case.
+BOARD_FAULT := $(BOARD_BUILD)/fault
+
+.PHONY: test-board-fault
+test-board-fault:
+	@mkdir -p $(BOARD_FAULT)
+	sed -e 's/\.Q0(rxd\[i\]), \.Q1(rxd\[i + 4\])/.Q0(rxd[i + 4]), .Q1(rxd[i])/' rtl/fpga/tm_fpga_rgmii_io.sv > $(BOARD_FAULT)/tm_fpga_rgmii_io.sv
+	@if cmp -s rtl/fpga/tm_fpga_rgmii_io.sv $(BOARD_FAULT)/tm_fpga_rgmii_io.sv; then echo "the planted fault did not apply"; exit 1; fi
+	$(BOARD_VERILATOR) --Mdir $(BOARD_FAULT)/obj tb/board/tm_fpga_top.vlt $(TB_RTL) $(filter-out %/tm_fpga_rgmii_io.sv,$(RTL_FPGA)) \
+	  $(BOARD_FAULT)/tm_fpga_rgmii_io.sv $(BOARD_MODELS) $(BOARD_CELLS)/cells_sim.v $(abspath $(BOARD_CPP)) \
+	  > $(BOARD_FAULT)/build.log 2>&1 || (tail -40 $(BOARD_FAULT)/build.log; exit 1)
+	-$(BOARD_FAULT)/obj/tm_board_tb --case $(BOARD_SMOKE) > $(BOARD_FAULT)/smoke.log 2>&1
+	@grep -E "^(FAIL|RESULT)" $(BOARD_FAULT)/smoke.log | head -6
+	@if grep -q "^RESULT FAIL" $(BOARD_FAULT)/smoke.log; then echo "planted fault caught"; else echo "planted fault not caught"; exit 1; fi

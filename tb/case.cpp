@@ -59,6 +59,8 @@ const std::vector<KeywordSpec>& keywords() {
       {"expect_link", false, nullptr, {{"port", "int"}, {"speed", "10|100|1000"}, {"within_us", "int"}}},
       {"reset", false, nullptr, {{"hold_us", "real"}, {"host_first", "int"}}},
       {"capture", false, nullptr, {{"position", "int"}, {"latency", "int"}}},
+      {"expect_txc", false, nullptr, {{"port", "int"}, {"speed", "10|100|1000"}, {"min_cycles", "int"}}},
+      {"expect_reads", false, nullptr, {{"min", "int"}}},
       {"sdram_hold", false, nullptr, {{"channel", "int"}, {"state", "on|off"}}},
       {"rx_soft_reset", false, nullptr, {{"port", "int"}, {"hold_us", "real"}, {"first_frame", "int"}, {"first_queue", "int"}, {"first_size", "int"}}},
       {"tx_soft_reset", false, nullptr, {{"hold_us", "real"}, {"first_cycle", "int"}}},

@@ -15,6 +15,7 @@ namespace tb {
 int run_selftest();
 #ifdef TB_BOARD
 void board_report(Harness& h);
+bool board_action(Harness& h, const Statement& st);
 #endif
 }
 
@@ -646,6 +647,9 @@ struct Runner {
     } else if (k == "phase_step") {
       for (int i = 0; i < st.integer("steps", 1); i++) dut.phase_step(st.text("dir", "up") == "up");
       std::printf("MEASURE capture phase now %.0f ps after clk_sdram (%+.0f ps from the build setting)\n", phase + h.phase_offset_ps, h.phase_offset_ps);
+#ifdef TB_BOARD
+    } else if (board_action(h, st)) {
+#endif
     } else {
       throw std::runtime_error("no action for " + k);
     }

@@ -1,6 +1,7 @@
 // Board around tm_fpga_top: oscillator, PHYs, SDRAMs and host bridge at the package pins
 #include <algorithm>
 
+#include "case.h"
 #include "harness.h"
 #include "top_model.h"
 #include "verilated.h"
@@ -56,7 +57,7 @@ struct BoardPins {
     int nibble = 0;
     uint64_t nibble_ps = 0;
     // measurements over checked edges
-    uint64_t cycles = 0;
+    uint64_t cycles = 0, cycles_at[3] = {};
     uint64_t min_setup_ps = UINT64_MAX, min_hold_ps = UINT64_MAX;
     double min_high = 1, max_high = 0;
     int speeds_seen = 0;   // bit 0 10, bit 1 100, bit 2 1000 Mb/s
@@ -78,6 +79,7 @@ struct BoardPins {
   bool rd_n = true, wr_n = true, oe_n = true;
   uint64_t host_rise_ps = 0;
   uint64_t host_changes = 0;
+  uint64_t reads_counted = 0;
 
   // capture phase, from the PLL B outputs inside the top
   uint64_t sdram_rise_ps = 0, read_rise_ps = 0;
@@ -131,6 +133,7 @@ struct BoardPins {
         t.min_high = std::min(t.min_high, high);
         t.max_high = std::max(t.max_high, high);
         t.cycles++;
+        t.cycles_at[speed == 10 ? 0 : speed == 100 ? 1 : 2]++;
         t.speeds_seen |= speed == 10 ? 1 : speed == 100 ? 2 : 4;
       }
       t.edge_checked = checked;
@@ -146,7 +149,12 @@ struct BoardPins {
     }
     t.edge_ps = now;
 
-    // decode
+    // decode, except while the board reset cuts the frame on the line, as the tm_chip build does
+    if (!top->board_reset_n) {
+      t.have_nibble = false;
+      t.low_en = false;
+      return;
+    }
     if (speed == 1000) {
       if (rising) {
         t.low = t.txd;
@@ -232,16 +240,20 @@ struct BoardPins {
         dq_enable = top->sd1_dq__en;
       }
 
+      // The SDRAM models see no edge while board_reset_n is low. The controller's pin registers
+      // take the reset at their next edge and the I/O registers copy them one edge later, so
+      // the command already on its way would otherwise reach a device that has just been
+      // power-cycled, and its power-up wait is counted from the release.
       bool rising = clk && !s.clk;
-      if (rising && h.powered) {
+      if (rising && h.powered && s.clk_rise_ps && s.edges > 2 && now - s.clk_rise_ps != 8000)
+        fail(format("sdram%d.clock", c), format("SDRAM clock period %.3f ns", (now - s.clk_rise_ps) * 1e-3));
+      if (rising && h.powered && top->board_reset_n) {
         // the device samples what the pins held before this instant
         uint64_t setup = now - std::max(s.command_change_ps, s.dq_enable ? s.dq_change_ps : 0);
         s.min_setup_ps = std::min(s.min_setup_ps, setup);
         if (setup < figures.sd_setup_ps && s.edges > 2)
           fail(format("sdram%d.pins", c), format("command, address or DQ changed %.2f ns before the SDRAM clock edge, the part needs %.2f ns", setup * 1e-3,
                                                  figures.sd_setup_ps * 1e-3));
-        if (s.clk_rise_ps && s.edges > 2 && now - s.clk_rise_ps != 8000)
-          fail(format("sdram%d.clock", c), format("SDRAM clock period %.3f ns", (now - s.clk_rise_ps) * 1e-3));
         if (s.dq_enable != 0 && s.dq_enable != 0xFFFFFFFFu)
           fail(format("sdram%d.dq", c), format("DQ driven on some pins only (enables 0x%08x)", s.dq_enable));
         SdramPins pins;
@@ -277,8 +289,8 @@ struct BoardPins {
             apply_bus(c);
           });
         }
-        s.clk_rise_ps = now;
       }
+      if (rising) s.clk_rise_ps = now;
       s.clk = clk;
 
       if (command != s.command) {
@@ -531,8 +543,8 @@ void Harness::board_reset(uint64_t hold_ps, bool host_first) {
   }
   host->flush();
   host->from_device.clear();
-  for (int c = 0; c < 2; c++) sdram[c]->power_cycle();
   if (host_first) host->to_device.insert(host->to_device.end(), {0x52, 0x00, 0x00});
+  for (int c = 0; c < 2; c++) sdram[c]->power_cycle();
   sim->run_for(hold_ps);
   top->board_reset_n = 1;
   context->assertOn(true);
@@ -553,6 +565,33 @@ void Harness::board_reset(uint64_t hold_ps, bool host_first) {
 
 void board_report(Harness& h) {
   if (h.pins) h.pins->report();
+}
+
+// checks that only the board build can make
+bool board_action(Harness& h, const Statement& st) {
+  BoardPins& pins = *h.pins;
+  if (st.keyword == "expect_txc") {
+    // TXC cycles checked inside frames at the pins since the start, at one speed
+    int port = static_cast<int>(st.integer("port", 0));
+    int speed = static_cast<int>(st.integer("speed", 1000));
+    uint64_t cycles = pins.tx[port].cycles_at[speed == 10 ? 0 : speed == 100 ? 1 : 2];
+    std::printf("MEASURE port=%d txc_cycles_checked_at_%d=%llu\n", port, speed, static_cast<unsigned long long>(cycles));
+    if (cycles < static_cast<uint64_t>(st.integer("min_cycles", 1)))
+      fail("phy.txc", format("port %d: %llu TXC cycles at %d Mb/s checked in frames, expected at least %lld", port, static_cast<unsigned long long>(cycles), speed,
+                             st.integer("min_cycles", 1)));
+    return true;
+  }
+  if (st.keyword == "expect_reads") {
+    // read words at the pins of both channels since the last expect_reads
+    uint64_t words = h.sdram[0]->read_beats + h.sdram[1]->read_beats;
+    uint64_t since = words - pins.reads_counted;
+    pins.reads_counted = words;
+    std::printf("MEASURE sdram read words at the pins since the last count: %llu\n", static_cast<unsigned long long>(since));
+    if (since < static_cast<uint64_t>(st.integer("min", 1)))
+      fail("sdram.reads", format("%llu read words at the pins, expected at least %lld", static_cast<unsigned long long>(since), st.integer("min", 1)));
+    return true;
+  }
+  return false;
 }
 
 }  // namespace tb
