@@ -18,13 +18,14 @@ help:
 	@echo "wrappers-test  memory, FIFO, synchronizer and clock wrappers, both bodies"
 	@echo "unit-test    every unit testbench (tests/unit), lint and simulation"
 	@echo "test         top-level testbench cases"
+	@echo "test-board   board-top testbench cases at the package pins of tm_fpga_top"
 	@echo "synth        whole-design synthesis with synth_ecp5"
 	@echo "pack         nextpnr-ecp5 --pack-only on the synthesized design"
 	@echo "pnr          full-size place and route, four seeds"
 	@echo "model        Murphi protocol models (outside CI)"
 	@echo "release      every full-size result from a clean checkout"
 
-ci: lint slice-test wrappers-test unit-test pins-check docs-check platform-selftest test faults synth pack
+ci: lint slice-test wrappers-test unit-test pins-check docs-check platform-selftest test test-board-smoke faults synth pack
 
 # unit testbenches, each in its own build folder under build/
 # Some testbenches wait for a count of dequeues or frames with no cycle limit, so a design
@@ -51,7 +52,7 @@ faults:
 	python3 tools/mutate.py run --build $(abspath $(BUILD))/faults
 
 # place and route first, because it is the longest and make -j starts prerequisites in order
-release: pnr bitstream test-full model unit-test test test-asic test-boot coverage sim-4state synth-chip sim-netlist ooc-all
+release: pnr bitstream test-full model unit-test test test-asic test-boot test-board test-board-fault coverage sim-4state synth-chip sim-netlist ooc-all
 
 include mk/platform.mk
 include mk/tb.mk

@@ -57,8 +57,9 @@ quarter nibble from the changes of TXD and TX_CTL (12 and 32 ns after a nibble c
 on its falling edge and loads the TXC output cell on the next ``clk_tx90`` rising edge, 2 ns
 after the ``clk_tx`` edge that loads the data cells, so TXC rises 14 ns and falls 34 ns after
 a nibble change. TXD and TX_CTL then have at least 14 ns of setup and 6 ns of hold at each
-TXC edge, less 0.5 ns of skew, against the PHY's 1.0 and 0.8 ns (a). At 10 Mb/s every
-figure is ten times larger.
+TXC edge, less 0.5 ns of skew, against the PHY's 1.0 and 0.8 ns (a). The board-top testbench
+measured exactly 14 and 6 ns at the pins at 100 Mb/s, and 102 and 98 ns at 10 Mb/s
+(``runs/board_top.md``), so at 10 Mb/s the figures are not ten times those at 100 Mb/s.
 
 **SDRAM command and address (125 MHz, 8 ns).** CKE, CS#, RAS#, CAS#, WE#, BA, A and DQM
 leave I/O registers (OFS1P3DX) on ``clk_sdram``. The SDRAM clock is ``clk_sdram`` inverted,

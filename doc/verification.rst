@@ -295,6 +295,12 @@ Keyword                   Meaning
 ``power_on``              one or two reset pulses at power-on (setting)
 ``slow_channel``          shorten one channel's refresh interval
 ``phase_step``            step the read capture phase with reads held
+``capture``               move the capture phase to a ``position`` and set both channels'
+                          ``CAPTURE`` to a ``latency``, under one read hold, then compare the
+                          capture edge with the build setting plus 250 ps a step
+``expect_txc``,           board top: TXC cycles checked in frames at a port and speed, and
+``expect_reads``          read words at the SDRAM pins since the last count, each at least a
+                          minimum
 ``measure``               open and close the throughput and SDRAM utilisation window
 ``latency``               send a frame to an idle queue and bound its latency
 ``expect_*``              pause sent or not, egress rate, channel balance, header errors
@@ -320,6 +326,12 @@ Command                   What it does
 ``make sim-netlist``      the smoke case on the synthesized netlist with the ECP5 cell models
 ``make unit-test``        the nine unit testbenches of ``tests/unit/`` (``make unit-sched`` runs
                           one), each stopped as failed after 20 minutes (``UNIT_TIMEOUT``), in CI
+``make sim-board``        builds the board-top testbench in ``build/tb_board/obj``
+``make test-board``       the harness self-test and every case of ``tests/cases/board/`` on
+                          ``tm_fpga_top``, in ``make release``
+``make test-board-smoke`` the self-test and ``board_smoke`` alone
+``make test-board-fault`` a copy of the board top with a planted fault, which ``board_smoke``
+                          must fail
 ========================= =====================================================================
 
 Some unit testbenches wait for a count of dequeues or frames with no cycle limit of their
@@ -350,6 +362,9 @@ Case                       Fault                                   Check that mu
 ``selftest_corrupt_byte``  one byte of each egress frame changed   ``egress.data``
 ``selftest_wrong_queue``   reference expects another egress port   ``egress.port``
 ``selftest_sdram_timing``  channel 0 model demands tRCD of 40 ns    ``sdram0.tRCD``
+``test-board-fault``       RXD nibbles swapped at the IDDRX1F       ``board_smoke`` fails
+                           outputs, in a copy of
+                           ``tm_fpga_rgmii_io.sv``
 ========================== ======================================= ========================
 
 Cases
@@ -572,6 +587,90 @@ of 13 and 0 of 24 lines: every line with a coverage point was in ``cover_mask`` 
 ``data_pos``, and the rest of each file is continuous assignments, which carry no line
 coverage points.
 
+Board top
+---------
+
+The bitstream is built from ``tm_fpga_top``, so ``make test-board`` runs it at its package pins
+with the same harness, models and reference model. ``mk/board.mk`` builds it with Verilator's
+timing support and ``TB_BOARD``, which puts ``tb/board/board.cpp`` in place of the connections
+to ``tm_chip``'s ports. The ECP5 cells come from two places.
+
+=============================== ==========================================================================
+Cell                            Simulation model
+=============================== ==========================================================================
+OFS1P3DX, IFS1P3BX, TRELLIS_FF  Yosys ECP5 simulation library, ``cells_sim.v`` in ``yosys-config
+                                --datdir``/ecp5, read from the install path
+EHXPLLL                         ``tb/board/ecp5_models.sv``: VCO from the measured CLKI, the dividers,
+                                CPHASE and FPHASE (CPHASE = DIV - 1 is no shift), the phase step of one
+                                eighth of a VCO cycle on the output that PHASESEL names, later with
+                                PHASEDIR low, and LOCK about 19 reference cycles after CLKI starts.
+                                The library has a black box only
+IDDRX1F, ODDRX1F, DELAYG        ``tb/board/ecp5_models.sv`` (black boxes in the library). The IDDRX1F
+                                takes D on the rising and the next falling edge and gives both at the
+                                following rising edge. The ODDRX1F's own latency and the DELAYG's delay
+                                are not modelled
+TRELLIS_IO                      ``tb/board/ecp5_models.sv``, read before the library, whose pad
+                                compares T with z and is rejected by Verilator as a tristate at a
+                                top-level port
+=============================== ==========================================================================
+
+The RTL has no delays, so every FPGA output changes at the clock edge that launches it. The
+harness measures each setup and hold at the pins from those edges and compares it with the
+receiver's need plus the output and board skews of ``doc/timing_budgets.rst``. The inputs are
+driven only inside the windows of the same budgets and are random outside them, so a capture
+on the wrong edge or phase takes random data.
+
+============== =================================================== ==========================================
+Interface      Driven by the harness                               Checked at the pins
+============== =================================================== ==========================================
+RGMII receive  RXC with drift, each nibble and RX_CTL valid only   frames through the reference model
+               0.5 ns either side of its RXC edge (the PHY's
+               1.2 ns less 0.1 ns of skew and the IDDRX1F's
+               0.6 ns)
+RGMII transmit                                                     decoded at TXC edges. TXD and TX_CTL
+                                                                   1.5 ns before and 1.3 ns after every TXC
+                                                                   edge of a frame, TXC period within 0.5%
+                                                                   of the port's speed, high for 45 to 55%
+                                                                   (1000 Mb/s) or 40 to 60% (10, 100)
+SDRAM          read data from 7.2 ns after one device edge to      the device edge is 2.8 ns after
+               3.3 ns after the next (tAC and tOH, flight, input   ``sdN_clk`` rises. Commands, DQM and
+               buffer, 0.5 ns of setup and hold), random           driven DQ 2.0 ns before and 1.3 ns after
+               otherwise                                           it, an 8 ns clock, all 32 DQ enables
+                                                                   together, and every check of the model
+Host FIFO      RXF#, TXE# and read data random from 1.3 to 7.45 ns every FPGA output changes only with a
+               after each CLKOUT edge                              ``usb_clk`` rising edge, D enables
+                                                                   together, and the bridge model's rules
+MDIO           pulled up when no one drives it
+============== =================================================== ==========================================
+
+Power-on holds ``board_reset_n`` low for 2 us, and both PLL models lock within the first
+microsecond. Flops on the PLL clocks keep their random initial values until their first edge
+under reset, where the device would clear them at configuration, so the RTL assertions are
+off until the release. While ``board_reset_n`` is low the SDRAM models see no clock edge and
+the transmit decoders ignore the frame that the reset cuts, as the ``tm_chip`` build does.
+
+======================= ============================================================================
+Case                    What it adds
+======================= ============================================================================
+``board_smoke``         the smoke traffic on all four ports, ``CAPTURE`` at its reset value
+``board_speed_1000``    port 1 alone at 1000 Mb/s, frames in and out of its own pins, at least
+                        20,000 TXC cycles checked in frames
+``board_speed_100``     the same at 100 Mb/s from power-on, the TXC pattern on ``clk_tx90``
+``board_speed_10``      the same at 10 Mb/s
+``board_capture_sweep`` traffic at every capture position from -4 to +4 with ``CAPTURE`` 6, the
+                        capture edge compared with 0 to 2,000 ps, at least 2,000 read words at
+                        each
+``board_registers``     the ``registers`` case through the host pins with their pad registers,
+                        ``CAPTURE`` resetting to 6 on both channels
+``board_reset``         ``board_reset_n`` low in mid-traffic with a read waiting at the bridge,
+                        reset values, then configuration and traffic again
+======================= ============================================================================
+
+The matching capture latency is 6 at every position. The READ leaves the I/O register one
+cycle after the controller's pin register, from which ``CAPTURE`` counts, and the capture edge
+falls between 32 and 34 ns after the I/O register's edge, inside the 30.0 to 34.1 ns window, so
+the transfer flop takes word 0 at 40 ns, six cycles after the controller's register.
+
 Results
 -------
 
@@ -609,6 +708,17 @@ Run                               Result
                                   reset (``runs/testbench.md``)
 ================================= =====================================================================
 
+The board-top testbench ran after the release, on commit 0a63408 (``runs/board_top.md``).
+
+================================= =====================================================================
+Run                               Result
+================================= =====================================================================
+``make test-board``               the self-test and 7 of 7 board cases pass on ``tm_fpga_top`` (59 s),
+                                  after ``board_smoke`` had found ``CAPTURE`` one cycle short
+``make test-board-smoke``         225 s from an empty build folder, in ``make ci``
+``make test-board-fault``         ``board_smoke`` fails with the RXD nibbles swapped at the IDDRX1F
+================================= =====================================================================
+
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -623,3 +733,6 @@ empty, because every case passes. The following are not covered, or only partly:
   because the harness cannot tell which frames were in the 32-beat transmit FIFO.
 * The classifier figure is meaningful for short frames only. For 1,518-byte frames the
   interval between enqueues includes the wait for the next frame's beats.
+* The board-top testbench has no pad or routing delays, takes the PLL's phase conventions from
+  the pin plan's assumptions, and runs only its seven cases on the board top. The list is in
+  ``runs/board_top.md``.

@@ -1,4 +1,5 @@
-// Behavioural ECP5 cells for the board-top testbench, where the Yosys ECP5 library has none
+// Behavioural ECP5 cells for the board-top testbench, where the Yosys ECP5 library has none or
+// its model does not build in Verilator
 `timescale 1ps / 1ps
 
 // PLL. The VCO runs at CLKI / CLKI_DIV x CLKFB_DIV x the feedback output's divider, measured
