@@ -644,9 +644,9 @@ MDIO           pulled up when no one drives it
 ============== =================================================== ==========================================
 
 Power-on holds ``board_reset_n`` low for 2 us, and both PLL models lock within the first
-microsecond. Flops on the PLL clocks keep their random initial values until their first edge
-under reset, where the device would clear them at configuration, so the RTL assertions are
-off until the release. While ``board_reset_n`` is low the SDRAM models see no clock edge and
+microsecond. ``arst_n`` is low from time 0 with no falling edge, so a flop on a PLL clock takes
+its asynchronous reset only at its first clock edge, while the device holds it in reset from
+the start, and the RTL assertions are off until the release. While ``board_reset_n`` is low the SDRAM models see no clock edge and
 the transmit decoders ignore the frame that the reset cuts, as the ``tm_chip`` build does.
 
 ======================= ============================================================================

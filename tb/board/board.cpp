@@ -401,7 +401,7 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   top = new TopModel(context.get(), "top");
   sim = std::make_unique<Sim>(context.get(), top);
   pins = std::make_shared<BoardPins>(*this, seed * 401 + 3);
-  BoardPins& board_pins = *pins;
+  BoardPins* board_pins = pins.get();
 
   top->board_reset_n = 0;
   top->usb_rxf_n = 1;
@@ -472,7 +472,7 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     Clock* clock = &rx;
     rx.post.push_back([this, p, clock](bool rising) { pins->rx_edge(p, rising, sim->now(), static_cast<uint64_t>(clock->next_ps)); });
   }
-  sim->observers.push_back([&board_pins]() { board_pins.observe(); });
+  sim->observers.push_back([board_pins]() { board_pins->observe(); });
 
   // the same model callbacks as the tm_chip build
   for (int p = 0; p < 4; p++) {
@@ -510,9 +510,9 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
 }
 
 // board_reset_n is held low for 2 us, and the PLL models lock within the first microsecond.
-// Flops on the PLL clocks keep their random initial values until the first edge under reset,
-// where the device would have them cleared at configuration, so the RTL assertions stay off
-// until the release.
+// arst_n is low from time 0 with no falling edge, so a flop on a PLL clock takes its
+// asynchronous reset only at its first clock edge, while the device holds it in reset from
+// the start. The RTL assertions therefore stay off until the release.
 void Harness::power_on_reset(int pulses) {
   context->assertOn(false);
   top->board_reset_n = 1;

@@ -54,9 +54,10 @@ These were faults of the bench, found and fixed before the commits above or in 0
 * The first PLL model declared its phase shift with an initializer inside a loop, which SV
   runs once, so every output had no shift and the capture edge measured 0 ps instead of
   1,000 ps. The `capture` action's comparison of the measured edge caught it.
-* The flops on the PLL clocks keep their random initial values until their first edge, and an
-  SDRAM engine assertion fired at 0.723 us on such a state. The assertions are now off until
-  the power-on reset ends, as the device clears every flop at configuration.
+* `arst_n` is low from time 0 with no falling edge, so in simulation a flop on a PLL clock
+  takes its asynchronous reset only at its first clock edge, and an SDRAM engine assertion
+  fired at 0.723 us on the random state before it. The device holds such a flop in reset from
+  the start, so the assertions are now off until the power-on reset ends.
 * `board_reset` failed on the SDRAM model's power-up check, because the command already in the
   two pin registers reached a model that had just been power-cycled, and then on a frame cut
   by the reset. The models now see no SDRAM edge and decode no frame while `board_reset_n` is
