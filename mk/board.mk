@@ -16,6 +16,19 @@ BOARD_VERILATOR := verilator --cc --exe --build -j 2 --top-module tm_fpga_top --
                    -Wno-SPECIFYIGN -Wno-ZERODLY -I$(BOARD_CELLS) -CFLAGS "-O2 -std=c++20 -DTB_BOARD" -CFLAGS -I$(CURDIR)/tb \
                    -o tm_board_tb
 
+# The tm_chip cases that read no signal inside the chip run on the board top too, named here so
+# that a new case joins only once it has passed there. Those left out read core signals
+# (first-cycle and clear-all checks, STATUS sources, the classifier's enqueue log), and
+# registers expects CAPTURE to reset to 5, where board_registers covers the board.
+BOARD_CHIP_NAMES := admission_thresh bad_frames board_reset boot_single_reset hdr_corrupt hdr_corrupt_filling \
+                    hdr_corrupt_last host_reset latency_idle latency_loaded latency_overload line_rate_64 lockstep_2q \
+                    lockstep_3q long_frames mem_inject mix pause_egress payload_flip phase_step \
+                    proto_commit_out_of_order proto_release_before_lookup proto_release_tail_segment \
+                    proto_reset_stale_completion proto_skip_release_while_filling rx_fifo_commit rx_fifo_poison rxc_speed \
+                    rxc_speed_change rxc_stop rxc_stop_pause selftest_corrupt_byte selftest_sdram_timing \
+                    selftest_wrong_queue short_frames slow_channel small_32q smoke trace_arm_force
+BOARD_CHIP_CASES := $(addprefix tests/cases/,$(addsuffix .case,$(BOARD_CHIP_NAMES)))
+
 .PHONY: sim-board test-board test-board-smoke
 
 $(BOARD_BUILD)/obj/tm_board_tb: $(BOARD_RTL) $(BOARD_MODELS) $(BOARD_CPP) $(TB_HDR) tb/board/tm_fpga_top.vlt mk/board.mk
@@ -28,6 +41,7 @@ sim-board: $(BOARD_BUILD)/obj/tm_board_tb
 
 test-board: sim-board
 	$(TB_RUN) --bin $(BOARD_BUILD)/obj/tm_board_tb --out $(BOARD_BUILD)/runs --jobs $(TB_JOBS) --timeout 3600 $(BOARD_CASES)
+	$(TB_RUN) --bin $(BOARD_BUILD)/obj/tm_board_tb --out $(BOARD_BUILD)/chip_cases --jobs $(TB_JOBS) --timeout 3600 $(BOARD_CHIP_CASES)
 
 test-board-smoke: sim-board
 	$(TB_RUN) --bin $(BOARD_BUILD)/obj/tm_board_tb --out $(BOARD_BUILD)/smoke --jobs 1 $(BOARD_SMOKE)

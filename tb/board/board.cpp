@@ -50,6 +50,7 @@ struct BoardPins {
     int txd = 0;
     uint64_t data_change_ps = 0, edge_ps = 0, rise_ps = 0, fall_ps = 0;
     bool edge_checked = false, en_rise = false, en_before = false;
+    int speed = 0;   // as TXC shows it, 0 until its first whole period
     int low = 0;
     bool low_en = false;
     // 10 and 100 Mb/s nibble pairs
@@ -112,30 +113,38 @@ struct BoardPins {
     }
   }
 
-  // a TXC edge: check the data around it, then decode as the PHY does
+  // a TXC edge: check the clock and the data around it, then decode as the PHY does. The
+  // speed is the one that the TXC period shows, because the MAC changes its transmit speed
+  // only after it has measured a new receive clock.
   void tx_edge(int port, bool rising, uint64_t now) {
     TxPort& t = tx[port];
-    int speed = h.rx_speed[port];
     uint64_t setup = now - t.data_change_ps;
     if (rising) {
       t.en_before = t.en_rise;
       t.en_rise = t.ctl;
       bool checked = t.en_rise || t.en_before;
+      int measured = 0;
+      double period = t.rise_ps ? static_cast<double>(now - t.rise_ps) : 0;
+      for (int speed : {1000, 100, 10})
+        if (std::abs(period - rx_period_ps(speed)) <= 0.005 * rx_period_ps(speed)) measured = speed;
       if (checked && t.rise_ps && t.fall_ps > t.rise_ps) {
-        double period = static_cast<double>(now - t.rise_ps);
         double high = static_cast<double>(t.fall_ps - t.rise_ps) / period;
-        double nominal = rx_period_ps(speed);
-        if (std::abs(period - nominal) > 0.005 * nominal)
-          fail("phy.txc", format("port %d TXC period %.0f ps at %d Mb/s, expected %.0f ps", port, period, speed, nominal));
-        double least = speed == 1000 ? 0.45 : 0.40;
-        if (high < least || high > 1.0 - least)
-          fail("phy.txc", format("port %d TXC high for %.1f%% of its period at %d Mb/s", port, 100 * high, speed));
-        t.min_high = std::min(t.min_high, high);
-        t.max_high = std::max(t.max_high, high);
-        t.cycles++;
-        t.cycles_at[speed == 10 ? 0 : speed == 100 ? 1 : 2]++;
-        t.speeds_seen |= speed == 10 ? 1 : speed == 100 ? 2 : 4;
+        double least = measured == 1000 ? 0.45 : 0.40;
+        if (!measured)
+          fail("phy.txc", format("port %d TXC period %.0f ps in a frame, which is no RGMII speed", port, period));
+        else if (t.en_before && t.en_rise && t.speed && measured != t.speed)
+          fail("phy.txc", format("port %d TXC changed from %d to %d Mb/s inside a frame", port, t.speed, measured));
+        else if (high < least || high > 1.0 - least)
+          fail("phy.txc", format("port %d TXC high for %.1f%% of its period at %d Mb/s", port, 100 * high, measured));
+        if (measured) {
+          t.min_high = std::min(t.min_high, high);
+          t.max_high = std::max(t.max_high, high);
+          t.cycles++;
+          t.cycles_at[measured == 10 ? 0 : measured == 100 ? 1 : 2]++;
+          t.speeds_seen |= measured == 10 ? 1 : measured == 100 ? 2 : 4;
+        }
       }
+      if (measured) t.speed = measured;
       t.edge_checked = checked;
       t.rise_ps = now;
     } else {
@@ -150,6 +159,7 @@ struct BoardPins {
     t.edge_ps = now;
 
     // decode, except while the board reset cuts the frame on the line, as the tm_chip build does
+    int speed = t.speed ? t.speed : h.rx_speed[port];
     if (!top->board_reset_n) {
       t.have_nibble = false;
       t.low_en = false;
