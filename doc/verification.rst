@@ -327,8 +327,9 @@ Command                   What it does
 ``make unit-test``        the nine unit testbenches of ``tests/unit/`` (``make unit-sched`` runs
                           one), each stopped as failed after 20 minutes (``UNIT_TIMEOUT``), in CI
 ``make sim-board``        builds the board-top testbench in ``build/tb_board/obj``
-``make test-board``       the harness self-test and every case of ``tests/cases/board/`` on
-                          ``tm_fpga_top``, in ``make release``
+``make test-board``       the harness self-test, every case of ``tests/cases/board/`` and the
+                          39 ``tm_chip`` cases without core signals on ``tm_fpga_top``, in
+                          ``make release``
 ``make test-board-smoke`` the self-test and ``board_smoke`` alone
 ``make test-board-fault`` a copy of the board top with a planted fault, which ``board_smoke``
                           must fail
@@ -629,9 +630,10 @@ RGMII receive  RXC with drift, each nibble and RX_CTL valid only   frames throug
                0.6 ns)
 RGMII transmit                                                     decoded at TXC edges. TXD and TX_CTL
                                                                    1.5 ns before and 1.3 ns after every TXC
-                                                                   edge of a frame, TXC period within 0.5%
-                                                                   of the port's speed, high for 45 to 55%
-                                                                   (1000 Mb/s) or 40 to 60% (10, 100)
+                                                                   edge of a frame. In a frame the TXC
+                                                                   period is within 0.5% of one speed's and
+                                                                   does not change, and TXC is high for 45
+                                                                   to 55% (1000 Mb/s) or 40 to 60% (10, 100)
 SDRAM          read data from 7.2 ns after one device edge to      the device edge is 2.8 ns after
                3.3 ns after the next (tAC and tOH, flight, input   ``sdN_clk`` rises. Commands, DQM and
                buffer, 0.5 ns of setup and hold), random           driven DQ 2.0 ns before and 1.3 ns after
@@ -664,6 +666,7 @@ Case                    What it adds
                         ``CAPTURE`` resetting to 6 on both channels
 ``board_reset``         ``board_reset_n`` low in mid-traffic with a read waiting at the bridge,
                         reset values, then configuration and traffic again
+``tests/cases/*``       the 39 ``tm_chip`` cases that read no core signal, named in ``mk/board.mk``
 ======================= ============================================================================
 
 The matching capture latency is 6 at every position. The READ leaves the I/O register one
@@ -708,13 +711,14 @@ Run                               Result
                                   reset (``runs/testbench.md``)
 ================================= =====================================================================
 
-The board-top testbench ran after the release, on commit 0a63408 (``runs/board_top.md``).
+The board-top testbench ran after the release, on commit f78cbcd (``runs/board_top.md``).
 
 ================================= =====================================================================
 Run                               Result
 ================================= =====================================================================
-``make test-board``               the self-test and 7 of 7 board cases pass on ``tm_fpga_top`` (59 s),
-                                  after ``board_smoke`` had found ``CAPTURE`` one cycle short
+``make test-board``               the self-test, 7 of 7 board cases and 39 of 39 ``tm_chip`` cases
+                                  pass on ``tm_fpga_top`` (276 s), after ``board_smoke`` had found
+                                  ``CAPTURE`` one cycle short
 ``make test-board-smoke``         225 s from an empty build folder, in ``make ci``
 ``make test-board-fault``         ``board_smoke`` fails with the RXD nibbles swapped at the IDDRX1F
 ================================= =====================================================================
@@ -734,5 +738,5 @@ empty, because every case passes. The following are not covered, or only partly:
 * The classifier figure is meaningful for short frames only. For 1,518-byte frames the
   interval between enqueues includes the wait for the next frame's beats.
 * The board-top testbench has no pad or routing delays, takes the PLL's phase conventions from
-  the pin plan's assumptions, and runs only its seven cases on the board top. The list is in
-  ``runs/board_top.md``.
+  the pin plan's assumptions, and runs the 11 cases that need core signals and the full-length
+  cases on ``tm_chip`` only. The list is in ``runs/board_top.md``.

@@ -47,7 +47,7 @@ say which register the count starts from.
 
 ## Bring-up of the bench itself
 
-These were faults of the bench, found and fixed before the commits above or in 0a63408:
+These were faults of the bench, found and fixed before the commits above or after them:
 
 * The Yosys library's `TRELLIS_IO` compares `T` with z, and Verilator stops with
   "Unsupported: tristate in top-level IO". The project's pad model is read first.
@@ -62,22 +62,31 @@ These were faults of the bench, found and fixed before the commits above or in 0
   two pin registers reached a model that had just been power-cycled, and then on a frame cut
   by the reset. The models now see no SDRAM edge and decode no frame while `board_reset_n` is
   low, as the `tm_chip` build does.
+* Run on the board top, the `tm_chip` case `rxc_speed_change` failed on the TXC check
+  (`port 0 TXC period 40000 ps at 1000 Mb/s, expected 8000 ps`). The check expected the new
+  receive speed at once, while the MAC keeps its transmit speed until it has measured the new
+  clock. The check now takes the speed from the TXC period and fails a period that is no
+  RGMII speed or a speed change inside a frame (f78cbcd).
 
-## Results at commit 0a63408
+## Results at commit f78cbcd
 
-`make test-board TB_JOBS=3`, 59 s of wall time in all:
+`make test-board TB_JOBS=3`, 276 s of wall time in all. The board cases:
 
 | Case | Simulated | Wall | Frames | What the pins showed |
 |---|---|---|---|---|
-| `board_smoke` | 924 us | 12.9 s | 160 | four ports at 1000 Mb/s, TXD and TX_CTL 2.00 ns before and after each TXC edge, SDRAM commands 4.00 ns either side of the device edge |
-| `board_speed_1000` | 1,317 us | 16.7 s | 60 | port 1: 49,272 TXC cycles checked, period 8 ns, high 50.0% |
-| `board_speed_100` | 2,679 us | 29.3 s | 16 | port 1: 26,686 TXC cycles, period 40 ns, high 50.0%, setup 14.00 ns, hold 6.00 ns |
-| `board_speed_10` | 1,563 us | 15.8 s | 4 | port 1: 1,238 TXC cycles, period 400 ns, high 50.0%, setup 102.00 ns, hold 98.00 ns |
-| `board_capture_sweep` | 2,243 us | 30.4 s | 432 | capture edge 0 to 2,000 ps after `clk_sdram` in steps of 250 ps, 8,864 to 10,680 read words at each of the nine positions, `CAPTURE` 6 |
-| `board_registers` | 807 us | 8.7 s | 5 | 249 host transactions through the pad registers, `CAPTURE` 6 on both channels |
-| `board_reset` | 2,039 us | 26.1 s | 275 | the read waiting at the bridge answered after the release, both SDRAMs initialised again |
+| `board_smoke` | 924 us | 11.1 s | 160 | four ports at 1000 Mb/s, TXD and TX_CTL 2.00 ns before and after each TXC edge, SDRAM commands 4.00 ns either side of the device edge |
+| `board_speed_1000` | 1,317 us | 17.8 s | 60 | port 1: 49,272 TXC cycles checked, period 8 ns, high 50.0% |
+| `board_speed_100` | 2,679 us | 22.1 s | 16 | port 1: 26,686 TXC cycles, period 40 ns, high 50.0%, setup 14.00 ns, hold 6.00 ns |
+| `board_speed_10` | 1,563 us | 16.7 s | 4 | port 1: 1,238 TXC cycles, period 400 ns, high 50.0%, setup 102.00 ns, hold 98.00 ns |
+| `board_capture_sweep` | 2,243 us | 26.2 s | 432 | capture edge 0 to 2,000 ps after `clk_sdram` in steps of 250 ps, 8,864 to 10,680 read words at each of the nine positions, `CAPTURE` 6 |
+| `board_registers` | 807 us | 10.2 s | 5 | 249 host transactions through the pad registers, `CAPTURE` 6 on both channels |
+| `board_reset` | 2,039 us | 25.6 s | 275 | the read waiting at the bridge answered after the release, both SDRAMs initialised again |
 
-The harness self-test passed as well. Every bridge output changed with a `usb_clk` rising
+The harness self-test passed as well, and so did the 39 `tm_chip` cases that read no signal
+inside the chip (listed in `mk/board.mk`), the longest `hdr_corrupt` in 53 s. Of the other
+12 of the 51 case files, 11 stop with `RESULT ERROR` or fail their own check for want of core signals
+(first-cycle and clear-all checks, `STATUS` sources, the classifier's enqueue log), and
+`registers` expects `CAPTURE` to reset to 5, which `board_registers` replaces. Every bridge output changed with a `usb_clk` rising
 edge. `make test-board-smoke` took 225 s from an empty build folder (3.5 minutes of Verilator
 and compiler with two jobs, 12 s of simulation), and it now runs in `make ci`.
 
@@ -115,10 +124,11 @@ every position of the sweep.
 * The PLL model follows the pin plan's assumed conventions for CPHASE, the step size and the
   direction of PHASEDIR. The bench shows that the RTL and the model agree, not that the
   silicon does. Its lock takes about 0.8 us, much less than a device's.
-* Only the seven board cases ran on the board top. The soft resets, error injection, header
-  corruption, latency and full-length cases ran on `tm_chip` only, with the `tm_chip` bench's
-  model of the pads, and the board top's first-cycle checks, which need core signals, are
-  not in the board build.
+* The soft-reset first-cycle checks, the clear-all outcome, the `STATUS` source comparison and
+  the worst-case latency alignment need core signals, which the board build does not read,
+  so `rx_reset_0` to `rx_reset_3`, `tx_reset`, `sdram_reset_0`, `sdram_reset_1`,
+  `counters_clear_all`, `selftest_clear`, `selftest_status` and `latency_worst` ran on
+  `tm_chip` only. The full-length cases did not run on the board top.
 * MDIO saw only its pull-up (no PHY answers), and `phy_reset_n` and `usb_siwu_n` are not
   checked.
 * Drift of `usb_clk`, and the bridge's clock stopping, were not tried.
