@@ -86,14 +86,16 @@ The harness self-test passed as well, and so did the 39 `tm_chip` cases that rea
 inside the chip (listed in `mk/board.mk`), the longest `hdr_corrupt` in 53 s. Of the other
 12 of the 51 case files, 11 stop with `RESULT ERROR` or fail their own check for want of core signals
 (first-cycle and clear-all checks, `STATUS` sources, the classifier's enqueue log), and
-`registers` expects `CAPTURE` to reset to 5, which `board_registers` replaces. Every bridge output changed with a `usb_clk` rising
+`registers` expects `CAPTURE` to reset to 5, which `board_registers` replaces. The seven
+board cases also passed at seeds 1 to 3 (`run_tests.py --seeds 3`, 21 of 21, 123 s). Every bridge output changed with a `usb_clk` rising
 edge. `make test-board-smoke` took 225 s from an empty build folder (3.5 minutes of Verilator
 and compiler with two jobs, 12 s of simulation), and it now runs in `make ci`.
 
 ## Planted faults
 
 `make test-board-fault` swaps the RXD nibbles at the IDDRX1F outputs in a copy of
-`tm_fpga_rgmii_io.sv`:
+`tm_fpga_rgmii_io.sv`. It caught the fault at 0a63408 and again at b6ca3d6 (217 s with the
+build):
 
 ```
 <     IDDRX1F u_iddr (.D(rxd_pin[i]), .SCLK(rxc), .RST(1'b0), .Q0(rxd[i]), .Q1(rxd[i + 4]));
