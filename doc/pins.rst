@@ -122,9 +122,10 @@ routed clock-to-pad delay against the SDRAM budget.
 
 The top adds one ``clk_sdram`` register to every SDRAM output, so everything leaves the pins
 one cycle after ``tm_sdram_ctrl`` registers it, and the read data reach ``sd_dq_in`` from the
-capture register on ``clk_sdram_rd``. Every host FIFO pin has its register in its I/O cell,
-and the bridge logic (``PAD_REGS`` = 1 in the FPGA top) counts the extra cycle in each
-direction. MDIO and the PHY resets are slow and go straight to the pads.
+capture register on ``clk_sdram_rd``. The controllers count that cycle in their capture
+latency (``SDRAM_PAD_REGS`` = 1 in the FPGA top, ``CAPTURE`` resets to 6). Every host FIFO pin
+has its register in its I/O cell, and the bridge logic (``PAD_REGS`` = 1 in the FPGA top)
+counts the extra cycle in each direction. MDIO and the PHY resets are slow and go straight to the pads.
 
 Pin table
 ---------
