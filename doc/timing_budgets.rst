@@ -57,8 +57,9 @@ quarter nibble from the changes of TXD and TX_CTL (12 and 32 ns after a nibble c
 on its falling edge and loads the TXC output cell on the next ``clk_tx90`` rising edge, 2 ns
 after the ``clk_tx`` edge that loads the data cells, so TXC rises 14 ns and falls 34 ns after
 a nibble change. TXD and TX_CTL then have at least 14 ns of setup and 6 ns of hold at each
-TXC edge, less 0.5 ns of skew, against the PHY's 1.0 and 0.8 ns (a). At 10 Mb/s every
-figure is ten times larger.
+TXC edge, less 0.5 ns of skew, against the PHY's 1.0 and 0.8 ns (a). The board-top testbench
+measured exactly 14 and 6 ns at the pins at 100 Mb/s, and 102 and 98 ns at 10 Mb/s
+(``runs/board_top.md``), so at 10 Mb/s the figures are not ten times those at 100 Mb/s.
 
 **SDRAM command and address (125 MHz, 8 ns).** CKE, CS#, RAS#, CAS#, WE#, BA, A and DQM
 leave I/O registers (OFS1P3DX) on ``clk_sdram``. The SDRAM clock is ``clk_sdram`` inverted,
@@ -107,8 +108,9 @@ buffer delay (a) the window at the input register runs from 29.5 to 34.6 ns. The
 needs 0.5 ns each side (a) from ``clk_sdram_rd``, so the capture edge may fall between
 30.0 and 34.1 ns. We place it at 33.0 ns, 45 degrees after the ``clk_sdram`` edge at 32 ns,
 which leaves 3.0 ns of early and 1.1 ns of late margin. The captured word then moves into
-``clk_sdram`` at 40 ns, 7 ns later, which is a path inside one PLL that nextpnr times, and
-the capture latency register's reset value (5) names that ``clk_sdram`` edge. Bring-up may
+``clk_sdram`` at 40 ns, 7 ns later, which is a path inside one PLL that nextpnr times. The
+capture latency register counts from the controller's pin register, one cycle ahead of the
+I/O register that launches the READ, so its reset value in the board top is 6. Bring-up may
 step the phase from 0 to 90 degrees (capture between 32 and 34 ns), a range that keeps the
 capture edge after the ``clk_sdram`` edge at 32 ns, so the transfer keeps at least 6 ns.
 The capture latency register is set to match the phase, and reads are held while it
