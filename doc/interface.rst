@@ -34,6 +34,13 @@ from the first byte of that beat to the end of the frame, FCS included, and coun
 once in ``EV_MAC_TX_FCS``, the same count as an underrun or a wrong FCS. Bytes before that
 beat, and every other frame, go out as normal.
 
+The egress MAC also checks the FCS of every data frame as it sends it. A frame whose bytes
+changed on the way through the buffer without a mark (a bit flip in the SDRAM, or an
+uncorrectable error whose mark the SDRAM controller could not keep) fails that check, and
+the MAC sends its last byte with TX_ER asserted and counts it once in ``EV_MAC_TX_FCS``. A
+frame with a changed byte therefore never ends as good, at any fill of the SDRAM poison
+tables and across channel resets. The DUT's own pause frames are not checked this way.
+
 Flow control
 ------------
 
@@ -395,17 +402,23 @@ Memories, resets and pause
        holding one of its bytes is written with its correct code and check bits 1 and 0
        inverted. The SDRAM controller counts such a beat in its ``ECC[31:16]`` and marks the
        half in its poison table, and every read of the beat returns the half with the same
-       poisoned check bits until the half is written again whole and clean. When all eight
-       entries of the table hold other beats, the controller counts the beat in
-       ``POISON[15:0]`` instead and reads it back with clean check bits, so that error is
-       not seen downstream. The reassembler sets ``err`` on every egress beat whose stored
-       beat holds a poisoned half and counts it in ``TX_ECC``, and the MAC sends that beat
-       with TX_ER from that beat to the end of the frame. The frame is not dropped. A frame whose bytes share a half with the bad
+       poisoned check bits until the half is written again whole and clean. The reassembler
+       sets ``err`` on every egress beat whose stored beat holds a poisoned half and counts
+       it in ``TX_ECC``, and the MAC sends that beat with TX_ER from that beat to the end of
+       the frame. The frame is not dropped. A frame whose bytes share a half with the bad
        bytes gets ``err`` on that beat as well, and a header in such a half is judged by its
-       CRC-8 alone, so no frame is lost
-     - ``tm_packer_align``, ``tm_sdram_poison``, ``tm_reasm_tx``, ``tm_reasm_parse``
+       CRC-8 alone, so no frame is lost. When all eight entries of the table hold other
+       beats, the controller counts the beat in ``POISON[15:0]`` instead and reads it back
+       with clean check bits. Its frame is then caught by the egress MAC's FCS check: the
+       changed bytes make the FCS fail, so the frame leaves with TX_ER on its last byte
+       (and not from the bad beat on) and is counted once in ``EV_MAC_TX_FCS``, but not in
+       ``TX_ECC``. Which of the two a bad beat gets depends on the table's fill and is free.
+       A frame whose own bytes are intact leaves good if its shared half was not marked,
+       and so does a frame whose error was in check bits only
+     - ``tm_packer_align``, ``tm_sdram_poison``, ``tm_reasm_tx``, ``tm_reasm_parse``,
+       ``tm_mac_tx``
      - packer unit tests ``random`` and ``regs``, SDRAM unit tests ``poison`` and ``ecc``,
-       reassembler unit test ``poison``
+       reassembler unit test ``poison``, MAC unit tests ``tx_1000`` and ``tx_100``
    * - Channel stop (``CTRL[0]`` of unit 12 or 13) and a request in flight
      - the request gets no completion and no further data. Its requester sends it again,
        a write with the same data and a read to the same head-buffer place, so nothing is

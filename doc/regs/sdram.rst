@@ -67,8 +67,10 @@ half that it writes is marked in the channel's poison table, so every later read
 beat returns the half with poisoned check bits (the correct code with bits 1 and 0 of that
 half's code inverted). The mark stays until the half is written again whole and clean. If
 all eight entries hold other beats, the beat is counted in ``POISON[15:0]`` instead and reads
-back with clean check bits. ``POISON[19:16]`` is the number of entries in use, read a cycle
-late. A soft reset leaves the table alone, and a core or board reset empties it.
+back with clean check bits. Its frame is then caught by the egress MAC's FCS check and leaves
+with TX_ER on its last byte, as the interface section on Ethernet ports describes.
+``POISON[19:16]`` is the number of entries in use, read a cycle late. A soft reset leaves the
+table alone, and a core or board reset empties it.
 
 Counters
 --------

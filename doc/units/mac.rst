@@ -162,10 +162,16 @@ with TX_ER, the frame ends there, the rest of it is drained from the FIFO and
 Checking on the way out
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The CRC-32 runs over every byte of a data frame as sent, and the residue is checked at the end
-of the 12-byte gap that follows. A frame whose FCS is wrong is sent unchanged. The receiver's
-own FCS check sees the same bytes and discards it, so nothing more is needed, and
-``EV_MAC_TX_FCS`` counts it.
+The CRC-32 runs over every byte of a data frame as sent. The line byte, its enable and its
+error flag pass one more register stage on their way to the pins, so the residue over the
+whole frame is known while the last byte is still in that stage, and a frame whose FCS is
+wrong leaves with TX_ER on its last byte. Its bytes are otherwise sent unchanged. A wrong FCS
+means that a byte changed inside the buffer without a mark, for example an uncorrectable
+SDRAM beat whose mark did not fit in the controller's poison table, or a bit flip in the
+SDRAM itself. The receiver would drop such a frame for its FCS anyway, but with TX_ER every
+frame that carries a bad byte is marked bad at the pins in the same way, whether or not the
+mark of its error survived the buffer. The residue is also checked at the end of the 12-byte
+gap that follows, for the counters, and ``EV_MAC_TX_FCS`` counts the frame.
 A beat flagged ``bad`` is known to be bad before it is sent, so its bytes and every later byte
 of the frame go out with TX_ER asserted, and the frame is counted in ``EV_MAC_TX_FCS`` too.
 Other frames count ``EV_MAC_TX_OK``.

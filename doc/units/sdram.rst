@@ -76,6 +76,15 @@ entries (it can straddle two stored beats), so the table holds the marks of abou
 input beats between reuses, and a longer run of errors loses marks. The count shows when that
 happens.
 
+A lost mark does not let the error through. The frame keeps the FCS that it arrived with,
+and the egress MAC checks it as the frame leaves and sends the last byte of a frame whose FCS
+fails with TX_ER (MAC page). The table therefore decides only where TX_ER starts, at the bad
+beat while the mark is kept and at the frame's last byte once it is lost. We kept the table
+at eight entries because no bound on it could hold every mark. The SDRAM has no spare bits,
+a mark per beat for the 16 MB of a channel would take 2 Mbit, and a bound that stalls bad
+writes would wait on reads of the marked beats, which can sit behind a paused egress port
+for as long as the partner pauses it.
+
 The write side registers the check result before the table is updated, so a mark is in place
 two core cycles after the beat enters the write-data FIFO. A read behind that write in the
 command FIFO returns its data much later than that, so it always sees the mark. A read that
