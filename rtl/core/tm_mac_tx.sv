@@ -2,8 +2,8 @@
 // One byte goes out per enable at 1000 Mb/s and one nibble at 10 and 100 Mb/s. Beats pass a raw
 // register and then the current-beat register that feeds the byte mux. A frame starts
 // when it is whole in the FIFO or when TXF_START beats are buffered, and never while a received
-// pause runs. Pause frames go out between frames only. The FCS of each data frame is checked on
-// the way out, and beats that are known to be bad are sent with TX_ER.
+// pause runs. Pause frames go out between frames only. Beats that are known to be bad are sent
+// with TX_ER, and so is the last byte of a data frame whose FCS fails on the way out.
 module tm_mac_tx
   import tm_pkg::*;
   import tm_mac_pkg::*;
@@ -215,7 +215,7 @@ module tm_mac_tx
   end
 
   // line sequencer, one-hot
-  // The CRC of a data frame takes each byte from line_byte one cycle after it is sent, to keep
+  // The CRC of a data frame takes each byte from send_byte one cycle after it is sent, to keep
   // the lane mux and the CRC apart. A pause frame's bytes come from a register that is loaded a
   // step ahead, and the CRC takes them in the step they are sent, so its FCS is shifted out of
   // the CRC register without a byte mux.
@@ -248,6 +248,11 @@ module tm_mac_tx
   logic        crc_step;
   logic        data_bad;
   logic        drain_done;
+  logic [7:0]  send_byte;
+  logic        send_en;
+  logic        send_er;
+  logic        send_last;         // send_byte is the last byte of a data frame
+  logic        crc_bad;
 
   assign idle_now = st_idle;
 
@@ -335,7 +340,7 @@ module tm_mac_tx
   assign byte_load = step && (st_preamble || (st_data && cur_valid) || st_pause || st_fcs);
 
   // one CRC update for both kinds of frame, data bytes a cycle late and pause bytes at once
-  assign crc_byte = crc_take ? line_byte : pause_byte;
+  assign crc_byte = crc_take ? send_byte : pause_byte;
   assign crc_step = crc_take || (step && st_pause);
 
   // state flags
@@ -416,9 +421,10 @@ module tm_mac_tx
       frame_bad     <= 1'b0;
       frames_done   <= '0;
       xoff_active   <= 1'b0;
-      line_byte     <= '0;
-      line_en       <= 1'b0;
-      line_er       <= 1'b0;
+      send_byte     <= '0;
+      send_en       <= 1'b0;
+      send_er       <= 1'b0;
+      send_last     <= 1'b0;
       ev_ok         <= 1'b0;
       ev_fcs        <= 1'b0;
       ev_pause      <= 1'b0;
@@ -430,15 +436,17 @@ module tm_mac_tx
       if (crc_step)
         crc <= crc32_byte(crc, crc_byte);
       if (byte_load)
-        line_byte <= byte_next;
+        send_byte <= byte_next;
 
       if (cur_pop && cur_eop)
         frames_done <= frames_done + 6'd1;
 
       if (step) begin
+        send_last <= st_data && cur_valid && last_lane && cur_eop;
+
         if (st_idle) begin
-          line_en <= 1'b0;
-          line_er <= 1'b0;
+          send_en <= 1'b0;
+          send_er <= 1'b0;
           crc     <= '1;
           if (xon_start || xoff_start) begin
             send_pause   <= 1'b1;
@@ -453,18 +461,18 @@ module tm_mac_tx
         end
 
         if (st_preamble) begin
-          line_en <= 1'b1;
-          line_er <= 1'b0;
+          send_en <= 1'b1;
+          send_er <= 1'b0;
         end
 
         if (st_data) begin
-          line_en <= 1'b1;
+          send_en <= 1'b1;
           if (!cur_valid) begin
             // underrun: end the frame with an error and drop what is left of it
-            line_er <= 1'b1;
+            send_er <= 1'b1;
             ev_fcs  <= 1'b1;
           end else begin
-            line_er   <= data_bad;
+            send_er   <= data_bad;
             crc_take  <= 1'b1;
             frame_bad <= data_bad;
             lane      <= last_lane ? 4'd0 : lane + 4'd1;
@@ -481,18 +489,42 @@ module tm_mac_tx
         end
 
         if (st_drain || st_gap) begin
-          line_en <= 1'b0;
-          line_er <= 1'b0;
+          send_en <= 1'b0;
+          send_er <= 1'b0;
         end
 
         // the CRC of a data frame is final well before the end of the gap
         if (st_gap && index_last && check_pending) begin
           check_pending <= 1'b0;
-          ev_ok         <= !frame_bad && (crc == CRC_RESIDUE);
-          ev_fcs        <= frame_bad || (crc != CRC_RESIDUE);
+          ev_ok         <= !frame_bad && !crc_bad;
+          ev_fcs        <= frame_bad || crc_bad;
         end
       end
     end
   end
+
+  assign crc_bad = (crc != CRC_RESIDUE);
+
+  // Output stage. The last byte of a data frame waits here one step, by which time the CRC has
+  // taken it, so a frame whose FCS fails gets TX_ER on that byte. The CRC holds its residue
+  // through the gap, which keeps crc_bad steady while the byte is on the line.
+  logic last_out;
+  logic er_out;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_byte <= '0;
+      line_en   <= 1'b0;
+      er_out    <= 1'b0;
+      last_out  <= 1'b0;
+    end else if (step) begin
+      line_byte <= send_byte;
+      line_en   <= send_en;
+      er_out    <= send_er;
+      last_out  <= send_last;
+    end
+  end
+
+  assign line_er = er_out || (last_out && crc_bad);
 
 endmodule

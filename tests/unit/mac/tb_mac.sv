@@ -618,16 +618,22 @@ module tb_mac;
             fail($sformatf("line frame %0d byte %0d before the bad beat with TX_ER", tx_line_frames, i));
         end
       end
+      // a wrong FCS alone: TX_ER on the frame's last byte and on no other
+      if (bad == 1) begin
+        for (int i = 8; i < n; i++)
+          if (line_er_bytes[i] != (i == n - 1))
+            fail($sformatf("line frame %0d with a bad FCS: TX_ER %0d on byte %0d of %0d", tx_line_frames, line_er_bytes[i], i - 8, n - 8));
+      end
       if (n - 8 != len && bad != 3) fail($sformatf("line frame length %0d, expected %0d", n - 8, len));
       for (int i = 0; i < len; i++) begin
         byte unsigned e;
         e = tx_exp_bytes.pop_front();
-        if (i + 8 < n && !frame_er && line_bytes[i + 8] != e)
+        if (i + 8 < n && bad < 2 && line_bytes[i + 8] != e)
           fail($sformatf("line frame %0d byte %0d is %h, expected %h", tx_line_frames, i, line_bytes[i + 8], e));
       end
       if (!bad && (crc != 32'hDEBB20E3)) fail("line frame FCS bad");
       if (bad == 1 && (crc == 32'hDEBB20E3)) fail("line frame FCS good where it was queued bad");
-      if (bad < 2 && frame_er) fail("line frame with TX_ER");
+      if (bad == 0 && frame_er) fail("line frame with TX_ER");
       if (bad >= 2 && !frame_er) fail("known bad line frame without TX_ER");
       tx_line_frames++;
     end
