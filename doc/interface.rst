@@ -372,6 +372,15 @@ Segments
        reader asks again later
      - ``tm_desc``, ``tm_reasm``
      - pipeline model
+   * - A header that fails its check and the queue's last commit
+     - the frames from the bad header on are lost, up to the next segment's first header,
+       or up to a commit that ends a frame after the bad header in the same segment or
+       exactly at its end. Which of the two applies depends on when the commits arrive and
+       is free. ``HDR_ERR`` and ``SKIP`` of the reassembler count one each once the reads of
+       the queue have returned, without waiting for more traffic, and the queue then
+       delivers as before
+     - ``tm_reasm_engine``
+     - reassembler unit test ``corrupt_tail``, ``hdr_corrupt_last``
    * - Release of a segment that is still being filled or read
      - never sent: a segment is released only after the committed position has passed its
        end and every read of it has returned

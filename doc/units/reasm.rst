@@ -171,14 +171,18 @@ segment's first header, and the queue goes on.
 
 In the queue's last segment there is no next first header until the segment fills, and a
 queue that then goes quiet would wait for more traffic. So the skip can also end at *C*, when
-the packer marked the commit as a frame end (``cm_frame``), *C* lies after *R* and before the
-current segment's end, and no read of the queue is outstanding. *R*, *A* and *F* then all move
-to *C*, the next header will be written there, and one skip is counted as before. The commit
-register file keeps the flag next to *C*, and a marked commit of a skipping queue raises its
-skip flag. For example, a queue stands in segment 5 at *R* = 10,300 when that header fails,
+the packer marked the commit as a frame end (``cm_frame``), *C* lies after *R* and no later
+than the current segment's end, and no read of the queue is outstanding. *R*, *A* and *F* then
+all move to *C*, the next header will be written there, and one skip is counted as before. The
+commit register file keeps the flag next to *C*, and a marked commit of a skipping queue raises
+its skip flag. For example, a queue stands in segment 5 at *R* = 10,300 when that header fails,
 and its last commit, at 10,420, ended a frame. Once its reads have returned, *R* moves to
-10,420 and the packets between are lost. A commit exactly at the segment's end still waits for
-the next segment as before.
+10,420 and the packets between are lost.
+
+A commit exactly at the segment's end is handled the same way. With *C* = 12,288, the end of
+segment 5, *R*, *A* and *F* move to 12,288, and the queue stands as after a packet that ends
+there: the next segment is looked up once *C* passes 12,288, and the next header is parsed at
+its start.
 
 Channel resets
 --------------
@@ -238,7 +242,9 @@ corrupt_lag    corrupted headers with commits in steps of at most 100 bytes, so 
                targets are often not yet committed
 corrupt_tail   after the random traffic, four times a bad header in queue 3's last segment
                with whole commits, then after 3,000 cycles one good packet and no other
-               traffic, which must come out within 20,000 cycles
+               traffic, which must come out within 20,000 cycles. Twice more with the bad
+               packet ending exactly at the segment's end, where the skip must be counted
+               within those 3,000 cycles
 chdrop         twelve ``ch_up`` drops of 50 to 450 cycles in mid traffic
 ecc            single-bit injections into the head buffer, then one double-bit error in the
                body of a 1,518-byte frame
@@ -251,8 +257,8 @@ mixed          corruption, channel drops and stalls together, on both sides
 ============== ==================================================================================
 
 The testbench takes each skip's target from the engine and accepts it only if it is the next
-segment's first header or a packet end after the bad header in the same segment, which it marks
-on ``cm_frame``. Every test ends by padding each queue with 5,000 clean bytes and checks that
+segment's first header or a packet end after the bad header, in the same segment or at its end,
+which it marks on ``cm_frame``. Every test ends by padding each queue with 5,000 clean bytes and checks that
 every expected packet came out, that each queue holds only its tail segment, that no segment was lost, and
 that ``ev_hdr_err``, ``ev_skip`` and ``ev_tx_ecc`` match the testbench's count. ``make mutants``
 builds the testbench on eleven seeded bugs listed in ``mutants.txt`` and fails unless each is

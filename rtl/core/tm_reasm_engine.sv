@@ -533,7 +533,7 @@ module tm_reasm_engine
     cmp.parse_ready     = near_ahead(a.arrive, a.read) >= NEAR_W'(HDR_BYTES);
     cmp.next_ready      = !near_behind(a.arrive, a.pkt_end) && (near_ahead(a.arrive, a.pkt_end) >= NEAR_W'(HDR_BYTES));
     cmp.fetch_short     = near_behind(a.fetch, {a.cur_seg, a.fh_offset});
-    cmp.resync          = s1_seen && c_frame && behind(a.read, c_rdata) && behind(c_rdata, seg_end);
+    cmp.resync          = s1_seen && c_frame && behind(a.read, c_rdata) && !behind(seg_end, c_rdata);
     cmp.pkt_end         = a.read + POS_W'(HDR_BYTES) + POS_W'(s1_len);
   end
 
@@ -616,8 +616,9 @@ module tm_reasm_engine
     skip_ready  = r.skipping && !k1.read_in_cur && r.fh_valid && !busy[0][op_q] && !busy[1][op_q];
 
     // A bad header in the queue's last segment has no next first header to skip to until
-    // the segment fills. A commit that ends a frame inside the segment gives the next
-    // header's place, so the skip ends there once no read of the queue is outstanding.
+    // the segment fills. A commit that ends a frame inside the segment or exactly at its end
+    // gives the next header's place, so the skip ends there once no read of the queue is
+    // outstanding. At the end, the queue then stands as after a packet that ends there.
     resync_ready = r.skipping && k1.read_in_cur && r.cur_valid && k1.resync
                    && !busy[0][op_q] && !busy[1][op_q];
   end

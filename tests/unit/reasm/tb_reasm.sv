@@ -290,7 +290,7 @@ module tb_reasm;
       i = first_header(q, exp_idx[q], k);
       if ((i < 0) || (pkts[q][i].pos != target)) begin
         if (!pkt_ends[q].exists(target) || (target <= pkts[q][exp_idx[q]].pos)
-            || (target >= k * SEG_BYTES))
+            || (target > k * SEG_BYTES))
           fail($sformatf("queue %0d skipped from %0d to %0d, neither the next first header nor a packet end in its segment",
                          q, pkts[q][exp_idx[q]].pos, target));
         resyncs++;
@@ -954,23 +954,30 @@ module tb_reasm;
 
   // A bad header in a queue's last segment, then one good packet after a pause and no other
   // traffic: the packet must come out, because the skip ends at the committed packet end.
-  task automatic tail_skip();
+  // With at_end the bad packet ends exactly at the segment's end, and the skip must end
+  // there before any more traffic arrives.
+  task automatic tail_skip(input bit at_end);
     int     q;
     int     hdr_before;
+    int     skip_before;
+    int     rest;
     longint t0;
     q = 3;
     gen_paused = 1'b1;
     while (!all_delivered())
       @(posedge clk);
     commit_whole = 1'b1;
-    while ((written[q] % SEG_BYTES) > SEG_BYTES - 400) begin
+    rest = SEG_BYTES - written[q] % SEG_BYTES;
+    while (at_end ? ((rest < 68) || (rest > 1522)) : ((written[q] % SEG_BYTES) > SEG_BYTES - 400)) begin
       while (!can_generate(q))
         @(posedge clk);
       gen_packet(q, 1'b0, 100);
       generated++;
+      rest = SEG_BYTES - written[q] % SEG_BYTES;
     end
-    hdr_before = ev_hdr_count;
-    gen_packet(q, 1'b1, 100);
+    hdr_before  = ev_hdr_count;
+    skip_before = ev_skip_count;
+    gen_packet(q, 1'b1, at_end ? rest - HDR_BYTES : 100);
     generated++;
     t0 = cycle;
     while ((ev_hdr_count == hdr_before) && (cycle - t0 < 20000))
@@ -978,6 +985,8 @@ module tb_reasm;
     if (ev_hdr_count == hdr_before)
       fail($sformatf("bad header of queue %0d not reported", q));
     repeat (3000) @(posedge clk);
+    if (at_end && (ev_skip_count == skip_before))
+      fail($sformatf("queue %0d still skipping 3,000 cycles after a bad header whose packet ends its segment", q));
     gen_packet(q, 1'b0, 100);
     generated++;
     t0 = cycle;
@@ -1117,9 +1126,12 @@ module tb_reasm;
     join
 
     // after the random traffic, so that nothing else moves
-    if (test == "corrupt_tail")
+    if (test == "corrupt_tail") begin
       repeat (4)
-        tail_skip();
+        tail_skip(1'b0);
+      repeat (2)
+        tail_skip(1'b1);
+    end
 
     final_checks();
 
@@ -1134,8 +1146,8 @@ module tb_reasm;
         fail($sformatf("%0d egress beats marked bad, expected 1", err_beats));
     end
 
-    if ((test == "corrupt_tail") && (tail_ok != 4))
-      fail($sformatf("%0d of 4 skips in a last segment resolved", tail_ok));
+    if ((test == "corrupt_tail") && (tail_ok != 6))
+      fail($sformatf("%0d of 6 skips in a last segment resolved", tail_ok));
 
     if (test == "poison") begin
       logic [31:0] v;
