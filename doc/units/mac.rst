@@ -382,8 +382,8 @@ Test             Checks
 ``pause_gen``    core stalled, XOFF, refreshes, XON, no overflow, ``pause_req``
 ``pause_rx``     pause duration at 1000 Mb/s, quanta 0, a bad pause ignored
 ``pause_rx_100`` the same at 100 Mb/s
-``tx_1000``      67 frames with random ``lo``, corrected single error, bad FCS,
-                 double error and ``err`` with TX_ER, IFG
+``tx_1000``      67 frames with random ``lo``, corrected single error, bad FCS with
+                 TX_ER on its last byte, double error and ``err`` with TX_ER, IFG
 ``tx_100``       the same at 100 Mb/s, TXC setup and hold at the PHY
 ``underrun``     egress stall in mid-frame, TX_ER and the next frame intact
 ``clock_loss``   RXC stopped in mid-frame after a 0xFFFF pause, back at 1000, 100
@@ -401,10 +401,12 @@ starts on a stale registered start condition. It also checks that no control out
 after reset, which only a four-state simulator can see. ``make four_state`` runs ``regs`` and
 ``rx_good`` in Icarus for that, and both pass.
 
-All 16 tests pass with seed 1 (``make sim``). ``seeded_bugs.py`` plants 19 bugs, one per
+All 16 tests pass with seed 1 (``make sim``). ``seeded_bugs.py`` plants 20 bugs, one per
 entry, and every listed test fails on its bug, so every test has been seen to fail. The
 ``tx_1000`` and ``tx_100`` tests check TX_ER byte by byte on the frames with a bad second beat:
-none before that beat, and every byte from its first byte to the end of the frame.
+none before that beat, and every byte from its first byte to the end of the frame. On the
+frame with a bad FCS alone they require TX_ER on its last byte and on no other, and the
+seeded bug ``fcs_no_tx_er`` (the FCS check left out of TX_ER) makes both fail.
 ``make param_checks`` lints copies of the package with ``TXF_DEPTH`` = 128 and with
 ``LEN_MIN`` = 48 and requires each lint to stop at the static check of ``tm_mac``, which guards
 the classifier's dequeue FIFO bound. The unknown-output

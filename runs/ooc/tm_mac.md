@@ -120,3 +120,34 @@ cycle's pop through two carry chains, also met every clock here (lowest `clk_tx`
 but missed `clk_sdram` in the controller.
 
 The full design was not placed with this change.
+
+## FCS check ending a frame with TX_ER
+
+The transmit engine's line byte, enable and error flag now pass one more register stage on
+`clk_line`, and the error flag of a data frame's last byte is ORed with the CRC residue check,
+so a frame whose FCS fails leaves with TX_ER on that byte (commit 17a622d). The residue
+compare, which the end-of-frame counters already had, is shared.
+
+`make ooc-tm_mac` with `OOC_SEEDS="1 2 3"` on 17a622d, three seeds because the task had three
+cores, and the same target on an exported copy of 02e7a3a with seed 1 only. The resources are
+the Yosys counts, and LUT4 (packed) is nextpnr's count of seed 1.
+
+| Resource | Before (02e7a3a) | After (17a622d) |
+|---|---|---|
+| LUT4 | 2,404 | 2,385 |
+| TRELLIS_FF | 2,211 | 2,223 |
+| CCU2C | 191 | 193 |
+| TRELLIS_DPR16X4 | 135 | 135 |
+| DP16KD | 4 | 4 |
+| LUT4, packed by nextpnr | 3,596 | 3,581 |
+
+| Seed | `clk_core` before | `clk_core` after | `clk_rx` before | `clk_rx` after | `clk_tx` before | `clk_tx` after |
+|---|---|---|---|---|---|---|
+| 1 | 99.94 | 101.67 | 190.26 | 189.32 | 172.03 | 180.93 |
+| 2 | not run | 101.31 | not run | 179.73 | not run | 171.82 |
+| 3 | not run | 99.87 | not run | 186.29 | not run | 184.84 |
+
+Figures in MHz after routing, against 67 and 167 MHz. Every clock meets its target on the
+three seeds. The worst `clk_tx` path of seed 2 is still the nibble phase counter into
+`tx_ctl`, and the new check is on no reported worst path. Seed 4 was not run, and the full
+design was not placed with this change.

@@ -78,3 +78,20 @@ on seeds 2 and 4. The extra flip-flops are the 156-bit head register and the pop
 the 120 fewer LUT4 are the asynchronous read multiplexer of the old storage.
 
 The full design was not placed with this change.
+
+## Skip ending at a commit on the segment's end
+
+The resync compare of the engine takes a committed frame end at the segment's end as well as
+inside it (commit c003de9), one comparison changed from "before" to "not after".
+`make ooc-tm_reasm` with `OOC_SEEDS="1"` on c003de9 and on an exported copy of 02e7a3a.
+
+| Figure | Before (02e7a3a) | After (c003de9) |
+|---|---|---|
+| LUT4 (Yosys) | 4,579 | 4,591 |
+| CCU2C | 364 | 355 |
+| TRELLIS_FF | 3,118 | 3,118 |
+| DP16KD | 16 | 16 |
+| LUT4, packed by nextpnr | 6,297 | 6,291 |
+| `clk`, seed 1, routed | 72.37 MHz | 74.00 MHz |
+
+Seeds 2 to 4 were not run. The change is within the noise of synthesis.
