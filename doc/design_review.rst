@@ -7,7 +7,9 @@ and the design carries the fix. A second set of cases (rows 13 to 17) was found 
 reading the plan and the requirements. Rows 18 to 23 were found while the closure changes
 (register slices between the die's sides, registered arbiter and status paths) and the
 release defects were worked through, by the protocol models, the top-level cases written
-from the specification, and the netlist run. Rows 24 and 25 come from the flow. The last
+from the specification, and the netlist run. Rows 24 and 25 come from the flow. Rows 26 to
+28 are data-integrity defects of release 1.0 found after it was released, and their results
+are those of the runs that the row names. The last
 column names the test or run that covers the row and its current result. The results are
 those of the release run of version 1.0 on commit a60efbf (``runs/release_verification.md``
 and ``runs/fullsize/08_release.md``), where the unit tests were also run on the same clone,
@@ -242,3 +244,39 @@ unless a row names another run. A row whose test has not run says so.
        seeds 3, 4 and 1 of the released netlist route with every clock and hold met, and the
        crossing and interface checks pass on the committed seed.
        ``runs/fullsize/07_bram_fifos.md`` for the withdrawn changes.
+   * - 26
+     - With more than eight bad beats outstanding in one SDRAM channel (26 frames poisoned in
+       their receive FIFOs while their egress ports are paused), a bad beat finds the poison
+       table full, reads back with clean check bits, and its frame leaves changed with a bad
+       FCS and no TX_ER, counted only in ``POISON`` and ``EV_MAC_TX_FCS``.
+     - high
+     - The egress MAC sends the last byte of every data frame whose FCS fails with TX_ER,
+       through one more line register stage, so no frame carrying a double-bit error ends as
+       good at any table fill or channel reset. The table stays as the early mark and decides only
+       where TX_ER starts. A mark for every beat (2 Mbit per channel) does not fit on chip,
+       and a bound that stalls bad writes would wait on reads behind a paused egress port.
+     - ``poison_overflow``: 26 poisoned frames, 8 with TX_ER from the bad beat and 18 on the
+       last byte, passes on commit 3f06239 and fails on 02e7a3a. MAC unit tests ``tx_1000``
+       and ``tx_100`` with seeded bug ``fcs_no_tx_er``. ``runs/integrity_fixes.md``.
+   * - 27
+     - A queue whose last frame ends exactly at its segment's end (eight 508-byte frames,
+       stream at byte 4,096) with a corrupt header in that segment kept skipping, waiting for
+       the next segment's first header, which only more traffic creates, and ``SKIP`` stayed
+       0.
+     - medium
+     - The skip also ends at a committed frame end exactly at the segment's end, as it
+       already did inside the segment, and the queue then stands as after a packet that ends
+       there.
+     - ``hdr_corrupt_seg_end`` passes on commit 3f06239 and fails on 02e7a3a. Reassembler
+       unit test ``corrupt_tail`` with two such skips fails on 02e7a3a and passes after.
+       ``runs/integrity_fixes.md``.
+   * - 28
+     - ``STATUS`` was once seen reading 0x041 while the units were taken to be ready, up and
+       in service. No failing case was found: 0x041 is exactly the value for the free list
+       built, neither channel up and only port 2 in service.
+     - low
+     - None. Every bit's source and path was traced, and no disagreement with the units was
+       found.
+     - ``status_0x41`` (that state at power-on and under traffic, each read compared with the
+       units' own registers) and ``registers`` pass on 02e7a3a and 3f06239.
+       ``runs/integrity_fixes.md``.

@@ -37,9 +37,11 @@ beat, and every other frame, go out as normal.
 The egress MAC also checks the FCS of every data frame as it sends it. A frame whose bytes
 changed on the way through the buffer without a mark (a bit flip in the SDRAM, or an
 uncorrectable error whose mark the SDRAM controller could not keep) fails that check, and
-the MAC sends its last byte with TX_ER asserted and counts it once in ``EV_MAC_TX_FCS``. A
-frame with a changed byte therefore never ends as good, at any fill of the SDRAM poison
-tables and across channel resets. The DUT's own pause frames are not checked this way.
+the MAC sends its last byte with TX_ER asserted and counts it once in ``EV_MAC_TX_FCS``. The
+FCS finds every change of up to three bits in a frame of up to 1,522 bytes, so a frame
+carrying a double-bit error never ends as good, at any fill of the SDRAM poison tables and
+across channel resets. A change of four bits or more escapes with a chance of about one in
+2\ :sup:`32`. The DUT's own pause frames are not checked this way.
 
 Flow control
 ------------

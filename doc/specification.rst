@@ -51,7 +51,8 @@ We follow one 1,518-byte frame from port 1 to port 2 to show the flow.
    the free list once every byte of it has arrived.
 6. The egress scheduler of port 2 picks queue 21 among its eight classes and the
    reassembler streams the frame, without its header, into MAC 2's transmit FIFO. The MAC
-   checks the FCS and the check bits on the way out and sends the frame unchanged.
+   checks the FCS and the check bits on the way out and sends the frame unchanged. Had a
+   byte changed in the buffer, the failing FCS would put TX_ER on the frame's last byte.
 
 Formats, unit ports and their handshakes are given in :doc:`unit_interfaces`. What the
 outside world sees at the pins and registers is in :doc:`interface`.
