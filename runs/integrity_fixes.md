@@ -110,6 +110,23 @@ What was checked:
   and after it. It passes on 02e7a3a and on 3f06239, and so does `registers`, whose 14
   `STATUS` reads are compared with the sources at the host block.
 
+* The conditions of the time. The RTL and testbench of c63e4e6, the first committed
+  testbench, were built in the build folder and run with a probe case on seeds 1 to 20: 45
+  `STATUS` reads 10 us apart from power-on, then `configure`, then traffic from every port
+  with ten more reads expected to give 0x0f7, and one after the drain. The probe was kept in
+  the build folder only. All 20 runs pass, and the 1,140 reads give four values:
+
+  | Value | Reads | Meaning |
+  |---|---|---|
+  | 0x000 | 200 | nothing ready |
+  | 0x0f0 | 200 | the four links in service, about 100 us after power-on |
+  | 0x0f6 | 240 | both channels up as well, about 200 us after power-on |
+  | 0x0f7 | 500 | the free list built, about 330 us after power-on, and every later read |
+
+  Bit 0 is the last to rise at power-on, so 0x041 cannot be read during start-up. It needs
+  both channels stopped and three ports out of service after the free list is built, which
+  none of the cases of that commit does.
+
 No cause in the RTL was found, and nothing was changed. The most likely reading is that the
 value was read in such a state, for example before the channels were up, while the unit
 registers that were taken to disagree were read at another time. This is not proven.
