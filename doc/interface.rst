@@ -382,7 +382,7 @@ Segments
        the queue have returned, without waiting for more traffic, and the queue then
        delivers as before
      - ``tm_reasm_engine``
-     - reassembler unit test ``corrupt_tail``, ``hdr_corrupt_last``
+     - reassembler unit test ``corrupt_tail``, ``hdr_corrupt_last``, ``hdr_corrupt_seg_end``
    * - Release of a segment that is still being filled or read
      - never sent: a segment is released only after the committed position has passed its
        end and every read of it has returned
@@ -429,7 +429,8 @@ Memories, resets and pause
      - ``tm_packer_align``, ``tm_sdram_poison``, ``tm_reasm_tx``, ``tm_reasm_parse``,
        ``tm_mac_tx``
      - packer unit tests ``random`` and ``regs``, SDRAM unit tests ``poison`` and ``ecc``,
-       reassembler unit test ``poison``, MAC unit tests ``tx_1000`` and ``tx_100``
+       reassembler unit test ``poison``, MAC unit tests ``tx_1000`` and ``tx_100``,
+       ``rx_fifo_poison``, ``poison_overflow`` (the table full)
    * - Channel stop (``CTRL[0]`` of unit 12 or 13) and a request in flight
      - the request gets no completion and no further data. Its requester sends it again,
        a write with the same data and a read to the same head-buffer place, so nothing is
