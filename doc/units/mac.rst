@@ -166,7 +166,8 @@ The CRC-32 runs over every byte of a data frame as sent. The line byte, its enab
 error flag pass one more register stage on their way to the pins, so the residue over the
 whole frame is known while the last byte is still in that stage, and a frame whose FCS is
 wrong leaves with TX_ER on its last byte. Its bytes are otherwise sent unchanged. A wrong FCS
-means that a byte changed inside the buffer without a mark, for example an uncorrectable
+on a frame without a ``bad`` beat means that a byte changed inside the buffer without a mark,
+for example an uncorrectable
 SDRAM beat whose mark did not fit in the controller's poison table, or a bit flip in the
 SDRAM itself. The receiver would drop such a frame for its FCS anyway, but with TX_ER every
 frame that carries a bad byte is marked bad at the pins in the same way, whether or not the
