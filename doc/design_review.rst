@@ -255,8 +255,9 @@ unless a row names another run. A row whose test has not run says so.
        good at any table fill or channel reset. The table stays as the early mark and decides only
        where TX_ER starts. A mark for every beat (2 Mbit per channel) does not fit on chip,
        and a bound that stalls bad writes would wait on reads behind a paused egress port.
-     - ``poison_overflow``: 26 poisoned frames, 8 with TX_ER from the bad beat and 18 on the
-       last byte, passes on commit 3f06239 and fails on 02e7a3a. MAC unit tests ``tx_1000``
+     - ``poison_overflow``: 26 poisoned frames, 9 with TX_ER from the bad beat and 17 on the
+       last byte (port 3 at 100 Mb/s), passes on commit 3f06239 at its own seed and seeds 1
+       to 6, and fails on 02e7a3a. MAC unit tests ``tx_1000``
        and ``tx_100`` with seeded bug ``fcs_no_tx_er``. ``runs/integrity_fixes.md``.
    * - 27
      - A queue whose last frame ends exactly at its segment's end (eight 508-byte frames,
@@ -267,7 +268,8 @@ unless a row names another run. A row whose test has not run says so.
      - The skip also ends at a committed frame end exactly at the segment's end, as it
        already did inside the segment, and the queue then stands as after a packet that ends
        there.
-     - ``hdr_corrupt_seg_end`` passes on commit 3f06239 and fails on 02e7a3a. Reassembler
+     - ``hdr_corrupt_seg_end`` passes on commit 3f06239 at its own seed and seeds 1 to 6,
+       and fails on 02e7a3a. Reassembler
        unit test ``corrupt_tail`` with two such skips fails on 02e7a3a and passes after.
        ``runs/integrity_fixes.md``.
    * - 28

@@ -10,6 +10,8 @@ machine, at most three jobs.
 The top-level cases are `poison_overflow`, `hdr_corrupt_seg_end` and `status_0x41`, with
 the testbench changes that they need (commit d617e07). They were built with the RTL of
 02e7a3a and of 3f06239 in separate build folders and run with `tb/run_tests.py --jobs 3`.
+The final `poison_overflow` (commit d2c036c, port 3 at 100 Mb/s) was run again with the
+same testbench binary of 3f06239, at its own seed and with `--seeds 6`.
 
 ## Poison table overflow
 
@@ -42,15 +44,36 @@ and eight after, then releases the pause.
          beats, 8 entries in use
 ```
 
+The lines above are from the case of d617e07. The case of d2c036c, with port 3 at 100 Mb/s,
+gives at its own seed:
+
+```
+3f06239  MEASURE poison side 0: 11 frames, 4 with TX_ER from the poisoned beat, 7 with TX_ER on the
+         last byte, 0 intact; ... channel 0: 31 uncorrectable write beats, events 31, POISON 23
+         beats, 8 entries in use
+3f06239  MEASURE poison side 1: 15 frames, 5 with TX_ER from the poisoned beat, 10 with TX_ER on the
+         last byte, 0 intact; ... channel 1: 21 uncorrectable write beats, events 21, POISON 13
+         beats, 8 entries in use
+```
+
 | Figure | 02e7a3a | 3f06239 |
 |---|---|---|
-| `poison_overflow` | fails at the first frame whose mark was lost | passes |
-| frames with TX_ER from the bad beat | not reached | 8 of 26 |
-| frames with TX_ER on the last byte only | not reached | 18 of 26 |
+| `poison_overflow` of d617e07 | fails at the first frame whose mark was lost | passes, 8 frames with TX_ER from the bad beat, 18 on the last byte only |
+| `poison_overflow` of d2c036c, own seed and seeds 1 to 6 | not run here | passes 7 of 7, at its own seed 9 and 17 |
 | MAC unit tests `tx_1000`, `tx_100` | `tx_1000` fails the new check ("line frame 63 with a bad FCS: TX_ER 0 on byte 299 of 300") | pass |
 | MAC seeded bugs `tx_er_late`, `fcs_no_tx_er` | | both caught by `tx_1000` and `tx_100` |
 | MAC out of context, packed LUT4, seed 1 | 3,596 | 3,581 |
 | MAC `clk_tx`, routed, seeds 1, 2, 3 (167 MHz) | 172.03, not run, not run | 180.93, 171.82, 184.84 |
+
+Both tables still hold eight entries after the drain, because an entry lasts until its beat
+is written again whole and clean, once the segment comes back from the free list. Until then
+every later bad beat of that channel gets only the FCS check, with TX_ER on the last byte. Two
+more weaknesses follow from reading the design and were not seen in a run. A frame whose
+bytes are intact but share a 64-bit half with a bad byte leaves with TX_ER while the mark is
+kept and good when it was lost. A stale entry whose half is first written again only in part
+keeps its mark (the rule for partial writes), so a reused segment can give a good frame TX_ER
+from that beat on. A change of four bits or more can pass the FCS, with a chance of about one
+in 2^32.
 
 The out-of-context figures are in `runs/ooc/tm_mac.md`. The whole design was not synthesized
 or placed with this change.
@@ -80,7 +103,7 @@ last segment of each.
 
 | Figure | 02e7a3a | 3f06239 |
 |---|---|---|
-| `hdr_corrupt_seg_end` | fails, `SKIP` of side 0 reads 0 | passes |
+| `hdr_corrupt_seg_end` | fails, `SKIP` of side 0 reads 0 | passes, and at seeds 1 to 6 |
 | reassembler unit test `corrupt_tail`, two skips at the segment's end | fails twice: "queue 3 still skipping 3,000 cycles after a bad header whose packet ends its segment" | passes |
 | reassembler out of context, packed LUT4, seed 1 | 6,297 | 6,291 |
 | `clk`, routed, seed 1 (67 MHz) | 72.37 | 74.00 |
@@ -107,7 +130,8 @@ What was checked:
   port 2 in service and no reads held. `status_0x41` builds that state at power-on (both
   channels held in soft reset, the receive clocks of ports 0, 1 and 3 stopped) and again
   under traffic, and compares every `STATUS` read with the units' own registers read before
-  and after it. It passes on 02e7a3a and on 3f06239, and so does `registers`, whose 14
+  and after it. It passes on 02e7a3a and on 3f06239 (there at seeds 1 to 6 as well), and so does
+  `registers`, whose 14
   `STATUS` reads are compared with the sources at the host block.
 
 * The conditions of the time. The RTL and testbench of c63e4e6, the first committed
@@ -138,10 +162,14 @@ registers that were taken to disagree were read at another time. This is not pro
 | `make lint` | passes |
 | `make test TB_JOBS=3` on 3f06239, model rebuilt | 52 passed, 0 failed, 5 min 14 s |
 | the 56 cases of d617e07 with the RTL of 3f06239 | 54 pass, `poison_overflow` and `hdr_corrupt_seg_end` pass but are still listed in `tests/known_fail.txt` of that commit (XPASS) |
+| `make test-asic TB_JOBS=3` (ASIC wrapper bodies) | 52 passed, 0 failed |
+| `make coverage TB_JOBS=3` | 52 passed, RTL line coverage 96.0% (4,390 of 4,571 lines), `tm_mac_tx` 100%, `tm_reasm_engine` 98.2% |
+| `make sim-4state` | no unknown control output in 1,950 core cycles after reset |
 | `make unit-mac` | 16 tests pass |
 | `make unit-reasm` | 12 tests on side 0 and `mixed` on side 1 pass |
 | `make docs-check` | passes |
 
-Not run: the other unit testbenches (their RTL did not change), `make test-asic`, `make
-coverage`, the full-length runs, whole-design synthesis, place and route, and the netlist
-smoke test. The reassembler's seeded bugs (`make mutants`) were not run again.
+Not run: the other unit testbenches (their RTL did not change), the full-length runs,
+`make test-boot`, `make faults`, whole-design synthesis, place and route, and the netlist
+smoke test. The reassembler's seeded bugs (`make mutants`) were not run again, and none of
+them touches the changed compare.
