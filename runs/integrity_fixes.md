@@ -75,8 +75,21 @@ keeps its mark (the rule for partial writes), so a reused segment can give a goo
 from that beat on. A change of four bits or more can pass the FCS, with a chance of about one
 in 2^32.
 
-The out-of-context figures are in `runs/ooc/tm_mac.md`. The whole design was not synthesized
-or placed with this change.
+The out-of-context figures are in `runs/ooc/tm_mac.md`. The whole design was synthesized
+(`make synth`, one thread, 10 min 4 s) and packed (`make pack`) on 2072ab2, whose RTL is that
+of 3f06239, and compared with run 08 of the release (`runs/fullsize/08_release.md`):
+
+| Figure | Release, run 08 | 2072ab2 |
+|---|---|---|
+| LUT4 (Yosys) | 49,511 | 49,526 |
+| CCU2C | 3,166 | 3,153 |
+| TRELLIS_DPR16X4 | 1,644 | 1,644 |
+| TRELLIS_FF (Yosys) | 40,435 | 40,483 |
+| DP16KD | 145 | 145 |
+| TRELLIS_COMB after packing | 68,057 (81%) | 68,046 (81%) |
+
+The 48 flip-flops are the twelve of the output stage in each of the four MACs. The design was
+not placed or routed.
 
 ## Corrupt header at a queue's exact segment end
 
@@ -167,9 +180,9 @@ registers that were taken to disagree were read at another time. This is not pro
 | `make sim-4state` | no unknown control output in 1,950 core cycles after reset |
 | `make unit-mac` | 16 tests pass |
 | `make unit-reasm` | 12 tests on side 0 and `mixed` on side 1 pass |
+| `make test-boot TB_JOBS=2` | `boot_single_reset` passes at seeds 1 to 40 |
 | `make docs-check` | passes |
 
 Not run: the other unit testbenches (their RTL did not change), the full-length runs,
-`make test-boot`, `make faults`, whole-design synthesis, place and route, and the netlist
-smoke test. The reassembler's seeded bugs (`make mutants`) were not run again, and none of
-them touches the changed compare.
+`make faults`, place and route, and the netlist smoke test. The reassembler's seeded bugs
+(`make mutants`) were not run again, and none of them touches the changed compare.
