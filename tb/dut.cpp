@@ -35,8 +35,8 @@ constexpr uint16_t C_EVENT = 0x000, C_ENQ = 0x100, C_DEQ = 0x180;
 }  // namespace
 
 // Ready for traffic: classifier cleared with desc_ready and its table idle, both channels
-// up, and every port with a running receive clock in service. The global STATUS register is
-// not used, because its ready, channel and link bits have no source in tm_chip.
+// up, and every port with a running receive clock in service. These are the units' own
+// registers, which expect_status also uses as the reference for the global STATUS register.
 bool Dut::wait_ready(uint64_t timeout_ps) {
   uint64_t start = h.sim->now();
   uint32_t classifier = 0, channels = 0, links = 0;

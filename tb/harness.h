@@ -157,6 +157,7 @@ class Harness {
   uint64_t status_reads_checked = 0;
   bool fault_status_flip = false;     // harness fault: STATUS bit 0 inverted before the check
   bool fault_clear_miscount = false;  // harness fault: one strobe too many after a clear-all
+  bool fault_status_units = false;    // harness fault: port 2's in-service bit inverted as the units are read
   void check_status_read(uint32_t value);
 
   // counter strobes at the host block's inputs, counted from the cut of the last clear-all

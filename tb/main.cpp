@@ -31,6 +31,12 @@ struct Runner {
   // register values before a poisoned frame
   uint32_t poison_ecc_count[2] = {}, poison_tx_ecc[2] = {}, poison_tx_ecc_events[2] = {};
 
+  // frames poisoned in mid-frame, and the error counts before the first of them
+  std::vector<FramePtr> poison_victims;
+  bool poison_base_taken = false;
+  uint32_t base_packer[2] = {}, base_reasm[2] = {}, base_reasm_events[2] = {};
+  uint32_t base_sdram_ecc[2] = {}, base_sdram_events[2] = {}, base_sdram_poison[2] = {};
+
   Runner(Harness& harness, CaseFile& f) : h(harness), dut(harness), file(f) {}
 
   std::vector<int> ports_of(const Statement& st) {
@@ -301,6 +307,138 @@ struct Runner {
     }
     h.board.poison_allowed[p] = 1;
     dut.mem_inject(p, true);
+  }
+
+  // A double-bit error in the receive FIFO of port p, injected once a frame of at least 512
+  // bytes is at byte at_byte (64 or more) with 256 bytes still to come, so that the poisoned
+  // beat is neither its first nor its last and no other frame shares a 64-bit half with it.
+  // That frame must then leave with TX_ER.
+  void rx_poison_mid_frame(int p, int at_byte) {
+    if (at_byte < 64) throw std::runtime_error("at_byte below 64");
+    if (!poison_base_taken) {
+      for (int i = 0; i < 2; i++) {
+        base_packer[i] = h.read(static_cast<uint16_t>(0x6008 + 0x1000 * i));
+        base_reasm[i] = h.read(static_cast<uint16_t>(0x9010 + 0x1000 * i));
+        base_reasm_events[i] = h.read(static_cast<uint16_t>(0xF000 + 4 * (58 + i)));
+        base_sdram_ecc[i] = h.read(static_cast<uint16_t>(0xC024 + 0x1000 * i));
+        base_sdram_events[i] = h.read(static_cast<uint16_t>(0xF000 + 4 * (56 + i)));
+        base_sdram_poison[i] = h.read(static_cast<uint16_t>(0xC028 + 0x1000 * i));
+      }
+      poison_base_taken = true;
+    }
+    uint32_t table[2];
+    for (int c = 0; c < 2; c++) table[c] = h.read(static_cast<uint16_t>(0xC028 + 0x1000 * c));
+
+    uint64_t byte_ps = static_cast<uint64_t>(8 * bit_ps(h.rx_speed[p]));
+    auto wire_byte = [&](const FramePtr& f) { return static_cast<int64_t>((h.sim->now() - f->start_ps) / byte_ps) - 8; };
+    auto suitable = [&]() {
+      const FramePtr& f = h.phy_rx[p]->current;
+      int64_t size = f ? static_cast<int64_t>(f->bytes.size()) : 0;
+      if (!f || f->kind != FrameKind::GOOD || f->queue < 0 || f->may_lose || f->poison_expected || size < 512 || size < at_byte + 256) return false;
+      int64_t at = wire_byte(f);
+      return at >= at_byte && at <= size - 256;
+    };
+    if (!h.wait_until(suitable, 2000 * US, "a long frame in mid-reception for the receive FIFO error")) return;
+    FramePtr victim = h.phy_rx[p]->current;
+    int64_t injected_at = wire_byte(victim);
+    dut.mem_inject(p, true);
+    int64_t answered_at = wire_byte(victim);
+    if (h.phy_rx[p]->current != victim || answered_at > static_cast<int64_t>(victim->bytes.size()) - 48) {
+      fail("tb.poison", format("the injection into port %d's receive FIFO was answered at byte %lld of frame %llx, too late to be sure it landed there", p,
+                               static_cast<long long>(answered_at), static_cast<unsigned long long>(victim->key)));
+      return;
+    }
+    victim->poison_expected = true;
+    victim->poison_from = static_cast<int>(injected_at);
+    victim->poison_to = static_cast<int>(answered_at);
+    poison_victims.push_back(victim);
+    std::printf("MEASURE poison %zu: port %d frame %llx to queue %d, %zu bytes, injected at bytes %lld to %lld, poison tables then held %u and %u entries, POISON "
+                "%u and %u\n",
+                poison_victims.size(), p, static_cast<unsigned long long>(victim->key), victim->queue, victim->bytes.size(), static_cast<long long>(injected_at),
+                static_cast<long long>(answered_at), (table[0] >> 16) & 0xF, (table[1] >> 16) & 0xF, table[0] & 0xFFFF, table[1] & 0xFFFF);
+  }
+
+  // Every frame poisoned in mid-frame has left (each checked at egress), and the error counters
+  // moved with them: one uncorrectable input beat per frame at its packer, one or two poisoned
+  // egress beats per frame that left with its mark at its reassembler, the events equal to the
+  // registers, at least one uncorrectable write beat per frame over the two SDRAM channels, and
+  // at least one beat in POISON for every frame that left without a mark.
+  void expect_poison_counts(const Statement& st) {
+    if (poison_victims.empty()) {
+      fail("tb.poison", "no frame was poisoned in mid-frame");
+      return;
+    }
+    auto all_left = [&]() {
+      for (auto& f : poison_victims)
+        if (h.board.outstanding.count(f->key)) return false;
+      return true;
+    };
+    if (!h.wait_until(all_left, st.integer("timeout_us", 2000) * US, "every poisoned frame at its egress port")) return;
+    uint32_t frames[2] = {};
+    for (auto& f : poison_victims) frames[f->queue / 16]++;
+    uint32_t sdram_total = 0, overflow_total = 0, unmarked = 0;
+    for (int i = 0; i < 2; i++) {
+      uint32_t packer = h.read(static_cast<uint16_t>(0x6008 + 0x1000 * i));
+      uint32_t reasm = h.read(static_cast<uint16_t>(0x9010 + 0x1000 * i));
+      uint32_t reasm_events = h.read(static_cast<uint16_t>(0xF000 + 4 * (58 + i)));
+      uint32_t sdram_ecc = h.read(static_cast<uint16_t>(0xC024 + 0x1000 * i));
+      uint32_t sdram_events = h.read(static_cast<uint16_t>(0xF000 + 4 * (56 + i)));
+      uint32_t sdram_poison = h.read(static_cast<uint16_t>(0xC028 + 0x1000 * i));
+      uint32_t uncorrectable = (packer >> 16) - (base_packer[i] >> 16);
+      uint32_t beats = (reasm & 0xFFFF) - (base_reasm[i] & 0xFFFF);
+      uint32_t beat_events = reasm_events - base_reasm_events[i];
+      uint32_t write_beats = (sdram_ecc >> 16) - (base_sdram_ecc[i] >> 16);
+      uint32_t write_events = sdram_events - base_sdram_events[i];
+      uint32_t overflow = (sdram_poison & 0xFFFF) - (base_sdram_poison[i] & 0xFFFF);
+      uint32_t marked = h.board.victims_marked[i];
+      sdram_total += write_beats;
+      overflow_total += overflow;
+      unmarked += h.board.victims_fcs[i] + h.board.victims_clean[i];
+      std::printf("MEASURE poison side %d: %u frames, %u with TX_ER from the poisoned beat, %u with TX_ER on the last byte, %u intact; packer %u uncorrectable "
+                  "input beats, reassembler %u poisoned beats, events %u; channel %d: %u uncorrectable write beats, events %u, POISON %u beats, %u entries in use\n",
+                  i, frames[i], marked, h.board.victims_fcs[i], h.board.victims_clean[i], uncorrectable, beats, beat_events, i, write_beats, write_events, overflow,
+                  (sdram_poison >> 16) & 0xF);
+      if (uncorrectable != frames[i])
+        fail("poison.packer", format("packer %d ECC_COUNT moved by %u uncorrectable input beats for %u poisoned frames", i, uncorrectable, frames[i]));
+      if (beats < marked || beats > 2 * marked)
+        fail("poison.reasm", format("reassembler %d TX_ECC moved by %u for %u frames that left with their mark, expected %u to %u", i, beats, marked, marked, 2 * marked));
+      if (beat_events != beats) fail("poison.events", format("EV_TX_ECC of side %d moved by %u, TX_ECC by %u", i, beat_events, beats));
+      if (write_events != write_beats) fail("poison.events", format("EV_SD_WECC of channel %d moved by %u, ECC[31:16] by %u", i, write_events, write_beats));
+      if (overflow > write_beats) fail("poison.sdram", format("channel %d counts %u beats in POISON but only %u uncorrectable write beats", i, overflow, write_beats));
+      if (((sdram_poison >> 16) & 0xF) > 8) fail("poison.sdram", format("channel %d reports %u poison table entries in use", i, (sdram_poison >> 16) & 0xF));
+    }
+    if (sdram_total < poison_victims.size())
+      fail("poison.sdram", format("the SDRAM controllers counted %u uncorrectable write beats for %zu poisoned frames", sdram_total, poison_victims.size()));
+    if (overflow_total < unmarked)
+      fail("poison.sdram", format("%u poisoned frames left without their mark, but POISON counts %u beats that found the table full", unmarked, overflow_total));
+  }
+
+  // STATUS against the units' own registers, read before and after it: the descriptor
+  // manager's ready, ch_up and rd_held from each SDRAM controller's STATUS, and each MAC's
+  // in-service bit. The sources must be steady over the three reads.
+  void expect_status(const Statement& st) {
+    auto units = [&]() {
+      uint32_t v = h.read(0x8000) & 1;
+      for (int c = 0; c < 2; c++) {
+        uint32_t s = h.read(static_cast<uint16_t>(0xC004 + 0x1000 * c));
+        v |= (s & 1) << (1 + c);
+        v |= ((s >> 2) & 1) << (8 + c);
+      }
+      for (int p = 0; p < 4; p++) v |= (h.read(static_cast<uint16_t>(((1 + p) << 12) | 0x008)) & 1) << (4 + p);
+      return h.fault_status_units ? v ^ 0x40 : v;
+    };
+    uint32_t before = units();
+    uint32_t status = h.read(0x0010);
+    uint32_t after = units();
+    std::printf("MEASURE STATUS 0x%03x, the units' registers 0x%03x before it and 0x%03x after\n", status, before, after);
+    if (before != after) {
+      fail("tb.status", format("the STATUS sources moved from 0x%03x to 0x%03x while they were read", before, after));
+      return;
+    }
+    if (status & ~0x3F7u) fail("status.units", format("STATUS reads 0x%08x, with bits set that are not listed", status));
+    else if (status != before) fail("status.units", format("STATUS reads 0x%03x, the units' own registers give 0x%03x", status, before));
+    if (st.has("expect") && status != static_cast<uint32_t>(st.integer("expect", 0)))
+      fail("status", format("STATUS reads 0x%03x, expected 0x%03x", status, static_cast<uint32_t>(st.integer("expect", 0))));
   }
 
   void expect_poison(const Statement& st) {
@@ -584,7 +722,13 @@ struct Runner {
     } else if (k == "trace_capture") {
       dut.trace_capture(st.text("force", "apart") == "together");
     } else if (k == "rx_poison") {
-      rx_poison(st);
+      if (st.has("at_byte") && !st.integer("mid_frame", 0)) throw std::runtime_error("at_byte needs mid_frame=1");
+      if (st.integer("mid_frame", 0)) rx_poison_mid_frame(static_cast<int>(st.integer("port", 0)), static_cast<int>(st.integer("at_byte", 64)));
+      else rx_poison(st);
+    } else if (k == "expect_status") {
+      expect_status(st);
+    } else if (k == "expect_poison_counts") {
+      expect_poison_counts(st);
     } else if (k == "expect_poison") {
       expect_poison(st);
     } else if (k == "expect_clear_outcome") {
@@ -737,6 +881,7 @@ int main(int argc, char** argv) {
   if (fault == "sdram_refresh") h.sdram[1]->timing.trefi_ns = 1000.0;
   if (fault == "status_flip") h.fault_status_flip = true;
   if (fault == "clear_miscount") h.fault_clear_miscount = true;
+  if (fault == "status_units") h.fault_status_units = true;
 
   Runner runner(h, file);
   runner.phase = phase;

@@ -23,6 +23,8 @@ struct Frame {
   bool lost_at_rx = false;     // if lost, it never reached the buffer
   bool lost_at_tx = false;     // if lost, it was dequeued and cut in the transmit path
   bool may_corrupt = false;    // contents changed in DRAM on purpose
+  bool poison_expected = false;   // took an uncorrectable error in mid-frame
+  int poison_from = 0, poison_to = 0;   // bytes of the frame on the line while the error was injected
   bool truncated = false;      // cut by a receive clock stop or a reset
   bool sent = false;
   uint64_t start_ps = 0, end_ps = 0;

@@ -57,9 +57,9 @@ void Scoreboard::sent(const FramePtr& f) {
   if (f->kind != FrameKind::GOOD || f->queue < 0) return;
   for (auto& span : rx_out[f->in_port])
     if (f->end_ps >= span.from_ps && f->start_ps <= span.until_ps) f->may_lose = f->lost_at_rx = true;
-  if (f->queue == skip_queue && skip_bytes_left > 0) {
+  if (skip_bytes_left[f->queue] > 0) {
     f->may_lose = true;
-    skip_bytes_left -= static_cast<int64_t>(f->bytes.size()) + 4;
+    skip_bytes_left[f->queue] -= static_cast<int64_t>(f->bytes.size()) + 4;
   }
   f->epoch = epoch;
   outstanding[f->key] = f;
@@ -149,8 +149,11 @@ void Scoreboard::egress(TxFrame& t) {
     return;
   }
 
-  bool poison = bad && t.error && poison_allowed[f->in_port] > 0;
-  if (poison) {
+  bool poison = f->poison_expected || (bad && t.error && poison_allowed[f->in_port] > 0);
+  if (f->poison_expected) {
+    check_victim(t, *f);
+    if (t.error) tally.tx_fcs_expected++;
+  } else if (poison) {
     poison_allowed[f->in_port]--;
     check_poison(t, *f);
     tally.tx_fcs_expected++;
@@ -269,15 +272,72 @@ void Scoreboard::check_poison(const TxFrame& t, const Frame& f) {
                          first, last, differing));
 }
 
+// A frame whose receive FIFO beat took a double-bit error while bytes poison_from to
+// poison_to were on the line. Its changed bytes lie in that one beat of 16 bytes. With the
+// mark kept in the SDRAM controller it leaves with TX_ER from the stored beat that holds the
+// first poisoned half to its end. With the mark lost the egress MAC's FCS check sends its last
+// byte with TX_ER, and a frame whose error hit only check bits leaves intact and good. It
+// never leaves with a changed byte and no TX_ER.
+void Scoreboard::check_victim(const TxFrame& t, const Frame& f) {
+  unsigned long long key = f.key;
+  int n = static_cast<int>(t.bytes.size());
+  if (n != static_cast<int>(f.bytes.size()) || static_cast<int>(t.error_bytes.size()) != n) {
+    fail("poison.length", format("poisoned frame %llx left port %d with %d bytes, sent %zu", key, t.port, n, f.bytes.size()));
+    return;
+  }
+  int first = -1, last = -1, differing = 0, first_differing = -1, last_differing = -1;
+  for (int i = 0; i < n; i++) {
+    if (t.error_bytes[i]) {
+      if (first < 0) first = i;
+      last = i;
+    }
+    if (t.bytes[i] != f.bytes[i]) {
+      differing++;
+      if (first_differing < 0) first_differing = i;
+      last_differing = i;
+    }
+  }
+  int side = t.port / 2;
+  if (differing && (last_differing - first_differing >= 16 || first_differing < f.poison_from - 16 || last_differing > f.poison_to + 32))
+    fail("poison.data", format("frame %llx differs at bytes %d to %d, outside one beat near the injection at bytes %d to %d", key, first_differing, last_differing,
+                               f.poison_from, f.poison_to));
+  if (!t.error) {
+    if (differing || !t.fcs_ok)
+      fail("poison.missing", format("frame %llx from port %d took an uncorrectable error and left port %d without TX_ER, FCS %s, %d bytes changed from byte %d", key,
+                                    f.in_port, t.port, t.fcs_ok ? "good" : "bad", differing, first_differing));
+    else
+      victims_clean[side]++;
+    return;
+  }
+  if (last != n - 1) fail("poison.run", format("frame %llx: TX_ER ends at byte %d, before the frame's last byte %d", key, last, n - 1));
+  for (int i = first; i >= 0 && i <= last; i++)
+    if (!t.error_bytes[i]) {
+      fail("poison.run", format("frame %llx: TX_ER drops at byte %d inside its run %d to %d", key, i, first, last));
+      break;
+    }
+  if (first == n - 1) {
+    if (!differing || t.fcs_ok) fail("poison.run", format("frame %llx: TX_ER on its last byte only, with %d bytes changed and the FCS %s", key, differing, t.fcs_ok ? "good" : "bad"));
+    victims_fcs[side]++;
+  } else {
+    if (first < f.poison_from - 32 || first > f.poison_to + 48)
+      fail("poison.beat", format("frame %llx: TX_ER starts at byte %d, not at a beat near the injection at bytes %d to %d", key, first, f.poison_from, f.poison_to));
+    if (differing && first_differing < first && t.fcs_ok)
+      fail("poison.data", format("frame %llx: byte %d changed before its TX_ER run from byte %d, and the FCS is good", key, first_differing, first));
+    victims_marked[side]++;
+  }
+  Log::get().note(format("poisoned frame %llx from port %d left port %d with TX_ER on bytes %d to %d, %d bytes changed from byte %d, FCS %s", key, f.in_port, t.port,
+                         first, last, differing, first_differing, t.fcs_ok ? "good" : "bad"));
+}
+
 void Scoreboard::plan_skip(int queue, const FramePtr& victim, int segment_offset) {
-  skip_queue = queue;
-  skip_bytes_left = 2048 - segment_offset;
+  int64_t& skip_left = skip_bytes_left[queue];
+  skip_left = 2048 - segment_offset;
   bool from_victim = false;
   for (auto& f : outstanding_in_queue(queue)) {
     from_victim |= f == victim;
-    if (!from_victim || skip_bytes_left <= 0) continue;
+    if (!from_victim || skip_left <= 0) continue;
     f->may_lose = true;
-    skip_bytes_left -= static_cast<int64_t>(f->bytes.size()) + 4;
+    skip_left -= static_cast<int64_t>(f->bytes.size()) + 4;
   }
 }
 

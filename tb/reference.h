@@ -72,8 +72,7 @@ class Scoreboard {
   // A corrupt header makes its queue skip every packet whose header lies in the rest of that
   // segment, whether the packet has arrived yet or not.
   void plan_skip(int queue, const FramePtr& victim, int segment_offset);
-  int skip_queue = -1;
-  int64_t skip_bytes_left = 0;
+  int64_t skip_bytes_left[32] = {};   // per queue, so that skips of several queues may overlap
   int transmit_lost[4] = {};
   int max_transmit_loss = 0;
 
@@ -86,6 +85,11 @@ class Scoreboard {
   int poison_allowed[4] = {};
   std::vector<Poisoned> poisoned;
   void check_poison(const TxFrame& t, const Frame& f);
+
+  // Frames given an uncorrectable error in mid-frame, by the way they left, per side: TX_ER
+  // from a poisoned beat on, TX_ER on the last byte only, or intact and good.
+  uint32_t victims_marked[2] = {}, victims_fcs[2] = {}, victims_clean[2] = {};
+  void check_victim(const TxFrame& t, const Frame& f);
 
   // deliberate faults in the harness itself, to show that its checks fire
   bool fault_wrong_queue = false;
