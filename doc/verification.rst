@@ -174,6 +174,20 @@ arrive later, since the queue resumes at the next segment's first header. A tran
 cuts the frame on the line and empties the 32-beat transmit FIFO, so it allows the oldest
 frames of each flow to be lost, at most 10 per egress port.
 
+A receive FIFO error injected in mid-frame (``rx_poison mid_frame=1``) names its frame: the one
+on the line while the write that arms the flip is answered, at least 64 bytes in and 256
+bytes from its end, so its bad beat is neither its first nor its last and no other frame shares
+a 64-bit half with it. Its changed bytes must lie within one beat of 16 bytes near the injection.
+It must leave with TX_ER from a stored beat near the injection to its end while the SDRAM
+controller kept the mark, or with TX_ER on its last byte alone and a bad FCS when the mark was
+lost in a full poison table, or intact and good when only check bits were hit. A changed byte
+without TX_ER fails the case (``poison.missing``). ``expect_poison_counts`` then waits for every
+such frame and compares the counts since the first injection: exactly one uncorrectable input
+beat per frame at its packer, one or two ``TX_ECC`` beats per frame that kept its mark, the
+events equal to ``TX_ECC`` and ``ECC[31:16]``, at least one uncorrectable write beat per frame over
+both channels, ``POISON[15:0]`` no larger than ``ECC[31:16]`` on each channel and at least the
+number of frames that lost their mark, and at most eight table entries in use.
+
 Resets
 ~~~~~~
 
@@ -290,7 +304,14 @@ Keyword                   Meaning
 ``trace_capture``         a trace capture from address 0, then that word read back, with the
                           trigger forced in a later write or in the arming write
 ``rx_poison``,            a double-bit error into a receive FIFO, then the poisoned frame and
-``expect_poison``         the packer, reassembler and event counts it must move
+``expect_poison``         the packer, reassembler and event counts it must move. With
+                          ``mid_frame=1`` the error goes into a chosen frame (``at_byte``, 64 at
+                          least, sets how deep), which must leave as above
+``expect_poison_counts``  every frame poisoned in mid-frame left, and the error counts moved
+                          with them
+``expect_status``         ``STATUS`` between two reads of the descriptor manager's, the SDRAM
+                          controllers' and the MACs' status registers, which must agree with it,
+                          and with ``expect`` where given
 ``expect_clear_outcome``  every counter after a clear-all against the strobes seen from it on
 ``power_on``              one or two reset pulses at power-on (setting)
 ``slow_channel``          shorten one channel's refresh interval
@@ -349,6 +370,8 @@ Case                       Fault                                   Check that mu
 ========================== ======================================= ========================
 ``selftest_corrupt_byte``  one byte of each egress frame changed   ``egress.data``
 ``selftest_wrong_queue``   reference expects another egress port   ``egress.port``
+``selftest_status_units``  port 2's in-service bit inverted as the  ``status.units``
+                           units' registers are read
 ``selftest_sdram_timing``  channel 0 model demands tRCD of 40 ns    ``sdram0.tRCD``
 ========================== ======================================= ========================
 
@@ -396,9 +419,21 @@ Case                    What it adds
                         counts one uncorrectable input beat, the reassembler's ``TX_ECC`` and
                         ``EV_TX_ECC`` count the poisoned beats, ``EV_MAC_TX_FCS`` counts the frame,
                         and every other frame is intact
+``poison_overflow``     egress paused, then 26 frames from all four ports to many queues
+                        poisoned in mid-frame at depths of 100 to 1,000 bytes, which overfills
+                        the poison tables of both channels, ten before a soft reset of channel
+                        0, eight between it and one of channel 1 and eight after. Each frame
+                        leaves as above at every table fill, with the counts of
+                        ``expect_poison_counts``, and every other frame is intact
 ``hdr_corrupt``         a double and a single bit flip in headers in SDRAM: counted, the queue
                         skips at most two segments and keeps delivering
 ``hdr_corrupt_filling`` a corrupt header early in a segment that is still being filled
+``hdr_corrupt_seg_end`` a corrupt header in a queue whose last commit stands exactly at a
+                        segment's end, with the egress paused until every frame is committed:
+                        eight 508-byte frames to queue 9 (bad header at offset 1,024 of the
+                        second segment) and four to queue 21 (the last header bad). The frames
+                        before each bad header leave, ``HDR_ERR`` and ``SKIP`` count on both
+                        sides, neither queue is still skipping, and later frames to both leave
 ``hdr_corrupt_last``    a corrupt header in a queue's last segment with no traffic behind it:
                         the frames before it leave, ``HDR_ERR`` and ``SKIP`` count, and the queue
                         is no longer skipping
@@ -420,6 +455,13 @@ Case                    What it adds
                         table read-back, counter load and clear, and every ``STATUS`` bit
                         after reset, with the buffer ready, and with each channel stopped,
                         each channel's reads held and each link down
+``status_0x41``         both channels held in soft reset and the receive clocks of ports 0, 1 and
+                        3 stopped from power-on: ``STATUS`` reads 0x000, 0x040 and then 0x041
+                        once the free list is built, then 0x043, 0x047, 0x057 and 0x0f7 as the
+                        sources return. Under traffic, 0x0f1 with both channels stopped, 0x041
+                        with ports 0, 1 and 3 in receive soft reset as well, 0x1f1 with the
+                        reads of a stopped channel held and 0x2f7 with those of a running one.
+                        Each step is compared with the units' own registers
 ``trace_arm_force``     one ``CTRL`` write that arms and forces the trigger completes a capture
 ``counters_clear_all``  clear-all during line-rate traffic: every counter holds exactly the
                         strobes that reached the host block from the clear's cut on (below)
@@ -447,6 +489,12 @@ request reaches the global registers and also accepts the value of one cycle ear
 the same reason as with the clear-all. A read lands close enough to a change of its source
 to test the delay only by chance, since the reads of ``registers`` wait for the sources to
 settle.
+
+The host block's inputs come after ``tm_chip``'s own register stage, so that comparison cannot
+see a source wired to the wrong bit on the way there. ``expect_status`` closes that gap from the
+pins: with the sources settled it reads the descriptor manager's ``STATUS``, each SDRAM
+controller's ``STATUS`` (``ch_up`` and ``rd_held``) and each MAC's in-service bit, then ``STATUS``,
+then the units again, and requires ``STATUS`` to equal the value that they give.
 
 The admission floor itself is reached only after about 65 ms of filling, so it is the
 full-length case ``admission_floor``: thresholds far above the buffer, egress held, every port
@@ -612,8 +660,11 @@ Run                               Result
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. It is
-empty, because every case passes. The following are not covered, or only partly:
+``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. On this
+RTL it holds ``poison_overflow``, in which frames whose bad beat found the poison table full
+leave changed with a bad FCS and no TX_ER, and ``hdr_corrupt_seg_end``, in which a queue with a
+corrupt header and its last commit exactly at the segment's end stays skipping with ``SKIP`` at
+0 (``runs/integrity_cases.md``). The following are not covered, or only partly:
 
 * The cycle-level descriptor scenarios are not exercised at the top level (see above).
 * The descriptor tables' memory error counters are not checked at the top level, because an
