@@ -419,12 +419,12 @@ Case                    What it adds
                         counts one uncorrectable input beat, the reassembler's ``TX_ECC`` and
                         ``EV_TX_ECC`` count the poisoned beats, ``EV_MAC_TX_FCS`` counts the frame,
                         and every other frame is intact
-``poison_overflow``     egress paused, then 26 frames from all four ports to many queues
-                        poisoned in mid-frame at depths of 100 to 1,000 bytes, which overfills
-                        the poison tables of both channels, ten before a soft reset of channel
-                        0, eight between it and one of channel 1 and eight after. Each frame
-                        leaves as above at every table fill, with the counts of
-                        ``expect_poison_counts``, and every other frame is intact
+``poison_overflow``     egress paused, then 26 frames from all four ports (port 3 at 100 Mb/s)
+                        to many queues poisoned in mid-frame at depths of 100 to 1,000 bytes,
+                        which overfills the poison tables of both channels, ten before a soft
+                        reset of channel 0, eight between it and one of channel 1 and eight
+                        after. Each frame leaves as above at every table fill, with the counts
+                        of ``expect_poison_counts``, and every other frame is intact
 ``hdr_corrupt``         a double and a single bit flip in headers in SDRAM: counted, the queue
                         skips at most two segments and keeps delivering
 ``hdr_corrupt_filling`` a corrupt header early in a segment that is still being filled
