@@ -130,6 +130,16 @@ No defect was found. The likeliest reading is that the early bench read `STATUS`
 SDRAM models had not yet let the channels initialise and only one PHY model ran, but its
 conditions were not recorded, so this is not shown. The cause stays open.
 
+## Probes
+
+Two variants were run once on 1.0 and on c003de9 and not committed. `poison_overflow` with
+port 3 at 10 Mb/s, ports 0 and 1 poisoned twelve times into queues 0 to 23 first and then four
+frames of port 2 to port 3's queues (25.5 ms simulated, 130 s): 1.0 fails with
+`poison.missing` as above, and c003de9 passes, with three frames leaving port 3 with TX_ER on
+the last byte alone and one from its poisoned beat. `hdr_corrupt_seg_end` at seed 76 with a
+soft reset of each channel while the paused queues are read: 1.0 fails on `SKIP` as above,
+and c003de9 passes with `SKIP` 1 and neither queue skipping.
+
 ## Not run
 
 - `make test-asic`, `make coverage` and `make sim-netlist` were not run with the new cases.
