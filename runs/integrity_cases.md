@@ -36,7 +36,10 @@ python3 tb/run_tests.py --known-fail tests/known_fail.txt --bin <build folder>/f
 | every case of `tests/cases/` | 54 passed, 2 XFAIL (`make test TB_JOBS=3`) | | 54 passed, 2 XPASS |
 
 On c003de9 the two listed cases pass, so `run_tests.py` reports them as XPASS and fails the
-run until their lines leave `tests/known_fail.txt` with the fixes.
+run until their lines leave `tests/known_fail.txt` with the fixes. The fixing branch's RTL is
+the same at 91f6f8d, and this branch merges onto it without a conflict. `make test-asic
+TB_JOBS=3` in the same checkout (ASIC wrapper bodies) gave the same result: 54 passed and the
+two listed cases XPASS.
 
 ## Poison table overflow
 
@@ -142,7 +145,8 @@ and c003de9 passes with `SKIP` 1 and neither queue skipping.
 
 ## Not run
 
-- `make test-asic`, `make coverage` and `make sim-netlist` were not run with the new cases.
+- `make test-asic` was run on the fixed RTL only. `make coverage`, `make test-boot` and
+  `make sim-netlist` were not run with the new cases.
 - The poison case injects only through the receive FIFOs. Errors injected into the packer's
   staging RAM or the head buffers were not combined with a full poison table.
 - The fixed RTL was checked at the two commits above only. A later change on that branch
