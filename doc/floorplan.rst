@@ -22,6 +22,14 @@ counters meet, and that is where router2's overuse sits
 (``runs/closure/04_congestion.md``). The default flow therefore uses HeAP with its density
 cap lowered to 0.8, which spreads that band over more tiles.
 
+The core reset (``rst_core_n``) reaches 12,683 flip-flops in every unit, far more than any
+other net, and as a fabric net it was what kept router1 from finishing on some seeds
+(``runs/closure/06_routing_cause.md``). ``syn/reset_global.py`` therefore puts every net with
+4,000 or more LSR pins on a global network through a DCCA, in the same way nextpnr promotes a
+clock. The reset thus uses 11 of the 16 global networks together with the ten clocks, and it
+must have one of globals 0 to 7, the only ones that reach LSR pins. The script checks after
+routing that it got one.
+
 As built, the only cells that the flow places by hand are the 64 pairs of SDRAM DQ output
 and enable registers. ``syn/io_place.py`` fixes each pair in the slice of the nearest logic
 column beside its pad (x = 2 on the left, 124 on the right), before placement, because no

@@ -17,10 +17,13 @@ PNR_OTHERS   ?= 1 2 4
 PNR_SEEDS    := $(PNR_SEED) $(PNR_OTHERS)
 # HeAP with its density cap lowered from 0.9 (runs/closure/04_congestion.md) and router1,
 # nextpnr-ecp5's default router. router2 diverged on every full-size seed from 79% of the
-# logic cells up, where router1 routed (runs/fullsize/06_router1.md). syn/io_place.py holds the
-# SDRAM DQ registers beside their pads. syn/floorplan.py is the unit floorplan, not used.
+# logic cells up, where router1 routed (runs/fullsize/06_router1.md). syn/reset_global.py puts
+# the core reset on a global network (runs/closure/06_routing_cause.md) and syn/io_place.py
+# holds the SDRAM DQ registers beside their pads. syn/floorplan.py is the unit floorplan, not used.
 PNR_PRE_PLACE ?= syn/io_place.py
-PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router1 --pre-place $(PNR_PRE_PLACE)
+PNR_RESET     := syn/reset_global.py
+PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router1 \
+                 --pre-pack $(PNR_RESET) --pre-place $(PNR_RESET) --pre-place $(PNR_PRE_PLACE) --post-route $(PNR_RESET)
 # a seed that router1 cannot finish is stopped and reported, so make pnr always ends. The
 # routed seeds of run 06 ended within 135 minutes (placement and routing); seed 2's queue had
 # stopped falling after 40 minutes of routing.
@@ -64,7 +67,7 @@ pack: $(FPGA_BUILD)/pack/pack.log
 # full place and route: the committed seed and three others, launched side by side because
 # nextpnr uses one core
 $(FPGA_BUILD)/pnr.stamp: FORCE
-	@python3 syn/stamp.py $@ --text "$$(nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS) $(PNR_SEEDS)" $(FPGA_BUILD)/synth.stamp $(LPF) $(PNR_PRE_PLACE)
+	@python3 syn/stamp.py $@ --text "$$(nextpnr-ecp5 --version 2>&1) $(PNR_FLAGS) $(PNR_SEEDS)" $(FPGA_BUILD)/synth.stamp $(LPF) $(PNR_PRE_PLACE) $(PNR_RESET)
 
 $(FPGA_BUILD)/pnr.done: $(FPGA_BUILD)/pnr.stamp $(FPGA_BUILD)/tm_fpga_top.json
 	@rm -f $@

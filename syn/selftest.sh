@@ -114,5 +114,17 @@ expect_fail io_no_interface python3 syn/io_timing.py $io_args
 expect_fail io_missing_section python3 syn/io_timing.py $io_args --report "$out/cdc_nofmax.json"
 expect_fail io_missing_delays python3 syn/io_timing.py $io_args --delays "$out/none.tsv"
 
+# reset on a global: ten clocks ahead of it, the same without the swap before placement (the
+# reset is left unrouted and the check after routing must see it), and no reset large enough
+yosys -q -p "read_slang tests/cases/reset_global/ten_clocks.sv --top ten_clocks; synth_ecp5 -top ten_clocks -json $out/reset_global.json" \
+  > "$out/reset_global_synth.log" 2>&1
+reset_pnr() {
+  RESET_GLOBAL_MIN_LSR=$1 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/reset_global.json" "${@:2}"
+}
+expect_pass reset_global_ten_clocks reset_pnr 16 --pre-pack syn/reset_global.py --pre-place syn/reset_global.py \
+  --post-route syn/reset_global.py
+expect_fail reset_global_not_routed reset_pnr 16 --pre-pack syn/reset_global.py --post-route syn/reset_global.py
+expect_fail reset_global_none reset_pnr 64 --pre-pack syn/reset_global.py --pack-only
+
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
