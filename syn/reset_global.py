@@ -1,16 +1,15 @@
 # Put the chip-wide reset on a global network, a DCCA between its driver and every LSR pin.
-# nextpnr-ecp5 promotes only clocks, so the core reset, 12,683 asynchronous resets over the
-# whole die, was one fabric net, and router1 re-queued thousands of its arcs whenever another
-# net took one of its trunk wires (runs/closure/06_routing_cause.md). Nets with fewer LSR pins
+# nextpnr-ecp5 promotes only clocks, so the core reset, 12,683 asynchronous resets spread over
+# the whole die, was one fabric net, and router1 spent most of its time on the stuck seeds
+# routing its arcs again and again (runs/closure/06_routing_cause.md). Nets with fewer LSR pins
 # stay in the fabric.
 #
 # make pnr runs this file three times: --pre-pack, --pre-place and --post-route. Only globals 0
-# to 7 reach LSR pins, and nextpnr hands out globals in the reverse order in which the DCCAs
-# were made, the lowest first. A DCCA made before packing therefore comes after the ten clock
-# DCCAs and gets no global, and nextpnr then leaves the net unrouted without an error. So the
-# buffer made before packing, which makes nextpnr mark the net as global, is replaced after
-# packing by a new DCCA that comes first. The old one keeps an output net without loads, and
-# the run fails after routing unless every LSR pin of the reset is on the global.
+# to 7 reach LSR pins, and nextpnr hands out globals, the lowest first, to the DCCAs in the
+# reverse order of their making. A DCCA made before packing comes after the ten clock DCCAs, gets
+# no global, and nextpnr then leaves its net unrouted without an error. So after packing the
+# reset's DCCA swaps its nets and its site with the DCCA that nextpnr will meet first, and after
+# routing every LSR pin of the reset must be on the global.
 import os
 
 MIN_LSR = int(os.environ.get("RESET_GLOBAL_MIN_LSR", "4000"))
@@ -63,11 +62,10 @@ def before_placement(ctx):
     if not buffers:
         raise RuntimeError("reset_global: no reset buffer from before packing")
 
-    # the DCCA that nextpnr meets first takes over the reset, and the reset's buffer its load,
-    # each with the other's site
-    for buffer in buffers:
-        first = [cell for name, cell in each(ctx.cells) if cell.type == "DCCA"][0]
-        if first.name == buffer.name:
+    # the first DCCAs in nextpnr's order take over the resets, each with the other's site
+    for place, buffer in enumerate(buffers):
+        first = [cell for name, cell in each(ctx.cells) if cell.type == "DCCA"][place]
+        if first.ports["CLKO"].net.name.endswith(GLOBAL):
             continue
         nets = {}
         for cell in (first, buffer):
@@ -82,7 +80,7 @@ def before_placement(ctx):
         ctx.unbindBel(buffer.bel)
         first.setAttr("BEL", sites[1])
         buffer.setAttr("BEL", sites[0])
-        print("reset_global: %s now buffers %s at %s, and %s buffers %s" % (
+        print("reset_global: %s now drives %s from %s, and %s drives %s" % (
             first.name, nets[(buffer.name, "CLKO")], sites[1], buffer.name, nets[(first.name, "CLKO")]))
 
 
@@ -92,12 +90,15 @@ def after_routing(ctx):
         raise RuntimeError("reset_global: no reset global in the routed design")
     for net in nets:
         users = each(net.users)
-        wires = len(each(net.wires))
-        # at least a wire into each slice's LSR mux and one out of it
-        if wires < len(users):
-            raise RuntimeError("reset_global: %s has %d wires for %d LSR pins, so it is not on a global"
-                               % (net.name, wires, len(users)))
-        print("reset_global: %s routed on a global, %d wires for %d LSR pins" % (net.name, wires, len(users)))
+        missing = 0
+        for user in users:
+            bound = ctx.getBoundWireNet(ctx.getBelPinWire(user.cell.bel, "LSR"))
+            if bound is None or bound.name != net.name:
+                missing += 1
+        if missing:
+            raise RuntimeError("reset_global: %d of the %d LSR pins of %s are not on its global"
+                               % (missing, len(users), net.name))
+        print("reset_global: all %d LSR pins of %s on its global" % (len(users), net.name))
 
 
 if "ctx" in globals():
