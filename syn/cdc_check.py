@@ -207,6 +207,12 @@ def main():
             return bool(WRITE_PINS.match(port)) and port != "WCK"
         return False
 
+    # a DCCA that drives LSR pins carries a reset on a global network (syn/reset_global.py), and
+    # its crossings are followed through it like through a LUT
+    reset_bits = set()
+    for name, cell in cells.items():
+        reset_bits.update(bit for bit in cell.get("connections", {}).get("LSR", []) if isinstance(bit, int))
+
     sys.setrecursionlimit(400000)
     memo = {}
 
@@ -228,7 +234,7 @@ def main():
             result[domain] = [CLOCK_TO_OUT.get(kind, 1.5), CLOCK_TO_OUT_MIN, name, True]
         elif kind == "TRELLIS_IO":
             result["pad"] = [0.0, 0.0, name, True]
-        elif kind in ("EHXPLLL", "DCCA") or name in stack:
+        elif kind == "EHXPLLL" or (kind == "DCCA" and bit not in reset_bits) or name in stack:
             pass
         else:
             directions = cell.get("port_directions", {})

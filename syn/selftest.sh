@@ -91,6 +91,24 @@ cdc_case ram cdc_ram_case rtl/tech/fpga/tm_rf.sv tests/cases/cdc/ram_crossing.sv
 cdc_case afifo cdc_afifo_case rtl/tech/fpga/tm_sync.sv rtl/tech/fpga/tm_rf.sv rtl/lib/tm_afifo.sv \
   tests/cases/cdc/afifo_crossing.sv
 
+
+# a reset on a global network, as make pnr builds it, into a reset synchronizer and into a flop
+reset_case() {
+  local name=$1
+  shift
+  yosys -q -p "read_slang $* --top cdc_reset_case; synth_ecp5 -top cdc_reset_case -json $out/cdc_$name.json" \
+    > "$out/cdc_${name}_synth.log" 2>&1
+  RESET_GLOBAL_MIN_LSR=16 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/cdc_$name.json" \
+    --lpf tests/cases/cdc/crossing.lpf --pre-pack syn/reset_global.py --pre-place syn/reset_global.py \
+    --post-route syn/reset_global.py --report "$out/cdc_${name}_report.json" --write "$out/cdc_${name}_routed.json" \
+    > "$out/cdc_${name}_pnr.log" 2>&1
+  NET_DELAYS_OUT="$PWD/$out/cdc_${name}_delays.tsv" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+    --json "$out/cdc_${name}_routed.json" --lpf tests/cases/cdc/crossing.lpf --run syn/net_delays.py \
+    > "$out/cdc_${name}_delays.log" 2>&1
+}
+reset_case reset rtl/tech/fpga/tm_reset_sync.sv tests/cases/cdc/reset_crossing.sv
+reset_case reset_raw -D RAW rtl/tech/fpga/tm_reset_sync.sv tests/cases/cdc/reset_crossing.sv
+
 cdc_args() {
   echo --report "$out/cdc_$1_report.json" --netlist "$out/cdc_$1_routed.json" --delays "$out/cdc_$1_delays.tsv" \
     --lpf tests/cases/cdc/crossing.lpf
@@ -99,6 +117,8 @@ expect_pass cdc_synchronized python3 syn/cdc_check.py $(cdc_args sync)
 expect_fail cdc_unlisted python3 syn/cdc_check.py $(cdc_args raw)
 expect_fail cdc_ram_unlisted python3 syn/cdc_check.py $(cdc_args ram)
 expect_pass cdc_afifo_storage python3 syn/cdc_check.py $(cdc_args afifo)
+expect_pass cdc_reset_global python3 syn/cdc_check.py $(cdc_args reset)
+expect_fail cdc_reset_global_unlisted python3 syn/cdc_check.py $(cdc_args reset_raw)
 echo '{"fmax": {}}' > "$out/cdc_nofmax.json"
 expect_fail cdc_missing_section python3 syn/cdc_check.py $(cdc_args sync) --report "$out/cdc_nofmax.json"
 expect_fail cdc_missing_delays python3 syn/cdc_check.py $(cdc_args sync) --delays "$out/none.tsv"
