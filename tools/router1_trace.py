@@ -38,6 +38,7 @@ def main():
     parser.add_argument("log", help="filtered router1 debug log")
     parser.add_argument("--from-arc", type=int, default=0, help="count only arcs routed from this one on")
     parser.add_argument("--top", type=int, default=20, help="nets to list")
+    parser.add_argument("--png", help="picture of the ripups per tile to write")
     args = parser.parse_args()
     units = load_units()
 
@@ -52,6 +53,7 @@ def main():
     visits = collections.Counter()
     ripups_by = collections.Counter()
     ripup_tiles = collections.Counter()
+    ripup_grid = collections.Counter()
     ripup_kinds = collections.Counter()
     fanout = {}
     progress = []
@@ -91,6 +93,7 @@ def main():
                 ripups_by[net] += 1
                 x, y = int(match.group(2)), int(match.group(3))
                 ripup_tiles[(x // REGION, y // REGION)] += 1
+                ripup_grid[(x, y)] += 1
                 ripup_kinds[re.sub(r"\d+$", "", match.group(4))[:3]] += 1
                 continue
             match = PROGRESS.match(line)
@@ -139,6 +142,28 @@ def main():
     for (rx, ry), count in ripup_tiles.most_common(8):
         print("  x %3d y %3d  %8d  %4.1f%%" % (rx * REGION, ry * REGION, count, 100.0 * count / max(total_ripups, 1)))
     print("ripped-up wire types: " + ", ".join("%s %d" % item for item in ripup_kinds.most_common(8)))
+
+    if args.png:
+        spec = importlib.util.spec_from_file_location(
+            "placement_png", os.path.join(os.path.dirname(__file__), "..", "syn", "placement_png.py"))
+        placement_png = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(placement_png)
+        scale = 4
+        width, height = placement_png.WIDTH * scale, placement_png.HEIGHT * scale
+        pixels = [(255, 255, 255)] * (width * height)
+        # the 99th percentile tile is full red, so a few hot tiles do not wash out the rest
+        ordered = sorted(ripup_grid.values(), reverse=True)
+        full = ordered[len(ordered) // 100] if ordered else 1
+        for (x, y), count in ripup_grid.items():
+            if x >= placement_png.WIDTH or y >= placement_png.HEIGHT:
+                continue
+            level = min(1.0, count / full)
+            colour = (255, int(230 * (1 - level)), int(230 * (1 - level)))
+            for dy in range(scale):
+                row = (y * scale + dy) * width + x * scale
+                pixels[row:row + scale] = [colour] * scale
+        placement_png.write_png(args.png, pixels, width, height)
+        print("%s written (%d bytes)" % (args.png, os.path.getsize(args.png)))
     return 0
 
 
