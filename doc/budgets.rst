@@ -360,6 +360,78 @@ That is 183 of the package's 365 user I/O: the requirements' 177 interface pins,
 oscillator, the board reset and four PHY resets. Ten clocks use ten of the sixteen
 primary clock nets, and two of the four PLLs are used.
 
+Scheduler size with shaping
+---------------------------
+
+The requirement lets shaping grow each scheduler by a tenth. Release 1.0's scheduler, out of
+context as ``make ooc-tm_egress_sched OOC_FREQ=67`` measures it (on commit 02e7a3a, which has
+the RTL of a60efbf), gives the baseline and the bounds:
+
+================== ========= ========================= ========
+Figure             1.0       Bound (1.0 plus a tenth)  Note
+================== ========= ========================= ========
+LUT4s              579       636                       nextpnr "Total LUT4s", a CCU2C counts two
+TRELLIS_COMB       601       661                       includes distributed RAM (none here)
+flip-flops         233       none
+DP16KD             1         1
+Fmax, routed       107.3 to  67 MHz on three of four   seeds 1 to 4
+                   113.1 MHz seeds
+================== ========= ========================= ========
+
+A token bucket per class in the state RAM needs a level word and a rate word besides the
+deficit and the quantum, so the state RAM goes from 16 x 17 to 32 x 18. The wrapper was synthesized alone with the same script at several
+sizes (LUT4s plus two per CCU2C, synthesis only):
+
+========== ===== ===== ===== ===== ===== ===== =====
+Size       16x17 32x17 32x18 16x24 16x26 16x29 32x24
+========== ===== ===== ===== ===== ===== ===== =====
+LUT4s      236   248   249   264   264   296   286
+flip-flops 123   128   131   144   150   161   149
+========== ===== ===== ===== ===== ===== ===== =====
+
+Depth costs 12 LUTs (the forwarding compare, the error address and the address registers),
+and every data bit beyond 18 costs 4 to 6 (the check, the correction and the late-write word).
+Rates, bursts and levels in wider words of a 16-word RAM cost more than the extra depth, and
+keeping them in flip-flops needs an 8-to-1 read select per bit, about 7 LUTs a bit. So 32 x 18
+is the cheapest place for them, at 13 LUTs.
+
+For the rest we measured synthesis sketches of the scheduler, each the first shaper's RTL (the
+scheduler of commit 8e658db) with the edits named in the table, through ``synth_ecp5
+-nowidelut`` as the out-of-context run does. The third row is the shaper that the scheduler
+page specifies: the first shaper's datapath with release 1.0's 16-cycle sweep, no register
+access to the RAM during it, and refills requested at the start of their slot. The single figures move by 10 to 20 LUTs on
+small unrelated edits (ABC), so a step smaller than that is not resolved.
+
+===================================================================== ======= ============
+Sketch                                                                LUT4s   Step
+===================================================================== ======= ============
+release 1.0                                                           579
+first shaper, commit 8e658db                                          732     +153
+the same with release 1.0's sweep, levels and rates not swept         708     -24
+the same without the resume flag                                      720     +12
+and without the round test                                            705     -15
+and without the burst test                                            692     -13
+and without refills                                                   679     -13
+and without charges, so no bucket operation remains                   659     -20
+and without held flags and the candidate mask                         637     -22
+and without ``SHAPE``, leaving the RAM, ``LEVEL`` and ``RATE``        636     -1
+===================================================================== ======= ============
+
+The sketch of the specified shaper was also placed and routed on seeds 1 to 4 as the
+out-of-context run does: 708 LUT4s, 738 ``TRELLIS_COMB``, 276 flip-flops and one DP16KD, routed at 105.5, 103.5, 108.0
+and 106.5 MHz. Another datapath, in which a bucket operation borrows the working register and
+the level is written back through the deficit's own write path, measured 751 with full
+function, and it was not kept.
+
+The ladder shows where the size goes. The 32 x 18 RAM with register access to its level and
+rate words, and nothing else of shaping, already takes the whole bound (636). The held
+flags and the candidate mask add about 22, and the refills, charges, burst test, round test
+and resume flag add about 70 between them, each step within or near the noise. Of the 95 LUTs
+by which the first shaper missed, 24 come back from keeping release 1.0's reset sweep. We
+found no further structure that brings back more than the noise, and no design measured here
+meets 636 LUT4s or 661 ``TRELLIS_COMB``. The estimate for the specified shaper is 708 LUT4s (122 over 1.0, 21%)
+and 738 ``TRELLIS_COMB`` (23%), with one DP16KD and 67 MHz met on every seed.
+
 External interface timing
 -------------------------
 

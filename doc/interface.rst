@@ -184,6 +184,53 @@ Register writes against hardware updates
      - used from the next decision. A class made strict keeps its stored deficit
      - ``tm_egress_sched``
      - sched unit test ``random``
+   * - Scheduler: ``SHAPE`` write during a grant, refill, charge or turn change
+     - used from the next decision. A grant whose handshake saw its class shaped is charged
+       even if the bit is cleared before the charge runs, and a refill already requested is
+       made. A class whose bit is set is held from the next decision if its held flag is set.
+       A turn change under way ends with the class it chose, which then passes the turn on if
+       it is held
+     - ``tm_egress_sched``
+     - sched unit test ``writes``
+   * - Scheduler: ``QUANTUM``, ``LEVEL`` or ``RATE`` access during a refill or a charge
+     - the access waits for the operation to end. In an idle cycle the access goes ahead of
+       an operation that could start in it
+     - ``tm_egress_sched``
+     - sched unit tests ``writes``, ``regs``
+   * - Scheduler: ``LEVEL`` write and a refill or charge of the same class
+     - an operation under way ends first and the write replaces its result. An operation that
+       is queued, or could start in the cycle of the write, applies to the written level. A
+       charge that would take the level below -131,072 is not written back. The held flag is
+       set from the written value at once and from the result of every later operation
+     - ``tm_egress_sched``
+     - sched unit test ``writes``
+   * - Scheduler: ``LEVEL`` write in the cycle of a decision
+     - the decision uses the held flag from before the write. If it grants the class that
+       was written, the charge applies to the written level, as in the row above
+     - ``tm_egress_sched``
+     - sched unit test ``writes``
+   * - Scheduler: ``RATE`` write and a refill of the same class
+     - a refill under way uses the old word and the next refill the new one. A write that
+       takes the RAM in the cycle in which the refill could start is used by that refill. A
+       new rate is thus used from the class's first refill after the write, at most 256
+       cycles after its acknowledge, and adds credit from the first round that is a multiple
+       of the new 2\ :sup:`E`
+     - ``tm_egress_sched``
+     - sched unit test ``writes``
+   * - Scheduler: grant of a shaped class and a refill of the same class
+     - both apply. A refill that is pending holds back decisions, and a charge queued at a
+       handshake runs before a pending refill, so the order is the order of the requests
+     - ``tm_egress_sched``
+     - sched unit test ``mix``
+   * - Scheduler: reset in mid-traffic with shaping on
+     - ``SHAPE``, the held flags and every pending refill and charge are cleared, deficits
+       (with their resume flags) and quanta are swept as without shaping, and ``LEVEL`` and
+       ``RATE`` keep their values. A charge whose grant was handed over before the reset is
+       lost with it. A class shaped again is not held until its first refill sets its flag
+       from the kept level, at most 256 cycles after its bit is set, unless ``LEVEL`` is
+       written first
+     - ``tm_egress_sched``
+     - sched unit test ``reset``
    * - SDRAM: ``CTRL[2]`` clear in the cycle of a count
      - the counter is left at 0
      - ``tm_sdram_regs``

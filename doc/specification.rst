@@ -554,7 +554,7 @@ the synthesis runs named in the budgets.
      - 32
    * - Scheduler state
      - ``tm_sram_1c``
-     - 16 x 17 (23)
+     - 32 x 18 (24)
      - word
      - 4
      - 1
