@@ -425,9 +425,7 @@ function, and it was not kept.
 
 Release 1.0's own logic has little to give. One subtractor for the covers test and the
 handshake, in place of a comparator and a subtractor, brings release 1.0 alone from 579 to
-563, but in the shaper's sketch it gave 722 against 708, inside the noise. An 8-to-1 read
-select, which flip-flop storage of the rates would need, costs about 7 LUT4s a bit without
-wide multiplexers.
+563, but in the shaper's sketch it gave 722 against 708, inside the noise.
 
 The ladder shows where the size goes. The 32 x 18 RAM with register access to its level and
 rate words, and nothing else of shaping, already takes the whole bound (636). The held
