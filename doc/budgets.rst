@@ -379,8 +379,9 @@ Fmax, routed       107.3 to  67 MHz on three of four   seeds 1 to 4
 ================== ========= ========================= ========
 
 A token bucket per class in the state RAM needs a level word and a rate word besides the
-deficit and the quantum, so the state RAM goes from 16 x 17 to 32 x 18. The wrapper was synthesized alone with the same script at several
-sizes (LUT4s plus two per CCU2C, synthesis only):
+deficit and the quantum, so the state RAM goes from 16 x 17 to 32 x 18. The wrapper was
+synthesized alone with the same script at several sizes (LUT4s plus two per CCU2C, synthesis
+only):
 
 ========== ===== ===== ===== ===== ===== ===== =====
 Size       16x17 32x17 32x18 16x24 16x26 16x29 32x24
@@ -395,46 +396,46 @@ Rates, bursts and levels in wider words of a 16-word RAM cost more than the extr
 keeping them in flip-flops needs an 8-to-1 read select per bit, about 7 LUTs a bit. So 32 x 18
 is the cheapest place for them, at 13 LUTs.
 
-For the rest we measured synthesis sketches of the scheduler, each the first shaper's RTL (the
-scheduler of commit 8e658db) with the edits named in the table, through ``synth_ecp5
--nowidelut`` as the out-of-context run does. The third row is the shaper that the scheduler
-page specifies: the first shaper's datapath with release 1.0's 16-cycle sweep, no register
-access to the RAM during it, and refills requested at the start of their slot. The single figures move by 10 to 20 LUTs on
-small unrelated edits (ABC), so a step smaller than that is not resolved.
+For the rest we measured synthesis sketches of the scheduler through ``synth_ecp5
+-nowidelut``, as the out-of-context run does. The first group builds up from release 1.0's
+own code, one function at a time, to every function of the scheduler page, with one write
+port for the held flags (shared by bucket operations and ``LEVEL`` writes). The second group
+starts from the first shaper (the scheduler of commit 8e658db). A single figure moves by 10 to
+20 LUTs on small unrelated edits (ABC), so a step smaller than that is not resolved.
 
-===================================================================== ======= ============
+===================================================================== ======= ======
 Sketch                                                                LUT4s   Step
-===================================================================== ======= ============
+===================================================================== ======= ======
 release 1.0                                                           579
-first shaper, commit 8e658db                                          732     +153
+with the 32 x 18 RAM and register access to levels and rates          597     +18
+and one subtractor for the covers test and the handshake              586     -11
+and ``SHAPE``, the slot counter and the bucket datapath, unused       615     +29
+and the held flags and the candidate mask                             649     +34
+and charges                                                           681     +32
+and refills                                                           677     -4
+and the round and burst tests                                         716     +39
+and the resume flag, every function of the scheduler page            706     -10
+first shaper, commit 8e658db                                          732
 the same with release 1.0's sweep, levels and rates not swept         708     -24
-the same without the resume flag                                      720     +12
-and without the round test                                            705     -15
-and without the burst test                                            692     -13
-and without refills                                                   679     -13
-and without charges, so no bucket operation remains                   659     -20
-and without held flags and the candidate mask                         637     -22
-and without ``SHAPE``, leaving the RAM, ``LEVEL`` and ``RATE``        636     -1
-===================================================================== ======= ============
+a datapath whose bucket operations borrow the working register        751
+===================================================================== ======= ======
 
-The sketch of the specified shaper was also placed and routed on seeds 1 to 4 as the
-out-of-context run does: 708 LUT4s, 738 ``TRELLIS_COMB``, 276 flip-flops and one DP16KD, routed at 105.5, 103.5, 108.0
-and 106.5 MHz. Another datapath, in which a bucket operation borrows the working register and
-the level is written back through the deficit's own write path, measured 751 with full
-function, and it was not kept.
+The full sketch of the first group was also placed and routed on seeds 1 to 4 as the
+out-of-context run does: 706 LUT4s, 732 ``TRELLIS_COMB``, 275 flip-flops and one DP16KD,
+routed at 104.9, 108.9, 108.5 and 106.6 MHz. The first shaper with release 1.0's sweep gave
+708, 738, 276 and one, at 105.5, 103.5, 108.0 and 106.5 MHz.
 
-Release 1.0's own logic has little to give. One subtractor for the covers test and the
-handshake, in place of a comparator and a subtractor, brings release 1.0 alone from 579 to
-563, but in the shaper's sketch it gave 722 against 708, inside the noise.
-
-The ladder shows where the size goes. The 32 x 18 RAM with register access to its level and
-rate words, and nothing else of shaping, already takes the whole bound (636). The held
-flags and the candidate mask add about 22, and the refills, charges, burst test, round test
-and resume flag add about 70 between them, each step within or near the noise. Of the 95 LUTs
-by which the first shaper missed, 24 come back from keeping release 1.0's reset sweep. We
-found no further structure that brings back more than the noise, and no design measured here
-meets 636 LUT4s or 661 ``TRELLIS_COMB``. The estimate for the specified shaper is 708 LUT4s (122 over 1.0, 21%)
-and 738 ``TRELLIS_COMB`` (23%), with one DP16KD and 67 MHz met on every seed.
+The storage costs little. The deeper, wider RAM with its register access adds 18 LUTs, and one
+subtractor for the covers test and the handshake, in place of a comparator and a subtractor,
+takes 11 of them back without changing what release 1.0 does. The shaping functions cost
+about 120 on top: the held flags with the candidate mask, the charges with the length of a
+strict grant, the round and burst tests, and the bucket datapath with the slot counter each
+take 30 to 40, and the refills and the resume flag are inside the noise. Of the 95 LUTs by
+which the first shaper missed, 24 come back from keeping release 1.0's reset sweep and 2 more
+from rebuilding on release 1.0's code. Three codings of the full function (706, 708 and 751)
+agree to within the noise, and none meets 636 LUT4s or 661 ``TRELLIS_COMB``. The estimate for
+the specified shaper is 706 LUT4s (127 over release 1.0, 22%) and 732 ``TRELLIS_COMB`` (22%),
+with one DP16KD and 67 MHz met on every seed.
 
 External interface timing
 -------------------------
