@@ -414,7 +414,7 @@ and the held flags and the candidate mask                             649     +3
 and charges                                                           681     +32
 and refills                                                           677     -4
 and the round and burst tests                                         716     +39
-and the resume flag, every function of the scheduler page            706     -10
+and the resume flag, every function of the scheduler page             706     -10
 first shaper, commit 8e658db                                          732
 the same with release 1.0's sweep, levels and rates not swept         708     -24
 a datapath whose bucket operations borrow the working register        751
