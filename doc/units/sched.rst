@@ -95,9 +95,9 @@ The RAM's one access per cycle is shared out as follows. A register access to th
 quantum, deficit, level or rate read, or a quantum, level or rate write) takes the port in
 any idle cycle, so it waits at most for the rest of one turn change. A read returns its word
 two cycles later and is then acknowledged, and a write is acknowledged in the next cycle.
-When more than one operation waits, a charge starts first, then a refill, then a turn change.
-An operation can start in the same idle cycle as a register access, and the access then goes
-first.
+When more than one operation waits, a charge starts first, then a refill, then a turn change,
+and no decision is taken while a charge or a refill waits. An operation can start in the same
+idle cycle as a register access, and the access then goes first.
 
 The deficit needs 17 bits: it is at most the largest quantum (65,535) plus 1,521, because a
 class only keeps a deficit smaller than its head packet, or a deficit stored with its resume
