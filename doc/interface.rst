@@ -218,8 +218,8 @@ Register writes against hardware updates
      - ``tm_egress_sched``
      - sched unit test ``writes``
    * - Scheduler: grant of a shaped class and a refill of the same class
-     - both apply. A refill that is pending holds back decisions, and a charge queued at a
-       handshake runs before a pending refill, so the order is the order of the requests
+     - both apply, in the order of their requests, because a pending refill holds back
+       decisions. A charge and a refill requested in the same cycle run charge first
      - ``tm_egress_sched``
      - sched unit test ``mix``
    * - Scheduler: reset in mid-traffic with shaping on
