@@ -268,7 +268,7 @@ specification's memory table gives each SRAM's stored width.
      - (1)
    * - Egress scheduler
      - 4
-     - state 16 x 23
+     - state 32 x 24
      - 1
      - 1
      - (1)
@@ -430,7 +430,7 @@ subtractor for the covers test and the handshake, in place of a comparator and a
 takes 11 of them back without changing what release 1.0 does. The shaping functions cost
 about 120 on top: the held flags with the candidate mask, the charges with the length of a
 strict grant, the round and burst tests, and the bucket datapath with the slot counter each
-take 30 to 40, and the refills and the resume flag are inside the noise. Of the 95 LUTs by
+take 30 to 40, and the refills and the resume flag are inside the noise. Of the 96 LUTs by
 which the first shaper missed, 24 come back from keeping release 1.0's reset sweep and 2 more
 from rebuilding on release 1.0's code. Three codings of the full function (706, 708 and 751)
 agree to within the noise, and none meets 636 LUT4s or 661 ``TRELLIS_COMB``. The estimate for

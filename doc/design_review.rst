@@ -7,7 +7,9 @@ and the design carries the fix. A second set of cases (rows 13 to 17) was found 
 reading the plan and the requirements. Rows 18 to 23 were found while the closure changes
 (register slices between the die's sides, registered arbiter and status paths) and the
 release defects were worked through, by the protocol models, the top-level cases written
-from the specification, and the netlist run. Rows 24 and 25 come from the flow. The last
+from the specification, and the netlist run. Rows 24 and 25 come from the flow. Rows 31 to 41
+come from a review of the shaping plan for the schedulers against the requirements, in which
+rates at both ends of the range, the smallest burst, pauses and each reset were worked through. The last
 column names the test or run that covers the row and its current result. The results are
 those of the release run of version 1.0 on commit a60efbf (``runs/release_verification.md``
 and ``runs/fullsize/08_release.md``), where the unit tests were also run on the same clone,
@@ -242,3 +244,98 @@ unless a row names another run. A row whose test has not run says so.
        seeds 3, 4 and 1 of the released netlist route with every clock and hold met, and the
        crossing and interface checks pass on the committed seed.
        ``runs/fullsize/07_bram_fifos.md`` for the withdrawn changes.
+   * - 31
+     - The plan's scheduler with shaping measured 706 LUT4s and 732 ``TRELLIS_COMB`` against
+       the bounds of 636 and 661 (release 1.0 plus a tenth), and the budgets page said so
+       without a design that fits. The first shaper's miss was 96 LUTs, not 95.
+     - high
+     - Open. The budgets page keeps the three codings measured so far (732, 706, 708) and
+       the arithmetic is corrected. The structure that is built, and the miss if one remains,
+       go on the budgets page and in the known issues.
+     - ``make ooc-tm_egress_sched OOC_FREQ=67`` on seeds 1 to 4 with the shaping RTL, not yet
+       run.
+   * - 32
+     - The smallest burst setting was a 2,048-byte cap, and the sign test lets one frame more
+       leave, so at B = 0 and 100 Mb/s two 1,518-byte frames (or 33 of 64 bytes) left back to
+       back. No setting limited a class to one maximum frame.
+     - high
+     - B = 0 now gives a cap of 0, so the level stays below M and one frame of any length
+       leaves before the class is held. B from 1 to 31 keeps (B + 1) x 2,048, up to 64 KB.
+     - Sched unit tests ``burst_min`` and ``burst``, top-level ``shape_burst_min`` and
+       ``shape_burst_max``. Not yet run.
+   * - 33
+     - A frame granted while the port is paused by its partner waits in the transmit path
+       while the bucket refills behind it, so after the pause 4,554 bytes left in 36.9 us
+       against a bound of 4,155 (B = 0 of the old layout, 100 Mb/s).
+     - medium
+     - The burst bound is stated at the grants, and at the pins it gains the frames granted
+       but not started, one frame and the 512-byte transmit FIFO.
+     - Sched unit test ``pause`` for the grants. At the pins a top-level case with a shaped
+       port paused by its partner is still to be written.
+   * - 34
+     - A ``RATE`` write that lowers B from 31 to 0 leaves a level of 65,599 in place, so
+       44 frames of 1,518 bytes left back to back against a bound of about 10 KB.
+     - medium
+     - The outcome is specified (refills stop, the class sends what it holds) and software
+       writes ``LEVEL`` after lowering B. Clamping the level in hardware was not taken,
+       because it costs a cap-wide select in a scheduler that is already over its size.
+     - Sched unit test ``writes``, top-level ``shape_change``. Not yet run.
+   * - 35
+     - "Within 1% over a long run" had no window. At 1 Mb/s (E = 7, M = 82) credit comes in
+       82-byte steps every 655 us, so a 10 ms window sees -1.7% to +4.9% before any frame,
+       and every E of 5 or more gives refills larger than 1% of 10 ms.
+     - medium
+     - The lower bound over any interval is stated (rate times the interval, less M, the
+       credit of the wait and one frame), with the condition for 1% plus one frame over
+       10 ms windows (refill period plus wait of at most 100 us, so every rate from
+       12.5 Mb/s up) and the window needed below 6.25 Mb/s (100 refill periods).
+     - Sched unit test ``rate`` (1 Mb/s, 100 Mb/s and 990 Mb/s, at least 100 frames each,
+       within 1%), the top-level monitor's 10 ms lower bound in ``shape_rate_100m``,
+       ``shape_rate_line`` and the full-length ``full_shape_rates`` and ``full_shape_32q``.
+       Not yet run.
+   * - 36
+     - The rate table and the examples did not follow the stated rule for E and M (the rule
+       gave E = 3, M = 512 for 100 Mb/s, the table E = 0, M = 64).
+     - medium
+     - The rule is now the smallest E that gives M of 64 or more (within 0.78%), which gives
+       the table's and the examples' settings. The 76.19 Mb/s and the 10, 33 and 155 Mb/s
+       rows are recomputed.
+     - Sched unit test ``rate`` with the table's settings, top-level ``shape_rate_1m``,
+       ``shape_rate_100m`` and ``shape_rate_line``. Not yet run.
+   * - 37
+     - After a core reset a class shaped again from a kept level of -1,000 is granted at
+       once, and the charge of that frame, not the first refill, sets its held flag, so the
+       plan's "not held until its first refill" was wrong.
+     - low
+     - The outcome is stated as one frame before the flag follows the level, on the
+       scheduler page and in the interface reset row.
+     - Sched unit test ``reset``, top-level ``shape_reset_board``. Not yet run.
+   * - 38
+     - A transmit reset drops frames that were already charged, up to one frame and the
+       transmit FIFO per port, and no row said what happens to that credit.
+     - low
+     - The credit is not given back, stated in the reset table and an interface row.
+     - Top-level ``shape_reset_tx``. Not yet run.
+   * - 39
+     - A core reset in the cycle of a ``LEVEL`` or ``RATE`` write left the word undefined
+       (old, new or, in silicon, corrupt), and a corrupt rate word is never rewritten by
+       hardware.
+     - low
+     - The outcome is stated (the write can be lost, and in silicon corrupt its word), and
+       software writes ``RATE`` and ``LEVEL`` after every core reset before setting
+       ``SHAPE``.
+     - Sched unit test ``reset`` (reset in the cycle of a ``LEVEL`` write). Not yet run.
+   * - 40
+     - The block RAM table of the budgets page still gave the scheduler state as 16 x 23.
+     - low
+     - Corrected to 32 x 24, still one DP16KD.
+     - The out-of-context run's utilisation (one DP16KD), not yet run on the shaping RTL.
+   * - 41
+     - Credit lost at the cap was put at part of one refill. A DRR class at 600 Mb/s with a
+       2 KB cap behind ten-frame bursts of a strict class loses about 6,800 bytes a
+       millisecond, 9% of its rate, on a port with room.
+     - low
+     - The figure and the rule (a cap of at least M plus the rate times the longest wait
+       behind other classes) are on the scheduler page, with the same case at B = 1 and
+       B = 4.
+     - Sched unit test ``cap_loss``. Not yet run.

@@ -214,7 +214,8 @@ Register writes against hardware updates
        takes the RAM in the cycle in which the refill could start is used by that refill. A
        new rate is thus used from the class's first refill after the write, at most 256
        cycles after its acknowledge, and adds credit from the first round that is a multiple
-       of the new 2\ :sup:`E`
+       of the new 2\ :sup:`E`. A lower B leaves a level above the new cap as it is, and the
+       class sends what it holds, until a ``LEVEL`` write or its charges bring it down
      - ``tm_egress_sched``
      - sched unit test ``writes``
    * - Scheduler: grant of a shaped class and a refill of the same class
@@ -222,15 +223,23 @@ Register writes against hardware updates
        decisions. A charge and a refill requested in the same cycle run charge first
      - ``tm_egress_sched``
      - sched unit test ``mix``
-   * - Scheduler: reset in mid-traffic with shaping on
+   * - Scheduler: core reset in mid-traffic with shaping on
      - ``SHAPE``, the held flags and every pending refill and charge are cleared, deficits
        (with their resume flags) and quanta are swept as without shaping, and ``LEVEL`` and
        ``RATE`` keep their values. A charge whose grant was handed over before the reset is
-       lost with it. A class shaped again is not held until its first refill sets its flag
-       from the kept level, at most 256 cycles after its bit is set, unless ``LEVEL`` is
-       written first
+       lost with it. A ``LEVEL`` or ``RATE`` write to the RAM in the cycle in which the reset
+       asserts can be lost, and in silicon can leave its word corrupt, so software writes
+       both again before it sets ``SHAPE``. A class shaped again without a ``LEVEL`` write
+       starts with its held flag clear, so it can be granted one frame before that frame's
+       charge or a refill sets the flag from the kept level
      - ``tm_egress_sched``
-     - sched unit test ``reset``
+     - sched unit test ``reset``, ``shape_reset_board``
+   * - Scheduler: transmit reset with shaping on
+     - the scheduler is not in this reset, and ``SHAPE``, ``LEVEL``, ``RATE`` and the refills
+       go on. The frames that the reset cuts or drops were charged at their grants and their
+       credit is not given back, at most one frame and 512 bytes per port
+     - ``tm_egress_sched``
+     - ``shape_reset_tx``
    * - SDRAM: ``CTRL[2]`` clear in the cycle of a count
      - the counter is left at 0
      - ``tm_sdram_regs``

@@ -190,10 +190,11 @@ behind it is in reset: ``rx_valid``, ``tx_ready``, ``al_ready``, ``ch_up``, ``wr
      - ``arst_n``
      - Whole buffer emptied: queues, segments, credits, occupancy and counters cleared,
        registers to their reset values, the free list rebuilt (16,384 cycles, 0.33 ms,
-       ``desc_ready`` low meanwhile). The reset also reaches each MAC's receive FIFO side,
+       ``desc_ready`` low meanwhile). The schedulers' bucket levels and rates are kept
+       (egress scheduler page). The reset also reaches each MAC's receive FIFO side,
        the transmit paths, the core side of the bridge and the core side of both SDRAM
        controllers, so it acts as the board reset.
-     - ``board_reset``
+     - ``board_reset``, ``shape_reset_board``
    * - rx(n) front end (hold, then ``rst_fe_n``)
      - clock loss or out-of-band RXC, ``SOFT_RESET`` bit *n*, MAC ``CTRL.rx_enable`` = 0,
        a change of the forced speed, ``rst_core_n``
@@ -215,8 +216,9 @@ behind it is in reset: ``rx_valid``, ``tx_ready``, ``al_ready``, ``ch_up``, ``wr
        emptied together, the line divider, received pause timer and XOFF state restart.
        ``tx_ready`` is low meanwhile, and after release the rest of a frame already under
        way from the reassembler is taken and dropped until the next ``sop``. That packet
-       has been counted as dequeued. Queues keep their packets.
-     - ``tx_reset``
+       has been counted as dequeued, and charged to its class's bucket if the class is
+       shaped. Queues keep their packets, and the schedulers keep their state.
+     - ``tx_reset``, ``shape_reset_tx``
    * - sdram(c) (``clk_sdram`` logic of one controller)
      - ``arst_n`` only
      - Pins go to command inhibit with CKE low on a clock edge, then the full power-up

@@ -21,15 +21,18 @@ Offset        Name           Access Reset   Description
 0x80 + 4 *c*  LEVEL[*c*]     RW     none    [17:0] bucket level of class *c* in bytes, two's complement
 0xA0 + 4 *c*  RATE[*c*]      RW     none    [9:0] M, bytes added per refill, [12:10] E, a refill adds M
                                             only in rounds that are a multiple of 2\ :sup:`E`, [17:13] B,
-                                            refills add only while the level is below (B + 1) x 2,048
+                                            refills add only while the level is below the cap, 0 for
+                                            B = 0 and (B + 1) x 2,048 otherwise
 ============= ============== ====== ======= ==============================================================
 
 A quantum of 0 gives its class no credit, so the class never sends while it is DRR. The
 deficits are not cleared by a change of MODE.
 
 The rate of class *c* is M x 1.5625 Mb/s / 2\ :sup:`E` of frame bytes, without preamble and
-gap, and its burst is (B + 1) x 2,048 bytes. M = 0 stops the refills. LEVEL reads back the
-bucket as the last refill, charge or write left it, and bits 31 to 18 read 0, not the sign.
-LEVEL and RATE keep their values through a reset and are not set at power-up, so software
-writes both before it first sets the class's bit in SHAPE. The scheduler's page gives the
-refill timing, the resolution, the line rate that results and examples.
+gap. M = 0 stops the refills. LEVEL reads back the bucket as the last refill, charge or write
+left it, and bits 31 to 18 read 0, not the sign. LEVEL and RATE are not set at power-up, and a
+write in the cycle in which a core reset asserts can be lost or, in silicon, corrupt its word,
+so software writes both at power-up and after every core reset before it sets the class's bit
+in SHAPE. A lower B leaves a higher level as it is, so software writes LEVEL after it. The
+scheduler's page gives the refill timing, the resolution, the burst bound, the line rate that
+results and examples.

@@ -126,9 +126,9 @@ of preamble and 12 of inter-frame gap, so a class shaped to rate *R* with frames
 uses *R* x (*L* + 20) / *L* of the line. For 64-byte frames that is 1.3125 x *R* (100 Mb/s of
 frames is 131.25 Mb/s of line), and for 1,518-byte frames 1.013 x *R*. Software that wants to
 shape line bytes sets *R* = line rate x *L* / (*L* + 20) for the frame length it expects. For
-100 Mb/s of line with 64-byte frames that is 76.19 Mb/s, set as E = 3 and M = 390
-(76.17 Mb/s). A mix of lengths is shaped exactly in frame bytes and only approximately in
-line bytes.
+100 Mb/s of line with 64-byte frames that is 76.19 Mb/s, set by the rule under Rates as E = 1
+and M = 98 (76.56 Mb/s). A mix of lengths is shaped exactly in frame bytes and only
+approximately in line bytes.
 
 Charges
 ~~~~~~~
@@ -166,9 +166,9 @@ Bits of *n*     Meaning
 
 If class *k* is shaped in the cycle in which *n*\ [7:5] = *k* and *n*\ [4:0] = 0, a refill of
 it is requested. The refill reads the level and the rate word. It writes the level plus M back
-if the round is a multiple of 2\ :sup:`E` and the level read is below (B + 1) x 2,048, and
-otherwise leaves the level as it is. Either way it sets the held flag from the sign of the
-level that results. A class is thus credited M bytes every 2\ :sup:`E` x 5.12 us, and its rate is
+if the round is a multiple of 2\ :sup:`E` and the level read is below the class's cap (see
+Burst), and otherwise leaves the level as it is. Either way it sets the held flag from the
+sign of the level that results. A class is thus credited M bytes every 2\ :sup:`E` x 5.12 us, and its rate is
 
     rate = M x 1.5625 Mb/s / 2\ :sup:`E`
 
@@ -185,52 +185,98 @@ Rates
 The rate runs from 12.2 kb/s (M = 1, E = 7) to 1,598 Mb/s (M = 1,023, E = 0), so it covers a
 1 Gb/s port from 1 Mb/s to line rate. M = 0 stops the refills, and a shaped class then sends
 only what its level holds. Over a long run a shaped class that always has a packet and whose
-level stays below its burst sends exactly the set rate, because every refill adds exactly M
+level stays below its cap sends exactly the set rate, because every refill adds exactly M
 bytes, every charge takes exactly ``pkt_len``, and nothing is rounded. The refill period is
 counted in ``clk_core`` cycles, so the rate follows the core clock and its oscillator (an
 assumed 50 ppm, 0.005%).
 
-The setting is a choice of M and E, and its step is 1/M of the rate. For a wanted rate
-*r*, software takes the largest E for which M = *r* x 2\ :sup:`E` / 1.5625 Mb/s rounds to no
-more than 1,023. Above 12.49 Mb/s that leaves M at 512 or more, so the set rate is within
-1/1,024 (0.1%) of *r*. From 1 Mb/s to 12.49 Mb/s E is 7 and M is 82 or more, so the set rate is
-within 1/164 (0.61%) of *r*. The set rate is within 1% of every wanted rate from 1 Mb/s to
-1 Gb/s, and the long-run rate equals the set rate.
+The setting is a choice of M and E, and its step is 1/M of the rate. For a wanted rate *r*,
+software takes the smallest E for which M = *r* x 2\ :sup:`E` / 1.5625 Mb/s rounds to 64 or
+more. From 100 Mb/s up that is E = 0 with M from 64 to 640, and below 100 Mb/s M lies between
+64 and 127. The set rate is therefore within 0.5/64 (0.78%) of *r* everywhere from 1 Mb/s to
+1 Gb/s. We take the smallest E rather than the largest because the credit then comes in the
+smallest pieces, which keeps the rate even over short windows (below).
 
 ============ === ===== ============ ======== ====================
 Wanted rate  E   M     Set rate     Error    Refill
 ============ === ===== ============ ======== ====================
 1 Mb/s       7   82    1.0010 Mb/s  +0.10%   82 B every 655 us
 1.0066 Mb/s  7   82    1.0010 Mb/s  -0.56%   82 B every 655 us
-10 Mb/s      7   819   9.9976 Mb/s  -0.02%   819 B every 655 us
-33 Mb/s      5   676   33.008 Mb/s  +0.02%   676 B every 164 us
+10 Mb/s      4   102   9.9609 Mb/s  -0.39%   102 B every 82 us
+33 Mb/s      2   84    32.813 Mb/s  -0.57%   84 B every 20 us
+76.19 Mb/s   1   98    76.563 Mb/s  +0.49%   98 B every 10 us
 100 Mb/s     0   64    100.00 Mb/s  0        64 B every 5.12 us
-155 Mb/s     3   794   155.08 Mb/s  +0.05%   794 B every 41 us
-333 Mb/s     2   852   332.81 Mb/s  -0.06%   852 B every 20 us
+155 Mb/s     0   99    154.69 Mb/s  -0.20%   99 B every 5.12 us
+333 Mb/s     0   213   332.81 Mb/s  -0.06%   213 B every 5.12 us
 990 Mb/s     0   634   990.63 Mb/s  +0.06%   634 B every 5.12 us
 1 Gb/s       0   640   1,000.0 Mb/s 0        640 B every 5.12 us
 ============ === ===== ============ ======== ====================
 
+Over a shorter interval the bytes sent differ from the rate by the credit that the refills
+have not yet brought and by the frame that is under way. Take a shaped class that always has
+a packet, whose level stays below its cap, and that is granted within *w* of every moment at
+which its level is 0 or more. Over any interval of length *T* it is granted at least
+
+    *R* x *T* - M - *R* x *w* bytes, less one frame,
+
+because the interval can miss part of one refill, the level at its start can be as low as
+minus one frame and the level at its end as high as M - 1 plus the credit of the wait. On a
+port with room, *w* is the decision time plus at most one frame of another class (12.3 us at
+1 Gb/s), and at the pins the same bound holds with *w* widened by that one frame again.
+
+So over every window of 10 ms a backlogged class on a port with room receives its set rate to
+within 1% plus one frame wherever M + *R* x *w* is at most 1% of 10 ms of the rate, that is,
+wherever the refill period (2\ :sup:`E` x 5.12 us) plus *w* is at most 100 us. The rule above
+gives E of 3 or less (a refill period of at most 41 us) for every rate from 12.5 Mb/s up. From
+6.25 to 12.5 Mb/s E is 4 (82 us), which leaves 18 us for *w*. Below 6.25 Mb/s E is 5 to 7 and
+a refill brings 64 to 127 bytes every 164 to 655 us, so a 10 ms window is promised only to
+M + *R* x *w* plus one frame and can fall up to about 100 bytes short of 1% plus one frame.
+There the 1% holds over windows of 100 times the refill period plus *w* (65.5 ms and more at
+E = 7). At 1 Mb/s 10 ms of
+the rate is 1,250 bytes, less than one long frame, so a 10 ms window says little at that rate
+in any case, and the long-run rate is what is measured.
+
 Burst
 ~~~~~
 
-B runs from 0 to 31, and the burst is (B + 1) x 2,048 bytes, from 2 KB (more than one
-1,522-byte frame) to 64 KB. A refill adds its credit only while the level is below the burst,
-so the level stays below the burst plus M and the 18-bit level never wraps in normal
-operation (at most 65,536 + 1,022). Over any interval of length *T*, a shaped class sends at
-most
+B runs from 0 to 31 and sets the class's cap. B = 0 gives a cap of 0, and B from 1 to 31 a
+cap of (B + 1) x 2,048 bytes, from 4 KB to 64 KB. A refill adds its credit only while the
+level is below the cap, so the level stays below the cap plus M and the 18-bit level never
+wraps in normal operation (at most 65,536 + 1,022). A class with a full bucket sends what its
+level holds and then one more frame, since that frame leaves from a level of 0 or more. With
+B = 0 the level never goes above M - 1, so the class sends one frame of any length, plus at
+most M - 1 bytes of shorter frames, and then waits for the refills. At 100 Mb/s (M = 64) that
+is one 1,518-byte frame, or one 64-byte frame. With B = 31 it sends up to 65,536 + M - 1 bytes
+and one frame back to back.
 
-    (B + 1) x 2,048 + 2 x M + rate x *T* bytes, plus one frame.
+Over any interval of length *T*, a shaped class is granted at most
+
+    cap + 2 x M + *R* x *T* bytes, plus one frame.
 
 The first M is the refill on top of a full bucket, the second the refill that can fall at
 either end of the interval, and the frame is the one that may leave from a level just above 0.
 
-Credit that arrives while the level is at or above the burst is lost. A class with a packet
-and a level of 0 or more is a candidate, so this happens only while the port serves other
-classes. A class that must keep its full rate while it waits behind other classes needs a
-burst that covers the credit of that wait. With B = 0 and 1 Gb/s, for example, a class that
-waits 12.3 us behind one long frame of a higher class can reach its burst and lose part of
-one refill.
+This bound holds at the scheduler's grants. At the pins, the frames that were granted before
+the interval but start in it come on top, and these are at most one frame in the reassembler
+(``deq_ready`` stays low until its last beat has left) and the 512 bytes of the MAC's
+transmit FIFO. They matter when the line stops while the bucket refills behind them, as
+during a pause received from the link partner or a transmit reset. Take B = 0, M = 64 and
+E = 0 (100 Mb/s) with a full bucket, and a port paused for 200 us. A 1,518-byte frame granted
+in the pause waits in the transmit path while 24 refills bring the level back to 0 or more,
+and on resume that frame and one more leave back to back, 3,036 bytes in 24.6 us, against the
+grant bound of 0 + 128 + 308 + 1,522 = 1,958. At the pins the bound is thus
+
+    cap + 2 x M + *R* x *T* bytes, plus two frames and 512 bytes.
+
+Credit that arrives while the level is at or above the cap is lost. A class with a packet and a
+level of 0 or more is a candidate, so this happens only while the port serves other classes,
+and a class that must keep its rate while it waits behind other classes needs a cap of at
+least M plus its rate times the longest such wait. For example, class 2 is DRR and shaped to
+600 Mb/s (M = 384, E = 0) with B = 1, a cap of 4 KB, and class 7 is strict, unshaped, and sends
+ten 1,518-byte frames (123 us) every millisecond, 121 Mb/s on average. The port has room, but
+during each burst of class 7 class 2 earns 9,225 bytes and keeps only about 5,000 of them, so
+it loses about 4 KB every millisecond and gets about 567 Mb/s, 5.5% short of its rate. With
+B = 4 (10 KB) it loses nothing.
 
 Strict and DRR classes
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -262,18 +308,31 @@ requested, every decision and turn change is made in the same cycle as in releas
 register accesses take the RAM and are acknowledged as in release 1.0.
 
 The sweep leaves the level and rate words alone, so a reset in mid-traffic keeps every
-``LEVEL`` and ``RATE`` as it was. At power-up they hold what the RAM holds (zeros on the FPGA,
-which read as level 0 and rate 0), so software writes a class's ``RATE`` and ``LEVEL`` before it
-first sets the class's shaping bit. A read of either before its first write can return any
-value and can count a memory error. Because reset clears the held flags and keeps the levels,
-a class shaped again after a reset is not held until its first refill sets its flag from the
-kept level, at most 256 cycles after its bit is set. Software that needs the burst bound
-across a reset writes ``LEVEL`` before it sets the bit again.
+``LEVEL`` and ``RATE`` as it was, with one exception. A write to the state RAM in the cycle in
+which the reset asserts can be lost, because the wrapper performs it one edge late from
+registers that the reset clears, and in silicon a reset that asserts at the write's own clock
+edge can leave the word corrupt. The scheduler never writes a rate word itself, so a corrupt
+rate would stay. At power-up the words hold what the RAM holds (zeros on the FPGA, which read
+as level 0 and rate 0), and a read of either before its first write can return any value and
+can count a memory error. Software therefore writes a class's ``RATE`` and ``LEVEL`` at
+power-up and again after every core reset, before it sets the class's bit in ``SHAPE``.
 
-To shape a class, software writes its ``RATE`` and ``LEVEL`` (0 for an empty bucket, the burst
+If software sets the bit without that ``LEVEL`` write, the class starts with its held flag
+clear whatever the kept level is, so it can be granted one frame before the charge of that
+frame, or a refill, sets the flag from the level. For example, with a kept level of -1,000
+the class is granted one 1,518-byte frame and is then held at -2,518. At most one frame more
+than the bound above leaves in this way.
+
+To shape a class, software writes its ``RATE`` and ``LEVEL`` (0 for an empty bucket, the cap
 for a full one), then sets its bit in ``SHAPE``. The class is a candidate from the next
-decision if its level is 0 or more. Clearing the bit makes the class a candidate from the next decision and
-leaves its level as it is. A charge already queued is still made.
+decision if its level is 0 or more. Clearing the bit makes the class a candidate from the
+next decision and leaves its level as it is. A charge already queued is still made.
+
+A transmit reset does not reach the scheduler, but it cuts the frame on the line, empties the
+MAC's transmit FIFO and drops the rest of the frame under way from the reassembler. Those
+frames were charged at their grants and their credit is not given back, so each transmit
+reset can cost the shaped classes of a port up to one frame and 512 bytes of credit between
+them. At 1 Mb/s that is up to 16 ms of sending. Its shaping, level and rate are otherwise kept.
 
 Register writes that meet an operation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,8 +353,14 @@ charges of grants made before the write whose charges had not started, and with 
 the class that had not started applied to it by the usual rules. A new ``RATE`` is used from
 the first refill that reads the rate word after the write, which is at most 256 cycles after
 the write is acknowledged, and its first credit falls in the first round that is a multiple
-of the new 2\ :sup:`E`. The interface page lists these cases with the other requests that
-meet.
+of the new 2\ :sup:`E`.
+
+A lower B does not lower a level that is already above the new cap. Refills stop adding
+credit, but the class can still send what its level holds. For example, a class idle at
+B = 31 holds up to 66,558 bytes, and after a ``RATE`` write with B = 0 it still sends about
+44 frames of 1,518 bytes back to back when traffic arrives. Software that lowers B therefore
+writes ``LEVEL`` after the ``RATE`` write, with the new cap or less. The interface page lists
+these cases with the other requests that meet.
 
 Backlog and admission
 ~~~~~~~~~~~~~~~~~~~~~
@@ -400,25 +465,37 @@ settles it by the next decision or readback. The port model can also pace dequeu
 ============== ==================================================================================
 Test           Case
 ============== ==================================================================================
-rate           one shaped class at 1 Mb/s, 100 Mb/s and 990 Mb/s, at least 100 frames each:
+rate           one shaped class at 1 Mb/s (E = 7, M = 82), 100 Mb/s (E = 0, M = 64) and
+               990 Mb/s (E = 0, M = 634), at least 100 frames each on a paced 1 Gb/s line:
                bytes sent plus the change of level equal the credits of the window exactly,
-               and the long-run rate is within 1% of the set rate
+               the rate from the first grant to the last is within 1% of the set rate, and
+               every interval between two grants keeps the lower bound of Rates
 lowest         M = 1, E = 7: one frame after two refills from -2, in the cycles after its refill
 burst          the class 6 example: level 4,096 after idling, four frames back to back on a
                paced 1 Gb/s line, and the bytes of every window within the burst bound
+burst_min      B = 0 at 100 Mb/s after idling: the level stays below 64, and one frame of
+               1,518 bytes, or of 64 bytes, leaves before the class is held
+pause          the port model holds ``deq_ready`` low for 200 us after a grant, as a paused
+               port does, with B = 0 and with B = 31: the grants keep the burst bound
 big_packet     a 1,518-byte frame leaves from a level of 0 with B = 0, and the class is never
                held for longer than its debt needs
+cap_loss       the example of Burst: class 2 at 600 Mb/s behind ten-frame bursts of strict
+               class 7, about 5.5% short with B = 1 and within 1% of its rate with B = 4
 mix            random configurations of strict and DRR classes, shaped and unshaped, with
                levels and deficits read back against the reference
 drr_example    the DRR example: deficits and resume flags at each of six stops
 off            every class shaped off, with rates and negative levels set: every decision in
                the same cycle as the 1.0 reference
 writes         ``RATE``, ``LEVEL`` and ``SHAPE`` written before, during and after a refill and a
-               charge of the class, and in the cycle in which each would start
+               charge of the class, and in the cycle in which each would start, and B lowered
+               from 31 to 0 with a full bucket, before and after a ``LEVEL`` write
 regs           readback of every ``RATE`` and ``LEVEL`` field, unlisted addresses, acknowledge
                within 10 cycles under shaped traffic
 reset          reset in mid-traffic with every class held: held flags, ``SHAPE`` and deficits
-               cleared, levels and rates kept, an access in the first cycle after reset
+               cleared, levels and rates kept, an access in the first cycle after reset, and a
+               class shaped again from a level of -1,000 without a ``LEVEL`` write, which is
+               granted one frame and then held, and a reset in the cycle of a ``LEVEL`` write,
+               after which the level reads back the old or the new value
 ecc            single-bit injections under shaped traffic, and double-bit errors in a level and
                a rate word
 ============== ==================================================================================
