@@ -307,8 +307,9 @@ unless a row names another run. A row whose test has not run says so.
        once, and the charge of that frame, not the first refill, sets its held flag, so the
        plan's "not held until its first refill" was wrong.
      - low
-     - The outcome is stated as one frame before the flag follows the level, on the
-       scheduler page and in the interface reset row.
+     - The reset sweep now also sets every level and rate to 0, so a class shaped again
+       after a reset starts from an empty bucket, which agrees with its cleared held flag.
+       Its cost is that a reset loses the rates, as it loses every other register.
      - Sched unit test ``reset``, top-level ``shape_reset_board``. Not yet run.
    * - 38
      - A transmit reset drops frames that were already charged, up to one frame and the
@@ -321,10 +322,10 @@ unless a row names another run. A row whose test has not run says so.
        (old, new or, in silicon, corrupt), and a corrupt rate word is never rewritten by
        hardware.
      - low
-     - The outcome is stated (the write can be lost, and in silicon corrupt its word), and
-       software writes ``RATE`` and ``LEVEL`` after every core reset before setting
-       ``SHAPE``.
-     - Sched unit test ``reset`` (reset in the cycle of a ``LEVEL`` write). Not yet run.
+     - The reset sweep writes every level and rate word, so whatever a cut write left is
+       overwritten, and software writes ``RATE`` after a reset before setting ``SHAPE``.
+     - Sched unit test ``reset`` (reset in the cycle of a ``LEVEL`` and of a ``RATE``
+       write). Not yet run.
    * - 40
      - The block RAM table of the budgets page still gave the scheduler state as 16 x 23.
      - low

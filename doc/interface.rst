@@ -225,13 +225,11 @@ Register writes against hardware updates
      - sched unit test ``mix``
    * - Scheduler: core reset in mid-traffic with shaping on
      - ``SHAPE``, the held flags and every pending refill and charge are cleared, deficits
-       (with their resume flags) and quanta are swept as without shaping, and ``LEVEL`` and
-       ``RATE`` keep their values. A charge whose grant was handed over before the reset is
-       lost with it. A ``LEVEL`` or ``RATE`` write to the RAM in the cycle in which the reset
-       asserts can be lost, and in silicon can leave its word corrupt, so software writes
-       both again before it sets ``SHAPE``. A class shaped again without a ``LEVEL`` write
-       starts with its held flag clear, so it can be granted one frame before that frame's
-       charge or a refill sets the flag from the kept level
+       (with their resume flags) and quanta are swept as without shaping, and every ``LEVEL``
+       and ``RATE`` is swept to 0. A charge whose grant was handed over before the reset is
+       lost with it, and a ``LEVEL`` or ``RATE`` write that the reset cuts short is
+       overwritten by the sweep. The first decision and register access to the RAM come
+       after the sweep, 32 cycles after the reset ends
      - ``tm_egress_sched``
      - sched unit test ``reset``, ``shape_reset_board``
    * - Scheduler: transmit reset with shaping on

@@ -190,8 +190,8 @@ behind it is in reset: ``rx_valid``, ``tx_ready``, ``al_ready``, ``ch_up``, ``wr
      - ``arst_n``
      - Whole buffer emptied: queues, segments, credits, occupancy and counters cleared,
        registers to their reset values, the free list rebuilt (16,384 cycles, 0.33 ms,
-       ``desc_ready`` low meanwhile). The schedulers' bucket levels and rates are kept
-       (egress scheduler page). The reset also reaches each MAC's receive FIFO side,
+       ``desc_ready`` low meanwhile). The schedulers' bucket levels and rates are
+       cleared with them. The reset also reaches each MAC's receive FIFO side,
        the transmit paths, the core side of the bridge and the core side of both SDRAM
        controllers, so it acts as the board reset.
      - ``board_reset``, ``shape_reset_board``

@@ -103,10 +103,11 @@ The deficit needs 17 bits: it is at most the largest quantum (65,535) plus 1,521
 class only keeps a deficit smaller than its head packet, or a deficit stored with its resume
 flag set, which the next turn does not increase.
 
-After every reset a sweep writes deficit 0 and quantum 1,536 to every class, one word per
-cycle in cycles 0 to 15 after the reset ends, exactly as release 1.0 does. Until then
-``STATUS[4]`` reads 0 and no decision, operation or register access to the RAM is made. The
-sweep leaves the level and rate words alone (see Shaping off and reset).
+After every reset a sweep writes every word of the state RAM, one word per cycle in cycles
+0 to 31 after the reset ends: quantum 1,536 and deficit 0 as in release 1.0, and level 0 and
+rate 0. Until then ``STATUS[4]`` reads 0 and no decision, operation or register access to the
+RAM is made. Release 1.0 swept its 16 words in cycles 0 to 15, so the first decision and the
+first register access to the RAM after a reset now come 16 cycles later.
 
 Shaping
 -------
@@ -304,24 +305,16 @@ Shaping off and reset
 
 Reset clears ``MODE``, ``SHAPE`` and every held flag, so no class is shaped or held. The
 sweep clears the resume flags with the deficits. With ``SHAPE`` at 0 no refill or charge is
-requested, every decision and turn change is made in the same cycle as in release 1.0, and
-register accesses take the RAM and are acknowledged as in release 1.0.
+requested, and from the end of the sweep every decision and turn change is made in the same
+cycle as in release 1.0, and register accesses take the RAM and are acknowledged as in
+release 1.0.
 
-The sweep leaves the level and rate words alone, so a reset in mid-traffic keeps every
-``LEVEL`` and ``RATE`` as it was, with one exception. A write to the state RAM in the cycle in
-which the reset asserts can be lost, because the wrapper performs it one edge late from
-registers that the reset clears, and in silicon a reset that asserts at the write's own clock
-edge can leave the word corrupt. The scheduler never writes a rate word itself, so a corrupt
-rate would stay. At power-up the words hold what the RAM holds (zeros on the FPGA, which read
-as level 0 and rate 0), and a read of either before its first write can return any value and
-can count a memory error. Software therefore writes a class's ``RATE`` and ``LEVEL`` at
-power-up and again after every core reset, before it sets the class's bit in ``SHAPE``.
-
-If software sets the bit without that ``LEVEL`` write, the class starts with its held flag
-clear whatever the kept level is, so it can be granted one frame before the charge of that
-frame, or a refill, sets the flag from the level. For example, with a kept level of -1,000
-the class is granted one 1,518-byte frame and is then held at -2,518. At most one frame more
-than the bound above leaves in this way.
+The sweep sets every level and rate to 0, so after a reset every class has an empty bucket
+and rate 0, which agrees with its cleared held flag. A reset in mid-traffic therefore loses
+the buckets and the rates, as it loses the queues and every other register (specification,
+Resets), and software writes ``RATE`` again before it sets a class's bit in ``SHAPE``. A write
+to the state RAM that a reset cuts short, in the FPGA wrapper's late-write register or at
+the edge of a silicon macro, is overwritten by the sweep, so no word is left half written.
 
 To shape a class, software writes its ``RATE`` and ``LEVEL`` (0 for an empty bucket, the cap
 for a full one), then sets its bit in ``SHAPE``. The class is a candidate from the next
@@ -332,7 +325,7 @@ A transmit reset does not reach the scheduler, but it cuts the frame on the line
 MAC's transmit FIFO and drops the rest of the frame under way from the reassembler. Those
 frames were charged at their grants and their credit is not given back, so each transmit
 reset can cost the shaped classes of a port up to one frame and 512 bytes of credit between
-them. At 1 Mb/s that is up to 16 ms of sending. Its shaping, level and rate are otherwise kept.
+them. At 1 Mb/s that is up to 16 ms of sending. Shaping, levels and rates are otherwise kept.
 
 Register writes that meet an operation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,9 +380,9 @@ Errors in the state RAM
 The wrapper corrects a single-bit error on the way out and counts it. A double-bit error is
 counted in its uncorrectable count, with the word address as the last error address, and the
 word is delivered as stored, with both bits wrong. The scheduler uses it as it is. A wrong
-quantum or rate stays until software writes the register again. A wrong deficit is added to
-and saved with correct check bits at the class's next turn, and a wrong level is written back
-with correct check bits by the next charge or refill that changes it. Neither can stop the
+quantum or rate stays until software writes the register again or a reset sweeps it. A wrong
+deficit is added to and saved with correct check bits at the class's next turn, and a wrong
+level is written back with correct check bits by the next charge or refill that changes it. Neither can stop the
 port, and a charge never wraps the level.
 
 Examples
@@ -492,10 +485,9 @@ writes         ``RATE``, ``LEVEL`` and ``SHAPE`` written before, during and afte
 regs           readback of every ``RATE`` and ``LEVEL`` field, unlisted addresses, acknowledge
                within 10 cycles under shaped traffic
 reset          reset in mid-traffic with every class held: held flags, ``SHAPE`` and deficits
-               cleared, levels and rates kept, an access in the first cycle after reset, and a
-               class shaped again from a level of -1,000 without a ``LEVEL`` write, which is
-               granted one frame and then held, and a reset in the cycle of a ``LEVEL`` write,
-               after which the level reads back the old or the new value
+               cleared, every level and rate read back as 0, an access in the first cycle after
+               reset, a class shaped again with only its ``RATE`` written, which starts from an
+               empty bucket, and a reset in the cycle of a ``LEVEL`` and of a ``RATE`` write
 ecc            single-bit injections under shaped traffic, and double-bit errors in a level and
                a rate word
 ============== ==================================================================================
