@@ -81,6 +81,12 @@ write of one address at one edge, and Yosys's own collision logic is turned off
 and the late write costs about the same (the whole design went from 44,501 to 44,555 LUT4
 in synthesis), but it stays off the read address path.
 
+A user that never reads and writes in the same cycle sets ``SPLIT_ACCESS``. Its writes then go
+straight into the block RAM at their own edge, and the late-write registers and the forwarding
+compare and select are left out, which saves about 40 LUTs and 60 flip-flops on a 32 x 18 word
+memory (the egress scheduler's state RAM). A read in the cycle after a write returns the new
+word. Both bodies assert in simulation that ``we`` and ``re`` are never high together.
+
 ``tm_rf`` maps to TRELLIS_DPR16X4 distributed RAM with an asynchronous read. It cannot move to
 block RAM, because its read latency is zero and every DP16KD read is registered. Its users
 take the word in the cycle in which they present the address (the show-ahead heads of the
@@ -194,6 +200,7 @@ Testbench       Checks
 tb_secded       reference check bits from the layout above for W = 1, 14, 20, 36, 57, 64 and beats,
                 every single flip corrected, every double flip within a code word flagged
 tb_sram         2-cycle latency, back-to-back reads, same-address collisions (1c), random traffic
+                (with ``SPLIT_ACCESS``, no read in a write cycle and reads in the cycle after),
                 against a model, every stored bit flipped once and each pair of neighbours,
                 injection for this and another ``MEM_ID``, counters, ``last_addr``, saturation,
                 clear, status zero when not selected, 2c with unrelated clocks

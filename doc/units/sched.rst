@@ -86,10 +86,10 @@ Cycle Turn change                            Refill or charge
 
 The adder's second operand is the quantum for a turn change, 0 for a turn change whose
 resume flag is set, M for a refill and the inverted length with a carry in for a charge.
-Between two operations the datapath spends at least one cycle idle. The level written in
-cycle 4 reaches the block RAM one edge later, from the wrapper's own registers, and the
-wrapper forwards it to a read of the same word in the next cycle, so a register access can
-read the new level in cycle 5.
+Between two operations the datapath spends at least one cycle idle. The datapath never
+reads and writes the RAM in the same cycle, so the wrapper is built with ``SPLIT_ACCESS`` and
+writes go straight into the block RAM. The level written in cycle 4 is there at the next edge,
+and a register access can read it in cycle 5.
 
 The RAM's one access per cycle is shared out as follows. A register access to the RAM (a
 quantum, deficit, level or rate read, or a quantum, level or rate write) takes the port in
@@ -313,8 +313,8 @@ The sweep sets every level and rate to 0, so after a reset every class has an em
 and rate 0, which agrees with its cleared held flag. A reset in mid-traffic therefore loses
 the buckets and the rates, as it loses the queues and every other register (specification,
 Resets), and software writes ``RATE`` again before it sets a class's bit in ``SHAPE``. A write
-to the state RAM that a reset cuts short, in the FPGA wrapper's late-write register or at
-the edge of a silicon macro, is overwritten by the sweep, so no word is left half written.
+to the state RAM that a reset cuts short at the edge of the block RAM or of a silicon macro is
+overwritten by the sweep, so no word is left half written.
 
 To shape a class, software writes its ``RATE`` and ``LEVEL`` (0 for an empty bucket, the cap
 for a full one), then sets its bit in ``SHAPE``. The class is a candidate from the next
@@ -337,7 +337,7 @@ charge of the same class have this outcome:
 * An operation under way (it has read the level) ends first, and a ``LEVEL`` write then
   replaces its result, while a ``RATE`` write is used from the class's next refill.
 * An operation that is queued, or starts in the cycle in which the write takes the RAM, runs
-  after the write and reads the written word through the wrapper's forwarding.
+  after the write and reads the written word.
 * A charge that would then take the level below -131,072 is not written back.
 
 A ``LEVEL`` write sets the class's held flag from the sign of the written value, whether the

@@ -107,8 +107,9 @@ module tm_egress_sched
   tm_sram_1c #(
     .DEPTH  (32),
     .WIDTH  (WORD_W),
-    .CODE   (1'b0),
-    .MEM_ID (MEM_SC_STATE0 + 8'(PORT))
+    .CODE         (1'b0),
+    .MEM_ID       (MEM_SC_STATE0 + 8'(PORT)),
+    .SPLIT_ACCESS (1'b1)
   ) u_state (
     .clk         (clk),
     .rst_n       (rst_n),

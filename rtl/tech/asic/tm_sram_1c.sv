@@ -3,7 +3,8 @@ module tm_sram_1c #(
   parameter int         DEPTH  = 512,
   parameter int         WIDTH  = 36,
   parameter bit         CODE   = 1'b0,
-  parameter logic [7:0] MEM_ID = 8'hFF
+  parameter logic [7:0] MEM_ID = 8'hFF,
+  parameter bit         SPLIT_ACCESS = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -118,5 +119,12 @@ module tm_sram_1c #(
     .mem_ctl     (mem_ctl),
     .mem_stat    (mem_stat)
   );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (SPLIT_ACCESS)
+      assert (!(we && re))
+        else $error("tm_sram_1c %02x: read and write in one cycle", MEM_ID);
+`endif
 
 endmodule

@@ -3,7 +3,8 @@ module tm_sram_1c #(
   parameter int         DEPTH  = 512,
   parameter int         WIDTH  = 36,
   parameter bit         CODE   = 1'b0,
-  parameter logic [7:0] MEM_ID = 8'hFF
+  parameter logic [7:0] MEM_ID = 8'hFF,
+  parameter bit         SPLIT_ACCESS = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -63,9 +64,19 @@ module tm_sram_1c #(
   logic [SW-1:0] met_word;
   logic [SW-1:0] ram_word;
 
+  // A user that never reads and writes in the same cycle (SPLIT_ACCESS) has no collision to
+  // avoid, so its writes go straight into the block and the forwarding compare is left out.
+  logic          store_we;
+  logic [AW-1:0] store_addr;
+  logic [SW-1:0] store_word;
+
+  assign store_we   = SPLIT_ACCESS ? we : late_we;
+  assign store_addr = SPLIT_ACCESS ? waddr : late_addr;
+  assign store_word = SPLIT_ACCESS ? word : late_word;
+
   always_ff @(posedge clk) begin
-    if (late_we)
-      mem[late_addr] <= late_word;
+    if (store_we)
+      mem[store_addr] <= store_word;
     if (re)
       ram_q <= mem[raddr];
   end
@@ -91,7 +102,7 @@ module tm_sram_1c #(
     met_word  <= late_word;
   end
 
-  assign ram_word = (met_we && (met_addr == ram_addr)) ? met_word : ram_q;
+  assign ram_word = (!SPLIT_ACCESS && met_we && (met_addr == ram_addr)) ? met_word : ram_q;
 
 `ifndef SYNTHESIS
   // random contents at time zero
@@ -149,5 +160,12 @@ module tm_sram_1c #(
     .mem_ctl     (mem_ctl),
     .mem_stat    (mem_stat)
   );
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (SPLIT_ACCESS)
+      assert (!(we && re))
+        else $error("tm_sram_1c %02x: read and write in one cycle", MEM_ID);
+`endif
 
 endmodule

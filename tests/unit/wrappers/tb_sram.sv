@@ -5,7 +5,8 @@ module tb_sram #(
   parameter int  WIDTH = 36,
   parameter bit  CODE  = 1'b0,
   parameter real WPER  = 10.0,
-  parameter real RPER  = 10.0
+  parameter real RPER  = 10.0,
+  parameter bit  SPLIT = 1'b0
 );
   import tm_pkg::*;
   `include "tb_ref.svh"
@@ -75,7 +76,7 @@ module tb_sram #(
     .mem_ctl (mem_ctl), .mem_stat (mem_stat)
   );
 `else
-  tm_sram_1c #(.DEPTH(DEPTH), .WIDTH(WIDTH), .CODE(CODE), .MEM_ID(ID)) u_dut (
+  tm_sram_1c #(.DEPTH(DEPTH), .WIDTH(WIDTH), .CODE(CODE), .MEM_ID(ID), .SPLIT_ACCESS(SPLIT)) u_dut (
     .clk (wclk), .rst_n (wrst_n), .we (we), .waddr (waddr), .wdata (wdata),
     .re (re), .raddr (raddr),
     .rdata (rdata), .rvalid (rvalid), .rerr_single (rerr_single), .rerr_double (rerr_double),
@@ -253,7 +254,7 @@ module tb_sram #(
 
 `ifndef TWO_CLK
     // same-address collision returns the old data, the next read the new data
-    for (int n = 0; n < 16; n++) begin
+    for (int n = 0; n < (SPLIT ? 0 : 16); n++) begin
       logic [AW-1:0] a;
       a = AW'($urandom_range(0, DEPTH - 1));
       @(negedge wclk);
@@ -269,13 +270,14 @@ module tb_sram #(
       drain();
     end
 
-    // random traffic on a few addresses, so collisions are frequent
+    // random traffic on a few addresses, so collisions are frequent, and with SPLIT a read
+    // often follows a write of its address in the next cycle
     for (int n = 0; n < 4000; n++) begin
       @(negedge wclk);
       we    = ($urandom_range(0, 99) < 50);
       waddr = AW'($urandom_range(0, 7));
       wdata = random_word();
-      re    = ($urandom_range(0, 99) < 60);
+      re    = ($urandom_range(0, 99) < 60) && !(SPLIT && we);
       raddr = AW'($urandom_range(0, 7));
     end
     @(negedge wclk);
