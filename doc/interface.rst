@@ -222,7 +222,7 @@ Register writes against hardware updates
      - both apply, in the order of their requests, because a pending refill holds back
        decisions. A charge and a refill requested in the same cycle run charge first
      - ``tm_egress_sched``
-     - sched unit test ``mix``
+     - sched unit tests ``order`` and ``mix``
    * - Scheduler: core reset in mid-traffic with shaping on
      - ``SHAPE``, the held flags and every pending refill and charge are cleared, deficits
        (with their resume flags) and quanta are swept as without shaping, and every ``LEVEL``

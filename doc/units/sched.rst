@@ -95,8 +95,9 @@ The RAM's one access per cycle is shared out as follows. A register access to th
 quantum, deficit, level or rate read, or a quantum, level or rate write) takes the port in
 any idle cycle, so it waits at most for the rest of one turn change. A read returns its word
 two cycles later and is then acknowledged, and a write is acknowledged in the next cycle.
-When more than one operation waits, a charge starts first, then a refill, then a turn change,
-and no decision is taken while a charge or a refill waits. An operation can start in the same
+When a charge and a refill both wait, the one requested first starts first, and the charge
+if they were requested in the same cycle. Either goes before a turn change, and no decision is
+taken while a charge or a refill waits. An operation can start in the same
 idle cycle as a register access, and the access then goes first.
 
 The deficit needs 17 bits: it is at most the largest quantum (65,535) plus 1,521, because a
@@ -173,10 +174,10 @@ sign of the level that results. A class is thus credited M bytes every 2\ :sup:`
 
     rate = M x 1.5625 Mb/s / 2\ :sup:`E`
 
-A refill waits for at most one other operation, either one under way or a charge that is
-queued, because a turn change never starts while a charge waits. So it has written the level
-within 12 cycles of its request, long before its slot ends. No refill is skipped or delayed into another slot,
-whatever the traffic and the register accesses. The counter runs through the reset
+A refill waits for at most one other operation, either one under way or a charge that was
+requested in the same cycle, because a turn change never starts while a charge waits. So it
+has written the level within 12 cycles of its request, long before its slot ends. No refill is
+skipped or delayed into another slot, whatever the traffic and the register accesses. The counter runs through the reset
 sweep, and class 0's request in cycle 0 falls in the sweep and is not made, so its first
 refill comes in cycle 256.
 
@@ -501,19 +502,23 @@ Implementation
 
 Out of context on the LFE5U-85F-8 (``make ooc-tm_egress_sched OOC_FREQ=67``, which synthesizes
 with ``synth_ecp5 -nowidelut`` and places and routes seeds 1 to 4 with ``--out-of-context
---placer static`` against 67 MHz), release 1.0 (RTL of commit a60efbf) gives:
+--placer static`` against 67 MHz), release 1.0 (RTL of commit a60efbf) and the scheduler with
+shaping give:
 
-================= ========================================
-Figure            Value
-================= ========================================
-LUT4s             579 (nextpnr's "Total LUT4s", a CCU2C
-                  counting as two)
-TRELLIS_COMB      601
-flip-flops        233
-DP16KD            1
-Fmax, routed      113.1, 107.4, 107.3 and 108.5 MHz
-================= ========================================
+================= ============================ ====================================
+Figure            1.0                          1.1, with shaping
+================= ============================ ====================================
+LUT4s             579                          690
+TRELLIS_COMB      601                          716
+flip-flops        233                          216
+DP16KD            1                            1
+Fmax, routed      113.1, 107.4, 107.3 and      110.6, 113.5, 110.1 and 112.0 MHz
+                  108.5 MHz
+================= ============================ ====================================
 
-The requirement allows 1,500 LUTs per scheduler, and the shaper may grow the scheduler by a
-tenth, to 636 LUT4s and 661 ``TRELLIS_COMB``. The budget of the shaper is derived on the
-budgets page.
+LUT4s are nextpnr's "Total LUT4s", a CCU2C counting as two. The requirement allows 1,500
+LUTs per scheduler, and the shaper may grow the scheduler by a tenth, to 636 LUT4s and 661
+``TRELLIS_COMB``. The scheduler with shaping misses that bound by 54 LUT4s and 55
+``TRELLIS_COMB``. The budgets page derives the cost part by part and lists the three attempts,
+and ``runs/closure/shaper_size.md`` records the runs. The flip-flops fall below release 1.0's
+because the state RAM's wrapper is built with ``SPLIT_ACCESS``.
