@@ -90,6 +90,8 @@ module tm_egress_sched
   logic              charge_drr;
   logic              charge_pend;
   logic              refill_pend;
+  logic              refill_older;
+  logic              charge_first;
   logic              bucket;
   logic              charging;
 
@@ -173,6 +175,8 @@ module tm_egress_sched
     turn         = decide && (strict_cand == '0) && !cur_fits && ((drr_cand & allowed) != '0) &&
                    !reg_pend;
     reg_take     = reg_pend && (state == S_RUN) && reg_ram;
+    // the older request first, and a charge first if both came in one cycle
+    charge_first = charge_pend && !(refill_pend && refill_older);
   end
 
   // adder and bucket tests
@@ -280,6 +284,7 @@ module tm_egress_sched
       charging    <= 1'b0;
       charge_pend <= 1'b0;
       refill_pend <= 1'b0;
+      refill_older <= 1'b0;
       held        <= '0;
       deficit     <= '0;
       loaded      <= '0;
@@ -307,12 +312,11 @@ module tm_egress_sched
             deq_cls    <= cur;
             charge_drr <= 1'b1;
           end else if (!deq_valid && (charge_pend || refill_pend)) begin
-            // charge first, then refill
             state    <= S_LOAD_DEFICIT;
             bucket   <= 1'b1;
-            charging <= charge_pend;
-            next     <= charge_pend ? deq_cls : tick[7:5];
-            if (charge_pend)
+            charging <= charge_first;
+            next     <= charge_first ? deq_cls : tick[7:5];
+            if (charge_first)
               charge_pend <= 1'b0;
             else
               refill_pend <= 1'b0;
@@ -357,6 +361,7 @@ module tm_egress_sched
         deq_valid   <= 1'b0;
         charge      <= len;
         charge_pend <= shape_mode[deq_cls];
+        refill_older <= refill_pend;
         if (charge_drr)
           deficit <= diff[DEF_W-1:0];
       end
