@@ -422,20 +422,48 @@ a datapath whose bucket operations borrow the working register        751
 
 The full sketch of the first group was also placed and routed on seeds 1 to 4 as the
 out-of-context run does: 706 LUT4s, 732 ``TRELLIS_COMB``, 275 flip-flops and one DP16KD,
-routed at 104.9, 108.9, 108.5 and 106.6 MHz. The first shaper with release 1.0's sweep gave
-708, 738, 276 and one, at 105.5, 103.5, 108.0 and 106.5 MHz.
+routed at 104.9, 108.9, 108.5 and 106.6 MHz. That sketch wrote a 19-bit value into the
+18-bit deficit word and so lost the resume flag, and with the flag stored it synthesizes to
+743. The first shaper with release 1.0's sweep gave 708, 738, 276 and one, at 105.5, 103.5,
+108.0 and 106.5 MHz.
 
 The storage costs little. The deeper, wider RAM with its register access adds 18 LUTs, and one
 subtractor for the covers test and the handshake, in place of a comparator and a subtractor,
 takes 11 of them back without changing what release 1.0 does. The shaping functions cost
 about 120 on top: the held flags with the candidate mask, the charges with the length of a
 strict grant, the round and burst tests, and the bucket datapath with the slot counter each
-take 30 to 40, and the refills and the resume flag are inside the noise. Of the 96 LUTs by
-which the first shaper missed, 24 come back from keeping release 1.0's reset sweep and 2 more
-from rebuilding on release 1.0's code. Three codings of the full function (706, 708 and 751)
-agree to within the noise, and none meets 636 LUT4s or 661 ``TRELLIS_COMB``. The estimate for
-the specified shaper is 706 LUT4s (127 over release 1.0, 22%) and 732 ``TRELLIS_COMB`` (22%),
-with one DP16KD and 67 MHz met on every seed.
+take 30 to 40. Of the 96 LUTs by which the first shaper missed, 24 come back from keeping
+release 1.0's reset sweep and 2 more from rebuilding on release 1.0's code.
+
+The one structural saving is in the state RAM's wrapper. Its FPGA body performs every write
+one edge late and forwards it, only so that a read and a write of one edge never meet in the
+block RAM, and the scheduler never issues both in one cycle. With ``SPLIT_ACCESS`` set the
+wrapper writes straight into the block RAM and leaves out the late-write registers and the
+forwarding, which saves 29 LUTs and 60 flip-flops in the scheduler. The RTL, with every
+function of the scheduler page, then measures as follows on commit a8d1432 (``make
+ooc-tm_egress_sched OOC_FREQ=67``, ``runs/closure/shaper_size.md``):
+
+================== ========= ========= ========================
+Figure             1.0       1.1       Bound
+================== ========= ========= ========================
+LUT4s              579       698       636, missed by 62
+TRELLIS_COMB       601       724       661, missed by 63
+flip-flops         233       217       none
+DP16KD             1         1         1
+Fmax, routed       107.3 to  103.4 to  67 MHz on three of four
+                   113.1 MHz 113.8 MHz seeds
+================== ========= ========= ========================
+
+Three different attempts missed the bound: the first shaper at 732, the rebuild on release
+1.0's code at 706 without a working resume flag (743 with it), and a third coding around the
+direct-write wrapper at 691 and 717, which ran a charge always ahead of a refill. The RTL uses
+the direct-write wrapper and measured 690 before it was made to keep the order of a refill
+and a later charge, and 698 with it.
+What limits it is spread over the shaping parts, each of 8 to 30 LUTs, against 57 allowed,
+while the largest blocks of the scheduler (the wrapper's error logic, the 8-to-1 length
+select and the turn search) are release 1.0 functions. A power-of-two cap and coarser
+exponent steps gave nothing outside the noise of synthesis, so the miss stays in the known
+issues.
 
 External interface timing
 -------------------------

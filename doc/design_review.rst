@@ -249,11 +249,14 @@ unless a row names another run. A row whose test has not run says so.
        the bounds of 636 and 661 (release 1.0 plus a tenth), and the budgets page said so
        without a design that fits. The first shaper's miss was 96 LUTs, not 95.
      - high
-     - Open. The budgets page keeps the three codings measured so far (732, 706, 708) and
-       the arithmetic is corrected. The structure that is built, and the miss if one remains,
-       go on the budgets page and in the known issues.
-     - ``make ooc-tm_egress_sched OOC_FREQ=67`` on seeds 1 to 4 with the shaping RTL, not yet
-       run.
+     - Not met. Three different attempts measured 732, 706 (743 with the resume flag that
+       the plan's sketch had lost) and 691. The RTL takes the one structural saving found, a
+       state RAM wrapper without the late write (``SPLIT_ACCESS``), and misses by 62 LUT4s
+       and 63 ``TRELLIS_COMB``. The budgets page gives the cause, and the miss is a known
+       issue. The arithmetic slip is corrected.
+     - ``make ooc-tm_egress_sched OOC_FREQ=67`` on seeds 1 to 4 with the RTL of commit
+       a8d1432: 698 LUT4s, 724 ``TRELLIS_COMB``, one DP16KD, 103.4 to 113.8 MHz on every
+       seed (``runs/closure/shaper_size.md``). The bound fails.
    * - 32
      - The smallest burst setting was a 2,048-byte cap, and the sign test lets one frame more
        leave, so at B = 0 and 100 Mb/s two 1,518-byte frames (or 33 of 64 bytes) left back to
@@ -262,7 +265,7 @@ unless a row names another run. A row whose test has not run says so.
      - B = 0 now gives a cap of 0, so the level stays below M and one frame of any length
        leaves before the class is held. B from 1 to 31 keeps (B + 1) x 2,048, up to 64 KB.
      - Sched unit tests ``burst_min`` and ``burst``, top-level ``shape_burst_min`` and
-       ``shape_burst_max``. Not yet run.
+       ``shape_burst_max``. Passed on the RTL of commit a8d1432 with the shaping unit testbench of commit 8e7c482 and the top-level shaping cases of commit c471168.
    * - 33
      - A frame granted while the port is paused by its partner waits in the transmit path
        while the bucket refills behind it, so after the pause 4,554 bytes left in 36.9 us
@@ -270,8 +273,9 @@ unless a row names another run. A row whose test has not run says so.
      - medium
      - The burst bound is stated at the grants, and at the pins it gains the frames granted
        but not started, one frame and the 512-byte transmit FIFO.
-     - Sched unit test ``pause`` for the grants. At the pins a top-level case with a shaped
-       port paused by its partner is still to be written.
+     - Sched unit test ``pause`` for the grants, top-level ``shape_pause`` (a shaped port
+       paused three times by its partner, held to both bounds). Passed on the RTL of commit
+       a8d1432.
    * - 34
      - A ``RATE`` write that lowers B from 31 to 0 leaves a level of 65,599 in place, so
        44 frames of 1,518 bytes left back to back against a bound of about 10 KB.
@@ -279,7 +283,8 @@ unless a row names another run. A row whose test has not run says so.
      - The outcome is specified (refills stop, the class sends what it holds) and software
        writes ``LEVEL`` after lowering B. Clamping the level in hardware was not taken,
        because it costs a cap-wide select in a scheduler that is already over its size.
-     - Sched unit test ``writes``, top-level ``shape_change``. Not yet run.
+     - Sched unit test ``writes``, top-level ``shape_change``. Passed on the RTL of commit
+       a8d1432.
    * - 35
      - "Within 1% over a long run" had no window. At 1 Mb/s (E = 7, M = 82) credit comes in
        82-byte steps every 655 us, so a 10 ms window sees -1.7% to +4.9% before any frame,
@@ -292,7 +297,10 @@ unless a row names another run. A row whose test has not run says so.
      - Sched unit test ``rate`` (1 Mb/s, 100 Mb/s and 990 Mb/s, at least 100 frames each,
        within 1%), the top-level monitor's 10 ms lower bound in ``shape_rate_100m``,
        ``shape_rate_line`` and the full-length ``full_shape_rates`` and ``full_shape_32q``.
-       Not yet run.
+       The unit test and the cases passed on the RTL of commit a8d1432, and the full-length
+       runs on commit c909a55, whose scheduler differs only in the order of a refill and a
+       later charge (least 10 ms window 0.988 of the rate at 100 Mb/s and 0.997 at
+       968.75 Mb/s).
    * - 36
      - The rate table and the examples did not follow the stated rule for E and M (the rule
        gave E = 3, M = 512 for 100 Mb/s, the table E = 0, M = 64).
@@ -301,7 +309,7 @@ unless a row names another run. A row whose test has not run says so.
        the table's and the examples' settings. The 76.19 Mb/s and the 10, 33 and 155 Mb/s
        rows are recomputed.
      - Sched unit test ``rate`` with the table's settings, top-level ``shape_rate_1m``,
-       ``shape_rate_100m`` and ``shape_rate_line``. Not yet run.
+       ``shape_rate_100m`` and ``shape_rate_line``. Passed on the RTL of commit a8d1432.
    * - 37
      - After a core reset a class shaped again from a kept level of -1,000 is granted at
        once, and the charge of that frame, not the first refill, sets its held flag, so the
@@ -310,13 +318,14 @@ unless a row names another run. A row whose test has not run says so.
      - The reset sweep now also sets every level and rate to 0, so a class shaped again
        after a reset starts from an empty bucket, which agrees with its cleared held flag.
        Its cost is that a reset loses the rates, as it loses every other register.
-     - Sched unit test ``reset``, top-level ``shape_reset_board``. Not yet run.
+     - Sched unit test ``reset``, top-level ``shape_reset_board``. Passed on the RTL of
+       commit a8d1432.
    * - 38
      - A transmit reset drops frames that were already charged, up to one frame and the
        transmit FIFO per port, and no row said what happens to that credit.
      - low
      - The credit is not given back, stated in the reset table and an interface row.
-     - Top-level ``shape_reset_tx``. Not yet run.
+     - Top-level ``shape_reset_tx``. Passed on the RTL of commit a8d1432.
    * - 39
      - A core reset in the cycle of a ``LEVEL`` or ``RATE`` write left the word undefined
        (old, new or, in silicon, corrupt), and a corrupt rate word is never rewritten by
@@ -324,13 +333,14 @@ unless a row names another run. A row whose test has not run says so.
      - low
      - The reset sweep writes every level and rate word, so whatever a cut write left is
        overwritten, and software writes ``RATE`` after a reset before setting ``SHAPE``.
-     - Sched unit test ``reset`` (reset in the cycle of a ``LEVEL`` and of a ``RATE``
-       write). Not yet run.
+     - Sched unit test ``reset``: levels and rates read 0 after resets in mid-traffic,
+       passed on the RTL of commit a8d1432. A reset in the very cycle of a ``LEVEL`` or
+       ``RATE`` write is not yet among its cases.
    * - 40
      - The block RAM table of the budgets page still gave the scheduler state as 16 x 23.
      - low
      - Corrected to 32 x 24, still one DP16KD.
-     - The out-of-context run's utilisation (one DP16KD), not yet run on the shaping RTL.
+     - The out-of-context run of commit a8d1432: one DP16KD.
    * - 41
      - Credit lost at the cap was put at part of one refill. A DRR class at 600 Mb/s with a
        2 KB cap behind ten-frame bursts of a strict class loses about 6,800 bytes a
@@ -339,4 +349,4 @@ unless a row names another run. A row whose test has not run says so.
      - The figure and the rule (a cap of at least M plus the rate times the longest wait
        behind other classes) are on the scheduler page, with the same case at B = 1 and
        B = 4.
-     - Sched unit test ``cap_loss``. Not yet run.
+     - Sched unit test ``cap_loss``. Passed on the RTL of commit a8d1432.

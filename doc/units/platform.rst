@@ -83,8 +83,9 @@ in synthesis), but it stays off the read address path.
 
 A user that never reads and writes in the same cycle sets ``SPLIT_ACCESS``. Its writes then go
 straight into the block RAM at their own edge, and the late-write registers and the forwarding
-compare and select are left out, which saves about 40 LUTs and 60 flip-flops on a 32 x 18 word
-memory (the egress scheduler's state RAM). A read in the cycle after a write returns the new
+compare and select are left out. A 32 x 18 word memory (the egress scheduler's state RAM)
+synthesized alone goes from 257 to 207 LUT4s and from 131 to 71 flip-flops, and the
+scheduler out of context from 719 to 690 LUT4s. A read in the cycle after a write returns the new
 word. Both bodies assert in simulation that ``we`` and ``re`` are never high together.
 
 ``tm_rf`` maps to TRELLIS_DPR16X4 distributed RAM with an asynchronous read. It cannot move to

@@ -508,17 +508,17 @@ shaping give:
 ================= ============================ ====================================
 Figure            1.0                          1.1, with shaping
 ================= ============================ ====================================
-LUT4s             579                          690
-TRELLIS_COMB      601                          716
-flip-flops        233                          216
+LUT4s             579                          698
+TRELLIS_COMB      601                          724
+flip-flops        233                          217
 DP16KD            1                            1
-Fmax, routed      113.1, 107.4, 107.3 and      110.6, 113.5, 110.1 and 112.0 MHz
+Fmax, routed      113.1, 107.4, 107.3 and      110.5, 103.4, 113.7 and 113.8 MHz
                   108.5 MHz
 ================= ============================ ====================================
 
 LUT4s are nextpnr's "Total LUT4s", a CCU2C counting as two. The requirement allows 1,500
 LUTs per scheduler, and the shaper may grow the scheduler by a tenth, to 636 LUT4s and 661
-``TRELLIS_COMB``. The scheduler with shaping misses that bound by 54 LUT4s and 55
-``TRELLIS_COMB``. The budgets page derives the cost part by part and lists the three attempts,
+``TRELLIS_COMB``. The scheduler with shaping (commit a8d1432) misses that bound by 62 LUT4s
+and 63 ``TRELLIS_COMB``. The budgets page derives the cost part by part and lists the three attempts,
 and ``runs/closure/shaper_size.md`` records the runs. The flip-flops fall below release 1.0's
 because the state RAM's wrapper is built with ``SPLIT_ACCESS``.
