@@ -125,5 +125,12 @@ On a8d1432 unless named:
   `SHAPE` to 0, which that monitor still held to the old setting at the grants. The monitor
   was changed, not the scheduler.
 
-Not run: the long unit test `rate_low`, full-size place and route with shaping, coverage, the
-netlist smoke test and the Icarus run of the whole chip.
+- `make test-asic TB_JOBS=2` (every CI case with the ASIC wrapper bodies): 52 passed, and
+  `make sim-4state` passes (no unknown control output in 1,950 core cycles after reset).
+- `make synth pack` of the whole design passes. Against release 1.0's synthesis (run 08) it
+  gives 49,956 LUT4 (49,511), 3,187 CCU2C (3,166), 40,372 flip-flops (40,435) and 145 DP16KD
+  (145), and after packing 68,572 `TRELLIS_COMB` (68,057, 81% in both). The four schedulers
+  account for about 470 of the 515 more `TRELLIS_COMB`.
+
+Not run: the long unit test `rate_low`, full-size place and route with shaping, coverage and
+the netlist smoke test.
