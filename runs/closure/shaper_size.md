@@ -130,7 +130,7 @@ On a8d1432 unless named:
 - `make synth pack` of the whole design passes. Against release 1.0's synthesis (run 08) it
   gives 49,956 LUT4 (49,511), 3,187 CCU2C (3,166), 40,372 flip-flops (40,435) and 145 DP16KD
   (145), and after packing 68,572 `TRELLIS_COMB` (68,057, 81% in both). The four schedulers
-  account for about 470 of the 515 more `TRELLIS_COMB`.
+  account for about 490 of the 515 more `TRELLIS_COMB` (4 x 123 out of context).
 
 Not run: the long unit test `rate_low`, full-size place and route with shaping, coverage and
 the netlist smoke test.
