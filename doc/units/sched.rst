@@ -97,8 +97,8 @@ any idle cycle, so it waits at most for the rest of one turn change. A read retu
 two cycles later and is then acknowledged, and a write is acknowledged in the next cycle.
 When a charge and a refill both wait, the one requested first starts first, and the charge
 if they were requested in the same cycle. Either goes before a turn change, and no decision is
-taken while a charge or a refill waits. An operation can start in the same
-idle cycle as a register access, and the access then goes first.
+taken while a charge or a refill waits. An operation can start in the same idle cycle as a
+register access, and the access then goes first.
 
 The deficit needs 17 bits: it is at most the largest quantum (65,535) plus 1,521, because a
 class only keeps a deficit smaller than its head packet, or a deficit stored with its resume
@@ -234,9 +234,8 @@ gives E of 3 or less (a refill period of at most 41 us) for every rate from 12.5
 a refill brings 64 to 127 bytes every 164 to 655 us, so a 10 ms window is promised only to
 M + *R* x *w* plus one frame and can fall up to about 100 bytes short of 1% plus one frame.
 There the 1% holds over windows of 100 times the refill period plus *w* (65.5 ms and more at
-E = 7). At 1 Mb/s 10 ms of
-the rate is 1,250 bytes, less than one long frame, so a 10 ms window says little at that rate
-in any case, and the long-run rate is what is measured.
+E = 7). At 1 Mb/s 10 ms of the rate is 1,250 bytes, less than one long frame, so a 10 ms
+window says little at that rate in any case, and the long-run rate is what is measured.
 
 Burst
 ~~~~~
