@@ -32,6 +32,5 @@ The rate of class *c* is M x 1.5625 Mb/s / 2\ :sup:`E` of frame bytes, without p
 gap. M = 0 stops the refills. LEVEL reads back the bucket as the last refill, charge or write
 left it, and bits 31 to 18 read 0, not the sign. A reset sets every LEVEL and RATE to 0, so
 software writes RATE again after a reset before it sets the class's bit in SHAPE. A lower B
-leaves a higher level as it is, so software writes LEVEL after it. The
-scheduler's page gives the refill timing, the resolution, the burst bound, the line rate that
-results and examples.
+leaves a higher level as it is, so software writes LEVEL after it. The scheduler's page gives
+the refill timing, the resolution, the burst bound, the line rate that results and examples.
