@@ -268,7 +268,7 @@ specification's memory table gives each SRAM's stored width.
      - (1)
    * - Egress scheduler
      - 4
-     - state 16 x 23
+     - state 32 x 24
      - 1
      - 1
      - (1)
@@ -359,6 +359,111 @@ Pins, clocks and PLLs
 That is 183 of the package's 365 user I/O: the requirements' 177 interface pins, the
 oscillator, the board reset and four PHY resets. Ten clocks use ten of the sixteen
 primary clock nets, and two of the four PLLs are used.
+
+Scheduler size with shaping
+---------------------------
+
+The requirement lets shaping grow each scheduler by a tenth. Release 1.0's scheduler, out of
+context as ``make ooc-tm_egress_sched OOC_FREQ=67`` measures it (on commit 02e7a3a, which has
+the RTL of a60efbf), gives the baseline and the bounds:
+
+================== ========= ========================= ========
+Figure             1.0       Bound (1.0 plus a tenth)  Note
+================== ========= ========================= ========
+LUT4s              579       636                       nextpnr "Total LUT4s", a CCU2C counts two
+TRELLIS_COMB       601       661                       includes distributed RAM (none here)
+flip-flops         233       none
+DP16KD             1         1
+Fmax, routed       107.3 to  67 MHz on three of four   seeds 1 to 4
+                   113.1 MHz seeds
+================== ========= ========================= ========
+
+A token bucket per class in the state RAM needs a level word and a rate word besides the
+deficit and the quantum, so the state RAM goes from 16 x 17 to 32 x 18. The wrapper was
+synthesized alone with the same script at several sizes (LUT4s plus two per CCU2C, synthesis
+only):
+
+========== ===== ===== ===== ===== ===== ===== =====
+Size       16x17 32x17 32x18 16x24 16x26 16x29 32x24
+========== ===== ===== ===== ===== ===== ===== =====
+LUT4s      236   248   249   264   264   296   286
+flip-flops 123   128   131   144   150   161   149
+========== ===== ===== ===== ===== ===== ===== =====
+
+Depth costs 12 LUTs (the forwarding compare, the error address and the address registers),
+and every data bit beyond 18 costs 4 to 6 (the check, the correction and the late-write word).
+Rates, bursts and levels in wider words of a 16-word RAM cost more than the extra depth, and
+keeping them in flip-flops needs an 8-to-1 read select per bit, about 7 LUTs a bit. So 32 x 18
+is the cheapest place for them, at 13 LUTs.
+
+For the rest we measured synthesis sketches of the scheduler through ``synth_ecp5
+-nowidelut``, as the out-of-context run does. The first group builds up from release 1.0's
+own code, one function at a time, to every function of the scheduler page, with one write
+port for the held flags (shared by bucket operations and ``LEVEL`` writes). The second group
+starts from the first shaper (the scheduler of commit 8e658db). A single figure moves by 10 to
+20 LUTs on small unrelated edits (ABC), so a step smaller than that is not resolved.
+
+===================================================================== ======= ======
+Sketch                                                                LUT4s   Step
+===================================================================== ======= ======
+release 1.0                                                           579
+with the 32 x 18 RAM and register access to levels and rates          597     +18
+and one subtractor for the covers test and the handshake              586     -11
+and ``SHAPE``, the slot counter and the bucket datapath, unused       615     +29
+and the held flags and the candidate mask                             649     +34
+and charges                                                           681     +32
+and refills                                                           677     -4
+and the round and burst tests                                         716     +39
+and the resume flag, every function of the scheduler page             706     -10
+first shaper, commit 8e658db                                          732
+the same with release 1.0's sweep, levels and rates not swept         708     -24
+a datapath whose bucket operations borrow the working register        751
+===================================================================== ======= ======
+
+The full sketch of the first group was also placed and routed on seeds 1 to 4 as the
+out-of-context run does: 706 LUT4s, 732 ``TRELLIS_COMB``, 275 flip-flops and one DP16KD,
+routed at 104.9, 108.9, 108.5 and 106.6 MHz. That sketch wrote a 19-bit value into the
+18-bit deficit word and so lost the resume flag, and with the flag stored it synthesizes to
+743. The first shaper with release 1.0's sweep gave 708, 738, 276 and one, at 105.5, 103.5,
+108.0 and 106.5 MHz.
+
+The storage costs little. The deeper, wider RAM with its register access adds 18 LUTs, and one
+subtractor for the covers test and the handshake, in place of a comparator and a subtractor,
+takes 11 of them back without changing what release 1.0 does. The shaping functions cost
+about 120 on top: the held flags with the candidate mask, the charges with the length of a
+strict grant, the round and burst tests, and the bucket datapath with the slot counter each
+take 30 to 40. Of the 96 LUTs by which the first shaper missed, 24 come back from keeping
+release 1.0's reset sweep and 2 more from rebuilding on release 1.0's code.
+
+The one structural saving is in the state RAM's wrapper. Its FPGA body performs every write
+one edge late and forwards it, only so that a read and a write of one edge never meet in the
+block RAM, and the scheduler never issues both in one cycle. With ``SPLIT_ACCESS`` set the
+wrapper writes straight into the block RAM and leaves out the late-write registers and the
+forwarding, which saves 29 LUTs and 60 flip-flops in the scheduler. The RTL, with every
+function of the scheduler page, then measures as follows on commit a8d1432 (``make
+ooc-tm_egress_sched OOC_FREQ=67``, ``runs/closure/shaper_size.md``):
+
+================== ========= ========= ========================
+Figure             1.0       1.1       Bound
+================== ========= ========= ========================
+LUT4s              579       698       636, missed by 62
+TRELLIS_COMB       601       724       661, missed by 63
+flip-flops         233       217       none
+DP16KD             1         1         1
+Fmax, routed       107.3 to  103.4 to  67 MHz on three of four
+                   113.1 MHz 113.8 MHz seeds
+================== ========= ========= ========================
+
+Three different attempts missed the bound: the first shaper at 732, the rebuild on release
+1.0's code at 706 without a working resume flag (743 with it), and a third coding around the
+direct-write wrapper at 691 and 717, which ran a charge always ahead of a refill. The RTL uses
+the direct-write wrapper and measured 690 before it was made to keep the order of a refill
+and a later charge, and 698 with it.
+What limits it is spread over the shaping parts, each of 8 to 30 LUTs, against 57 allowed,
+while the largest blocks of the scheduler (the wrapper's error logic, the 8-to-1 length
+select and the turn search) are release 1.0 functions. A power-of-two cap and coarser
+exponent steps gave nothing outside the noise of synthesis, so the miss stays in the known
+issues.
 
 External interface timing
 -------------------------
