@@ -1,4 +1,4 @@
-# Egress scheduler unit tests: make (lint and all tests), make lint, make mutants
+# Egress scheduler unit tests: make (lint, the release 1.0 tests and the shaping tests), make lint, make mutants
 ROOT  := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/reasm/sched
 TECH  ?= fpga
@@ -18,7 +18,7 @@ VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 
 .PHONY: all lint sim mutants icarus clean
 
-all: lint sim
+all: lint sim shape
 
 lint:
 	verilator --lint-only -Wall lint.vlt $(RTL) --top-module tm_egress_sched
@@ -49,3 +49,31 @@ mutants:
 
 clean:
 	rm -rf $(BUILD)
+
+# shaping testbench: make shape (every test but the long ones), make shape-<test> (one test),
+# make shape-long (the tests that run longer, for make release)
+SHAPE_TESTS      := rate refill lowest big_packet burst burst_min pause cap_loss held drr_example mix off writes \
+                    collide regs reset ecc ecc_double
+SHAPE_LONG_TESTS := rate_low
+
+.PHONY: shape shape-long r10
+
+$(BUILD)/Vtb_shape: tb_shape.sv r10_sched.sv $(RTL)
+	mkdir -p $(BUILD)
+	verilator $(VFLAGS) --Mdir $(BUILD)/shape -o ../Vtb_shape $(RTL) r10_sched.sv tb_shape.sv --top-module tb_shape \
+	  > $(BUILD)/build_shape.log 2>&1 || (tail -30 $(BUILD)/build_shape.log; exit 1)
+
+shape: $(BUILD)/Vtb_shape
+	@BUILD=$(BUILD) SEED=$(SEED) ./run_shape.sh $(SHAPE_TESTS)
+
+shape-long: $(BUILD)/Vtb_shape
+	@BUILD=$(BUILD) SEED=$(SEED) ./run_shape.sh $(SHAPE_LONG_TESTS)
+
+shape-%: $(BUILD)/Vtb_shape
+	@BUILD=$(BUILD) SEED=$(SEED) ./run_shape.sh $*
+
+# the shaping-off reference, release 1.0's scheduler under another name
+r10:
+	(echo "// Release 1.0 egress scheduler, the reference of the shaping-off test. Made by 'make r10' from"; \
+	 echo "// rtl/core/tm_egress_sched.sv of commit a60efbf with the module renamed; do not edit."; \
+	 git -C $(ROOT) show a60efbf:rtl/core/tm_egress_sched.sv | sed 's/^module tm_egress_sched$$/module tm_egress_sched_r10/') > r10_sched.sv
