@@ -52,8 +52,8 @@ clean:
 
 # shaping testbench: make shape (every test but the long ones), make shape-<test> (one test),
 # make shape-long (the tests that run longer, for make release)
-SHAPE_TESTS      := rate refill lowest big_packet burst burst_min pause cap_loss held drr_example mix off writes \
-                    collide regs reset ecc ecc_double
+SHAPE_TESTS      := rate refill lowest big_packet burst burst_min pause cap_loss held drr_example order mix off \
+                    writes collide regs reset ecc ecc_double
 SHAPE_LONG_TESTS := rate_low
 
 .PHONY: shape shape-long r10

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Builds the testbench once per seeded bug in mutants.txt and fails unless every bug is caught.
-# Names given as arguments limit the run to those bugs.
+# Names given as arguments limit the run to those bugs. A test written bench:test runs on that
+# bench (tb_shape for shape:rate), and a plain name on tb_sched.
 set -u
 only=" $* "
 ROOT=${ROOT:-$(cd "$(dirname "$0")/../../.." && pwd)}
@@ -32,21 +33,32 @@ PY
     missed=1
     continue
   fi
-  make -s -C "$HERE" VJ=1 BUILD="$dir" RTL_DIR="$dir/rtl" "$dir/Vtb_sched" > "$dir/make.log" 2>&1 || {
-    echo "$name: does not build"
-    missed=1
-    continue
-  }
   caught=""
+  built=""
   for t in $tests; do
-    "$dir/Vtb_sched" +test=$t +seed=1 > "$dir/$t.log" 2>&1
-    if ! grep -q "^PASS" "$dir/$t.log"; then
+    bench=sched
+    case "$t" in *:*) bench=${t%%:*}; t=${t#*:} ;; esac
+    if [ "${built#* $bench }" = "$built" ]; then
+      make -s -C "$HERE" VJ=${VJ:-1} BUILD="$dir" RTL_DIR="$dir/rtl" "$dir/Vtb_$bench" > "$dir/make_$bench.log" 2>&1 || {
+        caught="none, tb_$bench does not build"
+        break
+      }
+      built="$built $bench "
+    fi
+    "$dir/Vtb_$bench" +test=$t +seed=1 > "$dir/${bench}_$t.log" 2>&1
+    if ! grep -q "^PASS" "$dir/${bench}_$t.log"; then
       caught=$t
+      log="$dir/${bench}_$t.log"
       break
     fi
   done
+  if [ "${caught#none}" != "$caught" ]; then
+    echo "$name: does not build"
+    missed=1
+    continue
+  fi
   if [ -n "$caught" ]; then
-    echo "$name: caught by $caught ($(grep -m1 -E '^ERROR|Assertion|FAIL|no verdict' "$dir/$caught.log" | cut -c1-100))"
+    echo "$name: caught by $caught ($(grep -m1 -E '^ERROR|Assertion|FAIL|no verdict' "$log" | cut -c1-100))"
   else
     echo "$name: MISSED"
     missed=1

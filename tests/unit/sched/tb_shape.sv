@@ -19,6 +19,7 @@ module tb_shape;
   localparam int REFILL_PHASE  = 0;        // n[4:0] of a refill request
   localparam int REFILL_SETTLE = 12;       // level written within this many cycles of the request
   localparam int LEVEL_MIN     = -131072;
+  localparam int SWEEP_CYCLES  = 32;       // state RAM swept in cycles 0 to 31 after a reset
 
   // A class is granted this many cycles after its level reaches 0 or more, on a port with
   // room: the decision and its handshake, behind at most one charge or turn change.
@@ -141,13 +142,9 @@ module tb_shape;
   // Bucket levels and held flags. The flag follows the sign of every level that a refill, a
   // charge or a write leaves, and a reset clears it while the level is kept. Charges and
   // refills apply in the order of their requests, a charge first in a tie, as the port model
-  // calls them. Where a reset leaves two levels possible, the other one is kept in other_level
-  // until a decision or a readback tells them apart.
+  // calls them.
   int     level [NCLASS];
   bit     held [NCLASS];
-  bit     level_known [NCLASS];
-  bit     has_other [NCLASS];
-  int     other_level [NCLASS];
 
   // SHAPE before its last write, which a decision that started during the access may still use
   bit [NCLASS-1:0] shaped_before;
@@ -169,8 +166,6 @@ module tb_shape;
 
   longint credit [NCLASS];
   longint refills [NCLASS];
-  int     orders_open = 0;
-  int     orders_settled = 0;
 
   function automatic bit eligible_now(input int c);
     return !ref_shaped[c] || !held[c];
@@ -186,13 +181,17 @@ module tb_shape;
     return -1;
   endfunction
 
-  // what a core reset leaves: levels and rates kept, everything else at its reset value
+  // what a core reset leaves: the sweep sets every level and rate to 0
   function automatic void ref_reset();
+    model_serial++;
     for (int c = 0; c < NCLASS; c++) begin
       ref_quantum[c]  = 1536;
+      ref_mantissa[c] = 0;
+      ref_exponent[c] = 0;
+      ref_burst[c]    = 0;
+      level[c]        = 0;
       held[c]         = 1'b0;
       prev_held[c]    = 1'b0;
-      has_other[c]    = 1'b0;
       unsure_until[c] = -1;
       last_refill[c]  = -100;
       last_charge[c]  = -100;
@@ -207,13 +206,8 @@ module tb_shape;
 
   function automatic void ref_power_up();
     for (int c = 0; c < NCLASS; c++) begin
-      ref_mantissa[c] = 0;
-      ref_exponent[c] = 0;
-      ref_burst[c]    = 0;
-      level[c]        = 0;
-      level_known[c]  = 1'b0;
-      credit[c]       = 0;
-      refills[c]      = 0;
+      credit[c]  = 0;
+      refills[c] = 0;
     end
     ref_reset();
   endfunction
@@ -262,13 +256,18 @@ module tb_shape;
     return -2;
   endfunction
 
-  // Candidates now, as they may have been before the last refills or writes, and with the
-  // other levels. A decision that started while a refill was open may have seen either in
-  // any of its turn changes.
+  // Candidates now, and as they may have been before the last refills or writes. A decision
+  // that started while a refill was open may have seen either in any of its turn changes.
   longint decision_start = 0;
 
-  function automatic void eligibility(output bit [NCLASS-1:0] elig_now, output bit [NCLASS-1:0] elig_before,
-                                      output bit [NCLASS-1:0] elig_other);
+  // Every change of the reference bumps model_serial, so that the port model can reuse its
+  // last answer to grant_due while nothing changes and no refill or write is settling.
+  int     model_serial = 0;
+  int     due_serial = -1;
+  bit     due_answer;
+  longint unsure_horizon = -1;
+
+  function automatic void eligibility(output bit [NCLASS-1:0] elig_now, output bit [NCLASS-1:0] elig_before);
     for (int c = 0; c < NCLASS; c++) begin
       bit shaped_then;
       bit held_then;
@@ -276,76 +275,59 @@ module tb_shape;
       shaped_then    = (decision_start <= shape_unsure_until) ? shaped_before[c] : ref_shaped[c];
       held_then      = (decision_start <= unsure_until[c]) ? prev_held[c] : held[c];
       elig_before[c] = !shaped_then || !held_then;
-      elig_other[c]  = has_other[c] ? (!ref_shaped[c] || (other_level[c] >= 0)) : elig_now[c];
     end
   endfunction
 
   // true if the scheduler must offer a class whichever way the open timing goes
   function automatic bit grant_due(input bit [NCLASS-1:0] avail, input int len [NCLASS]);
-    bit [NCLASS-1:0] e_now, e_before, e_other;
+    bit [NCLASS-1:0] e_now, e_before;
     drr_t s;
-    eligibility(e_now, e_before, e_other);
+    if ((due_serial == model_serial) && (cycle > unsure_horizon))
+      return due_answer;
+    due_serial = model_serial;
+    due_answer = 1'b0;
+    eligibility(e_now, e_before);
     s = drr;
     if (decide(avail, len, e_now, e_now, 0, s) < 0)
       return 1'b0;
     s = drr;
     if (decide(avail, len, e_before, e_before, 0, s) < 0)
       return 1'b0;
-    s = drr;
-    if (decide(avail, len, e_other, e_other, 0, s) < 0)
-      return 1'b0;
+    due_answer = 1'b1;
     return 1'b1;
   endfunction
 
   // Checks a grant against every allowed order of events, and keeps the reference states of
   // those that give the same class.
   function automatic bit check_grant(input int got, input bit [NCLASS-1:0] avail, input int len [NCLASS]);
-    bit [NCLASS-1:0] e_now, e_before, e_other, changing, others;
+    bit [NCLASS-1:0] e_now, e_before, changing;
     bit [NCLASS-1:0] case_first [$];
     bit [NCLASS-1:0] case_later [$];
     int              case_flip [$];
-    int              case_other [$];
-    bit              matched [$];
     drr_t            result [$];
     int              first;
-    bit              other_fits [NCLASS];
-    bit              main_fits [NCLASS];
     string           tried;
+    model_serial++;
 
-    eligibility(e_now, e_before, e_other);
+    eligibility(e_now, e_before);
     changing = e_before ^ e_now;
-    others   = e_other ^ e_now;
 
-    case_first.push_back(e_now); case_later.push_back(e_now); case_flip.push_back(0); case_other.push_back(-1);
+    // every class whose flag changed lately may flip between any two turn changes
+    case_first.push_back(e_now); case_later.push_back(e_now); case_flip.push_back(0);
     for (int c = 0; c < NCLASS; c++)
       if (changing[c])
         for (int j = 1; j <= 31; j++) begin
           case_first.push_back(e_now ^ (NCLASS'(1) << c));
           case_later.push_back(e_now);
           case_flip.push_back((j == 31) ? 1000 : j);
-          case_other.push_back(-1);
         end
     if ($countones(changing) > 1)
       for (int j = 1; j <= 31; j++) begin
-        case_first.push_back(e_before); case_later.push_back(e_now); case_flip.push_back((j == 31) ? 1000 : j); case_other.push_back(-1);
-      end
-    for (int c = 0; c < NCLASS; c++)
-      if (others[c]) begin
-        case_first.push_back(e_now ^ (NCLASS'(1) << c));
-        case_later.push_back(e_now ^ (NCLASS'(1) << c));
-        case_flip.push_back(0);
-        case_other.push_back(c);
-        if (changing != '0) begin
-          case_first.push_back(e_before ^ (NCLASS'(1) << c));
-          case_later.push_back(e_now ^ (NCLASS'(1) << c));
-          case_flip.push_back(1000);
-          case_other.push_back(c);
-        end
+        case_first.push_back(e_before); case_later.push_back(e_now); case_flip.push_back((j == 31) ? 1000 : j);
       end
 
     first = -1;
     for (int h = 0; h < case_first.size(); h++) begin
-      matched.push_back(1'b0);
       foreach (drr_states[i]) begin
         drr_t s;
         int   pick;
@@ -355,7 +337,6 @@ module tb_shape;
         if ((h < 12) && (i == 0))
           tried = {tried, $sformatf(" %0d", pick)};
         if (pick == got) begin
-          matched[h] = 1'b1;
           if (first < 0)
             first = h;
           known = 1'b0;
@@ -377,9 +358,9 @@ module tb_shape;
                drr_states.size());
       for (int c = 0; c < NCLASS; c++)
         if (ref_shaped[c])
-          $display("  class %0d: held %0d, refill %0d from %0d, charge %0d of %0d from %0d, other level %0d %0d, unsure until %0d, M %0d E %0d B %0d",
-                   c, held[c], last_refill[c], before_refill[c], last_charge[c], charge_len[c], before_charge[c], has_other[c],
-                   other_level[c], unsure_until[c], ref_mantissa[c], ref_exponent[c], ref_burst[c]);
+          $display("  class %0d: held %0d, refill %0d from %0d, charge %0d of %0d from %0d, unsure until %0d, M %0d E %0d B %0d",
+                   c, held[c], last_refill[c], before_refill[c], last_charge[c], charge_len[c], before_charge[c],
+                   unsure_until[c], ref_mantissa[c], ref_exponent[c], ref_burst[c]);
       return 1'b0;
     end
     if (trace)
@@ -387,44 +368,18 @@ module tb_shape;
                e_now & avail, first, result.size(), drr_text(result[0]));
     drr_states = result;
     drr        = result[0];
-
-    // an other level is kept while a hypothesis with it and one without it both fit
-    for (int c = 0; c < NCLASS; c++) begin
-      other_fits[c] = 1'b0;
-      main_fits[c]  = 1'b0;
-    end
-    for (int h = 0; h < case_first.size(); h++)
-      if (matched[h])
-        for (int c = 0; c < NCLASS; c++)
-          if (case_other[h] == c)
-            other_fits[c] = 1'b1;
-          else
-            main_fits[c] = 1'b1;
-    for (int c = 0; c < NCLASS; c++)
-      if (others[c]) begin
-        if (!other_fits[c]) begin
-          has_other[c] = 1'b0;
-          orders_settled++;
-        end else if (!main_fits[c]) begin
-          level[c]     = other_level[c];
-          held[c]      = level[c] < 0;
-          has_other[c] = 1'b0;
-          orders_settled++;
-        end
-      end
     return 1'b1;
   endfunction
 
   // charge at the handshake, in cycle hs
   function automatic void charge(input int c, input int len, input longint hs);
+    model_serial++;
     before_charge[c] = level[c];
     charge_len[c]    = len;
     last_charge[c]   = hs;
     prev_held[c]     = held[c];
     level[c]         = charged(level[c], len);
     held[c]          = level[c] < 0;
-    if (has_other[c])
-      other_level[c] = charged(other_level[c], len);
     // the next decision waits for the charge
     unsure_until[c] = -1;
   endfunction
@@ -438,6 +393,7 @@ module tb_shape;
     round = int'((r >> 8) & 127);
     if (!ref_shaped[k])
       return;
+    model_serial++;
     old_level          = level[k];
     before_refill[k]   = old_level;
     refill_mantissa[k] = ref_mantissa[k];
@@ -452,9 +408,9 @@ module tb_shape;
       credit[k] += level[k] - old_level;
       refills[k]++;
     end
-    if (has_other[k])
-      other_level[k] = refilled(other_level[k], round, ref_mantissa[k], ref_exponent[k], ref_burst[k]);
     unsure_until[k] = r + REFILL_SETTLE + 1;
+    if (unsure_until[k] > unsure_horizon)
+      unsure_horizon = unsure_until[k];
   endfunction
 
   // ------------------------------------------------------------------ port model
@@ -467,6 +423,7 @@ module tb_shape;
   int     class_pct [NCLASS];     // arrival chance at each dequeue
   bit     line_pace = 1'b0;       // busy for the frame's time on a 1 Gb/s line
   bit     always_ready = 1'b0;    // deq_ready kept high, the next packet shown at once
+  bit     ready_after_reset = 1'b0; // deq_ready from the first cycle after a reset
   bit     pause_next = 1'b0;      // the next grant holds the port for pause_cycles
   int     pause_cycles = 10000;
   int     strict_burst_period = 0; // class 7 gets strict_burst_frames frames every so many cycles
@@ -509,6 +466,7 @@ module tb_shape;
   endfunction
 
   function automatic void present();
+    model_serial++;
     for (int c = 0; c < NCLASS; c++) begin
       pkt_avail[c] = backlog[c].size() != 0;
       pkt_len[c]   = pkt_avail[c] ? LEN_W'(backlog[c][0]) : LEN_W'(urand(2048));
@@ -518,7 +476,7 @@ module tb_shape;
   always @(posedge clk) begin
     if (!rst_n) begin
       deq_ready <= 1'b0;
-      busy_left = 20;
+      busy_left = ready_after_reset ? 0 : SWEEP_CYCLES + 8;
       offer_wait = 0;
     end else begin
       int len [NCLASS];
@@ -627,12 +585,15 @@ module tb_shape;
   // the reference takes a write in the cycle of its request
   function automatic void ref_write(input logic [7:0] addr, input logic [31:0] data);
     int c;
+    model_serial++;
     c = int'(addr[4:2]);
     if (addr == A_MODE)
       ref_strict = data[7:0];
     else if (addr == A_SHAPE) begin
       shaped_before      = ref_shaped;
       shape_unsure_until = cycle + 2;
+      if (shape_unsure_until > unsure_horizon)
+        unsure_horizon = shape_unsure_until;
       ref_shaped         = data[7:0];
     end else if ((addr >= A_QUANTUM) && (addr < A_DEFICIT))
       ref_quantum[c] = int'(data[15:0]);
@@ -641,9 +602,9 @@ module tb_shape;
       prev_held[c]    = held[c];
       level[c]        = int'(signed'(data[17:0]));
       held[c]         = level[c] < 0;
-      level_known[c]  = 1'b1;
-      has_other[c]    = 1'b0;
       unsure_until[c] = cycle + 11;
+      if (unsure_until[c] > unsure_horizon)
+        unsure_horizon = unsure_until[c];
     end else if ((addr >= A_RATE) && (addr < A_RATE + 8'd32)) begin
       ref_mantissa[c] = int'(data[9:0]);
       ref_exponent[c] = int'(data[12:10]);
@@ -689,11 +650,14 @@ module tb_shape;
     ack_cycle   = cycle;
     agent_rdata = rb_rsp.rdata;
     if (ack_check && rst_n) begin
-      if (ram_register(agent_addr) && (req_cycle >= 16) && (n > 10))
+      if (ram_register(agent_addr) && (req_cycle >= SWEEP_CYCLES) && (n > 10))
         fail($sformatf("register 0x%02h acknowledged %0d cycles after its request, more than 10", agent_addr, n));
-      if (ram_register(agent_addr) && (req_cycle < 16) && (n > 26))
-        fail($sformatf("register 0x%02h requested in cycle %0d after reset acknowledged after %0d cycles, more than 26",
-                       agent_addr, req_cycle, n));
+      if (ram_register(agent_addr) && (req_cycle < SWEEP_CYCLES) && (n > SWEEP_CYCLES + 10))
+        fail($sformatf("register 0x%02h requested in cycle %0d after reset acknowledged after %0d cycles, more than %0d",
+                       agent_addr, req_cycle, n, SWEEP_CYCLES + 10));
+      if (ram_register(agent_addr) && (req_cycle < SWEEP_CYCLES) && (cycle <= SWEEP_CYCLES))
+        fail($sformatf("register 0x%02h requested in cycle %0d after reset acknowledged in cycle %0d, within the sweep",
+                       agent_addr, req_cycle, cycle));
       if (!ram_register(agent_addr) && (n != 2))
         fail($sformatf("register 0x%02h acknowledged %0d cycles after its request, not 2", agent_addr, n));
     end
@@ -771,12 +735,24 @@ module tb_shape;
     write_reg(A_LEVEL + 8'(4 * c), 32'(lvl) & 32'h3FFFF);
   endtask
 
+  // From a falling edge, waits n cycles in one delay and ends just before the falling edge
+  // n cycles on, so that a following @(negedge clk) finds that edge. A wait per cycle would
+  // cost most of the run time of the long tests.
+  task automatic skip_cycles(input longint n);
+    if (n > 0)
+      #(20.0 * real'(n) - 5.0);
+  endtask
+
   // waits for a falling edge after which the next access is requested in a cycle with
   // cycle mod 256 = offset
   task automatic align(input int offset);
-    do
+    longint d;
+    @(negedge clk);
+    d = (longint'(offset) - (cycle + 1) + 256 * 4) % 256;
+    if (d > 3)
+      skip_cycles(d - 2);
+    while (((cycle + 1) % 256) != longint'(offset))
       @(negedge clk);
-    while (((cycle + 1) % 256) != longint'(offset));
   endtask
 
   // refill request offset of class c within its 256-cycle round
@@ -797,27 +773,15 @@ module tb_shape;
       @(negedge clk);
   endtask
 
-  // compares a LEVEL value with the reference, and settles an open order of events by it
+  // compares a LEVEL value with the reference
   function automatic void compare_level(input int c, input logic [31:0] v, input string where);
     int got;
+    model_serial++;
     got = int'(signed'(v[17:0]));
     if (v[31:18] != '0)
       fail($sformatf("%s: LEVEL %0d bits 31 to 18 read 0x%0h", where, c, v[31:18]));
-    if (!level_known[c]) begin
-      level[c]       = got;
-      level_known[c] = 1'b1;
-    end else if (got == level[c]) begin
-      if (has_other[c])
-        orders_settled++;
-      has_other[c] = 1'b0;
-    end else if (has_other[c] && (got == other_level[c])) begin
-      level[c]     = other_level[c];
-      held[c]      = level[c] < 0;
-      has_other[c] = 1'b0;
-      orders_settled++;
-    end else
-      fail($sformatf("%s: LEVEL %0d reads %0d, reference %0d%s", where, c, got, level[c],
-                     has_other[c] ? $sformatf(" or %0d", other_level[c]) : ""));
+    if (got != level[c])
+      fail($sformatf("%s: LEVEL %0d reads %0d, reference %0d", where, c, got, level[c]));
   endfunction
 
   // reads LEVEL of class c away from its refill
@@ -844,6 +808,7 @@ module tb_shape;
     end else begin
       drr_states = kept;
       drr        = kept[0];
+      model_serial++;
     end
   endtask
 
@@ -880,6 +845,10 @@ module tb_shape;
   task automatic run_cycles(input longint n);
     longint stop_at;
     stop_at = cycle + n;
+    if (n > 8) begin
+      @(negedge clk);
+      skip_cycles(stop_at - cycle - 3);
+    end
     while (cycle < stop_at)
       @(posedge clk);
   endtask
@@ -1254,7 +1223,7 @@ module tb_shape;
     for (int c = 0; c < NCLASS; c++) begin
       clear_of_refill(c);
       set_rate(c, 16 + urand(1008), urand(3), urand(4));
-      if ((urand(2) == 1) || !level_known[c]) begin
+      if (urand(2) == 1) begin
         clear_of_refill(c);
         set_level(c, urand(3600) - 1522);
       end
@@ -1269,7 +1238,7 @@ module tb_shape;
   int lockstep_cycles = 0;
 
   always @(negedge clk)
-    if (lockstep && rst_n) begin
+    if (lockstep && rst_n && (cycle >= SWEEP_CYCLES)) begin
       lockstep_cycles++;
       if ((deq_valid !== r10_deq_valid) || (deq_valid && (deq_cls !== r10_deq_cls)))
         fail($sformatf("off: deq_valid %0d class %0d, release 1.0 deq_valid %0d class %0d", deq_valid, deq_cls,
@@ -1447,6 +1416,7 @@ module tb_shape;
 
     // B = 0 at 100 Mb/s: the level stays below M, and one frame leaves, long or short
   task automatic test_burst_min();
+    int idle_level;
     for (int i = 0; i < 2; i++) begin
       hold();
       traffic_off();
@@ -1468,9 +1438,10 @@ module tb_shape;
       always_ready  = 1'b1;
       clear_counts();
       align((refill_offset(5) + 20) % 256);
+      idle_level = level[5];
       release_hold();
       run_cycles(200);
-      $display("burst_min: from level %0d, %0d frames of %0d bytes before the class is held", level[5] + 0, grants[5],
+      $display("burst_min: from level %0d, %0d frames of %0d bytes before the class is held", idle_level, grants[5],
                class_len[5]);
       if (grants[5] != 1)
         fail($sformatf("B = 0: %0d frames of %0d bytes left from an idle bucket, expected 1", grants[5], class_len[5]));
@@ -1766,8 +1737,8 @@ module tb_shape;
     $display("drr_example: %0d frames of class 0, %0d of class 1", grants[0], grants[1]);
   endtask
 
-    // strict and DRR classes, shaped and unshaped, random configuration and traffic
-  task automatic test_mix();
+  // a charge and a refill of one class requested close together
+  task automatic test_order();
     int same_cycle;
 
     // A charge and a refill of one class requested in one cycle run charge first, and
@@ -1801,7 +1772,7 @@ module tb_shape;
       if (log_cycle.size() != 1)
         fail($sformatf("%0d grants of class 7, expected 1", log_cycle.size()));
       else begin
-        $display("mix: handshake %0d cycles from the refill request, level %0d", log_cycle[0] - r, level[7]);
+        $display("order: handshake %0d cycles from the refill request, level %0d", log_cycle[0] - r, level[7]);
         if (log_cycle[0] == r)
           same_cycle++;
       end
@@ -1809,7 +1780,10 @@ module tb_shape;
     if (same_cycle == 0)
       fail("no handshake fell in the cycle of the refill request");
     backlog[7].delete();
+  endtask
 
+  // strict and DRR classes, shaped and unshaped, random configuration and traffic
+  task automatic test_mix();
     for (int round = 0; round < 12; round++) begin
       bit short_quanta;
       short_quanta = (round % 4) == 3;
@@ -1830,7 +1804,6 @@ module tb_shape;
         release_hold();
       end
     end
-    $display("mix: %0d dequeues, %0d orders open at some point, %0d settled", deqs, orders_open, orders_settled);
   endtask
 
     // shaping off: every decision and register answer in the same cycle as release 1.0
@@ -1839,7 +1812,7 @@ module tb_shape;
     logic [31:0] want;
 
     for (int round = 0; round < 12; round++) begin
-      if (round == 4) begin
+      if (round == 9) begin
         // LEVEL and RATE are new registers, so they are written with the comparison off
         hold();
         lockstep = 1'b0;
@@ -1855,16 +1828,22 @@ module tb_shape;
         release_hold();
       end
       if (round == 8) begin
-        // reset in mid-traffic, and accesses in the first cycles after it
+        // Reset in mid-traffic, and accesses in the first cycles after it. Release 1.0
+        // sweeps 16 words and the scheduler 32, so the answers are compared from the next
+        // cycle on, with the port held until then.
         run_cycles(urand(300));
         @(negedge clk);
-        rst_n = 1'b0;
+        lockstep  = 1'b0;
+        hold_port = 1'b1;
+        rst_n     = 1'b0;
         ref_reset();
         repeat (2) @(posedge clk);
         #1 rst_n = 1'b1;
         access_at(1'b1, A_QUANTUM + 8'd8, 32'd700, 0, v);
         access_at(1'b0, A_DEFICIT + 8'd8, '0, cycle + 1, v);
         access_at(1'b1, A_SHAPE, 32'h0, cycle + 1, v);
+        run_cycles(4);
+        lockstep = 1'b1;
       end
       hold();
       write_reg(A_MODE, 32'(8'(urand(256)) & 8'(urand(256))));
@@ -1914,11 +1893,6 @@ module tb_shape;
     for (int c = 0; c < NCLASS; c++)
       class_full[c] = 1'b1;
     write_reg(A_MODE, 32'h81);
-    for (int c = 0; c < NCLASS; c++)
-      if (!level_known[c]) begin
-        clear_of_refill(c);
-        set_level(c, 0);
-      end
     clear_of_refill(7);
     set_rate(7, 200, 0, 1);
     clear_of_refill(0);
@@ -1996,7 +1970,7 @@ module tb_shape;
         offsets.push_back(int'(w - r));
         level[3]       = got;
         held[3]        = got < 0;
-        level_known[3] = 1'b1;
+        model_serial++;
       end
     check_meetings("refill", start_ok, offsets);
     clear_of_refill(3);
@@ -2182,6 +2156,7 @@ module tb_shape;
       offsets.push_back(int'(w - h));
       level[7] = got;
       held[7]  = got < 0;
+      model_serial++;
     end
     check_meetings("charge", start_ok, offsets);
 
@@ -2364,11 +2339,10 @@ module tb_shape;
     release_hold();
   endtask
 
-    // reset in mid-traffic with shaping on, and accesses in the first cycles after it
+  // reset in mid-traffic with shaping on, accesses in the first cycle after it, and resets
+  // that cut LEVEL and RATE writes short
   task automatic test_reset();
     logic [31:0] v;
-    int rates [NCLASS];
-
     hold();
     traffic_off();
     for (int c = 0; c < NCLASS; c++) begin
@@ -2378,9 +2352,8 @@ module tb_shape;
     end
     write_reg(A_MODE, 32'hC1);
     for (int c = 0; c < NCLASS; c++) begin
-      rates[c] = 50 + 60 * c;
       clear_of_refill(c);
-      set_rate(c, rates[c], c % 2, c);
+      set_rate(c, 50 + 60 * c, c % 2, c);
       clear_of_refill(c);
       set_level(c, 300 * c - 1000);
     end
@@ -2388,42 +2361,38 @@ module tb_shape;
     release_hold();
 
     for (int i = 0; i < 6; i++) begin
-      int unknown;
+      longint first_grant;
       run_deqs(200 + urand(300));
       run_cycles(urand(40));
-      // a charge or a refill close to the reset may or may not be written
-      unknown = 0;
-      for (int c = 0; c < NCLASS; c++) begin
-        if ((cycle - last_charge[c] <= 8) && (cycle - last_refill[c] <= REFILL_SETTLE + 1)) begin
-          level_known[c] = 1'b0;
-          unknown++;
-        end else if (cycle - last_charge[c] <= 8) begin
-          has_other[c]   = 1'b1;
-          other_level[c] = before_charge[c];
-        end else if (cycle - last_refill[c] <= REFILL_SETTLE + 1) begin
-          has_other[c]   = 1'b1;
-          other_level[c] = before_refill[c];
-        end
-      end
+      // the port is ready from the first cycle after the reset, so that a decision made
+      // during the sweep would show
       @(negedge clk);
-      hold_port = 1'b1;
-      rst_n     = 1'b0;
+      ready_after_reset = 1'b1;
+      rst_n = 1'b0;
       ref_reset();
+      log_cycle.delete();
+      log_class.delete();
       repeat (2 + urand(3)) @(posedge clk);
       #1 rst_n = 1'b1;
 
-      // an access in the first cycle after the reset
       case (i % 3)
         0: begin
           access_at(1'b0, A_LEVEL + 8'd20, '0, 0, v);
           compare_level(5, v, "read in the first cycle after reset");
         end
         1: access_at(1'b1, A_QUANTUM + 8'd8, 32'd1536, 0, v);
-        default: access_at(1'b0, A_SHAPE, '0, 0, v);
+        default: access_at(1'b0, A_RATE + 8'd12, '0, 0, v);
       endcase
-      $display("reset %0d: access in cycle 0 after reset acknowledged after %0d cycles, %0d levels left open", i, ack_cycles,
-               unknown);
+      $display("reset %0d: access in cycle 0 after reset acknowledged after %0d cycles", i, ack_cycles);
+      if ((i % 3 == 2) && (v != '0))
+        fail($sformatf("RATE 3 read in the first cycle after reset gives 0x%05h", v));
       hold();
+      ready_after_reset = 1'b0;
+      first_grant = (log_cycle.size() != 0) ? log_cycle[0] : -1;
+      $display("reset %0d: first grant after reset in cycle %0d", i, first_grant);
+      if ((first_grant >= 0) && (first_grant <= SWEEP_CYCLES))
+        fail($sformatf("grant in cycle %0d after reset, during the sweep of cycles 0 to %0d", first_grant,
+                       SWEEP_CYCLES - 1));
       read_reg(A_SHAPE, v);
       if (v != '0)
         fail($sformatf("SHAPE reads 0x%08h after reset", v));
@@ -2431,23 +2400,27 @@ module tb_shape;
       if (v != '0)
         fail($sformatf("MODE reads 0x%08h after reset", v));
       read_reg(A_STATUS, v);
-      if (v != 32'h10)
-        fail($sformatf("STATUS reads 0x%08h after reset", v));
+      if (v[4] != 1'b1)
+        fail($sformatf("STATUS reads 0x%08h after reset, the state RAM not initialised", v));
       for (int c = 0; c < NCLASS; c++) begin
         check_level(c, "after reset");
         read_reg(A_RATE + 8'(4 * c), v);
-        if (v != rate_word(rates[c], c % 2, c))
-          fail($sformatf("RATE %0d reads 0x%05h after reset, written 0x%05h", c, v, rate_word(rates[c], c % 2, c)));
+        if (v != '0)
+          fail($sformatf("RATE %0d reads 0x%05h after reset, expected 0", c, v));
         read_reg(A_QUANTUM + 8'(4 * c), v);
         if (v != 32'd1536)
           fail($sformatf("QUANTUM %0d reads %0d after reset", c, v));
         check_deficit(c, "after reset");
       end
 
-      // shaped again without a LEVEL write: the held flags start clear, and each class
-      // follows its kept level from its first charge or refill
-      for (int c = 0; c < NCLASS; c++)
+      // shaped again with rates and levels written
+      for (int c = 0; c < NCLASS; c++) begin
         set_quantum(c, 500 + 300 * c);
+        clear_of_refill(c);
+        set_rate(c, 50 + 60 * c, c % 2, c);
+        clear_of_refill(c);
+        set_level(c, 300 * c - 1000 - 100 * i);
+      end
       write_reg(A_MODE, 32'hC1);
       write_shape(8'hFF);
       clear_counts();
@@ -2457,17 +2430,16 @@ module tb_shape;
     hold();
     readback_all("after the resets");
 
-    // the example of the specification: shaped again from a kept level of -1,000 without a
-    // LEVEL write, the class is granted one 1,518-byte frame and is then held at -2,518
+    // shaped again after a reset with only its RATE written, the class starts from an empty
+    // bucket: one 1,518-byte frame from level 0, then held at -1,518
     traffic_off();
     write_shape(8'h00);
-    clear_of_refill(3);
-    set_rate(3, 64, 0, 0);
     clear_of_refill(3);
     set_level(3, -1000);
     do_reset();
     run_cycles(40);
     write_reg(A_MODE, 32'h08);
+    set_rate(3, 64, 0, 0);
     class_full[3] = 1'b1;
     class_len[3]  = 1518;
     clear_counts();
@@ -2475,43 +2447,40 @@ module tb_shape;
     write_reg(A_SHAPE, 32'h08);
     release_hold();
     run_cycles(150);
-    hold();
-    $display("reset: class 3 shaped again at a kept level of -1,000 sent %0d frames", grants[3]);
+    $display("reset: class 3 shaped again with only RATE written sent %0d frames", grants[3]);
     if (grants[3] != 1)
-      fail($sformatf("class 3 shaped again at a kept level of -1,000 sent %0d frames, expected 1", grants[3]));
-    check_level(3, "shaped again without a LEVEL write");
-    if (level[3] != -2518)
-      fail($sformatf("class 3 level %0d after its frame, expected -2,518", level[3]));
+      fail($sformatf("class 3 shaped again from an empty bucket sent %0d frames, expected 1", grants[3]));
+    check_level(3, "shaped again after a reset");
+    if (level[3] != -1518)
+      fail($sformatf("class 3 level %0d after its frame, expected -1,518", level[3]));
+    hold();
 
-    // a reset in the cycles around a LEVEL write: the level reads the old or the new value
+    // a reset asserted 1 to 4 cycles after a LEVEL or a RATE write request: the sweep leaves 0
     traffic_off();
-    for (int k = 0; k < 4; k++) begin
-      int old_level;
-      int new_level;
+    for (int k = 0; k < 8; k++) begin
+      logic [7:0] addr;
+      addr = (k < 4) ? A_LEVEL + 8'd24 : A_RATE + 8'd24;
       clear_of_refill(6);
-      set_level(6, 1111 * (k + 1));
-      old_level = level[6];
-      new_level = -2222 * (k + 1);
+      write_reg(addr, 32'h1_2345);
       @(negedge clk);
       rb_req.valid = 1'b1;
       rb_req.we    = 1'b1;
-      rb_req.addr  = {2'(PORT), 2'b00, A_LEVEL + 8'd24};
-      rb_req.wdata = 32'(new_level) & 32'h3FFFF;
+      rb_req.addr  = {2'(PORT), 2'b00, addr};
+      rb_req.wdata = 32'h2_5432;
       @(negedge clk);
       rb_req.valid = 1'b0;
-      repeat (k) @(negedge clk);
+      repeat (k % 4) @(negedge clk);
       rst_n = 1'b0;
       ref_reset();
       repeat (3) @(posedge clk);
       #1 rst_n = 1'b1;
-      level[6]       = new_level;
-      has_other[6]   = 1'b1;
-      other_level[6] = old_level;
       run_cycles(40);
-      read_reg(A_LEVEL + 8'd24, v);
-      $display("reset: asserted %0d cycles after a LEVEL write request, LEVEL reads %0d (old %0d, new %0d)", k + 1,
-               int'(signed'(v[17:0])), old_level, new_level);
-      compare_level(6, v, "reset around a LEVEL write");
+      read_reg(addr, v);
+      $display("reset: asserted %0d cycles after a %s write request, the register reads 0x%05h", k % 4 + 1,
+               (k < 4) ? "LEVEL" : "RATE", v);
+      if (v != '0)
+        fail($sformatf("%s 6 reads 0x%05h after a reset %0d cycles after its write request, expected 0",
+                       (k < 4) ? "LEVEL" : "RATE", v, k % 4 + 1));
     end
   endtask
 
@@ -2589,6 +2558,7 @@ module tb_shape;
     if ((mem_stat.dbe_count != 1) || (mem_stat.last_addr != 16'd14))
       fail($sformatf("double-bit error: count %0d, address %0d, expected 1 and 14", mem_stat.dbe_count, mem_stat.last_addr));
     level[3] = 1000 ^ 3;
+    model_serial++;
 
     write_shape(8'h08);
     release_hold();
@@ -2610,6 +2580,7 @@ module tb_shape;
     clear_of_refill(5);
     set_rate(5, 64, 0, 31);
     ref_mantissa[5] = 64 ^ 3;
+    model_serial++;
     clear_of_refill(5);
     set_level(5, -10000);
     write_shape(8'h28);
@@ -2727,6 +2698,15 @@ module tb_shape;
     if (test == "drr_example") begin
       known = 1'b1;
       test_drr_example();
+      done = 1'b1;
+    end
+  end
+
+  initial begin
+    @(go);
+    if (test == "order") begin
+      known = 1'b1;
+      test_order();
       done = 1'b1;
     end
   end
