@@ -327,6 +327,20 @@ own. With the scheduler's strict grants removed (``grant_strict`` tied low), the
 ``strict`` test waited for ever, and ``make unit-sched UNIT_TIMEOUT=90s`` failed with exit
 code 124.
 
+The scheduler has a second unit testbench for shaping (``tests/unit/sched/tb_shape.sv``),
+which ``make unit-sched`` runs after the release 1.0 tests. Its reference model follows the
+Shaping section of the scheduler page: buckets refilled in their slots and charged at each
+handshake, held flags, resume flags, and the strict and DRR choice among the classes that
+shaping allows. Every grant and every ``LEVEL`` and ``DEFICIT`` read is checked against it.
+The ``off`` test runs release 1.0's scheduler (``r10_sched.sv``, made from commit a60efbf by
+``make -C tests/unit/sched r10``) beside the shaping one and compares their outputs in every
+cycle. Rates are measured on a port that is always ready, so that a test costs only the
+scheduler's own cycles. The 1 Mb/s measurement needs 11.7 million cycles, about 45 seconds,
+and is left out of ``make unit-sched``. ``make -C tests/unit/sched shape-long`` runs it, and
+neither CI nor ``make release`` calls that target yet. ``make -C tests/unit/sched mutants``
+builds both testbenches on each seeded bug of ``mutants.txt`` and fails unless every one is
+caught.
+
 One case can be run alone, for example
 ``build/tb/obj/tm_tb --case tests/cases/smoke.case --seed 7``. The runner prints one line per
 case and ends with ``N passed, N failed``. A crash, a time-out, a missing ``RESULT`` line or an

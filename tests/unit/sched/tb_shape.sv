@@ -2201,6 +2201,42 @@ module tb_shape;
       write_now(A_LEVEL + 8'(4 * 2), (i % 2 == 0) ? 32'd0 : 32'h3FFFF);
       run_deqs(6);
     end
+
+    // SHAPE set in the cycle in which the turn change to its class starts: the turn ends
+    // with that class, which is then held and passes the turn on, keeping its deficit of
+    // 1,000 with the resume flag
+    hold();
+    write_shape(8'h00);
+    clear_of_refill(2);
+    set_level(2, -1);
+    release_hold();
+    run_deqs(12);
+    for (int i = 0; i < 3; i++) begin
+      int sent;
+      wait_handshake(1);
+      hold_port = 1'b1;
+      repeat (20) @(negedge clk);
+      arrivals();
+      busy_left = 0;
+      hold_port = 1'b0;
+      // deq_ready is high from the next cycle, in which class 1 passes the turn to class 2
+      @(negedge clk);
+      sent = grants[2];
+      write_now(A_SHAPE, 32'h04);
+      hold();
+      read_reg(A_DEFICIT + 8'(4 * 2), v);
+      $display("collide: SHAPE set as the turn passed to class 2: DEFICIT 2 reads 0x%05h, %0d frames of class 2 since",
+               v, grants[2] - sent);
+      if (v != (32'h20000 | 32'd1000))
+        fail($sformatf("SHAPE set during the turn change to class 2: DEFICIT 2 reads 0x%05h, expected 0x%05h", v,
+                       32'h20000 | 32'd1000));
+      if (grants[2] != sent)
+        fail("class 2, shaped at level -1 during the turn change to it, was sent");
+      check_deficit(2, "SHAPE set during the turn change");
+      write_shape(8'h00);
+      release_hold();
+      run_deqs(12);
+    end
     hold();
     readback_all("collide");
   endtask
