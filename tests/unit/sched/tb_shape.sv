@@ -107,6 +107,11 @@ module tb_shape;
       $display("ERROR %0t cycle %0d: %s", $time, cycle, msg);
   endfunction
 
+  // a string-typed choice, since a choice between two literals pads the shorter one
+  function automatic string choose(input bit which, input string first, input string second);
+    return which ? first : second;
+  endfunction
+
   function automatic int urand(input int n);
     return (n <= 1) ? 0 : int'($urandom % n);
   endfunction
@@ -122,9 +127,9 @@ module tb_shape;
 
   function automatic string drr_text(input drr_t s);
     string t;
-    t = $sformatf("turn %0d%s, deficits", s.cur, s.active ? "" : " (none)");
+    t = $sformatf("turn %0d%s, deficits", s.cur, choose(s.active, "", " (none)"));
     for (int c = 0; c < NCLASS; c++)
-      t = {t, $sformatf(" %0d%s", s.deficit[c], s.resume[c] ? "r" : "")};
+      t = {t, $sformatf(" %0d%s", s.deficit[c], choose(s.resume[c], "r", ""))};
     return t;
   endfunction
 
@@ -1000,7 +1005,7 @@ module tb_shape;
     end
     $display("%s: over the %0d grants, most above the rate %0.1f bytes (bound %0d), most below it %0.1f bytes (bound %0.1f%s)",
              name, n, worst_high, cap + 2 * m + frame, -worst_low, real'(m) + r * real'(w) + real'(frame),
-             lower ? "" : ", not checked");
+             choose(lower, "", ", not checked"));
     if (worst_high > real'(cap + 2 * m + frame))
       fail($sformatf("%s: %0.1f bytes above the rate over an interval, more than cap + 2M plus one frame, %0d", name,
                      worst_high, cap + 2 * m + frame));
@@ -1417,6 +1422,7 @@ module tb_shape;
     // B = 0 at 100 Mb/s: the level stays below M, and one frame leaves, long or short
   task automatic test_burst_min();
     int idle_level;
+
     for (int i = 0; i < 2; i++) begin
       hold();
       traffic_off();
@@ -1962,7 +1968,7 @@ module tb_shape;
         access_at(1'b0, A_LEVEL + 8'(4 * 3), '0, r + 30, v0);
         got = int'(signed'(v0[17:0]));
         $display("writes: %s requested %0d cycles from the refill request, took the RAM %0d cycles from it, level %0d",
-                 (pass == 0) ? "LEVEL" : "RATE", d, w - r, got);
+                 choose(pass == 0, "LEVEL", "RATE"), d, w - r, got);
         if (pass == 0)
           settle_start("LEVEL write against a refill", start_ok, r, w, got, w_level, w_level + 100);
         else
@@ -2031,9 +2037,9 @@ module tb_shape;
       release_hold();
       run_cycles(800);
       $display("writes: B lowered from 31 to 0 at level %0d%s: %0d frames back to back, %0d expected", top,
-               (i == 1) ? " and LEVEL written 0" : "", grants[4], want);
+               choose(i == 1, " and LEVEL written 0", ""), grants[4], want);
       if (grants[4] != want)
-        fail($sformatf("B lowered from 31 to 0%s: %0d frames, expected %0d", (i == 1) ? " and LEVEL written 0" : "",
+        fail($sformatf("B lowered from 31 to 0%s: %0d frames, expected %0d", choose(i == 1, " and LEVEL written 0", ""),
                        grants[4], want));
       hold();
       check_level(4, "after B was lowered");
@@ -2417,7 +2423,13 @@ module tb_shape;
           compare_level(5, v, "read in the first cycle after reset");
         end
         1: access_at(1'b1, A_QUANTUM + 8'd8, 32'd1536, 0, v);
-        default: access_at(1'b0, A_RATE + 8'd12, '0, 0, v);
+        default: begin
+          // STATUS is answered during the sweep and shows the state RAM not yet initialised
+          access_at(1'b0, A_STATUS, '0, 0, v);
+          if (v[4] != 1'b0)
+            fail($sformatf("STATUS read in cycle 0 after reset gives 0x%08h, the state RAM initialised", v));
+          access_at(1'b0, A_RATE + 8'd12, '0, cycle + 1, v);
+        end
       endcase
       $display("reset %0d: access in cycle 0 after reset acknowledged after %0d cycles", i, ack_cycles);
       if ((i % 3 == 2) && (v != '0))
@@ -2513,10 +2525,10 @@ module tb_shape;
       run_cycles(40);
       read_reg(addr, v);
       $display("reset: asserted %0d cycles after a %s write request, the register reads 0x%05h", k % 4 + 1,
-               (k < 4) ? "LEVEL" : "RATE", v);
+               choose(k < 4, "LEVEL", "RATE"), v);
       if (v != '0)
         fail($sformatf("%s 6 reads 0x%05h after a reset %0d cycles after its write request, expected 0",
-                       (k < 4) ? "LEVEL" : "RATE", v, k % 4 + 1));
+                       choose(k < 4, "LEVEL", "RATE"), v, k % 4 + 1));
     end
   endtask
 
