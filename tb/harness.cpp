@@ -428,7 +428,10 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
         double bt = bit_ps(rx_speed[p]);
         uint64_t reaction = static_cast<uint64_t>((rx_speed[p] == 1000 ? 1024.0 : 512.0) * bt);
         for (auto& w : dut_paused[p]) w.until_ps = std::min(w.until_ps, f->end_ps);
-        if (f->pause_quanta) dut_paused[p].push_back({f->end_ps + reaction, f->end_ps + static_cast<uint64_t>(f->pause_quanta * 512.0 * bt)});
+        if (f->pause_quanta) {
+          dut_paused[p].push_back({f->end_ps + reaction, f->end_ps + static_cast<uint64_t>(f->pause_quanta * 512.0 * bt)});
+          board.shaping.block(p, f->start_ps, dut_paused[p].back().until_ps);
+        }
       }
       if (sim->now() >= window_start_ps && !window_end_ps) window_rx_bytes[p] += f->bytes.size();
     };
@@ -449,6 +452,7 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   }
   board.on_dut_pause = [this](int port, int quanta, uint64_t end_ps) { phy_rx[port]->pause(quanta, end_ps); };
   board.on_delivered = [this](const FramePtr& f, const TxFrame& t) {
+    if (sim->now() >= window_start_ps && !window_end_ps && f->queue >= 0 && f->queue < 32) window_queue_bytes[f->queue] += t.bytes.size();
     if (on_delivered) on_delivered(f, t);
   };
 }
@@ -480,6 +484,7 @@ void Harness::board_reset(uint64_t hold_ps, bool host_first) {
   top->arst_n = 0;
   top->eval();
   board.board_reset();
+  board.shaping.board_reset(sim->now(), sim->now() + hold_ps);
   for (int p = 0; p < 4; p++) {
     phy_tx[p]->reset_decoder();
     board.tolerate_bad_until_ps[p] = sim->now() + hold_ps + 2000000;
@@ -621,11 +626,13 @@ uint32_t Harness::read(uint16_t address, bool* ok) {
 }
 
 void Harness::write(uint16_t address, uint32_t data) {
+  uint64_t command_ps = sim->now();
   std::vector<uint8_t> answer;
   bool good = host_transaction({0x57, static_cast<uint8_t>(address), static_cast<uint8_t>(address >> 8), static_cast<uint8_t>(data), static_cast<uint8_t>(data >> 8),
                                 static_cast<uint8_t>(data >> 16), static_cast<uint8_t>(data >> 24)},
                                1, answer, host_timeout_ps);
   if (good && answer[0] != 0x77) fail("host.answer", format("write of 0x%04x answered 0x%02x", address, answer[0]));
+  board.shaping.write(address, data, command_ps, sim->now());
 }
 
 }  // namespace tb

@@ -110,6 +110,7 @@ class Harness {
   uint64_t window_start_ps = 0, window_end_ps = 0;
   uint64_t window_tx_bytes[4] = {}, window_tx_frames[4] = {};
   uint64_t window_rx_bytes[4] = {};
+  uint64_t window_queue_bytes[32] = {};   // frame bytes delivered from each queue
 
   // latency of probe frames
   std::function<void(const FramePtr&, const TxFrame&)> on_delivered;

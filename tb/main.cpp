@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <chrono>
 #include <cstring>
+#include <fstream>
 #include <stdexcept>
 
 #include "Vtm_chip.h"
@@ -27,6 +28,14 @@ struct Runner {
   std::vector<FramePtr> payload_victims;
   double phase = 0;
   uint64_t window_enqueued = 0, window_backlog_frames = 0, window_backlog_cycles = 0;
+
+  // what the case requires of the shaping monitor at its end
+  struct ShapingExpectation {
+    std::vector<int> queues;
+    uint64_t min_frames, min_windows;
+  };
+  std::vector<ShapingExpectation> shaping_expected;
+  std::string lower_bound_run;
 
   // register values before a poisoned frame
   uint32_t poison_ecc_count[2] = {}, poison_tx_ecc[2] = {}, poison_tx_ecc_events[2] = {};
@@ -520,6 +529,8 @@ struct Runner {
       // the frame on the line and those in the transmit FIFO (32 beats) may be lost
       for (int p = 0; p < 4; p++) h.board.tolerate_bad_until_ps[p] = h.sim->now() + hold + 2 * US;
       h.board.allow_transmit_loss(10);
+      h.board.shaping.departures_unknown(h.sim->now());
+      for (int p = 0; p < 4; p++) h.board.shaping.block(p, h.sim->now(), h.sim->now() + hold + h.board.shaping.settle_ps);
       int releases = h.transmit_releases;
       dut.soft_reset(1u << 4);
       h.wait(hold);
@@ -598,6 +609,7 @@ struct Runner {
         h.window_start_ps = h.sim->now();
         h.window_end_ps = 0;
         for (int p = 0; p < 4; p++) h.window_tx_bytes[p] = h.window_tx_frames[p] = h.window_rx_bytes[p] = 0;
+        for (int q = 0; q < 32; q++) h.window_queue_bytes[q] = 0;
         for (int c = 0; c < 2; c++) h.sdram[c]->clear_counts();
         window_enqueued = h.enqueued;
         window_backlog_frames = h.backlog_frames;
@@ -620,6 +632,32 @@ struct Runner {
         double mbps = h.window_tx_bytes[p] * 8.0 / span_us;
         if (mbps < st.real("min_mbps", 0)) fail("rate", format("port %d carried %.1f Mb/s, expected at least %.1f", p, mbps, st.real("min_mbps", 0)));
       }
+    } else if (k == "expect_queue_rate") {
+      // frame bytes delivered from the listed queues together, over the measurement window
+      double span_us = ((h.window_end_ps ? h.window_end_ps : h.sim->now()) - h.window_start_ps) * 1e-6;
+      std::vector<int> queues = st.list("queues", {});
+      uint64_t total = 0;
+      std::string names;
+      for (int q : queues) {
+        if (q < 0 || q > 31) throw std::runtime_error("queue out of range");
+        total += h.window_queue_bytes[q];
+        names += (names.empty() ? "" : ",") + std::to_string(q);
+      }
+      double mbps = span_us > 0 ? total * 8.0 / span_us : 0;
+      std::printf("MEASURE queues=%s out_mbps=%.3f window_us=%.1f\n", names.c_str(), mbps, span_us);
+      if (mbps < st.real("min_mbps", 0) || (st.has("max_mbps") && mbps > st.real("max_mbps", 0)))
+        fail("rate.queue", format("queues %s carried %.3f Mb/s, expected %.3f to %s", names.c_str(), mbps, st.real("min_mbps", 0),
+                                  st.has("max_mbps") ? format("%.3f", st.real("max_mbps", 0)).c_str() : "any"));
+    } else if (k == "shape_exempt") {
+      for (int q : st.list("queues", {})) {
+        if (q < 0 || q > 31) throw std::runtime_error("queue out of range");
+        h.board.shaping.exempt(q);
+      }
+    } else if (k == "expect_shaping") {
+      std::vector<int> queues = st.list("queues", {});
+      for (int q : queues)
+        if (q < 0 || q > 31) throw std::runtime_error("queue out of range");
+      shaping_expected.push_back({queues, static_cast<uint64_t>(st.integer("min_frames", 1)), static_cast<uint64_t>(st.integer("min_windows", 0))});
     } else if (k == "expect_util") {
       double u0 = h.sdram[0]->edges ? static_cast<double>(h.sdram[0]->data_edges) / h.sdram[0]->edges : 0;
       double u1 = h.sdram[1]->edges ? static_cast<double>(h.sdram[1]->data_edges) / h.sdram[1]->edges : 0;
@@ -636,6 +674,30 @@ struct Runner {
       std::printf("MEASURE capture phase now %.0f ps after clk_sdram (%+.0f ps from the build setting)\n", phase + h.phase_offset_ps, h.phase_offset_ps);
     } else {
       throw std::runtime_error("no action for " + k);
+    }
+  }
+
+  // The monitor's lower bound needs a window of 10 ms in which a queue stays backlogged. A
+  // shaped queue that had none fails, unless the case names the full-length run that checks it.
+  void finish_shaping() {
+    ShapingMonitor& m = h.board.shaping;
+    m.finish(h.sim->now());
+    for (auto& e : shaping_expected)
+      for (int q : e.queues) {
+        ShapingMonitor::Report r = m.report(q);
+        if (r.frames_checked < e.min_frames)
+          fail("shape.unchecked", format("queue %d: %llu frames held to the upper bound, expected at least %llu", q, static_cast<unsigned long long>(r.frames_checked),
+                                         static_cast<unsigned long long>(e.min_frames)));
+        if (r.windows_checked < e.min_windows)
+          fail("shape.unchecked", format("queue %d: %llu windows held to the lower bound, expected at least %llu", q, static_cast<unsigned long long>(r.windows_checked),
+                                         static_cast<unsigned long long>(e.min_windows)));
+      }
+    for (int q = 0; q < 32; q++) {
+      if (!m.ever_shaped(q) || m.report(q).windows_checked) continue;
+      if (lower_bound_run.empty())
+        fail("shape.unchecked", format("queue %d was shaped, but no window of %.0f ms held it to the lower bound and the case names no run that does", q, m.window_ps * 1e-9));
+      else
+        std::printf("NOTE queue %d: lower bound not checked here (no %.0f ms window), full/%s checks it\n", q, m.window_ps * 1e-9, lower_bound_run.c_str());
     }
   }
 
@@ -703,7 +765,7 @@ int main(int argc, char** argv) {
   std::string expected_check;
   uint64_t seed = options.seed;
   double phase = options.sdram_phase_ps, drift_ppm = 100, drift_period_us = 400;
-  std::string fault;
+  std::string fault, lower_bound_run;
   bool counters_on = true;
   int pulses = 1;
   std::vector<std::pair<int, int>> start_speeds;
@@ -715,6 +777,7 @@ int main(int argc, char** argv) {
       else if (st.keyword == "drift") drift_ppm = st.real("max_ppm", 100), drift_period_us = st.real("period_us", 400);
       else if (st.keyword == "expect_fail") expected_check = st.value;
       else if (st.keyword == "tb_fault") fault = st.value;
+      else if (st.keyword == "lower_bound_run") lower_bound_run = st.value;
       else if (st.keyword == "counters") counters_on = st.value == "on";
       else if (st.keyword == "power_on") pulses = static_cast<int>(st.integer("pulses", 1));
       else if (st.keyword == "start_speed") {
@@ -737,9 +800,20 @@ int main(int argc, char** argv) {
   if (fault == "sdram_refresh") h.sdram[1]->timing.trefi_ns = 1000.0;
   if (fault == "status_flip") h.fault_status_flip = true;
   if (fault == "clear_miscount") h.fault_clear_miscount = true;
+  if (fault == "shape_rate_half") h.board.shaping.fault_rate_scale = 0.5;
+  if (fault == "shape_rate_double") h.board.shaping.fault_rate_scale = 2.0;
+  if (!lower_bound_run.empty()) {
+    size_t slash = options.case_path.find_last_of('/');
+    std::string full = (slash == std::string::npos ? std::string(".") : options.case_path.substr(0, slash)) + "/full/" + lower_bound_run + ".case";
+    if (!std::ifstream(full)) {
+      std::printf("RESULT ERROR the case names %s, which does not exist\n", full.c_str());
+      return 2;
+    }
+  }
 
   Runner runner(h, file);
   runner.phase = phase;
+  runner.lower_bound_run = lower_bound_run;
   log.stop_on_failure = expected_check.empty();
   h.power_on_reset(pulses);
   try {
@@ -754,6 +828,7 @@ int main(int argc, char** argv) {
       runner.drain(3000 * US);
       h.wait(20 * US);
       h.board.final_check();
+      runner.finish_shaping();
       if (counters_on && !log.failed()) runner.check_counters();
       for (auto& v : runner.payload_victims)
         if (h.board.corrupted_allowed == 0)

@@ -65,6 +65,7 @@ void Scoreboard::sent(const FramePtr& f) {
   outstanding[f->key] = f;
   flows[{f->in_port, f->queue}].push_back(f->key);
   queue_in[f->queue]++;
+  shaping.arrived(f);
 }
 
 void Scoreboard::cut(const FramePtr& f) { ports[f->in_port].rx_cut++; }
@@ -137,6 +138,8 @@ void Scoreboard::egress(TxFrame& t) {
     return;
   }
   FramePtr f = it->second;
+  shaping.frame(f->queue, t.start_ps, t.bytes.size());
+  shaping.left(f, t.start_ps);
 
   // a frame cut by a reset: lost, and dequeued if it belongs to the current epoch
   if (tolerated) {
@@ -181,6 +184,7 @@ void Scoreboard::egress(TxFrame& t) {
       auto skipped = outstanding.find(flow.front());
       if (skipped != outstanding.end()) {
         if (skipped->second->may_lose) {
+          shaping.left(skipped->second, t.start_ps);
           account_loss(*skipped->second);
           done.insert(flow.front());
           outstanding.erase(skipped);
@@ -293,6 +297,268 @@ void Scoreboard::final_check() {
       fail("egress.lost", format("frame %llx from port %d to queue %d (%zu bytes) never left", static_cast<unsigned long long>(key), f->in_port, f->queue, f->bytes.size()));
   }
   if (reported > 5) fail("egress.lost", format("%d frames lost in all", reported));
+}
+
+}  // namespace tb
+
+namespace tb {
+
+// shaping monitor
+
+namespace {
+
+// the looser of two settings, in force while a change travels to the pins
+QueueShape looser(const QueueShape& a, const QueueShape& b) {
+  QueueShape s;
+  s.enabled = a.enabled && b.enabled;
+  s.rate_bps = std::max(a.rate_bps, b.rate_bps);
+  s.burst_bytes = std::max(a.burst_bytes, b.burst_bytes);
+  return s;
+}
+
+double bytes_per_ps(double rate_bps) { return rate_bps / 8.0e12; }
+
+// sorted, merged copy of a list of spans
+template <typename S>
+std::vector<S> merged(std::vector<S> spans) {
+  std::sort(spans.begin(), spans.end(), [](const S& a, const S& b) { return a.from_ps < b.from_ps; });
+  std::vector<S> out;
+  for (auto& s : spans) {
+    if (!out.empty() && s.from_ps <= out.back().until_ps) out.back().until_ps = std::max(out.back().until_ps, s.until_ps);
+    else out.push_back(s);
+  }
+  return out;
+}
+
+}  // namespace
+
+void ShapingMonitor::write(uint16_t address, uint32_t data, uint64_t command_ps, uint64_t answer_ps) {
+  if (!is_shaping_register || !decode || !is_shaping_register(address)) return;
+  image[address] = data;
+  for (int q = 0; q < 32; q++) {
+    QueueShape s = decode(image, q);
+    s.rate_bps *= fault_rate_scale;
+    set(q, s, command_ps, answer_ps + settle_ps);
+  }
+}
+
+void ShapingMonitor::set(int queue, const QueueShape& shape, uint64_t from_ps, uint64_t settled_ps) {
+  Queue& q = queues[queue];
+  settle(queue, from_ps);
+  if (!q.changing && shape == q.shape) return;
+  if (q.changing && shape == q.next) {
+    q.settle_ps = std::max(q.settle_ps, settled_ps);
+    return;
+  }
+  refill(q, from_ps);
+  close_steady(q, from_ps);
+  if (q.changing) q.shape = looser(q.shape, q.next);
+  q.next = shape;
+  q.changing = true;
+  q.change_ps = from_ps;
+  q.settle_ps = std::max(settled_ps, from_ps);
+  if (!looser(q.shape, q.next).enabled) q.checking = false;
+}
+
+// the change reaches the pins: a queue that starts to be checked starts with a full bucket,
+// and a smaller burst takes the level down to it where the specification says so
+void ShapingMonitor::settle(int queue, uint64_t now_ps) {
+  Queue& q = queues[queue];
+  if (!q.changing || now_ps < q.settle_ps) return;
+  refill(q, q.settle_ps);
+  q.shape = q.next;
+  q.changing = false;
+  if (!q.shape.enabled) {
+    q.checking = false;
+    return;
+  }
+  q.ever = true;
+  q.steady_open = true;
+  q.steady_from = q.settle_ps;
+  if (!q.checking || (burst_clips_level && q.level >= cap(q.shape))) {
+    q.checking = true;
+    q.level = cap(q.shape);
+    q.level_ps = q.full_ps = q.settle_ps;
+    q.since_full = 0;
+  }
+}
+
+void ShapingMonitor::refill(Queue& q, uint64_t now_ps) {
+  if (!q.checking || now_ps <= q.level_ps) return;
+  QueueShape s = q.changing ? looser(q.shape, q.next) : q.shape;
+  double depth = cap(s), rate = bytes_per_ps(s.rate_bps);
+  if (q.level < depth && rate > 0) {
+    double full_at = static_cast<double>(q.level_ps) + (depth - q.level) / rate;
+    if (full_at <= static_cast<double>(now_ps)) {
+      q.level = depth;
+      q.full_ps = static_cast<uint64_t>(full_at);
+      q.since_full = 0;
+    } else {
+      q.level += rate * static_cast<double>(now_ps - q.level_ps);
+    }
+  }
+  q.level_ps = now_ps;
+}
+
+void ShapingMonitor::board_reset(uint64_t from_ps, uint64_t release_ps) {
+  image.clear();
+  if (reset_image) reset_image(image);
+  for (int q = 0; q < 32; q++) {
+    QueueShape s = decode ? decode(image, q) : QueueShape{};
+    s.rate_bps *= fault_rate_scale;
+    set(q, s, from_ps, release_ps + settle_ps);
+  }
+  for (int p = 0; p < 4; p++) block(p, from_ps, release_ps + settle_ps);
+  departures_unknown(from_ps);
+}
+
+void ShapingMonitor::block(int port, uint64_t from_ps, uint64_t until_ps) { blocked[port].push_back({from_ps, until_ps, 0}); }
+
+void ShapingMonitor::frame(int queue, uint64_t start_ps, size_t bytes) {
+  if (queue < 0 || queue > 31) return;
+  Queue& q = queues[queue];
+  settle(queue, start_ps);
+  double counted = static_cast<double>(bytes) + counted_extra;
+  if (q.ever || q.changing) q.starts.push_back({start_ps, counted});
+  if (!q.checking) return;
+
+  refill(q, start_ps);
+  q.level -= counted;
+  q.since_full += counted;
+  q.report.frames_checked++;
+  q.report.least_margin = std::min(q.report.least_margin, q.level);
+  if (q.level >= 0) return;
+  QueueShape s = q.changing ? looser(q.shape, q.next) : q.shape;
+  double span_us = (start_ps - q.full_ps) * 1e-6;
+  fail("shape.upper", format("queue %d: %.0f bytes started in the %.3f us from %.3f to %.3f us, above its burst %.0f + %.3f Mb/s x %.3f us + one frame %d = %.0f bytes",
+                             queue, q.since_full, span_us, q.full_ps * 1e-6, start_ps * 1e-6, s.burst_bytes, s.rate_bps * 1e-6, span_us, frame_allowance,
+                             cap(s) + bytes_per_ps(s.rate_bps) * static_cast<double>(start_ps - q.full_ps)));
+  // count on from this frame, so that one excess is reported once
+  q.level = 0;
+}
+
+// backlog: some frame of the queue that may not be lost has waited at least backlog_age_ps
+// since its last byte arrived
+
+void ShapingMonitor::arrived(const FramePtr& f) {
+  if (f->queue < 0 || f->queue > 31 || f->kind != FrameKind::GOOD || f->may_lose) return;
+  queues[f->queue].waiting[f->key] = f;
+}
+
+void ShapingMonitor::update_backlog(Queue& q, uint64_t now_ps) {
+  if (q.backlogged) return;
+  uint64_t earliest = UINT64_MAX;
+  for (auto& [key, f] : q.waiting)
+    if (!f->may_lose) earliest = std::min(earliest, f->end_ps + backlog_age_ps);
+  earliest = std::max(earliest, q.backlog_from);
+  if (earliest > now_ps) return;
+  q.backlogged = true;
+  q.backlog_from = earliest;
+}
+
+void ShapingMonitor::left(const FramePtr& f, uint64_t now_ps) {
+  if (f->queue < 0 || f->queue > 31) return;
+  Queue& q = queues[f->queue];
+  bool tracked = q.ever || q.changing;
+  if (tracked) update_backlog(q, now_ps);
+  q.waiting.erase(f->key);
+  if (!tracked || !q.backlogged) return;
+  for (auto& [key, w] : q.waiting)
+    if (!w->may_lose && w->end_ps + backlog_age_ps <= now_ps) return;
+  q.backlog.push_back({q.backlog_from, now_ps, 0});
+  q.backlogged = false;
+  q.backlog_from = now_ps;
+}
+
+// frames were marked as possibly lost, so no backlog is assumed across this moment
+void ShapingMonitor::departures_unknown(uint64_t now_ps) {
+  for (auto& q : queues) {
+    if (q.backlogged) q.backlog.push_back({q.backlog_from, now_ps, 0});
+    q.backlogged = false;
+    q.backlog_from = std::max(q.backlog_from, now_ps);
+  }
+}
+
+void ShapingMonitor::close_steady(Queue& q, uint64_t now_ps) {
+  if (!q.steady_open) return;
+  if (now_ps > q.steady_from) q.steady.push_back({q.steady_from, now_ps, q.shape.rate_bps});
+  q.steady_open = false;
+}
+
+// every window of window_ps inside a span where the queue was backlogged, its setting steady
+// and its port never blocked
+void ShapingMonitor::check_lower(int queue, uint64_t now_ps) {
+  Queue& q = queues[queue];
+  if (q.exempt) return;
+  std::vector<Span> spans;
+  for (auto& b : q.backlog)
+    for (auto& s : q.steady) {
+      uint64_t from = std::max(b.from_ps, s.from_ps), until = std::min(b.until_ps, s.until_ps);
+      if (until > from) spans.push_back({from, until, s.rate_bps});
+    }
+  for (auto& block_span : merged(blocked[queue / 8])) {
+    std::vector<Span> cut;
+    for (auto& s : spans) {
+      if (block_span.until_ps <= s.from_ps || block_span.from_ps >= s.until_ps) {
+        cut.push_back(s);
+        continue;
+      }
+      if (block_span.from_ps > s.from_ps) cut.push_back({s.from_ps, block_span.from_ps, s.rate_bps});
+      if (block_span.until_ps < s.until_ps) cut.push_back({block_span.until_ps, s.until_ps, s.rate_bps});
+    }
+    spans = cut;
+  }
+
+  std::vector<uint64_t> times;
+  std::vector<double> total{0};
+  for (auto& [t, b] : q.starts) {
+    times.push_back(t);
+    total.push_back(total.back() + b);
+  }
+  // bytes of the frames that start in [from, until], or (from, until] when open
+  auto bytes_in = [&](uint64_t from, uint64_t until, bool open) {
+    size_t a = open ? std::upper_bound(times.begin(), times.end(), from) - times.begin() : std::lower_bound(times.begin(), times.end(), from) - times.begin();
+    size_t b = std::upper_bound(times.begin(), times.end(), until) - times.begin();
+    return b > a ? total[b] - total[a] : 0.0;
+  };
+
+  bool reported = false;
+  for (auto& s : spans) {
+    if (s.until_ps - s.from_ps < window_ps || s.rate_bps <= 0) continue;
+    double expected = bytes_per_ps(s.rate_bps) * static_cast<double>(window_ps);
+    double least = lower_share * expected - frame_allowance;
+    auto check = [&](uint64_t from, bool open) {
+      double got = bytes_in(from, from + window_ps, open);
+      q.report.windows_checked++;
+      q.report.least_ratio = std::min(q.report.least_ratio, got / expected);
+      if (got < least && !reported) {
+        reported = true;
+        fail("shape.lower", format("queue %d, backlogged with its port free: %.0f bytes started in the %.1f ms from %.3f us, below %.2f x %.3f Mb/s x %.1f ms - one frame %d = %.0f bytes",
+                                   queue, got, window_ps * 1e-9, from * 1e-6, lower_share, s.rate_bps * 1e-6, window_ps * 1e-9, frame_allowance, least));
+      }
+    };
+    check(s.from_ps, false);
+    for (size_t i = std::lower_bound(times.begin(), times.end(), s.from_ps) - times.begin(); i < times.size() && times[i] + window_ps <= s.until_ps; i++)
+      check(times[i], true);
+  }
+  (void)now_ps;
+}
+
+void ShapingMonitor::finish(uint64_t now_ps) {
+  for (int i = 0; i < 32; i++) {
+    Queue& q = queues[i];
+    settle(i, now_ps);
+    if (!q.ever) continue;
+    update_backlog(q, now_ps);
+    if (q.backlogged) q.backlog.push_back({q.backlog_from, now_ps, 0});
+    q.backlogged = false;
+    close_steady(q, now_ps);
+    check_lower(i, now_ps);
+    const Report& r = q.report;
+    std::printf("SHAPE queue=%d rate_mbps=%.3f burst=%.0f enabled=%d upper_frames=%llu least_margin_bytes=%.0f lower_windows=%llu least_ratio=%.4f%s\n", i, q.shape.rate_bps * 1e-6,
+                q.shape.burst_bytes, q.shape.enabled, static_cast<unsigned long long>(r.frames_checked), r.frames_checked ? r.least_margin : 0.0,
+                static_cast<unsigned long long>(r.windows_checked), r.windows_checked ? r.least_ratio : 0.0, q.exempt ? " exempt" : "");
+  }
 }
 
 }  // namespace tb

@@ -2,6 +2,7 @@
 #pragma once
 
 #include <deque>
+#include <limits>
 #include <map>
 #include <set>
 
@@ -41,6 +42,100 @@ struct PortTally {
   uint64_t first_tx_ps = 0, last_tx_ps = 0;
   uint64_t lost = 0;   // frames from this ingress port that never left
   uint64_t tx_fcs_expected = 0;   // frames corrupted on purpose that left with a bad FCS
+};
+
+
+// Shaping of one queue as its registers set it
+struct QueueShape {
+  bool enabled = false;
+  double rate_bps = 0;       // counted bits per second
+  double burst_bytes = 0;
+  bool operator==(const QueueShape& o) const { return enabled == o.enabled && rate_bps == o.rate_bps && burst_bytes == o.burst_bytes; }
+  bool operator!=(const QueueShape& o) const { return !(*this == o); }
+};
+
+// Conformance of every shaped queue at the egress pins. Upper bound: the bytes of the frames
+// that start in any interval stay within burst + rate x interval + one frame, checked as a
+// bucket of that depth that starts full and may never go below zero. Lower bound: a queue
+// that stays backlogged, with its port never blocked, sends at least the share of rate x
+// window less one frame in every window.
+class ShapingMonitor {
+ public:
+  // figures of the specification
+  int counted_extra = 0;                 // bytes counted per frame beyond destination address to FCS
+  int frame_allowance = 1522;            // the one frame beyond the burst, in counted bytes
+  double lower_share = 0.99;
+  uint64_t window_ps = 10000000000ull;   // 10 ms
+  uint64_t settle_ps = 20000000;         // from a write's answer until the pins follow it
+  uint64_t backlog_age_ps = 20000000;    // a frame counts as waiting this long after its last byte
+  bool burst_clips_level = true;
+
+  // deliberate fault, to show that the checks fire: every decoded rate is scaled
+  double fault_rate_scale = 1.0;
+
+  // register image of the shaping fields, and its decoding
+  std::map<uint16_t, uint32_t> image;
+  std::function<QueueShape(const std::map<uint16_t, uint32_t>&, int queue)> decode;
+  std::function<bool(uint16_t address)> is_shaping_register;
+  std::function<void(std::map<uint16_t, uint32_t>&)> reset_image;
+
+  void write(uint16_t address, uint32_t data, uint64_t command_ps, uint64_t answer_ps);
+  void set(int queue, const QueueShape& shape, uint64_t from_ps, uint64_t settled_ps);
+  void board_reset(uint64_t from_ps, uint64_t release_ps);
+  void block(int port, uint64_t from_ps, uint64_t until_ps);
+  void exempt(int queue) { queues[queue].exempt = true; }
+
+  void arrived(const FramePtr& f);
+  void left(const FramePtr& f, uint64_t now_ps);
+  void departures_unknown(uint64_t now_ps);
+  void frame(int queue, uint64_t start_ps, size_t bytes);
+  void finish(uint64_t now_ps);
+
+  struct Report {
+    uint64_t frames_checked = 0, windows_checked = 0;
+    double least_margin = std::numeric_limits<double>::infinity();   // bytes left in the bucket at worst
+    double least_ratio = std::numeric_limits<double>::infinity();    // window bytes over rate x window at worst
+  };
+  Report report(int queue) const { return queues[queue].report; }
+  QueueShape in_force(int queue) const { return queues[queue].shape; }
+  bool ever_shaped(int queue) const { return queues[queue].ever; }
+
+ private:
+  struct Span {
+    uint64_t from_ps, until_ps;
+    double rate_bps;
+  };
+  struct Queue {
+    QueueShape shape, next;
+    bool changing = false, ever = false, exempt = false;
+    uint64_t change_ps = 0, settle_ps = 0;
+
+    // upper bound bucket
+    bool checking = false;
+    double level = 0;
+    uint64_t level_ps = 0, full_ps = 0;
+    double since_full = 0;
+
+    // lower bound
+    std::vector<std::pair<uint64_t, double>> starts;
+    std::map<uint64_t, FramePtr> waiting;
+    bool backlogged = false;
+    uint64_t backlog_from = 0;
+    std::vector<Span> backlog, steady;
+    bool steady_open = false;
+    uint64_t steady_from = 0;
+
+    Report report;
+  };
+  Queue queues[32];
+  std::vector<Span> blocked[4];
+
+  double cap(const QueueShape& s) const { return s.burst_bytes + frame_allowance; }
+  void settle(int queue, uint64_t now_ps);
+  void refill(Queue& q, uint64_t now_ps);
+  void update_backlog(Queue& q, uint64_t now_ps);
+  void close_steady(Queue& q, uint64_t now_ps);
+  void check_lower(int queue, uint64_t now_ps);
 };
 
 class Scoreboard {
@@ -90,6 +185,8 @@ class Scoreboard {
   // deliberate faults in the harness itself, to show that its checks fire
   bool fault_wrong_queue = false;
   bool fault_corrupt_byte = false;
+
+  ShapingMonitor shaping;
 
   std::function<void(int port, int quanta, uint64_t end_ps)> on_dut_pause;
   std::function<void(const FramePtr&, const TxFrame&)> on_delivered;

@@ -267,6 +267,57 @@ void scoreboard(int variant) {
   board.final_check();
 }
 
+// A queue shaped to 100 Mb/s with a 4,000-byte burst, mostly backlogged from the start, sending
+// 1,000-byte frames every spacing x 80 us for 25 ms. Variants change the setting on the way.
+enum class ShapeStream { CONFORMING, FAST, SLOW, RATE_CHANGE, SWITCHED_OFF, BURST_AFTER_IDLE, BURST_TOO_BIG };
+
+void shaping_monitor(ShapeStream variant) {
+  constexpr uint64_t US = 1000000;
+  ShapingMonitor m;
+  m.frame_allowance = 1522;
+  int queue = 9;
+  QueueShape shape{true, 100e6, 4000};
+  m.set(queue, shape, 0, 0);
+
+  std::vector<FramePtr> frames;
+  for (int i = 0; i < 400; i++) {
+    auto f = std::make_shared<Frame>();
+    f->key = static_cast<uint64_t>(i);
+    f->queue = queue;
+    f->bytes.assign(1000, 0);
+    f->end_ps = static_cast<uint64_t>(i) * US;
+    // the burst variants idle for lack of frames, so the queue is not backlogged
+    if (variant != ShapeStream::BURST_AFTER_IDLE && variant != ShapeStream::BURST_TOO_BIG) m.arrived(f);
+    frames.push_back(f);
+  }
+
+  double spacing = variant == ShapeStream::FAST ? 0.97 : variant == ShapeStream::SLOW ? 1.03 : 1.0;
+  double t = 100.0 * US;
+  for (auto& f : frames) {
+    if (variant == ShapeStream::RATE_CHANGE && t >= 12000.0 * US && t < 12080.0 * US) m.set(queue, QueueShape{true, 200e6, 4000}, static_cast<uint64_t>(t), static_cast<uint64_t>(t) + 30 * US);
+    if (variant == ShapeStream::SWITCHED_OFF && t >= 12000.0 * US && t < 12080.0 * US) m.set(queue, QueueShape{false, 100e6, 4000}, static_cast<uint64_t>(t), static_cast<uint64_t>(t) + 30 * US);
+    if ((variant == ShapeStream::BURST_AFTER_IDLE || variant == ShapeStream::BURST_TOO_BIG) && t >= 12000.0 * US && t < 12080.0 * US) {
+      // idle for 1 ms, then five frames at line rate, within the burst and one frame, or seven
+      t += 1000.0 * US;
+      int count = variant == ShapeStream::BURST_TOO_BIG ? 6 : 4;
+      for (int i = 0; i < count; i++, t += 8.16 * US) {
+        m.frame(queue, static_cast<uint64_t>(t), 1000);
+        m.left(f, static_cast<uint64_t>(t));
+      }
+      continue;
+    }
+    m.frame(queue, static_cast<uint64_t>(t), f->bytes.size());
+    m.left(f, static_cast<uint64_t>(t));
+    double interval = 80.0 * US * spacing;
+    if (m.in_force(queue).rate_bps == 200e6) interval /= 2;
+    if (variant == ShapeStream::SWITCHED_OFF && t > 12100.0 * US) interval = 8.16 * US;
+    t += interval;
+    if (t > 25000.0 * US) break;
+  }
+  m.finish(static_cast<uint64_t>(t));
+  if (variant == ShapeStream::CONFORMING && m.report(queue).windows_checked == 0) fail("selftest.shape", "no lower-bound window was checked");
+}
+
 void parser(const std::string& text) {
   std::string path = "selftest_parse.case";
   std::ofstream(path) << text;
@@ -323,6 +374,21 @@ int run_selftest() {
   expect_checks("scoreboard bad FCS", {"egress.fcs"});
   scoreboard(6);
   expect_checks("scoreboard duplicate", {"egress.duplicate"});
+
+  shaping_monitor(ShapeStream::CONFORMING);
+  expect_checks("shaping at its rate", {});
+  shaping_monitor(ShapeStream::FAST);
+  expect_checks("shaping 3% above its rate", {"shape.upper"});
+  shaping_monitor(ShapeStream::SLOW);
+  expect_checks("shaping 3% below its rate while backlogged", {"shape.lower"});
+  shaping_monitor(ShapeStream::RATE_CHANGE);
+  expect_checks("shaping rate doubled in mid-stream", {});
+  shaping_monitor(ShapeStream::SWITCHED_OFF);
+  expect_checks("shaping switched off in mid-stream", {});
+  shaping_monitor(ShapeStream::BURST_AFTER_IDLE);
+  expect_checks("shaping burst after idle, within burst and one frame", {});
+  shaping_monitor(ShapeStream::BURST_TOO_BIG);
+  expect_checks("shaping burst after idle, a frame too many", {"shape.upper"});
 
   parser("seed 1\ntraffic port=0 frames=10 size=64\n");
   expect_checks("parser good file", {});
