@@ -174,6 +174,51 @@ arrive later, since the queue resumes at the next segment's first header. A tran
 cuts the frame on the line and empties the 32-beat transmit FIFO, so it allows the oldest
 frames of each flow to be lost, at most 10 per egress port.
 
+Shaping monitor
+~~~~~~~~~~~~~~~
+
+Every frame that leaves an egress port is also counted against its queue's shaping, as the
+egress scheduler page and the scheduler register page define it. The monitor keeps a copy of
+``SHAPE``, ``LEVEL`` and ``RATE`` from the writes that the case makes, so a case sets up shaping
+with plain ``write`` statements and the monitor follows every change. A queue is shaped while
+its class's bit in ``SHAPE`` is set. Its rate is M x 1.5625 Mb/s / 2\ :sup:`E`, its burst
+(B + 1) x 2,048 bytes, and the bytes counted are the frame from destination address to FCS,
+without preamble and gap. A frame counts at the moment its preamble starts, with all its bytes.
+
+The upper bound is the specification's: over any interval *T* a shaped queue sends at most
+burst + 2 x M + rate x *T* bytes, plus one frame (1,522 bytes). The monitor checks it for
+every interval at once with a bucket of depth burst + 2 M + 1,522 that refills at the rate,
+loses each frame's bytes at its start and must never go below zero. The bucket starts full
+when a queue becomes shaped, unless a ``LEVEL`` was written since the queue was last shaped.
+Then it starts at that level plus M plus one frame, with the credit of the time the write took
+to reach the pins. A ``LEVEL`` write to a shaped queue raises the bucket at once when it is
+higher, and lowers it only once the write has reached the pins, with the bytes sent meanwhile
+given back. A board reset clears ``SHAPE`` and keeps the levels, and a queue shaped again
+without a ``LEVEL`` write is not held until its first refill, so its bucket gets one frame and
+256 cycles of line rate (640 bytes) more. A failure names the queue, the interval, the bytes
+sent and the bound.
+
+A write takes effect at the pins only after the scheduler has used it and the frames it had
+already chosen have left. The scheduler uses a new ``RATE`` at most 256 cycles (5.12 us) after
+the acknowledge and ``SHAPE`` at the next decision, and a chosen frame waits at most for the
+512-byte transmit FIFO and one frame before it starts. From the start of the write command
+until 20 us after its answer the monitor therefore applies the looser of the old and the new
+setting: the higher rate, M and burst, and no check while either has shaping off.
+
+The lower bound applies to a queue that is backlogged, whose setting is steady and whose port
+has room. Over every window of 10 ms in such a span the queue must send at least
+0.99 x rate x 10 ms less one frame. A queue counts as backlogged while some frame of it that
+may not be lost has waited at least 20 us since its last byte arrived, the idle-queue latency
+limit. Its port has no room while a pause frame sent to it is in force and during a transmit
+reset, a channel stop and a board reset, each with the 20 us after it. A case whose offered
+loads leave a port no room for a queue's rate, for example eight queues whose rates add up to
+more than the line, names the queue in ``shape_exempt``, and only its upper bound is checked.
+A queue that sent while shaped and had no 10 ms window fails the case (``shape.unchecked``),
+unless the case is shorter than the window and names the full-length run that checks the
+lower bound (``lower_bound_run``). At the end of a case the monitor prints one ``SHAPE`` line per
+shaped queue with the frames held to the upper bound, the least margin left in the bucket, the
+windows held to the lower bound and the lowest share of the rate in any of them.
+
 Resets
 ~~~~~~
 

@@ -32,7 +32,50 @@ constexpr uint16_t TR_CTRL = 0x000, TR_STATUS = 0x004, TR_READ_ADDR = 0x00C;
 // counters
 constexpr uint16_t C_EVENT = 0x000, C_ENQ = 0x100, C_DEQ = 0x180;
 
+// scheduler of port p, unit 11, port in address bits 9 and 8
+constexpr uint16_t SC = 0xB000;
+constexpr uint16_t SC_SHAPE = 0x008, SC_LEVEL = 0x080, SC_RATE = 0x0A0;
+
 }  // namespace
+
+// SHAPE, LEVEL and RATE of every queue as the scheduler register page defines them. A core
+// reset clears SHAPE and keeps LEVEL and RATE.
+ShapingMonitor::Layout shaping_layout() {
+  ShapingMonitor::Layout layout;
+  layout.is_shaping = [](uint16_t a) {
+    if ((a & 0xFC00) != SC) return false;
+    int offset = a & 0xFF;
+    return offset == SC_SHAPE || (offset >= SC_LEVEL && offset < SC_RATE + 32 && (offset & 3) == 0);
+  };
+  layout.decode = [](const std::map<uint16_t, uint32_t>& image, int queue) {
+    auto word = [&](uint16_t a) {
+      auto it = image.find(a);
+      return it == image.end() ? 0u : it->second;
+    };
+    uint16_t unit = static_cast<uint16_t>(SC | ((queue >> 3) << 8));
+    int cls = queue & 7;
+    uint32_t rate = word(static_cast<uint16_t>(unit | (SC_RATE + 4 * cls)));
+    int m = rate & 0x3FF, e = (rate >> 10) & 7, b = (rate >> 13) & 0x1F;
+    QueueShape s;
+    s.enabled = (word(static_cast<uint16_t>(unit | SC_SHAPE)) >> cls) & 1;
+    s.rate_bps = m * 1.5625e6 / (1 << e);
+    s.burst_bytes = (b + 1) * 2048.0;
+    s.refill_bytes = m;
+    return s;
+  };
+  layout.level_write = [](uint16_t a, uint32_t data, int& queue, double& level) {
+    int offset = a & 0xFF;
+    if (offset < SC_LEVEL || offset >= SC_RATE) return false;
+    queue = ((a >> 8) & 3) * 8 + (offset - SC_LEVEL) / 4;
+    int32_t value = static_cast<int32_t>(data << 14) >> 14;
+    level = value;
+    return true;
+  };
+  layout.reset = [](std::map<uint16_t, uint32_t>& image) {
+    for (int port = 0; port < 4; port++) image.erase(static_cast<uint16_t>(SC | (port << 8) | SC_SHAPE));
+  };
+  return layout;
+}
 
 // Ready for traffic: classifier cleared with desc_ready and its table idle, both channels
 // up, and every port with a running receive clock in service. The global STATUS register is
@@ -99,6 +142,46 @@ void Dut::check_table() {
 
 void Dut::set_port_default(int in_port, int out_port, int cls) {
   h.write(CL | static_cast<uint16_t>(CL_PORT_CFG + 4 * in_port), static_cast<uint32_t>(out_port & 3) | (static_cast<uint32_t>(cls & 7) << 4));
+}
+
+// Every RATE and LEVEL field of the 32 queues, and SHAPE of the four ports. All 64 words are
+// written before any is read back, so a word that aliases another shows.
+void Dut::shape_registers() {
+  auto address = [](int queue, uint16_t base) { return static_cast<uint16_t>(SC | ((queue >> 3) << 8) | (base + 4 * (queue & 7))); };
+  auto check = [&](uint16_t a, uint32_t want) {
+    uint32_t got = h.read(a);
+    if (got != want) fail("register", format("0x%04x reads 0x%08x, expected 0x%08x", a, got, want));
+  };
+
+  for (int port = 0; port < 4; port++) check(static_cast<uint16_t>(SC | (port << 8) | SC_SHAPE), 0);
+  for (int pattern = 0; pattern < 4; pattern++) {
+    uint32_t written[2][32];
+    for (int field = 0; field < 2; field++)
+      for (int q = 0; q < 32; q++) {
+        uint32_t unique = (0x2AAAAu ^ (static_cast<uint32_t>(q) * 0x0842u + static_cast<uint32_t>(field) * 0x10001u)) & 0x3FFFF;
+        uint32_t v = pattern == 0 ? 0xFFFFFFFFu : pattern == 1 ? 0 : pattern == 2 ? unique : ~unique;
+        written[field][q] = v;
+        h.write(address(q, field ? SC_RATE : SC_LEVEL), v);
+      }
+    for (int field = 0; field < 2; field++)
+      for (int q = 0; q < 32; q++) check(address(q, field ? SC_RATE : SC_LEVEL), written[field][q] & 0x3FFFF);
+    if (Log::get().stopped()) return;
+  }
+
+  // SHAPE with every rate at 0, so that no refill moves a level
+  for (int q = 0; q < 32; q++) h.write(address(q, SC_RATE), 0);
+  for (uint32_t v : {0xFFFFFFFFu, 0x5Au, 0xA5u, 0u})
+    for (int port = 0; port < 4; port++) {
+      uint16_t a = static_cast<uint16_t>(SC | (port << 8) | SC_SHAPE);
+      h.write(a, v ^ static_cast<uint32_t>(port));
+      check(a, (v ^ static_cast<uint32_t>(port)) & 0xFF);
+    }
+}
+
+int Dut::shape_level(int queue) {
+  uint32_t v = h.read(static_cast<uint16_t>(SC | ((queue >> 3) << 8) | (SC_LEVEL + 4 * (queue & 7))));
+  if (v >> 18) fail("register", format("LEVEL of queue %d reads 0x%08x, bits 31 to 18 set", queue, v));
+  return static_cast<int32_t>(v << 14) >> 14;
 }
 
 void Dut::set_class_maps(const Classification& c) {

@@ -17,6 +17,8 @@ struct DutCounters {
   uint64_t enqueued[32] = {}, dequeued[32] = {};
 };
 
+ShapingMonitor::Layout shaping_layout();
+
 class Dut {
  public:
   explicit Dut(Harness& h) : h(h) {}
@@ -40,6 +42,8 @@ class Dut {
   MemoryStatus mem_status(int mem);
   DutCounters counters();
   void phase_step(bool up);
+  void shape_registers();
+  int shape_level(int queue);
 
  private:
   Harness& h;

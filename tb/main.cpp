@@ -36,6 +36,7 @@ struct Runner {
   };
   std::vector<ShapingExpectation> shaping_expected;
   std::string lower_bound_run;
+  uint64_t sdram_held_from[2] = {};
 
   // register values before a poisoned frame
   uint32_t poison_ecc_count[2] = {}, poison_tx_ecc[2] = {}, poison_tx_ecc_events[2] = {};
@@ -97,6 +98,7 @@ struct Runner {
       s.queues = st.list("queues", {});
       if (s.queues.empty())
         for (int q = 0; q < 32; q++) s.queues.push_back(q);
+      if (st.has("weights")) s.queues = weighted(s.queues, st.list("weights", {}));
       s.queues_in_turn = st.text("order", "random") == "turn";
       s.vlan = st.real("vlan", 0.5);
       s.bad_fcs = st.real("bad_fcs", 0);
@@ -105,6 +107,28 @@ struct Runner {
       s.rx_error = st.real("rx_error", 0);
       h.generator[port]->start(s, h.sim->now());
     }
+  }
+
+  // each queue repeated by its weight, spread out by a smooth weighted round robin so that
+  // the turn order gives every queue an even stream
+  static std::vector<int> weighted(const std::vector<int>& queues, const std::vector<int>& weights) {
+    if (weights.size() != queues.size()) throw std::runtime_error("weights and queues differ in number");
+    int total = 0;
+    for (int w : weights) {
+      if (w < 1) throw std::runtime_error("weight below 1");
+      total += w;
+    }
+    std::vector<int> credit(queues.size(), 0), order;
+    for (int n = 0; n < total; n++) {
+      size_t best = 0;
+      for (size_t i = 0; i < queues.size(); i++) {
+        credit[i] += weights[i];
+        if (credit[i] > credit[best]) best = i;
+      }
+      credit[best] -= total;
+      order.push_back(queues[best]);
+    }
+    return order;
   }
 
   void send_pause(int port, int quanta) {
@@ -521,7 +545,11 @@ struct Runner {
       std::printf("MEASURE sdram hold of channel %d %s: write beats so far %llu on channel 0, %llu on channel 1\n", c, on ? "on" : "off",
                   static_cast<unsigned long long>(h.sdram[0]->write_beats), static_cast<unsigned long long>(h.sdram[1]->write_beats));
       dut.sdram_soft_reset(c, on);
-      if (!on) h.wait_until([&]() { return h.sdram[c]->inits > inits && dut.sdram_up(c); }, 500 * US, "the channel up again after its soft reset");
+      if (on) sdram_held_from[c] = h.sim->now();
+      if (!on) {
+        h.wait_until([&]() { return h.sdram[c]->inits > inits && dut.sdram_up(c); }, 500 * US, "the channel up again after its soft reset");
+        for (int p = 0; p < 4; p++) h.board.shaping.block(p, sdram_held_from[c], h.sim->now() + h.board.shaping.settle_ps);
+      }
     } else if (k == "rx_soft_reset") {
       rx_soft_reset(st);
     } else if (k == "tx_soft_reset") {
@@ -561,9 +589,12 @@ struct Runner {
       } else {
         dut.sdram_soft_reset(c, true);
       }
+      uint64_t stopped_ps = h.sim->now();
       h.wait(static_cast<uint64_t>(st.real("hold_us", 2) * US));
       dut.sdram_soft_reset(c, false);
       h.wait_until([&]() { return h.sdram[c]->inits > inits; }, 500 * US, "the SDRAM initialised again after the soft reset");
+      // the head buffers may run dry while the channel is down, so no port has room then
+      for (int p = 0; p < 4; p++) h.board.shaping.block(p, stopped_ps, h.sim->now() + h.board.shaping.settle_ps);
       bool check = st.text("first_cycle", "report") == "check";
       if (check && !h.internal) throw std::runtime_error("first_cycle=check needs the core signals of the main build");
       if (h.internal) {
@@ -653,6 +684,15 @@ struct Runner {
         if (q < 0 || q > 31) throw std::runtime_error("queue out of range");
         h.board.shaping.exempt(q);
       }
+    } else if (k == "shape_registers") {
+      dut.shape_registers();
+    } else if (k == "expect_level") {
+      int q = static_cast<int>(st.integer("queue", 0));
+      if (q < 0 || q > 31) throw std::runtime_error("queue out of range");
+      int level = dut.shape_level(q);
+      std::printf("MEASURE queue=%d level=%d\n", q, level);
+      if ((st.has("min") && level < st.integer("min", 0)) || (st.has("max") && level > st.integer("max", 0)))
+        fail("shape.level", format("LEVEL of queue %d reads %d, expected %lld to %lld", q, level, st.integer("min", -131072), st.integer("max", 131071)));
     } else if (k == "expect_shaping") {
       std::vector<int> queues = st.list("queues", {});
       for (int q : queues)
@@ -678,7 +718,8 @@ struct Runner {
   }
 
   // The monitor's lower bound needs a window of 10 ms in which a queue stays backlogged. A
-  // shaped queue that had none fails, unless the case names the full-length run that checks it.
+  // queue that sent while shaped and had no such window fails, unless the case names the
+  // full-length run that checks it or exempts the queue.
   void finish_shaping() {
     ShapingMonitor& m = h.board.shaping;
     m.finish(h.sim->now());
@@ -693,7 +734,7 @@ struct Runner {
                                          static_cast<unsigned long long>(e.min_windows)));
       }
     for (int q = 0; q < 32; q++) {
-      if (!m.ever_shaped(q) || m.report(q).windows_checked) continue;
+      if (!m.ever_shaped(q) || m.exempted(q) || !m.report(q).frames_checked || m.report(q).windows_checked) continue;
       if (lower_bound_run.empty())
         fail("shape.unchecked", format("queue %d was shaped, but no window of %.0f ms held it to the lower bound and the case names no run that does", q, m.window_ps * 1e-9));
       else
@@ -793,6 +834,7 @@ int main(int argc, char** argv) {
 
   std::printf("CASE %s seed=%llu sdram_phase_ps=%.0f drift_ppm=%.0f reset_pulses=%d\n", file.name.c_str(), static_cast<unsigned long long>(seed), phase, drift_ppm, pulses);
   h.build(seed, phase, drift_ppm, drift_period_us);
+  h.board.shaping.layout = shaping_layout();
   for (auto [port, speed] : start_speeds) h.set_rx_speed(port, speed);
   if (fault == "corrupt_byte") h.board.fault_corrupt_byte = true;
   if (fault == "wrong_queue") h.board.fault_wrong_queue = true;

@@ -313,6 +313,7 @@ QueueShape looser(const QueueShape& a, const QueueShape& b) {
   s.enabled = a.enabled && b.enabled;
   s.rate_bps = std::max(a.rate_bps, b.rate_bps);
   s.burst_bytes = std::max(a.burst_bytes, b.burst_bytes);
+  s.refill_bytes = std::max(a.refill_bytes, b.refill_bytes);
   return s;
 }
 
@@ -332,11 +333,16 @@ std::vector<S> merged(std::vector<S> spans) {
 
 }  // namespace
 
+QueueShape ShapingMonitor::effective(const Queue& q) const { return q.changing ? looser(q.shape, q.next) : q.shape; }
+
 void ShapingMonitor::write(uint16_t address, uint32_t data, uint64_t command_ps, uint64_t answer_ps) {
-  if (!is_shaping_register || !decode || !is_shaping_register(address)) return;
+  if (!layout.is_shaping || !layout.is_shaping(address)) return;
   image[address] = data;
+  int queue;
+  double level;
+  if (layout.level_write && layout.level_write(address, data, queue, level)) set_level(queue, level, command_ps, answer_ps + settle_ps);
   for (int q = 0; q < 32; q++) {
-    QueueShape s = decode(image, q);
+    QueueShape s = layout.decode(image, q);
     s.rate_bps *= fault_rate_scale;
     set(q, s, command_ps, answer_ps + settle_ps);
   }
@@ -355,15 +361,52 @@ void ShapingMonitor::set(int queue, const QueueShape& shape, uint64_t from_ps, u
   if (q.changing) q.shape = looser(q.shape, q.next);
   q.next = shape;
   q.changing = true;
-  q.change_ps = from_ps;
   q.settle_ps = std::max(settled_ps, from_ps);
-  if (!looser(q.shape, q.next).enabled) q.checking = false;
+  if (!effective(q).enabled) q.checking = false;
 }
 
-// the change reaches the pins: a queue that starts to be checked starts with a full bucket,
-// and a smaller burst takes the level down to it where the specification says so
+// A lower LEVEL is applied once the write has reached the pins, with the credit of the time
+// between and the bytes counted meanwhile, because frames chosen before the write may still
+// leave. A higher one is applied at once.
+void ShapingMonitor::set_level(int queue, double level, uint64_t from_ps, uint64_t settled_ps) {
+  Queue& q = queues[queue];
+  settle(queue, from_ps);
+  refill(q, from_ps);
+  q.written = true;
+  q.after_reset = false;
+  q.written_level = level;
+  q.written_ps = from_ps;
+  if (!q.checking) return;
+  QueueShape s = effective(q);
+  double target = level + s.refill_bytes + frame_allowance;
+  if (target >= q.level) {
+    restart(q, target, from_ps);
+    return;
+  }
+  q.tighten = true;
+  q.tighten_ps = settled_ps;
+  q.tighten_bytes = 0;
+}
+
+void ShapingMonitor::restart(Queue& q, double level, uint64_t now_ps) {
+  q.level = level;
+  q.level_ps = q.since_ps = now_ps;
+  q.since_level = level;
+  q.since_bytes = 0;
+}
+
+// The change reaches the pins. A queue that starts to be checked takes its level from a
+// LEVEL write made since it was last shaped (with the credit of the change's travel), keeps
+// the level it had when it was last checked (plus what a reset lets go unheld), or starts full.
 void ShapingMonitor::settle(int queue, uint64_t now_ps) {
   Queue& q = queues[queue];
+  if (q.tighten && now_ps >= q.tighten_ps && q.checking) {
+    refill(q, q.tighten_ps);
+    QueueShape s = effective(q);
+    double target = q.written_level + s.refill_bytes + frame_allowance + bytes_per_ps(s.rate_bps) * static_cast<double>(q.tighten_ps - q.written_ps) + q.tighten_bytes;
+    if (target < q.level) restart(q, target, q.tighten_ps);
+    q.tighten = false;
+  }
   if (!q.changing || now_ps < q.settle_ps) return;
   refill(q, q.settle_ps);
   q.shape = q.next;
@@ -375,38 +418,40 @@ void ShapingMonitor::settle(int queue, uint64_t now_ps) {
   q.ever = true;
   q.steady_open = true;
   q.steady_from = q.settle_ps;
-  if (!q.checking || (burst_clips_level && q.level >= cap(q.shape))) {
-    q.checking = true;
-    q.level = cap(q.shape);
-    q.level_ps = q.full_ps = q.settle_ps;
-    q.since_full = 0;
-  }
+  if (q.checking) return;
+  q.checking = true;
+  q.tighten = false;
+  double start;
+  if (q.written)
+    start = q.written_level + q.shape.refill_bytes + frame_allowance + bytes_per_ps(q.shape.rate_bps) * static_cast<double>(q.settle_ps - q.written_ps);
+  else if (q.have_level)
+    start = q.level + (q.after_reset ? reset_extra_bytes : 0);
+  else
+    start = depth(q.shape);
+  q.written = q.after_reset = false;
+  q.have_level = true;
+  restart(q, start, q.settle_ps);
 }
 
 void ShapingMonitor::refill(Queue& q, uint64_t now_ps) {
   if (!q.checking || now_ps <= q.level_ps) return;
-  QueueShape s = q.changing ? looser(q.shape, q.next) : q.shape;
-  double depth = cap(s), rate = bytes_per_ps(s.rate_bps);
-  if (q.level < depth && rate > 0) {
-    double full_at = static_cast<double>(q.level_ps) + (depth - q.level) / rate;
-    if (full_at <= static_cast<double>(now_ps)) {
-      q.level = depth;
-      q.full_ps = static_cast<uint64_t>(full_at);
-      q.since_full = 0;
-    } else {
-      q.level += rate * static_cast<double>(now_ps - q.level_ps);
-    }
+  QueueShape s = effective(q);
+  double full = depth(s), rate = bytes_per_ps(s.rate_bps);
+  if (q.level < full && rate > 0) {
+    double full_at = static_cast<double>(q.level_ps) + (full - q.level) / rate;
+    if (full_at <= static_cast<double>(now_ps)) restart(q, full, static_cast<uint64_t>(full_at));
+    else q.level += rate * static_cast<double>(now_ps - q.level_ps);
   }
   q.level_ps = now_ps;
 }
 
 void ShapingMonitor::board_reset(uint64_t from_ps, uint64_t release_ps) {
-  image.clear();
-  if (reset_image) reset_image(image);
-  for (int q = 0; q < 32; q++) {
-    QueueShape s = decode ? decode(image, q) : QueueShape{};
+  if (layout.reset) layout.reset(image);
+  for (int i = 0; i < 32; i++) {
+    QueueShape s = layout.decode ? layout.decode(image, i) : QueueShape{};
     s.rate_bps *= fault_rate_scale;
-    set(q, s, from_ps, release_ps + settle_ps);
+    set(i, s, from_ps, release_ps + settle_ps);
+    queues[i].after_reset = true;
   }
   for (int p = 0; p < 4; p++) block(p, from_ps, release_ps + settle_ps);
   departures_unknown(from_ps);
@@ -424,17 +469,20 @@ void ShapingMonitor::frame(int queue, uint64_t start_ps, size_t bytes) {
 
   refill(q, start_ps);
   q.level -= counted;
-  q.since_full += counted;
+  q.since_bytes += counted;
+  if (q.tighten) q.tighten_bytes += counted;
   q.report.frames_checked++;
   q.report.least_margin = std::min(q.report.least_margin, q.level);
   if (q.level >= 0) return;
-  QueueShape s = q.changing ? looser(q.shape, q.next) : q.shape;
-  double span_us = (start_ps - q.full_ps) * 1e-6;
-  fail("shape.upper", format("queue %d: %.0f bytes started in the %.3f us from %.3f to %.3f us, above its burst %.0f + %.3f Mb/s x %.3f us + one frame %d = %.0f bytes",
-                             queue, q.since_full, span_us, q.full_ps * 1e-6, start_ps * 1e-6, s.burst_bytes, s.rate_bps * 1e-6, span_us, frame_allowance,
-                             cap(s) + bytes_per_ps(s.rate_bps) * static_cast<double>(start_ps - q.full_ps)));
+  QueueShape s = effective(q);
+  double span_us = (start_ps - q.since_ps) * 1e-6;
+  std::string held = q.since_level == depth(s) ? format("its burst %.0f + 2 x M %.0f + one frame %d", s.burst_bytes, s.refill_bytes, frame_allowance)
+                                               : format("the %.0f bytes that its bucket held", q.since_level);
+  fail("shape.upper", format("queue %d: %.0f bytes started in the %.3f us from %.3f to %.3f us, above %s + %.4f Mb/s x %.3f us = %.0f bytes", queue, q.since_bytes, span_us,
+                             q.since_ps * 1e-6, start_ps * 1e-6, held.c_str(), s.rate_bps * 1e-6, span_us,
+                             q.since_level + bytes_per_ps(s.rate_bps) * static_cast<double>(start_ps - q.since_ps)));
   // count on from this frame, so that one excess is reported once
-  q.level = 0;
+  restart(q, 0, start_ps);
 }
 
 // backlog: some frame of the queue that may not be lost has waited at least backlog_age_ps

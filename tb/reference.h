@@ -48,39 +48,51 @@ struct PortTally {
 // Shaping of one queue as its registers set it
 struct QueueShape {
   bool enabled = false;
-  double rate_bps = 0;       // counted bits per second
+  double rate_bps = 0;       // frame bits per second
   double burst_bytes = 0;
-  bool operator==(const QueueShape& o) const { return enabled == o.enabled && rate_bps == o.rate_bps && burst_bytes == o.burst_bytes; }
+  double refill_bytes = 0;   // credit of one refill (M)
+  bool operator==(const QueueShape& o) const {
+    return enabled == o.enabled && rate_bps == o.rate_bps && burst_bytes == o.burst_bytes && refill_bytes == o.refill_bytes;
+  }
   bool operator!=(const QueueShape& o) const { return !(*this == o); }
 };
 
-// Conformance of every shaped queue at the egress pins. Upper bound: the bytes of the frames
-// that start in any interval stay within burst + rate x interval + one frame, checked as a
-// bucket of that depth that starts full and may never go below zero. Lower bound: a queue
-// that stays backlogged, with its port never blocked, sends at least the share of rate x
-// window less one frame in every window.
+// Conformance of every shaped queue at the egress pins.
+//
+// Upper bound: the frames of a queue that start in any interval T carry at most burst + 2 M
+// + rate x T bytes plus one frame. This is checked as a bucket of that depth, refilled at the
+// rate and never allowed below zero, which starts full when nothing else is known and from a
+// written LEVEL otherwise.
+//
+// Lower bound: while a queue stays backlogged, its setting steady and its port never blocked,
+// every window sends at least the share of rate x window less one frame.
 class ShapingMonitor {
  public:
   // figures of the specification
   int counted_extra = 0;                 // bytes counted per frame beyond destination address to FCS
-  int frame_allowance = 1522;            // the one frame beyond the burst, in counted bytes
+  int frame_allowance = 1522;            // the one frame beyond the burst
   double lower_share = 0.99;
   uint64_t window_ps = 10000000000ull;   // 10 ms
   uint64_t settle_ps = 20000000;         // from a write's answer until the pins follow it
   uint64_t backlog_age_ps = 20000000;    // a frame counts as waiting this long after its last byte
-  bool burst_clips_level = true;
+  double reset_extra_bytes = 2162;       // sent unheld after a reset until the first refill: one frame and 256 cycles of line
 
   // deliberate fault, to show that the checks fire: every decoded rate is scaled
   double fault_rate_scale = 1.0;
 
-  // register image of the shaping fields, and its decoding
+  // the shaping registers: a copy of every write, decoded by the register layout
+  struct Layout {
+    std::function<bool(uint16_t address)> is_shaping;
+    std::function<QueueShape(const std::map<uint16_t, uint32_t>& image, int queue)> decode;
+    std::function<bool(uint16_t address, uint32_t data, int& queue, double& level)> level_write;
+    std::function<void(std::map<uint16_t, uint32_t>& image)> reset;   // what a core reset clears
+  };
+  Layout layout;
   std::map<uint16_t, uint32_t> image;
-  std::function<QueueShape(const std::map<uint16_t, uint32_t>&, int queue)> decode;
-  std::function<bool(uint16_t address)> is_shaping_register;
-  std::function<void(std::map<uint16_t, uint32_t>&)> reset_image;
 
   void write(uint16_t address, uint32_t data, uint64_t command_ps, uint64_t answer_ps);
   void set(int queue, const QueueShape& shape, uint64_t from_ps, uint64_t settled_ps);
+  void set_level(int queue, double level, uint64_t from_ps, uint64_t settled_ps);
   void board_reset(uint64_t from_ps, uint64_t release_ps);
   void block(int port, uint64_t from_ps, uint64_t until_ps);
   void exempt(int queue) { queues[queue].exempt = true; }
@@ -99,6 +111,8 @@ class ShapingMonitor {
   Report report(int queue) const { return queues[queue].report; }
   QueueShape in_force(int queue) const { return queues[queue].shape; }
   bool ever_shaped(int queue) const { return queues[queue].ever; }
+  bool exempted(int queue) const { return queues[queue].exempt; }
+  double depth(const QueueShape& s) const { return s.burst_bytes + 2 * s.refill_bytes + frame_allowance; }
 
  private:
   struct Span {
@@ -108,13 +122,22 @@ class ShapingMonitor {
   struct Queue {
     QueueShape shape, next;
     bool changing = false, ever = false, exempt = false;
-    uint64_t change_ps = 0, settle_ps = 0;
+    uint64_t settle_ps = 0;
 
-    // upper bound bucket
-    bool checking = false;
+    // upper bound bucket, and the start of the interval that it stands for
+    bool checking = false, have_level = false;
     double level = 0;
-    uint64_t level_ps = 0, full_ps = 0;
-    double since_full = 0;
+    uint64_t level_ps = 0;
+    uint64_t since_ps = 0;
+    double since_level = 0, since_bytes = 0;
+
+    // what software wrote to LEVEL, and whether the queue was shaped since
+    bool written = false, after_reset = false;
+    double written_level = 0;
+    uint64_t written_ps = 0;
+    bool tighten = false;
+    uint64_t tighten_ps = 0;
+    double tighten_bytes = 0;
 
     // lower bound
     std::vector<std::pair<uint64_t, double>> starts;
@@ -130,7 +153,8 @@ class ShapingMonitor {
   Queue queues[32];
   std::vector<Span> blocked[4];
 
-  double cap(const QueueShape& s) const { return s.burst_bytes + frame_allowance; }
+  QueueShape effective(const Queue& q) const;
+  void restart(Queue& q, double level, uint64_t now_ps);
   void settle(int queue, uint64_t now_ps);
   void refill(Queue& q, uint64_t now_ps);
   void update_backlog(Queue& q, uint64_t now_ps);

@@ -269,14 +269,15 @@ void scoreboard(int variant) {
 
 // A queue shaped to 100 Mb/s with a 4,000-byte burst, mostly backlogged from the start, sending
 // 1,000-byte frames every spacing x 80 us for 25 ms. Variants change the setting on the way.
-enum class ShapeStream { CONFORMING, FAST, SLOW, RATE_CHANGE, SWITCHED_OFF, BURST_AFTER_IDLE, BURST_TOO_BIG };
+enum class ShapeStream { CONFORMING, FAST, SLOW, RATE_CHANGE, SWITCHED_OFF, BURST_AFTER_IDLE, BURST_TOO_BIG, EMPTY_BUCKET };
 
 void shaping_monitor(ShapeStream variant) {
   constexpr uint64_t US = 1000000;
   ShapingMonitor m;
   m.frame_allowance = 1522;
   int queue = 9;
-  QueueShape shape{true, 100e6, 4000};
+  QueueShape shape{true, 100e6, 4000, 64};
+  if (variant == ShapeStream::EMPTY_BUCKET) m.set_level(queue, 0, 0, 0);
   m.set(queue, shape, 0, 0);
 
   std::vector<FramePtr> frames;
@@ -293,9 +294,16 @@ void shaping_monitor(ShapeStream variant) {
 
   double spacing = variant == ShapeStream::FAST ? 0.97 : variant == ShapeStream::SLOW ? 1.03 : 1.0;
   double t = 100.0 * US;
+
+  // from a LEVEL of 0 only the frame that takes it below zero may leave at once
+  if (variant == ShapeStream::EMPTY_BUCKET) {
+    m.frame(queue, 1 * US, 1000);
+    m.frame(queue, 9 * US, 1000);
+    return;
+  }
   for (auto& f : frames) {
-    if (variant == ShapeStream::RATE_CHANGE && t >= 12000.0 * US && t < 12080.0 * US) m.set(queue, QueueShape{true, 200e6, 4000}, static_cast<uint64_t>(t), static_cast<uint64_t>(t) + 30 * US);
-    if (variant == ShapeStream::SWITCHED_OFF && t >= 12000.0 * US && t < 12080.0 * US) m.set(queue, QueueShape{false, 100e6, 4000}, static_cast<uint64_t>(t), static_cast<uint64_t>(t) + 30 * US);
+    if (variant == ShapeStream::RATE_CHANGE && t >= 12000.0 * US && t < 12080.0 * US) m.set(queue, QueueShape{true, 200e6, 4000, 128}, static_cast<uint64_t>(t), static_cast<uint64_t>(t) + 30 * US);
+    if (variant == ShapeStream::SWITCHED_OFF && t >= 12000.0 * US && t < 12080.0 * US) m.set(queue, QueueShape{false, 100e6, 4000, 64}, static_cast<uint64_t>(t), static_cast<uint64_t>(t) + 30 * US);
     if ((variant == ShapeStream::BURST_AFTER_IDLE || variant == ShapeStream::BURST_TOO_BIG) && t >= 12000.0 * US && t < 12080.0 * US) {
       // idle for 1 ms, then five frames at line rate, within the burst and one frame, or seven
       t += 1000.0 * US;
@@ -389,6 +397,8 @@ int run_selftest() {
   expect_checks("shaping burst after idle, within burst and one frame", {});
   shaping_monitor(ShapeStream::BURST_TOO_BIG);
   expect_checks("shaping burst after idle, a frame too many", {"shape.upper"});
+  shaping_monitor(ShapeStream::EMPTY_BUCKET);
+  expect_checks("shaping from LEVEL 0, two frames at once", {"shape.upper"});
 
   parser("seed 1\ntraffic port=0 frames=10 size=64\n");
   expect_checks("parser good file", {});
