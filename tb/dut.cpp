@@ -39,7 +39,7 @@ constexpr uint16_t SC_SHAPE = 0x008, SC_LEVEL = 0x080, SC_RATE = 0x0A0;
 }  // namespace
 
 // SHAPE, LEVEL and RATE of every queue as the scheduler register page defines them. A core
-// reset clears SHAPE and keeps LEVEL and RATE.
+// reset clears all three.
 ShapingMonitor::Layout shaping_layout() {
   ShapingMonitor::Layout layout;
   layout.is_shaping = [](uint16_t a) {
@@ -59,8 +59,9 @@ ShapingMonitor::Layout shaping_layout() {
     QueueShape s;
     s.enabled = (word(static_cast<uint16_t>(unit | SC_SHAPE)) >> cls) & 1;
     s.rate_bps = m * 1.5625e6 / (1 << e);
-    s.burst_bytes = (b + 1) * 2048.0;
+    s.burst_bytes = b ? (b + 1) * 2048.0 : 0;
     s.refill_bytes = m;
+    s.refill_period_ps = 5120000.0 * (1 << e);
     return s;
   };
   layout.level_write = [](uint16_t a, uint32_t data, int& queue, double& level) {
@@ -71,9 +72,7 @@ ShapingMonitor::Layout shaping_layout() {
     level = value;
     return true;
   };
-  layout.reset = [](std::map<uint16_t, uint32_t>& image) {
-    for (int port = 0; port < 4; port++) image.erase(static_cast<uint16_t>(SC | (port << 8) | SC_SHAPE));
-  };
+  layout.reset = [](std::map<uint16_t, uint32_t>& image) { image.clear(); };
   return layout;
 }
 

@@ -221,6 +221,20 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
 #ifdef TB_INTERNAL
     // classifier: cycles from one enqueue to the next while some port had a frame waiting
     // throughout, which is the classifier's own cost per frame when it is the bottleneck
+    // scheduler handshakes: the class granted and its pkt_len, as the charge takes it
+    uint32_t deq_valid = top->rootp->tm_chip__DOT__deq_valid, deq_ready = top->rootp->tm_chip__DOT__deq_ready;
+    if (deq_valid & deq_ready)
+      for (int port = 0; port < 4; port++) {
+        if (!((deq_valid & deq_ready) >> port & 1)) continue;
+        int cls = static_cast<int>(top->rootp->tm_chip__DOT__deq_cls >> (3 * port)) & 7;
+        int bit = (port * 8 + cls) * 11;
+        const auto& lengths = top->rootp->tm_chip__DOT__pkt_len;
+        uint64_t pair = lengths[bit / 32] | (bit / 32 + 1 < 11 ? static_cast<uint64_t>(lengths[bit / 32 + 1]) << 32 : 0);
+        int length = static_cast<int>(pair >> (bit % 32)) & 0x7FF;
+        board.shaping_grants.frame(port * 8 + cls, sim->now(), static_cast<size_t>(length));
+        grant_ps[port * 8 + cls].push_back(sim->now());
+      }
+
     bool waiting = top->rootp->tm_chip__DOT__rx_valid != 0;
     bool enqueue = top->rootp->tm_chip__DOT__enq_valid;
     enqueued += enqueue;
@@ -453,6 +467,15 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
   board.on_dut_pause = [this](int port, int quanta, uint64_t end_ps) { phy_rx[port]->pause(quanta, end_ps); };
   board.on_delivered = [this](const FramePtr& f, const TxFrame& t) {
     if (sim->now() >= window_start_ps && !window_end_ps && f->queue >= 0 && f->queue < 32) window_queue_bytes[f->queue] += t.bytes.size();
+    if (f->queue >= 0 && f->queue < 32 && !grant_ps[f->queue].empty()) {
+      // a queue's packets leave in the order of its grants
+      uint64_t granted = grant_ps[f->queue].front();
+      grant_ps[f->queue].pop_front();
+      int port = f->queue / 8;
+      double delay = (static_cast<double>(t.start_ps) - static_cast<double>(granted)) * 1e-6;
+      grant_delay_min_us[port] = std::min(grant_delay_min_us[port], delay);
+      grant_delay_max_us[port] = std::max(grant_delay_max_us[port], delay);
+    }
     if (on_delivered) on_delivered(f, t);
   };
 }
@@ -485,6 +508,8 @@ void Harness::board_reset(uint64_t hold_ps, bool host_first) {
   top->eval();
   board.board_reset();
   board.shaping.board_reset(sim->now(), sim->now() + hold_ps);
+  board.shaping_grants.board_reset(sim->now(), sim->now() + hold_ps);
+  for (auto& g : grant_ps) g.clear();
   for (int p = 0; p < 4; p++) {
     phy_tx[p]->reset_decoder();
     board.tolerate_bad_until_ps[p] = sim->now() + hold_ps + 2000000;
@@ -633,6 +658,7 @@ void Harness::write(uint16_t address, uint32_t data) {
                                1, answer, host_timeout_ps);
   if (good && answer[0] != 0x77) fail("host.answer", format("write of 0x%04x answered 0x%02x", address, answer[0]));
   board.shaping.write(address, data, command_ps, sim->now());
+  board.shaping_grants.write(address, data, command_ps, sim->now());
 }
 
 }  // namespace tb

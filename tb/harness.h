@@ -2,6 +2,7 @@
 #pragma once
 
 #include <array>
+#include <deque>
 #include <memory>
 
 #include "host.h"
@@ -114,6 +115,10 @@ class Harness {
 
   // latency of probe frames
   std::function<void(const FramePtr&, const TxFrame&)> on_delivered;
+
+  // grant of each packet at its scheduler, matched to its start at the pins
+  std::deque<uint64_t> grant_ps[32];
+  double grant_delay_min_us[4] = {1e9, 1e9, 1e9, 1e9}, grant_delay_max_us[4] = {};
 
   // observed core signals, when the build makes them visible
   bool internal = false;

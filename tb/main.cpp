@@ -558,6 +558,7 @@ struct Runner {
       for (int p = 0; p < 4; p++) h.board.tolerate_bad_until_ps[p] = h.sim->now() + hold + 2 * US;
       h.board.allow_transmit_loss(10);
       h.board.shaping.departures_unknown(h.sim->now());
+      for (auto& g : h.grant_ps) g.clear();
       for (int p = 0; p < 4; p++) h.board.shaping.block(p, h.sim->now(), h.sim->now() + hold + h.board.shaping.settle_ps);
       int releases = h.transmit_releases;
       dut.soft_reset(1u << 4);
@@ -694,6 +695,7 @@ struct Runner {
       if ((st.has("min") && level < st.integer("min", 0)) || (st.has("max") && level > st.integer("max", 0)))
         fail("shape.level", format("LEVEL of queue %d reads %d, expected %lld to %lld", q, level, st.integer("min", -131072), st.integer("max", 131071)));
     } else if (k == "expect_shaping") {
+      if (!h.internal) throw std::runtime_error("expect_shaping needs the core signals of the main build");
       std::vector<int> queues = st.list("queues", {});
       for (int q : queues)
         if (q < 0 || q > 31) throw std::runtime_error("queue out of range");
@@ -723,8 +725,16 @@ struct Runner {
   void finish_shaping() {
     ShapingMonitor& m = h.board.shaping;
     m.finish(h.sim->now());
+    h.board.shaping_grants.finish(h.sim->now());
+    for (int p = 0; p < 4; p++)
+      if (h.grant_delay_max_us[p] > 0)
+        std::printf("MEASURE port=%d grant_to_pin_us min=%.3f max=%.3f\n", p, h.grant_delay_min_us[p], h.grant_delay_max_us[p]);
     for (auto& e : shaping_expected)
       for (int q : e.queues) {
+        ShapingMonitor::Report g = h.board.shaping_grants.report(q);
+        if (g.frames_checked < e.min_frames)
+          fail("shape.unchecked", format("queue %d: %llu grants held to the upper bound, expected at least %llu", q, static_cast<unsigned long long>(g.frames_checked),
+                                         static_cast<unsigned long long>(e.min_frames)));
         ShapingMonitor::Report r = m.report(q);
         if (r.frames_checked < e.min_frames)
           fail("shape.unchecked", format("queue %d: %llu frames held to the upper bound, expected at least %llu", q, static_cast<unsigned long long>(r.frames_checked),
@@ -834,7 +844,14 @@ int main(int argc, char** argv) {
 
   std::printf("CASE %s seed=%llu sdram_phase_ps=%.0f drift_ppm=%.0f reset_pulses=%d\n", file.name.c_str(), static_cast<unsigned long long>(seed), phase, drift_ppm, pulses);
   h.build(seed, phase, drift_ppm, drift_period_us);
-  h.board.shaping.layout = shaping_layout();
+  // The scheduler takes a new RATE within 256 cycles and SHAPE at its next decision, and a
+  // granted frame waits at most for the 512 bytes of the transmit FIFO and its own start, so
+  // the pins follow a write within 20 us. An interval at the pins can also hold the frame under
+  // way in the reassembler and the transmit FIFO's 512 bytes, granted before it.
+  h.board.shaping.layout = h.board.shaping_grants.layout = shaping_layout();
+  h.board.shaping.transmit_extra = 1522 + 512;
+  h.board.shaping_grants.view = "grants";
+  h.board.shaping_grants.settle_ps = 6 * US;
   for (auto [port, speed] : start_speeds) h.set_rx_speed(port, speed);
   if (fault == "corrupt_byte") h.board.fault_corrupt_byte = true;
   if (fault == "wrong_queue") h.board.fault_wrong_queue = true;
@@ -842,8 +859,8 @@ int main(int argc, char** argv) {
   if (fault == "sdram_refresh") h.sdram[1]->timing.trefi_ns = 1000.0;
   if (fault == "status_flip") h.fault_status_flip = true;
   if (fault == "clear_miscount") h.fault_clear_miscount = true;
-  if (fault == "shape_rate_half") h.board.shaping.fault_rate_scale = 0.5;
-  if (fault == "shape_rate_double") h.board.shaping.fault_rate_scale = 2.0;
+  if (fault == "shape_rate_half") h.board.shaping.fault_rate_scale = h.board.shaping_grants.fault_rate_scale = 0.5;
+  if (fault == "shape_rate_double") h.board.shaping.fault_rate_scale = h.board.shaping_grants.fault_rate_scale = 2.0;
   if (!lower_bound_run.empty()) {
     size_t slash = options.case_path.find_last_of('/');
     std::string full = (slash == std::string::npos ? std::string(".") : options.case_path.substr(0, slash)) + "/full/" + lower_bound_run + ".case";

@@ -373,7 +373,6 @@ void ShapingMonitor::set_level(int queue, double level, uint64_t from_ps, uint64
   settle(queue, from_ps);
   refill(q, from_ps);
   q.written = true;
-  q.after_reset = false;
   q.written_level = level;
   q.written_ps = from_ps;
   if (!q.checking) return;
@@ -396,8 +395,8 @@ void ShapingMonitor::restart(Queue& q, double level, uint64_t now_ps) {
 }
 
 // The change reaches the pins. A queue that starts to be checked takes its level from a
-// LEVEL write made since it was last shaped (with the credit of the change's travel), keeps
-// the level it had when it was last checked (plus what a reset lets go unheld), or starts full.
+// LEVEL write or a reset since it was last shaped (with the credit of the change's travel),
+// keeps the level it had when it was last checked, or starts full.
 void ShapingMonitor::settle(int queue, uint64_t now_ps) {
   Queue& q = queues[queue];
   if (q.tighten && now_ps >= q.tighten_ps && q.checking) {
@@ -425,10 +424,10 @@ void ShapingMonitor::settle(int queue, uint64_t now_ps) {
   if (q.written)
     start = q.written_level + q.shape.refill_bytes + frame_allowance + bytes_per_ps(q.shape.rate_bps) * static_cast<double>(q.settle_ps - q.written_ps);
   else if (q.have_level)
-    start = q.level + (q.after_reset ? reset_extra_bytes : 0);
+    start = q.level;
   else
     start = depth(q.shape);
-  q.written = q.after_reset = false;
+  q.written = false;
   q.have_level = true;
   restart(q, start, q.settle_ps);
 }
@@ -445,19 +444,22 @@ void ShapingMonitor::refill(Queue& q, uint64_t now_ps) {
   q.level_ps = now_ps;
 }
 
+// A core reset clears SHAPE and sweeps every level to 0.
 void ShapingMonitor::board_reset(uint64_t from_ps, uint64_t release_ps) {
   if (layout.reset) layout.reset(image);
   for (int i = 0; i < 32; i++) {
     QueueShape s = layout.decode ? layout.decode(image, i) : QueueShape{};
     s.rate_bps *= fault_rate_scale;
     set(i, s, from_ps, release_ps + settle_ps);
-    queues[i].after_reset = true;
+    queues[i].written = true;
+    queues[i].written_level = 0;
+    queues[i].written_ps = release_ps;
   }
   for (int p = 0; p < 4; p++) block(p, from_ps, release_ps + settle_ps);
   departures_unknown(from_ps);
 }
 
-void ShapingMonitor::block(int port, uint64_t from_ps, uint64_t until_ps) { blocked[port].push_back({from_ps, until_ps, 0}); }
+void ShapingMonitor::block(int port, uint64_t from_ps, uint64_t until_ps) { blocked[port].push_back({from_ps, until_ps, 0, 0, 0}); }
 
 void ShapingMonitor::frame(int queue, uint64_t start_ps, size_t bytes) {
   if (queue < 0 || queue > 31) return;
@@ -478,8 +480,10 @@ void ShapingMonitor::frame(int queue, uint64_t start_ps, size_t bytes) {
   double span_us = (start_ps - q.since_ps) * 1e-6;
   std::string held = q.since_level == depth(s) ? format("its burst %.0f + 2 x M %.0f + one frame %d", s.burst_bytes, s.refill_bytes, frame_allowance)
                                                : format("the %.0f bytes that its bucket held", q.since_level);
-  fail("shape.upper", format("queue %d: %.0f bytes started in the %.3f us from %.3f to %.3f us, above %s + %.4f Mb/s x %.3f us = %.0f bytes", queue, q.since_bytes, span_us,
-                             q.since_ps * 1e-6, start_ps * 1e-6, held.c_str(), s.rate_bps * 1e-6, span_us,
+  if (q.since_level == depth(s) && transmit_extra)
+    held += format(" + %.0f granted before", transmit_extra);
+  fail("shape.upper", format("queue %d at the %s: %.0f bytes started in the %.3f us from %.3f to %.3f us, above %s + %.4f Mb/s x %.3f us = %.0f bytes", queue,
+                             view.c_str(), q.since_bytes, span_us, q.since_ps * 1e-6, start_ps * 1e-6, held.c_str(), s.rate_bps * 1e-6, span_us,
                              q.since_level + bytes_per_ps(s.rate_bps) * static_cast<double>(start_ps - q.since_ps)));
   // count on from this frame, so that one excess is reported once
   restart(q, 0, start_ps);
@@ -513,7 +517,7 @@ void ShapingMonitor::left(const FramePtr& f, uint64_t now_ps) {
   if (!tracked || !q.backlogged) return;
   for (auto& [key, w] : q.waiting)
     if (!w->may_lose && w->end_ps + backlog_age_ps <= now_ps) return;
-  q.backlog.push_back({q.backlog_from, now_ps, 0});
+  q.backlog.push_back({q.backlog_from, now_ps, 0, 0, 0});
   q.backlogged = false;
   q.backlog_from = now_ps;
 }
@@ -521,7 +525,7 @@ void ShapingMonitor::left(const FramePtr& f, uint64_t now_ps) {
 // frames were marked as possibly lost, so no backlog is assumed across this moment
 void ShapingMonitor::departures_unknown(uint64_t now_ps) {
   for (auto& q : queues) {
-    if (q.backlogged) q.backlog.push_back({q.backlog_from, now_ps, 0});
+    if (q.backlogged) q.backlog.push_back({q.backlog_from, now_ps, 0, 0, 0});
     q.backlogged = false;
     q.backlog_from = std::max(q.backlog_from, now_ps);
   }
@@ -529,7 +533,7 @@ void ShapingMonitor::departures_unknown(uint64_t now_ps) {
 
 void ShapingMonitor::close_steady(Queue& q, uint64_t now_ps) {
   if (!q.steady_open) return;
-  if (now_ps > q.steady_from) q.steady.push_back({q.steady_from, now_ps, q.shape.rate_bps});
+  if (now_ps > q.steady_from) q.steady.push_back({q.steady_from, now_ps, q.shape.rate_bps, q.shape.refill_bytes, q.shape.refill_period_ps});
   q.steady_open = false;
 }
 
@@ -542,7 +546,7 @@ void ShapingMonitor::check_lower(int queue, uint64_t now_ps) {
   for (auto& b : q.backlog)
     for (auto& s : q.steady) {
       uint64_t from = std::max(b.from_ps, s.from_ps), until = std::min(b.until_ps, s.until_ps);
-      if (until > from) spans.push_back({from, until, s.rate_bps});
+      if (until > from) spans.push_back({from, until, s.rate_bps, s.refill_bytes, s.refill_period_ps});
     }
   for (auto& block_span : merged(blocked[queue / 8])) {
     std::vector<Span> cut;
@@ -551,8 +555,8 @@ void ShapingMonitor::check_lower(int queue, uint64_t now_ps) {
         cut.push_back(s);
         continue;
       }
-      if (block_span.from_ps > s.from_ps) cut.push_back({s.from_ps, block_span.from_ps, s.rate_bps});
-      if (block_span.until_ps < s.until_ps) cut.push_back({block_span.until_ps, s.until_ps, s.rate_bps});
+      if (block_span.from_ps > s.from_ps) cut.push_back({s.from_ps, block_span.from_ps, s.rate_bps, s.refill_bytes, s.refill_period_ps});
+      if (block_span.until_ps < s.until_ps) cut.push_back({block_span.until_ps, s.until_ps, s.rate_bps, s.refill_bytes, s.refill_period_ps});
     }
     spans = cut;
   }
@@ -575,14 +579,16 @@ void ShapingMonitor::check_lower(int queue, uint64_t now_ps) {
     if (s.until_ps - s.from_ps < window_ps || s.rate_bps <= 0) continue;
     double expected = bytes_per_ps(s.rate_bps) * static_cast<double>(window_ps);
     double least = lower_share * expected - frame_allowance;
+    if (s.refill_period_ps + wait_ps > promise_ps) least = expected - s.refill_bytes - bytes_per_ps(s.rate_bps) * wait_ps - frame_allowance;
     auto check = [&](uint64_t from, bool open) {
       double got = bytes_in(from, from + window_ps, open);
       q.report.windows_checked++;
       q.report.least_ratio = std::min(q.report.least_ratio, got / expected);
       if (got < least && !reported) {
         reported = true;
-        fail("shape.lower", format("queue %d, backlogged with its port free: %.0f bytes started in the %.1f ms from %.3f us, below %.2f x %.3f Mb/s x %.1f ms - one frame %d = %.0f bytes",
-                                   queue, got, window_ps * 1e-9, from * 1e-6, lower_share, s.rate_bps * 1e-6, window_ps * 1e-9, frame_allowance, least));
+        fail("shape.lower", format("queue %d, backlogged with its port free: %.0f bytes started in the %.1f ms from %.3f us, below the %.0f bytes of %.4f Mb/s, less %s and one frame %d",
+                                   queue, got, window_ps * 1e-9, from * 1e-6, least, s.rate_bps * 1e-6,
+                                   least == lower_share * expected - frame_allowance ? "1%" : format("M and %.0f us of waiting", wait_ps * 1e-6).c_str(), frame_allowance));
       }
     };
     check(s.from_ps, false);
@@ -598,12 +604,12 @@ void ShapingMonitor::finish(uint64_t now_ps) {
     settle(i, now_ps);
     if (!q.ever) continue;
     update_backlog(q, now_ps);
-    if (q.backlogged) q.backlog.push_back({q.backlog_from, now_ps, 0});
+    if (q.backlogged) q.backlog.push_back({q.backlog_from, now_ps, 0, 0, 0});
     q.backlogged = false;
     close_steady(q, now_ps);
     check_lower(i, now_ps);
     const Report& r = q.report;
-    std::printf("SHAPE queue=%d rate_mbps=%.3f burst=%.0f enabled=%d upper_frames=%llu least_margin_bytes=%.0f lower_windows=%llu least_ratio=%.4f%s\n", i, q.shape.rate_bps * 1e-6,
+    std::printf("SHAPE %s queue=%d rate_mbps=%.4f burst=%.0f enabled=%d upper_frames=%llu least_margin_bytes=%.0f lower_windows=%llu least_ratio=%.4f%s\n", view.c_str(), i, q.shape.rate_bps * 1e-6,
                 q.shape.burst_bytes, q.shape.enabled, static_cast<unsigned long long>(r.frames_checked), r.frames_checked ? r.least_margin : 0.0,
                 static_cast<unsigned long long>(r.windows_checked), r.windows_checked ? r.least_ratio : 0.0, q.exempt ? " exempt" : "");
   }

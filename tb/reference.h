@@ -51,21 +51,23 @@ struct QueueShape {
   double rate_bps = 0;       // frame bits per second
   double burst_bytes = 0;
   double refill_bytes = 0;   // credit of one refill (M)
+  double refill_period_ps = 0;
   bool operator==(const QueueShape& o) const {
-    return enabled == o.enabled && rate_bps == o.rate_bps && burst_bytes == o.burst_bytes && refill_bytes == o.refill_bytes;
+    return enabled == o.enabled && rate_bps == o.rate_bps && burst_bytes == o.burst_bytes && refill_bytes == o.refill_bytes && refill_period_ps == o.refill_period_ps;
   }
   bool operator!=(const QueueShape& o) const { return !(*this == o); }
 };
 
 // Conformance of every shaped queue at the egress pins.
 //
-// Upper bound: the frames of a queue that start in any interval T carry at most burst + 2 M
-// + rate x T bytes plus one frame. This is checked as a bucket of that depth, refilled at the
-// rate and never allowed below zero, which starts full when nothing else is known and from a
-// written LEVEL otherwise.
+// Upper bound: the frames of a queue that start in any interval T carry at most cap + 2 M +
+// rate x T bytes plus one frame at the grants, and one frame and 512 bytes more at the pins.
+// This is checked as a bucket of that depth, refilled at the rate and never allowed below zero,
+// which starts full when nothing else is known and from the known LEVEL otherwise.
 //
 // Lower bound: while a queue stays backlogged, its setting steady and its port never blocked,
-// every window sends at least the share of rate x window less one frame.
+// every window sends at least the share of rate x window less one frame where the refill
+// period and the wait leave room for it, and rate x (window - wait) - M less one frame elsewhere.
 class ShapingMonitor {
  public:
   // figures of the specification
@@ -75,7 +77,10 @@ class ShapingMonitor {
   uint64_t window_ps = 10000000000ull;   // 10 ms
   uint64_t settle_ps = 20000000;         // from a write's answer until the pins follow it
   uint64_t backlog_age_ps = 20000000;    // a frame counts as waiting this long after its last byte
-  double reset_extra_bytes = 2162;       // sent unheld after a reset until the first refill: one frame and 256 cycles of line
+  double transmit_extra = 0;             // frames granted earlier that can start in an interval at the pins
+  double wait_ps = 25000000;             // longest wait of a class with credit at the pins
+  double promise_ps = 100000000;         // refill period and wait within which the 1% holds
+  std::string view = "pins";
 
   // deliberate fault, to show that the checks fire: every decoded rate is scaled
   double fault_rate_scale = 1.0;
@@ -112,12 +117,12 @@ class ShapingMonitor {
   QueueShape in_force(int queue) const { return queues[queue].shape; }
   bool ever_shaped(int queue) const { return queues[queue].ever; }
   bool exempted(int queue) const { return queues[queue].exempt; }
-  double depth(const QueueShape& s) const { return s.burst_bytes + 2 * s.refill_bytes + frame_allowance; }
+  double depth(const QueueShape& s) const { return s.burst_bytes + 2 * s.refill_bytes + frame_allowance + transmit_extra; }
 
  private:
   struct Span {
     uint64_t from_ps, until_ps;
-    double rate_bps;
+    double rate_bps, refill_bytes, refill_period_ps;
   };
   struct Queue {
     QueueShape shape, next;
@@ -132,7 +137,7 @@ class ShapingMonitor {
     double since_level = 0, since_bytes = 0;
 
     // what software wrote to LEVEL, and whether the queue was shaped since
-    bool written = false, after_reset = false;
+    bool written = false;
     double written_level = 0;
     uint64_t written_ps = 0;
     bool tighten = false;
@@ -210,7 +215,8 @@ class Scoreboard {
   bool fault_wrong_queue = false;
   bool fault_corrupt_byte = false;
 
-  ShapingMonitor shaping;
+  ShapingMonitor shaping;          // at the egress pins
+  ShapingMonitor shaping_grants;   // at the schedulers' handshakes, where the core signals are visible
 
   std::function<void(int port, int quanta, uint64_t end_ps)> on_dut_pause;
   std::function<void(const FramePtr&, const TxFrame&)> on_delivered;

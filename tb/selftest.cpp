@@ -276,7 +276,7 @@ void shaping_monitor(ShapeStream variant) {
   ShapingMonitor m;
   m.frame_allowance = 1522;
   int queue = 9;
-  QueueShape shape{true, 100e6, 4000, 64};
+  QueueShape shape{true, 100e6, 4000, 64, 5120000};
   if (variant == ShapeStream::EMPTY_BUCKET) m.set_level(queue, 0, 0, 0);
   m.set(queue, shape, 0, 0);
 
@@ -302,8 +302,8 @@ void shaping_monitor(ShapeStream variant) {
     return;
   }
   for (auto& f : frames) {
-    if (variant == ShapeStream::RATE_CHANGE && t >= 12000.0 * US && t < 12080.0 * US) m.set(queue, QueueShape{true, 200e6, 4000, 128}, static_cast<uint64_t>(t), static_cast<uint64_t>(t) + 30 * US);
-    if (variant == ShapeStream::SWITCHED_OFF && t >= 12000.0 * US && t < 12080.0 * US) m.set(queue, QueueShape{false, 100e6, 4000, 64}, static_cast<uint64_t>(t), static_cast<uint64_t>(t) + 30 * US);
+    if (variant == ShapeStream::RATE_CHANGE && t >= 12000.0 * US && t < 12080.0 * US) m.set(queue, QueueShape{true, 200e6, 4000, 128, 5120000}, static_cast<uint64_t>(t), static_cast<uint64_t>(t) + 30 * US);
+    if (variant == ShapeStream::SWITCHED_OFF && t >= 12000.0 * US && t < 12080.0 * US) m.set(queue, QueueShape{false, 100e6, 4000, 64, 5120000}, static_cast<uint64_t>(t), static_cast<uint64_t>(t) + 30 * US);
     if ((variant == ShapeStream::BURST_AFTER_IDLE || variant == ShapeStream::BURST_TOO_BIG) && t >= 12000.0 * US && t < 12080.0 * US) {
       // idle for 1 ms, then five frames at line rate, within the burst and one frame, or seven
       t += 1000.0 * US;

@@ -2,6 +2,10 @@
 // core signals the harness samples for measurements and for the reset checks (read only)
 public_flat_rd -module "tm_chip" -var "rx_valid"
 public_flat_rd -module "tm_chip" -var "enq_valid"
+public_flat_rd -module "tm_chip" -var "deq_valid"
+public_flat_rd -module "tm_chip" -var "deq_ready"
+public_flat_rd -module "tm_chip" -var "deq_cls"
+public_flat_rd -module "tm_chip" -var "pkt_len"
 public_flat_rd -module "tm_sdram_ctrl" -var "ch_up"
 public_flat_rd -module "tm_sdram_ctrl" -var "wr_valid"
 public_flat_rd -module "tm_sdram_ctrl" -var "wr_ready"
