@@ -177,47 +177,55 @@ frames of each flow to be lost, at most 10 per egress port.
 Shaping monitor
 ~~~~~~~~~~~~~~~
 
-Every frame that leaves an egress port is also counted against its queue's shaping, as the
-egress scheduler page and the scheduler register page define it. The monitor keeps a copy of
-``SHAPE``, ``LEVEL`` and ``RATE`` from the writes that the case makes, so a case sets up shaping
-with plain ``write`` statements and the monitor follows every change. A queue is shaped while
-its class's bit in ``SHAPE`` is set. Its rate is M x 1.5625 Mb/s / 2\ :sup:`E`, its burst
-(B + 1) x 2,048 bytes, and the bytes counted are the frame from destination address to FCS,
-without preamble and gap. A frame counts at the moment its preamble starts, with all its bytes.
+Every frame of a shaped queue is also held to the shaping bounds of the egress scheduler page.
+The monitor keeps a copy of ``SHAPE``, ``LEVEL`` and ``RATE`` from the writes that the case makes,
+so a case sets up shaping with plain ``write`` statements and the monitor follows every change.
+A queue is shaped while its class's bit in ``SHAPE`` is set. Its rate is
+M x 1.5625 Mb/s / 2\ :sup:`E`, its cap 0 for B = 0 and (B + 1) x 2,048 bytes otherwise, and the
+bytes counted are the frame from destination address to FCS, without preamble and gap.
 
-The upper bound is the specification's: over any interval *T* a shaped queue sends at most
-burst + 2 x M + rate x *T* bytes, plus one frame (1,522 bytes). The monitor checks it for
-every interval at once with a bucket of depth burst + 2 M + 1,522 that refills at the rate,
-loses each frame's bytes at its start and must never go below zero. The bucket starts full
-when a queue becomes shaped, unless a ``LEVEL`` was written since the queue was last shaped.
-Then it starts at that level plus M plus one frame, with the credit of the time the write took
-to reach the pins. A ``LEVEL`` write to a shaped queue raises the bucket at once when it is
-higher, and lowers it only once the write has reached the pins, with the bytes sent meanwhile
-given back. A board reset clears ``SHAPE`` and keeps the levels, and a queue shaped again
-without a ``LEVEL`` write is not held until its first refill, so its bucket gets one frame and
-256 cycles of line rate (640 bytes) more. A failure names the queue, the interval, the bytes
-sent and the bound.
+The upper bound is checked twice. At the schedulers' handshakes (``deq_valid`` and ``deq_ready``
+with ``deq_cls`` and that class's ``pkt_len``, read from the core signals) a shaped queue is
+granted at most cap + 2 x M + rate x *T* bytes, plus one frame (1,522 bytes), over any interval
+*T*. At the egress pins, where a frame counts from the start of its preamble, one frame and 512
+bytes more are allowed, for the frame under way in the reassembler and the transmit FIFO's
+contents, which were granted before the interval. The monitor checks every interval at once
+with a bucket of that depth that refills at the rate, loses each frame's bytes at its start
+and must never go below zero. The bucket starts full when a queue becomes shaped, unless its
+level is known. It is known after a ``LEVEL`` write and after a core reset, which sweeps every
+level to 0, and the bucket then starts at that level plus M plus one frame (plus the pins'
+extra), with the credit of the time the write took to take effect. A ``LEVEL`` write to a
+shaped queue raises the bucket at once when it is higher, and lowers it only once the write
+has taken effect, with the bytes sent meanwhile given back. A failure names the view (grants
+or pins), the queue, the interval, the bytes sent and the bound.
 
-A write takes effect at the pins only after the scheduler has used it and the frames it had
-already chosen have left. The scheduler uses a new ``RATE`` at most 256 cycles (5.12 us) after
-the acknowledge and ``SHAPE`` at the next decision, and a chosen frame waits at most for the
-512-byte transmit FIFO and one frame before it starts. From the start of the write command
-until 20 us after its answer the monitor therefore applies the looser of the old and the new
-setting: the higher rate, M and burst, and no check while either has shaping off.
+The scheduler uses a new ``RATE`` at most 256 cycles (5.12 us) after the acknowledge and ``SHAPE``
+at the next decision, and a granted frame waits at most for the 512-byte transmit FIFO and its
+own start at the pins. From the start of the write command until 6 us after its answer at the
+grants, and 20 us at the pins, the monitor applies the looser of the old and the new setting:
+the higher rate, M and cap, and no check while either has shaping off. The harness also
+matches every frame at the pins to its grant and prints each port's least and greatest delay
+between them (``grant_to_pin_us``).
 
-The lower bound applies to a queue that is backlogged, whose setting is steady and whose port
-has room. Over every window of 10 ms in such a span the queue must send at least
-0.99 x rate x 10 ms less one frame. A queue counts as backlogged while some frame of it that
-may not be lost has waited at least 20 us since its last byte arrived, the idle-queue latency
-limit. Its port has no room while a pause frame sent to it is in force and during a transmit
-reset, a channel stop and a board reset, each with the 20 us after it. A case whose offered
-loads leave a port no room for a queue's rate, for example eight queues whose rates add up to
-more than the line, names the queue in ``shape_exempt``, and only its upper bound is checked.
-A queue that sent while shaped and had no 10 ms window fails the case (``shape.unchecked``),
-unless the case is shorter than the window and names the full-length run that checks the
-lower bound (``lower_bound_run``). At the end of a case the monitor prints one ``SHAPE`` line per
-shaped queue with the frames held to the upper bound, the least margin left in the bucket, the
-windows held to the lower bound and the lowest share of the rate in any of them.
+The lower bound is checked at the pins only. It applies to a queue that is backlogged, whose
+setting is steady and whose port has room. Over every window of 10 ms in such a span the queue
+must send at least 0.99 x rate x 10 ms less one frame. The scheduler page promises this where
+the refill period (2\ :sup:`E` x 5.12 us) and the longest wait of a class with credit stay
+within 100 us, and at the pins that wait is up to two frames of other classes and the
+decision, which we take as 25 us. For E of 4 or more (below 12.5 Mb/s by the page's rule) the
+monitor checks the page's own bound instead, rate x (10 ms - 25 us) - M less one frame. A queue counts as
+backlogged while some frame of it that may not be lost has waited at least 20 us since its
+last byte arrived, the idle-queue latency limit. Its port has no room while a pause frame
+sent to it is in force and during a transmit reset, a channel stop and a board reset, each
+with the 20 us after it. A case whose offered loads leave a port no room for a queue's rate,
+for example eight queues whose rates add up to more than the line, names the queue in
+``shape_exempt``, and only its upper bound is checked. A queue that sent while shaped and had no
+10 ms window fails the case (``shape.unchecked``), unless the case is shorter than the window
+and names the full-length run that checks the lower bound (``lower_bound_run``). At the end of a
+case the monitor prints one ``SHAPE`` line per shaped queue and view with the frames held to
+the upper bound, the least margin left in the bucket, the windows held to the lower bound and
+the lowest share of the rate in any of them. The grants need the core signals, so a case with
+``expect_shaping`` stops with ``RESULT ERROR`` on the netlist build.
 
 Resets
 ~~~~~~
@@ -310,7 +318,8 @@ Keyword                   Meaning
 ``counters``              ``off`` skips the counter comparison (setting)
 ``configure``             wait for the chip to be ready, then program the standard tables
 ``traffic``               start frames on ports: ``frames``, ``size``, ``rate_mbps`` or ``load``,
-                          ``queues``, ``order``, ``vlan``, and shares of bad frames
+                          ``queues`` with ``weights``, ``order``, ``vlan``, and shares of bad frames.
+                          Weighted queues in turn are spread by a smooth weighted round robin
 ``wait_us``,              advance time, wait for the generators, wait for every expected
 ``wait_sent``,            frame
 ``drain``
@@ -343,6 +352,17 @@ Keyword                   Meaning
 ``measure``               open and close the throughput and SDRAM utilisation window
 ``latency``               send a frame to an idle queue and bound its latency
 ``expect_*``              pause sent or not, egress rate, channel balance, header errors
+``expect_queue_rate``     frame bytes of a set of queues over the measurement window, against a
+                          least and a most rate
+``shape_exempt``          queues whose port the case leaves no room for their rates: the monitor
+                          checks only their upper bound
+``expect_shaping``        at the end of the case, at least so many frames of each listed queue
+                          held to the upper bound and windows held to the lower bound
+``lower_bound_run``       the full-length run that checks the lower bound of a case shorter than
+                          its window (setting, the file must exist)
+``shape_registers``       every ``RATE`` and ``LEVEL`` field and every ``SHAPE`` written and read
+                          back
+``expect_level``          a queue's ``LEVEL``, sign extended, within a range
 ``read``,                 ``write``,  register access and raw protocol bytes
 ``raw``
 ========================= ======================================================================
@@ -387,7 +407,11 @@ input without the chip: PHY loopback at the three speeds with one nibble corrupt
 sequences with an early READ, a write beat not driven, starved refresh, a WRITE over read
 data and a capture phase outside the window, the scoreboard with a changed byte, a wrong
 port, a reordered, a lost, a duplicated and a bad-FCS frame, and the case parser on unknown
-keys and values. Three cases do the same through the chip:
+keys and values. It also feeds the shaping monitor streams of frames without the chip: at the
+rate, 3% above it (upper bound), 3% below it while backlogged (lower bound), with the rate
+doubled and with shaping switched off in mid-stream, a burst after idle within the bound and
+one frame beyond it, and two frames at once from a ``LEVEL`` of 0. The cases below do the same
+through the chip:
 
 ========================== ======================================= ========================
 Case                       Fault                                   Check that must fire
@@ -395,6 +419,7 @@ Case                       Fault                                   Check that mu
 ``selftest_corrupt_byte``  one byte of each egress frame changed   ``egress.data``
 ``selftest_wrong_queue``   reference expects another egress port   ``egress.port``
 ``selftest_sdram_timing``  channel 0 model demands tRCD of 40 ns    ``sdram0.tRCD``
+``shape_selftest_rate``    monitor decodes every rate at half       ``shape.upper``
 ========================== ======================================= ========================
 
 Cases
@@ -472,6 +497,7 @@ Case                    What it adds
                         read back as written, 300 us of line rate with egress held: no
                         admission pause, no drop, everything leaves after XON
 ``boot_single_reset``   power-on with one reset pulse and the assertions on from time 0
+``shape_*``             per-queue shaping (below)
 ``proto_*``             the protocol scenarios (below)
 ``selftest_*``          harness faults that a check must catch (above), and a ``STATUS`` bit
                         and a counter after a clear-all changed in the harness
@@ -492,6 +518,56 @@ request reaches the global registers and also accepts the value of one cycle ear
 the same reason as with the clear-all. A read lands close enough to a change of its source
 to test the delay only by chance, since the reads of ``registers`` wait for the sources to
 settle.
+
+Shaping cases
+~~~~~~~~~~~~~
+
+Every shaping case sets its queues up with ``RATE``, ``LEVEL`` 0 and ``SHAPE`` writes, runs the
+monitor on every frame, and clears ``SHAPE`` before the drain, so that the backlog leaves at
+line rate and the reference model sees every frame. The CI cases are a few milliseconds long,
+shorter than the 10 ms window, so they check the upper bound and name the full-length run that
+checks the lower one. Their rate checks over the measurement window are coarser: a backlogged
+queue must carry at least 0.99 x its rate less one frame, two refills and the credit of its
+waits behind other classes, spread over the window. Every shaping case runs in ``make test``.
+
+======================== ===============================================================================
+Case                     What it adds
+======================== ===============================================================================
+``shape_rate_1m``        queue 9 at 1.0010 Mb/s (M 82, E 7) with a cap of 0 from an empty bucket,
+                         offered 20 Mb/s of 64 to 128-byte frames for 3 ms, so only a few may leave
+``shape_rate_100m``      queue 9 at 100 Mb/s offered 200 Mb/s, queues 8 and 10 fill the port
+``shape_rate_line``      queue 17 at 968.75 Mb/s (M 620) with a 4 KB cap, offered line rate in
+                         1,518-byte frames (987 Mb/s) for 6 ms
+``shape_burst_min``      B 0, a cap of 0, at 9.96 Mb/s (M 102, E 4): after 2 ms idle ``LEVEL`` still reads
+                         0, then exactly one frame leaves at once
+``shape_burst_max``      B 31 (64 KB) at 400 Mb/s: ``LEVEL`` reads 65,536 after 1.6 ms idle, then 200
+                         frames leave at line rate for about 0.9 ms and at the rate after that
+``shape_strict``         class 7 strict and shaped to 50 Mb/s, offered 120 Mb/s, DRR queues fill the port
+``shape_all_32``         all 32 queues shaped at once, 12.5 to 100 Mb/s, each offered a third more
+``shape_port_over``      the eight queues of port 0 at 1,400 Mb/s in all: the strict classes get their
+                         rates, the DRR classes (exempt from the lower bound) share the rest
+``shape_change``         rate and burst of a backlogged queue changed twice in mid-traffic
+``shape_off``            shaping switched off in mid-traffic, the backlog leaves at line rate, then
+                         shaped again from ``LEVEL`` 0
+``shape_backpressure``   a queue shaped to 50 Mb/s with thresholds of 64 and 32 KB pauses its ingress
+                         port, which holds back an unshaped queue on an idle port, and nothing is lost
+``shape_reset_rx``,      receive, transmit, channel and host resets in mid-traffic with a DRR and a
+``shape_reset_tx``,      strict queue shaped: ``SHAPE``, ``MODE``, ``RATE`` kept, levels within what a
+``shape_reset_sdram``,   bucket can hold, and the buckets go on (upper bound across the reset, rates
+``shape_reset_host``     after it)
+``shape_reset_board``    board reset: ``SHAPE``, ``MODE``, every ``RATE`` and ``LEVEL`` read 0, shaped again
+                         from ``RATE`` alone (empty bucket), then ``LEVEL`` written in mid-traffic
+``shape_registers``      every ``RATE`` and ``LEVEL`` field with four patterns, all 64 words written before
+                         any is read, ``SHAPE`` of each port
+``shape_selftest_rate``  the monitor's upper bound fires with every rate decoded at half
+======================== ===============================================================================
+
+The full-length shaping runs are ``full_shape_32q`` (all 32 queues at 31.25 to 118.75 Mb/s, 2.4
+Gb/s in all, for 24 ms, every queue backlogged), ``full_shape_rates`` (one queue each at 1, 100
+and 968.75 Mb/s for 25 ms) and ``full_shape_backlog`` (the scheduler page's backlog example with
+the default thresholds for 30 ms after the first pause). Each requires at least one 10 ms window
+per shaped queue, and at 1 Mb/s a window's credit is less than one frame, so there the lower
+bound holds for any output and the rate is the scheduler unit test's to measure.
 
 The admission floor itself is reached only after about 65 ms of filling, so it is the
 full-length case ``admission_floor``: thresholds far above the buffer, egress held, every port

@@ -651,14 +651,15 @@ uint32_t Harness::read(uint16_t address, bool* ok) {
 }
 
 void Harness::write(uint16_t address, uint32_t data) {
-  uint64_t command_ps = sim->now();
+  board.shaping.write(address, data, sim->now());
+  board.shaping_grants.write(address, data, sim->now());
   std::vector<uint8_t> answer;
   bool good = host_transaction({0x57, static_cast<uint8_t>(address), static_cast<uint8_t>(address >> 8), static_cast<uint8_t>(data), static_cast<uint8_t>(data >> 8),
                                 static_cast<uint8_t>(data >> 16), static_cast<uint8_t>(data >> 24)},
                                1, answer, host_timeout_ps);
   if (good && answer[0] != 0x77) fail("host.answer", format("write of 0x%04x answered 0x%02x", address, answer[0]));
-  board.shaping.write(address, data, command_ps, sim->now());
-  board.shaping_grants.write(address, data, command_ps, sim->now());
+  board.shaping.answered(sim->now());
+  board.shaping_grants.answered(sim->now());
 }
 
 }  // namespace tb

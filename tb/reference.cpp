@@ -335,16 +335,23 @@ std::vector<S> merged(std::vector<S> spans) {
 
 QueueShape ShapingMonitor::effective(const Queue& q) const { return q.changing ? looser(q.shape, q.next) : q.shape; }
 
-void ShapingMonitor::write(uint16_t address, uint32_t data, uint64_t command_ps, uint64_t answer_ps) {
+void ShapingMonitor::write(uint16_t address, uint32_t data, uint64_t command_ps) {
   if (!layout.is_shaping || !layout.is_shaping(address)) return;
   image[address] = data;
   int queue;
   double level;
-  if (layout.level_write && layout.level_write(address, data, queue, level)) set_level(queue, level, command_ps, answer_ps + settle_ps);
+  if (layout.level_write && layout.level_write(address, data, queue, level)) set_level(queue, level, command_ps, unanswered_ps);
   for (int q = 0; q < 32; q++) {
     QueueShape s = layout.decode(image, q);
     s.rate_bps *= fault_rate_scale;
-    set(q, s, command_ps, answer_ps + settle_ps);
+    set(q, s, command_ps, unanswered_ps);
+  }
+}
+
+void ShapingMonitor::answered(uint64_t answer_ps) {
+  for (auto& q : queues) {
+    if (q.changing && q.settle_ps >= unanswered_ps) q.settle_ps = answer_ps + settle_ps;
+    if (q.tighten && q.tighten_ps >= unanswered_ps) q.tighten_ps = answer_ps + settle_ps;
   }
 }
 
@@ -352,10 +359,7 @@ void ShapingMonitor::set(int queue, const QueueShape& shape, uint64_t from_ps, u
   Queue& q = queues[queue];
   settle(queue, from_ps);
   if (!q.changing && shape == q.shape) return;
-  if (q.changing && shape == q.next) {
-    q.settle_ps = std::max(q.settle_ps, settled_ps);
-    return;
-  }
+  if (q.changing && shape == q.next) return;
   refill(q, from_ps);
   close_steady(q, from_ps);
   if (q.changing) q.shape = looser(q.shape, q.next);
@@ -436,9 +440,12 @@ void ShapingMonitor::refill(Queue& q, uint64_t now_ps) {
   if (!q.checking || now_ps <= q.level_ps) return;
   QueueShape s = effective(q);
   double full = depth(s), rate = bytes_per_ps(s.rate_bps);
-  if (q.level < full && rate > 0) {
+  if (q.level >= full) {
+    // full all along, so the interval of a later excess starts now
+    restart(q, q.level, now_ps);
+  } else if (rate > 0) {
     double full_at = static_cast<double>(q.level_ps) + (full - q.level) / rate;
-    if (full_at <= static_cast<double>(now_ps)) restart(q, full, static_cast<uint64_t>(full_at));
+    if (full_at <= static_cast<double>(now_ps)) restart(q, full, now_ps);
     else q.level += rate * static_cast<double>(now_ps - q.level_ps);
   }
   q.level_ps = now_ps;

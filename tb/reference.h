@@ -94,8 +94,12 @@ class ShapingMonitor {
   };
   Layout layout;
   std::map<uint16_t, uint32_t> image;
+  static constexpr uint64_t unanswered_ps = UINT64_MAX / 4;
 
-  void write(uint16_t address, uint32_t data, uint64_t command_ps, uint64_t answer_ps);
+  // A write is seen from the start of its command, before the chip can act on it, and its
+  // settling time is fixed once the answer arrives.
+  void write(uint16_t address, uint32_t data, uint64_t command_ps);
+  void answered(uint64_t answer_ps);
   void set(int queue, const QueueShape& shape, uint64_t from_ps, uint64_t settled_ps);
   void set_level(int queue, double level, uint64_t from_ps, uint64_t settled_ps);
   void board_reset(uint64_t from_ps, uint64_t release_ps);
