@@ -485,7 +485,7 @@ void ShapingMonitor::frame(int queue, uint64_t start_ps, size_t bytes) {
   if (q.level >= 0) return;
   QueueShape s = effective(q);
   double span_us = (start_ps - q.since_ps) * 1e-6;
-  std::string held = q.since_level == depth(s) ? format("its burst %.0f + 2 x M %.0f + one frame %d", s.burst_bytes, s.refill_bytes, frame_allowance)
+  std::string held = q.since_level == depth(s) ? format("its cap %.0f + 2 x M %.0f + one frame %d", s.burst_bytes, s.refill_bytes, frame_allowance)
                                                : format("the %.0f bytes that its bucket held", q.since_level);
   if (q.since_level == depth(s) && transmit_extra)
     held += format(" + %.0f granted before", transmit_extra);
