@@ -551,6 +551,8 @@ Case                     What it adds
                          shaped again from ``LEVEL`` 0
 ``shape_backpressure``   a queue shaped to 50 Mb/s with thresholds of 64 and 32 KB pauses its ingress
                          port, which holds back an unshaped queue on an idle port, and nothing is lost
+``shape_pause``          port 1 paused three times by its link partner with a queue shaped to 100 Mb/s
+                         with a cap of 0: the grants keep their bound and the pins theirs
 ``shape_reset_rx``,      receive, transmit, channel and host resets in mid-traffic with a DRR and a
 ``shape_reset_tx``,      strict queue shaped: ``SHAPE``, ``MODE``, ``RATE`` kept, levels within what a
 ``shape_reset_sdram``,   bucket can hold, and the buckets go on (upper bound across the reset, rates
