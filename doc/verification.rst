@@ -732,6 +732,22 @@ Run                               Result
                                   reset (``runs/testbench.md``)
 ================================= =====================================================================
 
+The shaping cases and the full-length shaping runs come from a merge of this testbench with
+the shaper RTL of commit 8e55351, recorded in ``runs/shaping_cases.md``:
+
+================================= =====================================================================
+Run                               Result
+================================= =====================================================================
+``shape_*`` (CI)                  20 of 20 pass, ``shape_selftest_rate`` with its check firing
+``full_shape_32q``                2,400.5 Mb/s out, each queue within 0.62% of its rate over 24 ms and
+                                  at least 0.9715 of it in every 10 ms window, no loss, no pause
+``full_shape_rates``              100.03 Mb/s at 100 and 967.15 at 968.75 over 25 ms, every 10 ms
+                                  window kept
+``full_shape_backlog``            port 0 paused (3 XOFF, 2 XON), queue 17 99.99 Mb/s, the other queue of
+                                  port 0 4.05 Mb/s, no loss
+``full_1518``, ``full_64``        2,482.2 and 2,496.8 Mb/s with shaping off, no loss, no pause, as 1.0
+================================= =====================================================================
+
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -746,3 +762,10 @@ empty, because every case passes. The following are not covered, or only partly:
   because the harness cannot tell which frames were in the 32-beat transmit FIFO.
 * The classifier figure is meaningful for short frames only. For 1,518-byte frames the
   interval between enqueues includes the wait for the next frame's beats.
+
+* The shaping monitor's lower bound relies on the case to name the queues whose port has no
+  room for their rates (``shape_exempt``). It knows of pauses, resets and channel stops itself.
+* At 1 Mb/s a 10 ms window holds less credit than one frame, so the lower bound there is met
+  by any output, and the long-run rate is measured only by the scheduler's unit test.
+* The shaping cases fail on a build without the shaper, as they must: the register read-back
+  or the upper bound fires.

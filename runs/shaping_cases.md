@@ -64,7 +64,8 @@ path's spread, 0.38 to 4.70 us from grant to pin.
 ## Results on the shaper of 8e55351
 
 CI cases (`tb/run_tests.py --jobs 2 tests/cases/shape_*.case` in the merge, after 3d9931c):
-19 passed, 0 failed.
+19 passed, 0 failed, and `shape_pause` (added in the next commit) passed on the merge with
+commit e69a23b's harness and the case of the commit after it.
 
 | Case | Result | Figures |
 |---|---|---|
@@ -81,6 +82,7 @@ CI cases (`tb/run_tests.py --jobs 2 tests/cases/shape_*.case` in the merge, afte
 | `shape_backpressure` | pass | port 0 paused, queue 24 0.0 Mb/s over 3 ms, queue 17 48.58 |
 | `shape_reset_rx`, `_tx`, `_sdram`, `_host` | pass | registers and buckets kept, rates after the reset |
 | `shape_reset_board` | pass | `SHAPE`, `MODE`, `RATE`, `LEVEL` read 0, shaped again from `RATE` alone |
+| `shape_pause` | pass | three pauses of 205 us, least margin 82 bytes at the grants, 333 at the pins, grant to pin up to 203.7 us |
 | `shape_registers` | pass | 4 patterns on 64 words, `SHAPE` of 4 ports |
 | `shape_selftest_rate` | pass | `shape.upper` fired |
 
@@ -89,3 +91,38 @@ shaper keeps the specification's bound with almost nothing to spare where a queu
 an empty bucket with long frames, which is what the bound allows. From grant to pin the
 frames took 0.38 to 4.70 us in every case, within the 512 bytes of the transmit FIFO and one
 frame that the pins' bound adds.
+
+## Full-length runs on the merge
+
+`tb/run_tests.py --jobs 3 --timeout 14400` over every case of `tests/cases/full/` in the merge
+of this branch (commit 3d9931c) with 8e55351, then `full_shape_32q` again after its fix
+(commit e69a23b), each with shaping off unless the case sets it.
+
+| Case | Result | Figures | Wall time |
+|---|---|---|---|
+| `full_shape_32q` (3d9931c) | fail | only `shape.unchecked`: the slowest queues sent 75 frames against the case's 100; every bound kept, 2,400.5 Mb/s out | 150 s |
+| `full_shape_32q` (e69a23b) | pass | 2,400.5 Mb/s out (600.1 a port), per queue over 24 ms 31.37 to 118.91 Mb/s, each within 0.62% of its rate, least 10 ms window 0.9715 of rate x window (allowed 0.99 less one frame), least margin 25 bytes at the grants and 33 at the pins, no loss, no pause | 138 s |
+| `full_shape_rates` | pass | 0.985 Mb/s at 1.0010 set, 100.033 at 100, 967.15 at 968.75 over 25 ms; 254 and 1,267 windows of 10 ms, least 0.9879 and 0.9966 | 126 s |
+| `full_shape_backlog` | pass | port 0 sent 3 XOFF and 2 XON, queue 17 99.986 Mb/s and queue 24 4.05 Mb/s over 30 ms, 235 windows of 10 ms for queue 17, no loss | 201 s |
+| `full_1518` | pass | 2,482.2 Mb/s, no loss, no pause, utilisation 0.627 and 0.626, as release 1.0 | 102 s |
+| `full_64` | pass | 2,496.8 Mb/s, no loss, no pause, utilisation 0.665 and 0.662, as release 1.0 | 117 s |
+| `full_lockstep_2q` | pass | 982.4 Mb/s on each of ports 1 and 3, utilisation 0.498 | 51 s |
+| `full_lockstep_3q` | pass | 830.6 Mb/s on each of three ports, utilisation 0.631 | 53 s |
+| `latency_flush_limit` | pass | six probes 16.5 to 19.9 us | 12 s |
+| `proto_free_pool` | pass | held and drained, none lost | 798 s |
+| `admission_floor` | pass | `FREE_MIN` 71 (0x47), none lost | 857 s |
+
+The 1 Mb/s queue's 10 ms windows are met by any output, because a window holds 1,251 bytes of
+credit, less than one frame. Its long-run rate is the scheduler unit test's to measure.
+
+## Not run, and limits
+
+- The full `make release`, coverage with the shaper's lines, the ASIC wrapper bodies and the
+  netlist smoke test were not run on the merge.
+- The lower bound depends on the case to say where a port has no room (`shape_exempt`); the
+  monitor itself only knows of pauses, resets and channel stops.
+- The 20 us age that makes a frame count as backlogged is the idle-queue latency limit. A queue
+  whose frames took longer to reach the scheduler would be counted as backlogged too early;
+  no case showed it.
+- The matching of frames to grants that gives `grant_to_pin_us` is a measurement only, and is
+  restarted at every transmit or board reset.
