@@ -738,7 +738,7 @@ the shaper RTL of commit 8e55351, recorded in ``runs/shaping_cases.md``:
 ================================= =====================================================================
 Run                               Result
 ================================= =====================================================================
-``shape_*`` (CI)                  20 of 20 pass, ``shape_selftest_rate`` with its check firing
+``shape_*`` (CI)                  19 of 19 pass, ``shape_selftest_rate`` with its check firing
 ``full_shape_32q``                2,400.5 Mb/s out, each queue within 0.62% of its rate over 24 ms and
                                   at least 0.9715 of it in every 10 ms window, no loss, no pause
 ``full_shape_rates``              100.03 Mb/s at 100 and 967.15 at 968.75 over 25 ms, every 10 ms

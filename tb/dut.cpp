@@ -59,7 +59,7 @@ ShapingMonitor::Layout shaping_layout() {
     QueueShape s;
     s.enabled = (word(static_cast<uint16_t>(unit | SC_SHAPE)) >> cls) & 1;
     s.rate_bps = m * 1.5625e6 / (1 << e);
-    s.burst_bytes = b ? (b + 1) * 2048.0 : 0;
+    s.cap_bytes = b ? (b + 1) * 2048.0 : 0;
     s.refill_bytes = m;
     s.refill_period_ps = 5120000.0 * (1 << e);
     return s;

@@ -299,10 +299,6 @@ void Scoreboard::final_check() {
   if (reported > 5) fail("egress.lost", format("%d frames lost in all", reported));
 }
 
-}  // namespace tb
-
-namespace tb {
-
 // shaping monitor
 
 namespace {
@@ -312,7 +308,7 @@ QueueShape looser(const QueueShape& a, const QueueShape& b) {
   QueueShape s;
   s.enabled = a.enabled && b.enabled;
   s.rate_bps = std::max(a.rate_bps, b.rate_bps);
-  s.burst_bytes = std::max(a.burst_bytes, b.burst_bytes);
+  s.cap_bytes = std::max(a.cap_bytes, b.cap_bytes);
   s.refill_bytes = std::max(a.refill_bytes, b.refill_bytes);
   return s;
 }
@@ -472,7 +468,7 @@ void ShapingMonitor::frame(int queue, uint64_t start_ps, size_t bytes) {
   if (queue < 0 || queue > 31) return;
   Queue& q = queues[queue];
   settle(queue, start_ps);
-  double counted = static_cast<double>(bytes) + counted_extra;
+  double counted = static_cast<double>(bytes);
   if (q.ever || q.changing) q.starts.push_back({start_ps, counted});
   if (!q.checking) return;
 
@@ -485,7 +481,7 @@ void ShapingMonitor::frame(int queue, uint64_t start_ps, size_t bytes) {
   if (q.level >= 0) return;
   QueueShape s = effective(q);
   double span_us = (start_ps - q.since_ps) * 1e-6;
-  std::string held = q.since_level == depth(s) ? format("its cap %.0f + 2 x M %.0f + one frame %d", s.burst_bytes, s.refill_bytes, frame_allowance)
+  std::string held = q.since_level == depth(s) ? format("its cap %.0f + 2 x M %.0f + one frame %d", s.cap_bytes, s.refill_bytes, frame_allowance)
                                                : format("the %.0f bytes that its bucket held", q.since_level);
   if (q.since_level == depth(s) && transmit_extra)
     held += format(" + %.0f granted before", transmit_extra);
@@ -616,8 +612,8 @@ void ShapingMonitor::finish(uint64_t now_ps) {
     close_steady(q, now_ps);
     check_lower(i, now_ps);
     const Report& r = q.report;
-    std::printf("SHAPE %s queue=%d rate_mbps=%.4f burst=%.0f enabled=%d upper_frames=%llu least_margin_bytes=%.0f lower_windows=%llu least_ratio=%.4f%s\n", view.c_str(), i, q.shape.rate_bps * 1e-6,
-                q.shape.burst_bytes, q.shape.enabled, static_cast<unsigned long long>(r.frames_checked), r.frames_checked ? r.least_margin : 0.0,
+    std::printf("SHAPE %s queue=%d rate_mbps=%.4f cap=%.0f enabled=%d upper_frames=%llu least_margin_bytes=%.0f lower_windows=%llu least_ratio=%.4f%s\n", view.c_str(), i, q.shape.rate_bps * 1e-6,
+                q.shape.cap_bytes, q.shape.enabled, static_cast<unsigned long long>(r.frames_checked), r.frames_checked ? r.least_margin : 0.0,
                 static_cast<unsigned long long>(r.windows_checked), r.windows_checked ? r.least_ratio : 0.0, q.exempt ? " exempt" : "");
   }
 }

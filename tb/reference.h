@@ -44,21 +44,20 @@ struct PortTally {
   uint64_t tx_fcs_expected = 0;   // frames corrupted on purpose that left with a bad FCS
 };
 
-
 // Shaping of one queue as its registers set it
 struct QueueShape {
   bool enabled = false;
   double rate_bps = 0;       // frame bits per second
-  double burst_bytes = 0;
+  double cap_bytes = 0;      // refills stop at this level
   double refill_bytes = 0;   // credit of one refill (M)
   double refill_period_ps = 0;
   bool operator==(const QueueShape& o) const {
-    return enabled == o.enabled && rate_bps == o.rate_bps && burst_bytes == o.burst_bytes && refill_bytes == o.refill_bytes && refill_period_ps == o.refill_period_ps;
+    return enabled == o.enabled && rate_bps == o.rate_bps && cap_bytes == o.cap_bytes && refill_bytes == o.refill_bytes && refill_period_ps == o.refill_period_ps;
   }
   bool operator!=(const QueueShape& o) const { return !(*this == o); }
 };
 
-// Conformance of every shaped queue at the egress pins.
+// Conformance of every shaped queue, at the egress pins or at the schedulers' grants.
 //
 // Upper bound: the frames of a queue that start in any interval T carry at most cap + 2 M +
 // rate x T bytes plus one frame at the grants, and one frame and 512 bytes more at the pins.
@@ -71,8 +70,7 @@ struct QueueShape {
 class ShapingMonitor {
  public:
   // figures of the specification
-  int counted_extra = 0;                 // bytes counted per frame beyond destination address to FCS
-  int frame_allowance = 1522;            // the one frame beyond the burst
+  int frame_allowance = 1522;            // the one frame beyond the cap, counted from destination address to FCS
   double lower_share = 0.99;
   uint64_t window_ps = 10000000000ull;   // 10 ms
   uint64_t settle_ps = 20000000;         // from a write's answer until the pins follow it
@@ -121,7 +119,7 @@ class ShapingMonitor {
   QueueShape in_force(int queue) const { return queues[queue].shape; }
   bool ever_shaped(int queue) const { return queues[queue].ever; }
   bool exempted(int queue) const { return queues[queue].exempt; }
-  double depth(const QueueShape& s) const { return s.burst_bytes + 2 * s.refill_bytes + frame_allowance + transmit_extra; }
+  double depth(const QueueShape& s) const { return s.cap_bytes + 2 * s.refill_bytes + frame_allowance + transmit_extra; }
 
  private:
   struct Span {
