@@ -733,7 +733,8 @@ Run                               Result
 ================================= =====================================================================
 
 The shaping cases and the full-length shaping runs come from a merge of this testbench with
-the shaper RTL of commit 8e55351, recorded in ``runs/shaping_cases.md``:
+the shaper RTL of commit 8e55351, and were repeated with the same figures on commit d9d2876,
+whose scheduler state RAM writes the block RAM directly (``runs/shaping_cases.md``):
 
 ================================= =====================================================================
 Run                               Result

@@ -92,6 +92,13 @@ an empty bucket with long frames, which is what the bound allows. From grant to 
 frames took 0.38 to 4.70 us in every case, within the 512 bytes of the transmit FIFO and one
 frame that the pins' bound adds.
 
+`make test TB_JOBS=2` in the same merge (commit e69a23b's harness with `shape_pause`): 71
+passed, 0 failed, the 52 cases of release 1.0 among them.
+
+On this branch alone (release 1.0 RTL, harness of commit 8bb1342), `make test TB_JOBS=2`
+gives 53 passed and 18 failed: the 52 cases of release 1.0 and `shape_selftest_rate` pass,
+and every other shaping case fails, as it must without a shaper.
+
 ## Full-length runs on the merge
 
 `tb/run_tests.py --jobs 3 --timeout 14400` over every case of `tests/cases/full/` in the merge
@@ -114,6 +121,17 @@ of this branch (commit 3d9931c) with 8e55351, then `full_shape_32q` again after 
 
 The 1 Mb/s queue's 10 ms windows are met by any output, because a window holds 1,251 bytes of
 credit, less than one frame. Its long-run rate is the scheduler unit test's to measure.
+
+## Again on the shaper of d9d2876
+
+The shaper branch then changed the scheduler's state RAM wrapper (`SPLIT_ACCESS`, commit
+c909a55) and its page (d9d2876). A new scratch merge of that commit with this branch (harness
+of commit 8bb1342) gave:
+
+| Run | Result |
+|---|---|
+| `tb/run_tests.py --jobs 2 tests/cases/shape_*.case` | 20 passed (19 cases and the self-test), 0 failed |
+| every case of `tests/cases/full/`, `--jobs 3` | 11 passed (10 cases and the self-test), 0 failed, every figure the same as on 8e55351 to the last digit printed: `full_shape_32q` 2,400.5 Mb/s with least window 0.9715 and least margins 25 and 33 bytes, `full_1518` 2,482.2, `full_64` 2,496.8, `admission_floor` `FREE_MIN` 71 |
 
 ## Not run, and limits
 
