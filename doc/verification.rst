@@ -564,6 +564,11 @@ Case                     What it adds
 ``shape_selftest_rate``  the monitor's upper bound fires with every rate decoded at half
 ======================== ===============================================================================
 
+The reset cases follow the rows of the specification's reset table. The receive FIFO side and
+the controllers' ``clk_sdram`` logic have no source but ``arst_n``, so ``shape_reset_board`` covers
+them with the core reset. The receive front end is reset on port 0 and the channel stop on
+channel 0 only, because the scheduler is outside both resets on every port and channel.
+
 The full-length shaping runs are ``full_shape_32q`` (all 32 queues at 31.25 to 118.75 Mb/s, 2.4
 Gb/s in all, for 24 ms, every queue backlogged), ``full_shape_rates`` (one queue each at 1, 100
 and 968.75 Mb/s for 25 ms) and ``full_shape_backlog`` (the scheduler page's backlog example with
