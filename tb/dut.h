@@ -17,6 +17,8 @@ struct DutCounters {
   uint64_t enqueued[32] = {}, dequeued[32] = {};
 };
 
+ShapingMonitor::Layout shaping_layout();
+
 class Dut {
  public:
   explicit Dut(Harness& h) : h(h) {}
@@ -41,6 +43,8 @@ class Dut {
   DutCounters counters();
   void phase_step(bool up);
   void set_capture(int position, int latency);
+  void shape_registers();
+  int shape_level(int queue);
 
  private:
   Harness& h;

@@ -2,6 +2,7 @@
 #pragma once
 
 #include <array>
+#include <deque>
 #include <memory>
 
 #include "host.h"
@@ -110,9 +111,14 @@ class Harness {
   uint64_t window_start_ps = 0, window_end_ps = 0;
   uint64_t window_tx_bytes[4] = {}, window_tx_frames[4] = {};
   uint64_t window_rx_bytes[4] = {};
+  uint64_t window_queue_bytes[32] = {};   // frame bytes delivered from each queue
 
   // latency of probe frames
   std::function<void(const FramePtr&, const TxFrame&)> on_delivered;
+
+  // grant of each packet at its scheduler, matched to its start at the pins
+  std::deque<uint64_t> grant_ps[32];
+  double grant_delay_min_us[4] = {1e9, 1e9, 1e9, 1e9}, grant_delay_max_us[4] = {};
 
   // observed core signals, when the build makes them visible
   bool internal = false;

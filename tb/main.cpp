@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <chrono>
 #include <cstring>
+#include <fstream>
 #include <stdexcept>
 
 #include "top_model.h"
@@ -31,6 +32,15 @@ struct Runner {
   std::vector<FramePtr> payload_victims;
   double phase = 0;
   uint64_t window_enqueued = 0, window_backlog_frames = 0, window_backlog_cycles = 0;
+
+  // what the case requires of the shaping monitor at its end
+  struct ShapingExpectation {
+    std::vector<int> queues;
+    uint64_t min_frames, min_windows;
+  };
+  std::vector<ShapingExpectation> shaping_expected;
+  std::string lower_bound_run;
+  uint64_t sdram_held_from[2] = {};
 
   // register values before a poisoned frame
   uint32_t poison_ecc_count[2] = {}, poison_tx_ecc[2] = {}, poison_tx_ecc_events[2] = {};
@@ -98,6 +108,7 @@ struct Runner {
       s.queues = st.list("queues", {});
       if (s.queues.empty())
         for (int q = 0; q < 32; q++) s.queues.push_back(q);
+      if (st.has("weights")) s.queues = weighted(s.queues, st.list("weights", {}));
       s.queues_in_turn = st.text("order", "random") == "turn";
       s.vlan = st.real("vlan", 0.5);
       s.bad_fcs = st.real("bad_fcs", 0);
@@ -106,6 +117,28 @@ struct Runner {
       s.rx_error = st.real("rx_error", 0);
       h.generator[port]->start(s, h.sim->now());
     }
+  }
+
+  // each queue repeated by its weight, spread out by a smooth weighted round robin so that
+  // the turn order gives every queue an even stream
+  static std::vector<int> weighted(const std::vector<int>& queues, const std::vector<int>& weights) {
+    if (weights.size() != queues.size()) throw std::runtime_error("weights and queues differ in number");
+    int total = 0;
+    for (int w : weights) {
+      if (w < 1) throw std::runtime_error("weight below 1");
+      total += w;
+    }
+    std::vector<int> credit(queues.size(), 0), order;
+    for (int n = 0; n < total; n++) {
+      size_t best = 0;
+      for (size_t i = 0; i < queues.size(); i++) {
+        credit[i] += weights[i];
+        if (credit[i] > credit[best]) best = i;
+      }
+      credit[best] -= total;
+      order.push_back(queues[best]);
+    }
+    return order;
   }
 
   void send_pause(int port, int quanta) {
@@ -654,7 +687,11 @@ struct Runner {
       std::printf("MEASURE sdram hold of channel %d %s: write beats so far %llu on channel 0, %llu on channel 1\n", c, on ? "on" : "off",
                   static_cast<unsigned long long>(h.sdram[0]->write_beats), static_cast<unsigned long long>(h.sdram[1]->write_beats));
       dut.sdram_soft_reset(c, on);
-      if (!on) h.wait_until([&]() { return h.sdram[c]->inits > inits && dut.sdram_up(c); }, 500 * US, "the channel up again after its soft reset");
+      if (on) sdram_held_from[c] = h.sim->now();
+      if (!on) {
+        h.wait_until([&]() { return h.sdram[c]->inits > inits && dut.sdram_up(c); }, 500 * US, "the channel up again after its soft reset");
+        for (int p = 0; p < 4; p++) h.board.shaping.block(p, sdram_held_from[c], h.sim->now() + h.board.shaping.settle_ps);
+      }
     } else if (k == "rx_soft_reset") {
       rx_soft_reset(st);
     } else if (k == "tx_soft_reset") {
@@ -662,6 +699,9 @@ struct Runner {
       // the frame on the line and those in the transmit FIFO (32 beats) may be lost
       for (int p = 0; p < 4; p++) h.board.tolerate_bad_until_ps[p] = h.sim->now() + hold + 2 * US;
       h.board.allow_transmit_loss(10);
+      h.board.shaping.departures_unknown(h.sim->now());
+      for (auto& g : h.grant_ps) g.clear();
+      for (int p = 0; p < 4; p++) h.board.shaping.block(p, h.sim->now(), h.sim->now() + hold + h.board.shaping.settle_ps);
       int releases = h.transmit_releases;
       dut.soft_reset(1u << 4);
       h.wait(hold);
@@ -692,9 +732,12 @@ struct Runner {
       } else {
         dut.sdram_soft_reset(c, true);
       }
+      uint64_t stopped_ps = h.sim->now();
       h.wait(static_cast<uint64_t>(st.real("hold_us", 2) * US));
       dut.sdram_soft_reset(c, false);
       h.wait_until([&]() { return h.sdram[c]->inits > inits; }, 500 * US, "the SDRAM initialised again after the soft reset");
+      // the head buffers may run dry while the channel is down, so no port has room then
+      for (int p = 0; p < 4; p++) h.board.shaping.block(p, stopped_ps, h.sim->now() + h.board.shaping.settle_ps);
       bool check = st.text("first_cycle", "report") == "check";
       if (check && !h.internal) throw std::runtime_error("first_cycle=check needs the core signals of the main build");
       if (h.internal) {
@@ -746,6 +789,7 @@ struct Runner {
         h.window_start_ps = h.sim->now();
         h.window_end_ps = 0;
         for (int p = 0; p < 4; p++) h.window_tx_bytes[p] = h.window_tx_frames[p] = h.window_rx_bytes[p] = 0;
+        for (int q = 0; q < 32; q++) h.window_queue_bytes[q] = 0;
         for (int c = 0; c < 2; c++) h.sdram[c]->clear_counts();
         window_enqueued = h.enqueued;
         window_backlog_frames = h.backlog_frames;
@@ -768,6 +812,42 @@ struct Runner {
         double mbps = h.window_tx_bytes[p] * 8.0 / span_us;
         if (mbps < st.real("min_mbps", 0)) fail("rate", format("port %d carried %.1f Mb/s, expected at least %.1f", p, mbps, st.real("min_mbps", 0)));
       }
+    } else if (k == "expect_queue_rate") {
+      // frame bytes delivered from the listed queues together, over the measurement window
+      double span_us = ((h.window_end_ps ? h.window_end_ps : h.sim->now()) - h.window_start_ps) * 1e-6;
+      std::vector<int> queues = st.list("queues", {});
+      uint64_t total = 0;
+      std::string names;
+      for (int q : queues) {
+        if (q < 0 || q > 31) throw std::runtime_error("queue out of range");
+        total += h.window_queue_bytes[q];
+        names += (names.empty() ? "" : ",") + std::to_string(q);
+      }
+      double mbps = span_us > 0 ? total * 8.0 / span_us : 0;
+      std::printf("MEASURE queues=%s out_mbps=%.3f window_us=%.1f\n", names.c_str(), mbps, span_us);
+      if (mbps < st.real("min_mbps", 0) || (st.has("max_mbps") && mbps > st.real("max_mbps", 0)))
+        fail("rate.queue", format("queues %s carried %.3f Mb/s, expected %.3f to %s", names.c_str(), mbps, st.real("min_mbps", 0),
+                                  st.has("max_mbps") ? format("%.3f", st.real("max_mbps", 0)).c_str() : "any"));
+    } else if (k == "shape_exempt") {
+      for (int q : st.list("queues", {})) {
+        if (q < 0 || q > 31) throw std::runtime_error("queue out of range");
+        h.board.shaping.exempt(q);
+      }
+    } else if (k == "shape_registers") {
+      dut.shape_registers();
+    } else if (k == "expect_level") {
+      int q = static_cast<int>(st.integer("queue", 0));
+      if (q < 0 || q > 31) throw std::runtime_error("queue out of range");
+      int level = dut.shape_level(q);
+      std::printf("MEASURE queue=%d level=%d\n", q, level);
+      if ((st.has("min") && level < st.integer("min", 0)) || (st.has("max") && level > st.integer("max", 0)))
+        fail("shape.level", format("LEVEL of queue %d reads %d, expected %lld to %lld", q, level, st.integer("min", -131072), st.integer("max", 131071)));
+    } else if (k == "expect_shaping") {
+      if (!h.internal) throw std::runtime_error("expect_shaping needs the core signals of the main build");
+      std::vector<int> queues = st.list("queues", {});
+      for (int q : queues)
+        if (q < 0 || q > 31) throw std::runtime_error("queue out of range");
+      shaping_expected.push_back({queues, static_cast<uint64_t>(st.integer("min_frames", 1)), static_cast<uint64_t>(st.integer("min_windows", 0))});
     } else if (k == "expect_util") {
       double u0 = h.sdram[0]->edges ? static_cast<double>(h.sdram[0]->data_edges) / h.sdram[0]->edges : 0;
       double u1 = h.sdram[1]->edges ? static_cast<double>(h.sdram[1]->data_edges) / h.sdram[1]->edges : 0;
@@ -796,6 +876,39 @@ struct Runner {
 #endif
     } else {
       throw std::runtime_error("no action for " + k);
+    }
+  }
+
+  // The monitor's lower bound needs a window of 10 ms in which a queue stays backlogged. A
+  // queue that sent while shaped and had no such window fails, unless the case names the
+  // full-length run that checks it or exempts the queue.
+  void finish_shaping() {
+    ShapingMonitor& m = h.board.shaping;
+    m.finish(h.sim->now());
+    h.board.shaping_grants.finish(h.sim->now());
+    for (int p = 0; p < 4; p++)
+      if (h.grant_delay_max_us[p] > 0)
+        std::printf("MEASURE port=%d grant_to_pin_us min=%.3f max=%.3f\n", p, h.grant_delay_min_us[p], h.grant_delay_max_us[p]);
+    for (auto& e : shaping_expected)
+      for (int q : e.queues) {
+        ShapingMonitor::Report g = h.board.shaping_grants.report(q);
+        if (g.frames_checked < e.min_frames)
+          fail("shape.unchecked", format("queue %d: %llu grants held to the upper bound, expected at least %llu", q, static_cast<unsigned long long>(g.frames_checked),
+                                         static_cast<unsigned long long>(e.min_frames)));
+        ShapingMonitor::Report r = m.report(q);
+        if (r.frames_checked < e.min_frames)
+          fail("shape.unchecked", format("queue %d: %llu frames held to the upper bound, expected at least %llu", q, static_cast<unsigned long long>(r.frames_checked),
+                                         static_cast<unsigned long long>(e.min_frames)));
+        if (r.windows_checked < e.min_windows)
+          fail("shape.unchecked", format("queue %d: %llu windows held to the lower bound, expected at least %llu", q, static_cast<unsigned long long>(r.windows_checked),
+                                         static_cast<unsigned long long>(e.min_windows)));
+      }
+    for (int q = 0; q < 32; q++) {
+      if (!m.ever_shaped(q) || m.exempted(q) || !m.report(q).frames_checked || m.report(q).windows_checked) continue;
+      if (lower_bound_run.empty())
+        fail("shape.unchecked", format("queue %d was shaped, but no window of %.0f ms held it to the lower bound and the case names no run that does", q, m.window_ps * 1e-9));
+      else
+        std::printf("NOTE queue %d: lower bound not checked here (no %.0f ms window), full/%s checks it\n", q, m.window_ps * 1e-9, lower_bound_run.c_str());
     }
   }
 
@@ -863,7 +976,7 @@ int main(int argc, char** argv) {
   std::string expected_check;
   uint64_t seed = options.seed;
   double phase = options.sdram_phase_ps, drift_ppm = 100, drift_period_us = 400;
-  std::string fault;
+  std::string fault, lower_bound_run;
   bool counters_on = true;
   int pulses = 1;
   std::vector<std::pair<int, int>> start_speeds;
@@ -875,6 +988,7 @@ int main(int argc, char** argv) {
       else if (st.keyword == "drift") drift_ppm = st.real("max_ppm", 100), drift_period_us = st.real("period_us", 400);
       else if (st.keyword == "expect_fail") expected_check = st.value;
       else if (st.keyword == "tb_fault") fault = st.value;
+      else if (st.keyword == "lower_bound_run") lower_bound_run = st.value;
       else if (st.keyword == "counters") counters_on = st.value == "on";
       else if (st.keyword == "power_on") pulses = static_cast<int>(st.integer("pulses", 1));
       else if (st.keyword == "start_speed") {
@@ -890,6 +1004,14 @@ int main(int argc, char** argv) {
 
   std::printf("CASE %s seed=%llu sdram_phase_ps=%.0f drift_ppm=%.0f reset_pulses=%d\n", file.name.c_str(), static_cast<unsigned long long>(seed), phase, drift_ppm, pulses);
   h.build(seed, phase, drift_ppm, drift_period_us);
+  // The scheduler takes a new RATE within 256 cycles and SHAPE at its next decision, and a
+  // granted frame waits at most for the 512 bytes of the transmit FIFO and its own start, so
+  // the pins follow a write within 20 us. An interval at the pins can also hold the frame under
+  // way in the reassembler and the transmit FIFO's 512 bytes, granted before it.
+  h.board.shaping.layout = h.board.shaping_grants.layout = shaping_layout();
+  h.board.shaping.transmit_extra = 1522 + 512;
+  h.board.shaping_grants.view = "grants";
+  h.board.shaping_grants.settle_ps = 6 * US;
   for (auto [port, speed] : start_speeds) h.set_rx_speed(port, speed);
   if (fault == "corrupt_byte") h.board.fault_corrupt_byte = true;
   if (fault == "wrong_queue") h.board.fault_wrong_queue = true;
@@ -898,9 +1020,20 @@ int main(int argc, char** argv) {
   if (fault == "status_flip") h.fault_status_flip = true;
   if (fault == "clear_miscount") h.fault_clear_miscount = true;
   if (fault == "status_units") h.fault_status_units = true;
+  if (fault == "shape_rate_half") h.board.shaping.fault_rate_scale = h.board.shaping_grants.fault_rate_scale = 0.5;
+  if (fault == "shape_rate_double") h.board.shaping.fault_rate_scale = h.board.shaping_grants.fault_rate_scale = 2.0;
+  if (!lower_bound_run.empty()) {
+    size_t slash = options.case_path.find_last_of('/');
+    std::string full = (slash == std::string::npos ? std::string(".") : options.case_path.substr(0, slash)) + "/full/" + lower_bound_run + ".case";
+    if (!std::ifstream(full)) {
+      std::printf("RESULT ERROR the case names %s, which does not exist\n", full.c_str());
+      return 2;
+    }
+  }
 
   Runner runner(h, file);
   runner.phase = phase;
+  runner.lower_bound_run = lower_bound_run;
   log.stop_on_failure = expected_check.empty();
   h.power_on_reset(pulses);
   try {
@@ -915,6 +1048,7 @@ int main(int argc, char** argv) {
       runner.drain(3000 * US);
       h.wait(20 * US);
       h.board.final_check();
+      runner.finish_shaping();
       if (counters_on && !log.failed()) runner.check_counters();
       for (auto& v : runner.payload_victims)
         if (h.board.corrupted_allowed == 0)
