@@ -182,8 +182,9 @@ registers that were taken to disagree were read at another time. This is not pro
 | `make unit-reasm` | 12 tests on side 0 and `mixed` on side 1 pass |
 | `make test-boot TB_JOBS=2` | `boot_single_reset` passes at seeds 1 to 40 |
 | `make faults` | 4 live planted faults caught, rows 1 and 3 listed as gone as before |
+| `make synth-chip sim-netlist` | the smoke case passes on the synthesized `tm_chip` (75.4 s of simulation, 31 min 40 s in all) |
 | `make docs-check` | passes |
 
-Not run: the other unit testbenches (their RTL did not change), the full-length runs,
-place and route, and the netlist smoke test. The reassembler's seeded bugs
+Not run: the other unit testbenches (their RTL did not change), the full-length runs, and
+place and route. The reassembler's seeded bugs
 (`make mutants`) were not run again, and none of them touches the changed compare.
