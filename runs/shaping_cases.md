@@ -131,6 +131,7 @@ of commit 8bb1342) gave:
 | Run | Result |
 |---|---|
 | `tb/run_tests.py --jobs 2 tests/cases/shape_*.case` | 20 passed (19 cases and the self-test), 0 failed |
+| `make test TB_JOBS=2` | 71 passed, 0 failed |
 | every case of `tests/cases/full/`, `--jobs 3` | 11 passed (10 cases and the self-test), 0 failed, every figure the same as on 8e55351 to the last digit printed: `full_shape_32q` 2,400.5 Mb/s with least window 0.9715 and least margins 25 and 33 bytes, `full_1518` 2,482.2, `full_64` 2,496.8, `admission_floor` `FREE_MIN` 71 |
 
 ## Not run, and limits
