@@ -8,7 +8,7 @@ SHELL      := /bin/bash
 # runs on one thread.
 export YOSYS_MAX_THREADS := 1
 
-.PHONY: all ci model release faults test-smoke check-pins help unit-test
+.PHONY: all ci model release faults test-smoke check-pins help unit-test unit-sched-long
 all: ci
 
 help:
@@ -39,6 +39,10 @@ unit-test: $(addprefix unit-,$(UNITS))
 $(addprefix unit-,$(UNITS)): unit-%:
 	timeout $(UNIT_TIMEOUT) $(MAKE) --no-print-directory -C tests/unit/$*
 
+# the scheduler's long-run rate at 1 Mb/s, too long for CI
+unit-sched-long:
+	timeout 60m $(MAKE) --no-print-directory -C tests/unit/sched shape-long
+
 model:
 	$(MAKE) -C model
 
@@ -52,7 +56,7 @@ faults:
 	python3 tools/mutate.py run --build $(abspath $(BUILD))/faults
 
 # place and route first, because it is the longest and make -j starts prerequisites in order
-release: pnr bitstream test-full model unit-test test test-asic test-boot test-board test-board-fault coverage sim-4state synth-chip sim-netlist ooc-all
+release: pnr bitstream test-full model unit-test unit-sched-long test test-asic test-boot test-board test-board-fault coverage sim-4state synth-chip sim-netlist ooc-all
 
 include mk/platform.mk
 include mk/tb.mk
