@@ -126,23 +126,40 @@ Function and verification:
 - A frame that waits in its own port's receive FIFO behind paused frames (up to 3 KB, 24.6 us
   at 1 Gb/s) cannot be held to 20 us; `latency_overload` passes because its probe does not
   wait there.
-- An uncorrectable error reaches the egress only while the SDRAM controller's poison table
-  (eight beats) has room. A poisoned beat that finds it full is counted in `POISON` and
-  leaves with clean check bits. A channel soft reset keeps the table, a core reset clears it.
-  A frame whose bytes share a 64-bit half with the bad bytes is also sent with TX_ER. The
-  memory error counters of the packer's staging ring and the reassembler's head buffer count
-  poisoned beats too.
-- A corrupt header whose queue's last commit falls exactly on the segment's end still waits
-  for more traffic to the queue.
+- An uncorrectable SDRAM error is marked in the controller's poison table (eight beats per
+  channel), and its frame leaves with TX_ER from the bad beat on. An entry is freed only when
+  its segment is rewritten, so after a burst of errors the tables stay full until those
+  segments are reused (8 entries still in use after `poison_overflow` drains). A bad beat
+  that finds the table full is counted in `POISON` and reads back with clean check bits, and
+  its frame is then caught only by the egress MAC's FCS check: TX_ER on the last byte alone,
+  counted in `EV_MAC_TX_FCS` (shared with underruns and DRAM bit flips) but not in `TX_ECC`,
+  so the host cannot tell which queue was hit. A change of four bits or more passes the FCS
+  with a chance of about one in 2^32. A frame with intact bytes that shares a 64-bit half with
+  bad bytes leaves with TX_ER while the mark is kept and good when it was lost. A stale mark
+  whose half is rewritten only in part stays set, so a reused segment could give a good frame
+  TX_ER; this comes from reading the design and was not seen in a run
+  (`runs/integrity_fixes.md`).
+- The egress MAC's FCS check adds one line register stage at the transmit pins (8 ns at
+  1 Gb/s, 800 ns at 10 Mb/s).
 - The egress of a single queue still fetches the rest of the next frame only after the
   current frame's last read, so a longer SDRAM round trip widens the gap between frames
   (`runs/rate_lockstep.md`).
 - The register slices' one-cycle flush at a channel stop is tied to the requesters'
   two-cycle lag of `ch_up` (`runs/platform/register_slices.md`).
-- The top-level testbench drives the host FIFO pins of `tm_chip` directly. The pad-register
-  mode of the FPGA top (`HOST_PAD_REGS`) is covered by the host unit test only.
-- `STATUS` was once seen reading 0x41. It did not recur, and `registers` checks every bit in
-  each state against its sources.
+- The board-top testbench (`make test-board`) has no pad, routing or `DELAYG` delays and
+  does not model the ODDRX1F's own latency. Setup and hold at the pins are measured from the
+  launching clock edge plus the budget's skews. Its PLL model takes the pin plan's assumed
+  phase conventions, step size and direction, with the lock time shortened to about 0.8 us,
+  so the bench shows that the RTL and the model agree, not that the silicon does. MDIO beyond
+  its pull-up, `phy_reset_n`, `usb_siwu_n` and drift of the bridge clock are not checked
+  there, and a host input register on the wrong edge would not be caught. The 11 `tm_chip`
+  cases that read core signals and the full-length runs run on `tm_chip` only
+  (`runs/board_top.md`).
+- `STATUS` was once seen reading 0x41 on an early testbench, whose conditions were not
+  recorded. 0x41 is the value for the free list built, no channel up and only port 2 in
+  service. Every bit's source was traced, a start-up probe of the first committed testbench
+  (20 seeds, 1,140 reads) never read it, and `status_0x41` builds that state and compares
+  each read with the units' own registers. No fault was found (`runs/integrity_fixes.md`).
 - The cycle-level descriptor scenarios of the protocol models run in the descriptor unit
   test; the pins cannot reach them.
 - One ABC call of the whole-chip synthesis can abort (return code 134) in its area recovery
