@@ -217,18 +217,21 @@ module tb_shape;
     ref_reset();
   endfunction
 
-  // Strict classes by highest number, then DRR over the candidates. The candidates are
-  // eligible_first for the first flip_at steps of the decision and eligible_later after them,
-  // since a refill may land between the turn changes of one decision.
+  typedef int flips_t [NCLASS];
+
+  // Strict classes by highest number, then DRR over the candidates. Class c is a candidate
+  // as in old_set for the first flip[c] steps of the decision and as in new_set after them,
+  // since refills and writes may land between the turn changes of one decision.
   function automatic int decide(input bit [NCLASS-1:0] avail, input int len [NCLASS],
-                                input bit [NCLASS-1:0] eligible_first, input bit [NCLASS-1:0] eligible_later,
-                                input int flip_at, inout drr_t s);
+                                input bit [NCLASS-1:0] old_set, input bit [NCLASS-1:0] new_set,
+                                input flips_t flip, inout drr_t s);
     for (int step = 0; step < 400; step++) begin
       bit [NCLASS-1:0] eligible;
       bit [NCLASS-1:0] candidates;
       bit [NCLASS-1:0] drr_ready;
       int              next;
-      eligible   = (step < flip_at) ? eligible_first : eligible_later;
+      for (int c = 0; c < NCLASS; c++)
+        eligible[c] = (step >= flip[c]) ? new_set[c] : old_set[c];
       candidates = avail & eligible;
       for (int c = NCLASS - 1; c >= 0; c--)
         if (candidates[c] && ref_strict[c])
@@ -286,59 +289,98 @@ module tb_shape;
   // true if the scheduler must offer a class whichever way the open timing goes
   function automatic bit grant_due(input bit [NCLASS-1:0] avail, input int len [NCLASS]);
     bit [NCLASS-1:0] e_now, e_before;
-    drr_t s;
+    flips_t          at_once;
+    drr_t            s;
     if ((due_serial == model_serial) && (cycle > unsure_horizon))
       return due_answer;
     due_serial = model_serial;
     due_answer = 1'b0;
     eligibility(e_now, e_before);
+    for (int c = 0; c < NCLASS; c++)
+      at_once[c] = 0;
     s = drr;
-    if (decide(avail, len, e_now, e_now, 0, s) < 0)
+    if (decide(avail, len, e_now, e_now, at_once, s) < 0)
       return 1'b0;
     s = drr;
-    if (decide(avail, len, e_before, e_before, 0, s) < 0)
+    if (decide(avail, len, e_before, e_before, at_once, s) < 0)
       return 1'b0;
     due_answer = 1'b1;
     return 1'b1;
+  endfunction
+
+  // when the flag of class c changed, for the order of the flips in a decision
+  function automatic longint change_time(input int c);
+    return (decision_start <= unsure_until[c]) ? unsure_until[c] : shape_unsure_until;
   endfunction
 
   // Checks a grant against every allowed order of events, and keeps the reference states of
   // those that give the same class.
   function automatic bit check_grant(input int got, input bit [NCLASS-1:0] avail, input int len [NCLASS]);
     bit [NCLASS-1:0] e_now, e_before, changing;
-    bit [NCLASS-1:0] case_first [$];
-    bit [NCLASS-1:0] case_later [$];
-    int              case_flip [$];
+    flips_t          hypotheses [$];
+    int              order [$];
+    int              idx [$];
+    int              steps;
     drr_t            result [$];
     int              first;
     string           tried;
-    model_serial++;
 
     eligibility(e_now, e_before);
     changing = e_before ^ e_now;
 
-    // every class whose flag changed lately may flip between any two turn changes
-    case_first.push_back(e_now); case_later.push_back(e_now); case_flip.push_back(0);
+    // The classes whose flags changed lately flip, in the order of their changes, each
+    // between two turn changes of the decision. A turn change takes 6 cycles at least, the
+    // idle cycle included, so the decision has made at most steps of them, and step j starts
+    // no earlier than 6j cycles into the decision. A flag that changed by cycle t is thus
+    // seen from step (t - start) / 6 on, and one that changed before the grant's own
+    // decision is seen by it.
     for (int c = 0; c < NCLASS; c++)
       if (changing[c])
-        for (int j = 1; j <= 31; j++) begin
-          case_first.push_back(e_now ^ (NCLASS'(1) << c));
-          case_later.push_back(e_now);
-          case_flip.push_back((j == 31) ? 1000 : j);
-        end
-    if ($countones(changing) > 1)
-      for (int j = 1; j <= 31; j++) begin
-        case_first.push_back(e_before); case_later.push_back(e_now); case_flip.push_back((j == 31) ? 1000 : j);
+        order.push_back(c);
+    order.sort() with (change_time(item));
+    steps = int'((cycle - decision_start) / 6) + 1;
+    if (steps > 40)
+      steps = 40;
+    foreach (order[i])
+      idx.push_back(0);
+    forever begin
+      flips_t f;
+      int     i;
+      bit     fits;
+      fits = 1'b1;
+      for (int c = 0; c < NCLASS; c++)
+        f[c] = 0;
+      foreach (order[j]) begin
+        longint seen_from;
+        f[order[j]] = (idx[j] >= steps) ? 1000 : idx[j];
+        seen_from   = (change_time(order[j]) + 1 - decision_start + 5) / 6;
+        if ((f[order[j]] == 1000) ? (change_time(order[j]) < cycle - 2) : (longint'(f[order[j]]) > seen_from))
+          fits = 1'b0;
       end
+      if (fits)
+        hypotheses.push_back(f);
+      i = order.size() - 1;
+      while ((i >= 0) && (idx[i] == steps))
+        i--;
+      if (i < 0)
+        break;
+      idx[i]++;
+      for (int j = i + 1; j < order.size(); j++)
+        idx[j] = idx[i];
+      if (hypotheses.size() > 50000) begin
+        fail($sformatf("reference: more than 50,000 orders of %0d flag changes in one decision", order.size()));
+        return 1'b0;
+      end
+    end
 
     first = -1;
-    for (int h = 0; h < case_first.size(); h++) begin
+    for (int h = 0; h < hypotheses.size(); h++) begin
       foreach (drr_states[i]) begin
         drr_t s;
         int   pick;
         bit   known;
         s    = drr_states[i];
-        pick = decide(avail, len, case_first[h], case_later[h], case_flip[h], s);
+        pick = decide(avail, len, e_before, e_now, hypotheses[h], s);
         if ((h < 12) && (i == 0))
           tried = {tried, $sformatf(" %0d", pick)};
         if (pick == got) begin
@@ -348,7 +390,9 @@ module tb_shape;
           foreach (result[j])
             if (result[j] == s)
               known = 1'b1;
-          if (!known && (result.size() < 32))
+          if (!known && (result.size() >= 512))
+            fail("reference: more than 512 DRR states fit the grants since the last readback");
+          else if (!known)
             result.push_back(s);
         end
       end
@@ -2143,7 +2187,10 @@ module tb_shape;
       clear_of_refill(7);
       set_level(7, 20000);
       release_hold();
-      wait_handshake(7);
+      // a refill of the class close to the handshake would delay the charge
+      do
+        wait_handshake(7);
+      while (near_refill(7, cycle));
       hold_port = 1'b1;
       h = cycle;
       w_level = 8000 + 10 * d;
