@@ -341,6 +341,40 @@ neither CI nor ``make release`` calls that target yet. ``make -C tests/unit/sche
 builds both testbenches on each seeded bug of ``mutants.txt`` and fails unless every one is
 caught.
 
+On the shaping scheduler of commit a8d1432, merged with this testbench, ``make -C
+tests/unit/sched`` and ``shape-long`` passed, every shaping test also passed at seeds 2 to 9,
+and ``make -C tests/unit/sched mutants`` caught every row. The five release 1.0 rows were
+caught by ``strict``, ``drr`` and ``random`` as before, and the shaping rows as follows:
+
+============================ =============================================== ================================================
+Seeded bug                   Fault                                           First test to fail
+============================ =============================================== ================================================
+``round_ignored``            credit in every round, whatever E               ``refill``
+``exponent_off_by_one``      credit in rounds that are multiples of 2^(E-1)  ``refill``
+``refill_slot_after_order``  refill written to the next class                ``refill``
+``cap_off_by_one``           cap B x 2,048 instead of (B + 1) x 2,048        ``burst``
+``zero_burst_capped``        B = 0 caps at 2,048 instead of 0                ``burst_min``
+``mantissa_narrow``          M loses its top bit                             ``rate``
+``unshaped_held``            held flags also stop unshaped classes           ``writes``
+``strict_unmasked``          a held strict class is still offered            ``big_packet``
+``resume_lost``              a held DRR class stores no resume flag          ``drr_example``
+``charge_unshaped``          unshaped classes are charged too                ``writes``
+``charge_wrong_class``       a grant is charged the turn holder's length     ``held``
+``wrap_written``             a charge that wraps the level is written        ``collide``
+``held_from_sum``            the flag follows a sum that is not written      ``mix``
+``level_write_keeps_flag``   a LEVEL write leaves the held flag              ``collide``
+``charge_always_first``      a charge goes before an older refill            ``order``
+``decide_past_refill``       decisions go on while a refill waits            ``mix``, by the scheduler's own refill assertion
+``sweep_keeps_buckets``      the reset sweep leaves levels and rates         ``reset``
+``shape_unreadable``         SHAPE reads 0                                   ``regs``
+``level_top_bits_lost``      bits 17 and 16 of LEVEL and RATE lost           ``regs``
+============================ =============================================== ================================================
+
+Two earlier shaping rows left the table. ``wrap_kept`` held ``||`` in a field, which the
+table's format does not allow, and did not build, so ``wrap_written`` plants the same fault.
+The line of ``refill_wrong_slot`` changed when charges and refills came to run in the order
+of their requests, so ``refill_slot_after_order`` plants it on the new line.
+
 One case can be run alone, for example
 ``build/tb/obj/tm_tb --case tests/cases/smoke.case --seed 7``. The runner prints one line per
 case and ends with ``N passed, N failed``. A crash, a time-out, a missing ``RESULT`` line or an
