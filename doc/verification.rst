@@ -335,9 +335,9 @@ shaping allows. Every grant and every ``LEVEL`` and ``DEFICIT`` read is checked 
 The ``off`` test runs release 1.0's scheduler (``r10_sched.sv``, made from commit a60efbf by
 ``make -C tests/unit/sched r10``) beside the shaping one and compares their outputs in every
 cycle. Rates are measured on a port that is always ready, so that a test costs only the
-scheduler's own cycles. The 1 Mb/s measurement needs 11.7 million cycles, about 45 seconds,
+scheduler's own cycles. The 1 Mb/s measurement needs 11.7 million cycles, 30 to 50 seconds,
 and is left out of ``make unit-sched``. ``make -C tests/unit/sched shape-long`` runs it, and
-neither CI nor ``make release`` calls that target yet. ``make -C tests/unit/sched mutants``
+``make release`` calls that through ``make unit-sched-long``. ``make -C tests/unit/sched mutants``
 builds both testbenches on each seeded bug of ``mutants.txt`` and fails unless every one is
 caught.
 
