@@ -118,7 +118,25 @@ Timing and size:
 
 Function and verification:
 
-- Per-queue egress shaping is not built. It is the next release.
+- Per-queue shaping misses its size bound. Each scheduler with shaping measures 698 LUT4 and
+  724 `TRELLIS_COMB` out of context against 636 and 661 (release 1.0's 579 and 601 plus a
+  tenth). Three different designs were measured: the first shaper (732), a rebuild on 1.0's
+  datapath with one shared subtractor (743 with a working resume flag), and a third with a
+  serial bucket engine, reclaimed 1.0 logic and other encodings (691). The one structural
+  saving found, a state RAM written straight into the block RAM (`SPLIT_ACCESS`), is in the
+  RTL. The state RAM wrapper with its SECDED code and error counters is about 207 of the 698,
+  the 8-to-1 length select 66 and the DRR turn search 24, all of 1.0, and the shaping
+  functions add 8 to 18 LUTs each in many small selects (`runs/closure/shaper_size.md`).
+- Shaping limits stated in `doc/units/sched.rst`: below 6.25 Mb/s a 10 ms window can fall up
+  to about 100 bytes short of 1% of the rate, so 1% holds there over longer windows; a class
+  that waits behind other classes loses credit at its cap unless the cap covers the wait; a
+  transmit reset loses the credit of the frames it drops; a lower burst takes effect on a
+  full bucket only after a `LEVEL` write; a core reset clears every `RATE` and `LEVEL`; the
+  smallest burst setting above one frame is 4 KB.
+- The scheduler's reset sweep now clears 32 words instead of 16, so after a core reset its
+  first decision comes 16 cycles later than in release 1.0, and a register access in the
+  first 32 cycles can take up to 42 cycles to be acknowledged. This is the one difference
+  from 1.0 with shaping off.
 - With the early flush disabled (not the reset setting), a residue waits the whole 8 us
   flush limit, whose derived worst case is 20.6 us; `latency_flush_limit` measured 19.9 us at
   worst, 0.1 us under the limit. The block RAM FIFOs of run 07 added cycles that took it to
