@@ -121,10 +121,10 @@ Function and verification:
 - Per-queue shaping misses its size bound. Each scheduler with shaping measures 698 LUT4 and
   724 `TRELLIS_COMB` out of context against 636 and 661 (release 1.0's 579 and 601 plus a
   tenth). Three different designs were measured: the first shaper (732), a rebuild on 1.0's
-  datapath with one shared subtractor (743 with a working resume flag), and a third with a
-  serial bucket engine, reclaimed 1.0 logic and other encodings (691). The one structural
-  saving found, a state RAM written straight into the block RAM (`SPLIT_ACCESS`), is in the
-  RTL. The state RAM wrapper with its SECDED code and error counters is about 207 of the 698,
+  datapath with one shared subtractor (743 with a working resume flag), and a third that
+  measured a serial bucket engine, reclaimed 1.0 logic and other encodings of rate and burst
+  (691 at best). The one structural saving found, a state RAM written straight into the
+  block RAM (`SPLIT_ACCESS`), is in the RTL. The state RAM wrapper with its SECDED code and error counters is about 207 of the 698,
   the 8-to-1 length select 66 and the DRR turn search 24, all of 1.0, and the shaping
   functions add 8 to 18 LUTs each in many small selects (`runs/closure/shaper_size.md`).
 - Shaping limits stated in `doc/units/sched.rst`: below 6.25 Mb/s a 10 ms window can fall up
