@@ -22,7 +22,7 @@ counters meet, and that is where router2's overuse sits
 (``runs/closure/04_congestion.md``). The default flow therefore uses HeAP with its density
 cap lowered to 0.8, which spreads that band over more tiles.
 
-The core reset (``rst_core_n``) reaches 12,683 flip-flops in every unit, far more than any
+The core reset (``rst_core_n``) reaches 12,534 flip-flops in every unit, far more than any
 other net, and as a fabric net it was what kept router1 from finishing on some seeds
 (``runs/closure/06_routing_cause.md``). ``syn/reset_global.py`` therefore puts every net with
 4,000 or more LSR pins on a global network through a DCCA, in the same way nextpnr promotes a

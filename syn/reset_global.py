@@ -1,6 +1,6 @@
 # Put the chip-wide reset on a global network, a DCCA between its driver and every LSR pin.
-# nextpnr-ecp5 promotes only clocks, so the core reset, 12,683 asynchronous resets spread over
-# the whole die, was one fabric net, and router1 spent most of its time on the stuck seeds
+# nextpnr-ecp5 promotes only clocks, so the core reset, over 12,000 asynchronous resets spread
+# over the whole die, was one fabric net, and router1 spent most of its time on the stuck seeds
 # routing its arcs again and again (runs/closure/06_routing_cause.md). Nets with fewer LSR pins
 # stay in the fabric.
 #

@@ -1,8 +1,9 @@
 # Why router1 stalls: the core reset as one fabric net
 
 `make pnr` (HeAP at density 0.8, router1, `syn/io_place.py`) routed three of four seeds of the
-1.0 netlist in 52 to 81 minutes of router1, but seed 2 needed 163 minutes on an idle machine
-and ran into the three-hour limit on a loaded one (run 08). On the netlist of the first
+1.0 netlist in 52 to 81 minutes of router1, but seed 2 ran into the three-hour limit on the
+loaded machine of run 08, and in a later `make release` of the same RTL and flow on an
+otherwise idle machine it routed only after 163 minutes of router1. On the netlist of the first
 shaping design (branch `wt-shape`, commit 8e658db, 50,043 LUT4, 68,751 TRELLIS_COMB or 82% of
 the logic cells) only seed 3 routed, and seeds 1, 2 and 4 were stopped unrouted. This record
 finds where router1 spends its time on the stuck seeds, names the net, and gives the fix.
@@ -45,15 +46,18 @@ ten slowest single arcs: all on that net, 154,000 to 217,000 wires explored each
 ```
 
 That net is the core reset, `rst_core_n` after its synchronizer and the LUT that inverts it
-for the LSR pins. It reaches 12,683 flip-flops in every unit: 5,752 on the two sides (packers,
+for the LSR pins. On the shaping netlist it reaches 12,683 flip-flops (12,534 on the 1.0
+netlist) in every unit: 5,752 on the two sides (packers,
 reassemblers and schedulers), 2,485 in the MACs, 1,391 in the classifier, 1,302 in the host,
 678 in the trace, descriptor manager and SDRAM controllers, and about 1,000 more that Yosys
 renamed. nextpnr-ecp5 promotes only clocks to the global networks, so this net was routed in
 the fabric as one tree over the whole die: 33,090 to 35,836 wires in the routed seeds, about
-11,000 of them general H02, V02, V06 and H06 wires. router1 routes a net arc by arc, and
-when an arc takes a wire that other arcs of the tree use, it rips up and re-queues those
-arcs. On this tree every re-route of a trunk wire re-queues thousands of arcs, and each of
-them searches far across the die from the one driver, so the queue stops falling. Whether a
+11,000 of them general H02, V02, V06 and H06 wires. router1 routes a net arc by arc. When
+an arc needs a wire that is already taken, by another net or by another branch of its own
+tree, router1 rips the wire up and re-queues every arc routed through it. A trunk wire of
+this tree carries up to thousands of arcs, and each re-queued arc searches again from the
+one driver across the die, so the 3,491 reset arcs of the trace were routed seven times
+each on average and the queue stopped falling. Whether a
 seed gets through is down to where the tree's contested wires fall, which is why the same
 flow routes some seeds in an hour and others not in three. The driver's position does not
 decide it: the inverter LUT sits at (65,26), (69,33) and (64,15) on the stuck placements and
@@ -69,9 +73,9 @@ and 70.
 By RUDY (`tools/route_demand.py`, each net's bounding-box wire length spread over its box),
 the densest regions of the stuck placements are the top band of run 04 (x 32 to 79,
 y 16 to 31: MAC receive FIFOs, classifier, host counters, trace), and the reset is the
-largest single net there, with 4.6% of the demand in x 40 to 72, y 16 to 32 on shaping seed 4
-(`06_stuck_seed4_demand.png`, blue to red for low to high demand). RUDY alone does not separate stuck from routed placements:
-the 99th-percentile tile demand is 140 to 172 on the stuck ones and 142 to 149 on the routed
+largest single net there, with 4.6% of the demand in x 40 to 72, y 16 to 32 on shaping
+seed 4 (`06_stuck_seed4_demand.png`, blue to red for low to high demand). RUDY alone does
+not separate stuck from routed placements: the 99th-percentile tile demand is 140 to 172 on the stuck ones and 142 to 149 on the routed
 ones. The constant-zero net (`$PACKER_GND_NET`, 3,135 pins, mostly unused distributed RAM
 address inputs) is the second largest net over the whole die, but none of its arcs is among
 the 37,651 routings of the trace.
@@ -79,8 +83,8 @@ the 37,651 routings of the trace.
 ## Fix
 
 `syn/reset_global.py` puts every net with 4,000 or more LSR pins (here only the core reset)
-on a global network through a DCCA, as nextpnr does for clocks, so router1 has no arc of it
-left to route. Only globals 0 to 7 reach LSR pins, and nextpnr-ecp5 0.11 hands out the
+on a global network through a DCCA, as nextpnr does for clocks, so router1 has only the one
+arc from the inverter to the DCCA left to route. Only globals 0 to 7 reach LSR pins, and nextpnr-ecp5 0.11 hands out the
 globals, lowest first, to the DCCAs in the reverse order of their making. A DCCA made before
 packing comes after the ten clock DCCAs, gets no global, and nextpnr then leaves the net
 unrouted without an error (the first attempt below). The script therefore runs three times
@@ -89,7 +93,7 @@ the DCCA that nextpnr will route first, and after routing it fails the run unles
 pin of the reset is on the global. `make platform-selftest` runs it on a small design with
 ten clocks (`tests/cases/reset_global/ten_clocks.sv`): the reset gets global 0, the same run
 without the swap is rejected after routing, and a design with no large reset is rejected
-before packing (25 passed, 0 failed).
+before packing (27 passed, 0 failed, with the crossing cases below).
 
 The RTL is unchanged: the reset stays asynchronous in assertion and is released by the same
 synchronizer, and only its distribution moves from fabric wires to a global network.
@@ -99,9 +103,9 @@ synchronizer, and only its distribution moves from fabric wires to a global netw
 Both netlists were placed and routed again from scratch with the flow of `make pnr` at commit
 8277aaf (`syn/reset_global.py` added), one seed per process, side by side with other runs
 on the machine. Commit 06c8178 changed only the script's check after routing; that check was
-run afterwards on every routed design with `--run syn/reset_global.py` and found all 12,683
-LSR pins on global 0. The netlists are the ones of the runs before, so any difference comes
-from the flow.
+run afterwards on every routed design with `--run syn/reset_global.py` and found every LSR
+pin of the reset on global 0 (12,683 on the shaping netlist, 12,534 on the 1.0 netlist). The
+netlists are the ones of the runs before, so any difference comes from the flow.
 
 ### Routing
 
@@ -111,12 +115,17 @@ from the flow.
 | shaping | 4 | 158 min | stopped at 3 h, 85,872 arcs left | 27 min | 49 min | routed, every clock met |
 | shaping | 1 | 148 min | stopped at 3 h, 113,087 arcs left | 28 min | 39 min | routed, every clock met |
 | shaping | 2 | 154 min | stopped at 3 h, 217,713 arcs left | 26 min | 39 min | routed, every clock met |
+| 1.0 | 3 (committed) | 67 min | routed | 24 min | 34 min | routed, every clock met |
+| 1.0 | 4 | 78 min | routed | 24 min | 30 min | routed, every clock met |
+| 1.0 | 1 | 81 min | routed | 20 min | 39 min | routed, every clock met |
+| 1.0 | 2 | 158 min | stopped at 3 h, 115,830 arcs left | 23 min | 50 min | routed, every clock met |
 
-
-On the shaping netlist every seed now ends within 80 minutes of placement and routing
-against the limit of 180, and the queue falls without a plateau (seed 2: 146,650 arcs left
+Every seed of both netlists now ends within 80 minutes of placement and routing against
+the limit of 180, and router1 takes 30 to 50 minutes where it took 67 to 81 on the seeds that
+routed before. The queue falls without a plateau (shaping seed 2: 146,650 arcs left
 after 9 minutes and 27,847 after 32, where the stuck run still had 313,020 and 309,185).
-`syn/seeds.py` gives `committed seed 3: PASS, other seeds passing: 1, 2, 4`.
+`syn/seeds.py` gives `committed seed 3: PASS, other seeds passing: 1, 2, 4` on both netlists.
+The "before" times of the 1.0 netlist are run 08's, on the same netlist.
 
 ### Timing of the shaping netlist, MHz
 
@@ -162,13 +171,57 @@ global network's own delay is missing from these figures. The reset's recovery p
 `clk_core` flip-flops is 3.06 ns from the synchronizer to the LSR pin with setup, against a
 period of 20 ns, which leaves room for it.
 
+### Timing of the 1.0 netlist, MHz
+
+| Clock | Target | Before (run 08), seed 3 | Seed 4 | Seed 1 | After, seed 3 | Seed 4 | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| clk_core | 50 | 65.56 | 67.17 | 64.99 | 64.01 | 65.09 | 65.30 | 63.47 |
+| clk_sdram | 125 | 172.21 | 166.03 | 152.23 | 155.13 | 160.82 | 161.37 | 153.21 |
+| clk_tx | 125 | 162.15 | 155.84 | 164.72 | 162.84 | 146.91 | 141.56 | 156.25 |
+| clk_tx90 | 125 | 187.69 | 183.35 | 195.85 | 214.96 | 199.04 | 189.90 | 196.00 |
+| clk_rx0 | 125 | 171.53 | 164.74 | 177.05 | 175.75 | 157.43 | 155.21 | 162.15 |
+| clk_rx1 | 125 | 171.12 | 162.84 | 158.20 | 157.58 | 139.24 | 170.13 | 145.41 |
+| clk_rx2 | 125 | 171.47 | 139.30 | 140.21 | 171.82 | 175.28 | 164.77 | 136.74 |
+| clk_rx3 | 125 | 138.54 | 151.91 | 157.31 | 135.17 | 131.27 | 153.92 | 158.33 |
+| clk_host | 60 | 179.37 | 194.21 | 173.01 | 186.32 | 168.04 | 179.76 | 170.39 |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+
+Run 08's seed 2 has no figures, as it did not route. Worst path of every clock on seed 3:
+
+```
+before  clk_core   15.25 ns = 6.42 logic + 8.83 routing  u_desc.u_fh.mem (DP16KD) -> u_desc.u_fh.u_check corrected
+after   clk_core   15.62 ns = 6.24 logic + 9.38 routing  g_side[1].u_reasm.u_head.mem (DP16KD) -> u_head.u_check held_double
+before  clk_sdram   5.81 ns = 1.66 logic + 4.15 routing  g_sdram[1] u_cfg_sync.ack -> u_engine.c_last
+after   clk_sdram   6.45 ns = 1.49 logic + 4.95 routing  g_sdram[0] u_rd_fifo.push -> u_rd_fifo.w_level
+before  clk_tx      6.17 ns = 2.36 logic + 3.81 routing  g_mac[0] phase_next -> txc_pattern
+after   clk_tx      6.14 ns = 2.30 logic + 3.84 routing  g_mac[3] phase_next -> txc_pattern
+before  clk_tx90    2.66 ns = 0.68 logic + 1.99 routing  g_rgmii[2] txc_slow -> phy_txc[2] I/O cell
+after   clk_tx90    2.33 ns = 0.68 logic + 1.65 routing  g_rgmii[0] gigabit -> phy_txc[0] I/O cell
+before  clk_rx0     5.83 ns = 2.11 logic + 3.72 routing  g_mac[0] u_rx_buf.u_len.wptr -> u_rx.is_pause
+after   clk_rx0     5.69 ns = 1.97 logic + 3.72 routing  g_mac[0] u_rx.is_pause -> u_rx.len_bad
+before  clk_rx1     5.84 ns = 1.30 logic + 4.55 routing  g_mac[1] u_hold_sync.chain -> u_rx.quanta
+after   clk_rx1     6.35 ns = 1.30 logic + 5.05 routing  g_mac[1] u_hold_sync.chain -> u_rx.quanta
+before  clk_rx2     5.83 ns = 1.30 logic + 4.54 routing  g_mac[2] u_hold_sync.chain -> u_rx.quanta
+after   clk_rx2     5.82 ns = 1.30 logic + 4.53 routing  g_mac[2] u_rx.state -> u_rx.quanta
+before  clk_rx3     7.22 ns = 1.30 logic + 5.92 routing  g_mac[3] u_hold_sync.chain -> u_rx.quanta
+after   clk_rx3     7.40 ns = 1.30 logic + 6.10 routing  g_mac[3] u_hold_sync.chain -> u_rx.quanta
+before  clk_host    5.58 ns = 1.76 logic + 3.81 routing  usb_txe_n I/O register -> usb_rxf register
+after   clk_host    5.37 ns = 1.76 logic + 3.61 routing  usb_txe_n I/O register -> usb_rxf register
+```
+
+The fix frees router1, not the clocks: the 125 MHz clocks move by a few MHz either way from
+seed to seed, as they did before, and `clk_core` stays at 62.5 to 68.1 MHz on both netlists.
+
 ### Crossings, interfaces and bitstream
 
 `make cdc io-timing PNR_DIR=build/fix/shp_s3` on the shaping netlist's seed 3: 2,318
 crossings, 0 failures (36 reset synchronizer assertions, as before the fix), the SDRAM read
 transfer passes at every capture phase step from -4 to +4 (latest 1.87 ns against bounds of
 5.50 to 7.50 ns), and every interface passes (SDRAM write data 0.88 and 2.88 ns, 0.83 and
-3.27 ns). `ecppack --compress` packed its configuration into a 1.7 MB bitstream.
+3.27 ns). `ecppack --compress` packed its configuration into a 1.7 MB bitstream. On the 1.0
+netlist's seed 3 the same checks give 2,317 crossings, 0 failures (36 reset synchronizer
+assertions, as in run 08), the read transfer passes at every capture phase step (latest
+1.91 ns), and every interface passes (SDRAM write data 0.97 and 2.88 ns, 0.79 and 3.27 ns).
 
 The first `make cdc` on the fixed design (seed 2) listed only 28 reset synchronizer
 assertions: `syn/cdc_check.py` stopped at every DCCA, so it lost the core reset's assertion
@@ -180,12 +233,13 @@ saw no crossing at all in the second case. On seed 2 the check then gives 2,317 
 
 ### Utilisation
 
-The flow changes no cell but one DCCA: 68,751 TRELLIS_COMB (82%), 40,473 TRELLIS_FF, 145
-DP16KD and 11 of 56 DCCA on the shaping netlist, 11 of the 16 global networks in use. The
+The flow adds one DCCA and changes no other cell: 68,751 TRELLIS_COMB (82%), 40,473
+TRELLIS_FF and 145 DP16KD on the shaping netlist, 68,057 (81%), 40,296 and 145 on the 1.0
+netlist, and 11 of 56 DCCA on both, so 11 of the 16 global networks are in use. Seed 3 of
+the shaping netlist uses 1,275,618 fabric routing wires against 1,310,390 before, where the
+reset alone took 35,836, and seed 3 of the 1.0 netlist 1,268,063 against 1,296,286. The
 placement of the shaping netlist's seed 3 is `06_reset_global_seed3_placement.png`
 (`syn/placement_png.py`).
-
-The runs of the 1.0 netlist with the fix were still routing when this record was first written.
 
 ## Failed attempts
 
@@ -216,8 +270,8 @@ The runs of the 1.0 netlist with the fix were still routing when this record was
 - The RTL did not change, so `make test` and the unit testbenches were not run again.
 - router2 and its heatmaps were not run on the stuck placements. router2 is not the flow's
   router (run 06).
-- `make cdc io-timing` and `ecppack` ran on seed 3 of the shaping netlist only, and
-  `make cdc` on its seed 2 as well.
+- `make cdc io-timing` ran on seed 3 of each netlist and `make cdc` on seed 2 of the shaping
+  netlist. `ecppack` ran on seed 3 of the shaping netlist only.
 - The global network's delay on the reset is not in any timing figure (nextpnr counts none).
 - The swap relies on the order in which nextpnr 0.11.1 visits the DCCAs. Another nextpnr
   version may visit them otherwise; the check after routing then fails the run rather than
