@@ -24,9 +24,8 @@ PNR_PRE_PLACE ?= syn/io_place.py
 PNR_RESET     := syn/reset_global.py
 PNR_FLAGS     ?= --placer heap --placer-heap-beta 0.8 --router router1 \
                  --pre-pack $(PNR_RESET) --pre-place $(PNR_RESET) --pre-place $(PNR_PRE_PLACE) --post-route $(PNR_RESET)
-# a seed that router1 cannot finish is stopped and reported, so make pnr always ends. The
-# routed seeds of run 06 ended within 135 minutes (placement and routing); seed 2's queue had
-# stopped falling after 40 minutes of routing.
+# a seed that router1 cannot finish is stopped and reported, so make pnr always ends. With
+# the reset on a global every seed of record 06 ended within 80 minutes (placement and routing).
 PNR_TIME_LIMIT ?= 3h
 YOSYS_ENV    := TMPDIR=/tmp TERM=xterm
 
