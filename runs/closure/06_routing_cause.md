@@ -63,8 +63,8 @@ flow routes some seeds in an hour and others not in three. The driver's position
 decide it: the inverter LUT sits at (65,26), (69,33) and (64,15) on the stuck placements and
 at (68,19), (64,29), (60,33) and (77,11) on the routed ones.
 
-The ripups of the trace sit in two places (`06_stuck_seed2_ripups.png`, 4 pixels per tile,
-y = 0 at the top): 38% at the left edge beside the SDRAM channel 0 pads (x 0 to 15, y 48 to
+The ripups of the trace sit in two places (`06_stuck_seed2_ripups.png`, drawn by
+`tools/router1_trace.py --png` at 4 pixels per tile, y = 0 at the top): 38% at the left edge beside the SDRAM channel 0 pads (x 0 to 15, y 48 to
 63), on the V02 and H02 wires and the tiles' LSR0 and LSR1 inputs next to the DQ registers
 that `syn/io_place.py` fixes at x = 2, and 10% at the top left beside MAC 1 (x 16 to 31,
 y 0 to 15). The thin lines along y = 22 and y = 70 are ripups of H06 wires in block RAM rows 22
@@ -74,7 +74,8 @@ By RUDY (`tools/route_demand.py`, each net's bounding-box wire length spread ove
 the densest regions of the stuck placements are the top band of run 04 (x 32 to 79,
 y 16 to 31: MAC receive FIFOs, classifier, host counters, trace), and the reset is the
 largest single net there, with 4.6% of the demand in x 40 to 72, y 16 to 32 on shaping
-seed 4 (`06_stuck_seed4_demand.png`, blue to red for low to high demand). RUDY alone does
+seed 4 (`06_stuck_seed4_demand.png`, drawn by `tools/route_demand.py --png`, blue to red
+for low to high demand). RUDY alone does
 not separate stuck from routed placements: the 99th-percentile tile demand is 140 to 172 on the stuck ones and 142 to 149 on the routed
 ones. The constant-zero net (`$PACKER_GND_NET`, 3,135 pins, mostly unused distributed RAM
 address inputs) is the second largest net over the whole die, but none of its arcs is among
