@@ -738,8 +738,9 @@ Run                               Result
 ================================= =====================================================================
 
 The shaping cases and the full-length shaping runs come from a merge of this testbench with
-the shaper RTL of commit 8e55351, and were repeated with the same figures on commit d9d2876,
-whose scheduler state RAM writes the block RAM directly (``runs/shaping_cases.md``):
+the shaper RTL of commit 8e55351, and were repeated with the same figures on commits d9d2876
+and 8c9a950, the last with ``make test`` and ``make test-asic`` passing all 71 cases
+(``runs/shaping_cases.md``):
 
 ================================= =====================================================================
 Run                               Result

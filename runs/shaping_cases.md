@@ -134,10 +134,23 @@ of commit 8bb1342) gave:
 | `make test TB_JOBS=2` | 71 passed, 0 failed |
 | every case of `tests/cases/full/`, `--jobs 3` | 11 passed (10 cases and the self-test), 0 failed, every figure the same as on 8e55351 to the last digit printed: `full_shape_32q` 2,400.5 Mb/s with least window 0.9715 and least margins 25 and 33 bytes, `full_1518` 2,482.2, `full_64` 2,496.8, `admission_floor` `FREE_MIN` 71 |
 
+## Again on the shaper of 8c9a950
+
+The shaper branch's last RTL change (commit a8d1432, a refill requested before a charge runs
+before it) came with size records and page edits up to commit 8c9a950. A scratch merge of
+that commit with this branch (harness of commit 91e61aa) gave:
+
+| Run | Result |
+|---|---|
+| `tb/run_tests.py --jobs 2 tests/cases/shape_*.case` | 20 passed, 0 failed |
+| every case of `tests/cases/full/`, `--jobs 3` | 11 passed, 0 failed, every figure as on 8e55351 and d9d2876 |
+| `make test TB_JOBS=2` | 71 passed, 0 failed |
+| `make test-asic TB_JOBS=2` (ASIC wrapper bodies) | 71 passed, 0 failed |
+
 ## Not run, and limits
 
-- The full `make release`, coverage with the shaper's lines, the ASIC wrapper bodies and the
-  netlist smoke test were not run on the merge.
+- The full `make release`, `make test-boot`, the four-state run and the netlist smoke test
+  were not run on the merge.
 - The lower bound depends on the case to say where a port has no room (`shape_exempt`); the
   monitor itself only knows of pauses, resets and channel stops.
 - The 20 us age that makes a frame count as backlogged is the idle-queue latency limit. A queue
