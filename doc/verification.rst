@@ -739,8 +739,8 @@ Run                               Result
 
 The shaping cases and the full-length shaping runs come from a merge of this testbench with
 the shaper RTL of commit 8e55351, and were repeated with the same figures on commits d9d2876
-and 8c9a950, the last with ``make test`` and ``make test-asic`` passing all 71 cases
-(``runs/shaping_cases.md``):
+and 8c9a950, the last with ``make test`` and ``make test-asic`` passing all 71 cases and line
+coverage at 96.5%, the scheduler at 216 of 217 lines (``runs/shaping_cases.md``):
 
 ================================= =====================================================================
 Run                               Result

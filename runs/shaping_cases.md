@@ -146,6 +146,7 @@ that commit with this branch (harness of commit 91e61aa) gave:
 | every case of `tests/cases/full/`, `--jobs 3` | 11 passed, 0 failed, every figure as on 8e55351 and d9d2876 |
 | `make test TB_JOBS=2` | 71 passed, 0 failed |
 | `make test-asic TB_JOBS=2` (ASIC wrapper bodies) | 71 passed, 0 failed |
+| `make coverage TB_JOBS=2` | 71 passed, RTL line coverage 96.5% (4,460 of 4,624 lines), `tm_egress_sched.sv` 216 of 217 (99.5%) |
 
 ## Not run, and limits
 
