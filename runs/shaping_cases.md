@@ -30,14 +30,13 @@ On the merged shaper it passes because its check fires as intended:
     FAIL shape.upper    t=684.368 us: queue 9 at the pins: 3611 bytes started in the 254.952 us from 418.705 to 673.656 us, above the 1717 bytes that its bucket held + 50.0000 Mb/s x 254.952 us = 3311 bytes
     RESULT PASS shape_selftest_rate (check shape.upper fired as intended)
 
-(The wording "its burst" of that run is "its cap" from commit 3d9931c on.)
+(The wording "its burst" of that run is "its cap" from commit e69a23b on.)
 
 On release 1.0, which has no shaper, every other shaping case fails: the register read-back
 of `RATE`, `LEVEL` or `SHAPE` where the case reads one back first, and the monitor's upper
-bound everywhere else, for example
-`shape_rate_100m ... queue 9: 3082 bytes started in the 72.595 us ... above the 1849 bytes
-that its bucket held + 100.0000 Mb/s x 72.595 us = 2756 bytes` (`shape_change`, monitor of
-commit cebaef1).
+bound everywhere else, for example in `shape_change` (monitor of commit cebaef1):
+`queue 9: 3082 bytes started in the 72.595 us from 418.663 to 491.258 us, above the 1849
+bytes that its bucket held + 100.0000 Mb/s x 72.595 us = 2756 bytes`.
 
 ## A monitor fault found on the merged shaper
 
@@ -51,7 +50,7 @@ fourth grant at 5,600.093 us, 0.47 us after the command started at 5,599.627 us.
 now opens the looser of the old and new setting at the start of the command and fixes its
 settling time from the answer (commit 3d9931c).
 
-| Run on the merge | Pass | Fail |
+| Run on the merge (18 cases and the self-test) | Pass | Fail |
 |---|---|---|
 | monitor of b48b73d | 15 | 4 (`shape.upper` at the grants, on the final `SHAPE` write) |
 | monitor of 3d9931c | 19 | 0 |
