@@ -133,6 +133,16 @@ Function and verification:
   transmit reset loses the credit of the frames it drops; a lower burst takes effect on a
   full bucket only after a `LEVEL` write; a core reset clears every `RATE` and `LEVEL`; the
   smallest burst setting above one frame is 4 KB.
+- The top-level shaping monitor's lower bound knows that a port has no room for a queue's
+  rate only where the case names the queue (`shape_exempt`); pauses, resets and channel
+  stops it detects itself. At 1 Mb/s a 10 ms window holds less credit than one frame, so the
+  lower bound there holds for any output, and the 1% long-run accuracy at 1 Mb/s is measured
+  by the scheduler's unit test alone (`rate_low`). A queue counts as backlogged 20 us after
+  its frame's last byte arrives, and the monitor's allowances for a register write to take
+  effect (6 us at the grants, 20 us at the pins) and its 25 us wait in the lower bound are
+  derived from the specification and the transmit FIFO's depth, not stated there
+  (`runs/shaping_cases.md`). The grant view reads core signals, so shaping cases do not run
+  on the synthesized netlist or the board top.
 - The scheduler's reset sweep now clears 32 words instead of 16, so after a core reset its
   first decision comes 16 cycles later than in release 1.0, and a register access in the
   first 32 cycles can take up to 42 cycles to be acknowledged. This is the one difference
