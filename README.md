@@ -89,22 +89,24 @@ testbenches and 4 planted faults caught.
 
 Timing and size:
 
-- Routing is marginal, and seed 2 of `make pnr` shows it. In run 08 router1's queue of
-  unrouted arcs stood at about 177,000 for 40 minutes (where run 06 stopped it), then at
-  115,000 to 118,000 for the last 80 minutes, until the three-hour limit (`PNR_TIME_LIMIT`)
-  stopped it. Run 08 shared the machine with other runs. A later `make release` of commit
-  02e7a3a (the RTL and flow of a60efbf) on a 15-core machine with nothing else running passed
-  in 191 minutes, gave run 08's figures for seeds 3, 4 and 1 exactly (router1 52 to 65
-  minutes), and routed seed 2 after 163 minutes of router1, one minute before the limit, with
-  every clock met (`clk_core` 66.94 MHz, `clk_rx0` 155.67, `clk_sdram` 158.05) and hold
-  clean; its queue stood near 115,000 arcs for over an hour first. Run 08's seed 2 failure
-  was therefore the time limit on a loaded machine, not a placement that cannot route. The
-  logs of that later run are not kept in `runs/`.
-- Full-size place and route takes one and a half to two hours per seed: router1 needs 67 to
-  81 minutes on the seeds that route in run 08 (93 to 111 minutes on the slower machine of
-  run 06), and `make pnr` waits for seed 2 to reach the three-hour limit. router2 diverges
-  on this design at every density tried, and the static placer of nextpnr 0.11 aborts
-  (`assertion slot == nullptr`) when `syn/io_place.py` fixes the DQ registers.
+- Routing was marginal up to release 1.0 because the core reset (about 12,600 asynchronous
+  resets) was routed as one fabric tree, and router1 kept re-routing it: run 08's seed 2 was
+  stopped at the three-hour limit on a loaded machine, a later `make release` of commit
+  02e7a3a (the RTL and flow of a60efbf) on an idle 15-core machine routed that seed only after
+  163 minutes of router1 (figures from that run, whose logs are not in `runs/`), and the first
+  shaping netlist routed one seed in four. `syn/reset_global.py` now puts the reset on a global
+  network, and every seed of both netlists routes in 30 to 50 minutes of router1
+  (`runs/closure/06_routing_cause.md`). Known limits of that fix: nextpnr counts no delay on a
+  global net, so the reset's recovery figure (3.06 ns of the 20 ns period) leaves out the
+  global network's own delay; the script depends on the order in which nextpnr 0.11.1 hands
+  out globals, and another version fails the run at its check after routing instead of leaving
+  the reset unrouted; the reset takes one of globals 0 to 7, the only ones that reach LSR
+  pins, which leaves little room for more clocks; in timing reports the cell named
+  `$gbuf$clk_tx90` drives the reset; and `make pnr` fails by design if no net has 4,000 or
+  more LSR pins. The dense band around block RAM row 22 and the die-wide constant-zero net
+  are unchanged.
+- router2 diverges on this design at every density tried, and the static placer of nextpnr
+  0.11 aborts (`assertion slot == nullptr`) when `syn/io_place.py` fixes the DQ registers.
 - The design fills 81% of the logic cells after packing against the requirement's 61%,
   although Yosys's LUT4 count (49,511) is under its 51,000. Carries and distributed RAM
   (1,644 TRELLIS_DPR16X4, about six logic cells each) make the difference. Most units exceed
