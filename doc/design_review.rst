@@ -14,10 +14,12 @@ the cause of the marginal routing of the full-size runs. Their results are those
 that the rows name. Rows 31 to 41 come from a review of the shaping plan for the schedulers
 against the requirements, in which rates at both ends of the range, the smallest burst,
 pauses and each reset were worked through. The last
-column names the test or run that covers the row and its current result. The results are
-those of the release run of version 1.0 on commit a60efbf (``runs/release_verification.md``
-and ``runs/fullsize/08_release.md``), where the unit tests were also run on the same clone,
-unless a row names another run. A row whose test has not run says so.
+column names the test or run that covers the row and its result. Every test and run that a
+row names ran again in the release run of version 1.1 on commit dd89fa2
+(``runs/release_verification.md`` and ``runs/fullsize/10_release_1_1.md``) and passed, apart
+from seed 1 of run 10, which misses one receive clock. The figures of rows 1 to 25 are those
+of the release run of version 1.0 on commit a60efbf (``runs/fullsize/08_release.md``), and a
+row that names another run gives that run's figures. A row whose test has not run says so.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +202,7 @@ unless a row names another run. A row whose test has not run says so.
        segment ends at such a commit inside the current segment.
      - Reassembler unit test ``corrupt_tail``, ``hdr_corrupt_last`` case, message model
        cover. Passed on commit a60efbf. A last commit exactly at the segment's end still
-       waits (README known issues).
+       waited there, which row 27 fixes.
    * - 21
      - The register slices between the sides were flushed for the whole SDRAM channel stop,
        so a request held through the stop reached the controller only cycles after
@@ -309,7 +311,8 @@ unless a row names another run. A row whose test has not run says so.
        of it is on the global. ``syn/cdc_check.py`` follows the DCCA.
      - ``runs/closure/06_routing_cause.md``: every seed of the first shaping netlist routes
        in 39 to 49 minutes of router1 with every clock met, and ``make platform-selftest``
-       rejects a reset left off its global.
+       rejects a reset left off its global. In run 10 (release 1.1) every seed routes in 21
+       to 35 minutes of router1.
    * - 31
      - The plan's scheduler with shaping measured 706 LUT4s and 732 ``TRELLIS_COMB`` against
        the bounds of 636 and 661 (release 1.0 plus a tenth), and the budgets page said so

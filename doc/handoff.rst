@@ -22,10 +22,12 @@ produced on the final RTL are marked so, and the README lists them with the know
        the final RTL. The crossing check on the routed delays of run 06
        (``runs/fullsize/06_router1.md``) and of the release run 08
        (``runs/fullsize/08_release.md``): 2,317 crossings, none failing, on seeds 3 and 4
-       of run 06 and seed 3 of run 08
+       of run 06 and seed 3 of run 08, and the same on seed 3 of the release run 10 of
+       version 1.1 (``runs/fullsize/10_release_1_1.md``)
    * - Floorplan as built
      - :doc:`floorplan`
-     - runs 06 and 08, whose seeds 3, 4 and 1 routed the final netlist with every clock met
+     - run 10 of version 1.1, whose seeds 3, 4 and 2 routed with every clock met
+       (``runs/fullsize/10_release_seed3_placement.png``), and runs 06 and 08 of version 1.0
        (``runs/fullsize/08_release_seed3_placement.png``)
    * - External timing budgets
      - the interface timing budgets in the Budgets section of :doc:`specification`

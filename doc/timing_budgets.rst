@@ -13,7 +13,8 @@ way it assumes 0.6 ns from a fabric register's clock to its output, 0.45 ns per 
 for an input buffer and 2.5 ns for an output buffer. The "routed" figures below are from the
 committed seed 3 of run 06 (``runs/fullsize/06_router1.md``), the released netlist, and the
 release run 08 of commit a60efbf (``runs/fullsize/08_release.md``) gave every one of them
-again.
+again. The release run 10 of version 1.1 (commit dd89fa2, ``runs/fullsize/10_release_1_1.md``)
+gave them too, but for the SDRAM write data on seed 3 (setup 0.77 and 0.86 ns).
 
 **RGMII receive (1 Gb/s, 4 ns per edge).** The PHY's receive clock delay is on (RGMII-ID
 class PHY), so it presents data centred on RXC with at least 1.2 ns of setup and 1.2 ns
@@ -155,7 +156,7 @@ Routed margins
 ~~~~~~~~~~~~~~
 
 ``make io-timing`` prints one line per interface. On run 06, seed 3, it gave the figures
-below, in ns, and on seed 3 of the release run 08 the same. "Late" and "early" are the slowest and fastest routed paths between a pad and
+below, in ns, and on seed 3 of the release run 08 the same (run 10: see above). "Late" and "early" are the slowest and fastest routed paths between a pad and
 its register, including the assumed cell delays where the register is in the fabric. Seed 4
 gave the same figures but for the SDRAM write data (setup 0.99 and 0.98 ns).
 

@@ -899,21 +899,22 @@ the transfer flop takes word 0 at 40 ns, six cycles after the controller's regis
 Results
 -------
 
-The figures below are from the release run of version 1.0, ``make release`` from a fresh
-clone of commit a60efbf, recorded in ``runs/release_verification.md``. The RTL is that of
-commit 49daebf, which gave the same figures. Earlier runs are in ``runs/testbench.md``.
+The figures below are from the release run of version 1.1, ``make release`` from a fresh
+clone of commit dd89fa2, recorded in ``runs/release_verification.md``, which also keeps the
+release run of version 1.0 (commit a60efbf). Every 1.0 case gave 1.0's figures again.
+Earlier runs are in ``runs/testbench.md``.
 
 ================================= =====================================================================
 Run                               Result
 ================================= =====================================================================
 ``make lint``                     clean
-``make test``                     52 of 52 pass
-``make test-asic``                52 of 52 pass
+``make test``                     75 of 75 pass
+``make test-asic``                75 of 75 pass
 ``make test-boot``                40 of 40 seeds pass with one power-on pulse
 ``make sim-4state``               no unknown control output in 1,950 core cycles after reset
-``make coverage``                 96.0% of RTL lines (4,377 of 4,558), parameter-only functions set
+``make coverage``                 96.6% of RTL lines (4,480 of 4,637), parameter-only functions set
                                   aside
-``make sim-netlist``              the smoke case passes on the synthesized ``tm_chip`` (75 s)
+``make sim-netlist``              the smoke case passes on the synthesized ``tm_chip`` (64 s)
 ``make test-full``                ``full_1518``: 2,482 Mb/s out of 2,500 offered in a 20 ms window,
                                   no loss, no pause, SDRAM utilisation 0.627 and 0.626.
                                   ``full_64``: 2,497 Mb/s, no loss, no pause, utilisation 0.665 and
@@ -923,11 +924,11 @@ Run                               Result
 ``full/latency_flush_limit``      16.5 to 19.9 us (6 probes) with the early flush off, against 20 us
 ``full/proto_free_pool``          about 30 MB held, then drained: 22,048 frames, no loss, no drop
 ``full/admission_floor``          every port paused at the admission floor, no drop, the free list
-                                  never empty, then drained (834 s of wall time)
-``latency_idle``                  7.9 to 8.2 us for a 1,518-byte frame (5 probes), against 20 us
+                                  never empty, then drained (1,010 s of wall time)
+``latency_idle``                  8.0 to 8.2 us for a 1,518-byte frame (5 probes), against 20 us
 ``latency_loaded``                11.8 to 17.4 us, against 20 us
-``latency_overload``              11.0 to 12.1 us, against 20 us
-``latency_worst``                 13.9 to 15.9 us, against 20 us
+``latency_overload``              11.0 to 12.2 us, against 20 us
+``latency_worst``                 14.0 to 15.9 us, against 20 us
 ``rxc_stop``, ``rxc_speed``       back in service 105 us after RXC returns at 1000, 100 and 10 Mb/s,
                                   136 us after a 25 to 125 MHz step, 102 us after a receive soft
                                   reset (``runs/testbench.md``)

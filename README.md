@@ -18,7 +18,8 @@ enable in the FPGA bodies. The FPGA build changes only `rtl/tech/fpga` and the b
 
 `make ci` lints `tm_chip` with Verilator, runs the register-slice test, the memory and FIFO
 wrapper tests and the nine unit testbenches, checks the pin plan and the documents, runs the
-flow's own self-test, the top-level testbench cases and the planted faults of
+flow's own self-test, the top-level testbench cases, the board top's smoke case at its pins
+and the planted faults of
 `tests/mutation/table.csv`, synthesizes the whole design with `synth_ecp5` and packs it with
 `nextpnr-ecp5 --pack-only`. `.ci/run` installs what it needs and calls it. The runner ends
 with a line `N passed, N failed`. Cases listed in `tests/known_fail.txt` run and are reported
@@ -28,15 +29,18 @@ Outside CI:
 
 | Target | What it does |
 |---|---|
-| `make model` | both Murphi protocol models (rumur), about 6 minutes |
+| `make model` | both Murphi protocol models (rumur), about 4 minutes on an idle machine |
 | `make -C model seeded` | each model must catch its planted protocol bugs |
-| `make test-full` | full-length runs at the rated 2.5 Gb/s |
+| `make test-full` | full-length runs at the rated 2.5 Gb/s, and of shaping |
 | `make coverage` | RTL line coverage over the CI cases, fails under 90% |
 | `make test-asic` | every CI case with the ASIC wrapper bodies |
 | `make test-boot` | power-on with one reset pulse, 40 seeds |
 | `make sim-4state` | Icarus run after reset, no unknown control output |
 | `make synth-chip sim-netlist` | the smoke case on the synthesized netlist |
-| `make pnr` | full-size place and route (HeAP, router1), committed seed 3 and seeds 1, 2 and 4 side by side, then the crossing and interface checks, about three hours because seed 2 runs to its limit |
+| `make test-board` | the board top `tm_fpga_top` at its package pins: the board cases and the `tm_chip` cases that read no core signal |
+| `make test-board-fault` | the board smoke case must fail with the RXD nibbles swapped at the IDDR |
+| `make unit-sched-long` | the scheduler's shaped rate at 1 Mb/s over 459 frames |
+| `make pnr` | full-size place and route (HeAP, router1), committed seed 3 and seeds 1, 2 and 4 side by side, then the crossing and interface checks, about an hour and a quarter (run 10), each seed stopped at three hours |
 | `make bitstream` | ecppack of the committed seed, only when its timing passed |
 | `make ooc-all` | every unit out of context on four seeds, and the table of `runs/ooc_units.md` |
 | `make release` | every result above from a clean checkout |
@@ -44,46 +48,61 @@ Outside CI:
 
 ## Status
 
-Version 1.0 is commit a60efbf. `make release` ran from a fresh clone of it with an empty
-build folder, and every figure below comes from that run unless the row names another: run 08
-(`runs/fullsize/08_release.md`) for place and route, and the a60efbf section of
-`runs/release_verification.md` for the rest. The RTL is that of commit 49daebf, and run 08
-reproduced the netlist counts, clock figures and worst paths of run 06 exactly. `.ci/run`
-passed from a clean clone of commit e16391d (this flow with the unit testbenches in CI) with an
-empty HOME in 16 min 40 s, beside two other runs on the machine, with 52 cases, the nine unit
-testbenches and 4 planted faults caught.
+Version 1.1 is commit dd89fa2. It adds per-queue egress shaping to release 1.0 (commit
+a60efbf), with the egress FCS check and the segment-end skip fix for two data-integrity
+defects of 1.0, the board top's SDRAM capture latency that its new pin-level testbench found
+one cycle short, and the core reset on a global network, which took routing from marginal to
+about a third of the time limit. `make release` ran from a fresh clone of dd89fa2 with an
+empty build folder and ended with exit code 0 after 101 minutes, and every figure below comes
+from that run unless the row names another: run 10 (`runs/fullsize/10_release_1_1.md`) for
+place and route, and the dd89fa2 section of `runs/release_verification.md` for the rest.
+Later commits change only records and documents. `.ci/run` passed from a clean clone of
+dd89fa2 (`env -i`, HOME set to a folder that does not exist) in 23 min 45 s, beside the
+release run on the same machine (load up to 26), with 75 cases, the nine unit testbenches,
+the board-top smoke case and 4 planted faults caught.
 
 | Target | Figure | Met | Run, commit |
 |---|---|---|---|
-| Whole function at full size, end to end | 52 CI cases pass against the reference model, 52 with the ASIC wrapper bodies | yes | `runs/release_verification.md`, a60efbf |
-| 2.5 Gb/s through DRAM without loss, 1,518-byte frames | 2,482.2 Mb/s out of 2,500 offered in 20 ms, no loss, no pause, SDRAM utilisation 0.627 and 0.626 | yes | `full_1518`, a60efbf |
-| The same with 64-byte frames over 32 queues | 2,496.8 Mb/s, no loss, no pause, utilisation 0.665 and 0.662 | yes | `full_64`, a60efbf |
-| Two and three queues in lockstep, both channels | two queues 982.4 Mb/s each (986.1 offered), utilisation 0.498 on both channels; three queues 830.6 Mb/s each, 0.631 on both | yes | `full_lockstep_2q`, `full_lockstep_3q`, a60efbf |
-| Latency of a 1,518-byte frame on an idle queue, 20 us | 7.9 to 8.2 us idle, 11.8 to 17.4 us loaded, 13.9 to 15.9 us at the worst alignment, 11.0 to 12.1 us under overload; derived worst case 13.8 us | yes | `latency_*` cases, a60efbf |
-| The same with the early flush disabled (not the reset setting) | six probes 16.5 to 19.9 us | yes | `latency_flush_limit`, a60efbf |
-| Admission floor at full size, no drop, free list never empty | every port paused at the floor, no drop, then drained (`FREE_MIN` 71, at most 88 allowed, on 93787d5) | yes | `admission_floor`, a60efbf |
-| Lost receive clock back in service within 1 ms | 102 to 136 us | yes | `rxc_stop`, `rxc_speed`, `rxc_speed_change`, `runs/testbench.md` |
-| Each reset alone in mid-traffic and a first-cycle access after it | all ten rows of the reset table pass | yes | `doc/verification.rst`, a60efbf |
-| Protocol models, each under five minutes, seeded bugs caught | 4 runs pass (longest 94 s), 8 of 8 seeded bugs caught | yes | `make model`, `make -C model seeded`, a60efbf |
-| RTL line coverage 90% | 96.0% (4,377 of 4,558 lines) | yes | `make coverage`, a60efbf |
-| Four-state run after reset | no unknown control output in 1,950 core cycles | yes | `make sim-4state`, a60efbf |
-| Smoke test on the synthesized netlist | passes | yes | `make synth-chip sim-netlist`, a60efbf, `runs/netlist_smoke.md` |
-| Planted faults caught | 4 live rows caught (2 rows listed as gone) | yes | `make faults`, `tests/mutation/table.csv` |
-| clk_core 50 MHz at full size | 65.56 MHz on committed seed 3, 67.17 on seed 4, 64.99 on seed 1 | yes | run 08, a60efbf |
-| clk_sdram 125 MHz | 172.21, 166.03, 152.23 MHz | yes | run 08 |
-| clk_sdram_rd 125 MHz | I/O-cell capture only; the transfer into clk_sdram is bounded at every phase step (latest 1.88 ns against 5.50 to 7.50 ns) | yes | run 08, `make cdc` |
-| clk_tx, clk_tx90 125 MHz | clk_tx 162.15, 155.84, 164.72 MHz; clk_tx90 187.69, 183.35, 195.85 MHz | yes | run 08 |
-| clk_rx0 to clk_rx3 125 MHz | seed 3: 171.53, 171.12, 171.47, 138.54; seed 4: 164.74, 162.84, 139.30, 151.91; seed 1: 177.05, 158.20, 140.21, 157.31 MHz | yes | run 08 |
-| clk_host 60 MHz | 179.37, 194.21, 173.01 MHz | yes | run 08 |
-| Hold at full size | no violation on seeds 3, 4 and 1 | yes | run 08 |
-| Every clock on the committed seed and one other, all four reported | seeds 3, 4 and 1 meet every clock; seed 2 was stopped unrouted at the three-hour limit with 115,830 arcs queued | yes | run 08 |
-| Every crossing listed and bounded in routed delays | 2,317 crossings, 0 failures, every capture phase step from -4 to +4, on seed 3 | yes | run 08, `make cdc` |
-| External interface budgets with routed figures | every interface passes on seed 3 (SDRAM write data setup 0.78 ns at the least) | yes | run 08, `make io-timing`, `doc/timing_budgets.rst` |
-| Bitstream packs | `ecppack --compress` of seed 3 | yes | run 08 |
-| LUTs, requirement's estimate 51,000 | 49,511 LUT4 from Yosys; 68,057 logic cells (81%) after packing, with carries and distributed RAM | under the estimate, over its 61% | run 08 |
-| Block RAMs, estimate 146 | 145 of 208 (70%) | yes | run 08 |
-| Every port has its pin and I/O standard | 183 ports, checked | yes | `make pins-check` |
-| Each unit out of context with a third of margin | every clock of every unit on three or four of four seeds | yes | `runs/ooc_units.md`, `make ooc-all` on a60efbf |
+| Whole function at full size, end to end | 75 CI cases pass against the reference model, 75 with the ASIC wrapper bodies | yes | `runs/release_verification.md`, dd89fa2 |
+| 2.5 Gb/s through DRAM without loss, 1,518-byte frames, shaping off | 2,482.2 Mb/s out of 2,500 offered in 20 ms, no loss, no pause, SDRAM utilisation 0.627 and 0.626 (as 1.0) | yes | `full_1518`, dd89fa2 |
+| The same with 64-byte frames over 32 queues | 2,496.8 Mb/s, no loss, no pause, utilisation 0.665 and 0.662 (as 1.0) | yes | `full_64`, dd89fa2 |
+| Two and three queues in lockstep, both channels | two queues 982.4 Mb/s each (986.1 offered), utilisation 0.498 on both channels; three queues 830.6 Mb/s each, 0.631 on both | yes | `full_lockstep_2q`, `full_lockstep_3q`, dd89fa2 |
+| Per-queue shaping, every queue within 1% of its rate | all 32 queues shaped, 2,400.5 Mb/s in all, each queue within 0.62% of its rate over 24 ms and above its 10 ms lower bound in every window, no loss | yes | `full_shape_32q`, dd89fa2 |
+| Shaped rate at 1 Mb/s, 100 Mb/s and just below line rate, 1% | scheduler unit test over 100 frames or more: 1.0017 at 1.0010 (+0.07%), 99.788 at 100 (-0.21%), 992.08 at 990.625 (+0.15%); at the pins 100.03 at 100 and 967.15 at 968.75 over 25 ms | yes | `rate`, `rate_low` in `make unit-test unit-sched-long`; `full_shape_rates`, dd89fa2 |
+| Shaped backlog pauses its ingress port, no loss | queue 17 at 99.99 Mb/s for 100 set, its ingress port paused (3 XOFF, 2 XON), the other queue of that port 4.0 Mb/s, none lost | yes | `full_shape_backlog`, dd89fa2 |
+| Shaping cases of the specification | 19 of 19 CI shaping cases and the monitor's self-test pass; 19 shaping unit tests, 24 of 24 seeded scheduler bugs caught | yes | `make test`, `make unit-test`, dd89fa2; `runs/shaping_cases.md`; mutants on a8d1432 (same RTL) |
+| Scheduler size with shaping, at most a tenth over 1.0 (636 LUT4, 661 `TRELLIS_COMB`) | 1.0: 579 LUT4, 601 `TRELLIS_COMB`; 1.1: 698 LUT4, 724 `TRELLIS_COMB`, one DP16KD, 103.4 to 113.8 MHz against 67 | no, after three designs | `make ooc-tm_egress_sched`, dd89fa2, `runs/closure/shaper_size.md` |
+| No uncorrectable error leaves in a frame that ends as good | 26 poisoned frames beyond the poison table's eight beats, across channel soft resets, each with TX_ER | yes | `poison_overflow`, dd89fa2, `runs/integrity_cases.md` |
+| Corrupt header at a queue's exact segment end | the queue resumes without more traffic | yes | `hdr_corrupt_seg_end`, dd89fa2 |
+| Board top (`tm_fpga_top`) under simulation at its package pins | 7 of 7 board cases (four ports, 1000, 100 and 10 Mb/s with TXC checked, capture at every phase step, registers through the pad registers, board reset) and 39 `tm_chip` cases pass; planted RXD nibble swap caught | yes | `make test-board test-board-fault`, dd89fa2, `runs/board_top.md` |
+| Latency of a 1,518-byte frame on an idle queue, 20 us | 8.0 to 8.2 us idle, 11.8 to 17.4 us loaded, 14.0 to 15.9 us at the worst alignment, 11.0 to 12.2 us under overload | yes | `latency_*` cases, dd89fa2 |
+| The same with the early flush disabled (not the reset setting) | six probes 16.5 to 19.9 us | yes | `latency_flush_limit`, dd89fa2 |
+| Admission floor at full size, no drop, free list never empty | every port paused at the floor, no drop, then drained | yes | `admission_floor`, dd89fa2 |
+| Lost receive clock back in service within 1 ms | 105 to 137 us | yes | `rxc_stop`, `rxc_speed`, `rxc_speed_change`, dd89fa2 |
+| Each reset alone in mid-traffic and a first-cycle access after it | all ten rows of the reset table pass; with shaping on, the receive (port 0), transmit, SDRAM channel (channel 0), host and board resets | yes | `doc/verification.rst`, `shape_reset_*`, dd89fa2 |
+| Protocol models, each under five minutes, seeded bugs caught | 4 runs pass, longest 90 s, in a rerun on the same clone with the machine idle (338 s inside the release run, on the loaded machine); 8 of 8 seeded bugs caught | yes | `make model`, `make -C model seeded`, dd89fa2, `runs/release_verification.md` |
+| RTL line coverage 90% | 96.6% (4,480 of 4,637 lines), the shaper's lines counted | yes | `make coverage`, dd89fa2 |
+| Four-state run after reset | no unknown control output in 1,950 core cycles | yes | `make sim-4state`, dd89fa2 |
+| Smoke test on the synthesized netlist | passes | yes | `make synth-chip sim-netlist`, dd89fa2 |
+| Planted faults caught | 4 live rows caught (2 rows listed as gone) | yes | `make faults` in `.ci/run`, dd89fa2 |
+| clk_core 50 MHz at full size | 65.54 MHz on committed seed 3, 65.84 on seed 4, 62.99 on seed 2, 68.91 on seed 1 | yes | run 10, dd89fa2 |
+| clk_sdram 125 MHz | 151.42, 155.71, 159.34, 164.88 MHz | yes | run 10 |
+| clk_sdram_rd 125 MHz | I/O-cell capture only; the transfer into clk_sdram is bounded at every phase step (latest 1.85 ns against 5.50 to 7.50 ns) | yes | run 10, `make cdc` |
+| clk_tx, clk_tx90 125 MHz | clk_tx 143.12, 137.36, 151.93, 147.56 MHz; clk_tx90 202.68, 180.25, 126.07, 139.35 MHz | yes | run 10 |
+| clk_rx0 to clk_rx3 125 MHz | seed 3: 146.37, 182.68, 132.68, 161.84; seed 4: 170.77, 158.10, 130.17, 137.04; seed 2: 154.58, 154.58, 143.80, 158.08; seed 1: 171.67, 185.94, 119.30 (fails), 128.11 MHz | yes on seeds 3, 4 and 2 | run 10 |
+| clk_host 60 MHz | 188.71, 208.59, 201.41, 212.13 MHz | yes | run 10 |
+| Hold at full size | no violation on any of the four seeds | yes | run 10 |
+| Every clock on the committed seed and one other, all four reported | seeds 3, 4 and 2 meet every clock; seed 1 misses clk_rx2 by 0.38 ns; every seed routed in 21 to 35 minutes of router1 | yes | run 10 |
+| Every crossing listed and bounded in routed delays | 2,317 crossings, 0 failures, every capture phase step from -4 to +4, on seed 3 | yes | run 10, `make cdc` |
+| External interface budgets with routed figures | every interface passes on seed 3 (SDRAM write data setup 0.77 ns at the least) | yes | run 10, `make io-timing`, `doc/timing_budgets.rst` |
+| Bitstream packs | `ecppack --compress` of seed 3 | yes | run 10 |
+| LUTs, requirement's estimate 51,000 | 49,948 LUT4 from Yosys; 68,554 logic cells (81%) after packing, with carries and distributed RAM | under the estimate, over its 61% | run 10 |
+| Block RAMs, estimate 146 | 145 of 208 (70%) | yes | run 10 |
+| Every port has its pin and I/O standard | 183 ports, checked | yes | `make pins-check` in `.ci/run`, dd89fa2 |
+| Each unit out of context with a third of margin | every clock of every unit on three or four of four seeds | yes | `runs/ooc_units.md`, `make ooc-all` on dd89fa2 |
+
+Release 1.0 (commit a60efbf) and its figures are in run 08 (`runs/fullsize/08_release.md`)
+and the a60efbf section of `runs/release_verification.md`.
 
 ## Known issues
 
@@ -115,8 +134,13 @@ Timing and size:
   (`runs/fullsize/07_bram_fifos.md`).
 - Block RAMs: the descriptor manager takes 37 against 34 and the trace 18 against 16, 145 in
   all against 146.
-- Out of context, the MAC's `clk_tx` misses 167 MHz on seed 2 (160.1 MHz) and the SDRAM
-  controller's `clk_sdram` on seed 2 (166.7 MHz); both meet on the other three seeds.
+- Out of context, the SDRAM controller's `clk_sdram` misses 167 MHz on seed 2 (166.7 MHz)
+  and meets on the other three seeds.
+- In run 10 seed 1 misses `clk_rx2` by 0.38 ns (119.30 MHz of 125), and `clk_tx90` on seed 2
+  has 1% of margin (126.07 MHz). Both limits are placement: the receive clocks' worst paths
+  run through MAC lane-enable logic placed 30 to 60 columns from its MAC, and the TXC
+  half-cycle path through a flag placed 20 rows from its pad. The committed seed and seeds 4
+  and 2 meet every clock (`runs/fullsize/10_release_1_1.md`).
 
 Function and verification:
 

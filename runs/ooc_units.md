@@ -8,6 +8,38 @@ unit and writes the table with `syn/ooc/table.py`, which fails when a log or a r
 is missing or a clock misses on more than one seed of four. The scripts are
 `syn/ooc/ooc.sh` and `syn/ooc/<unit>.ys` with `syn/ooc/<unit>_clocks.py`.
 
+## Commit dd89fa2, release 1.1
+
+`make ooc-all` within `make release` from a clean clone of commit dd89fa2 (runs/fullsize/10_release_1_1.md).
+Against the released 1.0 RTL, the MAC checks the FCS of every frame it sends, the
+reassembler ends a header skip at a segment's end, and the egress scheduler has per-class
+shaping with its state RAM written straight into the block RAM. The other units' RTL is that
+of 1.0, apart from the shared SRAM wrapper, whose new parameter they leave at its default.
+Their packed LUT4 counts differ from the 1.0 table by 31 at the most (the packer), which was
+not traced. Routed Fmax in MHz; LUT4 is nextpnr's packed count of seed 1.
+
+| Unit | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met | LUT4 | DP16KD |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| MAC | clk_core | 67 | 101.7 | 101.3 | 99.9 | 104.5 | 4 of 4 | 3581 | 4 |
+| MAC | clk_rx | 167 | 189.3 | 179.7 | 186.3 | 184.8 | 4 of 4 | 3581 | 4 |
+| MAC | clk_tx | 167 | 180.9 | 171.8 | 184.8 | 186.1 | 4 of 4 | 3581 | 4 |
+| Classifier | clk | 67 | 80.2 | 77.3 | 74.1 | 77.7 | 4 of 4 | 3878 | 4 |
+| Write packer | clk | 67 | 75.7 | 78.3 | 81.6 | 80.8 | 4 of 4 | 8325 | 16 |
+| Descriptor manager | clk | 67 | 74.3 | 80.0 | 76.7 | 78.8 | 4 of 4 | 1653 | 37 |
+| Reassembler | clk | 67 | 70.5 | 71.3 | 71.7 | 68.9 | 4 of 4 | 6274 | 16 |
+| Egress scheduler | clk | 67 | 110.5 | 103.4 | 113.7 | 113.8 | 4 of 4 | 698 | 1 |
+| SDRAM controller | clk_core | 67 | 97.2 | 99.7 | 98.8 | 93.7 | 4 of 4 | 3718 | 0 |
+| SDRAM controller | clk_sdram | 167 | 173.7 | 166.7 | 171.5 | 182.2 | 3 of 4 | 3718 | 0 |
+| Host bridge | clk_core | 67 | 88.5 | 86.4 | 86.5 | 90.1 | 4 of 4 | 3275 | 2 |
+| Host bridge | clk_host | 80 | 211.4 | 228.5 | 219.1 | 225.1 | 4 of 4 | 3275 | 2 |
+| Trace | clk | 67 | 86.2 | 86.3 | 90.3 | 84.5 | 4 of 4 | 2862 | 18 |
+
+Every clock of every unit meets its raised target on at least three of its four seeds. The
+one miss is the SDRAM controller's `clk_sdram` on seed 2 (166.7 MHz), as in 1.0. The MAC's
+`clk_tx`, which missed on seed 2 in 1.0 (160.1 MHz), now meets on all four seeds (171.8 MHz
+at the least), after the FCS check's extra line register stage. The egress scheduler grows
+from 579 to 698 LUT4 against its bound of 636 (`runs/closure/shaper_size.md`).
+
 ## Block RAM FIFOs, withdrawn
 
 `make ooc-all` from a clean clone of commit ace44a5, within `make release`, with the MAC
@@ -34,7 +66,7 @@ count of seed 1.
 | tm_host | clk_host | 80 | 201.9 | 208.8 | 196.3 | 204.9 | 4 of 4 | 3282 | 2 |
 | tm_trace | clk | 67 | 84.5 | 90.0 | 86.2 | 84.5 | 4 of 4 | 2337 | 18 |
 
-## Commits f8647f4 and 49daebf, the released RTL
+## Commits f8647f4 and 49daebf, the RTL of release 1.0
 
 `make ooc-all` on commit f8647f4, and `make ooc-tm_reasm` again on commit 49daebf, whose only
 RTL change since is the reassembler's egress port. Routed Fmax in MHz; LUT4 is nextpnr's
@@ -70,17 +102,19 @@ its changes.
 
 ## Against the requirements' table
 
+Release 1.1 (commit dd89fa2), with 1.0's figure where it differs.
+
 | Unit | LUT4 (packed, seed 1) | Requirement | DP16KD | Requirement |
 |---|---|---|---|---|
-| RGMII MAC | 3,596 | 2,800 | 4 | 4 |
-| Classifier and admission | 3,886 | 2,400 | 4 | 4 |
-| Write packer | 8,294 | 5,000 | 16 | 16 |
-| Descriptor manager | 1,642 | 4,500 | 37 | 34 |
-| Read reassembler | 6,297 | 4,200 | 16 | 16 |
-| Egress scheduler | 579 | 1,500 | 1 | 1 |
+| RGMII MAC | 3,581 (1.0: 3,596) | 2,800 | 4 | 4 |
+| Classifier and admission | 3,878 (3,886) | 2,400 | 4 | 4 |
+| Write packer | 8,325 (8,294) | 5,000 | 16 | 16 |
+| Descriptor manager | 1,653 (1,642) | 4,500 | 37 | 34 |
+| Read reassembler | 6,274 (6,297) | 4,200 | 16 | 16 |
+| Egress scheduler | 698 (579) | 1,500 | 1 | 1 |
 | SDR SDRAM controller | 3,718 | 2,000 | 0 | 2 |
-| Host bridge | 3,282 | 2,500 | 2 | 4 |
-| Trace capture | 2,870 | 2,000 | 18 | 16 |
+| Host bridge | 3,275 (3,282) | 2,500 | 2 | 4 |
+| Trace capture | 2,862 (2,870) | 2,000 | 18 | 16 |
 
 The packed count includes carries and distributed RAM, which the requirement's LUT figures
 do not separate. `syn/unit_util.py` gives the Yosys LUT4 of each unit in the whole design

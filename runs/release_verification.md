@@ -1,5 +1,55 @@
 # Verification runs for the release
 
+## Commit dd89fa2, version 1.1
+
+`make -k -j4 release TB_JOBS=3` from a fresh clone of commit dd89fa2, with an empty build
+folder, on the 15-core build machine, beside a `.ci/run` for its first 25 minutes and other
+simulations until about 23:30 (load 16 to 26 in its first hour). Verilator 5.046, Icarus 13,
+Yosys 0.69 on one thread, rumur (Debian package), nextpnr-ecp5 0.11.1. The place-and-route
+part is `runs/fullsize/10_release_1_1.md`. The release target took 101 minutes and ended with
+exit code 0.
+
+| Run | Command | Result |
+|---|---|---|
+| CI cases and harness self-test | `make test` | 75 passed, 0 failed (52 of 1.0, 19 shaping cases and their monitor self-test, 3 data-integrity cases and a status self-test) |
+| ASIC wrapper bodies | `make test-asic` | 75 passed, 0 failed |
+| power-on with one pulse | `make test-boot` | 40 of 40 seeds pass |
+| line coverage | `make coverage` | 96.6% (4,480 of 4,637 lines), required 90%, the shaper's lines counted |
+| four-state run | `make sim-4state` | no unknown control output in 1,950 core cycles after reset |
+| protocol models | `make model` | 4 runs pass, longest 338 s (`messages_reset`) on the loaded machine; see below |
+| netlist smoke | `make synth-chip sim-netlist` | harness self-test and smoke pass on the netlist (64.4 s) |
+| full-length runs | `make test-full` | 11 passed, 0 failed (table below) |
+| board top at its pins | `make test-board` | 7 of 7 board cases and 39 of 39 `tm_chip` cases pass, each with the harness self-test |
+| board-top planted fault | `make test-board-fault` | RXD nibbles swapped at the IDDRX1F: `board_smoke` fails with `tb.timeout`, caught |
+| unit testbenches | `make unit-test` | 9 of 9 pass, with the 19 shaping tests of the scheduler |
+| scheduler at 1 Mb/s | `make unit-sched-long` | `rate_low` passes (459 frames, 29 s) |
+| out of context | `make ooc-all` | every clock of every unit on three or four of four seeds, the scheduler 698 LUT4 (`runs/ooc_units.md`) |
+| place and route, crossings, interfaces, bitstream | `make pnr bitstream` | seeds 3, 4 and 2 meet every clock with no hold violation, seed 1 misses `clk_rx2` (119.30 MHz); 2,317 crossings, 0 failures; every interface passes; the bitstream packs |
+
+`make model` ran while the machine was loaded. Its longest model took 338 s, over the five
+minutes that a model may take, against 94 s in the release run of 1.0 with the same models.
+The models use the verifier's threads, so their time follows the cores that are free.
+`make model` ran again on the same clone after the release target, with the machine idle:
+the four models passed in 44, 90, 48 and 30 s (4 min 1 s in all, `messages_reset` the
+longest). `make -C model seeded` on the same clone caught 8 of 8 seeded protocol bugs in
+51 s.
+
+| Case | Out | Loss, pause | SDRAM utilisation | Wall time |
+|---|---|---|---|---|
+| `full_1518` | 2,482.2 Mb/s of 2,500 offered (20 ms), shaping off | none | 0.627, 0.626 | 131 s |
+| `full_64` | 2,496.8 Mb/s, shaping off | none | 0.665, 0.662 | 130 s |
+| `full_lockstep_2q` | 982.4 Mb/s on each of ports 1 and 3 (986.1 offered) | none | 0.498, 0.498 | 61 s |
+| `full_lockstep_3q` | 830.6 Mb/s on each of three ports | none | 0.631, 0.631 | 65 s |
+| `latency_flush_limit` | six probes 16.5 to 19.9 us, early flush off | | | 8 s |
+| `proto_free_pool` | held, then drained | none lost, pause only while held | | 751 s |
+| `admission_floor` | every port paused at the floor, then drained | none lost, free list never empty | | 1,010 s |
+| `full_shape_32q` | all 32 queues shaped (31.25 to 118.75 Mb/s), 2,400.5 Mb/s in all (600.1 per port) over 24 ms, each queue within 0.62% of its rate; lowest share in any 10 ms window 0.9715, where the bound (0.99 less one frame) is 0.951 for the slowest queue | none | 0.625, 0.625 | 183 s |
+| `full_shape_rates` | 100.03 Mb/s at 100, 967.15 at 968.75 and 0.985 at 1.001 over 25 ms | none | 0.478, 0.478 | 148 s |
+| `full_shape_backlog` | queue 17 shaped to 100 Mb/s at 99.99 over 30 ms, its ingress port paused, the other queue of that port 4.0 Mb/s | none lost | 0.024, 0.024 | 233 s |
+
+Every figure of the 1.0 cases equals that of the release run of 1.0, so with shaping off the
+full-length behaviour is unchanged.
+
 ## Commit a60efbf, version 1.0
 
 `make -k -j4 release TB_JOBS=3` from a fresh clone of commit a60efbf, with an empty build
