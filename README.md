@@ -19,9 +19,8 @@ enable in the FPGA bodies. The FPGA build changes only `rtl/tech/fpga` and the b
 `make ci` lints `tm_chip` with Verilator, runs the register-slice test, the memory and FIFO
 wrapper tests and the nine unit testbenches, checks the pin plan and the documents, runs the
 flow's own self-test, the top-level testbench cases, the board top's smoke case at its pins
-and the planted faults of
-`tests/mutation/table.csv`, synthesizes the whole design with `synth_ecp5` and packs it with
-`nextpnr-ecp5 --pack-only`. `.ci/run` installs what it needs and calls it. The runner ends
+and the planted faults of `tests/mutation/table.csv`, synthesizes the whole design with
+`synth_ecp5` and packs it with `nextpnr-ecp5 --pack-only`. `.ci/run` installs what it needs and calls it. The runner ends
 with a line `N passed, N failed`. Cases listed in `tests/known_fail.txt` run and are reported
 as XFAIL.
 
