@@ -13,11 +13,13 @@ board-top fault found by the first simulation of ``tm_fpga_top`` at its pins, an
 the cause of the marginal routing of the full-size runs. Their results are those of the runs
 that the rows name. Rows 31 to 41 come from a review of the shaping plan for the schedulers
 against the requirements, in which rates at both ends of the range, the smallest burst,
-pauses and each reset were worked through. The last
+pauses and each reset were worked through. Row 42 is a receive reset defect found after the
+release run of 1.1, with no fix yet. The last
 column names the test or run that covers the row and its result. Every test and run that a
 row names ran again in the release run of version 1.1 on commit dd89fa2
 (``runs/release_verification.md`` and ``runs/fullsize/10_release_1_1.md``) and passed, apart
-from seed 1 of run 10, which misses one receive clock. The figures of rows 1 to 25 are those
+from seed 1 of run 10, which misses one receive clock, and row 42, whose cases came later and
+fail. The figures of rows 1 to 25 are those
 of the release run of version 1.0 on commit a60efbf (``runs/fullsize/08_release.md``), and a
 row that names another run gives that run's figures. A row whose test has not run says so.
 
@@ -419,3 +421,15 @@ row that names another run gives that run's figures. A row whose test has not ru
        behind other classes) are on the scheduler page, with the same case at B = 1 and
        B = 4.
      - Sched unit test ``cap_loss``. Passed on the RTL of commit a8d1432.
+   * - 42
+     - A receive soft reset of port 3 while it receives at a third of its line left one FCS
+       error (or, with shaping on, one length error) counted on that port, where the
+       specification drops the frame being received without a count. Found after the
+       release run of 1.1 by running the shaping reset cases on every port, and present in
+       1.0 (the same case fails with the testbench of commit a60efbf).
+     - medium
+     - None yet, the cause is not found. A change that lets a frame start only after RX_DV
+       has been seen low (a false SFD in the middle of a frame when the port comes back) did
+       not remove it and was withdrawn.
+     - ``rx_reset_busy`` and ``shape_reset_rx_3``, listed in ``tests/known_fail.txt``. The
+       same case fails on seeds 2 and 5 of 5 on commits a60efbf and dd89fa2.

@@ -282,7 +282,8 @@ host     ``host_reset``        pins idle in reset, command after the answer pass
 board    ``board_reset``       read held through the release                pass
 ======== ===================== ============================================ ============
 
-The results are those of ``runs/testbench.md``. The SDRAM cases fail because the request that
+The results are those of ``runs/testbench.md``. On their seeds these cases do not hit the
+receive soft reset defect of row 42 of the design review, which ``rx_reset_busy`` shows. The SDRAM cases fail because the request that
 waited at the controller before the stop is gone when ``ch_up`` rises, and the next one is
 taken a few cycles later, while the specification has a pending request held through the
 stop.
@@ -537,6 +538,8 @@ Case                    What it adds
                         release, reset values, then configuration and traffic again
 ``rx_reset_0`` to        receive soft reset of one port in mid-traffic, then a frame in the first
 ``rx_reset_3``          RXC cycle after its front end leaves reset
+``rx_reset_busy``       receive soft reset of port 3 while it receives at a third of its line, no
+                        count allowed for the dropped frame (known failure, row 42)
 ``tx_reset``            transmit soft reset in mid-traffic, a beat waiting at release
 ``host_reset``          host soft reset, with commands right after it and an unknown byte, pins
                         idle during the reset
@@ -666,7 +669,11 @@ Case                     What it adds
 ``shape_reset_rx``,      receive, transmit, channel and host resets in mid-traffic with a DRR and a
 ``shape_reset_tx``,      strict queue shaped: ``SHAPE``, ``MODE``, ``RATE`` kept, levels within what a
 ``shape_reset_sdram``,   bucket can hold, and the buckets go on (upper bound across the reset, rates
-``shape_reset_host``     after it)
+``shape_reset_host``     after it). ``shape_reset_rx`` resets port 0 and ``shape_reset_sdram``
+                         channel 0
+``shape_reset_rx_1``     the same with the receive soft reset of port 1, 2 or 3, and with channel 1
+to ``_3``,               stopped, so that every receive and channel reset of the reset table runs
+``shape_reset_sdram_1``  with shaping on
 ``shape_reset_board``    board reset: ``SHAPE``, ``MODE``, every ``RATE`` and ``LEVEL`` read 0, shaped again
                          from ``RATE`` alone (empty bucket), then ``LEVEL`` written in mid-traffic
 ``shape_registers``      every ``RATE`` and ``LEVEL`` field with four patterns, all 64 words written before
@@ -961,9 +968,12 @@ Run                               Result
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. It is
-empty on this RTL. On 1.0 it held ``poison_overflow`` and ``hdr_corrupt_seg_end``
-(``runs/integrity_cases.md``), which pass with the fixes of rows 26 and 27 of the design review.
+``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. It
+holds ``rx_reset_busy`` and ``shape_reset_rx_3`` (row 42 of the design review): a receive soft
+reset of a port that is receiving can leave one FCS or length error counted on that port,
+where the specification drops the frame without a count. On 1.0 it held ``poison_overflow``
+and ``hdr_corrupt_seg_end`` (``runs/integrity_cases.md``), which pass with the fixes of rows 26
+and 27.
 The following are not covered, or only partly:
 
 * The cycle-level descriptor scenarios are not exercised at the top level (see above).

@@ -194,6 +194,12 @@ Function and verification:
   (`runs/integrity_fixes.md`).
 - The egress MAC's FCS check adds one line register stage at the transmit pins (8 ns at
   1 Gb/s, 800 ns at 10 Mb/s).
+- A receive soft reset of a port that is receiving can leave one FCS or length error counted
+  on that port, where the specification drops the frame being received without a count.
+  `rx_reset_busy` (and `shape_reset_rx_3`, with shaping on) shows it, and it fails on seeds 2
+  and 5 of 5 with the testbenches of both 1.0 and 1.1, so the defect was in 1.0. The cause is
+  not found. Letting a frame start only after RX_DV has been seen low did not remove it. Both
+  cases are listed in `tests/known_fail.txt` (design review row 42).
 - The egress of a single queue still fetches the rest of the next frame only after the
   current frame's last read, so a longer SDRAM round trip widens the gap between frames
   (`runs/rate_lockstep.md`).
