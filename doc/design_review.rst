@@ -428,8 +428,10 @@ row that names another run gives that run's figures. A row whose test has not ru
        release run of 1.1 by running the shaping reset cases on every port, and present in
        1.0 (the same case fails with the testbench of commit a60efbf).
      - medium
-     - None yet, the cause is not found. A change that lets a frame start only after RX_DV
-       has been seen low (a false SFD in the middle of a frame when the port comes back) did
-       not remove it and was withdrawn.
+     - None yet, the cause is not found. On ``rx_reset_busy`` the counted frame is a whole
+       173-byte frame that starts 1.26 us after the front end leaves its hold and reset, after
+       one good frame, with ``rx_speed`` at 1 Gb/s throughout. A change that lets a frame
+       start only after RX_DV has been seen low (a false SFD in the middle of a frame when the
+       port comes back) did not change it and was withdrawn.
      - ``rx_reset_busy`` and ``shape_reset_rx_3``, listed in ``tests/known_fail.txt``. The
        same case fails on seeds 2 and 5 of 5 on commits a60efbf and dd89fa2.

@@ -200,8 +200,10 @@ Function and verification:
   on that port, where the specification drops the frame being received without a count.
   `rx_reset_busy` (and `shape_reset_rx_3`, with shaping on) shows it, and it fails on seeds 2
   and 5 of 5 with the testbenches of both 1.0 and 1.1, so the defect was in 1.0. The cause is
-  not found. Letting a frame start only after RX_DV has been seen low did not remove it. Both
-  cases are listed in `tests/known_fail.txt` (design review row 42).
+  not found. The counted frame is a whole 173-byte frame that starts 1.26 us after the front
+  end leaves its hold, after one good frame. Letting a frame start only after RX_DV has been
+  seen low did not change it. Both cases are listed in `tests/known_fail.txt` (design review
+  row 42).
 - The egress of a single queue still fetches the rest of the next frame only after the
   current frame's last read, so a longer SDRAM round trip widens the gap between frames
   (`runs/rate_lockstep.md`).
