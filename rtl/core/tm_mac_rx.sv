@@ -124,6 +124,27 @@ module tm_mac_rx
   assign lane   = count[3:0];
   assign in_cap = (count[10:4] < 7'(RXF_MAX_BEATS));
 
+  // start only from a preamble
+  // A port that leaves its hold or reset in the middle of a frame sees data with RX_DV high,
+  // and a data byte of 0xD5 (a nibble D below 1 Gb/s) would start a false frame whose tail is
+  // counted as an FCS or length error. So a byte other than preamble or SFD seen while idle
+  // disarms the start until RX_DV falls. A frame whose preamble begins in the first cycle
+  // after reset is still taken.
+  logic armed;
+  logic preamble_ok;
+
+  assign preamble_ok = gigabit ? (rxd_q == 8'h55 || rxd_q == 8'hD5)
+                               : (nib_state != NIB_HUNT || rxd_q[3:0] == 4'h5 || rxd_q[3:0] == 4'hD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      armed <= 1'b1;
+    else if (!dv_q)
+      armed <= 1'b1;
+    else if (state == FR_IDLE && !preamble_ok)
+      armed <= 1'b0;
+  end
+
   // packing, a new beat clears the lanes above its first byte
   // The lane and beat registers carry data only and have no reset, so the clear can use the
   // flop's own synchronous reset.
@@ -199,7 +220,7 @@ module tm_mac_rx
           er_seen    <= 1'b0;
           type_field <= '0;
           opcode     <= '0;
-          if (sym_dv && sym_sfd && !hold)
+          if (sym_dv && sym_sfd && !hold && armed)
             state <= FR_DATA;
         end
 
