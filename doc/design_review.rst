@@ -14,12 +14,12 @@ the cause of the marginal routing of the full-size runs. Their results are those
 that the rows name. Rows 31 to 41 come from a review of the shaping plan for the schedulers
 against the requirements, in which rates at both ends of the range, the smallest burst,
 pauses and each reset were worked through. Row 42 is a receive reset defect found after the
-release run of 1.1, with no fix yet. The last
+release run of 1.1 and fixed after it. The last
 column names the test or run that covers the row and its result. Every test and run that a
 row names ran again in the release run of version 1.1 on commit dd89fa2
 (``runs/release_verification.md`` and ``runs/fullsize/10_release_1_1.md``) and passed, apart
-from seed 1 of run 10, which misses one receive clock, and row 42, whose cases came later and
-fail. The figures of rows 1 to 25 are those
+from seed 1 of run 10, which misses one receive clock, and row 42, whose cases and fix came
+later. The figures of rows 1 to 25 are those
 of the release run of version 1.0 on commit a60efbf (``runs/fullsize/08_release.md``), and a
 row that names another run gives that run's figures. A row whose test has not run says so.
 
@@ -424,14 +424,15 @@ row that names another run gives that run's figures. A row whose test has not ru
    * - 42
      - A receive soft reset of port 3 while it receives at a third of its line left one FCS
        error (or, with shaping on, one length error) counted on that port, where the
-       specification drops the frame being received without a count. Found after the
-       release run of 1.1 by running the shaping reset cases on every port, and present in
-       1.0 (the same case fails with the testbench of commit a60efbf).
+       specification drops the frame being received without a count. The port came back in
+       the middle of a frame and took a data byte of 0xD5 for an SFD. Found after the release
+       run of 1.1 by running the shaping reset cases on every port, and present in 1.0.
      - medium
-     - None yet, the cause is not found. On ``rx_reset_busy`` the counted frame is a whole
-       173-byte frame that starts 1.26 us after the front end leaves its hold and reset, after
-       one good frame, with ``rx_speed`` at 1 Gb/s throughout. A change that lets a frame
-       start only after RX_DV has been seen low (a false SFD in the middle of a frame when the
-       port comes back) did not change it and was withdrawn.
-     - ``rx_reset_busy`` and ``shape_reset_rx_3``, listed in ``tests/known_fail.txt``. The
-       same case fails on seeds 2 and 5 of 5 on commits a60efbf and dd89fa2.
+     - While idle, a byte other than preamble or SFD (a nibble other than 5 or D below
+       1 Gb/s) disarms the start until RX_DV falls. A frame whose preamble begins in the
+       first cycle after reset is still taken. A first change that waited for RX_DV low
+       broke that frame and was withdrawn.
+     - ``rx_reset_busy`` and ``shape_reset_rx_3`` fail before the fix (seeds 2 and 5 of 5 on
+       commits a60efbf and dd89fa2) and pass after it on seeds 1 to 6, with ``rx_reset_0`` to
+       ``rx_reset_3`` and the ``rxc_*`` cases (``runs/rx_reset_busy.md``). Not yet through
+       a release run.

@@ -282,7 +282,7 @@ host     ``host_reset``        pins idle in reset, command after the answer pass
 board    ``board_reset``       read held through the release                pass
 ======== ===================== ============================================ ============
 
-The results are those of ``runs/testbench.md``. On their seeds these cases do not hit the
+The results are those of ``runs/testbench.md``. On their seeds these cases did not hit the
 receive soft reset defect of row 42 of the design review, which ``rx_reset_busy`` shows. The SDRAM cases fail because the request that
 waited at the controller before the stop is gone when ``ch_up`` rises, and the next one is
 taken a few cycles later, while the specification has a pending request held through the
@@ -539,7 +539,7 @@ Case                    What it adds
 ``rx_reset_0`` to        receive soft reset of one port in mid-traffic, then a frame in the first
 ``rx_reset_3``          RXC cycle after its front end leaves reset
 ``rx_reset_busy``       receive soft reset of port 3 while it receives at a third of its line, no
-                        count allowed for the dropped frame (known failure, row 42)
+                        count allowed for the dropped frame (row 42)
 ``tx_reset``            transmit soft reset in mid-traffic, a beat waiting at release
 ``host_reset``          host soft reset, with commands right after it and an unknown byte, pins
                         idle during the reset
@@ -968,12 +968,11 @@ Run                               Result
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. It
-holds ``rx_reset_busy`` and ``shape_reset_rx_3`` (row 42 of the design review): a receive soft
-reset of a port that is receiving can leave one FCS or length error counted on that port,
-where the specification drops the frame without a count. On 1.0 it held ``poison_overflow``
-and ``hdr_corrupt_seg_end`` (``runs/integrity_cases.md``), which pass with the fixes of rows 26
-and 27.
+``tests/known_fail.txt`` lists the CI cases that are known to fail, with their reasons. It is
+empty on this RTL. On 1.0 it held ``poison_overflow`` and ``hdr_corrupt_seg_end``
+(``runs/integrity_cases.md``), which pass with the fixes of rows 26 and 27 of the design
+review, and after the release run of 1.1 ``rx_reset_busy`` and ``shape_reset_rx_3``, which pass
+with the fix of row 42 (``runs/rx_reset_busy.md``).
 The following are not covered, or only partly:
 
 * The cycle-level descriptor scenarios are not exercised at the top level (see above).

@@ -55,9 +55,10 @@ about a third of the time limit. `make release` ran from a fresh clone of dd89fa
 empty build folder and ended with exit code 0 after 101 minutes, and every figure below comes
 from that run unless the row names another: run 10 (`runs/fullsize/10_release_1_1.md`) for
 place and route, and the dd89fa2 section of `runs/release_verification.md` for the rest.
-Later commits change only records, documents and test cases: commit 2b5f844 adds five cases,
-of which `rx_reset_busy` and `shape_reset_rx_3` fail on a receive soft reset defect that 1.0
-had too (known issues), and are listed in `tests/known_fail.txt`. `.ci/run` passed from a clean clone of
+Later commits change records, documents and test cases, and one RTL fix: commit 2b5f844 adds
+five cases, of which `rx_reset_busy` and `shape_reset_rx_3` showed a receive soft reset
+defect that 1.0 had too, and commit e6de446 fixes it in the receive MAC (`runs/rx_reset_busy.md`).
+That fix has passed CI, `make test-asic` and the MAC unit test, but not a release run. `.ci/run` passed from a clean clone of
 dd89fa2 (`env -i`, HOME set to a folder that does not exist) in 23 min 45 s, beside the
 release run on the same machine (load up to 26), with 75 cases, the nine unit testbenches,
 the board-top smoke case and 4 planted faults caught.
@@ -80,7 +81,7 @@ the board-top smoke case and 4 planted faults caught.
 | The same with the early flush disabled (not the reset setting) | six probes 16.5 to 19.9 us | yes | `latency_flush_limit`, dd89fa2 |
 | Admission floor at full size, no drop, free list never empty | every port paused at the floor, no drop, then drained | yes | `admission_floor`, dd89fa2 |
 | Lost receive clock back in service within 1 ms | 105 to 137 us | yes | `rxc_stop`, `rxc_speed`, `rxc_speed_change`, dd89fa2 |
-| Each reset alone in mid-traffic and a first-cycle access after it | all ten rows of the reset table pass; with shaping on, the receive (port 0), transmit, SDRAM channel (channel 0), host and board resets. Cases added after the release run take the rest of the receive and channel resets with shaping on: all pass but `shape_reset_rx_3`, which hits the receive reset defect of the known issues | yes | `doc/verification.rst`, `shape_reset_*`, dd89fa2 |
+| Each reset alone in mid-traffic and a first-cycle access after it | all ten rows of the reset table pass; with shaping on, the receive (port 0), transmit, SDRAM channel (channel 0), host and board resets. Cases added after the release run take the rest of the receive and channel resets with shaping on, and pass with the receive reset fix that came after it | yes | `doc/verification.rst`, `shape_reset_*`, dd89fa2 |
 | Protocol models, each under five minutes, seeded bugs caught | 4 runs pass, longest 90 s, in a rerun on the same clone with the machine idle (338 s inside the release run, on the loaded machine); 8 of 8 seeded bugs caught | yes | `make model`, `make -C model seeded`, dd89fa2, `runs/release_verification.md` |
 | RTL line coverage 90% | 96.6% (4,480 of 4,637 lines), the shaper's lines counted | yes | `make coverage`, dd89fa2 |
 | Four-state run after reset | no unknown control output in 1,950 core cycles | yes | `make sim-4state`, dd89fa2 |
@@ -196,14 +197,12 @@ Function and verification:
   (`runs/integrity_fixes.md`).
 - The egress MAC's FCS check adds one line register stage at the transmit pins (8 ns at
   1 Gb/s, 800 ns at 10 Mb/s).
-- A receive soft reset of a port that is receiving can leave one FCS or length error counted
-  on that port, where the specification drops the frame being received without a count.
-  `rx_reset_busy` (and `shape_reset_rx_3`, with shaping on) shows it, and it fails on seeds 2
-  and 5 of 5 with the testbenches of both 1.0 and 1.1, so the defect was in 1.0. The cause is
-  not found. The counted frame is a whole 173-byte frame that starts 1.26 us after the front
-  end leaves its hold, after one good frame. Letting a frame start only after RX_DV has been
-  seen low did not change it. Both cases are listed in `tests/known_fail.txt` (design review
-  row 42).
+- The receive reset fix of design review row 42 (`tm_mac_rx`, one flip-flop) came after the
+  release run of 1.1. It passes `make test`, `make test-asic`, the MAC unit test and `.ci/run`,
+  but has not been through `make release`, so no full-size place and route, coverage,
+  board-top or full-length figure covers it. A reset that ends exactly on a run of 0x55 bytes
+  followed by 0xD5 inside a frame's data would still start a false frame
+  (`runs/rx_reset_busy.md`).
 - The egress of a single queue still fetches the rest of the next frame only after the
   current frame's last read, so a longer SDRAM round trip widens the gap between frames
   (`runs/rate_lockstep.md`).
