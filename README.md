@@ -58,10 +58,12 @@ place and route, and the dd89fa2 section of `runs/release_verification.md` for t
 Later commits change records, documents and test cases, and one RTL fix: commit 2b5f844 adds
 five cases, of which `rx_reset_busy` and `shape_reset_rx_3` showed a receive soft reset
 defect that 1.0 had too, and commit e6de446 fixes it in the receive MAC (`runs/rx_reset_busy.md`).
-That fix has passed CI, `make test-asic` and the MAC unit test, but not a release run. `.ci/run` passed from a clean clone of
-dd89fa2 (`env -i`, HOME set to a folder that does not exist) in 23 min 45 s, beside the
-release run on the same machine (load up to 26), with 75 cases, the nine unit testbenches,
-the board-top smoke case and 4 planted faults caught.
+That fix has passed CI, `make test-asic` and the MAC unit test, but not a release run.
+`.ci/run` passed from a clean clone of dd89fa2 (`env -i`, HOME set to a folder that does not
+exist) in 23 min 45 s beside the release run (load up to 26), with 75 cases, and from a clean
+clone of commit 515755c, the RTL of the fix, the same way in 9 min 52 s with the machine
+otherwise idle, with 80 cases, the nine unit testbenches, the board-top smoke case and
+4 planted faults caught.
 
 | Target | Figure | Met | Run, commit |
 |---|---|---|---|
