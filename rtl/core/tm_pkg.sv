@@ -28,6 +28,10 @@ package tm_pkg;
   localparam int MAX_FRAME   = 1522;
   localparam int SKIP_W      = 13;                 // bytes lost to one header skip, up to two segments
 
+  // age stamps of idle-queue requests, one step every AGE_TICK core cycles
+  localparam int AGE_W       = 8;
+  localparam int AGE_TICK    = 16;
+
   // core beat: 128 data bits, SECDED over each 64-bit half, sidebands
   // Byte i of the stream sits in data[8*i +: 8]. Valid lanes are lo..hi inclusive.
   typedef struct packed {
