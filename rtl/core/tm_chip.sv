@@ -148,6 +148,8 @@ module tm_chip
   sd_req_t  [1:0][1:0]                rd_req;
   word144_t [1:0][1:0]                rr_data;
   logic     [1:0][1:0][REQ_ID_W-1:0]  rr_id;
+  logic     [1:0][1:0]                wr_urgent, rd_urgent, rd_taken;
+  logic     [1:0][1:0][AGE_W-1:0]     wr_wait, rd_wait;
 
   // the same, indexed [channel][side] at the controllers
   logic     [1:0][1:0]                c_wr_valid, c_wr_ready, c_wd_valid, c_wd_ready, c_wc_valid;
@@ -160,6 +162,8 @@ module tm_chip
   word144_t [1:0]                     c_rr_data;
   logic     [1:0][REQ_ID_W-1:0]       c_rr_id;
   logic     [1:0]                     c_rr_last;
+  logic     [1:0][1:0]                c_wr_urgent, c_rd_urgent, c_rd_taken;
+  logic     [1:0][1:0][AGE_W-1:0]     c_wr_wait, c_rd_wait;
   logic     [1:0]                     ch_up, rd_held;
   logic     [1:0][1:0]                side_ch_up;
   logic     [1:0][1:0]                bus_flush;
@@ -246,6 +250,21 @@ module tm_chip
     .enq_qid       (enq_qid)
   );
 
+  // age stamp for the service order of idle-queue requests
+  logic [AGE_W-1:0]            stamp;
+  logic [$clog2(AGE_TICK)-1:0] stamp_step;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stamp      <= '0;
+      stamp_step <= '0;
+    end else begin
+      stamp_step <= stamp_step + 1'b1;
+      if (stamp_step == '1)
+        stamp <= stamp + 1'b1;
+    end
+  end
+
   // per-side write packer and read reassembler
   for (genvar s = 0; s < 2; s++) begin : g_side
     tm_packer #(.SIDE(s)) u_packer (
@@ -278,6 +297,9 @@ module tm_chip
       .wd_mask      (wd_mask[s]),
       .wc_valid     (wc_valid[s]),
       .wc_id        (wc_id[s]),
+      .stamp        (stamp),
+      .wr_urgent    (wr_urgent[s]),
+      .wr_wait      (wr_wait[s]),
       .ch_up        (side_ch_up[s]),
       .cm_valid     (cm_valid[s]),
       .cm_qid       (cm_qid[s]),
@@ -317,6 +339,10 @@ module tm_chip
       .rr_data          (rr_data[s]),
       .rr_id            (rr_id[s]),
       .rr_last          (rr_last[s]),
+      .stamp            (stamp),
+      .rd_urgent        (rd_urgent[s]),
+      .rd_wait          (rd_wait[s]),
+      .rd_taken         (rd_taken[s]),
       .ch_up            (side_ch_up[s]),
       .pkt_avail        (pkt_avail[s]),
       .pkt_len          (pkt_len[s]),
@@ -497,6 +523,38 @@ module tm_chip
         .out_valid (rr_valid[s][c]),
         .out_data  ({rr_data[s][c], rr_id[s][c], rr_last[s][c]})
       );
+
+      // The urgent flags and waits are service-order hints, so they take the bus stages as
+      // plain flops, and a read grant goes back like a completion.
+      tm_pipe #(.WIDTH(AGE_W), .STAGES(STAGES)) u_wr_age (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .flush     (1'b0),
+        .in_valid  (wr_urgent[s][c]),
+        .in_data   (wr_wait[s][c]),
+        .out_valid (c_wr_urgent[c][s]),
+        .out_data  (c_wr_wait[c][s])
+      );
+
+      tm_pipe #(.WIDTH(AGE_W), .STAGES(STAGES)) u_rd_age (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .flush     (1'b0),
+        .in_valid  (rd_urgent[s][c]),
+        .in_data   (rd_wait[s][c]),
+        .out_valid (c_rd_urgent[c][s]),
+        .out_data  (c_rd_wait[c][s])
+      );
+
+      tm_pipe #(.WIDTH(1), .STAGES(STAGES)) u_rd_taken (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .flush     (return_flush[c][s]),
+        .in_valid  (c_rd_taken[c][s]),
+        .in_data   (1'b0),
+        .out_valid (rd_taken[s][c]),
+        .out_data  ()
+      );
     end
 
     tm_sdram_ctrl #(.CHANNEL(c), .PAD_REGS(SDRAM_PAD_REGS)) u_sdram (
@@ -514,6 +572,11 @@ module tm_chip
       .wd_mask      (c_wd_mask[c]),
       .wc_valid     (c_wc_valid[c]),
       .wc_id        (c_wc_id[c]),
+      .wr_urgent    (c_wr_urgent[c]),
+      .wr_wait      (c_wr_wait[c]),
+      .rd_urgent    (c_rd_urgent[c]),
+      .rd_wait      (c_rd_wait[c]),
+      .rd_taken     (c_rd_taken[c]),
       .rd_valid     (c_rd_valid[c]),
       .rd_ready     (c_rd_ready[c]),
       .rd_req       (c_rd_req[c]),
