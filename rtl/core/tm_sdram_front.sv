@@ -1,10 +1,10 @@
 // SDRAM controller core side: requester ports, arbitration, write-data check and read return.
-// Each requester has a one-request holding register, and a round robin over the four picks
-// one request at a time into the command FIFO, only while fewer than AHEAD_LIMIT granted
-// beats wait to be performed, so a new request never queues behind a long backlog. A write's
-// data beats follow it into the write-data FIFO before another write is picked, which keeps
-// both FIFOs in one order. The channel state machine here runs the core half of the reset
-// handshake.
+// Each requester has a one-request holding register, and one request at a time is picked into
+// the command FIFO, only while fewer than AHEAD_LIMIT granted beats wait to be performed. While
+// any requester flags an idle-queue request as urgent, only the urgent holding register with the
+// largest wait may be picked, and otherwise a round robin over all four picks. A write's data
+// beats follow it into the write-data FIFO before another write is picked, and the channel state
+// machine here runs the core half of the reset handshake.
 module tm_sdram_front
   import tm_pkg::*;
   import tm_sdram_pkg::*;
@@ -17,6 +17,8 @@ module tm_sdram_front
   input  logic     [1:0]              wr_valid,
   output logic     [1:0]              wr_ready,
   input  sd_req_t  [1:0]              wr_req,
+  input  logic     [1:0]              wr_urgent,
+  input  logic     [1:0][AGE_W-1:0]   wr_wait,
   input  logic     [1:0]              wd_valid,
   output logic     [1:0]              wd_ready,
   input  word144_t [1:0]              wd_data,
@@ -28,6 +30,9 @@ module tm_sdram_front
   input  logic     [1:0]              rd_valid,
   output logic     [1:0]              rd_ready,
   input  sd_req_t  [1:0]              rd_req,
+  input  logic     [1:0]              rd_urgent,
+  input  logic     [1:0][AGE_W-1:0]   rd_wait,
+  output logic     [1:0]              rd_taken,
   output logic     [1:0]              rr_valid,
   output word144_t                    rr_data,
   output logic     [REQ_ID_W-1:0]     rr_id,
@@ -146,6 +151,7 @@ module tm_sdram_front
   logic       owner;
   logic [3:0] request;
   logic [3:0] grant;
+  logic [3:0] rotate;
   logic [1:0] last;
 
   logic ahead_ok;
@@ -153,12 +159,54 @@ module tm_sdram_front
   assign request = {rslot_valid, wslot_valid & {2{owed == '0}}} & {4{ch_up && cmd_ready && ahead_ok}};
 
   always_comb begin
-    grant = '0;
+    rotate = '0;
     for (int k = 1; k <= 4; k++) begin
-      if (grant == '0 && request[(int'(last) + k) % 4])
-        grant[(int'(last) + k) % 4] = 1'b1;
+      if (rotate == '0 && request[(int'(last) + k) % 4])
+        rotate[(int'(last) + k) % 4] = 1'b1;
     end
   end
+
+  // The urgent flags and the order of the waits are registered, so the comparators stay off
+  // the grant path. The arbitration therefore sees both one cycle late, which only delays a
+  // service-order hint.
+  logic [3:0]            flagged;
+  logic [3:0][3:0]       older;
+  logic [3:0][AGE_W-1:0] age;
+  logic [3:0]            urgent;
+  logic [3:0]            first;
+
+  assign age = {rd_wait, wr_wait};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flagged <= '0;
+      older   <= '0;
+    end else begin
+      flagged <= {rd_urgent, wr_urgent};
+      for (int i = 0; i < 4; i++)
+        for (int j = 0; j < 4; j++)
+          older[i][j] <= (i != j) && (age[i] > age[j]);
+    end
+  end
+
+  // the urgent holding register with the largest wait, equal waits in round-robin order
+  assign urgent = {rslot_valid, wslot_valid} & flagged;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      first[i] = urgent[i];
+      for (int j = 0; j < 4; j++) begin
+        if (j != i && urgent[j] && !older[i][j]
+            && (older[j][i] || ((j - int'(last) + 3) % 4 < (i - int'(last) + 3) % 4)))
+          first[i] = 1'b0;
+      end
+    end
+  end
+
+  // Nothing else is granted while the first urgent one is held back by its write data, the
+  // beat limit or the command FIFO, because a burst granted then would be ahead of it.
+  assign grant    = (urgent != '0) ? (request & first) : rotate;
+  assign rd_taken = grant[3:2];
 
   assign wr_granted = |grant[1:0];
   assign rd_granted = |grant[3:2];
