@@ -7,7 +7,7 @@ DUT   := $(RTL)/tm_sdram_pkg.sv $(RTL)/tm_sdram_bank.sv $(RTL)/tm_sdram_rdpath.s
          $(RTL)/tm_sdram_engine.sv $(RTL)/tm_sdram_poison.sv $(RTL)/tm_sdram_front.sv $(RTL)/tm_sdram_regs.sv \
          $(RTL)/tm_sdram_ctrl.sv
 SRCS  := $(REPO)/rtl/core/tm_pkg.sv $(LIB) $(DUT) tb_sdram_model.sv tb_sdram.sv
-TESTS := random reset core_reset board_reset ecc poison capture efficiency refresh bound
+TESTS := random reset core_reset board_reset ecc poison capture efficiency refresh bound age_order urgent_read_taken
 SEED  ?= 1
 
 .PHONY: test lint xcheck mutants clean $(TESTS)
@@ -26,7 +26,7 @@ $(OUT)/Vtb_sdram: $(SRCS)
 $(TESTS): $(OUT)/Vtb_sdram
 	$(OUT)/Vtb_sdram +test=$@ +seed=$(SEED) > $(OUT)/$@.log
 	grep -q "^PASS tb_sdram $@" $(OUT)/$@.log || { tail -30 $(OUT)/$@.log; exit 1; }
-	grep -E "^(EFFICIENCY|CAPTURE|REFRESH|ECC|POISON|RESET|BOUND|requests)" $(OUT)/$@.log || true
+	grep -E "^(EFFICIENCY|CAPTURE|REFRESH|ECC|POISON|RESET|BOUND|AGE|TAKEN|requests)" $(OUT)/$@.log || true
 
 # four-state run in Icarus: no unknown control output after reset
 xcheck: $(SRCS) tb_sdram_x.sv

@@ -58,6 +58,8 @@ module tb_sdram;
   logic     [1:0]          wr_valid = '0;
   logic     [1:0]          wr_ready;
   sd_req_t  [1:0]          wr_req = '0;
+  logic     [1:0]          wr_urgent = '0;
+  logic     [1:0][AGE_W-1:0] wr_wait = '0;
   logic     [1:0]          wd_valid = '0;
   logic     [1:0]          wd_ready;
   word144_t [1:0]          wd_data = '0;
@@ -67,6 +69,9 @@ module tb_sdram;
   logic     [1:0]          rd_valid = '0;
   logic     [1:0]          rd_ready;
   sd_req_t  [1:0]          rd_req = '0;
+  logic     [1:0]          rd_urgent = '0;
+  logic     [1:0][AGE_W-1:0] rd_wait = '0;
+  logic     [1:0]          rd_taken;
   logic     [1:0]          rr_valid;
   word144_t                rr_data;
   logic     [REQ_ID_W-1:0] rr_id;
@@ -94,6 +99,8 @@ module tb_sdram;
     .wr_valid     (wr_valid),
     .wr_ready     (wr_ready),
     .wr_req       (wr_req),
+    .wr_urgent    (wr_urgent),
+    .wr_wait      (wr_wait),
     .wd_valid     (wd_valid),
     .wd_ready     (wd_ready),
     .wd_data      (wd_data),
@@ -103,6 +110,9 @@ module tb_sdram;
     .rd_valid     (rd_valid),
     .rd_ready     (rd_ready),
     .rd_req       (rd_req),
+    .rd_urgent    (rd_urgent),
+    .rd_wait      (rd_wait),
+    .rd_taken     (rd_taken),
     .rr_valid     (rr_valid),
     .rr_data      (rr_data),
     .rr_id        (rr_id),
@@ -241,6 +251,8 @@ module tb_sdram;
     logic [31:0][1:0]    inject;
     logic [31:0][1:0]    bad_half;     // halves given the error: 1 low, 2 high, 3 both
     int                  cols_at;      // column commands seen by the SDRAM at acceptance
+    bit                  urgent;
+    int                  since;        // age stamp of an urgent request
   } req_t;
 
   // requester r: 0 and 1 write for side 0 and 1, 2 and 3 read for side 0 and 1
@@ -299,6 +311,130 @@ module tb_sdram;
                      x.write ? "write" : "read", x.beats, others, WAIT_BOUND));
   endtask
 
+  // Age order. An urgent request carries the stamp of its queue, and its requester flags it
+  // with the largest wait among its presented and held requests. The front registers the
+  // flags and the order of the waits, so a grant is checked against what we drove one cycle
+  // before it.
+  logic [AGE_W-1:0] stamp = '0;
+  int               stamp_step = 0;
+
+  always @(posedge clk_core) begin
+    stamp_step = (stamp_step + 1) % AGE_TICK;
+    if (stamp_step == 0)
+      stamp <= stamp + 1'b1;
+  end
+
+  function automatic int age_of(input req_t x);
+    return int'(AGE_W'(stamp - AGE_W'(x.since)));
+  endfunction
+
+  // An urgent request waits from its hand-over to its grant at most for the beats granted
+  // before it arrived, fewer than AHEAD_LIMIT plus the burst of the last grant, and for the
+  // bursts granted meanwhile to urgent requesters with a larger wait (or an equal one, which
+  // goes in round-robin order).
+  localparam int AGE_BOUND = tm_sdram_pkg::AHEAD_LIMIT - 1 + 32;
+
+  bit          age_check;
+  bit   [3:0]  urgent_due;
+  int          since_due [4];
+  int          urgent_share;       // one request in this many urgent at random, 0 for none
+  req_t        held [4];
+  bit   [3:0]  held_valid;
+  int          older_beats [4];    // beats granted to older urgent requesters while held
+  bit   [3:0]  slot_q;
+  bit          up_q;
+  bit   [3:0]  flag_q [2];
+  int          wait_q [2][4];
+  int          cols_q;
+  logic [1:0]  taken_q;
+  int          age_grants;         // grants while an urgent holding register waited
+  int          age_contended;      // of those, with two or more urgent
+  int          age_urgent;         // urgent requests checked against the bound
+  int          age_worst;
+  int          age_worst_bound;
+  int          age_worst_older;
+  int          age_worst_excess;   // wait beyond the older urgent bursts
+  int          taken_count [2];
+  int          read_grants [2];
+
+  // Grants are seen at the ports: a full holding register shows as ready low, so ready
+  // rising with the channel up means the request was granted in the cycle before.
+  task automatic age_step();
+    bit [3:0] slot;
+    bit [3:0] granted;
+    bit [3:0] seen;
+    slot    = ch_up ? ~{rd_ready, wr_ready} : 4'b0000;
+    granted = slot_q & ~slot & {4{ch_up && up_q}};
+    seen    = slot_q & flag_q[1];
+
+    // largest wait first
+    if (age_check && seen != '0 && granted != '0) begin
+      age_grants++;
+      if ($countones(seen) > 1)
+        age_contended++;
+      for (int g = 0; g < 4; g++) begin
+        if (!granted[g])
+          continue;
+        if (!seen[g])
+          fail($sformatf("requester %0d granted while urgent requesters %b wait", g, seen));
+        for (int u = 0; u < 4; u++)
+          if (seen[g] && seen[u] && wait_q[1][u] > wait_q[1][g])
+            fail($sformatf("requester %0d granted with wait %0d while requester %0d waits %0d",
+                           g, wait_q[1][g], u, wait_q[1][u]));
+      end
+    end
+
+    // read grants against rd_taken
+    for (int s = 0; s < 2; s++) begin
+      if (taken_q[s] && !(up_q && ch_up) && !granted[2 + s])
+        fail($sformatf("rd_taken[%0d] with no read of side %0d granted", s, s));
+      if (up_q && ch_up && (taken_q[s] != granted[2 + s]))
+        fail($sformatf("rd_taken[%0d] %0d for a cycle in which side %0d's read grant was %0d",
+                       s, taken_q[s], s, granted[2 + s]));
+      read_grants[s] += granted[2 + s];
+      taken_count[s] += rd_taken[s];
+    end
+
+    // wait of each urgent request from hand-over to grant
+    for (int r = 0; r < 4; r++) begin
+      if (!held_valid[r])
+        continue;
+      if (granted[r]) begin
+        if (age_check && held[r].urgent) begin
+          automatic int waited = cols_q - held[r].cols_at;
+          automatic int bound  = AGE_BOUND + older_beats[r];
+          age_urgent++;
+          if (waited > age_worst) begin
+            age_worst       = waited;
+            age_worst_bound = bound;
+            age_worst_older = older_beats[r];
+          end
+          if (waited - older_beats[r] > age_worst_excess)
+            age_worst_excess = waited - older_beats[r];
+          if (waited > bound)
+            fail($sformatf("urgent request of requester %0d waited %0d beats from hand-over to grant, bound %0d",
+                           r, waited, bound));
+        end
+        held_valid[r] = 1'b0;
+      end else begin
+        for (int g = 0; g < 4; g++)
+          if (granted[g] && seen[g] && seen[r] && wait_q[1][g] >= wait_q[1][r])
+            older_beats[r] += held[g].beats;
+      end
+    end
+    if (!ch_up)
+      held_valid = '0;
+
+    slot_q    = slot;
+    up_q      = ch_up;
+    flag_q[1] = flag_q[0];
+    flag_q[0] = {rd_urgent, wr_urgent};
+    wait_q[1] = wait_q[0];
+    wait_q[0] = '{int'(wr_wait[0]), int'(wr_wait[1]), int'(rd_wait[0]), int'(rd_wait[1])};
+    cols_q    = cols();
+    taken_q   = rd_taken;
+  endtask
+
   function automatic bit overlap(input req_t x, input req_t y);
     return (x.addr < y.addr + 4 * y.beats) && (y.addr < x.addr + 4 * x.beats);
   endfunction
@@ -342,6 +478,8 @@ module tb_sdram;
     end
     x.addr = (ptr << 8) | (blk << 7) | (start << 2);
     x.id   = '0;
+    x.urgent = 1'b0;
+    x.since  = 0;
     for (int b = 0; b < 32; b++) begin
       x.data[b]   = {$urandom, $urandom, $urandom, $urandom};
       x.mask[b]   = ($urandom_range(3) == 0) ? 16'($urandom) : 16'hFFFF;
@@ -482,6 +620,7 @@ module tb_sdram;
   // request ports: every requester loses its requests when ch_up falls, and sends them
   // again in order
   always @(posedge clk_core) begin
+    age_step();
     if (ch_up_q && !ch_up) begin
       for (int r = 0; r < 4; r++)
         while (sent[r].size() > 0)
@@ -500,6 +639,9 @@ module tb_sdram;
         presenting[r] = 1'b0;
         cur[r].cols_at = cols();
         sent[r].push_back(cur[r]);
+        held[r]        = cur[r];
+        held_valid[r]  = 1'b1;
+        older_beats[r] = 0;
         if (r < 2) begin
           data_left[s]  = cur[r].beats;
           data_index[s] = 0;
@@ -520,6 +662,38 @@ module tb_sdram;
           cur[r].id     = next_id[r];
           next_id[r]    = next_id[r] + 1'b1;
           presenting[r] = 1'b1;
+          if (urgent_share > 0 && $urandom_range(urgent_share - 1) == 0) begin
+            cur[r].urgent = 1'b1;
+            cur[r].since  = int'(stamp) - $urandom_range(60);
+          end
+        end
+      end
+      if (presenting[r] && urgent_due[r]) begin
+        cur[r].urgent = 1'b1;
+        cur[r].since  = since_due[r];
+        urgent_due[r] = 1'b0;
+      end
+
+      // flag and largest wait of the presented and held requests, any wait while not flagged
+      begin
+        automatic bit flag = 1'b0;
+        automatic int most = 0;
+        if (presenting[r] && cur[r].urgent) begin
+          flag = 1'b1;
+          most = age_of(cur[r]);
+        end
+        if (held_valid[r] && held[r].urgent) begin
+          flag = 1'b1;
+          most = (age_of(held[r]) > most) ? age_of(held[r]) : most;
+        end
+        if (!flag)
+          most = $urandom_range(2 ** AGE_W - 1);
+        if (r < 2) begin
+          wr_urgent[s] <= flag;
+          wr_wait[s]   <= AGE_W'(most);
+        end else begin
+          rd_urgent[s] <= flag;
+          rd_wait[s]   <= AGE_W'(most);
         end
       end
 
@@ -1094,6 +1268,77 @@ module tb_sdram;
     read_back();
   endtask
 
+  // All four requesters saturated with 32-beat bursts. Every round, two or three of them
+  // get an urgent request with waits at least 20 stamps apart, and the next round starts
+  // once all of them are granted.
+  task automatic t_age_order();
+    int rounds;
+    stalls          = 1'b0;
+    outstanding_max = 16;
+    burst_fixed     = 32;
+    age_check       = 1'b1;
+    traffic         = 1'b1;
+    run_us(20);
+    rounds = 0;
+    repeat (300) begin
+      int order [4] = '{0, 1, 2, 3};
+      int count;
+      order.shuffle();
+      count = 2 + $urandom_range(1);
+      for (int k = 0; k < count; k++) begin
+        since_due[order[k]]  = int'(stamp) - (20 + 50 * k + $urandom_range(29));
+        urgent_due[order[k]] = 1'b1;
+      end
+      for (int i = 0; i < 5000; i++) begin
+        automatic bit busy = (urgent_due != '0);
+        @(posedge clk_core);
+        for (int r = 0; r < 4; r++)
+          if ((presenting[r] && cur[r].urgent) || (held_valid[r] && held[r].urgent))
+            busy = 1'b1;
+        if (!busy)
+          break;
+      end
+      rounds++;
+      repeat ($urandom_range(50)) @(posedge clk_core);
+    end
+    traffic = 1'b0;
+    wait_idle(200);
+    $display("AGE %0d rounds, %0d grants with urgent requesters waiting, %0d with two or more",
+             rounds, age_grants, age_contended);
+    $display("AGE %0d urgent requests, worst wait %0d beats from hand-over to grant (bound %0d = %0d + %0d beats of older urgent bursts)",
+             age_urgent, age_worst, age_worst_bound, AGE_BOUND, age_worst_older);
+    $display("AGE worst wait beyond the older urgent bursts %0d beats, bound %0d", age_worst_excess, AGE_BOUND);
+    if (age_contended < 300 || age_urgent < 600)
+      fail("too few urgent grants checked");
+    age_check       = 1'b0;
+    burst_fixed     = 0;
+    outstanding_max = 4;
+    read_back();
+  endtask
+
+  // Random traffic with stalls and one request in four urgent: every rd_taken pulse must
+  // match a read grant of its own side, and the pulses must add up to the reads completed.
+  task automatic t_urgent_read_taken();
+    traffic      = 1'b1;
+    stalls       = 1'b1;
+    urgent_share = 4;
+    age_check    = 1'b1;
+    run_us(1600);
+    read_back();
+    $display("TAKEN side 0: %0d pulses, %0d read grants, %0d reads completed; side 1: %0d pulses, %0d read grants, %0d reads completed",
+             taken_count[0], read_grants[0], done_count[2], taken_count[1], read_grants[1], done_count[3]);
+    $display("TAKEN %0d grants with urgent requesters waiting, %0d with two or more; %0d urgent requests, worst wait %0d beats (bound %0d), %0d beyond the older urgent bursts (bound %0d)",
+             age_grants, age_contended, age_urgent, age_worst, age_worst_bound, age_worst_excess, AGE_BOUND);
+    for (int s = 0; s < 2; s++)
+      if (taken_count[s] != done_count[2 + s] || read_grants[s] != done_count[2 + s])
+        fail($sformatf("side %0d: %0d rd_taken pulses and %0d read grants for %0d reads", s,
+                       taken_count[s], read_grants[s], done_count[2 + s]));
+    if (taken_count[0] < 1000 || taken_count[1] < 1000 || age_contended < 300)
+      fail("too few read grants or urgent grants checked");
+    urgent_share = 0;
+    age_check    = 1'b0;
+  endtask
+
   task automatic enable_only(input bit w0, input bit w1, input bit r0, input bit r1);
     enabled = {r1, r0, w1, w0};
   endtask
@@ -1159,6 +1404,23 @@ module tb_sdram;
     bound_check     = 1'b0;
     wait_worst      = '{0, 0};
     wait_count      = '{0, 0};
+    age_check       = 1'b0;
+    urgent_due      = '0;
+    urgent_share    = 0;
+    held_valid      = '0;
+    slot_q          = '0;
+    up_q            = 1'b0;
+    flag_q          = '{4'b0, 4'b0};
+    taken_q         = '0;
+    age_grants      = 0;
+    age_contended   = 0;
+    age_urgent      = 0;
+    age_worst       = 0;
+    age_worst_bound = 0;
+    age_worst_older = 0;
+    age_worst_excess = 0;
+    taken_count     = '{0, 0};
+    read_grants     = '{0, 0};
     pool_size       = 10;
     for (int i = 0; i < 16; i++)
       ptr_pool[i] = $urandom_range(16383);
@@ -1189,6 +1451,8 @@ module tb_sdram;
       "efficiency":  t_efficiency();
       "refresh":     t_refresh();
       "bound":       t_bound();
+      "age_order":   t_age_order();
+      "urgent_read_taken": t_urgent_read_taken();
       default:       fail($sformatf("unknown test %s", test));
     endcase
 

@@ -21,6 +21,7 @@ module tb_sdram_x;
   logic     [1:0]          wc_valid;
   logic     [REQ_ID_W-1:0] wc_id;
   logic     [1:0]          rd_ready;
+  logic     [1:0]          rd_taken;
   logic     [1:0]          rr_valid;
   word144_t                rr_data;
   logic     [REQ_ID_W-1:0] rr_id;
@@ -47,6 +48,8 @@ module tb_sdram_x;
     .wr_valid     (2'b00),
     .wr_ready     (wr_ready),
     .wr_req       ('0),
+    .wr_urgent    (2'b00),
+    .wr_wait      ('0),
     .wd_valid     (2'b00),
     .wd_ready     (wd_ready),
     .wd_data      ('0),
@@ -56,6 +59,9 @@ module tb_sdram_x;
     .rd_valid     (2'b00),
     .rd_ready     (rd_ready),
     .rd_req       ('0),
+    .rd_urgent    (2'b00),
+    .rd_wait      ('0),
+    .rd_taken     (rd_taken),
     .rr_valid     (rr_valid),
     .rr_data      (rr_data),
     .rr_id        (rr_id),
@@ -80,7 +86,7 @@ module tb_sdram_x;
   );
 
   // control outputs; write data and read data may stay unknown until first used
-  wire [31:0] core_ctl = {wr_ready, wd_ready, wc_valid, rd_ready, rr_valid, ch_up, rd_held,
+  wire [31:0] core_ctl = {wr_ready, wd_ready, wc_valid, rd_ready, rd_taken, rr_valid, ch_up, rd_held,
                           rb_rsp.ack, ev_reinit, ev_wecc};
   wire [31:0] pin_ctl  = {sd_cke, sd_cs_n, sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a, sd_dqm, sd_dq_oe};
 
