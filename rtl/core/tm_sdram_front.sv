@@ -170,8 +170,8 @@ module tm_sdram_front
   // the grant path. The arbitration therefore sees both one cycle late, which only delays a
   // service-order hint.
   logic [3:0]            flagged;
-  logic [3:0][3:0]       older;
-  logic [3:0][AGE_W-1:0] age;
+  logic [15:0]           older;   // bit 4 * i + j: wait i larger than wait j
+  logic [4*AGE_W-1:0]    age;
   logic [3:0]            urgent;
   logic [3:0]            first;
 
@@ -185,7 +185,7 @@ module tm_sdram_front
       flagged <= {rd_urgent, wr_urgent};
       for (int i = 0; i < 4; i++)
         for (int j = 0; j < 4; j++)
-          older[i][j] <= (i != j) && (age[i] > age[j]);
+          older[4 * i + j] <= (i != j) && (age[AGE_W * i +: AGE_W] > age[AGE_W * j +: AGE_W]);
     end
   end
 
@@ -196,8 +196,8 @@ module tm_sdram_front
     for (int i = 0; i < 4; i++) begin
       first[i] = urgent[i];
       for (int j = 0; j < 4; j++) begin
-        if (j != i && urgent[j] && !older[i][j]
-            && (older[j][i] || ((j - int'(last) + 3) % 4 < (i - int'(last) + 3) % 4)))
+        if (j != i && urgent[j] && !older[4 * i + j]
+            && (older[4 * j + i] || ((j - int'(last) + 3) % 4 < (i - int'(last) + 3) % 4)))
           first[i] = 1'b0;
       end
     end
