@@ -45,6 +45,12 @@ module tm_reasm
   input  logic     [1:0]                 rr_last,
   input  logic     [1:0]                 ch_up,
 
+  // service order
+  input  logic [AGE_W-1:0]               stamp,
+  output logic     [1:0]                 rd_urgent,
+  output logic     [1:0][AGE_W-1:0]      rd_wait,
+  input  logic     [1:0]                 rd_taken,
+
   // egress, the two ports of this side
   output logic  [1:0][NCLASS-1:0]        pkt_avail,
   output logic  [1:0][NCLASS-1:0][LEN_W-1:0] pkt_len,
@@ -159,6 +165,10 @@ module tm_reasm
     .rd_ready         (rd_ready),
     .rd_req           (rd_req),
     .ch_up            (ch_up_q),
+    .stamp            (stamp),
+    .rd_urgent        (rd_urgent),
+    .rd_wait          (rd_wait),
+    .rd_taken         (rd_taken),
     .ring_we          (ring_we),
     .ring_waddr       (ring_waddr),
     .ring_wdata       (ring_wdata),

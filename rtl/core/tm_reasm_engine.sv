@@ -40,6 +40,12 @@ module tm_reasm_engine
   output sd_req_t [1:0]                     rd_req,
   input  logic    [1:0]                     ch_up,
 
+  // service order
+  input  logic [AGE_W-1:0]                  stamp,
+  output logic    [1:0]                     rd_urgent,
+  output logic    [1:0][AGE_W-1:0]          rd_wait,
+  input  logic    [1:0]                     rd_taken,
+
   // fill path
   output logic [1:0]                        ring_we,
   output logic [LQID_W-1:0]                 ring_waddr,
@@ -139,6 +145,33 @@ module tm_reasm_engine
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // oldest queue of a mask, ties to the lower queue
+  typedef struct packed {
+    logic              valid;
+    logic [AGE_W-1:0]  wait_time;
+    logic [LQID_W-1:0] q;
+  } age_t;
+
+  function automatic age_t oldest(input logic [NQ_SIDE-1:0] mask, input logic [NQ_SIDE-1:0][AGE_W-1:0] waits);
+    logic [AGE_W:0]    key [NQ_SIDE];
+    logic [LQID_W-1:0] idx [NQ_SIDE];
+    age_t              best;
+    for (int i = 0; i < NQ_SIDE; i++) begin
+      key[i] = {mask[i], waits[i]};
+      idx[i] = LQID_W'(i);
+    end
+    for (int step = 1; step < NQ_SIDE; step = 2 * step)
+      for (int i = 0; i < NQ_SIDE; i += 2 * step)
+        if (key[i + step] > key[i]) begin
+          key[i] = key[i + step];
+          idx[i] = idx[i + step];
+        end
+    best.valid     = key[0][AGE_W];
+    best.wait_time = key[0][AGE_W-1:0];
+    best.q         = idx[0];
+    return best;
+  endfunction
+
   // ------------------------------------------------------------------ state
 
   // stage 0 to stage 1
@@ -164,7 +197,9 @@ module tm_reasm_engine
   logic [NQL-1:0]      seen;
   logic [NQL-1:0]      want_fetch;
   logic [NQL-1:0]      want_ch;
-  logic [NQL-1:0]      fresh;
+  logic [NQL-1:0]      fresh;          // idle queue's first frame, until fetched to its end
+  logic [NQL-1:0][AGE_W-1:0] since;
+  logic [NQL-1:0]      since_set;
   logic [NQL-1:0]      idle;
   logic [NQL-1:0]      want_parse;
   logic [NQL-1:0]      want_rl;
@@ -193,6 +228,11 @@ module tm_reasm_engine
   logic [1:0]          ch_up_q;
   logic [1:0]          fall;
   logic [6:0]          credit;
+  logic [1:0][1:0]     pending;        // reads handed over and not yet granted
+  logic [1:0]          hand_free;
+  logic [NQL-1:0]      hint_hot [2];   // oldest fresh fetch per channel
+  logic [1:0][LQID_W-1:0] hint_q;
+  logic                hint_first;     // the channel 0 hint is the older
 
   // lookup and release registers
   logic                lk_busy;
@@ -294,13 +334,13 @@ module tm_reasm_engine
     open_q = '1;
     if ((s1_op != OP_NONE) && (s1_op != OP_INIT))
       open_q[s1_q] = 1'b0;
-    chan_free[0] = ch_up[0] && !req_valid[0];
-    chan_free[1] = ch_up[1] && !req_valid[1] && !blocked;
+    chan_free[0] = ch_up[0] && !req_valid[0] && hand_free[0];
+    chan_free[1] = ch_up[1] && !req_valid[1] && hand_free[1] && !blocked;
 
     // A lost read is sent again while its channel is still down, so that it waits at the
     // controller's port and is taken in the first cycle after the reset.
-    resend_free[0] = !req_valid[0];
-    resend_free[1] = !req_valid[1] && !blocked;
+    resend_free[0] = !req_valid[0] && hand_free[0];
+    resend_free[1] = !req_valid[1] && hand_free[1] && !blocked;
     for (int q = 0; q < NQL; q++) begin
       cand_fetch[q] = want_fetch[q] && open_q[q] && fetch_enable && !busy[want_ch[q]][q]
                       && chan_free[want_ch[q]];
@@ -333,6 +373,7 @@ module tm_reasm_engine
   logic [NTYPE-1:0]              type_k;
   logic [1:0]                    txdone_ok;
   logic [1:0]                    deq_ok;
+  logic [1:0]                    hint_hit;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
@@ -399,7 +440,11 @@ module tm_reasm_engine
 
     type_op[12]   = OP_FETCH;
     type_want[12] = cand_fetch != '0;
-    type_q[12]    = (cand_fresh != '0) ? next_set(cand_fresh, fetch_rr) : next_set(cand_fetch, fetch_rr);
+    hint_hit[0]   = (cand_fresh & hint_hot[0]) != '0;
+    hint_hit[1]   = (cand_fresh & hint_hot[1]) != '0;
+    type_q[12]    = (hint_hit[0] && (!hint_hit[1] || hint_first)) ? hint_q[0]
+                    : hint_hit[1] ? hint_q[1]
+                    : (cand_fresh != '0) ? next_set(cand_fresh, fetch_rr) : next_set(cand_fetch, fetch_rr);
 
     type_sel = type_want & ~(type_want - 1'b1);
 
@@ -483,6 +528,9 @@ module tm_reasm_engine
     logic       next_ready;       // the header after the pending packet has arrived
     logic       fetch_short;      // fetch position before the skip target
     logic       resync;           // skip can end at the committed frame end
+    logic       frame_end;        // the committed position ends a frame
+    logic       reach_whole;      // the burst reaches a committed end on a beat boundary
+    logic       fetch_at_commit;  // everything committed is fetched
     logic [POS_W-1:0] pkt_end;    // end of the packet whose header was parsed
   } compare_t;
 
@@ -538,6 +586,9 @@ module tm_reasm_engine
     cmp.next_ready      = !near_behind(a.arrive, a.pkt_end) && (near_ahead(a.arrive, a.pkt_end) >= NEAR_W'(HDR_BYTES));
     cmp.fetch_short     = near_behind(a.fetch, {a.cur_seg, a.fh_offset});
     cmp.resync          = s1_seen && c_frame && behind(a.read, c_rdata) && !behind(seg_end, c_rdata);
+    cmp.frame_end       = s1_seen && c_frame;
+    cmp.reach_whole     = (n_commit <= n_block) && (n_commit <= n_room) && (c_rdata[3:0] == 4'd0);
+    cmp.fetch_at_commit = (a.fetch == c_rdata);
     cmp.pkt_end         = a.read + POS_W'(HDR_BYTES) + POS_W'(s1_len);
   end
 
@@ -611,7 +662,7 @@ module tm_reasm_engine
     take_fits  = !fetch_chan || (7'(plan_beats) <= credit);
     take_beats = take_fits ? plan_beats : credit[5:0];
     take_last  = take_fits ? plan_last : clip_last;
-    fetch_ok   = plan_go && !busy[fetch_chan][op_q] && !req_valid[fetch_chan] && ch_up[fetch_chan]
+    fetch_ok   = plan_go && !busy[fetch_chan][op_q] && !req_valid[fetch_chan] && hand_free[fetch_chan] && ch_up[fetch_chan]
                  && fetch_enable && (take_fits || (credit >= 7'(CLIP_BEATS)));
 
     lk_is_head  = seen[op_q] && !r.cur_valid;
@@ -695,7 +746,8 @@ module tm_reasm_engine
       OP_FETCH: begin
         row_we = 1'b1;
         if (!plan_go) begin
-          idle_set = k1.in_cur && k1.full_zero;
+          idle_set    = k1.in_cur && k1.full_zero;
+          fresh_clear = k1.frame_end && k1.fetch_at_commit;
         end else if (!fetch_ok) begin
           fetch_hint = 1'b1;
           block_set  = !take_fits && (credit < 7'(CLIP_BEATS));
@@ -714,7 +766,7 @@ module tm_reasm_engine
           n.fetch                   = take_last;
           n.older                   = busy[!fetch_chan][op_q] ? r.older : fetch_chan;
           fetch_hint                = 1'b1;
-          fresh_clear               = 1'b1;
+          fresh_clear               = take_fits && k1.frame_end && (k1.reach_whole || k1.partial);
         end
       end
 
@@ -737,7 +789,7 @@ module tm_reasm_engine
 
       OP_RESEND: begin
         // not in the cycle of the fall, which sets the channel 1 reservation
-        if (req_valid[op_c] || fall[op_c]) begin
+        if (req_valid[op_c] || !hand_free[op_c] || fall[op_c]) begin
           lost_set[op_c][op_q] = 1'b1;
         end else if (op_c && (7'(slot[op_c].beats) > credit)) begin
           lost_set[op_c][op_q] = 1'b1;
@@ -978,6 +1030,7 @@ module tm_reasm_engine
       want_fetch <= '0;
       want_ch    <= '0;
       fresh      <= '0;
+      since      <= '0;
       idle       <= '0;
       want_parse <= '0;
       want_rl    <= '0;
@@ -1006,6 +1059,9 @@ module tm_reasm_engine
           fresh[q] <= 1'b1;
         else if (op_hit[q] && fresh_clear)
           fresh[q] <= 1'b0;
+
+        if (since_set[q])
+          since[q] <= stamp;
 
         if (cm_hit[q])
           idle[q] <= 1'b0;
@@ -1168,6 +1224,87 @@ module tm_reasm_engine
   assign rd_valid = req_valid;
   assign rd_req   = req;
 
+  // Hand-over limit. A channel takes a new read only once the controller has granted the last
+  // one, so no other queue's read can wait in the bus stages ahead of an express read. The
+  // count is cleared while the channel is seen down, because the reset empties the stages and
+  // the lost reads are sent again. A grant of a read handed over during the stop then comes
+  // back uncounted, so the count stops at 0 rather than going negative.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++)
+        if (!ch_up[c])
+          pending[c] <= '0;
+        else
+          pending[c] <= pending[c] + 2'(rd_valid[c] && rd_ready[c]) - 2'(rd_taken[c] && (pending[c] != '0));
+    end
+  end
+
+  assign hand_free[0] = (pending[0] == '0);
+  assign hand_free[1] = (pending[1] == '0);
+
+  // age order
+  logic [NQL-1:0][AGE_W-1:0] wait_q;
+  logic [NQL-1:0]            fetch_now;
+  logic [NQL-1:0]            on_chan [2];
+  logic [NQL-1:0]            fetch_mask [2];
+  logic [NQL-1:0]            urgent_mask [2];
+  logic [NQL-1:0]            read_urgent [2];
+  /* verilator lint_off UNUSEDSIGNAL */
+  age_t [1:0]                oldest_fetch;
+  age_t [1:0]                oldest_urgent;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // The oldest fresh queue that could fetch on each channel is found a cycle ahead of the
+  // pick and taken there only while it is still a candidate, to keep the age compares off
+  // the pick path. A queue between its pick and the read it loads has neither want_fetch nor
+  // busy, so it is held in the urgent set by the fetch in stage 2.
+  always_comb begin
+    for (int q = 0; q < NQL; q++) begin
+      since_set[q] = cm_hit[q] && idle[q] && !fresh[q];
+      fetch_now[q] = (op == OP_FETCH) && op_hit[q] && plan_go;
+    end
+    for (int c = 0; c < 2; c++) begin
+      on_chan[c]       = c[0] ? want_ch : ~want_ch;
+      fetch_mask[c]    = fetch_enable ? (fresh & want_fetch & ~busy[c] & on_chan[c]) : '0;
+      urgent_mask[c]   = (fresh & (want_fetch | fetch_now) & ~busy[c] & on_chan[c])
+                         | (read_urgent[c] & busy[c] & ~rcvd[c]);
+      oldest_fetch[c]  = oldest(fetch_mask[c], wait_q);
+      oldest_urgent[c] = oldest(urgent_mask[c], wait_q);
+    end
+  end
+
+  // A wait starts at 0 in the cycle its stamp is taken, so it is never read from the old stamp.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_q         <= '0;
+      hint_hot[0]    <= '0;
+      hint_hot[1]    <= '0;
+      hint_q         <= '0;
+      hint_first     <= 1'b0;
+      read_urgent[0] <= '0;
+      read_urgent[1] <= '0;
+      rd_urgent      <= '0;
+      rd_wait        <= '0;
+    end else begin
+      for (int q = 0; q < NQL; q++)
+        wait_q[q] <= since_set[q] ? '0 : stamp - since[q];
+      hint_first <= oldest_fetch[0].wait_time >= oldest_fetch[1].wait_time;
+      for (int c = 0; c < 2; c++) begin
+        hint_hot[c] <= '0;
+        if (oldest_fetch[c].valid)
+          hint_hot[c][oldest_fetch[c].q] <= 1'b1;
+        hint_q[c] <= oldest_fetch[c].q;
+        for (int q = 0; q < NQL; q++)
+          if (busy_set[c][q])
+            read_urgent[c][q] <= fresh[q];
+        rd_urgent[c] <= ch_up[c] && oldest_urgent[c].valid;
+        rd_wait[c]   <= oldest_urgent[c].valid ? oldest_urgent[c].wait_time : '0;
+      end
+    end
+  end
+
   // lookups and releases
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1329,9 +1466,12 @@ module tm_reasm_engine
       if ((op == OP_LOOKUP_RSP) && (lk_kind == LK_RETRY))
         assert (lkr_ptr == r.cur_ptr)
           else $error("tm_reasm_engine: first-header retry of queue %0d returned another segment", op_q);
-      for (int c = 0; c < 2; c++)
+      for (int c = 0; c < 2; c++) begin
         assert (!(req_load[c] && req_valid[c]))
           else $error("tm_reasm_engine: request register %0d overwritten", c);
+        assert (pending[c] <= 2'd1)
+          else $error("tm_reasm_engine: %0d reads handed over on channel %0d and not granted", pending[c], c);
+      end
       assert (!(lk_rsp_valid && !lk_busy))
         else $error("tm_reasm_engine: lookup response with no lookup outstanding");
       if ((op == OP_FETCH) && (req_load != '0))

@@ -17,7 +17,7 @@ RTL := $(RTL_DIR)/tm_pkg.sv $(RTL_DIR)/tm_reasm_pkg.sv \
        $(ROOT)/rtl/lib/tm_sfifo.sv \
        $(ROOT)/rtl/tech/$(TECH)/tm_rf.sv $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
 
-TESTS := random light small backlog corrupt corrupt_lag corrupt_tail chdrop ecc poison regs mixed
+TESTS := random light small backlog corrupt corrupt_lag corrupt_tail chdrop chdrop_held ecc poison regs mixed age
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j $(VJ) --x-assign unique --x-initial unique --output-split-cfuncs 0
 

@@ -45,6 +45,10 @@ module tb_reasm;
   logic     [1:0][REQ_ID_W-1:0]   rr_id;
   logic     [1:0]                 rr_last;
   logic     [1:0]                 ch_up;
+  logic [AGE_W-1:0]               stamp;
+  logic     [1:0]                 rd_urgent;
+  logic     [1:0][AGE_W-1:0]      rd_wait;
+  logic     [1:0]                 rd_taken;
   logic  [1:0][NCLASS-1:0]        pkt_avail;
   logic  [1:0][NCLASS-1:0][LEN_W-1:0] pkt_len;
   logic  [1:0]                    deq_valid;
@@ -113,6 +117,17 @@ module tb_reasm;
   int    pause_q;         // queue whose commits pause at every segment end, or -1
   int    single_inj;
   int    poison_pct;      // packets with one poisoned 64-bit half
+  int    grant_max;       // cycles from hand-over to grant, at most
+  int    drop_odds;       // a channel drops with odds 1 in drop_odds per cycle
+  int    stop_accept;     // reads are taken while a channel is down, granted after it
+
+  // service order test
+  int commit_stamp [NQL];
+  int age_phase = 0;        // 1 backlog only, 2 fresh frames, 3 backlog after them
+  int age_reads [2][$];     // queues of the reads handed over from phase 2
+  int age_fresh_q [3] = '{12, 3, 7};   // in age order, which the round robin would not give
+  int age_arrived = 0;
+  int age_urgent_cycles = 0;
 
   function automatic void fail(input string msg);
     errors++;
@@ -329,6 +344,26 @@ module tb_reasm;
   } creq_t;
 
   creq_t  chq [2][$];
+
+  // Grants of the controller model, in hand-over order. A grant comes back on rd_taken two
+  // cycles later, as through the far channel's return stages.
+  typedef struct {
+    longint at;
+    bit     stop;         // handed over while the channel was down
+  } grant_t;
+
+  grant_t grants [2][$];
+  logic   [1:0] taken_stage;
+  logic   [1:0] ch_up_seen;   // ch_up as the engine sees it
+  int     model_pending [2];  // the engine's count of reads not yet granted, as the ports give it
+  int     up_at [2];
+  int     down_len [2];
+  int     drops_held = 0;     // drops with a read handed over and not granted
+  int     stop_reads = 0;     // reads taken while a channel was down
+  int     stray_passes = 0;   // reads handed over behind an ungranted one after a stray grant
+  int     behind_stop = 0;    // reads handed over behind one taken during the stop
+  int     reads_taken [2];
+  int     stray_grants [2];     // grants of reads taken during the last stop
   int     cbeat [2];
   int     hbq [2][$];           // segments of beats delivered and not yet in the head buffer
   int     down_left [2];
@@ -430,15 +465,24 @@ module tb_reasm;
       deq_cls      <= '0;
       tx_ready     <= '0;
       ch_up        <= '1;
+      stamp        <= '0;
+      rd_taken     <= '0;
+      taken_stage  <= '0;
+      ch_up_seen   <= '0;
     end else begin
       cycle <= cycle + 1;
+      if ((cycle % AGE_TICK) == AGE_TICK - 1)
+        stamp <= stamp + 1'b1;
+      ch_up_seen <= ch_up;
       if ((cycle % 100000) == 0)
         $display("%0t: cycle %0d, %0d packets made, %0d frames out, %0d releases, %0d free",
                  $time, cycle, generated, frames_out, releases, pool_free.size());
 
       // commits as the DUT sees them
-      if (cm_valid)
-        commit_seen[cm_qid] = int'(cm_pos);
+      if (cm_valid) begin
+        commit_seen[cm_qid]  = int'(cm_pos);
+        commit_stamp[cm_qid] = int'(stamp);
+      end
 
       // --- packer: generate packets and commit them
       if (!gen_done && !gen_paused && chance(gen_pct)) begin
@@ -596,8 +640,57 @@ module tb_reasm;
           foreach (chq[c][j])
             if (chq[c][j].q == q)
               fail($sformatf("second read of queue %0d outstanding on channel %0d", q, c));
-          chq[c].push_back('{q: q, ptr: p, off: off, beats: int'(rd_req[c].beats),
-                             due: cycle + lat_min[c] + urand(lat_max[c] - lat_min[c] + 1)});
+
+          // at most one read handed over and not granted
+          if (model_pending[c] != 0)
+            fail($sformatf("read of queue %0d handed over on channel %0d while its count of ungranted reads is %0d",
+                           q, c, model_pending[c]));
+          // A read taken during a stop is not counted, so a read can follow it ungranted, and
+          // its grant after the stop can let one more read by. Only those cases are let pass.
+          if (ch_up_seen[c]) begin
+            int ahead;
+            ahead = 0;
+            foreach (grants[c][j])
+              if (!grants[c][j].stop)
+                ahead++;
+            if (grants[c].size() > ahead)
+              behind_stop++;
+            if ((ahead != 0) && (stray_grants[c] > 0))
+              stray_passes++;
+            else if (ahead != 0)
+              fail($sformatf("read of queue %0d handed over on channel %0d behind %0d ungranted",
+                             q, c, ahead));
+          end
+          if (age_phase >= 2)
+            age_reads[c].push_back(q);
+          begin
+            grant_t g;
+            g.stop = (down_left[c] > 0);
+            g.at   = g.stop ? up_at[c] + 1 + urand(grant_max + 1) : cycle + urand(grant_max + 1);
+            if ((grants[c].size() != 0) && (g.at <= grants[c][$].at))
+              g.at = grants[c][$].at + 1;
+            if (g.stop)
+              stop_reads++;
+            grants[c].push_back(g);
+            chq[c].push_back('{q: q, ptr: p, off: off, beats: int'(rd_req[c].beats),
+                               due: g.at + lat_min[c] + urand(lat_max[c] - lat_min[c] + 1)});
+          end
+        end
+
+        // grants, and the engine's count as the ports give it
+        if (!ch_up_seen[c])
+          model_pending[c] = 0;
+        else
+          model_pending[c] = model_pending[c] + int'(rd_valid[c] && rd_ready[c])
+                             - int'(rd_taken[c] && (model_pending[c] != 0));
+        taken_stage[c] <= 1'b0;
+        rd_taken[c]    <= taken_stage[c];
+        if ((grants[c].size() != 0) && (grants[c][0].at <= cycle)) begin
+          if (grants[c][0].stop)
+            stray_grants[c]++;
+          void'(grants[c].pop_front());
+          taken_stage[c] <= 1'b1;
+          reads_taken[c]++;
         end
 
         rr_valid[c] <= 1'b0;
@@ -606,11 +699,19 @@ module tb_reasm;
           down_left[c]--;
           if (down_left[c] == 0)
             ch_up[c] <= 1'b1;
-        end else if ((drops_done < drops) && (cycle > 5000) && (urand(20000) == 0)) begin
-          // controller reset: everything outstanding is lost
+        end else if ((drops_done < drops) && (cycle > 5000) && (urand(drop_odds) == 0)) begin
+          // controller reset: everything outstanding is lost, grants on their way back too
           ch_up[c]     <= 1'b0;
           down_left[c] = 50 + urand(400);
+          down_len[c]  = down_left[c];
+          up_at[c]     = int'(cycle) + down_left[c];
+          if (grants[c].size() != 0)
+            drops_held++;
           chq[c].delete();
+          grants[c].delete();
+          stray_grants[c] = 0;
+          taken_stage[c] <= 1'b0;
+          rd_taken[c]    <= 1'b0;
           cbeat[c]     = 0;
           drops_done++;
           $display("%0t: channel %0d down for %0d cycles", $time, c, down_left[c]);
@@ -637,7 +738,11 @@ module tb_reasm;
             cbeat[c]++;
           end
         end
-        rd_ready[c] <= ch_up[c] && (down_left[c] == 0) && chance(rd_ready_pct);
+        // The bus stages are emptied in the first cycles of a stop and then take reads again,
+        // which wait at the controller until it is back.
+        rd_ready[c] <= ((ch_up[c] && (down_left[c] == 0))
+                        || ((stop_accept != 0) && (down_left[c] > 0) && (down_left[c] < down_len[c] - 2)))
+                       && chance(rd_ready_pct);
       end
 
       // --- scheduler
@@ -858,6 +963,9 @@ module tb_reasm;
     pause_q         = -1;
     single_inj      = 0;
     poison_pct      = 0;
+    grant_max       = 6;
+    stop_accept     = 0;
+    drop_odds       = 20000;
   endtask
 
   task automatic run_traffic();
@@ -1118,6 +1226,141 @@ module tb_reasm;
     gen_paused   = 1'b0;
   endtask
 
+  // urgent flags against the phase of the service order test
+  always @(posedge clk) begin
+    if (rst_n && (age_phase == 1) && (rd_urgent != '0))
+      fail($sformatf("rd_urgent %b with only backlog reads waiting", rd_urgent));
+    // rd_wait lies between the wait of the oldest fresh queue whose read has not arrived, less
+    // a stamp step for the two registers on the way, and that of the oldest fresh queue
+    if (rst_n && (age_phase == 2) && (cycle > commit_stamp_cycle + 8)) begin
+      int oldest;
+      int floor;
+      oldest = (int'(stamp) - commit_stamp[age_fresh_q[0]]) & ((1 << AGE_W) - 1);
+      floor  = (int'(stamp) - commit_stamp[age_fresh_q[(age_arrived < 3) ? age_arrived : 2]] - 1) & ((1 << AGE_W) - 1);
+      if (!rd_urgent[0])
+        fail("rd_urgent[0] low while a fresh queue waits to fetch or has a read out");
+      else if ((int'(rd_wait[0]) > oldest) || (int'(rd_wait[0]) < floor))
+        fail($sformatf("rd_wait[0] %0d, the fresh queues waited %0d down to %0d", rd_wait[0], oldest, floor));
+      else
+        age_urgent_cycles++;
+    end
+    if (rst_n && (age_phase == 3) && (rd_urgent != '0))
+      fail($sformatf("rd_urgent %b after the fresh frames, with backlog reads only", rd_urgent));
+    if (rst_n && (age_phase == 2) && rr_valid[0] && rr_last[0])
+      for (int i = 0; i < 3; i++)
+        if (int'(rr_id[0]) == age_fresh_q[i])
+          age_arrived++;
+  end
+
+  longint commit_stamp_cycle = 0;
+
+  // packets that bring queue q's stream to a position of 'residue' modulo 'modulo'
+  task automatic pad_to(input int q, input int modulo, input int residue);
+    int rest;
+    int len;
+    rest = ((residue - written[q] % modulo) + modulo) % modulo;
+    while (rest != 0) begin
+      if (rest < 68)
+        rest += modulo;
+      len = (rest > MAX_FRAME + HDR_BYTES) ? ((rest - 72 > MAX_FRAME) ? MAX_FRAME : rest - 72) : rest - HDR_BYTES;
+      while (!can_generate(q))
+        @(posedge clk);
+      gen_packet(q, 1'b0, len);
+      generated++;
+      rest -= len + HDR_BYTES;
+    end
+  endtask
+
+  // Queues 0 to 2 hold backlog, their last frame fetched to a segment end and two more
+  // committed while both channels stall. Then single-read frames arrive on idle queues 12, 3
+  // and 7, three stamp steps apart, all on channel 0. Once the channels run, the read held in
+  // the request register goes first, then the fresh reads oldest first, then the backlog.
+  task automatic age_order();
+    longint t0;
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    while (!all_delivered())
+      @(posedge clk);
+    for (int b = 0; b < 3; b++)
+      pad_to(b, SEG_BYTES, 0);
+    for (int i = 0; i < 3; i++)
+      pad_to(age_fresh_q[i], SEG_BYTES, 1024);
+    while (!all_delivered())
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    for (int b = 0; b < 3; b++)
+      if (dut.u_engine.fresh[b] || dut.u_engine.idle[b])
+        fail($sformatf("setup: queue %0d fresh %0b idle %0b, expected neither", b,
+                       dut.u_engine.fresh[b], dut.u_engine.idle[b]));
+    for (int i = 0; i < 3; i++)
+      if (!dut.u_engine.idle[age_fresh_q[i]])
+        fail($sformatf("setup: queue %0d not idle", age_fresh_q[i]));
+
+    // backlog behind stalled channels
+    rd_ready_pct = 0;
+    repeat (4) @(posedge clk);
+    for (int b = 0; b < 3; b++)
+      repeat (2) begin
+        gen_packet(b, 1'b0, MAX_FRAME);
+        generated++;
+      end
+    while ((committed[0] != written[0]) || (committed[1] != written[1]) || (committed[2] != written[2]))
+      @(posedge clk);
+    repeat (50) @(posedge clk);
+    if (!rd_valid[0] || (int'(rd_req[0].id) > 2))
+      fail("setup: no backlog read waits on channel 0");
+    age_phase = 1;
+    repeat (250) @(posedge clk);
+    age_phase = 0;
+
+    // fresh frames, oldest first
+    for (int i = 0; i < 3; i++) begin
+      gen_packet(age_fresh_q[i], 1'b0, 76);
+      generated++;
+      while (committed[age_fresh_q[i]] != written[age_fresh_q[i]])
+        @(posedge clk);
+      if (i == 0) begin
+        commit_stamp_cycle = cycle;
+        age_phase = 2;
+      end
+      repeat (3 * AGE_TICK) @(posedge clk);
+    end
+    rd_ready_pct = 100;
+    t0 = cycle;
+    while ((age_arrived < 3) && (cycle - t0 < 20000))
+      @(posedge clk);
+    if (age_arrived < 3)
+      fail($sformatf("%0d of 3 fresh reads arrived", age_arrived));
+    age_phase = 0;
+    repeat (10) @(posedge clk);
+    age_phase = 3;
+    while (!all_delivered() && (cycle - t0 < 40000))
+      @(posedge clk);
+    if (!all_delivered())
+      fail("backlog not delivered within 40,000 cycles of the fresh frames");
+    repeat (200) @(posedge clk);
+    age_phase = 0;
+
+    // the held read, then 12, 3 and 7
+    $display("reads on channel 0 from the fresh commits: %p", age_reads[0]);
+    if ((age_reads[0].size() < 4) || (age_reads[0][0] > 2))
+      fail("channel 0 did not start with the held backlog read");
+    else
+      for (int i = 0; i < 3; i++)
+        if (age_reads[0][i + 1] != age_fresh_q[i])
+          fail($sformatf("read %0d on channel 0 after the held one is of queue %0d, expected fresh queue %0d",
+                         i + 1, age_reads[0][i + 1], age_fresh_q[i]));
+    foreach (age_reads[1][i])
+      for (int j = 0; j < 3; j++)
+        if (age_reads[1][i] == age_fresh_q[j])
+          fail($sformatf("setup: fresh queue %0d read on channel 1", age_fresh_q[j]));
+    if (age_urgent_cycles == 0)
+      fail("rd_urgent never checked with fresh frames waiting");
+    rd_ready_pct = 70;
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
   // ------------------------------------------------------------------ top
 
   initial begin
@@ -1188,6 +1431,18 @@ module tb_reasm;
       "corrupt_tail": begin
         n_pkts = 1500;
       end
+      // with the service order test after it
+      "age": begin
+        n_pkts = 1500;
+      end
+      // drops while reads wait long for their grant, reads taken during a stop
+      "chdrop_held": begin
+        drops       = 16;
+        drop_odds   = 4000;
+        grant_max   = 120;
+        stop_accept = 1;
+        n_pkts      = 2500;
+      end
       "mixed": begin
         corrupt_pm      = 15;
         drops           = 6;
@@ -1255,6 +1510,8 @@ module tb_reasm;
       repeat (2)
         cross_late_skip();
     end
+    if (test == "age")
+      age_order();
 
     final_checks();
 
@@ -1297,6 +1554,12 @@ module tb_reasm;
       if (v != '0)
         fail("HDR_ERR not cleared by a write");
     end
+
+    if ((test == "chdrop_held") && (drops_held < 3))
+      fail($sformatf("%0d channel drops with a read handed over and not granted, expected 3 or more", drops_held));
+    if (drops > 0)
+      $display("%0d drops with an ungranted read, %0d reads taken during a stop, %0d handed over behind one of them, %0d behind a counted read after a stray grant",
+               drops_held, stop_reads, behind_stop, stray_passes);
 
     if ((test == "corrupt_tail") && (resync_prev == 0))
       fail("no skip ended at a frame end with the bad header in the previous segment");

@@ -13,7 +13,8 @@ module tb_xcheck;
   logic                           lk_valid, lk_head, rl_valid, dq_valid, sk_valid;
   logic [QID_W-1:0]               lk_qid, rl_qid;
   logic [PTR_W-1:0]               lk_ptr, rl_ptr;
-  logic     [1:0]                 rd_valid;
+  logic     [1:0]                 rd_valid, rd_urgent;
+  logic     [1:0][AGE_W-1:0]      rd_wait;
   sd_req_t  [1:0]                 rd_req;
   logic  [1:0][NCLASS-1:0]        pkt_avail;
   logic  [1:0][NCLASS-1:0][LEN_W-1:0] pkt_len;
@@ -36,6 +37,7 @@ module tb_xcheck;
     .rl_valid (rl_valid), .rl_ready (1'b1), .rl_qid (rl_qid), .rl_ptr (rl_ptr),
     .rd_valid (rd_valid), .rd_ready (2'b11), .rd_req (rd_req),
     .rr_valid (2'b00), .rr_data ('0), .rr_id ('0), .rr_last (2'b00), .ch_up (2'b11),
+    .stamp ('0), .rd_urgent (rd_urgent), .rd_wait (rd_wait), .rd_taken (2'b00),
     .pkt_avail (pkt_avail), .pkt_len (pkt_len), .deq_valid (2'b00), .deq_ready (deq_ready),
     .deq_cls ('0), .tx_valid (tx_valid), .tx_ready (2'b11), .tx_beat (tx_beat),
     .dq_valid (dq_valid), .dq_qid (dq_qid), .dq_len (dq_len),
@@ -52,7 +54,7 @@ module tb_xcheck;
       // one $isunknown per output, since Icarus misjudges some concatenations
       if ($isunknown(lk_valid) || $isunknown(rl_valid) || $isunknown(rd_valid) || $isunknown(pkt_avail)
           || $isunknown(deq_ready) || $isunknown(tx_valid) || $isunknown(dq_valid)
-          || $isunknown(sk_valid)
+          || $isunknown(sk_valid) || $isunknown(rd_urgent) || $isunknown(rd_wait)
           || $isunknown(rb_rsp) || $isunknown(ev_hdr_err) || $isunknown(ev_skip)
           || $isunknown(ev_tx_ecc) || $isunknown(mem_stat)) begin
         errors++;
