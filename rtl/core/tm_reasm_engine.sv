@@ -145,33 +145,6 @@ module tm_reasm_engine
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // oldest queue of a mask, ties to the lower queue
-  typedef struct packed {
-    logic              valid;
-    logic [AGE_W-1:0]  wait_time;
-    logic [LQID_W-1:0] q;
-  } age_t;
-
-  function automatic age_t oldest(input logic [NQ_SIDE-1:0] mask, input logic [NQ_SIDE-1:0][AGE_W-1:0] waits);
-    logic [AGE_W:0]    key [NQ_SIDE];
-    logic [LQID_W-1:0] idx [NQ_SIDE];
-    age_t              best;
-    for (int i = 0; i < NQ_SIDE; i++) begin
-      key[i] = {mask[i], waits[i]};
-      idx[i] = LQID_W'(i);
-    end
-    for (int step = 1; step < NQ_SIDE; step = 2 * step)
-      for (int i = 0; i < NQ_SIDE; i += 2 * step)
-        if (key[i + step] > key[i]) begin
-          key[i] = key[i + step];
-          idx[i] = idx[i + step];
-        end
-    best.valid     = key[0][AGE_W];
-    best.wait_time = key[0][AGE_W-1:0];
-    best.q         = idx[0];
-    return best;
-  endfunction
-
   // ------------------------------------------------------------------ state
 
   // stage 0 to stage 1
@@ -1246,33 +1219,53 @@ module tm_reasm_engine
 
   // age order
   logic [NQL-1:0][AGE_W-1:0] wait_q;
+  logic [NQL-1:0]            older [NQL];   // queues that became fresh before queue q
   logic [NQL-1:0]            fetch_now;
   logic [NQL-1:0]            on_chan [2];
   logic [NQL-1:0]            fetch_mask [2];
   logic [NQL-1:0]            urgent_mask [2];
   logic [NQL-1:0]            read_urgent [2];
-  /* verilator lint_off UNUSEDSIGNAL */
-  age_t [1:0]                oldest_fetch;
-  age_t [1:0]                oldest_urgent;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [NQL-1:0]            oldest_fetch [2];
+  logic [NQL-1:0]            oldest_both;
+  logic [NQL-1:0]            oldest_urgent [2];
+  logic [1:0][LQID_W-1:0]    oldest_q;
+  logic [1:0][AGE_W-1:0]     oldest_wait;
+
+  // The order in which queues became fresh is kept as a matrix, so the oldest queue of a set
+  // is the one with no older queue in the set, found without comparing waits. It matches the
+  // order of the stamps, and of two queues with one stamp the first to become fresh is older.
+  function automatic logic [NQL-1:0] oldest_of(input logic [NQL-1:0] set);
+    logic [NQL-1:0] hot;
+    for (int q = 0; q < NQL; q++)
+      hot[q] = set[q] && ((set & older[q]) == '0);
+    return hot;
+  endfunction
 
   // The oldest fresh queue that could fetch on each channel is found a cycle ahead of the
-  // pick and taken there only while it is still a candidate, to keep the age compares off
-  // the pick path. A queue between its pick and the read it loads has neither want_fetch nor
-  // busy, so it is held in the urgent set by the fetch in stage 2.
+  // pick and taken there only while it is still a candidate, to keep the age order off the
+  // pick path. A queue between its pick and the read it loads has neither want_fetch nor
+  // busy, so it is held in the urgent set by the fetch in stage 2. A read counts until its
+  // arrival is processed, where the queue asks to fetch again, so a frame leaves no gap.
   always_comb begin
     for (int q = 0; q < NQL; q++) begin
       since_set[q] = cm_hit[q] && idle[q] && !fresh[q];
-      fetch_now[q] = (op == OP_FETCH) && op_hit[q] && plan_go;
+      fetch_now[q] = (op == OP_FETCH) && op_hit[q];
     end
     for (int c = 0; c < 2; c++) begin
       on_chan[c]       = c[0] ? want_ch : ~want_ch;
       fetch_mask[c]    = fetch_enable ? (fresh & want_fetch & ~busy[c] & on_chan[c]) : '0;
       urgent_mask[c]   = (fresh & (want_fetch | fetch_now) & ~busy[c] & on_chan[c])
-                         | (read_urgent[c] & busy[c] & ~rcvd[c]);
-      oldest_fetch[c]  = oldest(fetch_mask[c], wait_q);
-      oldest_urgent[c] = oldest(urgent_mask[c], wait_q);
+                         | (read_urgent[c] & busy[c]);
+      oldest_fetch[c]  = oldest_of(fetch_mask[c]);
+      oldest_urgent[c] = oldest_of(urgent_mask[c]);
+      oldest_q[c]      = '0;
+      oldest_wait[c]   = '0;
+      for (int q = 0; q < NQL; q++) begin
+        oldest_q[c]    = oldest_q[c] | (oldest_fetch[c][q] ? LQID_W'(q) : '0);
+        oldest_wait[c] = oldest_wait[c] | (oldest_urgent[c][q] ? wait_q[q] : '0);
+      end
     end
+    oldest_both = oldest_of(fetch_mask[0] | fetch_mask[1]);
   end
 
   // A wait starts at 0 in the cycle its stamp is taken, so it is never read from the old stamp.
@@ -1287,20 +1280,26 @@ module tm_reasm_engine
       read_urgent[1] <= '0;
       rd_urgent      <= '0;
       rd_wait        <= '0;
-    end else begin
       for (int q = 0; q < NQL; q++)
+        older[q] <= '0;
+    end else begin
+      for (int q = 0; q < NQL; q++) begin
         wait_q[q] <= since_set[q] ? '0 : stamp - since[q];
-      hint_first <= oldest_fetch[0].wait_time >= oldest_fetch[1].wait_time;
+        for (int j = 0; j < NQL; j++)
+          if (since_set[q])
+            older[q][j] <= (j != q);
+          else if (since_set[j])
+            older[q][j] <= 1'b0;
+      end
+      hint_first <= (oldest_both & fetch_mask[0]) != '0;
       for (int c = 0; c < 2; c++) begin
-        hint_hot[c] <= '0;
-        if (oldest_fetch[c].valid)
-          hint_hot[c][oldest_fetch[c].q] <= 1'b1;
-        hint_q[c] <= oldest_fetch[c].q;
+        hint_hot[c] <= oldest_fetch[c];
+        hint_q[c]   <= oldest_q[c];
         for (int q = 0; q < NQL; q++)
           if (busy_set[c][q])
             read_urgent[c][q] <= fresh[q];
-        rd_urgent[c] <= ch_up[c] && oldest_urgent[c].valid;
-        rd_wait[c]   <= oldest_urgent[c].valid ? oldest_urgent[c].wait_time : '0;
+        rd_urgent[c] <= ch_up[c] && (urgent_mask[c] != '0);
+        rd_wait[c]   <= oldest_wait[c];
       end
     end
   end

@@ -128,6 +128,10 @@ module tb_reasm;
   int age_fresh_q [3] = '{12, 3, 7};   // in age order, which the round robin would not give
   int age_arrived = 0;
   int age_urgent_cycles = 0;
+  int age_long_q = 9;       // a fresh 1,518-byte frame, four reads
+  longint long_out [2];     // cycle its read on the channel was handed over, or 0
+  int long_reads = 0;
+  int long_checked = 0;
 
   function automatic void fail(input string msg);
     errors++;
@@ -663,6 +667,10 @@ module tb_reasm;
           end
           if (age_phase >= 2)
             age_reads[c].push_back(q);
+          if ((age_phase == 4) && (q == age_long_q)) begin
+            long_out[c] = cycle;
+            long_reads++;
+          end
           begin
             grant_t g;
             g.stop = (down_left[c] > 0);
@@ -1236,7 +1244,8 @@ module tb_reasm;
       int oldest;
       int floor;
       oldest = (int'(stamp) - commit_stamp[age_fresh_q[0]]) & ((1 << AGE_W) - 1);
-      floor  = (int'(stamp) - commit_stamp[age_fresh_q[(age_arrived < 3) ? age_arrived : 2]] - 1) & ((1 << AGE_W) - 1);
+      floor  = (int'(stamp) - commit_stamp[age_fresh_q[(age_arrived < 3) ? age_arrived : 2]]) & ((1 << AGE_W) - 1);
+      floor  = (floor > 0) ? floor - 1 : 0;
       if (!rd_urgent[0])
         fail("rd_urgent[0] low while a fresh queue waits to fetch or has a read out");
       else if ((int'(rd_wait[0]) > oldest) || (int'(rd_wait[0]) < floor))
@@ -1246,6 +1255,17 @@ module tb_reasm;
     end
     if (rst_n && (age_phase == 3) && (rd_urgent != '0))
       fail($sformatf("rd_urgent %b after the fresh frames, with backlog reads only", rd_urgent));
+    // every read of a fresh frame counts as urgent until it arrives
+    for (int c = 0; c < 2; c++) begin
+      if (rst_n && (age_phase == 4) && (long_out[c] != 0) && (cycle > long_out[c] + 1)) begin
+        if (!rd_urgent[c])
+          fail($sformatf("rd_urgent[%0d] low with a read of the fresh frame of queue %0d out", c, age_long_q));
+        else
+          long_checked++;
+      end
+      if (rst_n && (age_phase == 4) && rr_valid[c] && rr_last[c] && (int'(rr_id[c]) == age_long_q))
+        long_out[c] = 0;
+    end
     if (rst_n && (age_phase == 2) && rr_valid[0] && rr_last[0])
       for (int i = 0; i < 3; i++)
         if (int'(rr_id[0]) == age_fresh_q[i])
@@ -1285,6 +1305,7 @@ module tb_reasm;
       pad_to(b, SEG_BYTES, 0);
     for (int i = 0; i < 3; i++)
       pad_to(age_fresh_q[i], SEG_BYTES, 1024);
+    pad_to(age_long_q, SEG_BYTES, 16);
     while (!all_delivered())
       @(posedge clk);
     repeat (200) @(posedge clk);
@@ -1356,6 +1377,17 @@ module tb_reasm;
           fail($sformatf("setup: fresh queue %0d read on channel 1", age_fresh_q[j]));
     if (age_urgent_cycles == 0)
       fail("rd_urgent never checked with fresh frames waiting");
+
+    // a fresh frame of four reads, alternating channels
+    age_phase = 4;
+    gen_packet(age_long_q, 1'b0, MAX_FRAME);
+    generated++;
+    t0 = cycle;
+    while (!all_delivered() && (cycle - t0 < 20000))
+      @(posedge clk);
+    age_phase = 0;
+    if ((long_reads < 4) || (long_checked == 0))
+      fail($sformatf("fresh frame of queue %0d: %0d reads, urgent checked in %0d cycles", age_long_q, long_reads, long_checked));
     rd_ready_pct = 70;
     commit_whole = 1'b0;
     gen_paused   = 1'b0;
