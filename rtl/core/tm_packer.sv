@@ -10,6 +10,7 @@ module tm_packer
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic [AGE_W-1:0]            stamp,       // age stamp, steps every AGE_TICK cycles
 
   // header and frame beats from the classifier
   input  logic                        in_valid,
@@ -41,6 +42,8 @@ module tm_packer
   output logic     [1:0]              wr_valid,
   input  logic     [1:0]              wr_ready,
   output sd_req_t  [1:0]              wr_req,
+  output logic     [1:0]              wr_urgent,   // express burst waiting or not yet performed
+  output logic     [1:0][AGE_W-1:0]   wr_wait,     // its oldest wait, valid with wr_urgent
   output logic     [1:0]              wd_valid,
   input  logic     [1:0]              wd_ready,
   output word144_t [1:0]              wd_data,
@@ -195,6 +198,7 @@ module tm_packer
   tm_packer_writer u_writer (
     .clk           (clk),
     .rst_n         (rst_n),
+    .stamp         (stamp),
     .staged_pos    (staged_pos),
     .staged        (staged),
     .residue_raddr (residue_raddr),
@@ -210,6 +214,8 @@ module tm_packer
     .wr_valid      (wr_valid),
     .wr_ready      (wr_ready),
     .wr_req        (wr_req),
+    .wr_urgent     (wr_urgent),
+    .wr_wait       (wr_wait),
     .wd_valid      (wd_valid),
     .wd_ready      (wd_ready),
     .wd_data       (wd_data),

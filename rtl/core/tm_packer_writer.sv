@@ -4,13 +4,16 @@
 // full beats round robin, and last the residue of a queue idle for the flush time), and
 // the engine reads the beats from the ring, or from the residue file for a beat that is
 // still partial, into its data FIFO. Performed writes retire in byte order per queue,
-// which advances the committed position and returns staging credit.
+// which advances the committed position and returns staging credit. Idle-queue first
+// bursts and aged residues are express: they are picked oldest first by the stamp taken when
+// the queue became express, and each channel reports its oldest express wait to the front.
 module tm_packer_writer
   import tm_pkg::*;
   import tm_packer_pkg::*;
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic [AGE_W-1:0]                 stamp,
 
   // staging state from the aligner
   input  logic [NQ_SIDE-1:0][LPOS_W-1:0]   staged_pos,
@@ -34,6 +37,8 @@ module tm_packer_writer
   output logic     [1:0]                   wr_valid,
   input  logic     [1:0]                   wr_ready,
   output sd_req_t  [1:0]                   wr_req,
+  output logic     [1:0]                   wr_urgent,
+  output logic     [1:0][AGE_W-1:0]        wr_wait,
   output logic     [1:0]                   wd_valid,
   input  logic     [1:0]                   wd_ready,
   output word144_t [1:0]                   wd_data,
@@ -81,10 +86,12 @@ module tm_packer_writer
   logic [LQID_W-1:0]               b_qid;
   logic                            b_resend;
   logic                            b_with_residue;
+  logic                            b_urgent;
   logic                            c_valid;
   logic                            c_chan;
   logic [LQID_W-1:0]               c_qid;
   logic                            c_resend;
+  logic                            c_urgent;
 
   for (genvar q = 0; q < NQ_SIDE; q++) begin : g_queue
     assign has_full[q]        = staged_pos[q][LPOS_W-1:4] != sent_pos[q][LPOS_W-1:4];
@@ -135,6 +142,10 @@ module tm_packer_writer
   logic                    pick_chan;
   logic                    pick_any;
   logic                    pick_residue;
+  logic                    pick_urgent;
+  logic [1:0][NQ_SIDE-1:0] first_req;
+  logic [1:0][NQ_SIDE-1:0] first_oldest;
+  logic [1:0][NQ_SIDE-1:0] hint;
   logic [1:0]              req_valid;
   logic [1:0][BURST_W-1:0] rd_left;
 
@@ -183,8 +194,10 @@ module tm_packer_writer
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      base[c] = candidate_free[c] & ~b_busy;
-      lost[c] = candidate_lost[c] & ~b_busy;
+      base[c]         = candidate_free[c] & ~b_busy;
+      lost[c]         = candidate_lost[c] & ~b_busy;
+      first_req[c]    = base[c] & candidate_first;
+      first_oldest[c] = first_req[c] & hint[c];
 
       // An aged residue with nothing ahead of it in its ring is a single beat, so it goes
       // even before first bursts. A queue with full beats ahead of its aged residue
@@ -192,8 +205,8 @@ module tm_packer_writer
       if ((base[c] & candidate_aged) != '0) begin
         arb_req[c]   = base[c] & candidate_aged;
         arb_class[c] = 2'd0;
-      end else if ((base[c] & candidate_first) != '0) begin
-        arb_req[c]   = base[c] & candidate_first;
+      end else if (first_req[c] != '0) begin
+        arb_req[c]   = (first_oldest[c] != '0) ? first_oldest[c] : first_req[c];
         arb_class[c] = 2'd1;
       end else if ((base[c] & candidate_full) != '0) begin
         arb_req[c]   = base[c] & candidate_full;
@@ -227,6 +240,7 @@ module tm_packer_writer
   assign pick_chan = (want[0] && want[1]) ? pick_turn : want[1];
 
   assign pick_residue = (arb_class[pick_chan] == 2'd0) || (arb_class[pick_chan] == 2'd3);
+  assign pick_urgent  = !lost_any[pick_chan] && ((arb_class[pick_chan] <= 2'd1) || fresh[arb_index[pick_chan]]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,6 +249,7 @@ module tm_packer_writer
       b_qid          <= '0;
       b_resend      <= 1'b0;
       b_with_residue <= 1'b0;
+      b_urgent       <= 1'b0;
       pick_turn      <= 1'b0;
     end else begin
       b_valid <= pick_any;
@@ -243,6 +258,7 @@ module tm_packer_writer
         b_resend      <= lost_any[pick_chan];
         b_qid          <= lost_any[pick_chan] ? lost_index[pick_chan] : arb_index[pick_chan];
         b_with_residue <= pick_residue;
+        b_urgent       <= pick_urgent;
         pick_turn      <= !pick_chan;
       end
     end
@@ -280,6 +296,7 @@ module tm_packer_writer
       c_chan    <= 1'b0;
       c_qid     <= '0;
       c_resend <= 1'b0;
+      c_urgent  <= 1'b0;
       c_beats   <= '0;
     end else begin
       c_valid <= b_valid;
@@ -287,6 +304,7 @@ module tm_packer_writer
         c_chan    <= b_chan;
         c_qid     <= b_qid;
         c_resend <= b_resend;
+        c_urgent  <= b_urgent;
         c_beats   <= BURST_W'(((b_resend ? kept_len : new_len) + 10'd15) >> 4);
       end
     end
@@ -629,6 +647,8 @@ module tm_packer_writer
   logic              idle_time;
   logic [LPOS_W-1:0] frame_start;
   logic              long_frame;
+  logic [NQ_SIDE-1:0] capture;     // queue becomes express, takes the stamp
+  logic [NQ_SIDE-1:0] express_held;
 
   // The residue that ends a long frame ages at the flush time once its queue is idle, so
   // an idle queue's 1,518-byte frame does not wait for the flush limit under load. Short
@@ -697,6 +717,12 @@ module tm_packer_writer
     assign staged_here = staged.valid && (staged.qid == LQID_W'(q));
     assign scan_here   = scan_q == LQID_W'(q);
 
+    // A residue that ages on a queue already express keeps the older stamp.
+    assign capture[q] = (staged_here && !has_full[q] && (slot[q][0] == SLOT_FREE)
+                         && (slot[q][1] == SLOT_FREE) && !in_send[q] && !fresh[q])
+                        || (scan_here && aged_scan && !aged[q] && !(staged_here && restart)
+                            && !express_held[q]);
+
     for (genvar c = 0; c < 2; c++) begin : g_slot
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -760,6 +786,103 @@ module tm_packer_writer
           idle[q] <= 1'b0;
         else if (scan_here)
           idle[q] <= idle_scan;
+      end
+    end
+  end
+
+  // age stamps and age order
+  // The order matrix refines the stamps: a queue that became express later is younger even
+  // within one stamp step. Only the upper triangle is kept.
+  logic [NQ_SIDE-1:0][AGE_W-1:0]   since;
+  logic [NQ_SIDE-1:0][AGE_W-1:0]   wait_now;
+  logic [NQ_SIDE-1:0][NQ_SIDE-1:0] ahead;       // [i][j], i < j: queue i became express first
+  logic [NQ_SIDE-1:0][1:0]         slot_urgent;
+  logic [NQ_SIDE-1:0][1:0]         urgent_sent;
+
+  function automatic logic older(input int i, input int j);
+    return (i < j) ? ahead[i][j] : !ahead[j][i];
+  endfunction
+
+  function automatic logic [NQ_SIDE-1:0] oldest(input logic [NQ_SIDE-1:0] set);
+    logic [NQ_SIDE-1:0] one;
+    for (int q = 0; q < NQ_SIDE; q++) begin
+      one[q] = set[q];
+      for (int k = 0; k < NQ_SIDE; k++)
+        if ((k != q) && set[k] && !older(q, k))
+          one[q] = 1'b0;
+    end
+    return one;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since  <= '0;
+      ahead  <= '0;
+    end else begin
+      for (int i = 0; i < NQ_SIDE; i++) begin
+        if (capture[i])
+          since[i] <= stamp;
+        for (int j = i + 1; j < NQ_SIDE; j++)
+          if (capture[i] || capture[j])
+            ahead[i][j] <= !capture[i] || capture[j];
+      end
+    end
+  end
+
+  for (genvar q = 0; q < NQ_SIDE; q++) begin : g_age
+    assign wait_now[q]     = stamp - since[q];
+    assign urgent_sent[q]  = slot_urgent[q] & {slot[q][1] == SLOT_SENT, slot[q][0] == SLOT_SENT};
+    assign express_held[q] = fresh[q] || (urgent_sent[q] != '0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      slot_urgent <= '0;
+    else if (fire_new)
+      slot_urgent[c_qid][c_chan] <= c_urgent;
+  end
+
+  // oldest first burst per channel, a pick hint one cycle late
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      hint <= '0;
+    else
+      for (int c = 0; c < 2; c++)
+        hint[c] <= oldest(candidate_free[c] & candidate_first);
+  end
+
+  // urgent flag and oldest wait per channel
+  // An express burst counts from its candidate vector through pick, size and fire, and in
+  // its slot until the controller reports it performed. The set is registered, then its
+  // oldest member's wait, so both outputs follow the state by two cycles.
+  logic [1:0][NQ_SIDE-1:0] urgent_set;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      urgent_set <= '0;
+      wr_urgent  <= '0;
+      wr_wait    <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        logic [NQ_SIDE-1:0] set;
+        logic [NQ_SIDE-1:0] one;
+        logic [AGE_W-1:0]   value;
+
+        set = base[c] & (candidate_aged | candidate_first);
+        for (int q = 0; q < NQ_SIDE; q++)
+          set[q] = set[q] || urgent_sent[q][c];
+        if (b_valid && b_urgent && (b_chan == 1'(c)))
+          set[b_qid] = 1'b1;
+        if (c_valid && c_urgent && (c_chan == 1'(c)))
+          set[c_qid] = 1'b1;
+        urgent_set[c] <= ch_up[c] ? set : '0;
+
+        one   = oldest(urgent_set[c]);
+        value = '0;
+        for (int q = 0; q < NQ_SIDE; q++)
+          value = value | (one[q] ? wait_now[q] : '0);
+        wr_urgent[c] <= urgent_set[c] != '0;
+        wr_wait[c]   <= value;
       end
     end
   end
