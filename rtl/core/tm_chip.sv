@@ -546,6 +546,11 @@ module tm_chip
         .out_data  (c_rd_wait[c][s])
       );
 
+      // a grant carries no data
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic taken_data;
+      /* verilator lint_on UNUSEDSIGNAL */
+
       tm_pipe #(.WIDTH(1), .STAGES(STAGES)) u_rd_taken (
         .clk       (clk_core),
         .rst_n     (rst_core_n),
@@ -553,7 +558,7 @@ module tm_chip
         .in_valid  (c_rd_taken[c][s]),
         .in_data   (1'b0),
         .out_valid (rd_taken[s][c]),
-        .out_data  ()
+        .out_data  (taken_data)
       );
     end
 
