@@ -268,6 +268,7 @@ module tb_sdram;
   int          done_count [4];
   bit          traffic;
   bit          stalls;
+  bit          slow_data;          // write data at a third of the core rate, slower than the SDRAM
   int          burst_fixed;
   bit          inject_ecc;
   int          ptr_pool [16];
@@ -400,7 +401,7 @@ module tb_sdram;
       if (!held_valid[r])
         continue;
       if (granted[r]) begin
-        if (age_check && held[r].urgent) begin
+        if (age_check && held[r].urgent && held[r].cols_at >= 0) begin
           automatic int waited = cols_q - held[r].cols_at;
           automatic int bound  = AGE_BOUND + older_beats[r];
           age_urgent++;
@@ -712,7 +713,8 @@ module tb_sdram;
         data_index[s]++;
         data_left[s]--;
       end
-      if (data_left[s] > 0 && sent[s].size() > 0 && (!stalls || $urandom_range(4) != 0)) begin
+      if (data_left[s] > 0 && sent[s].size() > 0 && (!stalls || $urandom_range(4) != 0) &&
+          (!slow_data || $urandom_range(2) == 0)) begin
         automatic req_t x = sent[s][sent[s].size() - 1];
         wd_valid[s] <= 1'b1;
         wd_data[s]  <= to_bus(x.data[data_index[s]], x.inject[data_index[s]], x.bad_half[data_index[s]]);
@@ -1270,7 +1272,9 @@ module tb_sdram;
 
   // All four requesters saturated with 32-beat bursts. Every round, two or three of them
   // get an urgent request with waits at least 20 stamps apart, and the next round starts
-  // once all of them are granted.
+  // once all of them are granted. In the second half the write data come slowly and both
+  // writers are the oldest urgent requesters, so an urgent write is often held back by the
+  // other side's write data while a read could go.
   task automatic t_age_order();
     int rounds;
     stalls          = 1'b0;
@@ -1280,14 +1284,31 @@ module tb_sdram;
     traffic         = 1'b1;
     run_us(20);
     rounds = 0;
-    repeat (300) begin
+    for (int round = 0; round < 300; round++) begin
       int order [4] = '{0, 1, 2, 3};
       int count;
+      slow_data = (round >= 150);
       order.shuffle();
       count = 2 + $urandom_range(1);
+      if (slow_data) begin
+        order[count - 1] = $urandom_range(1);
+        order[count - 2] = 1 - order[count - 1];
+        if (count == 3)
+          order[0] = 2 + $urandom_range(1);
+      end
+      // A write waiting in its holding register is flagged there, because its requester
+      // presents nothing more until its data are sent. Its wait is then not measured, since
+      // it may have waited for other requests before it became urgent.
       for (int k = 0; k < count; k++) begin
-        since_due[order[k]]  = int'(stamp) - (20 + 50 * k + $urandom_range(29));
-        urgent_due[order[k]] = 1'b1;
+        automatic int r = order[k];
+        since_due[r] = int'(stamp) - (20 + 50 * k + $urandom_range(29));
+        if (slow_data && r < 2 && held_valid[r] && !held[r].urgent) begin
+          held[r].urgent  = 1'b1;
+          held[r].since   = since_due[r];
+          held[r].cols_at = -1;
+        end else begin
+          urgent_due[r] = 1'b1;
+        end
       end
       for (int i = 0; i < 5000; i++) begin
         automatic bit busy = (urgent_due != '0);
@@ -1301,14 +1322,15 @@ module tb_sdram;
       rounds++;
       repeat ($urandom_range(50)) @(posedge clk_core);
     end
-    traffic = 1'b0;
+    traffic   = 1'b0;
+    slow_data = 1'b0;
     wait_idle(200);
     $display("AGE %0d rounds, %0d grants with urgent requesters waiting, %0d with two or more",
              rounds, age_grants, age_contended);
     $display("AGE %0d urgent requests, worst wait %0d beats from hand-over to grant (bound %0d = %0d + %0d beats of older urgent bursts)",
              age_urgent, age_worst, age_worst_bound, AGE_BOUND, age_worst_older);
     $display("AGE worst wait beyond the older urgent bursts %0d beats, bound %0d", age_worst_excess, AGE_BOUND);
-    if (age_contended < 300 || age_urgent < 600)
+    if (age_contended < 300 || age_urgent < 400)
       fail("too few urgent grants checked");
     age_check       = 1'b0;
     burst_fixed     = 0;
@@ -1399,6 +1421,7 @@ module tb_sdram;
     burst_fixed     = 0;
     traffic         = 1'b0;
     stalls          = 1'b0;
+    slow_data       = 1'b0;
     inject_ecc      = 1'b0;
     enabled         = 4'hF;
     bound_check     = 1'b0;
