@@ -1240,15 +1240,20 @@ module tb_reasm;
       fail($sformatf("rd_urgent %b with only backlog reads waiting", rd_urgent));
     // rd_wait lies between the wait of the oldest fresh queue whose read has not arrived, less
     // a stamp step for the two registers on the way, and that of the oldest fresh queue
-    if (rst_n && (age_phase == 2) && (cycle > commit_stamp_cycle + 8)) begin
+    // (the upper bound holds from the first commit on)
+    if (rst_n && (age_phase == 2)) begin
       int oldest;
       int floor;
       oldest = (int'(stamp) - commit_stamp[age_fresh_q[0]]) & ((1 << AGE_W) - 1);
       floor  = (int'(stamp) - commit_stamp[age_fresh_q[(age_arrived < 3) ? age_arrived : 2]]) & ((1 << AGE_W) - 1);
       floor  = (floor > 0) ? floor - 1 : 0;
-      if (!rd_urgent[0])
+      if (rd_urgent[0] && (int'(rd_wait[0]) > oldest))
+        fail($sformatf("rd_wait[0] %0d, the oldest fresh queue waited %0d", rd_wait[0], oldest));
+      else if (cycle <= commit_stamp_cycle + 8)
+        ;
+      else if (!rd_urgent[0])
         fail("rd_urgent[0] low while a fresh queue waits to fetch or has a read out");
-      else if ((int'(rd_wait[0]) > oldest) || (int'(rd_wait[0]) < floor))
+      else if (int'(rd_wait[0]) < floor)
         fail($sformatf("rd_wait[0] %0d, the fresh queues waited %0d down to %0d", rd_wait[0], oldest, floor));
       else
         age_urgent_cycles++;
