@@ -16,6 +16,11 @@ credit_partial_beat@tm_packer_writer.sv@assign freed    = cm_next[LPOS_W-1:4] - 
 commit_before_header@tm_packer_writer.sv@assign commit_req[q] = (retire[0][q] || retire[1][q]) && !fh_pending[q]@assign commit_req[q] = (retire[0][q] || retire[1][q])@random
 first_priority_once@tm_packer_writer.sv@if (fire_new && (c_qid == LQID_W'(q)) && fresh_eop[q] && frame_sent) begin@if (fire_new && (c_qid == LQID_W'(q))) begin@aged
 stale_check_bits@tm_packer_align.sv@tm_beat_ecc_enc u_enc_full (.data(s4_merged), .ecc(merged_ecc));@tm_beat_ecc_enc u_enc_full (.data(s4_residue), .ecc(merged_ecc));@random
+age_round_robin@tm_packer_writer.sv@arb_req[c]   = (first_oldest[c] != '0) ? first_oldest[c] : first_req[c];@arb_req[c]   = first_req[c];@age_order
+urgent_low@tm_packer_writer.sv@wr_urgent[c] <= urgent_set[c] != '0;@wr_urgent[c] <= 1'b0;@age_order
+urgent_unsent@tm_packer_writer.sv@set[q] = set[q] || urgent_sent[q][c];@set[q] = set[q];@age_order
+urgent_backlog@tm_packer_writer.sv@set = base[c] & (candidate_aged | candidate_first);@set = base[c] & (candidate_aged | candidate_first | candidate_full);@age_order
+wait_not_oldest@tm_packer_writer.sv@one   = oldest(urgent_set[c]);@one   = urgent_set[c] & -urgent_set[c];@age_order
 LIST
 
 printf '%-22s %-14s %s\n' mutant test verdict | tee "$BUILD/mutants_result.txt"

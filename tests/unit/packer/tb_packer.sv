@@ -57,6 +57,9 @@ module tb_packer;
   mem_ctl_t                   mem_ctl;
   mem_stat_t                  mem_stat;
   logic                       ev_flush;
+  logic [AGE_W-1:0]           stamp;
+  logic     [1:0]             wr_urgent;
+  logic     [1:0][AGE_W-1:0]  wr_wait;
 
   tm_packer #(.SIDE(SIDE)) dut (.*);
 
@@ -72,6 +75,9 @@ module tb_packer;
   int    wd_ready_pct [2];
   int    delay_min [2];
   int    delay_max [2];
+  int    hold_min = 0;
+  int    hold_max = 0;
+  int    hold_left [2] = '{0, 0};
   int    max_len;
   bit    keep_going;
   bit    abort_drive;
@@ -79,6 +85,25 @@ module tb_packer;
   int    fh_hold = 0;
   bit    pause_drive;
   bit    driver_busy;
+
+  // age stamp as the chip makes it, one step every AGE_TICK cycles
+  int   stamp_tick;
+  longint cycle = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp      <= '0;
+      stamp_tick <= 0;
+    end else if (stamp_tick == AGE_TICK - 1) begin
+      stamp      <= stamp + 1'b1;
+      stamp_tick <= 0;
+    end else begin
+      stamp_tick <= stamp_tick + 1;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
 
   function automatic void fail(input string msg);
     errors++;
@@ -479,7 +504,15 @@ module tb_packer;
           wc_id[c]    <= REQ_ID_W'(w.id);
         end
 
-        wr_ready_q[c] <= chance(wr_ready_pct[c]);
+        // a slow controller keeps its ready low for a while after each request it takes
+        if (wr_valid[c] && wr_ready[c] && (hold_max > 0))
+          hold_left[c] = rand_range(hold_min, hold_max);
+        if (hold_left[c] > 0) begin
+          hold_left[c]--;
+          wr_ready_q[c] <= 1'b0;
+        end else begin
+          wr_ready_q[c] <= chance(wr_ready_pct[c]);
+        end
         wd_ready[c] <= chance(wd_ready_pct[c]);
       end
     end
@@ -655,6 +688,170 @@ module tb_packer;
     for (int c = 0; c < 2; c++)
       if (rst_n && wc_valid[c] && (dut.u_writer.slot[wc_id[c]][c] != tm_packer_pkg::SLOT_SENT))
         fail($sformatf("completion on channel %0d for queue %0d that has no request", c, wc_id[c]));
+  end
+
+
+  // express frames: the first frame of a queue with nothing left to write, ending on a beat
+  // and inside one 512-byte block, so it has no residue and takes one burst, or two when the
+  // round robin takes its first full beats before its end is staged
+  // Output delays of the writer, in cycles as sampled here: wr_urgent shows a frame from
+  // URGENT_FROM cycles after its eop reaches the writer (candidate register, urgent set and
+  // output register), or from its first request on the port, to URGENT_TO cycles after the
+  // completion of its last burst, and wr_wait is computed from the stamp WAIT_STAMP cycles
+  // before it is seen. Between the two bursts of a split frame the first one is performed
+  // and its slot is committed before the second can be picked, so the URGENT_GAP cycles after
+  // that completion are not checked. The pick uses the oldest candidate of the previous
+  // cycle, and a request shows on the port PICK_TO_REQ cycles after its pick.
+  localparam int URGENT_FROM = 4;
+  localparam int URGENT_TO   = 2;
+  localparam int URGENT_GAP  = 12;
+  localparam int WAIT_STAMP  = 1;
+  localparam int PICK_TO_REQ = 3;
+  localparam int MAX_EXPRESS = 256;
+
+  bit               age_watch = 1'b0;
+  logic [NQL-1:0]   backlog_set = '0;
+  int               ex_count = 0;
+  int               ex_q     [MAX_EXPRESS];
+  int               ex_chan  [MAX_EXPRESS];
+  longint           ex_sent  [MAX_EXPRESS];  // first beat taken
+  longint           ex_hdr   [MAX_EXPRESS];  // header reaches the writer
+  longint           ex_eop   [MAX_EXPRESS];
+  longint           ex_end   [MAX_EXPRESS];  // stream position after the frame
+  longint           ex_first [MAX_EXPRESS];  // first request on the port
+  longint           ex_req   [MAX_EXPRESS];  // request of the frame's last beat
+  longint           ex_done  [MAX_EXPRESS];
+  longint           ex_part  [MAX_EXPRESS];  // completion of the first of two bursts
+  int               split_frames = 0;
+  logic [AGE_W-1:0] ex_since [MAX_EXPRESS];
+  int               ex_open  [NQL];           // express frame of the queue, -1 for none
+  logic [AGE_W-1:0] stamp_seen [longint];
+  int               order_checked = 0;
+  int               order_contested = 0;
+  int               urgent_checked = 0;
+  int               wait_checked = 0;
+  int               calm_checked = 0;
+
+  function automatic bit express_pending(input int f, input longint at);
+    return (((ex_eop[f] >= 0) && (ex_eop[f] + URGENT_FROM <= at)) || ((ex_first[f] >= 0) && (ex_first[f] <= at)))
+           && ((ex_done[f] < 0) || (at <= ex_done[f] + URGENT_TO));
+  endfunction
+
+  function automatic bit express_gap(input int f, input longint at);
+    return (ex_part[f] >= 0) && (at > ex_part[f]) && (at <= ex_part[f] + URGENT_GAP);
+  endfunction
+
+  function automatic bit covers_end(input int f, input int c);
+    bit ok;
+    int key;
+    int word;
+    key  = byte_key(ex_q[f], ex_end[f] - 1, ok);
+    word = (key >> 2) & ((1 << WADDR_W) - 1);
+    return ok && ((key >> (WADDR_W + 2)) == c) && (word >= int'(wr_req[c].addr))
+           && (word < int'(wr_req[c].addr) + 4 * int'(wr_req[c].beats));
+  endfunction
+
+  always @(posedge clk) begin
+    stamp_seen[cycle] = stamp;
+    if (stamp_seen.exists(cycle - 64))
+      stamp_seen.delete(cycle - 64);
+
+    if (rst_n && age_watch) begin
+      // writer input and port events of the watched frames
+      if (dut.u_writer.staged.valid && (ex_open[dut.u_writer.staged.qid] >= 0)) begin
+        int f;
+        f = ex_open[dut.u_writer.staged.qid];
+        if (ex_hdr[f] < 0) begin
+          ex_hdr[f]   = cycle;
+          ex_since[f] = stamp;
+        end
+        if (dut.u_writer.staged.eop)
+          ex_eop[f] = cycle;
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (wr_valid[c] && (ex_open[wr_req[c].id] >= 0)) begin
+          int f;
+          f = ex_open[wr_req[c].id];
+          if ((ex_req[f] < 0) && (ex_hdr[f] >= 0) && covers_end(f, c))
+            ex_req[f] = cycle;
+          if ((ex_first[f] < 0) && (ex_hdr[f] >= 0)) begin
+            ex_first[f] = cycle;
+            if (ex_req[f] < 0)
+              split_frames++;
+            if (ex_chan[f] != c)
+              fail($sformatf("express burst of queue %0d on channel %0d, expected %0d", ex_q[f], c, ex_chan[f]));
+
+            // (a) no older first burst of this channel was waiting at the pick
+            begin
+              bit contested;
+              contested = 1'b0;
+              for (int g = 0; g < ex_count; g++)
+                if ((g != f) && (ex_chan[g] == c) && (ex_first[g] < 0) && (ex_eop[g] >= 0)
+                    && (ex_eop[g] + 2 + 1 <= cycle - PICK_TO_REQ))
+                  contested = 1'b1;
+              if (contested)
+                order_contested++;
+            end
+            for (int g = 0; g < ex_count; g++)
+              if ((g != f) && (ex_chan[g] == c) && (ex_first[g] < 0) && (ex_eop[g] >= 0)
+                  && (ex_eop[g] + 2 + 1 <= cycle - PICK_TO_REQ) && (ex_hdr[g] < ex_hdr[f])
+                  && (ex_since[g] != ex_since[f]))
+                fail($sformatf("queue %0d picked on channel %0d, older first burst of queue %0d waiting (stamps %0d and %0d)",
+                               ex_q[f], c, ex_q[g], ex_since[f], ex_since[g]));
+            order_checked++;
+          end
+        end
+        if (wc_valid[c] && (ex_open[wc_id[c]] >= 0)) begin
+          int f;
+          f = ex_open[wc_id[c]];
+          if ((ex_req[f] >= 0) && (ex_done[f] < 0))
+            ex_done[f] = cycle;
+          else if ((ex_first[f] >= 0) && (ex_req[f] < 0))
+            ex_part[f] = cycle;
+        end
+      end
+
+      // (b) urgent while an express burst waits or is not performed, with its oldest wait
+      // (c) never for backlogged queues alone
+      for (int c = 0; c < 2; c++) begin
+        bit               any;
+        bit               steady;
+        logic [AGE_W-1:0] oldest;
+        any    = 1'b0;
+        steady = 1'b1;
+        oldest = '0;
+        for (int f = 0; f < ex_count; f++)
+          if ((ex_chan[f] == c) && express_gap(f, cycle))
+            steady = 1'b0;
+        for (int f = 0; f < ex_count; f++)
+          if ((ex_chan[f] == c) && express_pending(f, cycle)) begin
+            any = 1'b1;
+            if (AGE_W'(stamp_seen[cycle - WAIT_STAMP] - ex_since[f]) > oldest)
+              oldest = AGE_W'(stamp_seen[cycle - WAIT_STAMP] - ex_since[f]);
+          end
+        if (!steady) begin
+        end else if (any) begin
+          urgent_checked++;
+          if (!wr_urgent[c])
+            fail($sformatf("wr_urgent[%0d] low while an express burst waits", c));
+          else if (wr_wait[c] != oldest)
+            fail($sformatf("wr_wait[%0d] is %0d, oldest express wait %0d", c, wr_wait[c], oldest));
+          else
+            wait_checked++;
+        end else begin
+          if (wr_urgent[c])
+            fail($sformatf("wr_urgent[%0d] high with only backlogged queues (writer's set %h)", c,
+                           dut.u_writer.urgent_set[c]));
+          else if (wr_valid[c])
+            calm_checked++;
+        end
+      end
+
+      // the backlogged queues must stay backlogged, else they turn express themselves
+      for (int q = 0; q < NQL; q++)
+        if (backlog_set[q] && (dut.u_writer.fresh[q] || dut.u_writer.aged_residue[q]))
+          fail($sformatf("backlogged queue %0d became express, not an overload", q));
+    end
   end
 
   int flushes = 0;
@@ -955,6 +1152,145 @@ module tb_packer;
     final_checks();
   endtask
 
+
+  // Idle queues get first frames at different times while the others are backlogged and the
+  // controller holds its ready low for long stretches.
+  task automatic run_age_order();
+    logic [31:0]    r;
+    int             idle_q [$];
+    logic [NQL-1:0] busy_mask;
+    int             rounds;
+
+    reg_access(1'b1, 12'h000, 32'hFFFF, r);
+    stall_pct    = 0;
+    err_pct      = 0;
+    single_pct   = 0;
+    wr_ready_pct = '{60, 60};
+    wd_ready_pct = '{70, 70};
+    delay_min    = '{20, 20};
+    delay_max    = '{60, 60};
+    hold_min     = 150;
+    hold_max     = 400;
+    for (int q = 0; q < NQL; q++)
+      ex_open[q] = -1;
+
+    // eight queues of a beat-aligned position stay idle
+    for (int q = NQL - 1; q >= 0; q--)
+      if ((accepted[q] % 16 == 0) && (idle_q.size() < 8))
+        idle_q.push_back(q);
+    busy_mask = '1;
+    foreach (idle_q[i])
+      busy_mask[idle_q[i]] = 1'b0;
+    $display("idle queues %p, backlogged mask %h", idle_q, busy_mask);
+
+    keep_going  = 1'b1;
+    pause_drive = 1'b0;
+    rounds      = 10;
+    fork
+      while (keep_going) begin
+        if (pause_drive) begin
+          step();
+        end else begin
+          driver_busy = 1'b1;
+          drive_random(1, busy_mask);
+          driver_busy = 1'b0;
+        end
+      end
+      begin
+        // The backlogged queues' own first frames are performed, and the urgent flags have
+        // followed, before the watch starts.
+        begin
+          int waited;
+          int settled;
+          waited  = 0;
+          settled = 0;
+          do begin
+            bit ready;
+            step();
+            waited++;
+            ready = waited >= 4000;
+            for (int q = 0; q < NQL; q++)
+              if (busy_mask[q] && ((accepted[q] - last_cm[q] < 1024) || dut.u_writer.fresh[q]
+                                   || dut.u_writer.aged_residue[q] || (dut.u_writer.urgent_sent[q] != '0)))
+                ready = 1'b0;
+            settled = ready ? settled + 1 : 0;
+          end while ((settled < 8) && (waited < 60000));
+          if (settled < 8)
+            fail("backlogged queues not settled before the idle frames");
+        end
+        backlog_set = busy_mask;
+        age_watch   = 1'b1;
+        for (int round = 0; round < rounds; round++) begin
+          int waited;
+          idle_q.shuffle();
+          foreach (idle_q[i]) begin
+            int     q;
+            int     room;
+            int     total;
+            int     f;
+            q     = idle_q[i];
+            room  = 512 - int'(accepted[q] % 512);
+            total = 16 * rand_range(5, 25);
+            if (total > room)
+              total = room;
+            if (room - total < 80)
+              total = room;
+            repeat (rand_range(20, 70)) step();
+            pause_drive = 1'b1;
+            while (driver_busy)
+              step();
+            f = ex_count++;
+            ex_q[f]     = q;
+            ex_chan[f]  = int'((accepted[q] >> 9) & 1);
+            ex_sent[f]  = cycle;
+            ex_hdr[f]   = -1;
+            ex_eop[f]   = -1;
+            ex_first[f] = -1;
+            ex_req[f]   = -1;
+            ex_done[f]  = -1;
+            ex_part[f]  = -1;
+            ex_end[f]   = accepted[q] + total;
+            ex_open[q]  = f;
+            send_frame(q, total - 4, 1'b0);
+            pause_drive = 1'b0;
+          end
+
+          // every idle frame committed before the queues are idle again
+          waited = 0;
+          do begin
+            step();
+            waited++;
+          end while ((waited < 40000) && (idle_q.size() != 0)
+                     && (idle_q.sum() with (int'(last_cm[item] != accepted[item])) != 0));
+          foreach (idle_q[i])
+            if (last_cm[idle_q[i]] != accepted[idle_q[i]])
+              fail($sformatf("idle queue %0d frame not committed in round %0d", idle_q[i], round));
+          foreach (idle_q[i])
+            ex_open[idle_q[i]] = -1;
+          repeat (5) step();
+        end
+        age_watch  = 1'b0;
+        keep_going = 1'b0;
+      end
+    join
+    hold_max     = 0;
+    wd_ready_pct = '{90, 90};
+    delay_min    = '{2, 2};
+    delay_max    = '{20, 20};
+    drain(400000);
+    final_checks();
+
+    if ($test$plusargs("age_table"))
+      for (int f = 0; f < ex_count; f++)
+        $display("express %0d: queue %0d channel %0d sent %0d header %0d eop %0d first %0d part %0d request %0d done %0d since %0d",
+                 f, ex_q[f], ex_chan[f], ex_sent[f], ex_hdr[f], ex_eop[f], ex_first[f], ex_part[f], ex_req[f],
+                 ex_done[f], ex_since[f]);
+    $display("%0d express frames (%0d in two bursts): %0d picks checked for order (%0d with other first bursts waiting), %0d cycles urgent (%0d with the oldest wait), %0d cycles of backlog requests not urgent",
+             ex_count, split_frames, order_checked, order_contested, urgent_checked, wait_checked, calm_checked);
+    if ((order_checked < 60) || (order_contested < 20) || (wait_checked < 5000) || (calm_checked < 5000))
+      fail("too few express frames or backlog cycles checked");
+  endtask
+
   // single frames on an idle buffer: the residue goes out after the flush time
   task automatic run_idle_flush();
     logic [31:0] r;
@@ -1053,6 +1389,7 @@ module tb_packer;
       "back_to_back": run_back_to_back();
       "channel_down": run_channel_down();
       "aged":         run_aged();
+      "age_order":    run_age_order();
       "idle_flush":   run_idle_flush();
       "regs":         run_regs();
       "reset":        run_reset();
