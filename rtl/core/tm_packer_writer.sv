@@ -87,6 +87,7 @@ module tm_packer_writer
   logic                            b_resend;
   logic                            b_with_residue;
   logic                            b_urgent;
+  logic                            b_express;
   logic                            c_valid;
   logic                            c_chan;
   logic [LQID_W-1:0]               c_qid;
@@ -240,7 +241,7 @@ module tm_packer_writer
   assign pick_chan = (want[0] && want[1]) ? pick_turn : want[1];
 
   assign pick_residue = (arb_class[pick_chan] == 2'd0) || (arb_class[pick_chan] == 2'd3);
-  assign pick_urgent  = !lost_any[pick_chan] && ((arb_class[pick_chan] <= 2'd1) || fresh[arb_index[pick_chan]]);
+  assign pick_urgent  = !lost_any[pick_chan] && (arb_class[pick_chan] <= 2'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,6 +280,10 @@ module tm_packer_writer
   logic               fire;
   logic               fire_new;
 
+  // A fresh queue's burst taken in the full-beat class is express as well. Its flag is
+  // looked up here rather than at the pick, which is the longest path of the writer.
+  assign b_express  = b_urgent || (!b_resend && fresh[b_qid]);
+
   assign new_lo     = {beat_of(sent_pos[b_qid]), 4'd0};
   assign new_target = b_with_residue ? staged_pos[b_qid] : {beat_of(staged_pos[b_qid]), 4'd0};
   assign new_span   = new_target - new_lo;
@@ -304,7 +309,7 @@ module tm_packer_writer
         c_chan    <= b_chan;
         c_qid     <= b_qid;
         c_resend <= b_resend;
-        c_urgent  <= b_urgent;
+        c_urgent  <= b_express;
         c_beats   <= BURST_W'(((b_resend ? kept_len : new_len) + 10'd15) >> 4);
       end
     end
@@ -794,7 +799,6 @@ module tm_packer_writer
   // The order matrix refines the stamps: a queue that became express later is younger even
   // within one stamp step. Only the upper triangle is kept.
   logic [NQ_SIDE-1:0][AGE_W-1:0]   since;
-  logic [NQ_SIDE-1:0][AGE_W-1:0]   wait_now;
   logic [NQ_SIDE-1:0][NQ_SIDE-1:0] ahead;       // [i][j], i < j: queue i became express first
   logic [NQ_SIDE-1:0][1:0]         slot_urgent;
   logic [NQ_SIDE-1:0][1:0]         urgent_sent;
@@ -830,7 +834,6 @@ module tm_packer_writer
   end
 
   for (genvar q = 0; q < NQ_SIDE; q++) begin : g_age
-    assign wait_now[q]     = stamp - since[q];
     assign urgent_sent[q]  = slot_urgent[q] & {slot[q][1] == SLOT_SENT, slot[q][0] == SLOT_SENT};
     assign express_held[q] = fresh[q] || (urgent_sent[q] != '0);
   end
@@ -866,23 +869,23 @@ module tm_packer_writer
       for (int c = 0; c < 2; c++) begin
         logic [NQ_SIDE-1:0] set;
         logic [NQ_SIDE-1:0] one;
-        logic [AGE_W-1:0]   value;
+        logic [AGE_W-1:0]   oldest_since;
 
         set = base[c] & (candidate_aged | candidate_first);
         for (int q = 0; q < NQ_SIDE; q++)
           set[q] = set[q] || urgent_sent[q][c];
-        if (b_valid && b_urgent && (b_chan == 1'(c)))
+        if (b_valid && b_express && (b_chan == 1'(c)))
           set[b_qid] = 1'b1;
         if (c_valid && c_urgent && (c_chan == 1'(c)))
           set[c_qid] = 1'b1;
         urgent_set[c] <= ch_up[c] ? set : '0;
 
-        one   = oldest(urgent_set[c]);
-        value = '0;
+        one          = oldest(urgent_set[c]);
+        oldest_since = '0;
         for (int q = 0; q < NQ_SIDE; q++)
-          value = value | (one[q] ? wait_now[q] : '0);
+          oldest_since = oldest_since | (one[q] ? since[q] : '0);
         wr_urgent[c] <= urgent_set[c] != '0;
-        wr_wait[c]   <= value;
+        wr_wait[c]   <= stamp - oldest_since;
       end
     end
   end

@@ -20,7 +20,7 @@ age_round_robin@tm_packer_writer.sv@arb_req[c]   = (first_oldest[c] != '0) ? fir
 urgent_low@tm_packer_writer.sv@wr_urgent[c] <= urgent_set[c] != '0;@wr_urgent[c] <= 1'b0;@age_order
 urgent_unsent@tm_packer_writer.sv@set[q] = set[q] || urgent_sent[q][c];@set[q] = set[q];@age_order
 urgent_backlog@tm_packer_writer.sv@set = base[c] & (candidate_aged | candidate_first);@set = base[c] & (candidate_aged | candidate_first | candidate_full);@age_order
-wait_not_oldest@tm_packer_writer.sv@one   = oldest(urgent_set[c]);@one   = urgent_set[c] & -urgent_set[c];@age_order
+wait_not_oldest@tm_packer_writer.sv@one          = oldest(urgent_set[c]);@one          = urgent_set[c] & -urgent_set[c];@age_order
 LIST
 
 printf '%-22s %-14s %s\n' mutant test verdict | tee "$BUILD/mutants_result.txt"
