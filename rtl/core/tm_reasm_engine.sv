@@ -171,6 +171,8 @@ module tm_reasm_engine
   logic [NQL-1:0]      want_fetch;
   logic [NQL-1:0]      want_ch;
   logic [NQL-1:0]      fresh;          // idle queue's first frame, until fetched to its end
+  logic [NQL-1:0]      express;        // fresh, and its egress port quiet
+  logic [1:0]          port_quiet;
   logic [NQL-1:0][AGE_W-1:0] since;
   logic [NQL-1:0]      since_set;
   logic [NQL-1:0]      idle;
@@ -317,7 +319,7 @@ module tm_reasm_engine
     for (int q = 0; q < NQL; q++) begin
       cand_fetch[q] = want_fetch[q] && open_q[q] && fetch_enable && !busy[want_ch[q]][q]
                       && chan_free[want_ch[q]];
-      cand_fresh[q] = cand_fetch[q] && fresh[q];
+      cand_fresh[q] = cand_fetch[q] && express[q];
     end
     for (int c = 0; c < 2; c++) begin
       cand_resend[c] = resend_free[c] ? (lost[c] & open_q) : '0;
@@ -1217,6 +1219,21 @@ module tm_reasm_engine
   assign hand_free[0] = (pending[0] == '0);
   assign hand_free[1] = (pending[1] == '0);
 
+  // A fresh queue is served as express only while its egress port sends nothing and has no
+  // frame waiting, because a frame behind a busy port gains nothing by an early fetch, and
+  // the reads of a backlogged port would otherwise keep an old stamp and pass every new frame.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      port_quiet <= '0;
+    else
+      for (int k = 0; k < 2; k++)
+        port_quiet[k] <= (port_state[k] == PORT_IDLE) && (avail[8 * k +: 8] == '0);
+  end
+
+  for (genvar q = 0; q < NQL; q++) begin : g_express
+    assign express[q] = fresh[q] && port_quiet[q / 8];
+  end
+
   // age order
   logic [NQL-1:0][AGE_W-1:0] wait_q;
   logic [NQL-1:0]            older [NQL];   // queues that became fresh before queue q
@@ -1253,8 +1270,8 @@ module tm_reasm_engine
     end
     for (int c = 0; c < 2; c++) begin
       on_chan[c]       = c[0] ? want_ch : ~want_ch;
-      fetch_mask[c]    = fetch_enable ? (fresh & want_fetch & ~busy[c] & on_chan[c]) : '0;
-      urgent_mask[c]   = (fresh & (want_fetch | fetch_now) & ~busy[c] & on_chan[c])
+      fetch_mask[c]    = fetch_enable ? (express & want_fetch & ~busy[c] & on_chan[c]) : '0;
+      urgent_mask[c]   = (express & (want_fetch | fetch_now) & ~busy[c] & on_chan[c])
                          | (read_urgent[c] & busy[c]);
       oldest_fetch[c]  = oldest_of(fetch_mask[c]);
       oldest_urgent[c] = oldest_of(urgent_mask[c]);
@@ -1297,7 +1314,7 @@ module tm_reasm_engine
         hint_q[c]   <= oldest_q[c];
         for (int q = 0; q < NQL; q++)
           if (busy_set[c][q])
-            read_urgent[c][q] <= fresh[q];
+            read_urgent[c][q] <= express[q];
         rd_urgent[c] <= ch_up[c] && (urgent_mask[c] != '0);
         rd_wait[c]   <= oldest_wait[c];
       end
