@@ -562,7 +562,8 @@ module tm_reasm_engine
     cmp.fetch_short     = near_behind(a.fetch, {a.cur_seg, a.fh_offset});
     cmp.resync          = s1_seen && c_frame && behind(a.read, c_rdata) && !behind(seg_end, c_rdata);
     cmp.frame_end       = s1_seen && c_frame;
-    cmp.reach_whole     = (n_commit <= n_block) && (n_commit <= n_room) && (c_rdata[3:0] == 4'd0);
+    cmp.reach_whole     = (full_ahead[POS_W-6:5] == '0) && (n_commit <= n_block) && (n_commit <= n_room)
+                          && (c_rdata[3:0] == 4'd0);
     cmp.fetch_at_commit = (a.fetch == c_rdata);
     cmp.pkt_end         = a.read + POS_W'(HDR_BYTES) + POS_W'(s1_len);
   end
