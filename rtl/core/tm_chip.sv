@@ -137,6 +137,7 @@ module tm_chip
   logic  [1:0][LQID_W-1:0]      cm_qid;
   logic  [1:0][POS_W-1:0]       cm_pos;
   logic  [1:0]                  cm_frame;
+  logic  [1:0][AGE_W-1:0]       cm_since;
 
   // SDRAM requests, indexed [side][channel] at the packers and reassemblers
   logic     [1:0][1:0]                wr_valid, wr_ready, wd_valid, wd_ready, wc_valid;
@@ -305,6 +306,7 @@ module tm_chip
       .cm_qid       (cm_qid[s]),
       .cm_pos       (cm_pos[s]),
       .cm_frame     (cm_frame[s]),
+      .cm_since     (cm_since[s]),
       .rb_req       (rb_req[RB_PK0 + s]),
       .rb_rsp       (rb_rsp[RB_PK0 + s]),
       .mem_ctl      (mem_ctl),
@@ -319,6 +321,7 @@ module tm_chip
       .cm_qid           (cm_qid[s]),
       .cm_pos           (cm_pos[s]),
       .cm_frame         (cm_frame[s]),
+      .cm_since         (cm_since[s]),
       .lk_valid         (lk_valid[s]),
       .lk_ready         (lk_ready[s]),
       .lk_head          (lk_head[s]),

@@ -57,6 +57,7 @@ module tm_packer
   output logic [LQID_W-1:0]           cm_qid,
   output logic [POS_W-1:0]            cm_pos,
   output logic                        cm_frame,    // cm_pos ends a frame
+  output logic [AGE_W-1:0]            cm_since,    // stamp of the frame's queue when it became express
 
   input  rb_req_t                     rb_req,
   output rb_rsp_t                     rb_rsp,
@@ -227,6 +228,7 @@ module tm_packer
     .cm_qid        (cm_qid),
     .cm_pos        (cm_pos),
     .cm_frame      (cm_frame),
+    .cm_since      (cm_since),
     .cr_valid      (cr_valid),
     .cr_qid        (cr_qid),
     .cr_beats      (cr_beats),

@@ -52,6 +52,7 @@ module tm_packer_writer
   output logic [LQID_W-1:0]                cm_qid,
   output logic [POS_W-1:0]                 cm_pos,
   output logic                             cm_frame,
+  output logic [AGE_W-1:0]                 cm_since,
   output logic                             cr_valid,
   output logic [LQID_W-1:0]                cr_qid,
   output logic [BURST_W-1:0]               cr_beats,
@@ -72,6 +73,8 @@ module tm_packer_writer
   logic  [NQ_SIDE-1:0]             long_end;   // residue ends a frame of LONG_FRAME bytes or more
   logic  [NQ_SIDE-1:0]             frame_open; // staged up to a sop but not yet to its eop
   logic  [NQ_SIDE-1:0]             idle;       // no input for the flush time
+  logic  [NQ_SIDE-1:0][AGE_W-1:0]  since;      // stamp when the queue became express
+  logic  [NQ_SIDE-1:0]             express_held;
 
   logic  [NQ_SIDE-1:0]             has_full;
   logic  [NQ_SIDE-1:0]             residue_waiting;
@@ -624,6 +627,7 @@ module tm_packer_writer
       cm_qid     <= '0;
       cm_pos     <= '0;
       cm_frame   <= 1'b0;
+      cm_since   <= '0;
       cr_valid   <= 1'b0;
       cr_qid     <= '0;
       cr_beats   <= '0;
@@ -635,6 +639,7 @@ module tm_packer_writer
         cm_qid             <= c1_qid;
         cm_pos             <= cm_next;
         cm_frame           <= !frame_open[c1_qid] && (cm_next[LPOS_W-1:0] == staged_pos[c1_qid]);
+        cm_since           <= express_held[c1_qid] ? since[c1_qid] : stamp;
         cr_qid             <= c1_qid;
         cr_beats           <= BURST_W'(freed);
       end
@@ -653,7 +658,6 @@ module tm_packer_writer
   logic [LPOS_W-1:0] frame_start;
   logic              long_frame;
   logic [NQ_SIDE-1:0] capture;     // queue becomes express, takes the stamp
-  logic [NQ_SIDE-1:0] express_held;
 
   // The residue that ends a long frame ages at the flush time once its queue is idle, so
   // an idle queue's 1,518-byte frame does not wait for the flush limit under load. Short
@@ -798,7 +802,6 @@ module tm_packer_writer
   // age stamps and age order
   // The order matrix refines the stamps: a queue that became express later is younger even
   // within one stamp step. Only the upper triangle is kept.
-  logic [NQ_SIDE-1:0][AGE_W-1:0]   since;
   logic [NQ_SIDE-1:0][NQ_SIDE-1:0] ahead;       // [i][j], i < j: queue i became express first
   logic [NQ_SIDE-1:0][1:0]         slot_urgent;
   logic [NQ_SIDE-1:0][1:0]         urgent_sent;

@@ -17,6 +17,7 @@ module tm_reasm
   input  logic [LQID_W-1:0]              cm_qid,
   input  logic [POS_W-1:0]               cm_pos,
   input  logic                           cm_frame,
+  input  logic [AGE_W-1:0]               cm_since,
 
   // chain lookups, responses in request order
   output logic                           lk_valid,
@@ -148,6 +149,7 @@ module tm_reasm
     .cm_qid           (cm_qid),
     .cm_pos           (cm_pos),
     .cm_frame         (cm_frame),
+    .cm_since         (cm_since),
     .lk_valid         (lk_valid),
     .lk_ready         (lk_ready),
     .lk_head          (lk_head),

@@ -19,6 +19,7 @@ module tm_reasm_engine
   input  logic [LQID_W-1:0]                 cm_qid,
   input  logic [POS_W-1:0]                  cm_pos,
   input  logic                              cm_frame,
+  input  logic [AGE_W-1:0]                  cm_since,
 
   output logic                              lk_valid,
   input  logic                              lk_ready,
@@ -1037,7 +1038,7 @@ module tm_reasm_engine
           fresh[q] <= 1'b0;
 
         if (since_set[q])
-          since[q] <= stamp;
+          since[q] <= cm_since;
 
         if (cm_hit[q])
           idle[q] <= 1'b0;
@@ -1286,7 +1287,7 @@ module tm_reasm_engine
     oldest_both = oldest_of(fetch_mask[0] | fetch_mask[1]);
   end
 
-  // A wait starts at 0 in the cycle its stamp is taken, so it is never read from the old stamp.
+  // In the cycle a queue becomes fresh its wait is taken from the commit's stamp, never the old one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wait_q         <= '0;
@@ -1302,7 +1303,7 @@ module tm_reasm_engine
         older[q] <= '0;
     end else begin
       for (int q = 0; q < NQL; q++) begin
-        wait_q[q] <= since_set[q] ? '0 : stamp - since[q];
+        wait_q[q] <= stamp - (since_set[q] ? cm_since : since[q]);
         for (int j = 0; j < NQL; j++)
           if (since_set[q])
             older[q][j] <= (j != q);

@@ -24,6 +24,7 @@ module tb_reasm;
   logic [LQID_W-1:0]              cm_qid;
   logic [POS_W-1:0]               cm_pos;
   logic                           cm_frame;
+  logic [AGE_W-1:0]               cm_since;
   logic                           lk_valid;
   logic                           lk_ready;
   logic                           lk_head;
@@ -71,6 +72,9 @@ module tb_reasm;
   logic                           ev_hdr_err;
   logic                           ev_skip;
   logic                           ev_tx_ecc;
+
+  // the packer's stamp of a commit is the stamp of its cycle here
+  assign cm_since = stamp;
 
   tm_reasm #(.SIDE(SIDE)) dut (.*);
 

@@ -31,7 +31,7 @@ module tb_xcheck;
 
   tm_reasm #(.SIDE(1'b0)) dut (
     .clk (clk), .rst_n (rst_n),
-    .cm_valid (1'b0), .cm_qid ('0), .cm_pos ('0), .cm_frame (1'b0),
+    .cm_valid (1'b0), .cm_qid ('0), .cm_pos ('0), .cm_frame (1'b0), .cm_since ('0),
     .lk_valid (lk_valid), .lk_ready (1'b1), .lk_head (lk_head), .lk_qid (lk_qid), .lk_ptr (lk_ptr),
     .lk_rsp_valid (1'b0), .lk_rsp_ptr ('0), .lk_rsp_fh_valid (1'b0), .lk_rsp_fh_offset ('0),
     .rl_valid (rl_valid), .rl_ready (1'b1), .rl_qid (rl_qid), .rl_ptr (rl_ptr),
