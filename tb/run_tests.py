@@ -98,18 +98,19 @@ def main():
         futures = [pool.submit(run_case, args.bin, c, args.out, args.timeout, args.coverage, s) for c, s in runs]
         for future in concurrent.futures.as_completed(futures):
             name, ok, detail, elapsed = future.result()
-            listed = name.split('.seed')[0] in known
+            base = name.split('.seed')[0]
+            listed = base in known
             if ok and not listed:
                 passed += 1
                 print(f'PASS  {name:28s} {elapsed:7.1f} s  {detail}', flush=True)
             elif ok and listed:
                 failed += 1
                 unexpected += 1
-                print(f'XPASS {name:28s} {elapsed:7.1f} s  passes but is listed as failing: {known[name]}', flush=True)
+                print(f'XPASS {name:28s} {elapsed:7.1f} s  passes but is listed as failing: {known[base]}', flush=True)
             elif listed:
                 failed += 1
                 expected += 1
-                print(f'XFAIL {name:28s} {elapsed:7.1f} s  {detail}  (listed: {known[name]})', flush=True)
+                print(f'XFAIL {name:28s} {elapsed:7.1f} s  {detail}  (listed: {known[base]})', flush=True)
             else:
                 failed += 1
                 unexpected += 1
