@@ -50,6 +50,9 @@ module tb_packer;
   logic     [1:0]             ch_up;
   logic                       cm_valid;
   logic                       cm_frame;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [AGE_W-1:0]           cm_since;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LQID_W-1:0]          cm_qid;
   logic [POS_W-1:0]           cm_pos;
   rb_req_t                    rb_req;
