@@ -172,7 +172,7 @@ module tm_reasm_engine
   logic [NQL-1:0]      want_fetch;
   logic [NQL-1:0]      want_ch;
   logic [NQL-1:0]      fresh;          // idle queue's first frame, until fetched to its end
-  logic [NQL-1:0]      express;        // fresh, and no whole frame waits for its egress port
+  logic [NQL-1:0]      express;        // fresh, and its egress port quiet
   logic [1:0]          port_quiet;
   logic [NQL-1:0][AGE_W-1:0] since;
   logic [NQL-1:0]      since_set;
@@ -1221,16 +1221,15 @@ module tm_reasm_engine
   assign hand_free[0] = (pending[0] == '0);
   assign hand_free[1] = (pending[1] == '0);
 
-  // A fresh queue is served as express only while its egress port has no whole frame waiting
-  // in the head buffers, because a frame queued behind others gains nothing by an early fetch,
-  // and the reads of a backlogged port would otherwise keep an old stamp and pass every new
-  // frame. The frame being sent does not count, since the next one follows it at once.
+  // A fresh queue is served as express only while its egress port sends nothing and has no
+  // frame waiting, because a frame behind a busy port gains nothing by an early fetch, and
+  // the reads of a backlogged port would otherwise keep an old stamp and pass every new frame.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       port_quiet <= '0;
     else
       for (int k = 0; k < 2; k++)
-        port_quiet[k] <= (avail[8 * k +: 8] == '0);
+        port_quiet[k] <= (port_state[k] == PORT_IDLE) && (avail[8 * k +: 8] == '0);
   end
 
   for (genvar q = 0; q < NQL; q++) begin : g_express
