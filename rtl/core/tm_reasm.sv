@@ -17,6 +17,7 @@ module tm_reasm
   input  logic [LQID_W-1:0]              cm_qid,
   input  logic [POS_W-1:0]               cm_pos,
   input  logic                           cm_frame,
+  input  logic [AGE_W-1:0]               cm_since,
 
   // chain lookups, responses in request order
   output logic                           lk_valid,
@@ -44,6 +45,12 @@ module tm_reasm
   input  logic     [1:0][REQ_ID_W-1:0]   rr_id,
   input  logic     [1:0]                 rr_last,
   input  logic     [1:0]                 ch_up,
+
+  // service order
+  input  logic [AGE_W-1:0]               stamp,
+  output logic     [1:0]                 rd_urgent,
+  output logic     [1:0][AGE_W-1:0]      rd_wait,
+  input  logic     [1:0]                 rd_taken,
 
   // egress, the two ports of this side
   output logic  [1:0][NCLASS-1:0]        pkt_avail,
@@ -142,6 +149,7 @@ module tm_reasm
     .cm_qid           (cm_qid),
     .cm_pos           (cm_pos),
     .cm_frame         (cm_frame),
+    .cm_since         (cm_since),
     .lk_valid         (lk_valid),
     .lk_ready         (lk_ready),
     .lk_head          (lk_head),
@@ -159,6 +167,10 @@ module tm_reasm
     .rd_ready         (rd_ready),
     .rd_req           (rd_req),
     .ch_up            (ch_up_q),
+    .stamp            (stamp),
+    .rd_urgent        (rd_urgent),
+    .rd_wait          (rd_wait),
+    .rd_taken         (rd_taken),
     .ring_we          (ring_we),
     .ring_waddr       (ring_waddr),
     .ring_wdata       (ring_wdata),
