@@ -221,28 +221,31 @@ last block, and then the residue's beat again once its commit arrives, and the f
 once every byte is in the head buffer. With the rest of the buffer idle nothing is ahead of
 any step.
 
-Under load a write or read of the frame can wait at three places on its channel:
+Under load the frame's requests are express. The packer stamps the queue when the frame is the
+first after the queue was idle, its bursts and its aged residue carry that stamp, and the
+commits pass it to the reassembler, whose reads of the queue carry it while the queue is fresh
+and its egress port is idle with no whole frame waiting. Every arbitration point serves express
+requests oldest stamp first and ahead of backlog requests: the packer's pick, the reassembler's
+fetch pick and the controller's front, where the urgent holding register with the largest wait
+is granted alone. A request of the frame then waits for
 
-* in the controller's engine, behind fewer than ``AHEAD_LIMIT`` (12) granted beats,
-* in the controller's round robin, behind one request of each of the three other requesters
-  for each request of its own requester,
-* in its requester. The packer's channel engine and the controller's holding register can
-  each hold a burst of another queue when the frame's burst is picked, and the packer serves
-  the frame's full beats and its aged residue before those of backlogged queues. The
-  reassembler serves a fresh queue first, but a queue is fresh only when all its committed data
-  had been fetched when the commit arrived. A block committed while the queue's previous
-  fetch is still outstanding is fetched round robin with up to 15 other queues of the side.
+* the beats granted before its requester became the oldest urgent one, fewer than
+  ``AHEAD_LIMIT`` (12) waiting plus the burst just granted, 11 + 32 = 43 beats,
+* one burst of another queue in its own requester, 32 beats, which the front serves at the
+  frame's age. The reassembler hands over at most one read per channel that the front has not
+  granted, and the packer's channel engine holds at most one burst,
+* the express requests of frames stamped before it.
 
-A request that reaches the controller's holding register has at most 11 + 4 x 32 = 139 beats
-ahead (SDRAM page). One with two bursts of other queues ahead in its requester waits for two
-more rounds, 11 + 32 + 2 x (32 + 3 x 32) = 299 beats, 9.9 us. A reassembler fetch behind 15
-other queues and the holding register waits for 16 rounds, 11 + 16 x 128 = 2,059 beats,
-68 us. The unit test measured 141 of the 146 beats that it allows a single request in the
-holding register (``bound``, seed 1).
+That is 75 beats, 2.5 us, for each of the frame's own requests, plus the older frames' work.
+The frames stamped before it are at most the three that the classifier passed ahead of it, one
+per other port, each 48 beats written and 48 read on a channel, 3 x 96 beats or 9.5 us of the
+channel. The channel works on them while the frame waits in the classifier and is transferred,
+so at most 9.5 - 5.76 - 0.64 = 3.1 us of it is left. The unit test of the front measured 37 of
+the 43 beats beyond the older bursts (``age_order``, seed 1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 52 16 16 16
 
    * - Step
      - Rest idle
@@ -260,53 +263,52 @@ holding register (``bound``, seed 1).
      - 1.92
      - 0.64
      - 0.64
+   * - work of the older frames left on the channel
+     - 0
+     - 3.1
+     - 3.1
    * - block two ahead on the last block's channel: wait, burst, commit
      - 0
-     - 9.9 + 1.06 + 0.3
-     - 9.9 + 1.06 + 0.3
+     - 2.5 + 1.06 + 0.3
+     - 2.5 + 1.06 + 0.3
    * - last full beats: wait, burst
      - 1.06
-     - 9.9 + 1.06
-     - 9.9 + 1.06
+     - 2.5 + 1.06
+     - 2.5 + 1.06
    * - residue: commit of the full beats, wait, one beat
      - 0.3 + 0.03
-     - 0.3 + 9.9 + 0.03
-     - 0.3 + 9.9 + 0.03
+     - 0.3 + 2.5 + 0.03
+     - 0.3 + 2.5 + 0.03
    * - write performed, commit, crossings
      - 0.3
      - 0.3
      - 0.3
-   * - reader: last block, wait behind the side's other queues, burst
+   * - reader: last block, wait, burst
      - 1.06
-     - 68 + 1.06
-     - 68 + 1.06
-   * - reader: residue beat again (the queue is fresh by then), wait, one beat
+     - 2.5 + 1.06
+     - 2.5 + 1.06
+   * - reader: residue beat again, wait, one beat
      - 0.03
-     - 9.9 + 0.03
-     - 9.9 + 0.03
+     - 2.5 + 0.03
+     - 2.5 + 0.03
    * - egress: 24 beats at one per 2 cycles before the MAC starts, preamble
      - 1.0
      - 1.0
      - 1.0
    * - **total**
      - **5.8**
-     - **119**
-     - **119**, plus the wait in its own receive FIFO
+     - **27.2**
+     - **27.2**, plus the wait in its own receive FIFO
 
 The rest-idle column meets the budget, and the loaded columns do not. Their worst alignment
-needs every other requester of a channel to offer a 32-beat burst in every round at each wait
-in turn, and the reader's 68 us needs 15 other queues of the frame's side with data to fetch
-on that channel. That is possible under overload, where every requester is backlogged, and at
-the rated load nothing in the design excludes it, although the channels are then busy for
-only 64% of their cycles. A bound within the budget needs an idle queue's requests to pass
-the bursts of backlogged queues in the requesters' registers, in the reassembler's round robin
-and in the controller's round robin, which the design does not do, so the target is not met at
-the worst alignment under load.
-
-The controller's beat limit removed the longest of these waits. Before it a request could
-also wait behind up to 16 bursts in the command FIFO, about 16 us of reads, on top of the
-others. The measured figures (``runs/sdram_request_latency.md``, 150 probes on each of four
-seeds) are far below the derived bound but above the budget in the tail.
+needs a burst granted just ahead of each of the five waits in the table and a
+burst of another queue in each of its requesters at that moment, on top of three long frames
+that arrived together just before it. The older frames are counted only from the classifier.
+A frame whose reads waited behind a busy port becomes express again with its old stamp once the
+port is idle, and its reads then also count as older work, which the table does not bound. So
+the target is not met at the worst alignment under load. The measured figures
+(``runs/sdram_request_latency.md``) are below the budget on the cases' own seeds and over it on
+2 of 3,600 probes at seeds 1 to 3, by up to 0.42 us.
 
 The MAC's start level of 24 beats costs 0.96 us, because the reassembler feeds a port one beat
 every two cycles, and a lower level would trade latency for underrun margin. Under overload

@@ -486,13 +486,17 @@ row that names another run gives that run's figures. A row whose test has not ru
        one burst ahead per step.
      - high
      - The controller grants a request only while fewer than 12 granted beats wait to be
-       performed, which bounds its backlog. The waits in the requesters and the round robins
-       are not bounded, and the budget derived again from the request path gives 119 us at
-       the worst alignment under load. Not met.
+       performed. An idle queue's requests are express and served oldest first at the
+       packer, the reassembler and the controller, where the urgent holding register with the
+       largest wait goes alone, and a reassembler channel hands over one read at a time. The
+       budget derived from this request path gives 27.2 us at the worst alignment under
+       load. Not met.
      - ``latency_rated_probes`` fails on b9673b1 and passes after the limit;
-       ``latency_overload_probes`` (3 of 100 over 20 us, 21.4 us at worst) and
-       ``full/latency_overload_probes_long`` (23 of 600, 29.4 us) still fail and are listed
-       known failures; SDRAM unit test ``bound`` (``runs/sdram_request_latency.md``).
+       ``latency_overload_probes`` and ``full/latency_overload_probes_long`` fail on 8cee685
+       (3 of 100 and 23 of 600 over 20 us, up to 29.4 us) and pass on aa6955a (18.08 and
+       17.45 us at worst); ``full/latency_overload_probes_seed1`` keeps one probe at 20.42 us
+       and is a listed failure; SDRAM unit tests ``bound`` and ``age_order``, packer
+       ``age_order``, reassembler ``age`` (``runs/sdram_request_latency.md``).
    * - 48
      - The SDRAM read hold request was a decode of two state bits feeding a synchronizer in
        ``clk_sdram``, which could pulse low between ``H_REQ`` and ``H_HELD`` and let a READ

@@ -723,7 +723,8 @@ packers (``FLUSH_TIME`` 0xffff), so that the probe's residue waits the whole flu
 outside CI because that is not the reset setting.
 
 ``full/latency_rated_probes_long`` and ``full/latency_overload_probes_long`` are the two
-probe cases with 600 probes each.
+probe cases with 600 probes each, and ``full/latency_overload_probes_seed1`` is the overload
+case at seed 1, whose traffic meets alignments that seed 82 does not.
 
 The full-length runs (``make test-full``) are ``full_1518`` and ``full_64`` (1,518-byte and
 64-byte frames at 625 Mb/s a port over all 32 queues in turn, 20 ms), ``full_lockstep_2q``
@@ -1041,10 +1042,10 @@ Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/known_fail.txt`` lists the cases that are known to fail, with their reasons. On this
-RTL it holds ``latency_overload_probes`` and ``full/latency_overload_probes_long``, whose
-probes pass 20 us because an idle queue's requests can wait behind other queues' bursts in the
-packer, the reassembler and the SDRAM controller (``runs/sdram_request_latency.md``).
-On 1.0 it held ``poison_overflow`` and ``hdr_corrupt_seg_end``
+RTL it holds ``full/latency_overload_probes_seed1``, the overload probes at seed 1, whose
+probe 59 takes 20.42 us because none of its reads was served as express
+(``runs/sdram_request_latency.md``). On 1.2 it held ``latency_overload_probes`` and
+``full/latency_overload_probes_long``, which pass with the express service. On 1.0 it held ``poison_overflow`` and ``hdr_corrupt_seg_end``
 (``runs/integrity_cases.md``), which pass with the fixes of rows 26 and 27 of the design
 review, and after the release run of 1.1 ``rx_reset_busy`` and ``shape_reset_rx_3``, which pass
 with the fix of row 42 (``runs/rx_reset_busy.md``). On 1.1 it also held

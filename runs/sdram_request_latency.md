@@ -254,3 +254,114 @@ Three attempts missed the target: the beat limit (kept), the residue with the la
 a longer fresh state (c16feb0, withdrawn), and urgent requests (8eafc30, withdrawn). The
 release keeps the beat limit, which bounds the controller's backlog, and the latency target
 stays open with its derived bound of 119 us and the measured figures of the release run.
+
+## Attempt 4: express requests served oldest first
+
+Attempt 4 is merged in aa6955a (branch commits from 85018b2 to 2df1a07) and is the RTL of the
+release run that follows it.
+
+### Where the time went at 8cee685
+
+Every probe of `full/latency_overload_probes_long` (600) and both rated cases was traced with
+`$display` lines under a `LAT_TRACE` define (kept outside the tree), and each probe's latency was
+split along its gating chain; the parts add up to the measured latency on all 600 probes. Over
+the 69 probes above 18 us (mean 20.0 us), 13.8 us lay between a request's hand-over and its
+completion: 4.2 us of reads and 2.7 us of writes waiting in the front's holding register for the
+round robin, 2.7 us getting into the holding register (reads of other queues of the same side
+queued in the far channel's two-stage slice), and 4.2 us of bursts being performed. The two
+slowest probes (29.42 and 25.43 us) each waited behind one or two such reads in the slice. The
+reassembler's round robin was rarely in the way (0 other fetches first in 175 of 192 reads).
+
+### Change
+
+* Express requests: the packer stamps a queue (`stamp`, 8 bits, one step per 16 clk_core
+  cycles) when it becomes fresh or its residue ages; its first frame's bursts and aged residue
+  are express, picked oldest first, and each channel reports `wr_urgent` and the oldest
+  `wr_wait`. Commits carry the stamp (`cm_since`) to the reassembler, where a fresh queue keeps
+  it until a fetch reaches the committed frame end, and is express while its egress port is idle
+  with no whole frame waiting. Fetches take the oldest express queue first, and each channel
+  reports `rd_urgent` and `rd_wait`.
+* The front grants only the urgent holding register with the largest wait while any is urgent,
+  and otherwise runs the round robin. A reassembler channel hands over a read only when the
+  front has granted the previous one (`rd_taken`), so no other read of the side queues in the
+  slice ahead of an express read.
+
+### Steps and probes
+
+Probe cases at their own seeds (`full/*_long`: 600 probes; CI cases: 100). Figures in us.
+
+| RTL | `rated_probes_long` max / mean | `overload_probes_long` max / mean / over 20 |
+|---|---|---|
+| 8cee685 (release 1.2) | 19.29 / 11.95 | 29.42 / 14.21 / 23 |
+| deaebe1 (oldest first, the three units merged) | 19.59 / 11.50 | 25.22 / 13.41 / 13 |
+| 2e310b2 (express only with the egress port quiet) | 19.24 / 11.20 | 23.77 / 11.78 / 2 |
+| 4b2bd20 (commit stamp, fresh to the frame end), RTL of aa6955a | 18.86 / 11.13 | 17.45 / 11.50 / 0 |
+
+A trace of deaebe1 showed side 0's reads winning the front with a wait of 210 steps (67 us):
+a queue stays fresh until its frame is fetched, and one whose egress port was busy kept its
+stamp that long, so the side-0 reads and, behind them, the side-0 writes aged past every new
+frame.
+Gating express by the egress port removed that. A trace of 2e310b2 showed the two remaining
+slow probes losing express in the middle of their frame: the beat count to the commit saturates
+at 32, so a block-aligned fetch with more committed behind it counted as reaching the frame
+end and cleared the queue's fresh state (fc93168). At the same step the probe's reads still
+took their age from the first commit, several microseconds after the frame's writes, so writes
+of frames that arrived later went first; the commit now carries the packer's stamp (4b2bd20).
+
+The RTL of aa6955a at seeds 1 to 3 (`tb/run_tests.py --seeds 3`, 3,600 probes in the long cases):
+
+| Case | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| `latency_rated_probes_long` max / mean | 19.25 / 11.18 | 19.85 / 11.11 | 18.51 / 11.02 |
+| `latency_overload_probes_long` max / mean / over 20 | 20.42 / 11.70 / 1 | 20.18 / 11.56 / 1 | 17.51 / 11.50 / 0 |
+
+Two of the 3,600 probes are over 20 us. The trace of the 20.42 us probe (overload, seed 1,
+probe 59) shows none of its reads served as express, and they waited behind 44, 52 and 79 beats
+of other requests. The trace does not record the port state or the queue's idle flag; the
+likely cause is that port 3 was still sending the previous probe, which is the case the next
+step addressed. Counting the frame being sent as quiet (babd06e,
+withdrawn in 11969b4) gave 4 of 3,600 over, up to 21.60 us, because the reads of backlogged
+ports then became express between frames. `latency_overload_probes_seed1` keeps the miss in the
+tree as a listed failure.
+
+### Unit tests
+
+* SDRAM (`make -C tests/unit/sdram test`): `age_order`, 1,019 grants while urgent requesters
+  waited, every one to the largest wait, the worst urgent request 135 of its 171-beat bound and
+  37 of 43 beats beyond the older urgent bursts; `urgent_read_taken`, 2,176 and 2,081 pulses
+  matching the read grants of each side. Efficiency 97.7% (32 beats alternating), 97.6% (four
+  requesters), 86.0% (4 beats), 51.6% (single beats), seed 1. Seeded bugs: round robin
+  restored, age order removed, urgent not strict, `rd_taken` sides swapped or from writes, each
+  caught.
+* Packer (`make -C tests/unit/packer`): `age_order`, 80 picks checked at seed 1, 45 with another
+  first burst waiting; `wr_urgent` and `wr_wait` checked every cycle with exact delays. Five
+  seeded bugs caught.
+* Reassembler (`make -C tests/unit/reasm`): `age` (oldest fresh first, urgent flags and waits,
+  a four-read fresh frame urgent until each read arrives), `chdrop_held` (16 channel drops with
+  ungranted reads, no fetch lost), and the hand-over limit checked in every test. Ten seeded
+  bugs caught. The three integration fixes above (port gating, saturated distance, commit
+  stamp) were found by the traces and are checked by the probe cases.
+
+### Out of context
+
+| Unit | Commit | clk_core (MHz), seed 1 / 2 | LUT4 |
+|---|---|---|---|
+| `tm_sdram_ctrl` | c5efbfb | 96.05 / 97.02 (clk_sdram 170.39 / 168.35) | 3,959 (3,819 before) |
+| `tm_packer` | e6a9f4c | 76.56 / not run | 9,766 (8,325 before) |
+| `tm_reasm` | 522b064 | 72.30 / 71.91 | 8,007 (6,353 before) |
+
+The whole design went from 50,130 to 56,203 LUT4 in synthesis. Most of the growth is the order
+matrices and their "oldest of a set" lookups, four in each packer and five in each reassembler.
+
+### Not checked
+
+* The derived bound (`doc/budgets.rst`) is 27.2 us at the worst alignment under load, so the
+  target is not met by derivation, and 2 of 3,600 probes at other seeds miss it by up to 0.42 us.
+* No probe case drives several idle queues of one port, or an idle queue whose port is busy with
+  another queue's frames.
+* The front's round robin can starve one side's write when write data arrive slower than the
+  SDRAM takes them (found in a probe of the SDRAM unit testbench at a third of the core rate);
+  the packers supply data at the core rate, and no chip case shows it.
+* A read resent during a channel stop is not counted against the hand-over limit, so after a
+  reset one extra read can pass behind an ungranted one (`chdrop_held` counts 4, 3 and 0 at
+  seeds 1 to 3).
