@@ -154,18 +154,29 @@ Timing and size:
 
 Function and verification:
 
-- The 20 us latency of a 1,518-byte frame on an idle queue is not met under load. Its
-  requests can wait behind other queues' bursts in the packer's channel engine, in the SDRAM
-  controller's holding registers and round robin, and in the reassembler's round robin. The
-  controller now grants only while fewer than 12 granted beats wait to be performed, which
-  took the command FIFO's backlog out of the path, but the budget derived again from the
-  request path gives 119 us at the worst alignment under load (`doc/budgets.rst`). Three
-  attempts missed the target: the beat limit (kept), the residue taken with the last burst
-  with a longer fresh state at the reassembler, and urgent requests for an idle queue's frame,
-  which made the rated-load probes worse because under load most other queues empty between
-  frames and are urgent too (`runs/sdram_request_latency.md`). A bound within 20 us needs an
-  idle queue's requests to overtake requests already handed over and a limit on urgent
-  traffic, which are larger changes. The measured figures are in the status table.
+- The 20 us latency of a 1,518-byte frame on an idle queue is not met at every alignment
+  under load. An idle queue's requests are now express and served oldest first at the packer,
+  the reassembler and the SDRAM controller, and the probe cases pass at their own seeds, but
+  at seeds 1 to 3 two of 3,600 probes took 20.42 and 20.18 us, and
+  `full/latency_overload_probes_seed1` is a listed failure. The budget derived from the request
+  path gives 27.2 us at the worst alignment under load (`doc/budgets.rst`), because each of the
+  frame's five serial requests on a channel can still wait behind a burst granted just before
+  it and a burst of another queue in its own requester. Four attempts are recorded in
+  `runs/sdram_request_latency.md`; the first (beat limit) and the fourth (oldest-first express
+  service) are in the RTL.
+- Express reads need the egress port idle with no whole frame waiting. A frame that arrives
+  while its port still sends the previous frame is served as backlog until the port is idle,
+  which is the likely cause of the 20.42 us probe; treating the frame being sent as idle made
+  the reads of backlogged ports express between frames and gave 4 of 3,600 probes over 20 us.
+  No case drives several idle queues of one port at once.
+- The express service added about 6,100 LUT4 (50,130 to 56,203 in synthesis), mostly the order
+  matrices of the packers and reassemblers.
+- The SDRAM front's round robin can starve one side's write when its write data arrive slower
+  than the SDRAM takes them, seen in the SDRAM unit testbench at a third of the core rate. The
+  packers supply data at the core rate and no chip case shows it.
+- A read resent during a channel stop is not counted against the reassembler's limit of one
+  ungranted read per channel, so after a channel reset one extra read can be handed over behind
+  an ungranted one (`chdrop_held` counts 4, 3 and 0 at seeds 1 to 3); nothing is lost.
 - The latency probe cases: the CI rated-load case uses seed 2, chosen because it showed a
   probe over 20 us before the beat limit. In the overload case ports 0 to 2 at line rate sent
   no XOFF in 46 ms, so it loads the SDRAM rather than pausing them, and the case does not
