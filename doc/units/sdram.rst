@@ -4,8 +4,8 @@ SDR SDRAM controller
 Each SDRAM channel has its own controller (``tm_sdram_ctrl``, parameter ``CHANNEL``), in
 front of one x32 128-Mbit SDR device (4 banks x 4,096 rows x 256 columns, -6 grade rated
 for 166 MHz, run at 125 MHz with CAS latency 3). The controller takes requests from the two packers and the two
-reassemblers in ``clk_core``, arbitrates them round robin into one command FIFO, and serves
-them strictly in that order in ``clk_sdram``. Write data follow their request through a
+reassemblers in ``clk_core``, arbitrates them into one command FIFO, and serves them strictly
+in that order in ``clk_sdram``. Write data follow their request through a
 write-data FIFO, and read beats and write completions come back through two more FIFOs. All
 four are ``tm_afifo`` cells (16 entries, register files), so the controller uses no block
 RAM.
@@ -13,7 +13,7 @@ RAM.
 =================== ============== ==================================================================
 Part                Clock          Job
 =================== ============== ==================================================================
-``tm_sdram_front``  ``clk_core``   request holding registers, round robin, write-data check, read
+``tm_sdram_front``  ``clk_core``   request holding registers, arbitration, write-data check, read
                                    check-bit regeneration, completion routing, channel state, read hold
 ``tm_sdram_poison`` ``clk_core``   poison table, eight beat addresses with a flag per 64-bit half
 ``tm_sdram_regs``   ``clk_core``   registers and counters (:doc:`../regs/sdram`)
@@ -28,8 +28,9 @@ Requests
 --------
 
 Each requester port has a one-request holding register, and ``wr_ready`` / ``rd_ready`` is
-high while it is empty and ``ch_up`` is high. The round robin over {write 0, write 1, read 0,
-read 1} moves one request per cycle into the command FIFO. A write is picked only when the
+high while it is empty and ``ch_up`` is high. One request per cycle moves into the command
+FIFO, picked by a round robin over {write 0, write 1, read 0, read 1} unless a requester has
+flagged an urgent request (next section). A write is picked only when the
 previous write's data beats have all been taken, so the write-data FIFO holds beats in the
 order of the write commands, and ``wd_ready`` is high only for the side whose write is being
 fed. Each beat is registered, checked one 64-bit half at a time with ``tm_secded_fix`` and
@@ -37,7 +38,7 @@ written corrected with its byte enables. Uncorrectable beats are written as they
 and reported on ``ev_wecc``. Read beats are given new check bits with ``tm_beat_ecc_enc`` on
 their way out.
 
-The round robin grants only while fewer than ``AHEAD_LIMIT`` (12) granted beats wait to be
+The front grants only while fewer than ``AHEAD_LIMIT`` (12) granted beats wait to be
 performed. The count is kept in ``clk_core``: a read's beats from its grant until they are back
 through the read-data FIFO, and a write's beats from its grant until the SDRAM side has taken
 them from the write-data FIFO (owed beats, the staged beat and the FIFO's write-side level). The
@@ -74,13 +75,54 @@ as without it (``runs/sdram_request_latency.md``).
 A request that enters its holding register waits for its own requester's previous request,
 fewer than 12 beats granted before that one, and at most one request of each other requester,
 so it has at most 11 + 4 x 32 = 139 beats ahead of it on its channel. The unit test's
-``bound`` case checks this bound on every request under saturated traffic.
+``bound`` case checks this bound on every request under saturated traffic. The bound holds
+while no requester is urgent. Otherwise a request also waits for every urgent burst granted
+meanwhile, and that number has no fixed limit.
 
 Read beats and completions are taken from their FIFOs every cycle and passed on only while
 ``ch_up`` is high. A read beat spends one cycle in a return register while the poison table
 looks up its address, so ``rr_valid`` follows the read-data FIFO by two core cycles. The
 completion of a write leaves the SDRAM side one cycle after its last WRITE command, so a read
 taken after ``wc_valid`` is behind the write in the command FIFO and sees its data.
+
+Urgent requests
+---------------
+
+A 1,518-byte frame of an idle queue is written in about four bursts and read in about four,
+one after another, and behind the round robin each of them can wait for a request of every
+other requester. The packers and reassemblers therefore mark the requests of idle queues as
+express, stamp each with the time its queue became express, and report per channel whether
+one is waiting (``wr_urgent``, ``rd_urgent``) and the wait of the oldest (``wr_wait``,
+``rd_wait``). The stamps, the flags and
+their delays are given in :doc:`../unit_interfaces`.
+
+A holding register is urgent when it is full and its requester's flag is high. While any
+holding register is urgent, only the urgent one with the largest wait may be granted, and
+equal waits go in round-robin order from the last grant. The flag covers the requester's
+express requests that are still behind its holding register, so a backlog request in that
+register inherits the oldest wait and clears the way for them. The rule is strict. While the
+chosen register is held back by its requester's write data, by the beat limit or by a full
+command FIFO, nothing else is granted, because any burst granted then would be performed
+ahead of it. With no urgent holding register the round robin over all four applies, and its
+pointer moves with every grant, urgent or not.
+
+For example, read 0 holds a fresh queue's read with wait 40, write 1 an express burst with
+wait 12, and write 0 and read 1 hold backlog requests. Read 0 is granted first, then write 1,
+and then the round robin goes on after write 1. Had write 1 held a backlog burst while its
+packer kept an express burst with wait 50 behind it, write 1 would have reported wait 50 and
+gone first.
+
+The four flags and the order of the four waits (twelve 8-bit compares, kept as a 4 x 4 bit
+matrix) are registered in the front, so the compares stay off the grant path and the
+arbitration sees both one cycle late. Waits are compared unsigned, and a wait that has
+wrapped only changes the order, never the data. ``rd_taken`` pulses for a reassembler side in
+the cycle its read is granted, which the reassembler needs for its limit of one ungranted read
+per channel (:doc:`reasm`).
+
+An urgent request waits from its hand-over to its grant for fewer than ``AHEAD_LIMIT`` beats
+granted before it, the burst of the last grant, and the bursts granted meanwhile to urgent
+requesters with a larger or equal wait, so for at most ``AHEAD_LIMIT`` - 1 + 32 = 43 beats
+plus those bursts.
 
 Poison table
 ------------
@@ -334,8 +376,9 @@ The costs around a burst of *n* beats (4*n* data cycles) in this controller are:
   this happens to about one request in four, 1.6 cycles per burst on average.
 * Refresh: four refreshes every 62.4 us under load, about 41 cycles per 7,800, 0.5%.
 
-With all four requesters busy the round robin gives two writes then two reads, two
-turnarounds per four bursts, 1.25 cycles per burst.
+With all four requesters busy and none urgent the round robin gives two writes then two
+reads, two turnarounds per four bursts, 1.25 cycles per burst. The urgent order can give more
+turnarounds, which the unit test has not measured.
 
 ================================= ============ ============ ============== ==================
 Traffic                           Burst        Derived      Measured       Busy at 2.5 Gb/s
@@ -351,7 +394,7 @@ The derived column is 4*n* / (4*n* + *t* + 1.6) less 0.5% of refresh, with *t* =
 turnaround cycles per burst for four requesters and 2.5 for strict alternation, and the last
 column is the data share needed divided by the derived efficiency. The measured figures are
 higher because the test's pool of ten segments gives fewer row changes than one in four.
-Measured figures are from the unit test (``make efficiency``, seed 1, commit 02afb28), saturating requesters over 200 us, random banks and
+Measured figures are from the unit test (``make efficiency``, seed 1, commit 02afb28), saturating requesters over 200 us, none urgent, random banks and
 rows from a pool of ten segments, ``SD_DATA`` / ``SD_BUSY``. The test fails if the 32-beat
 cases fall below 95% or the 4-beat case below 80%. The burst sizes for real traffic come from
 the packers and reassemblers, and only the full-length runs can confirm them.
@@ -375,7 +418,8 @@ block RAMs             0
 
 The worst ``clk_sdram`` paths are the registered row compare, the command FIFO pop and the
 capture latency tap, each with six to nine logic cells (LUTs and carry cells). The ``clk_core`` limit is the round
-robin into the command FIFO and the request counters. The crossing from ``clk_sdram_rd`` is
+robin into the command FIFO and the request counters. The build predates the urgent order,
+and the front with it has not been built out of context. The crossing from ``clk_sdram_rd`` is
 not in this build, because its source is the input register in the FPGA top.
 
 Unit tests
@@ -391,27 +435,47 @@ random requests with random byte enables and stalls, and a reference memory chec
 read word, id, last flag and check bit. ``make test`` runs lint (Verilator and slang), a
 four-state Icarus run and the tests below, and ``make mutants`` runs the seeded bugs.
 
-=============== ==================================================================================
-Test            Checks
-=============== ==================================================================================
-``random``      400 us of traffic from both sides, then every written block read back
-``reset``       soft reset four times in traffic (once held 300 us), an access in the first cycle of
-                ``ch_up``, nothing delivered while it is low, contents kept, read back
-``core_reset``  the same with ``rst_core_n`` alone
-``board_reset`` board reset in traffic, power-up sequence again, first-cycle access
-``ecc``         single and double errors injected into write beats, corrected data, counters, ``ev_wecc``,
-                poisoned check bits on read against a reference table, lost marks counted
-``poison``      poisoned halves read back, a bad rewrite joining its beat's entry, clean, partial and
-                half rewrites, 20 bad beats for 6 free entries, ``POISON`` counts, table kept through a
-                soft reset and cleared by a core reset
-``capture``     phase and latency sweep under the read hold, then eight phase steps in traffic
-``efficiency``  the figures in the table above
-``bound``       all four requesters saturated with 16 requests outstanding each, 32-beat and then
-                random bursts, every request completed within 139 beats of other requests after
-                it was accepted, plus 7 beats for its completion or last beat to come back
-``refresh``     refresh counts idle and saturated at 15.6 and 7.8 us, at most five intervals owed
-``xcheck``      Icarus: no unknown control output or pin from 100 ns after reset until ``ch_up``
-=============== ==================================================================================
+===================== ============================================================================
+Test                  Checks
+===================== ============================================================================
+``random``            400 us of traffic from both sides, then every written block read back
+``reset``             soft reset four times in traffic (once held 300 us), an access in the first
+                      cycle of ``ch_up``, nothing delivered while it is low, contents kept, read back
+``core_reset``        the same with ``rst_core_n`` alone
+``board_reset``       board reset in traffic, power-up sequence again, first-cycle access
+``ecc``               single and double errors injected into write beats, corrected data, counters,
+                      ``ev_wecc``, poisoned check bits on read against a reference table, lost marks
+                      counted
+``poison``            poisoned halves read back, a bad rewrite joining its beat's entry, clean,
+                      partial and half rewrites, 20 bad beats for 6 free entries, ``POISON`` counts,
+                      table kept through a soft reset and cleared by a core reset
+``capture``           phase and latency sweep under the read hold, then eight phase steps in traffic
+``efficiency``        the figures in the table above
+``bound``             all four requesters saturated with 16 requests outstanding each and none urgent,
+                      32-beat and then random bursts, every request completed within 139 beats of
+                      other requests after it was accepted, plus 7 beats for its completion or last
+                      beat to come back
+``age_order``         all four requesters saturated with 32-beat bursts, and in each of 300 rounds two
+                      or three of them given an urgent request, with waits at least 20 stamps apart.
+                      In the second half the write data come at a third of the core rate and both
+                      writers are the oldest, so an urgent write is held back by the other side's
+                      write data. Every grant made while an urgent register waits must go to the
+                      largest wait, and every urgent request must be granted within the bound given
+                      under urgent requests
+``urgent_read_taken`` 1,600 us of random traffic with stalls and one request in four urgent. Every
+                      ``rd_taken`` pulse must match a read grant of its side, seen at the ready
+                      outputs, and each side's pulses must add up to its completed reads
+``refresh``           refresh counts idle and saturated at 15.6 and 7.8 us, at most five intervals
+                      owed
+``xcheck``            Icarus: no unknown control output or pin from 100 ns after reset until
+                      ``ch_up``, with the urgent inputs tied low and ``rd_taken`` among the outputs
+===================== ============================================================================
+
+In ``age_order`` (``make age_order``, commit 242f836) 384 grants were made with two or more
+urgent registers waiting, and the longest wait of an urgent request was 135 beats against its
+bound of 171 (43 plus 128 beats of older urgent bursts). In ``urgent_read_taken``
+(``make urgent_read_taken``, commit 655e50f) the two sides had 2,176 and 2,081 read grants,
+each matched by one ``rd_taken`` pulse and one completed read.
 
 The engine's assertions (every command against its full condition, and the registered row
 compare against the direct one), the read path's check that no READ address slot is written
@@ -451,6 +515,13 @@ changes nothing, because the drain ends only after the last write beat, when eve
 already be precharged, so the precharge of all banks goes out in the same cycle. A tRCD of
 2 cycles changes nothing either, because a bank machine takes an ACTIVE a cycle late and
 holds its flag low in between, so no READ or WRITE can follow an ACTIVE sooner than 3 cycles.
+
+Five more seeded bugs cover the urgent order. ``age_order`` runs on the grant of the round
+robin alone (``age_round_robin``), on a wait order that is always empty (``age_unordered``) and
+on a grant to another register while the first urgent one is held back (``age_lenient``).
+``urgent_read_taken`` runs on ``rd_taken`` of the wrong side (``taken_side``) and on a pulse for
+write grants (``taken_writes``). Only ``age_lenient`` has a recorded result, caught by
+``age_order`` at commit 242f836, and the other four have no failure line on record.
 
 Not covered here: the ``clk_sdram_rd`` to ``clk_sdram`` transfer against routed delays (it
 needs the FPGA top), the pin-level timing of the real part, a read and a later write of the
