@@ -13,7 +13,8 @@ Part                         Job
 ``tm_packer_align``          input register, byte offset per queue, check, rotate, merge
                              with the residue, new check bits, ring write
 ``tm_packer_seg``            segment allocation ahead of the aligner, first-header writes
-``tm_packer_writer``         burst selection, two channel engines, retries, commits, credits
+``tm_packer_writer``         burst selection, service order, two channel engines, retries,
+                             commits, credits
 staging ring                 ``tm_sram_1c`` 2,048 x 144, CODE 1, ``MEM_PK_STAGE0`` + ``SIDE``
 ``tm_packer_fifo``           register-file FIFO with a registered head (data, first headers)
 ``tm_packer_arb``            round-robin arbiter (bursts per channel, commits)
@@ -122,6 +123,7 @@ engine is free, in this order:
 1. a lost request of that channel, sent again unchanged,
 2. an aged residue with no full beats ahead of it (a one-beat burst with the residue),
 3. the first frame of a queue that was idle (no full beats waiting, nothing outstanding),
+   oldest first (see service order below),
 4. full beats, round robin over the queues,
 5. the residue of a queue that has had no input for the flush time (``FLUSH_TIME``), only when
    nothing else is waiting for that channel.
@@ -154,13 +156,51 @@ the residue file and the staged position on the same edge. The residue data then
 ring's two-cycle latency in registers. The testbench checks that ``rvalid`` comes exactly
 where the writer expects it.
 
+Service order
+-------------
+
+The bursts of an idle queue's first frame and of an aged residue are express. The pick above
+puts them ahead of full beats, and the controllers serve them ahead of backlog requests, oldest
+first (:doc:`sdram`). A queue copies the age stamp (``stamp``, see :doc:`../unit_interfaces`)
+into its ``since`` register when it becomes express. That is when a beat is staged for it while
+it has no full beats, no write outstanding and no burst in the send stages, which starts its
+first frame, or when the age check finds its residue aged. A queue that is already express when
+its residue ages keeps the older stamp.
+
+The stamp steps only every 16 cycles, so several queues often hold the same one. An order
+matrix over the 16 queues (its upper triangle, 120 flops) records which of every two queues
+became express first, and the same captures update it. Of two queues that capture in one cycle
+the lower-numbered one counts as older. The oldest member of a set of queues is the one that no other member
+precedes, found without comparing stamps.
+
+Within the first-frame class the pick takes the oldest candidate of the channel. The oldest
+candidate is registered a cycle ahead as a hint, to keep the age order off the pick path, and
+it is taken only while it is still a candidate, otherwise the round robin picks. Aged residues
+stay ahead of first frames whatever their age. A fresh queue's burst that the pick takes in the
+full-beat class, before the frame's end is staged and before a block is full, is express as
+well. Its flag is looked up in the size stage, where the queue number is a register.
+
+Each channel reports its express bursts to the controller (``wr_urgent``, ``wr_wait``). A burst
+counts from the moment it is a candidate, through the pick, size and fire stages, and in its
+slot until the controller reports it performed. The set of such queues is registered, and
+``wr_urgent`` and ``wr_wait`` (the stamp less the ``since`` of the oldest member) are
+registered from it, so both follow the writer's state by two cycles. A channel whose copy of
+``ch_up`` is low reports nothing. Backlog bursts are never urgent, but the flag covers express
+bursts still waiting behind a backlog request in the controller's holding register, which is
+then served first.
+
 Commits and credits
 -------------------
 
 A done slot retires when the other slot of its queue is free or holds the younger request.
 One queue retires per cycle, round robin. The committed position moves to the end of the
 retired request (``cm_*``), with ``cm_frame`` set when the new position is the staged
-position and no frame is open there, that is when it ends a frame. The beats that this
+position and no frame is open there, that is when it ends a frame. ``cm_since`` carries the
+queue's ``since`` while the queue is still fresh or has another express burst not yet
+performed, and the current stamp otherwise. The reassembler takes it as the age of a queue
+that the commit makes fresh there, so the first commit of a frame written in several bursts
+gives the frame's reads the age of its arrival here. A frame written in one burst is no longer
+fresh when that burst commits, and its reads take the stamp of the commit. The beats that this
 completes are returned as credit
 (``cr_*``, 1 to 32 beats, in the same cycle). For example, a queue with a 32-beat write to
 channel 0 and a younger write to channel 1 that completes first commits nothing until channel
@@ -230,6 +270,9 @@ Flip-flops                   4,271
 DP16KD                       16
 ============================ =============================================================
 
+The table predates the service order. With it (commit e6a9f4c) seed 1 reached 76.6 MHz with
+9,766 LUT4 (nextpnr), against 75.7 MHz and 8,325 LUT4 without it. Only seed 1 is on record.
+
 On seeds 1 to 3 the critical path is inside the staging ring's wrapper (on seeds 2 and 3 from
 the DP16KD read output through the SECDED correction). On seed 4 it is the writer's pick
 stage, from the registered candidate vectors through the class choice and the round robin into
@@ -268,6 +311,9 @@ Test                 Case
                      then 24 resets of 1 to 20 cycles while a write request waits for its ready
 ``aged``             queues 1 to 15 backlogged on slow channels, a 1,099-byte and a 300-byte frame
                      to queue 0
+``age_order``        eight queues backlogged against a controller that holds ``wr_ready`` low for
+                     150 to 400 cycles after each request, and first frames on the eight idle
+                     queues in shuffled order, ten rounds
 ``idle_flush``       single frames on an idle buffer, each committed within the flush time plus
                      the write
 ``regs``             register reset values and writes, error counts, staging memory injection
@@ -293,9 +339,26 @@ residue must be written within 204 cycles of the later of its age and that commi
 scan, the pipeline and one burst ahead). The age is the flush time for the long frame and the
 flush limit for the short one, whose residue must not go out before the limit.
 
+In ``age_order`` the testbench steps ``stamp`` as the chip does and follows each idle queue's
+frame from its header to the completion of its last burst. A frame ends on a beat inside one
+block, so it goes in one burst, or in two when the round robin takes its first full beats
+before its end is staged. The test fails when a first burst is picked while another idle
+queue's frame for the same channel, with an older stamp, has had its end staged for at least
+three cycles, when ``wr_urgent`` of the frame's channel is low from 4 cycles after the frame's
+end reaches the writer (or from its first request) to 2 cycles after its last completion, when
+``wr_wait`` is then not the oldest express wait, and when ``wr_urgent`` is high with only
+backlog requests waiting. The 12 cycles after the first of two bursts completes are not
+checked. At commit fb82659 seed 1 gave 80 express frames, 80 picks checked (45 with another
+first burst waiting), 25,464 urgent cycles with the right wait and 12,377 cycles of backlog
+requests without the flag, and seeds 2 to 6 passed. The unit testbench does not check
+``cm_since``.
+
 ``make mutants`` builds copies of the RTL with one seeded bug each (bypass removed, commits out
 of order, no retry after a channel reset, no aged priority, an idle queue's priority ending
 after its first burst, credit for partial beats, commits before the first-header write, check
-bits of the wrong beat) and fails unless a test catches every one. The rule that an idle
+bits of the wrong beat, and for ``age_order`` the round robin alone among first bursts,
+``wr_urgent`` held low, sent express bursts left out of the flag, full-beat bursts flagged and
+the wait of the lowest-numbered queue instead of the oldest) and fails unless a test catches
+every one. The rule that an idle
 queue's first burst waits for its frame's end or a full block only shapes burst sizes, and no
 test checks it.
