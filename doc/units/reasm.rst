@@ -10,8 +10,9 @@ MAC. Everything runs on ``clk_core``.
 =================== ========================================================================
 Part                Job
 =================== ========================================================================
-``tm_reasm_engine`` per-queue state and every decision: reads, lookups, releases, header
-                    parsing, dequeues, header skips and their byte reports
+``tm_reasm_engine`` per-queue state and every decision: reads and their service order,
+                    lookups, releases, header parsing, dequeues, header skips and their byte
+                    reports
 ``tm_reasm_fill``   read data from the two channels into the head buffer, one FIFO for
                     channel 1
 head buffer         ``tm_sram_1c`` 2,048 x 144, beat code, ``MEM_RA_HEAD0`` + side, 16 DP16KD
@@ -78,9 +79,53 @@ channel *F*\ [9] at ``word_addr`` of the current segment, with the queue number 
 A queue has at most one read outstanding on each channel. The read is kept in the queue's
 slot for that channel until its last beat is in the head buffer.
 
-Queues with something to fetch are served round robin, one burst each. A queue whose committed
-data had all been fetched when a commit arrived is fresh, and fresh queues are served before
-the others, so an idle queue's first burst goes ahead of the bursts of backlogged queues.
+Queues with something to fetch are served round robin, one burst each, except that the
+reads of idle queues go first, oldest first, as the next section describes.
+
+Service order
+-------------
+
+A queue whose committed data had all been fetched when a commit arrives becomes fresh. It stays
+fresh until a fetch reaches a committed frame end, that is until a burst that is not cut short
+by the channel 1 credit ends at a committed position that the packer marked with ``cm_frame``,
+or a fetch turn finds everything fetched up to such a position. Every read of an idle queue's
+frame is therefore fresh, not only the first. A fresh queue is express while its egress port is
+quiet, which means that the port sends no frame and none of its eight queues has a whole packet
+waiting (registered, a cycle late). A frame behind a busy port gains nothing by an early fetch,
+and the reads of a backlogged port would otherwise keep an old stamp and pass every new frame.
+
+When a commit makes a queue fresh, the queue takes the commit's ``cm_since`` as its age stamp
+(:doc:`packer` gives what it carries), and an order matrix over the 16 queues records that it
+became fresh after every other queue. One commit arrives per cycle, so no two queues become
+fresh together. The oldest express queue that could fetch on each channel is found in the matrix
+and registered as a hint. The fetch pick takes the older of the hints that are still
+candidates, and otherwise the round robin picks among the express candidates, then among all
+candidates. For example, with channel 0 stalled and a backlog read waiting in its request
+register, single-read frames commit on idle queues 12, 3 and 7 in that order. Once the
+channel runs, the held read goes first, then the reads of 12, 3 and 7 in that order whatever
+the round robin's position, and then the backlog.
+
+Each channel reports ``rd_urgent`` while an express queue wants to fetch on it (or is in the
+fetch stage) and has no read out there, or an express queue's read on it has not yet arrived.
+A read counts until its arrival is processed, where the queue asks to fetch again, so the flag
+has no gap during a fresh frame. ``rd_wait`` is the wait (the stamp less the age stamp) of the
+queue in that set that became fresh first. Both are registered, and a channel whose copy of
+``ch_up`` is low reports nothing. The matrix follows the order of
+the commits, and ``cm_since`` can be older than its commit, so the queue that became fresh first
+does not always hold the largest wait.
+
+A channel takes a new read into its request register only while the register is empty and the
+controller has granted every read handed over on that channel (``rd_valid`` with ``rd_ready``),
+which it reports with ``rd_taken``. No other queue's read can then wait in the register slices
+or in the controller's holding register ahead of a new express read. Reads sent again after a
+channel reset follow the same rule. The count of reads handed over and not granted is cleared
+while the engine's copy of ``ch_up`` is low, because the reset empties the stages and the
+holding register and the lost reads are sent again. The first lost read is handed over during
+the stop (a slice can take it), so it is not counted, and its grant after the stop leaves the
+count at 0 rather than taking it below. Just after a stop one more read can therefore follow it
+ungranted. A counted read waits in the controller's holding register until it is granted, or
+the count is cleared by a channel reset, so the limit cannot hold a channel on its own. An
+engine assertion checks that the count never exceeds one.
 
 Arrival
 -------
@@ -215,7 +260,8 @@ channel falls, every read that the channel had accepted and not finished is
 lost. Its slot is marked lost and the same request is sent again from the slot during the
 stop, from the cycle after the fall, ahead of new reads, which still wait for ``ch_up``. Beats delivered before the reset are delivered again and written
 to the same place. A request still waiting in the request register was not accepted and is
-sent as it is.
+sent as it is. The count of reads not yet granted is cleared while the copy of ``ch_up`` is
+low, as described under the service order.
 
 Sizes
 -----
@@ -228,6 +274,7 @@ head buffer                      16 queues x 2 KB, one ring per queue, room for 
 channel 1 FIFO                   32 beats, one whole burst
 egress rate per port             one beat every 2 cycles, 3.2 Gb/s
 reads outstanding                one per queue and channel, 32 slots
+reads handed over, not granted   one per channel
 lookups outstanding              one per side
 ================================ ================================================================
 
@@ -246,7 +293,11 @@ segment is overwritten in the SDRAM image and may be handed out again at once. T
 fails a release unless the queue's committed position has passed the segment's end and no
 beat of the segment is outstanding or waiting for the head buffer. It also fails a read of
 uncommitted bytes, a read of a released segment, and a read that ends in a partial beat in
-which no packet ends.
+which no packet ends. A controller model grants each read up to ``grant_max`` cycles after its
+hand-over and returns ``rd_taken`` two cycles later, as through the far channel's stages, and
+every hand-over fails while a read of its channel is ungranted, except for the reads that
+follow one handed over during a stop. The testbench drives ``cm_since`` with the stamp of the
+commit.
 
 ============== ==================================================================================
 Test           Case
@@ -272,6 +323,9 @@ corrupt_tail   after the random traffic, four times a bad header in queue 3's la
                good packet is placed as that segment's first header and committed to its
                end. The skip must go to that header and the packet must come out
 chdrop         twelve ``ch_up`` drops of 50 to 450 cycles in mid traffic
+chdrop_held    sixteen drops while grants come up to 120 cycles after the hand-over, and reads
+               taken during a stop and granted after it. At least three drops must find a read
+               handed over and not granted
 ecc            single-bit injections into the head buffer, then one double-bit error in the
                body of a 1,518-byte frame
 poison         one 64-bit half poisoned in 10% of packets, a third of them in the packet's
@@ -280,6 +334,16 @@ poison         one 64-bit half poisoned in 10% of packets, a third of them in th
                a poisoned half, no header may fail, and ``TX_ECC`` must match
 regs           register readout in mid traffic and fetching disabled by register
 mixed          corruption, channel drops and stalls together, on both sides
+age            after the random traffic, the service order example above: backlog on queues
+               0 to 2 behind stalled channels, then single-read frames on idle queues 12, 3
+               and 7, three stamp steps apart, all on channel 0. Once the channels run, the
+               read held in the request register and then those of 12, 3 and 7 must go first,
+               in that order. ``rd_urgent`` must be low with only backlog reads, and high while
+               a fresh queue waits, with ``rd_wait`` between the wait of the oldest fresh queue
+               whose read has not arrived, less one step, and that of the oldest fresh queue.
+               Then a fresh 1,518-byte frame of four reads on alternating channels, during
+               which the flag of a channel must stay high from 2 cycles after each hand-over
+               until that read arrives
 ============== ==================================================================================
 
 The testbench takes each skip's target from the engine and accepts it only if it is the next
@@ -290,16 +354,20 @@ time at random. Every test ends by padding each queue with 5,000 clean bytes and
 every expected packet came out, that each queue holds only its tail segment, that no segment was lost,
 that ``ev_hdr_err``, ``ev_skip`` and ``ev_tx_ecc`` match the testbench's count, and that the
 dequeue reports (length plus 4) and skip reports of each queue add up to every byte written to it. ``make mutants``
-builds the testbench on thirteen seeded bugs listed in ``mutants.txt`` and fails unless each is
-caught. A bug that breaks a check made both by the flags and by the acting stage is seeded in
+builds the testbench on the 23 seeded bugs listed in ``mutants.txt`` and fails unless each is
+caught. Ten of them cover the service order and the hand-over limit, and were each caught at
+commit b309b2c. Two of those (``urgent_backlog`` and ``wait_stale``) name lines that have
+changed since, so they are no longer applied and ``make mutants`` fails on them until they
+are rewritten. A bug that breaks a check made both by the flags and by the acting stage is seeded in
 both places, since either one alone is masked by the other.
 
 ``make icarus`` runs the unit in Icarus with idle inputs and fails if any control output is
 unknown after reset.
 
-Not covered by the unit testbench: the priority of a fresh queue is not measured, the
-``mem_ctl`` clear and the head buffer's last error address are not checked, and resets other
-than the core reset are not applied, since the unit has no other clock.
+Not covered by the unit testbench: a fresh queue behind a busy egress port, which is not
+express, a ``cm_since`` older than its commit, the ``mem_ctl`` clear and the head buffer's
+last error address. Resets other than the core reset are not applied, since the unit has no
+other clock.
 
 Implementation
 --------------
@@ -317,7 +385,8 @@ DP16KD                                  16
 Fmax, routed, seeds 1, 2, 3, 4          76.2, 73.3, 74.4, 71.2 MHz
 ======================================= ==================
 
-These are from the commit that added the skip reports (branch fix-reasm). Before the egress port kept two beats
+These are from the commit that added the skip reports (branch fix-reasm), before the service
+order, which has not been built out of context in its present form. Before the egress port kept two beats
 in flight, seed 1 missed 67 MHz at 66.2 MHz (commit 2169bbf). Its worst path then, and seed
 2's, was the engine's operation pick, from the
 stage 1 queue through the open-queue mask, the candidates and the one-hot type choice to the
