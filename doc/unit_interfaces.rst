@@ -104,6 +104,8 @@ byte of the queue before ``cm_pos`` is in SDRAM. ``cm_pos`` never moves backward
 most 2,048 bytes per commit. The packer commits in byte order: it only advances to the
 end of the oldest write that is not yet performed. ``cm_frame`` is set with a commit whose ``cm_pos``
 ends a frame, so the reassembler can end a header skip there when no later segment exists.
+``cm_since`` (``AGE_W`` bits) gives the age stamp of the queue in the packer when the queue is
+express there, and the current stamp otherwise (service order below).
 
 Chain lookups and releases
 --------------------------
@@ -151,6 +153,45 @@ not completed is lost: it gets no completion and no further data. Requesters kee
 request until it completes and send the lost ones again, starting while ``ch_up`` is still
 low, when such a request waits for its ready. Beats of a
 read that were delivered before the reset are delivered again.
+
+Service order
+-------------
+
+Requests of idle queues are express, and the controllers serve them oldest first, ahead of
+every other request. Age is measured with one free-running counter, ``stamp``, in ``tm_chip``.
+It is ``AGE_W`` = 8 bits wide, steps once every ``AGE_TICK`` = 16 ``clk_core`` cycles (0.32 us),
+and is cleared by the core reset. A queue records ``stamp`` in its age stamp (``since``) when it
+becomes express, and its wait is ``stamp`` - ``since`` modulo 256, so a larger wait is older. A
+wait wraps after 81.92 us. The wait only orders the service and no data depend on it, so a
+wrapped wait changes the order and nothing else.
+
+==================== ============ ============== ===========================================
+Signal               From         To             Meaning
+==================== ============ ============== ===========================================
+``stamp``            ``tm_chip``  packers,       the age counter above
+                                  reassemblers
+``wr_urgent[c]``     packer       controller *c* an express burst for channel *c* waits or has
+                                                 not been performed
+``wr_wait[c]``       packer       controller *c* wait of the oldest of those bursts, valid with
+                                                 ``wr_urgent[c]``
+``rd_urgent[c]``     reassembler  controller *c* an express queue wants to fetch on channel *c*,
+                                                 or its read there has not arrived
+``rd_wait[c]``       reassembler  controller *c* wait of the queue among those that became
+                                                 fresh first
+``rd_taken[s]``      controller   reassembler    one-cycle pulse for each read of side *s*
+                                  *s*            that the controller grants
+``cm_since``         packer       reassembler    age stamp carried with each commit
+==================== ============ ============== ===========================================
+
+The flags and waits are registered in the packer and the reassembler, pass the same flop
+stages as the request buses in ``tm_chip`` (one to the near controller and two to the far
+one), and are registered again in the controller, which grants with them a cycle later. These
+stages have no flush, because the values are hints. ``rd_taken`` returns through the same
+stages as the read data and is flushed with them while a channel is down. The controller
+grants an urgent holding register oldest first and strictly ahead of the others, and a
+reassembler hands over a new read on a channel only when every read it has handed over there
+has been granted. The unit pages give the rules (:doc:`units/sdram`, :doc:`units/packer`,
+:doc:`units/reasm`).
 
 Egress
 ------
