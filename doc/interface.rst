@@ -382,6 +382,13 @@ Frames and queues
        the command FIFO
      - SDRAM controller order
      - SDRAM unit test ``random``
+   * - Requests of the two packers and the two reassemblers at one SDRAM controller
+     - one is granted per cycle. While any of them is flagged urgent, the urgent one with the
+       largest wait goes first, equal waits in round-robin order, and no other is granted until
+       it is. Otherwise the order is round robin. The order changes when data are written and
+       read, never what is read, because a read of a queue's bytes follows their commit
+     - ``tm_sdram_front``, commit rule
+     - SDRAM unit tests ``age_order``, ``urgent_read_taken`` and ``bound``
    * - Read of a beat and a later write of the same beat, both in one SDRAM controller
      - the read returns the old data, and its check bits follow the poison table as it
        stands when the beat leaves, which may already hold the write's mark. The order of

@@ -54,6 +54,16 @@ We follow one 1,518-byte frame from port 1 to port 2 to show the flow.
    checks the FCS and the check bits on the way out and sends the frame unchanged. Had a
    byte changed in the buffer, the failing FCS would put TX_ER on the frame's last byte.
 
+Each SDRAM controller takes the requests of both packers and both reassemblers, one at a
+time, round robin while no request is urgent. Had queue 21 been idle when the frame arrived,
+its writes and reads would have been express and served ahead of the bursts of backlogged
+queues. The packer and the reassembler stamp an idle queue with the time it became busy, pick
+its bursts oldest first and flag them to the controllers as urgent with their wait, and each
+controller then serves the urgent request with the largest wait before any other. A
+reassembler also hands over at most one read per channel that the controller has not yet
+granted, so no read of another queue can wait in the register stages ahead of an express one.
+The order serves the latency of a frame on an idle queue under load (budgets below).
+
 Formats, unit ports and their handshakes are given in :doc:`unit_interfaces`. What the
 outside world sees at the pins and registers is in :doc:`interface`.
 
