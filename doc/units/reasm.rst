@@ -106,13 +106,13 @@ channel runs, the held read goes first, then the reads of 12, 3 and 7 in that or
 the round robin's position, and then the backlog.
 
 Each channel reports ``rd_urgent`` while an express queue wants to fetch on it (or is in the
-fetch stage) and has no read out there, or an express queue's read on it has not yet arrived.
-A read counts until its arrival is processed, where the queue asks to fetch again, so the flag
+fetch stage) and has no read out there, or an express queue's read on it has not yet arrived. A
+read counts until its arrival is processed, where the queue asks to fetch again, so the flag
 has no gap during a fresh frame. ``rd_wait`` is the wait (the stamp less the age stamp) of the
 queue in that set that became fresh first. Both are registered, and a channel whose copy of
-``ch_up`` is low reports nothing. The matrix follows the order of
-the commits, and ``cm_since`` can be older than its commit, so the queue that became fresh first
-does not always hold the largest wait.
+``ch_up`` is low reports nothing. The matrix follows the order of the commits, and ``cm_since``
+can be older than its commit, so the queue that became fresh first does not always hold the
+largest wait.
 
 A channel takes a new read into its request register only while the register is empty and the
 controller has granted every read handed over on that channel (``rd_valid`` with ``rd_ready``),
@@ -351,15 +351,16 @@ segment's first header or a packet end after the bad header, in the same segment
 which it marks on ``cm_frame``, and never past the next segment's first header. Each skip
 report must carry the skip's queue and its target less *R*, and ``sk_ready`` is low half of the
 time at random. Every test ends by padding each queue with 5,000 clean bytes and checks that
-every expected packet came out, that each queue holds only its tail segment, that no segment was lost,
-that ``ev_hdr_err``, ``ev_skip`` and ``ev_tx_ecc`` match the testbench's count, and that the
-dequeue reports (length plus 4) and skip reports of each queue add up to every byte written to it. ``make mutants``
-builds the testbench on the 23 seeded bugs listed in ``mutants.txt`` and fails unless each is
-caught. Ten of them cover the service order and the hand-over limit, and were each caught at
-commit b309b2c. Two of those (``urgent_backlog`` and ``wait_stale``) name lines that have
-changed since, so they are no longer applied and ``make mutants`` fails on them until they
-are rewritten. A bug that breaks a check made both by the flags and by the acting stage is seeded in
-both places, since either one alone is masked by the other.
+every expected packet came out, that each queue holds only its tail segment, that no segment
+was lost, that ``ev_hdr_err``, ``ev_skip`` and ``ev_tx_ecc`` match the testbench's count, and
+that the dequeue reports (length plus 4) and skip reports of each queue add up to every byte
+written to it. ``make mutants`` builds the testbench on the 23 seeded bugs listed in
+``mutants.txt`` and fails unless each is caught. Ten of them cover the service order and the
+hand-over limit, and were each caught at commit b309b2c. Two of those (``urgent_backlog`` and
+``wait_stale``) name lines that have changed since, so they are no longer applied and ``make
+mutants`` fails on them until they are rewritten. A bug that breaks a check made both by the
+flags and by the acting stage is seeded in both places, since either one alone is masked by the
+other.
 
 ``make icarus`` runs the unit in Icarus with idle inputs and fails if any control output is
 unknown after reset.

@@ -101,7 +101,7 @@ holding register is urgent, only the urgent one with the largest wait may be gra
 equal waits go in round-robin order from the last grant. The flag covers the requester's
 express requests that are still behind its holding register, so a backlog request in that
 register inherits the oldest wait and clears the way for them. The rule is strict. While the
-chosen register is held back by its requester's write data, by the beat limit or by a full
+chosen register is held back by the data of the previous write, by the beat limit or by a full
 command FIFO, nothing else is granted, because any burst granted then would be performed
 ahead of it. With no urgent holding register the round robin over all four applies, and its
 pointer moves with every grant, urgent or not.
