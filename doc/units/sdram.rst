@@ -114,8 +114,7 @@ gone first.
 
 The four flags and the order of the four waits (twelve 8-bit compares, kept as a 4 x 4 bit
 matrix) are registered in the front, so the compares stay off the grant path and the
-arbitration sees both one cycle late. Waits are compared unsigned, and a wait that has
-wrapped only changes the order, never the data. ``rd_taken`` pulses for a reassembler side in
+arbitration sees both one cycle late. ``rd_taken`` pulses for a reassembler side in
 the cycle its read is granted, which the reassembler needs for its limit of one ungranted read
 per channel (:doc:`reasm`).
 
