@@ -1251,8 +1251,10 @@ module tm_reasm_engine
   logic [1:0][AGE_W-1:0]     oldest_wait;
 
   // The order in which queues became fresh is kept as a matrix, so the oldest queue of a set
-  // is the one with no older queue in the set, found without comparing waits. It matches the
-  // order of the stamps, and of two queues with one stamp the first to become fresh is older.
+  // is the one with no older queue in the set, found without comparing waits. A queue takes
+  // its stamp from the commit, so the matrix can rank two queues against their stamps when the
+  // later commit carries the older stamp. The order is a hint and the wait reported is that
+  // of the queue the matrix ranks oldest.
   function automatic logic [NQL-1:0] oldest_of(input logic [NQL-1:0] set);
     logic [NQL-1:0] hot;
     for (int q = 0; q < NQL; q++)
