@@ -169,6 +169,12 @@ Function and verification:
   which is the likely cause of the 20.42 us probe; treating the frame being sent as idle made
   the reads of backlogged ports express between frames and gave 4 of 3,600 probes over 20 us.
   No case drives several idle queues of one port at once.
+- The reassembler ranks its express queues in the order their commits arrived, which can
+  differ from the order of the packer's stamps they carry, and a frame written in a single
+  burst commits after its queue has left the express state, so its reads take the stamp of
+  the commit rather than of the frame's arrival. Both change only the service order. No unit
+  test drives a stamp older than its commit or a fresh queue behind a busy egress port; the
+  probe cases exercise both.
 - The express service added about 6,100 LUT4 (50,130 to 56,203 in synthesis), mostly the order
   matrices of the packers and reassemblers.
 - The SDRAM front's round robin can starve one side's write when its write data arrive slower
