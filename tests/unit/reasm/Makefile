@@ -17,7 +17,11 @@ RTL := $(RTL_DIR)/tm_pkg.sv $(RTL_DIR)/tm_reasm_pkg.sv \
        $(ROOT)/rtl/lib/tm_sfifo.sv \
        $(ROOT)/rtl/tech/$(TECH)/tm_rf.sv $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
 
-TESTS := random light small backlog corrupt corrupt_lag corrupt_tail chdrop chdrop_held ecc poison regs mixed age
+TESTS := random light small backlog corrupt corrupt_lag corrupt_tail chdrop chdrop_held ecc poison regs mixed age \
+         age_span age_port age_since
+
+# known failures, reported as XFAIL, and an error if one passes
+KNOWN_FAIL := age_since_rev
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j $(VJ) --x-assign unique --x-initial unique --output-split-cfuncs 0
 
@@ -43,6 +47,14 @@ sim: $(BUILD)/side0/Vtb_reasm $(BUILD)/side1/Vtb_reasm
 	done
 	@$(BUILD)/side1/Vtb_reasm +test=mixed +seed=$(SEED) > $(BUILD)/mixed_side1.log 2>&1; \
 	  echo "mixed side 1: $$(grep -E '^(PASS|FAIL)' $(BUILD)/mixed_side1.log || echo 'FAIL: no verdict')" | tee -a $(BUILD)/results.txt
+	@for t in $(KNOWN_FAIL); do \
+	  $(BUILD)/side0/Vtb_reasm +test=$$t +seed=$(SEED) +verilator+seed+$(SEED) > $(BUILD)/$$t.log 2>&1; \
+	  if grep -q '^FAIL' $(BUILD)/$$t.log; then \
+	    echo "$$t side 0: XFAIL ($$(grep -m1 '^ERROR' $(BUILD)/$$t.log | cut -c1-120))"; \
+	  else \
+	    echo "$$t side 0: FAIL: known failure gave $$(grep -E '^PASS' $(BUILD)/$$t.log || echo 'no verdict')" | tee -a $(BUILD)/results.txt; \
+	  fi; \
+	done
 	@! grep -q FAIL $(BUILD)/results.txt
 
 # short four-state run in Icarus: idle inputs, no unknown control output after reset

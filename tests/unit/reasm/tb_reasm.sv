@@ -73,8 +73,9 @@ module tb_reasm;
   logic                           ev_skip;
   logic                           ev_tx_ecc;
 
-  // the packer's stamp of a commit is the stamp of its cycle here
-  assign cm_since = stamp;
+  // The packer's stamp of a commit is the stamp of its cycle, less the lag set for its queue.
+  logic [AGE_W-1:0] cm_lag;
+  assign cm_since = stamp - cm_lag;
 
   tm_reasm #(.SIDE(SIDE)) dut (.*);
 
@@ -136,6 +137,29 @@ module tb_reasm;
   longint long_out [2];     // cycle its read on the channel was handed over, or 0
   int long_reads = 0;
   int long_checked = 0;
+
+  // service order tests of a long frame, a busy egress port and the commit stamp
+  int     since_lag [NQL];  // stamp steps by which a queue's cm_since precedes its commit
+  int     commit_since [NQL];
+  bit     log_reads = 1'b0;
+  int     new_reads [2][$];
+  int     span_q = 10;      // a fresh 95-beat frame from a block start
+  int     span_phase = 0;
+  longint span_commit = 0;
+  longint span_out [2];
+  int     span_reads = 0;
+  int     span_final = -1;  // channel of the read that reaches the frame end
+  bit     span_done = 1'b0;
+  int     span_checked = 0;
+  int     span_bad = 0;
+  int     port_bad [3];
+  int     port_phase = 0;   // 1 port busy, 2 urgent expected
+  int     port_checked = 0;
+  int     since_phase = 0;
+  int     since_oldest = -1;
+  int     since_checked = 0;
+  int     since_bad = 0;
+  longint stamp_step = 0;   // cycle of the last stamp step
 
   function automatic void fail(input string msg);
     errors++;
@@ -459,6 +483,7 @@ module tb_reasm;
     if (!rst_n) begin
       cm_valid     <= 1'b0;
       cm_frame     <= 1'b0;
+      cm_lag       <= '0;
       lk_ready     <= 1'b0;
       lk_rsp_valid <= 1'b0;
       rl_ready     <= 1'b0;
@@ -479,8 +504,10 @@ module tb_reasm;
       ch_up_seen   <= '0;
     end else begin
       cycle <= cycle + 1;
-      if ((cycle % AGE_TICK) == AGE_TICK - 1)
+      if ((cycle % AGE_TICK) == AGE_TICK - 1) begin
         stamp <= stamp + 1'b1;
+        stamp_step <= cycle + 1;
+      end
       ch_up_seen <= ch_up;
       if ((cycle % 100000) == 0)
         $display("%0t: cycle %0d, %0d packets made, %0d frames out, %0d releases, %0d free",
@@ -490,6 +517,7 @@ module tb_reasm;
       if (cm_valid) begin
         commit_seen[cm_qid]  = int'(cm_pos);
         commit_stamp[cm_qid] = int'(stamp);
+        commit_since[cm_qid] = int'(cm_since);
       end
 
       // --- packer: generate packets and commit them
@@ -544,6 +572,7 @@ module tb_reasm;
             cm_qid   <= LQID_W'(q);
             cm_pos   <= POS_W'(committed[q]);
             cm_frame <= pkt_ends[q].exists(committed[q]);
+            cm_lag   <= AGE_W'(since_lag[q]);
             break;
           end
         end
@@ -674,6 +703,17 @@ module tb_reasm;
           if ((age_phase == 4) && (q == age_long_q)) begin
             long_out[c] = cycle;
             long_reads++;
+          end
+          if (log_reads)
+            new_reads[c].push_back(q);
+          if ((span_phase == 1) && (q == span_q)) begin
+            span_out[c] = cycle;
+            span_reads++;
+            if (!dut.u_engine.read_urgent[c][q])
+              fail($sformatf("read %0d of the fresh frame of queue %0d loaded on channel %0d as a backlog read",
+                             span_reads, q, c));
+            if ((i >= 0) && ((seg_base[q] + i) * SEG_BYTES + off + 16 * int'(rd_req[c].beats) >= written[q]))
+              span_final = c;
           end
           begin
             grant_t g;
@@ -1283,6 +1323,74 @@ module tb_reasm;
 
   longint commit_stamp_cycle = 0;
 
+  // A fresh frame keeps its queue urgent on some channel from its commit until the read that
+  // reaches its end has arrived, and on each channel while one of its reads is out.
+  always @(posedge clk) begin
+    if (rst_n && (span_phase == 1)) begin
+      if (!span_done && (span_commit != 0) && (cycle > span_commit + 8)) begin
+        bit bad;
+        bad = 1'b0;
+        if (rd_urgent == '0) begin
+          bad = 1'b1;
+          if (span_bad == 0)
+            fail($sformatf("rd_urgent low after %0d reads of the fresh frame of queue %0d, its end not yet arrived",
+                           span_reads, span_q));
+        end
+        for (int c = 0; c < 2; c++)
+          if ((span_out[c] != 0) && (cycle > span_out[c] + 1) && !rd_urgent[c]) begin
+            if (!bad && (span_bad == 0))
+              fail($sformatf("rd_urgent[%0d] low with read %0d of the fresh frame of queue %0d out",
+                             c, span_reads, span_q));
+            bad = 1'b1;
+          end
+        span_bad += int'(bad);
+        span_checked++;
+      end
+      for (int c = 0; c < 2; c++)
+        if (rr_valid[c] && rr_last[c] && (int'(rr_id[c]) == span_q)) begin
+          span_out[c] = 0;
+          if (span_final == c)
+            span_done = 1'b1;
+        end
+    end
+  end
+
+  // urgent flags against a busy egress port
+  always @(posedge clk) begin
+    if (rst_n && (port_phase == 1) && (rd_urgent != '0)) begin
+      if (port_bad[1] == 0)
+        fail($sformatf("rd_urgent %b with the fresh queue's egress port busy", rd_urgent));
+      port_bad[1]++;
+    end
+    if (rst_n && (port_phase == 2)) begin
+      if (!rd_urgent[0]) begin
+        if (port_bad[2] == 0)
+          fail("rd_urgent[0] low with a fresh queue waiting and its egress port quiet");
+        port_bad[2]++;
+      end
+      port_checked++;
+    end
+  end
+
+  // rd_wait is the wait from the oldest fresh queue's cm_since, one step less for two
+  // cycles after a stamp step (the wait and rd_wait registers)
+  always @(posedge clk) begin
+    if (rst_n && (since_phase == 1) && (since_oldest >= 0)) begin
+      int expect_wait;
+      expect_wait = (int'(stamp) - commit_since[since_oldest]) & ((1 << AGE_W) - 1);
+      if (!rd_urgent[0])
+        fail("rd_urgent[0] low with fresh queues waiting");
+      else if ((int'(rd_wait[0]) != expect_wait)
+               && !((cycle <= stamp_step + 2) && (int'(rd_wait[0]) == expect_wait - 1))) begin
+        since_bad++;
+        if (since_bad == 1)
+          fail($sformatf("rd_wait[0] %0d, the oldest fresh queue %0d waited %0d since its cm_since %0d (committed at stamp %0d)",
+                         rd_wait[0], since_oldest, expect_wait, commit_since[since_oldest], commit_stamp[since_oldest]));
+      end
+      since_checked++;
+    end
+  end
+
   // packets that bring queue q's stream to a position of 'residue' modulo 'modulo'
   task automatic pad_to(input int q, input int modulo, input int residue);
     int rest;
@@ -1402,6 +1510,265 @@ module tb_reasm;
     gen_paused   = 1'b0;
   endtask
 
+  // Queue span_q gets a frame of 95 beats (1,516 bytes) that starts at a block start and is
+  // committed whole before its first fetch. The beat count to the commit saturates at 32, so
+  // the first two fetches must not count as reaching the frame end.
+  task automatic age_span();
+    longint t0;
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    while (!all_delivered())
+      @(posedge clk);
+    pad_to(span_q, SEG_BYTES, BLK_BYTES);
+    while (!all_delivered())
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    if (!dut.u_engine.idle[span_q])
+      fail($sformatf("setup: queue %0d not idle", span_q));
+
+    span_phase = 1;
+    gen_packet(span_q, 1'b0, 1516);
+    generated++;
+    while (committed[span_q] != written[span_q])
+      @(posedge clk);
+    span_commit = cycle;
+    t0 = cycle;
+    while (!span_done && (cycle - t0 < 20000))
+      @(posedge clk);
+    span_phase = 0;
+    if (!span_done)
+      fail($sformatf("the read that reaches the frame end of queue %0d did not arrive", span_q));
+    while (!all_delivered() && (cycle - t0 < 20000))
+      @(posedge clk);
+    repeat (50) @(posedge clk);
+    if (rd_urgent != '0)
+      fail($sformatf("rd_urgent %b after the fresh frame of queue %0d was delivered", rd_urgent, span_q));
+    $display("fresh frame of queue %0d: %0d reads, urgent checked in %0d cycles", span_q, span_reads, span_checked);
+    if (span_bad != 0)
+      fail($sformatf("rd_urgent low in %0d of %0d cycles with the fresh frame of queue %0d not yet read to its end",
+                     span_bad, span_checked, span_q));
+    if ((span_reads < 3) || (span_checked == 0))
+      fail($sformatf("fresh frame of queue %0d: %0d reads, urgent checked in %0d cycles", span_q, span_reads,
+                     span_checked));
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
+  // Backlog of queues 0 to 2 behind stalled channels, with the read of queue 0 held in the
+  // channel 0 request register, so that the round robin takes queues 1 and 2 next.
+  task automatic hold_backlog();
+    rd_ready_pct = 0;
+    repeat (4) @(posedge clk);
+    for (int b = 0; b < 3; b++) begin
+      repeat (2) begin
+        gen_packet(b, 1'b0, MAX_FRAME);
+        generated++;
+      end
+      while (committed[b] != written[b])
+        @(posedge clk);
+      if (b == 0)
+        repeat (50) @(posedge clk);
+    end
+    repeat (50) @(posedge clk);
+    if (!rd_valid[0] || (rd_req[0].id != '0))
+      fail("setup: the read of queue 0 is not held on channel 0");
+    for (int b = 0; b < 3; b++)
+      if (dut.u_engine.fresh[b])
+        fail($sformatf("setup: backlog queue %0d is fresh", b));
+  endtask
+
+  // queue q's position in the reads on channel 0 since log_reads was set, or -1
+  function automatic int read_index(input int q);
+    foreach (new_reads[0][i])
+      if (new_reads[0][i] == q)
+        return i;
+    return -1;
+  endfunction
+
+  // Queue 5 gets a fresh frame while port 0 is busy, first with a whole frame of queue 6
+  // waiting and then with that frame being sent. It must not be urgent or passed ahead of
+  // the backlog while the port is busy, and must be both once the port is quiet.
+  task automatic age_port();
+    int     fq;
+    int     wq;
+    longint t0;
+    fq = 5;
+    wq = 6;
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    while (!all_delivered())
+      @(posedge clk);
+
+    for (int round = 0; round < 2; round++) begin
+      for (int b = 0; b < 3; b++)
+        pad_to(b, SEG_BYTES, 0);
+      pad_to(fq, SEG_BYTES, 1024);
+      while (!all_delivered())
+        @(posedge clk);
+      repeat (200) @(posedge clk);
+      if (!dut.u_engine.idle[fq])
+        fail($sformatf("setup: queue %0d not idle", fq));
+
+      // a frame of queue 6 waits for port 0, or is sent with the port stalled
+      if (round == 0)
+        deq_pct = 0;
+      else
+        tx_ready_pct[0] = 0;
+      gen_packet(wq, 1'b0, 76);
+      generated++;
+      t0 = cycle;
+      while (((round == 0) ? !pkt_avail[0][wq % 8] : !(tx_valid[0] && (pkt_avail[0] == '0))) && (cycle - t0 < 20000))
+        @(posedge clk);
+      while ((rd_urgent != '0) && (cycle - t0 < 20000))
+        @(posedge clk);
+      repeat (20) @(posedge clk);
+
+      hold_backlog();
+      new_reads[0].delete();
+      new_reads[1].delete();
+      gen_packet(fq, 1'b0, 76);
+      generated++;
+      while (committed[fq] != written[fq])
+        @(posedge clk);
+      repeat (4) @(posedge clk);
+      port_phase = 1;
+      repeat (200) @(posedge clk);
+      if (!dut.u_engine.fresh[fq])
+        fail($sformatf("setup: queue %0d not fresh", fq));
+      if ((round == 0) ? !pkt_avail[0][wq % 8] : !tx_valid[0])
+        fail("setup: port 0 not busy");
+
+      if (round == 0) begin
+        // the channels run with the frame still waiting: round robin, queue 5 after 1 and 2
+        log_reads    = 1'b1;
+        rd_ready_pct = 100;
+        t0 = cycle;
+        while ((read_index(fq) < 0) && (cycle - t0 < 20000))
+          @(posedge clk);
+        port_phase = 0;
+        log_reads  = 1'b0;
+        $display("port busy, reads on channel 0 from the fresh commit: %p", new_reads[0]);
+        if ((read_index(fq) < 0) || (read_index(1) < 0) || (read_index(2) < 0)
+            || (read_index(fq) < read_index(1)) || (read_index(fq) < read_index(2)))
+          fail($sformatf("queue %0d read on channel 0 ahead of backlog queues 1 and 2 with its port busy", fq));
+        deq_pct = 50;
+      end else begin
+        // the port finishes its frame: queue 5 urgent, then next after the held read
+        port_phase      = 0;
+        tx_ready_pct[0] = 80;
+        t0 = cycle;
+        while (((dut.u_engine.port_state[0] != 0) || (pkt_avail[0] != '0)) && (cycle - t0 < 20000))
+          @(posedge clk);
+        repeat (4) @(posedge clk);
+        port_phase = 2;
+        repeat (100) @(posedge clk);
+        port_phase   = 0;
+        log_reads    = 1'b1;
+        rd_ready_pct = 100;
+        t0 = cycle;
+        while ((read_index(fq) < 0) && (cycle - t0 < 20000))
+          @(posedge clk);
+        log_reads = 0;
+        $display("port quiet, reads on channel 0 from the fresh commit: %p", new_reads[0]);
+        if ((new_reads[0].size() < 2) || (new_reads[0][0] != 0) || (new_reads[0][1] != fq))
+          fail($sformatf("queue %0d not read on channel 0 next after the held read with its port quiet", fq));
+        if (port_checked == 0)
+          fail("rd_urgent never checked with the port quiet");
+      end
+      if (port_bad[1] != 0)
+        fail($sformatf("rd_urgent high in %0d cycles of round %0d with the port busy", port_bad[1], round));
+      if (port_bad[2] != 0)
+        fail($sformatf("rd_urgent[0] low in %0d cycles of round %0d with the port quiet", port_bad[2], round));
+      port_bad = '{0, 0, 0};
+      rd_ready_pct = 70;
+      t0 = cycle;
+      while (!all_delivered() && (cycle - t0 < 40000))
+        @(posedge clk);
+      if (!all_delivered())
+        fail("backlog not delivered within 40,000 cycles");
+    end
+    repeat (200) @(posedge clk);
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
+  // Fresh frames on queues 12, 3 and 7 in that commit order, three stamp steps apart, with
+  // cm_since some steps before the commit. In step their cm_since order is the commit order,
+  // reversed it is the opposite. rd_wait must give the wait from the oldest cm_since and the
+  // reads must follow the cm_since order.
+  task automatic age_since(input bit reversed);
+    int     lag [3];
+    int     order [3];
+    longint t0;
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    while (!all_delivered())
+      @(posedge clk);
+    for (int b = 0; b < 3; b++)
+      pad_to(b, SEG_BYTES, 0);
+    for (int i = 0; i < 3; i++)
+      pad_to(age_fresh_q[i], SEG_BYTES, 1024);
+    while (!all_delivered())
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    for (int i = 0; i < 3; i++)
+      if (!dut.u_engine.idle[age_fresh_q[i]])
+        fail($sformatf("setup: queue %0d not idle", age_fresh_q[i]));
+
+    lag   = reversed ? '{0, 6, 12} : '{6, 4, 1};
+    order = reversed ? '{2, 1, 0} : '{0, 1, 2};
+    hold_backlog();
+    new_reads[0].delete();
+    new_reads[1].delete();
+    for (int i = 0; i < 3; i++) begin
+      since_phase = 0;
+      since_lag[age_fresh_q[i]] = lag[i];
+      gen_packet(age_fresh_q[i], 1'b0, 76);
+      generated++;
+      while (committed[age_fresh_q[i]] != written[age_fresh_q[i]])
+        @(posedge clk);
+      repeat (4) @(posedge clk);
+      since_oldest = age_fresh_q[order[0]];
+      if (reversed)
+        since_oldest = age_fresh_q[i];
+      since_phase = 1;
+      repeat (3 * AGE_TICK) @(posedge clk);
+    end
+    since_phase = 0;
+    for (int i = 0; i < 3; i++)
+      since_lag[age_fresh_q[i]] = 0;
+
+    log_reads    = 1'b1;
+    rd_ready_pct = 100;
+    t0 = cycle;
+    while ((new_reads[0].size() < 4) && (cycle - t0 < 20000))
+      @(posedge clk);
+    log_reads = 0;
+    $display("cm_since of queues %0d, %0d, %0d: %0d, %0d, %0d, reads on channel 0: %p", age_fresh_q[0],
+             age_fresh_q[1], age_fresh_q[2], commit_since[age_fresh_q[0]], commit_since[age_fresh_q[1]],
+             commit_since[age_fresh_q[2]], new_reads[0]);
+    if ((new_reads[0].size() < 4) || (new_reads[0][0] != 0))
+      fail("channel 0 did not start with the held backlog read");
+    else
+      for (int i = 0; i < 3; i++)
+        if (new_reads[0][i + 1] != age_fresh_q[order[i]])
+          fail($sformatf("read %0d on channel 0 after the held one is of queue %0d, expected queue %0d by cm_since",
+                         i + 1, new_reads[0][i + 1], age_fresh_q[order[i]]));
+    if (since_checked == 0)
+      fail("rd_wait never checked");
+    else if (since_bad != 0)
+      fail($sformatf("rd_wait[0] wrong in %0d of %0d cycles checked", since_bad, since_checked));
+    rd_ready_pct = 70;
+    t0 = cycle;
+    while (!all_delivered() && (cycle - t0 < 40000))
+      @(posedge clk);
+    if (!all_delivered())
+      fail("backlog not delivered within 40,000 cycles of the fresh frames");
+    repeat (200) @(posedge clk);
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
   // ------------------------------------------------------------------ top
 
   initial begin
@@ -1475,6 +1842,9 @@ module tb_reasm;
       // with the service order test after it
       "age": begin
         n_pkts = 1500;
+      end
+      "age_span", "age_port", "age_since", "age_since_rev": begin
+        n_pkts = 500;
       end
       // drops while reads wait long for their grant, reads taken during a stop
       "chdrop_held": begin
@@ -1553,6 +1923,14 @@ module tb_reasm;
     end
     if (test == "age")
       age_order();
+    if (test == "age_span")
+      age_span();
+    if (test == "age_port")
+      age_port();
+    if (test == "age_since")
+      age_since(1'b0);
+    if (test == "age_since_rev")
+      age_since(1'b1);
 
     final_checks();
 
