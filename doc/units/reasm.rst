@@ -280,6 +280,28 @@ poison         one 64-bit half poisoned in 10% of packets, a third of them in th
                a poisoned half, no header may fail, and ``TX_ECC`` must match
 regs           register readout in mid traffic and fetching disabled by register
 mixed          corruption, channel drops and stalls together, on both sides
+chdrop_held    sixteen drops while reads wait up to 120 cycles for their grant, and reads taken
+               while a channel is down
+age            after the random traffic, backlog reads of queues 0 to 2 held behind stalled
+               channels, then one-read fresh frames on queues 12, 3 and 7, three stamp steps
+               apart. The held read must go first, then 12, 3 and 7, ``rd_urgent`` must be low
+               with backlog only, and ``rd_wait`` must lie within the fresh queues' waits. Then
+               a 1,518-byte fresh frame on queue 9 must keep each channel urgent while one of
+               its reads is out
+age_span       a fresh 95-beat frame on queue 10 from a block start, committed whole before its
+               first fetch. Each read must be loaded as express, and ``rd_urgent`` must stay
+               high until the read that reaches the frame end has arrived, then fall
+age_port       a fresh frame on queue 5 while port 0 has a frame of queue 6 waiting, then again
+               while port 0 sends one. ``rd_urgent`` must stay low and the read must follow
+               backlog queues 1 and 2 in round-robin order. Once the port is idle with nothing
+               waiting, ``rd_urgent[0]`` must rise and the read go next after the held one
+age_since      as age, with ``cm_since`` 6, 4 and 1 stamp steps before the commits. ``rd_wait``
+               must equal the stamp less the oldest ``cm_since`` (one less for two cycles after
+               a step)
+age_since_rev  as age_since with ``cm_since`` 0, 6 and 12 steps before the commits, so that
+               their order is the reverse of the commit order. Known failure (XFAIL): the age
+               order follows the order in which queues became fresh, so the reads go 12, 3 and 7
+               and ``rd_wait`` is queue 12's wait, 3 to 6 steps short of the oldest
 ============== ==================================================================================
 
 The testbench takes each skip's target from the engine and accepts it only if it is the next
@@ -290,15 +312,14 @@ time at random. Every test ends by padding each queue with 5,000 clean bytes and
 every expected packet came out, that each queue holds only its tail segment, that no segment was lost,
 that ``ev_hdr_err``, ``ev_skip`` and ``ev_tx_ecc`` match the testbench's count, and that the
 dequeue reports (length plus 4) and skip reports of each queue add up to every byte written to it. ``make mutants``
-builds the testbench on thirteen seeded bugs listed in ``mutants.txt`` and fails unless each is
+builds the testbench on each seeded bug listed in ``mutants.txt`` and fails unless each is
 caught. A bug that breaks a check made both by the flags and by the acting stage is seeded in
 both places, since either one alone is masked by the other.
 
 ``make icarus`` runs the unit in Icarus with idle inputs and fails if any control output is
 unknown after reset.
 
-Not covered by the unit testbench: the priority of a fresh queue is not measured, the
-``mem_ctl`` clear and the head buffer's last error address are not checked, and resets other
+Not covered by the unit testbench: the ``mem_ctl`` clear and the head buffer's last error address are not checked, and resets other
 than the core reset are not applied, since the unit has no other clock.
 
 Implementation
