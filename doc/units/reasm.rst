@@ -334,16 +334,28 @@ poison         one 64-bit half poisoned in 10% of packets, a third of them in th
                a poisoned half, no header may fail, and ``TX_ECC`` must match
 regs           register readout in mid traffic and fetching disabled by register
 mixed          corruption, channel drops and stalls together, on both sides
-age            after the random traffic, the service order example above: backlog on queues
-               0 to 2 behind stalled channels, then single-read frames on idle queues 12, 3
-               and 7, three stamp steps apart, all on channel 0. Once the channels run, the
-               read held in the request register and then those of 12, 3 and 7 must go first,
-               in that order. ``rd_urgent`` must be low with only backlog reads, and high while
-               a fresh queue waits, with ``rd_wait`` between the wait of the oldest fresh queue
-               whose read has not arrived, less one step, and that of the oldest fresh queue.
-               Then a fresh 1,518-byte frame of four reads on alternating channels, during
-               which the flag of a channel must stay high from 2 cycles after each hand-over
-               until that read arrives
+chdrop_held    sixteen drops while reads wait up to 120 cycles for their grant, and reads taken
+               while a channel is down
+age            after the random traffic, backlog reads of queues 0 to 2 held behind stalled
+               channels, then one-read fresh frames on queues 12, 3 and 7, three stamp steps
+               apart. The held read must go first, then 12, 3 and 7, ``rd_urgent`` must be low
+               with backlog only, and ``rd_wait`` must lie within the fresh queues' waits. Then
+               a 1,518-byte fresh frame on queue 9 must keep each channel urgent while one of
+               its reads is out
+age_span       a fresh 95-beat frame on queue 10 from a block start, committed whole before its
+               first fetch. Each read must be loaded as express, and ``rd_urgent`` must stay
+               high until the read that reaches the frame end has arrived, then fall
+age_port       a fresh frame on queue 5 while port 0 has a frame of queue 6 waiting, then again
+               while port 0 sends one. ``rd_urgent`` must stay low and the read must follow
+               backlog queues 1 and 2 in round-robin order. Once the port is idle with nothing
+               waiting, ``rd_urgent[0]`` must rise and the read go next after the held one
+age_since      as age, with ``cm_since`` 6, 4 and 1 stamp steps before the commits. ``rd_wait``
+               must equal the stamp less the oldest ``cm_since`` (one less for two cycles after
+               a step)
+age_since_rev  as age_since with ``cm_since`` 0, 6 and 12 steps before the commits, so that
+               their order is the reverse of the commit order. Known failure (XFAIL): the age
+               order follows the order in which queues became fresh, so the reads go 12, 3 and 7
+               and ``rd_wait`` is queue 12's wait, 3 to 6 steps short of the oldest
 ============== ==================================================================================
 
 The testbench takes each skip's target from the engine and accepts it only if it is the next
@@ -354,21 +366,16 @@ time at random. Every test ends by padding each queue with 5,000 clean bytes and
 every expected packet came out, that each queue holds only its tail segment, that no segment
 was lost, that ``ev_hdr_err``, ``ev_skip`` and ``ev_tx_ecc`` match the testbench's count, and
 that the dequeue reports (length plus 4) and skip reports of each queue add up to every byte
-written to it. ``make mutants`` builds the testbench on the 23 seeded bugs listed in
-``mutants.txt`` and fails unless each is caught. Ten of them cover the service order and the
-hand-over limit, and were each caught at commit b309b2c. Two of those (``urgent_backlog`` and
-``wait_stale``) name lines that have changed since, so they are no longer applied and ``make
-mutants`` fails on them until they are rewritten. A bug that breaks a check made both by the
-flags and by the acting stage is seeded in both places, since either one alone is masked by the
-other.
+written to it. ``make mutants`` builds the testbench on each seeded bug listed in
+``mutants.txt`` and fails unless each is caught. A bug that breaks a check made both by the flags and by the acting stage is seeded in
+both places, since either one alone is masked by the other.
 
 ``make icarus`` runs the unit in Icarus with idle inputs and fails if any control output is
 unknown after reset.
 
-Not covered by the unit testbench: a fresh queue behind a busy egress port, which is not
-express, a ``cm_since`` older than its commit, the ``mem_ctl`` clear and the head buffer's
-last error address. Resets other than the core reset are not applied, since the unit has no
-other clock.
+Not covered by the unit testbench: the ``mem_ctl`` clear and the head buffer's last error
+address are not checked, and resets other than the core reset are not applied, since the unit
+has no other clock.
 
 Implementation
 --------------
