@@ -172,9 +172,14 @@ Function and verification:
 - The reassembler ranks its express queues in the order their commits arrived, which can
   differ from the order of the packer's stamps they carry, and a frame written in a single
   burst commits after its queue has left the express state, so its reads take the stamp of
-  the commit rather than of the frame's arrival. Both change only the service order. No unit
-  test drives a stamp older than its commit or a fresh queue behind a busy egress port; the
-  probe cases exercise both.
+  the commit rather than of the frame's arrival. Both change only the service order. The
+  reassembler unit test `age_since_rev` shows the first and is a listed failure there: with
+  stamps in the reverse order of the commits the reads still follow the commits and `rd_wait`
+  is 3 to 6 steps short of the oldest wait.
+- A block-aligned fetch with exactly 32 beats left to a committed frame end does not end the
+  queue's fresh state, so the queue stays express until a further empty fetch (70 cycles in a
+  probe of the unit testbench), and in that window its channel can flag a backlog read in its
+  holding register as urgent. Not measured at the chip.
 - The express service added about 6,100 LUT4 (50,130 to 56,203 in synthesis), mostly the order
   matrices of the packers and reassemblers.
 - The SDRAM front's round robin can starve one side's write when its write data arrive slower
