@@ -802,12 +802,14 @@ module tm_packer_writer
   // age stamps and age order
   // The order matrix refines the stamps: a queue that became express later is younger even
   // within one stamp step. Only the upper triangle is kept.
-  logic [NQ_SIDE-1:0][NQ_SIDE-1:0] ahead;       // [i][j], i < j: queue i became express first
-  logic [NQ_SIDE-1:0][1:0]         slot_urgent;
-  logic [NQ_SIDE-1:0][1:0]         urgent_sent;
+  // Flat vectors with computed indices, because Icarus refuses a variable index into a
+  // two-dimensional packed array, which the four-state run needs.
+  logic [NQ_SIDE*NQ_SIDE-1:0]      ahead;       // [16 i + j], i < j: queue i became express first
+  logic [2*NQ_SIDE-1:0]            slot_urgent; // [2 q + c]
+  logic [2*NQ_SIDE-1:0]            urgent_sent; // [2 q + c]
 
   function automatic logic older(input int i, input int j);
-    return (i < j) ? ahead[i][j] : !ahead[j][i];
+    return (i < j) ? ahead[NQ_SIDE * i + j] : !ahead[NQ_SIDE * j + i];
   endfunction
 
   function automatic logic [NQ_SIDE-1:0] oldest(input logic [NQ_SIDE-1:0] set);
@@ -831,21 +833,21 @@ module tm_packer_writer
           since[i] <= stamp;
         for (int j = i + 1; j < NQ_SIDE; j++)
           if (capture[i] || capture[j])
-            ahead[i][j] <= !capture[i] || capture[j];
+            ahead[NQ_SIDE * i + j] <= !capture[i] || capture[j];
       end
     end
   end
 
   for (genvar q = 0; q < NQ_SIDE; q++) begin : g_age
-    assign urgent_sent[q]  = slot_urgent[q] & {slot[q][1] == SLOT_SENT, slot[q][0] == SLOT_SENT};
-    assign express_held[q] = fresh[q] || (urgent_sent[q] != '0);
+    assign urgent_sent[2 * q +: 2] = slot_urgent[2 * q +: 2] & {slot[q][1] == SLOT_SENT, slot[q][0] == SLOT_SENT};
+    assign express_held[q]         = fresh[q] || (urgent_sent[2 * q +: 2] != '0);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       slot_urgent <= '0;
     else if (fire_new)
-      slot_urgent[c_qid][c_chan] <= c_urgent;
+      slot_urgent[2 * c_qid + c_chan] <= c_urgent;
   end
 
   // oldest first burst per channel, a pick hint one cycle late
@@ -876,7 +878,7 @@ module tm_packer_writer
 
         set = base[c] & (candidate_aged | candidate_first);
         for (int q = 0; q < NQ_SIDE; q++)
-          set[q] = set[q] || urgent_sent[q][c];
+          set[q] = set[q] || urgent_sent[2 * q + c];
         if (b_valid && b_express && (b_chan == 1'(c)))
           set[b_qid] = 1'b1;
         if (c_valid && c_urgent && (c_chan == 1'(c)))
