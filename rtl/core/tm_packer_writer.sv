@@ -804,12 +804,12 @@ module tm_packer_writer
   // within one stamp step. Only the upper triangle is kept.
   // Flat vectors with computed indices, because Icarus refuses a variable index into a
   // two-dimensional packed array, which the four-state run needs.
-  logic [NQ_SIDE*NQ_SIDE-1:0]      ahead;       // [16 i + j], i < j: queue i became express first
-  logic [2*NQ_SIDE-1:0]            slot_urgent; // [2 q + c]
-  logic [2*NQ_SIDE-1:0]            urgent_sent; // [2 q + c]
+  logic [NQ_SIDE*NQ_SIDE-1:0]      ahead;       // [{i, j}], i < j: queue i became express first
+  logic [2*NQ_SIDE-1:0]            slot_urgent; // [{q, c}]
+  logic [2*NQ_SIDE-1:0]            urgent_sent; // [{q, c}]
 
   function automatic logic older(input int i, input int j);
-    return (i < j) ? ahead[NQ_SIDE * i + j] : !ahead[NQ_SIDE * j + i];
+    return (i < j) ? ahead[{LQID_W'(i), LQID_W'(j)}] : !ahead[{LQID_W'(j), LQID_W'(i)}];
   endfunction
 
   function automatic logic [NQ_SIDE-1:0] oldest(input logic [NQ_SIDE-1:0] set);
@@ -833,7 +833,7 @@ module tm_packer_writer
           since[i] <= stamp;
         for (int j = i + 1; j < NQ_SIDE; j++)
           if (capture[i] || capture[j])
-            ahead[NQ_SIDE * i + j] <= !capture[i] || capture[j];
+            ahead[{LQID_W'(i), LQID_W'(j)}] <= !capture[i] || capture[j];
       end
     end
   end
@@ -847,7 +847,7 @@ module tm_packer_writer
     if (!rst_n)
       slot_urgent <= '0;
     else if (fire_new)
-      slot_urgent[2 * c_qid + c_chan] <= c_urgent;
+      slot_urgent[{c_qid, c_chan}] <= c_urgent;
   end
 
   // oldest first burst per channel, a pick hint one cycle late
@@ -878,7 +878,7 @@ module tm_packer_writer
 
         set = base[c] & (candidate_aged | candidate_first);
         for (int q = 0; q < NQ_SIDE; q++)
-          set[q] = set[q] || urgent_sent[2 * q + c];
+          set[q] = set[q] || urgent_sent[{LQID_W'(q), 1'(c)}];
         if (b_valid && b_express && (b_chan == 1'(c)))
           set[b_qid] = 1'b1;
         if (c_valid && c_urgent && (c_chan == 1'(c)))
