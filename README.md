@@ -136,17 +136,20 @@ Timing and size:
   are unchanged.
 - router2 diverges on this design at every density tried, and the static placer of nextpnr
   0.11 aborts (`assertion slot == nullptr`) when `syn/io_place.py` fixes the DQ registers.
-- The design fills 82% of the logic cells after packing against the requirement's 61%,
-  although Yosys's LUT4 count (50,130) is under its 51,000. Carries and distributed RAM
+- The design fills 90% of the logic cells after packing (75,740 of 83,640) against the
+  requirement's 61%, and Yosys's LUT4 count (56,398) is over its 51,000. The express service
+  of 1.3 added 6,268 LUT4, most of it the order matrices of the packers and reassemblers, and
+  routing took longer than in run 11 (run 12). Carries and distributed RAM
   (1,644 TRELLIS_DPR16X4, about six logic cells each) make the difference. Most units exceed
   their share of the table (`runs/ooc_units.md`). Nothing was cut to fit. Moving the widest
   FIFOs into block RAM brought the design to 77% but made routing slower, and was withdrawn
   (`runs/fullsize/07_bram_fifos.md`).
 - Block RAMs: the descriptor manager takes 37 against 34 and the trace 18 against 16, 145 in
   all against 146.
-- Out of context, the SDRAM controller's `clk_sdram` misses 167 MHz on one seed of four
-  (156.5 MHz on seed 1 in the release run, 166.7 MHz on seed 2 in 1.1), on an engine path from
-  `any_col` to the command register that 1.2 did not change (`runs/ooc_units.md`).
+- Out of context, the SDRAM controller's `clk_sdram` misses 167 MHz on two seeds of four in
+  1.3 (157.2 and 162.2 MHz), so `make ooc-all` fails; in 1.2 it missed on one (156.5 MHz), on an
+  engine path from `any_col` to the command register that neither release changed
+  (`runs/ooc_units.md`). No change to that path has been tried.
 - In run 11 every seed meets every clock. The least margin is `clk_rx0` on seed 4 (130.34 MHz
   of 125). The receive clocks' worst paths still run through MAC lane-enable logic placed 20 to
   40 columns from its MAC, as in run 10, where seed 1 missed `clk_rx2` by 0.38 ns

@@ -8,6 +8,38 @@ unit and writes the table with `syn/ooc/table.py`, which fails when a log or a r
 is missing or a clock misses on more than one seed of four. The scripts are
 `syn/ooc/ooc.sh` and `syn/ooc/<unit>.ys` with `syn/ooc/<unit>_clocks.py`.
 
+## Commit aa6955a, release 1.3
+
+`make ooc-all` within `make release` from a clean clone of commit aa6955a
+(runs/fullsize/12_release_1_3.md). Against 1.2 the packer and the reassembler keep age stamps
+and order matrices of their express queues, and the SDRAM controller's front grants the urgent
+holding register with the largest wait alone. The MAC, classifier, descriptor manager,
+scheduler, host interface and trace are unchanged and give the 1.2 figures exactly. Routed Fmax
+in MHz; LUT4 is nextpnr's packed count of seed 1. `make ooc-all` failed, because the SDRAM
+controller met `clk_sdram` on two of four seeds.
+
+| Unit | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met | LUT4 | DP16KD |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| MAC | clk_core | 67 | 99.6 | 101.1 | 100.3 | 99.7 | 4 of 4 | 3590 | 4 |
+| MAC | clk_rx | 167 | 195.5 | 181.2 | 191.4 | 193.8 | 4 of 4 | 3590 | 4 |
+| MAC | clk_tx | 167 | 195.2 | 186.7 | 200.0 | 192.7 | 4 of 4 | 3590 | 4 |
+| Classifier | clk | 67 | 75.4 | 75.8 | 76.9 | 77.5 | 4 of 4 | 3932 | 4 |
+| Write packer | clk | 67 | 79.2 | 80.1 | 77.6 | 78.8 | 4 of 4 | 9923 | 16 |
+| Descriptor manager | clk | 67 | 74.3 | 80.0 | 76.7 | 78.8 | 4 of 4 | 1653 | 37 |
+| Reassembler | clk | 67 | 71.0 | 70.3 | 70.0 | 72.5 | 4 of 4 | 8067 | 16 |
+| Egress scheduler | clk | 67 | 110.5 | 103.4 | 113.7 | 113.8 | 4 of 4 | 698 | 1 |
+| SDRAM controller | clk_core | 67 | 95.7 | 97.0 | 90.5 | 94.8 | 4 of 4 | 3959 | 0 |
+| SDRAM controller | clk_sdram | 167 | 157.2 | 168.3 | 162.2 | 169.5 | 2 of 4 | 3959 | 0 |
+| Host interface | clk_core | 67 | 88.5 | 86.4 | 86.5 | 90.1 | 4 of 4 | 3275 | 2 |
+| Host interface | clk_host | 80 | 211.4 | 228.5 | 219.1 | 225.1 | 4 of 4 | 3275 | 2 |
+| Trace | clk | 67 | 86.2 | 86.3 | 90.3 | 84.5 | 4 of 4 | 2862 | 18 |
+
+The SDRAM controller misses `clk_sdram` on seeds 1 and 3 (157.2 and 162.2 MHz); in 1.2 it
+missed on seed 1 (156.5 MHz). The front's new arbitration is `clk_core` logic and the engine in
+`clk_sdram` is unchanged, so the loss is placement of the larger unit (3,959 LUT4 against
+3,819); its worst path was not read in this run. The reassembler's margin fell from 71.2 to
+70.0 MHz at the least, the packer's rose.
+
 ## Commit 8cee685, release 1.2
 
 `make ooc-all` within `make release` from a clean clone of commit 8cee685 (runs/fullsize/11_release_1_2.md).

@@ -1,5 +1,68 @@
 # Verification runs for the release
 
+## Commit aa6955a, version 1.3
+
+`make -k -j4 release TB_JOBS=3` from a fresh clone of commit aa6955a, with an empty build
+folder, on the 15-core build machine, beside unit tests, a synthesis of another commit and one
+`.ci/run` (load 5 to 12). Verilator 5.046, Icarus 13, Yosys 0.69 on one thread, rumur (Debian
+package), nextpnr-ecp5 0.11.1. The place-and-route part is `runs/fullsize/12_release_1_3.md`.
+Two steps failed. `make sim-4state` stopped in Icarus, which refuses a variable index into a
+two-dimensional packed array in the packer's new age order (`tm_packer_writer.sv` lines 810,
+834, 848 and 879, "Array index expressions must be constant here"), and `make ooc-all` failed
+because `tm_sdram_ctrl` met clk_sdram on two of four seeds. Commits 4b77c6e and 098847f (merged
+in c6948e0) write those vectors flat with concatenated indices; there `make sim-4state` passes,
+`make test` passes 88 of 88 and the packer unit tests pass. Its synthesis is not the netlist
+that was placed and routed: 56,499 LUT4 and 3,431 CCU2C against 56,398 and 3,426 at aa6955a,
+the flip-flops and block RAMs equal. The first of the two, with computed indices, had given
+56,859 LUT4.
+
+| Run | Command | Result |
+|---|---|---|
+| CI cases and harness self-test | `make test` | 88 of 88 cases and the harness self-test pass, no listed failure among them |
+| ASIC wrapper bodies | `make test-asic` | the same 88 cases and the self-test pass |
+| power-on with one pulse | `make test-boot` | 40 of 40 seeds pass |
+| line coverage | `make coverage` | 97.0% (4,727 of 4,872 lines), required 90% |
+| four-state run | `make sim-4state` | fails at aa6955a: Icarus refuses the packer's variable indices (above); at c6948e0 no unknown control output in 1,950 core cycles after reset |
+| protocol models | `make model` | 5 runs pass: `messages_skip` 72 s, `messages_skip_long` 42 s, `messages_reset` 106 s, `pipeline_all` 60 s, `pipeline_free` 37 s |
+| netlist smoke | `make synth-chip sim-netlist` | harness self-test and smoke pass on the netlist (76 s) |
+| full-length runs | `make test-full` | 14 pass, and `latency_overload_probes_seed1` fails as listed (table below) |
+| board top at its pins | `make test-board` | 8 of 8 board cases and 39 of 39 `tm_chip` cases pass, each with the harness self-test |
+| board-top planted fault | `make test-board-fault` | RXD nibbles swapped at the IDDRX1F: `board_smoke` fails with `tb.timeout`, caught |
+| unit testbenches | `make unit-test` | every one of the nine passes (no make error) |
+| scheduler at 1 Mb/s | `make unit-sched-long` | `rate_low` passes (37 s) |
+| out of context | `make ooc-all` | fails: `tm_sdram_ctrl` meets clk_sdram (167 MHz) on seeds 2 and 4 only (157.2, 168.3, 162.2, 169.5 MHz); every other clock of every unit on four of four seeds (`runs/ooc_units.md`) |
+| place and route, crossings, interfaces, bitstream | `make pnr bitstream` | PNR_RESULT |
+
+| Case | Out | Loss, pause | SDRAM utilisation | Wall time |
+|---|---|---|---|---|
+| `full_1518` | 625.0 Mb/s on each port, 5,440,512 of 5,440,512 bytes over 17.4 ms, shaping off | none | 0.628, 0.628 | 143 s |
+| `full_1518_throttled` | 602.7 Mb/s per port with the egress held by pause frames, 0.964 of the input: the rate checks fire, as the case requires | none | 0.619, 0.619 | 148 s |
+| `full_64` | 624.7 to 625.0 Mb/s per port, 5,438,016 bytes out for 5,439,488 in over 17.4 ms | none | 0.665, 0.663 | 148 s |
+| `full_lockstep_2q` | 985.0 Mb/s on each of ports 1 and 3 (986.4 offered), 0.9986 of the input | none | 0.498, 0.498 | 78 s |
+| `full_lockstep_3q` | 830.6 Mb/s on each of three ports | none | 0.631, 0.631 | 84 s |
+| `latency_flush_limit` | six probes, 19.01 us at worst, early flush off | | | 11 s |
+| `latency_rated_probes_long` | 600 probes, 18.86 us at worst, mean 11.13 us | none | | 291 s |
+| `latency_overload_probes_long` | 600 probes, 17.45 us at worst, mean 11.50 us | none | | 298 s |
+| `latency_overload_probes_seed1` | 600 probes, 1 over 20 us (20.42 us), mean 11.70 us (listed failure) | none | | 300 s |
+| `proto_free_pool` | held, then drained | none lost, pause only while held | | 1,062 s |
+| `admission_floor` | every port paused at the floor, then drained | none lost, free list never empty | | 1,164 s |
+| `full_shape_32q` | all 32 queues shaped, 600.1 Mb/s per port | none | 0.625, 0.625 | 204 s |
+| `full_shape_rates` | 100.03 Mb/s at 100, 965.69 at 968.75 and 0.985 at 1.001 over 25 ms | none | 0.478, 0.478 | 188 s |
+| `full_shape_backlog` | queue 17 shaped to 100 Mb/s at 99.99 over 30 ms, the other queue of that port 4.05 Mb/s | none lost | 0.024, 0.024 | 285 s |
+
+`make -C model seeded` ran on the same clone during the release target and caught 10 of 10
+seeded protocol bugs.
+
+Latency cases of `make test` in this run, first byte out after the last byte in: `latency_idle`
+8.04 to 8.31 us, `latency_loaded` 12.02 to 15.75 us, `latency_overload` 11.47 to 17.54 us,
+`latency_worst` 13.96 to 16.34 us, `latency_rated_probes` 100 probes with 19.85 us at worst,
+`latency_overload_probes` 100 probes with 18.08 us at worst.
+
+`.ci/run` passed from a clean clone of commit c6948e0 (`env -i`, HOME set to a folder that does
+not exist) in 12 min 27 s beside the release run, with 88 of 88 cases, the nine unit
+testbenches (the reassembler's `age_since_rev` failing as listed there), the board-top smoke
+case and 4 planted faults caught.
+
 ## Commit 8cee685, version 1.2
 
 `make -k -j4 release TB_JOBS=3` from a fresh clone of commit 8cee685, with an empty build
