@@ -47,72 +47,69 @@ Outside CI:
 
 ## Status
 
-Version 1.2 is commit 8cee685 for the RTL, with the crossing check of commit b41a2ca. It
-mends defects of 1.1: a header skip that waited for traffic when its frame ran into the next
-segment, skipped bytes left in the occupancy (which could pause a port for good), frame
-counts lost to resets, the capture phase left stepped by a board reset, the SDRAM read hold
-request decoded ahead of its synchronizer, and the receive soft reset of design review row
-42. It bounds the SDRAM controller's backlog, and the full-length rate cases now check the
-rate over a filled window. The idle-queue latency under load is still not met (known
-issues). `make release` ran from a fresh clone of 8cee685 with an empty build folder for 110
-minutes and ended with exit code 2, only because the crossing check rejected the two PLL LOCK
-inputs of the new phase homing synchronizer. Commit b41a2ca accepts a PLL's LOCK output like a
-pad and changes nothing else, and in the same build folder `make pnr bitstream` at b41a2ca
-kept the routed seeds and passed the crossing and interface checks. Every figure below comes
-from that run unless the row names another: run 11 (`runs/fullsize/11_release_1_2.md`) for
-place and route, and the 8cee685 section of `runs/release_verification.md` for the rest.
-Later commits change records and documents only. `.ci/run` passed from a clean clone of
-commit a87f0f5 (the RTL of 8cee685, `env -i`, HOME set to a folder that does not exist) in
-15 min 43 s beside the release run, and from a clean clone of c6f2034 the same way in
-14 min 12 s with the machine otherwise idle, each with 86 of 87 cases passing and the listed
-failure, the nine unit testbenches, the board-top smoke case and 4 planted faults caught.
+Version 1.3 is commit aa6955a for the RTL that was placed and routed, and commit c6948e0 for
+the RTL at the head, which differs only in how the packer writer indexes its age order, so
+that Icarus can run the four-state test. It serves an idle queue's SDRAM requests as express,
+oldest first, at the packers, the reassemblers and the SDRAM controllers, which brings the
+overload probes from 23 of 600 over 20 us (29.42 us at worst) to none at the cases' own seeds.
+The idle-queue latency is still not met at every alignment (known issues). `make release` ran
+from a fresh clone of aa6955a with an empty build folder from 03:16, and every step except
+place and route had ended when these records were written: `make sim-4state` failed in Icarus on the packer's variable indices,
+which c6948e0 mends (there it passes), and `make ooc-all` failed because `tm_sdram_ctrl` met
+clk_sdram out of context on two of four seeds. Place and route was still in router1 on all four seeds at 05:23
+(14,018 nets left to route on the committed seed 3 after 67 minutes of routing), so 1.3 has no
+full-size timing yet, and the place-and-route rows below are those of release 1.2 (run 11,
+commit 8cee685), whose design had 6,268 fewer LUT4. Every figure below comes from that
+run unless the row names another: run 12 (`runs/fullsize/12_release_1_3.md`) for place and
+route, and the aa6955a section of `runs/release_verification.md` for the rest. `.ci/run` passed
+from a clean clone of c6948e0 (`env -i`, HOME set to a folder that does not exist) in 12 min
+27 s beside the release run, with 88 of 88 cases, the nine unit testbenches, the board-top smoke
+case and 4 planted faults caught.
 
 | Target | Figure | Met | Run, commit |
 |---|---|---|---|
-| Whole function at full size, end to end | 86 of the 87 CI cases pass against the reference model, the same 86 with the ASIC wrapper bodies; `latency_overload_probes` fails as listed | yes, apart from the latency row | `runs/release_verification.md`, 8cee685 |
-| 2.5 Gb/s through DRAM without loss, 1,518-byte frames, shaping off | 625.0 Mb/s out on each port over a 17.4 ms window opened after the buffer filled, 5,440,512 bytes out for 5,440,512 in, no loss, no pause, SDRAM utilisation 0.628 and 0.628; the check fails on an egress held to 2.41 Gb/s | yes | `full_1518`, `full_1518_throttled`, 8cee685 |
-| The same with 64-byte frames over 32 queues | 624.9 to 625.3 Mb/s per port, 5,440,320 bytes out for 5,439,488 in, no loss, no pause, utilisation 0.665 and 0.663 | yes | `full_64`, 8cee685 |
-| Two and three queues in lockstep, both channels | two queues 985.0 Mb/s each (986.4 offered), utilisation 0.498 on both channels; three queues 830.6 Mb/s each, 0.631 on both | yes | `full_lockstep_2q`, `full_lockstep_3q`, 8cee685 |
-| Per-queue shaping, every queue within 1% of its rate | all 32 queues shaped, 600.1 Mb/s per port, every queue within its bounds, no loss | yes | `full_shape_32q`, 8cee685; per-queue figures of 1.1 in `runs/release_verification.md` |
-| Shaped rate at 1 Mb/s, 100 Mb/s and just below line rate, 1% | scheduler unit test over 100 frames or more: +0.07%, -0.21%, +0.15% (1.1, same scheduler RTL); at the pins 100.03 at 100 and 966.18 at 968.75 over 25 ms | yes | `make unit-test unit-sched-long`; `full_shape_rates`, 8cee685 |
-| Shaped backlog pauses its ingress port, no loss | queue 17 at 99.99 Mb/s for 100 set, the other queue of that port 4.0 Mb/s, none lost | yes | `full_shape_backlog`, 8cee685 |
-| Shaping cases of the specification | 19 of 19 CI shaping cases and the monitor's self-test pass | yes | `make test`, 8cee685 |
-| Scheduler size with shaping, at most a tenth over 1.0 (636 LUT4, 661 `TRELLIS_COMB`) | 698 LUT4, one DP16KD, 103.4 to 113.8 MHz against 67 | no, after three designs | `make ooc-tm_egress_sched`, 8cee685, `runs/closure/shaper_size.md` |
-| Latency of a 1,518-byte frame on an idle queue, 20 us | rest idle 8.04 to 8.31 us; rated load 600 probes, 19.29 us at worst; overload 600 probes, 23 over 20 us, 29.42 us at worst (100 probes in CI: 3 over, 21.41 us); derived bound under load 119 us | no: overload probes miss, and the derived bound misses at both loads | `latency_*` cases, 8cee685, `runs/sdram_request_latency.md` |
-| The same with the early flush disabled (not the reset setting) | six probes, 19.56 us at worst | yes | `latency_flush_limit`, 8cee685 |
-| Corrupt header whose frame crosses a segment end, and skipped bytes | the skip ends without more traffic, the occupancy returns to 0 and the paused port gets its XON | yes | `hdr_corrupt_seg_cross*`, `occ_skip*`, 8cee685, `runs/reasm_skip_occupancy.md` |
-| Frame counts through a transmit reset in the gap | every whole good frame counted once over a sweep of 37 reset times | yes | `tx_reset_gap`, 8cee685, `runs/tx_count_sync_input.md` |
-| Capture phase limit after a board reset | the PLL is home at `PHASE` 0, four steps reach -4 and every read passes | yes | `board_reset_phase`, 8cee685, `runs/phase_board_reset.md` |
-| No uncorrectable error leaves in a frame that ends as good | poisoned frames beyond the poison table's eight beats each leave with TX_ER | yes | `poison_overflow`, 8cee685 |
-| Board top (`tm_fpga_top`) under simulation at its package pins | 8 of 8 board cases and 39 `tm_chip` cases pass; planted RXD nibble swap caught | yes | `make test-board test-board-fault`, 8cee685, `runs/board_top.md` |
-| Admission floor at full size, no drop, free list never empty | every port paused at the floor, no drop, then drained | yes | `admission_floor`, 8cee685 |
-| Lost receive clock back in service within 1 ms | 105 to 137 us | yes | `rxc_stop`, `rxc_speed`, `rxc_speed_change`, 8cee685 |
-| Each reset alone in mid-traffic and a first-cycle access after it | all ten rows of the reset table pass, and every receive and channel reset with shaping on | yes | `doc/verification.rst`, `shape_reset_*`, 8cee685 |
-| Protocol models, each under five minutes, seeded bugs caught | 5 runs pass, longest 109 s; 10 of 10 seeded protocol bugs caught, among them 5 and 6 of the skip endings | yes | `make model` and, after the release target on the same clone, `make -C model seeded`, 8cee685 |
-| RTL line coverage 90% | 96.9% (4,563 of 4,708 lines) | yes | `make coverage`, 8cee685 |
-| Four-state run after reset | no unknown control output in 1,950 core cycles | yes | `make sim-4state`, 8cee685 |
-| Smoke test on the synthesized netlist | passes | yes | `make synth-chip sim-netlist`, 8cee685 |
-| Planted faults caught | 4 live rows caught (2 rows listed as gone) | yes | `make faults` in `.ci/run`, a87f0f5 |
-| clk_core 50 MHz at full size | 66.76 MHz on committed seed 3, 66.64 on seed 4, 66.82 on seed 2, 66.64 on seed 1 | yes | run 11, 8cee685 |
-| clk_sdram 125 MHz | 168.55, 151.86, 150.29, 163.61 MHz | yes | run 11 |
-| clk_sdram_rd 125 MHz | I/O-cell capture only; the transfer into clk_sdram is bounded at every phase step (latest 1.72 ns against 5.50 to 7.50 ns) | yes | run 11, `make cdc` at b41a2ca |
-| clk_tx, clk_tx90 125 MHz | clk_tx 159.34, 164.99, 155.79, 167.79 MHz; clk_tx90 223.41, 200.48, 213.40, 213.13 MHz | yes | run 11 |
-| clk_rx0 to clk_rx3 125 MHz | seed 3: 143.06, 159.62, 164.42, 145.94; seed 4: 130.34, 155.50, 172.53, 148.83; seed 2: 160.72, 156.59, 164.28, 154.30; seed 1: 164.93, 164.10, 173.46, 141.06 MHz | yes | run 11 |
-| clk_host 60 MHz | 163.13, 175.69, 158.03, 193.61 MHz | yes | run 11 |
-| Hold at full size | no violation on any of the four seeds | yes | run 11 |
-| Every clock on the committed seed and one other, all four reported | all four seeds meet every clock; router1 37 to 46 minutes per seed | yes | run 11 |
-| Every crossing listed and bounded in routed delays | 2,343 crossings, 0 failures, every capture phase step from -4 to +4, 403 synchronizer inputs each from one flop, pad or PLL lock, on seed 3 | yes | run 11, `make cdc` at b41a2ca |
-| External interface budgets with routed figures | every interface passes on seed 3 (SDRAM write data setup 0.83 ns at the least) | yes | run 11, `make io-timing` |
-| Bitstream packs | `ecppack --compress` of seed 3 | yes | run 11 |
-| LUTs, requirement's estimate 51,000 | 50,130 LUT4 from Yosys; 68,886 logic cells (82%) after packing, with carries and distributed RAM | under the estimate, over its 61% | run 11 |
-| Block RAMs, estimate 146 | 145 of 208 (70%) | yes | run 11 |
-| Every port has its pin and I/O standard | 183 ports, checked | yes | `make pins-check` in `.ci/run`, a87f0f5 |
-| Each unit out of context with a third of margin | every clock of every unit on three or four of four seeds | yes | `runs/ooc_units.md`, `make ooc-all` on 8cee685 |
+| Whole function at full size, end to end | 88 of the 88 CI cases pass against the reference model, the same 88 with the ASIC wrapper bodies | yes, apart from the latency row | `runs/release_verification.md`, aa6955a |
+| 2.5 Gb/s through DRAM without loss, 1,518-byte frames, shaping off | 625.0 Mb/s out on each port over a 17.4 ms window opened after the buffer filled, 5,440,512 bytes out for 5,440,512 in, no loss, no pause, SDRAM utilisation 0.628 and 0.628; the check fails on an egress held to 2.41 Gb/s | yes | `full_1518`, `full_1518_throttled`, aa6955a |
+| The same with 64-byte frames over 32 queues | 624.7 to 625.0 Mb/s per port, 5,438,016 bytes out for 5,439,488 in, no loss, no pause, utilisation 0.665 and 0.663 | yes | `full_64`, aa6955a |
+| Two and three queues in lockstep, both channels | two queues 985.0 Mb/s each (986.4 offered), utilisation 0.498 on both channels; three queues 830.6 Mb/s each, 0.631 on both | yes | `full_lockstep_2q`, `full_lockstep_3q`, aa6955a |
+| Per-queue shaping, every queue within 1% of its rate | all 32 queues shaped, 600.1 Mb/s per port, every queue within its bounds, no loss | yes | `full_shape_32q`, aa6955a; per-queue figures of 1.1 in `runs/release_verification.md` |
+| Shaped rate at 1 Mb/s, 100 Mb/s and just below line rate, 1% | scheduler unit test over 100 frames or more: +0.07%, -0.21%, +0.15% (1.1, same scheduler RTL); at the pins 100.03 at 100 and 965.69 at 968.75 over 25 ms | yes | `make unit-test unit-sched-long`; `full_shape_rates`, aa6955a |
+| Shaped backlog pauses its ingress port, no loss | queue 17 at 99.99 Mb/s for 100 set, the other queue of that port 4.05 Mb/s, none lost | yes | `full_shape_backlog`, aa6955a |
+| Shaping cases of the specification | 19 of 19 CI shaping cases and the monitor's self-test pass | yes | `make test`, aa6955a |
+| Scheduler size with shaping, at most a tenth over 1.0 (636 LUT4, 661 `TRELLIS_COMB`) | 698 LUT4, one DP16KD, 103.4 to 113.8 MHz against 67 | no, after three designs | `make ooc-tm_egress_sched`, aa6955a, `runs/closure/shaper_size.md` |
+| Latency of a 1,518-byte frame on an idle queue, 20 us | rest idle 8.04 to 8.31 us; rated load 600 probes, 18.86 us at worst (100 in CI: 19.85); overload 600 probes, 17.45 us at worst (100 in CI: 18.08); at seeds 1 to 3, 2 of 3,600 probes over 20 us, 20.42 at worst; derived bound under load 27.2 us | no: the derived bound and 2 probes at other seeds miss | `latency_*` cases, aa6955a, `runs/sdram_request_latency.md` |
+| The same with the early flush disabled (not the reset setting) | six probes, 19.01 us at worst | yes | `latency_flush_limit`, aa6955a |
+| Corrupt header whose frame crosses a segment end, and skipped bytes | the skip ends without more traffic, the occupancy returns to 0 and the paused port gets its XON | yes | `hdr_corrupt_seg_cross*`, `occ_skip*`, aa6955a, `runs/reasm_skip_occupancy.md` |
+| Frame counts through a transmit reset in the gap | every whole good frame counted once over a sweep of 37 reset times | yes | `tx_reset_gap`, aa6955a, `runs/tx_count_sync_input.md` |
+| Capture phase limit after a board reset | the PLL is home at `PHASE` 0, four steps reach -4 and every read passes | yes | `board_reset_phase`, aa6955a, `runs/phase_board_reset.md` |
+| No uncorrectable error leaves in a frame that ends as good | poisoned frames beyond the poison table's eight beats each leave with TX_ER | yes | `poison_overflow`, aa6955a |
+| Board top (`tm_fpga_top`) under simulation at its package pins | 8 of 8 board cases and 39 `tm_chip` cases pass; planted RXD nibble swap caught | yes | `make test-board test-board-fault`, aa6955a, `runs/board_top.md` |
+| Admission floor at full size, no drop, free list never empty | every port paused at the floor, no drop, then drained | yes | `admission_floor`, aa6955a |
+| Lost receive clock back in service within 1 ms | 105 to 137 us | yes | `rxc_stop`, `rxc_speed`, `rxc_speed_change`, aa6955a |
+| Each reset alone in mid-traffic and a first-cycle access after it | all ten rows of the reset table pass, and every receive and channel reset with shaping on | yes | `doc/verification.rst`, `shape_reset_*`, aa6955a |
+| Protocol models, each under five minutes, seeded bugs caught | 5 runs pass, longest 106 s; 10 of 10 seeded protocol bugs caught | yes | `make model` and `make -C model seeded` on the release clone, aa6955a |
+| RTL line coverage 90% | 97.0% (4,727 of 4,872 lines) | yes | `make coverage`, aa6955a |
+| Four-state run after reset | no unknown control output in 1,950 core cycles | yes at c6948e0; at aa6955a Icarus refused the packer's indices | `make sim-4state`, c6948e0 |
+| Smoke test on the synthesized netlist | passes | yes | `make synth-chip sim-netlist`, aa6955a |
+| Planted faults caught | 4 live rows caught (2 rows listed as gone) | yes | `make faults` in `.ci/run`, c6948e0 |
+| clk_core 50 MHz at full size | 66.76 MHz on committed seed 3, 66.64 on seed 4, 66.82 on seed 2, 66.64 on seed 1 | 1.2: yes | run 11, 8cee685 |
+| clk_sdram 125 MHz | 168.55, 151.86, 150.29, 163.61 MHz | 1.2: yes | run 11, 8cee685 |
+| clk_sdram_rd 125 MHz | I/O-cell capture only; the transfer into clk_sdram is bounded at every phase step (latest 1.72 ns against 5.50 to 7.50 ns) | 1.2: yes | run 11, 8cee685, `make cdc` at b41a2ca |
+| clk_tx, clk_tx90 125 MHz | clk_tx 159.34, 164.99, 155.79, 167.79 MHz; clk_tx90 223.41, 200.48, 213.40, 213.13 MHz | 1.2: yes | run 11, 8cee685 |
+| clk_rx0 to clk_rx3 125 MHz | seed 3: 143.06, 159.62, 164.42, 145.94; seed 4: 130.34, 155.50, 172.53, 148.83; seed 2: 160.72, 156.59, 164.28, 154.30; seed 1: 164.93, 164.10, 173.46, 141.06 MHz | 1.2: yes | run 11, 8cee685 |
+| clk_host 60 MHz | 163.13, 175.69, 158.03, 193.61 MHz | 1.2: yes | run 11, 8cee685 |
+| Hold at full size | no violation on any of the four seeds | 1.2: yes | run 11, 8cee685 |
+| Every clock on the committed seed and one other, all four reported | all four seeds meet every clock; router1 37 to 46 minutes per seed | 1.2: yes | run 11, 8cee685 |
+| Every crossing listed and bounded in routed delays | 2,343 crossings, 0 failures, every capture phase step from -4 to +4, 403 synchronizer inputs each from one flop, pad or PLL lock, on seed 3 | 1.2: yes | run 11, 8cee685, `make cdc` at b41a2ca |
+| External interface budgets with routed figures | every interface passes on seed 3 (SDRAM write data setup 0.83 ns at the least) | 1.2: yes | run 11, 8cee685, `make io-timing` |
+| Bitstream packs | `ecppack --compress` of seed 3 | 1.2: yes | run 11, 8cee685 |
+| LUTs, requirement's estimate 51,000 | 56,398 LUT4 from Yosys; 75,740 logic cells (90%) after packing, with carries and distributed RAM | no | run 12, aa6955a |
+| Block RAMs, estimate 146 | 145 of 208 (70%) | yes | run 12, aa6955a |
+| Every port has its pin and I/O standard | 183 ports, checked | yes | `make pins-check` in `.ci/run`, c6948e0 |
+| Each unit out of context with a third of margin | every clock of every unit on four of four seeds except `tm_sdram_ctrl` clk_sdram on two of four (157.2, 168.3, 162.2, 169.5 MHz against 167) | no, clk_sdram of the SDRAM controller | `runs/ooc_units.md`, `make ooc-all` on aa6955a |
 
-Release 1.1 (commit dd89fa2) and its figures are in run 10 (`runs/fullsize/10_release_1_1.md`)
-and the dd89fa2 section of `runs/release_verification.md`.
-Release 1.0 (commit a60efbf) is in run 08 (`runs/fullsize/08_release.md`) and the a60efbf
-section of `runs/release_verification.md`.
+Release 1.2 (commit 8cee685) and its figures are in run 11 (`runs/fullsize/11_release_1_2.md`)
+and the 8cee685 section of `runs/release_verification.md`.
 
 ## Known issues
 

@@ -31,7 +31,7 @@ the flip-flops and block RAMs equal. The first of the two, with computed indices
 | unit testbenches | `make unit-test` | every one of the nine passes (no make error) |
 | scheduler at 1 Mb/s | `make unit-sched-long` | `rate_low` passes (37 s) |
 | out of context | `make ooc-all` | fails: `tm_sdram_ctrl` meets clk_sdram (167 MHz) on seeds 2 and 4 only (157.2, 168.3, 162.2, 169.5 MHz); every other clock of every unit on four of four seeds (`runs/ooc_units.md`) |
-| place and route, crossings, interfaces, bitstream | `make pnr bitstream` | PNR_RESULT |
+| place and route, crossings, interfaces, bitstream | `make pnr bitstream` | not finished when this record was written: all four seeds still in router1 (run 12) |
 
 | Case | Out | Loss, pause | SDRAM utilisation | Wall time |
 |---|---|---|---|---|
