@@ -47,9 +47,9 @@ Outside CI:
 
 ## Status
 
-Version 1.3 is commit aa6955a for the RTL that was placed and routed, and commit c6948e0 for
-the RTL at the head, which differs only in how the packer writer indexes its age order, so
-that Icarus can run the four-state test. It serves an idle queue's SDRAM requests as express,
+Version 1.3 is commit aa6955a for the RTL of the release run, and commit c6948e0 for
+the RTL at the head, which differs in how the packer writer indexes its age order, so
+that Icarus can run the four-state test, and in one comment. It serves an idle queue's SDRAM requests as express,
 oldest first, at the packers, the reassemblers and the SDRAM controllers, which brings the
 overload probes from 23 of 600 over 20 us (29.42 us at worst) to none at the cases' own seeds.
 The idle-queue latency is still not met at every alignment (known issues). `make release` ran
@@ -57,7 +57,7 @@ from a fresh clone of aa6955a with an empty build folder from 03:16, and every s
 place and route had ended when these records were written: `make sim-4state` failed in Icarus on the packer's variable indices,
 which c6948e0 mends (there it passes), and `make ooc-all` failed because `tm_sdram_ctrl` met
 clk_sdram out of context on two of four seeds. Place and route was still in router1 on all four seeds at 05:23
-(14,018 nets left to route on the committed seed 3 after 67 minutes of routing), so 1.3 has no
+(14,018 arcs left to route on the committed seed 3 after 67 minutes of routing), so 1.3 has no
 full-size timing yet, and the place-and-route rows below are those of release 1.2 (run 11,
 commit 8cee685), whose design had 6,268 fewer LUT4. Every figure below comes from that
 run unless the row names another: run 12 (`runs/fullsize/12_release_1_3.md`) for place and
