@@ -56,8 +56,8 @@ The idle-queue latency is still not met at every alignment (known issues). `make
 from a fresh clone of aa6955a with an empty build folder from 03:16, and every step except
 place and route had ended when these records were written: `make sim-4state` failed in Icarus on the packer's variable indices,
 which c6948e0 mends (there it passes), and `make ooc-all` failed because `tm_sdram_ctrl` met
-clk_sdram out of context on two of four seeds. Place and route was still in router1 on all four seeds at 05:23
-(14,018 arcs left to route on the committed seed 3 after 67 minutes of routing), so 1.3 has no
+clk_sdram out of context on two of four seeds. Place and route was still in router1 on all four seeds at 05:26
+(12,221 arcs left to route on the committed seed 3 after 71 minutes of routing), so 1.3 has no
 full-size timing yet, and the place-and-route rows below are those of release 1.2 (run 11,
 commit 8cee685), whose design had 6,268 fewer LUT4. Every figure below comes from that
 run unless the row names another: run 12 (`runs/fullsize/12_release_1_3.md`) for place and

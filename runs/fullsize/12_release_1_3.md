@@ -18,24 +18,24 @@ Synthesis: 56,398 LUT4 (1.2: 50,130), 3,426 CCU2C, 1,644 TRELLIS_DPR16X4, 42,654
 
 ## Result of the release target
 
-Every step except `make pnr bitstream` had ended at 05:23, when this record was written.
+Every step except `make pnr bitstream` had ended at 05:26, when this record was written.
 `make sim-4state` failed in Icarus ("Array index expressions must be constant here" at four
 variable indices of the packer writer's new age order, mended at c6948e0), and `make ooc-all`
 failed on the SDRAM controller's clk_sdram out of context (`runs/ooc_units.md`). Every other
 step passed (`runs/release_verification.md`). The four seeds of place and route started at
-03:50 and were still running or had just ended at 05:23, each with its three-hour limit.
+03:50 and were still running or had just ended at 05:26, each with its three-hour limit.
 
 ## Routing
 
-State at 05:23, from each seed's `pnr.log` (HeAP placer time, and router1's own elapsed
+State at 05:26, from each seed's `pnr.log` (HeAP placer time, and router1's own elapsed
 time and remaining arcs out of 336,747):
 
 | Seed | HeAP | router1 | Outcome |
 |---|---|---|---|
-| 3 (committed) | 14 min | still routing after 68 min, 13,496 arcs left | not finished |
-| 4 | 11 min | still routing after 70 min, 16,772 arcs left | not finished |
-| 2 | 14 min | still routing after 68 min, 18,442 arcs left | not finished |
-| 1 | 18 min | still routing after 64 min, 21,558 arcs left | not finished |
+| 3 (committed) | 14 min | still routing after 71 min, 12,032 arcs left | not finished |
+| 4 | 11 min | still routing after 73 min, 12,823 arcs left | not finished |
+| 2 | 14 min | still routing after 71 min, 15,930 arcs left | not finished |
+| 1 | 18 min | still routing after 67 min, 16,727 arcs left | not finished |
 
 Router1 in run 11 took 37 to 46 minutes on the 1.2 design at 82% of the logic cells; at 90%
 it is much slower. The placer's estimates after placement were 47.0 to 56.7 MHz for clk_core
@@ -51,7 +51,8 @@ No seed had a routed timing report at the time of writing.
 
 The crossing check, the interface check and the bitstream run after all four seeds end, and
 had not run at the time of writing. No placement image of 1.3 is committed for the same
-reason.
+reason. The run is the target to finish next: `make pnr bitstream` on a checkout of aa6955a, or
+of c6948e0 with its own synthesis.
 
 ## Not checked
 
