@@ -162,8 +162,14 @@ every other request. Age is measured with one free-running counter, ``stamp``, i
 It is ``AGE_W`` = 8 bits wide, steps once every ``AGE_TICK`` = 16 ``clk_core`` cycles (0.32 us),
 and is cleared by the core reset. A queue records ``stamp`` in its age stamp (``since``) when it
 becomes express, and its wait is ``stamp`` - ``since`` modulo 256, so a larger wait is older. A
-wait wraps after 81.92 us. The wait only orders the service and no data depend on it, so a
-wrapped wait changes the order and nothing else.
+wait that reaches 128 steps (40.96 us) reads as 255 until the queue takes a new stamp, so it
+never wraps round. The wait only orders the service and no data depend on it.
+
+Each packer and reassembler finds its oldest queues with an age scan (``tm_age_scan``), which
+visits one queue per cycle in the order 0 to 15 and publishes the oldest member of each of its
+sets at the end of a sweep. Ties go to the lower queue number. The published results hold for
+the next 16 cycles, so an order or a wait can lag the queue state by up to 17 cycles, about one
+stamp step.
 
 ==================== ============ ============== ===========================================
 Signal               From         To             Meaning
@@ -172,12 +178,12 @@ Signal               From         To             Meaning
                                   reassemblers
 ``wr_urgent[c]``     packer       controller *c* an express burst for channel *c* waits or has
                                                  not been performed
-``wr_wait[c]``       packer       controller *c* wait of the oldest of those bursts, valid with
-                                                 ``wr_urgent[c]``
+``wr_wait[c]``       packer       controller *c* wait of the oldest of those bursts in the
+                                                 last sweep, valid with ``wr_urgent[c]``
 ``rd_urgent[c]``     reassembler  controller *c* an express queue wants to fetch on channel *c*,
                                                  or its read there has not arrived
-``rd_wait[c]``       reassembler  controller *c* wait of the queue among those that became
-                                                 fresh first
+``rd_wait[c]``       reassembler  controller *c* wait of the oldest of those queues in
+                                                 the last sweep
 ``rd_taken[s]``      controller   reassembler    one-cycle pulse for each read of side *s*
                                   *s*            that the controller grants
 ``cm_since``         packer       reassembler    age stamp carried with each commit
@@ -188,7 +194,8 @@ stages as the request buses in ``tm_chip`` (one to the near controller and two t
 one), and are registered again in the controller, which grants with them a cycle later. These
 stages have no flush, because the values are hints. ``rd_taken`` returns through the same
 stages as the read data and is flushed with them while a channel is down. The controller
-grants an urgent holding register oldest first and strictly ahead of the others, and a
+grants an urgent holding register by rank (the wait, plus ``WRITE_LEAD`` = 20 steps for a
+write) and strictly ahead of the others, and a
 reassembler hands over a new read on a channel only when every read it has handed over there
 has been granted. The unit pages give the rules (:doc:`units/sdram`, :doc:`units/packer`,
 :doc:`units/reasm`).

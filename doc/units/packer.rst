@@ -130,8 +130,12 @@ engine is free, in this order:
 
 An idle queue that receives a frame waits until the frame's end is staged or a block is full,
 and then keeps its priority until the full beats of that frame are sent, so a short frame goes
-in one burst and a long one is not left behind backlogged queues after its first block. The
-frame's residue is left for the flush rules. A residue is aged when its oldest unwritten byte
+in one burst and a long one is not left behind backlogged queues after its first block. When
+that frame is 512 bytes or longer (header included) and its end is staged with nothing staged
+after it, the frame's last burst takes its partial last beat along, so the frame is committed
+whole by that write. The residue of any other frame is left for the flush rules, and so is the
+partial beat of a long first frame whose full beats end exactly at a block end, since the
+burst cannot cross the block. A residue is aged when its oldest unwritten byte
 has waited ``FLUSH_LIMIT`` cycles, or when it holds the end of a frame of at least 512 bytes
 (header included) and its queue has had no input for ``FLUSH_TIME`` cycles. The second rule
 is there for latency. Under load the channels always have full beats to write, so an idle
@@ -167,15 +171,16 @@ it has no full beats, no write outstanding and no burst in the send stages, whic
 first frame, or when the age check finds its residue aged. A queue that is already express when
 its residue ages keeps the older stamp.
 
-The stamp steps only every 16 cycles, so several queues often hold the same one. An order
-matrix over the 16 queues (its upper triangle, 120 flops) records which of every two queues
-became express first, and the same captures update it. Of two queues that capture in one cycle
-the lower-numbered one counts as older. The oldest member of a set of queues is the one that no other member
-precedes, found without comparing stamps.
+The age scan of :doc:`../unit_interfaces` visits queue ``now`` mod 16 in each cycle, the same
+visit as the age and idle checks, and keeps four sets: for each channel the queues whose first
+burst is a candidate there (sets 0 and 1), and the urgent set of that channel described below
+(sets 2 and 3). The stamp steps only every 16 cycles, so several queues often hold the same
+one, and the scan then ranks them by queue number.
 
-Within the first-frame class the pick takes the oldest candidate of the channel. The oldest
-candidate is registered a cycle ahead as a hint, to keep the age order off the pick path, and
-it is taken only while it is still a candidate, otherwise the round robin picks. Aged residues
+Within the first-frame class the pick takes the oldest candidate of the channel, as the last
+sweep found it. The result is registered once more as a one-hot hint, to keep the age order
+off the pick path, and it is taken only while it is still a candidate, otherwise the round
+robin picks. Aged residues
 stay ahead of first frames whatever their age. A fresh queue's burst that the pick takes in the
 full-beat class, before the frame's end is staged and before a block is full, is express as
 well. Its flag is looked up in the size stage, where the queue number is a register.
@@ -183,8 +188,9 @@ well. Its flag is looked up in the size stage, where the queue number is a regis
 Each channel reports its express bursts to the controller (``wr_urgent``, ``wr_wait``). A burst
 counts from the moment it is a candidate, through the pick, size and fire stages, and in its
 slot until the controller reports it performed. The set of such queues is registered, and
-``wr_urgent`` and ``wr_wait`` (the stamp less the ``since`` of the oldest member) are
-registered from it, so both follow the writer's state by two cycles. A channel whose copy of
+``wr_urgent`` is registered from it, so it follows the writer's state by two cycles.
+``wr_wait`` is the wait of the set's oldest member in the last sweep, registered once more, and
+0 when the sweep found the set empty. A channel whose copy of
 ``ch_up`` is low reports nothing. Backlog bursts are never urgent, but the flag covers express
 bursts still waiting behind a backlog request in the controller's holding register, which is
 then served first.

@@ -95,24 +95,26 @@ waiting (registered, a cycle late). A frame behind a busy port gains nothing by 
 and the reads of a backlogged port would otherwise keep an old stamp and pass every new frame.
 
 When a commit makes a queue fresh, the queue takes the commit's ``cm_since`` as its age stamp
-(:doc:`packer` gives what it carries), and an order matrix over the 16 queues records that it
-became fresh after every other queue. One commit arrives per cycle, so no two queues become
-fresh together. The oldest express queue that could fetch on each channel is found in the matrix
-and registered as a hint. The fetch pick takes the older of the hints that are still
-candidates, and otherwise the round robin picks among the express candidates, then among all
-candidates. For example, with channel 0 stalled and a backlog read waiting in its request
-register, single-read frames commit on idle queues 12, 3 and 7 in that order. Once the
-channel runs, the held read goes first, then the reads of 12, 3 and 7 in that order whatever
-the round robin's position, and then the backlog.
+(:doc:`packer` gives what it carries). The age scan of :doc:`../unit_interfaces` visits one queue
+per cycle from its own counter and keeps four sets: for each channel the express queues that
+could fetch there (sets 0 and 1), and the urgent set of that channel described below (sets 2
+and 3). The oldest member of sets 0 and 1 is registered as a hint for each channel, with a flag
+that says whether the channel 0 hint has the larger or equal wait. The fetch pick takes the
+older of the hints that are still candidates, and otherwise the round robin picks among the
+express candidates, then among all candidates. For example, with channel 0 stalled and a
+backlog read waiting in its request register, single-read frames commit on idle queues 12, 3
+and 7 with stamps in that order. Once the channel runs, the held read goes first, then the
+reads of 12, 3 and 7 in that order whatever the round robin's position, and then the backlog.
+The order follows the stamps, so a commit whose ``cm_since`` is older than those before it is
+served first.
 
 Each channel reports ``rd_urgent`` while an express queue wants to fetch on it (or is in the
 fetch stage) and has no read out there, or an express queue's read on it has not yet arrived. A
 read counts until its arrival is processed, where the queue asks to fetch again, so the flag
-has no gap during a fresh frame. ``rd_wait`` is the wait (the stamp less the age stamp) of the
-queue in that set that became fresh first. Both are registered, and a channel whose copy of
-``ch_up`` is low reports nothing. The matrix follows the order of the commits, and ``cm_since``
-can be older than its commit, so the queue that became fresh first does not always hold the
-largest wait.
+has no gap during a fresh frame. ``rd_urgent`` is registered from that set. ``rd_wait`` is the
+wait (the stamp less the age stamp) of the set's oldest member in the last sweep, registered,
+and 0 when the sweep found the set empty. A channel whose copy of ``ch_up`` is low reports
+nothing.
 
 A channel takes a new read into its request register only while the register is empty and the
 controller has granted every read handed over on that channel (``rd_valid`` with ``rd_ready``),
@@ -350,12 +352,10 @@ age_port       a fresh frame on queue 5 while port 0 has a frame of queue 6 wait
                backlog queues 1 and 2 in round-robin order. Once the port is idle with nothing
                waiting, ``rd_urgent[0]`` must rise and the read go next after the held one
 age_since      as age, with ``cm_since`` 6, 4 and 1 stamp steps before the commits. ``rd_wait``
-               must equal the stamp less the oldest ``cm_since`` (one less for two cycles after
-               a step)
+               must equal the stamp less the oldest ``cm_since``, allowing for the sweep's lag
 age_since_rev  as age_since with ``cm_since`` 0, 6 and 12 steps before the commits, so that
-               their order is the reverse of the commit order. Known failure (XFAIL): the age
-               order follows the order in which queues became fresh, so the reads go 12, 3 and 7
-               and ``rd_wait`` is queue 12's wait, 3 to 6 steps short of the oldest
+               their order is the reverse of the commit order. The reads must go 7, 3 and 12,
+               and ``rd_wait`` must be queue 7's wait
 ============== ==================================================================================
 
 The testbench takes each skip's target from the engine and accepts it only if it is the next

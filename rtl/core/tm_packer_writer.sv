@@ -5,8 +5,8 @@
 // the engine reads the beats from the ring, or from the residue file for a beat that is
 // still partial, into its data FIFO. Performed writes retire in byte order per queue,
 // which advances the committed position and returns staging credit. Idle-queue first
-// bursts and aged residues are express: they are picked oldest first by the stamp taken when
-// the queue became express, and each channel reports its oldest express wait to the front.
+// bursts and aged residues are express: an age scan picks them oldest first by the stamp
+// taken when the queue became express, and each channel reports its oldest express wait.
 module tm_packer_writer
   import tm_pkg::*;
   import tm_packer_pkg::*;
@@ -82,6 +82,7 @@ module tm_packer_writer
   logic  [NQ_SIDE-1:0]             aged_residue;
   logic  [NQ_SIDE-1:0]             first;
   logic  [NQ_SIDE-1:0]             idle_residue;
+  logic  [NQ_SIDE-1:0]             tail;
 
   // sending a burst: pick (a), size (b), fire (c)
   logic                            b_valid;
@@ -105,6 +106,7 @@ module tm_packer_writer
     assign first[q]           = fresh[q] && has_full[q]
                                 && (fresh_eop[q] || (staged_pos[q][LPOS_W-1:9] != sent_pos[q][LPOS_W-1:9]));
     assign idle_residue[q]    = idle[q] && residue_waiting[q];
+    assign tail[q]            = fresh_eop[q] && long_end[q] && (staged_pos[q] == fresh_end[q]);
   end
 
   function automatic logic [LQID_W-1:0] lowest(input logic [NQ_SIDE-1:0] vec);
@@ -130,6 +132,7 @@ module tm_packer_writer
   logic [NQ_SIDE-1:0]      candidate_first;
   logic [NQ_SIDE-1:0]      candidate_full;
   logic [NQ_SIDE-1:0]      candidate_idle;
+  logic [NQ_SIDE-1:0]      candidate_tail;       // first frame's end staged, nothing after it
   logic [NQ_SIDE-1:0]      next_busy;
   logic [NQ_SIDE-1:0]      b_busy;
   logic [1:0][NQ_SIDE-1:0] base;
@@ -180,6 +183,7 @@ module tm_packer_writer
       candidate_first <= '0;
       candidate_full  <= '0;
       candidate_idle  <= '0;
+      candidate_tail  <= '0;
     end else begin
       candidate_free  <= free_now & ~{next_busy, next_busy};
       candidate_lost  <= lost_now & ~{next_busy, next_busy};
@@ -187,6 +191,7 @@ module tm_packer_writer
       candidate_first <= first;
       candidate_full  <= has_full;
       candidate_idle  <= idle_residue;
+      candidate_tail  <= tail;
     end
   end
 
@@ -288,7 +293,12 @@ module tm_packer_writer
   assign b_express  = b_urgent || (!b_resend && fresh[b_qid]);
 
   assign new_lo     = {beat_of(sent_pos[b_qid]), 4'd0};
-  assign new_target = b_with_residue ? staged_pos[b_qid] : {beat_of(staged_pos[b_qid]), 4'd0};
+  // The last burst of an idle queue's long first frame takes the frame's partial last beat
+  // along, so the frame commits whole with that write rather than after a second write of its
+  // residue. The flag is a cycle old, and a frame staged in between only makes the burst flush
+  // that frame's partial beat early.
+  assign new_target = (b_with_residue || candidate_tail[b_qid]) ? staged_pos[b_qid]
+                                                                : {beat_of(staged_pos[b_qid]), 4'd0};
   assign new_span   = new_target - new_lo;
   assign new_room   = 10'd512 - {1'b0, new_lo[8:4], 4'd0};
   assign new_len    = (new_span < LPOS_W'(new_room)) ? new_span[9:0] : new_room;
@@ -800,41 +810,20 @@ module tm_packer_writer
   end
 
   // age stamps and age order
-  // The order matrix refines the stamps: a queue that became express later is younger even
-  // within one stamp step. Only the upper triangle is kept.
-  // Flat vectors with computed indices, because Icarus refuses a variable index into a
-  // two-dimensional packed array, which the four-state run needs.
-  logic [NQ_SIDE*NQ_SIDE-1:0]      ahead;       // [{i, j}], i < j: queue i became express first
-  logic [2*NQ_SIDE-1:0]            slot_urgent; // [{q, c}]
-  logic [2*NQ_SIDE-1:0]            urgent_sent; // [{q, c}]
-
-  function automatic logic older(input int i, input int j);
-    return (i < j) ? ahead[{LQID_W'(i), LQID_W'(j)}] : !ahead[{LQID_W'(j), LQID_W'(i)}];
-  endfunction
-
-  function automatic logic [NQ_SIDE-1:0] oldest(input logic [NQ_SIDE-1:0] set);
-    logic [NQ_SIDE-1:0] one;
-    for (int q = 0; q < NQ_SIDE; q++) begin
-      one[q] = set[q];
-      for (int k = 0; k < NQ_SIDE; k++)
-        if ((k != q) && set[k] && !older(q, k))
-          one[q] = 1'b0;
-    end
-    return one;
-  endfunction
+  logic [2*NQ_SIDE-1:0]    slot_urgent; // [{q, c}]
+  logic [2*NQ_SIDE-1:0]    urgent_sent; // [{q, c}]
+  logic [1:0][NQ_SIDE-1:0] urgent_set;
+  logic [3:0]              scan_found;
+  logic [3:0][LQID_W-1:0]  scan_oldest;
+  logic [3:0][AGE_W-1:0]   scan_wait;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      since  <= '0;
-      ahead  <= '0;
+      since <= '0;
     end else begin
-      for (int i = 0; i < NQ_SIDE; i++) begin
-        if (capture[i])
-          since[i] <= stamp;
-        for (int j = i + 1; j < NQ_SIDE; j++)
-          if (capture[i] || capture[j])
-            ahead[{LQID_W'(i), LQID_W'(j)}] <= !capture[i] || capture[j];
-      end
+      for (int q = 0; q < NQ_SIDE; q++)
+        if (capture[q])
+          since[q] <= stamp;
     end
   end
 
@@ -850,21 +839,36 @@ module tm_packer_writer
       slot_urgent[{c_qid, c_chan}] <= c_urgent;
   end
 
-  // oldest first burst per channel, a pick hint one cycle late
+  // Sets 0 and 1 are the first bursts free to go on each channel, whose oldest is the pick
+  // hint. Sets 2 and 3 are the urgent bursts of each channel, whose oldest wait goes to the
+  // front.
+  tm_age_scan #(.N(NQ_SIDE), .NSET(4)) u_scan (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .stamp        (stamp),
+    .restamp      (capture),
+    .visit        (scan_q),
+    .visit_since  (since[scan_q]),
+    .visit_member ({urgent_set[1][scan_q], urgent_set[0][scan_q],
+                    candidate_free[1][scan_q] && candidate_first[scan_q],
+                    candidate_free[0][scan_q] && candidate_first[scan_q]}),
+    .found        (scan_found),
+    .oldest       (scan_oldest),
+    .oldest_wait  (scan_wait)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       hint <= '0;
     else
       for (int c = 0; c < 2; c++)
-        hint[c] <= oldest(candidate_free[c] & candidate_first);
+        hint[c] <= scan_found[c] ? (NQ_SIDE'(1) << scan_oldest[c]) : '0;
   end
 
   // urgent flag and oldest wait per channel
   // An express burst counts from its candidate vector through pick, size and fire, and in
-  // its slot until the controller reports it performed. The set is registered, then its
-  // oldest member's wait, so both outputs follow the state by two cycles.
-  logic [1:0][NQ_SIDE-1:0] urgent_set;
-
+  // its slot until the controller reports it performed. The flag follows the state by two
+  // cycles, and the wait is that of the last sweep.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       urgent_set <= '0;
@@ -873,8 +877,6 @@ module tm_packer_writer
     end else begin
       for (int c = 0; c < 2; c++) begin
         logic [NQ_SIDE-1:0] set;
-        logic [NQ_SIDE-1:0] one;
-        logic [AGE_W-1:0]   oldest_since;
 
         set = base[c] & (candidate_aged | candidate_first);
         for (int q = 0; q < NQ_SIDE; q++)
@@ -885,17 +887,13 @@ module tm_packer_writer
           set[c_qid] = 1'b1;
         urgent_set[c] <= ch_up[c] ? set : '0;
 
-        one          = oldest(urgent_set[c]);
-        oldest_since = '0;
-        for (int q = 0; q < NQ_SIDE; q++)
-          oldest_since = oldest_since | (one[q] ? since[q] : '0);
         wr_urgent[c] <= urgent_set[c] != '0;
-        wr_wait[c]   <= stamp - oldest_since;
+        wr_wait[c]   <= scan_wait[c + 2];
       end
     end
   end
 
   logic unused;
-  assign unused = ^{stage_rvalid, arb_any};
+  assign unused = ^{stage_rvalid, arb_any, scan_found[3:2], scan_oldest[3:2]};
 
 endmodule

@@ -1237,62 +1237,52 @@ module tm_reasm_engine
   end
 
   // age order
-  logic [NQL-1:0][AGE_W-1:0] wait_q;
-  logic [NQL-1:0]            older [NQL];   // queues that became fresh before queue q
   logic [NQL-1:0]            fetch_now;
   logic [NQL-1:0]            on_chan [2];
   logic [NQL-1:0]            fetch_mask [2];
   logic [NQL-1:0]            urgent_mask [2];
   logic [NQL-1:0]            read_urgent [2];
-  logic [NQL-1:0]            oldest_fetch [2];
-  logic [NQL-1:0]            oldest_both;
-  logic [NQL-1:0]            oldest_urgent [2];
-  logic [1:0][LQID_W-1:0]    oldest_q;
-  logic [1:0][AGE_W-1:0]     oldest_wait;
+  logic [LQID_W-1:0]         visit;
+  logic [3:0]                scan_found;
+  logic [3:0][LQID_W-1:0]    scan_oldest;
+  logic [3:0][AGE_W-1:0]     scan_wait;
 
-  // The order in which queues became fresh is kept as a matrix, so the oldest queue of a set
-  // is the one with no older queue in the set, found without comparing waits. A queue takes
-  // its stamp from the commit, so the matrix can rank two queues against their stamps when the
-  // later commit carries the older stamp. The order is a hint and the wait reported is that
-  // of the queue the matrix ranks oldest.
-  function automatic logic [NQL-1:0] oldest_of(input logic [NQL-1:0] set);
-    logic [NQL-1:0] hot;
-    for (int q = 0; q < NQL; q++)
-      hot[q] = set[q] && ((set & older[q]) == '0);
-    return hot;
-  endfunction
-
-  // The oldest fresh queue that could fetch on each channel is found a cycle ahead of the
-  // pick and taken there only while it is still a candidate, to keep the age order off the
-  // pick path. A queue between its pick and the read it loads has neither want_fetch nor
-  // busy, so it is held in the urgent set by the fetch in stage 2. A read counts until its
-  // arrival is processed, where the queue asks to fetch again, so a frame leaves no gap.
+  // A queue between its pick and the read it loads has neither want_fetch nor busy, so it is
+  // held in the urgent set by the fetch in stage 2. A read counts until its arrival is
+  // processed, where the queue asks to fetch again, so a frame leaves no gap.
   always_comb begin
     for (int q = 0; q < NQL; q++) begin
       since_set[q] = cm_hit[q] && idle[q] && !fresh[q];
       fetch_now[q] = (op == OP_FETCH) && op_hit[q];
     end
     for (int c = 0; c < 2; c++) begin
-      on_chan[c]       = c[0] ? want_ch : ~want_ch;
-      fetch_mask[c]    = fetch_enable ? (express & want_fetch & ~busy[c] & on_chan[c]) : '0;
-      urgent_mask[c]   = (express & (want_fetch | fetch_now) & ~busy[c] & on_chan[c])
-                         | (read_urgent[c] & busy[c]);
-      oldest_fetch[c]  = oldest_of(fetch_mask[c]);
-      oldest_urgent[c] = oldest_of(urgent_mask[c]);
-      oldest_q[c]      = '0;
-      oldest_wait[c]   = '0;
-      for (int q = 0; q < NQL; q++) begin
-        oldest_q[c]    = oldest_q[c] | (oldest_fetch[c][q] ? LQID_W'(q) : '0);
-        oldest_wait[c] = oldest_wait[c] | (oldest_urgent[c][q] ? wait_q[q] : '0);
-      end
+      on_chan[c]     = c[0] ? want_ch : ~want_ch;
+      fetch_mask[c]  = fetch_enable ? (express & want_fetch & ~busy[c] & on_chan[c]) : '0;
+      urgent_mask[c] = (express & (want_fetch | fetch_now) & ~busy[c] & on_chan[c])
+                       | (read_urgent[c] & busy[c]);
     end
-    oldest_both = oldest_of(fetch_mask[0] | fetch_mask[1]);
   end
 
-  // In the cycle a queue becomes fresh its wait is taken from the commit's stamp, never the old one.
+  // Sets 0 and 1 are the express queues that could fetch on each channel, whose oldest is
+  // the pick hint. Sets 2 and 3 are the urgent queues of each channel, whose oldest wait goes
+  // to the front. The hint is taken at the pick only while it is still a candidate.
+  tm_age_scan #(.N(NQL), .NSET(4)) u_scan (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .stamp        (stamp),
+    .restamp      (since_set),
+    .visit        (visit),
+    .visit_since  (since[visit]),
+    .visit_member ({urgent_mask[1][visit], urgent_mask[0][visit],
+                    fetch_mask[1][visit], fetch_mask[0][visit]}),
+    .found        (scan_found),
+    .oldest       (scan_oldest),
+    .oldest_wait  (scan_wait)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_q         <= '0;
+      visit          <= '0;
       hint_hot[0]    <= '0;
       hint_hot[1]    <= '0;
       hint_q         <= '0;
@@ -1301,26 +1291,17 @@ module tm_reasm_engine
       read_urgent[1] <= '0;
       rd_urgent      <= '0;
       rd_wait        <= '0;
-      for (int q = 0; q < NQL; q++)
-        older[q] <= '0;
     end else begin
-      for (int q = 0; q < NQL; q++) begin
-        wait_q[q] <= stamp - (since_set[q] ? cm_since : since[q]);
-        for (int j = 0; j < NQL; j++)
-          if (since_set[q])
-            older[q][j] <= (j != q);
-          else if (since_set[j])
-            older[q][j] <= 1'b0;
-      end
-      hint_first <= (oldest_both & fetch_mask[0]) != '0;
+      visit      <= visit + 1'b1;
+      hint_first <= !scan_found[1] || (scan_wait[0] >= scan_wait[1]);
       for (int c = 0; c < 2; c++) begin
-        hint_hot[c] <= oldest_fetch[c];
-        hint_q[c]   <= oldest_q[c];
+        hint_hot[c] <= scan_found[c] ? (NQL'(1) << scan_oldest[c]) : '0;
+        hint_q[c]   <= scan_oldest[c];
         for (int q = 0; q < NQL; q++)
           if (busy_set[c][q])
             read_urgent[c][q] <= express[q];
         rd_urgent[c] <= ch_up[c] && (urgent_mask[c] != '0);
-        rd_wait[c]   <= oldest_wait[c];
+        rd_wait[c]   <= scan_wait[c + 2];
       end
     end
   end

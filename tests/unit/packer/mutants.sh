@@ -43,7 +43,7 @@ PY
   fi
   rtl="$ROOT/rtl/core/tm_pkg.sv $dir/rtl/tm_packer_pkg.sv $(ls "$dir"/rtl/tm_packer*.sv | grep -v _pkg.sv | tr '\n' ' ')"
   rtl="$rtl $ROOT/rtl/lib/tm_secded_enc.sv $ROOT/rtl/lib/tm_secded_fix.sv $ROOT/rtl/lib/tm_secded_locate.sv $ROOT/rtl/lib/tm_secded_flip.sv $ROOT/rtl/lib/tm_beat_ecc_enc.sv"
-  rtl="$rtl $ROOT/rtl/lib/tm_beat_ecc_dec.sv $ROOT/rtl/lib/tm_mem_write.sv $ROOT/rtl/lib/tm_mem_check.sv"
+  rtl="$rtl $ROOT/rtl/lib/tm_beat_ecc_dec.sv $ROOT/rtl/lib/tm_mem_write.sv $ROOT/rtl/lib/tm_mem_check.sv $ROOT/rtl/lib/tm_age_scan.sv"
   rtl="$rtl $ROOT/rtl/tech/fpga/tm_rf.sv $ROOT/rtl/tech/fpga/tm_sram_1c.sv"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 \
        -DTB_SIDE=1 --Mdir "$dir/obj" -o Vtb_packer $rtl "$HERE/tb_packer.sv" --top-module tb_packer \
