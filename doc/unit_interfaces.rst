@@ -194,8 +194,7 @@ stages as the request buses in ``tm_chip`` (one to the near controller and two t
 one), and are registered again in the controller, which grants with them a cycle later. These
 stages have no flush, because the values are hints. ``rd_taken`` returns through the same
 stages as the read data and is flushed with them while a channel is down. The controller
-grants an urgent holding register by rank (the wait, plus ``WRITE_LEAD`` = 20 steps for a
-write) and strictly ahead of the others, and a
+grants an urgent holding register oldest first and strictly ahead of the others, and a
 reassembler hands over a new read on a channel only when every read it has handed over there
 has been granted. The unit pages give the rules (:doc:`units/sdram`, :doc:`units/packer`,
 :doc:`units/reasm`).

@@ -129,7 +129,9 @@ engine is free, in this order:
    nothing else is waiting for that channel.
 
 An idle queue that receives a frame waits until the frame's end is staged or a block is full,
-and then keeps its priority until the full beats of that frame are sent, so a short frame goes
+even when the channel has nothing else to write, because a burst sent early would leave the
+rest of the block to a second write on the same channel after the first is performed. It then
+keeps its priority until the full beats of that frame are sent, so a short frame goes
 in one burst and a long one is not left behind backlogged queues after its first block. When
 that frame is 512 bytes or longer (header included) and its end is staged with nothing staged
 after it, the frame's last burst takes its partial last beat along, so the frame is committed
@@ -166,24 +168,29 @@ Service order
 The bursts of an idle queue's first frame and of an aged residue are express. The pick above
 puts them ahead of full beats, and the controllers serve them ahead of backlog requests, oldest
 first (:doc:`sdram`). A queue copies the age stamp (``stamp``, see :doc:`../unit_interfaces`)
-into its ``since`` register when it becomes express. That is when a beat is staged for it while
-it has no full beats, no write outstanding and no burst in the send stages, which starts its
-first frame, or when the age check finds its residue aged. A queue that is already express when
-its residue ages keeps the older stamp.
+into its ``since`` register when a beat is staged for it while it has no full beats, no write
+outstanding and no burst in the send stages, which starts its first frame after an idle spell,
+and when the age check finds its residue aged. A residue that ends the queue's first frame
+(nothing staged after that frame's end), or that ages while the queue still has an express
+burst not yet performed, keeps the frame's stamp, so it is not ranked behind frames that
+arrived after its own. ``since`` is held in two register files with one write port, one read
+by the age scan and one by the commit stage. Both captures write the current stamp, and a
+residue that ages in the cycle of another queue's frame start is not stamped and keeps the
+queue's last stamp, which is older than its bytes.
 
 The age scan of :doc:`../unit_interfaces` visits queue ``now`` mod 16 in each cycle, the same
-visit as the age and idle checks, and keeps four sets: for each channel the queues whose first
-burst is a candidate there (sets 0 and 1), and the urgent set of that channel described below
-(sets 2 and 3). The stamp steps only every 16 cycles, so several queues often hold the same
-one, and the scan then ranks them by queue number.
+visit as the age and idle checks, and keeps one set per channel, the urgent set described
+below. The stamp steps only every 16 cycles, so several queues often hold the same one, and the
+scan then ranks them by queue number.
 
-Within the first-frame class the pick takes the oldest candidate of the channel, as the last
-sweep found it. The result is registered once more as a one-hot hint, to keep the age order
-off the pick path, and it is taken only while it is still a candidate, otherwise the round
-robin picks. Aged residues
+Within the first-frame class the pick takes the oldest member of the channel's urgent set, as
+the last sweep found it, when that queue is a candidate. The result is registered once more as
+a one-hot hint, to keep the age order off the pick path. While the oldest member's burst is
+already out, or it is not a candidate for another reason, the round robin picks among the
+first-frame candidates. Aged residues
 stay ahead of first frames whatever their age. A fresh queue's burst that the pick takes in the
-full-beat class, before the frame's end is staged and before a block is full, is express as
-well. Its flag is looked up in the size stage, where the queue number is a register.
+residue class is express as well. Its flag is looked up in the size stage, where the queue
+number is a register.
 
 Each channel reports its express bursts to the controller (``wr_urgent``, ``wr_wait``). A burst
 counts from the moment it is a candidate, through the pick, size and fire stages, and in its

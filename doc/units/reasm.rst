@@ -85,7 +85,11 @@ reads of idle queues go first, oldest first, as the next section describes.
 Service order
 -------------
 
-A queue whose committed data had all been fetched when a commit arrives becomes fresh. It stays
+A queue whose committed data had all been fetched when a commit arrives becomes fresh. The
+engine marks a queue idle when a fetch turn finds nothing to fetch, either no whole committed
+beat left in its current segment or its fetch position at the committed position. The second
+case covers data that ends exactly on a segment boundary, where the fetch position already lies
+in the next segment, which has no pointer until more data is committed. It stays
 fresh until a fetch reaches a committed frame end, that is until a burst that is not cut short
 by the channel 1 credit ends at a committed position that the packer marked with ``cm_frame``,
 or a fetch turn finds everything fetched up to such a position. Every read of an idle queue's
@@ -96,12 +100,12 @@ and the reads of a backlogged port would otherwise keep an old stamp and pass ev
 
 When a commit makes a queue fresh, the queue takes the commit's ``cm_since`` as its age stamp
 (:doc:`packer` gives what it carries). The age scan of :doc:`../unit_interfaces` visits one queue
-per cycle from its own counter and keeps four sets: for each channel the express queues that
-could fetch there (sets 0 and 1), and the urgent set of that channel described below (sets 2
-and 3). The oldest member of sets 0 and 1 is registered as a hint for each channel, with a flag
-that says whether the channel 0 hint has the larger or equal wait. The fetch pick takes the
-older of the hints that are still candidates, and otherwise the round robin picks among the
-express candidates, then among all candidates. For example, with channel 0 stalled and a
+per cycle from its own counter and keeps one set per channel, the urgent set described below.
+The oldest member of each set is registered as a hint for its channel, with a flag that says
+whether the channel 0 hint has the larger or equal wait. The fetch pick takes the older of the
+hints that are still candidates, and otherwise the round robin picks among the express
+candidates, then among all candidates. A hint misses while its queue has a read out on that
+channel, which is when the queue could not fetch there anyway. For example, with channel 0 stalled and a
 backlog read waiting in its request register, single-read frames commit on idle queues 12, 3
 and 7 with stamps in that order. Once the channel runs, the held read goes first, then the
 reads of 12, 3 and 7 in that order whatever the round robin's position, and then the backlog.

@@ -96,13 +96,9 @@ one is waiting (``wr_urgent``, ``rd_urgent``) and the wait of the oldest (``wr_w
 ``rd_wait``). The stamps, the flags and
 their delays are given in :doc:`../unit_interfaces`.
 
-A holding register is urgent when it is full and its requester's flag is high. Its rank is the
-requester's wait, plus ``WRITE_LEAD`` (20 steps, 6.4 us) for a write, as a 9-bit sum that cannot
-wrap. While any holding register is urgent, only the urgent one with the largest rank may be
-granted, and equal ranks go in round-robin order from the last grant. The lead lets the writes
-of a frame pass the reads of the frames that the classifier passed just before it, so the
-frame's writes, which depend on one another, are done while those reads fill the channel
-(:doc:`../budgets`). The flag covers the requester's
+A holding register is urgent when it is full and its requester's flag is high. While any
+holding register is urgent, only the urgent one with the largest wait may be granted, and
+equal waits go in round-robin order from the last grant. The flag covers the requester's
 express requests that are still behind its holding register, so a backlog request in that
 register inherits the oldest wait and clears the way for them. The rule is strict. While the
 chosen register is held back by the data of the previous write, by the beat limit or by a full
@@ -111,12 +107,12 @@ ahead of it. With no urgent holding register the round robin over all four appli
 pointer moves with every grant, urgent or not.
 
 For example, read 0 holds a fresh queue's read with wait 40, write 1 an express burst with
-wait 12 (rank 32), and write 0 and read 1 hold backlog requests. Read 0 is granted first, then
-write 1, and then the round robin goes on after write 1. Had write 1's burst had wait 25 (rank
-45), it would have gone first. Had write 1 held a backlog burst while its packer kept an express
-burst with wait 50 behind it, write 1 would have reported wait 50 and gone first.
+wait 12, and write 0 and read 1 hold backlog requests. Read 0 is granted first, then write 1,
+and then the round robin goes on after write 1. Had write 1 held a backlog burst while its
+packer kept an express burst with wait 50 behind it, write 1 would have reported wait 50 and
+gone first.
 
-The four flags and the order of the four ranks (twelve 9-bit compares, kept as a 4 x 4 bit
+The four flags and the order of the four waits (twelve 8-bit compares, kept as a 4 x 4 bit
 matrix) are registered in the front, so the compares stay off the grant path and the
 arbitration sees both one cycle late. ``rd_taken`` pulses for a reassembler side in
 the cycle its read is granted, which the reassembler needs for its limit of one ungranted read
@@ -124,7 +120,7 @@ per channel (:doc:`reasm`).
 
 An urgent request waits from its hand-over to its grant for fewer than ``AHEAD_LIMIT`` beats
 granted before it, the burst of the last grant, and the bursts granted meanwhile to urgent
-requesters with a larger or equal rank, so for at most ``AHEAD_LIMIT`` - 1 + 32 = 43 beats
+requesters with a larger or equal wait, so for at most ``AHEAD_LIMIT`` - 1 + 32 = 43 beats
 plus those bursts.
 
 Poison table
@@ -463,8 +459,8 @@ Test                  Checks
                       In the second half the write data come at a third of the core rate and both
                       writers are the oldest, so an urgent write is held back by the other side's
                       write data. Every grant made while an urgent register waits must go to the
-                      largest rank (wait, plus ``WRITE_LEAD`` for a write), and every urgent request
-                      must be granted within the bound given under urgent requests
+                      largest wait, and every urgent request must be granted within the bound given
+                      under urgent requests
 ``urgent_read_taken`` 1,600 us of random traffic with stalls and one request in four urgent. Every
                       ``rd_taken`` pulse must match a read grant of its side, seen at the ready
                       outputs, and each side's pulses must add up to its completed reads

@@ -73,8 +73,10 @@ module tm_packer_writer
   logic  [NQ_SIDE-1:0]             long_end;   // residue ends a frame of LONG_FRAME bytes or more
   logic  [NQ_SIDE-1:0]             frame_open; // staged up to a sop but not yet to its eop
   logic  [NQ_SIDE-1:0]             idle;       // no input for the flush time
-  logic  [NQ_SIDE-1:0][AGE_W-1:0]  since;      // stamp when the queue became express
+  logic  [NQ_SIDE-1:0]             end_last;   // nothing staged after the last frame end
   logic  [NQ_SIDE-1:0]             express_held;
+  logic  [AGE_W-1:0]               scan_since; // since of the queue the age scan visits
+  logic  [AGE_W-1:0]               cm_stamp;   // since of the queue that commits
 
   logic  [NQ_SIDE-1:0]             has_full;
   logic  [NQ_SIDE-1:0]             residue_waiting;
@@ -106,7 +108,7 @@ module tm_packer_writer
     assign first[q]           = fresh[q] && has_full[q]
                                 && (fresh_eop[q] || (staged_pos[q][LPOS_W-1:9] != sent_pos[q][LPOS_W-1:9]));
     assign idle_residue[q]    = idle[q] && residue_waiting[q];
-    assign tail[q]            = fresh_eop[q] && long_end[q] && (staged_pos[q] == fresh_end[q]);
+    assign tail[q]            = fresh_eop[q] && long_end[q] && end_last[q];
   end
 
   function automatic logic [LQID_W-1:0] lowest(input logic [NQ_SIDE-1:0] vec);
@@ -189,7 +191,7 @@ module tm_packer_writer
       candidate_lost  <= lost_now & ~{next_busy, next_busy};
       candidate_aged  <= aged_residue;
       candidate_first <= first;
-      candidate_full  <= has_full;
+      candidate_full  <= has_full & ~(fresh & ~first);
       candidate_idle  <= idle_residue;
       candidate_tail  <= tail;
     end
@@ -288,7 +290,7 @@ module tm_packer_writer
   logic               fire;
   logic               fire_new;
 
-  // A fresh queue's burst taken in the full-beat class is express as well. Its flag is
+  // A fresh queue's burst taken in the residue class is express as well. Its flag is
   // looked up here rather than at the pick, which is the longest path of the writer.
   assign b_express  = b_urgent || (!b_resend && fresh[b_qid]);
 
@@ -649,7 +651,7 @@ module tm_packer_writer
         cm_qid             <= c1_qid;
         cm_pos             <= cm_next;
         cm_frame           <= !frame_open[c1_qid] && (cm_next[LPOS_W-1:0] == staged_pos[c1_qid]);
-        cm_since           <= express_held[c1_qid] ? since[c1_qid] : stamp;
+        cm_since           <= express_held[c1_qid] ? cm_stamp : stamp;
         cr_qid             <= c1_qid;
         cr_beats           <= BURST_W'(freed);
       end
@@ -667,7 +669,10 @@ module tm_packer_writer
   logic              idle_time;
   logic [LPOS_W-1:0] frame_start;
   logic              long_frame;
-  logic [NQ_SIDE-1:0] capture;     // queue becomes express, takes the stamp
+  logic [NQ_SIDE-1:0] capture;     // queue takes the stamp
+  logic [NQ_SIDE-1:0] start_cap;   // its first frame after an idle spell starts
+  logic [NQ_SIDE-1:0] aged_cap;    // its residue ages outside an express frame
+  logic [NQ_SIDE-1:0] fresh_tail;  // nothing staged after the end of its first frame
 
   // The residue that ends a long frame ages at the flush time once its queue is idle, so
   // an idle queue's 1,518-byte frame does not wait for the flush limit under load. Short
@@ -736,11 +741,11 @@ module tm_packer_writer
     assign staged_here = staged.valid && (staged.qid == LQID_W'(q));
     assign scan_here   = scan_q == LQID_W'(q);
 
-    // A residue that ages on a queue already express keeps the older stamp.
-    assign capture[q] = (staged_here && !has_full[q] && (slot[q][0] == SLOT_FREE)
-                         && (slot[q][1] == SLOT_FREE) && !in_send[q] && !fresh[q])
-                        || (scan_here && aged_scan && !aged[q] && !(staged_here && restart)
-                            && !express_held[q]);
+    // The residue of an idle queue's first frame keeps the frame's stamp.
+    assign start_cap[q] = staged_here && !has_full[q] && (slot[q][0] == SLOT_FREE)
+                          && (slot[q][1] == SLOT_FREE) && !in_send[q] && !fresh[q];
+    assign aged_cap[q]  = scan_here && aged_scan && !aged[q] && !(staged_here && restart)
+                          && !express_held[q] && !fresh_tail[q];
 
     for (genvar c = 0; c < 2; c++) begin : g_slot
       always_ff @(posedge clk or negedge rst_n) begin
@@ -771,6 +776,8 @@ module tm_packer_writer
         aged[q]      <= 1'b0;
         long_end[q]  <= 1'b0;
         idle[q]      <= 1'b0;
+        end_last[q]  <= 1'b0;
+        fresh_tail[q] <= 1'b0;
       end else begin
         if (fire_new && (c_qid == LQID_W'(q))) begin
           sent_pos[q] <= c_request.hi;
@@ -805,6 +812,12 @@ module tm_packer_writer
           idle[q] <= 1'b0;
         else if (scan_here)
           idle[q] <= idle_scan;
+
+        if (staged_here)
+          end_last[q] <= staged.eop;
+
+        if (staged_here)
+          fresh_tail[q] <= staged.eop && (fresh[q] || start_cap[q]);
       end
     end
   end
@@ -813,19 +826,38 @@ module tm_packer_writer
   logic [2*NQ_SIDE-1:0]    slot_urgent; // [{q, c}]
   logic [2*NQ_SIDE-1:0]    urgent_sent; // [{q, c}]
   logic [1:0][NQ_SIDE-1:0] urgent_set;
-  logic [3:0]              scan_found;
-  logic [3:0][LQID_W-1:0]  scan_oldest;
-  logic [3:0][AGE_W-1:0]   scan_wait;
+  logic [1:0]              scan_found;
+  logic [1:0][LQID_W-1:0]  scan_oldest;
+  logic [1:0][AGE_W-1:0]   scan_wait;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      since <= '0;
-    end else begin
-      for (int q = 0; q < NQ_SIDE; q++)
-        if (capture[q])
-          since[q] <= stamp;
-    end
-  end
+  // A queue takes the stamp when its first frame after an idle spell starts, and when its
+  // residue ages outside an express frame. Both write the same stamp, so the register files
+  // have one write port, and an aged residue that meets a frame start in the same cycle keeps
+  // the queue's last stamp, which is older than its bytes.
+  logic             start_any;
+  logic [LQID_W-1:0] since_waddr;
+
+  assign start_any   = start_cap != '0;
+  assign since_waddr = start_any ? staged.qid : scan_q;
+  assign capture     = start_any ? start_cap : aged_cap;
+
+  tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(AGE_W)) u_since_scan (
+    .wclk  (clk),
+    .we    (capture != '0),
+    .waddr (since_waddr),
+    .wdata (stamp),
+    .raddr (scan_q),
+    .rdata (scan_since)
+  );
+
+  tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(AGE_W)) u_since_commit (
+    .wclk  (clk),
+    .we    (capture != '0),
+    .waddr (since_waddr),
+    .wdata (stamp),
+    .raddr (c1_qid),
+    .rdata (cm_stamp)
+  );
 
   for (genvar q = 0; q < NQ_SIDE; q++) begin : g_age
     assign urgent_sent[2 * q +: 2] = slot_urgent[2 * q +: 2] & {slot[q][1] == SLOT_SENT, slot[q][0] == SLOT_SENT};
@@ -839,19 +871,16 @@ module tm_packer_writer
       slot_urgent[{c_qid, c_chan}] <= c_urgent;
   end
 
-  // Sets 0 and 1 are the first bursts free to go on each channel, whose oldest is the pick
-  // hint. Sets 2 and 3 are the urgent bursts of each channel, whose oldest wait goes to the
-  // front.
-  tm_age_scan #(.N(NQ_SIDE), .NSET(4)) u_scan (
+  // The sets are the urgent bursts of each channel. The oldest member's wait goes to the
+  // front, and the member itself is the pick hint, which misses while its burst is out.
+  tm_age_scan #(.N(NQ_SIDE), .NSET(2)) u_scan (
     .clk          (clk),
     .rst_n        (rst_n),
     .stamp        (stamp),
     .restamp      (capture),
     .visit        (scan_q),
-    .visit_since  (since[scan_q]),
-    .visit_member ({urgent_set[1][scan_q], urgent_set[0][scan_q],
-                    candidate_free[1][scan_q] && candidate_first[scan_q],
-                    candidate_free[0][scan_q] && candidate_first[scan_q]}),
+    .visit_since  (scan_since),
+    .visit_member ({urgent_set[1][scan_q], urgent_set[0][scan_q]}),
     .found        (scan_found),
     .oldest       (scan_oldest),
     .oldest_wait  (scan_wait)
@@ -888,12 +917,12 @@ module tm_packer_writer
         urgent_set[c] <= ch_up[c] ? set : '0;
 
         wr_urgent[c] <= urgent_set[c] != '0;
-        wr_wait[c]   <= scan_wait[c + 2];
+        wr_wait[c]   <= scan_wait[c];
       end
     end
   end
 
   logic unused;
-  assign unused = ^{stage_rvalid, arb_any, scan_found[3:2], scan_oldest[3:2]};
+  assign unused = ^{stage_rvalid, arb_any};
 
 endmodule

@@ -29,11 +29,8 @@ package tm_pkg;
   localparam int SKIP_W      = 13;                 // bytes lost to one header skip, up to two segments
 
   // age stamps of idle-queue requests, one step every AGE_TICK core cycles
-  // A write ranks at the SDRAM front as if it had waited WRITE_LEAD steps longer, so the writes
-  // of a frame pass the reads of the frames that the classifier passed just ahead of it.
   localparam int AGE_W       = 8;
   localparam int AGE_TICK    = 16;
-  localparam int WRITE_LEAD  = 20;
 
   // core beat: 128 data bits, SECDED over each 64-bit half, sidebands
   // Byte i of the stream sits in data[8*i +: 8]. Valid lanes are lo..hi inclusive.

@@ -174,7 +174,7 @@ module tm_reasm_engine
   logic [NQL-1:0]      fresh;          // idle queue's first frame, until fetched to its end
   logic [NQL-1:0]      express;        // fresh, and its egress port quiet
   logic [1:0]          port_quiet;
-  logic [NQL-1:0][AGE_W-1:0] since;
+  logic [AGE_W-1:0]    visit_since;    // age stamp of the queue the age scan visits
   logic [NQL-1:0]      since_set;
   logic [NQL-1:0]      idle;
   logic [NQL-1:0]      want_parse;
@@ -722,8 +722,10 @@ module tm_reasm_engine
       // the long burst calculation.
       OP_FETCH: begin
         row_we = 1'b1;
+        // A queue whose committed data ends on a segment boundary has its fetch position at
+        // the next segment, which has no pointer yet, so it is idle without being in_cur.
         if (!plan_go) begin
-          idle_set    = k1.in_cur && k1.full_zero;
+          idle_set    = (k1.in_cur && k1.full_zero) || (k1.fetch_at_commit && !r.skipping);
           fresh_clear = k1.frame_end && k1.fetch_at_commit;
         end else if (!fetch_ok) begin
           fetch_hint = 1'b1;
@@ -1007,7 +1009,6 @@ module tm_reasm_engine
       want_fetch <= '0;
       want_ch    <= '0;
       fresh      <= '0;
-      since      <= '0;
       idle       <= '0;
       want_parse <= '0;
       want_rl    <= '0;
@@ -1036,9 +1037,6 @@ module tm_reasm_engine
           fresh[q] <= 1'b1;
         else if (op_hit[q] && fresh_clear)
           fresh[q] <= 1'b0;
-
-        if (since_set[q])
-          since[q] <= cm_since;
 
         if (cm_hit[q])
           idle[q] <= 1'b0;
@@ -1239,13 +1237,12 @@ module tm_reasm_engine
   // age order
   logic [NQL-1:0]            fetch_now;
   logic [NQL-1:0]            on_chan [2];
-  logic [NQL-1:0]            fetch_mask [2];
   logic [NQL-1:0]            urgent_mask [2];
   logic [NQL-1:0]            read_urgent [2];
   logic [LQID_W-1:0]         visit;
-  logic [3:0]                scan_found;
-  logic [3:0][LQID_W-1:0]    scan_oldest;
-  logic [3:0][AGE_W-1:0]     scan_wait;
+  logic [1:0]                scan_found;
+  logic [1:0][LQID_W-1:0]    scan_oldest;
+  logic [1:0][AGE_W-1:0]     scan_wait;
 
   // A queue between its pick and the read it loads has neither want_fetch nor busy, so it is
   // held in the urgent set by the fetch in stage 2. A read counts until its arrival is
@@ -1257,27 +1254,34 @@ module tm_reasm_engine
     end
     for (int c = 0; c < 2; c++) begin
       on_chan[c]     = c[0] ? want_ch : ~want_ch;
-      fetch_mask[c]  = fetch_enable ? (express & want_fetch & ~busy[c] & on_chan[c]) : '0;
       urgent_mask[c] = (express & (want_fetch | fetch_now) & ~busy[c] & on_chan[c])
                        | (read_urgent[c] & busy[c]);
     end
   end
 
-  // Sets 0 and 1 are the express queues that could fetch on each channel, whose oldest is
-  // the pick hint. Sets 2 and 3 are the urgent queues of each channel, whose oldest wait goes
-  // to the front. The hint is taken at the pick only while it is still a candidate.
-  tm_age_scan #(.N(NQL), .NSET(4)) u_scan (
+  // The sets are the urgent queues of each channel. The oldest member's wait goes to the
+  // front, and the member itself is the pick hint, taken only while it is still a candidate,
+  // so the hint misses while that queue has a read out.
+  tm_age_scan #(.N(NQL), .NSET(2)) u_scan (
     .clk          (clk),
     .rst_n        (rst_n),
     .stamp        (stamp),
     .restamp      (since_set),
     .visit        (visit),
-    .visit_since  (since[visit]),
-    .visit_member ({urgent_mask[1][visit], urgent_mask[0][visit],
-                    fetch_mask[1][visit], fetch_mask[0][visit]}),
+    .visit_since  (visit_since),
+    .visit_member ({urgent_mask[1][visit], urgent_mask[0][visit]}),
     .found        (scan_found),
     .oldest       (scan_oldest),
     .oldest_wait  (scan_wait)
+  );
+
+  tm_rf #(.DEPTH(NQL), .WIDTH(AGE_W)) u_since (
+    .wclk  (clk),
+    .we    (since_set != '0),
+    .waddr (cm_qid),
+    .wdata (cm_since),
+    .raddr (visit),
+    .rdata (visit_since)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1301,7 +1305,7 @@ module tm_reasm_engine
           if (busy_set[c][q])
             read_urgent[c][q] <= express[q];
         rd_urgent[c] <= ch_up[c] && (urgent_mask[c] != '0);
-        rd_wait[c]   <= scan_wait[c + 2];
+        rd_wait[c]   <= scan_wait[c];
       end
     end
   end

@@ -2,10 +2,9 @@
 // Each requester has a one-request holding register, and one request at a time is picked into
 // the command FIFO, only while fewer than AHEAD_LIMIT granted beats wait to be performed. While
 // any requester flags an idle-queue request as urgent, only the urgent holding register with the
-// largest rank may be picked (the requester's oldest wait, plus WRITE_LEAD for a write), and
-// otherwise a round robin over all four picks. A write's data beats follow it into the
-// write-data FIFO before another write is picked, and the channel state machine here runs the
-// core half of the reset handshake.
+// largest wait may be picked, and otherwise a round robin over all four picks. A write's data
+// beats follow it into the write-data FIFO before another write is picked, and the channel state
+// machine here runs the core half of the reset handshake.
 module tm_sdram_front
   import tm_pkg::*;
   import tm_sdram_pkg::*;
@@ -167,21 +166,16 @@ module tm_sdram_front
     end
   end
 
-  // The urgent flags and the order of the ranks are registered, so the comparators stay off
+  // The urgent flags and the order of the waits are registered, so the comparators stay off
   // the grant path. The arbitration therefore sees both one cycle late, which only delays a
   // service-order hint.
-  logic [3:0]             flagged;
-  logic [15:0]            older;   // bit 4 * i + j: rank i larger than rank j
-  logic [3:0][AGE_W:0]    rank;
-  logic [3:0]             urgent;
-  logic [3:0]             first;
+  logic [3:0]            flagged;
+  logic [15:0]           older;   // bit 4 * i + j: wait i larger than wait j
+  logic [4*AGE_W-1:0]    age;
+  logic [3:0]            urgent;
+  logic [3:0]            first;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      rank[k]     = {1'b0, wr_wait[k]} + (AGE_W + 1)'(WRITE_LEAD);
-      rank[k + 2] = {1'b0, rd_wait[k]};
-    end
-  end
+  assign age = {rd_wait, wr_wait};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,11 +185,11 @@ module tm_sdram_front
       flagged <= {rd_urgent, wr_urgent};
       for (int i = 0; i < 4; i++)
         for (int j = 0; j < 4; j++)
-          older[4 * i + j] <= (i != j) && (rank[i] > rank[j]);
+          older[4 * i + j] <= (i != j) && (age[AGE_W * i +: AGE_W] > age[AGE_W * j +: AGE_W]);
     end
   end
 
-  // the urgent holding register with the largest rank, equal ranks in round-robin order
+  // the urgent holding register with the largest wait, equal waits in round-robin order
   assign urgent = {rslot_valid, wslot_valid} & flagged;
 
   always_comb begin
