@@ -213,35 +213,37 @@ holds a channel for 4 cycles of 125 MHz, and with turnarounds, row changes and r
 take 33 ns per beat, so a 32-beat burst costs 1.06 us.
 
 The frame is 96 beats with its header, written as block-bounded bursts that alternate
-between the channels, so its last block is written once the write two blocks earlier on the
-same channel has been performed and committed (a queue has one write per channel
-outstanding). The residue (the partial last beat) is aged 1.3 us after the frame's end and
-follows the last full beats on their channel as a one-beat write. The reassembler fetches the
-last block, and then the residue's beat again once its commit arrives, and the frame leaves
-once every byte is in the head buffer. With the rest of the buffer idle nothing is ahead of
-any step.
+between the channels. A queue has one write per channel outstanding, so on each channel the
+frame's second block waits until the first has been performed and committed. An idle queue's
+first burst waits for a full block or the frame's end, so a block is never split over two
+writes on one channel. The frame's last burst takes the partial last beat along, and the frame
+is committed whole with it. The reassembler fetches each committed block, one read per queue
+and channel at a time, and the frame leaves once every byte is in the head buffer. With the
+rest of the buffer idle nothing is ahead of any step.
 
-Under load the frame's requests are express. The packer stamps the queue when the frame is the
-first after the queue was idle, its bursts and its aged residue carry that stamp, and the
-commits pass it to the reassembler, whose reads of the queue carry it while the queue is fresh
-and its egress port is idle with no whole frame waiting. Every arbitration point serves express
-requests oldest stamp first and ahead of backlog requests: the packer's pick, the reassembler's
-fetch pick and the controller's front, where the urgent holding register with the largest wait
-is granted alone. A request of the frame then waits for
+Under load the frame's requests are express. The packer stamps the queue when the frame starts
+and its bursts carry that stamp, the commits pass it to the reassembler, and the queue's reads
+carry it while the queue is fresh and its egress port is idle with no whole frame waiting. The
+packer's pick, the reassembler's fetch pick and the controller's front serve express requests
+ahead of backlog requests and the oldest stamp first, found by the age scan one stamp step
+(0.32 us) late. A request of the frame that is the oldest urgent one on its channel waits for
 
-* the beats granted before its requester became the oldest urgent one, fewer than
-  ``AHEAD_LIMIT`` (12) waiting plus the burst just granted, 11 + 32 = 43 beats,
+* the beats granted before it, fewer than ``AHEAD_LIMIT`` (12) waiting plus the burst just
+  granted, 11 + 32 = 43 beats,
 * one burst of another queue in its own requester, 32 beats, which the front serves at the
   frame's age. The reassembler hands over at most one read per channel that the front has not
   granted, and the packer's channel engine holds at most one burst,
-* the express requests of frames stamped before it.
 
-That is 75 beats, 2.5 us, for each of the frame's own requests, plus the older frames' work.
-The frames stamped before it are at most the three that the classifier passed ahead of it, one
-per other port, each 48 beats written and 48 read on a channel, 3 x 96 beats or 9.5 us of the
-channel. The channel works on them while the frame waits in the classifier and is transferred,
-so at most 9.5 - 5.76 - 0.64 = 3.1 us of it is left. The unit test of the front measured 37 of
-the 43 beats beyond the older bursts (``age_order``, seed 1).
+which is 75 beats, 2.5 us. A request pays this only where it reaches the front after a gap
+in which the channel served younger work, that is after a dependency on an earlier step of
+its own frame. A request that waits behind older work meets nothing younger ahead of it.
+
+The older work on a channel is that of the frames stamped before this one. The classifier
+passes at most three frames ahead of it, one per other port, each 48 beats written and 48 read
+per channel, 3 x 96 beats or 9.5 us. The channel works on them while the frame waits in the
+classifier and is transferred, so at most 9.5 - 5.76 - 0.64 = 3.1 us of it is left when the
+frame's first block is staged. The frame's first block on each channel then follows the older
+work without a gap, and the steps after it each pay the wait above once.
 
 .. list-table::
    :header-rows: 1
@@ -267,48 +269,38 @@ the 43 beats beyond the older bursts (``age_order``, seed 1).
      - 0
      - 3.1
      - 3.1
-   * - block two ahead on the last block's channel: wait, burst, commit
+   * - first block on the last block's channel: burst, commit
      - 0
-     - 2.5 + 1.06 + 0.3
-     - 2.5 + 1.06 + 0.3
-   * - last full beats: wait, burst
+     - 1.06 + 0.3
+     - 1.06 + 0.3
+   * - last block with the partial beat: wait, burst
      - 1.06
      - 2.5 + 1.06
      - 2.5 + 1.06
-   * - residue: commit of the full beats, wait, one beat
-     - 0.3 + 0.03
-     - 0.3 + 2.5 + 0.03
-     - 0.3 + 2.5 + 0.03
    * - write performed, commit, crossings
      - 0.3
      - 0.3
      - 0.3
-   * - reader: last block, wait, burst
-     - 1.06
-     - 2.5 + 1.06
-     - 2.5 + 1.06
-   * - reader: residue beat again, wait, one beat
-     - 0.03
-     - 2.5 + 0.03
-     - 2.5 + 0.03
+   * - reader: last block, wait, burst, return
+     - 1.26
+     - 2.5 + 1.26
+     - 2.5 + 1.26
    * - egress: 24 beats at one per 2 cycles before the MAC starts, preamble
      - 1.0
      - 1.0
      - 1.0
    * - **total**
-     - **5.8**
-     - **27.2**
-     - **27.2**, plus the wait in its own receive FIFO
+     - **5.6**
+     - **19.6**
+     - **19.6**, plus the wait in its own receive FIFO
 
-The rest-idle column meets the budget, and the loaded columns do not. Their worst alignment
-needs a burst granted just ahead of each of the five waits in the table and a
-burst of another queue in each of its requesters at that moment, on top of three long frames
-that arrived together just before it. The older frames are counted only from the classifier.
-A frame whose reads waited behind a busy port becomes express again with its old stamp once the
-port is idle, and its reads then also count as older work, which the table does not bound. So
-the target is not met at the worst alignment under load. The measured figures
-(``runs/sdram_request_latency.md``) are below the budget on the cases' own seeds and over it on
-2 of 3,600 probes at seeds 1 to 3, by up to 0.42 us.
+The loaded columns meet the budget by 0.4 us, and only under two conditions that the table
+does not bound. A read of the channel 1 FIFO is cut to the credit left by the side's other
+channel 1 reads in flight (reassembler, arrival), so the last block can take two reads there,
+each paying the 2.5 us wait, which makes 22.1 us. And a frame whose reads waited behind a busy
+port becomes express again with its old stamp once the port is idle, so its reads also count
+as older work, at most one frame per other egress port. The measured figures are in
+``runs/sdram_request_latency.md``.
 
 The MAC's start level of 24 beats costs 0.96 us, because the reassembler feeds a port one beat
 every two cycles, and a lower level would trade latency for underrun margin. Under overload
@@ -316,14 +308,14 @@ the frame can also wait in its own port's receive FIFO behind up to 3 KB of othe
 are paused there (24 us at 1 Gb/s), which is outside the buffer's control and is recorded,
 not bounded, by the latency test.
 
-The residue is aged at the flush time (``FLUSH_TIME``, 1 us) only because it ends a frame of
-512 bytes or more and its queue has gone quiet. Under load the channels always have full beats
-to write, so without that rule the residue would wait for the flush limit (``FLUSH_LIMIT``,
-8 us). The rule flushes at most one beat per frame of 512 bytes or more, at most one beat per 32
-written. A short frame's residue keeps the flush limit, because at the rated 64-byte load a
-queue's next frame arrives about 6.6 us later and completes the beat, and flushing it earlier
-would write most residues twice (design review finding 2 computed 6.25 Gb/s for flushing every
-residue).
+The partial last beat goes with the last burst only for the first frame of an idle queue of
+512 bytes or more. Other residues are aged at the flush time (``FLUSH_TIME``, 1 us) when they
+end a frame of 512 bytes or more and their queue has gone quiet, and otherwise at the flush
+limit (``FLUSH_LIMIT``, 8 us). Both rules write at most one beat per frame of 512 bytes or
+more, at most one beat per 32 written. A short frame's residue keeps the flush limit, because
+at the rated 64-byte load a queue's next frame arrives about 6.6 us later and completes the
+beat, and flushing it earlier would write most residues twice (design review finding 2
+computed 6.25 Gb/s for flushing every residue).
 
 Block RAMs and LUTs
 -------------------

@@ -257,8 +257,10 @@ but ``arst_n``, so the board reset covers them. The first cycle is found from co
   least one MAC must have an egress beat waiting there, and the number taken in that cycle is
   reported.
 * SDRAM channel stop: the controller's own request ports in the first cycle with ``ch_up`` high.
-  The case first holds the channel's reads until a request waits at those ports (valid without
-  ready), then stops the channel on top, so a request is pending through the stop. It must still
+  The case first holds the channel's reads until a request has waited 200 cycles at those ports
+  (valid without ready) or in the controller's holding register, then stops the channel on top.
+  The stop clears the holding registers and their requesters send the lost requests again while
+  the channel is down, so a request is pending at the ports through the stop. It must still
   be there in the first cycle after the stop and be taken in that cycle. A request that was
   pending while the channel was down and is gone at the rise, or no request at all, fails the
   case. A stop in mid-write, without the held reads, only reports what it finds.

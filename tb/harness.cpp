@@ -268,13 +268,19 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
     const uint8_t read_ready[2] = {root->tm_chip__DOT__g_sdram__BRA__0__KET____DOT__u_sdram__DOT__rd_ready,
                                    root->tm_chip__DOT__g_sdram__BRA__1__KET____DOT__u_sdram__DOT__rd_ready};
 
+    // a holding register is full while its ready is low with the channel up
+    const uint8_t slot_full[2] = {static_cast<uint8_t>(((~write_ready[0] | ~read_ready[0]) & 3) != 0),
+                                  static_cast<uint8_t>(((~write_ready[1] | ~read_ready[1]) & 3) != 0)};
+
     // requests at each controller's own port, before and in the first cycle after ch_up rises
     for (int c = 0; c < 2; c++) {
       bool up = channel_up[c] & 1;
       bool pending = (write_valid[c] | read_valid[c]) & 3;
       bool taken = ((write_valid[c] & write_ready[c]) | (read_valid[c] & read_ready[c])) & 3;
       request_waiting[c] = ((write_valid[c] & ~write_ready[c]) | (read_valid[c] & ~read_ready[c])) & 3;
-      waiting_cycles[c] = request_waiting[c] ? waiting_cycles[c] + 1 : 0;
+      // A request in the controller's holding register waits there too, and is lost and sent
+      // again by its requester when the channel stops, so it meets the port after the stop.
+      waiting_cycles[c] = (request_waiting[c] || (slot_full[c] && up)) ? waiting_cycles[c] + 1 : 0;
       if (!up) {
         if (channel_was_up[c]) pending_when_down[c] = false;
         pending_when_down[c] |= pending;

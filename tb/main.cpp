@@ -944,7 +944,8 @@ struct Runner {
         h.wait_until([&]() { return h.sdram[c]->write_burst_pending() >= 2; }, 500 * US, "a write burst on the channel");
       int rises = h.channel_rises[c];
       if (st.text("during", "any") == "pending") {
-        // reads held until requests back up to the controller's port, then the stop on top
+        // reads held until a request has waited 200 cycles in the controller's holding register
+        // or at its port, then the stop on top
         if (!h.internal) throw std::runtime_error("during=pending needs the core signals of the main build");
         dut.sdram_control(c, 2);
         if (!h.wait_until([&]() { return h.waiting_cycles[c] >= 200; }, 200 * US, "a request waiting 200 cycles at the controller with reads held")) return;

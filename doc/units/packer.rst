@@ -179,15 +179,16 @@ residue that ages in the cycle of another queue's frame start is not stamped and
 queue's last stamp, which is older than its bytes.
 
 The age scan of :doc:`../unit_interfaces` visits queue ``now`` mod 16 in each cycle, the same
-visit as the age and idle checks, and keeps one set per channel, the urgent set described
-below. The stamp steps only every 16 cycles, so several queues often hold the same one, and the
-scan then ranks them by queue number.
+visit as the age and idle checks, and keeps four sets: for each channel the queues whose first
+burst is a candidate there (sets 0 and 1), and the urgent set of that channel described below
+(sets 2 and 3). The stamp steps only every 16 cycles, so several queues often hold the same
+one, and the scan then ranks them by queue number.
 
-Within the first-frame class the pick takes the oldest member of the channel's urgent set, as
-the last sweep found it, when that queue is a candidate. The result is registered once more as
-a one-hot hint, to keep the age order off the pick path. While the oldest member's burst is
-already out, or it is not a candidate for another reason, the round robin picks among the
-first-frame candidates. Aged residues
+Within the first-frame class the pick takes the oldest candidate of the channel, as the last
+sweep found it. The result is registered once more as a one-hot hint, to keep the age order
+off the pick path, and it is taken only while it is still a candidate, otherwise the round
+robin picks. The oldest urgent burst would not serve as the hint, because it is often a burst
+already out, and the round robin would then pick among the candidates. Aged residues
 stay ahead of first frames whatever their age. A fresh queue's burst that the pick takes in the
 residue class is express as well. Its flag is looked up in the size stage, where the queue
 number is a register.

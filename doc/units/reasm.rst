@@ -100,12 +100,12 @@ and the reads of a backlogged port would otherwise keep an old stamp and pass ev
 
 When a commit makes a queue fresh, the queue takes the commit's ``cm_since`` as its age stamp
 (:doc:`packer` gives what it carries). The age scan of :doc:`../unit_interfaces` visits one queue
-per cycle from its own counter and keeps one set per channel, the urgent set described below.
-The oldest member of each set is registered as a hint for its channel, with a flag that says
-whether the channel 0 hint has the larger or equal wait. The fetch pick takes the older of the
-hints that are still candidates, and otherwise the round robin picks among the express
-candidates, then among all candidates. A hint misses while its queue has a read out on that
-channel, which is when the queue could not fetch there anyway. For example, with channel 0 stalled and a
+per cycle from its own counter and keeps four sets: for each channel the express queues that
+could fetch there (sets 0 and 1), and the urgent set of that channel described below (sets 2
+and 3). The oldest member of sets 0 and 1 is registered as a hint for each channel, with a flag
+that says whether the channel 0 hint has the larger or equal wait. The fetch pick takes the
+older of the hints that are still candidates, and otherwise the round robin picks among the
+express candidates, then among all candidates. For example, with channel 0 stalled and a
 backlog read waiting in its request register, single-read frames commit on idle queues 12, 3
 and 7 with stamps in that order. Once the channel runs, the held read goes first, then the
 reads of 12, 3 and 7 in that order whatever the round robin's position, and then the backlog.

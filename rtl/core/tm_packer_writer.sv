@@ -826,9 +826,9 @@ module tm_packer_writer
   logic [2*NQ_SIDE-1:0]    slot_urgent; // [{q, c}]
   logic [2*NQ_SIDE-1:0]    urgent_sent; // [{q, c}]
   logic [1:0][NQ_SIDE-1:0] urgent_set;
-  logic [1:0]              scan_found;
-  logic [1:0][LQID_W-1:0]  scan_oldest;
-  logic [1:0][AGE_W-1:0]   scan_wait;
+  logic [3:0]              scan_found;
+  logic [3:0][LQID_W-1:0]  scan_oldest;
+  logic [3:0][AGE_W-1:0]   scan_wait;
 
   // A queue takes the stamp when its first frame after an idle spell starts, and when its
   // residue ages outside an express frame. Both write the same stamp, so the register files
@@ -871,16 +871,19 @@ module tm_packer_writer
       slot_urgent[{c_qid, c_chan}] <= c_urgent;
   end
 
-  // The sets are the urgent bursts of each channel. The oldest member's wait goes to the
-  // front, and the member itself is the pick hint, which misses while its burst is out.
-  tm_age_scan #(.N(NQ_SIDE), .NSET(2)) u_scan (
+  // Sets 0 and 1 are the first bursts free to go on each channel, whose oldest is the pick
+  // hint. Sets 2 and 3 are the urgent bursts of each channel, whose oldest wait goes to the
+  // front.
+  tm_age_scan #(.N(NQ_SIDE), .NSET(4)) u_scan (
     .clk          (clk),
     .rst_n        (rst_n),
     .stamp        (stamp),
     .restamp      (capture),
     .visit        (scan_q),
     .visit_since  (scan_since),
-    .visit_member ({urgent_set[1][scan_q], urgent_set[0][scan_q]}),
+    .visit_member ({urgent_set[1][scan_q], urgent_set[0][scan_q],
+                    candidate_free[1][scan_q] && candidate_first[scan_q],
+                    candidate_free[0][scan_q] && candidate_first[scan_q]}),
     .found        (scan_found),
     .oldest       (scan_oldest),
     .oldest_wait  (scan_wait)
@@ -917,12 +920,12 @@ module tm_packer_writer
         urgent_set[c] <= ch_up[c] ? set : '0;
 
         wr_urgent[c] <= urgent_set[c] != '0;
-        wr_wait[c]   <= scan_wait[c];
+        wr_wait[c]   <= scan_wait[c + 2];
       end
     end
   end
 
   logic unused;
-  assign unused = ^{stage_rvalid, arb_any};
+  assign unused = ^{stage_rvalid, arb_any, scan_found[3:2], scan_oldest[3:2]};
 
 endmodule

@@ -1237,12 +1237,13 @@ module tm_reasm_engine
   // age order
   logic [NQL-1:0]            fetch_now;
   logic [NQL-1:0]            on_chan [2];
+  logic [NQL-1:0]            fetch_mask [2];
   logic [NQL-1:0]            urgent_mask [2];
   logic [NQL-1:0]            read_urgent [2];
   logic [LQID_W-1:0]         visit;
-  logic [1:0]                scan_found;
-  logic [1:0][LQID_W-1:0]    scan_oldest;
-  logic [1:0][AGE_W-1:0]     scan_wait;
+  logic [3:0]                scan_found;
+  logic [3:0][LQID_W-1:0]    scan_oldest;
+  logic [3:0][AGE_W-1:0]     scan_wait;
 
   // A queue between its pick and the read it loads has neither want_fetch nor busy, so it is
   // held in the urgent set by the fetch in stage 2. A read counts until its arrival is
@@ -1254,22 +1255,24 @@ module tm_reasm_engine
     end
     for (int c = 0; c < 2; c++) begin
       on_chan[c]     = c[0] ? want_ch : ~want_ch;
+      fetch_mask[c]  = fetch_enable ? (express & want_fetch & ~busy[c] & on_chan[c]) : '0;
       urgent_mask[c] = (express & (want_fetch | fetch_now) & ~busy[c] & on_chan[c])
                        | (read_urgent[c] & busy[c]);
     end
   end
 
-  // The sets are the urgent queues of each channel. The oldest member's wait goes to the
-  // front, and the member itself is the pick hint, taken only while it is still a candidate,
-  // so the hint misses while that queue has a read out.
-  tm_age_scan #(.N(NQL), .NSET(2)) u_scan (
+  // Sets 0 and 1 are the express queues that could fetch on each channel, whose oldest is
+  // the pick hint, taken only while it is still a candidate. Sets 2 and 3 are the urgent
+  // queues of each channel, whose oldest wait goes to the front.
+  tm_age_scan #(.N(NQL), .NSET(4)) u_scan (
     .clk          (clk),
     .rst_n        (rst_n),
     .stamp        (stamp),
     .restamp      (since_set),
     .visit        (visit),
     .visit_since  (visit_since),
-    .visit_member ({urgent_mask[1][visit], urgent_mask[0][visit]}),
+    .visit_member ({urgent_mask[1][visit], urgent_mask[0][visit],
+                    fetch_mask[1][visit], fetch_mask[0][visit]}),
     .found        (scan_found),
     .oldest       (scan_oldest),
     .oldest_wait  (scan_wait)
@@ -1305,7 +1308,7 @@ module tm_reasm_engine
           if (busy_set[c][q])
             read_urgent[c][q] <= express[q];
         rd_urgent[c] <= ch_up[c] && (urgent_mask[c] != '0);
-        rd_wait[c]   <= scan_wait[c];
+        rd_wait[c]   <= scan_wait[c + 2];
       end
     end
   end
