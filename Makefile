@@ -30,7 +30,7 @@ ci: lint slice-test wrappers-test unit-test pins-check docs-check platform-selft
 # unit testbenches, each in its own build folder under build/
 # Some testbenches wait for a count of dequeues or frames with no cycle limit, so a design
 # that stops granting would hang them. The time limit turns that into a failure.
-UNITS        := classifier desc host mac packer reasm sched sdram trace
+UNITS        := age_scan classifier desc host mac packer reasm sched sdram trace
 UNIT_TIMEOUT ?= 20m
 
 unit-test: $(addprefix unit-,$(UNITS))
