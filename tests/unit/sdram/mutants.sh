@@ -59,8 +59,11 @@ mutant late_refresh   refresh     tm_sdram_pkg.sv    's/REF_URGENT         = 4;/
 mutant ready_unsettled random     tm_sdram_engine.sv 's/c_pre_want = c_pre_ready \&\& c_valid \&\& !c_settle;/c_pre_want = c_pre_ready \&\& c_valid;/'
 mutant bank_flag_gap  random      tm_sdram_bank.sv   's/act_ok    <= !(act || pre || refresh || mrs || any_q)/act_ok    <= !(act || pre || refresh || mrs)/'
 mutant age_round_robin age_order   tm_sdram_front.sv  "s/assign grant    = (urgent != '0) ? (request \& first) : rotate;/assign grant    = rotate;/"
-mutant age_unordered  age_order   tm_sdram_front.sv  's/older\[4 \* i + j\] <= (i != j) \&\& (age.*;/older[4 * i + j] <= 1'"'"'b0;/'
+mutant age_unordered  age_order   tm_sdram_front.sv  's/older\[4 \* i + j\] <= (i != j) \&\& (rank.*;/older[4 * i + j] <= 1'"'"'b0;/'
 mutant age_lenient    age_order   tm_sdram_front.sv  "s/assign grant    = (urgent != '0) ? (request \& first) : rotate;/assign grant    = ((request \& first) != '0) ? (request \& first) : rotate;/"
+mutant lead_dropped   age_order   tm_sdram_front.sv  "s/rank\[k\]     = {1'b0, wr_wait\[k\]} + (AGE_W + 1)'(WRITE_LEAD);/rank[k]     = {1'b0, wr_wait[k]};/"
+mutant lead_wrapped   age_order   tm_sdram_front.sv  "s/rank\[k\]     = {1'b0, wr_wait\[k\]} + (AGE_W + 1)'(WRITE_LEAD);/rank[k]     = {1'b0, AGE_W'(wr_wait[k] + AGE_W'(WRITE_LEAD))};/"
+mutant lead_to_reads  age_order   tm_sdram_front.sv  "s/rank\[k\]     = {1'b0, wr_wait\[k\]} + (AGE_W + 1)'(WRITE_LEAD);/rank[k]     = {1'b0, wr_wait[k]};/; s/rank\[k + 2\] = {1'b0, rd_wait\[k\]};/rank[k + 2] = {1'b0, rd_wait[k]} + (AGE_W + 1)'(WRITE_LEAD);/"
 mutant taken_side     urgent_read_taken tm_sdram_front.sv 's/assign rd_taken = grant\[3:2\];/assign rd_taken = {grant[2], grant[3]};/'
 mutant taken_writes   urgent_read_taken tm_sdram_front.sv 's/assign rd_taken = grant\[3:2\];/assign rd_taken = grant[1:0];/'
 

@@ -313,25 +313,30 @@ module tb_sdram;
   endtask
 
   // Age order. An urgent request carries the stamp of its queue, and its requester flags it
-  // with the largest wait among its presented and held requests. The front registers the
-  // flags and the order of the waits, so a grant is checked against what we drove one cycle
-  // before it.
-  logic [AGE_W-1:0] stamp = '0;
-  int               stamp_step = 0;
+  // with the largest wait among its presented and held requests. A wait of 128 steps or more
+  // reads as 255, as the requesters report it. The front registers the flags and the order of
+  // the ranks (the wait, plus WRITE_LEAD for a write), so a grant is checked against what we
+  // drove one cycle before it. Stamps are counted here without the 8-bit wrap.
+  int stamp = 0;
+  int stamp_step = 0;
 
   always @(posedge clk_core) begin
     stamp_step = (stamp_step + 1) % AGE_TICK;
     if (stamp_step == 0)
-      stamp <= stamp + 1'b1;
+      stamp <= stamp + 1;
   end
 
   function automatic int age_of(input req_t x);
-    return int'(AGE_W'(stamp - AGE_W'(x.since)));
+    return (stamp - x.since >= 2 ** (AGE_W - 1)) ? 2 ** AGE_W - 1 : stamp - x.since;
+  endfunction
+
+  function automatic int rank_of(input int r, input int wait_steps);
+    return wait_steps + ((r < 2) ? WRITE_LEAD : 0);
   endfunction
 
   // An urgent request waits from its hand-over to its grant at most for the beats granted
   // before it arrived, fewer than AHEAD_LIMIT plus the burst of the last grant, and for the
-  // bursts granted meanwhile to urgent requesters with a larger wait (or an equal one, which
+  // bursts granted meanwhile to urgent requesters with a larger rank (or an equal one, which
   // goes in round-robin order).
   localparam int AGE_BOUND = tm_sdram_pkg::AHEAD_LIMIT - 1 + 32;
 
@@ -355,6 +360,9 @@ module tb_sdram;
   int          age_worst_bound;
   int          age_worst_older;
   int          age_worst_excess;   // wait beyond the older urgent bursts
+  int          lead_wins;          // writes granted over an urgent read with a larger wait
+  int          lead_beaten;        // reads granted over an urgent write, its wait within 40 of theirs
+  int          lead_saturated;     // writes at 255 granted over an urgent read at 255
   int          taken_count [2];
   int          read_grants [2];
 
@@ -368,7 +376,7 @@ module tb_sdram;
     granted = slot_q & ~slot & {4{ch_up && up_q}};
     seen    = slot_q & flag_q[1];
 
-    // largest wait first
+    // largest rank first
     if (age_check && seen != '0 && granted != '0) begin
       age_grants++;
       if ($countones(seen) > 1)
@@ -378,10 +386,19 @@ module tb_sdram;
           continue;
         if (!seen[g])
           fail($sformatf("requester %0d granted while urgent requesters %b wait", g, seen));
-        for (int u = 0; u < 4; u++)
-          if (seen[g] && seen[u] && wait_q[1][u] > wait_q[1][g])
-            fail($sformatf("requester %0d granted with wait %0d while requester %0d waits %0d",
-                           g, wait_q[1][g], u, wait_q[1][u]));
+        for (int u = 0; u < 4; u++) begin
+          if (!seen[g] || !seen[u] || (u == g))
+            continue;
+          if (rank_of(u, wait_q[1][u]) > rank_of(g, wait_q[1][g]))
+            fail($sformatf("requester %0d granted with wait %0d (rank %0d) while requester %0d waits %0d (rank %0d)",
+                           g, wait_q[1][g], rank_of(g, wait_q[1][g]), u, wait_q[1][u], rank_of(u, wait_q[1][u])));
+          else if ((g < 2) && (u >= 2) && (wait_q[1][u] > wait_q[1][g]))
+            lead_wins++;
+          else if ((g < 2) && (u >= 2) && (wait_q[1][u] == 2 ** AGE_W - 1))
+            lead_saturated++;
+          else if ((g >= 2) && (u < 2) && (wait_q[1][g] - wait_q[1][u] <= 2 * WRITE_LEAD))
+            lead_beaten++;
+        end
       end
     end
 
@@ -419,7 +436,7 @@ module tb_sdram;
         held_valid[r] = 1'b0;
       end else begin
         for (int g = 0; g < 4; g++)
-          if (granted[g] && seen[g] && seen[r] && wait_q[1][g] >= wait_q[1][r])
+          if (granted[g] && seen[g] && seen[r] && rank_of(g, wait_q[1][g]) >= rank_of(r, wait_q[1][r]))
             older_beats[r] += held[g].beats;
       end
     end
@@ -665,7 +682,7 @@ module tb_sdram;
           presenting[r] = 1'b1;
           if (urgent_share > 0 && $urandom_range(urgent_share - 1) == 0) begin
             cur[r].urgent = 1'b1;
-            cur[r].since  = int'(stamp) - $urandom_range(60);
+            cur[r].since  = stamp - $urandom_range(60);
           end
         end
       end
@@ -1270,11 +1287,15 @@ module tb_sdram;
     read_back();
   endtask
 
-  // All four requesters saturated with 32-beat bursts. Every round, two or three of them
-  // get an urgent request with waits at least 20 stamps apart, and the next round starts
-  // once all of them are granted. In the second half the write data come slowly and both
-  // writers are the oldest urgent requesters, so an urgent write is often held back by the
-  // other side's write data while a read could go.
+  // All four requesters saturated with 32-beat bursts. Every round, two or three of them get
+  // an urgent request, and the next round starts once all of them are granted. In the first
+  // 300 rounds, five in turn are: two with waits at least 21 steps apart in any order; a write
+  // and a read whose wait is 1 to 19 steps larger, so the write must win by its lead; a write
+  // and a read whose wait is 21 to 40 steps larger, so the read must win; and a write and a
+  // read both saturated at 255, where the write must win with rank 275, which 8 bits would
+  // wrap to 19. In the last 150 the write data come slowly and both writers are the oldest
+  // urgent requesters, so an urgent write is often held back by the other side's write data
+  // while a read could go.
   task automatic t_age_order();
     int rounds;
     stalls          = 1'b0;
@@ -1284,25 +1305,62 @@ module tb_sdram;
     traffic         = 1'b1;
     run_us(20);
     rounds = 0;
-    for (int round = 0; round < 300; round++) begin
+    for (int round = 0; round < 450; round++) begin
       int order [4] = '{0, 1, 2, 3};
+      int reqs [$];
+      int waits [$];
       int count;
-      slow_data = (round >= 150);
-      order.shuffle();
-      count = 2 + $urandom_range(1);
-      if (slow_data) begin
-        order[count - 1] = $urandom_range(1);
-        order[count - 2] = 1 - order[count - 1];
-        if (count == 3)
-          order[0] = 2 + $urandom_range(1);
+      int kind;
+      slow_data = (round >= 300);
+      kind      = (round % 5 < 2) ? 0 : round % 5 - 1;
+      if (slow_data || (kind == 0)) begin
+        order.shuffle();
+        count = 2 + $urandom_range(1);
+        if (slow_data) begin
+          order[count - 1] = $urandom_range(1);
+          order[count - 2] = 1 - order[count - 1];
+          if (count == 3)
+            order[0] = 2 + $urandom_range(1);
+        end
+        for (int k = 0; k < count; k++) begin
+          reqs.push_back(order[k]);
+          waits.push_back(20 + 50 * k + $urandom_range(29));
+        end
+      end else begin
+        int write;
+        int read;
+        int write_wait;
+        write = $urandom_range(1);
+        read  = 2 + $urandom_range(1);
+        case (kind)
+          1:       write_wait = 30 + $urandom_range(60);
+          2:       write_wait = 30 + $urandom_range(60);
+          default: write_wait = 2 ** (AGE_W - 1) + $urandom_range(100);
+        endcase
+        reqs  = '{write, read};
+        waits = '{write_wait, 0};
+        case (kind)
+          1:       waits[1] = write_wait + 1 + $urandom_range(WRITE_LEAD - 2);
+          2:       waits[1] = write_wait + WRITE_LEAD + 1 + $urandom_range(WRITE_LEAD - 1);
+          default: waits[1] = 2 ** (AGE_W - 1) + $urandom_range(100);
+        endcase
+        // sometimes a third urgent requester far below both
+        if ($urandom_range(1)) begin
+          reqs.push_back($urandom_range(1) ? 1 - write : 5 - read);
+          waits.push_back($urandom_range(10));
+        end
       end
+
       // A write waiting in its holding register is flagged there, because its requester
-      // presents nothing more until its data are sent. Its wait is then not measured, since
-      // it may have waited for other requests before it became urgent.
-      for (int k = 0; k < count; k++) begin
-        automatic int r = order[k];
-        since_due[r] = int'(stamp) - (20 + 50 * k + $urandom_range(29));
-        if (slow_data && r < 2 && held_valid[r] && !held[r].urgent) begin
+      // presents nothing more until its data are sent. In the rounds on the lead a request of
+      // either kind is flagged in its holding register, so that the write and the read meet
+      // there. The wait of such a request is not measured, since it may have waited for other
+      // requests before it became urgent.
+      foreach (reqs[k]) begin
+        automatic int r = reqs[k];
+        automatic bit in_place = slow_data ? (r < 2) : (kind != 0);
+        since_due[r] = stamp - waits[k];
+        if (in_place && held_valid[r] && !held[r].urgent) begin
           held[r].urgent  = 1'b1;
           held[r].since   = since_due[r];
           held[r].cols_at = -1;
@@ -1330,8 +1388,12 @@ module tb_sdram;
     $display("AGE %0d urgent requests, worst wait %0d beats from hand-over to grant (bound %0d = %0d + %0d beats of older urgent bursts)",
              age_urgent, age_worst, age_worst_bound, AGE_BOUND, age_worst_older);
     $display("AGE worst wait beyond the older urgent bursts %0d beats, bound %0d", age_worst_excess, AGE_BOUND);
+    $display("AGE %0d writes granted by their lead over a read with a larger wait, %0d at 255 over a read at 255, %0d reads granted over a write within %0d steps",
+             lead_wins, lead_saturated, lead_beaten, 2 * WRITE_LEAD);
     if (age_contended < 300 || age_urgent < 400)
       fail("too few urgent grants checked");
+    if (lead_wins < 20 || lead_saturated < 10 || lead_beaten < 20)
+      fail("too few grants decided by the write lead");
     age_check       = 1'b0;
     burst_fixed     = 0;
     outstanding_max = 4;
@@ -1442,6 +1504,9 @@ module tb_sdram;
     age_worst_bound = 0;
     age_worst_older = 0;
     age_worst_excess = 0;
+    lead_wins       = 0;
+    lead_beaten     = 0;
+    lead_saturated  = 0;
     taken_count     = '{0, 0};
     read_grants     = '{0, 0};
     pool_size       = 10;
