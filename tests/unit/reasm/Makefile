@@ -5,7 +5,8 @@ TECH  ?= fpga
 SEED  ?= 1
 VJ    ?= 2
 
-RTL_DIR ?= $(ROOT)/rtl/core
+RTL_DIR  ?= $(ROOT)/rtl/core
+AGE_SCAN ?= $(ROOT)/rtl/lib/tm_age_scan.sv
 
 RTL := $(RTL_DIR)/tm_pkg.sv $(RTL_DIR)/tm_reasm_pkg.sv \
        $(RTL_DIR)/tm_reasm_engine.sv $(RTL_DIR)/tm_reasm_fill.sv \
@@ -13,15 +14,15 @@ RTL := $(RTL_DIR)/tm_pkg.sv $(RTL_DIR)/tm_reasm_pkg.sv \
        $(RTL_DIR)/tm_reasm.sv \
        $(ROOT)/rtl/lib/tm_secded_enc.sv $(ROOT)/rtl/lib/tm_secded_fix.sv $(ROOT)/rtl/lib/tm_secded_locate.sv $(ROOT)/rtl/lib/tm_secded_flip.sv \
        $(ROOT)/rtl/lib/tm_beat_ecc_enc.sv $(ROOT)/rtl/lib/tm_beat_ecc_dec.sv \
-       $(ROOT)/rtl/lib/tm_mem_write.sv $(ROOT)/rtl/lib/tm_mem_check.sv $(ROOT)/rtl/lib/tm_age_scan.sv \
+       $(ROOT)/rtl/lib/tm_mem_write.sv $(ROOT)/rtl/lib/tm_mem_check.sv $(AGE_SCAN) \
        $(ROOT)/rtl/lib/tm_sfifo.sv \
        $(ROOT)/rtl/tech/$(TECH)/tm_rf.sv $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
 
 TESTS := random light small backlog corrupt corrupt_lag corrupt_tail chdrop chdrop_held ecc poison regs mixed age \
-         age_span age_port age_since
+         age_span age_port age_since age_saturate
 
 # known failures, reported as XFAIL, and an error if one passes
-KNOWN_FAIL := age_since_rev
+KNOWN_FAIL := age_since_rev age_lag
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j $(VJ) --x-assign unique --x-initial unique --output-split-cfuncs 0
 

@@ -18,7 +18,7 @@ while IFS='|' read -r name file from to tests; do
   dir=$BUILD/mutant_$name
   rm -rf "$dir"
   mkdir -p "$dir/rtl"
-  cp "$ROOT"/rtl/core/tm_pkg.sv "$ROOT"/rtl/core/tm_reasm*.sv "$dir/rtl/"
+  cp "$ROOT"/rtl/core/tm_pkg.sv "$ROOT"/rtl/core/tm_reasm*.sv "$ROOT"/rtl/lib/tm_age_scan.sv "$dir/rtl/"
   if ! python3 - "$dir/rtl/$(echo $file)" "$from" "$to" <<'PY'
 import sys
 path = sys.argv[1]
@@ -36,7 +36,7 @@ PY
     missed=1
     continue
   fi
-  make -s -C "$HERE" VJ=1 BUILD="$dir" RTL_DIR="$dir/rtl" "$dir/side0/Vtb_reasm" > "$dir/make.log" 2>&1 || {
+  make -s -C "$HERE" VJ=1 BUILD="$dir" RTL_DIR="$dir/rtl" AGE_SCAN="$dir/rtl/tm_age_scan.sv" "$dir/side0/Vtb_reasm" > "$dir/make.log" 2>&1 || {
     echo "$name: does not build"
     missed=1
     continue

@@ -156,10 +156,33 @@ module tb_reasm;
   int     port_phase = 0;   // 1 port busy, 2 urgent expected
   int     port_checked = 0;
   int     since_phase = 0;
-  int     since_oldest = -1;
+  bit     since_track = 1'b0;
+  bit     since_live [NQL];   // fresh queues whose commit the engine has seen
   int     since_checked = 0;
   int     since_bad = 0;
-  longint stamp_step = 0;   // cycle of the last stamp step
+  int     since_worst = 0;
+  longint stamp_total = 0;  // stamp steps since reset, without the wrap
+  longint commit_total [NQL];   // stamp_total at each queue's last commit
+  longint read_cycle [2][$];    // cycles of the reads logged in new_reads
+
+  // A queue's wait reaches rd_wait through the age scan, which takes it at the queue's visit,
+  // publishes it at the end of the sweep and holds it through the next sweep, and through the
+  // rd_wait register. A change just after a queue's visit is therefore seen at its next visit
+  // and can reach rd_wait two sweeps and a cycle later. wait_lag_limit is the lag allowed
+  // between the queue state and rd_wait.
+  int     wait_lag_limit;
+  localparam int HIST     = 64;
+  logic [AGE_W-1:0] stamp_hist [HIST];  // stamp of the last cycles, newest first
+  int     wait_hist [HIST];             // reference rd_wait[0] of the last cycles, newest first
+
+  // saturation test
+  int     sat_q = 12;
+  int     sat_phase = 0;       // 1 held, 2 after the read, 3 restamped
+  int     sat_checked [4];
+  int     sat_bad = 0;
+  int     sat_wrapped = 0;     // cycles at 255 with the 8-bit wait back under 128
+  int     sat_high = 0;        // cycles at 255 with the 8-bit wait of 128 or more
+  longint sat_fall = 0;        // cycle rd_urgent[0] fell after the read
 
   function automatic void fail(input string msg);
     errors++;
@@ -506,7 +529,7 @@ module tb_reasm;
       cycle <= cycle + 1;
       if ((cycle % AGE_TICK) == AGE_TICK - 1) begin
         stamp <= stamp + 1'b1;
-        stamp_step <= cycle + 1;
+        stamp_total <= stamp_total + 1;
       end
       ch_up_seen <= ch_up;
       if ((cycle % 100000) == 0)
@@ -518,6 +541,9 @@ module tb_reasm;
         commit_seen[cm_qid]  = int'(cm_pos);
         commit_stamp[cm_qid] = int'(stamp);
         commit_since[cm_qid] = int'(cm_since);
+        commit_total[cm_qid] = stamp_total - longint'(AGE_W'(stamp - cm_since));
+        if (since_track)
+          since_live[cm_qid] = 1'b1;
       end
 
       // --- packer: generate packets and commit them
@@ -704,8 +730,10 @@ module tb_reasm;
             long_out[c] = cycle;
             long_reads++;
           end
-          if (log_reads)
+          if (log_reads) begin
             new_reads[c].push_back(q);
+            read_cycle[c].push_back(cycle);
+          end
           if ((span_phase == 1) && (q == span_q)) begin
             span_out[c] = cycle;
             span_reads++;
@@ -1016,6 +1044,7 @@ module tb_reasm;
     single_inj      = 0;
     poison_pct      = 0;
     grant_max       = 6;
+    wait_lag_limit  = 2 * NQL + 1;
     stop_accept     = 0;
     drop_odds       = 20000;
   endtask
@@ -1282,23 +1311,27 @@ module tb_reasm;
   always @(posedge clk) begin
     if (rst_n && (age_phase == 1) && (rd_urgent != '0))
       fail($sformatf("rd_urgent %b with only backlog reads waiting", rd_urgent));
-    // rd_wait lies between the wait of the oldest fresh queue whose read has not arrived, less
-    // a stamp step for the two registers on the way, and that of the oldest fresh queue
-    // (the upper bound holds from the first commit on)
+    // rd_wait lies between the wait of the oldest fresh queue and that of the oldest fresh
+    // queue whose read has not arrived, as it was wait_lag_limit cycles ago (the upper bound
+    // holds from the first commit on)
     if (rst_n && (age_phase == 2)) begin
       int oldest;
       int floor;
-      oldest = (int'(stamp) - commit_stamp[age_fresh_q[0]]) & ((1 << AGE_W) - 1);
-      floor  = (int'(stamp) - commit_stamp[age_fresh_q[(age_arrived < 3) ? age_arrived : 2]]) & ((1 << AGE_W) - 1);
-      floor  = (floor > 0) ? floor - 1 : 0;
+      int floor_q;
+      oldest  = (int'(stamp) - commit_stamp[age_fresh_q[0]]) & ((1 << AGE_W) - 1);
+      floor_q = age_fresh_q[(age_arrived < 3) ? age_arrived : 2];
+      floor   = (int'(stamp_hist[wait_lag_limit - 1]) - commit_stamp[floor_q]) & ((1 << AGE_W) - 1);
       if (rd_urgent[0] && (int'(rd_wait[0]) > oldest))
         fail($sformatf("rd_wait[0] %0d, the oldest fresh queue waited %0d", rd_wait[0], oldest));
       else if (cycle <= commit_stamp_cycle + 8)
         ;
       else if (!rd_urgent[0])
         fail("rd_urgent[0] low while a fresh queue waits to fetch or has a read out");
+      else if (cycle <= commit_stamp_cycle + wait_lag_limit + 2)
+        ;
       else if (int'(rd_wait[0]) < floor)
-        fail($sformatf("rd_wait[0] %0d, the fresh queues waited %0d down to %0d", rd_wait[0], oldest, floor));
+        fail($sformatf("rd_wait[0] %0d, the fresh queues waited %0d down to %0d (queue %0d, %0d cycles before)",
+                       rd_wait[0], oldest, floor, floor_q, wait_lag_limit));
       else
         age_urgent_cycles++;
     end
@@ -1372,22 +1405,94 @@ module tb_reasm;
     end
   end
 
-  // rd_wait is the wait from the oldest fresh queue's cm_since, one step less for two
-  // cycles after a stamp step (the wait and rd_wait registers)
-  always @(posedge clk) begin
-    if (rst_n && (since_phase == 1) && (since_oldest >= 0)) begin
-      int expect_wait;
-      expect_wait = (int'(stamp) - commit_since[since_oldest]) & ((1 << AGE_W) - 1);
+  // Reference rd_wait[0] of the since and saturation tests: the largest wait among the fresh
+  // queues whose commit the engine has seen, counted from cm_since without the 8-bit wrap and
+  // read as 255 from 128 steps on, or 0 with none.
+  function automatic int since_wait();
+    int most;
+    most = 0;
+    for (int q = 0; q < NQL; q++)
+      if (since_live[q]) begin
+        longint steps;
+        steps = stamp_total - commit_total[q];
+        if (steps >= (1 << (AGE_W - 1)))
+          steps = (1 << AGE_W) - 1;
+        if (int'(steps) > most)
+          most = int'(steps);
+      end
+    return most;
+  endfunction
+
+  // cycles back to the last reference value equal to rd_wait[0], HIST if none
+  function automatic int wait_lag();
+    for (int k = 0; k < HIST; k++)
+      if (wait_hist[k] == int'(rd_wait[0]))
+        return k;
+    return HIST;
+  endfunction
+
+  // The history and the checks below run at the falling edge, when the commits of the cycle
+  // are booked and the outputs are settled.
+  always @(negedge clk) begin
+    for (int k = HIST - 1; k > 0; k--) begin
+      stamp_hist[k] = stamp_hist[k - 1];
+      wait_hist[k]  = wait_hist[k - 1];
+    end
+    stamp_hist[0] = stamp;
+    wait_hist[0]  = since_wait();
+
+    // rd_wait[0] must equal the reference of one of the last wait_lag_limit + 1 cycles
+    if (rst_n && (since_phase == 1)) begin
+      int lag;
+      lag = wait_lag();
+      if (lag > since_worst)
+        since_worst = lag;
       if (!rd_urgent[0])
         fail("rd_urgent[0] low with fresh queues waiting");
-      else if ((int'(rd_wait[0]) != expect_wait)
-               && !((cycle <= stamp_step + 2) && (int'(rd_wait[0]) == expect_wait - 1))) begin
+      else if (lag > wait_lag_limit) begin
         since_bad++;
-        if (since_bad == 1)
-          fail($sformatf("rd_wait[0] %0d, the oldest fresh queue %0d waited %0d since its cm_since %0d (committed at stamp %0d)",
-                         rd_wait[0], since_oldest, expect_wait, commit_since[since_oldest], commit_stamp[since_oldest]));
+        if (since_bad <= 3)
+          fail($sformatf("rd_wait[0] %0d at stamp %0d, %0d cycles behind the oldest cm_since (limit %0d), which gives %0d now and %0d %0d cycles before",
+                         rd_wait[0], stamp, lag, wait_lag_limit, wait_hist[0], wait_hist[wait_lag_limit], wait_lag_limit));
       end
       since_checked++;
+    end
+
+    // saturation: rd_wait[0] follows the saturating wait while the read is held, is 0 within
+    // wait_lag_limit cycles of rd_urgent[0] falling, and follows the new stamp of the next frame
+    if (rst_n && (sat_phase != 0)) begin
+      int lag;
+      int low_bits;
+      lag      = wait_lag();
+      low_bits = int'((stamp_total - commit_total[sat_q]) % (1 << AGE_W));
+      if ((sat_phase == 1) || (sat_phase == 3)) begin
+        if (!rd_urgent[0] || (lag > wait_lag_limit)) begin
+          sat_bad++;
+          if (sat_bad <= 3)
+            fail($sformatf("phase %0d: rd_urgent[0] %0d, rd_wait[0] %0d, queue %0d waited %0d steps (8-bit wait %0d), reference %0d now and %0d %0d cycles before",
+                           sat_phase, rd_urgent[0], rd_wait[0], sat_q, stamp_total - commit_total[sat_q], low_bits,
+                           wait_hist[0], wait_hist[wait_lag_limit], wait_lag_limit));
+        end
+        if ((sat_phase == 1) && (int'(rd_wait[0]) == (1 << AGE_W) - 1)) begin
+          if (low_bits < (1 << (AGE_W - 1)))
+            sat_wrapped++;
+          else
+            sat_high++;
+        end
+      end
+      if (sat_phase == 2) begin
+        if (rd_urgent[0])
+          sat_fall = 0;
+        else if (sat_fall == 0)
+          sat_fall = cycle;
+        if ((sat_fall != 0) && (cycle > sat_fall + wait_lag_limit) && (rd_wait[0] != '0)) begin
+          sat_bad++;
+          if (sat_bad <= 3)
+            fail($sformatf("rd_wait[0] %0d %0d cycles after rd_urgent[0] fell with no fresh queue", rd_wait[0],
+                           cycle - sat_fall));
+        end
+      end
+      sat_checked[sat_phase]++;
     end
   end
 
@@ -1720,23 +1825,25 @@ module tb_reasm;
     hold_backlog();
     new_reads[0].delete();
     new_reads[1].delete();
+    read_cycle[0].delete();
+    read_cycle[1].delete();
+    since_track = 1'b1;
     for (int i = 0; i < 3; i++) begin
-      since_phase = 0;
       since_lag[age_fresh_q[i]] = lag[i];
       gen_packet(age_fresh_q[i], 1'b0, 76);
       generated++;
       while (committed[age_fresh_q[i]] != written[age_fresh_q[i]])
         @(posedge clk);
       repeat (4) @(posedge clk);
-      since_oldest = age_fresh_q[order[0]];
-      if (reversed)
-        since_oldest = age_fresh_q[i];
       since_phase = 1;
       repeat (3 * AGE_TICK) @(posedge clk);
     end
     since_phase = 0;
-    for (int i = 0; i < 3; i++)
-      since_lag[age_fresh_q[i]] = 0;
+    since_track = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      since_lag[age_fresh_q[i]]  = 0;
+      since_live[age_fresh_q[i]] = 1'b0;
+    end
 
     log_reads    = 1'b1;
     rd_ready_pct = 100;
@@ -1744,9 +1851,11 @@ module tb_reasm;
     while ((new_reads[0].size() < 4) && (cycle - t0 < 20000))
       @(posedge clk);
     log_reads = 0;
-    $display("cm_since of queues %0d, %0d, %0d: %0d, %0d, %0d, reads on channel 0: %p", age_fresh_q[0],
-             age_fresh_q[1], age_fresh_q[2], commit_since[age_fresh_q[0]], commit_since[age_fresh_q[1]],
-             commit_since[age_fresh_q[2]], new_reads[0]);
+    $display("cm_since of queues %0d, %0d, %0d: %0d, %0d, %0d, reads on channel 0: %p in cycles %p",
+             age_fresh_q[0], age_fresh_q[1], age_fresh_q[2], commit_since[age_fresh_q[0]],
+             commit_since[age_fresh_q[1]], commit_since[age_fresh_q[2]], new_reads[0], read_cycle[0]);
+    $display("rd_wait[0] checked in %0d cycles, at most %0d cycles behind the oldest cm_since (limit %0d)",
+             since_checked, since_worst, wait_lag_limit);
     if ((new_reads[0].size() < 4) || (new_reads[0][0] != 0))
       fail("channel 0 did not start with the held backlog read");
     else
@@ -1764,6 +1873,75 @@ module tb_reasm;
       @(posedge clk);
     if (!all_delivered())
       fail("backlog not delivered within 40,000 cycles of the fresh frames");
+    repeat (200) @(posedge clk);
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
+  // Queue sat_q gets a one-read fresh frame whose cm_since is 100 steps old, with channel 0
+  // stalled behind a held backlog read for 210 steps, so its wait passes 128 and then 256
+  // steps. Once the read has gone, rd_wait[0] must fall to 0, and the queue's next fresh
+  // frame must show its new stamp rather than the saturated wait.
+  task automatic age_saturate();
+    longint t0;
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      while (!all_delivered())
+        @(posedge clk);
+      for (int b = 0; b < 3; b++)
+        pad_to(b, SEG_BYTES, 0);
+      pad_to(sat_q, SEG_BYTES, 1024);
+      while (!all_delivered())
+        @(posedge clk);
+      repeat (200) @(posedge clk);
+      if (!dut.u_engine.idle[sat_q])
+        fail($sformatf("setup: queue %0d not idle", sat_q));
+
+      hold_backlog();
+      since_lag[sat_q] = (round == 0) ? 100 : 0;
+      since_track      = 1'b1;
+      gen_packet(sat_q, 1'b0, 76);
+      generated++;
+      while (committed[sat_q] != written[sat_q])
+        @(posedge clk);
+      repeat (4) @(posedge clk);
+      since_track      = 1'b0;
+      since_lag[sat_q] = 0;
+      sat_phase = (round == 0) ? 1 : 3;
+      repeat (((round == 0) ? 210 : 4) * AGE_TICK) @(posedge clk);
+
+      // the read goes and the queue leaves the urgent set
+      rd_ready_pct = 100;
+      if (round == 0) begin
+        sat_phase = 0;
+        t0 = cycle;
+        while (dut.u_engine.fresh[sat_q] && (cycle - t0 < 20000))
+          @(posedge clk);
+        since_live[sat_q] = 1'b0;
+        sat_fall  = 0;
+        sat_phase = 2;
+        t0 = cycle;
+        while (((sat_fall == 0) || (cycle < sat_fall + 2 * wait_lag_limit)) && (cycle - t0 < 2000))
+          @(posedge clk);
+        if (sat_fall == 0)
+          fail("rd_urgent[0] did not fall after the saturated read");
+      end
+      sat_phase = 0;
+      since_live[sat_q] = 1'b0;
+      rd_ready_pct = 70;
+      t0 = cycle;
+      while (!all_delivered() && (cycle - t0 < 40000))
+        @(posedge clk);
+      if (!all_delivered())
+        fail("backlog not delivered within 40,000 cycles of the fresh frame");
+    end
+    $display("saturation: %0d cycles held at 255 with the 8-bit wait 128 or more, %0d after it wrapped past 256, %0d cycles after the read, %0d with a new stamp",
+             sat_high, sat_wrapped, sat_checked[2], sat_checked[3]);
+    if ((sat_high < 1000) || (sat_wrapped < 500) || (sat_checked[2] == 0) || (sat_checked[3] == 0))
+      fail("saturation not reached or not checked");
+    if (sat_bad != 0)
+      fail($sformatf("rd_wait[0] wrong in %0d cycles of the saturation test", sat_bad));
     repeat (200) @(posedge clk);
     commit_whole = 1'b0;
     gen_paused   = 1'b0;
@@ -1843,8 +2021,13 @@ module tb_reasm;
       "age": begin
         n_pkts = 1500;
       end
-      "age_span", "age_port", "age_since", "age_since_rev": begin
+      "age_span", "age_port", "age_since", "age_since_rev", "age_saturate": begin
         n_pkts = 500;
+      end
+      // rd_wait allowed one sweep and a cycle of lag, 17 cycles
+      "age_lag": begin
+        n_pkts         = 500;
+        wait_lag_limit = NQL + 1;
       end
       // drops while reads wait long for their grant, reads taken during a stop
       "chdrop_held": begin
@@ -1927,10 +2110,12 @@ module tb_reasm;
       age_span();
     if (test == "age_port")
       age_port();
-    if (test == "age_since")
+    if ((test == "age_since") || (test == "age_lag"))
       age_since(1'b0);
     if (test == "age_since_rev")
       age_since(1'b1);
+    if (test == "age_saturate")
+      age_saturate();
 
     final_checks();
 
