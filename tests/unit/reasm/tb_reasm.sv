@@ -1797,6 +1797,24 @@ module tb_reasm;
     gen_paused   = 1'b0;
   endtask
 
+  // A one-read frame on queue q, committed in the cycle after the engine's age scan visits q,
+  // so that the scan sees the commit only at its next visit and rd_wait lags the most.
+  task automatic commit_visit(input int q);
+    int pct;
+    commit_hold[q] = cycle + 1000000;
+    gen_packet(q, 1'b0, 76);
+    generated++;
+    do
+      @(negedge clk);
+    while (int'(dut.u_engine.visit) != q);
+    pct            = cm_pct;
+    cm_pct         = 100;
+    commit_hold[q] = 0;
+    while (committed[q] != written[q])
+      @(posedge clk);
+    cm_pct = pct;
+  endtask
+
   // Fresh frames on queues 12, 3 and 7 in that commit order, three stamp steps apart, with
   // cm_since some steps before the commit. In step their cm_since order is the commit order,
   // reversed it is the opposite. rd_wait must give the wait from the oldest cm_since and the
@@ -1830,10 +1848,7 @@ module tb_reasm;
     since_track = 1'b1;
     for (int i = 0; i < 3; i++) begin
       since_lag[age_fresh_q[i]] = lag[i];
-      gen_packet(age_fresh_q[i], 1'b0, 76);
-      generated++;
-      while (committed[age_fresh_q[i]] != written[age_fresh_q[i]])
-        @(posedge clk);
+      commit_visit(age_fresh_q[i]);
       repeat (4) @(posedge clk);
       since_phase = 1;
       repeat (3 * AGE_TICK) @(posedge clk);
