@@ -421,7 +421,7 @@ Command                   What it does
 ``make coverage``         the CI cases with ``--coverage-line``, fails under 90% of RTL lines
 ``make sim-4state``       a 40 us Icarus run after reset, fails on any unknown control output
 ``make sim-netlist``      the smoke case on the synthesized netlist with the ECP5 cell models
-``make unit-test``        the nine unit testbenches of ``tests/unit/`` (``make unit-sched`` runs
+``make unit-test``        the ten unit testbenches of ``tests/unit/`` (``make unit-sched`` runs
                           one), each stopped as failed after 20 minutes (``UNIT_TIMEOUT``), in CI
 ``make sim-board``        builds the board-top testbench in ``build/tb_board/obj``
 ``make test-board``       the harness self-test, every case of ``tests/cases/board/`` and the
@@ -484,6 +484,45 @@ Two earlier shaping rows left the table. ``wrap_kept`` held ``||`` in a field, w
 table's format does not allow, and did not build, so ``wrap_written`` plants the same fault.
 The line of ``refill_wrong_slot`` changed when charges and refills came to run in the order
 of their requests, so ``refill_slot_after_order`` plants it on the new line.
+
+The age scan (``tm_age_scan``) has a testbench of its own in ``tests/unit/age_scan``, with 16
+queues and four sets as the packer and the reassembler use it. The testbench keeps each
+queue's age stamp as the caller would and a reference model of the scan. The reference takes a
+visited queue's wait from the true number of steps since its stamp, so it knows that a wait
+past 256 steps still reads as 255, and at the end of each sweep it expects each set's largest
+wait, ties to the lower queue, and ``found`` low with a wait of 0 for an empty set. The outputs
+are compared in every cycle, so a result must also hold through the next sweep. The run starts
+with 320 cycles in which the stamp steps every cycle and no queue is restamped, so every queue
+waits past 256 steps. It then runs 6,000 sweeps whose settings are drawn again every 40 sweeps:
+the stamp steps every 16 cycles, in one cycle in four, in every cycle or not at all, queues are
+restamped at random and in their own visit cycle, members are drawn per visit at densities
+from 0 to 100%, and up to four queues are never restamped. The run fails unless each rule has
+decided the result often enough. ``make -C tests/unit/age_scan`` lints the block, runs the
+testbench and then plants each bug of ``seeded.sh`` in a copy of the RTL, and fails unless
+the testbench catches it.
+
+At commit a13a41c, seed 1, the 6,000 sweeps published 5,643 empty sets, 6,835 ties (2,363 of
+them at wait 0) and 5,874 results of 255 (2,934 of them from a queue waiting past 256 steps),
+and a restamp in the visit cycle decided 1,368 results. Seeds 2 to 5 passed as well. The
+whole folder took 2 min 9 s, and every seeded bug was caught:
+
+==================== ================================================ ===============================
+Seeded bug           Fault                                            First error
+==================== ================================================ ===============================
+``tie_to_later``     ``>=`` for ``>``, equal waits go to the later    oldest queue 14, expected 5,
+                     queue                                            both at 255
+``compare_reversed`` the youngest member wins                         oldest queue 1 with wait 2,
+                                                                      expected 15 with 16
+``no_saturation``    no saturation at 128 steps                       wait 128, expected 255
+``held_ignored``     saturated only while the 8-bit wait is 128 or    oldest queue 15 with wait 16,
+                     more                                             expected 3 with 255
+``held_kept``        a restamp does not end the saturation            wait 255, expected 1
+``restamp_ignored``  a queue restamped in its visit cycle keeps its   oldest queue 0, expected 13,
+                     old wait                                         both at 255
+``publish_no_last``  the last visit of a sweep is left out            oldest queue 13 with wait 14,
+                                                                      expected 15 with 16
+``empty_stale``      the running wait is not cleared between sweeps   wait 255 for an empty set
+==================== ================================================ ===============================
 
 One case can be run alone, for example
 ``build/tb/obj/tm_tb --case tests/cases/smoke.case --seed 7``. The runner prints one line per

@@ -458,13 +458,18 @@ Test                  Checks
                       32-beat and then random bursts, every request completed within 139 beats of
                       other requests after it was accepted, plus 7 beats for its completion or last
                       beat to come back
-``age_order``         all four requesters saturated with 32-beat bursts, and in each of 300 rounds two
-                      or three of them given an urgent request, with waits at least 20 stamps apart.
-                      In the second half the write data come at a third of the core rate and both
-                      writers are the oldest, so an urgent write is held back by the other side's
-                      write data. Every grant made while an urgent register waits must go to the
-                      largest rank (wait, plus ``WRITE_LEAD`` for a write), and every urgent request
-                      must be granted within the bound given under urgent requests
+``age_order``         all four requesters saturated with 32-beat bursts, and in each of 450 rounds two
+                      or three of them given an urgent request. In two of every five of the first 300
+                      rounds the waits are at least 21 steps apart. The other three pair a write with
+                      a read whose wait is 1 to 19 steps larger, so the write must win by its lead,
+                      21 to 40 steps larger, so the read must win, or also 255, so the write must win
+                      with rank 275. In the last 150 rounds the write data come at a third of the
+                      core rate and both writers are the oldest, so an urgent write is held back by
+                      the other side's write data. Every grant made while an urgent register waits
+                      must go to the largest rank (wait, plus ``WRITE_LEAD`` for a write), every
+                      urgent request must be granted within the bound given under urgent requests,
+                      and each of the three lead cases must decide at least 10 grants (20 for the
+                      first two)
 ``urgent_read_taken`` 1,600 us of random traffic with stalls and one request in four urgent. Every
                       ``rd_taken`` pulse must match a read grant of its side, seen at the ready
                       outputs, and each side's pulses must add up to its completed reads
@@ -474,10 +479,13 @@ Test                  Checks
                       ``ch_up``, with the urgent inputs tied low and ``rd_taken`` among the outputs
 ===================== ============================================================================
 
-In ``age_order`` (``make age_order``, commit 242f836) 384 grants were made with two or more
-urgent registers waiting, and the longest wait of an urgent request was 135 beats against its
-bound of 171 (43 plus 128 beats of older urgent bursts). In ``urgent_read_taken``
-(``make urgent_read_taken``, commit 655e50f) the two sides had 2,176 and 2,081 read grants,
+The requesters of the testbench report a wait of 128 steps or more as 255, as the packers and
+reassemblers do. In ``age_order`` (``make age_order``, commit e1f0452) 594 grants were made
+with two or more urgent registers waiting. 58 writes were granted by their lead over a read
+with a larger wait, 58 writes at 255 over a read at 255, and 63 reads over a write whose wait
+was at most 40 steps below theirs. The longest wait of an urgent request was 135 beats against
+its bound of 171 (43 plus 128 beats of older urgent bursts). In ``urgent_read_taken``
+(``make urgent_read_taken``, commit e1f0452) the two sides had 2,160 and 2,110 read grants,
 each matched by one ``rd_taken`` pulse and one completed read.
 
 The engine's assertions (every command against its full condition, and the registered row
@@ -487,31 +495,42 @@ are on in every test, and a failed one stops the run.
 
 Each test was seen to fail on a seeded bug (``make mutants``, which edits a copy of the RTL,
 at commit 3378e47, at 73104b6 for ``read beats not gated by ch_up`` and ``write data not
-corrected``, run again after the read return changed, and at e864159 for the four poison
-rows):
+corrected``, run again after the read return changed, at e864159 for the four poison rows,
+and at e1f0452 for the last eight rows):
 
-================================= =============== =============================================
-Seeded bug                        Test            Failure seen
-================================= =============== =============================================
-tRCD gap after ACTIVE removed     ``random``      model: tRCD violated
-tWR one cycle short               ``random``      model: tWR violated
-no idle bus cycles                ``random``      model: bus contention on DQ
-DQM inverted                      ``random``      read data mismatch
-pins reset by a channel reset     ``reset``       model: write data not driven
-read beats not gated by ch_up     ``reset``       read beat while ``ch_up`` is low
-core reset resets clk_sdram       ``core_reset``  ``ch_up`` did not rise in time (full power-up wait)
-power-up wait of 20 us            ``board_reset`` model: command within the power-up wait
-write data not corrected          ``ecc``         read data mismatch
-poison flag never cleared         ``poison``      read beat check bits, a clean half still poisoned
-partial write clears the flag     ``poison``      read beat check bits, a poisoned half clean
-full table not counted            ``poison``      ``POISON`` shows 0 lost marks, expected 14
-bad rewrite takes a second entry  ``poison``      assertion: one beat address held twice
-capture tap one stage late        ``capture``     read data mismatch at latency 5
-no look-ahead                     ``efficiency``  4-beat efficiency 78.7%, below 80%
-refresh urgent at 8 owed          ``refresh``     more than five intervals owed
-precharge flag without settle     ``random``      assertion: precharge for C out of turn
-bank flag ignores delayed strobe  ``random``      model: tRFC violated
-================================= =============== =============================================
+================================= ===================== =============================================
+Seeded bug                        Test                  Failure seen
+================================= ===================== =============================================
+tRCD gap after ACTIVE removed     ``random``            model: tRCD violated
+tWR one cycle short               ``random``            model: tWR violated
+no idle bus cycles                ``random``            model: bus contention on DQ
+DQM inverted                      ``random``            read data mismatch
+pins reset by a channel reset     ``reset``             model: write data not driven
+read beats not gated by ch_up     ``reset``             read beat while ``ch_up`` is low
+core reset resets clk_sdram       ``core_reset``        ``ch_up`` did not rise in time (full power-up wait)
+power-up wait of 20 us            ``board_reset``       model: command within the power-up wait
+write data not corrected          ``ecc``               read data mismatch
+poison flag never cleared         ``poison``            read beat check bits, a clean half still poisoned
+partial write clears the flag     ``poison``            read beat check bits, a poisoned half clean
+full table not counted            ``poison``            ``POISON`` shows 0 lost marks, expected 14
+bad rewrite takes a second entry  ``poison``            assertion: one beat address held twice
+capture tap one stage late        ``capture``           read data mismatch at latency 5
+no look-ahead                     ``efficiency``        4-beat efficiency 78.7%, below 80%
+refresh urgent at 8 owed          ``refresh``           more than five intervals owed
+precharge flag without settle     ``random``            assertion: precharge for C out of turn
+bank flag ignores delayed strobe  ``random``            model: tRFC violated
+urgent registers in round robin   ``age_order``         write 0 granted while reads 0 and 1 are urgent
+rank order never set              ``age_order``         read 0 (rank 25) granted over read 1 (125)
+round robin past a held rank      ``age_order``         read 0 granted while write 1 is urgent
+write lead dropped                ``age_order``         read 0 (wait 52, rank 52) granted over write
+                                                        0 (wait 36, rank 56)
+write rank in 8 bits              ``age_order``         read 1 (rank 86) granted over write 0 (wait
+                                                        255, rank 275)
+lead given to reads               ``age_order``         read 0 (wait 52) granted over write 0 (wait
+                                                        36)
+``rd_taken`` sides swapped        ``urgent_read_taken`` ``rd_taken[0]`` low with a side 0 read grant
+``rd_taken`` from write grants    ``urgent_read_taken`` ``rd_taken[0]`` low with a side 0 read grant
+================================= ===================== =============================================
 
 Two more were tried and found equivalent. Leaving the drain before the banks are closed
 changes nothing, because the drain ends only after the last write beat, when every bank may

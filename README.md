@@ -17,7 +17,7 @@ enable in the FPGA bodies. The FPGA build changes only `rtl/tech/fpga` and the b
     make ci
 
 `make ci` lints `tm_chip` with Verilator, runs the register-slice test, the memory and FIFO
-wrapper tests and the nine unit testbenches, checks the pin plan and the documents, runs the
+wrapper tests and the ten unit testbenches, checks the pin plan and the documents, runs the
 flow's own self-test, the top-level testbench cases, the board top's smoke case at its pins
 and the planted faults of `tests/mutation/table.csv`, synthesizes the whole design with
 `synth_ecp5` and packs it with `nextpnr-ecp5 --pack-only`. `.ci/run` installs what it needs and calls it. The runner ends
@@ -169,13 +169,20 @@ Function and verification:
   which is the likely cause of the 20.42 us probe; treating the frame being sent as idle made
   the reads of backlogged ports express between frames and gave 4 of 3,600 probes over 20 us.
   No case drives several idle queues of one port at once.
-- The reassembler ranks its express queues in the order their commits arrived, which can
-  differ from the order of the packer's stamps they carry, and a frame written in a single
-  burst commits after its queue has left the express state, so its reads take the stamp of
-  the commit rather than of the frame's arrival. Both change only the service order. The
-  reassembler unit test `age_since_rev` shows the first and is a listed failure there: with
-  stamps in the reverse order of the commits the reads still follow the commits and `rd_wait`
-  is 3 to 6 steps short of the oldest wait.
+- The reassembler's fetch hint is the oldest express queue of the last sweep of its age scan.
+  Once that queue's read is picked, the hint names a queue that is no longer a candidate until
+  the next sweep ends, and a read picked in between follows the round robin. A frame written
+  in a single burst commits after its queue has left the express state, so its reads take the
+  stamp of the commit rather than of the frame's arrival. Both change only the service order.
+  The reassembler unit test `age_since_rev` shows the first and is a listed failure there:
+  with stamps in the reverse order of the commits the reads go 7, 12 and 3 rather than 7, 3
+  and 12, the read of 12 handed over 6 cycles after that of 7.
+- A queue's wait reaches `rd_wait` up to two sweeps of the age scan and a cycle after the
+  queue changes (33 cycles allowed in the reassembler unit test, 28 seen), since a change just
+  after the queue's visit waits for its next visit and then for the end of that sweep. The
+  service order section of `doc/unit_interfaces.rst` gives 17 cycles. The reassembler unit
+  test `age_lag` checks that figure and is a listed failure: `rd_wait` showed the empty set
+  for 19 cycles after a commit.
 - A block-aligned fetch with exactly 32 beats left to a committed frame end does not end the
   queue's fresh state, so the queue stays express until a further empty fetch (70 cycles in a
   probe of the unit testbench), and in that window its channel can flag a backlog read in its
