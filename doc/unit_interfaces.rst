@@ -168,8 +168,11 @@ never wraps round. The wait only orders the service and no data depend on it.
 Each packer and reassembler finds its oldest queues with an age scan (``tm_age_scan``), which
 visits one queue per cycle in the order 0 to 15 and publishes the oldest member of each of its
 sets at the end of a sweep. Ties go to the lower queue number. The published results hold for
-the next 16 cycles, so an order or a wait can lag the queue state by up to 17 cycles, about one
-stamp step.
+the next 16 cycles. A queue that changes just after its visit is seen at its next visit, 16
+cycles later, and that sweep publishes up to 15 cycles after it, so with the output register an
+order or a wait can lag the queue state by up to 33 cycles, about two stamp steps. A hint names
+the oldest queue of the last sweep until the next sweep ends, so a pick made after that queue
+has been taken, within the same sweep, falls to the round robin.
 
 ==================== ============ ============== ===========================================
 Signal               From         To             Meaning
