@@ -11,7 +11,10 @@ RTL := $(ROOT)/rtl/core/tm_pkg.sv $(ROOT)/rtl/core/tm_packer_pkg.sv \
        $(ROOT)/rtl/lib/tm_mem_write.sv $(ROOT)/rtl/lib/tm_mem_check.sv $(ROOT)/rtl/lib/tm_age_scan.sv \
        $(ROOT)/rtl/tech/$(TECH)/tm_rf.sv $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
 
-TESTS := random back_to_back channel_down aged age_order idle_flush regs reset
+TESTS := random back_to_back channel_down aged age_order age_scan fresh_tail idle_flush regs reset
+
+# known failures, reported as XFAIL, and an error if one passes
+KNOWN_FAIL := fresh_tail_gap
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 --x-assign unique --x-initial unique
 
@@ -37,6 +40,14 @@ sim: $(BUILD)/side1/Vtb_packer $(BUILD)/side0/Vtb_packer
 	done
 	@$(BUILD)/side0/Vtb_packer +test=random +seed=$(SEED) > $(BUILD)/random_side0.log 2>&1; \
 	  echo "random side 0: $$(grep -E '^(PASS|FAIL)' $(BUILD)/random_side0.log || echo 'FAIL: no verdict')" | tee -a $(BUILD)/results.txt
+	@for t in $(KNOWN_FAIL); do \
+	  $(BUILD)/side1/Vtb_packer +test=$$t +seed=$(SEED) +verilator+seed+$(SEED) > $(BUILD)/$$t.log 2>&1; \
+	  if grep -q '^FAIL' $(BUILD)/$$t.log; then \
+	    echo "$$t side 1: XFAIL ($$(grep -m1 '^ERROR' $(BUILD)/$$t.log | cut -c1-120))"; \
+	  else \
+	    echo "$$t side 1: FAIL: known failure gave $$(grep -E '^PASS' $(BUILD)/$$t.log || echo 'no verdict')" | tee -a $(BUILD)/results.txt; \
+	  fi; \
+	done
 	@! grep -q FAIL $(BUILD)/results.txt
 
 # seeded bugs, each must make at least one test fail

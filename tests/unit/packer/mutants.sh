@@ -18,16 +18,22 @@ first_priority_once@tm_packer_writer.sv@if (fire_new && (c_qid == LQID_W'(q)) &&
 stale_check_bits@tm_packer_align.sv@tm_beat_ecc_enc u_enc_full (.data(s4_merged), .ecc(merged_ecc));@tm_beat_ecc_enc u_enc_full (.data(s4_residue), .ecc(merged_ecc));@random
 age_round_robin@tm_packer_writer.sv@arb_req[c]   = (first_oldest[c] != '0) ? first_oldest[c] : first_req[c];@arb_req[c]   = first_req[c];@age_order
 urgent_low@tm_packer_writer.sv@wr_urgent[c] <= urgent_set[c] != '0;@wr_urgent[c] <= 1'b0;@age_order
-urgent_unsent@tm_packer_writer.sv@set[q] = set[q] || urgent_sent[q][c];@set[q] = set[q];@age_order
+urgent_unsent@tm_packer_writer.sv@set[q] = set[q] || urgent_sent[{LQID_W'(q), 1'(c)}];@set[q] = set[q];@age_order
 urgent_backlog@tm_packer_writer.sv@set = base[c] & (candidate_aged | candidate_first);@set = base[c] & (candidate_aged | candidate_first | candidate_full);@age_order
-wait_not_oldest@tm_packer_writer.sv@one          = oldest(urgent_set[c]);@one          = urgent_set[c] & -urgent_set[c];@age_order
+wait_of_candidates@tm_packer_writer.sv@wr_wait[c]   <= scan_wait[c + 2];@wr_wait[c]   <= scan_wait[c];@age_order age_scan
+tail_off@tm_packer_writer.sv@assign tail[q]            = fresh_eop[q] && long_end[q] && (staged_pos[q] == fresh_end[q]);@assign tail[q]            = 1'b0;@fresh_tail aged
+tail_short_frames@tm_packer_writer.sv@assign tail[q]            = fresh_eop[q] && long_end[q] && (staged_pos[q] == fresh_end[q]);@assign tail[q]            = fresh_eop[q] && (staged_pos[q] == fresh_end[q]);@fresh_tail
+scan_youngest@tm_age_scan.sv@(!run_found[s] || (wait_now > run_wait[s]));@(!run_found[s] || (wait_now < run_wait[s]));@age_scan age_order
+scan_tie_higher@tm_age_scan.sv@(!run_found[s] || (wait_now > run_wait[s]));@(!run_found[s] || (wait_now >= run_wait[s]));@age_scan
+no_saturation@tm_age_scan.sv@assign wait_now = restamp[visit] ? '0 : (over ? '1 : elapsed);@assign wait_now = restamp[visit] ? '0 : elapsed;@age_scan
+saturation_kept@tm_age_scan.sv@held[q] <= 1'b0;@held[q] <= held[q];@age_scan
 LIST
 
 printf '%-22s %-14s %s\n' mutant test verdict | tee "$BUILD/mutants_result.txt"
 while IFS='@' read -r name file from to tests; do
   dir="$BUILD/mutant_$name"
   rm -rf "$dir" && mkdir -p "$dir/rtl"
-  cp "$ROOT"/rtl/core/tm_packer*.sv "$dir/rtl/"
+  cp "$ROOT"/rtl/core/tm_packer*.sv "$ROOT"/rtl/lib/tm_age_scan.sv "$dir/rtl/"
   if ! python3 - "$dir/rtl/$file" "$from" "$to" <<'PY'
 import sys
 path, old, new = sys.argv[1:4]
@@ -43,7 +49,7 @@ PY
   fi
   rtl="$ROOT/rtl/core/tm_pkg.sv $dir/rtl/tm_packer_pkg.sv $(ls "$dir"/rtl/tm_packer*.sv | grep -v _pkg.sv | tr '\n' ' ')"
   rtl="$rtl $ROOT/rtl/lib/tm_secded_enc.sv $ROOT/rtl/lib/tm_secded_fix.sv $ROOT/rtl/lib/tm_secded_locate.sv $ROOT/rtl/lib/tm_secded_flip.sv $ROOT/rtl/lib/tm_beat_ecc_enc.sv"
-  rtl="$rtl $ROOT/rtl/lib/tm_beat_ecc_dec.sv $ROOT/rtl/lib/tm_mem_write.sv $ROOT/rtl/lib/tm_mem_check.sv $ROOT/rtl/lib/tm_age_scan.sv"
+  rtl="$rtl $ROOT/rtl/lib/tm_beat_ecc_dec.sv $ROOT/rtl/lib/tm_mem_write.sv $ROOT/rtl/lib/tm_mem_check.sv $dir/rtl/tm_age_scan.sv"
   rtl="$rtl $ROOT/rtl/tech/fpga/tm_rf.sv $ROOT/rtl/tech/fpga/tm_sram_1c.sv"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 \
        -DTB_SIDE=1 --Mdir "$dir/obj" -o Vtb_packer $rtl "$HERE/tb_packer.sv" --top-module tb_packer \
