@@ -308,21 +308,34 @@ every stream again, the credit returned (exactly position / 16 beats per queue) 
 per-queue registers.
 
 ==================== ==============================================================================
-Test                 Case
+Test                 Stimulus and checks
 ==================== ==============================================================================
 ``random``           1,500 frames on 16 queues, long ``fh_ready`` stalls, 2% of frames with one
-                     beat marked ``err``
-``back_to_back``     short frames to two queues without gaps, at least 100 merges through the bypass
+                     beat marked ``err``. The commit, poison and final checks above
+``back_to_back``     short frames to two queues without gaps. The commit checks, and at least 100
+                     merges through the bypass
 ``channel_down``     ``ch_up`` of each channel dropped in mid-traffic (300, 50, 1 and 2 cycles),
-                     then 24 resets of 1 to 20 cycles while a write request waits for its ready
+                     then 24 resets of 1 to 20 cycles while a write request waits for its ready.
+                     The commit checks, and a request pending at a reset held and taken after it
 ``aged``             queues 1 to 15 backlogged on slow channels, a 1,099-byte and a 300-byte frame
-                     to queue 0
+                     to queue 0. The long frame committed whole by its last burst, the short
+                     frame's residue written at the flush limit
 ``age_order``        eight queues backlogged against a controller that holds ``wr_ready`` low for
                      150 to 400 cycles after each request, and first frames on the eight idle
-                     queues in shuffled order, ten rounds
+                     queues in shuffled order, ten rounds. First bursts picked oldest first,
+                     ``wr_urgent`` and ``wr_wait``
+``age_scan``         first frames on channel 0 while its ``wr_ready`` is held low, in three rounds
+                     with a tie, with saturated waits and with new stamps. The order of the
+                     requests, ``wr_wait`` reading 255, and the checks of ``age_order``
+``fresh_tail``       one frame at a time on idle queues: 1,518 bytes from ten offsets, 300, 507 and
+                     508 bytes. Which write carries the partial beat, and when the frame commits
+``fresh_tail_gap``   as ``fresh_tail`` with 100 idle input cycles before each frame's last beat.
+                     Known failure (XFAIL), described below
 ``idle_flush``       single frames on an idle buffer, each committed within the flush time plus
-                     the write
-``regs``             register reset values and writes, error counts, staging memory injection
+                     the write, and at least one early flush
+``regs``             register reset values and writes, error counts, and a single error injected
+                     into the staging memory, on a queue whose partial beat holds no bad byte,
+                     corrected and counted once
 ``reset``            core reset in mid-traffic, a frame offered in the first cycle after it
 ==================== ==============================================================================
 
@@ -337,34 +350,101 @@ after the reset (the SDRAM model is ready in that cycle), and at least one such 
 
 In ``aged`` queues 1 to 15 are kept backlogged against channels that take one data beat in
 four and complete writes after 100 to 300 cycles, and queue 0 then receives one frame of
-1,099 bytes (68 full beats over three blocks and a 15-byte residue), and later one of 300
+1,099 bytes (68 full beats over three blocks and a 15-byte partial beat), and later one of 300
 bytes. While at least 10 other queues hold 1 KB or more, each frame's full beats must be
 committed within 1,044 cycles of its end (the engine's current burst and two writes of its own
-in sequence on one channel, each 32 beats at that rate plus the longest completion), and the
-residue must be written within 204 cycles of the later of its age and that commit (the 16-cycle
-scan, the pipeline and one burst ahead). The age is the flush time for the long frame and the
-flush limit for the short one, whose residue must not go out before the limit.
+in sequence on one channel, each 32 beats at that rate plus the longest completion). The long
+frame's partial beat must go in the write of its last full beat, so the frame is committed
+whole, with ``cm_frame``, within the same 1,044 cycles, and no commit may stop at its last
+full beat. The short frame's residue must not go out before the flush limit, and must be
+written within 204 cycles of the later of the limit and the commit of its full beats (the
+16-cycle scan, the pipeline and one burst ahead).
+
+The checks of the service order take the scan's delay into account. The scan publishes its
+results at the end of a sweep, and the pick hint and ``wr_wait`` are registered once more from
+them, so a value seen in a cycle comes from visits 2 to 32 cycles earlier. The testbench takes
+a frame's ``since`` as the stamp when its header reaches the writer, and counts a wait of 128
+steps or more as 255.
 
 In ``age_order`` the testbench steps ``stamp`` as the chip does and follows each idle queue's
 frame from its header to the completion of its last burst. A frame ends on a beat inside one
 block, so it goes in one burst, or in two when the round robin takes its first full beats
-before its end is staged. The test fails when a first burst is picked while another idle
-queue's frame for the same channel, with an older stamp, has had its end staged for at least
-three cycles, when ``wr_urgent`` of the frame's channel is low from 4 cycles after the frame's
-end reaches the writer (or from its first request) to 2 cycles after its last completion, when
-``wr_wait`` is then not the oldest express wait, and when ``wr_urgent`` is high with only
-backlog requests waiting. The 12 cycles after the first of two bursts completes are not
-checked. At commit fb82659 seed 1 gave 80 express frames, 80 picks checked (45 with another
-first burst waiting), 25,464 urgent cycles with the right wait and 12,377 cycles of backlog
-requests without the flag, and seeds 2 to 6 passed. The unit testbench does not check
-``cm_since``.
+before its end is staged. The test fails in any of these cases:
+
+* A first burst is picked while another first burst of the same channel has been a candidate
+  for the whole window and has a larger wait at its start than the picked one at its end, or
+  has the same stamp and a lower queue number. A pick within 38 cycles of the channel's
+  previous first-burst pick is not checked, because the hint can still name the burst picked
+  before, and the round robin then picks.
+* ``wr_urgent`` of a frame's channel is low from 4 cycles after the frame's end reaches the
+  writer (or from its first request) to 2 cycles after its last completion, except in the 12
+  cycles after the first of two bursts completes, or it is high with only backlog requests
+  waiting.
+* ``wr_wait`` is below the wait, at the start of the window, of a burst that was urgent
+  through all of it, or above the largest wait at its end of any burst urgent during it, which
+  makes it 0 when there was none.
+
+The interface page puts the lag at 17 cycles, which the queues visited early in a sweep
+exceed. The testbench counts the cycles in which ``wr_wait`` is lower than a 17-cycle lag
+allows, without failing them. At seed 1 the test gave 80 express frames, 80 picks checked
+(33 with another first burst waiting), 25,187 cycles in which the wait of an urgent burst held
+``wr_wait`` above 0, 10,497 cycles of backlog requests without the flag, and 4 cycles beyond
+the 17-cycle lag. Seeds 2 to 12 passed. The unit testbench does not check ``cm_since``.
+
+In ``age_scan`` channel 0 holds ``wr_ready`` low while a 96-byte frame of queue 0 waits at
+the port, and 96-byte frames arrive on other idle queues at set stamp steps. The controller
+then takes one request every 60 cycles, so that each pick sees a sweep made after the pick
+before it, and the requests must come in order of wait, equal waits by queue number:
+
+===== ================================================== ====================
+Round Arrivals                                           Order
+===== ================================================== ====================
+1     queues 9 and 4 in one stamp step, then 12, 2 and   4, 9, 12, 2, 14
+      14 three steps apart
+2     14, 12, 9, 4 and 2 three steps apart, held until   2, 4, 9, 12, 14
+      every wait reads 255
+3     14, then 2 one step later                          14, 2
+===== ================================================== ====================
+
+In the second round ``wr_wait[0]`` must read 255, and in the third, after the queues took new
+stamps, it must not. The checks of ``age_order`` run throughout. At seed 1 they saw 15
+express frames, 9 picks with another first burst waiting, 673 cycles in which ``wr_wait`` had
+to read 255, and 17 cycles beyond the 17-cycle lag.
+
+In ``fresh_tail`` queues 1 to 13 are padded with committed frames to a chosen offset in a
+segment, and each then receives one frame while the rest of the buffer is idle, with
+``FLUSH_LIMIT`` and ``FLUSH_TIME`` both at 1,500 cycles and random input stalls. The 1,518-byte
+frames start at offsets 0, 12, 13, 14, 20, 100, 525, 1,046, 1,389 and 1,700. Every frame must
+end in a commit with ``cm_frame``, and:
+
+* When the full beats end inside a block (7 frames, and the 508-byte frame, 512 bytes with its
+  header), the frame must be committed whole within 600 cycles of its end,
+  by a write that holds both its last full beat and its partial beat, and no commit may stop
+  at the last full beat.
+* From offsets 20 and 1,046 the full beats end exactly at a block end. They must be committed
+  within 600 cycles, and the partial beat must not be written before 1,500 cycles, nor
+  committed later than 2,116 (the flush settings, the 16-cycle scan and the 600 cycles).
+* From offset 14 the frame ends on a block end without a partial beat and must be committed
+  whole within 600 cycles.
+* Frames of 300 and 507 bytes (under 512 with the header) are held to the same rules as the
+  block-end frames.
+
+``fresh_tail_gap`` is a known failure. It repeats ``fresh_tail`` with 100 idle input cycles
+before each frame's last beat. From offsets 12, 13, 525 and 1,389 the last beat adds no full
+beat, so the writer sends every full beat before the frame's end is staged. The partial beat
+then waits for the flush rules (1,500 cycles here, 50 at reset) and is committed by a write of
+its own. A single idle cycle can be enough, and ``fresh_tail`` fails in the same way at seeds
+23 and 27 of seeds 1 to 40.
 
 ``make mutants`` builds copies of the RTL with one seeded bug each (bypass removed, commits out
 of order, no retry after a channel reset, no aged priority, an idle queue's priority ending
 after its first burst, credit for partial beats, commits before the first-header write, check
-bits of the wrong beat, and for ``age_order`` the round robin alone among first bursts,
-``wr_urgent`` held low, sent express bursts left out of the flag, full-beat bursts flagged and
-the wait of the lowest-numbered queue instead of the oldest) and fails unless a test catches
-every one. The rule that an idle
-queue's first burst waits for its frame's end or a full block only shapes burst sizes, and no
-test checks it.
+bits of the wrong beat, the round robin alone among first bursts, ``wr_urgent`` held low, sent
+express bursts left out of the flag, full-beat bursts flagged, ``wr_wait`` from the candidate
+sets, no partial beat with the last burst, a partial beat with the last burst of short frames
+too, the scan keeping the youngest, scan ties to the higher queue, no saturation, and
+saturation kept after a new stamp) and fails unless a test catches every one. The scan bugs
+are seeded in a copy of ``tm_age_scan``. The rule that an idle queue's first burst waits for
+its frame's end or a full block only shapes burst sizes, and no test checks it. Nor does any
+test stage a frame behind a long first frame before its last burst, where the partial beat
+must stay behind.
