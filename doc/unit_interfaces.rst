@@ -167,7 +167,9 @@ never wraps round. The wait only orders the service and no data depend on it.
 
 Each packer and reassembler finds its oldest queues with an age scan (``tm_age_scan``), which
 visits one queue per cycle in the order 0 to 15 and publishes the oldest member of each of its
-sets at the end of a sweep. Ties go to the lower queue number. The published results hold for
+sets at the end of a sweep. Ties go to the lower queue number. The visit counters and ``stamp``
+all start at the core reset, so every sweep lies within one stamp step and the queues that took
+one stamp tie. The published results hold for
 the next 16 cycles. A queue that changes just after its visit is seen at its next visit, 16
 cycles later, and that sweep publishes up to 15 cycles after it, so with the output register an
 order or a wait can lag the queue state by up to 33 cycles, about two stamp steps. A hint names

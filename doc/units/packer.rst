@@ -337,8 +337,8 @@ Test                 Stimulus and checks
                      requests, ``wr_wait`` reading 255, and the checks of ``age_order``
 ``fresh_tail``       one frame at a time on idle queues: 1,518 bytes from ten offsets, 300, 507 and
                      508 bytes. Which write carries the partial beat, and when the frame commits
-``fresh_tail_gap``   as ``fresh_tail`` with 100 idle input cycles before each frame's last beat.
-                     Known failure (XFAIL), described below
+``fresh_tail_gap``   as ``fresh_tail`` with 100 idle input cycles before each frame's last beat,
+                     so that every full beat of the frame is staged before its end
 ``idle_flush``       single frames on an idle buffer, each committed within the flush time plus
                      the write, and at least one early flush
 ``regs``             register reset values and writes, error counts, and a single error injected
@@ -437,12 +437,12 @@ end in a commit with ``cm_frame``, and:
 * Frames of 300 and 507 bytes (under 512 with the header) are held to the same rules as the
   block-end frames.
 
-``fresh_tail_gap`` is a known failure. It repeats ``fresh_tail`` with 100 idle input cycles
-before each frame's last beat. From offsets 12, 13, 525 and 1,389 the last beat adds no full
-beat, so the writer sends every full beat before the frame's end is staged. The partial beat
-then waits for the flush rules (1,500 cycles here, 50 at reset) and is committed by a write of
-its own. A single idle cycle can be enough, and ``fresh_tail`` fails in the same way at seeds
-23 and 27 of seeds 1 to 40.
+``fresh_tail_gap`` covers frames whose last beat adds no full beat (offsets 12, 13, 525 and
+1,389). A fresh queue is not picked in the full-beat class before its block is full or its
+end is staged, so the last full beats wait for the end and take the partial beat along. The
+test failed on commit aa593e6, where such a queue was picked as soon as the channel was free
+and its partial beat then waited for the flush rules, and ``fresh_tail`` failed the same way at
+seeds 23 and 27. Both pass at those seeds since the queue waits.
 
 ``make mutants`` builds copies of the RTL with one seeded bug each (bypass removed, commits out
 of order, no retry after a channel reset, no aged priority, an idle queue's priority ending

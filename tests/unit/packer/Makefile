@@ -11,10 +11,10 @@ RTL := $(ROOT)/rtl/core/tm_pkg.sv $(ROOT)/rtl/core/tm_packer_pkg.sv \
        $(ROOT)/rtl/lib/tm_mem_write.sv $(ROOT)/rtl/lib/tm_mem_check.sv $(ROOT)/rtl/lib/tm_age_scan.sv \
        $(ROOT)/rtl/tech/$(TECH)/tm_rf.sv $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
 
-TESTS := random back_to_back channel_down aged age_order age_scan fresh_tail idle_flush regs reset
+TESTS := random back_to_back channel_down aged age_order age_scan fresh_tail fresh_tail_gap idle_flush regs reset
 
 # known failures, reported as XFAIL, and an error if one passes
-KNOWN_FAIL := fresh_tail_gap
+KNOWN_FAIL :=
 
 VFLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 2 --x-assign unique --x-initial unique
 
