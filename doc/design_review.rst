@@ -15,12 +15,13 @@ that the rows name. Rows 31 to 41 come from a review of the shaping plan for the
 against the requirements, in which rates at both ends of the range, the smallest burst,
 pauses and each reset were worked through. Row 42 is a receive reset defect found after the
 release run of 1.1. Rows 43 to 49 are defects of 1.1 in the data path, latency, resets, one
-crossing and one rate check, each shown by a case at the pins and registers. The last
-column names the test or run that covers the row and its result. Every test and run that a
-row names ran again in the release run of version 1.2 on commit 8cee685
-(``runs/release_verification.md`` and ``runs/fullsize/11_release_1_2.md``) and passed, apart
-from the overload latency probes of row 47, which are listed failures, and the crossing check,
-which passed on the same routed design with the rule of commit b41a2ca. The figures of rows 1 to 25 are those
+crossing and one rate check, each shown by a case at the pins and registers. Rows 50 and 51
+are findings against release 1.3, its latency at other seeds and its size. The last column
+names the test or run that covers the row and its result. The rows up to 49 were run again in
+the release run of version 1.2 on commit 8cee685 (``runs/release_verification.md`` and
+``runs/fullsize/11_release_1_2.md``) and passed, apart from the overload latency probes of row
+47, which were listed failures, and the crossing check, which passed on the same routed design
+with the rule of commit b41a2ca. Rows 50 and 51 name the runs of release 1.4. The figures of rows 1 to 25 are those
 of the release run of version 1.0 on commit a60efbf (``runs/fullsize/08_release.md``), and a
 row that names another run gives that run's figures. A row whose test has not run says so.
 
@@ -488,14 +489,12 @@ row that names another run gives that run's figures. A row whose test has not ru
      - The controller grants a request only while fewer than 12 granted beats wait to be
        performed. An idle queue's requests are express and served oldest first at the
        packer, the reassembler and the controller, where the urgent holding register with the
-       largest wait goes alone, and a reassembler channel hands over one read at a time. The
-       budget derived from this request path gives 27.2 us at the worst alignment under
-       load. Not met.
+       largest wait goes alone, and a reassembler channel hands over one read at a time. Row
+       50 gives the later changes and the budget derived now. Not met at every alignment.
      - ``latency_rated_probes`` fails on b9673b1 and passes after the limit;
        ``latency_overload_probes`` and ``full/latency_overload_probes_long`` fail on 8cee685
        (3 of 100 and 23 of 600 over 20 us, up to 29.4 us) and pass on aa6955a (18.08 and
-       17.45 us at worst); ``full/latency_overload_probes_seed1`` keeps one probe at 20.42 us
-       and is a listed failure; SDRAM unit tests ``bound`` and ``age_order``, packer
+       17.45 us at worst); SDRAM unit tests ``bound`` and ``age_order``, packer
        ``age_order``, reassembler ``age`` (``runs/sdram_request_latency.md``).
    * - 48
      - The SDRAM read hold request was a decode of two state bits feeding a synchronizer in
@@ -517,3 +516,34 @@ row that names another run gives that run's figures. A row whose test has not ru
        and the difference stays within the derived on-chip content.
      - ``full_1518`` and ``full_64`` pass; ``full_1518_throttled`` (egress held to 2.41 Gb/s)
        fails as it must (``runs/latency_probes_rate_check.md``).
+   * - 50
+     - Under load nearly every frame arrives at an idle queue, so the express order serves each
+       channel in arrival order and a frame waits for every earlier frame's work. Probes at
+       seeds other than the cases' own missed 20 us on 0f26a9a (23.46 us at rated load, 21.82
+       us under overload): a fresh queue's first block was split over two writes on one
+       channel, a frame ending on a segment boundary left its queue never idle so that the next
+       frame was never express (28.6 us), and an aged residue took a younger stamp than its
+       frame.
+     - high
+     - A fresh queue waits for a full block or its frame's end, and its long first frame's last
+       burst takes the partial beat. The reassembler marks a queue idle when everything
+       committed is fetched, also on a segment boundary. A residue ending a first frame keeps
+       the frame's stamp. The budget derived again gives 19.6 us at the worst alignment under
+       load, and 22.1 us when the last block's channel 1 read is cut to the credit, so the
+       target is not met at every alignment.
+     - Long probe cases at their own seeds and seeds 4 to 13: 8 of 20 runs with a probe over
+       20 us on 0f26a9a, 2 of 23 on 94e1bce (21.05 and 20.25 us), which stay in the tree as the
+       listed failures ``full/latency_overload_probes_seed5`` and
+       ``full/latency_rated_probes_seed7``; ``full/latency_rated_probes_seed4`` and ``_seed5``
+       and ``full/latency_overload_probes_seed6`` and ``_seed8`` fail on 0f26a9a and pass;
+       packer ``fresh_tail``, ``fresh_tail_gap``, ``age_scan``, reassembler ``age_saturate``
+       and ``idle_seg_end``, ``tests/unit/age_scan`` (``runs/sdram_request_latency.md``).
+   * - 51
+     - The express service of 1.3 took the design from 50,130 to 56,499 LUT4, mostly in the
+       order matrices and their "oldest of a set" lookups, four in each packer and five in each
+       reassembler, and the logic cells after packing to 90%.
+     - medium
+     - One age scan per unit visits a queue per cycle and keeps the oldest member of each set
+       per sweep, and the age stamps are held in register files.
+     - 52,685 LUT4 and 86% of the logic cells after packing on 94e1bce, over the requirement's
+       51,000 by 1,685 (run 13, ``runs/fullsize/13_release_1_4.md``). Not met.

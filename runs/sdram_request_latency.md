@@ -365,3 +365,54 @@ matrices and their "oldest of a set" lookups, four in each packer and five in ea
 * A read resent during a channel stop is not counted against the hand-over limit, so after a
   reset one extra read can pass behind an ungranted one (`chdrop_held` counts 4, 3 and 0 at
   seeds 1 to 3).
+
+## Attempt 5: age scan, whole first blocks and the idle check at a segment end
+
+Attempt 5 is the RTL of release 1.4 (branch commits aa593e6 to 94e1bce). It answers two
+findings against 0f26a9a: probes still over 20 us at seeds other than the cases' own, and the
+order matrices of attempt 4, which took the design to 56,499 LUT4 against 50,130 for release
+1.2.
+
+### Cause at 0f26a9a
+
+The long probe cases were run at seeds 4 to 13 besides their own (600 probes each). On
+0f26a9a, 8 of the 20 runs finished so far had a probe over 20 us, up to 23.46 us (rated, seed
+5) and 21.82 us (overload, seed 8). Traces (`$display` lines under `LAT_TRACE`, kept outside the
+tree) showed three causes:
+
+* A fresh queue whose channel had nothing else to write was picked in the full-beat class as
+  soon as a few beats were staged. The rest of its first block then needed a second write on
+  the same channel, after the first had been performed and committed (a 3-beat write at 2.4 us
+  and the remaining 20 beats granted at 5.2 us in one trace).
+* The reassembler marked a queue idle only with its fetch position inside the current segment.
+  A frame that ended exactly on a segment boundary left its queue's fetch position in the next
+  segment, so the queue never became idle and its next frame was never fresh. The probe after
+  such a frame was served as backlog: 28.58 us (overload, seed 8, probe 557, traced on an
+  intermediate step with this defect).
+* A residue stamped again when it aged ranked behind frames that arrived after its own.
+
+### Change
+
+* `tm_age_scan` visits one queue per cycle and publishes the oldest member of each of four
+  sets at the end of each 16-cycle sweep. It replaces the order matrices and the "oldest of a
+  set" lookups in both units. Waits saturate at 255 once they reach 128 steps. `since` is held
+  in register files.
+* A fresh queue waits for a full block or its frame's end before its first burst, even on an
+  idle channel, and the last burst of a long first frame takes the partial last beat along, so
+  the frame commits whole with it.
+* A residue that ends the queue's first frame keeps the frame's stamp when it ages.
+* The reassembler marks a queue idle when its fetch position equals the committed position,
+  also on a segment boundary.
+
+Two steps were tried and withdrawn on the way. A write lead at the front (a write ranked as if
+it had waited 20 steps, 6.4 us, longer) let the writes of frames that arrived after a probe
+pass its reads: the overload mean rose from 11.2 to 12.7 us and 13 of 600 probes passed 18 us
+at seed 1 (a trace showed a 20-beat read of the probe waiting 5.4 us behind five such writes).
+Using the urgent set's oldest member as the pick hint, to save the two hint sets, missed 20 us
+in 6 of 23 runs against 2 of 23 with the dedicated sets, because the oldest urgent queue is
+often one whose burst is already out.
+
+### Probes
+
+Each long case at its own seed and at seeds 4 to 13, 600 probes per run, on the RTL of
+0f26a9a and of 94e1bce. Figures in us: worst, mean, probes over 20 us.
