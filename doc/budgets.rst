@@ -294,13 +294,16 @@ work without a gap, and the steps after it each pay the wait above once.
      - **19.6**
      - **19.6**, plus the wait in its own receive FIFO
 
-The loaded columns meet the budget by 0.4 us, and only under two conditions that the table
-does not bound. A read of the channel 1 FIFO is cut to the credit left by the side's other
-channel 1 reads in flight (reassembler, arrival), so the last block can take two reads there,
-each paying the 2.5 us wait, which makes 22.1 us. And a frame whose reads waited behind a busy
-port becomes express again with its old stamp once the port is idle, so its reads also count
-as older work, at most one frame per other egress port. The measured figures are in
-``runs/sdram_request_latency.md``.
+The loaded columns meet the budget by 0.4 us, and only under conditions that the table does
+not bound. A read of the channel 1 FIFO is cut to the credit left by the side's other channel 1
+reads in flight (reassembler, arrival), so the last block can take two reads there, each paying
+the 2.5 us wait, which makes 22.1 us. The partial last beat is read with the last block only
+when the reassembler has parsed the frame's header by then, and otherwise takes a read of its
+own with the same wait. And a frame whose reads waited behind a busy port becomes express again
+with its old stamp once the port is idle, so its reads also count as older work, at most one
+frame per other egress port. So the target is not met at every alignment under load. The
+measured figures are in ``runs/sdram_request_latency.md``: 2 of 13,800 probes over 20 us on
+the release RTL, at 21.05 and 20.25 us.
 
 The MAC's start level of 24 beats costs 0.96 us, because the reassembler feeds a port one beat
 every two cycles, and a lower level would trade latency for underrun margin. Under overload

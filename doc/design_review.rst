@@ -531,8 +531,9 @@ row that names another run gives that run's figures. A row whose test has not ru
        the frame's stamp. The budget derived again gives 19.6 us at the worst alignment under
        load, and 22.1 us when the last block's channel 1 read is cut to the credit, so the
        target is not met at every alignment.
-     - Long probe cases at their own seeds and seeds 4 to 13: 8 of 20 runs with a probe over
-       20 us on 0f26a9a, 2 of 23 on 94e1bce (21.05 and 20.25 us), which stay in the tree as the
+     - Long probe cases at their own seeds and seeds 4 to 13: 12 probes over 20 us in 10 of
+       21 runs on 0f26a9a (up to 31.04 us), 2 in 2 of 23 runs on 94e1bce (21.05 and 20.25 us),
+       which stay in the tree as the
        listed failures ``full/latency_overload_probes_seed5`` and
        ``full/latency_rated_probes_seed7``; ``full/latency_rated_probes_seed4`` and ``_seed5``
        and ``full/latency_overload_probes_seed6`` and ``_seed8`` fail on 0f26a9a and pass;

@@ -155,15 +155,19 @@ Timing and size:
 Function and verification:
 
 - The 20 us latency of a 1,518-byte frame on an idle queue is not met at every alignment
-  under load. An idle queue's requests are now express and served oldest first at the packer,
-  the reassembler and the SDRAM controller, and the probe cases pass at their own seeds, but
-  at seeds 1 to 3 two of 3,600 probes took 20.42 and 20.18 us, and
-  `full/latency_overload_probes_seed1` is a listed failure. The budget derived from the request
-  path gives 27.2 us at the worst alignment under load (`doc/budgets.rst`), because each of the
-  frame's five serial requests on a channel can still wait behind a burst granted just before
-  it and a burst of another queue in its own requester. Four attempts are recorded in
-  `runs/sdram_request_latency.md`; the first (beat limit) and the fourth (oldest-first express
-  service) are in the RTL.
+  under load. An idle queue's requests are express and served oldest first at the packer, the
+  reassembler and the SDRAM controller. At the long probe cases' own seeds and seeds 4 to 13,
+  2 of 13,800 probes took more than 20 us (21.05 us under overload at seed 5, 20.25 us at the
+  rated load at seed 7), both kept in the tree as listed failures, against 12 probes in 10 of
+  21 runs, up to 31.04 us, on 1.3's service order. The budget derived from the request path gives 19.6 us at the worst
+  alignment under load, but 22.1 us when the last block's channel 1 read is cut to the credit
+  left by the side's other channel 1 reads, and a read of its own for a partial last beat or
+  the reads of a backlogged port that turn express add to it (`doc/budgets.rst`). What limits
+  it is the channel 1 fill FIFO of each reassembler (32 beats, one burst in flight per side on
+  that channel) and the one read per queue and channel, which make a frame's channel 1 reads
+  follow one another. Five attempts are recorded in `runs/sdram_request_latency.md`; the first
+  (beat limit), the fourth (oldest-first express service) and the fifth (age scan, whole first
+  blocks, idle check at a segment end) are in the RTL.
 - Express reads need the egress port idle with no whole frame waiting. A frame that arrives
   while its port still sends the previous frame is served as backlog until the port is idle,
   which is the likely cause of the 20.42 us probe; treating the frame being sent as idle made
@@ -181,8 +185,13 @@ Function and verification:
   queue's fresh state, so the queue stays express until a further empty fetch (70 cycles in a
   probe of the unit testbench), and in that window its channel can flag a backlog read in its
   holding register as urgent. Not measured at the chip.
-- The express service added about 6,100 LUT4 (50,130 to 56,203 in synthesis), mostly the order
-  matrices of the packers and reassemblers.
+- The express service costs 2,555 LUT4 against release 1.2 (50,130 to 52,685 in synthesis),
+  in the age scans, the urgent sets and flags, the port gating and the hand-over limit; its
+  first version with order matrices cost 6,369.
+- The write packer's poison marks rely on a poisoned 64-bit half reading as a double error. A
+  single upset in such a half gives odd parity, which SECDED corrects into a clean-looking
+  wrong word, so the mark is lost (seen in the packer unit test `regs` at seed 3 before its
+  stimulus was changed to keep poisoned halves clear of injected errors).
 - The SDRAM front's round robin can starve one side's write when its write data arrive slower
   than the SDRAM takes them, seen in the SDRAM unit testbench at a third of the core rate. The
   packers supply data at the core rate and no chip case shows it.
