@@ -383,7 +383,8 @@ tree) showed three causes:
 * A fresh queue whose channel had nothing else to write was picked in the full-beat class as
   soon as a few beats were staged. The rest of its first block then needed a second write on
   the same channel, after the first had been performed and committed (a 3-beat write at 2.4 us
-  and the remaining 20 beats granted at 5.2 us in one trace).
+  and the remaining 20 beats granted at 5.2 us, traced on aa593e6, whose packer picks as
+  0f26a9a does).
 * The reassembler marked a queue idle only with its fetch position inside the current segment.
   A frame that ended exactly on a segment boundary left its queue's fetch position in the next
   segment, so the queue never became idle and its next frame was never fresh. The probe after
