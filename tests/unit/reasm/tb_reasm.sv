@@ -125,6 +125,7 @@ module tb_reasm;
   int    grant_max;       // cycles from hand-over to grant, at most
   int    drop_odds;       // a channel drops with odds 1 in drop_odds per cycle
   int    stop_accept;     // reads are taken while a channel is down, granted after it
+  int    pass_reads [2];  // reads let through one by one while rd_ready_pct is 0
 
   // service order test
   int commit_stamp [NQL];
@@ -183,6 +184,15 @@ module tb_reasm;
   int     sat_wrapped = 0;     // cycles at 255 with the 8-bit wait back under 128
   int     sat_high = 0;        // cycles at 255 with the 8-bit wait of 128 or more
   longint sat_fall = 0;        // cycle rd_urgent[0] fell after the read
+
+  // idle queue whose committed data ended at a segment end
+  int     seg_q = 4;
+  int     seg_phase = 0;       // 1 from its next commit until that frame's read has arrived
+  longint seg_commit = 0;
+  bit     seg_fresh_seen = 1'b0;
+  int     seg_loads = 0;
+  int     seg_checked = 0;
+  int     seg_bad = 0;
 
   function automatic void fail(input string msg);
     errors++;
@@ -724,6 +734,8 @@ module tb_reasm;
               fail($sformatf("read of queue %0d handed over on channel %0d behind %0d ungranted",
                              q, c, ahead));
           end
+          if (pass_reads[c] > 0)
+            pass_reads[c]--;
           if (age_phase >= 2)
             age_reads[c].push_back(q);
           if ((age_phase == 4) && (q == age_long_q)) begin
@@ -733,6 +745,12 @@ module tb_reasm;
           if (log_reads) begin
             new_reads[c].push_back(q);
             read_cycle[c].push_back(cycle);
+          end
+          if ((seg_phase == 1) && (q == seg_q)) begin
+            seg_loads++;
+            if ((c != 0) || !dut.u_engine.read_urgent[c][q])
+              fail($sformatf("read of queue %0d after its segment end loaded on channel %0d, urgent %0b",
+                             q, c, dut.u_engine.read_urgent[c][q]));
           end
           if ((span_phase == 1) && (q == span_q)) begin
             span_out[c] = cycle;
@@ -822,7 +840,7 @@ module tb_reasm;
         // which wait at the controller until it is back.
         rd_ready[c] <= ((ch_up[c] && (down_left[c] == 0))
                         || ((stop_accept != 0) && (down_left[c] > 0) && (down_left[c] < down_len[c] - 2)))
-                       && chance(rd_ready_pct);
+                       && (chance(rd_ready_pct) || (pass_reads[c] > 0));
       end
 
       // --- scheduler
@@ -1405,6 +1423,32 @@ module tb_reasm;
     end
   end
 
+  // A frame committed to a queue that went idle at a segment end is fresh and, with its port
+  // quiet, express. rd_urgent[0] must be high and rd_wait[0] must follow its wait until the
+  // read has arrived.
+  always @(posedge clk) begin
+    if (rst_n && (seg_phase == 1)) begin
+      int waited;
+      int floor;
+      if (dut.u_engine.fresh[seg_q] && dut.u_engine.express[seg_q])
+        seg_fresh_seen = 1'b1;
+      waited = (int'(stamp) - commit_stamp[seg_q]) & ((1 << AGE_W) - 1);
+      floor  = (int'(stamp_hist[wait_lag_limit - 1]) - commit_stamp[seg_q]) & ((1 << AGE_W) - 1);
+      if (cycle > seg_commit + 8) begin
+        if (!rd_urgent[0] || (int'(rd_wait[0]) > waited)
+            || ((cycle > seg_commit + wait_lag_limit + 2) && (int'(rd_wait[0]) < floor))) begin
+          if (seg_bad == 0)
+            fail($sformatf("queue %0d after its segment end: rd_urgent[0] %0b, rd_wait[0] %0d, waited %0d, %0d %0d cycles before",
+                           seg_q, rd_urgent[0], rd_wait[0], waited, floor, wait_lag_limit));
+          seg_bad++;
+        end
+        seg_checked++;
+      end
+      if (rr_valid[0] && rr_last[0] && (int'(rr_id[0]) == seg_q))
+        seg_phase = 2;
+    end
+  end
+
   // Reference rd_wait[0] of the since and saturation tests: the largest wait among the fresh
   // queues whose commit the engine has seen, counted from cm_since without the 8-bit wrap and
   // read as 255 from 128 steps on, or 0 with none.
@@ -1513,10 +1557,10 @@ module tb_reasm;
     end
   endtask
 
-  // Queues 0 to 2 hold backlog, their last frame fetched to a segment end and two more
-  // committed while both channels stall. Then single-read frames arrive on idle queues 12, 3
-  // and 7, three stamp steps apart, all on channel 0. Once the channels run, the read held in
-  // the request register goes first, then the fresh reads oldest first, then the backlog.
+  // Queues 0 to 2 hold backlog behind stalled channels. Then single-read frames arrive on idle
+  // queues 12, 3 and 7, three stamp steps apart, all on channel 0. Once the channels run, the
+  // read held in the request register goes first, then the fresh reads oldest first, then the
+  // backlog.
   task automatic age_order();
     longint t0;
     gen_paused   = 1'b1;
@@ -1531,27 +1575,12 @@ module tb_reasm;
     while (!all_delivered())
       @(posedge clk);
     repeat (200) @(posedge clk);
-    for (int b = 0; b < 3; b++)
-      if (dut.u_engine.fresh[b] || dut.u_engine.idle[b])
-        fail($sformatf("setup: queue %0d fresh %0b idle %0b, expected neither", b,
-                       dut.u_engine.fresh[b], dut.u_engine.idle[b]));
     for (int i = 0; i < 3; i++)
       if (!dut.u_engine.idle[age_fresh_q[i]])
         fail($sformatf("setup: queue %0d not idle", age_fresh_q[i]));
 
     // backlog behind stalled channels
-    rd_ready_pct = 0;
-    repeat (4) @(posedge clk);
-    for (int b = 0; b < 3; b++)
-      repeat (2) begin
-        gen_packet(b, 1'b0, MAX_FRAME);
-        generated++;
-      end
-    while ((committed[0] != written[0]) || (committed[1] != written[1]) || (committed[2] != written[2]))
-      @(posedge clk);
-    repeat (50) @(posedge clk);
-    if (!rd_valid[0] || (int'(rd_req[0].id) > 2))
-      fail("setup: no backlog read waits on channel 0");
+    hold_backlog(1'b1);
     age_phase = 1;
     repeat (250) @(posedge clk);
     age_phase = 0;
@@ -1659,27 +1688,81 @@ module tb_reasm;
     gen_paused   = 1'b0;
   endtask
 
-  // Backlog of queues 0 to 2 behind stalled channels, with the read of queue 0 held in the
-  // channel 0 request register, so that the round robin takes queues 1 and 2 next.
-  task automatic hold_backlog();
+  // Lets reads through channel 0 one at a time until its request register holds a read of
+  // queue q. The round robin can pass over q after a pick that found the register full, so
+  // more than one read may have to go. Sampled at the falling edge, after the models.
+  task automatic pass_until(input int q);
+    longint t0;
+    t0 = cycle;
+    @(negedge clk);
+    while (!(rd_valid[0] && (int'(rd_req[0].id) == q)) && (cycle - t0 < 4000)) begin
+      if (rd_valid[0] && (pass_reads[0] == 0))
+        pass_reads[0] = 1;
+      @(negedge clk);
+    end
+  endtask
+
+  // Backlog of queues 0 to 2 behind stalled channels, with a read of queue 0 held in the
+  // channel 0 request register, so that the round robin takes queues 1 and 2 next. Each
+  // queue starts idle at a segment end, so its first frame is fresh. That frame's read reaches
+  // the committed frame end, which ends the fresh state, and the two long frames behind it are
+  // committed while the read still waits in the request register, before a fetch turn can
+  // find the queue idle. With quiet set, the task returns only once port 0 has sent the
+  // first frames.
+  task automatic hold_backlog(input bit quiet);
+    int     first [3];
+    longint t0;
+    for (int b = 0; b < 3; b++)
+      if (!dut.u_engine.idle[b] || dut.u_engine.fresh[b])
+        fail($sformatf("setup: backlog queue %0d fresh %0b idle %0b at its segment end, expected idle only",
+                       b, dut.u_engine.fresh[b], dut.u_engine.idle[b]));
     rd_ready_pct = 0;
     repeat (4) @(posedge clk);
+
     for (int b = 0; b < 3; b++) begin
+      first[b] = pkts[b].size();
+      gen_packet(b, 1'b0, 76);
+      generated++;
+      while (committed[b] != written[b])
+        @(posedge clk);
+
+      // the next segment is looked up before the read is let in
+      repeat (100) @(posedge clk);
+      pass_until(b);
+      t0 = cycle;
+      while (dut.u_engine.fresh[b] && (cycle - t0 < 8))
+        @(posedge clk);
+      if (!rd_valid[0] || (int'(rd_req[0].id) != b))
+        fail($sformatf("setup: the read of the first frame of queue %0d is not held on channel 0", b));
+      else if (dut.u_engine.fresh[b])
+        fail($sformatf("setup: queue %0d still fresh with its read loaded to the committed frame end", b));
+
       repeat (2) begin
         gen_packet(b, 1'b0, MAX_FRAME);
         generated++;
       end
       while (committed[b] != written[b])
         @(posedge clk);
-      if (b == 0)
-        repeat (50) @(posedge clk);
     end
+
+    pass_until(0);
     repeat (50) @(posedge clk);
     if (!rd_valid[0] || (rd_req[0].id != '0))
       fail("setup: the read of queue 0 is not held on channel 0");
     for (int b = 0; b < 3; b++)
-      if (dut.u_engine.fresh[b])
-        fail($sformatf("setup: backlog queue %0d is fresh", b));
+      if (dut.u_engine.fresh[b] || dut.u_engine.idle[b])
+        fail($sformatf("setup: backlog queue %0d fresh %0b idle %0b, expected neither", b,
+                       dut.u_engine.fresh[b], dut.u_engine.idle[b]));
+
+    if (quiet) begin
+      t0 = cycle;
+      while (((exp_idx[0] <= first[0]) || (exp_idx[1] <= first[1]) || (exp_idx[2] <= first[2])
+              || (pkt_avail[0] != '0) || (port_exp[0].size() != 0) || in_frame[0]) && (cycle - t0 < 20000))
+        @(posedge clk);
+      if (cycle - t0 >= 20000)
+        fail("setup: the first frames of the backlog queues not sent within 20,000 cycles");
+      repeat (4) @(posedge clk);
+    end
   endtask
 
   // queue q's position in the reads on channel 0 since log_reads was set, or -1
@@ -1728,7 +1811,7 @@ module tb_reasm;
         @(posedge clk);
       repeat (20) @(posedge clk);
 
-      hold_backlog();
+      hold_backlog(1'b0);
       new_reads[0].delete();
       new_reads[1].delete();
       gen_packet(fq, 1'b0, 76);
@@ -1762,7 +1845,8 @@ module tb_reasm;
         port_phase      = 0;
         tx_ready_pct[0] = 80;
         t0 = cycle;
-        while (((dut.u_engine.port_state[0] != 0) || (pkt_avail[0] != '0)) && (cycle - t0 < 20000))
+        while (((dut.u_engine.port_state[0] != 0) || (pkt_avail[0] != '0) || (port_exp[0].size() != 0)
+                || in_frame[0]) && (cycle - t0 < 20000))
           @(posedge clk);
         repeat (4) @(posedge clk);
         port_phase = 2;
@@ -1840,7 +1924,7 @@ module tb_reasm;
 
     lag   = reversed ? '{0, 6, 12} : '{6, 4, 1};
     order = reversed ? '{2, 1, 0} : '{0, 1, 2};
-    hold_backlog();
+    hold_backlog(1'b1);
     new_reads[0].delete();
     new_reads[1].delete();
     read_cycle[0].delete();
@@ -1913,7 +1997,7 @@ module tb_reasm;
       if (!dut.u_engine.idle[sat_q])
         fail($sformatf("setup: queue %0d not idle", sat_q));
 
-      hold_backlog();
+      hold_backlog(1'b1);
       since_lag[sat_q] = (round == 0) ? 100 : 0;
       since_track      = 1'b1;
       gen_packet(sat_q, 1'b0, 76);
@@ -1957,6 +2041,79 @@ module tb_reasm;
       fail("saturation not reached or not checked");
     if (sat_bad != 0)
       fail($sformatf("rd_wait[0] wrong in %0d cycles of the saturation test", sat_bad));
+    repeat (200) @(posedge clk);
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
+  // Queue seg_q is padded so that its committed data ends exactly at a segment end, and is
+  // left to fetch all of it. Its fetch position then lies in the next segment, which has no
+  // pointer yet, and the queue must still be idle. Its next frame arrives behind the held
+  // backlog of queues 0 to 2 and must be fresh and express, keep rd_urgent[0] high with its
+  // wait on rd_wait[0], and be read next after the held read. Once on each port.
+  task automatic idle_seg_end();
+    int     queues [2];
+    longint t0;
+    queues       = '{4, 13};
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    foreach (queues[i]) begin
+      seg_q = queues[i];
+      while (!all_delivered())
+        @(posedge clk);
+      for (int b = 0; b < 3; b++)
+        pad_to(b, SEG_BYTES, 0);
+      pad_to(seg_q, SEG_BYTES, 0);
+      while (!all_delivered())
+        @(posedge clk);
+      repeat (200) @(posedge clk);
+      if (!dut.u_engine.idle[seg_q])
+        fail($sformatf("queue %0d not idle with its committed data fetched to the segment end at %0d",
+                       seg_q, committed[seg_q]));
+
+      hold_backlog(1'b1);
+      new_reads[0].delete();
+      new_reads[1].delete();
+      seg_fresh_seen = 1'b0;
+      seg_loads      = 0;
+      seg_checked    = 0;
+      seg_bad        = 0;
+      gen_packet(seg_q, 1'b0, 76);
+      generated++;
+      while (committed[seg_q] != written[seg_q])
+        @(posedge clk);
+      seg_commit = cycle;
+      seg_phase  = 1;
+      repeat (200) @(posedge clk);
+
+      log_reads    = 1'b1;
+      rd_ready_pct = 100;
+      t0 = cycle;
+      while ((seg_phase == 1) && (cycle - t0 < 20000))
+        @(posedge clk);
+      log_reads = 1'b0;
+      $display("queue %0d after its segment end: reads on channel 0 %p, urgent checked in %0d cycles",
+               seg_q, new_reads[0], seg_checked);
+      if (seg_phase == 1)
+        fail($sformatf("the read of queue %0d after its segment end did not arrive", seg_q));
+      seg_phase = 0;
+      if (!seg_fresh_seen)
+        fail($sformatf("queue %0d not fresh and express after a commit at its segment end", seg_q));
+      if ((new_reads[0].size() < 2) || (new_reads[0][0] != 0) || (new_reads[0][1] != seg_q))
+        fail($sformatf("queue %0d not read on channel 0 next after the held read", seg_q));
+      if ((seg_loads != 1) || (seg_checked == 0))
+        fail($sformatf("queue %0d: %0d reads of its frame, urgent checked in %0d cycles", seg_q, seg_loads,
+                       seg_checked));
+      if (seg_bad != 0)
+        fail($sformatf("rd_urgent[0] or rd_wait[0] wrong in %0d of %0d cycles", seg_bad, seg_checked));
+
+      rd_ready_pct = 70;
+      t0 = cycle;
+      while (!all_delivered() && (cycle - t0 < 40000))
+        @(posedge clk);
+      if (!all_delivered())
+        fail("backlog not delivered within 40,000 cycles");
+    end
     repeat (200) @(posedge clk);
     commit_whole = 1'b0;
     gen_paused   = 1'b0;
@@ -2036,7 +2193,7 @@ module tb_reasm;
       "age": begin
         n_pkts = 1500;
       end
-      "age_span", "age_port", "age_since", "age_since_rev", "age_saturate": begin
+      "age_span", "age_port", "age_since", "age_since_rev", "age_saturate", "idle_seg_end": begin
         n_pkts = 500;
       end
       // drops while reads wait long for their grant, reads taken during a stop
@@ -2126,6 +2283,8 @@ module tb_reasm;
       age_since(1'b1);
     if (test == "age_saturate")
       age_saturate();
+    if (test == "idle_seg_end")
+      idle_seg_end();
 
     final_checks();
 
