@@ -342,12 +342,12 @@ regs           register readout in mid traffic and fetching disabled by register
 mixed          corruption, channel drops and stalls together, on both sides
 chdrop_held    sixteen drops while reads wait up to 120 cycles for their grant, and reads taken
                while a channel is down
-age            after the random traffic, backlog reads of queues 0 to 2 held behind stalled
-               channels, then one-read fresh frames on queues 12, 3 and 7, three stamp steps
-               apart. The held read must go first, then 12, 3 and 7, ``rd_urgent`` must be low
-               with backlog only, and ``rd_wait`` must lie within the fresh queues' waits,
-               allowing 33 cycles of lag. Then a 1,518-byte fresh frame on queue 9 must keep
-               each channel urgent while one of its reads is out
+age            after the random traffic, the held backlog of queues 0 to 2 described below, then
+               one-read fresh frames on queues 12, 3 and 7, three stamp steps apart. The held
+               read must go first, then 12, 3 and 7, ``rd_urgent`` must be low with backlog
+               only, and ``rd_wait`` must lie within the fresh queues' waits, allowing 33 cycles
+               of lag. Then a 1,518-byte fresh frame on queue 9 must keep each channel urgent
+               while one of its reads is out
 age_span       a fresh 95-beat frame on queue 10 from a block start, committed whole before its
                first fetch. Each read must be loaded as express, and ``rd_urgent`` must stay
                high until the read that reaches the frame end has arrived, then fall
@@ -365,12 +365,28 @@ age_since_rev  as age_since with ``cm_since`` 0, 6 and 12 steps before the commi
                12 and 3. Once 7 is picked, the hint still names it until the next sweep ends,
                so the round robin picks 12, whose read is handed over 6 cycles after 7's
 age_saturate   one-read fresh frame on queue 12 with ``cm_since`` 100 steps before its commit,
-               held behind a stalled channel for 210 steps. ``rd_wait`` must follow the wait as
+               held behind the backlog for 210 steps. ``rd_wait`` must follow the wait as
                in age_since, reading 255 from 128 steps on and still after 256 steps, when the
                8-bit wait is small again. It must be 0 within 33 cycles of ``rd_urgent`` falling
                after the read, and the queue's next fresh frame, with a new ``cm_since``, must
                show its new wait
+idle_seg_end   queue 4, then queue 13, padded so that its committed data ends exactly at a
+               segment end, must be idle once all of it is fetched. Its next frame, 76 bytes
+               behind the held backlog, must be fresh and express, ``rd_urgent[0]`` must stay
+               high with ``rd_wait[0]`` within its wait (33 cycles of lag) until the read has
+               arrived, and the read must go next after the held one
 ============== ==================================================================================
+
+The service order tests build their backlog from idle queues. Queues 0 to 2 are padded so that
+their committed data ends exactly at a segment end, and each must then be idle. With both
+channels stalled, each gets a 76-byte frame, which is fresh. Its read is loaded on channel 0
+and reaches the committed frame end, which ends the fresh state, and two 1,518-byte frames are
+committed behind it while that read still waits in the request register. These frames are
+backlog because they are committed before a fetch turn can find the queue idle. Channel 0 then
+lets reads through one at a time until the next queue's first read is loaded, and at the end
+until a read of queue 0 is held, so that the round robin takes queues 1 and 2 after it. None of
+the three queues may then be fresh or idle, and the tests other than age_port wait until port 0
+has sent the three short frames.
 
 The lag of 33 cycles allowed above is the one that :doc:`../unit_interfaces` derives for the
 age scan and the ``rd_wait`` register.
@@ -400,6 +416,17 @@ age_port, random, mixed and light, since every service order test fetches its fr
 one channel, so it is not covered. Every row was caught at commit 27810a9. The eight rows
 named above and ``since_commit_stamp`` were run at that commit, the others at 6f7e19f, whose
 testbench differs only in the timing of the age_since commits.
+
+``idle_segment_end`` takes the fetch position at the committed position out of the idle rule,
+so that a queue whose data ends at a segment end is never idle, as in the engine before the
+fix. idle_seg_end catches it at its first check (queue 4 not idle at its segment end). With the
+backlog built from idle queues, that row and the fourteen service order rows whose tests
+changed (``age_round_robin``, ``urgent_backlog``, ``urgent_read_out``, ``urgent_pick_gap``,
+``fresh_first_fetch``, ``express_port_busy``, ``since_commit_stamp`` and the seven scan rows
+above) were run at commit e601602. Each was caught except ``since_commit_stamp``, which no
+longer applies because the age stamps moved into a register file and its line is gone. The
+same bug seeded at that register file's write data (``stamp`` for ``cm_since``) was built by
+hand at the same commit and caught by age_since.
 
 ``make icarus`` runs the unit in Icarus with idle inputs and fails if any control output is
 unknown after reset.
