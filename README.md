@@ -47,24 +47,20 @@ Outside CI:
 
 ## Status
 
-Version 1.3 is commit aa6955a for the RTL of the release run, and commit c6948e0 for
-the RTL at the head, which differs in how the packer writer indexes its age order, so
-that Icarus can run the four-state test, and in one comment. It serves an idle queue's SDRAM requests as express,
-oldest first, at the packers, the reassemblers and the SDRAM controllers, which brings the
-overload probes from 23 of 600 over 20 us (29.42 us at worst) to none at the cases' own seeds.
-The idle-queue latency is still not met at every alignment (known issues). `make release` ran
-from a fresh clone of aa6955a with an empty build folder from 03:16, and every step except
-place and route had ended when these records were written: `make sim-4state` failed in Icarus on the packer's variable indices,
-which c6948e0 mends (there it passes), and `make ooc-all` failed because `tm_sdram_ctrl` met
-clk_sdram out of context on two of four seeds. Place and route was still in router1 on all four seeds at 05:26
-(12,221 arcs left to route on the committed seed 3 after 71 minutes of routing), so 1.3 has no
-full-size timing yet, and the place-and-route rows below are those of release 1.2 (run 11,
-commit 8cee685), whose design had 6,268 fewer LUT4. Every figure below comes from that
-run unless the row names another: run 12 (`runs/fullsize/12_release_1_3.md`) for place and
-route, and the aa6955a section of `runs/release_verification.md` for the rest. `.ci/run` passed
-from a clean clone of c6948e0 (`env -i`, HOME set to a folder that does not exist) in 12 min
-27 s beside the release run, with 88 of 88 cases, the nine unit testbenches, the board-top smoke
-case and 4 planted faults caught.
+Version 1.4 is commit 94e1bce for the RTL, constraints and flow of its full-size run (run 13,
+`runs/fullsize/13_release_1_4.md`); the head differs from it only in tests and documents. It
+finds an idle queue's oldest express requests with one age scan per packer and reassembler in
+place of 1.3's order matrices (52,685 LUT4 against 56,398), keeps a fresh queue's first block
+in one write, sends a long first frame's partial beat with its last burst, and marks a
+reassembler queue idle on a segment boundary. Over 13,800 latency probes at 23 seeds, 2 took
+more than 20 us (21.05 and 20.25 us), against 12 probes up to 31.04 us on 1.3's RTL, so the
+latency target is still not met at every alignment (known issues). `make pnr bitstream` ran
+from a fresh clone of 94e1bce: every clock and hold met on all four seeds, crossings and
+interfaces pass, the bitstream packs. The rest of `make release` was not run on 1.4; the rows
+below that name aa6955a are release 1.3's figures (run 12, `runs/release_verification.md`),
+for RTL that differs in the express service only. On 94e1bce's RTL the 88 CI cases passed
+(`tb/run_tests.py`, one case with a changed precondition, see `doc/verification.rst`) and the
+unit testbenches pass at head.
 
 | Target | Figure | Met | Run, commit |
 |---|---|---|---|
@@ -77,7 +73,7 @@ case and 4 planted faults caught.
 | Shaped backlog pauses its ingress port, no loss | queue 17 at 99.99 Mb/s for 100 set, the other queue of that port 4.05 Mb/s, none lost | yes | `full_shape_backlog`, aa6955a |
 | Shaping cases of the specification | 19 of 19 CI shaping cases and the monitor's self-test pass | yes | `make test`, aa6955a |
 | Scheduler size with shaping, at most a tenth over 1.0 (636 LUT4, 661 `TRELLIS_COMB`) | 698 LUT4, one DP16KD, 103.4 to 113.8 MHz against 67 | no, after three designs | `make ooc-tm_egress_sched`, aa6955a, `runs/closure/shaper_size.md` |
-| Latency of a 1,518-byte frame on an idle queue, 20 us | rest idle 8.04 to 8.31 us; rated load 600 probes, 18.86 us at worst (100 in CI: 19.85); overload 600 probes, 17.45 us at worst (100 in CI: 18.08); at seeds 1 to 3, 2 of 3,600 probes over 20 us, 20.42 at worst; derived bound under load 27.2 us | no: the derived bound and 2 probes at other seeds miss | `latency_*` cases, aa6955a, `runs/sdram_request_latency.md` |
+| Latency of a 1,518-byte frame on an idle queue, 20 us | rated load, 6,600 probes at 11 seeds: 20.25 us at worst; overload, 7,200 probes at 12 seeds: 21.05 us at worst; 2 of 13,800 over 20 us, means 10.2 to 11.0 us; derived bound under load 19.6 us, 22.1 us with a cut channel 1 read | no: 2 probes and the derived bound with a cut read miss | long probe cases on 94e1bce's RTL, `runs/sdram_request_latency.md` |
 | The same with the early flush disabled (not the reset setting) | six probes, 19.01 us at worst | yes | `latency_flush_limit`, aa6955a |
 | Corrupt header whose frame crosses a segment end, and skipped bytes | the skip ends without more traffic, the occupancy returns to 0 and the paused port gets its XON | yes | `hdr_corrupt_seg_cross*`, `occ_skip*`, aa6955a, `runs/reasm_skip_occupancy.md` |
 | Frame counts through a transmit reset in the gap | every whole good frame counted once over a sweep of 37 reset times | yes | `tx_reset_gap`, aa6955a, `runs/tx_count_sync_input.md` |
@@ -92,24 +88,24 @@ case and 4 planted faults caught.
 | Four-state run after reset | no unknown control output in 1,950 core cycles | yes at c6948e0; at aa6955a Icarus refused the packer's indices | `make sim-4state`, c6948e0 |
 | Smoke test on the synthesized netlist | passes | yes | `make synth-chip sim-netlist`, aa6955a |
 | Planted faults caught | 4 live rows caught (2 rows listed as gone) | yes | `make faults` in `.ci/run`, c6948e0 |
-| clk_core 50 MHz at full size | 66.76 MHz on committed seed 3, 66.64 on seed 4, 66.82 on seed 2, 66.64 on seed 1 | 1.2: yes | run 11, 8cee685 |
-| clk_sdram 125 MHz | 168.55, 151.86, 150.29, 163.61 MHz | 1.2: yes | run 11, 8cee685 |
-| clk_sdram_rd 125 MHz | I/O-cell capture only; the transfer into clk_sdram is bounded at every phase step (latest 1.72 ns against 5.50 to 7.50 ns) | 1.2: yes | run 11, 8cee685, `make cdc` at b41a2ca |
-| clk_tx, clk_tx90 125 MHz | clk_tx 159.34, 164.99, 155.79, 167.79 MHz; clk_tx90 223.41, 200.48, 213.40, 213.13 MHz | 1.2: yes | run 11, 8cee685 |
-| clk_rx0 to clk_rx3 125 MHz | seed 3: 143.06, 159.62, 164.42, 145.94; seed 4: 130.34, 155.50, 172.53, 148.83; seed 2: 160.72, 156.59, 164.28, 154.30; seed 1: 164.93, 164.10, 173.46, 141.06 MHz | 1.2: yes | run 11, 8cee685 |
-| clk_host 60 MHz | 163.13, 175.69, 158.03, 193.61 MHz | 1.2: yes | run 11, 8cee685 |
-| Hold at full size | no violation on any of the four seeds | 1.2: yes | run 11, 8cee685 |
-| Every clock on the committed seed and one other, all four reported | all four seeds meet every clock; router1 37 to 46 minutes per seed | 1.2: yes | run 11, 8cee685 |
-| Every crossing listed and bounded in routed delays | 2,343 crossings, 0 failures, every capture phase step from -4 to +4, 403 synchronizer inputs each from one flop, pad or PLL lock, on seed 3 | 1.2: yes | run 11, 8cee685, `make cdc` at b41a2ca |
-| External interface budgets with routed figures | every interface passes on seed 3 (SDRAM write data setup 0.83 ns at the least) | 1.2: yes | run 11, 8cee685, `make io-timing` |
-| Bitstream packs | `ecppack --compress` of seed 3 | 1.2: yes | run 11, 8cee685 |
-| LUTs, requirement's estimate 51,000 | 56,398 LUT4 from Yosys; 75,740 logic cells (90%) after packing, with carries and distributed RAM | no | run 12, aa6955a |
-| Block RAMs, estimate 146 | 145 of 208 (70%) | yes | run 12, aa6955a |
+| clk_core 50 MHz at full size | 57.64 MHz on committed seed 3, 57.08 on seed 1, 57.89 on seed 2, 56.12 on seed 4 | yes | run 13, 94e1bce |
+| clk_sdram 125 MHz | 160.62, 161.73, 151.24, 155.74 MHz | yes | run 13, 94e1bce |
+| clk_sdram_rd 125 MHz | I/O-cell capture only; the transfer into clk_sdram is bounded at every phase step (latest 1.82 ns against 5.50 to 7.50 ns) | yes | run 13, 94e1bce, `make cdc` |
+| clk_tx, clk_tx90 125 MHz | clk_tx 152.35, 147.17, 160.69, 153.75 MHz; clk_tx90 181.55, 211.86, 174.22, 180.05 MHz | yes | run 13, 94e1bce |
+| clk_rx0 to clk_rx3 125 MHz | seed 3: 163.16, 190.73, 144.72, 148.48; seed 1: 180.25, 166.06, 144.34, 159.85; seed 2: 165.34, 187.83, 144.57, 158.38; seed 4: 170.85, 191.94, 152.07, 149.70 MHz | yes | run 13, 94e1bce |
+| clk_host 60 MHz | 214.27, 209.25, 224.82, 224.37 MHz | yes | run 13, 94e1bce |
+| Hold at full size | no violation on any of the four seeds | yes | run 13, 94e1bce |
+| Every clock on the committed seed and one other, all four reported | all four seeds meet every clock; router1 54 to 65 minutes per seed | yes | run 13, 94e1bce |
+| Every crossing listed and bounded in routed delays | 2,342 crossings, 0 failures, every capture phase step from -4 to +4, 403 synchronizer inputs each from one flop, pad or PLL lock, on seed 3 | yes | run 13, 94e1bce |
+| External interface budgets with routed figures | every interface passes on seed 3 (SDRAM write data setup 0.74 ns at the least) | yes | run 13, 94e1bce |
+| Bitstream packs | `ecppack --compress` of seed 3 | yes | run 13, 94e1bce |
+| LUTs, requirement's estimate 51,000 | 52,685 LUT4 from Yosys (1.2: 50,130; 1.3: 56,398); 71,933 logic cells (86%) after packing | no | run 13, 94e1bce |
+| Block RAMs, estimate 146 | 145 of 208 (70%) | yes | run 13, 94e1bce |
 | Every port has its pin and I/O standard | 183 ports, checked | yes | `make pins-check` in `.ci/run`, c6948e0 |
-| Each unit out of context with a third of margin | every clock of every unit on four of four seeds except `tm_sdram_ctrl` clk_sdram on two of four (157.2, 168.3, 162.2, 169.5 MHz against 167) | no, clk_sdram of the SDRAM controller | `runs/ooc_units.md`, `make ooc-all` on aa6955a |
+| Each unit out of context with a third of margin | on aa6955a every clock of every unit on four of four seeds except `tm_sdram_ctrl` clk_sdram on two of four; on 94e1bce `tm_packer` 62.97 and 60.28 MHz against 67 (seeds 1, 2), `tm_reasm` 72.48 and 67.32 | no: SDRAM controller clk_sdram and the packer | `runs/ooc_units.md`, `make ooc-tm_packer ooc-tm_reasm` on 94e1bce |
 
-Release 1.2 (commit 8cee685) and its figures are in run 11 (`runs/fullsize/11_release_1_2.md`)
-and the 8cee685 section of `runs/release_verification.md`.
+Release 1.3 (aa6955a) is in run 12 and release 1.2 (8cee685) in run 11, with their sections of
+`runs/release_verification.md`.
 
 ## Known issues
 
@@ -133,11 +129,11 @@ Timing and size:
   are unchanged.
 - router2 diverges on this design at every density tried, and the static placer of nextpnr
   0.11 aborts (`assertion slot == nullptr`) when `syn/io_place.py` fixes the DQ registers.
-- The design fills 90% of the logic cells after packing (75,740 of 83,640) against the
-  requirement's 61%, and Yosys's LUT4 count (56,398) is over its 51,000. The express service
-  of 1.3 added 6,268 LUT4, most of it the order matrices of the packers and reassemblers, and
-  routing took longer than in run 11 (run 12). Carries and distributed RAM
-  (1,644 TRELLIS_DPR16X4, about six logic cells each) make the difference. Most units exceed
+- The design fills 86% of the logic cells after packing (71,933 of 83,640) against the
+  requirement's 61%, and Yosys's LUT4 count (52,685) is over its 51,000. The express service
+  costs 2,555 LUT4 against release 1.2; its first version of 1.3 with order matrices cost 6,369
+  and took the design to 90% (run 12). Carries and distributed RAM (1,656 TRELLIS_DPR16X4,
+  about six logic cells each) make the difference between the counts. Most units exceed
   their share of the table (`runs/ooc_units.md`). Nothing was cut to fit. Moving the widest
   FIFOs into block RAM brought the design to 77% but made routing slower, and was withdrawn
   (`runs/fullsize/07_bram_fifos.md`).
@@ -147,8 +143,14 @@ Timing and size:
   1.3 (157.2 and 162.2 MHz), so `make ooc-all` fails; in 1.2 it missed on one (156.5 MHz), on an
   engine path from `any_col` to the command register that neither release changed
   (`runs/ooc_units.md`). No change to that path has been tried.
-- In run 11 every seed meets every clock. The least margin is `clk_rx0` on seed 4 (130.34 MHz
-  of 125). The receive clocks' worst paths still run through MAC lane-enable logic placed 20 to
+- Out of context the write packer misses its 67 MHz on 94e1bce (62.97 and 60.28 MHz, seeds 1
+  and 2, against 76 to 82 for 1.2): the age and idle checks and the frame start decode run
+  through the stamp capture into the age scan's compare. Registering the capture gives 79.65
+  and 74.29 MHz out of context; that change was made after run 13 and is not in the tree, so
+  that the head keeps the placed RTL. At full size `clk_core` meets 50 MHz on all four seeds
+  with 12 to 16% of margin (run 13).
+- In run 13 every seed meets every clock. The least margin is `clk_core` on seed 4 (56.12 MHz
+  of 50); in run 11 it was `clk_rx0` on seed 4 (130.34 MHz of 125). The receive clocks' worst paths still run through MAC lane-enable logic placed 20 to
   40 columns from its MAC, as in run 10, where seed 1 missed `clk_rx2` by 0.38 ns
   (`runs/fullsize/11_release_1_2.md`).
 
@@ -181,6 +183,10 @@ Function and verification:
   The reassembler unit test `age_since_rev` shows the first and is a listed failure there:
   with stamps in the reverse order of the commits the reads go 7, 12 and 3 rather than 7, 3
   and 12, the read of 12 handed over 6 cycles after that of 7.
+- A reassembler queue is marked idle only at a fetch turn, so a queue's first frame after a
+  reset, before any fetch turn, is not fresh and is served as backlog (a probe of the unit
+  testbench); its later frames are. Under load the first frame of each queue after a reset can
+  therefore miss the 20 us.
 - A block-aligned fetch with exactly 32 beats left to a committed frame end does not end the
   queue's fresh state, so the queue stays express until a further empty fetch (70 cycles in a
   probe of the unit testbench), and in that window its channel can flag a backlog read in its
