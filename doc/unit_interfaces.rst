@@ -162,8 +162,19 @@ every other request. Age is measured with one free-running counter, ``stamp``, i
 It is ``AGE_W`` = 8 bits wide, steps once every ``AGE_TICK`` = 16 ``clk_core`` cycles (0.32 us),
 and is cleared by the core reset. A queue records ``stamp`` in its age stamp (``since``) when it
 becomes express, and its wait is ``stamp`` - ``since`` modulo 256, so a larger wait is older. A
-wait wraps after 81.92 us. The wait only orders the service and no data depend on it, so a
-wrapped wait changes the order and nothing else.
+wait that reaches 128 steps (40.96 us) reads as 255 until the queue takes a new stamp, so it
+never wraps round. The wait only orders the service and no data depend on it.
+
+Each packer and reassembler finds its oldest queues with an age scan (``tm_age_scan``), which
+visits one queue per cycle in the order 0 to 15 and publishes the oldest member of each of its
+sets at the end of a sweep. Ties go to the lower queue number. The visit counters and ``stamp``
+all start at the core reset, so every sweep lies within one stamp step and the queues that took
+one stamp tie. The published results hold for
+the next 16 cycles. A queue that changes just after its visit is seen at its next visit, 16
+cycles later, and that sweep publishes up to 15 cycles after it, so with the output register an
+order or a wait can lag the queue state by up to 33 cycles, about two stamp steps. A hint names
+the oldest queue of the last sweep until the next sweep ends, so a pick made after that queue
+has been taken, within the same sweep, falls to the round robin.
 
 ==================== ============ ============== ===========================================
 Signal               From         To             Meaning
@@ -172,12 +183,12 @@ Signal               From         To             Meaning
                                   reassemblers
 ``wr_urgent[c]``     packer       controller *c* an express burst for channel *c* waits or has
                                                  not been performed
-``wr_wait[c]``       packer       controller *c* wait of the oldest of those bursts, valid with
-                                                 ``wr_urgent[c]``
+``wr_wait[c]``       packer       controller *c* wait of the oldest of those bursts in the
+                                                 last sweep, valid with ``wr_urgent[c]``
 ``rd_urgent[c]``     reassembler  controller *c* an express queue wants to fetch on channel *c*,
                                                  or its read there has not arrived
-``rd_wait[c]``       reassembler  controller *c* wait of the queue among those that became
-                                                 fresh first
+``rd_wait[c]``       reassembler  controller *c* wait of the oldest of those queues in
+                                                 the last sweep
 ``rd_taken[s]``      controller   reassembler    one-cycle pulse for each read of side *s*
                                   *s*            that the controller grants
 ``cm_since``         packer       reassembler    age stamp carried with each commit

@@ -85,7 +85,11 @@ reads of idle queues go first, oldest first, as the next section describes.
 Service order
 -------------
 
-A queue whose committed data had all been fetched when a commit arrives becomes fresh. It stays
+A queue whose committed data had all been fetched when a commit arrives becomes fresh. The
+engine marks a queue idle when a fetch turn finds nothing to fetch, either no whole committed
+beat left in its current segment or its fetch position at the committed position. The second
+case covers data that ends exactly on a segment boundary, where the fetch position already lies
+in the next segment, which has no pointer until more data is committed. It stays
 fresh until a fetch reaches a committed frame end, that is until a burst that is not cut short
 by the channel 1 credit ends at a committed position that the packer marked with ``cm_frame``,
 or a fetch turn finds everything fetched up to such a position. Every read of an idle queue's
@@ -95,24 +99,26 @@ waiting (registered, a cycle late). A frame behind a busy port gains nothing by 
 and the reads of a backlogged port would otherwise keep an old stamp and pass every new frame.
 
 When a commit makes a queue fresh, the queue takes the commit's ``cm_since`` as its age stamp
-(:doc:`packer` gives what it carries), and an order matrix over the 16 queues records that it
-became fresh after every other queue. One commit arrives per cycle, so no two queues become
-fresh together. The oldest express queue that could fetch on each channel is found in the matrix
-and registered as a hint. The fetch pick takes the older of the hints that are still
-candidates, and otherwise the round robin picks among the express candidates, then among all
-candidates. For example, with channel 0 stalled and a backlog read waiting in its request
-register, single-read frames commit on idle queues 12, 3 and 7 in that order. Once the
-channel runs, the held read goes first, then the reads of 12, 3 and 7 in that order whatever
-the round robin's position, and then the backlog.
+(:doc:`packer` gives what it carries). The age scan of :doc:`../unit_interfaces` visits one queue
+per cycle from its own counter and keeps four sets: for each channel the express queues that
+could fetch there (sets 0 and 1), and the urgent set of that channel described below (sets 2
+and 3). The oldest member of sets 0 and 1 is registered as a hint for each channel, with a flag
+that says whether the channel 0 hint has the larger or equal wait. The fetch pick takes the
+older of the hints that are still candidates, and otherwise the round robin picks among the
+express candidates, then among all candidates. For example, with channel 0 stalled and a
+backlog read waiting in its request register, single-read frames commit on idle queues 12, 3
+and 7 with stamps in that order. Once the channel runs, the held read goes first, then the
+reads of 12, 3 and 7 in that order whatever the round robin's position, and then the backlog.
+The order follows the stamps, so a commit whose ``cm_since`` is older than those before it is
+served first.
 
 Each channel reports ``rd_urgent`` while an express queue wants to fetch on it (or is in the
 fetch stage) and has no read out there, or an express queue's read on it has not yet arrived. A
 read counts until its arrival is processed, where the queue asks to fetch again, so the flag
-has no gap during a fresh frame. ``rd_wait`` is the wait (the stamp less the age stamp) of the
-queue in that set that became fresh first. Both are registered, and a channel whose copy of
-``ch_up`` is low reports nothing. The matrix follows the order of the commits, and ``cm_since``
-can be older than its commit, so the queue that became fresh first does not always hold the
-largest wait.
+has no gap during a fresh frame. ``rd_urgent`` is registered from that set. ``rd_wait`` is the
+wait (the stamp less the age stamp) of the set's oldest member in the last sweep, registered,
+and 0 when the sweep found the set empty. A channel whose copy of ``ch_up`` is low reports
+nothing.
 
 A channel takes a new read into its request register only while the register is empty and the
 controller has granted every read handed over on that channel (``rd_valid`` with ``rd_ready``),
@@ -336,12 +342,12 @@ regs           register readout in mid traffic and fetching disabled by register
 mixed          corruption, channel drops and stalls together, on both sides
 chdrop_held    sixteen drops while reads wait up to 120 cycles for their grant, and reads taken
                while a channel is down
-age            after the random traffic, backlog reads of queues 0 to 2 held behind stalled
-               channels, then one-read fresh frames on queues 12, 3 and 7, three stamp steps
-               apart. The held read must go first, then 12, 3 and 7, ``rd_urgent`` must be low
-               with backlog only, and ``rd_wait`` must lie within the fresh queues' waits. Then
-               a 1,518-byte fresh frame on queue 9 must keep each channel urgent while one of
-               its reads is out
+age            after the random traffic, the held backlog of queues 0 to 2 described below, then
+               one-read fresh frames on queues 12, 3 and 7, three stamp steps apart. The held
+               read must go first, then 12, 3 and 7, ``rd_urgent`` must be low with backlog
+               only, and ``rd_wait`` must lie within the fresh queues' waits, allowing 33 cycles
+               of lag. Then a 1,518-byte fresh frame on queue 9 must keep each channel urgent
+               while one of its reads is out
 age_span       a fresh 95-beat frame on queue 10 from a block start, committed whole before its
                first fetch. Each read must be loaded as express, and ``rd_urgent`` must stay
                high until the read that reaches the frame end has arrived, then fall
@@ -349,14 +355,41 @@ age_port       a fresh frame on queue 5 while port 0 has a frame of queue 6 wait
                while port 0 sends one. ``rd_urgent`` must stay low and the read must follow
                backlog queues 1 and 2 in round-robin order. Once the port is idle with nothing
                waiting, ``rd_urgent[0]`` must rise and the read go next after the held one
-age_since      as age, with ``cm_since`` 6, 4 and 1 stamp steps before the commits. ``rd_wait``
-               must equal the stamp less the oldest ``cm_since`` (one less for two cycles after
-               a step)
+age_since      as age, with ``cm_since`` 6, 4 and 1 stamp steps before the commits, each commit
+               made in the cycle after the age scan visits its queue, so that the scan takes
+               it a sweep late. In every cycle ``rd_wait`` must equal the stamp less the oldest
+               ``cm_since`` of one of the last 33 cycles
 age_since_rev  as age_since with ``cm_since`` 0, 6 and 12 steps before the commits, so that
-               their order is the reverse of the commit order. Known failure (XFAIL): the age
-               order follows the order in which queues became fresh, so the reads go 12, 3 and 7
-               and ``rd_wait`` is queue 12's wait, 3 to 6 steps short of the oldest
+               their order is the reverse of the commit order. The reads must go 7, 3 and 12,
+               and ``rd_wait`` must be queue 7's wait. Known failure (XFAIL): the reads go 7,
+               12 and 3. Once 7 is picked, the hint still names it until the next sweep ends,
+               so the round robin picks 12, whose read is handed over 6 cycles after 7's
+age_saturate   one-read fresh frame on queue 12 with ``cm_since`` 100 steps before its commit,
+               held behind the backlog for 210 steps. ``rd_wait`` must follow the wait as
+               in age_since, reading 255 from 128 steps on and still after 256 steps, when the
+               8-bit wait is small again. It must be 0 within 33 cycles of ``rd_urgent`` falling
+               after the read, and the queue's next fresh frame, with a new ``cm_since``, must
+               show its new wait
+idle_seg_end   queue 4, then queue 13, padded so that its committed data ends exactly at a
+               segment end, must be idle once all of it is fetched. Its next frame, 76 bytes
+               behind the held backlog, must be fresh and express, ``rd_urgent[0]`` must stay
+               high with ``rd_wait[0]`` within its wait (33 cycles of lag) until the read has
+               arrived, and the read must go next after the held one
 ============== ==================================================================================
+
+The service order tests build their backlog from idle queues. Queues 0 to 2 are padded so that
+their committed data ends exactly at a segment end, and each must then be idle. With both
+channels stalled, each gets a 76-byte frame, which is fresh. Its read is loaded on channel 0
+and reaches the committed frame end, which ends the fresh state, and two 1,518-byte frames are
+committed behind it while that read still waits in the request register. These frames are
+backlog because they are committed before a fetch turn can find the queue idle. Channel 0 then
+lets reads through one at a time until the next queue's first read is loaded, and at the end
+until a read of queue 0 is held, so that the round robin takes queues 1 and 2 after it. None of
+the three queues may then be fresh or idle, and the tests other than age_port wait until port 0
+has sent the three short frames.
+
+The lag of 33 cycles allowed above is the one that :doc:`../unit_interfaces` derives for the
+age scan and the ``rd_wait`` register.
 
 The testbench takes each skip's target from the engine and accepts it only if it is the next
 segment's first header or a packet end after the bad header, in the same segment or at its end,
@@ -369,6 +402,31 @@ that the dequeue reports (length plus 4) and skip reports of each queue add up t
 written to it. ``make mutants`` builds the testbench on each seeded bug listed in
 ``mutants.txt`` and fails unless each is caught. A bug that breaks a check made both by the flags and by the acting stage is seeded in
 both places, since either one alone is masked by the other.
+
+Seven rows seed the service order in the age scan and its use: the scan's compare reversed
+(``scan_reversed``), its saturation removed or kept only while the 8-bit wait is 128 or more
+(``saturation_removed``, ``saturation_unheld``), the running wait of an empty set left
+uncleared (``empty_wait_stale``), the restamp input tied off (``restamp_unconnected``), the hint
+never loaded (``hint_ignored``) and ``rd_wait`` taken from the fetch sets
+(``wait_fetch_set``). A gap in the urgent set while a queue is in the fetch stage
+(``urgent_pick_gap``) no longer shows in age, because the scan reports the other fresh queues'
+waits through it, and age_span catches it. Reversing the flag that chooses between the two
+channels' hints was tried and caught by none of age, age_since, age_saturate, age_span,
+age_port, random, mixed and light, since every service order test fetches its fresh queues on
+one channel, so it is not covered. Every row was caught at commit 27810a9. The eight rows
+named above and ``since_commit_stamp`` were run at that commit, the others at 6f7e19f, whose
+testbench differs only in the timing of the age_since commits.
+
+``idle_segment_end`` takes the fetch position at the committed position out of the idle rule,
+so that a queue whose data ends at a segment end is never idle, as in the engine before the
+fix. idle_seg_end catches it at its first check (queue 4 not idle at its segment end). With the
+backlog built from idle queues, that row and the fourteen service order rows whose tests
+changed (``age_round_robin``, ``urgent_backlog``, ``urgent_read_out``, ``urgent_pick_gap``,
+``fresh_first_fetch``, ``express_port_busy``, ``since_commit_stamp`` and the seven scan rows
+above) were run at commit e601602. Each was caught except ``since_commit_stamp``, which no
+longer applies because the age stamps moved into a register file and its line is gone. The
+same bug seeded at that register file's write data (``stamp`` for ``cm_since``) was built by
+hand at the same commit and caught by age_since.
 
 ``make icarus`` runs the unit in Icarus with idle inputs and fails if any control output is
 unknown after reset.

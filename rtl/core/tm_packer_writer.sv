@@ -5,8 +5,8 @@
 // the engine reads the beats from the ring, or from the residue file for a beat that is
 // still partial, into its data FIFO. Performed writes retire in byte order per queue,
 // which advances the committed position and returns staging credit. Idle-queue first
-// bursts and aged residues are express: they are picked oldest first by the stamp taken when
-// the queue became express, and each channel reports its oldest express wait to the front.
+// bursts and aged residues are express: an age scan picks them oldest first by the stamp
+// taken when the queue became express, and each channel reports its oldest express wait.
 module tm_packer_writer
   import tm_pkg::*;
   import tm_packer_pkg::*;
@@ -73,8 +73,10 @@ module tm_packer_writer
   logic  [NQ_SIDE-1:0]             long_end;   // residue ends a frame of LONG_FRAME bytes or more
   logic  [NQ_SIDE-1:0]             frame_open; // staged up to a sop but not yet to its eop
   logic  [NQ_SIDE-1:0]             idle;       // no input for the flush time
-  logic  [NQ_SIDE-1:0][AGE_W-1:0]  since;      // stamp when the queue became express
+  logic  [NQ_SIDE-1:0]             end_last;   // nothing staged after the last frame end
   logic  [NQ_SIDE-1:0]             express_held;
+  logic  [AGE_W-1:0]               scan_since; // since of the queue the age scan visits
+  logic  [AGE_W-1:0]               cm_stamp;   // since of the queue that commits
 
   logic  [NQ_SIDE-1:0]             has_full;
   logic  [NQ_SIDE-1:0]             residue_waiting;
@@ -82,6 +84,7 @@ module tm_packer_writer
   logic  [NQ_SIDE-1:0]             aged_residue;
   logic  [NQ_SIDE-1:0]             first;
   logic  [NQ_SIDE-1:0]             idle_residue;
+  logic  [NQ_SIDE-1:0]             tail;
 
   // sending a burst: pick (a), size (b), fire (c)
   logic                            b_valid;
@@ -105,6 +108,7 @@ module tm_packer_writer
     assign first[q]           = fresh[q] && has_full[q]
                                 && (fresh_eop[q] || (staged_pos[q][LPOS_W-1:9] != sent_pos[q][LPOS_W-1:9]));
     assign idle_residue[q]    = idle[q] && residue_waiting[q];
+    assign tail[q]            = fresh_eop[q] && long_end[q] && end_last[q];
   end
 
   function automatic logic [LQID_W-1:0] lowest(input logic [NQ_SIDE-1:0] vec);
@@ -130,6 +134,7 @@ module tm_packer_writer
   logic [NQ_SIDE-1:0]      candidate_first;
   logic [NQ_SIDE-1:0]      candidate_full;
   logic [NQ_SIDE-1:0]      candidate_idle;
+  logic [NQ_SIDE-1:0]      candidate_tail;       // first frame's end staged, nothing after it
   logic [NQ_SIDE-1:0]      next_busy;
   logic [NQ_SIDE-1:0]      b_busy;
   logic [1:0][NQ_SIDE-1:0] base;
@@ -180,13 +185,15 @@ module tm_packer_writer
       candidate_first <= '0;
       candidate_full  <= '0;
       candidate_idle  <= '0;
+      candidate_tail  <= '0;
     end else begin
       candidate_free  <= free_now & ~{next_busy, next_busy};
       candidate_lost  <= lost_now & ~{next_busy, next_busy};
       candidate_aged  <= aged_residue;
       candidate_first <= first;
-      candidate_full  <= has_full;
+      candidate_full  <= has_full & ~(fresh & ~first);
       candidate_idle  <= idle_residue;
+      candidate_tail  <= tail;
     end
   end
 
@@ -283,12 +290,17 @@ module tm_packer_writer
   logic               fire;
   logic               fire_new;
 
-  // A fresh queue's burst taken in the full-beat class is express as well. Its flag is
+  // A fresh queue's burst taken in the residue class is express as well. Its flag is
   // looked up here rather than at the pick, which is the longest path of the writer.
   assign b_express  = b_urgent || (!b_resend && fresh[b_qid]);
 
   assign new_lo     = {beat_of(sent_pos[b_qid]), 4'd0};
-  assign new_target = b_with_residue ? staged_pos[b_qid] : {beat_of(staged_pos[b_qid]), 4'd0};
+  // The last burst of an idle queue's long first frame takes the frame's partial last beat
+  // along, so the frame commits whole with that write rather than after a second write of its
+  // residue. The flag is a cycle old, and a frame staged in between only makes the burst flush
+  // that frame's partial beat early.
+  assign new_target = (b_with_residue || candidate_tail[b_qid]) ? staged_pos[b_qid]
+                                                                : {beat_of(staged_pos[b_qid]), 4'd0};
   assign new_span   = new_target - new_lo;
   assign new_room   = 10'd512 - {1'b0, new_lo[8:4], 4'd0};
   assign new_len    = (new_span < LPOS_W'(new_room)) ? new_span[9:0] : new_room;
@@ -639,7 +651,7 @@ module tm_packer_writer
         cm_qid             <= c1_qid;
         cm_pos             <= cm_next;
         cm_frame           <= !frame_open[c1_qid] && (cm_next[LPOS_W-1:0] == staged_pos[c1_qid]);
-        cm_since           <= express_held[c1_qid] ? since[c1_qid] : stamp;
+        cm_since           <= express_held[c1_qid] ? cm_stamp : stamp;
         cr_qid             <= c1_qid;
         cr_beats           <= BURST_W'(freed);
       end
@@ -657,7 +669,10 @@ module tm_packer_writer
   logic              idle_time;
   logic [LPOS_W-1:0] frame_start;
   logic              long_frame;
-  logic [NQ_SIDE-1:0] capture;     // queue becomes express, takes the stamp
+  logic [NQ_SIDE-1:0] capture;     // queue takes the stamp
+  logic [NQ_SIDE-1:0] start_cap;   // its first frame after an idle spell starts
+  logic [NQ_SIDE-1:0] aged_cap;    // its residue ages outside an express frame
+  logic [NQ_SIDE-1:0] fresh_tail;  // nothing staged after the end of its first frame
 
   // The residue that ends a long frame ages at the flush time once its queue is idle, so
   // an idle queue's 1,518-byte frame does not wait for the flush limit under load. Short
@@ -726,11 +741,11 @@ module tm_packer_writer
     assign staged_here = staged.valid && (staged.qid == LQID_W'(q));
     assign scan_here   = scan_q == LQID_W'(q);
 
-    // A residue that ages on a queue already express keeps the older stamp.
-    assign capture[q] = (staged_here && !has_full[q] && (slot[q][0] == SLOT_FREE)
-                         && (slot[q][1] == SLOT_FREE) && !in_send[q] && !fresh[q])
-                        || (scan_here && aged_scan && !aged[q] && !(staged_here && restart)
-                            && !express_held[q]);
+    // The residue of an idle queue's first frame keeps the frame's stamp.
+    assign start_cap[q] = staged_here && !has_full[q] && (slot[q][0] == SLOT_FREE)
+                          && (slot[q][1] == SLOT_FREE) && !in_send[q] && !fresh[q];
+    assign aged_cap[q]  = scan_here && aged_scan && !aged[q] && !(staged_here && restart)
+                          && !express_held[q] && !fresh_tail[q];
 
     for (genvar c = 0; c < 2; c++) begin : g_slot
       always_ff @(posedge clk or negedge rst_n) begin
@@ -761,6 +776,8 @@ module tm_packer_writer
         aged[q]      <= 1'b0;
         long_end[q]  <= 1'b0;
         idle[q]      <= 1'b0;
+        end_last[q]  <= 1'b0;
+        fresh_tail[q] <= 1'b0;
       end else begin
         if (fire_new && (c_qid == LQID_W'(q))) begin
           sent_pos[q] <= c_request.hi;
@@ -795,48 +812,52 @@ module tm_packer_writer
           idle[q] <= 1'b0;
         else if (scan_here)
           idle[q] <= idle_scan;
+
+        if (staged_here)
+          end_last[q] <= staged.eop;
+
+        if (staged_here)
+          fresh_tail[q] <= staged.eop && (fresh[q] || start_cap[q]);
       end
     end
   end
 
   // age stamps and age order
-  // The order matrix refines the stamps: a queue that became express later is younger even
-  // within one stamp step. Only the upper triangle is kept.
-  // Flat vectors with computed indices, because Icarus refuses a variable index into a
-  // two-dimensional packed array, which the four-state run needs.
-  logic [NQ_SIDE*NQ_SIDE-1:0]      ahead;       // [{i, j}], i < j: queue i became express first
-  logic [2*NQ_SIDE-1:0]            slot_urgent; // [{q, c}]
-  logic [2*NQ_SIDE-1:0]            urgent_sent; // [{q, c}]
+  logic [2*NQ_SIDE-1:0]    slot_urgent; // [{q, c}]
+  logic [2*NQ_SIDE-1:0]    urgent_sent; // [{q, c}]
+  logic [1:0][NQ_SIDE-1:0] urgent_set;
+  logic [3:0]              scan_found;
+  logic [3:0][LQID_W-1:0]  scan_oldest;
+  logic [3:0][AGE_W-1:0]   scan_wait;
 
-  function automatic logic older(input int i, input int j);
-    return (i < j) ? ahead[{LQID_W'(i), LQID_W'(j)}] : !ahead[{LQID_W'(j), LQID_W'(i)}];
-  endfunction
+  // A queue takes the stamp when its first frame after an idle spell starts, and when its
+  // residue ages outside an express frame. Both write the same stamp, so the register files
+  // have one write port, and an aged residue that meets a frame start in the same cycle keeps
+  // the queue's last stamp, which is older than its bytes.
+  logic             start_any;
+  logic [LQID_W-1:0] since_waddr;
 
-  function automatic logic [NQ_SIDE-1:0] oldest(input logic [NQ_SIDE-1:0] set);
-    logic [NQ_SIDE-1:0] one;
-    for (int q = 0; q < NQ_SIDE; q++) begin
-      one[q] = set[q];
-      for (int k = 0; k < NQ_SIDE; k++)
-        if ((k != q) && set[k] && !older(q, k))
-          one[q] = 1'b0;
-    end
-    return one;
-  endfunction
+  assign start_any   = start_cap != '0;
+  assign since_waddr = start_any ? staged.qid : scan_q;
+  assign capture     = start_any ? start_cap : aged_cap;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      since  <= '0;
-      ahead  <= '0;
-    end else begin
-      for (int i = 0; i < NQ_SIDE; i++) begin
-        if (capture[i])
-          since[i] <= stamp;
-        for (int j = i + 1; j < NQ_SIDE; j++)
-          if (capture[i] || capture[j])
-            ahead[{LQID_W'(i), LQID_W'(j)}] <= !capture[i] || capture[j];
-      end
-    end
-  end
+  tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(AGE_W)) u_since_scan (
+    .wclk  (clk),
+    .we    (capture != '0),
+    .waddr (since_waddr),
+    .wdata (stamp),
+    .raddr (scan_q),
+    .rdata (scan_since)
+  );
+
+  tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(AGE_W)) u_since_commit (
+    .wclk  (clk),
+    .we    (capture != '0),
+    .waddr (since_waddr),
+    .wdata (stamp),
+    .raddr (c1_qid),
+    .rdata (cm_stamp)
+  );
 
   for (genvar q = 0; q < NQ_SIDE; q++) begin : g_age
     assign urgent_sent[2 * q +: 2] = slot_urgent[2 * q +: 2] & {slot[q][1] == SLOT_SENT, slot[q][0] == SLOT_SENT};
@@ -850,21 +871,36 @@ module tm_packer_writer
       slot_urgent[{c_qid, c_chan}] <= c_urgent;
   end
 
-  // oldest first burst per channel, a pick hint one cycle late
+  // Sets 0 and 1 are the first bursts free to go on each channel, whose oldest is the pick
+  // hint. Sets 2 and 3 are the urgent bursts of each channel, whose oldest wait goes to the
+  // front.
+  tm_age_scan #(.N(NQ_SIDE), .NSET(4)) u_scan (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .stamp        (stamp),
+    .restamp      (capture),
+    .visit        (scan_q),
+    .visit_since  (scan_since),
+    .visit_member ({urgent_set[1][scan_q], urgent_set[0][scan_q],
+                    candidate_free[1][scan_q] && candidate_first[scan_q],
+                    candidate_free[0][scan_q] && candidate_first[scan_q]}),
+    .found        (scan_found),
+    .oldest       (scan_oldest),
+    .oldest_wait  (scan_wait)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       hint <= '0;
     else
       for (int c = 0; c < 2; c++)
-        hint[c] <= oldest(candidate_free[c] & candidate_first);
+        hint[c] <= scan_found[c] ? (NQ_SIDE'(1) << scan_oldest[c]) : '0;
   end
 
   // urgent flag and oldest wait per channel
   // An express burst counts from its candidate vector through pick, size and fire, and in
-  // its slot until the controller reports it performed. The set is registered, then its
-  // oldest member's wait, so both outputs follow the state by two cycles.
-  logic [1:0][NQ_SIDE-1:0] urgent_set;
-
+  // its slot until the controller reports it performed. The flag follows the state by two
+  // cycles, and the wait is that of the last sweep.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       urgent_set <= '0;
@@ -873,8 +909,6 @@ module tm_packer_writer
     end else begin
       for (int c = 0; c < 2; c++) begin
         logic [NQ_SIDE-1:0] set;
-        logic [NQ_SIDE-1:0] one;
-        logic [AGE_W-1:0]   oldest_since;
 
         set = base[c] & (candidate_aged | candidate_first);
         for (int q = 0; q < NQ_SIDE; q++)
@@ -885,17 +919,13 @@ module tm_packer_writer
           set[c_qid] = 1'b1;
         urgent_set[c] <= ch_up[c] ? set : '0;
 
-        one          = oldest(urgent_set[c]);
-        oldest_since = '0;
-        for (int q = 0; q < NQ_SIDE; q++)
-          oldest_since = oldest_since | (one[q] ? since[q] : '0);
         wr_urgent[c] <= urgent_set[c] != '0;
-        wr_wait[c]   <= stamp - oldest_since;
+        wr_wait[c]   <= scan_wait[c + 2];
       end
     end
   end
 
   logic unused;
-  assign unused = ^{stage_rvalid, arb_any};
+  assign unused = ^{stage_rvalid, arb_any, scan_found[3:2], scan_oldest[3:2]};
 
 endmodule

@@ -174,7 +174,7 @@ module tm_reasm_engine
   logic [NQL-1:0]      fresh;          // idle queue's first frame, until fetched to its end
   logic [NQL-1:0]      express;        // fresh, and its egress port quiet
   logic [1:0]          port_quiet;
-  logic [NQL-1:0][AGE_W-1:0] since;
+  logic [AGE_W-1:0]    visit_since;    // age stamp of the queue the age scan visits
   logic [NQL-1:0]      since_set;
   logic [NQL-1:0]      idle;
   logic [NQL-1:0]      want_parse;
@@ -722,8 +722,10 @@ module tm_reasm_engine
       // the long burst calculation.
       OP_FETCH: begin
         row_we = 1'b1;
+        // A queue whose committed data ends on a segment boundary has its fetch position at
+        // the next segment, which has no pointer yet, so it is idle without being in_cur.
         if (!plan_go) begin
-          idle_set    = k1.in_cur && k1.full_zero;
+          idle_set    = (k1.in_cur && k1.full_zero) || (k1.fetch_at_commit && !r.skipping);
           fresh_clear = k1.frame_end && k1.fetch_at_commit;
         end else if (!fetch_ok) begin
           fetch_hint = 1'b1;
@@ -1007,7 +1009,6 @@ module tm_reasm_engine
       want_fetch <= '0;
       want_ch    <= '0;
       fresh      <= '0;
-      since      <= '0;
       idle       <= '0;
       want_parse <= '0;
       want_rl    <= '0;
@@ -1036,9 +1037,6 @@ module tm_reasm_engine
           fresh[q] <= 1'b1;
         else if (op_hit[q] && fresh_clear)
           fresh[q] <= 1'b0;
-
-        if (since_set[q])
-          since[q] <= cm_since;
 
         if (cm_hit[q])
           idle[q] <= 1'b0;
@@ -1237,62 +1235,61 @@ module tm_reasm_engine
   end
 
   // age order
-  logic [NQL-1:0][AGE_W-1:0] wait_q;
-  logic [NQL-1:0]            older [NQL];   // queues that became fresh before queue q
   logic [NQL-1:0]            fetch_now;
   logic [NQL-1:0]            on_chan [2];
   logic [NQL-1:0]            fetch_mask [2];
   logic [NQL-1:0]            urgent_mask [2];
   logic [NQL-1:0]            read_urgent [2];
-  logic [NQL-1:0]            oldest_fetch [2];
-  logic [NQL-1:0]            oldest_both;
-  logic [NQL-1:0]            oldest_urgent [2];
-  logic [1:0][LQID_W-1:0]    oldest_q;
-  logic [1:0][AGE_W-1:0]     oldest_wait;
+  logic [LQID_W-1:0]         visit;
+  logic [3:0]                scan_found;
+  logic [3:0][LQID_W-1:0]    scan_oldest;
+  logic [3:0][AGE_W-1:0]     scan_wait;
 
-  // The order in which queues became fresh is kept as a matrix, so the oldest queue of a set
-  // is the one with no older queue in the set, found without comparing waits. A queue takes
-  // its stamp from the commit, so the matrix can rank two queues against their stamps when the
-  // later commit carries the older stamp. The order is a hint and the wait reported is that
-  // of the queue the matrix ranks oldest.
-  function automatic logic [NQL-1:0] oldest_of(input logic [NQL-1:0] set);
-    logic [NQL-1:0] hot;
-    for (int q = 0; q < NQL; q++)
-      hot[q] = set[q] && ((set & older[q]) == '0);
-    return hot;
-  endfunction
-
-  // The oldest fresh queue that could fetch on each channel is found a cycle ahead of the
-  // pick and taken there only while it is still a candidate, to keep the age order off the
-  // pick path. A queue between its pick and the read it loads has neither want_fetch nor
-  // busy, so it is held in the urgent set by the fetch in stage 2. A read counts until its
-  // arrival is processed, where the queue asks to fetch again, so a frame leaves no gap.
+  // A queue between its pick and the read it loads has neither want_fetch nor busy, so it is
+  // held in the urgent set by the fetch in stage 2. A read counts until its arrival is
+  // processed, where the queue asks to fetch again, so a frame leaves no gap.
   always_comb begin
     for (int q = 0; q < NQL; q++) begin
       since_set[q] = cm_hit[q] && idle[q] && !fresh[q];
       fetch_now[q] = (op == OP_FETCH) && op_hit[q];
     end
     for (int c = 0; c < 2; c++) begin
-      on_chan[c]       = c[0] ? want_ch : ~want_ch;
-      fetch_mask[c]    = fetch_enable ? (express & want_fetch & ~busy[c] & on_chan[c]) : '0;
-      urgent_mask[c]   = (express & (want_fetch | fetch_now) & ~busy[c] & on_chan[c])
-                         | (read_urgent[c] & busy[c]);
-      oldest_fetch[c]  = oldest_of(fetch_mask[c]);
-      oldest_urgent[c] = oldest_of(urgent_mask[c]);
-      oldest_q[c]      = '0;
-      oldest_wait[c]   = '0;
-      for (int q = 0; q < NQL; q++) begin
-        oldest_q[c]    = oldest_q[c] | (oldest_fetch[c][q] ? LQID_W'(q) : '0);
-        oldest_wait[c] = oldest_wait[c] | (oldest_urgent[c][q] ? wait_q[q] : '0);
-      end
+      on_chan[c]     = c[0] ? want_ch : ~want_ch;
+      fetch_mask[c]  = fetch_enable ? (express & want_fetch & ~busy[c] & on_chan[c]) : '0;
+      urgent_mask[c] = (express & (want_fetch | fetch_now) & ~busy[c] & on_chan[c])
+                       | (read_urgent[c] & busy[c]);
     end
-    oldest_both = oldest_of(fetch_mask[0] | fetch_mask[1]);
   end
 
-  // In the cycle a queue becomes fresh its wait is taken from the commit's stamp, never the old one.
+  // Sets 0 and 1 are the express queues that could fetch on each channel, whose oldest is
+  // the pick hint, taken only while it is still a candidate. Sets 2 and 3 are the urgent
+  // queues of each channel, whose oldest wait goes to the front.
+  tm_age_scan #(.N(NQL), .NSET(4)) u_scan (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .stamp        (stamp),
+    .restamp      (since_set),
+    .visit        (visit),
+    .visit_since  (visit_since),
+    .visit_member ({urgent_mask[1][visit], urgent_mask[0][visit],
+                    fetch_mask[1][visit], fetch_mask[0][visit]}),
+    .found        (scan_found),
+    .oldest       (scan_oldest),
+    .oldest_wait  (scan_wait)
+  );
+
+  tm_rf #(.DEPTH(NQL), .WIDTH(AGE_W)) u_since (
+    .wclk  (clk),
+    .we    (since_set != '0),
+    .waddr (cm_qid),
+    .wdata (cm_since),
+    .raddr (visit),
+    .rdata (visit_since)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_q         <= '0;
+      visit          <= '0;
       hint_hot[0]    <= '0;
       hint_hot[1]    <= '0;
       hint_q         <= '0;
@@ -1301,26 +1298,17 @@ module tm_reasm_engine
       read_urgent[1] <= '0;
       rd_urgent      <= '0;
       rd_wait        <= '0;
-      for (int q = 0; q < NQL; q++)
-        older[q] <= '0;
     end else begin
-      for (int q = 0; q < NQL; q++) begin
-        wait_q[q] <= stamp - (since_set[q] ? cm_since : since[q]);
-        for (int j = 0; j < NQL; j++)
-          if (since_set[q])
-            older[q][j] <= (j != q);
-          else if (since_set[j])
-            older[q][j] <= 1'b0;
-      end
-      hint_first <= (oldest_both & fetch_mask[0]) != '0;
+      visit      <= visit + 1'b1;
+      hint_first <= !scan_found[1] || (scan_wait[0] >= scan_wait[1]);
       for (int c = 0; c < 2; c++) begin
-        hint_hot[c] <= oldest_fetch[c];
-        hint_q[c]   <= oldest_q[c];
+        hint_hot[c] <= scan_found[c] ? (NQL'(1) << scan_oldest[c]) : '0;
+        hint_q[c]   <= scan_oldest[c];
         for (int q = 0; q < NQL; q++)
           if (busy_set[c][q])
             read_urgent[c][q] <= express[q];
         rd_urgent[c] <= ch_up[c] && (urgent_mask[c] != '0);
-        rd_wait[c]   <= oldest_wait[c];
+        rd_wait[c]   <= scan_wait[c + 2];
       end
     end
   end

@@ -125,6 +125,7 @@ module tb_reasm;
   int    grant_max;       // cycles from hand-over to grant, at most
   int    drop_odds;       // a channel drops with odds 1 in drop_odds per cycle
   int    stop_accept;     // reads are taken while a channel is down, granted after it
+  int    pass_reads [2];  // reads let through one by one while rd_ready_pct is 0
 
   // service order test
   int commit_stamp [NQL];
@@ -156,10 +157,42 @@ module tb_reasm;
   int     port_phase = 0;   // 1 port busy, 2 urgent expected
   int     port_checked = 0;
   int     since_phase = 0;
-  int     since_oldest = -1;
+  bit     since_track = 1'b0;
+  bit     since_live [NQL];   // fresh queues whose commit the engine has seen
   int     since_checked = 0;
   int     since_bad = 0;
-  longint stamp_step = 0;   // cycle of the last stamp step
+  int     since_worst = 0;
+  longint stamp_total = 0;  // stamp steps since reset, without the wrap
+  longint commit_total [NQL];   // stamp_total at each queue's last commit
+  longint read_cycle [2][$];    // cycles of the reads logged in new_reads
+
+  // A queue's wait reaches rd_wait through the age scan, which takes it at the queue's visit,
+  // publishes it at the end of the sweep and holds it through the next sweep, and through the
+  // rd_wait register. A change just after a queue's visit is therefore seen at its next visit
+  // and can reach rd_wait two sweeps and a cycle later. wait_lag_limit is the lag allowed
+  // between the queue state and rd_wait.
+  int     wait_lag_limit;
+  localparam int HIST     = 64;
+  logic [AGE_W-1:0] stamp_hist [HIST];  // stamp of the last cycles, newest first
+  int     wait_hist [HIST];             // reference rd_wait[0] of the last cycles, newest first
+
+  // saturation test
+  int     sat_q = 12;
+  int     sat_phase = 0;       // 1 held, 2 after the read, 3 restamped
+  int     sat_checked [4];
+  int     sat_bad = 0;
+  int     sat_wrapped = 0;     // cycles at 255 with the 8-bit wait back under 128
+  int     sat_high = 0;        // cycles at 255 with the 8-bit wait of 128 or more
+  longint sat_fall = 0;        // cycle rd_urgent[0] fell after the read
+
+  // idle queue whose committed data ended at a segment end
+  int     seg_q = 4;
+  int     seg_phase = 0;       // 1 from its next commit until that frame's read has arrived
+  longint seg_commit = 0;
+  bit     seg_fresh_seen = 1'b0;
+  int     seg_loads = 0;
+  int     seg_checked = 0;
+  int     seg_bad = 0;
 
   function automatic void fail(input string msg);
     errors++;
@@ -506,7 +539,7 @@ module tb_reasm;
       cycle <= cycle + 1;
       if ((cycle % AGE_TICK) == AGE_TICK - 1) begin
         stamp <= stamp + 1'b1;
-        stamp_step <= cycle + 1;
+        stamp_total <= stamp_total + 1;
       end
       ch_up_seen <= ch_up;
       if ((cycle % 100000) == 0)
@@ -518,6 +551,9 @@ module tb_reasm;
         commit_seen[cm_qid]  = int'(cm_pos);
         commit_stamp[cm_qid] = int'(stamp);
         commit_since[cm_qid] = int'(cm_since);
+        commit_total[cm_qid] = stamp_total - longint'(AGE_W'(stamp - cm_since));
+        if (since_track)
+          since_live[cm_qid] = 1'b1;
       end
 
       // --- packer: generate packets and commit them
@@ -698,14 +734,24 @@ module tb_reasm;
               fail($sformatf("read of queue %0d handed over on channel %0d behind %0d ungranted",
                              q, c, ahead));
           end
+          if (pass_reads[c] > 0)
+            pass_reads[c]--;
           if (age_phase >= 2)
             age_reads[c].push_back(q);
           if ((age_phase == 4) && (q == age_long_q)) begin
             long_out[c] = cycle;
             long_reads++;
           end
-          if (log_reads)
+          if (log_reads) begin
             new_reads[c].push_back(q);
+            read_cycle[c].push_back(cycle);
+          end
+          if ((seg_phase == 1) && (q == seg_q)) begin
+            seg_loads++;
+            if ((c != 0) || !dut.u_engine.read_urgent[c][q])
+              fail($sformatf("read of queue %0d after its segment end loaded on channel %0d, urgent %0b",
+                             q, c, dut.u_engine.read_urgent[c][q]));
+          end
           if ((span_phase == 1) && (q == span_q)) begin
             span_out[c] = cycle;
             span_reads++;
@@ -794,7 +840,7 @@ module tb_reasm;
         // which wait at the controller until it is back.
         rd_ready[c] <= ((ch_up[c] && (down_left[c] == 0))
                         || ((stop_accept != 0) && (down_left[c] > 0) && (down_left[c] < down_len[c] - 2)))
-                       && chance(rd_ready_pct);
+                       && (chance(rd_ready_pct) || (pass_reads[c] > 0));
       end
 
       // --- scheduler
@@ -1016,6 +1062,7 @@ module tb_reasm;
     single_inj      = 0;
     poison_pct      = 0;
     grant_max       = 6;
+    wait_lag_limit  = 2 * NQL + 1;
     stop_accept     = 0;
     drop_odds       = 20000;
   endtask
@@ -1282,23 +1329,27 @@ module tb_reasm;
   always @(posedge clk) begin
     if (rst_n && (age_phase == 1) && (rd_urgent != '0))
       fail($sformatf("rd_urgent %b with only backlog reads waiting", rd_urgent));
-    // rd_wait lies between the wait of the oldest fresh queue whose read has not arrived, less
-    // a stamp step for the two registers on the way, and that of the oldest fresh queue
-    // (the upper bound holds from the first commit on)
+    // rd_wait lies between the wait of the oldest fresh queue and that of the oldest fresh
+    // queue whose read has not arrived, as it was wait_lag_limit cycles ago (the upper bound
+    // holds from the first commit on)
     if (rst_n && (age_phase == 2)) begin
       int oldest;
       int floor;
-      oldest = (int'(stamp) - commit_stamp[age_fresh_q[0]]) & ((1 << AGE_W) - 1);
-      floor  = (int'(stamp) - commit_stamp[age_fresh_q[(age_arrived < 3) ? age_arrived : 2]]) & ((1 << AGE_W) - 1);
-      floor  = (floor > 0) ? floor - 1 : 0;
+      int floor_q;
+      oldest  = (int'(stamp) - commit_stamp[age_fresh_q[0]]) & ((1 << AGE_W) - 1);
+      floor_q = age_fresh_q[(age_arrived < 3) ? age_arrived : 2];
+      floor   = (int'(stamp_hist[wait_lag_limit - 1]) - commit_stamp[floor_q]) & ((1 << AGE_W) - 1);
       if (rd_urgent[0] && (int'(rd_wait[0]) > oldest))
         fail($sformatf("rd_wait[0] %0d, the oldest fresh queue waited %0d", rd_wait[0], oldest));
       else if (cycle <= commit_stamp_cycle + 8)
         ;
       else if (!rd_urgent[0])
         fail("rd_urgent[0] low while a fresh queue waits to fetch or has a read out");
+      else if (cycle <= commit_stamp_cycle + wait_lag_limit + 2)
+        ;
       else if (int'(rd_wait[0]) < floor)
-        fail($sformatf("rd_wait[0] %0d, the fresh queues waited %0d down to %0d", rd_wait[0], oldest, floor));
+        fail($sformatf("rd_wait[0] %0d, the fresh queues waited %0d down to %0d (queue %0d, %0d cycles before)",
+                       rd_wait[0], oldest, floor, floor_q, wait_lag_limit));
       else
         age_urgent_cycles++;
     end
@@ -1372,22 +1423,120 @@ module tb_reasm;
     end
   end
 
-  // rd_wait is the wait from the oldest fresh queue's cm_since, one step less for two
-  // cycles after a stamp step (the wait and rd_wait registers)
+  // A frame committed to a queue that went idle at a segment end is fresh and, with its port
+  // quiet, express. rd_urgent[0] must be high and rd_wait[0] must follow its wait until the
+  // read has arrived.
   always @(posedge clk) begin
-    if (rst_n && (since_phase == 1) && (since_oldest >= 0)) begin
-      int expect_wait;
-      expect_wait = (int'(stamp) - commit_since[since_oldest]) & ((1 << AGE_W) - 1);
+    if (rst_n && (seg_phase == 1)) begin
+      int waited;
+      int floor;
+      if (dut.u_engine.fresh[seg_q] && dut.u_engine.express[seg_q])
+        seg_fresh_seen = 1'b1;
+      waited = (int'(stamp) - commit_stamp[seg_q]) & ((1 << AGE_W) - 1);
+      floor  = (int'(stamp_hist[wait_lag_limit - 1]) - commit_stamp[seg_q]) & ((1 << AGE_W) - 1);
+      if (cycle > seg_commit + 8) begin
+        if (!rd_urgent[0] || (int'(rd_wait[0]) > waited)
+            || ((cycle > seg_commit + wait_lag_limit + 2) && (int'(rd_wait[0]) < floor))) begin
+          if (seg_bad == 0)
+            fail($sformatf("queue %0d after its segment end: rd_urgent[0] %0b, rd_wait[0] %0d, waited %0d, %0d %0d cycles before",
+                           seg_q, rd_urgent[0], rd_wait[0], waited, floor, wait_lag_limit));
+          seg_bad++;
+        end
+        seg_checked++;
+      end
+      if (rr_valid[0] && rr_last[0] && (int'(rr_id[0]) == seg_q))
+        seg_phase = 2;
+    end
+  end
+
+  // Reference rd_wait[0] of the since and saturation tests: the largest wait among the fresh
+  // queues whose commit the engine has seen, counted from cm_since without the 8-bit wrap and
+  // read as 255 from 128 steps on, or 0 with none.
+  function automatic int since_wait();
+    int most;
+    most = 0;
+    for (int q = 0; q < NQL; q++)
+      if (since_live[q]) begin
+        longint steps;
+        steps = stamp_total - commit_total[q];
+        if (steps >= (1 << (AGE_W - 1)))
+          steps = (1 << AGE_W) - 1;
+        if (int'(steps) > most)
+          most = int'(steps);
+      end
+    return most;
+  endfunction
+
+  // cycles back to the last reference value equal to rd_wait[0], HIST if none
+  function automatic int wait_lag();
+    for (int k = 0; k < HIST; k++)
+      if (wait_hist[k] == int'(rd_wait[0]))
+        return k;
+    return HIST;
+  endfunction
+
+  // The history and the checks below run at the falling edge, when the commits of the cycle
+  // are booked and the outputs are settled.
+  always @(negedge clk) begin
+    for (int k = HIST - 1; k > 0; k--) begin
+      stamp_hist[k] = stamp_hist[k - 1];
+      wait_hist[k]  = wait_hist[k - 1];
+    end
+    stamp_hist[0] = stamp;
+    wait_hist[0]  = since_wait();
+
+    // rd_wait[0] must equal the reference of one of the last wait_lag_limit + 1 cycles
+    if (rst_n && (since_phase == 1)) begin
+      int lag;
+      lag = wait_lag();
+      if (lag > since_worst)
+        since_worst = lag;
       if (!rd_urgent[0])
         fail("rd_urgent[0] low with fresh queues waiting");
-      else if ((int'(rd_wait[0]) != expect_wait)
-               && !((cycle <= stamp_step + 2) && (int'(rd_wait[0]) == expect_wait - 1))) begin
+      else if (lag > wait_lag_limit) begin
         since_bad++;
-        if (since_bad == 1)
-          fail($sformatf("rd_wait[0] %0d, the oldest fresh queue %0d waited %0d since its cm_since %0d (committed at stamp %0d)",
-                         rd_wait[0], since_oldest, expect_wait, commit_since[since_oldest], commit_stamp[since_oldest]));
+        if (since_bad <= 3)
+          fail($sformatf("rd_wait[0] %0d at stamp %0d, %0d cycles behind the oldest cm_since (limit %0d), which gives %0d now and %0d %0d cycles before",
+                         rd_wait[0], stamp, lag, wait_lag_limit, wait_hist[0], wait_hist[wait_lag_limit], wait_lag_limit));
       end
       since_checked++;
+    end
+
+    // saturation: rd_wait[0] follows the saturating wait while the read is held, is 0 within
+    // wait_lag_limit cycles of rd_urgent[0] falling, and follows the new stamp of the next frame
+    if (rst_n && (sat_phase != 0)) begin
+      int lag;
+      int low_bits;
+      lag      = wait_lag();
+      low_bits = int'((stamp_total - commit_total[sat_q]) % (1 << AGE_W));
+      if ((sat_phase == 1) || (sat_phase == 3)) begin
+        if (!rd_urgent[0] || (lag > wait_lag_limit)) begin
+          sat_bad++;
+          if (sat_bad <= 3)
+            fail($sformatf("phase %0d: rd_urgent[0] %0d, rd_wait[0] %0d, queue %0d waited %0d steps (8-bit wait %0d), reference %0d now and %0d %0d cycles before",
+                           sat_phase, rd_urgent[0], rd_wait[0], sat_q, stamp_total - commit_total[sat_q], low_bits,
+                           wait_hist[0], wait_hist[wait_lag_limit], wait_lag_limit));
+        end
+        if ((sat_phase == 1) && (int'(rd_wait[0]) == (1 << AGE_W) - 1)) begin
+          if (low_bits < (1 << (AGE_W - 1)))
+            sat_wrapped++;
+          else
+            sat_high++;
+        end
+      end
+      if (sat_phase == 2) begin
+        if (rd_urgent[0])
+          sat_fall = 0;
+        else if (sat_fall == 0)
+          sat_fall = cycle;
+        if ((sat_fall != 0) && (cycle > sat_fall + wait_lag_limit) && (rd_wait[0] != '0)) begin
+          sat_bad++;
+          if (sat_bad <= 3)
+            fail($sformatf("rd_wait[0] %0d %0d cycles after rd_urgent[0] fell with no fresh queue", rd_wait[0],
+                           cycle - sat_fall));
+        end
+      end
+      sat_checked[sat_phase]++;
     end
   end
 
@@ -1408,10 +1557,10 @@ module tb_reasm;
     end
   endtask
 
-  // Queues 0 to 2 hold backlog, their last frame fetched to a segment end and two more
-  // committed while both channels stall. Then single-read frames arrive on idle queues 12, 3
-  // and 7, three stamp steps apart, all on channel 0. Once the channels run, the read held in
-  // the request register goes first, then the fresh reads oldest first, then the backlog.
+  // Queues 0 to 2 hold backlog behind stalled channels. Then single-read frames arrive on idle
+  // queues 12, 3 and 7, three stamp steps apart, all on channel 0. Once the channels run, the
+  // read held in the request register goes first, then the fresh reads oldest first, then the
+  // backlog.
   task automatic age_order();
     longint t0;
     gen_paused   = 1'b1;
@@ -1426,27 +1575,12 @@ module tb_reasm;
     while (!all_delivered())
       @(posedge clk);
     repeat (200) @(posedge clk);
-    for (int b = 0; b < 3; b++)
-      if (dut.u_engine.fresh[b] || dut.u_engine.idle[b])
-        fail($sformatf("setup: queue %0d fresh %0b idle %0b, expected neither", b,
-                       dut.u_engine.fresh[b], dut.u_engine.idle[b]));
     for (int i = 0; i < 3; i++)
       if (!dut.u_engine.idle[age_fresh_q[i]])
         fail($sformatf("setup: queue %0d not idle", age_fresh_q[i]));
 
     // backlog behind stalled channels
-    rd_ready_pct = 0;
-    repeat (4) @(posedge clk);
-    for (int b = 0; b < 3; b++)
-      repeat (2) begin
-        gen_packet(b, 1'b0, MAX_FRAME);
-        generated++;
-      end
-    while ((committed[0] != written[0]) || (committed[1] != written[1]) || (committed[2] != written[2]))
-      @(posedge clk);
-    repeat (50) @(posedge clk);
-    if (!rd_valid[0] || (int'(rd_req[0].id) > 2))
-      fail("setup: no backlog read waits on channel 0");
+    hold_backlog(1'b1);
     age_phase = 1;
     repeat (250) @(posedge clk);
     age_phase = 0;
@@ -1554,27 +1688,81 @@ module tb_reasm;
     gen_paused   = 1'b0;
   endtask
 
-  // Backlog of queues 0 to 2 behind stalled channels, with the read of queue 0 held in the
-  // channel 0 request register, so that the round robin takes queues 1 and 2 next.
-  task automatic hold_backlog();
+  // Lets reads through channel 0 one at a time until its request register holds a read of
+  // queue q. The round robin can pass over q after a pick that found the register full, so
+  // more than one read may have to go. Sampled at the falling edge, after the models.
+  task automatic pass_until(input int q);
+    longint t0;
+    t0 = cycle;
+    @(negedge clk);
+    while (!(rd_valid[0] && (int'(rd_req[0].id) == q)) && (cycle - t0 < 4000)) begin
+      if (rd_valid[0] && (pass_reads[0] == 0))
+        pass_reads[0] = 1;
+      @(negedge clk);
+    end
+  endtask
+
+  // Backlog of queues 0 to 2 behind stalled channels, with a read of queue 0 held in the
+  // channel 0 request register, so that the round robin takes queues 1 and 2 next. Each
+  // queue starts idle at a segment end, so its first frame is fresh. That frame's read reaches
+  // the committed frame end, which ends the fresh state, and the two long frames behind it are
+  // committed while the read still waits in the request register, before a fetch turn can
+  // find the queue idle. With quiet set, the task returns only once port 0 has sent the
+  // first frames.
+  task automatic hold_backlog(input bit quiet);
+    int     first [3];
+    longint t0;
+    for (int b = 0; b < 3; b++)
+      if (!dut.u_engine.idle[b] || dut.u_engine.fresh[b])
+        fail($sformatf("setup: backlog queue %0d fresh %0b idle %0b at its segment end, expected idle only",
+                       b, dut.u_engine.fresh[b], dut.u_engine.idle[b]));
     rd_ready_pct = 0;
     repeat (4) @(posedge clk);
+
     for (int b = 0; b < 3; b++) begin
+      first[b] = pkts[b].size();
+      gen_packet(b, 1'b0, 76);
+      generated++;
+      while (committed[b] != written[b])
+        @(posedge clk);
+
+      // the next segment is looked up before the read is let in
+      repeat (100) @(posedge clk);
+      pass_until(b);
+      t0 = cycle;
+      while (dut.u_engine.fresh[b] && (cycle - t0 < 8))
+        @(posedge clk);
+      if (!rd_valid[0] || (int'(rd_req[0].id) != b))
+        fail($sformatf("setup: the read of the first frame of queue %0d is not held on channel 0", b));
+      else if (dut.u_engine.fresh[b])
+        fail($sformatf("setup: queue %0d still fresh with its read loaded to the committed frame end", b));
+
       repeat (2) begin
         gen_packet(b, 1'b0, MAX_FRAME);
         generated++;
       end
       while (committed[b] != written[b])
         @(posedge clk);
-      if (b == 0)
-        repeat (50) @(posedge clk);
     end
+
+    pass_until(0);
     repeat (50) @(posedge clk);
     if (!rd_valid[0] || (rd_req[0].id != '0))
       fail("setup: the read of queue 0 is not held on channel 0");
     for (int b = 0; b < 3; b++)
-      if (dut.u_engine.fresh[b])
-        fail($sformatf("setup: backlog queue %0d is fresh", b));
+      if (dut.u_engine.fresh[b] || dut.u_engine.idle[b])
+        fail($sformatf("setup: backlog queue %0d fresh %0b idle %0b, expected neither", b,
+                       dut.u_engine.fresh[b], dut.u_engine.idle[b]));
+
+    if (quiet) begin
+      t0 = cycle;
+      while (((exp_idx[0] <= first[0]) || (exp_idx[1] <= first[1]) || (exp_idx[2] <= first[2])
+              || (pkt_avail[0] != '0) || (port_exp[0].size() != 0) || in_frame[0]) && (cycle - t0 < 20000))
+        @(posedge clk);
+      if (cycle - t0 >= 20000)
+        fail("setup: the first frames of the backlog queues not sent within 20,000 cycles");
+      repeat (4) @(posedge clk);
+    end
   endtask
 
   // queue q's position in the reads on channel 0 since log_reads was set, or -1
@@ -1623,7 +1811,7 @@ module tb_reasm;
         @(posedge clk);
       repeat (20) @(posedge clk);
 
-      hold_backlog();
+      hold_backlog(1'b0);
       new_reads[0].delete();
       new_reads[1].delete();
       gen_packet(fq, 1'b0, 76);
@@ -1657,7 +1845,8 @@ module tb_reasm;
         port_phase      = 0;
         tx_ready_pct[0] = 80;
         t0 = cycle;
-        while (((dut.u_engine.port_state[0] != 0) || (pkt_avail[0] != '0)) && (cycle - t0 < 20000))
+        while (((dut.u_engine.port_state[0] != 0) || (pkt_avail[0] != '0) || (port_exp[0].size() != 0)
+                || in_frame[0]) && (cycle - t0 < 20000))
           @(posedge clk);
         repeat (4) @(posedge clk);
         port_phase = 2;
@@ -1692,6 +1881,24 @@ module tb_reasm;
     gen_paused   = 1'b0;
   endtask
 
+  // A one-read frame on queue q, committed in the cycle after the engine's age scan visits q,
+  // so that the scan sees the commit only at its next visit and rd_wait lags the most.
+  task automatic commit_visit(input int q);
+    int pct;
+    commit_hold[q] = cycle + 1000000;
+    gen_packet(q, 1'b0, 76);
+    generated++;
+    do
+      @(negedge clk);
+    while (int'(dut.u_engine.visit) != q);
+    pct            = cm_pct;
+    cm_pct         = 100;
+    commit_hold[q] = 0;
+    while (committed[q] != written[q])
+      @(posedge clk);
+    cm_pct = pct;
+  endtask
+
   // Fresh frames on queues 12, 3 and 7 in that commit order, three stamp steps apart, with
   // cm_since some steps before the commit. In step their cm_since order is the commit order,
   // reversed it is the opposite. rd_wait must give the wait from the oldest cm_since and the
@@ -1717,26 +1924,25 @@ module tb_reasm;
 
     lag   = reversed ? '{0, 6, 12} : '{6, 4, 1};
     order = reversed ? '{2, 1, 0} : '{0, 1, 2};
-    hold_backlog();
+    hold_backlog(1'b1);
     new_reads[0].delete();
     new_reads[1].delete();
+    read_cycle[0].delete();
+    read_cycle[1].delete();
+    since_track = 1'b1;
     for (int i = 0; i < 3; i++) begin
-      since_phase = 0;
       since_lag[age_fresh_q[i]] = lag[i];
-      gen_packet(age_fresh_q[i], 1'b0, 76);
-      generated++;
-      while (committed[age_fresh_q[i]] != written[age_fresh_q[i]])
-        @(posedge clk);
+      commit_visit(age_fresh_q[i]);
       repeat (4) @(posedge clk);
-      since_oldest = age_fresh_q[order[0]];
-      if (reversed)
-        since_oldest = age_fresh_q[i];
       since_phase = 1;
       repeat (3 * AGE_TICK) @(posedge clk);
     end
     since_phase = 0;
-    for (int i = 0; i < 3; i++)
-      since_lag[age_fresh_q[i]] = 0;
+    since_track = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      since_lag[age_fresh_q[i]]  = 0;
+      since_live[age_fresh_q[i]] = 1'b0;
+    end
 
     log_reads    = 1'b1;
     rd_ready_pct = 100;
@@ -1744,9 +1950,11 @@ module tb_reasm;
     while ((new_reads[0].size() < 4) && (cycle - t0 < 20000))
       @(posedge clk);
     log_reads = 0;
-    $display("cm_since of queues %0d, %0d, %0d: %0d, %0d, %0d, reads on channel 0: %p", age_fresh_q[0],
-             age_fresh_q[1], age_fresh_q[2], commit_since[age_fresh_q[0]], commit_since[age_fresh_q[1]],
-             commit_since[age_fresh_q[2]], new_reads[0]);
+    $display("cm_since of queues %0d, %0d, %0d: %0d, %0d, %0d, reads on channel 0: %p in cycles %p",
+             age_fresh_q[0], age_fresh_q[1], age_fresh_q[2], commit_since[age_fresh_q[0]],
+             commit_since[age_fresh_q[1]], commit_since[age_fresh_q[2]], new_reads[0], read_cycle[0]);
+    $display("rd_wait[0] checked in %0d cycles, at most %0d cycles behind the oldest cm_since (limit %0d)",
+             since_checked, since_worst, wait_lag_limit);
     if ((new_reads[0].size() < 4) || (new_reads[0][0] != 0))
       fail("channel 0 did not start with the held backlog read");
     else
@@ -1764,6 +1972,148 @@ module tb_reasm;
       @(posedge clk);
     if (!all_delivered())
       fail("backlog not delivered within 40,000 cycles of the fresh frames");
+    repeat (200) @(posedge clk);
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
+  // Queue sat_q gets a one-read fresh frame whose cm_since is 100 steps old, with channel 0
+  // stalled behind a held backlog read for 210 steps, so its wait passes 128 and then 256
+  // steps. Once the read has gone, rd_wait[0] must fall to 0, and the queue's next fresh
+  // frame must show its new stamp rather than the saturated wait.
+  task automatic age_saturate();
+    longint t0;
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      while (!all_delivered())
+        @(posedge clk);
+      for (int b = 0; b < 3; b++)
+        pad_to(b, SEG_BYTES, 0);
+      pad_to(sat_q, SEG_BYTES, 1024);
+      while (!all_delivered())
+        @(posedge clk);
+      repeat (200) @(posedge clk);
+      if (!dut.u_engine.idle[sat_q])
+        fail($sformatf("setup: queue %0d not idle", sat_q));
+
+      hold_backlog(1'b1);
+      since_lag[sat_q] = (round == 0) ? 100 : 0;
+      since_track      = 1'b1;
+      gen_packet(sat_q, 1'b0, 76);
+      generated++;
+      while (committed[sat_q] != written[sat_q])
+        @(posedge clk);
+      repeat (4) @(posedge clk);
+      since_track      = 1'b0;
+      since_lag[sat_q] = 0;
+      sat_phase = (round == 0) ? 1 : 3;
+      repeat (((round == 0) ? 210 : 4) * AGE_TICK) @(posedge clk);
+
+      // the read goes and the queue leaves the urgent set
+      rd_ready_pct = 100;
+      if (round == 0) begin
+        sat_phase = 0;
+        t0 = cycle;
+        while (dut.u_engine.fresh[sat_q] && (cycle - t0 < 20000))
+          @(posedge clk);
+        since_live[sat_q] = 1'b0;
+        sat_fall  = 0;
+        sat_phase = 2;
+        t0 = cycle;
+        while (((sat_fall == 0) || (cycle < sat_fall + 2 * wait_lag_limit)) && (cycle - t0 < 2000))
+          @(posedge clk);
+        if (sat_fall == 0)
+          fail("rd_urgent[0] did not fall after the saturated read");
+      end
+      sat_phase = 0;
+      since_live[sat_q] = 1'b0;
+      rd_ready_pct = 70;
+      t0 = cycle;
+      while (!all_delivered() && (cycle - t0 < 40000))
+        @(posedge clk);
+      if (!all_delivered())
+        fail("backlog not delivered within 40,000 cycles of the fresh frame");
+    end
+    $display("saturation: %0d cycles held at 255 with the 8-bit wait 128 or more, %0d after it wrapped past 256, %0d cycles after the read, %0d with a new stamp",
+             sat_high, sat_wrapped, sat_checked[2], sat_checked[3]);
+    if ((sat_high < 1000) || (sat_wrapped < 500) || (sat_checked[2] == 0) || (sat_checked[3] == 0))
+      fail("saturation not reached or not checked");
+    if (sat_bad != 0)
+      fail($sformatf("rd_wait[0] wrong in %0d cycles of the saturation test", sat_bad));
+    repeat (200) @(posedge clk);
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
+  // Queue seg_q is padded so that its committed data ends exactly at a segment end, and is
+  // left to fetch all of it. Its fetch position then lies in the next segment, which has no
+  // pointer yet, and the queue must still be idle. Its next frame arrives behind the held
+  // backlog of queues 0 to 2 and must be fresh and express, keep rd_urgent[0] high with its
+  // wait on rd_wait[0], and be read next after the held read. Once on each port.
+  task automatic idle_seg_end();
+    int     queues [2];
+    longint t0;
+    queues       = '{4, 13};
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    foreach (queues[i]) begin
+      seg_q = queues[i];
+      while (!all_delivered())
+        @(posedge clk);
+      for (int b = 0; b < 3; b++)
+        pad_to(b, SEG_BYTES, 0);
+      pad_to(seg_q, SEG_BYTES, 0);
+      while (!all_delivered())
+        @(posedge clk);
+      repeat (200) @(posedge clk);
+      if (!dut.u_engine.idle[seg_q])
+        fail($sformatf("queue %0d not idle with its committed data fetched to the segment end at %0d",
+                       seg_q, committed[seg_q]));
+
+      hold_backlog(1'b1);
+      new_reads[0].delete();
+      new_reads[1].delete();
+      seg_fresh_seen = 1'b0;
+      seg_loads      = 0;
+      seg_checked    = 0;
+      seg_bad        = 0;
+      gen_packet(seg_q, 1'b0, 76);
+      generated++;
+      while (committed[seg_q] != written[seg_q])
+        @(posedge clk);
+      seg_commit = cycle;
+      seg_phase  = 1;
+      repeat (200) @(posedge clk);
+
+      log_reads    = 1'b1;
+      rd_ready_pct = 100;
+      t0 = cycle;
+      while ((seg_phase == 1) && (cycle - t0 < 20000))
+        @(posedge clk);
+      log_reads = 1'b0;
+      $display("queue %0d after its segment end: reads on channel 0 %p, urgent checked in %0d cycles",
+               seg_q, new_reads[0], seg_checked);
+      if (seg_phase == 1)
+        fail($sformatf("the read of queue %0d after its segment end did not arrive", seg_q));
+      seg_phase = 0;
+      if (!seg_fresh_seen)
+        fail($sformatf("queue %0d not fresh and express after a commit at its segment end", seg_q));
+      if ((new_reads[0].size() < 2) || (new_reads[0][0] != 0) || (new_reads[0][1] != seg_q))
+        fail($sformatf("queue %0d not read on channel 0 next after the held read", seg_q));
+      if ((seg_loads != 1) || (seg_checked == 0))
+        fail($sformatf("queue %0d: %0d reads of its frame, urgent checked in %0d cycles", seg_q, seg_loads,
+                       seg_checked));
+      if (seg_bad != 0)
+        fail($sformatf("rd_urgent[0] or rd_wait[0] wrong in %0d of %0d cycles", seg_bad, seg_checked));
+
+      rd_ready_pct = 70;
+      t0 = cycle;
+      while (!all_delivered() && (cycle - t0 < 40000))
+        @(posedge clk);
+      if (!all_delivered())
+        fail("backlog not delivered within 40,000 cycles");
+    end
     repeat (200) @(posedge clk);
     commit_whole = 1'b0;
     gen_paused   = 1'b0;
@@ -1843,7 +2193,7 @@ module tb_reasm;
       "age": begin
         n_pkts = 1500;
       end
-      "age_span", "age_port", "age_since", "age_since_rev": begin
+      "age_span", "age_port", "age_since", "age_since_rev", "age_saturate", "idle_seg_end": begin
         n_pkts = 500;
       end
       // drops while reads wait long for their grant, reads taken during a stop
@@ -1931,6 +2281,10 @@ module tb_reasm;
       age_since(1'b0);
     if (test == "age_since_rev")
       age_since(1'b1);
+    if (test == "age_saturate")
+      age_saturate();
+    if (test == "idle_seg_end")
+      idle_seg_end();
 
     final_checks();
 
