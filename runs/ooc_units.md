@@ -8,6 +8,25 @@ unit and writes the table with `syn/ooc/table.py`, which fails when a log or a r
 is missing or a clock misses on more than one seed of four. The scripts are
 `syn/ooc/ooc.sh` and `syn/ooc/<unit>.ys` with `syn/ooc/<unit>_clocks.py`.
 
+## Commit 94e1bce, release 1.4
+
+Only the two units whose RTL changed since aa6955a besides the SDRAM front were run:
+`make ooc-tm_packer ooc-tm_reasm OOC_SEEDS="1 2"` in the working tree at 94e1bce's RTL, on a
+loaded machine. Routed Fmax of `clk`, target 67 MHz.
+
+| Unit | Seed 1 | Seed 2 | Met |
+|---|---|---|---|
+| Write packer | 62.97 | 60.28 | 0 of 2 |
+| Reassembler | 72.48 | 67.32 | 2 of 2 |
+| Write packer, stamp capture registered (not in the tree) | 79.65 | 74.29 | 2 of 2 |
+
+The packer's worst path runs from the free-running cycle counter through the idle-time compare
+of the residue age check (`u_last_in`), the aged-residue capture and the since register file
+into the age scan's compare and the enable of its running oldest. Registering the capture (one
+cycle later into the register files and the scan) removes it. That change was made after the
+full-size run 13 of 94e1bce, which meets `clk_core` on every seed, and was kept out of the
+tree so that the head matches the placed RTL. `make ooc-all` was not run on 94e1bce.
+
 ## Commit aa6955a, release 1.3
 
 `make ooc-all` within `make release` from a clean clone of commit aa6955a

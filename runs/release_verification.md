@@ -1,5 +1,15 @@
 # Verification runs for the release
 
+## Commit 94e1bce, version 1.4
+
+Only `make pnr bitstream` ran from a clean clone (run 13). The top-level cases ran on a build
+of 94e1bce's RTL with the testbench change of the SDRAM stop cases: 88 of 88 CI cases passed
+(`tb/run_tests.py --jobs 3`). The long latency probe cases ran at their own seeds and seeds 1
+and 4 to 13 (`runs/sdram_request_latency.md`). The unit testbenches of the packer, the
+reassembler, the SDRAM controller and the age scan pass at head. Not run on 1.4: test-full's
+throughput cases, test-asic, test-boot, the board runs, coverage, the four-state run, the
+netlist smoke test, the protocol models and ooc-all.
+
 ## Commit aa6955a, version 1.3
 
 `make -k -j4 release TB_JOBS=3` from a fresh clone of commit aa6955a, with an empty build
