@@ -146,8 +146,9 @@ Timing and size:
 - Out of context the write packer misses its 67 MHz on 94e1bce (62.97 and 60.28 MHz, seeds 1
   and 2, against 76 to 82 for 1.2): the age and idle checks and the frame start decode run
   through the stamp capture into the age scan's compare. Registering the capture gives 79.65
-  and 74.29 MHz out of context; that change was made after run 13 and is not in the tree, so
-  that the head keeps the placed RTL. At full size `clk_core` meets 50 MHz on all four seeds
+  and 74.29 MHz out of context but fails the packer's `age_order` test, whose window assumes
+  the capture in the frame start's cycle; that change was made after run 13 and is not in the
+  tree, so that the head keeps the placed RTL. At full size `clk_core` meets 50 MHz on all four seeds
   with 12 to 16% of margin (run 13).
 - In run 13 every seed meets every clock. The least margin is `clk_core` on seed 4 (56.12 MHz
   of 50); in run 11 it was `clk_rx0` on seed 4 (130.34 MHz of 125). The receive clocks' worst paths still run through MAC lane-enable logic placed 20 to

@@ -23,7 +23,9 @@ loaded machine. Routed Fmax of `clk`, target 67 MHz.
 The packer's worst path runs from the free-running cycle counter through the idle-time compare
 of the residue age check (`u_last_in`), the aged-residue capture and the since register file
 into the age scan's compare and the enable of its running oldest. Registering the capture (one
-cycle later into the register files and the scan) removes it. That change was made after the
+cycle later into the register files and the scan) removes it, but the packer unit test
+`age_order`, whose window assumes the capture in the cycle of the frame start, then fails with
+67 errors, so the test window would have to move with it. That change was made after the
 full-size run 13 of 94e1bce, which meets `clk_core` on every seed, and was kept out of the
 tree so that the head matches the placed RTL. `make ooc-all` was not run on 94e1bce.
 
