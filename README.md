@@ -59,8 +59,10 @@ from a fresh clone of 94e1bce: every clock and hold met on all four seeds, cross
 interfaces pass, the bitstream packs. The rest of `make release` was not run on 1.4; the rows
 below that name aa6955a are release 1.3's figures (run 12, `runs/release_verification.md`),
 for RTL that differs in the express service only. On 94e1bce's RTL the 88 CI cases passed
-(`tb/run_tests.py`, one case with a changed precondition, see `doc/verification.rst`) and the
-unit testbenches pass at head.
+(`tb/run_tests.py`, one case with a changed precondition, see `doc/verification.rst`).
+`.ci/run` passed from a clean clone of the head's merge commit ec2185c (`env -i`, HOME set to a
+folder that does not exist) in 14 min 7 s: 88 of 88 cases, the ten unit testbenches with
+`age_since_rev` a listed failure, the board-top smoke case and 4 planted faults caught.
 
 | Target | Figure | Met | Run, commit |
 |---|---|---|---|
