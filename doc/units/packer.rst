@@ -176,7 +176,12 @@ burst not yet performed, keeps the frame's stamp, so it is not ranked behind fra
 arrived after its own. ``since`` is held in two register files with one write port, one read
 by the age scan and one by the commit stage. Both captures write the current stamp, and a
 residue that ages in the cycle of another queue's frame start is not stamped and keeps the
-queue's last stamp, which is older than its bytes.
+queue's last stamp, which is older than its bytes. The capture, its queue and the stamp are
+registered before they write ``since`` and reach the age scan, which takes the idle-time
+compare of the age check off the scan's path. The scan therefore sees a queue captured in the
+cycle of its own visit with its old stamp until the next sweep, and sees it with no wait in the
+cycle after. The commit stage reads ``since`` only after the queue's burst has fired, many
+cycles after the capture.
 
 The age scan of :doc:`../unit_interfaces` visits queue ``now`` mod 16 in each cycle, the same
 visit as the age and idle checks, and keeps four sets: for each channel the queues whose first

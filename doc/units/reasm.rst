@@ -85,7 +85,8 @@ reads of idle queues go first, oldest first, as the next section describes.
 Service order
 -------------
 
-A queue whose committed data had all been fetched when a commit arrives becomes fresh. The
+A queue whose committed data had all been fetched when a commit arrives becomes fresh. Every
+queue is idle after a reset, so its first frame is fresh as well. The
 engine marks a queue idle when a fetch turn finds nothing to fetch, either no whole committed
 beat left in its current segment or its fetch position at the committed position. The second
 case covers data that ends exactly on a segment boundary, where the fetch position already lies
@@ -133,15 +134,28 @@ ungranted. A counted read waits in the controller's holding register until it is
 the count is cleared by a channel reset, so the limit cannot hold a channel on its own. An
 engine assertion checks that the count never exceeds one.
 
+A backlog read in a request register is granted at its own age, so it would hold an express
+frame's next read on that channel behind it. The engine therefore hands no backlog read to
+either channel while an express queue of its side has a read out, wants to fetch or waits for a
+segment lookup, and for three cycles after, which covers the cycles in which a lookup is loaded
+or answered. For example, while an idle queue's frame has its first block's read out on channel
+1 and its second block lies in the next segment on channel 0, a backlogged queue of the same
+side cannot take channel 0's request register during the lookup. Backlog reads resume once the
+express frame is fetched to its end, so they wait at most for one frame's reads per express
+queue of the side.
+
 Arrival
 -------
 
 Channel 0 writes its beats straight into the head buffer. Channel 1's beats wait in a 32-beat
 FIFO for the cycles that channel 0 leaves free, because both channels can deliver in one cycle
 and there is no backpressure. A burst is sent on channel 1 only when it fits the FIFO's free
-room less the beats already asked for. One that does not fit is cut to the beats that fit,
-once at least 16 fit. Until then every channel 1 read waits, so that short bursts cannot
-starve a long one.
+room less the beats already asked for. A backlog burst that does not fit is cut to the beats
+that fit, once at least 16 fit. An express burst is never cut, and waits until all of its beats
+fit, because the rest of a cut burst would need a read of its own with a second wait at the
+controller, and the backlog hold keeps other reads from taking the room meanwhile. While a
+burst waits for room every channel 1 read waits, so that short bursts cannot starve a long
+one.
 
 Each beat goes to its ring at the slot's first beat plus its count, so the two channels can
 arrive in any order. A queue's two outstanding reads always cover consecutive ranges, and

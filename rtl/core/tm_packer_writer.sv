@@ -834,27 +834,43 @@ module tm_packer_writer
   // residue ages outside an express frame. Both write the same stamp, so the register files
   // have one write port, and an aged residue that meets a frame start in the same cycle keeps
   // the queue's last stamp, which is older than its bytes.
-  logic             start_any;
+  // The capture is registered before it writes the stamp and reaches the scan, to take the
+  // idle-time compare off the scan's path. The scan reads a queue captured in the cycle of its
+  // own visit with its old stamp, and the commit reads the stamp only after the burst fires.
+  logic              start_any;
+  logic [NQ_SIDE-1:0] capture_q;
   logic [LQID_W-1:0] since_waddr;
+  logic [AGE_W-1:0]  since_wdata;
 
-  assign start_any   = start_cap != '0;
-  assign since_waddr = start_any ? staged.qid : scan_q;
-  assign capture     = start_any ? start_cap : aged_cap;
+  assign start_any = start_cap != '0;
+  assign capture   = start_any ? start_cap : aged_cap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_q   <= '0;
+      since_waddr <= '0;
+      since_wdata <= '0;
+    end else begin
+      capture_q   <= capture;
+      since_waddr <= start_any ? staged.qid : scan_q;
+      since_wdata <= stamp;
+    end
+  end
 
   tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(AGE_W)) u_since_scan (
     .wclk  (clk),
-    .we    (capture != '0),
+    .we    (capture_q != '0),
     .waddr (since_waddr),
-    .wdata (stamp),
+    .wdata (since_wdata),
     .raddr (scan_q),
     .rdata (scan_since)
   );
 
   tm_rf #(.DEPTH(NQ_SIDE), .WIDTH(AGE_W)) u_since_commit (
     .wclk  (clk),
-    .we    (capture != '0),
+    .we    (capture_q != '0),
     .waddr (since_waddr),
-    .wdata (stamp),
+    .wdata (since_wdata),
     .raddr (c1_qid),
     .rdata (cm_stamp)
   );
@@ -878,7 +894,7 @@ module tm_packer_writer
     .clk          (clk),
     .rst_n        (rst_n),
     .stamp        (stamp),
-    .restamp      (capture),
+    .restamp      (capture_q),
     .visit        (scan_q),
     .visit_since  (scan_since),
     .visit_member ({urgent_set[1][scan_q], urgent_set[0][scan_q],

@@ -305,6 +305,7 @@ module tm_reasm_engine
   logic [NQL-1:0]      arr_cand [2];
   logic [1:0]          chan_free;
   logic [1:0]          resend_free;
+  logic                hold_backlog;
 
   always_comb begin
     open_q = '1;
@@ -319,7 +320,7 @@ module tm_reasm_engine
     resend_free[1] = !req_valid[1] && hand_free[1] && !blocked;
     for (int q = 0; q < NQL; q++) begin
       cand_fetch[q] = want_fetch[q] && open_q[q] && fetch_enable && !busy[want_ch[q]][q]
-                      && chan_free[want_ch[q]];
+                      && chan_free[want_ch[q]] && (express[q] || !hold_backlog);
       cand_fresh[q] = cand_fetch[q] && express[q];
     end
     for (int c = 0; c < 2; c++) begin
@@ -586,6 +587,7 @@ module tm_reasm_engine
   logic [POS_W-1:0]   clip_last;
   logic               plan_go;
   logic               take_fits;
+  logic               clip_ok;
   logic [5:0]         take_beats;
   logic [POS_W-1:0]   take_last;
   logic               fetch_ok;
@@ -633,14 +635,17 @@ module tm_reasm_engine
     plan_go    = k1.in_cur && (plan_beats != '0);
 
     // Channel 1 reads wait in the fill FIFO, so a burst there must fit the FIFO's credit.
-    // One that does not is cut to the whole beats that fit once at least CLIP_BEATS fit,
-    // so that long bursts are not starved by short ones.
+    // A backlog burst that does not is cut to the whole beats that fit once at least
+    // CLIP_BEATS fit, so that long bursts are not starved by short ones. An express burst
+    // waits for its whole credit instead, because the backlog hold lets no other read take
+    // the credit, and the rest of a cut burst would pay a second wait at the front.
     clip_last  = {fetch_beat + (POS_W-4)'(credit[5:0]), 4'd0};
     take_fits  = !fetch_chan || (7'(plan_beats) <= credit);
+    clip_ok    = !express[op_q] && (credit >= 7'(CLIP_BEATS));
     take_beats = take_fits ? plan_beats : credit[5:0];
     take_last  = take_fits ? plan_last : clip_last;
     fetch_ok   = plan_go && !busy[fetch_chan][op_q] && !req_valid[fetch_chan] && hand_free[fetch_chan] && ch_up[fetch_chan]
-                 && fetch_enable && (take_fits || (credit >= 7'(CLIP_BEATS)));
+                 && fetch_enable && (take_fits || clip_ok);
 
     lk_is_head  = seen[op_q] && !r.cur_valid;
     lk_is_retry = r.prev_valid && !r.fh_valid && retry[op_q];
@@ -729,8 +734,8 @@ module tm_reasm_engine
           fresh_clear = k1.frame_end && k1.fetch_at_commit;
         end else if (!fetch_ok) begin
           fetch_hint = 1'b1;
-          block_set  = !take_fits && (credit < 7'(CLIP_BEATS));
-          block_need = 6'(CLIP_BEATS);
+          block_set  = !take_fits && !clip_ok;
+          block_need = express[op_q] ? 6'(plan_beats) : 6'(CLIP_BEATS);
         end else begin
           req_new.addr              = word_addr(r.cur_ptr, {r.fetch[10:4], 4'd0});
           req_new.beats             = take_beats;
@@ -1009,7 +1014,7 @@ module tm_reasm_engine
       want_fetch <= '0;
       want_ch    <= '0;
       fresh      <= '0;
-      idle       <= '0;
+      idle       <= '1;
       want_parse <= '0;
       want_rl    <= '0;
       want_lk    <= '0;
@@ -1232,6 +1237,30 @@ module tm_reasm_engine
 
   for (genvar q = 0; q < NQL; q++) begin : g_express
     assign express[q] = fresh[q] && port_quiet[q / 8];
+  end
+
+  // Backlog hold. While an express frame of the side has a read outstanding, a fetch waiting
+  // or its next segment in lookup, no backlog read is handed to either channel, because a
+  // backlog read in a request register is granted only at its own age and would hold the
+  // express frame's next read behind it. The hold is stretched over the few cycles between
+  // those states, so that a backlog read cannot slip in while a lookup is loaded or answered.
+  logic [NQL-1:0] express_active;
+  logic           express_any;
+  logic [1:0]     hold_stretch;
+
+  always_comb begin
+    express_active = express & (want_fetch | want_lk | busy[0] | busy[1]);
+    express_any    = (express_active != '0) || ((lk_busy || lkr_pend) && express[lk_q]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_backlog <= 1'b0;
+      hold_stretch <= '0;
+    end else begin
+      hold_stretch <= express_any ? 2'd3 : hold_stretch - 2'(hold_stretch != '0);
+      hold_backlog <= express_any || (hold_stretch != '0);
+    end
   end
 
   // age order
