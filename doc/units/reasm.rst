@@ -135,10 +135,12 @@ the count is cleared by a channel reset, so the limit cannot hold a channel on i
 engine assertion checks that the count never exceeds one.
 
 A backlog read in a request register is granted at its own age, so it would hold an express
-frame's next read on that channel behind it. The engine therefore hands no backlog read to
-either channel while an express queue of its side has a read out, wants to fetch or waits for a
-segment lookup, and for three cycles after, which covers the cycles in which a lookup is loaded
-or answered. For example, while an idle queue's frame has its first block's read out on channel
+frame's next read on that channel behind it, and on channel 1 it would also take the fill FIFO's
+room (see Arrival). The engine therefore hands no backlog read to either channel while an
+express queue of its side has a read out, wants to fetch, waits for a segment lookup, or has a
+pending packet that is not yet parsed or has more than a beat not yet committed, and for three
+cycles after, which covers the cycles in which a lookup is loaded or answered. A short frame's
+residue, which the packer writes only at its flush limit, therefore does not hold the backlog. For example, while an idle queue's frame has its first block's read out on channel
 1 and its second block lies in the next segment on channel 0, a backlogged queue of the same
 side cannot take channel 0's request register during the lookup. Backlog reads resume once the
 express frame is fetched to its end, so they wait at most for one frame's reads per express

@@ -177,6 +177,7 @@ module tm_reasm_engine
   logic [AGE_W-1:0]    visit_since;    // age stamp of the queue the age scan visits
   logic [NQL-1:0]      since_set;
   logic [NQL-1:0]      idle;
+  logic [NQL-1:0]      frame_due;      // pending packet unparsed, or a whole beat of it not committed
   logic [NQL-1:0]      want_parse;
   logic [NQL-1:0]      want_rl;
   logic [NQL-1:0]      want_lk;
@@ -954,6 +955,7 @@ module tm_reasm_engine
   logic              s3_rl;
   logic              s3_lk;
   logic              s3_avail;
+  logic              s3_due;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -979,6 +981,7 @@ module tm_reasm_engine
                || (s3.cur_valid && !s3.prev_valid && behind(s3_end, s3_cpos)
                    && ((s3.fetch[NEAR_W-1:0] == s3_end[NEAR_W-1:0]) || (s3.skipping && !near_behind(s3.read, s3_base))));
     s3_avail = s3.hdr_valid && !deq_lock[s3_q] && !deq_fire_q[s3_q] && !near_behind(s3.arrive, s3.pkt_end);
+    s3_due   = !s3.hdr_valid || behind(s3_cpos + POS_W'(16), s3.pkt_end);
   end
 
   // ------------------------------------------------------------------ flags
@@ -1015,6 +1018,7 @@ module tm_reasm_engine
       want_ch    <= '0;
       fresh      <= '0;
       idle       <= '1;
+      frame_due  <= '1;
       want_parse <= '0;
       want_rl    <= '0;
       want_lk    <= '0;
@@ -1064,6 +1068,9 @@ module tm_reasm_engine
           retry[q] <= 1'b0;
 
         // exact flags from stage 3
+        if (s3_hit[q])
+          frame_due[q] <= s3_due;
+
         if (s3_hit[q])
           want_parse[q] <= s3_parse;
         else if ((s1_op == OP_PARSE) && s1_hit[q])
@@ -1239,17 +1246,19 @@ module tm_reasm_engine
     assign express[q] = fresh[q] && port_quiet[q / 8];
   end
 
-  // Backlog hold. While an express frame of the side has a read outstanding, a fetch waiting
-  // or its next segment in lookup, no backlog read is handed to either channel, because a
-  // backlog read in a request register is granted only at its own age and would hold the
-  // express frame's next read behind it. The hold is stretched over the few cycles between
-  // those states, so that a backlog read cannot slip in while a lookup is loaded or answered.
+  // Backlog hold. While an express frame of the side has a read outstanding, a fetch waiting,
+  // its next segment in lookup, or whole beats still to be committed, no backlog read is
+  // handed to either channel, because a backlog read in a request register is granted only at
+  // its own age and would hold the express frame's next read behind it, and on channel 1 it
+  // would take the fill FIFO's room. A short frame's residue, which waits for the packer's
+  // flush, does not hold. The hold is stretched over the few cycles between those states, so
+  // that a backlog read cannot slip in while a lookup is loaded or answered.
   logic [NQL-1:0] express_active;
   logic           express_any;
   logic [1:0]     hold_stretch;
 
   always_comb begin
-    express_active = express & (want_fetch | want_lk | busy[0] | busy[1]);
+    express_active = express & (want_fetch | want_lk | busy[0] | busy[1] | frame_due);
     express_any    = (express_active != '0) || ((lk_busy || lkr_pend) && express[lk_q]);
   end
 
