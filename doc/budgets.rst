@@ -294,16 +294,28 @@ work without a gap, and the steps after it each pay the wait above once.
      - **19.6**
      - **19.6**, plus the wait in its own receive FIFO
 
-The loaded columns meet the budget by 0.4 us, and only under conditions that the table does
-not bound. A read of the channel 1 FIFO is cut to the credit left by the side's other channel 1
-reads in flight (reassembler, arrival), so the last block can take two reads there, each paying
-the 2.5 us wait, which makes 22.1 us. The partial last beat is read with the last block only
-when the reassembler has parsed the frame's header by then, and otherwise takes a read of its
-own with the same wait. And a frame whose reads waited behind a busy port becomes express again
-with its old stamp once the port is idle, so its reads also count as older work, at most one
-frame per other egress port. So the target is not met at every alignment under load. The
-measured figures are in ``runs/sdram_request_latency.md``: 2 of 13,800 probes over 20 us on
-the release RTL, at 21.05 and 20.25 us.
+The loaded columns meet the budget by 0.4 us. Two rules of the reassembler keep the reads to
+the table. From the frame's first commit until its last read, while the frame is express, the
+side hands no backlog read to either channel (the backlog hold of :doc:`units/reasm`), so the
+one burst of another queue in a read requester can only be a read handed before the first
+commit, and no backlog read takes a request register or the channel 1 FIFO's room during a
+segment lookup or while the frame's later blocks are still being written. An express read on
+channel 1 is never cut to the FIFO's room, so each block is read once.
+
+One alignment is still outside the table. When the frame's first and last blocks lie on
+channel 1 and a backlog read handed just before the first commit still holds the FIFO's room,
+the first block's read waits for that read's beats to arrive, which the front grants at the
+frame's age after at most 43 beats (1.42 us) and returns in 1.06 + 0.2 us, and then pays its own
+43 beats, burst and return (1.42 + 1.26 us). It is back 5.4 us after the first commit (10.96 us),
+at 16.3 us, and the last block's read, committed at 14.8 us, can only follow it because a queue
+has one read per channel. With every wait at its bound that gives 19.6 + 1.5 = 21.1 us. Two
+conditions of the earlier releases also remain unbounded by the table: the partial last beat
+is read with the last block only when the reassembler has parsed the frame's header by then,
+and otherwise takes a read of its own with the same wait, and a frame whose reads waited behind
+a busy port becomes express again with its old stamp once the port is idle, so its reads count
+as older work, at most one frame per other egress port. So the derived bound does not meet the
+target at every alignment under load. The measured figures are in
+``runs/sdram_request_latency.md``.
 
 The MAC's start level of 24 beats costs 0.96 us, because the reassembler feeds a port one beat
 every two cycles, and a lower level would trade latency for underrun margin. Under overload
