@@ -19,7 +19,7 @@ RTL := $(RTL_DIR)/tm_pkg.sv $(RTL_DIR)/tm_reasm_pkg.sv \
        $(ROOT)/rtl/tech/$(TECH)/tm_rf.sv $(ROOT)/rtl/tech/$(TECH)/tm_sram_1c.sv
 
 TESTS := random light small backlog corrupt corrupt_lag corrupt_tail chdrop chdrop_held ecc poison regs mixed age \
-         age_span age_port age_since age_saturate idle_seg_end
+         age_span age_port age_since age_saturate idle_seg_end idle_reset hold_lookup express_whole
 
 # known failures, reported as XFAIL, and an error if one passes
 KNOWN_FAIL := age_since_rev

@@ -8,7 +8,8 @@ BUILD=${BUILD:-$ROOT/build/reasm/unit}
 HERE=$(cd "$(dirname "$0")" && pwd)
 missed=0
 
-while IFS='|' read -r name file from to tests; do
+# read without -r, so that \| in a field stands for a | and does not split it
+while IFS='|' read name file from to tests; do
   name=$(echo $name)
   [ -z "$name" ] && continue
   case "$name" in \#*) continue ;; esac

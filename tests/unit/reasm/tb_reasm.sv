@@ -194,6 +194,30 @@ module tb_reasm;
   int     seg_checked = 0;
   int     seg_bad = 0;
 
+  // backlog hold around an express frame whose second block needs a segment lookup
+  int     hold_fresh_q = 11;
+  int     hold_phase = 0;      // 1 armed, 2 from its commit to its last hand-over, 3 after
+  longint hold_close = 0;
+  int     hold_checked = 0;
+  int     hold_bad = 0;
+  int     hold_exposed [2];    // cycles with a backlog queue wanting a channel whose register is empty
+  int     hold_lookup_only = 0;
+  int     hold_resumed = 0;
+  int     hold_own_loads = 0;
+  bit     hold_out [2];
+  bit     hold_arrived = 1'b0;
+  bit     hold_lk_wait = 1'b0;
+  logic [1:0] rd_valid_q;
+  logic [1:0] handed_q;
+
+  // channel 1 bursts against the fill FIFO credit
+  int     whole_q = 14;
+  int     whole_phase = 0;
+  int     whole_cuts = 0;      // backlog bursts cut short of every limit
+  int     whole_backlog = 0;   // backlog bursts handed over on channel 1
+  int     whole_beats [$];     // beats of the express queue's channel 1 bursts
+  int     rr_allow [2] = '{-1, -1};   // beats a channel may still return, -1 for any
+
   function automatic void fail(input string msg);
     errors++;
     if (errors <= 30)
@@ -468,6 +492,18 @@ module tb_reasm;
         break;
     end
     return 1'b0;
+  endfunction
+
+  // A burst is cut when it ends short of every limit of a fetch: its block end, the last whole
+  // committed beat and the end of the ring's room. R is taken as the start of the last packet
+  // dequeued, a lower bound, so that a burst limited by the room is never called cut.
+  function automatic bit burst_cut(input int q, input int first, input int beats);
+    int stop;
+    int read_floor;
+    stop       = first + 16 * beats;
+    read_floor = (exp_idx[q] > 0) ? pkts[q][exp_idx[q] - 1].pos : 0;
+    return (stop < (first / BLK_BYTES + 1) * BLK_BYTES) && (stop < commit_seen[q] / 16 * 16)
+           && (stop < read_floor / 16 * 16 + SEG_BYTES);
   endfunction
 
   // ------------------------------------------------------------------ lookup model
@@ -761,6 +797,19 @@ module tb_reasm;
             if ((i >= 0) && ((seg_base[q] + i) * SEG_BYTES + off + 16 * int'(rd_req[c].beats) >= written[q]))
               span_final = c;
           end
+          if ((whole_phase != 0) && (c == 1) && (i >= 0)) begin
+            bit cut;
+            cut = burst_cut(q, (seg_base[q] + i) * SEG_BYTES + off, int'(rd_req[c].beats));
+            if (q == whole_q) begin
+              whole_beats.push_back(int'(rd_req[c].beats));
+              if (cut)
+                fail($sformatf("express burst of queue %0d on channel 1 cut to %0d beats at offset %0d",
+                               q, rd_req[c].beats, off));
+            end else begin
+              whole_backlog++;
+              whole_cuts += int'(cut);
+            end
+          end
           begin
             grant_t g;
             g.stop = (down_left[c] > 0);
@@ -813,10 +862,13 @@ module tb_reasm;
           cbeat[c]     = 0;
           drops_done++;
           $display("%0t: channel %0d down for %0d cycles", $time, c, down_left[c]);
-        end else if ((chq[c].size() != 0) && (chq[c][0].due <= cycle) && chance(rr_rate_pct)) begin
+        end else if ((chq[c].size() != 0) && (chq[c][0].due <= cycle) && (rr_allow[c] != 0)
+                     && chance(rr_rate_pct)) begin
           creq_t       r;
           logic [127:0] d;
           r = chq[c][0];
+          if (rr_allow[c] > 0)
+            rr_allow[c]--;
           if (chain_index(r.q, r.ptr) < 0)
             fail($sformatf("read data of segment %0d after its release", r.ptr));
           for (int b = 0; b < 16; b++)
@@ -1449,6 +1501,74 @@ module tb_reasm;
     end
   end
 
+  // Backlog hold. From the commit of the express frame of hold_fresh_q until its last read is
+  // handed over, no read of another queue may be loaded into either request register. A load
+  // is a read valid in a register that was empty or handed its read over in the last cycle, so
+  // the reads held in the registers before the commit pass.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid_q <= '0;
+      handed_q   <= '0;
+    end else begin
+      logic [1:0] load;
+      for (int c = 0; c < 2; c++)
+        load[c] = rd_valid[c] && (!rd_valid_q[c] || handed_q[c]);
+      if ((hold_phase == 1) && cm_valid && (int'(cm_qid) == hold_fresh_q))
+        hold_phase = 2;
+      if (hold_phase == 2) begin
+        hold_checked++;
+        for (int c = 0; c < 2; c++) begin
+          if (load[c] && (int'(rd_req[c].id) != hold_fresh_q)) begin
+            hold_bad++;
+            if (hold_bad <= 3)
+              fail($sformatf("backlog read of queue %0d loaded on channel %0d while the express frame of queue %0d is fetched",
+                             rd_req[c].id, c, hold_fresh_q));
+          end
+          if (load[c] && (int'(rd_req[c].id) == hold_fresh_q))
+            hold_own_loads++;
+          for (int q = 0; q < NQL; q++)
+            if ((q != hold_fresh_q) && dut.u_engine.want_fetch[q] && (int'(dut.u_engine.want_ch[q]) == c)
+                && !rd_valid[c]) begin
+              hold_exposed[c]++;
+              break;
+            end
+        end
+        if (hold_arrived && !hold_out[0] && !hold_out[1]
+            && (hold_lk_wait || (lk_valid && (int'(lk_qid[3:0]) == hold_fresh_q))))
+          hold_lookup_only++;
+
+        // the express queue's reads and its lookup
+        if (lk_valid && lk_ready && (int'(lk_qid[3:0]) == hold_fresh_q))
+          hold_lk_wait = 1'b1;
+        else if (lk_rsp_valid)
+          hold_lk_wait = 1'b0;
+        for (int c = 0; c < 2; c++) begin
+          if (rr_valid[c] && rr_last[c] && (int'(rr_id[c]) == hold_fresh_q)) begin
+            hold_out[c] = 1'b0;
+            if (c == 1)
+              hold_arrived = 1'b1;
+          end
+          if (rd_valid[c] && rd_ready[c] && (int'(rd_req[c].id) == hold_fresh_q)) begin
+            int i;
+            hold_out[c] = 1'b1;
+            i = chain_index(hold_fresh_q, int'(rd_req[c].addr[21:8]));
+            if ((i >= 0) && ((seg_base[hold_fresh_q] + i) * SEG_BYTES + int'(rd_req[c].addr[7]) * 1024 + c * 512
+                             + int'(rd_req[c].addr[6:0]) * 4 + 16 * int'(rd_req[c].beats) >= written[hold_fresh_q])) begin
+              hold_phase = 3;
+              hold_close = cycle;
+            end
+          end
+        end
+      end else if (hold_phase == 3) begin
+        for (int c = 0; c < 2; c++)
+          if (load[c] && (int'(rd_req[c].id) != hold_fresh_q))
+            hold_resumed++;
+      end
+      rd_valid_q <= rd_valid;
+      handed_q   <= rd_valid & rd_ready;
+    end
+  end
+
   // Reference rd_wait[0] of the since and saturation tests: the largest wait among the fresh
   // queues whose commit the engine has seen, counted from cm_since without the 8-bit wrap and
   // read as 255 from 128 steps on, or 0 with none.
@@ -2046,74 +2166,286 @@ module tb_reasm;
     gen_paused   = 1'b0;
   endtask
 
+  // A 76-byte frame on queue q, idle, arrives behind the held backlog of queues 0 to 2. It must
+  // be fresh and express, keep rd_urgent[0] high with its wait on rd_wait[0] until its read has
+  // arrived, and be read next after the held read. The first frame of a queue needs its head
+  // lookup before it can fetch, so with head set the urgent check starts once it is answered.
+  task automatic express_behind_backlog(input int q, input bit head);
+    longint t0;
+    seg_q = q;
+    hold_backlog(1'b1);
+    new_reads[0].delete();
+    new_reads[1].delete();
+    seg_fresh_seen = 1'b0;
+    seg_loads      = 0;
+    seg_checked    = 0;
+    seg_bad        = 0;
+    gen_packet(seg_q, 1'b0, 76);
+    generated++;
+    while (committed[seg_q] != written[seg_q])
+      @(posedge clk);
+    t0 = cycle;
+    while (head && (!head_asked[seg_q] || (lkq.size() != 0)) && (cycle - t0 < 2000))
+      @(posedge clk);
+    if (head && !head_asked[seg_q])
+      fail($sformatf("no head lookup of queue %0d after its first commit", seg_q));
+    repeat (head ? 2 : 0) @(posedge clk);
+    seg_commit = cycle;
+    seg_phase  = 1;
+    repeat (200) @(posedge clk);
+
+    log_reads    = 1'b1;
+    rd_ready_pct = 100;
+    t0 = cycle;
+    while ((seg_phase == 1) && (cycle - t0 < 20000))
+      @(posedge clk);
+    log_reads = 1'b0;
+    $display("queue %0d: reads on channel 0 %p, urgent checked in %0d cycles", seg_q, new_reads[0], seg_checked);
+    if (seg_phase == 1)
+      fail($sformatf("the read of queue %0d did not arrive", seg_q));
+    seg_phase = 0;
+    if (!seg_fresh_seen)
+      fail($sformatf("queue %0d not fresh and express after its commit", seg_q));
+    if ((new_reads[0].size() < 2) || (new_reads[0][0] != 0) || (new_reads[0][1] != seg_q))
+      fail($sformatf("queue %0d not read on channel 0 next after the held read", seg_q));
+    if ((seg_loads != 1) || (seg_checked == 0))
+      fail($sformatf("queue %0d: %0d reads of its frame, urgent checked in %0d cycles", seg_q, seg_loads,
+                     seg_checked));
+    if (seg_bad != 0)
+      fail($sformatf("rd_urgent[0] or rd_wait[0] wrong in %0d of %0d cycles", seg_bad, seg_checked));
+
+    rd_ready_pct = 70;
+    t0 = cycle;
+    while (!all_delivered() && (cycle - t0 < 40000))
+      @(posedge clk);
+    if (!all_delivered())
+      fail("backlog not delivered within 40,000 cycles");
+  endtask
+
   // Queue seg_q is padded so that its committed data ends exactly at a segment end, and is
   // left to fetch all of it. Its fetch position then lies in the next segment, which has no
-  // pointer yet, and the queue must still be idle. Its next frame arrives behind the held
-  // backlog of queues 0 to 2 and must be fresh and express, keep rd_urgent[0] high with its
-  // wait on rd_wait[0], and be read next after the held read. Once on each port.
+  // pointer yet, and the queue must still be idle. Its next frame must then be served as
+  // express behind the backlog. Once on each port.
   task automatic idle_seg_end();
-    int     queues [2];
-    longint t0;
+    int queues [2];
     queues       = '{4, 13};
     gen_paused   = 1'b1;
     commit_whole = 1'b1;
     foreach (queues[i]) begin
-      seg_q = queues[i];
       while (!all_delivered())
         @(posedge clk);
       for (int b = 0; b < 3; b++)
         pad_to(b, SEG_BYTES, 0);
-      pad_to(seg_q, SEG_BYTES, 0);
+      pad_to(queues[i], SEG_BYTES, 0);
       while (!all_delivered())
         @(posedge clk);
       repeat (200) @(posedge clk);
-      if (!dut.u_engine.idle[seg_q])
+      if (!dut.u_engine.idle[queues[i]])
         fail($sformatf("queue %0d not idle with its committed data fetched to the segment end at %0d",
-                       seg_q, committed[seg_q]));
-
-      hold_backlog(1'b1);
-      new_reads[0].delete();
-      new_reads[1].delete();
-      seg_fresh_seen = 1'b0;
-      seg_loads      = 0;
-      seg_checked    = 0;
-      seg_bad        = 0;
-      gen_packet(seg_q, 1'b0, 76);
-      generated++;
-      while (committed[seg_q] != written[seg_q])
-        @(posedge clk);
-      seg_commit = cycle;
-      seg_phase  = 1;
-      repeat (200) @(posedge clk);
-
-      log_reads    = 1'b1;
-      rd_ready_pct = 100;
-      t0 = cycle;
-      while ((seg_phase == 1) && (cycle - t0 < 20000))
-        @(posedge clk);
-      log_reads = 1'b0;
-      $display("queue %0d after its segment end: reads on channel 0 %p, urgent checked in %0d cycles",
-               seg_q, new_reads[0], seg_checked);
-      if (seg_phase == 1)
-        fail($sformatf("the read of queue %0d after its segment end did not arrive", seg_q));
-      seg_phase = 0;
-      if (!seg_fresh_seen)
-        fail($sformatf("queue %0d not fresh and express after a commit at its segment end", seg_q));
-      if ((new_reads[0].size() < 2) || (new_reads[0][0] != 0) || (new_reads[0][1] != seg_q))
-        fail($sformatf("queue %0d not read on channel 0 next after the held read", seg_q));
-      if ((seg_loads != 1) || (seg_checked == 0))
-        fail($sformatf("queue %0d: %0d reads of its frame, urgent checked in %0d cycles", seg_q, seg_loads,
-                       seg_checked));
-      if (seg_bad != 0)
-        fail($sformatf("rd_urgent[0] or rd_wait[0] wrong in %0d of %0d cycles", seg_bad, seg_checked));
-
-      rd_ready_pct = 70;
-      t0 = cycle;
-      while (!all_delivered() && (cycle - t0 < 40000))
-        @(posedge clk);
-      if (!all_delivered())
-        fail("backlog not delivered within 40,000 cycles");
+                       queues[i], committed[queues[i]]));
+      express_behind_backlog(queues[i], 1'b0);
     end
+    repeat (200) @(posedge clk);
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
+  // Straight after the reset every queue must be idle and none fresh. The first frames of
+  // queues 4 and 13 since the reset, behind the held backlog, must be served as express.
+  task automatic idle_reset();
+    int queues [2];
+    queues       = '{4, 13};
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    for (int q = 0; q < NQL; q++)
+      if (!dut.u_engine.idle[q] || dut.u_engine.fresh[q] || (commit_seen[q] != 0))
+        fail($sformatf("queue %0d after reset: idle %0b fresh %0b committed %0d, expected idle only",
+                       q, dut.u_engine.idle[q], dut.u_engine.fresh[q], commit_seen[q]));
+    foreach (queues[i]) begin
+      while (!all_delivered())
+        @(posedge clk);
+      for (int b = 0; b < 3; b++)
+        pad_to(b, SEG_BYTES, 0);
+      while (!all_delivered())
+        @(posedge clk);
+      repeat (200) @(posedge clk);
+      if (commit_seen[queues[i]] != 0)
+        fail($sformatf("setup: queue %0d committed before its first frame", queues[i]));
+      express_behind_backlog(queues[i], 1'b1);
+    end
+    repeat (200) @(posedge clk);
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
+  // a queue other than hold_fresh_q and the one in channel c's request register wants channel c
+  function automatic bit backlog_waits(input int c);
+    for (int q = 0; q < NQL; q++)
+      if ((q != hold_fresh_q) && dut.u_engine.want_fetch[q] && (int'(dut.u_engine.want_ch[q]) == c)
+          && !(rd_valid[c] && (int'(rd_req[c].id) == q)))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Queue hold_fresh_q, idle at offset 1,536 of its segment, gets a 1,000-byte frame whose first
+  // block is read on channel 1 and whose rest lies in the next segment, on channel 0. Both
+  // request registers hold backlog reads at its commit, and the backlog wants both channels.
+  // The lookup is kept waiting for lk_ready and then for its answer after the channel 1 read
+  // has arrived, so that only the lookup holds the backlog then. The monitor above checks that
+  // no backlog read is loaded meanwhile, and backlog reads must resume afterwards.
+  task automatic hold_lookup();
+    int     q;
+    longint t0;
+    q = hold_fresh_q;
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    while (!all_delivered())
+      @(posedge clk);
+    for (int b = 0; b < 3; b++)
+      pad_to(b, SEG_BYTES, 0);
+    pad_to(q, SEG_BYTES, 3 * BLK_BYTES);
+    while (!all_delivered())
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    if (!dut.u_engine.idle[q])
+      fail($sformatf("setup: queue %0d not idle", q));
+
+    // a backlog read held in each request register, and another backlog queue waiting for each
+    hold_backlog(1'b1);
+    t0 = cycle;
+    @(negedge clk);
+    while (!(rd_valid[0] && rd_valid[1] && backlog_waits(0) && backlog_waits(1)) && (cycle - t0 < 4000)) begin
+      if (rd_valid[0] && (pass_reads[0] == 0))
+        pass_reads[0] = 1;
+      @(negedge clk);
+    end
+    repeat (100) @(posedge clk);
+    if (!rd_valid[0] || !rd_valid[1] || !backlog_waits(0) || !backlog_waits(1))
+      fail($sformatf("setup: request registers hold %b, backlog waiting for channel 0 %0b and 1 %0b", rd_valid,
+                     backlog_waits(0), backlog_waits(1)));
+
+    lk_ready_pct = 0;
+    lk_hold      = 300;
+    hold_phase   = 1;
+    hold_exposed = '{0, 0};
+    gen_packet(q, 1'b0, 1000);
+    generated++;
+    while (committed[q] != written[q])
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    if (!dut.u_engine.express[q])
+      fail($sformatf("setup: queue %0d not express after its commit", q));
+    rd_ready_pct = 100;
+    t0 = cycle;
+    while (!hold_arrived && (cycle - t0 < 20000))
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    lk_ready_pct = 100;
+    while ((hold_phase != 3) && (cycle - t0 < 20000))
+      @(posedge clk);
+    lk_hold      = 0;
+    lk_ready_pct = 60;
+    t0 = cycle;
+    while ((hold_resumed == 0) && (cycle - t0 < 1000))
+      @(posedge clk);
+    $display("backlog hold: %0d cycles checked, %0d and %0d with backlog waiting for channel 0 and 1, %0d with only the lookup out, %0d express loads, backlog resumed %0d cycles after the last express hand-over",
+             hold_checked, hold_exposed[0], hold_exposed[1], hold_lookup_only, hold_own_loads, cycle - hold_close);
+    if (hold_phase != 3)
+      fail($sformatf("the last read of the express frame of queue %0d not handed over", q));
+    if (hold_checked == 0)
+      fail("backlog hold never checked");
+    if (hold_bad != 0)
+      fail($sformatf("%0d backlog reads loaded during the express frame", hold_bad));
+    if ((hold_exposed[0] == 0) || (hold_exposed[1] == 0))
+      fail($sformatf("setup: backlog waited for channel 0 in %0d and channel 1 in %0d cycles of the frame",
+                     hold_exposed[0], hold_exposed[1]));
+    if (hold_lookup_only == 0)
+      fail("setup: no cycle with the lookup of the express frame out and none of its reads");
+    if (hold_resumed == 0)
+      fail("no backlog read loaded within 1,000 cycles of the express frame's last read");
+    hold_phase = 0;
+
+    rd_ready_pct = 70;
+    t0 = cycle;
+    while (!all_delivered() && (cycle - t0 < 40000))
+      @(posedge clk);
+    if (!all_delivered())
+      fail("backlog not delivered within 40,000 cycles");
+    repeat (200) @(posedge clk);
+    commit_whole = 1'b0;
+    gen_paused   = 1'b0;
+  endtask
+
+  // Channel 1 returns no data while the backlog runs, so every backlog queue ends up waiting
+  // for the fill FIFO's credit. Then 20 beats come back and a backlog burst is cut to the
+  // credit. Queue whole_q, idle at a block start on channel 1, then gets a frame and the
+  // channel runs again. The express burst must be handed over whole (32 beats), while the
+  // credit passes 16 with only it allowed to take it.
+  task automatic express_whole();
+    int     q;
+    int     quiet;
+    longint t0;
+    q = whole_q;
+    gen_paused   = 1'b1;
+    commit_whole = 1'b1;
+    while (!all_delivered())
+      @(posedge clk);
+    for (int b = 0; b < 3; b++)
+      pad_to(b, SEG_BYTES, 0);
+    pad_to(q, SEG_BYTES, BLK_BYTES);
+    while (!all_delivered())
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    if (!dut.u_engine.idle[q])
+      fail($sformatf("setup: queue %0d not idle", q));
+
+    hold_backlog(1'b1);
+    whole_phase  = 1;
+    rr_allow[1]  = 0;
+    rd_ready_pct = 100;
+    t0    = cycle;
+    quiet = 0;
+    while (((whole_backlog == 0) || (quiet < 100)) && (cycle - t0 < 20000)) begin
+      @(posedge clk);
+      quiet = rd_valid[0] ? 0 : quiet + 1;
+    end
+    if (whole_backlog == 0)
+      fail("setup: no backlog burst handed over on channel 1");
+
+    rr_allow[1] = 20;
+    t0 = cycle;
+    while ((rr_allow[1] != 0) && (cycle - t0 < 2000))
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    $display("backlog bursts on channel 1: %0d, %0d of them cut", whole_backlog, whole_cuts);
+
+    gen_packet(q, 1'b0, 1000);
+    generated++;
+    while (committed[q] != written[q])
+      @(posedge clk);
+    repeat (100) @(posedge clk);
+    if (!dut.u_engine.express[q])
+      fail($sformatf("setup: queue %0d not express after its commit", q));
+    if (whole_beats.size() != 0)
+      fail($sformatf("queue %0d read on channel 1 with no credit", q));
+    rr_allow[1] = -1;
+    t0 = cycle;
+    while ((whole_beats.size() == 0) && (cycle - t0 < 20000))
+      @(posedge clk);
+    $display("express bursts of queue %0d on channel 1: %p", q, whole_beats);
+    if ((whole_beats.size() == 0) || (whole_beats[0] != BLK_BEATS))
+      fail($sformatf("queue %0d: channel 1 bursts %p, expected one whole block of %0d beats", q, whole_beats,
+                     BLK_BEATS));
+    if (whole_cuts == 0)
+      fail("setup: no backlog burst was cut to the credit");
+
+    rd_ready_pct = 70;
+    t0 = cycle;
+    while (!all_delivered() && (cycle - t0 < 40000))
+      @(posedge clk);
+    if (!all_delivered())
+      fail("backlog not delivered within 40,000 cycles");
+    whole_phase = 0;
     repeat (200) @(posedge clk);
     commit_whole = 1'b0;
     gen_paused   = 1'b0;
@@ -2193,8 +2525,13 @@ module tb_reasm;
       "age": begin
         n_pkts = 1500;
       end
-      "age_span", "age_port", "age_since", "age_since_rev", "age_saturate", "idle_seg_end": begin
+      "age_span", "age_port", "age_since", "age_since_rev", "age_saturate", "idle_seg_end", "hold_lookup",
+      "express_whole": begin
         n_pkts = 500;
+      end
+      // no traffic before the test, so that every queue is as the reset left it
+      "idle_reset": begin
+        n_pkts = 0;
       end
       // drops while reads wait long for their grant, reads taken during a stop
       "chdrop_held": begin
@@ -2285,6 +2622,12 @@ module tb_reasm;
       age_saturate();
     if (test == "idle_seg_end")
       idle_seg_end();
+    if (test == "idle_reset")
+      idle_reset();
+    if (test == "hold_lookup")
+      hold_lookup();
+    if (test == "express_whole")
+      express_whole();
 
     final_checks();
 
