@@ -389,6 +389,24 @@ idle_seg_end   queue 4, then queue 13, padded so that its committed data ends ex
                behind the held backlog, must be fresh and express, ``rd_urgent[0]`` must stay
                high with ``rd_wait[0]`` within its wait (33 cycles of lag) until the read has
                arrived, and the read must go next after the held one
+idle_reset     no traffic before it. Straight after the reset every queue must be idle and none
+               fresh. The first frames since the reset of queue 4, then queue 13, each 76 bytes
+               behind the held backlog, must then pass the checks of idle_seg_end, with the
+               ``rd_urgent[0]`` check starting once the head lookup is answered
+hold_lookup    a fresh 1,000-byte frame on queue 11 from offset 1,536, its first block on channel 1
+               and the rest in the next segment on channel 0. It is committed while each request
+               register holds a backlog read and another backlog queue waits for each channel.
+               Once the channel 1 read has arrived, the lookup waits 100 cycles for ``lk_ready``
+               and is answered 300 cycles late. From the commit until the frame's last read is
+               handed over, no read of another queue may be loaded into a request register
+               (checked in every cycle), and a backlog read must be loaded within 1,000 cycles
+               after. The test fails unless backlog waited for both channels and some cycles had
+               the lookup out and no read of the frame
+express_whole  channel 1 returns no data until every backlog queue waits for the fill credit, then
+               20 beats, so that a backlog burst must be cut to the credit. A fresh 1,000-byte
+               frame on queue 14 from a block start on channel 1 is committed, and the channel
+               runs again. The frame's channel 1 burst must be the whole block of 32 beats, and
+               no burst of it may be cut
 ============== ==================================================================================
 
 The service order tests build their backlog from idle queues. Queues 0 to 2 are padded so that
@@ -404,6 +422,11 @@ has sent the three short frames.
 
 The lag of 33 cycles allowed above is the one that :doc:`../unit_interfaces` derives for the
 age scan and the ``rd_wait`` register.
+
+In express_whole a burst counts as cut when it ends short of its block end, of the last whole
+committed beat and of the ring's room, with *R* taken as the start of the last packet dequeued.
+That bound is below the real *R*, so a burst limited by the room is never counted. The test
+holds channel 1's data back with a count of beats the channel may still return.
 
 The testbench takes each skip's target from the engine and accepts it only if it is the next
 segment's first header or a packet end after the bad header, in the same segment or at its end,
@@ -441,6 +464,21 @@ above) were run at commit e601602. Each was caught except ``since_commit_stamp``
 longer applies because the age stamps moved into a register file and its line is gone. The
 same bug seeded at that register file's write data (``stamp`` for ``cm_since``) was built by
 hand at the same commit and caught by age_since.
+
+Four rows seed the express service added for the reset, the backlog hold and the channel 1
+credit, each caught at commit 60693f8: idle flags reset to 0 (``idle_reset_busy``, caught by
+idle_reset at its first check), the hold taken out of the fetch candidates
+(``hold_removed``) and both lookup terms taken out of the hold (``lookup_unheld``), both caught
+by hold_lookup with a backlog read loaded on channel 0, and an express burst cut like a backlog
+one (``express_cut``, cut to 17 beats), caught by express_whole. Each lookup term
+taken out alone was tried and not caught by hold_lookup, so those two rows are kept in
+``mutants.txt`` as comments and are not covered. Reading the engine's source, a queue's lookup
+flag is cleared when its lookup is picked and set again from its row two cycles later, and the
+row changes only when the answer is processed. The flag therefore stays up while the lookup is
+outstanding, and the outstanding term (``lookup_busy_unheld``) adds only cycles that the
+three-cycle stretch already covers. The flag alone (``lookup_want_unheld``) matters only while
+another queue's lookup holds the port, which hold_lookup never arranges. Neither was proved
+equivalent.
 
 ``make icarus`` runs the unit in Icarus with idle inputs and fails if any control output is
 unknown after reset.
