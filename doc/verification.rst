@@ -305,6 +305,9 @@ Latency                        from the RXC edge that carries the last FCS byte 
                                to the ``clk_tx`` edge that carries its first destination address
                                byte at the egress port. The frame at egress is matched to the
                                probe by its own source address (ingress port and sequence number)
+Probe segment offset           the probe header's stream position modulo 2,048, from the
+                               reference model: 4 + length for every frame of the queue received
+                               since reset. Reported with each probe, never checked
 SDRAM utilisation              SDRAM clock edges with a data word on DQ (read or write, masked or
                                not) over all edges of the window, per channel, from the pins
 Classifier cycles per frame    core cycles from one enqueue to the next while some port had a
@@ -390,7 +393,8 @@ Keyword                   Meaning
 ``expect_reads``          read words at the SDRAM pins since the last count, each at least a
                           minimum
 ``measure``               open and close the throughput and SDRAM utilisation window
-``latency``               send a frame to an idle queue and bound its latency
+``latency``               send a frame to an idle queue and bound its latency. With ``classes``
+                          each probe goes to a queue that has held no frame since reset (below)
 ``expect_*``              pause sent or not, egress rate, channel balance, header errors
 ``expect_queue_rate``     frame bytes of a set of queues over the measurement window, against a
                           least and a most rate
@@ -547,19 +551,21 @@ doubled and with shaping switched off in mid-stream, a burst after idle within t
 one frame beyond it, and two frames at once from a ``LEVEL`` of 0. The cases below do the same
 through the chip:
 
-========================== ======================================= ========================
-Case                       Fault                                   Check that must fire
-========================== ======================================= ========================
-``selftest_corrupt_byte``  one byte of each egress frame changed   ``egress.data``
-``selftest_wrong_queue``   reference expects another egress port   ``egress.port``
-``selftest_status_units``  port 2's in-service bit inverted as the  ``status.units``
-                           units' registers are read
-``selftest_sdram_timing``  channel 0 model demands tRCD of 40 ns    ``sdram0.tRCD``
-``test-board-fault``       RXD nibbles swapped at the IDDRX1F       ``board_smoke`` fails
-                           outputs, in a copy of
-                           ``tm_fpga_rgmii_io.sv``
-``shape_selftest_rate``    monitor decodes every rate at half       ``shape.upper``
-========================== ======================================= ========================
+=============================== ======================================= ========================
+Case                            Fault                                   Check that must fire
+=============================== ======================================= ========================
+``selftest_corrupt_byte``       one byte of each egress frame changed   ``egress.data``
+``selftest_wrong_queue``        reference expects another egress port   ``egress.port``
+``selftest_status_units``       port 2's in-service bit inverted as the  ``status.units``
+                                units' registers are read
+``selftest_sdram_timing``       channel 0 model demands tRCD of 40 ns    ``sdram0.tRCD``
+``test-board-fault``            RXD nibbles swapped at the IDDRX1F       ``board_smoke`` fails
+                                outputs, in a copy of
+                                ``tm_fpga_rgmii_io.sv``
+``shape_selftest_rate``         monitor decodes every rate at half       ``shape.upper``
+``selftest_latency_used_queue`` queue 27 takes a frame before the        ``tb.latency``
+                                probes of ``classes=0-7``
+=============================== ======================================= ========================
 
 Cases
 -----
@@ -641,6 +647,11 @@ Case                            What it adds
                                 the maximum, mean and number over 18 us printed
 ``latency_overload_probes``     the same with ports 0 to 2 at line rate with 12-byte gaps (3 Gb/s), port 3
                                 not paused
+``latency_first_frame_*``       the traffic of ``latency_overload_probes`` (``_overload_seed``\ *N*) or
+                                ``latency_rated_probes`` (``_rated_seed``\ *N*), then eight untagged
+                                1,518-byte probes from port 3, the first after 100 us of that traffic and
+                                a gap of 10 to 20 us, each the first frame of its queue since reset:
+                                every probe 20 us
 ``rxc_stop``                    RXC stopped in mid-frame and restored
 ``rxc_stop_pause``              pause of 0xFFFF quanta received, RXC stopped, transmit resumes
 ``rxc_speed``                   RXC returning at 100, 10 and 1000 Mb/s
@@ -670,6 +681,15 @@ Case                            What it adds
 ``selftest_*``                  harness faults that a check must catch (above), and a ``STATUS`` bit
                                 and a counter after a clear-all changed in the harness
 =============================== ============================================================================
+
+The probes of ``latency_first_frame_*`` use ``latency`` with ``classes=0-7``. The harness draws the
+eight classes in random order. Before each probe, 10 to 20 us after the one before has left, it
+writes the probe port's ``PORT_CFG`` with the port's egress and the next class, and it sends a
+frame that is neither tagged nor IP, so that the class comes from ``PORT_CFG``. The case fails
+(``tb.latency``) if the probe's queue has held a frame since reset in the reference model, and
+unless each class gave one measured probe that was the only frame of its queue. The chip's own
+enqueue counters are compared with the reference model at the end as in every case.
+``selftest_latency_used_queue`` shows the first check firing.
 
 The clear-all is checked against the strobes at the host block's inputs. A clear whose write
 reaches the counter unit in cycle *k* must keep every strobe from cycle *k* - 1 on and none

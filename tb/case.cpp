@@ -81,7 +81,7 @@ const std::vector<KeywordSpec>& keywords() {
       {"measure", false, "start|stop", {}},
       {"latency", false, nullptr,
        {{"port", "int"}, {"queue", "int"}, {"size", "int"}, {"max_us", "real"}, {"count", "int"}, {"after_port", "int"}, {"lead_ns", "real"}, {"min_ahead", "int"},
-        {"before_size", "list"}, {"gap_min_us", "real"}, {"gap_max_us", "real"}, {"near_us", "real"}}},
+        {"before_size", "list"}, {"gap_min_us", "real"}, {"gap_max_us", "real"}, {"near_us", "real"}, {"classes", "list"}}},
       {"expect_pause", false, nullptr, {{"port", "port"}, {"min", "int"}}},
       {"expect_no_pause", false, nullptr, {{"port", "port"}}},
       {"expect_rate", false, nullptr, {{"port", "port"}, {"min_mbps", "real"}, {"in_share", "real"}, {"in_flight", "on|off"}}},

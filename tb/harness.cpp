@@ -21,7 +21,7 @@ void Generator::start(const TrafficSpec& s, uint64_t now_ps) {
   next_due_ps = static_cast<double>(std::max(now_ps, s.start_ps));
 }
 
-FramePtr Generator::make(int queue, int length, FrameKind kind) {
+FramePtr Generator::make(int queue, int length, FrameKind kind, bool plain) {
   auto f = std::make_shared<Frame>();
   f->in_port = port;
   f->sequence = sequence++;
@@ -52,14 +52,18 @@ FramePtr Generator::make(int queue, int length, FrameKind kind) {
     if (c.pcp_class[p] == cls) pcps.push_back(p);
   for (int d = 0; d < 64; d++)
     if (c.dscp_class[d] == cls) dscps.push_back(d);
-  bool plain = c.default_class[port] == cls;
-  bool tagged = !pcps.empty() && (random.chance(spec.vlan) || (dscps.empty() && !plain));
+  bool by_default = c.default_class[port] == cls;
+  if (plain && (!by_default || length > 1518)) {
+    fail("tb.generator", format("a plain frame of %d bytes from port %d cannot reach class %d", length, port, cls));
+    return nullptr;
+  }
+  bool tagged = !plain && !pcps.empty() && (random.chance(spec.vlan) || (dscps.empty() && !by_default));
   if (kind == FrameKind::GOOD && length > 1518) tagged = !pcps.empty();
-  if (!tagged && dscps.empty() && !plain) {
+  if (!tagged && dscps.empty() && !by_default) {
     fail("tb.generator", format("no VLAN priority or DSCP gives class %d", cls));
     return nullptr;
   }
-  bool ip = !tagged && !dscps.empty() && !(plain && random.chance(0.2));
+  bool ip = !plain && !tagged && !dscps.empty() && !(by_default && random.chance(0.2));
   bool ipv6 = ip && random.chance(0.25);
 
   if (kind == FrameKind::RUNT) length = random.range(40, 63);

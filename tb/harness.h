@@ -43,7 +43,8 @@ class Generator {
   const Classification* classification = nullptr;
   std::vector<int> pick_order;
 
-  FramePtr make(int queue, int length, FrameKind kind);
+  // plain: neither tagged nor IP, so that the class is the port's default class
+  FramePtr make(int queue, int length, FrameKind kind, bool plain = false);
 
  private:
   Random random;

@@ -248,18 +248,38 @@ struct Runner {
   // size drawn from the list goes to the same queue first, and the probe follows it by a gap
   // drawn from gap_min_us to gap_max_us after it has left, so that the probes start at many
   // offsets in the queue's segment and against many phases of the other traffic.
+  //
+  // With classes, each probe goes to a queue that has held no frame since reset: after the gap
+  // the port's PORT_CFG gets its egress port and the next class of the list, in random order,
+  // and the probe is a plain frame that takes that class.
   void latency(const Statement& st) {
     int port = static_cast<int>(st.integer("port", 0));
     int queue = static_cast<int>(st.integer("queue", 0));
     int size = static_cast<int>(st.integer("size", 1518));
     double max_us = st.real("max_us", 20.0);
     double near_us = st.real("near_us", 0.9 * max_us);
-    int count = static_cast<int>(st.integer("count", 1));
+    std::vector<int> classes = st.list("classes", {});
+    int count = static_cast<int>(st.integer("count", classes.empty() ? 1 : static_cast<long long>(classes.size())));
     std::vector<int> before = st.list("before_size", {});
     double gap_min_us = st.real("gap_min_us", 5), gap_max_us = st.real("gap_max_us", gap_min_us);
     if (gap_max_us < gap_min_us) throw std::runtime_error("gap_max_us below gap_min_us");
+
+    // new queues in random order
+    Classification& c = h.board.classification;
+    if (!classes.empty()) {
+      if (st.has("queue") || !before.empty() || st.has("after_port")) throw std::runtime_error("classes goes without queue, before_size and after_port");
+      if (count != static_cast<int>(classes.size())) throw std::runtime_error("count differs from the number of classes");
+      for (size_t i = 0; i < classes.size(); i++) {
+        if (classes[i] < 0 || classes[i] > 7) throw std::runtime_error("class out of 0 to 7");
+        if (std::count(classes.begin(), classes.end(), classes[i]) > 1) throw std::runtime_error("a class is listed twice");
+      }
+      for (size_t i = classes.size(); i > 1; i--) std::swap(classes[i - 1], classes[h.random.range(0, static_cast<int>(i) - 1)]);
+      queue = c.default_port[port] * 8 + classes[0];
+    }
+
     int most_ahead = -1;
     std::vector<double> measured_us;
+    std::vector<int> fresh_queues;
     std::vector<std::string> over;
     for (int n = 0; n < count; n++) {
       auto idle = [&]() { return h.board.outstanding_in_queue(queue).empty() && !h.phy_rx[port]->current && h.phy_rx[port]->urgent.empty(); };
@@ -274,7 +294,17 @@ struct Runner {
       }
       double gap_us = gap_max_us > gap_min_us ? gap_min_us + (gap_max_us - gap_min_us) * h.random.real() : gap_min_us;
       h.wait(static_cast<uint64_t>(gap_us * US));
-      FramePtr probe = h.generator[port]->make(queue, size, FrameKind::GOOD);
+      if (!classes.empty()) {
+        c.default_class[port] = classes[n];
+        dut.set_port_default(port, c.default_port[port], c.default_class[port]);
+        queue = c.default_port[port] * 8 + classes[n];
+        if (h.board.queue_in[queue] != 0 || !h.board.outstanding_in_queue(queue).empty()) {
+          fail("tb.latency", format("queue %d has held a frame since reset, so probe %d is not its first", queue, n + 1));
+          break;
+        }
+      }
+      int offset = static_cast<int>(h.board.queue_bytes[queue] % 2048);
+      FramePtr probe = h.generator[port]->make(queue, size, FrameKind::GOOD, !classes.empty());
       if (!probe) break;
       double latency_us = -1;
       if (st.has("after_port") && !align_after(st)) break;
@@ -287,6 +317,7 @@ struct Runner {
       if (!ok) break;
       measured_us.push_back(latency_us);
       latencies_us.push_back(latency_us);
+      if (!classes.empty() && h.board.queue_in[queue] == 1) fresh_queues.push_back(queue);
       int ahead = -1;
       if (h.internal) {
         // frames the classifier started between the end of the aligned frames (or the probe's
@@ -299,14 +330,15 @@ struct Runner {
           ahead++;
         }
       }
-      std::printf("MEASURE latency port=%d queue=%d size=%d probe=%d last_in_us=%.3f last_in_to_first_out_us=%.3f frames_enqueued_ahead=%d", port, queue, size, n + 1,
-                  probe->end_ps * 1e-6, latency_us, ahead);
+      std::printf("MEASURE latency port=%d queue=%d size=%d probe=%d last_in_us=%.3f last_in_to_first_out_us=%.3f frames_enqueued_ahead=%d segment_offset=%d", port,
+                  queue, size, n + 1, probe->end_ps * 1e-6, latency_us, ahead, offset);
       if (!before.empty()) std::printf(" before_size=%d", before_length);
       std::printf(" gap_us=%.2f%s\n", gap_us, latency_us > max_us ? " OVER" : "");
       most_ahead = std::max(most_ahead, ahead);
-      if (latency_us > max_us) over.push_back(format("%.2f us (probe %d)", latency_us, n + 1));
+      if (latency_us > max_us) over.push_back(classes.empty() ? format("%.2f us (probe %d)", latency_us, n + 1) : format("%.2f us (probe %d, queue %d)", latency_us, n + 1, queue));
     }
 
+    std::string target = classes.empty() ? format("queue %d", queue) : std::string("new queues");
     if (!measured_us.empty()) {
       double worst = *std::max_element(measured_us.begin(), measured_us.end());
       double sum = 0;
@@ -315,15 +347,18 @@ struct Runner {
         sum += v;
         near += v > near_us;
       }
-      std::printf("MEASURE latency_summary port=%d queue=%d probes=%zu max_us=%.3f mean_us=%.3f over_%.0fus=%d over_limit=%zu limit_us=%.1f\n", port, queue,
-                  measured_us.size(), worst, sum / measured_us.size(), near_us, near, over.size(), max_us);
+      std::printf("MEASURE latency_summary port=%d %s probes=%zu max_us=%.3f mean_us=%.3f over_%.0fus=%d over_limit=%zu limit_us=%.1f\n", port,
+                  classes.empty() ? format("queue=%d", queue).c_str() : format("new_queues=%zu", fresh_queues.size()).c_str(), measured_us.size(), worst,
+                  sum / measured_us.size(), near_us, near, over.size(), max_us);
     }
     if (!over.empty()) {
       std::string list;
       for (size_t i = 0; i < over.size() && i < 8; i++) list += (i ? ", " : "") + over[i];
-      fail("latency", format("%zu of %zu probes of %d bytes to queue %d over %.2f us: %s%s", over.size(), measured_us.size(), size, queue, max_us, list.c_str(),
+      fail("latency", format("%zu of %zu probes of %d bytes to %s over %.2f us: %s%s", over.size(), measured_us.size(), size, target.c_str(), max_us, list.c_str(),
                              over.size() > 8 ? ", ..." : ""));
     }
+    if (!classes.empty() && fresh_queues.size() != classes.size() && !Log::get().stopped())
+      fail("tb.latency", format("%zu of %zu probes measured as the first frame of their queue", fresh_queues.size(), classes.size()));
     if (st.has("min_ahead") && most_ahead < st.integer("min_ahead", 0) && !Log::get().stopped())
       fail("tb.latency", format("at most %d frames were enqueued ahead of a probe, so the alignment was never reached", most_ahead));
   }

@@ -65,6 +65,7 @@ void Scoreboard::sent(const FramePtr& f) {
   outstanding[f->key] = f;
   flows[{f->in_port, f->queue}].push_back(f->key);
   queue_in[f->queue]++;
+  queue_bytes[f->queue] += 4 + f->bytes.size();
   shaping.arrived(f);
 }
 
@@ -74,7 +75,7 @@ void Scoreboard::board_reset() {
   for (auto& [key, f] : outstanding) f->may_lose = true;
   epoch++;
   for (auto& p : ports) p = PortTally{};
-  for (int q = 0; q < 32; q++) queue_in[q] = queue_out[q] = 0;
+  for (int q = 0; q < 32; q++) queue_in[q] = queue_out[q] = queue_bytes[q] = 0;
 }
 
 size_t Scoreboard::outstanding_count() const {
@@ -224,6 +225,7 @@ void Scoreboard::account_loss(const Frame& f) {
   if (f.lost_at_rx && f.epoch == epoch) {
     ports[f.in_port].rx_good--;
     queue_in[f.queue]--;
+    queue_bytes[f.queue] -= 4 + f.bytes.size();
   }
 }
 

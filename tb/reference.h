@@ -174,6 +174,7 @@ class Scoreboard {
   Classification classification;
   PortTally ports[4];
   uint64_t queue_in[32] = {}, queue_out[32] = {};
+  uint64_t queue_bytes[32] = {};           // stream position: headers and frames received since reset
   uint64_t delivered = 0, lost_allowed = 0, corrupted_allowed = 0;
   uint64_t port_mac[4] = {};              // source address of the DUT's pause frames
   bool window_open = false;
