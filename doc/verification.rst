@@ -786,6 +786,9 @@ outside CI because that is not the reset setting.
 ``full/latency_rated_probes_long`` and ``full/latency_overload_probes_long`` are the two
 probe cases with 600 probes each, and ``full/latency_overload_probes_seed1`` is the overload
 case at seed 1, whose traffic meets alignments that seed 82 does not.
+``full/latency_overload_short_seed``\ *N* are ``latency_overload_probes`` with 12 probes, at the
+seeds of 1 to 1,600 where a probe missed 20 us on the RTL of commit 0b376aa
+(``runs/overload_probes_short.md``). Each takes about 6 s.
 
 The full-length runs (``make test-full``) are ``full_1518`` and ``full_64`` (1,518-byte and
 64-byte frames at 625 Mb/s a port over all 32 queues in turn, 20 ms), ``full_lockstep_2q``
@@ -1102,7 +1105,10 @@ Run                                     Result
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/known_fail.txt`` lists the cases that are known to fail, with their reasons. On this
+``tests/known_fail.txt`` lists the cases that are known to fail, with their reasons. On commit
+0b376aa it gained four seeds each of ``latency_first_frame_overload`` and
+``latency_first_frame_rated`` (``runs/first_frame_after_reset.md``) and the nine
+``full/latency_overload_short`` seeds (``runs/overload_probes_short.md``). On this
 RTL it holds ``full/latency_overload_probes_seed1``, the overload probes at seed 1, whose
 probe 59 takes 20.42 us because none of its reads was served as express
 (``runs/sdram_request_latency.md``). On 1.2 it held ``latency_overload_probes`` and
