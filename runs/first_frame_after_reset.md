@@ -75,10 +75,13 @@ python3 tb/run_tests.py --bin build/tb/obj/tm_tb --out <dir> --jobs 3 --timeout 
 
 ## Not checked
 
+`TB_JOBS=3 make test` on this branch: the self-test and 93 cases passed, and the 8 listed
+first-frame seeds failed as listed (exit code 0). `latency_worst`, `latency_overload_probes` and
+`latency_overload_short_seed877` gave the same output with the testbench of 0b376aa, apart from
+the new `segment_offset` field, so the harness change moves no seed.
+
 The controls show the probe of a queue that has held a frame, not the fixed RTL, so the
-failing cases are expected, not shown, to pass after a fix. `make test`, `make test-asic` and
-the board-top testbench were not run on this branch. At seeds 188, 264, 283, 310, 449 and more
-of a probe case, an assertion of `tm_egress_sched` ("register read met a turn load") stops the
-run within 20 ns of power-on, and at seed 312 a `unique case` of `tm_sdram_front` does, before
-the first reset edge. Every case fails at those seeds, and none of the seeds above is one of
-them.
+failing cases are expected, not shown, to pass after a fix. `make test-asic`, `make coverage`
+and the board-top testbench were not run on this branch. Some seeds stop every case at an RTL
+assertion within 19 ns of power-on (`runs/overload_probes_short.md`). None of the seeds above is
+one of them.
