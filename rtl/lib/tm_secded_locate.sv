@@ -20,32 +20,73 @@ module tm_secded_locate #(
 
   localparam int NPOS = W + R;
 
-  // data bits covered by Hamming check bit k
-  function automatic logic [W-1:0] cover_mask(input int k);
-    logic [W-1:0] mask;
-    int           pos;
-    int           n;
-    mask = '0;
-    pos  = 1;
-    n    = 0;
-    while (n < W) begin
+  // Column and row sums of the data bits, shared between the syndrome bits as in the encoder.
+  // The split gave the fewest LUT4 in synth_ecp5 at the widths used here.
+  localparam int CB   = (R >= 7) ? R - R / 2 : R / 2;
+  localparam int NCOL = 1 << CB;
+  localparam int NROW = 1 << (R - CB);
+
+  // codeword position of data bit i
+  function automatic int data_pos(input int i);
+    int pos;
+    int n;
+    pos = 1;
+    n   = 0;
+    while (1) begin
       if ((pos & (pos - 1)) != 0) begin
-        mask[n] = ((pos >> k) & 1) != 0;
+        if (n == i)
+          return pos;
         n++;
       end
       pos++;
     end
+  endfunction
+
+  function automatic logic [W-1:0] col_mask(input int c);
+    logic [W-1:0] mask;
+    for (int i = 0; i < W; i++)
+      mask[i] = (data_pos(i) % NCOL) == c;
     return mask;
   endfunction
 
-  logic [R-1:0] syndrome;
+  function automatic logic [W-1:0] row_mask(input int r);
+    logic [W-1:0] mask;
+    for (int i = 0; i < W; i++)
+      mask[i] = (data_pos(i) / NCOL) == r;
+    return mask;
+  endfunction
 
-  for (genvar k = 0; k < R; k++) begin : g_syndrome
-    localparam logic [W-1:0] MASK = cover_mask(k);
-    assign syndrome[k] = check[k] ^ (^(data & MASK));
+  logic [NCOL-1:0] col_sum;
+  logic [NROW-1:0] row_sum;
+  logic [R-1:0]    syndrome;
+
+  for (genvar c = 0; c < NCOL; c++) begin : g_col
+    localparam logic [W-1:0] MASK = col_mask(c);
+    assign col_sum[c] = ^(data & MASK);
   end
 
-  assign parity = ^{data, check};
+  for (genvar r = 0; r < NROW; r++) begin : g_row
+    localparam logic [W-1:0] MASK = row_mask(r);
+    assign row_sum[r] = ^(data & MASK);
+  end
+
+  for (genvar k = 0; k < R; k++) begin : g_syndrome
+    if (k < CB) begin : g_low
+      logic [NCOL-1:0] pick;
+      for (genvar c = 0; c < NCOL; c++) begin : g_pick
+        assign pick[c] = ((c >> k) & 1) != 0;
+      end
+      assign syndrome[k] = check[k] ^ (^(col_sum & pick));
+    end else begin : g_high
+      logic [NROW-1:0] pick;
+      for (genvar r = 0; r < NROW; r++) begin : g_pick
+        assign pick[r] = ((r >> (k - CB)) & 1) != 0;
+      end
+      assign syndrome[k] = check[k] ^ (^(row_sum & pick));
+    end
+  end
+
+  assign parity = ^{row_sum, check};
 
   // syndrome split into two one-hot halves, so each bit's flip is a single 4-input function
   assign lo_hot = LO_N'(1) << syndrome[RL-1:0];
