@@ -8,7 +8,7 @@ SHELL      := /bin/bash
 # runs on one thread.
 export YOSYS_MAX_THREADS := 1
 
-.PHONY: all ci model release faults test-smoke check-pins help unit-test unit-sched-long
+.PHONY: all ci model release faults test-smoke check-pins help unit-test unit-sched-long formal-secded
 all: ci
 
 help:
@@ -23,6 +23,7 @@ help:
 	@echo "pack         nextpnr-ecp5 --pack-only on the synthesized design"
 	@echo "pnr          full-size place and route, four seeds"
 	@echo "model        Murphi protocol models (outside CI)"
+	@echo "formal-secded  SECDED encoder and syndrome against their reference bodies (outside CI)"
 	@echo "release      every full-size result from a clean checkout"
 
 ci: lint slice-test wrappers-test unit-test pins-check docs-check platform-selftest test test-board-smoke faults synth pack
@@ -55,8 +56,12 @@ check-pins: pins-check
 faults:
 	python3 tools/mutate.py run --build $(abspath $(BUILD))/faults
 
+# equivalence of the SECDED encoder and syndrome with their reference bodies, too long for CI
+formal-secded:
+	tests/formal/secded/prove.sh $(BUILD)/formal/secded
+
 # place and route first, because it is the longest and make -j starts prerequisites in order
-release: pnr bitstream test-full model unit-test unit-sched-long test test-asic test-boot test-board test-board-fault coverage sim-4state synth-chip sim-netlist ooc-all
+release: pnr bitstream test-full model formal-secded unit-test unit-sched-long test test-asic test-boot test-board test-board-fault coverage sim-4state synth-chip sim-netlist ooc-all
 
 include mk/platform.mk
 include mk/tb.mk

@@ -38,9 +38,13 @@ Clock                Frequency                    Notes
                                                   sine (period 280 to 520 us), each port its own
 ==================== ============================ ===============================================
 
-Power-on is one pulse of ``arst_n`` low for 1 us, with every RTL assertion on from time 0,
-because every assertion is gated by its unit's reset. 1 us is two cycles of the slowest
-receive clock. In a two-state simulation a reset net that starts at 0 gives its flops no
+Power-on is one pulse of ``arst_n`` low for 1 us, with every RTL assertion on from 100 ns into
+the pulse, because every assertion is gated by its unit's reset. 1 us is two cycles of the
+slowest receive clock. The assertions wait 100 ns because an FPGA-body reset synchronizer whose
+random initial state already drives its output low gives the flops behind it no falling edge,
+so they hold their random values until the first clock edge under reset. Checked from time 0,
+an assertion in the scheduler or a unique case in the SDRAM front fired on them at 31 of 1,600
+seeds (``runs/overload_probes_short.md``). In a two-state simulation a reset net that starts at 0 gives its flops no
 falling edge, so flops behind a closed clock gate would never be reset. The simulation model
 of the ASIC reset synchronizer therefore starts released, so its first assertion is a real
 falling edge, as a four-state power-up would give (``runs/asic_bodies.md``). A case may ask for
@@ -675,7 +679,7 @@ Case                            What it adds
 ``admission_thresh``            ``THRESH`` of every queue written far above what the buffer holds and
                                 read back as written, 300 us of line rate with egress held: no
                                 admission pause, no drop, everything leaves after XON
-``boot_single_reset``           power-on with one reset pulse and the assertions on from time 0
+``boot_single_reset``           power-on with one reset pulse and the assertions on from 100 ns into it
 ``shape_*``                     per-queue shaping (below)
 ``proto_*``                     the protocol scenarios (below)
 ``selftest_*``                  harness faults that a check must catch (above), and a ``STATUS`` bit

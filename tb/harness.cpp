@@ -500,16 +500,21 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
 }
 
 // Power-on holds arst_n low for 1 us, once by default. The RTL assertions are gated by their
-// resets and are on from time 0. A case may ask for two pulses 1 us apart, with the models
-// and assertions off until the second release. 1 us is two cycles of the slowest RXC.
+// resets and come on 100 ns into the pulse. A reset synchronizer whose random initial state
+// already drives its output low gives the flops behind it no edge, so they keep their random
+// values until the first clock edges under reset, and an assertion or unique case checked
+// before then fires on them. A case may ask for two pulses 1 us apart, with the models and
+// assertions off until the second release. 1 us is two cycles of the slowest RXC.
 void Harness::power_on_reset(int pulses) {
-  if (pulses > 1) context->assertOn(false);
+  context->assertOn(false);
   top->arst_n = 1;
   top->eval();
   for (int pulse = 0; pulse < pulses; pulse++) {
     top->arst_n = 0;
     top->eval();
-    sim->run_for(1000000);
+    sim->run_for(100000);
+    if (pulses == 1) context->assertOn(true);
+    sim->run_for(900000);
     top->arst_n = 1;
     top->eval();
     if (pulse + 1 < pulses) sim->run_for(1000000);

@@ -498,3 +498,60 @@ most of the rest is 16-to-1 selects of per-queue flags at the visited queue, whi
   the partial beat and reads of backlogged ports that turn express; with the first it is 22.1
   us.
 * The place and route and sign-off of 94e1bce are in run 13.
+
+## Attempt 6: the first frame after a reset, the backlog hold and whole express reads
+
+### Cause at 0b376aa
+
+Three causes were traced on 94e1bce's RTL. The reassembler cleared every queue's idle flag at
+reset and set it only at a fetch turn that found nothing to fetch, so a queue's first frame
+after a reset was never fresh and all its reads were backlog reads (the first-frame cases,
+`runs/first_frame_after_reset.md`). A backlog read of another queue could be handed to a
+channel while the idle queue's next read on that channel waited for its segment lookup, or
+while its reads had caught up with its commits, and the front then granted that read only at
+the backlog's age. And a channel 1 read that did not fit the fill FIFO's credit was cut, and
+its rest took a read of its own with a second wait at the front.
+
+A trace of the 20.38 us probe at the rated load, seed 2, on the first version of this change
+(hold while a read was out, a fetch was wanted or a lookup was under way) showed the third
+kind of gap: the hold dropped for 1.2 us while the probe's reads had caught up with its
+commits, a 31-beat backlog read took channel 1's FIFO room, and the probe's last block waited
+1.5 us for credit, then 2.5 us for its grant.
+
+### Change
+
+* `tm_reasm_engine`: idle flags reset to 1, so every queue's first frame is fresh.
+* Backlog hold: while an express queue of the side has a read out, wants to fetch, waits for a
+  lookup, or has a pending packet that is unparsed or has more than a beat not yet committed
+  (`frame_due`, recomputed in stage 3), and for three cycles after, no backlog read is handed
+  to either channel. A short frame's residue, which the packer writes at its flush limit, does
+  not hold.
+* An express channel 1 read is never cut. It waits until its whole burst fits, with every
+  channel 1 read blocked meanwhile, as for a cut burst's minimum.
+* Packer: the stamp capture, its queue and the stamp are registered before the two `since`
+  register files and the age scan, which takes the idle-time compare off the scan's path.
+
+### Probes
+
+| RTL | Runs | Probes | Over 20 us | Worst |
+|---|---|---|---|---|
+| 94e1bce | long cases, seeds 1 and 4 to 13, and the seed cases | 13,800 | 2 | 21.05 us |
+| hold without `frame_due` | long cases at seeds 1 to 13 | 15,600 | 1 | 20.38 us (rated, seed 2) |
+| head | long cases at seeds 1 to 13 | 15,600 | 0 | 19.55 us (rated, seed 8) |
+| head | the ten seed cases of `tests/cases/full` | 6,000 | 0 | |
+
+The listed failures `latency_overload_probes_seed5` (21.05 us) and `latency_rated_probes_seed7`
+(20.25 us) pass at 16.80 and 18.35 us with the hold alone. On the head the means are 9.9 to
+10.3 us per run, against 10.2 to 11.0 on 94e1bce.
+
+The 19.55 us probe (rated, seed 8) was traced. Queues 3 and 1 of the same side (egress port 2,
+quiet at the time) had older express frames, and each channel 1 read of the side waited for
+the one before to arrive and drain, because a 32-beat read needs the whole 32-beat fill FIFO.
+The probe's last block read waited 1.3 us for credit behind 45 beats of queues 3 and 1. That is
+older work, which the budget counts, but the serialization it causes on channel 1 is the limit
+that a 64-beat channel 1 FIFO would lift (not tried, for the size reasons above).
+
+### Throughput with the hold
+
+`full_1518`, `full_64`, `full_lockstep_2q`, `full_lockstep_3q` and `full_shape_32q` pass on the
+head's RTL (tm_tb built from 06c38ca's RTL).
