@@ -38,9 +38,13 @@ Clock                Frequency                    Notes
                                                   sine (period 280 to 520 us), each port its own
 ==================== ============================ ===============================================
 
-Power-on is one pulse of ``arst_n`` low for 1 us, with every RTL assertion on from time 0,
-because every assertion is gated by its unit's reset. 1 us is two cycles of the slowest
-receive clock. In a two-state simulation a reset net that starts at 0 gives its flops no
+Power-on is one pulse of ``arst_n`` low for 1 us, with every RTL assertion on from 100 ns into
+the pulse, because every assertion is gated by its unit's reset. 1 us is two cycles of the
+slowest receive clock. The assertions wait 100 ns because an FPGA-body reset synchronizer whose
+random initial state already drives its output low gives the flops behind it no falling edge,
+so they hold their random values until the first clock edge under reset. Checked from time 0,
+an assertion in the scheduler or a unique case in the SDRAM front fired on them at 31 of 1,600
+seeds (``runs/overload_probes_short.md``). In a two-state simulation a reset net that starts at 0 gives its flops no
 falling edge, so flops behind a closed clock gate would never be reset. The simulation model
 of the ASIC reset synchronizer therefore starts released, so its first assertion is a real
 falling edge, as a four-state power-up would give (``runs/asic_bodies.md``). A case may ask for
@@ -305,6 +309,9 @@ Latency                        from the RXC edge that carries the last FCS byte 
                                to the ``clk_tx`` edge that carries its first destination address
                                byte at the egress port. The frame at egress is matched to the
                                probe by its own source address (ingress port and sequence number)
+Probe segment offset           the probe header's stream position modulo 2,048, from the
+                               reference model: 4 + length for every frame of the queue received
+                               since reset. Reported with each probe, never checked
 SDRAM utilisation              SDRAM clock edges with a data word on DQ (read or write, masked or
                                not) over all edges of the window, per channel, from the pins
 Classifier cycles per frame    core cycles from one enqueue to the next while some port had a
@@ -390,7 +397,8 @@ Keyword                   Meaning
 ``expect_reads``          read words at the SDRAM pins since the last count, each at least a
                           minimum
 ``measure``               open and close the throughput and SDRAM utilisation window
-``latency``               send a frame to an idle queue and bound its latency
+``latency``               send a frame to an idle queue and bound its latency. With ``classes``
+                          each probe goes to a queue that has held no frame since reset (below)
 ``expect_*``              pause sent or not, egress rate, channel balance, header errors
 ``expect_queue_rate``     frame bytes of a set of queues over the measurement window, against a
                           least and a most rate
@@ -547,19 +555,21 @@ doubled and with shaping switched off in mid-stream, a burst after idle within t
 one frame beyond it, and two frames at once from a ``LEVEL`` of 0. The cases below do the same
 through the chip:
 
-========================== ======================================= ========================
-Case                       Fault                                   Check that must fire
-========================== ======================================= ========================
-``selftest_corrupt_byte``  one byte of each egress frame changed   ``egress.data``
-``selftest_wrong_queue``   reference expects another egress port   ``egress.port``
-``selftest_status_units``  port 2's in-service bit inverted as the  ``status.units``
-                           units' registers are read
-``selftest_sdram_timing``  channel 0 model demands tRCD of 40 ns    ``sdram0.tRCD``
-``test-board-fault``       RXD nibbles swapped at the IDDRX1F       ``board_smoke`` fails
-                           outputs, in a copy of
-                           ``tm_fpga_rgmii_io.sv``
-``shape_selftest_rate``    monitor decodes every rate at half       ``shape.upper``
-========================== ======================================= ========================
+=============================== ======================================= ========================
+Case                            Fault                                   Check that must fire
+=============================== ======================================= ========================
+``selftest_corrupt_byte``       one byte of each egress frame changed   ``egress.data``
+``selftest_wrong_queue``        reference expects another egress port   ``egress.port``
+``selftest_status_units``       port 2's in-service bit inverted as the  ``status.units``
+                                units' registers are read
+``selftest_sdram_timing``       channel 0 model demands tRCD of 40 ns    ``sdram0.tRCD``
+``test-board-fault``            RXD nibbles swapped at the IDDRX1F       ``board_smoke`` fails
+                                outputs, in a copy of
+                                ``tm_fpga_rgmii_io.sv``
+``shape_selftest_rate``         monitor decodes every rate at half       ``shape.upper``
+``selftest_latency_used_queue`` queue 27 takes a frame before the        ``tb.latency``
+                                probes of ``classes=0-7``
+=============================== ======================================= ========================
 
 Cases
 -----
@@ -641,6 +651,11 @@ Case                            What it adds
                                 the maximum, mean and number over 18 us printed
 ``latency_overload_probes``     the same with ports 0 to 2 at line rate with 12-byte gaps (3 Gb/s), port 3
                                 not paused
+``latency_first_frame_*``       the traffic of ``latency_overload_probes`` (``_overload_seed``\ *N*) or
+                                ``latency_rated_probes`` (``_rated_seed``\ *N*), then eight untagged
+                                1,518-byte probes from port 3, the first after 100 us of that traffic and
+                                a gap of 10 to 20 us, each the first frame of its queue since reset:
+                                every probe 20 us
 ``rxc_stop``                    RXC stopped in mid-frame and restored
 ``rxc_stop_pause``              pause of 0xFFFF quanta received, RXC stopped, transmit resumes
 ``rxc_speed``                   RXC returning at 100, 10 and 1000 Mb/s
@@ -664,12 +679,21 @@ Case                            What it adds
 ``admission_thresh``            ``THRESH`` of every queue written far above what the buffer holds and
                                 read back as written, 300 us of line rate with egress held: no
                                 admission pause, no drop, everything leaves after XON
-``boot_single_reset``           power-on with one reset pulse and the assertions on from time 0
+``boot_single_reset``           power-on with one reset pulse and the assertions on from 100 ns into it
 ``shape_*``                     per-queue shaping (below)
 ``proto_*``                     the protocol scenarios (below)
 ``selftest_*``                  harness faults that a check must catch (above), and a ``STATUS`` bit
                                 and a counter after a clear-all changed in the harness
 =============================== ============================================================================
+
+The probes of ``latency_first_frame_*`` use ``latency`` with ``classes=0-7``. The harness draws the
+eight classes in random order. Before each probe, 10 to 20 us after the one before has left, it
+writes the probe port's ``PORT_CFG`` with the port's egress and the next class, and it sends a
+frame that is neither tagged nor IP, so that the class comes from ``PORT_CFG``. The case fails
+(``tb.latency``) if the probe's queue has held a frame since reset in the reference model, and
+unless each class gave one measured probe that was the only frame of its queue. The chip's own
+enqueue counters are compared with the reference model at the end as in every case.
+``selftest_latency_used_queue`` shows the first check firing.
 
 The clear-all is checked against the strobes at the host block's inputs. A clear whose write
 reaches the counter unit in cycle *k* must keep every strobe from cycle *k* - 1 on and none
@@ -766,6 +790,9 @@ outside CI because that is not the reset setting.
 ``full/latency_rated_probes_long`` and ``full/latency_overload_probes_long`` are the two
 probe cases with 600 probes each, and ``full/latency_overload_probes_seed1`` is the overload
 case at seed 1, whose traffic meets alignments that seed 82 does not.
+``full/latency_overload_short_seed``\ *N* are ``latency_overload_probes`` with 12 probes, at the
+seeds of 1 to 1,600 where a probe missed 20 us on the RTL of commit 0b376aa
+(``runs/overload_probes_short.md``). Each takes about 6 s.
 
 The full-length runs (``make test-full``) are ``full_1518`` and ``full_64`` (1,518-byte and
 64-byte frames at 625 Mb/s a port over all 32 queues in turn, 20 ms), ``full_lockstep_2q``
@@ -1082,7 +1109,10 @@ Run                                     Result
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/known_fail.txt`` lists the cases that are known to fail, with their reasons. On this
+``tests/known_fail.txt`` lists the cases that are known to fail, with their reasons. On commit
+0b376aa it gained four seeds each of ``latency_first_frame_overload`` and
+``latency_first_frame_rated`` (``runs/first_frame_after_reset.md``) and the nine
+``full/latency_overload_short`` seeds (``runs/overload_probes_short.md``). On this
 RTL it holds ``full/latency_overload_probes_seed1``, the overload probes at seed 1, whose
 probe 59 takes 20.42 us because none of its reads was served as express
 (``runs/sdram_request_latency.md``). On 1.2 it held ``latency_overload_probes`` and

@@ -21,7 +21,7 @@ void Generator::start(const TrafficSpec& s, uint64_t now_ps) {
   next_due_ps = static_cast<double>(std::max(now_ps, s.start_ps));
 }
 
-FramePtr Generator::make(int queue, int length, FrameKind kind) {
+FramePtr Generator::make(int queue, int length, FrameKind kind, bool plain) {
   auto f = std::make_shared<Frame>();
   f->in_port = port;
   f->sequence = sequence++;
@@ -52,14 +52,18 @@ FramePtr Generator::make(int queue, int length, FrameKind kind) {
     if (c.pcp_class[p] == cls) pcps.push_back(p);
   for (int d = 0; d < 64; d++)
     if (c.dscp_class[d] == cls) dscps.push_back(d);
-  bool plain = c.default_class[port] == cls;
-  bool tagged = !pcps.empty() && (random.chance(spec.vlan) || (dscps.empty() && !plain));
+  bool by_default = c.default_class[port] == cls;
+  if (plain && (!by_default || length > 1518)) {
+    fail("tb.generator", format("a plain frame of %d bytes from port %d cannot reach class %d", length, port, cls));
+    return nullptr;
+  }
+  bool tagged = !plain && !pcps.empty() && (random.chance(spec.vlan) || (dscps.empty() && !by_default));
   if (kind == FrameKind::GOOD && length > 1518) tagged = !pcps.empty();
-  if (!tagged && dscps.empty() && !plain) {
+  if (!tagged && dscps.empty() && !by_default) {
     fail("tb.generator", format("no VLAN priority or DSCP gives class %d", cls));
     return nullptr;
   }
-  bool ip = !tagged && !dscps.empty() && !(plain && random.chance(0.2));
+  bool ip = !plain && !tagged && !dscps.empty() && !(by_default && random.chance(0.2));
   bool ipv6 = ip && random.chance(0.25);
 
   if (kind == FrameKind::RUNT) length = random.range(40, 63);
@@ -496,16 +500,21 @@ void Harness::build(uint64_t seed, double phase_ps, double drift_ppm, double dri
 }
 
 // Power-on holds arst_n low for 1 us, once by default. The RTL assertions are gated by their
-// resets and are on from time 0. A case may ask for two pulses 1 us apart, with the models
-// and assertions off until the second release. 1 us is two cycles of the slowest RXC.
+// resets and come on 100 ns into the pulse. A reset synchronizer whose random initial state
+// already drives its output low gives the flops behind it no edge, so they keep their random
+// values until the first clock edges under reset, and an assertion or unique case checked
+// before then fires on them. A case may ask for two pulses 1 us apart, with the models and
+// assertions off until the second release. 1 us is two cycles of the slowest RXC.
 void Harness::power_on_reset(int pulses) {
-  if (pulses > 1) context->assertOn(false);
+  context->assertOn(false);
   top->arst_n = 1;
   top->eval();
   for (int pulse = 0; pulse < pulses; pulse++) {
     top->arst_n = 0;
     top->eval();
-    sim->run_for(1000000);
+    sim->run_for(100000);
+    if (pulses == 1) context->assertOn(true);
+    sim->run_for(900000);
     top->arst_n = 1;
     top->eval();
     if (pulse + 1 < pulses) sim->run_for(1000000);
