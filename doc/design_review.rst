@@ -547,4 +547,31 @@ row that names another run gives that run's figures. A row whose test has not ru
      - One age scan per unit visits a queue per cycle and keeps the oldest member of each set
        per sweep, and the age stamps are held in register files.
      - 52,685 LUT4 and 86% of the logic cells after packing on 94e1bce, over the requirement's
-       51,000 by 1,685 (run 13, ``runs/fullsize/13_release_1_4.md``). Not met.
+       51,000 by 1,685 (run 13, ``runs/fullsize/13_release_1_4.md``). The SECDED encoder and
+       syndrome now share row and column parity sums (proved equal to their reference bodies,
+       ``make formal-secded``): 51,697 LUT4 on d7dc38e (``runs/lut_reduction.md``). Not met.
+   * - 52
+     - After a reset every reassembler queue started with its idle flag clear, so a queue's
+       first frame was never fresh and its reads were all backlog reads: 68 of 100 runs of
+       eight first frames under overload missed 20 us on 0b376aa, up to 33.22 us.
+     - high
+     - The idle flags reset to 1.
+     - ``latency_first_frame_*`` (eight seeds fail on 0b376aa, all pass on d7dc38e; 1,600
+       first frames at 200 seeds within 19.18 us), reassembler ``idle_reset``
+       (``runs/first_frame_after_reset.md``).
+   * - 53
+     - A backlog read could take a reassembler request register, or channel 1's fill FIFO
+       room, while an idle queue's frame waited for its next segment's lookup or for its next
+       block's commit, and the front granted it only at the backlog's age. A channel 1 read
+       cut to the credit sent its rest as a read of its own with a second wait. Probes under
+       overload missed 20 us at 9 of 1,600 seeds on 0b376aa (up to 22.87 us).
+     - high
+     - While an express frame of the side has a read out, a fetch waiting, a lookup under way
+       or whole beats still to be committed, no backlog read is handed to either channel. An
+       express channel 1 read waits for its whole credit instead of being cut. The budget
+       derived again still gives 21.1 us at one alignment (``doc/budgets.rst``), so the target
+       is not met at every alignment by derivation.
+     - ``full/latency_overload_short_seed*`` (nine seeds fail on 0b376aa and pass on d7dc38e;
+       4,740 probes at 400 seeds within 18.97 us), long probe cases at seeds 1 to 13 (15,600
+       probes within 19.55 us), reassembler ``hold_lookup`` and ``express_whole``
+       (``runs/overload_probes_short.md``, ``runs/sdram_request_latency.md``).

@@ -85,3 +85,17 @@ failing cases are expected, not shown, to pass after a fix. `make test-asic`, `m
 and the board-top testbench were not run on this branch. Some seeds stop every case at an RTL
 assertion within 19 ns of power-on (`runs/overload_probes_short.md`). None of the seeds above is
 one of them.
+
+## After the change
+
+The reassembler's idle flags now reset to 1 (attempt 6 of `runs/sdram_request_latency.md`),
+so a queue's first frame after a reset is fresh. On the RTL of commit d7dc38e (release 1.5
+candidate), with the same testbench:
+
+| Run | Seeds failing | Probes over 20 us | Over 18 us | Worst (us) | Mean (us) |
+|---|---|---|---|---|---|
+| first frames, line rate (`latency_first_frame_overload_seed1` at seeds 1 to 100) | 0 of 100 | 0 of 800 | 1 | 18.50 | 11.38 |
+| first frames, 833.3 Mb/s (`latency_first_frame_rated_seed4` at seeds 1 to 100) | 0 of 100 | 0 of 800 | 1 | 19.18 | 11.05 |
+
+Every one of the twelve cases passes, the eight listed ones included, so they left
+`tests/known_fail.txt`. `make test` on that RTL: 101 passed, 0 failed.

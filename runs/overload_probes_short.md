@@ -84,3 +84,16 @@ can be armed before any reset. `make test-boot` runs seeds 1 to 40 only and does
 The trace shows the order of the reads, not why the reassembler picked each one, and the
 boundary rows are expected, not shown, to pass after a fix of the boundary case. The other
 five may not. The controller's side of each wait was not traced.
+
+## After the change
+
+With the backlog hold and whole express channel 1 reads of attempt 6
+(`runs/sdram_request_latency.md`), on the RTL of commit d7dc38e (release 1.5 candidate):
+`latency_overload_short_seed79` at seeds 1 to 400 gave 4,740 probes, none over 20 us, 3 over
+18 us, the worst 18.97 us and the mean 10.33 us. The nine failing cases above all pass and left
+`tests/known_fail.txt`. Five of those 400 seeds (188, 264, 283, 310 and 312) stopped at the
+power-on assertions.
+
+The harness now turns the RTL assertions on 100 ns into the power-on pulse, after the first
+clock edges under reset (`doc/verification.rst`). With it, the five seeds above run to the end
+and pass.
