@@ -556,7 +556,7 @@ row that names another run gives that run's figures. A row whose test has not ru
        eight first frames under overload missed 20 us on 0b376aa, up to 33.22 us.
      - high
      - The idle flags reset to 1.
-     - ``latency_first_frame_*`` (eight seeds fail on 0b376aa, all pass on d7dc38e; 1,600
+     - ``latency_first_frame_*`` (eight seeds fail on 0b376aa, all pass on 06c38ca's RTL; 1,600
        first frames at 200 seeds within 19.18 us), reassembler ``idle_reset``
        (``runs/first_frame_after_reset.md``).
    * - 53
@@ -571,7 +571,7 @@ row that names another run gives that run's figures. A row whose test has not ru
        express channel 1 read waits for its whole credit instead of being cut. The budget
        derived again still gives 21.1 us at one alignment (``doc/budgets.rst``), so the target
        is not met at every alignment by derivation.
-     - ``full/latency_overload_short_seed*`` (nine seeds fail on 0b376aa and pass on d7dc38e;
+     - ``full/latency_overload_short_seed*`` (nine seeds fail on 0b376aa and pass on 06c38ca's RTL;
        4,740 probes at 400 seeds within 18.97 us), long probe cases at seeds 1 to 13 (15,600
        probes within 19.55 us), reassembler ``hold_lookup`` and ``express_whole``
        (``runs/overload_probes_short.md``, ``runs/sdram_request_latency.md``).

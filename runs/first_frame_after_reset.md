@@ -89,8 +89,9 @@ one of them.
 ## After the change
 
 The reassembler's idle flags now reset to 1 (attempt 6 of `runs/sdram_request_latency.md`),
-so a queue's first frame after a reset is fresh. On the RTL of commit d7dc38e (release 1.5
-candidate), with the same testbench:
+so a queue's first frame after a reset is fresh. On the RTL of commit 06c38ca, which is
+release 1.5's (d7dc38e) but for the SECDED encoder and syndrome, proved equal to their earlier
+bodies (`make formal-secded`), with this testbench:
 
 | Run | Seeds failing | Probes over 20 us | Over 18 us | Worst (us) | Mean (us) |
 |---|---|---|---|---|---|

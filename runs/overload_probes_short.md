@@ -88,7 +88,8 @@ five may not. The controller's side of each wait was not traced.
 ## After the change
 
 With the backlog hold and whole express channel 1 reads of attempt 6
-(`runs/sdram_request_latency.md`), on the RTL of commit d7dc38e (release 1.5 candidate):
+(`runs/sdram_request_latency.md`), on the RTL of commit 06c38ca (release 1.5's RTL but for the SECDED change, which is proved
+equal):
 `latency_overload_short_seed79` at seeds 1 to 400 gave 4,740 probes, none over 20 us, 3 over
 18 us, the worst 18.97 us and the mean 10.33 us. The nine failing cases above all pass and left
 `tests/known_fail.txt`. Five of those 400 seeds (188, 264, 283, 310 and 312) stopped at the

@@ -533,16 +533,19 @@ commits, a 31-beat backlog read took channel 1's FIFO room, and the probe's last
 
 ### Probes
 
+06c38ca's RTL is that of release 1.5 (d7dc38e) but for the SECDED encoder and syndrome, which
+are proved equal to their earlier bodies.
+
 | RTL | Runs | Probes | Over 20 us | Worst |
 |---|---|---|---|---|
 | 94e1bce | long cases, seeds 1 and 4 to 13, and the seed cases | 13,800 | 2 | 21.05 us |
 | hold without `frame_due` | long cases at seeds 1 to 13 | 15,600 | 1 | 20.38 us (rated, seed 2) |
-| head | long cases at seeds 1 to 13 | 15,600 | 0 | 19.55 us (rated, seed 8) |
-| head | the ten seed cases of `tests/cases/full` | 6,000 | 0 | |
+| 06c38ca | long cases at seeds 1 to 13 | 15,600 | 0 | 19.55 us (rated, seed 8) |
+| 06c38ca | the eight seed cases of `tests/cases/full` | 4,800 | 0 | |
 
 The listed failures `latency_overload_probes_seed5` (21.05 us) and `latency_rated_probes_seed7`
 (20.25 us) pass at 16.80 and 18.35 us with the hold alone. On the head the means are 9.9 to
-10.3 us per run, against 10.2 to 11.0 on 94e1bce.
+10.3 us per run on 06c38ca, against 10.2 to 11.0 on 94e1bce.
 
 The 19.55 us probe (rated, seed 8) was traced. Queues 3 and 1 of the same side (egress port 2,
 quiet at the time) had older express frames, and each channel 1 read of the side waited for
@@ -553,5 +556,5 @@ that a 64-beat channel 1 FIFO would lift (not tried, for the size reasons above)
 
 ### Throughput with the hold
 
-`full_1518`, `full_64`, `full_lockstep_2q`, `full_lockstep_3q` and `full_shape_32q` pass on the
-head's RTL (tm_tb built from 06c38ca's RTL).
+`full_1518`, `full_64`, `full_lockstep_2q`, `full_lockstep_3q` and `full_shape_32q` pass on
+06c38ca's RTL. Their figures on the release are in `runs/release_verification.md`.
