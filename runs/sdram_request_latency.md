@@ -541,7 +541,7 @@ are proved equal to their earlier bodies.
 | 94e1bce | long cases, seeds 1 and 4 to 13, and the seed cases | 13,800 | 2 | 21.05 us |
 | hold without `frame_due` | long cases at seeds 1 to 13 | 15,600 | 1 | 20.38 us (rated, seed 2) |
 | 06c38ca | long cases at seeds 1 to 13 | 15,600 | 0 | 19.55 us (rated, seed 8) |
-| 06c38ca | the eight seed cases of `tests/cases/full` | 4,800 | 0 | |
+| 06c38ca | the seven seed cases of `tests/cases/full` | 4,200 | 0 | |
 
 The listed failures `latency_overload_probes_seed5` (21.05 us) and `latency_rated_probes_seed7`
 (20.25 us) pass at 16.80 and 18.35 us with the hold alone. On the head the means are 9.9 to
