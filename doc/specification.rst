@@ -61,8 +61,9 @@ queues. The packer and the reassembler stamp an idle queue with the time it beca
 its bursts oldest first and flag them to the controllers as urgent with their wait, and each
 controller then serves the urgent request with the largest wait before any other. A
 reassembler also hands over at most one read per channel that the controller has not yet
-granted, so no read of another queue can wait in the register stages ahead of an express one.
-The order serves the latency of a frame on an idle queue under load (budgets below).
+granted, so no read of another queue can wait in the register stages ahead of an express one,
+and while an express frame of its side is being fetched it hands over no backlog read at all.
+Every queue is idle after a reset, so its first frame is express as well. The order serves the latency of a frame on an idle queue under load (budgets below).
 
 Formats, unit ports and their handshakes are given in :doc:`unit_interfaces`. What the
 outside world sees at the pins and registers is in :doc:`interface`.
