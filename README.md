@@ -30,6 +30,7 @@ Outside CI:
 |---|---|
 | `make model` | both Murphi protocol models (rumur), about 4 minutes on an idle machine |
 | `make -C model seeded` | each model must catch its planted protocol bugs |
+| `make formal-secded` | the SECDED encoder and syndrome proved equal to their reference bodies at every width in use, and a planted bug found |
 | `make test-full` | full-length runs at the rated 2.5 Gb/s, and of shaping |
 | `make coverage` | RTL line coverage over the CI cases, fails under 90% |
 | `make test-asic` | every CI case with the ASIC wrapper bodies |
@@ -47,67 +48,62 @@ Outside CI:
 
 ## Status
 
-Version 1.4 is commit 94e1bce for the RTL, constraints and flow of its full-size run (run 13,
-`runs/fullsize/13_release_1_4.md`); the head differs from it only in tests and documents. It
-finds an idle queue's oldest express requests with one age scan per packer and reassembler in
-place of 1.3's order matrices (52,685 LUT4 against 56,398), keeps a fresh queue's first block
-in one write, sends a long first frame's partial beat with its last burst, and marks a
-reassembler queue idle on a segment boundary. Over 13,800 latency probes at 23 seeds, 2 took
-more than 20 us (21.05 and 20.25 us), against 12 probes up to 31.04 us on 1.3's RTL, so the
-latency target is still not met at every alignment (known issues). `make pnr bitstream` ran
-from a fresh clone of 94e1bce: every clock and hold met on all four seeds, crossings and
-interfaces pass, the bitstream packs. The rest of `make release` was not run on 1.4; the rows
-below that name aa6955a are release 1.3's figures (run 12, `runs/release_verification.md`),
-for RTL that differs in the express service only. On 94e1bce's RTL the 88 CI cases passed
-(`tb/run_tests.py`, one case with a changed precondition, see `doc/verification.rst`).
-`.ci/run` passed from a clean clone of the head's merge commit ec2185c (`env -i`, HOME set to a
-folder that does not exist) in 14 min 7 s: 88 of 88 cases, the ten unit testbenches with
-`age_since_rev` a listed failure, the board-top smoke case and 4 planted faults caught.
+Version 1.5 is commit d7dc38e for the RTL, constraints and flow of its release run (run 14,
+`runs/fullsize/14_release_1_5.md` and `runs/release_verification.md`); the head differs from it
+only in tests and documents. Against 1.4 every reassembler queue is idle from reset, so a
+queue's first frame is express, the reassembler hands a side no backlog read while one of its
+express frames is being fetched, an express channel 1 read is never cut to the fill FIFO's
+room, the packer registers its stamp capture, and the SECDED encoder and syndrome share their
+parity sums. `make -k -j4 release` ran from a fresh clone of d7dc38e: every step passed except
+`make ooc-all` (reassembler 66.4 MHz on one seed of four, SDRAM controller `clk_sdram` on two).
+No latency probe of the release or of the survey runs took more than 20 us (19.55 us at worst
+over 15,600 long-run probes), but the budget derived from the request path still gives 21.1 us
+at one alignment, and the LUT figure is not met (known issues).
 
 | Target | Figure | Met | Run, commit |
 |---|---|---|---|
-| Whole function at full size, end to end | 88 of the 88 CI cases pass against the reference model, the same 88 with the ASIC wrapper bodies | yes, apart from the latency row | `runs/release_verification.md`, aa6955a |
-| 2.5 Gb/s through DRAM without loss, 1,518-byte frames, shaping off | 625.0 Mb/s out on each port over a 17.4 ms window opened after the buffer filled, 5,440,512 bytes out for 5,440,512 in, no loss, no pause, SDRAM utilisation 0.628 and 0.628; the check fails on an egress held to 2.41 Gb/s | yes | `full_1518`, `full_1518_throttled`, aa6955a |
-| The same with 64-byte frames over 32 queues | 624.7 to 625.0 Mb/s per port, 5,438,016 bytes out for 5,439,488 in, no loss, no pause, utilisation 0.665 and 0.663 | yes | `full_64`, aa6955a |
-| Two and three queues in lockstep, both channels | two queues 985.0 Mb/s each (986.4 offered), utilisation 0.498 on both channels; three queues 830.6 Mb/s each, 0.631 on both | yes | `full_lockstep_2q`, `full_lockstep_3q`, aa6955a |
-| Per-queue shaping, every queue within 1% of its rate | all 32 queues shaped, 600.1 Mb/s per port, every queue within its bounds, no loss | yes | `full_shape_32q`, aa6955a; per-queue figures of 1.1 in `runs/release_verification.md` |
-| Shaped rate at 1 Mb/s, 100 Mb/s and just below line rate, 1% | scheduler unit test over 100 frames or more: +0.07%, -0.21%, +0.15% (1.1, same scheduler RTL); at the pins 100.03 at 100 and 965.69 at 968.75 over 25 ms | yes | `make unit-test unit-sched-long`; `full_shape_rates`, aa6955a |
-| Shaped backlog pauses its ingress port, no loss | queue 17 at 99.99 Mb/s for 100 set, the other queue of that port 4.05 Mb/s, none lost | yes | `full_shape_backlog`, aa6955a |
-| Shaping cases of the specification | 19 of 19 CI shaping cases and the monitor's self-test pass | yes | `make test`, aa6955a |
-| Scheduler size with shaping, at most a tenth over 1.0 (636 LUT4, 661 `TRELLIS_COMB`) | 698 LUT4, one DP16KD, 103.4 to 113.8 MHz against 67 | no, after three designs | `make ooc-tm_egress_sched`, aa6955a, `runs/closure/shaper_size.md` |
-| Latency of a 1,518-byte frame on an idle queue, 20 us | rated load, 6,600 probes at 11 seeds: 20.25 us at worst; overload, 7,200 probes at 12 seeds: 21.05 us at worst; 2 of 13,800 over 20 us, means 10.2 to 11.0 us; derived bound under load 19.6 us, 22.1 us with a cut channel 1 read | no: 2 probes and the derived bound with a cut read miss | long probe cases on 94e1bce's RTL, `runs/sdram_request_latency.md` |
-| The same with the early flush disabled (not the reset setting) | six probes, 19.01 us at worst | yes | `latency_flush_limit`, aa6955a |
-| Corrupt header whose frame crosses a segment end, and skipped bytes | the skip ends without more traffic, the occupancy returns to 0 and the paused port gets its XON | yes | `hdr_corrupt_seg_cross*`, `occ_skip*`, aa6955a, `runs/reasm_skip_occupancy.md` |
-| Frame counts through a transmit reset in the gap | every whole good frame counted once over a sweep of 37 reset times | yes | `tx_reset_gap`, aa6955a, `runs/tx_count_sync_input.md` |
-| Capture phase limit after a board reset | the PLL is home at `PHASE` 0, four steps reach -4 and every read passes | yes | `board_reset_phase`, aa6955a, `runs/phase_board_reset.md` |
-| No uncorrectable error leaves in a frame that ends as good | poisoned frames beyond the poison table's eight beats each leave with TX_ER | yes | `poison_overflow`, aa6955a |
-| Board top (`tm_fpga_top`) under simulation at its package pins | 8 of 8 board cases and 39 `tm_chip` cases pass; planted RXD nibble swap caught | yes | `make test-board test-board-fault`, aa6955a, `runs/board_top.md` |
-| Admission floor at full size, no drop, free list never empty | every port paused at the floor, no drop, then drained | yes | `admission_floor`, aa6955a |
-| Lost receive clock back in service within 1 ms | 105 to 137 us | yes | `rxc_stop`, `rxc_speed`, `rxc_speed_change`, aa6955a |
-| Each reset alone in mid-traffic and a first-cycle access after it | all ten rows of the reset table pass, and every receive and channel reset with shaping on | yes | `doc/verification.rst`, `shape_reset_*`, aa6955a |
-| Protocol models, each under five minutes, seeded bugs caught | 5 runs pass, longest 106 s; 10 of 10 seeded protocol bugs caught | yes | `make model` and `make -C model seeded` on the release clone, aa6955a |
-| RTL line coverage 90% | 97.0% (4,727 of 4,872 lines) | yes | `make coverage`, aa6955a |
-| Four-state run after reset | no unknown control output in 1,950 core cycles | yes at c6948e0; at aa6955a Icarus refused the packer's indices | `make sim-4state`, c6948e0 |
-| Smoke test on the synthesized netlist | passes | yes | `make synth-chip sim-netlist`, aa6955a |
+| Whole function at full size, end to end | 101 of the 101 CI cases pass against the reference model, the same 101 with the ASIC wrapper bodies | yes | `runs/release_verification.md`, d7dc38e |
+| 2.5 Gb/s through DRAM without loss, 1,518-byte frames, shaping off | 624.3 to 625.0 Mb/s out per port over a 17.4 ms window opened after the buffer filled, 5,438,994 bytes out for 5,440,512 in, no loss, no pause; the check fails on an egress held to 2.41 Gb/s | yes | `full_1518`, `full_1518_throttled`, d7dc38e |
+| The same with 64-byte frames over 32 queues | 624.4 to 625.1 Mb/s per port, 5,437,952 bytes out for 5,439,488 in, no loss, no pause | yes | `full_64`, d7dc38e |
+| Two and three queues in lockstep, both channels | two queues 986.4 and 985.0 Mb/s (986.4 offered); three queues 830.6 Mb/s each (833.1 offered) | yes | `full_lockstep_2q`, `full_lockstep_3q`, d7dc38e |
+| Per-queue shaping, every queue within 1% of its rate | all 32 queues shaped, 600.1 Mb/s per port, every queue within its bounds, no loss | yes | `full_shape_32q`, d7dc38e; per-queue figures of 1.1 in `runs/release_verification.md` |
+| Shaped rate at 1 Mb/s, 100 Mb/s and just below line rate, 1% | scheduler unit test over 100 frames or more: +0.07%, -0.21%, +0.15% (1.1, same scheduler RTL); at the pins every shaped queue of `full_shape_rates` within its bounds over 25 ms | yes | `make unit-test unit-sched-long`; `full_shape_rates`, d7dc38e |
+| Shaped backlog pauses its ingress port, no loss | queue 17 at 100.0 Mb/s for 100 set, the other queue of that port 4.0 Mb/s, none lost | yes | `full_shape_backlog`, d7dc38e |
+| Shaping cases of the specification | 19 of 19 CI shaping cases and the monitor's self-test pass | yes | `make test`, d7dc38e |
+| Scheduler size with shaping, at most a tenth over 1.0 (636 LUT4, 661 `TRELLIS_COMB`) | 703 LUT4, one DP16KD, 103.8 to 110.7 MHz against 67 (698 LUT4 in 1.3) | no, after three designs | `make ooc-all`, d7dc38e, `runs/closure/shaper_size.md` |
+| Latency of a 1,518-byte frame on an idle queue, 20 us | long probe cases at seeds 1 to 13: 15,600 probes, 19.55 us at worst; the release's full cases 6,000 probes, 18.17 us at worst; 1,600 first frames after a reset, 19.18 us; 4,740 short overload probes, 18.97 us; none over 20 us. Derived bound under load 19.6 us, 21.1 us with a backlog read holding channel 1's room at the first commit | no: the derived bound misses at one alignment | `make test-full` on d7dc38e; surveys on 06c38ca's RTL, `runs/sdram_request_latency.md` |
+| The same with the early flush disabled (not the reset setting) | six probes, 15.73 us at worst | yes | `latency_flush_limit`, d7dc38e |
+| Corrupt header whose frame crosses a segment end, and skipped bytes | the skip ends without more traffic, the occupancy returns to 0 and the paused port gets its XON | yes | `hdr_corrupt_seg_cross*`, `occ_skip*`, d7dc38e, `runs/reasm_skip_occupancy.md` |
+| Frame counts through a transmit reset in the gap | every whole good frame counted once over a sweep of 37 reset times | yes | `tx_reset_gap`, d7dc38e, `runs/tx_count_sync_input.md` |
+| Capture phase limit after a board reset | the PLL is home at `PHASE` 0, four steps reach -4 and every read passes | yes | `board_reset_phase`, d7dc38e, `runs/phase_board_reset.md` |
+| No uncorrectable error leaves in a frame that ends as good | poisoned frames beyond the poison table's eight beats each leave with TX_ER | yes | `poison_overflow`, d7dc38e |
+| Board top (`tm_fpga_top`) under simulation at its package pins | 8 of 8 board cases and 39 `tm_chip` cases pass; planted RXD nibble swap caught | yes | `make test-board test-board-fault`, d7dc38e, `runs/board_top.md` |
+| Admission floor at full size, no drop, free list never empty | every port paused at the floor, no drop, then drained | yes | `admission_floor`, d7dc38e |
+| Lost receive clock back in service within 1 ms | 105 to 137 us | yes | `rxc_stop`, `rxc_speed`, `rxc_speed_change`, d7dc38e |
+| Each reset alone in mid-traffic and a first-cycle access after it | all ten rows of the reset table pass, and every receive and channel reset with shaping on | yes | `doc/verification.rst`, `shape_reset_*`, d7dc38e |
+| Protocol models, each under five minutes, seeded bugs caught | 5 runs pass, longest 82 s; 10 of 10 seeded protocol bugs caught (aa6955a) | yes | `make model` on the release clone, d7dc38e; `make -C model seeded`, aa6955a |
+| RTL line coverage 90% | 96.6% (4,743 of 4,910 lines) | yes | `make coverage`, d7dc38e |
+| Four-state run after reset | no unknown control output in 1,950 core cycles | yes | `make sim-4state`, d7dc38e |
+| Smoke test on the synthesized netlist | passes | yes | `make synth-chip sim-netlist`, d7dc38e |
 | Planted faults caught | 4 live rows caught (2 rows listed as gone) | yes | `make faults` in `.ci/run`, c6948e0 |
-| clk_core 50 MHz at full size | 57.64 MHz on committed seed 3, 57.08 on seed 1, 57.89 on seed 2, 56.12 on seed 4 | yes | run 13, 94e1bce |
-| clk_sdram 125 MHz | 160.62, 161.73, 151.24, 155.74 MHz | yes | run 13, 94e1bce |
-| clk_sdram_rd 125 MHz | I/O-cell capture only; the transfer into clk_sdram is bounded at every phase step (latest 1.82 ns against 5.50 to 7.50 ns) | yes | run 13, 94e1bce, `make cdc` |
-| clk_tx, clk_tx90 125 MHz | clk_tx 152.35, 147.17, 160.69, 153.75 MHz; clk_tx90 181.55, 211.86, 174.22, 180.05 MHz | yes | run 13, 94e1bce |
-| clk_rx0 to clk_rx3 125 MHz | seed 3: 163.16, 190.73, 144.72, 148.48; seed 1: 180.25, 166.06, 144.34, 159.85; seed 2: 165.34, 187.83, 144.57, 158.38; seed 4: 170.85, 191.94, 152.07, 149.70 MHz | yes | run 13, 94e1bce |
-| clk_host 60 MHz | 214.27, 209.25, 224.82, 224.37 MHz | yes | run 13, 94e1bce |
-| Hold at full size | no violation on any of the four seeds | yes | run 13, 94e1bce |
-| Every clock on the committed seed and one other, all four reported | all four seeds meet every clock; router1 54 to 65 minutes per seed | yes | run 13, 94e1bce |
-| Every crossing listed and bounded in routed delays | 2,342 crossings, 0 failures, every capture phase step from -4 to +4, 403 synchronizer inputs each from one flop, pad or PLL lock, on seed 3 | yes | run 13, 94e1bce |
-| External interface budgets with routed figures | every interface passes on seed 3 (SDRAM write data setup 0.74 ns at the least) | yes | run 13, 94e1bce |
-| Bitstream packs | `ecppack --compress` of seed 3 | yes | run 13, 94e1bce |
-| LUTs, requirement's estimate 51,000 | 52,685 LUT4 from Yosys (1.2: 50,130; 1.3: 56,398); 71,933 logic cells (86%) after packing | no | run 13, 94e1bce |
-| Block RAMs, estimate 146 | 145 of 208 (70%) | yes | run 13, 94e1bce |
+| clk_core 50 MHz at full size | 65.29 MHz on committed seed 3, 68.25 on seed 1, 65.51 on seed 2, 64.42 on seed 4 | yes | run 14, d7dc38e |
+| clk_sdram 125 MHz | 160.13, 158.83, 156.47, 153.63 MHz | yes | run 14, d7dc38e |
+| clk_sdram_rd 125 MHz | I/O-cell capture only; the transfer into clk_sdram is bounded at every phase step (latest 1.95 ns against 5.50 to 7.50 ns) | yes | run 14, d7dc38e, `make cdc` |
+| clk_tx, clk_tx90 125 MHz | clk_tx 168.10, 169.46, 170.56, 173.34 MHz; clk_tx90 173.73, 201.69, 182.88, 171.76 MHz | yes | run 14, d7dc38e |
+| clk_rx0 to clk_rx3 125 MHz | seed 3: 142.15, 151.33, 128.70, 142.07; seed 2: 171.88, 159.13, 129.42, 156.59; seed 1: 175.78, 162.21, 117.59, 149.39; seed 4: 137.48, 147.41, 112.46, 150.42 MHz | yes on seeds 3 and 2; `clk_rx2` missed on seeds 1 and 4 | run 14, d7dc38e |
+| clk_host 60 MHz | 168.95, 167.59, 176.65, 173.34 MHz | yes | run 14, d7dc38e |
+| Hold at full size | no violation on any of the four seeds | yes | run 14, d7dc38e |
+| Every clock on the committed seed and one other, all four reported | seeds 3 and 2 meet every clock; seeds 1 and 4 miss `clk_rx2` by 0.50 and 0.89 ns; router1 24 to 31 minutes per seed | yes | run 14, d7dc38e |
+| Every crossing listed and bounded in routed delays | 2,342 crossings, 0 failures, every capture phase step from -4 to +4, 403 synchronizer inputs each from one flop, pad or PLL lock, on seed 3 | yes | run 14, d7dc38e |
+| External interface budgets with routed figures | every interface passes on seed 3 (SDRAM 0 write data setup 0.82 ns at the least) | yes | run 14, d7dc38e |
+| Bitstream packs | `ecppack --compress` of seed 3 | yes | run 14, d7dc38e |
+| LUTs, requirement's estimate 51,000 | 51,697 LUT4 from Yosys (1.4: 52,685; 1.2: 50,130); 71,001 logic cells (84%) after packing, against 82% in 1.2 | no | run 14, d7dc38e |
+| Block RAMs, estimate 146 | 145 of 208 (70%) | yes | run 14, d7dc38e |
 | Every port has its pin and I/O standard | 183 ports, checked | yes | `make pins-check` in `.ci/run`, c6948e0 |
-| Each unit out of context with a third of margin | on aa6955a every clock of every unit on four of four seeds except `tm_sdram_ctrl` clk_sdram on two of four; on 94e1bce `tm_packer` 62.97 and 60.28 MHz against 67 (seeds 1, 2), `tm_reasm` 72.48 and 67.32 | no: SDRAM controller clk_sdram and the packer | `runs/ooc_units.md`, `make ooc-tm_packer ooc-tm_reasm` on 94e1bce |
+| Each unit out of context with a third of margin | every clock of every unit on four of four seeds except the reassembler (66.4 MHz on seed 1 of 4) and the SDRAM controller's clk_sdram (158.3 and 163.6 MHz on seeds 3 and 4); the write packer 75.7 to 80.3 MHz | no: reassembler on one seed, SDRAM controller clk_sdram on two | `runs/ooc_units.md`, `make ooc-all`, d7dc38e |
 
-Release 1.3 (aa6955a) is in run 12 and release 1.2 (8cee685) in run 11, with their sections of
-`runs/release_verification.md`.
+Release 1.4 (94e1bce) is in run 13, release 1.3 (aa6955a) in run 12 and release 1.2 (8cee685)
+in run 11, with their sections of `runs/release_verification.md`.
 
 ## Known issues
 
@@ -131,48 +127,56 @@ Timing and size:
   are unchanged.
 - router2 diverges on this design at every density tried, and the static placer of nextpnr
   0.11 aborts (`assertion slot == nullptr`) when `syn/io_place.py` fixes the DQ registers.
-- The design fills 86% of the logic cells after packing (71,933 of 83,640) against the
-  requirement's 61%, and Yosys's LUT4 count (52,685) is over its 51,000. The express service
-  costs 2,555 LUT4 against release 1.2; its first version of 1.3 with order matrices cost 6,369
-  and took the design to 90% (run 12). Carries and distributed RAM (1,656 TRELLIS_DPR16X4,
-  about six logic cells each) make the difference between the counts. Most units exceed
-  their share of the table (`runs/ooc_units.md`). Nothing was cut to fit. Moving the widest
-  FIFOs into block RAM brought the design to 77% but made routing slower, and was withdrawn
-  (`runs/fullsize/07_bram_fifos.md`).
+- The design fills 84% of the logic cells after packing (71,001 of 83,640) against the
+  requirement's 61% and 1.2's 82%, and Yosys's LUT4 count (51,697) is over its 51,000. The
+  express service costs about 2,800 LUT4 against release 1.2 (52,963 for 1.5's RTL without the
+  SECDED change); its first version of 1.3 with order matrices cost 6,369 and took the design to
+  90% (run 12). Three reductions were made:
+  the age scan in place of the order matrices (1.4, 56,398 to 52,685), register files for the
+  age stamps, and the SECDED encoder and syndrome built from shared parity sums (1.5, 805
+  LUT4, `runs/lut_reduction.md`). A register-file copy of the packer's staged positions at its
+  three read points would save several hundred more on the FPGA but triple that state in the
+  ASIC's flop-array register files, so it was not made. Carries and distributed RAM (1,656
+  TRELLIS_DPR16X4, about six logic cells each) make the difference between the counts. Most
+  units exceed their share of the table (`runs/ooc_units.md`). Nothing was cut to fit. Moving
+  the widest FIFOs into block RAM brought the design to 77% but made routing slower, and was
+  withdrawn (`runs/fullsize/07_bram_fifos.md`).
 - Block RAMs: the descriptor manager takes 37 against 34 and the trace 18 against 16, 145 in
   all against 146.
-- Out of context, the SDRAM controller's `clk_sdram` misses 167 MHz on two seeds of four in
-  1.3 (157.2 and 162.2 MHz), so `make ooc-all` fails; in 1.2 it missed on one (156.5 MHz), on an
-  engine path from `any_col` to the command register that neither release changed
-  (`runs/ooc_units.md`). No change to that path has been tried.
-- Out of context the write packer misses its 67 MHz on 94e1bce (62.97 and 60.28 MHz, seeds 1
-  and 2, against 76 to 82 for 1.2): the age and idle checks and the frame start decode run
-  through the stamp capture into the age scan's compare. Registering the capture gives 79.65
-  and 74.29 MHz out of context but fails the packer's `age_order` test, whose window assumes
-  the capture in the frame start's cycle; that change was made after run 13 and is not in the
-  tree, so that the head keeps the placed RTL. At full size `clk_core` meets 50 MHz on all four seeds
-  with 12 to 16% of margin (run 13).
-- In run 13 every seed meets every clock. The least margin is `clk_core` on seed 4 (56.12 MHz
-  of 50); in run 11 it was `clk_rx0` on seed 4 (130.34 MHz of 125). The receive clocks' worst paths still run through MAC lane-enable logic placed 20 to
-  40 columns from its MAC, as in run 10, where seed 1 missed `clk_rx2` by 0.38 ns
-  (`runs/fullsize/11_release_1_2.md`).
+- Out of context, the SDRAM controller's `clk_sdram` misses 167 MHz on two seeds of four
+  (1.5: 158.3 and 163.6 MHz; 1.3: 157.2 and 162.2), on an engine path from `any_col` to the
+  command register that no release changed, so `make ooc-all` fails. No change to that path has
+  been tried.
+- Out of context the reassembler misses its 67 MHz on one seed of four in 1.5 (66.4 MHz; 70.1
+  to 72.4 on the others) on its stage-0 pick path, from the stage-1 queue through the open-queue
+  mask and the fetch candidates into the pick registers, which gave 67.32 MHz on a seed of 1.4.
+  The backlog hold adds one registered term to each fetch candidate. At full size `clk_core`
+  has 29 to 37% of margin (run 14).
+- In run 14 seeds 1 and 4 miss `clk_rx2` (117.59 and 112.46 MHz of 125) on a path from MAC 2's
+  hold synchronizer through its receive lane enables, routed across the die, while the
+  committed seed 3 and seed 2 meet it (128.70 and 129.42 MHz). The MAC's RTL is that of 1.2;
+  run 10 missed `clk_rx2` on seed 1 the same way, and runs 11 and 13 met it on every seed
+  (`runs/fullsize/14_release_1_5.md`).
 
 Function and verification:
 
-- The 20 us latency of a 1,518-byte frame on an idle queue is not met at every alignment
-  under load. An idle queue's requests are express and served oldest first at the packer, the
-  reassembler and the SDRAM controller. At the long probe cases' own seeds and seeds 4 to 13,
-  2 of 13,800 probes took more than 20 us (21.05 us under overload at seed 5, 20.25 us at the
-  rated load at seed 7), both kept in the tree as listed failures, against 12 probes in 10 of
-  21 runs, up to 31.04 us, on 1.3's service order. The budget derived from the request path gives 19.6 us at the worst
-  alignment under load, but 22.1 us when the last block's channel 1 read is cut to the credit
-  left by the side's other channel 1 reads, and a read of its own for a partial last beat or
-  the reads of a backlogged port that turn express add to it (`doc/budgets.rst`). What limits
-  it is the channel 1 fill FIFO of each reassembler (32 beats, one burst in flight per side on
-  that channel) and the one read per queue and channel, which make a frame's channel 1 reads
-  follow one another. Five attempts are recorded in `runs/sdram_request_latency.md`; the first
-  (beat limit), the fourth (oldest-first express service) and the fifth (age scan, whole first
-  blocks, idle check at a segment end) are in the RTL.
+- The 20 us latency of a 1,518-byte frame on an idle queue is met by every probe measured on
+  1.5's RTL (15,600 long-run probes at 26 runs, 6,000 in the release's full cases, 1,600 first
+  frames after a reset and 4,740 short overload probes, 19.55 us at worst), but not by the
+  budget derived from the request path at every alignment. An idle queue's requests are
+  express and served oldest first at the packer, the reassembler and the SDRAM controller, and
+  while a side has an express frame in its reads it hands over no backlog read. The budget gives
+  19.6 us at the worst alignment under load, and 21.1 us when the frame's first and last blocks
+  lie on channel 1 and a backlog read handed just before the frame's first commit still holds
+  channel 1's fill FIFO room; a read of its own for a partial last beat, or the reads of a
+  backlogged port that turn express, add to it (`doc/budgets.rst`). What limits it is the
+  channel 1 fill FIFO of each reassembler (32 beats, so a side's channel 1 reads follow one
+  another) and the one read per queue and channel. The 19.55 us probe waited for credit behind
+  two older express frames of its side. Six attempts are recorded in
+  `runs/sdram_request_latency.md`; the first, fourth, fifth and sixth are in the RTL.
+- The backlog hold delays a side's backlog reads while an express frame of that side is being
+  fetched, up to the frame's fetch per express queue. The throughput cases pass with it, and no
+  case measures a busy port's output while another port of its side takes many express frames.
 - Express reads need the egress port idle with no whole frame waiting. A frame that arrives
   while its port still sends the previous frame is served as backlog until the port is idle,
   which is the likely cause of the 20.42 us probe; treating the frame being sent as idle made
@@ -186,17 +190,22 @@ Function and verification:
   The reassembler unit test `age_since_rev` shows the first and is a listed failure there:
   with stamps in the reverse order of the commits the reads go 7, 12 and 3 rather than 7, 3
   and 12, the read of 12 handed over 6 cycles after that of 7.
-- A reassembler queue is marked idle only at a fetch turn, so a queue's first frame after a
-  reset, before any fetch turn, is not fresh and is served as backlog (a probe of the unit
-  testbench); its later frames are. Under load the first frame of each queue after a reset can
-  therefore miss the 20 us.
 - A block-aligned fetch with exactly 32 beats left to a committed frame end does not end the
   queue's fresh state, so the queue stays express until a further empty fetch (70 cycles in a
   probe of the unit testbench), and in that window its channel can flag a backlog read in its
   holding register as urgent. Not measured at the chip.
-- The express service costs 2,555 LUT4 against release 1.2 (50,130 to 52,685 in synthesis),
-  in the age scans, the urgent sets and flags, the port gating and the hand-over limit; its
-  first version with order matrices cost 6,369.
+- The reassembler unit test `light` fails at seed 2 (CI runs seed 1): a commit for queue 15
+  arrives before the engine's reset sweep has written that queue's row, and the queue never
+  asks for its head segment. In `tm_chip` the packer and the reassembler share the core reset
+  and a commit follows an SDRAM write, so it cannot come within the sweep's 16 cycles; that
+  was argued, not checked by a case.
+- Two reassembler mutant rows that drop one lookup term of the backlog hold are not caught,
+  since `want_lk` stays set while a lookup is out and the other term only covers cycles that
+  the hold's stretch covers as well (listed as comments in `tests/unit/reasm/mutants.txt`).
+- The top-level testbench turns the RTL assertions on 100 ns into the power-on pulse. Before
+  that, flops behind a reset synchronizer whose random initial state drives its output low hold
+  random values, and 31 of 1,600 seeds stopped at a scheduler assertion or an SDRAM front
+  `unique case` at time 0 (`runs/overload_probes_short.md`).
 - The write packer's poison marks rely on a poisoned 64-bit half reading as a double error. A
   single upset in such a half gives odd parity, which SECDED corrects into a clean-looking
   wrong word, so the mark is lost (seen in the packer unit test `regs` at seed 3 before its
@@ -299,7 +308,7 @@ Function and verification:
   so the bench shows that the RTL and the model agree, not that the silicon does. MDIO beyond
   its pull-up, `phy_reset_n`, `usb_siwu_n` and drift of the bridge clock are not checked
   there, and a host input register on the wrong edge would not be caught. The board runs 39 of the
-  87 `tm_chip` cases (`BOARD_CHIP_NAMES` in `mk/board.mk`). The rest, among them those that
+  100 `tm_chip` cases (`BOARD_CHIP_NAMES` in `mk/board.mk`). The rest, among them those that
   read core signals, the shaping and latency probe cases, and the full-length runs, run on
   `tm_chip` only (`runs/board_top.md`).
 - `STATUS` was once seen reading 0x41 on an early testbench, whose conditions were not

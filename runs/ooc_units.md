@@ -8,6 +8,38 @@ unit and writes the table with `syn/ooc/table.py`, which fails when a log or a r
 is missing or a clock misses on more than one seed of four. The scripts are
 `syn/ooc/ooc.sh` and `syn/ooc/<unit>.ys` with `syn/ooc/<unit>_clocks.py`.
 
+## Commit d7dc38e, release 1.5
+
+`make ooc-all` from the clean clone of release 1.5's `make release` (run 14), with the other
+release steps running beside it. It failed, because two units miss on a seed:
+
+| Unit | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Met | LUT4 | DP16KD |
+|---|---|---|---|---|---|---|---|---|---|
+| tm_mac | clk_core | 67 | 103.6 | 104.9 | 107.4 | 105.3 | 4 of 4 | 3525 | 4 |
+| tm_mac | clk_rx | 167 | 197.2 | 195.9 | 197.9 | 184.5 | 4 of 4 | 3525 | 4 |
+| tm_mac | clk_tx | 167 | 192.5 | 172.8 | 190.7 | 186.0 | 4 of 4 | 3525 | 4 |
+| tm_classifier | clk | 67 | 72.5 | 76.6 | 77.3 | 75.1 | 4 of 4 | 3879 | 4 |
+| tm_packer | clk | 67 | 80.3 | 75.7 | 78.8 | 77.2 | 4 of 4 | 8881 | 16 |
+| tm_desc | clk | 67 | 84.4 | 79.4 | 84.3 | 82.8 | 4 of 4 | 1593 | 37 |
+| tm_reasm | clk | 67 | 66.4 | 72.4 | 70.1 | 70.9 | 3 of 4 | 7051 | 16 |
+| tm_egress_sched | clk | 67 | 106.2 | 108.3 | 103.8 | 110.7 | 4 of 4 | 703 | 1 |
+| tm_sdram_ctrl | clk_core | 67 | 89.4 | 90.0 | 84.5 | 88.3 | 4 of 4 | 3850 | 0 |
+| tm_sdram_ctrl | clk_sdram | 167 | 170.0 | 173.1 | 158.3 | 163.6 | 2 of 4 | 3850 | 0 |
+| tm_host | clk_core | 67 | 92.0 | 88.8 | 90.6 | 91.2 | 4 of 4 | 3284 | 2 |
+| tm_host | clk_host | 80 | 221.8 | 201.8 | 205.0 | 205.8 | 4 of 4 | 3284 | 2 |
+| tm_trace | clk | 67 | 87.0 | 84.8 | 85.7 | 87.3 | 4 of 4 | 2783 | 18 |
+
+The write packer meets 67 MHz on all four seeds again (75.7 to 80.3 MHz, against 60.28 to 62.97
+on 94e1bce): the stamp capture, its queue and the stamp are registered before the since register
+files and the age scan, and the packer's `age_order` test passes with its window unchanged,
+because the registered stamp is the one of the capture cycle. The reassembler misses on seed 1
+(66.4 MHz) on its stage-0 pick path, from the stage-1 queue through the open-queue mask, the
+fetch candidates and the one-hot type select into the pick registers, the path that gave 67.32
+MHz on 94e1bce's seed 2; the backlog hold adds one registered term to each fetch candidate. In
+the working tree at 06c38ca (the same RTL but for the SECDED change) the reassembler gave 71.23,
+72.07, 71.95 and 71.72 MHz. The SDRAM controller's `clk_sdram` misses on seeds 3 and 4 as in
+release 1.3 (README, known issues).
+
 ## Commit 94e1bce, release 1.4
 
 Only the two units whose RTL changed since aa6955a besides the SDRAM front were run:

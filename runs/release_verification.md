@@ -1,5 +1,55 @@
 # Verification runs for the release
 
+## Commit d7dc38e, version 1.5
+
+`make -k -j4 release TB_JOBS=3` from a fresh clone of commit d7dc38e, with an empty build folder,
+on the 15-core build machine, 18:45 to 19:50, beside a few probe simulations (load 6 to 14).
+Verilator 5.046, Icarus 13, Yosys 0.69 on one thread, rumur (Debian package), nextpnr-ecp5
+0.11.1. The place-and-route part is `runs/fullsize/14_release_1_5.md`. One step failed:
+`make ooc-all`, because the reassembler misses 67 MHz on seed 1 (66.4 MHz) and the SDRAM
+controller's `clk_sdram` misses 167 MHz on seeds 3 and 4 (`runs/ooc_units.md`).
+
+| Run | Command | Result |
+|---|---|---|
+| CI cases and harness self-test | `make test` | 101 of 101 cases and the harness self-test pass, none listed as failing |
+| ASIC wrapper bodies | `make test-asic` | the same 101 cases and the self-test pass |
+| power-on with one pulse | `make test-boot` | 40 of 40 seeds pass |
+| line coverage | `make coverage` | 96.6% (4,743 of 4,910 lines), required 90% |
+| four-state run | `make sim-4state` | no unknown control output in 1,950 core cycles after reset |
+| protocol models | `make model` | 5 runs pass: `messages_skip` 56 s, `messages_skip_long` 30 s, `messages_reset` 82 s, `pipeline_all` 46 s, `pipeline_free` 27 s |
+| SECDED equivalence | `make formal-secded` | encoder and syndrome equal to their reference bodies at the eight widths in use, the planted bug found |
+| netlist smoke | `make synth-chip sim-netlist` | harness self-test and smoke pass on the netlist |
+| full-length runs | `make test-full` | 29 of 29 pass (table below) |
+| board top at its package pins | `make test-board` | 8 of 8 board cases and 39 of 39 `tm_chip` cases pass, each with the harness self-test |
+| board-top planted fault | `make test-board-fault` | RXD nibbles swapped at the IDDRX1F: `board_smoke` fails with `tb.timeout`, caught |
+| unit testbenches | `make unit-test` | every one of the ten passes, `age_since_rev` of the reassembler failing as listed there |
+| scheduler at 1 Mb/s | `make unit-sched-long` | `rate_low` passes (19 s) |
+| out of context | `make ooc-all` | fails: reassembler 66.4 MHz on seed 1, SDRAM controller `clk_sdram` on seeds 3 and 4 (`runs/ooc_units.md`) |
+| place and route, crossings, interfaces, bitstream | `make pnr bitstream` | committed seed 3 and seed 2 meet every clock and hold, seeds 1 and 4 miss `clk_rx2`; 2,342 crossings and every interface pass; bitstream packs (run 14) |
+
+| Case | Out | Loss, pause | Wall time |
+|---|---|---|---|
+| `full_1518` | 624.3 to 625.0 Mb/s per port, 5,438,994 of 5,440,512 bytes over 17.4 ms, shaping off | none | 77 s |
+| `full_1518_throttled` | 602.7 Mb/s per port with the egress held by pause frames: the rate checks fire, as the case requires | none | 73 s |
+| `full_64` | 624.4 to 625.1 Mb/s per port, 5,437,952 bytes out for 5,439,488 in over 17.4 ms | none | 70 s |
+| `full_lockstep_2q` | 986.4 and 985.0 Mb/s on ports 1 and 3 (986.4 offered) | none | 39 s |
+| `full_lockstep_3q` | 830.6 Mb/s on each of three ports (833.1 offered) | none | 38 s |
+| `full_shape_32q` | all 32 queues shaped, 600.1 Mb/s per port | none | 119 s |
+| `full_shape_rates` | 1.0, 880.2 and 965.2 Mb/s out on ports 1 to 3 over 25 ms, each within its bounds | none | 108 s |
+| `full_shape_backlog` | queue 17 shaped to 100 Mb/s at 100.0 over 30 ms, the other queue of that port 4.0 Mb/s | none lost | 155 s |
+| `latency_flush_limit` | six probes, 15.73 us at worst, early flush off | | 9 s |
+| `latency_rated_probes_long` | 600 probes, 18.13 us at worst, mean 10.18 us | none | 164 s |
+| `latency_overload_probes_long` | 600 probes, 15.62 us at worst, mean 10.04 us | none | 166 s |
+| `latency_rated_probes_seed4`, `_seed5`, `_seed7` | 600 probes each, 17.05, 18.17 and 17.00 us at worst | none | 160 s each |
+| `latency_overload_probes_seed1`, `_seed5`, `_seed6`, `_seed8` | 600 probes each, 16.67, 16.89, 16.50 and 16.47 us at worst | none | 165 s each |
+| `latency_overload_short_seed*` (nine) | 12 probes each, 17.89 us at worst (seed 877) | none | 6 s each |
+| `proto_free_pool` | held, then drained | none lost, pause only while held | 630 s |
+| `admission_floor` | every port paused at the floor, then drained | none lost, free list never empty | 632 s |
+
+The listed failures of 1.4 (`latency_overload_probes_seed5`, `latency_rated_probes_seed7`) and
+the new first-frame and short overload cases that fail on 0b376aa all pass, and
+`tests/known_fail.txt` lists no case.
+
 ## Commit 94e1bce, version 1.4
 
 Only `make pnr bitstream` ran from a clean clone (run 13). The top-level cases ran on a build
