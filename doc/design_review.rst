@@ -533,9 +533,8 @@ row that names another run gives that run's figures. A row whose test has not ru
        target is not met at every alignment.
      - Long probe cases at their own seeds and seeds 4 to 13: 12 probes over 20 us in 10 of
        21 runs on 0f26a9a (up to 31.04 us), 2 in 2 of 23 runs on 94e1bce (21.05 and 20.25 us),
-       which stay in the tree as the
-       listed failures ``full/latency_overload_probes_seed5`` and
-       ``full/latency_rated_probes_seed7``; ``full/latency_rated_probes_seed4`` and ``_seed5``
+       ``full/latency_overload_probes_seed5`` and ``full/latency_rated_probes_seed7``, which
+       pass on d7dc38e (row 53); ``full/latency_rated_probes_seed4`` and ``_seed5``
        and ``full/latency_overload_probes_seed6`` and ``_seed8`` fail on 0f26a9a and pass;
        packer ``fresh_tail``, ``fresh_tail_gap``, ``age_scan``, reassembler ``age_saturate``
        and ``idle_seg_end``, ``tests/unit/age_scan`` (``runs/sdram_request_latency.md``).

@@ -1109,13 +1109,13 @@ Run                                     Result
 Known failures and gaps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``tests/known_fail.txt`` lists the cases that are known to fail, with their reasons. On commit
-0b376aa it gained four seeds each of ``latency_first_frame_overload`` and
+``tests/known_fail.txt`` lists the cases that are known to fail, with their reasons. On
+release 1.5 (d7dc38e) it lists none. On 0b376aa it held ``full/latency_overload_probes_seed5``
+and ``full/latency_rated_probes_seed7``, four seeds each of ``latency_first_frame_overload`` and
 ``latency_first_frame_rated`` (``runs/first_frame_after_reset.md``) and the nine
-``full/latency_overload_short`` seeds (``runs/overload_probes_short.md``). On this
-RTL it holds ``full/latency_overload_probes_seed1``, the overload probes at seed 1, whose
-probe 59 takes 20.42 us because none of its reads was served as express
-(``runs/sdram_request_latency.md``). On 1.2 it held ``latency_overload_probes`` and
+``full/latency_overload_short`` seeds (``runs/overload_probes_short.md``), which pass with the
+fixes of rows 52 and 53 of the design review. On 1.3 it held
+``full/latency_overload_probes_seed1``, whose probe 59 took 20.42 us. On 1.2 it held ``latency_overload_probes`` and
 ``full/latency_overload_probes_long``, which pass with the express service. On 1.0 it held ``poison_overflow`` and ``hdr_corrupt_seg_end``
 (``runs/integrity_cases.md``), which pass with the fixes of rows 26 and 27 of the design
 review, and after the release run of 1.1 ``rx_reset_busy`` and ``shape_reset_rx_3``, which pass
