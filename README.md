@@ -58,7 +58,10 @@ parity sums. `make -k -j4 release` ran from a fresh clone of d7dc38e: every step
 `make ooc-all` (reassembler 66.4 MHz on one seed of four, SDRAM controller `clk_sdram` on two).
 No latency probe of the release or of the survey runs took more than 20 us (19.55 us at worst
 over 15,600 long-run probes), but the budget derived from the request path still gives 21.1 us
-at one alignment, and the LUT figure is not met (known issues).
+at one alignment, and the LUT figure is not met (known issues). `.ci/run` passed from a clean
+clone of the head's merge commit bab83cb (`env -i`, HOME set to a folder that does not exist)
+in 9 min 52 s: 101 of 101 cases, the ten unit testbenches with `age_since_rev` a listed
+failure, the board-top smoke case and 4 planted faults caught.
 
 | Target | Figure | Met | Run, commit |
 |---|---|---|---|
