@@ -55,7 +55,9 @@ queue's first frame is express, the reassembler hands a side no backlog read whi
 express frames is being fetched, an express channel 1 read is never cut to the fill FIFO's
 room, the packer registers its stamp capture, and the SECDED encoder and syndrome share their
 parity sums. `make -k -j4 release` ran from a fresh clone of d7dc38e: every step passed except
-`make ooc-all` (reassembler 66.4 MHz on one seed of four, SDRAM controller `clk_sdram` on two).
+`make ooc-all` (reassembler 66.4 MHz on one seed of four, SDRAM controller `clk_sdram` on two),
+and in place and route the committed seed 3 and seed 2 meet every clock while seeds 1 and 4
+miss `clk_rx2`.
 No latency probe of the release or of the survey runs took more than 20 us (19.55 us at worst
 over 15,600 long-run probes), but the budget derived from the request path still gives 21.1 us
 at one alignment, and the LUT figure is not met (known issues). `.ci/run` passed from a clean
